@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reading and arithmetic, against the requirements. Each
+finding below came with a failing case that was worked through the plan. The plan and the interface
+specification now carry every fix. The last column names the test or run that must show the case closed;
+where that test does not pass yet, the testbench's pending list or the sign-off pending list carries it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Writes to one stripe waited for each other's parity read and write on one bank, so sequential
+       writes reached one line per 7.7 cycles against one per four, and a full buffer stalled reads.
+     - high
+     - Later writes fold their deltas into the stripe's open entry, and a stripe with all six lines
+       pending writes P and Q without reading.
+     - bench runs with sequential and random writes, each printing ``write_cycles_per_line``
+   * - R2
+     - With the channel at ``(s + 2 + i) mod 8`` a 64-line stride used three channels and a 48-line
+       stride one, so strided reads fell to 0.74 lines per cycle at DDR5-4800.
+     - medium
+     - The rotation is the XOR of the stripe number's 3-bit groups.
+     - bench run of strided reads (1, 16, 64 and 4,096 lines), model test of the channel spread
+   * - R3
+     - With one channel erased, parity formed from the surviving data left the lost line out, so a later
+       degraded read and the rebuild returned zero.
+     - high
+     - Read-modify-write whenever the line's own old data can be read, otherwise rebuild the old line
+       first and form the parity from it.
+     - bench run of writes to every position with one and two unavailable channels, then reads and a rebuild
+   * - R4
+     - One erased channel and two grade changes left three unknown lines in a stripe.
+     - high
+     - At most two channels unavailable, grade changes one at a time, a read with three unknowns returns
+       ``error``.
+     - bench run of back-to-back grade changes of all eight channels, and a change while a channel is erased
+   * - R5
+     - A channel reset cleared one side of a crossing FIFO, so a Gray pointer could be sampled mid-reset and
+       stale halves were popped with ids of live requests.
+     - high
+     - A reset of either domain clears both sides of every crossing FIFO, and each side is released through
+       its own synchronizer.
+     - bench runs of each reset alone at several points of a crossing transfer, with an access in the first
+       cycle after release
+   * - R6
+     - A fabric reset flushed the P and Q writes of an update whose data write had already gone, and reads in
+       flight returned into a flushed FIFO.
+     - high
+     - The writes of one update are committed together, partitions complete committed writes and drop the
+       data of reads in flight, and the reset's minimum length covers the longest read.
+     - bench runs of fabric resets in mid-write and mid-read, followed by a parity check of every stripe
+   * - R7
+     - Ten clock buffers and a gate at the slow corner took about 60 ps from the 625 ps high phase of
+       ``clk_mem_a``, against the 600 ps pulse limit.
+     - medium
+     - 15 ps of duty-cycle distortion is budgeted, trees are built from inverter pairs, and the SDC sets a
+       600 ps minimum pulse width on the channel clocks.
+     - sign-off pulse-width slack in both grades, and the project's clock script on the final layout
+   * - R8
+     - The 180 um core slot left no room between the SRAM pin edges, and a 119 um partition with its corridor
+       did not fit the 128 um die.
+     - high
+     - Mirrored SRAM pairs face logic columns of about 15 um in a slot of about 220 um, and the partitions
+       are about 125 um tall.
+     - the floorplan check in CI and the first placement
+   * - R9
+     - All 2,280 channel-bus wires of one side cross the core slot's edge, against about 1,850 usable tracks.
+     - high
+     - The corridor is sized from this cut by the first global route, and the top's utilization is measured
+       and listed if it falls below 52%.
+     - global-route overflow of the first top placement, in the run records
+   * - R10
+     - At the top the DFI registers lie inside the partitions, so the budgets fell back to the clock port
+       and the outputs needed about 1,398 ps in a 1,250 ps period.
+     - high
+     - The top's DFI delays count against virtual PHY clocks whose latency is the mean arrival at the
+       partition's DFI registers.
+     - the flat-timing script on the final layout, in both grades
+   * - R11
+     - The top's registers alone (10,000 to 13,000 flip-flops) exceeded the area planned for the whole top.
+     - medium
+     - The top is planned at about 28,000 cells, and the plan is corrected from the first synthesis.
+     - the cell counts of the first synthesis, in the run records
+
+Second round
+------------
+
+These cases were found by a second reading of the plan. Each held for the plan as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A second write folded into an update whose first line was being handed over, so P and Q in DRAM
+       covered a data line that DRAM did not hold yet, and a failure or a fabric reset then left the stripe
+       wrong with good status.
+     - high
+     - An entry closes to further writes before its hand-over. All its data lines, P and Q are loaded into
+       the partitions' write FIFOs and released by one commit, and a partition issues no uncommitted write.
+     - bench run of folded writes with a channel failing between load and commit, protocol model of the
+       stripe
+   * - S2
+     - A fabric reset cleared a crossing FIFO that still held the P write of an update whose data write had
+       already reached DRAM.
+     - high
+     - The top stops, commits or drops the hand-over in progress, and waits for every committed write to
+       reach DRAM before it resets the fabric logic. The reset's minimum length covers that wait.
+     - bench run of fabric resets in mid-write followed by a parity check of every stripe
+   * - S3
+     - A fabric reset cleared the channel state table and the rebuild pointer, so an erased channel's stale
+       lines were read back with good status.
+     - high
+     - The channel state table, rebuild pointer and configuration are kept through a fabric reset alone and
+       cleared only by a power-on reset. Their contents can be read back.
+     - bench run of a fabric reset with an erased and a partly rebuilt channel
+   * - S4
+     - Two replaced channels that both needed a new grade waited for each other, because each change
+       required every other channel to be available.
+     - high
+     - A change of an erased or replaced channel may start at any time and goes ahead of waiting changes.
+       Only a change that takes a healthy channel out of service needs every other channel healthy.
+     - bench run with two replaced channels that both change grade
+   * - S5
+     - A degraded read collected old data from one channel and new parity from another, because an update was
+       handed over between its sub-reads.
+     - high
+     - A degraded read takes its stripe's entry, waits for a hand-over in progress and blocks the next one
+       until all its reads are queued, and uses DRAM data for the other lines.
+     - bench run of degraded reads under writes to the same stripe, protocol model of the stripe
+   * - S6
+     - A channel reset cleared fabric-side pointers and ready asynchronously while the top sampled them on
+       ``clk_fab``, and released ``clk_fab`` flops from a synchronizer on the channel clock.
+     - high
+     - ``rst_ch_n`` is synchronized into ``clk_fab``, and the fabric side is cleared and released
+       synchronously from that synchronizer.
+     - crossing check at sign-off, and bench runs of channel resets at several points of a transfer

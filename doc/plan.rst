@@ -1,0 +1,287 @@
+Plan
+====
+
+lenok-raim is a double-parity redundant memory controller for the core mesh of a server processor. It takes
+512-bit line requests at 1.125 GHz and stores them on eight DDR5 subchannels. Every stripe holds six data
+lines, a P line and a Q line, and parity rotates over the channels, so any two lost lines of a stripe can be
+rebuilt in-line. The block is implemented in ASAP7 as one top level with five units and ten SRAMs, and eight
+copies of one hardened channel partition. What you see at the ports is given in the interface
+specification. This page gives how the block is built, its floorplan and clocking, and how its sizes and
+margins were derived.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - top
+     - ``raim_top``
+     - 1
+     - 16,000 cells by the requirements, about 28,000 by its registers, and ten SRAMs
+   * - channel partition
+     - ``raim_channel``
+     - ``u_ch0`` to ``u_ch7``
+     - 24,000 cells each
+
+The partition is instantiated with no parameter override. The channel number, grade and timing arrive as
+configuration. The four copies east of the core slot are mirrored about the y axis, so one abstract
+serves all eight. ``GF_LANES`` in ``raim_pkg`` sizes the GF array. It is allowed from 16 to 64, and it is
+set from the first synthesis so that eight partitions and the top come nearest 208,000 cells.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Level
+     - Function
+   * - ``u_fabric_port``
+     - top
+     - request registers, credit-backed ready, the 128-line response queue on four SRAMs, the response
+       register
+   * - ``u_stripe_map``
+     - top
+     - divide by 6, rotation, channel numbers, range check, the channel state table and the configuration
+       registers
+   * - ``u_gf_array``
+     - top
+     - ``GF_LANES`` byte lanes that form Q updates and solve the 2x2 field system
+   * - ``u_write_engine``
+     - top
+     - pending-write buffer, P and Q partials, stripe entries, hand-over and commit, degraded reads
+   * - ``u_rebuild_seq``
+     - top
+     - rebuild of replaced channels in address order under traffic
+   * - ``u_xfifo_*``
+     - partition
+     - crossing FIFOs for requests, write halves, read halves and configuration
+   * - ``u_dram_seq``
+     - partition
+     - close-page DDR5 command sequencer with refresh and the grade-change sequence
+   * - ``u_secded_enc``, ``u_secded_dec``
+     - partition
+     - SEC-DED per 40-bit beat
+   * - ``u_dfi``
+     - partition
+     - the 1:4 DFI port
+   * - ``u_clk_mux``
+     - partition
+     - glitch-free mux of the memory clocks and ``clk_scan``
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the wrappers ``raim_sram_64x256``,
+``raim_clk_gate``, ``raim_clk_mux``, ``raim_clk_test_mux`` and ``raim_sync``, so that only the wrappers
+name kit cells.
+
+Memories
+--------
+
+Ten ``fakeram7_64x256`` macros (64 words of 256 bits, single port, 33.25 x 46.8 um, every signal pin on
+M4 along one 46.8 um edge) hold the top's stores. A line takes two macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Instances
+   * - pending-write buffer, 64 lines
+     - ``u_wbuf_lo``, ``u_wbuf_hi``
+   * - P partials, 64 stripe entries
+     - ``u_ppart_lo``, ``u_ppart_hi``
+   * - Q partials, 64 stripe entries
+     - ``u_qpart_lo``, ``u_qpart_hi``
+   * - response queue, two banks of 64 lines that alternate
+     - ``u_rspq0_lo``, ``u_rspq0_hi``, ``u_rspq1_lo``, ``u_rspq1_hi``
+
+The response queue writes one bank while it reads the other. When the next write and the next read fall on
+the same bank, a one-line staging register delays the write by a cycle. The macros have a typical timing
+view only, so their timing carries a 10% derate and every figure that rests on it is an estimate.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk_fab``
+     - top port, centre of the north edge
+     - 888.9 ps
+     - the top's units and the fabric side of every partition
+   * - ``clk_mem_a``
+     - top port, centre of the south edge
+     - 1250 ps
+     - every partition's clock mux
+   * - ``clk_mem_b``
+     - top port, beside ``clk_mem_a``
+     - 1666.7 ps
+     - every partition's clock mux
+   * - ``clk_scan``
+     - top port, beside the memory clocks
+     - 10 ns
+     - the top's ``clk_fab`` root mux and every partition's clock mux
+   * - ``clk_ch_a``, ``clk_ch_b``, ``clk_ch_scan``
+     - generated on the output of each partition's clock mux
+     - as their sources
+     - the partition's memory side
+   * - ``clk_phy_a``, ``clk_phy_b``
+     - virtual clocks of the top's constraints
+     - as ``clk_mem_a`` and ``clk_mem_b``
+     - reference for the top's DFI budgets
+
+The fabric clock is asynchronous to the memory clocks and to ``clk_scan``. The two memory clocks come from one
+PLL but are treated as asynchronous. Each partition's glitch-free mux is built from clock gates whose enable
+flip-flops are clocked by the source that they gate, and its three generated clocks are physically exclusive.
+The top's ``clk_fab`` root has a test mux that selects ``clk_scan`` while ``test_mode`` is high.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - Channel clock
+     - Purpose
+   * - ``ddr6400`` (main)
+     - 0
+     - every mux on ``clk_mem_a``
+     - DDR5-6400
+   * - ``ddr4800``
+     - 0
+     - every mux on ``clk_mem_b``
+     - DDR5-4800
+   * - ``scan_shift``
+     - 1 with ``scan_en`` 1
+     - every mux and the fabric root on ``clk_scan``
+     - shift at 100 MHz
+
+All three modes close on one layout and one clock tree. Setup uncertainty is 3% of each period (26.7, 37.5,
+50 and 300 ps), hold uncertainty 8 ps, and the derates are 5% early and late on cells and nets.
+
+Clock budgets
+  ``clk_fab`` has at most 595 ps of insertion from its port and at most 100 ps of skew over the whole block,
+  about 250 ps at the top and 250 ps inside a partition. The memory clocks have at most 700 ps of insertion
+  from either port through the mux, and 80 ps of skew inside each partition.
+
+Pulse width
+  The high phase of ``clk_mem_a`` is 625 ps, and no channel clock pulse may be narrower than 600 ps. That
+  leaves 25 ps, of which 15 ps is budgeted for duty-cycle distortion from a memory clock port to any
+  channel-clock sink at the slow corner. The trees are built from inverter pairs, whose rise and fall delays
+  cancel pairwise, and the constraints set a 600 ps minimum pulse width on the channel clocks.
+
+Data flow
+---------
+
+Healthy read
+  The mapper turns the line address into stripe ``s`` and data index ``i`` and finds the line's channel.
+  A read that hits a pending write is answered from the pending-write buffer. Any other read goes to its
+  channel, which issues ACT and RDA, corrects the 16 beats and returns two 256-bit halves.
+
+.. list-table:: Healthy read from the partition to the fabric port
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - crossing FIFO output register on the partition port
+     - partition, north edge
+   * - 1
+     - channel-bus register
+     - corridor above the partition
+   * - 2
+     - core entry register
+     - core slot edge
+   * - 3
+     - second half arrives, line assembled
+     - core slot
+   * - 4
+     - response select, queue bypass when the queue is empty
+     - fabric port
+   * - 5
+     - ``fab_rsp_*`` output register
+     - north edge
+
+Write
+  The new line waits in the pending-write buffer and joins its stripe's entry. The entry gathers further
+  writes to its stripe for up to 32 cycles. A full stripe forms P and Q from its six lines, otherwise the old
+  data and parity are read and the GF array forms the deltas. The entry then closes, its data lines and
+  parity are loaded into the partitions' write FIFOs, and one commit releases them together.
+
+Rebuild
+  A read on an unavailable channel reads the rest of its stripe and is rebuilt in the GF array. The rebuild
+  sequencer does the same for every stripe of a replaced channel, in address order, and writes the result.
+
+Throughput
+  A channel at DDR5-6400 moves a line in two DFI cycles (2.5 ns). Eight channels give about 3.2 lines per
+  nanosecond, against 1.125 lines per nanosecond for one healthy read a fabric cycle, so the read rate is set
+  by the four-activate window and bank conflicts rather than by the data bus. At about 45 ns from request to
+  data, one line a cycle needs about 50 reads in flight, which the 128-line response queue and the 8
+  request credits of each partition allow. Writes cost three reads and three writes for each line without
+  folding, so one write a cycle in four needs about 1.5 DRAM accesses a fabric cycle over the eight
+  channels.
+
+Resets
+------
+
+Each clock domain has its own reset (``rst_fab_n`` and ``rst_ch_n[7:0]``). What each reset does alone, and
+its minimum length, is given in the interface specification. The minimum length of ``rst_fab_n`` is set by the
+drain of committed writes before the fabric logic is reset. A partition's write FIFO holds at most 8 lines,
+and in the worst case all of them go to one bank at DDR5-4800, at ``tWRC`` (40 cycles of 1.667 ns) each, behind
+a refresh (``tRFC``, 295 ns). That is 830 ns, well inside the 2,048-cycle (1.82 us) bound of the drain. The
+sequence that follows (stop, drain bound, internal reset and release) fits in the 2,400 cycles that the
+specification gives.
+
+Floorplan
+---------
+
+The outline is a strip of about 6:1 between the core mesh on the north edge and the PHY row on the south
+edge. Utilization is 52% at the start of placement at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - core slot
+     - centre, full height
+     - fabric port along the north edge, the ten SRAMs in two rows of five mirrored so that their pin edges face
+       three logic columns about 15 um wide, and the GF array, write engine, mapper and rebuild sequencer
+   * - partitions
+     - four each side of the core slot along the south edge, 10 um channels, eastern four mirrored
+     - DFI pins on the south edge facing their PHY, ``ch_*`` pins and ``clk_fab`` on the north edge, memory
+       clock pins at the south edge
+   * - corridor
+     - along the north edge above the partitions
+     - channel-bus pipeline registers and repeaters
+   * - channels
+     - 10 um between partitions
+     - repeaters and the clock buffers of the top's trunks
+
+The channel buses bind the outline. All 4 x 570 wires of one side cross the core slot's edge, and the corridor
+grows only as far as the global route's overflow requires. Each partition routes on M1 to M5 with its supply
+pins on M5. The top routes signals up to M7, crosses the partitions on M6 and M7 only, and carries its power
+grid on M8 and M9.
+
+Power
+-----
+
+Static IR drop is at most 3% per rail at the typical corner, with each SRAM taken at 4 mW. The budget is split
+into 1% inside a partition, fed over its M5 pins, and 2% at the top, fed from the bump positions on M9. The top
+grid runs M8 and M9 straps down to M5 straps over the partitions and to the SRAMs' M4 supply pins.
+
+Test
+----
+
+Scan chains are stitched by location after the first global placement, each within one clock tree. A
+partition has four chains, two on its memory side and two on its fabric side, and the top has four of its
+own, so the top has 36 chain inputs and outputs. No chain ends on a synchronizer's first stage.
