@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+You place lenok-raim as one hard macro between the core mesh and the PHY row. Its fabric port and
+``clk_fab`` face the mesh on the north edge, and each partition's DFI pins face its own PHY on the south
+edge. This page tells you what the block needs from the chip around it and what it hands over.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top
+     - Partition
+   * - GDS
+     - ``build/raim_top/final.gds``
+     - ``build/raim_channel/final.gds``
+   * - LEF abstract
+     - ``build/raim_top/raim_top.lef``
+     - ``build/raim_channel/raim_channel.lef``
+   * - Liberty, one file per corner
+     - ``build/raim_top/raim_top_<corner>.lib``
+     - ``build/raim_channel/raim_channel_<corner>.lib``
+   * - netlist
+     - ``build/raim_top/final.v``
+     - ``build/raim_channel/final.v``
+   * - parasitics
+     - ``build/raim_top/final_<corner>.spef``
+     - ``build/raim_channel/final_<corner>.spef``
+   * - constraints, one file per mode
+     - ``constraints/raim_top.<mode>.sdc``
+     - ``constraints/raim_channel.<mode>.sdc``
+
+Each Liberty view is written in a session with only its own corner loaded, from constraints without the
+driving-cell lines, so that the fast view carries the fast clock-to-output.
+
+Clocks
+------
+
+Drive ``clk_fab`` from the mesh's balanced distribution at 1.125 GHz, and ``clk_mem_a`` (800 MHz) and
+``clk_mem_b`` (600 MHz) from the memory PLL. Both memory clocks must run at all times, because a channel can
+change grade without relocking the PLL. ``clk_scan`` comes from the tester and may be stopped in functional
+use. The fabric port budgets (355 ps input, 400 ps output) count from the mean clock arrival at the block's
+port registers. The DFI budgets (500 ps input, 560 ps output) count from the mean arrival at the DFI
+registers inside the partitions, in both grades, because the PHY's windows are absolute.
+
+Resets
+------
+
+Assert every reset together at power-on for at least 2,400 ``clk_fab`` cycles, with all clocks running. You
+may then assert ``rst_fab_n`` alone, for instance to recover the fabric interface, and the block finishes
+every committed DRAM write before it resets. You may assert one ``rst_ch_n`` alone for at least 128 cycles of
+``clk_mem_b``, after which that channel is erased until you replace and rebuild it.
+
+Bring-up
+--------
+
+After power-on every channel runs at grade A with the default DDR5-6400 timing of the interface
+specification, and ``STRIPES`` covers the full address range.
+
+1. Write ``CH_TA0`` to ``CH_TA3`` and ``CH_TB0`` to ``CH_TB3`` of each channel if your DIMMs need other
+   timing. A timing write takes effect at the channel's next reset or grade change.
+2. Write ``STRIPES`` to the number of stripes that your DIMMs hold, so that the rebuild sequencer stops at
+   the end of the memory.
+3. Write ``CH_CTRL`` of a channel to move it to grade B. Do this one channel at a time, and only while every
+   other channel is healthy.
+
+Failures and replacement
+------------------------
+
+The block marks a channel erased when it sees an uncorrectable beat or a channel reset, and then serves every
+line of that channel from parity with status ``rebuilt``. Read ``CH_MAP`` to find which channels are erased
+and ``REBUILD`` to follow a rebuild. After you replace a DIMM, write ``CH_MAP`` of its channel to
+``replaced``. The rebuild sequencer then repopulates it in address order under traffic, and the channel
+returns to ``healthy`` at the end. Keep at most two channels unavailable at a time, because double parity
+rebuilds at most two lines of a stripe.
+
+Test
+----
+
+Hold ``test_mode`` and ``scan_en`` low in functional use. With ``test_mode`` high every clock root runs on
+``clk_scan``, and the 36 scan chains shift at 100 MHz while ``scan_en`` is high. Chains 0 to 3 are the top's
+own and chains ``4 + 4c`` to ``7 + 4c`` belong to partition ``c``.
