@@ -1,0 +1,73 @@
+// Rebuild sequencer
+module raim_rebuild_seq
+  import raim_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       power_on,
+  input  logic                       restart,
+  input  logic [STRIPE_BITS-1:0]     stripes,
+  input  logic [CHANNELS-1:0]        replaced_mask,
+  input  logic [CHANNELS-1:0]        in_reset_mask,
+  input  logic                       stripe_done,
+  output logic                       request_valid,
+  output logic [ADDR_BITS-1:0]       request_addr,
+  input  logic                       request_take,
+  output logic [STRIPE_BITS-1:0]     pointer,
+  output logic                       running,
+  output logic                       done
+);
+
+  // Pointer and run flag survive a fabric reset
+  logic last_stripe;
+
+  assign last_stripe = (pointer + 29'd1) >= stripes;
+
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      pointer <= '0;
+      running <= 1'b0;
+    end else if (restart) begin
+      pointer <= '0;
+      running <= 1'b1;
+    end else if (running && replaced_mask == '0) begin
+      running <= 1'b0;
+    end else if (running && stripe_done) begin
+      if (last_stripe) begin
+        running <= 1'b0;
+      end else begin
+        pointer <= pointer + 29'd1;
+      end
+    end
+  end
+
+  assign done = running & stripe_done & last_stripe & ~restart & ~power_on;
+
+  // One stripe at a time, while every replaced channel's memory side runs
+  logic outstanding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      if (request_take || restart) begin
+        request_valid <= 1'b0;
+      end else if (running && !outstanding && !request_valid && !restart
+                   && (replaced_mask & in_reset_mask) == '0) begin
+        request_valid <= 1'b1;
+        outstanding <= 1'b1;
+      end
+      if (stripe_done || restart) begin
+        outstanding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!request_valid) begin
+      request_addr <= ({11'd0, pointer} << 2) + ({11'd0, pointer} << 1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,564 @@
+// Stripe mapper, configuration registers and channel state table
+module raim_stripe_map
+  import raim_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              power_on,
+
+  // Requests in
+  input  logic                              in_valid,
+  input  logic [1:0]                        in_op,
+  input  logic                              in_retry,
+  input  logic                              in_rebuild,
+  input  logic [ADDR_BITS-1:0]              in_addr,
+  input  logic [TAG_BITS-1:0]               in_tag,
+  input  logic [31:0]                       in_value,
+  input  logic [5:0]                        in_slot,
+  output logic                              in_ready,
+
+  // Mapped requests out
+  output logic                              out_valid,
+  input  logic                              out_ready,
+  output logic                              out_write,
+  output logic                              out_retry,
+  output logic                              out_rebuild,
+  output logic [TAG_BITS-1:0]               out_tag,
+  output logic [STRIPE_BITS-1:0]            out_stripe,
+  output logic [2:0]                        out_index,
+  output logic [2:0]                        out_rotation,
+  output logic [2:0]                        out_channel,
+  output logic                              out_in_range,
+  output logic [CHANNELS-1:0]               out_unavailable,
+  output logic [5:0]                        out_slot,
+
+  // Configuration responses
+  output logic                              cfg_rsp_valid,
+  input  logic                              cfg_rsp_take,
+  output logic [TAG_BITS-1:0]               cfg_rsp_tag,
+  output logic [1:0]                        cfg_rsp_status,
+  output logic [31:0]                       cfg_rsp_value,
+  input  logic                              downstream_idle,
+  output logic                              cfg_done,
+
+  // Channel status and events
+  input  logic [CHANNELS-1:0]               stat_in_reset,
+  input  logic [CHANNELS-1:0]               stat_busy,
+  input  logic [CHANNELS-1:0]               stat_grade,
+  input  logic [CHANNELS-1:0]               erase_event,
+  input  logic [CHANNELS-1:0]               channel_reset_event,
+  input  logic                              state_hold,
+
+  // Rebuild sequencer
+  input  logic [STRIPE_BITS-1:0]            rebuild_pointer,
+  input  logic                              rebuild_running,
+  input  logic                              rebuild_done,
+  output logic                              rebuild_restart,
+  output logic [STRIPE_BITS-1:0]            stripes,
+  output logic [CHANNELS-1:0]               erased_mask,
+  output logic [CHANNELS-1:0]               replaced_mask,
+  output logic [CHANNELS-1:0]               changing_mask,
+
+  // Channel configuration bus
+  output logic [CHANNELS-1:0]               cfg_valid,
+  output logic [CHANNELS-1:0][3:0]          cfg_addr,
+  output logic [CHANNELS-1:0][31:0]         cfg_data
+);
+
+  localparam int DIV_STAGES = 7;
+  localparam int DIV_STEP = 6;
+  localparam int DIVIDEND_BITS = ADDR_BITS - 1;
+
+  // Pipeline fields carried by every stage
+  typedef struct packed {
+    logic [1:0]             op;
+    logic                   retry;
+    logic                   rebuild;
+    logic [TAG_BITS-1:0]    tag;
+    logic [31:0]            value;
+    logic [5:0]             slot;
+    logic                   low_bit;
+    logic [11:0]            reg_addr;
+  } carry_t;
+
+  logic advance;
+  logic map_stall;
+
+  assign advance = ~map_stall;
+  assign in_ready = advance;
+
+  // Divide the line address by six, six bits per stage
+  carry_t                        div_carry [DIV_STAGES+1];
+  logic [DIV_STAGES:0]           div_valid;
+  logic [DIVIDEND_BITS-1:0]      div_rest [DIV_STAGES+1];
+  logic [DIVIDEND_BITS-1:0]      div_quotient [DIV_STAGES+1];
+  logic [1:0]                    div_remainder [DIV_STAGES+1];
+
+  always_comb begin
+    div_valid[0] = in_valid;
+    div_carry[0].op = in_op;
+    div_carry[0].retry = in_retry;
+    div_carry[0].rebuild = in_rebuild;
+    div_carry[0].tag = in_tag;
+    div_carry[0].value = in_value;
+    div_carry[0].slot = in_slot;
+    div_carry[0].low_bit = in_addr[0];
+    div_carry[0].reg_addr = in_addr[11:0];
+    div_rest[0] = in_addr[ADDR_BITS-1:1];
+    div_quotient[0] = '0;
+    div_remainder[0] = 2'd0;
+  end
+
+  for (genvar k = 0; k < DIV_STAGES; k++) begin : g_div
+    logic [DIVIDEND_BITS-1:0] rest_next;
+    logic [DIVIDEND_BITS-1:0] quotient_next;
+    logic [1:0]               remainder_next;
+
+    // Shift six dividend bits through the remainder
+    always_comb begin
+      logic [1:0] remainder;
+      logic       bit_in;
+      logic       quotient_bit;
+      remainder = div_remainder[k];
+      rest_next = div_rest[k];
+      quotient_next = div_quotient[k];
+      for (int b = 0; b < DIV_STEP; b++) begin
+        if (k * DIV_STEP + b < DIVIDEND_BITS) begin
+          bit_in = rest_next[DIVIDEND_BITS-1];
+          rest_next = {rest_next[DIVIDEND_BITS-2:0], 1'b0};
+          quotient_bit = remainder[1] | (remainder[0] & bit_in);
+          remainder = {(remainder[0] & ~bit_in) | (remainder[1] & bit_in),
+                       (~remainder[1] & ~remainder[0] & bit_in) | (remainder[1] & ~bit_in)};
+          quotient_next = {quotient_next[DIVIDEND_BITS-2:0], quotient_bit};
+        end
+      end
+      remainder_next = remainder;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        div_valid[k+1] <= 1'b0;
+      end else if (advance) begin
+        div_valid[k+1] <= div_valid[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        div_carry[k+1].op <= div_carry[k].op;
+        div_carry[k+1].retry <= div_carry[k].retry;
+        div_carry[k+1].rebuild <= div_carry[k].rebuild;
+        div_carry[k+1].tag <= div_carry[k].tag;
+        div_carry[k+1].value <= div_carry[k].value;
+        div_carry[k+1].slot <= div_carry[k].slot;
+        div_carry[k+1].low_bit <= div_carry[k].low_bit;
+        div_carry[k+1].reg_addr <= div_carry[k].reg_addr;
+        div_rest[k+1] <= rest_next;
+        div_quotient[k+1] <= quotient_next;
+        div_remainder[k+1] <= remainder_next;
+      end
+    end
+  end
+
+  // Stripe, data index and range
+  carry_t                   s1_carry;
+  logic                     s1_valid;
+  logic [STRIPE_BITS-1:0]   s1_stripe;
+  logic [2:0]               s1_index;
+  logic                     s1_overflow;
+  logic [STRIPE_BITS-1:0]   stripe_q;
+  logic [STRIPE_BITS-1:0]   s0_stripe;
+  logic [2:0]               s0_index;
+  logic                     s0_overflow;
+
+  assign s0_stripe = div_quotient[DIV_STAGES][STRIPE_BITS-1:0];
+  assign s0_overflow = |div_quotient[DIV_STAGES][DIVIDEND_BITS-1:STRIPE_BITS];
+  assign s0_index = {div_remainder[DIV_STAGES], div_carry[DIV_STAGES].low_bit};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= div_valid[DIV_STAGES];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s1_carry.op <= div_carry[DIV_STAGES].op;
+      s1_carry.retry <= div_carry[DIV_STAGES].retry;
+      s1_carry.rebuild <= div_carry[DIV_STAGES].rebuild;
+      s1_carry.tag <= div_carry[DIV_STAGES].tag;
+      s1_carry.value <= div_carry[DIV_STAGES].value;
+      s1_carry.slot <= div_carry[DIV_STAGES].slot;
+      s1_carry.low_bit <= div_carry[DIV_STAGES].low_bit;
+      s1_carry.reg_addr <= div_carry[DIV_STAGES].reg_addr;
+      s1_stripe <= s0_stripe;
+      s1_index <= s0_index;
+      s1_overflow <= s0_overflow;
+    end
+  end
+
+  // Rotation, channel and range check
+  carry_t                   s2_carry;
+  logic                     s2_valid;
+  logic [STRIPE_BITS-1:0]   s2_stripe;
+  logic [2:0]               s2_index;
+  logic [2:0]               s2_rotation;
+  logic [2:0]               s2_channel;
+  logic                     s2_in_range;
+  logic [2:0]               s1_rotation;
+  logic [30:0]              s1_stripe_wide;
+
+  assign s1_stripe_wide = {2'b00, s1_stripe};
+
+  always_comb begin
+    s1_rotation = 3'd0;
+    for (int g = 0; g < 10; g++) begin
+      s1_rotation = s1_rotation ^ s1_stripe_wide[3*g +: 3];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      s2_carry <= s1_carry;
+      s2_stripe <= s1_stripe;
+      s2_index <= s1_index;
+      s2_rotation <= s1_rotation;
+      s2_channel <= s1_rotation + 3'd2 + s1_index;
+      s2_in_range <= ~s1_overflow & (s1_stripe < stripes);
+    end
+  end
+
+  // Channel state table
+  logic [CHANNELS-1:0][1:0] channel_state;
+  logic [CHANNELS-1:0]      target_grade;
+  logic [CHANNELS-1:0]      change_active;
+  logic [CHANNELS-1:0]      change_seen_busy;
+  logic [CHANNELS-1:0][3:0][31:0] timing_a;
+  logic [CHANNELS-1:0][3:0][31:0] timing_b;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      erased_mask[c] = channel_state[c] == CH_ERASED;
+      replaced_mask[c] = channel_state[c] == CH_REPLACED;
+    end
+  end
+
+  assign changing_mask = change_active;
+
+  // Configuration stage: the request at s2 executes here
+  logic                     s2_config;
+  logic                     cfg_write;
+  logic                     cfg_read;
+  logic [11:0]              cfg_reg;
+  logic [2:0]               cfg_channel;
+  logic [3:0]               cfg_word;
+  logic                     cfg_is_channel;
+  logic                     cfg_defined;
+  logic [31:0]              cfg_read_value;
+  logic                     cfg_error;
+  logic                     cfg_hold;
+  logic                     rsp_full;
+
+  assign s2_config = s2_valid & s2_carry.op[1];
+  assign cfg_reg = s2_carry.reg_addr;
+  assign cfg_channel = cfg_reg[6:4];
+  assign cfg_word = cfg_reg[3:0];
+  assign cfg_is_channel = (cfg_reg[11:7] == 5'b00010);
+
+  // Decode the register address
+  always_comb begin
+    cfg_defined = 1'b0;
+    cfg_read_value = 32'd0;
+    if (cfg_reg == 12'h000) begin
+      cfg_defined = 1'b1;
+      cfg_read_value = {3'd0, stripes};
+    end else if (cfg_reg == 12'h001) begin
+      cfg_defined = ~s2_carry.op[0] ? 1'b0 : 1'b1;
+      cfg_read_value = {rebuild_running, 2'd0, rebuild_pointer};
+    end else if (cfg_is_channel) begin
+      case (cfg_word)
+        4'h0: begin
+          cfg_defined = 1'b1;
+          cfg_read_value = {27'd0, change_active[cfg_channel] | (target_grade[cfg_channel] != stat_grade[cfg_channel]), 3'd0, target_grade[cfg_channel]};
+        end
+        4'h1: begin
+          cfg_defined = ~(s2_carry.op == OP_CFG_WRITE && s2_carry.value[1:0] == 2'd3);
+          cfg_read_value = {30'd0, channel_state[cfg_channel]};
+        end
+        4'h4, 4'h5, 4'h6, 4'h7: begin
+          cfg_defined = 1'b1;
+          cfg_read_value = timing_a[cfg_channel][cfg_word[1:0]];
+        end
+        4'h8, 4'h9, 4'ha, 4'hb: begin
+          cfg_defined = 1'b1;
+          cfg_read_value = timing_b[cfg_channel][cfg_word[1:0]];
+        end
+        default: begin
+          cfg_defined = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Execute a configuration request only once everything ahead of it has been dispatched
+  assign cfg_hold = s2_config & (~downstream_idle | out_valid | rsp_full);
+  assign cfg_write = s2_config & ~cfg_hold & (s2_carry.op == OP_CFG_WRITE) & cfg_defined;
+  assign cfg_read = s2_config & ~cfg_hold & (s2_carry.op == OP_CFG_READ);
+  assign cfg_error = ~cfg_defined;
+  assign cfg_done = s2_config & ~cfg_hold;
+
+  // Mask undefined timing bits
+  function automatic logic [31:0] timing_mask(input logic [1:0] word);
+    case (word)
+      2'd0: timing_mask = TIMING_MASK0;
+      2'd1: timing_mask = TIMING_MASK1;
+      2'd2: timing_mask = TIMING_MASK2;
+      default: timing_mask = TIMING_MASK3;
+    endcase
+  endfunction
+
+  // Configuration registers that survive a fabric reset
+  logic [CHANNELS-1:0] map_write;
+  logic [CHANNELS-1:0] ctrl_write;
+
+  always_comb begin
+    map_write = '0;
+    ctrl_write = '0;
+    if (cfg_write && cfg_is_channel && cfg_word == 4'h1) begin
+      map_write[cfg_channel] = 1'b1;
+    end
+    if (cfg_write && cfg_is_channel && cfg_word == 4'h0) begin
+      ctrl_write[cfg_channel] = 1'b1;
+    end
+  end
+
+  assign rebuild_restart = cfg_write & cfg_is_channel & (cfg_word == 4'h1) & (s2_carry.value[1:0] == CH_REPLACED);
+
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      stripes <= {STRIPE_BITS{1'b1}};
+    end else if (cfg_write && cfg_reg == 12'h000) begin
+      stripes <= s2_carry.value[STRIPE_BITS-1:0];
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_regs
+    // Timing words return to their defaults with the channel's reset
+    always_ff @(posedge clk) begin
+      if (power_on || channel_reset_event[c]) begin
+        timing_a[c][0] <= TA0_DEFAULT;
+        timing_a[c][1] <= TA1_DEFAULT;
+        timing_a[c][2] <= TA2_DEFAULT;
+        timing_a[c][3] <= TA3_DEFAULT;
+        timing_b[c][0] <= TB0_DEFAULT;
+        timing_b[c][1] <= TB1_DEFAULT;
+        timing_b[c][2] <= TB2_DEFAULT;
+        timing_b[c][3] <= TB3_DEFAULT;
+        target_grade[c] <= 1'b0;
+      end else begin
+        if (cfg_write && cfg_is_channel && cfg_channel == 3'(c) && cfg_word[3:2] == 2'b01) begin
+          timing_a[c][cfg_word[1:0]] <= s2_carry.value & timing_mask(cfg_word[1:0]);
+        end
+        if (cfg_write && cfg_is_channel && cfg_channel == 3'(c) && cfg_word[3:2] == 2'b10) begin
+          timing_b[c][cfg_word[1:0]] <= s2_carry.value & timing_mask(cfg_word[1:0]);
+        end
+        if (ctrl_write[c]) begin
+          target_grade[c] <= s2_carry.value[0];
+        end
+      end
+    end
+
+    // State: map writes, erasures and the end of a rebuild pass
+    always_ff @(posedge clk) begin
+      if (power_on) begin
+        channel_state[c] <= CH_HEALTHY;
+      end else if (channel_reset_event[c]) begin
+        channel_state[c] <= CH_ERASED;
+      end else if (erase_event[c] && !state_hold) begin
+        channel_state[c] <= CH_ERASED;
+      end else if (map_write[c]) begin
+        channel_state[c] <= s2_carry.value[1:0];
+      end else if (rebuild_done && channel_state[c] == CH_REPLACED) begin
+        channel_state[c] <= CH_HEALTHY;
+      end
+    end
+  end
+
+  // Grade changes: order of request, erased and replaced channels first
+  logic [CHANNELS-1:0]                change_wanted;
+  logic [CHANNELS-1:0][CHANNELS-1:0]  older;
+  logic [CHANNELS-1:0]                start_change;
+  logic [CHANNELS-1:0]                unavailable_start;
+  logic [CHANNELS-1:0]                oldest_healthy;
+  logic                               all_in_service;
+  logic [CHANNELS-1:0]                timing_cfg;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      change_wanted[c] = (target_grade[c] != stat_grade[c]) & ~change_active[c] & ~stat_in_reset[c];
+    end
+  end
+
+  // Pick one unavailable channel, else the oldest request of a healthy one
+  always_comb begin
+    logic found;
+    unavailable_start = '0;
+    found = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!found && change_wanted[c] && channel_state[c] != CH_HEALTHY && !timing_cfg[c]) begin
+        unavailable_start[c] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    all_in_service = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channel_state[c] != CH_HEALTHY || change_active[c]) begin
+        all_in_service = 1'b0;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      oldest_healthy[c] = change_wanted[c] & (channel_state[c] == CH_HEALTHY) & ~timing_cfg[c];
+      for (int d = 0; d < CHANNELS; d++) begin
+        if (d != c && older[d][c] && change_wanted[d] && channel_state[d] == CH_HEALTHY) begin
+          oldest_healthy[c] = 1'b0;
+        end
+      end
+    end
+    if (found || !all_in_service || state_hold) begin
+      oldest_healthy = '0;
+    end
+    start_change = state_hold ? '0 : (unavailable_start | (oldest_healthy & ~(oldest_healthy - 1'b1)));
+  end
+
+  // Keep the order of grade requests in an age matrix
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      older <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (ctrl_write[c]) begin
+          for (int d = 0; d < CHANNELS; d++) begin
+            older[c][d] <= 1'b0;
+            older[d][c] <= (d != c);
+          end
+        end
+      end
+    end
+  end
+
+  // Track each change from its start until the partition reports it done
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      change_active <= '0;
+      change_seen_busy <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (channel_reset_event[c] || stat_in_reset[c]) begin
+          change_active[c] <= 1'b0;
+          change_seen_busy[c] <= 1'b0;
+        end else if (start_change[c]) begin
+          change_active[c] <= 1'b1;
+          change_seen_busy[c] <= 1'b0;
+        end else if (change_active[c] && stat_busy[c]) begin
+          change_seen_busy[c] <= 1'b1;
+        end else if (change_active[c] && change_seen_busy[c] && !stat_busy[c]) begin
+          change_active[c] <= 1'b0;
+          change_seen_busy[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Drive the channel configuration bus
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      timing_cfg[c] = cfg_write & cfg_is_channel & (cfg_channel == 3'(c)) & (cfg_word[3:2] != 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_valid <= '0;
+    end else begin
+      cfg_valid <= timing_cfg | start_change;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (timing_cfg[c]) begin
+        cfg_addr[c] <= cfg_word;
+        cfg_data[c] <= s2_carry.value & timing_mask(cfg_word[1:0]);
+      end else if (start_change[c]) begin
+        cfg_addr[c] <= 4'd0;
+        cfg_data[c] <= {31'd0, target_grade[c]};
+      end
+    end
+  end
+
+  // Configuration response register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rsp_valid <= 1'b0;
+    end else if (s2_config && !cfg_hold) begin
+      cfg_rsp_valid <= 1'b1;
+    end else if (cfg_rsp_take) begin
+      cfg_rsp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_config && !cfg_hold) begin
+      cfg_rsp_tag <= s2_carry.tag;
+      cfg_rsp_status <= cfg_error ? ST_ERROR : ST_OK;
+      cfg_rsp_value <= (cfg_read && !cfg_error) ? cfg_read_value : 32'd0;
+    end
+  end
+
+  assign rsp_full = cfg_rsp_valid & ~cfg_rsp_take;
+
+  // Output register towards dispatch
+  logic s2_request;
+
+  assign s2_request = s2_valid & ~s2_carry.op[1];
+  assign map_stall = (out_valid & ~out_ready) | cfg_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= s2_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      out_write <= s2_carry.op == OP_WRITE;
+      out_retry <= s2_carry.retry;
+      out_rebuild <= s2_carry.rebuild;
+      out_tag <= s2_carry.tag;
+      out_stripe <= s2_stripe;
+      out_index <= s2_index;
+      out_rotation <= s2_rotation;
+      out_channel <= s2_channel;
+      out_in_range <= s2_in_range;
+      out_slot <= s2_carry.slot;
+      for (int c = 0; c < CHANNELS; c++) begin
+        out_unavailable[c] <= (channel_state[c] == CH_ERASED)
+                            | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
+                            | change_active[c];
+      end
+    end
+  end
+
+endmodule
