@@ -1,0 +1,18 @@
+// Clock gate
+
+module raim_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_gated
+);
+
+  // The latch inside the cell closes while clk is high
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (clk_gated)
+  );
+
+endmodule
