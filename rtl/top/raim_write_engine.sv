@@ -806,13 +806,17 @@ module raim_write_engine
     s3_source <= s2_from_wbuf ? wbuf_hi_rdata : s2_source_hi;
     s3_forward <= s2_forward;
 
-    // Hold results for the write
-    w_lo_entry <= s2_entry;
-    w_lo_p <= lo_out_p;
-    w_lo_q <= lo_out_q;
-    w_hi_entry <= s3_entry;
-    w_hi_p <= hi_out_p;
-    w_hi_q <= hi_out_q;
+    // Hold results for the write and for forwarding until the next result
+    if (s2_kind == OP_ACC || (s2_kind == OP_SOLVE && !s2_to_response)) begin
+      w_lo_entry <= s2_entry;
+      w_lo_p <= lo_out_p;
+      w_lo_q <= lo_out_q;
+    end
+    if (s3_kind == OP_ACC || (s3_kind == OP_SOLVE && !s3_to_response)) begin
+      w_hi_entry <= s3_entry;
+      w_hi_p <= hi_out_p;
+      w_hi_q <= hi_out_q;
+    end
   end
 
   // Compute the low half at stage 2 and the high half at stage 3
