@@ -224,12 +224,16 @@ The top keeps a state for each channel.
      - ``s`` is at or above the rebuild pointer
 
 A channel becomes ``erased`` when a read returns an uncorrectable beat from it, when its ``rst_ch_n`` is
-asserted, or by a map write. It becomes ``replaced`` by a map write, and ``healthy`` when the rebuild
-sequencer has rebuilt every stripe below ``STRIPES``.
+asserted alone, or by a map write. It becomes ``replaced`` by a map write, and ``healthy`` when the rebuild
+sequencer has rebuilt every stripe below ``STRIPES``. A map write to ``healthy`` takes effect at once,
+without a rebuild. A map write is accepted even when it leaves more than two channels unavailable.
 
 A read of a line on an unavailable channel is rebuilt from the other lines of its stripe, one lost line
-from P and two from P and Q, and returns ``rebuilt``. A read whose stripe has three or more unavailable
-lines returns ``error``. The lines used for a rebuild all belong to one state of the stripe: a rebuild
+from P and two from P and Q, and returns ``rebuilt``. Such a read returns ``error`` when its stripe has
+three or more unavailable lines. A read of a line on an available channel is served from that channel
+whatever the state of the others. A read that returns an uncorrectable line from its channel marks the
+channel erased and is then completed as a rebuilt read. A read that hits a pending write returns
+``ok`` with the pending data, whatever the state of its channel. The lines used for a rebuild all belong to one state of the stripe: a rebuild
 never combines data from before a stripe update with parity from after it.
 
 At most two channels may be unavailable at a time by configuration. A grade change of a healthy
@@ -273,6 +277,8 @@ Rebuild
 -------
 
 The rebuild sequencer takes every ``replaced`` channel from stripe 0 up to ``STRIPES - 1`` in address order.
+One rebuild pointer serves all replaced channels. A map write that makes a channel ``replaced`` sets the
+pointer back to 0, also in the middle of a rebuild, and the rebuild then covers every replaced channel.
 For each stripe it takes the stripe's entry, reads the stripe, rebuilds the replaced channels' lines and
 writes them with a commit, then advances the rebuild pointer. Stripes below the pointer are served
 normally, those at or above it degraded. Writes to the stripe in progress wait, and reads are served
@@ -281,7 +287,9 @@ degraded from a consistent state.
 Grade change
 ------------
 
-A write of ``CH_CTRL`` with a grade other than the current one requests a change. When the change starts,
+A write of ``CH_CTRL`` with a grade other than the one last written requests a change. A grade change
+that is waiting or in progress is kept through a fabric reset alone. A channel reset drops the channel's
+changes and puts it back to grade A. When the change starts,
 the channel is unavailable, so its reads are rebuilt. The partition stops taking new requests and
 finishes those it holds, issues PREab and SRE, switches its clock mux, loads the timing set of the new
 grade, and runs the DFI frequency handshake: it sets ``dfi_frequency`` to the new grade (0 for A, 1 for B),
@@ -293,7 +301,8 @@ Configuration registers
 -----------------------
 
 Registers are 32 bits wide. A configuration write answers ``ok``, or ``error`` for an address not in this
-table (the write then changes nothing). A configuration read returns the value in bits 31:0 of the data.
+table or a read-only register (the write then changes nothing). Bits outside the fields below are
+ignored on a write and read as 0, and address bits 39:12 are ignored. A configuration read returns the value in bits 31:0 of the data.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +322,7 @@ table (the write then changes nothing). A configuration read returns the value i
    * - 0x100 + 16c
      - ``CH_CTRL``
      - read, write
-     - bit 0 grade (0 A, 1 B); read adds bit 4 change pending or in progress
+     - bit 0 grade last written (0 A, 1 B); read adds bit 4, set while a change is waiting or in progress
    * - 0x101 + 16c
      - ``CH_MAP``
      - read, write
@@ -517,7 +526,7 @@ Credits
   The top may send a request only while it holds a request credit. It starts with 8 credits for each
   partition after either reset and gets one back with each ``ch_req_credit`` pulse. Room for the two
   halves of a write comes with the request's credit. The partition may send a read line only while it
-  holds a line credit. It starts with 4 after either reset and gets one back with each ``ch_rd_credit``
+  holds a line credit. It starts with 2 after either reset and gets one back with each ``ch_rd_credit``
   pulse. A partition returns no credit while either of its domains is in reset.
 
 Order in a partition
@@ -635,8 +644,9 @@ Data
 
 SEC-DED
   Check bit ``j`` is the XOR of the data bits ``d`` whose column ``H[d]`` has bit ``j`` set. The 32 data
-  columns are the 32 smallest 8-bit values with exactly three bits set, in increasing order, so data bit
-  0 has column 0x07, bit 1 0x0B, bit 2 0x0D, bit 3 0x0E, and so on. Check bit ``j`` has column ``1 << j``.
+  columns are the 32 largest 8-bit values with exactly three bits set, in decreasing order, so data bit
+  0 has column 0xE0, bit 1 0xD0, bit 2 0xC8, bit 3 0xC4, and so on down to 0x4A for bit 31. Every check
+  bit is then used. Check bit ``j`` has column ``1 << j``.
   The syndrome is the stored check bits XOR those computed from the stored data. A zero syndrome is a good
   beat. A syndrome equal to a column is corrected by inverting that bit. Any other syndrome is an
   uncorrectable beat. A line with an uncorrectable beat is returned with status 3 and marks its channel
