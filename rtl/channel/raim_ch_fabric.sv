@@ -48,6 +48,7 @@ module raim_ch_fabric
   input  logic [3:0]   read_fifo_pointer,
   input  logic [267:0] read_fifo_data,
   output logic         read_section,
+  output logic         read_previous,
   output logic         read_advance,
 
   // Configuration FIFO write side
@@ -200,7 +201,11 @@ module raim_ch_fabric
   assign line_waiting = (read_fifo_filled != read_fifo_pointer) & channel_up;
   assign line_start = ~sending_high & line_waiting & (line_credits != 3'd0);
   assign read_section = sending_high;
-  assign read_advance = sending_high;
+  assign read_previous = sending_high;
+
+  // Free the entry as the low half leaves: the memory side cannot refill it sooner than a synchronizer,
+  // a command and the read latency later, long after the high half has been read
+  assign read_advance = line_start;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -73,6 +73,7 @@ module raim_channel
   logic [3:0]   read_fifo_pointer_at_fab;
   logic [267:0] read_fifo_half;
   logic         read_section;
+  logic         read_previous;
   logic         read_advance;
   logic         config_write;
   logic [35:0]  config_entry_in;
@@ -125,7 +126,6 @@ module raim_channel
   logic [319:0] write_beats;
   logic         read_beats_valid;
   logic [319:0] read_beats;
-  logic         read_half_valid;
   logic [255:0] read_half_data;
   logic [1:0]   read_half_status;
 
@@ -212,6 +212,7 @@ module raim_channel
     .read_fifo_pointer    (read_fifo_pointer_at_fab),
     .read_fifo_data       (read_fifo_half),
     .read_section         (read_section),
+    .read_previous        (read_previous),
     .read_advance         (read_advance),
     .config_write         (config_write),
     .config_entry         (config_entry_in),
@@ -246,6 +247,7 @@ module raim_channel
     .reset_read_n            (memory_reset_n),
     .clear_read              (request_clear),
     .read_section            (1'b0),
+    .read_previous           (1'b0),
     .read_advance            (request_pop),
     .read_data               (request_entry_out),
     .read_pointer            (request_taken),
@@ -274,6 +276,7 @@ module raim_channel
     .reset_read_n            (memory_reset_n),
     .clear_read              (write_data_clear),
     .read_section            (write_read_section),
+    .read_previous           (1'b0),
     .read_advance            (write_read_advance),
     .read_data               (write_fifo_half),
     .read_pointer            (write_fifo_taken),
@@ -302,6 +305,7 @@ module raim_channel
     .reset_read_n            (fab_reset_n),
     .clear_read              (fifo_clear),
     .read_section            (read_section),
+    .read_previous           (read_previous),
     .read_advance            (read_advance),
     .read_data               (read_fifo_half),
     .read_pointer            (read_fifo_pointer_at_fab),
@@ -330,6 +334,7 @@ module raim_channel
     .reset_read_n            (memory_reset_n),
     .clear_read              (config_clear),
     .read_section            (1'b0),
+    .read_previous           (1'b0),
     .read_advance            (config_pop),
     .read_data               (config_entry_out),
     .read_pointer            (config_taken_at_memory),
@@ -426,11 +431,7 @@ module raim_channel
 
   // Read data, checked and assembled into lines
   raim_secded_dec u_secded_dec (
-    .clk         (clk_ch),
-    .reset_n     (memory_reset_n),
-    .beats_valid (read_beats_valid),
     .beats       (read_beats),
-    .half_valid  (read_half_valid),
     .half_data   (read_half_data),
     .half_status (read_half_status)
   );
@@ -441,7 +442,7 @@ module raim_channel
     .drop        (read_drop),
     .read_issue  (command_valid & (command_kind == COMMAND_READ)),
     .read_id     (command_id),
-    .half_valid  (read_half_valid),
+    .half_valid  (read_beats_valid),
     .half_data   (read_half_data),
     .half_status (read_half_status),
     .line_write  (line_write),

@@ -68,18 +68,31 @@ package raim_channel_pkg;
     return (value == 10'd0) ? 10'd0 : value - 10'd1;
   endfunction
 
-  // Derive the timer loads from four timing words
+  // Row cycle of a read and of a write, each at least tRAS plus tRP
+  typedef struct packed {
+    logic [9:0] read_cycle;
+    logic [9:0] write_cycle;
+  } row_cycles_t;
+
+  function automatic row_cycles_t derive_row_cycles(input logic [31:0] word0, input logic [31:0] word2);
+    row_cycles_t cycles;
+    logic [9:0] floor_cycle;
+    floor_cycle = {3'd0, word0[18:12]} + {4'd0, word0[11:6]};
+    cycles.read_cycle = ({3'd0, word0[25:19]} > floor_cycle) ? {3'd0, word0[25:19]} : floor_cycle;
+    cycles.write_cycle = ({3'd0, word2[6:0]} > floor_cycle) ? {3'd0, word2[6:0]} : floor_cycle;
+    return cycles;
+  endfunction
+
+  // Derive the timer loads from four timing words and their row cycles
   function automatic timing_t derive_timing(
     input logic [31:0] word0,
     input logic [31:0] word1,
     input logic [31:0] word2,
-    input logic [31:0] word3
+    input logic [31:0] word3,
+    input row_cycles_t cycles
   );
     timing_t timing;
     logic [9:0] rcd;
-    logic [9:0] row_cycle_floor;
-    logic [9:0] read_cycle;
-    logic [9:0] write_cycle;
     logic [9:0] read_gap;
     logic [9:0] write_gap;
     logic [9:0] ccd;
@@ -88,13 +101,10 @@ package raim_channel_pkg;
     logic [9:0] read_tap;
 
     rcd = {4'd0, word0[5:0]};
-    row_cycle_floor = {3'd0, word0[18:12]} + {4'd0, word0[11:6]};
-    read_cycle = ({3'd0, word0[25:19]} > row_cycle_floor) ? {3'd0, word0[25:19]} : row_cycle_floor;
-    write_cycle = ({3'd0, word2[6:0]} > row_cycle_floor) ? {3'd0, word2[6:0]} : row_cycle_floor;
 
     // Count bank gaps from the column command, which comes at least tRCD after ACT
-    read_gap = (read_cycle > rcd) ? less_one(read_cycle - rcd) : 10'd0;
-    write_gap = (write_cycle > rcd) ? less_one(write_cycle - rcd) : 10'd0;
+    read_gap = (cycles.read_cycle > rcd) ? less_one(cycles.read_cycle - rcd) : 10'd0;
+    write_gap = (cycles.write_cycle > rcd) ? less_one(cycles.write_cycle - rcd) : 10'd0;
 
     // Keep two cycles between column commands, since each burst takes two DFI cycles
     ccd = (word1[13:10] < 4'd2) ? 10'd2 : {6'd0, word1[13:10]};
@@ -116,13 +126,16 @@ package raim_channel_pkg;
     timing.precharge = 6'(less_one({4'd0, word0[11:6]}));
     timing.refresh_cycle = less_one(word3[23:14]);
     timing.self_refresh_exit = less_one(word2[28:19]);
-    timing.refresh_interval = (word3[13:0] == 14'd0) ? 14'd0 : word3[13:0] - 14'd1;
+
+    // Make refresh due tWRC before the interval ends, so that open banks can close in time
+    timing.refresh_interval = (word3[13:0] > {7'd0, word2[6:0]}) ? word3[13:0] - {7'd0, word2[6:0]} - 14'd1 : 14'd0;
     timing.write_tap = 6'(write_tap);
     timing.read_tap = 6'(read_tap);
     return timing;
   endfunction
 
-  localparam timing_t TIMING_A_DEFAULT = derive_timing(TIMING_A_WORD0, TIMING_A_WORD1, TIMING_A_WORD2, TIMING_A_WORD3);
+  localparam timing_t TIMING_A_DEFAULT = derive_timing(TIMING_A_WORD0, TIMING_A_WORD1, TIMING_A_WORD2, TIMING_A_WORD3,
+                                                       derive_row_cycles(TIMING_A_WORD0, TIMING_A_WORD2));
 
   // Gray code of a pointer
   function automatic logic [3:0] to_gray(input logic [3:0] value);

@@ -88,6 +88,9 @@ module raim_dram_seq
   logic [31:0] timing_a [4];
   logic [31:0] timing_b [4];
   timing_t     active;
+  logic [31:0] load_words [4];
+  row_cycles_t load_cycles;
+  timing_t     load_timing;
   logic        requested_grade;
   logic        target_grade;
   logic        change_wanted;
@@ -102,11 +105,18 @@ module raim_dram_seq
   logic [WINDOW-1:0] bank_order [WINDOW];
   logic [WINDOW-1:0] write_order [WINDOW];
   logic [WINDOW-1:0] older [WINDOW];
+  logic [WINDOW-1:0] activate_blocked;
+  logic [WINDOW-1:0] column_blocked;
 
   // Banks and shared timers
   logic [BANKS-1:0]  bank_open;
   logic [6:0]        bank_timer [BANKS];
-  logic [BANKS-1:0]  bank_ready;
+  logic [BANKS-1:0]  bank_ready_soon;
+  logic              all_banks_idle_soon;
+  logic              banks_idle;
+  logic [WINDOW-1:0] entry_bank_soon;
+  logic [WINDOW-1:0] entry_bank_free;
+  logic              last_activate;
   logic [3:0]        activate_timer;
   logic [5:0]        window_timer [4];
   logic [1:0]        window_index;
@@ -124,7 +134,6 @@ module raim_dram_seq
   // Decision signals
   logic              run_or_drain;
   logic              quiet;
-  logic              all_banks_idle;
   logic              window_empty;
   logic              write_pipe_empty;
   logic              drained;
@@ -194,14 +203,23 @@ module raim_dram_seq
   assign window_empty = ~|entry_valid;
   assign write_pipe_empty = (write_fifo_taken == write_reserved) & ~write_data_busy;
 
+  // Banks that will be ready next cycle unless the command just issued opens them
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ready[bank] = ~bank_open[bank] & (bank_timer[bank] == 7'd0);
+      bank_ready_soon[bank] = ~bank_open[bank] & (bank_timer[bank] <= 7'd1);
     end
   end
 
-  assign all_banks_idle = &bank_ready;
-  assign drained = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty & ~refresh_due & ~quiet & all_banks_idle;
+  // Correct the registered flags by the ACT in the command register
+  assign last_activate = command_valid & (command_kind == COMMAND_ACTIVATE);
+  assign banks_idle = all_banks_idle_soon & ~last_activate;
+
+  always_comb begin
+    for (int slot = 0; slot < WINDOW; slot++) begin
+      entry_bank_free[slot] = entry_bank_soon[slot] & ~(last_activate & (command_address[4:0] == entry_address[slot][4:0]));
+    end
+  end
+  assign drained = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty & ~refresh_due & ~quiet & banks_idle;
   assign flushed = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty;
 
   // Take requests into free window slots
@@ -230,12 +248,10 @@ module raim_dram_seq
   // Candidates for ACT and for RDA or WRA
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
-      activate_candidate[slot] = entry_valid[slot] & ~entry_open[slot] & ~flush_discard[slot]
-                                 & bank_ready[entry_address[slot][4:0]]
-                                 & ~|(bank_order[slot] & entry_valid)
-                                 & ~|(write_order[slot] & entry_valid & ~entry_open);
+      activate_candidate[slot] = entry_valid[slot] & ~entry_open[slot] & ~flush_discard[slot] & entry_bank_free[slot]
+                                 & ~activate_blocked[slot];
       column_candidate[slot] = entry_valid[slot] & entry_open[slot] & (entry_wait[slot] == 6'd0)
-                               & (entry_write[slot] ? (write_allowed & ~|(write_order[slot] & entry_valid)) : read_allowed);
+                               & (entry_write[slot] ? (write_allowed & ~column_blocked[slot]) : read_allowed);
     end
   end
 
@@ -251,7 +267,7 @@ module raim_dram_seq
   always_comb begin
     special_valid = 1'b0;
     special_kind = COMMAND_REFRESH;
-    if (run_or_drain & refresh_due & all_banks_idle & ~quiet) begin
+    if (run_or_drain & refresh_due & banks_idle & ~quiet) begin
       special_valid = 1'b1;
       special_kind = COMMAND_REFRESH;
     end else if ((mode == MODE_DRAIN) & drained) begin
@@ -337,6 +353,41 @@ module raim_dram_seq
     end
   end
 
+  // Order flags a cycle old, which errs only towards waiting, because older entries only leave or open
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      activate_blocked <= '0;
+      column_blocked <= '0;
+    end else begin
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (request_pop & insert_slot[slot]) begin
+          activate_blocked[slot] <= |insert_bank_order | |(insert_write_order & ~entry_open);
+          column_blocked[slot] <= |insert_write_order;
+        end else begin
+          activate_blocked[slot] <= |(bank_order[slot] & entry_valid) | |(write_order[slot] & entry_valid & ~entry_open);
+          column_blocked[slot] <= |(write_order[slot] & entry_valid);
+        end
+      end
+    end
+  end
+
+  // Bank readiness for the next cycle, per entry and for all banks
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      entry_bank_soon <= '0;
+      all_banks_idle_soon <= 1'b0;
+    end else begin
+      all_banks_idle_soon <= &bank_ready_soon;
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (request_pop & insert_slot[slot]) begin
+          entry_bank_soon[slot] <= bank_ready_soon[insert_bank];
+        end else begin
+          entry_bank_soon[slot] <= bank_ready_soon[entry_address[slot][4:0]];
+        end
+      end
+    end
+  end
+
   // Bank states
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -403,7 +454,7 @@ module raim_dram_seq
     end
   end
 
-  // Read slots in the read FIFO and retired reads
+  // Read slots in the read FIFO and read credits
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_reserved <= 4'd0;
@@ -427,7 +478,8 @@ module raim_dram_seq
           read_freed_seen <= read_freed_seen + 4'd1;
         end
       end
-      if (issue_read) begin
+      // Free a read's request credit as it moves into the window; a write keeps its credit until its data leaves
+      if (request_pop & ~insert_write) begin
         read_retired <= read_retired + 4'd1;
         read_retired_gray <= to_gray(read_retired + 4'd1);
       end
@@ -482,6 +534,10 @@ module raim_dram_seq
       target_grade <= 1'b0;
       change_active <= 1'b0;
       active <= TIMING_A_DEFAULT;
+      load_words[0] <= TIMING_A_WORD0;
+      load_words[1] <= TIMING_A_WORD1;
+      load_words[2] <= TIMING_A_WORD2;
+      load_words[3] <= TIMING_A_WORD3;
       quiet_timer <= 10'd0;
       refresh_timer <= 14'd0;
       refresh_due <= 1'b0;
@@ -490,16 +546,16 @@ module raim_dram_seq
         quiet_timer <= quiet_timer - 10'd1;
       end
 
-      // Count the refresh interval while commands run
+      // Count the refresh interval from the last REFab
       if (run_or_drain) begin
         if (refresh_timer == 14'd0) begin
-          refresh_timer <= active.refresh_interval;
           refresh_due <= 1'b1;
         end else begin
           refresh_timer <= refresh_timer - 14'd1;
         end
       end
       if (issue_special & (special_kind == COMMAND_REFRESH)) begin
+        refresh_timer <= active.refresh_interval;
         refresh_due <= 1'b0;
         quiet_timer <= active.refresh_cycle;
       end
@@ -541,6 +597,9 @@ module raim_dram_seq
         MODE_ENTRY_WAIT: begin
           if (!quiet) begin
             select_b <= target_grade;
+            for (int word = 0; word < 4; word++) begin
+              load_words[word] <= target_grade ? timing_b[word] : timing_a[word];
+            end
             quiet_timer <= SWITCH_SETTLE;
             mode <= MODE_SWITCH_WAIT;
           end
@@ -551,11 +610,7 @@ module raim_dram_seq
           end
         end
         MODE_LOAD: begin
-          if (target_grade) begin
-            active <= derive_timing(timing_b[0], timing_b[1], timing_b[2], timing_b[3]);
-          end else begin
-            active <= derive_timing(timing_a[0], timing_a[1], timing_a[2], timing_a[3]);
-          end
+          active <= load_timing;
           grade <= target_grade;
           frequency <= target_grade;
           init_start <= 1'b1;
@@ -589,6 +644,12 @@ module raim_dram_seq
         end
       endcase
     end
+  end
+
+  // Derive the new timing in two stages while the clock switch settles
+  always_ff @(posedge clk) begin
+    load_cycles <= derive_row_cycles(load_words[0], load_words[2]);
+    load_timing <= derive_timing(load_words[0], load_words[1], load_words[2], load_words[3], load_cycles);
   end
 
   // Command register

@@ -27,6 +27,7 @@ module raim_xfifo
   input  logic                              reset_read_n,
   input  logic                              clear_read,
   input  logic                              read_section,
+  input  logic                              read_previous,
   input  logic                              read_advance,
   output logic [SECTION_WIDTH-1:0]          read_data,
   output logic [3:0]                        read_pointer,
@@ -42,8 +43,11 @@ module raim_xfifo
   logic [3:0] publish_target_next;
   logic       holding_next;
   logic       holding_kept;
+  logic       visible_step;
   logic [3:0] visible_gray_at_read;
   logic [3:0] read_gray;
+  logic [2:0] previous_address;
+  logic [2:0] read_address;
   logic [3:0] read_gray_at_write;
 
   // Store each entry section on its own gated clock
@@ -68,7 +72,7 @@ module raim_xfifo
       assign stored[entry] = word;
     end
 
-    assign section_data[section] = stored[read_pointer[2:0]];
+    assign section_data[section] = stored[read_address];
   end
 
   // Hold entries from the first held one until a publish
@@ -86,6 +90,11 @@ module raim_xfifo
       end
     end
   end
+
+  // Step while behind the target, or when the target moves this cycle
+  assign visible_step = (visible_pointer != publish_target)
+                        | (publish & (write_pointer != publish_target))
+                        | (write_advance & ~write_hold & ~holding_kept);
 
   // Move the visible pointer one step a cycle, so that its Gray code changes one bit at a time
   always_ff @(posedge clk_write or negedge reset_write_n) begin
@@ -107,7 +116,7 @@ module raim_xfifo
       end
       publish_target <= publish_target_next;
       holding <= holding_next;
-      if (visible_pointer != publish_target) begin
+      if (visible_step) begin
         visible_pointer <= visible_pointer + 4'd1;
         visible_gray <= to_gray(visible_pointer + 4'd1);
       end
@@ -124,19 +133,24 @@ module raim_xfifo
 
   assign read_side_write_pointer = from_gray(visible_gray_at_read);
 
-  // Read pointer
+  // Read pointer, and the entry before it for a reader that frees an entry before its last section
   always_ff @(posedge clk_read or negedge reset_read_n) begin
     if (!reset_read_n) begin
       read_pointer <= 4'd0;
       read_gray <= 4'd0;
+      previous_address <= 3'd7;
     end else if (clear_read) begin
       read_pointer <= 4'd0;
       read_gray <= 4'd0;
+      previous_address <= 3'd7;
     end else if (read_advance) begin
       read_pointer <= read_pointer + 4'd1;
       read_gray <= to_gray(read_pointer + 4'd1);
+      previous_address <= read_pointer[2:0];
     end
   end
+
+  assign read_address = read_previous ? previous_address : read_pointer[2:0];
 
   // Read pointer into the write clock
   raim_sync #(.WIDTH(4), .STAGES(WRITE_SYNC_STAGES)) u_read_pointer_sync (
