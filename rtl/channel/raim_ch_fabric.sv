@@ -65,6 +65,8 @@ module raim_ch_fabric
   input  logic         memory_change_active
 );
 
+  localparam logic [2:0] LINE_CREDITS = 3'd2;
+
   logic         request_valid_q;
   logic         request_write_q;
   logic [28:0]  request_address_q;
@@ -209,10 +211,10 @@ module raim_ch_fabric
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      line_credits <= 3'd4;
+      line_credits <= LINE_CREDITS;
       sending_high <= 1'b0;
     end else if (!channel_up) begin
-      line_credits <= 3'd4;
+      line_credits <= LINE_CREDITS;
       sending_high <= 1'b0;
     end else begin
       sending_high <= line_start;
