@@ -60,6 +60,8 @@
       "rtl/top/raim_stripe_map.sv",
       "rtl/top/raim_gf_lane.sv",
       "rtl/top/raim_gf_array.sv",
+      "rtl/top/raim_reset_ctrl.sv",
+      "rtl/top/raim_read_track.sv",
       "rtl/top/raim_write_engine.sv",
       "rtl/top/raim_rebuild_seq.sv",
       "rtl/top/raim_channel_bus.sv",

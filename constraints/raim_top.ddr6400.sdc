@@ -1,0 +1,11 @@
+# Top level in DDR5-6400
+
+# Hold the test controls off, so that the root mux passes clk_fab
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Common constraints, with the PHY on grade A
+set fabric_root clk_fab
+set memory_root clk_mem_a
+set phy_selection {clk_phy_a clk_mem_a}
+source [file join [file dirname [info script]] raim_top.common.sdc]

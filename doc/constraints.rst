@@ -1,0 +1,288 @@
+Timing constraints
+==================
+
+lenok-raim is timed at two levels, the top ``raim_top`` and the channel partition ``raim_channel``, in three
+modes that share one layout and one clock tree. Each level has one SDC file for each mode, which sets the mode's
+case analysis and then reads the level's common file. Times are in ps and loads in fF, the units of the ASAP7
+libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DDR5-6400 (main)
+     - DDR5-4800
+     - Scan shift
+     - Common file
+   * - top
+     - ``raim_top.ddr6400.sdc``
+     - ``raim_top.ddr4800.sdc``
+     - ``raim_top.scan_shift.sdc``
+     - ``raim_top.common.sdc``
+   * - partition
+     - ``raim_channel.ddr6400.sdc``
+     - ``raim_channel.ddr4800.sdc``
+     - ``raim_channel.scan_shift.sdc``
+     - ``raim_channel.common.sdc``
+
+The files name ports and the pins of kit cells only, never the pins of a module, because sign-off reads the
+layout flat. They source the sign-off helper for port budgets, so a synthesis or layout session must be allowed
+to read its folder.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_fab``
+     - port ``clk_fab``
+     - 888.9
+     - 26.67
+     - 8
+   * - ``clk_mem_a``
+     - port ``clk_mem_a``
+     - 1250
+     - 37.5
+     - 8
+   * - ``clk_mem_b``
+     - port ``clk_mem_b``
+     - 1666.67
+     - 50
+     - 8
+   * - ``clk_scan``
+     - port ``clk_scan``
+     - 10000
+     - 300
+     - 8
+   * - ``clk_ch_a``, ``clk_ch_b``, ``clk_ch_scan``
+     - partition, ``u_clk_mux/u_out/Y``
+     - as the source
+     - as the source
+     - 8
+   * - ``clk_phy_a``, ``clk_phy_b``
+     - top, virtual
+     - as ``clk_mem_a``, ``clk_mem_b``
+     - as the source
+     - 8
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps in every mode. It stands for jitter and for what
+the tree cannot balance, so the budgets below do not count it again.
+
+The channel clock is created on the output cell of the partition's glitch-free mux as a combinational generated
+clock of the selected source. A combinational clock follows only the gate path from the source, so its latency
+never runs through the enable registers of the mux. The generated clocks are created only once the flow has set
+``clock_tree_built``, because two generated clocks on one pin stop the tree builder. Until then the source clock
+itself passes the mux and reaches the memory side, and the crossings and budgets name it instead.
+
+Each mode creates only the generated clock of its own source. A generated clock whose master is stopped by case
+analysis would still be propagated from the mux output with no latency, and would time every memory-side register
+a second time at the wrong period. Where a session creates more than one of them, as a timing view that covers
+both grades must, they are declared physically exclusive, because the mux passes one of them at a time.
+
+The channel clocks carry a minimum pulse width of 600 ps, high and low. The high phase of ``clk_mem_a`` is 625 ps,
+so the trunk, the mux and the tree may together distort its duty cycle by 25 ps at most, against the 15 ps that the
+plan budgets. The pulse-width check then covers every corner.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Partition clock mux
+     - Top ``clk_fab`` root
+   * - ``ddr6400``
+     - 0
+     - 0
+     - ``clk_mem_a``, the other gates held off
+     - ``clk_fab``
+   * - ``ddr4800``
+     - 0
+     - 0
+     - ``clk_mem_b``, the other gates held off
+     - ``clk_fab``
+   * - ``scan_shift``
+     - 1
+     - 1
+     - ``clk_scan``, the memory clock gates held off
+     - ``clk_scan``
+
+The partition's mux is selected by holding the enable pins (``ENA``) of the two clock gates that are not used at 0:
+``u_clk_mux/u_gate_a/u_icg``, ``u_clk_mux/u_gate_b/u_icg`` and ``u_clk_mux/u_gate_scan/u_icg``. The gate in use
+keeps its enable free, because a clock gate whose enable is held at 1 passes no rising edge in the timer, and its
+registers would go untimed. At the top, ``test_mode`` alone selects the root mux ``u_fab_clk_mux``, an AND-OR cell
+with ``test_mode`` and its complement on the two select inputs.
+
+In scan shift the partition still times its fabric side on ``clk_fab`` at 888.9 ps, although the top feeds the
+partition's ``clk_fab`` pin from ``clk_scan`` then. The faster clock is the harder case for every path, and the
+fabric side keeps the same budgets as in the functional modes.
+
+Margins
+-------
+
+Both levels derate every cell and net delay by 5%, early and late, on clock and data paths. The top derates the
+ten SRAMs (``fakeram7_64x256``) by a further 10% on their cell delays, because their view is typical only. Paths
+that touch them are estimates until a characterized view exists.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF.
+
+Port budgets
+------------
+
+A port's delay counts from the mean clock arrival at the registers behind it, not from the clock port. The SDC
+takes the reference from the sign-off helper (``at_mean_arrival``), which names the register nearest the mean
+once the tree is built and the bare clock before. The minimum delays are 0, so that each level holds its own side
+of the boundary for hold, and the top's timing with the partition's view covers the boundary whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Against
+     - Input
+     - Output
+   * - top
+     - ``fab_*``
+     - ``clk_fab``, in scan shift ``clk_scan``
+     - 355
+     - 400
+   * - top
+     - ``dfi_*``
+     - ``clk_phy_a`` or ``clk_phy_b``, in scan shift ``clk_scan``
+     - 500
+     - 560
+   * - partition
+     - ``dfi_*``
+     - the channel clock
+     - 500
+     - 560
+   * - partition
+     - ``ch_*``
+     - ``clk_fab``
+     - 470
+     - 420
+   * - both
+     - ``scan_in*``, ``scan_out*``
+     - the clock that shifts the chain
+     - 30% of its period
+     - 30% of its period
+
+The fabric and DFI budgets are the specification's. The DFI budgets hold in both grades, because the PHY's windows
+are absolute.
+
+Partition interface
+~~~~~~~~~~~~~~~~~~~
+
+Every ``ch_*`` signal is registered in the partition and in the top's channel-bus stage in the corridor straight
+above it, so one ``clk_fab`` cycle of 888.9 ps carries the whole hop. Setup uncertainty takes 26.7 ps, which
+leaves 862.2 ps to share between the two levels. The shares below are estimates at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the cycle
+     - Input (top to partition)
+     - Output (partition to top)
+   * - skew between the two levels' registers, the block-wide ``clk_fab`` limit
+     - 100
+     - 100
+   * - top register's clock-to-output (input) or setup (output)
+     - 80
+     - 30
+   * - top wire and one repeater between the register and the pin
+     - 70
+     - 70
+   * - outside the partition
+     - 250
+     - 200
+   * - partition register's clock-to-output and wire to the port buffer
+     -
+     - 140
+   * - partition port buffer and its wire
+     - 95
+     - 35
+   * - partition register's setup
+     - 30
+     -
+   * - port register's offset from the partition's mean arrival
+     - 44
+     - 44
+   * - inside the partition
+     - 169
+     - 219
+   * - left over, of 862.2
+     - 443
+     - 443
+   * - budget, the outside part and half of what is left
+     - 470
+     - 420
+
+Half of the spare time goes to each level, so that neither is closed at the other's expense. The port register's
+offset is the 5% of the period within which sign-off holds port registers to the mean arrival.
+
+Top DFI ports
+~~~~~~~~~~~~~
+
+At the top the DFI registers lie inside the partitions, which the top's timer sees only through their Liberty
+views. The DFI delays therefore count against the virtual clocks ``clk_phy_a`` and ``clk_phy_b``, whose source
+latency stands for the mean arrival at the partitions' DFI registers: the top's arrival at a partition's memory
+clock pin plus the mean arrival inside the partition that the partition's own run reports. Until both runs measure
+it, the latency is an estimate of 600 ps, as 300 ps of top trunk and 300 ps through the mux and the partition's
+tree, within the 700 ps insertion target. The flat-timing script holds the latency to the flat layout's mean
+arrival and times the DFI budgets flat.
+
+Scan ports
+~~~~~~~~~~
+
+The partition's chains 0 and 1 run on its memory side and chains 2 and 3 on its fabric side, as the flow stitches
+them, and each scan port is timed against the clock that runs its chain in the mode. At the top, chains 0 to 3 are
+the top's own, and chains ``4 + 4c`` to ``7 + 4c`` lead to partition ``c`` in the same order. The tester is given
+30% of the period on each side, 3 ns in scan shift.
+
+Exceptions
+----------
+
+Every exception in the files has its reason in a comment right above it. None is a blanket false path or an
+asynchronous clock group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - case analysis on ``test_mode``, ``scan_en`` and the mux's gate enables
+     - each mode file
+     - selects the mode
+   * - ``set_max_delay -ignore_clock_latency`` between ``clk_fab`` and the channel clock, both ways, at the
+       shorter period
+     - partition
+     - bounds the crossing FIFOs' Gray pointers, words and flags, so that a pointer's bits arrive within a cycle of
+       either side and a word settles before its pointer is seen
+   * - ``set_max_delay -ignore_clock_latency`` between each two of ``clk_mem_a``, ``clk_mem_b`` and ``clk_scan``,
+       at the shorter period
+     - partition
+     - bounds the clock mux's handshake, so that each source's enable reaches the other sources' synchronizers
+       within a cycle of the faster clock
+   * - ``set_false_path -hold`` on the same pairs
+     - partition
+     - each crossing ends in a synchronizer, or in a word that a synchronized pointer guards
+   * - ``set_max_delay`` of 888.9 from ``rst_fab_n`` and ``rst_ch_n``, with ``set_false_path -hold``
+     - both
+     - an assertion reaches every clear within a cycle of the fastest clock, and the release passes a synchronizer
+   * - ``set_min_pulse_width`` of 600 on the channel clocks
+     - partition
+     - duty-cycle distortion against the 625 ps high phase of ``clk_mem_a``
+   * - ``set_clock_groups -physically_exclusive`` on the channel clocks
+     - partition, only where several are created
+     - the mux passes one source at a time

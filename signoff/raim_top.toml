@@ -1,0 +1,79 @@
+# raim_top: sign-off of the top level, with eight raim_channel partitions and ten SRAMs
+include = "signoff/raim_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/raim_top/synth.v"
+def = "build/raim_top/final.def"
+gds = "build/raim_top/final.gds"
+
+# Modes, the main one first
+[[mode]]
+name = "ddr6400"
+sdc = ["constraints/raim_top.ddr6400.sdc"]
+
+[[mode]]
+name = "ddr4800"
+sdc = ["constraints/raim_top.ddr4800.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/raim_top.scan_shift.sdc"]
+
+# In shift every register runs on clk_scan, and the functional ports keep their budgets against it
+[[timing.port]]
+name = ["fab_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dfi_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.560]
+
+# Scan ports take 30% of the period of the clock that shifts their chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# SRAM, with typical timing only
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Channel partition, hardened at its own level
+[[macro]]
+name = "raim_channel"
+lef = "build/raim_channel/raim_channel.lef"
+gds = "build/raim_channel/final.gds"
+lib = { slow = "build/raim_channel/raim_channel_slow.lib", typical = "build/raim_channel/raim_channel_typical.lib", fast = "build/raim_channel/raim_channel_fast.lib" }
+model = [
+  "rtl/channel/raim_channel_pkg.sv",
+  "rtl/common/raim_sync.sv",
+  "rtl/common/raim_clk_gate.sv",
+  "rtl/common/raim_clk_mux.sv",
+  "rtl/channel/raim_xfifo.sv",
+  "rtl/channel/raim_ch_fabric.sv",
+  "rtl/channel/raim_dram_seq.sv",
+  "rtl/channel/raim_ch_write_data.sv",
+  "rtl/channel/raim_secded_enc.sv",
+  "rtl/channel/raim_dfi.sv",
+  "rtl/channel/raim_secded_dec.sv",
+  "rtl/channel/raim_ch_read_return.sv",
+  "rtl/channel/raim_channel.sv",
+]
+
+# Scan is stitched into the layout, behind ports that the RTL declares
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and functional use holds scan_en and test_mode low"
+
+[power]
+workload = "test=workload"
