@@ -22,7 +22,7 @@ What it models
      - stripe ``A / 6``, index ``A mod 6``, rotation by XOR of the 3-bit groups, P, Q and data channels,
        range check against ``STRIPES``
    * - SEC-DED (40,32)
-     - encoder and decoder with the 32 smallest 8-bit columns of weight three, line split into 16 beats
+     - encoder and decoder with the 32 largest 8-bit columns of weight three, line split into 16 beats
    * - channel states
      - healthy, erased and replaced, the rebuild pointer, and the unavailability rules for reads and writes
    * - reads
@@ -139,7 +139,7 @@ loads with ``$readmemh``.
 Decisions where the specification is silent
 -------------------------------------------
 
-The model settles these points. Each must be read as a proposal until the specification states it.
+The model settles these points. The interface specification now states points 2 to 4, 8 to 11, 13 and 14.
 
 1. DRAM starts as all-zero beats, which is a valid codeword, so a line never written reads as zero with
    status ``ok`` and every stripe starts with consistent P and Q. The testbench's DRAM model must start the
@@ -148,8 +148,8 @@ The model settles these points. Each must be read as a proposal until the specif
 3. A line that a read uses and that shows an uncorrectable beat erases its channel, and the read then goes
    on as a degraded read with status ``rebuilt``. It returns ``error`` only when the stripe then has three
    unknown lines.
-4. A read of a line whose own channel is available still returns ``error`` when its stripe has three or
-   more unavailable lines, as the section Channel states words it.
+4. A read of a line whose own channel is available is served from that channel, whatever the state of the
+   other channels.
 5. A degraded read with one lost data line reads the other data lines and P, or Q when P is lost. With two
    lost data lines it reads P and Q as well. The rebuild sequencer and a write that must rebuild its old
    data read every available line. This decides which injected faults are seen.
@@ -166,7 +166,7 @@ The model settles these points. Each must be read as a proposal until the specif
     opposite writes make two changes in order. Bit 0 reads back the grade last written, and bit 4 is 1
     until its change has finished. A channel runs one change at a time. Changes of erased and replaced
     channels may run at the same time.
-11. A write to ``REBUILD`` answers ``ok`` and changes nothing, because the address is in the table.
+11. A write to ``REBUILD`` answers ``error`` and changes nothing, because the register is read-only.
 12. Register bits outside the defined fields are dropped on a write and read as 0. Address bits 39:12 of a
     configuration request are ignored. Channel offsets 0x2, 0x3 and 0xC to 0xF are undefined.
 13. A fabric reset keeps the grade changes that are waiting or in progress. A channel reset drops those of

@@ -206,7 +206,8 @@ def solve_stripe(lines, coefficients):
 # SEC-DED (40,32)
 
 def secded_columns():
-    return [value for value in range(256) if bin(value).count("1") == 3][:32]
+    weight_three = [value for value in range(256) if bin(value).count("1") == 3]
+    return sorted(weight_three, reverse=True)[:32]
 
 
 SECDED_COLUMNS = secded_columns()
@@ -498,8 +499,6 @@ class RaimModel:
 
         unavailable = self.unavailable_for_read(stripe)
         channels = stripe_channels(stripe)
-        if sum(1 for c in channels if c in unavailable) >= 3:
-            return ERROR, 0
 
         # Read the line itself while its channel is available
         if channels[index] not in unavailable:
@@ -693,7 +692,7 @@ class RaimModel:
             self._check_rebuild_done()
             return OK, 0
         if register == REG_REBUILD:
-            return OK, 0
+            return ERROR, 0
         channel, offset = self._decode_channel_register(register)
         if channel is None:
             return ERROR, 0
@@ -880,13 +879,15 @@ class SelfTest:
 
     def test_secded(self):
         # Derive the columns again here and check the model's tables against them
-        smallest = sorted(v for v in range(256) if bin(v).count("1") == 3)[:32]
-        self.check("first columns", smallest[:4] == [0x07, 0x0B, 0x0D, 0x0E])
-        self.check("columns are the 32 smallest with three bits", SECDED_COLUMNS == smallest)
+        largest = sorted((v for v in range(256) if bin(v).count("1") == 3), reverse=True)[:32]
+        self.check("first columns", largest[:4] == [0xE0, 0xD0, 0xC8, 0xC4])
+        self.check("last column", largest[31] == 0x4A)
+        self.check("columns are the 32 largest with three bits", SECDED_COLUMNS == largest)
+        self.check("every check bit used", all(any(c >> j & 1 for c in largest) for j in range(8)))
 
         def reference_check(data):
             check = 0
-            for bit, column in enumerate(smallest):
+            for bit, column in enumerate(largest):
                 if data >> bit & 1:
                     check ^= column
             return check
