@@ -2,10 +2,14 @@
 include = "signoff/raim_channel.limits.toml"
 design = "designs/raim_channel.json"
 
+# The flow's build folder; a trial run names another with -D build=FOLDER
+[vars]
+build = "build/raim_channel"
+
 [files]
-synth = "build/raim_channel/synth.v"
-def = "build/raim_channel/final.def"
-gds = "build/raim_channel/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -49,3 +53,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional use holds scan_en and test_mode low"
+
+# Crossings between clk_fab, the channel clock and the mux's sources
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xfifo_req.visible_gray", "u_xfifo_wr.visible_gray", "u_xfifo_rd.visible_gray", "u_xfifo_cfg.visible_gray",
+        "u_xfifo_wr.read_gray", "u_xfifo_rd.read_gray", "u_xfifo_cfg.read_gray", "u_dram_seq.read_retired_gray"]
+reason = "FIFO pointers and the retired-read count cross in Gray code, one bit a cycle, into synchronizers of two or three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dram_seq.init_done", "u_dram_seq.link", "u_dram_seq.grade", "u_dram_seq.change_active"]
+to = ["u_fabric.u_state_sync.first_stage"]
+reason = "the memory side's state flags reach the fabric side's status through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_reset_sync.last_stage", "rst_ch_n"]
+to = ["u_fabric_up_sync.first_stage", "u_channel_up_sync.first_stage"]
+reason = "each side learns that the other side's reset has ended through a synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.enable_a_low", "u_clk_mux.enable_b_low", "u_clk_mux.enable_scan_low", "u_dram_seq.select_b"]
+reason = "the clock mux's handshake: each source's enable and the grade select reach the other sources through synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xfifo_req.storage", "u_xfifo_wr.storage", "u_xfifo_rd.storage", "u_xfifo_cfg.storage"]
+reason = "FIFO words are read only at entries that the synchronized write pointer has passed, so they are held while read"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_ch_n"]
+to = ["u_clk_mux.enable_a", "u_clk_mux.enable_b", "u_clk_mux.enable_scan", "u_clk_mux.enable_a_low", "u_clk_mux.enable_b_low",
+      "u_clk_mux.enable_scan_low"]
+reason = "the clock mux's enables clear at once on a channel reset and load 0 until their run synchronizers release, so the raw release meets an input that already equals the reset value"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n", "rst_ch_n"]
+reason = "each reset is asserted at once and released through a synchronizer in each domain that it clears"
