@@ -134,9 +134,10 @@ module raim_ch_fabric
     .q       (read_retired_gray_sync)
   );
 
+  // Keep following the memory side through a fabric reset, so that the status is right at release
   raim_sync #(.WIDTH(4)) u_state_sync (
     .clk     (clk),
-    .reset_n (reset_n),
+    .reset_n (1'b1),
     .d       ({memory_init_done, memory_ready, memory_grade, memory_change_active}),
     .q       ({init_done_sync, ready_sync, grade_sync, change_sync})
   );

@@ -158,10 +158,11 @@ module raim_channel
     .q       (memory_reset_n)
   );
 
-  // Each side sees the other side's reset through a synchronizer and clears itself
+  // Each side sees the other side's reset through a synchronizer and clears itself. The fabric side's
+  // synchronizer has no reset, so that it still follows rst_ch_n through a fabric reset.
   raim_sync u_channel_up_sync (
     .clk     (clk_fab),
-    .reset_n (fab_reset_n),
+    .reset_n (1'b1),
     .d       (rst_ch_n),
     .q       (channel_up)
   );
