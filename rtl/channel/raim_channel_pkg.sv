@@ -70,16 +70,16 @@ package raim_channel_pkg;
 
   // Row cycle of a read and of a write, each at least tRAS plus tRP
   typedef struct packed {
-    logic [9:0] read_cycle;
-    logic [9:0] write_cycle;
+    logic [7:0] read_cycle;
+    logic [7:0] write_cycle;
   } row_cycles_t;
 
   function automatic row_cycles_t derive_row_cycles(input logic [31:0] word0, input logic [31:0] word2);
     row_cycles_t cycles;
-    logic [9:0] floor_cycle;
-    floor_cycle = {3'd0, word0[18:12]} + {4'd0, word0[11:6]};
-    cycles.read_cycle = ({3'd0, word0[25:19]} > floor_cycle) ? {3'd0, word0[25:19]} : floor_cycle;
-    cycles.write_cycle = ({3'd0, word2[6:0]} > floor_cycle) ? {3'd0, word2[6:0]} : floor_cycle;
+    logic [7:0] floor_cycle;
+    floor_cycle = {1'b0, word0[18:12]} + {2'd0, word0[11:6]};
+    cycles.read_cycle = ({1'b0, word0[25:19]} > floor_cycle) ? {1'b0, word0[25:19]} : floor_cycle;
+    cycles.write_cycle = ({1'b0, word2[6:0]} > floor_cycle) ? {1'b0, word2[6:0]} : floor_cycle;
     return cycles;
   endfunction
 
@@ -103,8 +103,8 @@ package raim_channel_pkg;
     rcd = {4'd0, word0[5:0]};
 
     // Count bank gaps from the column command, which comes at least tRCD after ACT
-    read_gap = (cycles.read_cycle > rcd) ? less_one(cycles.read_cycle - rcd) : 10'd0;
-    write_gap = (cycles.write_cycle > rcd) ? less_one(cycles.write_cycle - rcd) : 10'd0;
+    read_gap = ({2'd0, cycles.read_cycle} > rcd) ? less_one({2'd0, cycles.read_cycle} - rcd) : 10'd0;
+    write_gap = ({2'd0, cycles.write_cycle} > rcd) ? less_one({2'd0, cycles.write_cycle} - rcd) : 10'd0;
 
     // Keep two cycles between column commands, since each burst takes two DFI cycles
     ccd = (word1[13:10] < 4'd2) ? 10'd2 : {6'd0, word1[13:10]};
