@@ -468,7 +468,7 @@ partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline.
    * - ``ch_commit``
      - 1
      - in
-     - releases every write received since the last commit
+     - releases every write whose request arrived before this cycle
    * - ``ch_rd_valid``
      - 1
      - out
@@ -484,7 +484,8 @@ partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline.
    * - ``ch_rd_status``
      - 2
      - out
-     - 0 ok, 1 corrected, 3 uncorrectable (the line's data is then not valid)
+     - 0 ok, 1 corrected, 3 uncorrectable (the line's data is then not valid), the worst of the line's
+       16 beats, on both halves
    * - ``ch_rd_data``
      - 256
      - out
@@ -520,10 +521,12 @@ partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline.
    * - ``ch_stat_wr_empty``
      - 1
      - out
-     - no committed write is waiting for DRAM
+     - every committed write has had its data sent on the DFI port
 
 Credits
-  The top may send a request only while it holds a request credit. It starts with 8 credits for each
+  The top may send a request only while it holds a request credit. A read's credit returns when the read
+  leaves the request FIFO for the sequencer, and a write's when its data leaves the write FIFO, so a
+  partition holds at most 16 requests. It starts with 8 credits for each
   partition after either reset and gets one back with each ``ch_req_credit`` pulse. Room for the two
   halves of a write comes with the request's credit. The partition may send a read line only while it
   holds a line credit. It starts with 2 after either reset and gets one back with each ``ch_rd_credit``
@@ -535,8 +538,10 @@ Order in a partition
   of that address. Read lines return in any order, each as two consecutive halves.
 
 Configuration
-  ``ch_cfg`` writes reach the memory side in order. Address 0 with bit 0 set to the other grade starts a
-  grade change, and ``ch_stat_busy`` is 1 from the next cycle until the change is done. The timing words
+  ``ch_cfg`` writes reach the memory side in order. The partition holds 8 of them, and the top sends no more
+  than that before the memory side has taken them. Address 0 with bit 0 set to the other grade starts a
+  grade change, and ``ch_stat_busy`` is 1 from the second cycle after ``ch_cfg_valid`` until the change is
+  done. The timing words
   are kept through a fabric reset and reset only by ``rst_ch_n``.
 
 DFI port
@@ -598,7 +603,8 @@ dimension ``[7:0]`` for the channel. Phase ``p`` (0 to 3) of a DFI cycle is one 
      - 0 grade A, 1 grade B
 
 Commands
-  A command starts on phase 0 or phase 2 with ``dfi_cs_n`` low for that phase. Two-phase commands use the
+  A command starts on phase 0 or phase 2 with ``dfi_cs_n`` low for that phase. The partition issues at most
+  one command a DFI cycle, on phase 0. Two-phase commands use the
   next phase too, with ``dfi_cs_n`` high. Phases without a command have ``dfi_cs_n`` high and the address 0.
   ``CA`` below is the phase's 14 address bits. Every RD and WR auto-precharges its bank.
 
@@ -653,7 +659,7 @@ SEC-DED
   erased.
 
 Start and refresh
-  ``dfi_reset_n`` is 0 while ``rst_ch_n`` is low and for 16 channel cycles after its release. The partition
+  ``dfi_reset_n`` is 0 while ``rst_ch_n`` is low and for at least 16 channel cycles after its release. The partition
   then waits for ``dfi_init_complete`` before its first command. It issues REFab every ``tREFI`` cycles,
   with every bank idle, and no other command for ``tRFC`` cycles after it.
 
