@@ -21,8 +21,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 set channel_periods {clk_mem_a 1250 clk_mem_b 1666.67 clk_scan 10000}
 set channel_margins {clk_mem_a 37.5 clk_mem_b 50 clk_scan 300}
 set channel_sources {}
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  foreach {name source} $channel_selection {
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+foreach {name source} $channel_selection {
+  if {$tree_built && $name ne $source} {
     # Create the channel clock on the mux's output cell once the tree is built, because the tree builder stops
     # where two generated clocks share an inner pin
     create_generated_clock -name $name -source [get_ports $source] -master_clock $source -combinational -add \
@@ -30,17 +31,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_clock_uncertainty -setup [dict get $channel_margins $source] [get_clocks $name]
     set_clock_uncertainty -hold 8 [get_clocks $name]
     dict set channel_sources $name $source
-  }
-} else {
-  # Let the selected source clock itself reach the memory side until the tree is built
-  foreach {name source} $channel_selection {
+  } else {
+    # Let the source clock itself pass the mux until the tree is built
     dict set channel_sources $source $source
   }
 }
 set channel_clocks [dict keys $channel_sources]
-if {[llength $channel_clocks] > 1} {
+set generated [lmap name $channel_clocks { expr {$name eq [dict get $channel_sources $name] ? [continue] : $name} }]
+if {[llength $generated] > 1} {
   set groups {}
-  foreach name $channel_clocks {
+  foreach name $generated {
     lappend groups -group $name
   }
 
