@@ -1,0 +1,145 @@
+# lenok-raim build
+
+include tools/tools.mk
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the installed flow scripts, whose asap7 platform holds the kit's views)
+endif
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+THREADS := 4
+PYTHON := python3
+LEVELS := raim_channel raim_top
+STAGES := 1_floorplan 2_pins 3_tapcells 4_grid 5_scan_swap 7_place
+
+# Design description of each level: RTL files and the main mode's constraints
+DESIGN_raim_channel := designs/raim_channel.json
+DESIGN_raim_top := design.json
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_$(1))"))$(2)))')
+FILES_raim_channel := $(call design_list,raim_channel,["files"])
+FILES_raim_top := $(call design_list,raim_top,["files"])
+SDC_raim_channel := $(call design_list,raim_channel,["flow"]["sdc"])
+SDC_raim_top := $(call design_list,raim_top,["flow"]["sdc"])
+SDC_SOURCES_raim_channel := $(wildcard constraints/raim_channel.*.sdc)
+SDC_SOURCES_raim_top := $(wildcard constraints/raim_top.*.sdc)
+
+# Flow scripts of each stage, beside the level's settings
+FLOW_COMMON := flow/session.tcl tools/tools.mk
+SCRIPTS_1_floorplan = flow/views.tcl flow/$(1)/floorplan.tcl
+SCRIPTS_2_pins = flow/$(1)/pins.tcl
+SCRIPTS_3_tapcells = flow/tapcells.tcl
+SCRIPTS_4_grid = flow/$(1)/grid.tcl
+SCRIPTS_5_scan_swap = flow/clock_roots.tcl flow/scan_swap.tcl
+SCRIPTS_7_place = flow/clock_roots.tcl flow/scan_stitch.tcl flow/place.tcl flow/liberty.tcl flow/constraints.tcl $(SDC_SOURCES_$(1))
+RUN_1_floorplan = flow/$(1)/floorplan.tcl
+RUN_2_pins = flow/$(1)/pins.tcl
+RUN_3_tapcells = flow/tapcells.tcl
+RUN_4_grid = flow/$(1)/grid.tcl
+RUN_5_scan_swap = flow/scan_swap.tcl
+RUN_7_place = flow/place.tcl
+previous_1_floorplan = synth.v
+previous_2_pins = 1_floorplan.odb
+previous_3_tapcells = 2_pins.odb
+previous_4_grid = 3_tapcells.odb
+previous_5_scan_swap = 4_grid.odb
+previous_7_place = 5_scan_swap.odb
+
+# The top reads the partition's placed abstract and timing view
+BLOCK_VIEWS_raim_channel :=
+BLOCK_VIEWS_raim_top := $(BUILD)/raim_channel/raim_channel.lef $(BUILD)/raim_channel/raim_channel_slow.lib
+
+# Sign a target by the content of its inputs: the signature changes, and the target is remade, only when one of them does
+sign = mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: FORCE all ci bench early model signoff images $(foreach level,$(LEVELS),synth-$(level) place-$(level) eqcheck-$(level) early-$(level) check-floorplan-$(level))
+FORCE:
+
+all: place-raim_channel
+
+# Synthesis
+define synthesis_rules
+$(BUILD)/$(1)/synth.sig: FORCE
+	@$$(call sign,$$@,$(FILES_$(1)) $(SDC_SOURCES_$(1)) $(SYNTH_SCRIPT) tools/tools.mk,$(SDC_$(1)) $(FILES_$(1)))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	@echo "synthesis of $(1)"
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(SDC_$(1)),$(FILES_$(1))) 2>&1 | tee $(BUILD)/$(1)/synth.log
+synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Layout stages, each saving its database under build/LEVEL
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(previous_$(2)) $(if $(filter 1_floorplan 7_place,$(2)),$(BLOCK_VIEWS_$(1))) FORCE
+	@$$(call sign,$$@,$$(filter-out FORCE,$$^) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call SCRIPTS_$(2),$(1)),$(SDC_$(1)))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	@echo "$(2) of $(1)"
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) NETLIST=$(BUILD)/$(1)/synth.v SDC="$(SDC_$(1))" \
+	  $$(call layout,$(call RUN_$(2),$(1))) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+define level_rules
+place-$(1): $(BUILD)/$(1)/7_place.odb
+	@cat $(BUILD)/$(1)/place.rpt
+	@if [ -s $(BUILD)/$(1)/place_faults.rpt ]; then sed 's/^/fault: /' $(BUILD)/$(1)/place_faults.rpt; exit 1; fi
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/pass
+early-$(1):
+	signoff run signoff/$(1).toml --early $$(EARLY_$(1))
+check-floorplan-$(1): $(BUILD)/$(1)/7_place.odb
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) $$(call layout,scripts/check_floorplan.tcl) 2>&1 | tee $(BUILD)/$(1)/check_floorplan.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition abstract and slow timing view for the top
+$(BUILD)/raim_channel/abstract.sig: $(BUILD)/raim_channel/7_place.odb FORCE
+	@$(call sign,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/abstract.tcl constraints/raim_channel.views.sdc $(SDC_SOURCES_raim_channel))
+$(BUILD)/raim_channel/raim_channel.lef $(BUILD)/raim_channel/raim_channel_slow.lib &: $(BUILD)/raim_channel/abstract.sig
+	LEVEL=raim_channel BUILD_DIR=$(BUILD)/raim_channel THREADS=$(THREADS) SDC=constraints/raim_channel.views.sdc \
+	  $(call layout,flow/abstract.tcl) 2>&1 | tee $(BUILD)/raim_channel/abstract.log
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/%/eqcheck/pass: $(BUILD)/%/7_place.odb
+	$(call equivalence,$*,$(BUILD)/$*/eqcheck,$(BUILD)/$*/placed.v,$(FILES_$*)) 2>&1 | tee $(BUILD)/$*/eqcheck.log
+
+# Sign-off: lock, design and bench; the early checks of constraints and taps
+bench:
+	signoff run signoff/raim_channel.toml --only lock,design,bench
+	signoff run signoff/raim_top.toml --only lock,design,bench
+
+EARLY_raim_channel := $(BUILD)/raim_channel/placed.def
+EARLY_raim_top := $(BUILD)/raim_top/synth.v
+early-raim_channel: $(BUILD)/raim_channel/7_place.odb
+early-raim_top: $(BUILD)/raim_top/synth.v
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Layout pictures of the placed levels
+BLOCKS_raim_channel :=
+BLOCKS_raim_top := raim_channel
+images: doc/images/raim_channel_placed.png doc/images/raim_top_placed.png
+doc/images/%_placed.png: $(BUILD)/%/7_place.odb flow/image.py
+	BUILD_DIR=$(BUILD)/$* BLOCKS="$(BLOCKS_$*)" IMAGE=$@ IMAGE_WIDTH=$(if $(filter raim_top,$*),1800,600) klayout -zz -r flow/image.py
+
+# Continuous integration
+ci: bench place-raim_channel eqcheck-raim_channel early check-floorplan-raim_channel
+
+# Full flow: the clock tree, routing and GDS stages come after global placement
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	signoff run signoff/raim_channel.toml
+	signoff run signoff/raim_top.toml
+$(BUILD)/%/final.def: $(BUILD)/%/7_place.odb
+	@echo "signoff: the flow ends at global placement; clock tree, routing and GDS stages are not written yet" >&2
+	@exit 1
+
+# Protocol models
+ifneq ($(wildcard model/murphi/Makefile.inc),)
+include model/murphi/Makefile.inc
+else
+model:
+	@echo "model: model/murphi/Makefile.inc is missing" >&2
+	@exit 1
+endif

@@ -1,0 +1,27 @@
+# Layout picture
+import os
+import klayout.db as db
+import klayout.lay as lay
+
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+build_dir = os.environ["BUILD_DIR"]
+lefs = [platform + "asap7_tech_1x_201209.lef", platform + "fakeram7_64x256.lef"]
+lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
+lefs += [os.path.join(os.path.dirname(build_dir), block, block + ".lef") for block in os.environ.get("BLOCKS", "").split()]
+
+# Read the placed DEF with the kit's and the partitions' abstracts
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.macro_resolution_mode = 1
+view = lay.LayoutView()
+view.load_layout(os.path.join(build_dir, "placed.def"), options, True)
+view.max_hier()
+view.add_missing_layers()
+
+# Draw the whole die at the picture's width
+view.zoom_fit()
+width = int(os.environ.get("IMAGE_WIDTH", "1600"))
+box = view.box()
+height = max(200, int(width * box.height() / box.width()))
+view.save_image(os.environ["IMAGE"], width, height)
+print("image: wrote %s, %d x %d" % (os.environ["IMAGE"], width, height))

@@ -1,0 +1,130 @@
+# Global placement
+
+source flow/session.tcl
+read_db $build_dir/5_scan_swap.odb
+source flow/liberty.tcl
+source flow/constraints.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Record the utilization at the start of placement, over the core less the partitions
+proc utilization {block blocks} {
+  set core [$block getCoreArea]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set free [expr {double([$core dx]) * [$core dy]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+      set box [$inst getBBox]
+      set free [expr {$free - double([$box getDX]) * [$box getDY]}]
+      set area [expr {$area - double([$box getDX]) * [$box getDY]}]
+    }
+  }
+  return [expr {$area / $free}]
+}
+set start_utilization [utilization $block $hardened_blocks]
+puts [format "place: utilization at the start %.1f%%" [expr {100 * $start_utilization}]]
+
+# Place for wire length, to stitch the chains by location
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+write_db $build_dir/6_scan_stitch.odb
+
+# Buffer the ports, place again for timing, repair limits and legalize
+buffer_ports
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+check_placement
+estimate_parasitics -placement
+write_db $build_dir/7_place.odb
+write_def $build_dir/placed.def
+write_verilog $build_dir/placed.v
+file copy -force $build_dir/7_place.odb $build_dir/placed.odb
+
+# Hold every supply pin to its net and every block to a legal place
+set faults {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} { lappend faults "grid of $net: $message" }
+}
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  if {![$inst isFixed]} { lappend faults "block [$inst getName] is not fixed" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "block [$inst getName] leaves the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "blocks [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Hold every endpoint to a constraint
+check_setup -unconstrained_endpoints -verbose > $build_dir/unconstrained.rpt
+set stream [open $build_dir/unconstrained.rpt]
+set unconstrained [llength [lsearch -all -inline -regexp [split [read $stream] \n] {^\s+\S}]]
+close $stream
+if {$unconstrained} { lappend faults "$unconstrained unconstrained endpoints, listed in unconstrained.rpt" }
+
+# Report placed slack at the slow corner for each clock
+set report [open $build_dir/place.rpt w]
+puts $report [format "utilization_start_pct %.2f" [expr {100 * $start_utilization}]]
+puts $report [format "utilization_placed_pct %.2f" [expr {100 * [utilization $block $hardened_blocks]}]]
+puts $report "cells [llength [$block getInsts]]"
+set worst [dict create]
+set total [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set clock [$path_end endpoint_clock]
+  set name [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+  if {![dict exists $total $name]} { dict set total $name 0.0 }
+  if {$slack < 0} { dict set total $name [expr {[dict get $total $name] + $slack}] }
+}
+foreach name [lsort [dict keys $worst]] {
+  puts $report [format "setup %s wns_ps %.1f tns_ps %.1f" $name [dict get $worst $name] [dict get $total $name]]
+}
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > $build_dir/place_paths.rpt
+
+# Route globally for the overflow
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/congestion.rpt
+set route_log [utl::teeStringEnd]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
+  lappend faults "the global route's congestion report was not found"
+  set overflow unknown
+}
+puts $report "overflow $overflow"
+close $report
+set stream [open $build_dir/place.rpt]
+puts [read $stream]
+close $stream
+
+# List the faults, which fail the stage's target
+set stream [open $build_dir/place_faults.rpt w]
+foreach fault $faults {
+  puts "place: $fault"
+  puts $stream $fault
+}
+close $stream

@@ -1,0 +1,49 @@
+# Top level settings
+
+set top_module raim_top
+set hardened_blocks {raim_channel}
+
+# Floorplan
+set utilization 0.52
+set core_margin 2.16
+set channel_width 10.0
+set partitions_west {u_ch0 u_ch1 u_ch2 u_ch3}
+set partitions_east {u_ch4 u_ch5 u_ch6 u_ch7}
+set corridor_least 10.0
+set corridor_margin 1.2
+set routing_reserve 0.25
+
+# SRAMs: five positions in each row, west to east, the south row first
+set sram_rows {
+  {u_fabric_port/u_rspq0_lo/u_macro u_fabric_port/u_rspq1_lo/u_macro u_write_engine/u_wbuf_lo/u_macro
+   u_write_engine/u_ppart_lo/u_macro u_write_engine/u_qpart_lo/u_macro}
+  {u_fabric_port/u_rspq0_hi/u_macro u_fabric_port/u_rspq1_hi/u_macro u_write_engine/u_wbuf_hi/u_macro
+   u_write_engine/u_ppart_hi/u_macro u_write_engine/u_qpart_hi/u_macro}
+}
+set logic_column_width 15.0
+set macro_halo 1.0
+
+# Pins
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M6}
+set memory_clocks {clk_mem_a clk_mem_b clk_scan}
+
+# Tap cells
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 1.0
+
+# Power grid
+set rail_strap_width 0.12
+set rail_strap_pitch 10.8
+set upper_strap_width 1.6
+set upper_strap_pitch 21.6
+
+# Scan: the top's four chains on the fabric clock's root mux
+set scan_chains {{u_fab_clk_mux/u_mux 0 1 2 3}}
+set scan_unchained_roots {}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
