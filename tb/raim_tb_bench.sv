@@ -1,0 +1,1626 @@
+// Testbench driver, scoreboard and tests
+package raim_tb_bench;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import raim_tb_pkg::*;
+
+  // Request and its expected outcome
+  class Transaction;
+    int id;
+    logic [1:0] op;
+    logic [39:0] address;
+    line_t data;
+    logic [7:0] tag;
+    bit [3:0] allowed;
+    bit [3:0] allowed_override;
+    bit check_data;
+    line_t expected;
+    bit use_candidates;
+    bit any_candidate;
+    line_t candidates[$];
+    logic [31:0] config_mask;
+    longint accept_cycle;
+    longint response_cycle;
+    bit accepted;
+    bit done;
+    bit discarded;
+    int status;
+    line_t result;
+  endclass
+
+  // Values a line held since the scoreboard last knew that every write had reached DRAM
+  class LineHistory;
+    bit any;
+    line_t values[$];
+  endclass
+
+
+  class Bench;
+
+    virtual raim_tb_if vif;
+    string test_name;
+    longint unsigned seed;
+    int fab_period_ps;
+    longint fab_cycle = 0;
+    bit trace = 0;
+
+    function new(virtual raim_tb_if bus, string name, longint unsigned run_seed, int period_ps);
+      vif = bus;
+      test_name = name;
+      seed = run_seed;
+      fab_period_ps = period_ps;
+      for (int c = 0; c < 8; c++) begin
+        ch_map[c] = 0;
+        ch_map_known[c] = 1;
+        ch_changing[c] = 0;
+        ch_grade[c] = 0;
+      end
+      for (int tag = 0; tag < 256; tag++) tag_busy[tag] = 0;
+    endfunction
+
+    // Driver state
+    Transaction request_queue[$];
+    Transaction presented;
+    bit presenting = 0;
+    Transaction outstanding[256];
+    bit tag_busy[256];
+    int outstanding_count = 0;
+    int next_tag = 0;
+    int next_id = 0;
+    int valid_gap_percent = 0;
+    int ready_percent = 100;
+    bit driver_hold = 0;
+    longint accepted_count = 0;
+    longint response_count = 0;
+    longint last_response_cycle = 0;
+
+    // Reset state seen by the monitors
+    bit fab_reset_active = 0;
+    bit responses_forbidden = 0;
+
+    // Scoreboard
+    line_t sb_value[bit [39:0]];
+    LineHistory sb_history[bit [39:0]];
+    LineHistory sb_uncertain[bit [39:0]];
+    bit sb_unknown_all = 0;
+    bit touched_stripes[bit [28:0]];
+    logic [28:0] shadow_stripes = STRIPES_DEFAULT;
+
+    // Channel state as the bench set it up
+    int ch_map[8];
+    bit ch_map_known[8];
+    bit ch_changing[8];
+    bit ch_grade[8];
+
+    typedef enum int {AV_YES, AV_NO, AV_MAYBE} availability_t;
+
+    function availability_t availability(int channel);
+      if (!ch_map_known[channel]) return AV_MAYBE;
+      if (ch_map[channel] == 1) return AV_NO;
+      if (ch_map[channel] == 2) return AV_MAYBE;
+      if (ch_changing[channel]) return AV_MAYBE;
+      return AV_YES;
+    endfunction
+
+    function bit in_range(logic [39:0] address);
+      return longint'(address) < 64'd6 * longint'(shadow_stripes);
+    endfunction
+
+    // Status codes that a read may return, over every outcome of the uncertain channels
+    function bit [3:0] read_status(logic [39:0] address);
+      logic [28:0] stripe = stripe_of(address);
+      int own = channel_of(address);
+      int maybe_channels[$];
+      int lost_base = 0;
+      bit [3:0] allowed = 4'b0000;
+      int fault = 0;
+      if (dram_faults[own].exists(stripe)) fault = dram_faults[own][stripe];
+
+      // A line with a write that may still be pending can come from the pending-write buffer
+      if (sb_history.exists(address)) allowed[ST_OK] = 1;
+      for (int c = 0; c < 8; c++) begin
+        availability_t state = availability(c);
+        if (state == AV_NO) lost_base++;
+        if (state == AV_MAYBE) maybe_channels.push_back(c);
+      end
+      for (int combo = 0; combo < (1 << maybe_channels.size()); combo++) begin
+        int lost = lost_base;
+        bit own_lost = (availability(own) == AV_NO);
+        for (int j = 0; j < maybe_channels.size(); j++) begin
+          if (combo[j]) begin
+            lost++;
+            if (maybe_channels[j] == own) own_lost = 1;
+          end
+        end
+        if (!own_lost) begin
+          if (fault == 0) allowed[ST_OK] = 1;
+          else if (fault == 1) allowed[ST_CORRECTED] = 1;
+          else allowed[(lost + 1 <= 2) ? ST_REBUILT : ST_ERROR] = 1;
+        end else begin
+          allowed[(lost <= 2) ? ST_REBUILT : ST_ERROR] = 1;
+        end
+      end
+      return allowed;
+    endfunction
+
+    // Expected content of a line now
+    function void expect_line(Transaction t);
+      logic [39:0] address = t.address;
+      t.check_data = 1;
+      t.use_candidates = 0;
+      if (sb_uncertain.exists(address)) begin
+        t.use_candidates = 1;
+        t.any_candidate = sb_uncertain[address].any;
+        t.candidates = sb_uncertain[address].values;
+      end else if (sb_value.exists(address)) begin
+        t.expected = sb_value[address];
+      end else if (sb_unknown_all) begin
+        t.check_data = 0;
+      end else begin
+        t.expected = background_line(address);
+      end
+    endfunction
+
+    // Register decode: kind 0 STRIPES, 1 REBUILD, 2 CH_CTRL, 3 CH_MAP, 4 timing, -1 undefined
+    function int register_kind(logic [11:0] register, output int channel, output int grade, output int word);
+      channel = int'((register - 12'h100) >> 4);
+      grade = 0;
+      word = 0;
+      if (register == REG_STRIPES) return 0;
+      if (register == REG_REBUILD) return 1;
+      if (register < 12'h100 || register >= 12'h180) return -1;
+      case (register[3:0])
+        4'h0: return 2;
+        4'h1: return 3;
+        4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB: begin
+          grade = register[3] ? 1 : 0;
+          word = int'(register[1:0]);
+          return 4;
+        end
+        default: return -1;
+      endcase
+    endfunction
+
+    // Apply a configuration write to the bench's own state
+    function void config_write_effect(Transaction t);
+      int channel;
+      int grade;
+      int word;
+      int kind = register_kind(t.address[11:0], channel, grade, word);
+      logic [31:0] value = t.data[31:0];
+      t.allowed = 4'b0001;
+      case (kind)
+        0: shadow_stripes = value[28:0];
+        1: t.allowed = 4'b1000;
+        2: begin
+          if (value[0] != ch_grade[channel]) ch_changing[channel] = 1;
+          ch_grade[channel] = value[0];
+        end
+        3: begin
+          if (value[1:0] == 2'd3) begin
+            t.allowed = 4'b1000;
+          end else begin
+            ch_map[channel] = int'(value[1:0]);
+            ch_map_known[channel] = 1;
+          end
+        end
+        4: timing_programmed[channel][grade][word] = value & timing_field_mask(word);
+        default: t.allowed = 4'b1000;
+      endcase
+    endfunction
+
+    function void config_read_expect(Transaction t);
+      int channel;
+      int grade;
+      int word;
+      int kind = register_kind(t.address[11:0], channel, grade, word);
+      t.allowed = 4'b0001;
+      t.check_data = 1;
+      t.expected = '0;
+      t.config_mask = 32'hFFFF_FFFF;
+      case (kind)
+        0: t.expected[28:0] = shadow_stripes;
+        1: t.config_mask = 32'h6000_0000;
+        2: begin
+          t.config_mask = 32'hFFFF_FFEE;
+          if (!ch_changing[channel]) begin
+            t.config_mask = 32'hFFFF_FFFF;
+            t.expected[0] = ch_grade[channel];
+          end
+        end
+        3: begin
+          t.config_mask = 32'hFFFF_FFFC;
+          if (ch_map_known[channel] && ch_map[channel] != 2) begin
+            t.config_mask = 32'hFFFF_FFFF;
+            t.expected[1:0] = 2'(ch_map[channel]);
+          end
+        end
+        4: t.expected[31:0] = timing_programmed[channel][grade][word];
+        default: t.allowed = 4'b1000;
+      endcase
+    endfunction
+
+    // Record a write in the scoreboard
+    function void record_write(Transaction t);
+      logic [39:0] address = t.address;
+      t.allowed = 4'b0001;
+      if (!in_range(address)) begin
+        t.allowed = 4'b1000;
+        return;
+      end
+      if (!sb_history.exists(address)) begin
+        LineHistory history = new();
+        if (sb_uncertain.exists(address)) begin
+          history.any = sb_uncertain[address].any;
+          history.values = sb_uncertain[address].values;
+        end else if (sb_value.exists(address)) begin
+          history.values.push_back(sb_value[address]);
+        end else if (sb_unknown_all) begin
+          history.any = 1;
+        end else begin
+          history.values.push_back(background_line(address));
+        end
+        sb_history[address] = history;
+      end
+      sb_history[address].values.push_back(t.data);
+      sb_value[address] = t.data;
+      if (sb_uncertain.exists(address)) sb_uncertain.delete(address);
+      touched_stripes[stripe_of(address)] = 1;
+    endfunction
+
+    // Take a request at the moment of its transfer
+    function void accept(Transaction t);
+      if (trace) note($sformatf("accept %s tag %0d address 0x%0h", op_name(t.op), t.tag, t.address));
+      t.accepted = 1;
+      t.accept_cycle = fab_cycle;
+      accepted_count++;
+      case (t.op)
+        OP_READ: begin
+          if (!in_range(t.address)) begin
+            t.allowed = 4'b1000;
+            t.check_data = 1;
+            t.expected = '0;
+          end else begin
+            expect_line(t);
+            t.allowed = read_status(t.address);
+          end
+        end
+        OP_WRITE: record_write(t);
+        OP_CFG_WRITE: config_write_effect(t);
+        default: config_read_expect(t);
+      endcase
+      if (t.allowed_override != 4'b0000) t.allowed = t.allowed_override;
+    endfunction
+
+    function string op_name(logic [1:0] op);
+      case (op)
+        OP_READ: return "read";
+        OP_WRITE: return "write";
+        OP_CFG_WRITE: return "configuration write";
+        default: return "configuration read";
+      endcase
+    endfunction
+
+    // Check a response against its request
+    function void check_response(Transaction t, int status, line_t data);
+      string what = $sformatf("%s tag %0d address 0x%0h (id %0d, accepted cycle %0d)", op_name(t.op), t.tag,
+                              t.address, t.id, t.accept_cycle);
+      t.status = status;
+      t.result = data;
+      if (!t.allowed[status]) begin
+        bench_error($sformatf("%s: status %0d, expected one of %b", what, status, t.allowed));
+      end
+      if (status == ST_ERROR) begin
+        if (data != '0) bench_error($sformatf("%s: error status with nonzero data", what));
+        return;
+      end
+      case (t.op)
+        OP_READ: begin
+          if (!t.check_data) return;
+          if (t.use_candidates) begin
+            bit found = t.any_candidate;
+            foreach (t.candidates[k]) if (t.candidates[k] == data) found = 1;
+            if (!found) begin
+              bench_error($sformatf("%s: data %0h is none of the %0d values written", what, data[63:0],
+                                    t.candidates.size()));
+            end else if (sb_uncertain.exists(t.address)) begin
+              sb_value[t.address] = data;
+              sb_uncertain.delete(t.address);
+            end
+          end else if (data != t.expected) begin
+            bench_error($sformatf("%s: data low word %016h, expected %016h", what, data[63:0], t.expected[63:0]));
+          end
+        end
+        OP_WRITE, OP_CFG_WRITE: begin
+          if (data != '0) bench_error($sformatf("%s: response data is not 0", what));
+        end
+        default: begin
+          if (data[511:32] != '0) bench_error($sformatf("%s: bits 511:32 of a register read are not 0", what));
+          if ((data[31:0] & t.config_mask) != (t.expected[31:0] & t.config_mask)) begin
+            bench_error($sformatf("%s: register value 0x%08h, expected 0x%08h under mask 0x%08h", what,
+                                  data[31:0], t.expected[31:0], t.config_mask));
+          end
+        end
+      endcase
+    endfunction
+
+    // Request driver
+    task driver_step();
+      bit gap = (rand_below(100) < valid_gap_percent);
+      bit take = (presenting && vif.fab_req_valid === 1'b1 && vif.fab_req_ready === 1'b1);
+
+      // Record the transfer that the coming rising edge makes
+      if (take) begin
+        accept(presented);
+        presenting = 0;
+      end
+      if (vif.rst_fab_n === 1'b1 && !fab_reset_active && $isunknown(vif.fab_req_ready)) begin
+        bench_error("fab_req_ready is unknown");
+      end
+
+      // Present the next request with a free tag
+      if (!presenting && !driver_hold && request_queue.size() > 0 && outstanding_count < 256 && !gap) begin
+        while (tag_busy[next_tag]) next_tag = (next_tag + 1) % 256;
+        presented = request_queue.pop_front();
+        presenting = 1;
+        presented.tag = 8'(next_tag);
+        tag_busy[next_tag] = 1;
+        outstanding[next_tag] = presented;
+        outstanding_count++;
+        next_tag = (next_tag + 1) % 256;
+      end
+
+      // Drive mid-cycle, half a period before the block samples
+      if (presenting) begin
+        vif.fab_req_valid = 1'b1;
+        vif.fab_req_op = presented.op;
+        vif.fab_req_addr = presented.address;
+        vif.fab_req_tag = presented.tag;
+        vif.fab_req_data = presented.data;
+      end else begin
+        vif.fab_req_valid = 1'b0;
+        vif.fab_req_op = 2'd0;
+        vif.fab_req_addr = 40'd0;
+        vif.fab_req_tag = 8'd0;
+        vif.fab_req_data = '0;
+      end
+    endtask
+
+    // Response monitor
+    bit response_held = 0;
+    logic [7:0] held_tag;
+    logic [1:0] held_status;
+    logic [511:0] held_data;
+
+    task monitor_step();
+      if (response_held && !fab_reset_active) begin
+        if (!(vif.fab_rsp_valid === 1'b1 && vif.fab_rsp_tag == held_tag && vif.fab_rsp_status == held_status
+              && vif.fab_rsp_data == held_data)) begin
+          bench_error("a response that was not taken changed before vif.fab_rsp_ready");
+        end
+      end
+      response_held = 0;
+      if (responses_forbidden && vif.fab_rsp_valid !== 1'b0) begin
+        bench_error("response presented while the fabric domain is in reset");
+      end else if (vif.fab_rsp_valid === 1'b1) begin
+        if (vif.fab_rsp_ready) begin
+          int tag = int'(vif.fab_rsp_tag);
+          if (!tag_busy[tag] || !outstanding[tag].accepted) begin
+            bench_error($sformatf("response with tag %0d that is not outstanding", tag));
+          end else begin
+            Transaction t = outstanding[tag];
+            if (trace) note($sformatf("response tag %0d status %0d data %0h", tag, vif.fab_rsp_status, vif.fab_rsp_data[63:0]));
+            t.response_cycle = fab_cycle;
+            check_response(t, int'(vif.fab_rsp_status), vif.fab_rsp_data);
+            t.done = 1;
+            outstanding[tag] = null;
+            tag_busy[tag] = 0;
+            outstanding_count--;
+            response_count++;
+            last_response_cycle = fab_cycle;
+          end
+        end else begin
+          response_held = 1;
+          held_tag = vif.fab_rsp_tag;
+          held_status = vif.fab_rsp_status;
+          held_data = vif.fab_rsp_data;
+        end
+      end else if (vif.fab_rsp_valid !== 1'b0 && vif.rst_fab_n === 1'b1 && !fab_reset_active) begin
+        bench_error("vif.fab_rsp_valid is unknown");
+      end
+      vif.fab_rsp_ready = (rand_below(100) < ready_percent);
+    endtask
+
+    // Deadlock watchdog
+    task deadlock_step();
+      if (outstanding_count == 0 || fab_reset_active) begin
+        last_response_cycle = fab_cycle;
+      end else if (fab_cycle - last_response_cycle > 30000) begin
+        bench_error($sformatf("no response for 30000 cycles with %0d requests outstanding", outstanding_count));
+        $display("BENCH FAIL deadlock");
+        $finish;
+      end
+    endtask
+
+    // Requests
+    function Transaction make_request(logic [1:0] op, logic [39:0] address, line_t data);
+      Transaction t = new();
+      t.id = next_id++;
+      t.op = op;
+      t.address = address;
+      t.data = data;
+      t.allowed_override = 4'b0000;
+      return t;
+    endfunction
+
+    function Transaction submit(logic [1:0] op, logic [39:0] address, line_t data);
+      Transaction t = make_request(op, address, data);
+      request_queue.push_back(t);
+      return t;
+    endfunction
+
+    function Transaction submit_read(logic [39:0] address);
+      return submit(OP_READ, address, '0);
+    endfunction
+
+    function Transaction submit_write(logic [39:0] address, line_t data);
+      return submit(OP_WRITE, address, data);
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(negedge vif.clk_fab);
+    endtask
+
+    task wait_done(Transaction t, int limit = 40000);
+      int waited = 0;
+      while (!t.done && !t.discarded) begin
+        @(negedge vif.clk_fab);
+        waited++;
+        if (waited > limit) begin
+          bench_error($sformatf("%s of 0x%0h not answered after %0d cycles", op_name(t.op), t.address, limit));
+          return;
+        end
+      end
+    endtask
+
+    task wait_idle(int limit = 60000);
+      int waited = 0;
+      while (request_queue.size() > 0 || presenting || outstanding_count > 0) begin
+        @(negedge vif.clk_fab);
+        waited++;
+        if (waited > limit) begin
+          bench_error($sformatf("requests still open after %0d cycles (%0d queued, %0d outstanding)", limit,
+                                request_queue.size(), outstanding_count));
+          return;
+        end
+      end
+    endtask
+
+    task config_write(logic [11:0] register, logic [31:0] value, int expect_status = -1);
+      Transaction t = submit(OP_CFG_WRITE, {28'd0, register}, {480'd0, value});
+      if (expect_status >= 0) t.allowed_override = 4'(1 << expect_status);
+      wait_done(t);
+    endtask
+
+    task config_read(logic [11:0] register, output logic [31:0] value, input int expect_status = -1);
+      Transaction t = submit(OP_CFG_READ, {28'd0, register}, '0);
+      if (expect_status >= 0) t.allowed_override = 4'(1 << expect_status);
+      wait_done(t);
+      value = t.result[31:0];
+    endtask
+
+    // Poll a register until the masked value matches
+    task poll_register(logic [11:0] register, logic [31:0] mask, logic [31:0] value, int limit,
+                                 string what, output bit matched);
+      logic [31:0] read_value;
+      longint start = fab_cycle;
+      matched = 0;
+      while (fab_cycle - start < limit) begin
+        config_read(register, read_value);
+        if ((read_value & mask) == (value & mask)) begin
+          matched = 1;
+          return;
+        end
+        wait_cycles(40);
+      end
+      bench_error($sformatf("%s: register 0x%03h still 0x%08h after %0d cycles", what, register, read_value, limit));
+    endtask
+
+    // Wait until no DRAM write has happened for a while
+    task wait_quiet(int cycles = 1000);
+      longint last;
+      wait_idle();
+      forever begin
+        last = 0;
+        for (int c = 0; c < 8; c++) if (dram_last_write_time[c] > last) last = dram_last_write_time[c];
+        if (longint'($realtime * 1000.0) - last > longint'(cycles) * longint'(fab_period_ps)) break;
+        wait_cycles(50);
+      end
+      sb_history.delete();
+    endtask
+
+    task read_and_check(logic [39:0] address);
+      Transaction t = submit_read(address);
+      wait_done(t);
+    endtask
+
+    // Stripe checks on the DRAM content
+    int stripes_checked = 0;
+    int stripes_skipped = 0;
+
+    function bit channel_trusted(int channel);
+      return ch_map_known[channel] && ch_map[channel] == 0;
+    endfunction
+
+    // Compare one stripe in DRAM with the scoreboard, and settle lines that a fabric reset left open
+    function void check_stripe(logic [28:0] stripe);
+      line_t lines[8];
+      bit have[8];
+      line_t data[DATA_LINES];
+      line_t solved[8];
+      bit used_p;
+      bit used_q;
+      bit known = 1;
+
+      // Read every trusted channel
+      for (int c = 0; c < 8; c++) begin
+        int position = channel_position(stripe, c);
+        have[position] = 0;
+        if (channel_trusted(c) && !dram_faults[c].exists(stripe)) begin
+          beats_t beats = dram_peek(c, stripe);
+          if (dram_written(c, stripe) && beats_bad_checks(beats) != 0) begin
+            bench_error($sformatf("stripe %0d channel %0d: %0d beats with wrong check bits", stripe, c,
+                                  beats_bad_checks(beats)));
+          end
+          lines[position] = beats_data(beats);
+          have[position] = 1;
+        end
+      end
+
+      // Skip a stripe whose lines are unknown after a power-on reset
+      for (int i = 0; i < DATA_LINES; i++) begin
+        logic [39:0] address = line_address(stripe, i);
+        if (sb_unknown_all && !sb_value.exists(address) && !sb_uncertain.exists(address)) known = 0;
+      end
+      if (!known) begin
+        stripes_skipped++;
+        return;
+      end
+
+      // Solve lost data lines from P and Q
+      if (!solve_stripe(lines, have, solved, used_p, used_q)) begin
+        stripes_skipped++;
+        return;
+      end
+      for (int i = 0; i < DATA_LINES; i++) data[i] = solved[i];
+
+      // Check the parity that was not used to solve
+      if (have[6] && !used_p && lines[6] != parity_p(data)) begin
+        bench_error($sformatf("stripe %0d: P in DRAM is not the XOR of the data lines", stripe));
+      end
+      if (have[7] && !used_q && lines[7] != parity_q(data)) begin
+        bench_error($sformatf("stripe %0d: Q in DRAM is not the field sum of the data lines", stripe));
+      end
+
+      // Check each data line against the scoreboard
+      for (int i = 0; i < DATA_LINES; i++) begin
+        logic [39:0] address = line_address(stripe, i);
+        if (sb_uncertain.exists(address)) begin
+          bit found = sb_uncertain[address].any;
+          foreach (sb_uncertain[address].values[k]) if (sb_uncertain[address].values[k] == data[i]) found = 1;
+          if (!found) begin
+            bench_error($sformatf("stripe %0d line 0x%0h: DRAM holds a value that was never written", stripe, address));
+          end
+          sb_value[address] = data[i];
+          sb_uncertain.delete(address);
+        end else if (sb_value.exists(address)) begin
+          if (data[i] != sb_value[address]) begin
+            bench_error($sformatf("stripe %0d line 0x%0h: DRAM %016h, expected %016h", stripe, address,
+                                  data[i][63:0], sb_value[address][63:0]));
+          end
+        end else if (!sb_unknown_all && data[i] != background_line(address)) begin
+          bench_error($sformatf("stripe %0d line 0x%0h: DRAM changed a line that was never written", stripe, address));
+        end
+      end
+      stripes_checked++;
+    endfunction
+
+    // Check every stripe that was written or left open
+    function void check_touched_stripes(string what);
+      bit stripes[bit [28:0]];
+      int errors_before = errors;
+      stripes_checked = 0;
+      stripes_skipped = 0;
+      foreach (touched_stripes[s]) stripes[s] = 1;
+      foreach (sb_uncertain[address]) stripes[stripe_of(address)] = 1;
+      foreach (stripes[s]) check_stripe(s);
+      note($sformatf("%s: DRAM parity and check bits of %0d stripes checked, %0d skipped, %0d errors", what,
+                     stripes_checked, stripes_skipped, errors - errors_before));
+    endfunction
+
+    // Read back lines through the fabric port
+    task read_back(logic [39:0] addresses[$], string what);
+      int errors_before = errors;
+      foreach (addresses[k]) void'(submit_read(addresses[k]));
+      wait_idle();
+      note($sformatf("%s: %0d lines read back, %0d errors", what, addresses.size(), errors - errors_before));
+    endtask
+
+    task read_back_stripes(logic [28:0] first, int count, string what);
+      logic [39:0] addresses[$];
+      for (int s = 0; s < count; s++) begin
+        for (int i = 0; i < DATA_LINES; i++) addresses.push_back(line_address(29'(first + 29'(s)), i));
+      end
+      read_back(addresses, what);
+    endtask
+
+    // Random traffic in the background
+    bit traffic_on = 0;
+    logic [39:0] traffic_base = 0;
+    int traffic_lines = 64;
+    int traffic_write_percent = 50;
+    int traffic_depth = 16;
+    bit traffic_exclude[bit [39:0]];
+
+    task traffic_loop();
+      while (traffic_on) begin
+        if (request_queue.size() < traffic_depth) begin
+          logic [39:0] address = traffic_base + 40'(rand_below(traffic_lines));
+          if (!traffic_exclude.exists(address)) begin
+            if (rand_below(100) < traffic_write_percent) void'(submit_write(address, rand_line()));
+            else void'(submit_read(address));
+          end
+        end
+        @(negedge vif.clk_fab);
+      end
+    endtask
+
+    task start_traffic(logic [39:0] base, int lines, int write_percent);
+      traffic_base = base;
+      traffic_lines = lines;
+      traffic_write_percent = write_percent;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+    endtask
+
+    task stop_traffic();
+      traffic_on = 0;
+      wait_cycles(2);
+    endtask
+
+    // Discard what a fabric reset drops
+    function void discard_outstanding();
+      int count = 0;
+      for (int tag = 0; tag < 256; tag++) begin
+        if (tag_busy[tag] && !(presenting && int'(presented.tag) == tag)) begin
+          outstanding[tag].discarded = 1;
+          outstanding[tag] = null;
+          tag_busy[tag] = 0;
+          outstanding_count--;
+          count++;
+        end
+      end
+      note($sformatf("%0d requests discarded by the reset", count));
+    endfunction
+
+    // Every line written since the last quiet point may hold any of its values
+    function void history_to_uncertain();
+      foreach (sb_history[address]) begin
+        LineHistory open_values = new();
+        open_values.any = sb_history[address].any;
+        open_values.values = sb_history[address].values;
+        sb_uncertain[address] = open_values;
+      end
+      sb_history.delete();
+    endfunction
+
+    // Assert vif.rst_fab_n alone for its minimum length and check the port around it
+    int fab_reset_length = 2400;
+
+    task fabric_reset(real offset_ns = 0.0);
+      longint release_cycle;
+      #(offset_ns);
+      note("vif.rst_fab_n asserted");
+      vif.rst_fab_n = 1'b0;
+      fab_reset_active = 1;
+      repeat (2) @(posedge vif.clk_fab);
+      @(negedge vif.clk_fab);
+      if (vif.fab_req_ready !== 1'b0) bench_error("vif.fab_req_ready still high two cycles after vif.rst_fab_n");
+      responses_forbidden = 1;
+      discard_outstanding();
+      history_to_uncertain();
+      repeat (fab_reset_length - 3) begin
+        @(negedge vif.clk_fab);
+        if (vif.fab_req_ready !== 1'b0) bench_error("vif.fab_req_ready high during vif.rst_fab_n");
+      end
+      @(posedge vif.clk_fab);
+      #((rand_below(fab_period_ps - 20) + 10) / 1000.0);
+      vif.rst_fab_n = 1'b1;
+      note("vif.rst_fab_n released");
+      release_cycle = fab_cycle;
+      repeat (8) begin
+        @(negedge vif.clk_fab);
+        if (vif.fab_req_ready !== 1'b0) begin
+          bench_error($sformatf("vif.fab_req_ready rose %0d cycles after the release of vif.rst_fab_n",
+                                fab_cycle - release_cycle));
+        end
+      end
+      responses_forbidden = 0;
+      fab_reset_active = 0;
+    endtask
+
+    // Assert one channel reset alone for its minimum length
+    real channel_reset_ns = 128 * 1.66667 + 0.01;
+
+    task channel_reset(int channel);
+      note($sformatf("vif.rst_ch_n[%0d] asserted", channel));
+      vif.rst_ch_n[channel] = 1'b0;
+      ch_map_known[channel] = 0;
+      ch_changing[channel] = 0;
+      ch_grade[channel] = 0;
+      timing_reset(channel);
+
+      // Reads already accepted may now be rebuilt
+      for (int tag = 0; tag < 256; tag++) begin
+        if (tag_busy[tag] && outstanding[tag].accepted && outstanding[tag].op == OP_READ
+            && in_range(outstanding[tag].address) && channel_of(outstanding[tag].address) == channel) begin
+          outstanding[tag].allowed[ST_REBUILT] = 1;
+        end
+      end
+      #(channel_reset_ns);
+      vif.rst_ch_n[channel] = 1'b1;
+      note($sformatf("vif.rst_ch_n[%0d] released", channel));
+    endtask
+
+    // Confirm a channel state through CH_MAP
+    task confirm_map(int channel, int state, int limit = 4000);
+      bit matched;
+      poll_register(reg_ch_map(channel), 32'h3, 32'(state), limit,
+                    $sformatf("channel %0d state %0d", channel, state), matched);
+      ch_map[channel] = state;
+      ch_map_known[channel] = 1;
+    endtask
+
+    // Replace a channel and wait for the rebuild
+    task replace_channel(int channel, int limit = 60000);
+      note($sformatf("channel %0d replaced, rebuild started", channel));
+      config_write(reg_ch_map(channel), 32'd2);
+      confirm_map(channel, 0, limit);
+      note($sformatf("channel %0d rebuilt", channel));
+    endtask
+
+    task replace_channels(int first, int second, int limit = 80000);
+      note($sformatf("channels %0d and %0d replaced, rebuild started", first, second));
+      config_write(reg_ch_map(first), 32'd2);
+      config_write(reg_ch_map(second), 32'd2);
+      confirm_map(first, 0, limit);
+      confirm_map(second, 0, limit);
+      note($sformatf("channels %0d and %0d rebuilt", first, second));
+    endtask
+
+    // Erase a channel by configuration
+    task erase_channel(int channel);
+      config_write(reg_ch_map(channel), 32'd1);
+      note($sformatf("channel %0d erased by a map write", channel));
+    endtask
+
+    // Request a grade and note when its change ends
+    task wait_grade_done(int channel, int limit = 40000);
+      bit matched;
+      poll_register(reg_ch_ctrl(channel), 32'h11, {27'd0, 1'b0, 3'd0, ch_grade[channel]}, limit,
+                    $sformatf("grade change of channel %0d", channel), matched);
+      ch_changing[channel] = 0;
+    endtask
+
+    // Power-on reset with every reset low together
+    task power_on_reset(bit first);
+      int length = fab_reset_length;
+      if (!first) begin
+        #((rand_below(3000)) / 1000.0);
+        note("every reset asserted together");
+      end
+      vif.rst_fab_n = 1'b0;
+      vif.rst_ch_n = 8'h00;
+      fab_reset_active = 1;
+      repeat (2) @(posedge vif.clk_fab);
+      @(negedge vif.clk_fab);
+      responses_forbidden = 1;
+      if (!first) begin
+        if (vif.fab_req_ready !== 1'b0) bench_error("vif.fab_req_ready still high two cycles after the resets");
+        discard_outstanding();
+      end
+
+      // Forget the bench's view of the block
+      sb_value.delete();
+      sb_history.delete();
+      sb_uncertain.delete();
+      touched_stripes.delete();
+      sb_unknown_all = !first;
+      shadow_stripes = STRIPES_DEFAULT;
+      for (int c = 0; c < 8; c++) begin
+        ch_map[c] = 0;
+        ch_map_known[c] = 1;
+        ch_changing[c] = 0;
+        ch_grade[c] = 0;
+        timing_reset(c);
+      end
+      repeat (length - 3) @(posedge vif.clk_fab);
+      #((rand_below(fab_period_ps - 20) + 10) / 1000.0);
+      vif.rst_fab_n = 1'b1;
+      vif.rst_ch_n = 8'hFF;
+      note("resets released");
+      repeat (8) begin
+        @(negedge vif.clk_fab);
+        if (vif.fab_req_ready !== 1'b0) bench_error("vif.fab_req_ready high within 8 cycles of the reset release");
+      end
+      responses_forbidden = 0;
+      fab_reset_active = 0;
+    endtask
+
+    // Read throughput over the middle of a batch of reads
+    task measure_reads(logic [39:0] addresses[$], output real cycles_per_line);
+      Transaction batch[$];
+      longint cycles[$];
+      int low;
+      int high;
+      foreach (addresses[k]) batch.push_back(submit_read(addresses[k]));
+      wait_idle();
+      foreach (batch[k]) cycles.push_back(batch[k].response_cycle);
+      cycles.sort();
+      low = cycles.size() / 5;
+      high = cycles.size() - 1 - cycles.size() / 10;
+      cycles_per_line = real'(cycles[high] - cycles[low]) / real'(high - low);
+    endtask
+
+    // Write throughput from the acceptance of writes once the buffer is full
+    task measure_writes(logic [39:0] addresses[$], output real cycles_per_line);
+      Transaction batch[$];
+      longint cycles[$];
+      int low;
+      int high;
+      foreach (addresses[k]) batch.push_back(submit_write(addresses[k], rand_line()));
+      wait_idle();
+      foreach (batch[k]) cycles.push_back(batch[k].accept_cycle);
+      cycles.sort();
+      low = cycles.size() / 4;
+      high = cycles.size() - 1;
+      cycles_per_line = real'(cycles[high] - cycles[low]) / real'(high - low);
+    endtask
+
+    function void figure(string name, real value, real limit);
+      $display("FIGURE %s %0.3f", name, value);
+      if (value > limit) bench_error($sformatf("%s is %0.3f, above %0.3f", name, value, limit));
+    endfunction
+
+    // Check that grade changes keep at most two channels unavailable
+    bit self_refresh_last[8];
+    task grade_monitor_step();
+      for (int c = 0; c < 8; c++) begin
+        if (dram_self_refresh[c] && !self_refresh_last[c]) begin
+          bit healthy = ch_map_known[c] && ch_map[c] == 0;
+          for (int other = 0; other < 8; other++) begin
+            if (other != c && dram_self_refresh[other]) begin
+              if (healthy) begin
+                bench_error($sformatf("grade change of channel %0d started during the change of channel %0d", c, other));
+              end
+            end
+            if (other != c && healthy && ch_map_known[other] && ch_map[other] == 1) begin
+              bench_error($sformatf("grade change of healthy channel %0d started while channel %0d is erased", c, other));
+            end
+          end
+        end
+        self_refresh_last[c] = dram_self_refresh[c];
+      end
+    endtask
+
+    // Pick a line of a stripe that lies on a channel
+    function logic [39:0] line_on_channel(logic [28:0] stripe, int channel, output bit found);
+      int position = channel_position(stripe, channel);
+      found = (position < DATA_LINES);
+      return line_address(stripe, found ? position : 0);
+    endfunction
+
+    // Find a stripe below a limit where a channel holds a position
+    function logic [28:0] stripe_with_position(int channel, int position, int first, int limit,
+                                                        bit used[bit [28:0]]);
+      for (int s = first; s < limit; s++) begin
+        if (!used.exists(29'(s)) && channel_position(29'(s), channel) == position) return 29'(s);
+      end
+      return 29'(first);
+    endfunction
+
+    function void list_stripe_lines(logic [28:0] stripe, ref logic [39:0] addresses[$]);
+      for (int i = 0; i < DATA_LINES; i++) addresses.push_back(line_address(stripe, i));
+    endfunction
+
+    // Sustained throughput at DDR5-6400
+    task test_workload();
+      logic [39:0] addresses[$];
+      logic [39:0] sample[$];
+      real read_cycles;
+      real write_cycles;
+      int lanes = raim_pkg::GF_LANES;
+      real write_limit = 4.0 * ((lanes < 32) ? 32.0 / real'(lanes) : 1.0);
+      $display("FIGURE gf_lanes %0d", lanes);
+
+      note("random reads");
+      for (int k = 0; k < 3000; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      measure_reads(addresses, read_cycles);
+      figure("read_cycles_per_line", read_cycles, 1.0);
+
+      note("random writes");
+      addresses.delete();
+      for (int k = 0; k < 1200; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      measure_writes(addresses, write_cycles);
+      figure("write_cycles_per_line", write_cycles, write_limit);
+
+      note("written lines back from DRAM");
+      wait_quiet();
+      check_touched_stripes("random writes");
+      for (int k = 0; k < 300; k++) sample.push_back(addresses[rand_below(addresses.size())]);
+      read_back(sample, "random writes");
+    endtask
+
+    // Sequential, random and folded writes
+    task test_writes();
+      logic [39:0] addresses[$];
+      real cycles;
+      int lanes = raim_pkg::GF_LANES;
+      real write_limit = 4.0 * ((lanes < 32) ? 32.0 / real'(lanes) : 1.0);
+
+      note("sequential writes");
+      for (int k = 0; k < 1200; k++) addresses.push_back(40'(k));
+      measure_writes(addresses, cycles);
+      figure("sequential_write_cycles_per_line", cycles, write_limit);
+
+      note("random writes");
+      addresses.delete();
+      for (int k = 0; k < 1000; k++) addresses.push_back(40'(6000 + rand_below(6 << 16)));
+      measure_writes(addresses, cycles);
+      figure("random_write_cycles_per_line", cycles, write_limit);
+
+      note("reads and writes to eight stripes with stalls on both sides");
+      valid_gap_percent = 30;
+      ready_percent = 60;
+      for (int k = 0; k < 800; k++) begin
+        logic [39:0] address = 40'd600000 + 40'(rand_below(48));
+        if (rand_below(100) < 55) void'(submit_write(address, rand_line()));
+        else void'(submit_read(address));
+      end
+      wait_idle();
+      valid_gap_percent = 0;
+      ready_percent = 100;
+
+      note("stripes checked in DRAM");
+      wait_quiet();
+      check_touched_stripes("writes");
+      addresses.delete();
+      for (int k = 0; k < 48; k++) addresses.push_back(40'd600000 + 40'(k));
+      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(1200)));
+      read_back(addresses, "written lines");
+    endtask
+
+    // Strided reads at one line per cycle
+    task test_strides();
+      int strides[4] = '{1, 16, 64, 4096};
+      foreach (strides[j]) begin
+        logic [39:0] addresses[$];
+        logic [39:0] base = 40'(rand_below(1 << 20));
+        real cycles;
+        note($sformatf("reads with a stride of %0d lines", strides[j]));
+        for (int k = 0; k < 1200; k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
+        measure_reads(addresses, cycles);
+        figure($sformatf("read_cycles_per_line_stride_%0d", strides[j]), cycles, 1.0);
+      end
+    endtask
+
+    // Writes to every position of stripes with unavailable channels
+    task write_positions(int lost[$], int first_stripe, ref bit used[bit [28:0]],
+                                   ref logic [39:0] lines[$]);
+      for (int position = 0; position < 8; position++) begin
+        logic [28:0] stripe = stripe_with_position(lost[0], position, first_stripe, 64, used);
+        used[stripe] = 1;
+        list_stripe_lines(stripe, lines);
+
+        // Write the lines on the lost channels and one healthy line, reading the stripe after each
+        foreach (lost[j]) begin
+          bit found;
+          logic [39:0] address = line_on_channel(stripe, lost[j], found);
+          if (found) begin
+            void'(submit_write(address, rand_line()));
+            for (int i = 0; i < DATA_LINES; i++) void'(submit_read(line_address(stripe, i)));
+          end
+        end
+        for (int i = 0; i < DATA_LINES; i++) begin
+          bit on_lost = 0;
+          foreach (lost[j]) if (position_channel(stripe, i) == lost[j]) on_lost = 1;
+          if (!on_lost) begin
+            void'(submit_write(line_address(stripe, i), rand_line()));
+            break;
+          end
+        end
+        for (int i = 0; i < DATA_LINES; i++) void'(submit_read(line_address(stripe, i)));
+        wait_idle();
+      end
+
+      // Write whole stripes, where P and Q come from the data alone
+      for (int k = 0; k < 3; k++) begin
+        logic [28:0] stripe = stripe_with_position(lost[0], k * 3, first_stripe, 64, used);
+        used[stripe] = 1;
+        list_stripe_lines(stripe, lines);
+        for (int i = 0; i < DATA_LINES; i++) void'(submit_write(line_address(stripe, i), rand_line()));
+        for (int i = 0; i < DATA_LINES; i++) void'(submit_read(line_address(stripe, i)));
+      end
+      wait_idle();
+    endtask
+
+    task test_degraded();
+      bit used[bit [28:0]];
+      logic [39:0] lines[$];
+      int lost[$];
+      config_write(REG_STRIPES, 32'd64);
+
+      note("writes with one erased channel");
+      lost.push_back(int'(rand_below(8)));
+      erase_channel(lost[0]);
+      write_positions(lost, 0, used, lines);
+      read_back(lines, "lines of stripes with one erased channel");
+      wait_quiet();
+      check_touched_stripes("one erased channel");
+      replace_channel(lost[0]);
+      check_touched_stripes("after the rebuild");
+      read_back(lines, "lines after the rebuild");
+
+      note("writes with two erased channels");
+      lines.delete();
+      lost.delete();
+      lost.push_back(int'(rand_below(8)));
+      lost.push_back((lost[0] + 1 + int'(rand_below(7))) % 8);
+      erase_channel(lost[0]);
+      erase_channel(lost[1]);
+      write_positions(lost, 0, used, lines);
+      read_back(lines, "lines of stripes with two erased channels");
+      wait_quiet();
+      check_touched_stripes("two erased channels");
+      replace_channels(lost[0], lost[1]);
+      check_touched_stripes("after the rebuild of both");
+      read_back(lines, "lines after the rebuild of both");
+    endtask
+
+    // Folded writes against degraded reads of the same stripe
+    task test_fold();
+      int lost = int'(rand_below(8));
+      int trials = 0;
+      logic [39:0] lines[$];
+      config_write(REG_STRIPES, 32'd64);
+
+      note($sformatf("folded writes and degraded reads with channel %0d erased", lost));
+      erase_channel(lost);
+      for (int s = 0; s < 64; s++) begin
+        logic [28:0] stripe = 29'(s);
+        int k = channel_position(stripe, lost);
+        int i = (k + 1 + int'(rand_below(5))) % 6;
+        int j = (i + 1) % 6;
+        int delay = (trials * 7) % 150;
+        int p_channel = position_channel(stripe, 6);
+        if (k >= DATA_LINES) continue;
+        if (j == k) j = (j + 1) % 6;
+        list_stripe_lines(stripe, lines);
+
+        // Load the P channel with reads of other stripes
+        for (int n = 0; n < 12; n++) begin
+          bit found;
+          logic [28:0] other = 29'((s + 1 + n * 5) % 64);
+          logic [39:0] address = line_on_channel(other, p_channel, found);
+          if (found && other != stripe) void'(submit_read(address));
+        end
+
+        // Two writes close together, then the degraded read after a swept delay
+        void'(submit_write(line_address(stripe, i), rand_line()));
+        wait_cycles(int'(rand_below(6)));
+        void'(submit_write(line_address(stripe, j), rand_line()));
+        wait_cycles(delay);
+        void'(submit_read(line_address(stripe, k)));
+        void'(submit_read(line_address(stripe, i)));
+        void'(submit_read(line_address(stripe, j)));
+        trials++;
+        if (trials % 4 == 0) wait_idle();
+      end
+      wait_idle();
+      note($sformatf("%0d trials of folded writes against degraded reads", trials));
+      wait_quiet();
+      check_touched_stripes("folded writes with one erased channel");
+      replace_channel(lost);
+      check_touched_stripes("after the rebuild");
+
+      note("erasure in the middle of a folded update");
+      for (int trial = 0; trial < 3; trial++) begin
+        logic [28:0] stripe = 29'(10 + trial * 17);
+        int third = position_channel(stripe, 2);
+        void'(submit_write(line_address(stripe, 0), rand_line()));
+        void'(submit_write(line_address(stripe, 1), rand_line()));
+        wait_cycles(12 + trial * 30);
+        erase_channel(third);
+        void'(submit_read(line_address(stripe, 2)));
+        void'(submit_read(line_address(stripe, 0)));
+        void'(submit_read(line_address(stripe, 1)));
+        wait_idle();
+        wait_quiet();
+        check_touched_stripes("folded update with a channel lost in its middle");
+        replace_channel(third);
+      end
+      read_back(lines, "lines of the fold trials");
+    endtask
+
+    // Program a slower timing set of grade B for some channels
+    task program_slow_timing(int channel);
+      logic [31:0] w0 = 32'(12) | (32'(12) << 6) | (32'(21) << 12) | (32'(33) << 19);
+      logic [31:0] w1 = 32'(3) | (32'(11) << 4) | (32'(3) << 10) | (32'(5) << 14) | (32'(9) << 20);
+      logic [31:0] w2 = 32'(46) | (32'(10) << 7) | (32'(11) << 13) | (32'(190) << 19);
+      logic [31:0] w3 = 32'(2000) | (32'(180) << 14);
+      config_write(reg_ch_timing(channel, 1, 0), w0);
+      config_write(reg_ch_timing(channel, 1, 1), w1);
+      config_write(reg_ch_timing(channel, 1, 2), w2);
+      config_write(reg_ch_timing(channel, 1, 3), w3);
+    endtask
+
+    task change_all_grades(bit grade);
+      note($sformatf("grade %s requested for all eight channels back to back", grade ? "B" : "A"));
+      for (int c = 0; c < 8; c++) void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(c)}, {511'd0, grade}));
+      for (int c = 0; c < 8; c++) wait_grade_done(c, 60000);
+      for (int c = 0; c < 8; c++) begin
+        if (vif.dfi_frequency[c] !== 5'(grade)) bench_error($sformatf("channel %0d vif.dfi_frequency is %0d", c, vif.dfi_frequency[c]));
+      end
+    endtask
+
+    task test_grade();
+      logic [39:0] addresses[$];
+      real cycles;
+      logic [31:0] value;
+      int first;
+      int second;
+      config_write(REG_STRIPES, 32'd64);
+      program_slow_timing(1);
+      program_slow_timing(4);
+      program_slow_timing(6);
+
+      note("grade changes of all channels under traffic");
+      start_traffic(0, 384, 40);
+      change_all_grades(1);
+      stop_traffic();
+      wait_quiet();
+      check_touched_stripes("after the change to grade B");
+
+      note("random reads at DDR5-4800");
+      config_write(REG_STRIPES, 32'(STRIPES_DEFAULT));
+      for (int k = 0; k < 2000; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      measure_reads(addresses, cycles);
+      figure("read_cycles_per_line_ddr4800", cycles, 1.0);
+      config_write(REG_STRIPES, 32'd64);
+
+      start_traffic(0, 384, 40);
+      change_all_grades(0);
+      stop_traffic();
+      wait_quiet();
+      check_touched_stripes("after the change back to grade A");
+
+      note("grade change requested while another channel is erased");
+      first = int'(rand_below(8));
+      second = (first + 3) % 8;
+      erase_channel(first);
+      start_traffic(0, 384, 30);
+      config_write(reg_ch_ctrl(second), 32'd1);
+      wait_cycles(3000);
+      config_read(reg_ch_ctrl(second), value);
+      if (!value[4]) bench_error($sformatf("channel %0d change no longer pending while channel %0d is erased", second, first));
+      if (vif.dfi_frequency[second] !== 5'd0) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
+      replace_channel(first);
+      wait_grade_done(second);
+      stop_traffic();
+      wait_quiet();
+      check_touched_stripes("after the waiting change");
+
+      note("two failed channels replaced by parts of the other grade");
+      first = (second + 2) % 8;
+      erase_channel(first);
+      erase_channel(second);
+      start_traffic(0, 384, 30);
+      void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(first)}, {511'd0, !ch_grade[first]}));
+      void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(second)}, {511'd0, !ch_grade[second]}));
+      wait_grade_done(first);
+      wait_grade_done(second);
+      replace_channels(first, second);
+      stop_traffic();
+      wait_quiet();
+      check_touched_stripes("after both replaced channels changed grade");
+      read_back_stripes(0, 64, "every line after the grade changes");
+    endtask
+
+    // Each channel reset alone, swept over the crossing of an access
+    task test_reset_channel();
+      int iterations = 10;
+      config_write(REG_STRIPES, 32'd32);
+      start_traffic(0, 192, 40);
+      for (int k = 0; k < iterations; k++) begin
+        int channel = k % 8;
+        logic [28:0] stripe = 29'(rand_below(32));
+        bit found = 0;
+        logic [39:0] address;
+        Transaction probe;
+        while (!found) begin
+          stripe = 29'(rand_below(32));
+          address = line_on_channel(stripe, channel, found);
+        end
+
+        // Access the channel, then reset it a swept time later
+        probe = make_request(OP_READ, address, '0);
+        request_queue.push_front(probe);
+        while (!probe.accepted) @(negedge vif.clk_fab);
+        wait_cycles(k * 6);
+        #((k * 137 % fab_period_ps) / 1000.0);
+        channel_reset(channel);
+
+        // Access the channel in the first cycle after the release
+        request_queue.push_front(make_request(OP_READ, address, '0));
+        confirm_map(channel, 1);
+        replace_channel(channel);
+      end
+      stop_traffic();
+      wait_quiet();
+      check_touched_stripes("after the channel resets");
+      read_back_stripes(0, 32, "every line after the channel resets");
+    endtask
+
+    // Fabric resets in mid-write and mid-read
+    task test_reset_fabric();
+      int points[5] = '{3, 29, 47, 70, 120};
+      logic [31:0] value;
+      logic [31:0] pointer_before;
+      logic [39:0] lines[$];
+      int erased;
+      logic [31:0] slow_word = 32'(3) | (32'(9) << 4) | (32'(2) << 10) | (32'(5) << 14) | (32'(9) << 20);
+      config_write(REG_STRIPES, 32'd64);
+      config_write(reg_ch_timing(6, 0, 1), slow_word);
+
+      foreach (points[j]) begin
+        note($sformatf("fabric reset %0d cycles into a burst of writes", points[j]));
+        start_traffic(0, 384, 85);
+        wait_cycles(points[j]);
+        fabric_reset(real'(rand_below(fab_period_ps)) / 1000.0);
+        stop_traffic();
+        wait_quiet();
+        check_touched_stripes("after the fabric reset");
+      end
+
+      note("fabric reset in mid-read");
+      for (int k = 0; k < 200; k++) void'(submit_read(40'(rand_below(384))));
+      wait_cycles(60);
+      fabric_reset(0.3);
+      wait_idle();
+      read_back_stripes(0, 64, "every line after the resets");
+
+      note("erased channel kept through a fabric reset");
+      erased = int'(rand_below(8));
+      begin
+        bit found = 0;
+        logic [28:0] stripe;
+        logic [39:0] address;
+        Transaction t;
+        while (!found) begin
+          stripe = 29'(rand_below(64));
+          address = line_on_channel(stripe, erased, found);
+        end
+        dram_inject(erased, stripe, 7, 40'h0000_0801_00);
+        t = submit_read(address);
+        ch_map_known[erased] = 0;
+        wait_done(t);
+        confirm_map(erased, 1);
+        found = 0;
+        while (!found) begin
+          stripe = 29'(rand_below(64));
+          address = line_on_channel(stripe, erased, found);
+        end
+        void'(submit_write(address, rand_line()));
+        wait_quiet();
+        fabric_reset(0.1);
+        config_read(reg_ch_map(erased), value);
+        if (value[1:0] != 2'd1) bench_error($sformatf("channel %0d state %0d after the fabric reset, not erased", erased, value[1:0]));
+        config_read(reg_ch_timing(6, 0, 1), value);
+        config_read(REG_STRIPES, value);
+        t = submit_read(address);
+        wait_done(t);
+        if (t.status != ST_REBUILT) bench_error("a line on the erased channel was not rebuilt after the fabric reset");
+      end
+
+      note("fabric reset in mid-write with the channel erased");
+      start_traffic(0, 384, 85);
+      wait_cycles(40);
+      fabric_reset(0.2);
+      stop_traffic();
+      wait_quiet();
+      check_touched_stripes("after the reset with an erased channel");
+
+      note("rebuild pointer kept through a fabric reset");
+      config_write(REG_STRIPES, 32'd256);
+      config_write(reg_ch_map(erased), 32'd2);
+      wait_cycles(300);
+      config_read(REG_REBUILD, pointer_before);
+      start_traffic(0, 384, 50);
+      wait_cycles(50);
+      fabric_reset(0.4);
+      stop_traffic();
+      config_read(REG_REBUILD, value);
+      if (pointer_before[31] && value[31] && value[28:0] < pointer_before[28:0]) begin
+        bench_error($sformatf("rebuild pointer went back from %0d to %0d over the fabric reset", pointer_before[28:0], value[28:0]));
+      end
+      if (!pointer_before[31]) note("the rebuild had already ended before the reset");
+      config_read(reg_ch_map(erased), value);
+      if (value[1:0] == 2'd1) bench_error("a replaced channel reads erased after the fabric reset");
+      confirm_map(erased, 0, 120000);
+      wait_quiet();
+      check_touched_stripes("after the rebuild");
+      read_back_stripes(0, 64, "every line at the end");
+    endtask
+
+    // Default register values after a power-on reset
+    task check_defaults();
+      logic [31:0] value;
+      config_read(REG_STRIPES, value);
+      config_read(REG_REBUILD, value);
+      if (value[31]) bench_error("rebuild running after a power-on reset");
+      for (int c = 0; c < 8; c++) begin
+        config_read(reg_ch_ctrl(c), value);
+        config_read(reg_ch_map(c), value);
+        for (int g = 0; g < 2; g++) begin
+          for (int w = 0; w < 4; w++) config_read(reg_ch_timing(c, g, w), value);
+        end
+      end
+    endtask
+
+    task write_full_stripes(int first, int count);
+      for (int s = first; s < first + count; s++) begin
+        for (int i = 0; i < DATA_LINES; i++) void'(submit_write(line_address(29'(s), i), rand_line()));
+      end
+      wait_idle();
+    endtask
+
+    // Every reset together at the minimum length, from traffic
+    task test_reset_all();
+      config_write(REG_STRIPES, 32'd100);
+      config_write(reg_ch_timing(2, 0, 1), 32'(3) | (32'(9) << 4) | (32'(2) << 10) | (32'(5) << 14) | (32'(9) << 20));
+      erase_channel(6);
+      config_write(reg_ch_ctrl(1), 32'd1);
+      start_traffic(0, 600, 50);
+      wait_cycles(400 + int'(rand_below(200)));
+      power_on_reset(0);
+      stop_traffic();
+      request_queue.delete();
+      wait_idle();
+      check_defaults();
+      for (int c = 0; c < 8; c++) begin
+        if (vif.dfi_frequency[c] !== 5'd0) bench_error($sformatf("channel %0d vif.dfi_frequency %0d after the resets", c, vif.dfi_frequency[c]));
+      end
+      write_full_stripes(0, 16);
+      read_back_stripes(0, 16, "whole stripes after the resets");
+      wait_quiet();
+      check_touched_stripes("whole stripes after the resets");
+
+      note("resets during a rebuild and a waiting grade change");
+      config_write(REG_STRIPES, 32'd64);
+      config_write(reg_ch_map(4), 32'd2);
+      config_write(reg_ch_ctrl(0), 32'd1);
+      start_traffic(0, 96, 60);
+      wait_cycles(200 + int'(rand_below(300)));
+      power_on_reset(0);
+      stop_traffic();
+      request_queue.delete();
+      wait_idle();
+      check_defaults();
+      write_full_stripes(16, 8);
+      read_back_stripes(16, 8, "whole stripes after the second reset");
+      wait_quiet();
+      check_touched_stripes("whole stripes after the second reset");
+    endtask
+
+    // SEC-DED corrections and uncorrectable beats
+    task test_ecc();
+      logic [39:0] lines[$];
+      logic [39:0] address;
+      logic [28:0] stripe;
+      bit found;
+      Transaction t;
+      int first_lost;
+      int second_lost;
+      int third_lost;
+      config_write(REG_STRIPES, 32'd64);
+
+      note("single-bit errors in data and check bits");
+      for (int k = 0; k < 6; k++) begin
+        stripe = 29'(k * 9 + 1);
+        address = line_address(stripe, k % 6);
+        dram_inject(channel_of(address), stripe, (k * 5) % 16, 40'd1 << ((k * 7) % 40));
+        lines.push_back(address);
+        t = submit_read(address);
+        wait_done(t);
+        t = submit_read(address);
+        wait_done(t);
+      end
+      void'(submit_write(lines[0], rand_line()));
+      read_back(lines, "corrected lines");
+      wait_quiet();
+      check_touched_stripes("after the corrections");
+
+      note("double-bit error erases its channel");
+      first_lost = int'(rand_below(8));
+      found = 0;
+      while (!found) begin
+        stripe = 29'(rand_below(64));
+        address = line_on_channel(stripe, first_lost, found);
+      end
+      dram_inject(first_lost, stripe, 11, 40'h00_0002_0040);
+      t = submit_read(address);
+      ch_map_known[first_lost] = 0;
+      wait_done(t);
+      confirm_map(first_lost, 1);
+      read_back_stripes(0, 64, "every line with one channel erased by a double-bit error");
+
+      note("third failure returns an error");
+      second_lost = (first_lost + 2) % 8;
+      third_lost = (first_lost + 5) % 8;
+      erase_channel(second_lost);
+      found = 0;
+      while (!found) begin
+        stripe = 29'(rand_below(64));
+        address = line_on_channel(stripe, third_lost, found);
+      end
+      dram_inject(third_lost, stripe, 3, 40'h80_0000_0001);
+      t = submit_read(address);
+      wait_done(t);
+      if (t.status != ST_ERROR) bench_error("a read with three lost lines did not return error");
+      ch_map_known[third_lost] = 0;
+      confirm_map(third_lost, 1);
+      read_back_stripes(0, 64, "every line with three channels lost");
+
+      note("power-on reset after the third failure");
+      power_on_reset(0);
+      write_full_stripes(0, 8);
+      read_back_stripes(0, 8, "whole stripes after the power-on reset");
+    endtask
+
+    // Registers, errors and address range
+    task test_config();
+      logic [31:0] value;
+      logic [11:0] undefined[$] = '{12'h002, 12'h0FF, 12'h102, 12'h103, 12'h10C, 12'h10F, 12'h13E, 12'h180, 12'hFFF};
+      int channel = int'(rand_below(8));
+      Transaction t;
+      bit found;
+      logic [39:0] address;
+
+      note("power-on values");
+      check_defaults();
+
+      note("register writes and reads");
+      config_write(REG_STRIPES, 32'h0AB_CDEF);
+      config_read(REG_STRIPES, value);
+      for (int w = 0; w < 4; w++) begin
+        config_write(reg_ch_timing(3, 0, w), timing_default(0, w) + 32'd1);
+        config_write(reg_ch_timing(7, 1, w), timing_default(1, w) + 32'd2);
+      end
+      for (int w = 0; w < 4; w++) begin
+        config_read(reg_ch_timing(3, 0, w), value);
+        config_read(reg_ch_timing(7, 1, w), value);
+        config_read(reg_ch_timing(3, 1, w), value);
+      end
+
+      note("fields, read-only registers and high address bits");
+      config_write(reg_ch_timing(5, 0, 2), 32'hFFFF_FFFF);
+      config_read(reg_ch_timing(5, 0, 2), value);
+      config_write(reg_ch_timing(5, 0, 2), timing_default(0, 2));
+      config_write(reg_ch_ctrl(5), 32'hFFFF_FFFE);
+      config_read(reg_ch_ctrl(5), value);
+      config_write(REG_REBUILD, 32'd5, ST_ERROR);
+      t = submit(OP_CFG_WRITE, {28'hABC_DEF1, REG_STRIPES}, 512'h1234);
+      wait_done(t);
+      t = submit(OP_CFG_READ, {28'h000_0001, REG_STRIPES}, '0);
+      wait_done(t);
+
+      note("undefined registers");
+      foreach (undefined[k]) begin
+        config_write(undefined[k], 32'hFFFF_FFFF, ST_ERROR);
+        config_read(undefined[k], value, ST_ERROR);
+      end
+      config_write(reg_ch_map(channel), 32'd3, ST_ERROR);
+      config_read(reg_ch_map(channel), value);
+
+      note("addresses out of range");
+      config_write(REG_STRIPES, 32'd16);
+      wait_quiet();
+      begin
+        longint unsigned writes_before = 0;
+        longint unsigned writes_after = 0;
+        for (int c = 0; c < 8; c++) writes_before += dram_write_count[c];
+        read_and_check(40'd95);
+        read_and_check(40'd96);
+        read_and_check(40'hFF_FFFF_FFFF);
+        t = submit_write(40'd96, rand_line());
+        void'(submit_write(40'hFF_FFFF_FFFF, rand_line()));
+        wait_done(t);
+        wait_quiet(600);
+        for (int c = 0; c < 8; c++) writes_after += dram_write_count[c];
+        if (writes_after != writes_before) bench_error("a write out of range reached DRAM");
+      end
+      config_write(REG_STRIPES, 32'd32);
+      read_and_check(40'd96);
+
+      note("configuration writes ordered with requests");
+      void'(submit(OP_CFG_WRITE, {28'd0, REG_STRIPES}, 512'd10));
+      void'(submit_read(40'd60));
+      void'(submit(OP_CFG_WRITE, {28'd0, REG_STRIPES}, 512'd11));
+      void'(submit_read(40'd60));
+      void'(submit_write(40'd65, rand_line()));
+      void'(submit(OP_CFG_WRITE, {28'd0, REG_STRIPES}, 512'd16));
+      void'(submit_read(40'd65));
+      found = 0;
+      while (!found) address = line_on_channel(29'(rand_below(16)), channel, found);
+      void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_map(channel)}, 512'd1));
+      void'(submit_read(address));
+      wait_idle();
+      replace_channel(channel);
+      read_and_check(address);
+      wait_quiet();
+      check_touched_stripes("after the configuration test");
+    endtask
+
+
+    // Activity at every falling edge of clk_fab
+    // Sampling and driving mid-cycle keeps the bench free of races with the block's rising-edge registers.
+    task cycle_loop();
+      forever begin
+        @(negedge vif.clk_fab);
+        fab_cycle++;
+        monitor_step();
+        driver_step();
+        deadlock_step();
+        grade_monitor_step();
+      end
+    endtask
+
+    // Run one test
+    task run();
+      fork
+        cycle_loop();
+      join_none
+      power_on_reset(1);
+      note("power-on reset done");
+
+      case (test_name)
+        "workload": test_workload();
+        "writes": test_writes();
+        "strides": test_strides();
+        "degraded": test_degraded();
+        "fold": test_fold();
+        "grade": test_grade();
+        "reset_channel": test_reset_channel();
+        "reset_fabric": test_reset_fabric();
+        "reset_all": test_reset_all();
+        "ecc": test_ecc();
+        "config": test_config();
+        default: bench_error($sformatf("unknown test %s", test_name));
+      endcase
+
+      wait_idle();
+      note($sformatf("%0d requests accepted, %0d responses, %0d cycles of clk_fab", accepted_count, response_count,
+                     fab_cycle));
+      $display("FIGURE cycles %0d", fab_cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
