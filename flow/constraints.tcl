@@ -24,12 +24,26 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     return $result
   }]
 }
+
+# Note the ports that a delay bound starts from, such as asynchronous resets
+set delay_bounded_ports {}
+rename set_max_delay plain_set_max_delay
+proc set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {$from >= 0} {
+    foreach object [lindex $args [expr {$from + 1}]] {
+      if {[sta::object_type $object] eq "Port"} { lappend ::delay_bounded_ports [get_full_name $object] }
+    }
+  }
+  plain_set_max_delay {*}$args
+}
+
 foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
-foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-  rename $query {}
-  rename plain_$query $query
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells set_max_delay} {
+  rename $command {}
+  rename plain_$command $command
 }
 foreach line $unmatched_queries {
   puts "constraints: matches nothing: $line"

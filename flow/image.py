@@ -4,7 +4,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
-build_dir = os.environ["BUILD_DIR"]
+build_dir = os.path.abspath(os.environ["BUILD_DIR"])
 lefs = [platform + "asap7_tech_1x_201209.lef", platform + "fakeram7_64x256.lef"]
 lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
 lefs += [os.path.join(os.path.dirname(build_dir), block, block + ".lef") for block in os.environ.get("BLOCKS", "").split()]
@@ -19,9 +19,10 @@ view.max_hier()
 view.add_missing_layers()
 
 # Draw the whole die at the picture's width
-view.zoom_fit()
+die = view.active_cellview().cell.dbbox()
 width = int(os.environ.get("IMAGE_WIDTH", "1600"))
-box = view.box()
-height = max(200, int(width * box.height() / box.width()))
+height = max(200, int(width * die.height() / die.width()))
+view.resize(width, height)
+view.zoom_box(die.enlarged(die.width() * 0.01, die.height() * 0.01))
 view.save_image(os.environ["IMAGE"], width, height)
 print("image: wrote %s, %d x %d" % (os.environ["IMAGE"], width, height))

@@ -80,12 +80,27 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# Hold every endpoint to a constraint
+# Hold every endpoint to a constraint; one whose paths all start at ports under a delay bound is timed by that bound
 check_setup -unconstrained_endpoints -verbose > $build_dir/unconstrained.rpt
 set stream [open $build_dir/unconstrained.rpt]
-set unconstrained [llength [lsearch -all -inline -regexp [split [read $stream] \n] {^\s+\S}]]
+set unconstrained {}
+foreach line [split [read $stream] \n] {
+  if {![regexp {^\s+(\S+)$} $line -> endpoint]} { continue }
+  set starts [get_fanin -to [get_pins -quiet $endpoint] -startpoints_only]
+  set bounded [expr {[llength $starts] > 0}]
+  foreach start $starts {
+    if {[get_full_name $start] ni $delay_bounded_ports} { set bounded 0 }
+  }
+  if {$bounded} {
+    puts "place: $endpoint is timed by a delay bound alone"
+  } else {
+    lappend unconstrained $endpoint
+  }
+}
 close $stream
-if {$unconstrained} { lappend faults "$unconstrained unconstrained endpoints, listed in unconstrained.rpt" }
+if {[llength $unconstrained]} {
+  lappend faults "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 2]"
+}
 
 # Report placed slack at the slow corner for each clock
 set report [open $build_dir/place.rpt w]
