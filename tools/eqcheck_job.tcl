@@ -1,7 +1,7 @@
 # Equivalence job
 
 # Read the words level=, folder=, netlist=, files=, blackbox=, wall=, threads=
-array set opt {blackbox {} wall 1500 threads 4}
+array set opt {blackbox {} wall 1500 threads 4 resets {rst_fab_n rst_ch_n} reset_cycles 16}
 foreach word $argv {
   set split [string first = $word]
   set opt([string range $word 0 [expr {$split - 1}]]) [string range $word [expr {$split + 1}] end]
@@ -51,7 +51,8 @@ close $stream
 set stages [file dirname $opt(netlist)]/stages
 if {[file isdirectory $stages]} { file copy $stages $folder/in/stages }
 
-# Write the job: every clock counted, scan shift held off, crossings left to the sign-off's own checks
+# Write the job: every clock counted, all resets held together for a few cycles at the start, as at power-on,
+# scan shift held off, and crossings left to the sign-off's own checks
 set boxes [expr {[file exists $folder/in/ref.v.boxes] ? ", 'in/ref.v.boxes'" : ""}]
 set job [open $folder/job.yaml w]
 puts $job "input_paths:"
@@ -66,6 +67,8 @@ puts $job "coarse_cells: true"
 puts $job "clock: \[clk_fab, clk_mem_a, clk_mem_b, clk_scan\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
+puts $job "reset: {[join [lmap reset $opt(resets) {format "%s: 0" $reset}] {, }]}"
+puts $job "reset_cycles: $opt(reset_cycles)"
 if {[file isdirectory $folder/in/stages]} { puts $job "hints: \['in/stages'\]" }
 puts $job "budget_wall_s: $opt(wall)"
 puts $job "threads: $opt(threads)"
