@@ -64,6 +64,7 @@ package raim_tb_bench;
     Transaction request_queue[$];
     Transaction presented;
     bit presenting = 0;
+    longint stall_cycles = 0;
     Transaction outstanding[256];
     bit tag_busy[256];
     int outstanding_count = 0;
@@ -352,6 +353,7 @@ package raim_tb_bench;
       bit take = (presenting && vif.fab_req_valid === 1'b1 && vif.fab_req_ready === 1'b1);
 
       // Record the transfer that the coming rising edge makes
+      if (presenting && vif.fab_req_ready !== 1'b1) stall_cycles++;
       if (take) begin
         accept(presented);
         presenting = 0;
@@ -437,8 +439,16 @@ package raim_tb_bench;
     task deadlock_step();
       if (outstanding_count == 0 || fab_reset_active) begin
         last_response_cycle = fab_cycle;
-      end else if (fab_cycle - last_response_cycle > 30000) begin
-        bench_error($sformatf("no response for 30000 cycles with %0d requests outstanding", outstanding_count));
+      end else if (fab_cycle - last_response_cycle > 12000) begin
+        int shown = 0;
+        bench_error($sformatf("no response for 12000 cycles with %0d requests outstanding", outstanding_count));
+        for (int tag = 0; tag < 256 && shown < 8; tag++) begin
+          if (tag_busy[tag] && outstanding[tag].accepted) begin
+            note($sformatf("open: %s tag %0d address 0x%0h accepted in cycle %0d", op_name(outstanding[tag].op), tag,
+                           outstanding[tag].address, outstanding[tag].accept_cycle));
+            shown++;
+          end
+        end
         $display("BENCH FAIL deadlock");
         $finish;
       end
@@ -473,7 +483,7 @@ package raim_tb_bench;
       repeat (count) @(negedge vif.clk_fab);
     endtask
 
-    task wait_done(Transaction t, int limit = 40000);
+    task wait_done(Transaction t, int limit = 15000);
       int waited = 0;
       while (!t.done && !t.discarded) begin
         @(negedge vif.clk_fab);
@@ -608,8 +618,9 @@ package raim_tb_bench;
       for (int i = 0; i < DATA_LINES; i++) begin
         logic [39:0] address = line_address(stripe, i);
         if (sb_uncertain.exists(address)) begin
-          bit found = sb_uncertain[address].any;
-          foreach (sb_uncertain[address].values[k]) if (sb_uncertain[address].values[k] == data[i]) found = 1;
+          LineHistory open_values = sb_uncertain[address];
+          bit found = open_values.any;
+          foreach (open_values.values[k]) if (open_values.values[k] == data[i]) found = 1;
           if (!found) begin
             bench_error($sformatf("stripe %0d line 0x%0h: DRAM holds a value that was never written", stripe, address));
           end
@@ -863,6 +874,7 @@ package raim_tb_bench;
 
     // Read throughput over the middle of a batch of reads
     task measure_reads(logic [39:0] addresses[$], output real cycles_per_line);
+      longint stalls_before = stall_cycles;
       Transaction batch[$];
       longint cycles[$];
       int low;
@@ -874,10 +886,25 @@ package raim_tb_bench;
       low = cycles.size() / 5;
       high = cycles.size() - 1 - cycles.size() / 10;
       cycles_per_line = real'(cycles[high] - cycles[low]) / real'(high - low);
+      report_batch(batch, stalls_before);
     endtask
+
+    // Latency and stalls of a batch
+    function void report_batch(Transaction batch[$], longint stalls_before);
+      longint total = 0;
+      longint longest = 0;
+      foreach (batch[k]) begin
+        longint latency = batch[k].response_cycle - batch[k].accept_cycle;
+        total += latency;
+        if (latency > longest) longest = latency;
+      end
+      note($sformatf("%0d requests, latency mean %0.1f and max %0d cycles, fab_req_ready low in %0d cycles",
+                     batch.size(), real'(total) / real'(batch.size()), longest, stall_cycles - stalls_before));
+    endfunction
 
     // Write throughput from the acceptance of writes once the buffer is full
     task measure_writes(logic [39:0] addresses[$], output real cycles_per_line);
+      longint stalls_before = stall_cycles;
       Transaction batch[$];
       longint cycles[$];
       int low;
@@ -889,6 +916,7 @@ package raim_tb_bench;
       low = cycles.size() / 4;
       high = cycles.size() - 1;
       cycles_per_line = real'(cycles[high] - cycles[low]) / real'(high - low);
+      report_batch(batch, stalls_before);
     endtask
 
     function void figure(string name, real value, real limit);
