@@ -5,18 +5,15 @@ module raim_channel_bus
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // Requests from the core
+  // Requests and write halves from the core
   input  logic                        req_valid,
   input  logic                        req_write,
   input  logic [STRIPE_BITS-1:0]      req_addr,
   input  logic [ID_BITS-1:0]          req_id,
   output logic                        req_credit_ok,
   output logic                        read_credit_ok,
-
-  // Write halves: the core registers four shared streams, the corridor picks one
   input  logic                        wr_valid,
-  input  logic [1:0]                  wr_select,
-  input  logic [3:0][HALF_BITS-1:0]   wr_stream,
+  input  logic [HALF_BITS-1:0]        wr_data,
   input  logic                        commit,
 
   // Configuration
@@ -24,17 +21,14 @@ module raim_channel_bus
   input  logic [3:0]                  cfg_addr,
   input  logic [31:0]                 cfg_data,
 
-  // Landed read lines
+  // Landed read lines, oldest first
   output logic                        head_valid,
   output logic [ID_BITS-1:0]          head_id,
   output logic [1:0]                  head_status,
-  output logic [TAG_BITS-1:0]         head_tag,
   output logic [LINE_BITS-1:0]        head_data,
   input  logic                        head_pop,
-  output logic [ID_BITS-1:0]          corridor_id,
-  input  logic [TAG_BITS-1:0]         corridor_tag,
 
-  // Status after the pipeline
+  // Status after the corridor stage
   output logic                        stat_in_reset,
   output logic                        stat_busy,
   output logic                        stat_grade,
@@ -64,43 +58,9 @@ module raim_channel_bus
   input  logic                        ch_stat_wr_empty
 );
 
-  // Outbound core stage
-  logic                       core_req_valid;
-  logic                       core_req_write;
-  logic [STRIPE_BITS-1:0]     core_req_addr;
-  logic [ID_BITS-1:0]         core_req_id;
-  logic                       core_wr_valid;
-  logic [1:0]                 core_wr_select;
-  logic                       core_commit;
-  logic                       core_rd_credit;
-  logic                       core_cfg_valid;
-  logic [3:0]                 core_cfg_addr;
-  logic [31:0]                core_cfg_data;
+  // Core edge stage towards the partition, whose input register spans the rest
+  logic line_credit_return;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_req_valid <= 1'b0;
-      core_wr_valid <= 1'b0;
-      core_commit <= 1'b0;
-      core_cfg_valid <= 1'b0;
-    end else begin
-      core_req_valid <= req_valid;
-      core_wr_valid <= wr_valid;
-      core_commit <= commit;
-      core_cfg_valid <= cfg_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    core_req_write <= req_write;
-    core_req_addr <= req_addr;
-    core_req_id <= req_id;
-    core_wr_select <= wr_select;
-    core_cfg_addr <= cfg_addr;
-    core_cfg_data <= cfg_data;
-  end
-
-  // Outbound corridor stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ch_req_valid <= 1'b0;
@@ -109,49 +69,49 @@ module raim_channel_bus
       ch_rd_credit <= 1'b0;
       ch_cfg_valid <= 1'b0;
     end else begin
-      ch_req_valid <= core_req_valid;
-      ch_wr_valid <= core_wr_valid;
-      ch_commit <= core_commit;
-      ch_rd_credit <= core_rd_credit;
-      ch_cfg_valid <= core_cfg_valid;
+      ch_req_valid <= req_valid;
+      ch_wr_valid <= wr_valid;
+      ch_commit <= commit;
+      ch_rd_credit <= line_credit_return;
+      ch_cfg_valid <= cfg_valid;
     end
   end
 
+  // The write halves come from the shared bus registers of the core
+  assign ch_wr_data = wr_data;
+
+  // Valid bits qualify the data, which loads every cycle
   always_ff @(posedge clk) begin
-    ch_req_write <= core_req_write;
-    ch_req_addr <= core_req_addr;
-    ch_req_id <= core_req_id;
-    ch_wr_data <= wr_stream[core_wr_select];
-    ch_cfg_addr <= core_cfg_addr;
-    ch_cfg_data <= core_cfg_data;
+    ch_req_write <= req_write;
+    ch_req_addr <= req_addr;
+    ch_req_id <= req_id;
+    ch_cfg_addr <= cfg_addr;
+    ch_cfg_data <= cfg_data;
   end
 
-  // Inbound corridor stage
+  // Corridor stage of the read halves and the status
   logic                       corridor_valid;
   logic                       corridor_half;
+  logic [ID_BITS-1:0]         corridor_id;
   logic [1:0]                 corridor_status;
   logic [HALF_BITS-1:0]       corridor_data;
   logic                       corridor_credit;
-  logic                       corridor_in_reset;
-  logic                       corridor_busy;
-  logic                       corridor_grade;
-  logic                       corridor_wr_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corridor_valid <= 1'b0;
       corridor_credit <= 1'b0;
-      corridor_in_reset <= 1'b1;
-      corridor_busy <= 1'b0;
-      corridor_grade <= 1'b0;
-      corridor_wr_empty <= 1'b1;
+      stat_in_reset <= 1'b1;
+      stat_busy <= 1'b0;
+      stat_grade <= 1'b0;
+      stat_wr_empty <= 1'b1;
     end else begin
       corridor_valid <= ch_rd_valid;
       corridor_credit <= ch_req_credit;
-      corridor_in_reset <= ch_stat_in_reset;
-      corridor_busy <= ch_stat_busy;
-      corridor_grade <= ch_stat_grade;
-      corridor_wr_empty <= ch_stat_wr_empty;
+      stat_in_reset <= ch_stat_in_reset;
+      stat_busy <= ch_stat_busy;
+      stat_grade <= ch_stat_grade;
+      stat_wr_empty <= ch_stat_wr_empty;
     end
   end
 
@@ -162,31 +122,10 @@ module raim_channel_bus
     corridor_data <= ch_rd_data;
   end
 
-  // Inbound core stage for status and credits
-  logic core_credit;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_credit <= 1'b0;
-      stat_in_reset <= 1'b1;
-      stat_busy <= 1'b0;
-      stat_grade <= 1'b0;
-      stat_wr_empty <= 1'b1;
-    end else begin
-      core_credit <= corridor_credit;
-      stat_in_reset <= corridor_in_reset;
-      stat_busy <= corridor_busy;
-      stat_grade <= corridor_grade;
-      stat_wr_empty <= corridor_wr_empty;
-    end
-  end
-
-  // Landing slots, the core entry registers of the read halves
+  // Landing slots, one for each line credit, filled in turn; they are the core entry registers
   logic [LANDING_SLOTS-1:0]                 slot_full;
-  logic [LANDING_SLOTS-1:0]                 slot_low;
   logic [LANDING_SLOTS-1:0][ID_BITS-1:0]    slot_id;
   logic [LANDING_SLOTS-1:0][1:0]            slot_status;
-  logic [LANDING_SLOTS-1:0][TAG_BITS-1:0]   slot_tag;
   logic [LANDING_SLOTS-1:0][LINE_BITS-1:0]  slot_data;
   logic                                     fill_ptr;
   logic                                     head_ptr;
@@ -200,18 +139,15 @@ module raim_channel_bus
   assign land_high = corridor_valid & corridor_half & ~flush;
 
   always_ff @(posedge clk) begin
-    if (land_low) begin
-      slot_id[fill_ptr] <= corridor_id;
-      slot_tag[fill_ptr] <= corridor_tag;
-      slot_status[fill_ptr] <= corridor_status;
-      slot_data[fill_ptr][HALF_BITS-1:0] <= corridor_data;
-    end
-    if (land_high) begin
-      slot_data[fill_ptr][LINE_BITS-1:HALF_BITS] <= corridor_data;
-      if (corridor_status == 2'd3 || slot_status[fill_ptr] == 2'd3) begin
-        slot_status[fill_ptr] <= 2'd3;
-      end else if (corridor_status != 2'd0) begin
-        slot_status[fill_ptr] <= corridor_status;
+    for (int s = 0; s < LANDING_SLOTS; s++) begin
+      if (land_low && fill_ptr == 1'(s)) begin
+        slot_id[s] <= corridor_id;
+        slot_status[s] <= corridor_status;
+        slot_data[s][HALF_BITS-1:0] <= corridor_data;
+      end
+      if (land_high && fill_ptr == 1'(s)) begin
+        slot_data[s][LINE_BITS-1:HALF_BITS] <= corridor_data;
+        slot_status[s] <= slot_status[s] | corridor_status;
       end
     end
   end
@@ -219,20 +155,14 @@ module raim_channel_bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= '0;
-      slot_low <= '0;
       fill_ptr <= 1'b0;
       head_ptr <= 1'b0;
     end else if (flush) begin
       slot_full <= '0;
-      slot_low <= '0;
       fill_ptr <= 1'b0;
       head_ptr <= 1'b0;
     end else begin
-      if (land_low) begin
-        slot_low[fill_ptr] <= 1'b1;
-      end
       if (land_high) begin
-        slot_low[fill_ptr] <= 1'b0;
         slot_full[fill_ptr] <= 1'b1;
         fill_ptr <= ~fill_ptr;
       end
@@ -246,8 +176,10 @@ module raim_channel_bus
   assign head_valid = slot_full[head_ptr];
   assign head_id = slot_id[head_ptr];
   assign head_status = slot_status[head_ptr];
-  assign head_tag = slot_tag[head_ptr];
   assign head_data = slot_data[head_ptr];
+
+  // Return the line credit as a slot empties
+  assign line_credit_return = head_pop & ~flush;
 
   // Request credits, refilled while the partition is in reset
   logic [3:0] req_credits;
@@ -258,38 +190,11 @@ module raim_channel_bus
     end else if (flush) begin
       req_credits <= 4'(REQ_CREDITS);
     end else begin
-      req_credits <= req_credits + {3'd0, core_credit} - {3'd0, req_valid};
+      req_credits <= req_credits + {3'd0, corridor_credit} - {3'd0, req_valid};
     end
   end
 
   assign req_credit_ok = (req_credits != 4'd0) & ~flush;
-
-  // Line credits: the partition starts with more than the landing holds, so the
-  // first returns are kept back and reads are limited until they have been
-  logic [1:0] line_debt;
-  logic [2:0] lines_owed;
-  logic [1:0] slots_used;
-
-  assign slots_used = {1'b0, slot_full[0] | slot_low[0]} + {1'b0, slot_full[1] | slot_low[1]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_debt <= 2'(LINE_CREDITS - LANDING_SLOTS);
-      lines_owed <= '0;
-      core_rd_credit <= 1'b0;
-    end else if (flush) begin
-      line_debt <= 2'(LINE_CREDITS - LANDING_SLOTS);
-      lines_owed <= '0;
-      core_rd_credit <= 1'b0;
-    end else begin
-      if (head_pop && line_debt != 2'd0) begin
-        line_debt <= line_debt - 2'd1;
-      end
-      core_rd_credit <= head_pop & (line_debt == 2'd0);
-      lines_owed <= lines_owed + {2'd0, req_valid & ~req_write & (line_debt != 2'd0)} - {2'd0, land_low & (lines_owed != 3'd0)};
-    end
-  end
-
-  assign read_credit_ok = req_credit_ok & ((line_debt == 2'd0) | ((lines_owed + {1'b0, slots_used}) < 3'(LANDING_SLOTS)));
+  assign read_credit_ok = req_credit_ok;
 
 endmodule

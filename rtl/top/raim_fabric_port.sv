@@ -30,12 +30,23 @@ module raim_fabric_port
   output logic [LINE_BITS-1:0]         head_data,
   input  logic                         head_pop,
 
-  // Read lines landed from the channels
+  // Landed lines of the channels
   input  logic [CHANNELS-1:0]          line_valid,
-  input  logic [CHANNELS-1:0][TAG_BITS-1:0] line_tag,
+  input  logic [CHANNELS-1:0]          line_eligible,
+  input  logic [CHANNELS-1:0][ID_BITS-1:0] line_id,
   input  logic [CHANNELS-1:0][1:0]     line_status,
   input  logic [CHANNELS-1:0][LINE_BITS-1:0] line_data,
   output logic [CHANNELS-1:0]          line_take,
+
+  // Selected line for the engine and tag lookup of healthy reads
+  input  logic                         engine_ready,
+  output logic                         sel_engine,
+  output logic                         sel_answer,
+  output logic [ID_BITS-1:0]           sel_id,
+  output logic [2:0]                   sel_channel,
+  output logic [1:0]                   sel_status,
+  output logic [LINE_BITS-1:0]         sel_data,
+  input  logic [TAG_BITS-1:0]          sel_tag,
 
   // Responses formed inside the top
   input  logic                         own_valid,
@@ -46,8 +57,6 @@ module raim_fabric_port
 );
 
   localparam int SOURCES = CHANNELS + 1;
-  localparam int META_BITS = TAG_BITS + 2;
-  localparam int RECORD_BITS = META_BITS + LINE_BITS;
 
   // Request buffer
   logic [1:0]                 req_valid_q;
@@ -109,20 +118,25 @@ module raim_fabric_port
   assign head_tag = req_tag_q[req_read_ptr];
   assign head_data = req_data_q[req_read_ptr];
 
-  // Response select
+  // Landing select: one line a cycle, rotating past the last grant
   logic [SOURCES-1:0]          source_valid;
   logic [SOURCES-1:0]          source_grant;
   logic [SOURCES-1:0]          rotate_mask;
   logic [2*SOURCES-1:0]        doubled_request;
   logic [2*SOURCES-1:0]        doubled_grant;
   logic [SOURCES-1:0]          last_grant;
-  logic                        select_enable;
+  logic                        queue_room;
   logic                        select_valid;
-  logic [RECORD_BITS-1:0]      select_record;
 
-  assign source_valid = select_enable ? {own_valid, line_valid} : '0;
+  // Engine lines go only where the engine takes them, answers only while the queue has room
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      source_valid[c] = line_valid[c] & line_eligible[c]
+                      & (line_id[c][ID_BITS-1] ? engine_ready : queue_room);
+    end
+    source_valid[CHANNELS] = own_valid & queue_room;
+  end
 
-  // Rotate priority past the last grant
   always_comb begin
     rotate_mask = '0;
     for (int s = 0; s < SOURCES; s++) begin
@@ -136,6 +150,8 @@ module raim_fabric_port
   assign doubled_grant = doubled_request & ~(doubled_request - 1'b1);
   assign source_grant = doubled_grant[SOURCES-1:0] | doubled_grant[2*SOURCES-1:SOURCES];
   assign select_valid = |source_valid;
+  assign line_take = source_grant[CHANNELS-1:0];
+  assign own_take = source_grant[CHANNELS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,185 +161,179 @@ module raim_fabric_port
     end
   end
 
-  // Mux the granted source, one-hot
-  always_comb begin
-    select_record = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      select_record = select_record | ({RECORD_BITS{source_grant[c]}} & {line_tag[c], line_status[c], line_data[c]});
+  // Select register, loaded every cycle
+  logic                 sel_valid;
+  logic                 sel_own;
+  logic [TAG_BITS-1:0]  sel_own_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_valid <= 1'b0;
+    end else begin
+      sel_valid <= select_valid;
     end
-    select_record = select_record | ({RECORD_BITS{source_grant[CHANNELS]}} & {own_tag, own_status, own_data});
   end
 
-  assign line_take = source_grant[CHANNELS-1:0];
-  assign own_take = source_grant[CHANNELS];
+  always_ff @(posedge clk) begin
+    logic [LINE_BITS-1:0] data;
+    logic [ID_BITS-1:0]   id;
+    logic [1:0]           status;
+    logic [2:0]           channel;
+    data = source_grant[CHANNELS] ? own_data : '0;
+    id = '0;
+    status = source_grant[CHANNELS] ? own_status : 2'd0;
+    channel = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      data = data | ({LINE_BITS{source_grant[c]}} & line_data[c]);
+      id = id | ({ID_BITS{source_grant[c]}} & line_id[c]);
+      status = status | ({2{source_grant[c]}} & line_status[c]);
+      channel = channel | ({3{source_grant[c]}} & 3'(c));
+    end
+    sel_data <= data;
+    sel_id <= id;
+    sel_status <= status;
+    sel_channel <= channel;
+    sel_own <= source_grant[CHANNELS];
+    sel_own_tag <= own_tag;
+  end
 
-  // Output buffer, entry 0 drives the port
-  logic [2:0]                   out_valid_q;
-  logic [2:0][RECORD_BITS-1:0]  out_record_q;
-  logic [1:0]                   out_count;
-  logic                         out_pop;
-  logic                         out_push;
-  logic [RECORD_BITS-1:0]       out_push_record;
-  logic [1:0]                   out_push_index;
+  assign sel_engine = sel_valid & ~sel_own & sel_id[ID_BITS-1];
+  assign sel_answer = sel_valid & ~sel_own & ~sel_id[ID_BITS-1];
 
-  assign out_count = {1'b0, out_valid_q[0]} + {1'b0, out_valid_q[1]} + {1'b0, out_valid_q[2]};
-  assign out_pop = out_valid_q[0] & fab_rsp_ready;
-  assign out_push_index = out_count - {1'b0, out_pop};
+  // Response of the selected line
+  logic                 rsp_valid;
+  logic [TAG_BITS-1:0]  rsp_tag;
+
+  assign rsp_valid = sel_valid & (sel_own | ~sel_id[ID_BITS-1]);
+  assign rsp_tag = sel_own ? sel_own_tag : sel_tag;
 
   // Queue state
   logic [7:0]                   queue_count;
+  logic [7:0]                   queue_reserved;
   logic [6:0]                   queue_write_ptr;
   logic [6:0]                   queue_read_ptr;
-  logic [7:0]                   queue_stored;
-  logic                         stage_valid;
-  logic [6:0]                   stage_ptr;
-  logic [LINE_BITS-1:0]         stage_data;
-  logic                         read_inflight;
-  logic                         read_bank_q;
-  logic [6:0]                   read_ptr_q;
-  logic                         read_go;
+  logic                         read_held;
+  logic                         read_bank;
+  logic [6:0]                   read_slot;
+  logic                         out_free;
   logic                         bypass;
-  logic                         queue_push;
-  logic                         new_direct;
-  logic                         new_stage;
-  logic                         stage_go;
-  logic [META_BITS-1:0]         queue_meta [QUEUE_LINES];
+  logic                         queue_write;
+  logic                         queue_read;
+  logic                         load_from_queue;
+  logic [TAG_BITS+1:0]          queue_meta [QUEUE_LINES];
   logic [1:0]                   bank_write;
-  logic [1:0][5:0]              bank_addr;
-  logic [1:0][LINE_BITS-1:0]    bank_wdata;
   logic [1:0]                   bank_enable;
+  logic [1:0][5:0]              bank_addr;
   logic [1:0][LINE_BITS-1:0]    bank_rdata;
 
-  // Send the select to the port while the queue is empty and the buffer has room
-  assign bypass = select_valid & (queue_count == 8'd0) & (out_count <= 2'd1) & ~read_inflight;
-  assign queue_push = select_valid & ~bypass;
+  assign out_free = ~fab_rsp_valid | fab_rsp_ready;
 
-  // Read the queue head into the output buffer
-  assign read_go = (queue_stored != 8'd0)
-                 & ((out_count + {1'b0, read_inflight}) <= 2'd1)
-                 & ~(stage_valid & (stage_ptr[0] == queue_read_ptr[0]));
+  // Send a response straight out while nothing older waits
+  assign bypass = rsp_valid & out_free & (queue_count == 8'd0) & ~read_held;
+  assign queue_write = rsp_valid & ~bypass;
+  assign load_from_queue = read_held & out_free;
 
-  // Write staged lines first, then new lines whose bank is free
-  assign stage_go = stage_valid;
-  assign new_direct = queue_push & ~(read_go & (queue_write_ptr[0] == queue_read_ptr[0]));
-  assign new_stage = queue_push & ~new_direct;
+  // Read the next line while the held one leaves; a write to the same bank goes first
+  assign queue_read = (queue_count != 8'd0) & (~read_held | load_from_queue)
+                    & ~(queue_write & (queue_write_ptr[0] == queue_read_ptr[0]));
+
+  // Room for every line that the select could still send
+  assign queue_room = (queue_reserved < 8'(QUEUE_LINES - 4)) & ~stop;
 
   always_comb begin
     bank_enable = '0;
     bank_write = '0;
-    bank_addr = '0;
-    bank_wdata = '0;
-    if (read_go) begin
+    bank_addr[0] = queue_read_ptr[6:1];
+    bank_addr[1] = queue_read_ptr[6:1];
+    if (queue_read) begin
       bank_enable[queue_read_ptr[0]] = 1'b1;
-      bank_addr[queue_read_ptr[0]] = queue_read_ptr[6:1];
     end
-    if (stage_go) begin
-      bank_enable[stage_ptr[0]] = 1'b1;
-      bank_write[stage_ptr[0]] = 1'b1;
-      bank_addr[stage_ptr[0]] = stage_ptr[6:1];
-      bank_wdata[stage_ptr[0]] = stage_data;
-    end
-    if (new_direct) begin
+    if (queue_write) begin
       bank_enable[queue_write_ptr[0]] = 1'b1;
       bank_write[queue_write_ptr[0]] = 1'b1;
       bank_addr[queue_write_ptr[0]] = queue_write_ptr[6:1];
-      bank_wdata[queue_write_ptr[0]] = select_record[LINE_BITS-1:0];
     end
   end
 
   raim_sram_64x256 u_rspq0_lo (
     .clk(clk), .ce_in(bank_enable[0]), .we_in(bank_write[0]), .addr_in(bank_addr[0]),
-    .wd_in(bank_wdata[0][HALF_BITS-1:0]), .rd_out(bank_rdata[0][HALF_BITS-1:0])
+    .wd_in(sel_data[HALF_BITS-1:0]), .rd_out(bank_rdata[0][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq0_hi (
     .clk(clk), .ce_in(bank_enable[0]), .we_in(bank_write[0]), .addr_in(bank_addr[0]),
-    .wd_in(bank_wdata[0][LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[0][LINE_BITS-1:HALF_BITS])
+    .wd_in(sel_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[0][LINE_BITS-1:HALF_BITS])
   );
   raim_sram_64x256 u_rspq1_lo (
     .clk(clk), .ce_in(bank_enable[1]), .we_in(bank_write[1]), .addr_in(bank_addr[1]),
-    .wd_in(bank_wdata[1][HALF_BITS-1:0]), .rd_out(bank_rdata[1][HALF_BITS-1:0])
+    .wd_in(sel_data[HALF_BITS-1:0]), .rd_out(bank_rdata[1][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq1_hi (
     .clk(clk), .ce_in(bank_enable[1]), .we_in(bank_write[1]), .addr_in(bank_addr[1]),
-    .wd_in(bank_wdata[1][LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[1][LINE_BITS-1:HALF_BITS])
+    .wd_in(sel_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[1][LINE_BITS-1:HALF_BITS])
   );
 
   // Keep tag and status of queued lines beside the macros
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_meta[queue_write_ptr] <= select_record[RECORD_BITS-1:LINE_BITS];
+    if (queue_write) begin
+      queue_meta[queue_write_ptr] <= {rsp_tag, sel_status};
     end
   end
 
-  // Stage a line whose bank is being read
-  always_ff @(posedge clk) begin
-    if (new_stage) begin
-      stage_data <= select_record[LINE_BITS-1:0];
-      stage_ptr <= queue_write_ptr;
-    end
-  end
-
+  // The macro holds its output until the next read, so a read line waits there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
-      queue_stored <= '0;
+      queue_reserved <= '0;
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
-      stage_valid <= 1'b0;
-      read_inflight <= 1'b0;
-      read_bank_q <= 1'b0;
-      read_ptr_q <= '0;
-      select_enable <= 1'b0;
+      read_held <= 1'b0;
+      read_bank <= 1'b0;
+      read_slot <= '0;
     end else begin
-      queue_count <= queue_count + {7'd0, queue_push} - {7'd0, read_inflight};
-      queue_stored <= queue_stored + {7'd0, stage_go} + {7'd0, new_direct} - {7'd0, read_go};
-      if (queue_push) begin
+      queue_count <= queue_count + {7'd0, queue_write} - {7'd0, queue_read};
+      queue_reserved <= queue_reserved + {7'd0, select_valid & ~source_grant_engine(source_grant, line_id)}
+                      - {7'd0, bypass} - {7'd0, load_from_queue};
+      if (queue_write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
       end
-      if (read_go) begin
+      if (queue_read) begin
         queue_read_ptr <= queue_read_ptr + 7'd1;
+        read_bank <= queue_read_ptr[0];
+        read_slot <= queue_read_ptr;
       end
-      stage_valid <= new_stage;
-      read_inflight <= read_go;
-      read_bank_q <= queue_read_ptr[0];
-      read_ptr_q <= queue_read_ptr;
-      select_enable <= (queue_count + {7'd0, queue_push}) < 8'(QUEUE_LINES - 2);
+      read_held <= queue_read | (read_held & ~load_from_queue);
     end
   end
 
-  // Fill the output buffer from the bypass or from the queue
-  assign out_push = bypass | read_inflight;
-  assign out_push_record = read_inflight ? {queue_meta[read_ptr_q], bank_rdata[read_bank_q]} : select_record;
-
+  // Output register
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
-      out_valid_q <= '0;
+      fab_rsp_valid <= 1'b0;
     end else if (stop) begin
-      out_valid_q <= '0;
-    end else begin
-      for (int e = 0; e < 3; e++) begin
-        if (out_push && out_push_index == 2'(e)) begin
-          out_valid_q[e] <= 1'b1;
-        end else if (out_pop) begin
-          out_valid_q[e] <= (e < 2) ? out_valid_q[e+1] : 1'b0;
-        end
-      end
+      fab_rsp_valid <= 1'b0;
+    end else if (out_free) begin
+      fab_rsp_valid <= bypass | load_from_queue;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 3; e++) begin
-      if (out_push && out_push_index == 2'(e)) begin
-        out_record_q[e] <= out_push_record;
-      end else if (out_pop && e < 2) begin
-        out_record_q[e] <= out_record_q[(e < 2) ? e + 1 : e];
-      end
+    if (load_from_queue) begin
+      {fab_rsp_tag, fab_rsp_status} <= queue_meta[read_slot];
+      fab_rsp_data <= bank_rdata[read_bank];
+    end else if (bypass) begin
+      fab_rsp_tag <= rsp_tag;
+      fab_rsp_status <= sel_status;
+      fab_rsp_data <= sel_data;
     end
   end
 
-  assign fab_rsp_valid = out_valid_q[0];
-  assign fab_rsp_tag = out_record_q[0][RECORD_BITS-1:LINE_BITS+2];
-  assign fab_rsp_status = out_record_q[0][LINE_BITS+1:LINE_BITS];
-  assign fab_rsp_data = out_record_q[0][LINE_BITS-1:0];
+  // A granted engine line needs no place in the queue
+  function automatic logic source_grant_engine(input logic [SOURCES-1:0] grant,
+                                               input logic [CHANNELS-1:0][ID_BITS-1:0] ids);
+    source_grant_engine = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      source_grant_engine = source_grant_engine | (grant[c] & ids[c][ID_BITS-1]);
+    end
+  endfunction
 
 endmodule

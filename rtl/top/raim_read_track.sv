@@ -7,26 +7,20 @@ module raim_read_track
 
   // Allocation by dispatch
   output logic                               track_ok,
-  output logic [5:0]                         track_slot,
+  output logic [ID_BITS-1:0]                 track_id,
   input  logic                               track_alloc,
   input  logic [TAG_BITS-1:0]                track_tag,
   input  logic [STRIPE_BITS-1:0]             track_stripe,
-  input  logic [2:0]                         track_index,
   input  logic [2:0]                         track_channel,
 
-  // Tag of each half in the corridor
-  input  logic [CHANNELS-1:0][ID_BITS-1:0]   corridor_id,
-  output logic [CHANNELS-1:0][TAG_BITS-1:0]  corridor_tag,
+  // Tag of the selected line, which frees its entry
+  input  logic                               sel_answer,
+  input  logic [ID_BITS-1:0]                 sel_id,
+  output logic [TAG_BITS-1:0]                sel_tag,
 
-  // Landed lines
-  input  logic [CHANNELS-1:0]                head_valid,
-  input  logic [CHANNELS-1:0][ID_BITS-1:0]   head_id,
-  input  logic [CHANNELS-1:0][1:0]           head_status,
-  output logic [CHANNELS-1:0]                head_answer,
-  output logic [CHANNELS-1:0]                head_drop,
-  output logic [CHANNELS-1:0]                head_engine,
-  input  logic [CHANNELS-1:0]                head_taken,
-  output logic [CHANNELS-1:0]                erase_event,
+  // Uncorrectable lines at the channel heads
+  input  logic [CHANNELS-1:0]                bad_valid,
+  input  logic [CHANNELS-1:0][ID_BITS-1:0]   bad_id,
 
   // Channels that lost their memory side
   input  logic [CHANNELS-1:0]                channel_reset_event,
@@ -42,78 +36,92 @@ module raim_read_track
   logic [TRACKS-1:0]                    t_retry;
   logic [TRACKS-1:0][TAG_BITS-1:0]      t_tag;
   logic [TRACKS-1:0][STRIPE_BITS-1:0]   t_stripe;
-  logic [TRACKS-1:0][2:0]               t_index;
   logic [TRACKS-1:0][2:0]               t_channel;
 
-  // Lowest free entry
-  always_comb begin
-    track_slot = '0;
-    track_ok = 1'b0;
-    for (int t = TRACKS - 1; t >= 0; t--) begin
-      if (!t_valid[t]) begin
-        track_slot = 6'(t);
-        track_ok = 1'b1;
+  function automatic logic [5:0] encode64(input logic [63:0] onehot);
+    encode64 = '0;
+    for (int e = 0; e < 64; e++) begin
+      if (onehot[e]) begin
+        encode64 = encode64 | 6'(e);
       end
     end
-  end
+  endfunction
 
-  // Look up tags for the landing
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      corridor_tag[c] = t_tag[corridor_id[c][5:0]];
+  // Lowest free entry, registered
+  logic [TRACKS-1:0] free_onehot;
+  logic [TRACKS-1:0] free_vector;
+
+  assign free_vector = ~t_valid & ~(track_alloc ? free_onehot : '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_onehot <= '0;
+    end else begin
+      free_onehot <= free_vector & ~(free_vector - 64'd1);
     end
   end
 
-  // Answer a line only while its entry waits for it on that channel
-  logic [CHANNELS-1:0] head_live;
-  logic [CHANNELS-1:0] head_bad;
+  assign track_ok = |(free_onehot & ~t_valid);
+  assign track_id = {4'd0, encode64(free_onehot)};
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [5:0] slot;
-      slot = head_id[c][5:0];
-      head_engine[c] = head_valid[c] & head_id[c][ID_BITS-1];
-      head_live[c] = t_valid[slot] & ~t_retry[slot] & (t_channel[slot] == 3'(c));
-      head_bad[c] = head_status[c] == 2'd3;
-      head_answer[c] = head_valid[c] & ~head_id[c][ID_BITS-1] & head_live[c] & ~head_bad[c];
-      head_drop[c] = head_valid[c] & ~head_id[c][ID_BITS-1] & (~head_live[c] | head_bad[c]);
-      erase_event[c] = head_valid[c] & head_bad[c] & ~head_id[c][ID_BITS-1] & head_live[c];
-    end
-  end
+  // Look up the tag of the selected line
+  assign sel_tag = t_tag[sel_id[5:0]];
 
   // Oldest-first pick of an entry to send again
-  logic [5:0] retry_pick;
-  logic       retry_found;
+  logic [TRACKS-1:0] retry_vector;
+  logic [TRACKS-1:0] retry_onehot;
+  logic [5:0]        retry_slot;
 
-  always_comb begin
-    retry_pick = '0;
-    retry_found = 1'b0;
-    for (int t = TRACKS - 1; t >= 0; t--) begin
-      if (t_valid[t] && t_retry[t]) begin
-        retry_pick = 6'(t);
-        retry_found = 1'b1;
-      end
+  assign retry_vector = t_valid & t_retry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_onehot <= '0;
+    end else begin
+      retry_onehot <= retry_vector & ~(retry_vector - 64'd1);
     end
   end
 
   // Register the retried address, six times the stripe plus the index
-  logic [5:0] retry_slot;
+  logic [STRIPE_BITS-1:0] retry_stripe;
+  logic [2:0]             retry_channel;
+  logic [2:0]             retry_rotation;
+  logic                   retry_load;
+  logic                   retry_address_ready;
+
+  assign retry_load = ~retry_valid & ~retry_address_ready & |(retry_onehot & retry_vector);
+
+  always_comb begin
+    retry_rotation = 3'd0;
+    for (int g = 0; g < 10; g++) begin
+      retry_rotation = retry_rotation ^ 3'({2'b00, retry_stripe} >> (3 * g));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
+      retry_address_ready <= 1'b0;
     end else if (retry_take) begin
       retry_valid <= 1'b0;
-    end else if (!retry_valid && retry_found) begin
+    end else if (retry_address_ready) begin
+      retry_address_ready <= 1'b0;
       retry_valid <= 1'b1;
+    end else if (retry_load) begin
+      retry_address_ready <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!retry_valid) begin
-      retry_slot <= retry_pick;
-      retry_tag <= t_tag[retry_pick];
-      retry_addr <= ({11'd0, t_stripe[retry_pick]} << 2) + ({11'd0, t_stripe[retry_pick]} << 1) + {37'd0, t_index[retry_pick]};
+    if (retry_load) begin
+      retry_slot <= encode64(retry_onehot);
+      retry_tag <= t_tag[encode64(retry_onehot)];
+      retry_stripe <= t_stripe[encode64(retry_onehot)];
+      retry_channel <= t_channel[encode64(retry_onehot)];
+    end
+    if (retry_address_ready) begin
+      retry_addr <= ({11'd0, retry_stripe} << 2) + ({11'd0, retry_stripe} << 1)
+                  + {37'd0, retry_channel - retry_rotation - 3'd2};
     end
   end
 
@@ -124,11 +132,11 @@ module raim_read_track
       t_retry <= '0;
     end else begin
       for (int t = 0; t < TRACKS; t++) begin
+        if (sel_answer && sel_id[5:0] == 6'(t)) begin
+          t_valid[t] <= 1'b0;
+        end
         for (int c = 0; c < CHANNELS; c++) begin
-          if (head_taken[c] && head_answer[c] && head_id[c][5:0] == 6'(t)) begin
-            t_valid[t] <= 1'b0;
-          end
-          if (erase_event[c] && head_id[c][5:0] == 6'(t)) begin
+          if (bad_valid[c] && bad_id[c][5:0] == 6'(t)) begin
             t_retry[t] <= 1'b1;
           end
           if (channel_reset_event[c] && t_valid[t] && t_channel[t] == 3'(c)) begin
@@ -139,7 +147,7 @@ module raim_read_track
           t_valid[t] <= 1'b0;
           t_retry[t] <= 1'b0;
         end
-        if (track_alloc && track_slot == 6'(t)) begin
+        if (track_alloc && free_onehot[t]) begin
           t_valid[t] <= 1'b1;
           t_retry[t] <= 1'b0;
         end
@@ -148,11 +156,12 @@ module raim_read_track
   end
 
   always_ff @(posedge clk) begin
-    if (track_alloc) begin
-      t_tag[track_slot] <= track_tag;
-      t_stripe[track_slot] <= track_stripe;
-      t_index[track_slot] <= track_index;
-      t_channel[track_slot] <= track_channel;
+    for (int t = 0; t < TRACKS; t++) begin
+      if (track_alloc && free_onehot[t]) begin
+        t_tag[t] <= track_tag;
+        t_stripe[t] <= track_stripe;
+        t_channel[t] <= track_channel;
+      end
     end
   end
 

@@ -94,9 +94,9 @@ module raim_top
   logic [CHANNELS-1:0][ID_BITS-1:0]      req_id;
   logic [CHANNELS-1:0]                   req_credit_ok;
   logic [CHANNELS-1:0]                   read_credit_ok;
-  logic [3:0][HALF_BITS-1:0]             wr_stream;
+  logic [1:0][HALF_BITS-1:0]             wr_bus;
+  logic [1:0][HALF_BITS-1:0]             wr_bus_q;
   logic [CHANNELS-1:0]                   wr_valid;
-  logic [CHANNELS-1:0][1:0]              wr_select;
   logic [CHANNELS-1:0]                   commit;
   logic [CHANNELS-1:0]                   cfg_valid;
   logic [CHANNELS-1:0][3:0]              cfg_addr;
@@ -104,11 +104,8 @@ module raim_top
   logic [CHANNELS-1:0]                   head_valid;
   logic [CHANNELS-1:0][ID_BITS-1:0]      head_id;
   logic [CHANNELS-1:0][1:0]              head_status;
-  logic [CHANNELS-1:0][TAG_BITS-1:0]     head_tag;
   logic [CHANNELS-1:0][LINE_BITS-1:0]    head_data;
   logic [CHANNELS-1:0]                   head_pop;
-  logic [CHANNELS-1:0][ID_BITS-1:0]      corridor_id;
-  logic [CHANNELS-1:0][TAG_BITS-1:0]     corridor_tag;
   logic [CHANNELS-1:0]                   stat_in_reset;
   logic [CHANNELS-1:0]                   stat_busy;
   logic [CHANNELS-1:0]                   stat_grade;
@@ -128,6 +125,11 @@ module raim_top
     .channel_reset_event (channel_reset_event)
   );
 
+  // Write halves, one shared register for the even channels and one for the odd
+  always_ff @(posedge clk_fab_root) begin
+    wr_bus_q <= wr_bus;
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_bus
     raim_channel_bus u_bus (
       .clk               (clk_fab_root),
@@ -139,8 +141,7 @@ module raim_top
       .req_credit_ok     (req_credit_ok[c]),
       .read_credit_ok    (read_credit_ok[c]),
       .wr_valid          (wr_valid[c]),
-      .wr_select         (wr_select[c]),
-      .wr_stream         (wr_stream),
+      .wr_data           (wr_bus_q[c % 2]),
       .commit            (commit[c]),
       .cfg_valid         (cfg_valid[c]),
       .cfg_addr          (cfg_addr[c]),
@@ -148,11 +149,8 @@ module raim_top
       .head_valid        (head_valid[c]),
       .head_id           (head_id[c]),
       .head_status       (head_status[c]),
-      .head_tag          (head_tag[c]),
       .head_data         (head_data[c]),
       .head_pop          (head_pop[c]),
-      .corridor_id       (corridor_id[c]),
-      .corridor_tag      (corridor_tag[c]),
       .stat_in_reset     (stat_in_reset[c]),
       .stat_busy         (stat_busy[c]),
       .stat_grade        (stat_grade[c]),
@@ -181,6 +179,18 @@ module raim_top
     );
   end
 
+  // Uncorrectable lines of healthy reads leave the heads at once
+  logic [CHANNELS-1:0] head_bad;
+  logic [CHANNELS-1:0] line_take;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      head_bad[c] = head_valid[c] & ~head_id[c][ID_BITS-1] & (head_status[c] == ST_ERROR);
+    end
+  end
+
+  assign head_pop = line_take | head_bad;
+
   // Fabric port
   logic                        fab_head_valid;
   logic [1:0]                  fab_head_op;
@@ -188,19 +198,24 @@ module raim_top
   logic [TAG_BITS-1:0]         fab_head_tag;
   logic [LINE_BITS-1:0]        fab_head_data;
   logic                        fab_head_pop;
-  logic [CHANNELS-1:0]         line_valid;
-  logic [CHANNELS-1:0]         line_take;
+  logic                        engine_ready;
+  logic                        sel_engine;
+  logic                        sel_answer;
+  logic [ID_BITS-1:0]          sel_id;
+  logic [2:0]                  sel_channel;
+  logic [1:0]                  sel_status;
+  logic [LINE_BITS-1:0]        sel_data;
+  logic [TAG_BITS-1:0]         sel_tag;
   logic                        own_valid;
   logic [TAG_BITS-1:0]         own_tag;
   logic [1:0]                  own_status;
   logic [LINE_BITS-1:0]        own_data;
-  logic                        own_take;
+  logic                        rsp_take;
   logic                        cfg_rsp_valid;
   logic [TAG_BITS-1:0]         cfg_rsp_tag;
   logic [1:0]                  cfg_rsp_status;
   logic [31:0]                 cfg_rsp_value;
   logic                        rsp_valid;
-  logic                        rsp_take;
   logic                        engine_own_valid;
   logic                        engine_own_take;
 
@@ -230,11 +245,20 @@ module raim_top
     .head_tag       (fab_head_tag),
     .head_data      (fab_head_data),
     .head_pop       (fab_head_pop),
-    .line_valid     (line_valid),
-    .line_tag       (head_tag),
+    .line_valid     (head_valid),
+    .line_eligible  (~head_bad),
+    .line_id        (head_id),
     .line_status    (head_status),
     .line_data      (head_data),
     .line_take      (line_take),
+    .engine_ready   (engine_ready),
+    .sel_engine     (sel_engine),
+    .sel_answer     (sel_answer),
+    .sel_id         (sel_id),
+    .sel_channel    (sel_channel),
+    .sel_status     (sel_status),
+    .sel_data       (sel_data),
+    .sel_tag        (sel_tag),
     .own_valid      (rsp_valid),
     .own_tag        (engine_own_valid ? own_tag : cfg_rsp_tag),
     .own_status     (engine_own_valid ? own_status : cfg_rsp_status),
@@ -242,20 +266,15 @@ module raim_top
     .own_take       (rsp_take)
   );
 
-  assign own_valid = engine_own_valid;
+  assign engine_own_valid = own_valid;
 
   // Read tracker
   logic                        track_ok;
-  logic [5:0]                  track_slot;
+  logic [ID_BITS-1:0]          track_id;
   logic                        track_alloc;
   logic [TAG_BITS-1:0]         track_tag;
   logic [STRIPE_BITS-1:0]      track_stripe;
-  logic [2:0]                  track_index;
   logic [2:0]                  track_channel;
-  logic [CHANNELS-1:0]         head_answer;
-  logic [CHANNELS-1:0]         head_drop;
-  logic [CHANNELS-1:0]         head_engine;
-  logic [CHANNELS-1:0]         track_erase;
   logic                        retry_valid;
   logic [ADDR_BITS-1:0]        retry_addr;
   logic [TAG_BITS-1:0]         retry_tag;
@@ -265,30 +284,22 @@ module raim_top
     .clk                 (clk_fab_root),
     .rst_n               (rst_internal_n),
     .track_ok            (track_ok),
-    .track_slot          (track_slot),
+    .track_id            (track_id),
     .track_alloc         (track_alloc),
     .track_tag           (track_tag),
     .track_stripe        (track_stripe),
-    .track_index         (track_index),
     .track_channel       (track_channel),
-    .corridor_id         (corridor_id),
-    .corridor_tag        (corridor_tag),
-    .head_valid          (head_valid),
-    .head_id             (head_id),
-    .head_status         (head_status),
-    .head_answer         (head_answer),
-    .head_drop           (head_drop),
-    .head_engine         (head_engine),
-    .head_taken          (line_take),
-    .erase_event         (track_erase),
+    .sel_answer          (sel_answer),
+    .sel_id              (sel_id),
+    .sel_tag             (sel_tag),
+    .bad_valid           (head_bad),
+    .bad_id              (head_id),
     .channel_reset_event (channel_reset_event),
     .retry_valid         (retry_valid),
     .retry_addr          (retry_addr),
     .retry_tag           (retry_tag),
     .retry_take          (retry_take)
   );
-
-  assign line_valid = head_answer;
 
   // Rebuild sequencer
   logic                        rebuild_valid;
@@ -330,20 +341,21 @@ module raim_top
   logic [ADDR_BITS-1:0]        map_in_addr;
   logic [TAG_BITS-1:0]         map_in_tag;
   logic                        intake_ready;
-  logic [5:0]                  intake_slot;
+  logic                        slot_free_valid;
+  logic [5:0]                  slot_free;
   logic                        intake_valid;
   logic                        cfg_inflight;
   logic                        cfg_done;
   logic                        fab_head_ok;
 
   assign fab_head_ok = fab_head_valid & ~cfg_inflight & ~stop
-                     & ((fab_head_op != OP_WRITE) | intake_ready);
+                     & ((fab_head_op != OP_WRITE) | (intake_ready & slot_free_valid));
   assign map_in_valid = retry_valid | rebuild_valid | fab_head_ok;
   assign retry_take = retry_valid & map_in_ready;
   assign rebuild_take = rebuild_valid & ~retry_valid & map_in_ready;
   assign fab_head_pop = fab_head_ok & ~retry_valid & ~rebuild_valid & map_in_ready;
   assign intake_valid = fab_head_pop & (fab_head_op == OP_WRITE);
-  assign map_in_op = retry_valid ? OP_READ : (rebuild_valid ? OP_READ : fab_head_op);
+  assign map_in_op = (retry_valid | rebuild_valid) ? OP_READ : fab_head_op;
   assign map_in_retry = retry_valid;
   assign map_in_rebuild = ~retry_valid & rebuild_valid;
   assign map_in_addr = retry_valid ? retry_addr : (rebuild_valid ? rebuild_addr : fab_head_addr);
@@ -379,7 +391,7 @@ module raim_top
   logic [CHANNELS-1:0]         erase_event;
   logic                        cfg_rsp_take;
 
-  assign erase_event = engine_erase | track_erase;
+  assign erase_event = engine_erase | head_bad;
   assign cfg_rsp_take = rsp_take & ~engine_own_valid;
 
   raim_stripe_map u_stripe_map (
@@ -393,7 +405,7 @@ module raim_top
     .in_addr             (map_in_addr),
     .in_tag              (map_in_tag),
     .in_value            (fab_head_data[31:0]),
-    .in_slot             (intake_slot),
+    .in_slot             (slot_free),
     .in_ready            (map_in_ready),
     .out_valid           (disp_valid),
     .out_ready           (disp_ready),
@@ -435,8 +447,6 @@ module raim_top
   );
 
   // Write engine
-  logic [CHANNELS-1:0]         eng_pop;
-
   raim_write_engine u_write_engine (
     .clk                 (clk_fab_root),
     .rst_n               (rst_internal_n),
@@ -445,8 +455,11 @@ module raim_top
     .dispatch_idle       (dispatch_idle),
     .intake_valid        (intake_valid),
     .intake_data         (fab_head_data),
+    .intake_slot         (slot_free),
     .intake_ready        (intake_ready),
-    .intake_slot         (intake_slot),
+    .slot_free_valid     (slot_free_valid),
+    .slot_free           (slot_free),
+    .slot_free_take      (intake_valid),
     .disp_valid          (disp_valid),
     .disp_ready          (disp_ready),
     .disp_write          (disp_write),
@@ -467,11 +480,10 @@ module raim_top
     .rebuild_pointer     (rebuild_pointer),
     .channel_reset_event (channel_reset_event),
     .track_ok            (track_ok),
-    .track_slot          (track_slot),
+    .track_id            (track_id),
     .track_alloc         (track_alloc),
     .track_tag           (track_tag),
     .track_stripe        (track_stripe),
-    .track_index         (track_index),
     .track_channel       (track_channel),
     .req_valid           (req_valid),
     .req_write           (req_write),
@@ -479,26 +491,23 @@ module raim_top
     .req_id              (req_id),
     .req_credit_ok       (req_credit_ok),
     .read_credit_ok      (read_credit_ok),
-    .wr_stream           (wr_stream),
+    .wr_bus              (wr_bus),
     .wr_valid            (wr_valid),
-    .wr_select           (wr_select),
     .commit              (commit),
-    .eng_valid           (head_engine),
-    .eng_id              (head_id),
-    .eng_status          (head_status),
-    .eng_data            (head_data),
-    .eng_pop             (eng_pop),
+    .line_ready          (engine_ready),
+    .line_valid          (sel_engine),
+    .line_id             (sel_id),
+    .line_channel        (sel_channel),
+    .line_bad            (sel_status == ST_ERROR),
+    .line_data           (sel_data),
     .erase_event         (engine_erase),
-    .own_valid           (engine_own_valid),
+    .own_valid           (own_valid),
     .own_tag             (own_tag),
     .own_status          (own_status),
     .own_data            (own_data),
     .own_take            (engine_own_take),
     .rebuild_stripe_done (rebuild_stripe_done)
   );
-
-  // Pop answered, dropped and engine lines from the landing
-  assign head_pop = line_take | head_drop | eng_pop;
 
   // Channel partitions
   raim_channel u_ch0 (

@@ -1,4 +1,4 @@
-// Write engine, dispatch and stripe entries
+// Write engine
 module raim_write_engine
   import raim_pkg::*;
 (
@@ -11,8 +11,11 @@ module raim_write_engine
   // New write data from the fabric port
   input  logic                              intake_valid,
   input  logic [LINE_BITS-1:0]              intake_data,
+  input  logic [5:0]                        intake_slot,
   output logic                              intake_ready,
-  output logic [5:0]                        intake_slot,
+  output logic                              slot_free_valid,
+  output logic [5:0]                        slot_free,
+  input  logic                              slot_free_take,
 
   // Mapped requests
   input  logic                              disp_valid,
@@ -39,11 +42,10 @@ module raim_write_engine
 
   // Read tracker
   input  logic                              track_ok,
-  input  logic [5:0]                        track_slot,
+  input  logic [ID_BITS-1:0]                track_id,
   output logic                              track_alloc,
   output logic [TAG_BITS-1:0]               track_tag,
   output logic [STRIPE_BITS-1:0]            track_stripe,
-  output logic [2:0]                        track_index,
   output logic [2:0]                        track_channel,
 
   // Channel requests and write halves
@@ -53,17 +55,17 @@ module raim_write_engine
   output logic [CHANNELS-1:0][ID_BITS-1:0]  req_id,
   input  logic [CHANNELS-1:0]               req_credit_ok,
   input  logic [CHANNELS-1:0]               read_credit_ok,
-  output logic [3:0][HALF_BITS-1:0]         wr_stream,
+  output logic [1:0][HALF_BITS-1:0]         wr_bus,
   output logic [CHANNELS-1:0]               wr_valid,
-  output logic [CHANNELS-1:0][1:0]          wr_select,
   output logic [CHANNELS-1:0]               commit,
 
-  // Lines read for the engine
-  input  logic [CHANNELS-1:0]               eng_valid,
-  input  logic [CHANNELS-1:0][ID_BITS-1:0]  eng_id,
-  input  logic [CHANNELS-1:0][1:0]          eng_status,
-  input  logic [CHANNELS-1:0][LINE_BITS-1:0] eng_data,
-  output logic [CHANNELS-1:0]               eng_pop,
+  // Lines read for the engine, from the landing select
+  output logic                              line_ready,
+  input  logic                              line_valid,
+  input  logic [ID_BITS-1:0]                line_id,
+  input  logic [2:0]                        line_channel,
+  input  logic                              line_bad,
+  input  logic [LINE_BITS-1:0]              line_data,
   output logic [CHANNELS-1:0]               erase_event,
 
   // Responses formed here
@@ -86,8 +88,9 @@ module raim_write_engine
   localparam logic [2:0] STATE_PLAN = 3'd1;
   localparam logic [2:0] STATE_ISSUE = 3'd2;
   localparam logic [2:0] STATE_READ = 3'd3;
-  localparam logic [2:0] STATE_FINAL = 3'd4;
-  localparam logic [2:0] STATE_HAND = 3'd5;
+  localparam logic [2:0] STATE_READY = 3'd4;
+  localparam logic [2:0] STATE_FINAL = 3'd5;
+  localparam logic [2:0] STATE_HAND = 3'd6;
 
   // Pipeline operations
   localparam logic [1:0] OP_ACC = 2'd1;
@@ -114,38 +117,39 @@ module raim_write_engine
     end
   endfunction
 
+  function automatic logic [5:0] encode64(input logic [63:0] onehot);
+    encode64 = '0;
+    for (int e = 0; e < 64; e++) begin
+      if (onehot[e]) begin
+        encode64 = encode64 | 6'(e);
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] lowest64(input logic [63:0] vector);
+    lowest64 = vector & ~(vector - 64'd1);
+  endfunction
+
   // Entry table
   logic [ENTRIES-1:0]                    e_valid;
   logic [ENTRIES-1:0][1:0]               e_kind;
-  logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
-  logic [ENTRIES-1:0][2:0]               e_rotation;
   logic [ENTRIES-1:0][2:0]               e_state;
   logic [ENTRIES-1:0][5:0]               e_pending;
-  logic [ENTRIES-1:0][5:0]               e_fresh;
-  logic [ENTRIES-1:0][5:0][5:0]          e_slot;
   logic [ENTRIES-1:0][1:0]               e_timer;
   logic [ENTRIES-1:0][7:0]               e_outstanding;
-  logic [ENTRIES-1:0][7:0]               e_readset;
   logic [ENTRIES-1:0][7:0]               e_lost;
   logic [ENTRIES-1:0]                    e_init_p;
   logic [ENTRIES-1:0]                    e_init_q;
   logic [ENTRIES-1:0]                    e_restart;
+  logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
+  logic [ENTRIES-1:0][2:0]               e_rotation;
   logic [ENTRIES-1:0][TAG_BITS-1:0]      e_tag;
   logic [ENTRIES-1:0][2:0]               e_target;
 
-  // Signals used ahead of their logic
-  logic [CHANNELS-1:0] hand_channels;
-  logic                hand_active;
-  logic [5:0]         plan_entry;
-  logic               plan_found;
-  logic        plan_go;
-  logic               solve_target_first;
-  logic [STRIPE_BITS-1:0] hand_stripe;
-  logic                hand_start;
-  logic [CHANNELS-1:0] hand_start_channels;
-  logic [CHANNELS-1:0] hand_hi_next_mask;
-  logic [5:0] hand_data_slot_q;
-  logic [5:0] s1_slot;
+  // Pending-write slot table
+  logic [SLOTS-1:0]                      slot_busy;
+  logic [SLOTS-1:0][5:0]                 slot_entry;
+  logic [SLOTS-1:0][2:0]                 slot_index;
 
   // Window prescaler
   logic [2:0] tick_count;
@@ -172,34 +176,51 @@ module raim_write_engine
     end
   end
 
-  // Unavailable channels of a stripe now
-  function automatic logic [7:0] unavailable_now(input logic [STRIPE_BITS-1:0] stripe,
-                                                  input logic [7:0] erased,
-                                                  input logic [7:0] replaced,
-                                                  input logic [7:0] changing,
-                                                  input logic [7:0] in_reset,
-                                                  input logic [STRIPE_BITS-1:0] pointer);
-    unavailable_now = erased | changing | in_reset | (replaced & {8{stripe >= pointer}});
-  endfunction
+  //--------------------------------------------------------------------------
+  // Pending-write buffer
+  //--------------------------------------------------------------------------
+  logic                 wbuf_lo_enable;
+  logic                 wbuf_lo_write;
+  logic [5:0]           wbuf_lo_addr;
+  logic [HALF_BITS-1:0] wbuf_lo_rdata;
+  logic                 wbuf_hi_enable;
+  logic                 wbuf_hi_write;
+  logic [5:0]           wbuf_hi_addr;
+  logic [HALF_BITS-1:0] wbuf_hi_rdata;
 
-  //--------------------------------------------------------------------------
-  // Pending-write buffer slots
-  //--------------------------------------------------------------------------
-  logic [SLOTS-1:0] slot_busy;
-  logic [SLOTS-1:0] slot_free_now;
-  logic [5:0]       free_slot;
-  logic             free_slot_found;
-  logic [SLOTS-1:0] slot_release;
+  raim_sram_64x256 u_wbuf_lo (
+    .clk(clk), .ce_in(wbuf_lo_enable), .we_in(wbuf_lo_write), .addr_in(wbuf_lo_addr),
+    .wd_in(intake_data[HALF_BITS-1:0]), .rd_out(wbuf_lo_rdata)
+  );
+  raim_sram_64x256 u_wbuf_hi (
+    .clk(clk), .ce_in(wbuf_hi_enable), .we_in(wbuf_hi_write), .addr_in(wbuf_hi_addr),
+    .wd_in(intake_data[LINE_BITS-1:HALF_BITS]), .rd_out(wbuf_hi_rdata)
+  );
+
+  // Free slot, registered find-first
   logic [SLOTS-1:0] slot_claim;
+  logic [SLOTS-1:0] slot_release;
+  logic [SLOTS-1:0] slot_offered;
 
-  always_comb begin
-    free_slot = '0;
-    free_slot_found = 1'b0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!slot_busy[s]) begin
-        free_slot = 6'(s);
-        free_slot_found = 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free_valid <= 1'b0;
+      slot_free <= '0;
+      slot_offered <= '0;
+    end else begin
+      slot_offered <= lowest64(~slot_busy & ~slot_claim);
+      slot_free_valid <= |(~slot_busy & ~slot_claim) & ~(slot_free_valid & ~slot_free_take);
+      if (!slot_free_valid || slot_free_take) begin
+        slot_free <= encode64(lowest64(~slot_busy & ~slot_claim));
       end
+    end
+  end
+
+  // Claim the offered slot as the fabric port takes it
+  always_comb begin
+    slot_claim = '0;
+    if (slot_free_take) begin
+      slot_claim[slot_free] = 1'b1;
     end
   end
 
@@ -211,43 +232,6 @@ module raim_write_engine
     end
   end
 
-  // Wbuf port reservations for coming cycles
-  logic [7:0] wbuf_lo_reserved;
-  logic [7:0] wbuf_hi_reserved;
-  logic [7:0] wbuf_lo_reserve_set;
-  logic [7:0] wbuf_hi_reserve_set;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wbuf_lo_reserved <= '0;
-      wbuf_hi_reserved <= '0;
-    end else begin
-      wbuf_lo_reserved <= {1'b0, wbuf_lo_reserved[7:1]} | wbuf_lo_reserve_set;
-      wbuf_hi_reserved <= {1'b0, wbuf_hi_reserved[7:1]} | wbuf_hi_reserve_set;
-    end
-  end
-
-  // Wbuf macro ports
-  logic                 wbuf_lo_enable;
-  logic                 wbuf_lo_write;
-  logic [5:0]           wbuf_lo_addr;
-  logic [HALF_BITS-1:0] wbuf_lo_wdata;
-  logic [HALF_BITS-1:0] wbuf_lo_rdata;
-  logic                 wbuf_hi_enable;
-  logic                 wbuf_hi_write;
-  logic [5:0]           wbuf_hi_addr;
-  logic [HALF_BITS-1:0] wbuf_hi_wdata;
-  logic [HALF_BITS-1:0] wbuf_hi_rdata;
-
-  raim_sram_64x256 u_wbuf_lo (
-    .clk(clk), .ce_in(wbuf_lo_enable), .we_in(wbuf_lo_write), .addr_in(wbuf_lo_addr),
-    .wd_in(wbuf_lo_wdata), .rd_out(wbuf_lo_rdata)
-  );
-  raim_sram_64x256 u_wbuf_hi (
-    .clk(clk), .ce_in(wbuf_hi_enable), .we_in(wbuf_hi_write), .addr_in(wbuf_hi_addr),
-    .wd_in(wbuf_hi_wdata), .rd_out(wbuf_hi_rdata)
-  );
-
   //--------------------------------------------------------------------------
   // Dispatch: stripe match on the mapper's output, decision one stage later
   //--------------------------------------------------------------------------
@@ -255,7 +239,7 @@ module raim_write_engine
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      owner_match_now[e] = e_valid[e] & (e_kind[e] != KIND_READ) & (e_stripe[e] == disp_stripe);
+      owner_match_now[e] = e_stripe[e] == disp_stripe;
     end
   end
 
@@ -273,10 +257,11 @@ module raim_write_engine
   logic [5:0]                 d2_slot;
   logic [ENTRIES-1:0]         d2_match;
   logic                       d2_done;
-  logic                       d2_modifies;
   logic                       d2_take;
+  logic                       d2_opened;
+  logic [5:0]                 d2_opened_entry;
 
-  assign disp_ready = (~d2_valid | d2_done) & ~(d2_done & d2_modifies);
+  assign disp_ready = ~d2_valid | (d2_done & ~d2_opened);
   assign d2_take = disp_valid & disp_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -289,6 +274,7 @@ module raim_write_engine
     end
   end
 
+  // A request taken while d2 opens an entry sees it one cycle later, so such a take waits
   always_ff @(posedge clk) begin
     if (d2_take) begin
       d2_write <= disp_write;
@@ -307,86 +293,63 @@ module raim_write_engine
   end
 
   // Owner entry of the request's stripe
-  logic [ENTRIES-1:0] d2_owner;
-  logic               d2_has_owner;
-  logic [5:0]         d2_owner_index;
-  logic [1:0]         d2_owner_kind;
-  logic [2:0]         d2_owner_state;
-  logic [5:0]         d2_owner_pending;
-  logic [5:0]         d2_owner_slot;
+  logic [ENTRIES-1:0]  d2_owner;
+  logic                d2_has_owner;
+  logic [5:0]          d2_owner_index;
+  logic [1:0]          d2_owner_kind;
+  logic [2:0]          d2_owner_state;
+  logic [5:0]          d2_owner_pending;
   logic [CHANNELS-1:0] d2_unavailable_now;
-  logic [3:0]         d2_lost_count;
-  logic               d2_degraded;
-  logic               d2_line_pending;
-
-  assign d2_owner = d2_match & e_valid;
-
-  // A write joins while its entry still gathers or reads
-  logic d2_joinable;
-  logic [7:0] d2_owner_outstanding;
+  logic [3:0]          d2_lost_count;
+  logic                d2_degraded;
+  logic                d2_line_pending;
+  logic                d2_joinable;
 
   always_comb begin
-    d2_owner_outstanding = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (d2_owner[e]) begin
-        d2_owner_outstanding = d2_owner_outstanding | e_outstanding[e];
-      end
+      d2_owner[e] = d2_match[e] & e_valid[e] & (e_kind[e] != KIND_READ);
     end
-  end
-
-  assign d2_joinable = (d2_owner_state < STATE_READ) | ((d2_owner_state == STATE_READ) & (d2_owner_outstanding != 8'd0));
-  assign d2_has_owner = |d2_owner;
-
-  always_comb begin
-    d2_owner_index = '0;
     d2_owner_kind = '0;
     d2_owner_state = '0;
     d2_owner_pending = '0;
-    d2_owner_slot = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (d2_owner[e]) begin
-        d2_owner_index = d2_owner_index | 6'(e);
-        d2_owner_kind = d2_owner_kind | e_kind[e];
-        d2_owner_state = d2_owner_state | e_state[e];
-        d2_owner_pending = d2_owner_pending | e_pending[e];
-        d2_owner_slot = d2_owner_slot | e_slot[e][d2_index];
-      end
+      d2_owner_kind = d2_owner_kind | ({2{d2_owner[e]}} & e_kind[e]);
+      d2_owner_state = d2_owner_state | ({3{d2_owner[e]}} & e_state[e]);
+      d2_owner_pending = d2_owner_pending | ({6{d2_owner[e]}} & e_pending[e]);
     end
   end
 
+  assign d2_owner_index = encode64(d2_owner);
+  assign d2_has_owner = |d2_owner;
+  assign d2_joinable = d2_owner_kind == KIND_WRITE && d2_owner_state <= STATE_READ;
   assign d2_unavailable_now = d2_unavailable | erased_mask | changing_mask | in_reset_mask;
   assign d2_lost_count = count_bits(d2_unavailable_now);
   assign d2_degraded = d2_retry | d2_unavailable_now[d2_channel];
   assign d2_line_pending = d2_has_owner & (d2_owner_kind == KIND_WRITE) & d2_owner_pending[d2_index];
 
-  // Free entry for a new owner or a degraded read
-  logic [5:0] free_entry;
-  logic       free_entry_found;
+  // Free entry, registered find-first
+  logic [ENTRIES-1:0] entry_free_onehot;
+  logic [5:0]         entry_free;
+  logic               entry_free_found;
 
-  always_comb begin
-    free_entry = '0;
-    free_entry_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!e_valid[e]) begin
-        free_entry = 6'(e);
-        free_entry_found = 1'b1;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_free_onehot <= '0;
+    end else begin
+      entry_free_onehot <= lowest64(~e_valid & ~(d2_opened ? (64'd1 << d2_opened_entry) : 64'd0));
     end
   end
 
-  // Own response register
-  logic       own_pending;
-  logic       own_busy;
-  logic       own_load_d2;
-  logic       own_load_hit;
-  logic       own_load_plan;
-  logic       own_load_solve;
-  logic [1:0] own_d2_status;
+  assign entry_free_found = |(entry_free_onehot & ~e_valid);
+  assign entry_free = encode64(entry_free_onehot);
 
-  assign own_busy = own_valid | own_pending;
+  // Own response register and hit lookups
+  logic own_busy;
+  logic hit_pending;
+  logic plan_error;
+  logic solve_to_response;
 
-  // Channel request port use this cycle
-  logic [CHANNELS-1:0] hand_port_busy;
+  assign own_busy = own_valid | hit_pending;
 
   // Decide the request at d2
   logic d2_respond;
@@ -397,16 +360,13 @@ module raim_write_engine
   logic d2_new_read_entry;
   logic d2_drop_slot;
   logic d2_rebuild_done;
-  logic d2_read_ready;
-  logic d2_wbuf_free;
-
-  assign d2_read_ready = track_ok & read_credit_ok[d2_channel] & ~hand_port_busy[d2_channel] & ~hand_channels[d2_channel];
-  assign hand_port_busy = hand_start ? hand_start_channels : '0;
-  assign d2_wbuf_free = ~wbuf_lo_reserved[0] & ~wbuf_hi_reserved[0];
+  logic [1:0] d2_status;
+  logic [CHANNELS-1:0] port_busy;
+  logic read_entry_waiting;
+  logic d2_wants_own;
 
   always_comb begin
     d2_done = 1'b0;
-    d2_modifies = 1'b0;
     d2_respond = 1'b0;
     d2_hit = 1'b0;
     d2_issue_read = 1'b0;
@@ -415,63 +375,59 @@ module raim_write_engine
     d2_new_read_entry = 1'b0;
     d2_drop_slot = 1'b0;
     d2_rebuild_done = 1'b0;
-    own_d2_status = ST_OK;
+    d2_status = ST_OK;
     if (d2_valid && !quiesce) begin
       if (d2_rebuild) begin
         // Take the stripe's entry once it is free
         if (!d2_in_range) begin
           d2_done = 1'b1;
           d2_rebuild_done = 1'b1;
-        end else if (!d2_has_owner && free_entry_found) begin
+        end else if (!d2_has_owner && entry_free_found) begin
           d2_done = 1'b1;
-          d2_modifies = 1'b1;
           d2_new_owner = 1'b1;
         end
       end else if (!d2_in_range) begin
         // Answer an address out of range with an error
-        if (!own_busy) begin
+        if (!own_busy && !plan_error) begin
           d2_done = 1'b1;
           d2_respond = 1'b1;
           d2_drop_slot = d2_write;
-          own_d2_status = ST_ERROR;
+          d2_status = ST_ERROR;
         end
       end else if (d2_write) begin
         // Join the open entry, open a new one, or wait for a closed one
-        if (!own_busy) begin
-          if (d2_has_owner && d2_owner_kind == KIND_WRITE && d2_joinable) begin
+        if (!own_busy && !plan_error) begin
+          if (d2_has_owner && d2_joinable) begin
             d2_done = 1'b1;
-            d2_modifies = 1'b1;
             d2_join = 1'b1;
             d2_respond = 1'b1;
-          end else if (!d2_has_owner && free_entry_found) begin
+          end else if (!d2_has_owner && entry_free_found) begin
             d2_done = 1'b1;
-            d2_modifies = 1'b1;
             d2_new_owner = 1'b1;
             d2_respond = 1'b1;
           end
         end
       end else if (d2_line_pending && !d2_retry) begin
         // Answer a read of a pending line from the buffer
-        if (!own_busy && d2_wbuf_free) begin
+        if (!own_busy && !plan_error) begin
           d2_done = 1'b1;
           d2_hit = 1'b1;
         end
       end else if (d2_degraded) begin
         // Rebuild the line from its stripe, or fail with three unknown lines
         if (d2_lost_count > 4'd2 || (d2_lost_count == 4'd2 && !d2_unavailable_now[d2_channel])) begin
-          if (!own_busy) begin
+          if (!own_busy && !plan_error) begin
             d2_done = 1'b1;
             d2_respond = 1'b1;
-            own_d2_status = ST_ERROR;
+            d2_status = ST_ERROR;
           end
-        end else if (free_entry_found) begin
+        end else if (entry_free_found) begin
           d2_done = 1'b1;
-          d2_modifies = 1'b1;
           d2_new_read_entry = 1'b1;
         end
       end else begin
         // Send a healthy read to its channel
-        if (d2_read_ready) begin
+        if (track_ok && read_credit_ok[d2_channel] && !port_busy[d2_channel] && !read_entry_waiting) begin
           d2_done = 1'b1;
           d2_issue_read = 1'b1;
         end
@@ -479,133 +435,222 @@ module raim_write_engine
     end
   end
 
-  assign own_load_d2 = d2_respond;
-  assign own_load_hit = d2_hit;
+  assign d2_opened = d2_new_owner | d2_new_read_entry;
+
+  // Requests at d2 that may need the response register keep the solve off it
+  assign d2_wants_own = d2_valid & ~d2_rebuild & (~d2_in_range | d2_write | d2_line_pending | d2_degraded);
+  assign d2_opened_entry = entry_free;
   assign dispatch_idle = ~d2_valid;
 
   // Record healthy reads in the tracker
   assign track_alloc = d2_issue_read;
   assign track_tag = d2_tag;
   assign track_stripe = d2_stripe;
-  assign track_index = d2_index;
   assign track_channel = d2_channel;
 
+  // Slot lookups one cycle after the decision: hit read and replaced line
+  logic       h1_hit;
+  logic       h1_join;
+  logic [5:0] h1_entry;
+  logic [2:0] h1_index;
+  logic [5:0] h1_new_slot;
+  logic [SLOTS-1:0] h1_match;
+  logic [5:0] h1_slot;
+  logic       h1_found;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h1_hit <= 1'b0;
+      h1_join <= 1'b0;
+    end else begin
+      h1_hit <= d2_hit;
+      h1_join <= d2_join | d2_new_owner & ~d2_rebuild;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h1_entry <= d2_new_owner ? entry_free : d2_owner_index;
+    h1_index <= d2_index;
+    h1_new_slot <= d2_slot;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      h1_match[s] = slot_busy[s] & (slot_entry[s] == h1_entry) & (slot_index[s] == h1_index);
+    end
+  end
+
+  assign h1_slot = encode64(h1_match & ~(64'd1 << h1_new_slot));
+  assign h1_found = |(h1_match & ~(64'd1 << h1_new_slot));
+
+  // Record the joined line, release the line it replaces
+  always_ff @(posedge clk) begin
+    if (h1_join) begin
+      slot_entry[h1_new_slot] <= h1_entry;
+      slot_index[h1_new_slot] <= h1_index;
+    end
+  end
+
   //--------------------------------------------------------------------------
-  // Plan: choose what to read for one entry a cycle
+  // Planner: one entry at a time picks its reads and issues them
   //--------------------------------------------------------------------------
   logic [ENTRIES-1:0] plan_ready;
   logic [ENTRIES-1:0] plan_hold;
-
-  // Skip an entry that cannot be planned yet, and retry it at the next tick
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      plan_hold <= '0;
-    end else if (tick) begin
-      plan_hold <= '0;
-    end else if (plan_found && !plan_go) begin
-      plan_hold[plan_entry] <= 1'b1;
-    end
-  end
+  logic [ENTRIES-1:0] plan_pick;
+  logic               planner_busy;
+  logic [1:0]         planner_step;
+  logic [5:0]         planner_entry;
+  logic [1:0]         planner_kind;
+  logic [STRIPE_BITS-1:0] planner_stripe;
+  logic [2:0]         planner_rotation;
+  logic [5:0]         planner_pending;
+  logic [2:0]         planner_target;
+  logic [TAG_BITS-1:0] planner_tag;
+  logic [7:0]         planner_lost_ch;
+  logic [7:0]         planner_read_ch;
+  logic               planner_fail;
+  logic               planner_wait;
+  logic [7:0]         planner_issue_now;
+  logic               planner_done;
+  logic               hand_active;
+  logic [STRIPE_BITS-1:0] hand_stripe;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       plan_ready[e] = e_valid[e] & (e_state[e] == STATE_PLAN) & ~plan_hold[e];
     end
-    plan_entry = '0;
-    plan_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (plan_ready[e]) begin
-        plan_entry = 6'(e);
-        plan_found = 1'b1;
+  end
+
+  // Skip an entry that cannot be planned yet, and retry it at the next tick
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_hold <= '0;
+      plan_pick <= '0;
+    end else begin
+      plan_pick <= lowest64(plan_ready & ~plan_pick);
+      if (tick) begin
+        plan_hold <= '0;
+      end else if (planner_done && planner_wait) begin
+        plan_hold[planner_entry] <= 1'b1;
       end
     end
   end
 
-  logic [7:0]  plan_lost_ch;
-  logic [7:0]  plan_lost_roles;
-  logic [7:0]  plan_read_roles;
-  logic [7:0]  plan_read_ch;
-  logic [5:0]  plan_pending;
-  logic [5:0]  plan_lost_data;
-  logic [1:0]  plan_kind;
-  logic [2:0]  plan_rotation;
-  logic        plan_fail;
-  logic        plan_wait;
+  // Step 0 fetches the entry, step 1 plans, step 2 issues
+  logic planner_start;
 
-  assign plan_kind = e_kind[plan_entry];
-  assign plan_rotation = e_rotation[plan_entry];
-  assign plan_pending = e_pending[plan_entry];
+  assign planner_start = ~planner_busy & |(plan_pick & plan_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      planner_busy <= 1'b0;
+      planner_step <= '0;
+    end else if (planner_start) begin
+      planner_busy <= 1'b1;
+      planner_step <= 2'd0;
+    end else if (planner_busy) begin
+      if (planner_step != 2'd2) begin
+        planner_step <= planner_step + 2'd1;
+      end
+      if (planner_done) begin
+        planner_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Fetch the entry's fields through one read port
+  always_ff @(posedge clk) begin
+    if (planner_start) begin
+      planner_entry <= encode64(plan_pick);
+    end
+    if (planner_busy && planner_step == 2'd0) begin
+      planner_kind <= e_kind[planner_entry];
+      planner_stripe <= e_stripe[planner_entry];
+      planner_rotation <= e_rotation[planner_entry];
+      planner_pending <= e_pending[planner_entry];
+      planner_target <= e_target[planner_entry];
+      planner_tag <= e_tag[planner_entry];
+    end
+  end
+
+  // Plan the reads from the channels unavailable now
+  always_ff @(posedge clk) begin
+    if (planner_busy && planner_step == 2'd1) begin
+      logic [7:0] lost_ch;
+      logic [7:0] lost_roles;
+      logic [5:0] lost_data;
+      logic [7:0] read_roles;
+      logic       fail;
+      logic       wait_now;
+      lost_ch = erased_mask | changing_mask | in_reset_mask
+              | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
+      lost_roles = to_roles(lost_ch, planner_rotation);
+      lost_data = lost_roles[7:2];
+      read_roles = '0;
+      fail = 1'b0;
+      wait_now = 1'b0;
+      case (planner_kind)
+        KIND_WRITE: begin
+          if ((planner_pending & lost_data) != 6'd0 || planner_pending == 6'b111111) begin
+            // Form the parity from every data line when a pending line is lost
+            read_roles = {~planner_pending, 2'b00};
+            if ((lost_data & ~planner_pending) != 6'd0) begin
+              wait_now = 1'b1;
+            end
+          end else begin
+            // Read-modify-write of the pending lines and the parity that can be read
+            read_roles = {planner_pending, 2'b11};
+          end
+        end
+        KIND_READ: begin
+          lost_roles[planner_target + 3'd2] = 1'b1;
+          fail = count_bits(lost_roles) > 4'd2;
+          read_roles = ~lost_roles;
+        end
+        default: begin
+          fail = count_bits(lost_roles) > 4'd2;
+          read_roles = ~lost_roles;
+        end
+      endcase
+      read_roles = read_roles & ~lost_roles;
+      planner_lost_ch <= lost_ch;
+      planner_read_ch <= to_channels(read_roles, planner_rotation);
+      planner_fail <= fail;
+      planner_wait <= wait_now;
+    end else if (planner_busy && planner_step == 2'd2) begin
+      planner_read_ch <= planner_read_ch & ~planner_issue_now;
+    end
+  end
+
+  // Issue reads as credits allow; a degraded read sends all of them in one cycle
+  logic [CHANNELS-1:0] issue_ok;
+  logic                planner_atomic;
+  logic                planner_issuing;
+
+  assign planner_atomic = planner_kind == KIND_READ;
+  assign issue_ok = read_credit_ok & ~port_busy & ~({CHANNELS{d2_issue_read}} & (CHANNELS'(1) << d2_channel));
+  assign planner_issuing = planner_busy & (planner_step == 2'd2) & ~planner_fail & ~planner_wait & ~quiesce;
+  assign read_entry_waiting = planner_issuing & planner_atomic;
 
   always_comb begin
-    plan_lost_ch = unavailable_now(e_stripe[plan_entry], erased_mask, replaced_mask, changing_mask,
-                                   in_reset_mask, rebuild_pointer);
-    plan_lost_roles = to_roles(plan_lost_ch, plan_rotation);
-    plan_lost_data = plan_lost_roles[7:2];
-    plan_read_roles = '0;
-    plan_fail = 1'b0;
-    plan_wait = 1'b0;
-    case (plan_kind)
-      KIND_WRITE: begin
-        if ((plan_pending & plan_lost_data) != 6'd0 || plan_pending == 6'b111111) begin
-          // Reconstruct from every line that is not pending
-          plan_read_roles = {~plan_pending, 2'b00};
-          if ((plan_lost_data & ~plan_pending) != 6'd0) begin
-            plan_wait = 1'b1;
-          end
-        end else begin
-          // Read-modify-write of the pending lines and the parity that can be read
-          plan_read_roles = {plan_pending, ~plan_lost_roles[1:0]};
+    planner_issue_now = '0;
+    if (planner_issuing) begin
+      if (planner_atomic) begin
+        if ((planner_read_ch & ~issue_ok) == 8'd0 && !(hand_active && hand_stripe == planner_stripe)) begin
+          planner_issue_now = planner_read_ch;
         end
+      end else begin
+        planner_issue_now = planner_read_ch & issue_ok;
       end
-      KIND_READ: begin
-        plan_lost_roles[e_target[plan_entry] + 3'd2] = 1'b1;
-        plan_fail = count_bits(plan_lost_roles) > 4'd2;
-        plan_read_roles = ~plan_lost_roles;
-      end
-      default: begin
-        plan_read_roles = ~plan_lost_roles;
-        plan_fail = count_bits(plan_lost_roles) > 4'd2;
-      end
-    endcase
-    plan_read_roles = plan_read_roles & ~plan_lost_roles;
-    plan_read_ch = to_channels(plan_read_roles, plan_rotation);
+    end
   end
 
   // A failed degraded read needs the response register
-  assign own_load_plan = plan_found & plan_fail & (plan_kind == KIND_READ) & ~own_busy & ~own_load_solve & ~own_load_d2 & ~own_load_hit;
-  assign plan_go = plan_found & ~plan_wait & (~plan_fail | (plan_kind != KIND_READ) | own_load_plan);
-
-  //--------------------------------------------------------------------------
-  // Issue: send every read of one entry in the same cycle
-  //--------------------------------------------------------------------------
-  logic [ENTRIES-1:0]  issue_ready;
-  logic [5:0]          issue_entry;
-  logic                issue_found;
-  logic [CHANNELS-1:0] issue_channel_ok;
-  logic                read_waiting;
-
-  assign issue_channel_ok = read_credit_ok & ~hand_port_busy & ~hand_channels
-                          & ~({CHANNELS{d2_issue_read}} & (CHANNELS'(1) << d2_channel));
-
-  always_comb begin
-    read_waiting = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      issue_ready[e] = e_valid[e] & (e_state[e] == STATE_ISSUE)
-                     & ((e_readset[e] & ~issue_channel_ok) == 8'd0) & ~quiesce
-                     & ~(hand_active & (hand_stripe == e_stripe[e]));
-      if (e_valid[e] && e_kind[e] == KIND_READ && e_state[e] <= STATE_ISSUE) begin
-        read_waiting = 1'b1;
-      end
-    end
-    issue_entry = '0;
-    issue_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (issue_ready[e]) begin
-        issue_entry = 6'(e);
-        issue_found = 1'b1;
-      end
-    end
-  end
+  assign plan_error = planner_busy & (planner_step == 2'd2) & planner_fail & (planner_kind == KIND_READ);
+  assign planner_done = planner_busy & (planner_step == 2'd2)
+                      & (planner_wait
+                         | (planner_fail & ((planner_kind != KIND_READ) | ~own_busy))
+                         | (~planner_fail & ((planner_read_ch & ~planner_issue_now) == 8'd0)));
 
   //--------------------------------------------------------------------------
   // Accumulate pipeline on the P and Q partials
@@ -616,9 +661,8 @@ module raim_write_engine
   logic                   op_zero_p;
   logic                   op_zero_q;
   logic                   op_from_wbuf;
-  logic [5:0]             op_slot;
   logic                   op_to_response;
-  logic [LINE_BITS-1:0]   op_line;
+  logic                   op_response_first;
   logic                   op_issue;
 
   // Stage 1: SRAM low halves out, source line held
@@ -658,24 +702,21 @@ module raim_write_engine
   logic                   s3_forward;
 
   // Results waiting to be written
-  logic                   w_lo_valid;
   logic [5:0]             w_lo_entry;
   logic [HALF_BITS-1:0]   w_lo_p;
   logic [HALF_BITS-1:0]   w_lo_q;
-  logic                   w_hi_valid;
+  logic                   w_lo_valid;
   logic [5:0]             w_hi_entry;
   logic [HALF_BITS-1:0]   w_hi_p;
   logic [HALF_BITS-1:0]   w_hi_q;
+  logic                   w_hi_valid;
 
   // Solve settings, fixed for the operation in flight
   logic                   solve_use_p;
   logic [2:0]             solve_exponent;
   logic [7:0]             solve_beta;
   logic                   solve_use_first;
-  logic [2:0]             solve_first_role;
-  logic [2:0]             solve_second_role;
-  logic                   solve_first_valid;
-  logic                   solve_second_valid;
+  logic                   solve_target_first;
   logic                   s2_solve_use_p;
   logic [2:0]             s2_solve_exponent;
   logic [7:0]             s2_solve_beta;
@@ -686,7 +727,6 @@ module raim_write_engine
   logic                   s3_solve_use_first;
   logic                   s2_response_first;
   logic                   s3_response_first;
-  logic                   op_response_first;
 
   // Partials macro ports
   logic                   part_lo_enable;
@@ -742,6 +782,13 @@ module raim_write_engine
   );
 
   // Stage registers
+  logic s2_writes;
+  logic s3_writes;
+
+  // A readout passes the partials through unchanged, so its halves follow the same registers
+  assign s2_writes = (s2_kind != 2'd0) & ~s2_to_response;
+  assign s3_writes = (s3_kind != 2'd0) & ~s3_to_response;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_kind <= '0;
@@ -753,15 +800,13 @@ module raim_write_engine
       s1_kind <= op_issue ? op_kind : 2'd0;
       s2_kind <= s1_kind;
       s3_kind <= s2_kind;
-      w_lo_valid <= (s2_kind == OP_ACC) || (s2_kind == OP_SOLVE && !s2_to_response);
-      w_hi_valid <= (s3_kind == OP_ACC) || (s3_kind == OP_SOLVE && !s3_to_response);
+      w_lo_valid <= s2_writes;
+      w_hi_valid <= s3_writes;
     end
   end
 
-  logic [HALF_BITS-1:0] lo_out_p;
-  logic [HALF_BITS-1:0] lo_out_q;
-  logic [HALF_BITS-1:0] hi_out_p;
-  logic [HALF_BITS-1:0] hi_out_q;
+  logic [HALF_BITS-1:0] gf_out_p;
+  logic [HALF_BITS-1:0] gf_out_q;
 
   always_ff @(posedge clk) begin
     s1_entry <= op_entry;
@@ -770,7 +815,7 @@ module raim_write_engine
     s1_zero_q <= op_zero_q;
     s1_from_wbuf <= op_from_wbuf;
     s1_to_response <= op_to_response;
-    s1_line <= op_line;
+    s1_line <= line_data;
     s2_solve_use_p <= solve_use_p;
     s2_solve_exponent <= solve_exponent;
     s2_solve_beta <= solve_beta;
@@ -788,7 +833,7 @@ module raim_write_engine
     s2_acc_q <= qpart_lo_rdata;
     s2_source <= s1_from_wbuf ? wbuf_lo_rdata : s1_line[HALF_BITS-1:0];
     s2_source_hi <= s1_line[LINE_BITS-1:HALF_BITS];
-    s2_forward <= (s1_kind != 2'd0) & (s3_kind == OP_ACC || (s3_kind == OP_SOLVE && !s3_to_response)) & (s3_entry == s1_entry);
+    s2_forward <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry);
     s3_solve_use_p <= s2_solve_use_p;
     s3_solve_exponent <= s2_solve_exponent;
     s3_solve_beta <= s2_solve_beta;
@@ -807,56 +852,46 @@ module raim_write_engine
     s3_forward <= s2_forward;
 
     // Hold results for the write and for forwarding until the next result
-    if (s2_kind == OP_ACC || (s2_kind == OP_SOLVE && !s2_to_response)) begin
+    if (s2_writes) begin
       w_lo_entry <= s2_entry;
-      w_lo_p <= lo_out_p;
-      w_lo_q <= lo_out_q;
+      w_lo_p <= gf_out_p;
+      w_lo_q <= gf_out_q;
     end
-    if (s3_kind == OP_ACC || (s3_kind == OP_SOLVE && !s3_to_response)) begin
+    if (s3_writes) begin
       w_hi_entry <= s3_entry;
-      w_hi_p <= hi_out_p;
-      w_hi_q <= hi_out_q;
+      w_hi_p <= gf_out_p;
+      w_hi_q <= gf_out_q;
     end
   end
 
-  // Compute the low half at stage 2 and the high half at stage 3
+  // Take the previous result when it belongs to the same entry and is not written yet
   logic [HALF_BITS-1:0] lo_acc_p;
   logic [HALF_BITS-1:0] lo_acc_q;
   logic [HALF_BITS-1:0] hi_acc_p;
   logic [HALF_BITS-1:0] hi_acc_q;
-  logic                 lo_use_p;
-  logic                 lo_use_q;
-  logic [2:0]           lo_exponent;
-  logic                 hi_use_p;
-  logic                 hi_use_q;
-  logic [2:0]           hi_exponent;
 
-  // Take the previous result when it belongs to the same entry and is not written yet
   assign lo_acc_p = s2_zero_p ? '0 : (s2_forward ? w_lo_p : s2_acc_p);
   assign lo_acc_q = s2_zero_q ? '0 : (s2_forward ? w_lo_q : s2_acc_q);
   assign hi_acc_p = s3_zero_p ? '0 : (s3_forward ? w_hi_p : s3_acc_p);
   assign hi_acc_q = s3_zero_q ? '0 : (s3_forward ? w_hi_q : s3_acc_q);
 
-  assign lo_use_p = (s2_kind == OP_SOLVE) ? s2_solve_use_p : (s2_role != ROLE_Q);
-  assign lo_use_q = s2_role != ROLE_P;
-  assign lo_exponent = (s2_kind == OP_SOLVE) ? s2_solve_exponent : ((s2_role >= 3'd2) ? s2_role - 3'd2 : 3'd0);
-  assign hi_use_p = (s3_kind == OP_SOLVE) ? s3_solve_use_p : (s3_role != ROLE_Q);
-  assign hi_use_q = s3_role != ROLE_P;
-  assign hi_exponent = (s3_kind == OP_SOLVE) ? s3_solve_exponent : ((s3_role >= 3'd2) ? s3_role - 3'd2 : 3'd0);
-
   // Share one array: operations start two cycles apart, so the low half of one
   // and the high half of the previous never compute in the same cycle
-  logic                 gf_high;
-  logic [HALF_BITS-1:0] gf_out_p;
-  logic [HALF_BITS-1:0] gf_out_q;
+  logic       gf_high;
+  logic [1:0] gf_kind;
+  logic [2:0] gf_role;
 
   assign gf_high = s3_kind != 2'd0;
+  assign gf_kind = gf_high ? s3_kind : s2_kind;
+  assign gf_role = gf_high ? s3_role : s2_role;
 
   raim_gf_array u_gf_array (
-    .solving   (gf_high ? (s3_kind == OP_SOLVE) : (s2_kind == OP_SOLVE)),
-    .exponent  (gf_high ? hi_exponent : lo_exponent),
-    .use_p     (gf_high ? hi_use_p : lo_use_p),
-    .use_q     (gf_high ? hi_use_q : lo_use_q),
+    .solving   (gf_kind == OP_SOLVE),
+    .exponent  ((gf_kind == OP_SOLVE) ? (gf_high ? s3_solve_exponent : s2_solve_exponent)
+                                      : ((gf_role >= 3'd2) ? gf_role - 3'd2 : 3'd0)),
+    .use_p     ((gf_kind == OP_SOLVE) ? (gf_high ? s3_solve_use_p : s2_solve_use_p)
+                                      : ((gf_kind == OP_ACC) & (gf_role != ROLE_Q))),
+    .use_q     ((gf_kind == OP_ACC) & (gf_role != ROLE_P)),
     .beta      (gf_high ? s3_solve_beta : s2_solve_beta),
     .use_first (gf_high ? s3_solve_use_first : s2_solve_use_first),
     .acc_p     (gf_high ? hi_acc_p : lo_acc_p),
@@ -866,167 +901,144 @@ module raim_write_engine
     .out_q     (gf_out_q)
   );
 
-  assign lo_out_p = gf_out_p;
-  assign lo_out_q = gf_out_q;
-  assign hi_out_p = gf_out_p;
-  assign hi_out_q = gf_out_q;
-
-  // Streams towards the channels: P and Q from a readout, data from the buffer
-  logic [HALF_BITS-1:0] stream_p;
-  logic [HALF_BITS-1:0] stream_q;
-  logic [HALF_BITS-1:0] stream_data_lo;
-  logic [HALF_BITS-1:0] stream_data_hi;
-
-  always_ff @(posedge clk) begin
-    if (s2_kind == OP_READOUT) begin
-      stream_p <= lo_acc_p;
-      stream_q <= lo_acc_q;
-    end else if (s3_kind == OP_READOUT) begin
-      stream_p <= hi_acc_p;
-      stream_q <= hi_acc_q;
-    end
-    stream_data_lo <= wbuf_lo_rdata;
-    stream_data_hi <= wbuf_hi_rdata;
-  end
-
-  assign wr_stream[0] = stream_data_lo;
-  assign wr_stream[1] = stream_data_hi;
-  assign wr_stream[2] = stream_p;
-  assign wr_stream[3] = stream_q;
-
   //--------------------------------------------------------------------------
-  // Operation select: readout, landed lines, then final operations
+  // Landed lines
   //--------------------------------------------------------------------------
-  logic                readout_request;
-  logic [5:0]          readout_entry;
-  logic [CHANNELS-1:0] line_pick;
-  logic [2:0]          line_channel;
-  logic                line_found;
-  logic [5:0]          line_entry;
-  logic                line_drop;
-  logic                line_bad;
-  logic [2:0]          line_role;
-  logic                final_request;
-  logic [5:0]          final_entry;
-  logic                final_is_solve;
-  logic [2:0]          final_index;
-  logic                final_wbuf_ok;
+  logic [5:0] line_entry;
+  logic [2:0] line_role;
+  logic       line_take_op;
+  logic       line_drop;
+  logic       final_op_request;
+  logic       final_op_wbuf;
+  logic       hand_op_request;
 
-  always_comb begin
-    line_pick = '0;
-    line_channel = '0;
-    line_found = 1'b0;
-    for (int c = CHANNELS - 1; c >= 0; c--) begin
-      if (eng_valid[c]) begin
-        line_channel = 3'(c);
-        line_found = 1'b1;
-      end
-    end
-    line_entry = eng_id[line_channel][8:3];
-    line_bad = eng_status[line_channel] == 2'd3;
-    line_drop = e_restart[line_entry] | ~e_valid[line_entry] | line_bad;
-    line_role = line_channel - e_rotation[line_entry];
-  end
+  assign line_entry = line_id[8:3];
+  assign line_role = line_id[2:0];
+  assign line_drop = line_valid & (line_bad | e_restart[line_entry] | ~e_valid[line_entry]);
 
-  logic op_slot_line;
-  logic op_slot_final;
-
-  assign final_wbuf_ok = ~wbuf_lo_reserved[0] & ~wbuf_hi_reserved[1] & ~d2_hit & ~intake_valid;
-
-  always_comb begin
-    op_issue = 1'b0;
-    op_kind = 2'd0;
-    op_entry = '0;
-    op_role = '0;
-    op_zero_p = 1'b0;
-    op_zero_q = 1'b0;
-    op_from_wbuf = 1'b0;
-    op_slot = '0;
-    op_to_response = 1'b0;
-    op_response_first = 1'b0;
-    op_line = eng_data[line_channel];
-    op_slot_line = 1'b0;
-    op_slot_final = 1'b0;
-    eng_pop = '0;
-    if (!phase) begin
-      if (readout_request) begin
-        op_issue = 1'b1;
-        op_kind = OP_READOUT;
-        op_entry = readout_entry;
-      end else if (line_found && !line_drop) begin
-        op_issue = 1'b1;
-        op_kind = OP_ACC;
-        op_entry = line_entry;
-        op_role = line_role;
-        op_zero_p = ~e_init_p[line_entry];
-        op_zero_q = ~e_init_q[line_entry];
-        op_slot_line = 1'b1;
-        eng_pop[line_channel] = 1'b1;
-      end else if (final_request && (final_is_solve || final_wbuf_ok)) begin
-        op_issue = 1'b1;
-        op_kind = final_is_solve ? OP_SOLVE : OP_ACC;
-        op_entry = final_entry;
-        op_role = final_index + 3'd2;
-        op_zero_p = ~e_init_p[final_entry];
-        op_zero_q = ~e_init_q[final_entry];
-        op_from_wbuf = ~final_is_solve;
-        op_slot = e_slot[final_entry][final_index];
-        op_to_response = final_is_solve & (e_kind[final_entry] == KIND_READ);
-        op_response_first = solve_target_first;
-        op_slot_final = 1'b1;
-      end
-    end
-    // Drop lines of restarted entries and uncorrectable lines at any time
-    if (line_found && line_drop) begin
-      eng_pop[line_channel] = 1'b1;
-    end
-  end
+  // Take a landed line only on an operation slot; the select offers lines on even cycles
+  assign line_ready = phase;
+  assign line_take_op = line_valid & ~line_drop;
 
   always_comb begin
     erase_event = '0;
-    if (line_found && line_bad) begin
+    if (line_valid && line_bad) begin
       erase_event[line_channel] = 1'b1;
     end
   end
 
-  // Final operations: new data of each pending line, or the solve
+  //--------------------------------------------------------------------------
+  // Final stage: new data of each pending line, or the solve
+  //--------------------------------------------------------------------------
   logic [ENTRIES-1:0] final_ready;
+  logic [ENTRIES-1:0] final_pick;
+  logic               final_busy;
+  logic [1:0]         final_step;
+  logic [5:0]         final_entry;
+  logic [1:0]         final_kind;
+  logic [2:0]         final_rotation;
+  logic [7:0]         final_lost;
+  logic [2:0]         final_target;
+  logic [TAG_BITS-1:0] final_tag;
+  logic [STRIPE_BITS-1:0] final_stripe;
+  logic [5:0]         final_pending;
+  logic [SLOTS-1:0]   final_slots;
+  logic [SLOTS-1:0]   final_slot_pick;
+  logic               final_done;
+  logic               final_init_p;
+  logic               final_init_q;
+  logic               hand_free;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      final_ready[e] = e_valid[e] & (e_state[e] == STATE_FINAL);
-    end
-    final_entry = '0;
-    final_request = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (final_ready[e]) begin
-        final_entry = 6'(e);
-        final_request = 1'b1;
-      end
-    end
-    final_is_solve = e_kind[final_entry] != KIND_WRITE;
-    final_index = '0;
-    for (int i = 5; i >= 0; i--) begin
-      if (e_fresh[final_entry][i]) begin
-        final_index = 3'(i);
-      end
-    end
-    if (final_is_solve && e_kind[final_entry] == KIND_READ && (own_busy || own_load_d2 || own_load_hit)) begin
-      final_request = 1'b0;
+      final_ready[e] = e_valid[e] & (e_state[e] == STATE_READY);
     end
   end
 
-  assign own_load_solve = op_issue & (op_kind == OP_SOLVE) & op_to_response;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_pick <= '0;
+    end else begin
+      final_pick <= lowest64(final_ready & ~final_pick);
+    end
+  end
+
+  logic final_start;
+
+  assign final_start = ~final_busy & |(final_pick & final_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_busy <= 1'b0;
+      final_step <= '0;
+    end else if (final_start) begin
+      final_busy <= 1'b1;
+      final_step <= 2'd0;
+    end else if (final_busy) begin
+      if (final_step != 2'd2) begin
+        final_step <= final_step + 2'd1;
+      end
+      if (final_done) begin
+        final_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Fetch the entry and find its pending slots
+  always_ff @(posedge clk) begin
+    if (final_start) begin
+      final_entry <= encode64(final_pick);
+    end
+    if (final_busy && final_step == 2'd0) begin
+      final_kind <= e_kind[final_entry];
+      final_rotation <= e_rotation[final_entry];
+      final_lost <= e_lost[final_entry];
+      final_target <= e_target[final_entry];
+      final_tag <= e_tag[final_entry];
+      final_stripe <= e_stripe[final_entry];
+      final_pending <= e_pending[final_entry];
+      final_init_p <= e_init_p[final_entry];
+      final_init_q <= e_init_q[final_entry];
+      for (int s = 0; s < SLOTS; s++) begin
+        final_slots[s] <= slot_busy[s] & (slot_entry[s] == final_entry);
+      end
+    end else if (final_busy && final_step == 2'd2 && op_issue && op_from_wbuf) begin
+      final_slots <= final_slots & ~final_slot_pick;
+      final_init_p <= 1'b1;
+      final_init_q <= 1'b1;
+    end
+  end
+
+  assign final_slot_pick = lowest64(final_slots);
+
+  // Operation request of the final stage at step 2
+  logic final_write;
+  logic final_solve_ok;
+
+  assign final_write = final_kind == KIND_WRITE;
+  assign final_solve_ok = (final_kind != KIND_READ) | (~own_busy & ~plan_error & ~d2_wants_own);
+  assign final_op_request = final_busy & (final_step == 2'd2)
+                          & (final_write ? (final_slots != '0) : final_solve_ok)
+                          & (final_write | hand_free | (final_kind == KIND_READ));
+  assign final_op_wbuf = final_write;
+  assign final_done = final_busy & (final_step == 2'd2)
+                    & (final_write ? ((final_slots == '0) | ((final_slots & ~final_slot_pick) == '0) & op_issue & op_from_wbuf) & hand_free
+                                   : op_issue & (op_kind == OP_SOLVE));
 
   // Solve settings from the lost roles of the entry
+  logic [2:0] solve_first_role;
+  logic [2:0] solve_second_role;
+  logic       solve_first_valid;
+  logic       solve_second_valid;
+
   always_comb begin
     logic [7:0] lost;
     logic [2:0] first_lost;
     logic [2:0] second_lost;
     logic [1:0] lost_count;
-    lost = to_roles(e_lost[final_entry], e_rotation[final_entry]);
-    if (e_kind[final_entry] == KIND_READ) begin
-      lost[e_target[final_entry] + 3'd2] = 1'b1;
+    lost = to_roles(final_lost, final_rotation);
+    if (final_kind == KIND_READ) begin
+      lost[final_target + 3'd2] = 1'b1;
     end
     first_lost = '0;
     second_lost = '0;
@@ -1084,224 +1096,76 @@ module raim_write_engine
       solve_first_valid = 1'b1;
       solve_second_valid = 1'b1;
     end
-    solve_target_first = solve_first_valid & (solve_first_role == e_target[final_entry] + 3'd2);
-  end
-
-  // Assemble a rebuilt line for a degraded read
-  logic [1:0] own_fill;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      own_valid <= 1'b0;
-      own_pending <= 1'b0;
-      own_fill <= '0;
-    end else begin
-      if (own_take) begin
-        own_valid <= 1'b0;
-      end
-      if (own_load_d2) begin
-        own_valid <= 1'b1;
-      end
-      if (own_load_plan) begin
-        own_valid <= 1'b1;
-      end
-      if (own_load_hit) begin
-        own_pending <= 1'b1;
-        own_fill <= 2'd1;
-      end else if (own_load_solve) begin
-        own_pending <= 1'b1;
-        own_fill <= 2'd3;
-      end else if (own_fill != 2'd0) begin
-        own_fill <= own_fill - 2'd1;
-        if (own_fill == 2'd1) begin
-          own_pending <= 1'b0;
-          own_valid <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (own_load_d2) begin
-      own_tag <= d2_tag;
-      own_status <= own_d2_status;
-      own_data <= '0;
-    end else if (own_load_plan) begin
-      own_tag <= e_tag[plan_entry];
-      own_status <= ST_ERROR;
-      own_data <= '0;
-    end else if (own_load_hit) begin
-      own_tag <= d2_tag;
-      own_status <= ST_OK;
-    end else if (own_load_solve) begin
-      own_tag <= e_tag[op_entry];
-      own_status <= ST_REBUILT;
-    end
-    if (own_pending && own_fill == 2'd1 && !s3_to_response) begin
-      own_data <= {wbuf_hi_rdata, wbuf_lo_rdata};
-    end
-    if (s2_kind == OP_SOLVE && s2_to_response) begin
-      own_data[HALF_BITS-1:0] <= s2_response_first ? lo_out_q : lo_out_p;
-    end
-    if (s3_kind == OP_SOLVE && s3_to_response) begin
-      own_data[LINE_BITS-1:HALF_BITS] <= s3_response_first ? hi_out_q : hi_out_p;
-    end
+    solve_target_first = solve_first_valid & (solve_first_role == final_target + 3'd2);
   end
 
   //--------------------------------------------------------------------------
   // Hand-over: load data, P and Q, then commit them together
   //--------------------------------------------------------------------------
-  logic [ENTRIES-1:0]  hand_ready;
-  logic [5:0]          hand_pick;
-  logic                hand_found;
   logic [5:0]          hand_entry;
-  logic [CHANNELS-1:0] hand_write_ch [ENTRIES];
-  logic [CHANNELS-1:0] hand_writable;
-  logic [3:0]          hand_step;
-  logic [5:0]          hand_data_left;
-  logic [CHANNELS-1:0] hand_data_channels;
-  logic                hand_p_write;
-  logic                hand_q_write;
-  logic [2:0]          hand_p_channel;
-  logic [2:0]          hand_q_channel;
-  logic [3:0]          hand_data_count;
+  logic [1:0]          hand_kind;
   logic [2:0]          hand_rotation;
+  logic [7:0]          hand_lost;
+  logic [5:0]          hand_pending;
+  logic [SLOTS-1:0]    hand_slots;
+  logic [SLOTS-1:0]    hand_all_slots;
+  logic [CHANNELS-1:0] hand_channels;
+  logic [3:0]          hand_step;
+  logic                hand_start;
+  logic                hand_readout_go;
+  logic                hand_readout_done;
+  logic                hand_finish;
+  logic [CHANNELS-1:0] hand_writable;
 
+  assign hand_free = ~hand_active;
+  assign handover_idle = ~hand_active;
   assign hand_writable = ~erased_mask & ~in_reset_mask;
 
-  // Channels that a hand-over writes
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic [7:0] roles;
-      logic [7:0] lost_roles;
-      lost_roles = to_roles(e_lost[e], e_rotation[e]);
-      if (e_kind[e] == KIND_WRITE) begin
-        roles = {e_pending[e], 2'b11} & ~lost_roles;
-      end else begin
-        roles = lost_roles & to_roles(replaced_mask, e_rotation[e]);
-      end
-      hand_write_ch[e] = to_channels(roles, e_rotation[e]) & hand_writable;
-      hand_ready[e] = e_valid[e] & (e_state[e] == STATE_HAND)
-                    & ((hand_write_ch[e] & (changing_mask | ~req_credit_ok)) == 8'd0);
-    end
-    hand_pick = '0;
-    hand_found = 1'b0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (hand_ready[e]) begin
-        hand_pick = 6'(e);
-        hand_found = 1'b1;
-      end
-    end
-  end
-
-  assign hand_start = ~hand_active & hand_found & ~phase & ~quiesce & ~read_waiting;
-  assign readout_request = hand_start;
-  assign readout_entry = hand_pick;
-  assign handover_idle = ~hand_active;
-
-  // Data lines of the hand-over, lowest index first
-  logic [2:0] hand_next_index;
-
-  always_comb begin
-    hand_next_index = '0;
-    for (int i = 5; i >= 0; i--) begin
-      if (hand_data_left[i]) begin
-        hand_next_index = 3'(i);
-      end
-    end
-  end
-
-  logic [5:0]          hand_start_data;
-  logic [7:0]          hand_start_roles;
-
-  always_comb begin
-    hand_start_channels = hand_write_ch[hand_pick];
-    hand_start_roles = to_roles(hand_start_channels, e_rotation[hand_pick]);
-    hand_start_data = (e_kind[hand_pick] == KIND_WRITE) ? hand_start_roles[7:2] : 6'd0;
-  end
-
-  // Sequence: step 0 readout issued, data from step 1, P and Q requests at step 2
-  logic [CHANNELS-1:0] hand_req_now;
-  logic [CHANNELS-1:0] hand_wr_now;
-  logic [CHANNELS-1:0][1:0] hand_select_now;
-  logic [CHANNELS-1:0] hand_hi_next;
-  logic [CHANNELS-1:0][1:0] hand_hi_select;
-  logic [CHANNELS-1:0] hand_commit_now;
-  logic                hand_data_read;
-  logic [2:0]          hand_data_channel;
-  logic [5:0]          hand_data_slot;
-  logic                hand_data_req;
-  logic [2:0]          hand_req_channel;
-  logic [3:0]          hand_commit_step;
-  logic                hand_p_is_first;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hand_active <= 1'b0;
-      hand_step <= '0;
-      hand_data_left <= '0;
-      hand_channels <= '0;
-      hand_data_req <= 1'b0;
-      hand_hi_next <= '0;
-    end else begin
-      hand_hi_next <= hand_wr_now & ~hand_hi_next_mask;
-      if (hand_start) begin
-        hand_active <= 1'b1;
-        hand_step <= 4'd1;
-        hand_data_left <= hand_start_data;
-        hand_channels <= hand_start_channels;
-      end else if (hand_active) begin
-        hand_step <= hand_step + 4'd1;
-        if (hand_data_read) begin
-          hand_data_left[hand_next_index] <= 1'b0;
-        end
-        if (hand_step == hand_commit_step) begin
-          hand_active <= 1'b0;
-          hand_channels <= '0;
-        end
-      end
-      hand_data_req <= hand_data_read;
-    end
-  end
-
+  // Take the entry from the final stage
+  assign hand_start = final_done & (final_kind != KIND_READ);
 
   always_ff @(posedge clk) begin
     if (hand_start) begin
-      hand_entry <= hand_pick;
-      hand_stripe <= e_stripe[hand_pick];
-      hand_rotation <= e_rotation[hand_pick];
-      hand_data_count <= count_bits({2'b00, hand_start_data});
-      hand_p_write <= hand_start_roles[ROLE_P];
-      hand_q_write <= hand_start_roles[ROLE_Q];
-      hand_p_channel <= e_rotation[hand_pick];
-      hand_q_channel <= e_rotation[hand_pick] + 3'd1;
-      hand_p_is_first <= 1'b0;
+      hand_entry <= final_entry;
+      hand_kind <= final_kind;
+      hand_rotation <= final_rotation;
+      hand_lost <= final_lost;
+      hand_stripe <= final_stripe;
+      hand_pending <= final_pending;
+      for (int s = 0; s < SLOTS; s++) begin
+        hand_all_slots[s] <= slot_busy[s] & (slot_entry[s] == final_entry);
+      end
     end
-    hand_data_channel <= hand_rotation + 3'd2 + hand_next_index;
-    hand_hi_select <= hand_select_now;
+  end
+
+  // Channels written: data lines and parity, or the rebuilt lines of replaced channels
+  logic [7:0] hand_roles;
+  logic [7:0] hand_lost_roles;
+
+  always_comb begin
+    hand_lost_roles = to_roles(hand_lost, hand_rotation);
+    if (hand_kind == KIND_WRITE) begin
+      hand_roles = {hand_pending, 2'b11} & ~hand_lost_roles;
+    end else begin
+      hand_roles = hand_lost_roles & to_roles(replaced_mask, hand_rotation);
+    end
   end
 
   // Rebuilt lines: the second result sits in the P partial, the first in the Q partial
   logic [2:0] hand_first_channel;
   logic [2:0] hand_second_channel;
-  logic       hand_rebuild;
-
-  assign hand_rebuild = e_kind[hand_entry] != KIND_WRITE;
-  assign hand_commit_step = 4'd4 + hand_data_count;
-  assign hand_data_read = hand_active & (hand_data_left != 6'd0) & (hand_step >= 4'd1);
-  assign hand_data_slot = e_slot[hand_entry][hand_next_index];
+  logic       hand_first_valid;
+  logic       hand_second_valid;
 
   always_comb begin
-    logic [7:0] lost;
     logic [2:0] first_lost;
     logic [2:0] second_lost;
     logic [1:0] lost_count;
-    lost = to_roles(e_lost[hand_entry], hand_rotation);
     first_lost = '0;
     second_lost = '0;
     lost_count = '0;
     for (int role = 7; role >= 0; role--) begin
-      if (lost[role]) begin
+      if (hand_lost_roles[role]) begin
         second_lost = first_lost;
         first_lost = 3'(role);
         lost_count = lost_count + 2'd1;
@@ -1310,10 +1174,16 @@ module raim_write_engine
     if (lost_count == 2'd1) begin
       second_lost = first_lost;
     end
-    // The single lost line and the pair cases place their results as the solve does
-    if (lost_count == 2'd1) begin
-      hand_first_channel = (first_lost == ROLE_Q) ? hand_rotation + first_lost : hand_rotation + 3'd1;
-      hand_second_channel = (first_lost == ROLE_Q) ? hand_rotation : hand_rotation + first_lost;
+    hand_first_valid = 1'b1;
+    hand_second_valid = 1'b1;
+    if (hand_kind == KIND_WRITE) begin
+      hand_first_channel = hand_rotation + 3'd1;
+      hand_second_channel = hand_rotation;
+    end else if (lost_count == 2'd1) begin
+      hand_first_channel = hand_rotation + first_lost;
+      hand_second_channel = hand_rotation + first_lost;
+      hand_first_valid = first_lost == ROLE_Q;
+      hand_second_valid = first_lost != ROLE_Q;
     end else if (first_lost == ROLE_P && second_lost != ROLE_Q) begin
       hand_first_channel = hand_rotation + second_lost;
       hand_second_channel = hand_rotation;
@@ -1329,210 +1199,394 @@ module raim_write_engine
     end
   end
 
-  always_comb begin
-    hand_req_now = '0;
-    hand_wr_now = '0;
-    hand_select_now = '0;
-    hand_commit_now = '0;
-    hand_hi_next_mask = '0;
-    req_valid = '0;
-    req_write = '0;
-    wr_valid = '0;
-    wr_select = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      req_addr[c] = d2_stripe;
-      req_id[c] = {1'b0, 3'd0, track_slot};
-    end
+  // Sequence: readout, parity halves on the two buses, data lines, commit
+  logic [CHANNELS-1:0] hand_targets;
+  logic                hand_data_go;
+  logic [2:0]          hand_data_channel;
+  logic [5:0]          hand_data_slot;
+  logic [SLOTS-1:0]    hand_slot_pick;
+  logic                hand_data_q;
+  logic                hand_data_hi;
+  logic [2:0]          hand_data_channel_q;
+  logic                hand_parity_lo;
+  logic                hand_parity_hi;
+  logic                hand_commit_wait;
+  logic [1:0]          hand_commit_count;
+  logic                hand_readouts;
+  logic                hand_stream_pass;
+  logic                hand_collide;
+  logic                hand_send_first;
+  logic                hand_send_second;
 
-    // Parity requests with their low halves at step 2
-    if (hand_active && hand_step == 4'd2) begin
-      if (!hand_rebuild) begin
-        if (hand_p_write && hand_channels[hand_p_channel]) begin
-          hand_req_now[hand_p_channel] = 1'b1;
-          hand_select_now[hand_p_channel] = 2'd2;
+  // Two rebuilt lines for channels on one bus go out in two readouts
+  assign hand_collide = hand_first_valid & hand_second_valid & hand_targets[hand_first_channel]
+                      & hand_targets[hand_second_channel] & (hand_first_channel[0] == hand_second_channel[0])
+                      & (hand_first_channel != hand_second_channel);
+  assign hand_send_first = hand_first_valid & hand_targets[hand_first_channel] & (~hand_collide | ~hand_stream_pass);
+  assign hand_send_second = hand_second_valid & hand_targets[hand_second_channel] & (~hand_collide | hand_stream_pass);
+
+  assign hand_targets = to_channels(hand_roles, hand_rotation) & hand_writable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_active <= 1'b0;
+      hand_step <= '0;
+      hand_readout_done <= 1'b0;
+      hand_readouts <= 1'b0;
+      hand_stream_pass <= 1'b0;
+      hand_commit_wait <= 1'b0;
+      hand_commit_count <= '0;
+      hand_data_q <= 1'b0;
+      hand_data_hi <= 1'b0;
+      hand_parity_lo <= 1'b0;
+      hand_parity_hi <= 1'b0;
+    end else begin
+      hand_data_q <= hand_data_go;
+      hand_data_hi <= hand_data_q;
+      hand_parity_lo <= (s2_kind == OP_READOUT);
+      hand_parity_hi <= hand_parity_lo;
+      if (hand_start) begin
+        hand_active <= 1'b1;
+        hand_step <= 4'd0;
+        hand_readout_done <= 1'b0;
+        hand_readouts <= 1'b0;
+        hand_stream_pass <= 1'b0;
+          hand_commit_wait <= 1'b0;
+      end else if (hand_active) begin
+        if (hand_step != 4'd15) begin
+          hand_step <= hand_step + 4'd1;
         end
-        if (hand_q_write && hand_channels[hand_q_channel]) begin
-          hand_req_now[hand_q_channel] = 1'b1;
-          hand_select_now[hand_q_channel] = 2'd3;
+        if (hand_readout_go && (!hand_collide || hand_readouts == 1'b1)) begin
+          hand_readout_done <= 1'b1;
         end
-      end else begin
-        if (hand_channels[hand_second_channel]) begin
-          hand_req_now[hand_second_channel] = 1'b1;
-          hand_select_now[hand_second_channel] = 2'd2;
+        if (hand_readout_go) begin
+          hand_readouts <= 1'b1;
         end
-        if (hand_channels[hand_first_channel] && hand_first_channel != hand_second_channel) begin
-          hand_req_now[hand_first_channel] = 1'b1;
-          hand_select_now[hand_first_channel] = 2'd3;
+        if (hand_parity_hi) begin
+          hand_stream_pass <= 1'b1;
         end
-      end
-    end
-
-    // Data requests one cycle after their buffer read
-    if (hand_active && hand_data_req) begin
-      hand_req_now[hand_data_channel] = 1'b1;
-      hand_select_now[hand_data_channel] = 2'd0;
-    end
-    hand_wr_now = hand_req_now;
-
-    // High halves follow
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (hand_hi_next[c]) begin
-        wr_valid[c] = 1'b1;
-        wr_select[c] = (hand_hi_select[c] == 2'd0) ? 2'd1 : hand_hi_select[c];
-        hand_hi_next_mask[c] = 1'b1;
-      end
-    end
-
-    // Commit every channel of the update in one cycle
-    if (hand_active && hand_step == hand_commit_step) begin
-      hand_commit_now = hand_channels;
-    end
-
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (hand_req_now[c]) begin
-        req_valid[c] = 1'b1;
-        req_write[c] = 1'b1;
-        req_addr[c] = hand_stripe;
-        wr_valid[c] = 1'b1;
-        wr_select[c] = hand_select_now[c];
-      end
-    end
-
-    // Healthy read from dispatch
-    if (d2_issue_read) begin
-      req_valid[d2_channel] = 1'b1;
-      req_write[d2_channel] = 1'b0;
-      req_addr[d2_channel] = d2_stripe;
-      req_id[d2_channel] = {1'b0, 3'd0, track_slot};
-    end
-
-    // Reads of an entry
-    if (issue_found) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (e_readset[issue_entry][c]) begin
-          req_valid[c] = 1'b1;
-          req_write[c] = 1'b0;
-          req_addr[c] = e_stripe[issue_entry];
-          req_id[c] = {1'b1, issue_entry, 3'(c)};
+        if (hand_commit_wait) begin
+          hand_commit_count <= hand_commit_count + 2'd1;
+          if (hand_commit_count == 2'd3) begin
+            hand_active <= 1'b0;
+          end
+        end else if (hand_readout_done && !hand_parity_lo && !hand_parity_hi && (s1_kind != OP_READOUT) && (s2_kind != OP_READOUT)
+                     && hand_slots == '0 && !hand_data_q && !hand_data_hi && !hand_data_go) begin
+          hand_commit_wait <= 1'b1;
+          hand_commit_count <= '0;
         end
       end
     end
   end
 
-  assign commit = hand_commit_now;
+  // Credits for every target must be held before the readout starts
+  assign hand_op_request = hand_active & ~hand_readout_done & (hand_step >= 4'd1)
+                         & ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_entry_waiting & ~quiesce;
 
-  // Reserve buffer reads of the data lines
-  always_comb begin
-    wbuf_lo_reserve_set = '0;
-    wbuf_hi_reserve_set = '0;
-    if (hand_start) begin
-      for (int n = 0; n < 6; n++) begin
-        if (n < count_bits({2'b00, hand_start_data})) begin
-          wbuf_lo_reserve_set[n] = 1'b1;
-          wbuf_hi_reserve_set[n + 1] = 1'b1;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (hand_active && hand_step == 4'd0) begin
+      hand_slots <= (hand_kind == KIND_WRITE) ? hand_all_slots : '0;
+    end else if (hand_data_go) begin
+      hand_slots <= hand_slots & ~hand_slot_pick;
     end
-    if (op_issue && op_from_wbuf) begin
-      wbuf_hi_reserve_set[0] = 1'b1;
+    hand_data_channel_q <= hand_data_channel;
+  end
+
+  // Data lines go out after the parity, one every two cycles, on their channel's bus
+  assign hand_slot_pick = lowest64(hand_slots);
+  assign hand_data_slot = encode64(hand_slot_pick);
+  assign hand_data_channel = hand_rotation + 3'd2 + slot_index[hand_data_slot];
+  assign hand_data_go = hand_active & hand_readout_done & (hand_step >= 4'd2) & ~hand_parity_lo & ~hand_parity_hi
+                      & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
+                      & (hand_slots != '0) & ~hand_data_q & ~hand_data_hi & ~hand_commit_wait
+                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit;
+
+  assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
+  assign hand_finish = hand_active & hand_commit_wait & (hand_commit_count == 2'd3);
+
+  //--------------------------------------------------------------------------
+  // Operation select: hand-over readout, landed lines, then final operations
+  //--------------------------------------------------------------------------
+  always_comb begin
+    op_issue = 1'b0;
+    op_kind = 2'd0;
+    op_entry = line_entry;
+    op_role = line_role;
+    op_zero_p = 1'b0;
+    op_zero_q = 1'b0;
+    op_from_wbuf = 1'b0;
+    op_to_response = 1'b0;
+    op_response_first = 1'b0;
+    if (!phase) begin
+      if (line_take_op) begin
+        op_issue = 1'b1;
+        op_kind = OP_ACC;
+        op_zero_p = ~e_init_p[line_entry];
+        op_zero_q = ~e_init_q[line_entry];
+      end else if (hand_op_request) begin
+        op_issue = 1'b1;
+        op_kind = OP_READOUT;
+        op_entry = hand_entry;
+      end else if (final_op_request && (!final_op_wbuf || (!h1_hit_read && !intake_valid && !d2_hit))) begin
+        op_issue = 1'b1;
+        op_kind = final_write ? OP_ACC : OP_SOLVE;
+        op_entry = final_entry;
+        op_role = final_write ? slot_index[encode64(final_slot_pick)] + 3'd2 : 3'd0;
+        op_zero_p = ~final_init_p;
+        op_zero_q = ~final_init_q;
+        op_from_wbuf = final_write;
+        op_to_response = ~final_write & (final_kind == KIND_READ);
+        op_response_first = solve_target_first;
+      end
     end
   end
 
-  // Buffer ports
-  assign intake_ready = free_slot_found & ~wbuf_lo_reserved[0] & ~wbuf_hi_reserved[0] & ~d2_hit & ~quiesce;
-  assign intake_slot = free_slot;
+  assign solve_to_response = op_issue & (op_kind == OP_SOLVE) & op_to_response;
+
+  //--------------------------------------------------------------------------
+  // Write buffer port: intake, hit reads, final and hand-over reads
+  //--------------------------------------------------------------------------
+  logic       h1_hit_read;
+  logic [5:0] s1_slot;
+  logic [5:0] hand_data_slot_q;
+  logic       hit_hi;
+  logic       hit_data_valid;
+
+  assign h1_hit_read = h1_hit;
+
+  always_ff @(posedge clk) begin
+    s1_slot <= encode64(final_slot_pick);
+    hand_data_slot_q <= hand_data_slot;
+  end
 
   always_comb begin
     wbuf_lo_enable = 1'b0;
     wbuf_lo_write = 1'b0;
-    wbuf_lo_addr = '0;
-    wbuf_lo_wdata = intake_data[HALF_BITS-1:0];
+    wbuf_lo_addr = intake_slot;
     wbuf_hi_enable = 1'b0;
     wbuf_hi_write = 1'b0;
-    wbuf_hi_addr = '0;
-    wbuf_hi_wdata = intake_data[LINE_BITS-1:HALF_BITS];
+    wbuf_hi_addr = intake_slot;
     if (intake_valid) begin
       wbuf_lo_enable = 1'b1;
       wbuf_lo_write = 1'b1;
-      wbuf_lo_addr = free_slot;
       wbuf_hi_enable = 1'b1;
       wbuf_hi_write = 1'b1;
-      wbuf_hi_addr = free_slot;
-    end else if (d2_hit) begin
-      wbuf_lo_enable = 1'b1;
-      wbuf_lo_addr = d2_owner_slot;
-      wbuf_hi_enable = 1'b1;
-      wbuf_hi_addr = d2_owner_slot;
     end else begin
-      if (hand_data_read) begin
+      if (h1_hit_read) begin
+        wbuf_lo_enable = 1'b1;
+        wbuf_lo_addr = h1_slot;
+        wbuf_hi_enable = 1'b1;
+        wbuf_hi_addr = h1_slot;
+      end else if (hand_data_go) begin
         wbuf_lo_enable = 1'b1;
         wbuf_lo_addr = hand_data_slot;
       end else if (op_issue && op_from_wbuf) begin
         wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = op_slot;
+        wbuf_lo_addr = encode64(final_slot_pick);
       end
-      if (hand_data_req) begin
-        wbuf_hi_enable = 1'b1;
-        wbuf_hi_addr = hand_data_slot_q;
-      end else if (s1_kind == OP_ACC && s1_from_wbuf) begin
-        wbuf_hi_enable = 1'b1;
-        wbuf_hi_addr = s1_slot;
+      if (!h1_hit_read) begin
+        if (hand_data_q) begin
+          wbuf_hi_enable = 1'b1;
+          wbuf_hi_addr = hand_data_slot_q;
+        end else if (s1_kind == OP_ACC && s1_from_wbuf) begin
+          wbuf_hi_enable = 1'b1;
+          wbuf_hi_addr = s1_slot;
+        end
       end
     end
   end
 
+  // Keep intake off the cycles whose buffer reads are already committed
+  assign intake_ready = ~h1_hit & ~hand_data_q & ~((s1_kind == OP_ACC) & s1_from_wbuf) & ~quiesce;
+
+  //--------------------------------------------------------------------------
+  // Channel buses: requests and write halves
+  //--------------------------------------------------------------------------
+  logic [1:0][HALF_BITS-1:0] bus_next;
+  logic [CHANNELS-1:0]       wr_next;
+  logic [CHANNELS-1:0]       hand_req_now;
+
+  always_comb begin
+    hand_req_now = '0;
+    wr_next = '0;
+    bus_next[0] = wbuf_lo_rdata;
+    bus_next[1] = wbuf_lo_rdata;
+
+    // Parity or rebuilt halves from the readout
+    if (hand_parity_lo || hand_parity_hi) begin
+      if (hand_send_first) begin
+        wr_next[hand_first_channel] = 1'b1;
+        hand_req_now[hand_first_channel] = hand_parity_lo;
+        bus_next[hand_first_channel[0]] = hand_parity_lo ? stream_q : stream_q_hi;
+      end
+      if (hand_send_second) begin
+        wr_next[hand_second_channel] = 1'b1;
+        hand_req_now[hand_second_channel] = hand_parity_lo;
+        bus_next[hand_second_channel[0]] = hand_parity_lo ? stream_p : stream_p_hi;
+      end
+    end
+
+    // Data line halves from the buffer
+    if (hand_data_q || hand_data_hi) begin
+      if (hand_targets[hand_data_channel_q]) begin
+        wr_next[hand_data_channel_q] = 1'b1;
+        hand_req_now[hand_data_channel_q] = hand_data_q;
+      end
+      bus_next[hand_data_channel_q[0]] = hand_data_q ? wbuf_lo_rdata : wbuf_hi_rdata;
+    end
+  end
+
+  // Parity halves of the readout, low then high
+  logic [HALF_BITS-1:0] stream_p;
+  logic [HALF_BITS-1:0] stream_q;
+  logic [HALF_BITS-1:0] stream_p_hi;
+  logic [HALF_BITS-1:0] stream_q_hi;
+
+  assign stream_p = w_lo_p;
+  assign stream_q = w_lo_q;
+  assign stream_p_hi = w_hi_p;
+  assign stream_q_hi = w_hi_q;
+
+  // Ports are busy while the hand-over writes or the planner issues
+  assign port_busy = hand_active ? hand_targets : '0;
+
+  always_comb begin
+    req_valid = '0;
+    req_write = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_addr[c] = d2_stripe;
+      req_id[c] = track_id;
+      if (hand_req_now[c]) begin
+        req_valid[c] = 1'b1;
+        req_write[c] = 1'b1;
+        req_addr[c] = hand_stripe;
+      end else if (planner_issue_now[c]) begin
+        req_valid[c] = 1'b1;
+        req_addr[c] = planner_stripe;
+        req_id[c] = {1'b1, planner_entry, 3'(3'(c) - planner_rotation)};
+      end else if (d2_issue_read && d2_channel == 3'(c)) begin
+        req_valid[c] = 1'b1;
+      end
+    end
+  end
+
+  assign wr_valid = wr_next;
+  assign wr_bus = bus_next;
+  assign commit = (hand_commit_wait && hand_commit_count == 2'd1) ? hand_targets : '0;
+
+  //--------------------------------------------------------------------------
+  // Own responses
+  //--------------------------------------------------------------------------
+  logic [1:0] solve_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_valid <= 1'b0;
+      hit_pending <= 1'b0;
+      hit_hi <= 1'b0;
+      hit_data_valid <= 1'b0;
+      solve_fill <= '0;
+    end else begin
+      hit_hi <= h1_hit;
+      hit_data_valid <= hit_hi;
+      if (own_take) begin
+        own_valid <= 1'b0;
+      end
+      if (d2_respond || (plan_error && !own_busy)) begin
+        own_valid <= 1'b1;
+      end
+      if (d2_hit) begin
+        hit_pending <= 1'b1;
+      end else if (solve_to_response) begin
+        hit_pending <= 1'b1;
+        solve_fill <= 2'd3;
+      end else if (hit_data_valid) begin
+        hit_pending <= 1'b0;
+        own_valid <= 1'b1;
+      end else if (solve_fill != 2'd0) begin
+        solve_fill <= solve_fill - 2'd1;
+        if (solve_fill == 2'd1) begin
+          hit_pending <= 1'b0;
+          own_valid <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    hand_data_slot_q <= hand_data_slot;
-    s1_slot <= op_slot;
+    if (d2_respond) begin
+      own_tag <= d2_tag;
+      own_status <= d2_status;
+      own_data <= '0;
+    end else if (plan_error && !own_busy) begin
+      own_tag <= planner_tag;
+      own_status <= ST_ERROR;
+      own_data <= '0;
+    end else if (d2_hit) begin
+      own_tag <= d2_tag;
+      own_status <= ST_OK;
+    end else if (solve_to_response) begin
+      own_tag <= final_tag;
+      own_status <= ST_REBUILT;
+    end
+    if (hit_hi) begin
+      own_data <= {wbuf_hi_rdata, wbuf_lo_rdata};
+    end
+    if (s2_kind == OP_SOLVE && s2_to_response) begin
+      own_data[HALF_BITS-1:0] <= s2_response_first ? gf_out_q : gf_out_p;
+    end
+    if (s3_kind == OP_SOLVE && s3_to_response) begin
+      own_data[LINE_BITS-1:HALF_BITS] <= s3_response_first ? gf_out_q : gf_out_p;
+    end
   end
 
   //--------------------------------------------------------------------------
   // Entry updates
   //--------------------------------------------------------------------------
   always_comb begin
-    slot_claim = '0;
     slot_release = '0;
-    if (intake_valid) begin
-      slot_claim[free_slot] = 1'b1;
-    end
     if (d2_drop_slot) begin
       slot_release[d2_slot] = 1'b1;
     end
-    if (d2_join && d2_owner_pending[d2_index]) begin
-      slot_release[d2_owner_slot] = 1'b1;
+    if (h1_join && h1_found) begin
+      slot_release[h1_slot] = 1'b1;
     end
-    if (hand_active && hand_step == hand_commit_step && e_kind[hand_entry] == KIND_WRITE) begin
-      for (int i = 0; i < 6; i++) begin
-        if (e_pending[hand_entry][i]) begin
-          slot_release[e_slot[hand_entry][i]] = 1'b1;
-        end
-      end
+    if (hand_finish && hand_kind == KIND_WRITE) begin
+      slot_release = slot_release | hand_all_slots;
     end
   end
 
-  logic hand_finish;
-
-  assign hand_finish = hand_active & (hand_step == hand_commit_step);
-  assign rebuild_stripe_done = (hand_finish & (e_kind[hand_entry] == KIND_REBUILD)) | d2_rebuild_done;
+  assign rebuild_stripe_done = (hand_finish & (hand_kind == KIND_REBUILD)) | d2_rebuild_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if ((d2_new_owner || d2_new_read_entry) && free_entry == 6'(e)) begin
+        if (d2_opened && entry_free == 6'(e)) begin
           e_valid[e] <= 1'b1;
         end
         if (hand_finish && hand_entry == 6'(e)) begin
           e_valid[e] <= 1'b0;
         end
-        if (own_load_solve && op_entry == 6'(e)) begin
+        if (final_done && final_kind == KIND_READ && final_entry == 6'(e)) begin
           e_valid[e] <= 1'b0;
         end
-        if (plan_go && plan_fail && plan_entry == 6'(e)) begin
-          e_valid[e] <= (e_kind[e] == KIND_WRITE);
+        if (planner_done && planner_fail && planner_kind == KIND_READ && planner_entry == 6'(e)) begin
+          e_valid[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Fields written once as an entry opens
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (d2_opened && entry_free == 6'(e)) begin
+        e_stripe[e] <= d2_stripe;
+        e_rotation[e] <= d2_rotation;
+        e_tag[e] <= d2_tag;
+        e_target[e] <= d2_index;
       end
     end
   end
@@ -1540,32 +1594,27 @@ module raim_write_engine
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // Open an entry
-      if ((d2_new_owner || d2_new_read_entry) && free_entry == 6'(e)) begin
+      if (d2_opened && entry_free == 6'(e)) begin
         e_kind[e] <= d2_new_read_entry ? KIND_READ : (d2_rebuild ? KIND_REBUILD : KIND_WRITE);
-        e_stripe[e] <= d2_stripe;
-        e_rotation[e] <= d2_rotation;
         e_state[e] <= (d2_new_owner && !d2_rebuild) ? STATE_OPEN : STATE_PLAN;
-        e_pending[e] <= d2_new_owner && !d2_rebuild ? (6'd1 << d2_index) : 6'd0;
-        e_slot[e][d2_index] <= d2_slot;
+        e_pending[e] <= (d2_new_owner && !d2_rebuild) ? (6'd1 << d2_index) : 6'd0;
         e_timer[e] <= '0;
         e_outstanding[e] <= '0;
         e_restart[e] <= 1'b0;
-        e_tag[e] <= d2_tag;
-        e_target[e] <= d2_index;
-        e_fresh[e] <= '0;
+        e_init_p[e] <= 1'b0;
+        e_init_q[e] <= 1'b0;
       end
 
       // Fold a write into its entry
       if (d2_join && d2_owner_index == 6'(e)) begin
         e_pending[e][d2_index] <= 1'b1;
-        e_slot[e][d2_index] <= d2_slot;
         if (!e_pending[e][d2_index] && e_state[e] != STATE_OPEN) begin
           e_restart[e] <= 1'b1;
         end
       end
 
       // Close the window
-      if (e_valid[e] && e_state[e] == STATE_OPEN && e_kind[e] == KIND_WRITE) begin
+      if (e_valid[e] && e_state[e] == STATE_OPEN) begin
         if (e_pending[e] == 6'b111111 || (tick && e_timer[e] == 2'(WINDOW_TICKS - 1))) begin
           e_state[e] <= STATE_PLAN;
         end else if (tick) begin
@@ -1573,37 +1622,30 @@ module raim_write_engine
         end
       end
 
-      // Plan
-      if (plan_go && plan_entry == 6'(e)) begin
-        e_readset[e] <= plan_read_ch;
-        e_lost[e] <= plan_lost_ch;
+      // Planned: reads issued, or nothing to read
+      if (planner_busy && planner_step == 2'd1 && planner_entry == 6'(e)) begin
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
         e_restart[e] <= 1'b0;
-        e_fresh[e] <= e_pending[e];
-        if (plan_fail) begin
-          e_state[e] <= (e_kind[e] == KIND_REBUILD) ? STATE_HAND : STATE_FINAL;
-          e_lost[e] <= '0;
-          e_readset[e] <= '0;
-        end else begin
-          e_state[e] <= (plan_read_ch == 8'd0) ? STATE_FINAL : STATE_ISSUE;
+      end
+      if (planner_busy && planner_step == 2'd2 && planner_entry == 6'(e)) begin
+        e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
+        if (planner_issue_now != '0) begin
+          e_outstanding[e] <= e_outstanding[e] | planner_issue_now;
+        end
+        if (planner_done && !planner_wait) begin
+          e_state[e] <= planner_fail ? ((planner_kind == KIND_REBUILD) ? STATE_READY : STATE_PLAN) : STATE_READ;
         end
       end
 
-      // Issue
-      if (issue_found && issue_entry == 6'(e)) begin
-        e_outstanding[e] <= e_readset[e];
-        e_state[e] <= STATE_READ;
-      end
-
       // Lines back: clear the channel, restart on an error
-      if (line_found && line_entry == 6'(e) && (line_drop || op_slot_line)) begin
+      if (line_valid && line_entry == 6'(e) && (line_drop || line_take_op && op_issue)) begin
         e_outstanding[e][line_channel] <= 1'b0;
         if (line_bad) begin
           e_restart[e] <= 1'b1;
         end
       end
-      if (op_slot_line && line_entry == 6'(e)) begin
+      if (line_take_op && op_issue && op_kind == OP_ACC && op_entry == 6'(e) && !op_from_wbuf) begin
         if (line_role != ROLE_Q) begin
           e_init_p[e] <= 1'b1;
         end
@@ -1619,24 +1661,17 @@ module raim_write_engine
       end
 
       // All reads back
-      if (e_valid[e] && e_state[e] == STATE_READ && e_outstanding[e] == 8'd0) begin
-        e_state[e] <= e_restart[e] ? STATE_PLAN : STATE_FINAL;
+      if (e_valid[e] && e_state[e] == STATE_READ && e_outstanding[e] == 8'd0
+          && !(planner_busy && planner_entry == 6'(e))) begin
+        e_state[e] <= (e_restart[e] | (d2_join & (d2_owner_index == 6'(e)) & ~e_pending[e][d2_index]))
+                    ? STATE_PLAN : STATE_READY;
       end
 
-      // New data folded in, or the solve issued
-      if (op_slot_final && final_entry == 6'(e)) begin
-        e_init_p[e] <= 1'b1;
-        e_init_q[e] <= 1'b1;
-        if (e_kind[e] == KIND_WRITE) begin
-          e_fresh[e][final_index] <= 1'b0;
-          if ((e_fresh[e] & ~(6'd1 << final_index)) == 6'd0) begin
-            e_state[e] <= STATE_HAND;
-          end
-        end else begin
-          e_state[e] <= STATE_HAND;
-        end
+      // Final and hand-over
+      if (final_start && final_pick[e]) begin
+        e_state[e] <= STATE_FINAL;
       end
-      if (e_valid[e] && e_state[e] == STATE_FINAL && e_kind[e] == KIND_WRITE && e_fresh[e] == 6'd0) begin
+      if (hand_start && final_entry == 6'(e)) begin
         e_state[e] <= STATE_HAND;
       end
     end
