@@ -8,31 +8,31 @@ package raim_tb_bench;
 
   // Request and its expected outcome
   class Transaction;
-    int id;
+    int id = 0;
     logic [1:0] op;
     logic [39:0] address;
     line_t data;
     logic [7:0] tag;
-    bit [3:0] allowed;
-    bit [3:0] allowed_override;
-    bit check_data;
-    line_t expected;
-    bit use_candidates;
-    bit any_candidate;
+    bit [3:0] allowed = 0;
+    bit [3:0] allowed_override = 0;
+    bit check_data = 0;
+    line_t expected = '0;
+    bit use_candidates = 0;
+    bit any_candidate = 0;
     line_t candidates[$];
-    logic [31:0] config_mask;
-    longint accept_cycle;
-    longint response_cycle;
-    bit accepted;
-    bit done;
-    bit discarded;
-    int status;
-    line_t result;
+    logic [31:0] config_mask = 0;
+    longint accept_cycle = 0;
+    longint response_cycle = 0;
+    bit accepted = 0;
+    bit done = 0;
+    bit discarded = 0;
+    int status = 0;
+    line_t result = '0;
   endclass
 
   // Values a line held since the scoreboard last knew that every write had reached DRAM
   class LineHistory;
-    bit any;
+    bit any = 0;
     line_t values[$];
   endclass
 
@@ -56,8 +56,12 @@ package raim_tb_bench;
         ch_map_known[c] = 1;
         ch_changing[c] = 0;
         ch_grade[c] = 0;
+        self_refresh_last[c] = 0;
       end
       for (int tag = 0; tag < 256; tag++) tag_busy[tag] = 0;
+      held_tag = '0;
+      held_status = '0;
+      held_data = '0;
     endfunction
 
     // Driver state

@@ -478,6 +478,7 @@ package raim_tb_pkg;
       dram_write_count[c] = 0;
       dram_read_count[c] = 0;
       dram_last_write_time[c] = 0;
+      dram_self_refresh[c] = 0;
       timing_reset(c);
     end
   endfunction
