@@ -67,7 +67,8 @@ $(BUILD)/$(1)/synth.sig: FORCE
 	@$$(call sign,$$@,$(FILES_$(1)) $(SDC_SOURCES_$(1)) $(SYNTH_SCRIPT) tools/tools.mk,$(SDC_$(1)) $(FILES_$(1)))
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 	@echo "synthesis of $(1)"
-	$$(call synthesize,$(1),$(BUILD)/$(1),$(SDC_$(1)),$(FILES_$(1))) 2>&1 | tee $(BUILD)/$(1)/synth.log
+	start=$$$$(date +%s); $$(call synthesize,$(1),$(BUILD)/$(1),$(SDC_$(1)),$(FILES_$(1))) 2>&1 | tee $(BUILD)/$(1)/synth.log && \
+	  echo "synthesis of $(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/synth.log
 synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
@@ -78,8 +79,9 @@ $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(previous_$(2)) $(if $(filter 1_floorplan
 	@$$(call sign,$$@,$$(filter-out FORCE,$$^) $(FLOW_COMMON) flow/$(1)/settings.tcl $(call SCRIPTS_$(2),$(1)),$(SDC_$(1)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	@echo "$(2) of $(1)"
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) NETLIST=$(BUILD)/$(1)/synth.v SDC="$(SDC_$(1))" \
-	  $$(call layout,$(call RUN_$(2),$(1))) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	start=$$$$(date +%s); LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) NETLIST=$(BUILD)/$(1)/synth.v SDC="$(SDC_$(1))" \
+	  $$(call layout,$(call RUN_$(2),$(1))) 2>&1 | tee $(BUILD)/$(1)/$(2).log && \
+	  echo "$(2) of $(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/$(2).log
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
@@ -124,8 +126,10 @@ images: doc/images/raim_channel_placed.png doc/images/raim_top_placed.png
 doc/images/%_placed.png: $(BUILD)/%/7_place.odb flow/image.py
 	BUILD_DIR=$(BUILD)/$* BLOCKS="$(BLOCKS_$*)" IMAGE=$@ IMAGE_WIDTH=$(if $(filter raim_top,$*),1800,600) klayout -zz -r flow/image.py
 
-# Continuous integration
-ci: bench place-raim_channel eqcheck-raim_channel early check-floorplan-raim_channel
+# Continuous integration: run every part, two side by side, and fail if any part fails
+CI_PARTS := bench place-raim_channel eqcheck-raim_channel early check-floorplan-raim_channel
+ci:
+	$(MAKE) -k -j2 $(CI_PARTS)
 
 # Full flow: the clock tree, routing and GDS stages come after global placement
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)

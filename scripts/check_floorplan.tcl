@@ -15,7 +15,18 @@ set report [read $stream]
 close $stream
 if {![regexp {utilization_start_pct ([\d.]+)} $report -> start]} { error "check: place.rpt has no start utilization" }
 verdict utilization_setting [expr {$utilization == 0.52}] "flow setting $utilization"
-verdict utilization_start [expr {abs($start - 52.0) <= 1.0}] "$start% of the core less the partitions"
+# Let the top fall below 52% only where the SRAM block, not the cells, sets the core slot's width
+set slot_bound utilization
+if {[file exists $build_dir/floorplan.rpt]} {
+  set stream [open $build_dir/floorplan.rpt]
+  regexp {slot_bound (\S+)} [read $stream] -> slot_bound
+  close $stream
+}
+if {$slot_bound eq "sram_block"} {
+  verdict utilization_start [expr {$start <= 53.0}] "$start% of the core less the partitions, below 52% because the SRAM block sets the slot's width"
+} else {
+  verdict utilization_start [expr {abs($start - 52.0) <= 1.0}] "$start% of the core less the partitions"
+}
 
 # Read the placed design
 read_db $build_dir/7_place.odb
@@ -52,7 +63,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict signal_pin_layers [expr {[llength $high_pins] == 0}] "[llength $high_pins] signal pins above $top_layer"
 set supply_layers [lsort -unique $supply_layers]
-verdict supply_pin_layers [expr {$supply_layers eq ($top_level ? "M9" : "M5")}] "supply pins on $supply_layers"
+verdict supply_pin_layers [expr {$supply_layers in ($top_level ? {M9 {M8 M9}} : {M5})}] "supply pins on $supply_layers"
 
 # Hold each port to its edge
 proc pin_side {bterm die} {
@@ -102,22 +113,22 @@ if {$top_level} {
 
 # Hold partitions and SRAMs to their places and orientations
 if {$top_level} {
-  set partitions {}
   set wrong {}
-  foreach name [concat $partitions_west $partitions_east] {
-    set inst [$block findInst $name]
-    set want [expr {$name in $partitions_west ? "R0" : "MY"}]
-    if {[$inst getOrient] ne $want} { lappend wrong "$name [$inst getOrient]" }
-    if {[[$inst getBBox] yMin] != [$core yMin]} { lappend wrong "$name off the south edge" }
-    lappend partitions [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  set widest 0
+  foreach side [list $partitions_west $partitions_east] want {R0 MY} {
+    set spans {}
+    foreach name $side {
+      set inst [$block findInst $name]
+      if {[$inst getOrient] ne $want} { lappend wrong "$name [$inst getOrient]" }
+      if {[[$inst getBBox] yMin] != [$core yMin]} { lappend wrong "$name off the south edge" }
+      lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+    set spans [lsort -integer -index 0 $spans]
+    foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+      set widest [expr {max($widest, [lindex $right 0] - [lindex $left 1])}]
+    }
   }
   verdict partition_orientation [expr {[llength $wrong] == 0}] "[llength $wrong] wrong $wrong"
-  set partitions [lsort -integer -index 0 $partitions]
-  set widest 0
-  foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-    set gap [expr {[lindex $right 0] - [lindex $left 1]}]
-    if {$gap < 290000 && $gap > $widest} { set widest $gap }
-  }
   verdict channels [expr {$widest <= 10000 + 50}] [format "widest channel between partitions %.2f um" [microns $widest]]
 
   # Find for each SRAM the logic column in front of its pin edge

@@ -59,7 +59,9 @@ set needed [expr {($cell_area + $sram_area) / $utilization}]
 set sides_free [expr {2 * ($side_width * $core_height - [llength $partitions_west] * $partition_width * $partition_height)}]
 set slot_width [expr {($needed - $sides_free) / $core_height}]
 set sram_block_width [expr {5 * $sram_width + 3 * $logic_column_width}]
-set slot_width [snap [expr {max($slot_width, $sram_block_width + 2 * $logic_column_width)}] $site_width]
+set slot_least [expr {$sram_block_width + 2 * $logic_column_width}]
+set slot_bound [expr {$slot_width < $slot_least ? "sram_block" : "utilization"}]
+set slot_width [snap [expr {max($slot_width, $slot_least)}] $site_width]
 set core_width [snap [expr {2 * $side_width + $slot_width + 0.3}] $site_width]
 puts [format "floorplan: core slot %.2f um, core %.2f x %.2f um, aspect %.1f" \
   $slot_width $core_width $core_height [expr {$core_width / $core_height}]]
@@ -107,5 +109,13 @@ foreach row $sram_rows {
       [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
   }
 }
+
+# Record what bounds the outline, for the floorplan check
+set report [open $build_dir/floorplan.rpt w]
+puts $report "slot_width_um $slot_width"
+puts $report "slot_bound $slot_bound"
+puts $report "corridor_um $corridor"
+puts $report "core_um $core_width $core_height"
+close $report
 
 write_db $build_dir/1_floorplan.odb
