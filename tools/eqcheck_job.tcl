@@ -35,56 +35,71 @@ foreach box $opt(blackbox) { lappend reference --blackbox $box }
 puts "eqcheck job: writing the reference"
 exec {*}$reference {*}$opt(files) >@ stdout 2>@ stderr
 
-# Copy the netlist with its scan outputs made inner wires
-set stream [open $opt(netlist)]
-set text [read $stream]
-close $stream
-if {![regsub {(module\s+\S+\s*\([^;]*?)\s*scan_out\s*,} $text {\1} text]} {
-  regsub {(module\s+\S+\s*\([^;]*?),\s*scan_out\s*\)} $text {\1)} text
+# Copy a netlist with its scan outputs made inner wires
+proc copy_without_scan_outputs {from to} {
+  set stream [open $from]
+  set text [read $stream]
+  close $stream
+  if {![regsub {(module\s+raim_\w+\s*\([^;]*?)\s*scan_out\s*,} $text {\1} text]} {
+    regsub {(module\s+raim_\w+\s*\([^;]*?),\s*scan_out\s*\)} $text {\1)} text
+  }
+  regsub {\moutput\s+(\[[^\]]*\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
+  set stream [open $to w]
+  puts -nonewline $stream $text
+  close $stream
 }
-regsub {\moutput\s+(\[[^\]]*\]\s*)?scan_out\s*;} $text {wire \1scan_out;} text
-set stream [open $folder/in/net.v w]
-puts -nonewline $stream $text
-close $stream
+set synthesized [file dirname $opt(netlist)]/synth.v
+copy_without_scan_outputs $synthesized $folder/in/synth.v
+copy_without_scan_outputs $opt(netlist) $folder/in/placed.v
 
 # Take the synthesis stages as hints
 set stages [file dirname $opt(netlist)]/stages
 if {[file isdirectory $stages]} { file copy $stages $folder/in/stages }
 
-# Write the job: every clock counted, all resets held together for a few cycles at the start, as at power-on,
-# scan shift held off, and crossings left to the sign-off's own checks
-set boxes [expr {[file exists $folder/in/ref.v.boxes] ? ", 'in/ref.v.boxes'" : ""}]
-set job [open $folder/job.yaml w]
-puts $job "input_paths:"
-puts $job "  - \['in/ref.v'$boxes\]"
-puts $job "  - \['in/net.v'$boxes\]"
-puts $job "verilog_design1_top: '$opt(level)'"
-puts $job "verilog_design2_top: '$opt(level)'"
-puts $job "liberty_files: \[[join [lmap library $libraries {format '%s' $library}] {, }]\]"
-puts $job "mode: replace"
-puts $job "golden_x: free"
-puts $job "coarse_cells: true"
-puts $job "clock: \[clk_fab, clk_mem_a, clk_mem_b, clk_scan\]"
-puts $job "control_rule: off"
-puts $job "constants: {scan_en: 0}"
-puts $job "reset: {[join [lmap reset $opt(resets) {format "%s: 0" $reset}] {, }]}"
-puts $job "reset_cycles: $opt(reset_cycles)"
-if {[file isdirectory $folder/in/stages]} { puts $job "hints: \['in/stages'\]" }
-puts $job "budget_wall_s: $opt(wall)"
-puts $job "threads: $opt(threads)"
-puts $job "report_json: 'report.json'"
-close $job
-
-# Prove, and pass only on the checker's exit 0
-cd $folder
-puts "eqcheck job: proving"
-set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]
-cd $root
-if {$status} {
-  puts "eqcheck job: no pass ($message)"
-  exit 1
+# Write a job: every clock counted, scan shift held off, and crossings left to the sign-off's own checks
+proc write_job {file golden candidate extra} {
+  global opt libraries folder
+  set boxes [expr {[file exists $folder/in/ref.v.boxes] ? ", 'in/ref.v.boxes'" : ""}]
+  set job [open $folder/$file w]
+  puts $job "input_paths:"
+  puts $job "  - \['$golden'$boxes\]"
+  puts $job "  - \['$candidate'$boxes\]"
+  puts $job "verilog_design1_top: '$opt(level)'"
+  puts $job "verilog_design2_top: '$opt(level)'"
+  puts $job "liberty_files: \[[join [lmap library $libraries {format '%s' $library}] {, }]\]"
+  puts $job "clock: \[clk_fab, clk_mem_a, clk_mem_b, clk_scan\]"
+  puts $job "control_rule: off"
+  puts $job "constants: {scan_en: 0}"
+  puts $job "budget_wall_s: $opt(wall)"
+  puts $job "threads: $opt(threads)"
+  puts $job "report_json: '[file rootname $file].json'"
+  foreach line $extra { puts $job $line }
+  close $job
 }
+
+# Prove the synthesized netlist against the RTL, guided by the stages, and the placed netlist against the
+# synthesized one register by register, since scan swap, stitching and repair keep every register's name.
+# The first holds all resets low together for a few cycles at the start, as at power-on, since without that
+# no relation between free registers was found.
+set hints [expr {[file isdirectory $folder/in/stages] ? [list "hints: \['in/stages'\]"] : {}}]
+set reset [list "reset: {[join [lmap reset $opt(resets) {format "%s: 0" $reset}] {, }]}" "reset_cycles: $opt(reset_cycles)"]
+write_job synthesis.yaml in/ref.v in/synth.v [list "mode: replace" "golden_x: free" "coarse_cells: true" {*}$reset {*}$hints]
+write_job layout.yaml in/synth.v in/placed.v [list "registers: paired" "polarity: same"]
+
+# Pass only where the checker exits 0 on both
+cd $folder
+foreach job {synthesis layout} {
+  puts "eqcheck job: proving $job"
+  set started [clock seconds]
+  if {[catch {exec eqcheck --config $job.yaml >@ stdout 2>@ stderr} message]} {
+    cd $root
+    puts "eqcheck job: $job has no pass ($message)"
+    exit 1
+  }
+  puts "eqcheck job: $job equivalent in [expr {[clock seconds] - $started}] s"
+}
+cd $root
 set stream [open $folder/pass w]
 puts $stream "equivalent"
 close $stream
-puts "eqcheck job: equivalent"
+puts "eqcheck job: the placed netlist equals the RTL"
