@@ -56,7 +56,7 @@ BLOCK_VIEWS_raim_top := $(BUILD)/raim_channel/raim_channel.lef $(BUILD)/raim_cha
 sign = mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: FORCE all ci bench early model signoff images $(foreach level,$(LEVELS),synth-$(level) place-$(level) eqcheck-$(level) early-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci bench early model signoff images views $(foreach level,$(LEVELS),synth-$(level) place-$(level) eqcheck-$(level) early-$(level) check-floorplan-$(level))
 FORCE:
 
 all: place-raim_channel
@@ -97,12 +97,20 @@ check-floorplan-$(1): $(BUILD)/$(1)/7_place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition abstract and slow timing view for the top
+# Partition abstract and its timing view at each corner, one corner a session
+VIEW_CORNERS := SS TT FF
+view_role_SS := slow
+view_role_TT := typical
+view_role_FF := fast
 $(BUILD)/raim_channel/abstract.sig: $(BUILD)/raim_channel/7_place.odb FORCE
-	@$(call sign,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/abstract.tcl constraints/raim_channel.views.sdc $(SDC_SOURCES_raim_channel))
-$(BUILD)/raim_channel/raim_channel.lef $(BUILD)/raim_channel/raim_channel_slow.lib &: $(BUILD)/raim_channel/abstract.sig
-	LEVEL=raim_channel BUILD_DIR=$(BUILD)/raim_channel THREADS=$(THREADS) SDC=constraints/raim_channel.views.sdc \
-	  $(call layout,flow/abstract.tcl) 2>&1 | tee $(BUILD)/raim_channel/abstract.log
+	@$(call sign,$@,$(filter-out FORCE,$^) $(FLOW_COMMON) flow/abstract.tcl flow/liberty.tcl flow/constraints.tcl constraints/raim_channel.views.sdc $(SDC_SOURCES_raim_channel))
+define view_rules
+$(BUILD)/raim_channel/raim_channel_$(view_role_$(1)).lib $(if $(filter SS,$(1)),$(BUILD)/raim_channel/raim_channel.lef) &: $(BUILD)/raim_channel/abstract.sig
+	CORNER=$(1) LEVEL=raim_channel BUILD_DIR=$(BUILD)/raim_channel THREADS=$(THREADS) SDC=constraints/raim_channel.views.sdc \
+	  $$(call layout,flow/abstract.tcl) 2>&1 | tee $(BUILD)/raim_channel/abstract_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+views: $(BUILD)/raim_channel/raim_channel.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/raim_channel/raim_channel_$(view_role_$(corner)).lib)
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/eqcheck/pass: $(BUILD)/%/7_place.odb
@@ -116,7 +124,7 @@ bench:
 EARLY_raim_channel := $(BUILD)/raim_channel/placed.def
 EARLY_raim_top := $(BUILD)/raim_top/synth.v
 early-raim_channel: $(BUILD)/raim_channel/7_place.odb
-early-raim_top: $(BUILD)/raim_top/synth.v
+early-raim_top: $(BUILD)/raim_top/synth.v views
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Layout pictures of the placed levels
