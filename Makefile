@@ -118,8 +118,7 @@ $(BUILD)/%/eqcheck/pass: $(BUILD)/%/7_place.odb
 
 # Sign-off: lock, design and bench; the early checks of constraints and taps
 bench:
-	signoff run signoff/raim_channel.toml --only lock,design,bench
-	signoff run signoff/raim_top.toml --only lock,design,bench
+	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || status=1; done; exit $$status
 
 EARLY_raim_channel := $(BUILD)/raim_channel/placed.def
 EARLY_raim_top := $(BUILD)/raim_top/synth.v
