@@ -267,14 +267,27 @@ are outstanding still fold in. A line whose own channel is unavailable for the s
 from the stripe, and that rebuilt value is its old data. A parity or data line on an unavailable channel
 is not written.
 
-When the new P and Q exist, the entry closes to further writes and is handed over. All its data lines and
-its P and Q are loaded into their partitions' write FIFOs, and then a single commit, in one cycle to every
-partition involved, releases them. A partition issues no uncommitted write to DRAM. A write to a stripe
+An entry closes only when every old value it waits for has returned and every change has been added into
+its P and Q. A write that arrives in the cycle in which an old value returns, or the window ends, is
+included in that step, and one that arrives in the closing cycle waits for the next entry. The closed entry
+is then handed over. All its data lines and its P and Q are loaded into their partitions' write FIFOs, and
+then a single commit, in one cycle to every partition that holds a line of the update, releases them. Only
+one hand-over is loaded at a time in the whole block, because a commit releases every write that its
+partition holds. A line whose channel becomes erased during loading is not committed. A partition issues no
+uncommitted write to DRAM.
+
+A hand-over of a stripe waits until every read of that stripe accepted before it has been sent to its
+partition, so that such a read returns the old data. A degraded read holds its stripe against hand-overs
+until its last line has returned, and it sends no request while a hand-over of its stripe is loaded but not
+committed. A degraded read that loses a further line plans its reads again under the same hold and keeps
+the lines that it already has. A write to a stripe
 whose entry has closed waits until the hand-over has committed, then opens a new entry. A write that
 needs a channel whose grade change is in progress waits until the change ends.
 
 Rebuild
 -------
+
+A line that returns uncorrectable from a channel that is already erased is handled as the first one was.
 
 The rebuild sequencer takes every ``replaced`` channel from stripe 0 up to ``STRIPES - 1`` in address order.
 One rebuild pointer serves all replaced channels. A map write that makes a channel ``replaced`` sets the
