@@ -4,6 +4,7 @@ module raim_channel_bus
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Requests and write halves from the core
   input  logic                        req_valid,
@@ -138,15 +139,46 @@ module raim_channel_bus
   assign land_low = corridor_valid & ~corridor_half & ~flush;
   assign land_high = corridor_valid & corridor_half & ~flush;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < LANDING_SLOTS; s++) begin
+  // Gate the clock of each half so that the slots need no hold multiplexers
+  for (genvar s = 0; s < LANDING_SLOTS; s++) begin : g_slot
+    logic clk_low;
+    logic clk_high;
+
+    raim_clk_gate u_gate_low (
+      .clk         (clk),
+      .enable      (land_low & (fill_ptr == 1'(s))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_low)
+    );
+
+    raim_clk_gate u_gate_high (
+      .clk         (clk),
+      .enable      (land_high & (fill_ptr == 1'(s))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_high)
+    );
+
+    logic [ID_BITS-1:0]   id;
+    logic [HALF_BITS-1:0] data_low;
+    logic [HALF_BITS-1:0] data_high;
+
+    always_ff @(posedge clk_low) begin
+      id <= corridor_id;
+      data_low <= corridor_data;
+    end
+
+    always_ff @(posedge clk_high) begin
+      data_high <= corridor_data;
+    end
+
+    assign slot_id[s] = id;
+    assign slot_data[s] = {data_high, data_low};
+
+    // Keep the worse status of the two halves
+    always_ff @(posedge clk) begin
       if (land_low && fill_ptr == 1'(s)) begin
-        slot_id[s] <= corridor_id;
         slot_status[s] <= corridor_status;
-        slot_data[s][HALF_BITS-1:0] <= corridor_data;
-      end
-      if (land_high && fill_ptr == 1'(s)) begin
-        slot_data[s][LINE_BITS-1:HALF_BITS] <= corridor_data;
+      end else if (land_high && fill_ptr == 1'(s)) begin
         slot_status[s] <= slot_status[s] | corridor_status;
       end
     end

@@ -4,6 +4,7 @@ module raim_fabric_port
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         rst_port_n,
   input  logic                         stop,
 
@@ -72,14 +73,33 @@ module raim_fabric_port
 
   assign req_accept = fab_req_valid & fab_req_ready;
 
-  // Capture the request straight from the port into a free entry
-  always_ff @(posedge clk) begin
-    if (req_accept) begin
-      req_op_q[req_write_ptr] <= fab_req_op;
-      req_addr_q[req_write_ptr] <= fab_req_addr;
-      req_tag_q[req_write_ptr] <= fab_req_tag;
-      req_data_q[req_write_ptr] <= fab_req_data;
+  // Capture the request straight from the port into a free entry, on the entry's gated clock
+  for (genvar e = 0; e < 2; e++) begin : g_request
+    logic clk_entry;
+
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (req_accept & (req_write_ptr == 1'(e))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_entry)
+    );
+
+    logic [1:0]            op;
+    logic [ADDR_BITS-1:0]  addr;
+    logic [TAG_BITS-1:0]   tag;
+    logic [LINE_BITS-1:0]  data;
+
+    always_ff @(posedge clk_entry) begin
+      op <= fab_req_op;
+      addr <= fab_req_addr;
+      tag <= fab_req_tag;
+      data <= fab_req_data;
     end
+
+    assign req_op_q[e] = op;
+    assign req_addr_q[e] = addr;
+    assign req_tag_q[e] = tag;
+    assign req_data_q[e] = data;
   end
 
   // Track entries and pointers
@@ -273,10 +293,23 @@ module raim_fabric_port
   );
 
   // Keep tag and status of queued lines beside the macros
-  always_ff @(posedge clk) begin
-    if (queue_write) begin
-      queue_meta[queue_write_ptr] <= {rsp_tag, sel_status};
+  for (genvar q = 0; q < QUEUE_LINES; q++) begin : g_meta
+    logic clk_meta;
+
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_write & (queue_write_ptr == 7'(q))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_meta)
+    );
+
+    logic [TAG_BITS+1:0] meta;
+
+    always_ff @(posedge clk_meta) begin
+      meta <= {rsp_tag, sel_status};
     end
+
+    assign queue_meta[q] = meta;
   end
 
   // The macro holds its output until the next read, so a read line waits there
@@ -316,11 +349,20 @@ module raim_fabric_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_output;
+
+  raim_clk_gate u_gate_output (
+    .clk         (clk),
+    .enable      (load_from_queue | bypass),
+    .test_enable (scan_en),
+    .clk_gated   (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
     if (load_from_queue) begin
       {fab_rsp_tag, fab_rsp_status} <= queue_meta[read_slot];
       fab_rsp_data <= bank_rdata[read_bank];
-    end else if (bypass) begin
+    end else begin
       fab_rsp_tag <= rsp_tag;
       fab_rsp_status <= sel_status;
       fab_rsp_data <= sel_data;

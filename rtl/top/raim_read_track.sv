@@ -4,6 +4,7 @@ module raim_read_track
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Allocation by dispatch
   output logic                               track_ok,
@@ -155,14 +156,30 @@ module raim_read_track
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TRACKS; t++) begin
-      if (track_alloc && free_onehot[t]) begin
-        t_tag[t] <= track_tag;
-        t_stripe[t] <= track_stripe;
-        t_channel[t] <= track_channel;
-      end
+  // Load an entry's fields on its own gated clock
+  for (genvar t = 0; t < TRACKS; t++) begin : g_entry
+    logic clk_entry;
+
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (track_alloc & free_onehot[t]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_entry)
+    );
+
+    logic [TAG_BITS-1:0]    tag;
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [2:0]             channel;
+
+    always_ff @(posedge clk_entry) begin
+      tag <= track_tag;
+      stripe <= track_stripe;
+      channel <= track_channel;
     end
+
+    assign t_tag[t] = tag;
+    assign t_stripe[t] = stripe;
+    assign t_channel[t] = channel;
   end
 
 endmodule

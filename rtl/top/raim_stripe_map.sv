@@ -4,6 +4,7 @@ module raim_stripe_map
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              power_on,
 
   // Requests in
@@ -87,11 +88,20 @@ module raim_stripe_map
   assign advance = ~map_stall;
   assign in_ready = advance;
 
+  // The pipeline's data registers hold on one gated clock while the output stalls
+  logic clk_advance;
+
+  raim_clk_gate u_gate_advance (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .clk_gated   (clk_advance)
+  );
+
   // Divide the line address by six, six bits per stage
   carry_t                        div_carry [DIV_STAGES+1];
   logic [DIV_STAGES:0]           div_valid;
   logic [DIVIDEND_BITS-1:0]      div_rest [DIV_STAGES+1];
-  logic [DIVIDEND_BITS-1:0]      div_quotient [DIV_STAGES+1];
   logic [1:0]                    div_remainder [DIV_STAGES+1];
 
   always_comb begin
@@ -105,13 +115,11 @@ module raim_stripe_map
     div_carry[0].low_bit = in_addr[0];
     div_carry[0].reg_addr = in_addr[11:0];
     div_rest[0] = in_addr[ADDR_BITS-1:1];
-    div_quotient[0] = '0;
     div_remainder[0] = 2'd0;
   end
 
   for (genvar k = 0; k < DIV_STAGES; k++) begin : g_div
     logic [DIVIDEND_BITS-1:0] rest_next;
-    logic [DIVIDEND_BITS-1:0] quotient_next;
     logic [1:0]               remainder_next;
 
     // Shift six dividend bits through the remainder
@@ -121,15 +129,13 @@ module raim_stripe_map
       logic       quotient_bit;
       remainder = div_remainder[k];
       rest_next = div_rest[k];
-      quotient_next = div_quotient[k];
       for (int b = 0; b < DIV_STEP; b++) begin
         if (k * DIV_STEP + b < DIVIDEND_BITS) begin
           bit_in = rest_next[DIVIDEND_BITS-1];
-          rest_next = {rest_next[DIVIDEND_BITS-2:0], 1'b0};
           quotient_bit = remainder[1] | (remainder[0] & bit_in);
           remainder = {(remainder[0] & ~bit_in) | (remainder[1] & bit_in),
                        (~remainder[1] & ~remainder[0] & bit_in) | (remainder[1] & ~bit_in)};
-          quotient_next = {quotient_next[DIVIDEND_BITS-2:0], quotient_bit};
+          rest_next = {rest_next[DIVIDEND_BITS-2:0], quotient_bit};
         end
       end
       remainder_next = remainder;
@@ -143,20 +149,17 @@ module raim_stripe_map
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        div_carry[k+1].op <= div_carry[k].op;
-        div_carry[k+1].retry <= div_carry[k].retry;
-        div_carry[k+1].rebuild <= div_carry[k].rebuild;
-        div_carry[k+1].tag <= div_carry[k].tag;
-        div_carry[k+1].value <= div_carry[k].value;
-        div_carry[k+1].slot <= div_carry[k].slot;
-        div_carry[k+1].low_bit <= div_carry[k].low_bit;
-        div_carry[k+1].reg_addr <= div_carry[k].reg_addr;
-        div_rest[k+1] <= rest_next;
-        div_quotient[k+1] <= quotient_next;
-        div_remainder[k+1] <= remainder_next;
-      end
+    always_ff @(posedge clk_advance) begin
+      div_carry[k+1].op <= div_carry[k].op;
+      div_carry[k+1].retry <= div_carry[k].retry;
+      div_carry[k+1].rebuild <= div_carry[k].rebuild;
+      div_carry[k+1].tag <= div_carry[k].tag;
+      div_carry[k+1].value <= div_carry[k].value;
+      div_carry[k+1].slot <= div_carry[k].slot;
+      div_carry[k+1].low_bit <= div_carry[k].low_bit;
+      div_carry[k+1].reg_addr <= div_carry[k].reg_addr;
+      div_rest[k+1] <= rest_next;
+      div_remainder[k+1] <= remainder_next;
     end
   end
 
@@ -171,8 +174,9 @@ module raim_stripe_map
   logic [2:0]               s0_index;
   logic                     s0_overflow;
 
-  assign s0_stripe = div_quotient[DIV_STAGES][STRIPE_BITS-1:0];
-  assign s0_overflow = |div_quotient[DIV_STAGES][DIVIDEND_BITS-1:STRIPE_BITS];
+  // The dividend register has taken in the quotient bit by bit
+  assign s0_stripe = div_rest[DIV_STAGES][STRIPE_BITS-1:0];
+  assign s0_overflow = |div_rest[DIV_STAGES][DIVIDEND_BITS-1:STRIPE_BITS];
   assign s0_index = {div_remainder[DIV_STAGES], div_carry[DIV_STAGES].low_bit};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,20 +187,18 @@ module raim_stripe_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_carry.op <= div_carry[DIV_STAGES].op;
-      s1_carry.retry <= div_carry[DIV_STAGES].retry;
-      s1_carry.rebuild <= div_carry[DIV_STAGES].rebuild;
-      s1_carry.tag <= div_carry[DIV_STAGES].tag;
-      s1_carry.value <= div_carry[DIV_STAGES].value;
-      s1_carry.slot <= div_carry[DIV_STAGES].slot;
-      s1_carry.low_bit <= div_carry[DIV_STAGES].low_bit;
-      s1_carry.reg_addr <= div_carry[DIV_STAGES].reg_addr;
-      s1_stripe <= s0_stripe;
-      s1_index <= s0_index;
-      s1_overflow <= s0_overflow;
-    end
+  always_ff @(posedge clk_advance) begin
+    s1_carry.op <= div_carry[DIV_STAGES].op;
+    s1_carry.retry <= div_carry[DIV_STAGES].retry;
+    s1_carry.rebuild <= div_carry[DIV_STAGES].rebuild;
+    s1_carry.tag <= div_carry[DIV_STAGES].tag;
+    s1_carry.value <= div_carry[DIV_STAGES].value;
+    s1_carry.slot <= div_carry[DIV_STAGES].slot;
+    s1_carry.low_bit <= div_carry[DIV_STAGES].low_bit;
+    s1_carry.reg_addr <= div_carry[DIV_STAGES].reg_addr;
+    s1_stripe <= s0_stripe;
+    s1_index <= s0_index;
+    s1_overflow <= s0_overflow;
   end
 
   // Rotation, channel and range check
@@ -227,15 +229,13 @@ module raim_stripe_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_carry <= s1_carry;
-      s2_stripe <= s1_stripe;
-      s2_index <= s1_index;
-      s2_rotation <= s1_rotation;
-      s2_channel <= s1_rotation + 3'd2 + s1_index;
-      s2_in_range <= ~s1_overflow & (s1_stripe < stripes);
-    end
+  always_ff @(posedge clk_advance) begin
+    s2_carry <= s1_carry;
+    s2_stripe <= s1_stripe;
+    s2_index <= s1_index;
+    s2_rotation <= s1_rotation;
+    s2_channel <= s1_rotation + 3'd2 + s1_index;
+    s2_in_range <= ~s1_overflow & (s1_stripe < stripes);
   end
 
   // Channel state table
@@ -243,8 +243,11 @@ module raim_stripe_map
   logic [CHANNELS-1:0]      target_grade;
   logic [CHANNELS-1:0]      change_active;
   logic [CHANNELS-1:0]      change_seen_busy;
-  logic [CHANNELS-1:0][3:0][31:0] timing_a;
-  logic [CHANNELS-1:0][3:0][31:0] timing_b;
+  logic [CHANNELS-1:0][7:0][31:0] timing_words;
+
+  // Power-on words of grade A, then of grade B
+  localparam logic [7:0][31:0] TIMING_DEFAULTS = {TB3_DEFAULT, TB2_DEFAULT, TB1_DEFAULT, TB0_DEFAULT,
+                                                  TA3_DEFAULT, TA2_DEFAULT, TA1_DEFAULT, TA0_DEFAULT};
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -295,13 +298,9 @@ module raim_stripe_map
           cfg_defined = ~(s2_carry.op == OP_CFG_WRITE && s2_carry.value[1:0] == 2'd3);
           cfg_read_value = {30'd0, channel_state[cfg_channel]};
         end
-        4'h4, 4'h5, 4'h6, 4'h7: begin
+        4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'ha, 4'hb: begin
           cfg_defined = 1'b1;
-          cfg_read_value = timing_a[cfg_channel][cfg_word[1:0]];
-        end
-        4'h8, 4'h9, 4'ha, 4'hb: begin
-          cfg_defined = 1'b1;
-          cfg_read_value = timing_b[cfg_channel][cfg_word[1:0]];
+          cfg_read_value = timing_words[cfg_channel][3'(cfg_word - 4'h4)];
         end
         default: begin
           cfg_defined = 1'b0;
@@ -353,28 +352,43 @@ module raim_stripe_map
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_regs
-    // Timing words return to their defaults with the channel's reset
+    // Timing words return to their defaults with the channel's reset, each word on a gated clock
+    logic reset_words;
+
+    assign reset_words = power_on | channel_reset_event[c];
+
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic clk_word;
+      logic load;
+
+      assign load = reset_words
+                  | (cfg_write & cfg_is_channel & (cfg_channel == 3'(c)) & (cfg_word == 4'(4 + w)));
+
+      raim_clk_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .clk_gated   (clk_word)
+      );
+
+      logic [31:0] word;
+
+      always_ff @(posedge clk_word) begin
+        if (reset_words) begin
+          word <= TIMING_DEFAULTS[w];
+        end else begin
+          word <= s2_carry.value & timing_mask(2'(w));
+        end
+      end
+
+      assign timing_words[c][w] = word;
+    end
+
     always_ff @(posedge clk) begin
-      if (power_on || channel_reset_event[c]) begin
-        timing_a[c][0] <= TA0_DEFAULT;
-        timing_a[c][1] <= TA1_DEFAULT;
-        timing_a[c][2] <= TA2_DEFAULT;
-        timing_a[c][3] <= TA3_DEFAULT;
-        timing_b[c][0] <= TB0_DEFAULT;
-        timing_b[c][1] <= TB1_DEFAULT;
-        timing_b[c][2] <= TB2_DEFAULT;
-        timing_b[c][3] <= TB3_DEFAULT;
+      if (reset_words) begin
         target_grade[c] <= 1'b0;
-      end else begin
-        if (cfg_write && cfg_is_channel && cfg_channel == 3'(c) && cfg_word[3:2] == 2'b01) begin
-          timing_a[c][cfg_word[1:0]] <= s2_carry.value & timing_mask(cfg_word[1:0]);
-        end
-        if (cfg_write && cfg_is_channel && cfg_channel == 3'(c) && cfg_word[3:2] == 2'b10) begin
-          timing_b[c][cfg_word[1:0]] <= s2_carry.value & timing_mask(cfg_word[1:0]);
-        end
-        if (ctrl_write[c]) begin
-          target_grade[c] <= s2_carry.value[0];
-        end
+      end else if (ctrl_write[c]) begin
+        target_grade[c] <= s2_carry.value[0];
       end
     end
 
@@ -541,23 +555,21 @@ module raim_stripe_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_write <= s2_carry.op == OP_WRITE;
-      out_retry <= s2_carry.retry;
-      out_rebuild <= s2_carry.rebuild;
-      out_tag <= s2_carry.tag;
-      out_stripe <= s2_stripe;
-      out_index <= s2_index;
-      out_rotation <= s2_rotation;
-      out_channel <= s2_channel;
-      out_in_range <= s2_in_range;
-      out_slot <= s2_carry.slot;
-      for (int c = 0; c < CHANNELS; c++) begin
-        out_unavailable[c] <= (channel_state[c] == CH_ERASED)
-                            | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
-                            | change_active[c];
-      end
+  always_ff @(posedge clk_advance) begin
+    out_write <= s2_carry.op == OP_WRITE;
+    out_retry <= s2_carry.retry;
+    out_rebuild <= s2_carry.rebuild;
+    out_tag <= s2_carry.tag;
+    out_stripe <= s2_stripe;
+    out_index <= s2_index;
+    out_rotation <= s2_rotation;
+    out_channel <= s2_channel;
+    out_in_range <= s2_in_range;
+    out_slot <= s2_carry.slot;
+    for (int c = 0; c < CHANNELS; c++) begin
+      out_unavailable[c] <= (channel_state[c] == CH_ERASED)
+                          | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
+                          | change_active[c];
     end
   end
 

@@ -134,6 +134,7 @@ module raim_top
     raim_channel_bus u_bus (
       .clk               (clk_fab_root),
       .rst_n             (rst_internal_n),
+      .scan_en           (scan_en),
       .req_valid         (req_valid[c]),
       .req_write         (req_write[c]),
       .req_addr          (req_addr[c]),
@@ -226,6 +227,7 @@ module raim_top
   raim_fabric_port u_fabric_port (
     .clk            (clk_fab_root),
     .rst_n          (rst_internal_n),
+    .scan_en        (scan_en),
     .rst_port_n     (rst_port_n),
     .stop           (stop),
     .fab_req_valid  (fab_req_valid),
@@ -283,6 +285,7 @@ module raim_top
   raim_read_track u_read_track (
     .clk                 (clk_fab_root),
     .rst_n               (rst_internal_n),
+    .scan_en             (scan_en),
     .track_ok            (track_ok),
     .track_id            (track_id),
     .track_alloc         (track_alloc),
@@ -397,6 +400,7 @@ module raim_top
   raim_stripe_map u_stripe_map (
     .clk                 (clk_fab_root),
     .rst_n               (rst_internal_n),
+    .scan_en             (scan_en),
     .power_on            (power_on),
     .in_valid            (map_in_valid),
     .in_op               (map_in_op),
@@ -450,6 +454,7 @@ module raim_top
   raim_write_engine u_write_engine (
     .clk                 (clk_fab_root),
     .rst_n               (rst_internal_n),
+    .scan_en             (scan_en),
     .quiesce             (stop),
     .handover_idle       (handover_idle),
     .dispatch_idle       (dispatch_idle),

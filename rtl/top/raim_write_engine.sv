@@ -4,6 +4,7 @@ module raim_write_engine
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              quiesce,
   output logic                              handover_idle,
   output logic                              dispatch_idle,
@@ -483,12 +484,27 @@ module raim_write_engine
   assign h1_slot = encode64(h1_match & ~(64'd1 << h1_new_slot));
   assign h1_found = |(h1_match & ~(64'd1 << h1_new_slot));
 
-  // Record the joined line, release the line it replaces
-  always_ff @(posedge clk) begin
-    if (h1_join) begin
-      slot_entry[h1_new_slot] <= h1_entry;
-      slot_index[h1_new_slot] <= h1_index;
+  // Record the joined line on the slot's gated clock; the line it replaces is released
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic clk_slot;
+
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (h1_join & (h1_new_slot == 6'(s))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_slot)
+    );
+
+    logic [5:0] entry;
+    logic [2:0] index;
+
+    always_ff @(posedge clk_slot) begin
+      entry <= h1_entry;
+      index <= h1_index;
     end
+
+    assign slot_entry[s] = entry;
+    assign slot_index[s] = index;
   end
 
   //--------------------------------------------------------------------------
@@ -851,17 +867,36 @@ module raim_write_engine
     s3_source <= s2_from_wbuf ? wbuf_hi_rdata : s2_source_hi;
     s3_forward <= s2_forward;
 
-    // Hold results for the write and for forwarding until the next result
-    if (s2_writes) begin
-      w_lo_entry <= s2_entry;
-      w_lo_p <= gf_out_p;
-      w_lo_q <= gf_out_q;
-    end
-    if (s3_writes) begin
-      w_hi_entry <= s3_entry;
-      w_hi_p <= gf_out_p;
-      w_hi_q <= gf_out_q;
-    end
+  end
+
+  // Hold results for the write and for forwarding until the next result
+  logic clk_result_lo;
+  logic clk_result_hi;
+
+  raim_clk_gate u_gate_result_lo (
+    .clk         (clk),
+    .enable      (s2_writes),
+    .test_enable (scan_en),
+    .clk_gated   (clk_result_lo)
+  );
+
+  raim_clk_gate u_gate_result_hi (
+    .clk         (clk),
+    .enable      (s3_writes),
+    .test_enable (scan_en),
+    .clk_gated   (clk_result_hi)
+  );
+
+  always_ff @(posedge clk_result_lo) begin
+    w_lo_entry <= s2_entry;
+    w_lo_p <= gf_out_p;
+    w_lo_q <= gf_out_q;
+  end
+
+  always_ff @(posedge clk_result_hi) begin
+    w_hi_entry <= s3_entry;
+    w_hi_p <= gf_out_p;
+    w_hi_q <= gf_out_q;
   end
 
   // Take the previous result when it belongs to the same entry and is not written yet
@@ -1517,11 +1552,9 @@ module raim_write_engine
     if (d2_respond) begin
       own_tag <= d2_tag;
       own_status <= d2_status;
-      own_data <= '0;
     end else if (plan_error && !own_busy) begin
       own_tag <= planner_tag;
       own_status <= ST_ERROR;
-      own_data <= '0;
     end else if (d2_hit) begin
       own_tag <= d2_tag;
       own_status <= ST_OK;
@@ -1529,16 +1562,57 @@ module raim_write_engine
       own_tag <= final_tag;
       own_status <= ST_REBUILT;
     end
+  end
+
+  // Response data: zero, a hit line or the solved halves, each half on a gated clock
+  logic own_zero;
+  logic own_solve_lo;
+  logic own_solve_hi;
+  logic clk_own_lo;
+  logic clk_own_hi;
+
+  assign own_zero = d2_respond | (plan_error & ~own_busy);
+  assign own_solve_lo = (s2_kind == OP_SOLVE) & s2_to_response;
+  assign own_solve_hi = (s3_kind == OP_SOLVE) & s3_to_response;
+
+  raim_clk_gate u_gate_own_lo (
+    .clk         (clk),
+    .enable      (own_zero | hit_hi | own_solve_lo),
+    .test_enable (scan_en),
+    .clk_gated   (clk_own_lo)
+  );
+
+  raim_clk_gate u_gate_own_hi (
+    .clk         (clk),
+    .enable      (own_zero | hit_hi | own_solve_hi),
+    .test_enable (scan_en),
+    .clk_gated   (clk_own_hi)
+  );
+
+  logic [HALF_BITS-1:0] own_data_lo;
+  logic [HALF_BITS-1:0] own_data_hi;
+
+  always_ff @(posedge clk_own_lo) begin
     if (hit_hi) begin
-      own_data <= {wbuf_hi_rdata, wbuf_lo_rdata};
-    end
-    if (s2_kind == OP_SOLVE && s2_to_response) begin
-      own_data[HALF_BITS-1:0] <= s2_response_first ? gf_out_q : gf_out_p;
-    end
-    if (s3_kind == OP_SOLVE && s3_to_response) begin
-      own_data[LINE_BITS-1:HALF_BITS] <= s3_response_first ? gf_out_q : gf_out_p;
+      own_data_lo <= wbuf_lo_rdata;
+    end else if (own_solve_lo) begin
+      own_data_lo <= s2_response_first ? gf_out_q : gf_out_p;
+    end else begin
+      own_data_lo <= '0;
     end
   end
+
+  always_ff @(posedge clk_own_hi) begin
+    if (hit_hi) begin
+      own_data_hi <= wbuf_hi_rdata;
+    end else if (own_solve_hi) begin
+      own_data_hi <= s3_response_first ? gf_out_q : gf_out_p;
+    end else begin
+      own_data_hi <= '0;
+    end
+  end
+
+  assign own_data = {own_data_hi, own_data_lo};
 
   //--------------------------------------------------------------------------
   // Entry updates
@@ -1579,16 +1653,33 @@ module raim_write_engine
     end
   end
 
-  // Fields written once as an entry opens
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (d2_opened && entry_free == 6'(e)) begin
-        e_stripe[e] <= d2_stripe;
-        e_rotation[e] <= d2_rotation;
-        e_tag[e] <= d2_tag;
-        e_target[e] <= d2_index;
-      end
+  // Fields written once as an entry opens, each entry on its own gated clock
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic clk_entry;
+
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (d2_opened & entry_free_onehot[e]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_entry)
+    );
+
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [2:0]             rotation;
+    logic [TAG_BITS-1:0]    tag;
+    logic [2:0]             target;
+
+    always_ff @(posedge clk_entry) begin
+      stripe <= d2_stripe;
+      rotation <= d2_rotation;
+      tag <= d2_tag;
+      target <= d2_index;
     end
+
+    assign e_stripe[e] = stripe;
+    assign e_rotation[e] = rotation;
+    assign e_tag[e] = tag;
+    assign e_target[e] = target;
   end
 
   always_ff @(posedge clk) begin
