@@ -87,6 +87,7 @@ module raim_ddr5_model (
   int handshake_count = 0;
   bit init_start_last = 0;
   int handshakes_done = 0;
+  int handshake_grade = 0;
 
   // Data expected on the enables, keyed by channel cycle
   logic [29:0] write_slots[longint];
@@ -351,6 +352,7 @@ module raim_ddr5_model (
             else violation("dfi_init_start raised outside self-refresh");
           handshake = HS_DROP;
           handshake_count = 2;
+          handshake_grade = grade;
         end
       end
       HS_DROP: begin
@@ -366,7 +368,7 @@ module raim_ddr5_model (
         if (handshake_count > 0) begin
           handshake_count--;
         end else begin
-          a_handshake_grade: assert (dfi_frequency[0] === 1'(grade))
+          a_handshake_grade: assert (grade == handshake_grade)
             else violation("dfi_frequency changed during the handshake");
           load_timing(grade);
           dfi_init_complete <= 1'b1;

@@ -1409,11 +1409,12 @@ package raim_tb_bench;
       end
     endtask
 
+    // Write whole stripes one at a time, so that each one's six lines meet in one entry
     task write_full_stripes(int first, int count);
       for (int s = first; s < first + count; s++) begin
         for (int i = 0; i < DATA_LINES; i++) void'(submit_write(line_address(29'(s), i), rand_line()));
+        wait_idle();
       end
-      wait_idle();
     endtask
 
     // Every reset together at the minimum length, from traffic
