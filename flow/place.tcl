@@ -80,13 +80,19 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# Hold every endpoint to a constraint; one whose paths all start at ports under a delay bound is timed by that bound
+# Hold every endpoint to a constraint; one whose paths all start at ports under a delay bound is timed by that bound,
+# and one that check_setup lists for a constant clock of one check is timed where another check times it
 check_setup -unconstrained_endpoints -verbose > $build_dir/unconstrained.rpt
 set stream [open $build_dir/unconstrained.rpt]
 set unconstrained {}
 foreach line [split [read $stream] \n] {
   if {![regexp {^\s+(\S+)$} $line -> endpoint]} { continue }
-  set starts [get_fanin -to [get_pins -quiet $endpoint] -startpoints_only]
+
+  # Pass an endpoint that another check times, as where one of a block's two clocks is held constant
+  set object [get_pins -quiet $endpoint]
+  if {[llength $object] == 0} { set object [get_ports -quiet $endpoint] }
+  if {[llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} { continue }
+  set starts [get_fanin -to $object -startpoints_only]
   set bounded [expr {[llength $starts] > 0}]
   foreach start $starts {
     if {[get_full_name $start] ni $delay_bounded_ports} { set bounded 0 }
