@@ -119,9 +119,20 @@ module raim_reset_ctrl
     end
   end
 
+  // Hold the port after a reset until every running channel has finished its start
+  logic channels_starting;
+
+  always_ff @(posedge clk) begin
+    if (power_on || state == STATE_HOLD) begin
+      channels_starting <= 1'b1;
+    end else if ((stat_in_reset & channel_running_q) == '0) begin
+      channels_starting <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     rst_internal_n <= ~power_on & (state != STATE_HOLD);
-    stop <= power_on | (state != STATE_RUN) | ~fab_running;
+    stop <= power_on | (state != STATE_RUN) | ~fab_running | channels_starting;
   end
 
 endmodule
