@@ -58,8 +58,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+if {![info exists timing_view]} {
+  # Drive the clock ports too, but not for the timing views, whose writer counts that driver into every arc
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_fab clk_mem_a clk_mem_b clk_scan}]
+}
 
 # Asynchronous crossings
 set periods [dict merge {clk_fab 888.9} $channel_periods]

@@ -4,7 +4,11 @@
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Common constraints, with the PHY on grade B
+# Stop clk_mem_a at the top, because every partition's mux passes clk_mem_b in this mode and the partitions'
+# timing views carry the arcs of both grades
+set_case_analysis 0 [get_ports clk_mem_a]
+
+# Common constraints, with the PHY and every partition on grade B
 set fabric_root clk_fab
 set memory_root clk_mem_b
 set phy_selection {clk_phy_b clk_mem_b}

@@ -4,7 +4,11 @@
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Common constraints, with the PHY on grade A
+# Stop clk_mem_b at the top, because every partition's mux passes clk_mem_a in this mode and the partitions'
+# timing views carry the arcs of both grades
+set_case_analysis 0 [get_ports clk_mem_b]
+
+# Common constraints, with the PHY and every partition on grade A
 set fabric_root clk_fab
 set memory_root clk_mem_a
 set phy_selection {clk_phy_a clk_mem_a}

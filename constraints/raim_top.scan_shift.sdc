@@ -4,6 +4,11 @@
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Stop both memory clocks at the top, because every partition's mux passes clk_scan in this mode and the
+# partitions' timing views carry the arcs of the two grades only
+set_case_analysis 0 [get_ports clk_mem_a]
+set_case_analysis 0 [get_ports clk_mem_b]
+
 # Common constraints, with every register on clk_scan and no PHY clock
 set fabric_root clk_scan
 set memory_root clk_scan

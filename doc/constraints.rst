@@ -82,8 +82,9 @@ itself passes the mux and reaches the memory side, and the crossings and budgets
 
 Each mode creates only the generated clock of its own source. A generated clock whose master is stopped by case
 analysis would still be propagated from the mux output with no latency, and would time every memory-side register
-a second time at the wrong period. Where a session creates more than one of them, as a timing view that covers
-both grades must, they are declared physically exclusive, because the mux passes one of them at a time.
+a second time at the wrong period. Where a session creates more than one of them, for instance to repair both
+grades at once after the tree is built, they are declared physically exclusive, because the mux passes one of them
+at a time.
 
 The channel clocks carry a minimum pulse width of 600 ps, high and low. The high phase of ``clk_mem_a`` is 625 ps,
 so the trunk, the mux and the tree may together distort its duty cycle by 25 ps at most, against the 15 ps that the
@@ -241,6 +242,9 @@ it, the latency is an estimate of 600 ps, as 300 ps of top trunk and 300 ps thro
 tree, within the 700 ps insertion target. The flat-timing script holds the latency to the flat layout's mean
 arrival and times the DFI budgets flat.
 
+In scan shift the PHY exchanges nothing with the block. The DFI ports keep their delays, against ``clk_scan``,
+but both memory clocks are stopped at the top in that mode, so no path is timed on them.
+
 Scan ports
 ~~~~~~~~~~
 
@@ -248,6 +252,23 @@ The partition's chains 0 and 1 run on its memory side and chains 2 and 3 on its 
 them, and each scan port is timed against the clock that runs its chain in the mode. At the top, chains 0 to 3 are
 the top's own, and chains ``4 + 4c`` to ``7 + 4c`` lead to partition ``c`` in the same order. The tester is given
 30% of the period on each side, 3 ns in scan shift.
+
+Partition views
+---------------
+
+The top times each partition by its Liberty views, one for each corner, and these must carry both grades, since
+one view serves every mode of the top. ``raim_channel.views.sdc`` holds the test controls off, stops the mux's
+``clk_scan`` gate, and lets ``clk_mem_a`` and ``clk_mem_b`` pass the mux as themselves. The timing model writer
+gives no arcs for a generated clock on an inner pin, so a view written from a mode file would have no DFI arcs at
+all. Write the views after the tree is built, with ``clock_tree_built`` set, so that the clocks are propagated and
+the arcs include the partition's own insertion. The views file leaves the clock ports without a driving cell,
+because the model writer counts that driver into every arc.
+
+At the top each view then carries DFI arcs from both memory clock pins. A mode of the top passes one grade, so it
+holds the other memory clock's port at 0 by case analysis, which stops that clock's arcs in every view. At the top
+the memory clocks reach nothing but the partitions' pins, so no other path is lost. In scan shift both memory
+clocks are stopped at the top. False paths would not serve here, because they would leave the DFI inputs' paths to
+the idle clock without a bound.
 
 Exceptions
 ----------
@@ -264,15 +285,19 @@ asynchronous clock group.
    * - case analysis on ``test_mode``, ``scan_en`` and the mux's gate enables
      - each mode file
      - selects the mode
+   * - case analysis holding the idle memory clock's port at 0 (``clk_mem_b`` in DDR5-6400, ``clk_mem_a`` in
+       DDR5-4800, both in scan shift)
+     - top mode files
+     - every partition's mux passes the other source in this mode, and the partitions' views carry both grades
    * - ``set_max_delay -ignore_clock_latency`` between ``clk_fab`` and the channel clock, both ways, at the
        shorter period
      - partition
      - bounds the crossing FIFOs' Gray pointers, words and flags, so that a pointer's bits arrive within a cycle of
        either side and a word settles before its pointer is seen
    * - ``set_max_delay -ignore_clock_latency`` between each two of ``clk_mem_a``, ``clk_mem_b`` and ``clk_scan``,
-       at the shorter period
+       and from the channel clock to the other memory clock, at the shorter period
      - partition
-     - bounds the clock mux's handshake, so that each source's enable reaches the other sources' synchronizers
+     - bounds the clock mux's handshake and grade select, so that each reaches the other sources' synchronizers
        within a cycle of the faster clock
    * - ``set_false_path -hold`` on the same pairs
      - partition
@@ -283,6 +308,20 @@ asynchronous clock group.
    * - ``set_min_pulse_width`` of 600 on the channel clocks
      - partition
      - duty-cycle distortion against the 625 ps high phase of ``clk_mem_a``
-   * - ``set_clock_groups -physically_exclusive`` on the channel clocks
+   * - ``set_clock_groups -physically_exclusive`` on the generated channel clocks
      - partition, only where several are created
      - the mux passes one source at a time
+
+Crossings
+---------
+
+The sign-off configurations list each crossing with its scheme. In the partition the crossing FIFOs' Gray pointers
+and the retired-read count, the memory side's state flags, each side's view of the other's reset, and the clock
+mux's handshake and grade select pass synchronizers. The FIFO words are qualified by the synchronized pointers. Both
+resets clear at once and are released through synchronizers in each domain. The mux's enable registers are cleared
+by the raw channel reset and are listed on their own, because each one loads 0 until its source's run synchronizer
+releases, so the raw release meets an input that already equals the reset value.
+
+At the top every register runs on the fabric root clock, so only the reset pins and the partitions' boundary cross.
+The reset controller samples every reset pin as data through a synchronizer, ``rst_fab_n`` is released through the
+controller's reset synchronizer, and each partition takes its own ``rst_ch_n`` and checks it at its own level.

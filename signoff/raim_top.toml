@@ -2,10 +2,15 @@
 include = "signoff/raim_top.limits.toml"
 design = "design.json"
 
+# The flow's build folders; a trial run names others with -D build=FOLDER -D partition=FOLDER
+[vars]
+build = "build/raim_top"
+partition = "build/raim_channel"
+
 [files]
-synth = "build/raim_top/synth.v"
-def = "build/raim_top/final.def"
-gds = "build/raim_top/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -49,9 +54,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Channel partition, hardened at its own level
 [[macro]]
 name = "raim_channel"
-lef = "build/raim_channel/raim_channel.lef"
-gds = "build/raim_channel/final.gds"
-lib = { slow = "build/raim_channel/raim_channel_slow.lib", typical = "build/raim_channel/raim_channel_typical.lib", fast = "build/raim_channel/raim_channel_fast.lib" }
+lef = "$partition/raim_channel.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/raim_channel_slow.lib", typical = "$partition/raim_channel_typical.lib", fast = "$partition/raim_channel_fast.lib" }
 model = [
   "rtl/channel/raim_channel_pkg.sv",
   "rtl/common/raim_sync.sv",
@@ -74,6 +79,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional use holds scan_en and test_mode low"
+
+# Crossings: the top runs on the fabric root clock alone, so only its reset pins and the partitions' boundary cross
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fab_n", "rst_ch_n"]
+to = ["u_reset_ctrl.u_sync_fab.first_stage", "u_reset_ctrl.g_sync_channel*.u_sync_channel.first_stage"]
+reason = "the reset controller samples every reset pin as data through a synchronizer to see which resets are low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ch_n"]
+to = ["u_ch*.rst_ch_n"]
+reason = "each partition clears its memory side at once and releases it through synchronizers of its own, which the partition's crossing check covers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+reason = "the fabric reset is asserted at once and released through the reset controller's synchronizer"
 
 [power]
 workload = "test=workload"
