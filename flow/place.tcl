@@ -35,7 +35,20 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 write_db $build_dir/6_scan_stitch.odb
 
-# Buffer the ports, place again for timing, repair limits and legalize
+# Leave unbuffered the ports wired straight to a partition pin, whose buffer would have to stand beside the
+# partition and draw every such wire along the die's edge to it
+set feedthroughs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+  if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] in $hardened_blocks} {
+    $net setDoNotTouch 1
+    incr feedthroughs
+  }
+}
+puts "place: $feedthroughs ports wired straight to partition pins, left unbuffered"
+
+# Buffer the other ports, place again for timing, repair limits and legalize
 buffer_ports
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
