@@ -149,6 +149,7 @@ $(BUILD)/%/final.def: $(BUILD)/%/7_place.odb
 # Protocol models
 ifneq ($(wildcard model/murphi/Makefile.inc),)
 include model/murphi/Makefile.inc
+model: model-murphi
 else
 model:
 	@echo "model: model/murphi/Makefile.inc is missing" >&2
