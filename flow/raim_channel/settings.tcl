@@ -9,8 +9,8 @@ set core_aspect 2.0
 set core_margin 1.08
 
 # Pins
-# Keep signal pins on M5 alone: with the kit's track offsets, a copy mirrored about the y axis cannot put
-# pins of both M3 and M5 on the top's tracks
+# Keep signal pins on M5 alone, because with the kit's track offsets a copy mirrored about the y axis cannot
+# put pins of both M3 and M5 on the top's tracks
 set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4}
 set memory_clocks {clk_mem_a clk_mem_b clk_scan}
