@@ -47,6 +47,17 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["dfi_rddata_valid[1]", "dfi_rddata_valid[2]", "dfi_rddata_valid[3]"]
+reason = "the partition reads bit 0 of the PHY's read-data valid, whose four bits are equal by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ch_cfg_data[29]", "ch_cfg_data[30]", "ch_cfg_data[31]"]
+reason = "no timing word has a field above bit 28, and the specification ignores the bits outside the fields"
+
 # Scan is stitched into the layout, behind ports that the RTL declares
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -80,7 +91,7 @@ reason = "the clock mux's handshake: each source's enable and the grade select r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_xfifo_req.storage", "u_xfifo_wr.storage", "u_xfifo_rd.storage", "u_xfifo_cfg.storage"]
+from = ["u_xfifo_req.*word", "u_xfifo_wr.*word", "u_xfifo_rd.*word", "u_xfifo_cfg.*word"]
 reason = "FIFO words are read only at entries that the synchronized write pointer has passed, so they are held while read"
 
 # Resets
