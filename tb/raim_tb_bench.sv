@@ -335,7 +335,7 @@ package raim_tb_bench;
               sb_uncertain.delete(t.address);
             end
           end else if (data != t.expected) begin
-            bench_error($sformatf("%s: data low word %016h, expected %016h", what, data[63:0], t.expected[63:0]));
+            bench_error($sformatf("%s: data %s", what, line_difference(data, t.expected)));
           end
         end
         OP_WRITE, OP_CFG_WRITE: begin
@@ -632,8 +632,8 @@ package raim_tb_bench;
           sb_uncertain.delete(address);
         end else if (sb_value.exists(address)) begin
           if (data[i] != sb_value[address]) begin
-            bench_error($sformatf("stripe %0d line 0x%0h: DRAM %016h, expected %016h", stripe, address,
-                                  data[i][63:0], sb_value[address][63:0]));
+            bench_error($sformatf("stripe %0d line 0x%0h: DRAM %s", stripe, address,
+                                  line_difference(data[i], sb_value[address])));
           end
         end else if (!sb_unknown_all && data[i] != background_line(address)) begin
           bench_error($sformatf("stripe %0d line 0x%0h: DRAM changed a line that was never written", stripe, address));

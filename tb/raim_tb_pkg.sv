@@ -105,6 +105,16 @@ package raim_tb_pkg;
     return background_value(background_seed, address);
   endfunction
 
+  // Name the first 64-bit word where two lines differ
+  function automatic string line_difference(line_t seen, line_t expected);
+    for (int word = 0; word < 8; word++) begin
+      if (seen[64*word+:64] !== expected[64*word+:64]) begin
+        return $sformatf("word %0d is %016h, expected %016h", word, seen[64*word+:64], expected[64*word+:64]);
+      end
+    end
+    return "no difference";
+  endfunction
+
   // Galois field GF(2^8), polynomial 0x11D
   function automatic logic [7:0] gf_mul(logic [7:0] a, logic [7:0] b);
     /* verilator no_inline_task */
