@@ -22,16 +22,24 @@ Levels
    * - top
      - ``raim_top``
      - 1
-     - 16,000 cells by the requirements, about 28,000 by its registers, and ten SRAMs
+     - 16,000 cells by the requirements, about 28,000 by its registers, and ten SRAMs; 95,168 at the first
+       flow synthesis
    * - channel partition
      - ``raim_channel``
      - ``u_ch0`` to ``u_ch7``
-     - 24,000 cells each
+     - 24,000 cells each; 27,719 at the first flow synthesis
 
 The partition is instantiated with no parameter override. The channel number, grade and timing arrive as
 configuration. The four copies east of the core slot are mirrored about the y axis, so one abstract
 serves all eight. ``GF_LANES`` in ``raim_pkg`` sizes the GF array. It is allowed from 16 to 64, and it is
 set from the first synthesis so that eight partitions and the top come nearest 208,000 cells.
+
+The first synthesis of the flow counted 27,719 cells in a partition and 95,168 at the top, about 317,000 in
+all, so the planned size is corrected to those counts. The partition is 15% over its estimate, mostly in the
+read and write crossing FIFOs (about 8,500 registers together). The top is more than three times its
+estimate, in its write engine, channel buses and read tracker, and it stands above the ceiling of its
+locked limit. That is an open item of the RTL, not a new plan. The sizing rule points at 16 lanes, which the
+RTL does not support yet, so ``GF_LANES`` is 32.
 
 Units
 -----
