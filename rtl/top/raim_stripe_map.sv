@@ -552,6 +552,8 @@ module raim_stripe_map
       out_valid <= 1'b0;
     end else if (advance) begin
       out_valid <= s2_request;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
     end
   end
 

@@ -149,6 +149,7 @@ module raim_write_engine
 
   // Pending-write slot table
   logic [SLOTS-1:0]                      slot_busy;
+  logic [SLOTS-1:0]                      slot_live;
   logic [SLOTS-1:0][5:0]                 slot_entry;
   logic [SLOTS-1:0][2:0]                 slot_index;
 
@@ -201,19 +202,14 @@ module raim_write_engine
   // Free slot, registered find-first
   logic [SLOTS-1:0] slot_claim;
   logic [SLOTS-1:0] slot_release;
-  logic [SLOTS-1:0] slot_offered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_free_valid <= 1'b0;
       slot_free <= '0;
-      slot_offered <= '0;
-    end else begin
-      slot_offered <= lowest64(~slot_busy & ~slot_claim);
-      slot_free_valid <= |(~slot_busy & ~slot_claim) & ~(slot_free_valid & ~slot_free_take);
-      if (!slot_free_valid || slot_free_take) begin
-        slot_free <= encode64(lowest64(~slot_busy & ~slot_claim));
-      end
+    end else if (!slot_free_valid || slot_free_take) begin
+      slot_free_valid <= |(~slot_busy & ~slot_claim);
+      slot_free <= encode64(lowest64(~slot_busy & ~slot_claim));
     end
   end
 
@@ -230,6 +226,15 @@ module raim_write_engine
       slot_busy <= '0;
     end else begin
       slot_busy <= (slot_busy | slot_claim) & ~slot_release;
+    end
+  end
+
+  // A claimed slot joins its entry only at the write's lookup stage; until then its fields are stale
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_live <= '0;
+    end else begin
+      slot_live <= (slot_live | (h1_join ? (64'd1 << h1_new_slot) : 64'd0)) & ~slot_release;
     end
   end
 
@@ -477,12 +482,12 @@ module raim_write_engine
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      h1_match[s] = slot_busy[s] & (slot_entry[s] == h1_entry) & (slot_index[s] == h1_index);
+      h1_match[s] = slot_live[s] & (slot_entry[s] == h1_entry) & (slot_index[s] == h1_index);
     end
   end
 
-  assign h1_slot = encode64(h1_match & ~(64'd1 << h1_new_slot));
-  assign h1_found = |(h1_match & ~(64'd1 << h1_new_slot));
+  assign h1_slot = encode64(h1_match);
+  assign h1_found = |h1_match;
 
   // Record the joined line on the slot's gated clock; the line it replaces is released
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -1035,7 +1040,7 @@ module raim_write_engine
       final_init_p <= e_init_p[final_entry];
       final_init_q <= e_init_q[final_entry];
       for (int s = 0; s < SLOTS; s++) begin
-        final_slots[s] <= slot_busy[s] & (slot_entry[s] == final_entry);
+        final_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
       end
     end else if (final_busy && final_step == 2'd2 && op_issue && op_from_wbuf) begin
       final_slots <= final_slots & ~final_slot_pick;
@@ -1168,7 +1173,7 @@ module raim_write_engine
       hand_stripe <= final_stripe;
       hand_pending <= final_pending;
       for (int s = 0; s < SLOTS; s++) begin
-        hand_all_slots[s] <= slot_busy[s] & (slot_entry[s] == final_entry);
+        hand_all_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
       end
     end
   end
@@ -1324,7 +1329,9 @@ module raim_write_engine
     end else if (hand_data_go) begin
       hand_slots <= hand_slots & ~hand_slot_pick;
     end
-    hand_data_channel_q <= hand_data_channel;
+    if (hand_data_go) begin
+      hand_data_channel_q <= hand_data_channel;
+    end
   end
 
   // Data lines go out after the parity, one every two cycles, on their channel's bus
