@@ -142,6 +142,7 @@ module raim_write_engine
   logic [ENTRIES-1:0]                    e_init_p;
   logic [ENTRIES-1:0]                    e_init_q;
   logic [ENTRIES-1:0]                    e_restart;
+  logic [ENTRIES-1:0]                    e_issued;
   logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
   logic [ENTRIES-1:0][2:0]               e_rotation;
   logic [ENTRIES-1:0][TAG_BITS-1:0]      e_tag;
@@ -368,6 +369,7 @@ module raim_write_engine
   logic d2_rebuild_done;
   logic [1:0] d2_status;
   logic [CHANNELS-1:0] port_busy;
+  logic                read_hold;
   logic read_entry_waiting;
   logic d2_wants_own;
 
@@ -534,6 +536,7 @@ module raim_write_engine
   logic [7:0]         planner_issue_now;
   logic               planner_done;
   logic               hand_active;
+  logic               planner_issued;
   logic [STRIPE_BITS-1:0] hand_stripe;
 
   always_comb begin
@@ -591,6 +594,7 @@ module raim_write_engine
       planner_pending <= e_pending[planner_entry];
       planner_target <= e_target[planner_entry];
       planner_tag <= e_tag[planner_entry];
+      planner_issued <= e_issued[planner_entry];
     end
   end
 
@@ -657,7 +661,7 @@ module raim_write_engine
     planner_issue_now = '0;
     if (planner_issuing) begin
       if (planner_atomic) begin
-        if ((planner_read_ch & ~issue_ok) == 8'd0 && !(hand_active && hand_stripe == planner_stripe)) begin
+        if ((planner_read_ch & ~issue_ok) == 8'd0 && (planner_issued || !(hand_active && hand_stripe == planner_stripe))) begin
           planner_issue_now = planner_read_ch;
         end
       end else begin
@@ -1321,7 +1325,7 @@ module raim_write_engine
 
   // Credits for every target must be held before the readout starts
   assign hand_op_request = hand_active & ~hand_readout_done & (hand_step >= 4'd1)
-                         & ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_entry_waiting & ~quiesce;
+                         & ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~quiesce;
 
   always_ff @(posedge clk) begin
     if (hand_active && hand_step == 4'd0) begin
@@ -1489,8 +1493,16 @@ module raim_write_engine
   assign stream_p_hi = w_hi_p;
   assign stream_q_hi = w_hi_q;
 
-  // Ports are busy while the hand-over writes or the planner issues
-  assign port_busy = hand_active ? hand_targets : '0;
+  // Ports are busy from the readout request until the last write request, which keeps the credits held
+  assign port_busy = (hand_active & (hand_readouts | hand_op_request)) ? hand_targets : '0;
+
+  // Hold hand-overs while a degraded read that has sent requests waits for lines
+  always_comb begin
+    read_hold = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_hold = read_hold | (e_valid[e] & e_issued[e] & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ));
+    end
+  end
 
   always_comb begin
     req_valid = '0;
@@ -1699,6 +1711,7 @@ module raim_write_engine
         e_timer[e] <= '0;
         e_outstanding[e] <= '0;
         e_restart[e] <= 1'b0;
+        e_issued[e] <= 1'b0;
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
       end
@@ -1730,6 +1743,7 @@ module raim_write_engine
         e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
         if (planner_issue_now != '0) begin
           e_outstanding[e] <= e_outstanding[e] | planner_issue_now;
+          e_issued[e] <= planner_atomic;
         end
         if (planner_done && !planner_wait) begin
           e_state[e] <= planner_fail ? ((planner_kind == KIND_REBUILD) ? STATE_READY : STATE_PLAN) : STATE_READ;
