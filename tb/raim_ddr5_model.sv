@@ -177,6 +177,7 @@ module raim_ddr5_model (
     int bank = int'({ca[10:8], ca[7:6]});
     two_phase = 0;
     command_count++;
+    if (dram_trace) note($sformatf("channel %0d cycle %0d phase %0d command 0x%02h", int'(channel), cycle, phase, ca[4:0]));
 
     // Check the state that blocks every command
     a_initialized: assert (init_done)

@@ -200,6 +200,7 @@ module raim_tb;
     clocks_start = 1;
     bench = new(bus, test_name, longint'(seed), fab_period_ps);
     bench.trace = $test$plusargs("trace");
+    dram_trace = $test$plusargs("trace_dram");
     bench.run();
   end
 

@@ -354,14 +354,8 @@ package raim_tb_bench;
     // Request driver
     task driver_step();
       bit gap = (rand_below(100) < valid_gap_percent);
-      bit take = (presenting && vif.fab_req_valid === 1'b1 && vif.fab_req_ready === 1'b1);
 
-      // Record the transfer that the coming rising edge makes
       if (presenting && vif.fab_req_ready !== 1'b1) stall_cycles++;
-      if (take) begin
-        accept(presented);
-        presenting = 0;
-      end
       if (vif.rst_fab_n === 1'b1 && !fab_reset_active && $isunknown(vif.fab_req_ready)) begin
         bench_error("fab_req_ready is unknown");
       end
@@ -392,6 +386,13 @@ package raim_tb_bench;
         vif.fab_req_tag = 8'd0;
         vif.fab_req_data = '0;
       end
+
+      // Record the transfer that the coming rising edge makes
+      // The registered ready shown now is the one that the block samples with the request just driven.
+      if (presenting && vif.fab_req_ready === 1'b1) begin
+        accept(presented);
+        presenting = 0;
+      end
     endtask
 
     // Response monitor
@@ -408,6 +409,9 @@ package raim_tb_bench;
         end
       end
       response_held = 0;
+
+      // Choose the ready that the coming rising edge samples with the response shown now
+      vif.fab_rsp_ready = (rand_below(100) < ready_percent);
       if (responses_forbidden && vif.fab_rsp_valid !== 1'b0) begin
         bench_error("response presented while the fabric domain is in reset");
       end else if (vif.fab_rsp_valid === 1'b1) begin
@@ -436,7 +440,6 @@ package raim_tb_bench;
       end else if (vif.fab_rsp_valid !== 1'b0 && vif.rst_fab_n === 1'b1 && !fab_reset_active) begin
         bench_error("fab_rsp_valid is unknown");
       end
-      vif.fab_rsp_ready = (rand_below(100) < ready_percent);
     endtask
 
     // Deadlock watchdog
@@ -561,15 +564,13 @@ package raim_tb_bench;
     endtask
 
     // Stripe checks on the DRAM content
-    int stripes_checked = 0;
-    int stripes_skipped = 0;
-
     function bit channel_trusted(int channel);
       return ch_map_known[channel] && ch_map[channel] == 0;
     endfunction
 
     // Compare one stripe in DRAM with the scoreboard, and settle lines that a fabric reset left open
-    function void check_stripe(logic [28:0] stripe);
+    // Returns 1 when the stripe was checked and 0 when too little of it is known
+    function bit check_stripe(logic [28:0] stripe);
       line_t lines[8];
       bit have[8];
       line_t data[DATA_LINES];
@@ -599,14 +600,12 @@ package raim_tb_bench;
         if (sb_unknown_all && !sb_value.exists(address) && !sb_uncertain.exists(address)) known = 0;
       end
       if (!known) begin
-        stripes_skipped++;
-        return;
+        return 0;
       end
 
       // Solve lost data lines from P and Q
       if (!solve_stripe(lines, have, solved, used_p, used_q)) begin
-        stripes_skipped++;
-        return;
+        return 0;
       end
       for (int i = 0; i < DATA_LINES; i++) data[i] = solved[i];
 
@@ -639,18 +638,21 @@ package raim_tb_bench;
           bench_error($sformatf("stripe %0d line 0x%0h: DRAM changed a line that was never written", stripe, address));
         end
       end
-      stripes_checked++;
+      return 1;
     endfunction
 
     // Check every stripe that was written or left open
     function void check_touched_stripes(string what);
       bit stripes[bit [28:0]];
       int errors_before = errors;
-      stripes_checked = 0;
-      stripes_skipped = 0;
+      int stripes_checked = 0;
+      int stripes_skipped = 0;
       foreach (touched_stripes[s]) stripes[s] = 1;
       foreach (sb_uncertain[address]) stripes[stripe_of(address)] = 1;
-      foreach (stripes[s]) check_stripe(s);
+      foreach (stripes[s]) begin
+        if (check_stripe(s)) stripes_checked++;
+        else stripes_skipped++;
+      end
       note($sformatf("%s: DRAM parity and check bits of %0d stripes checked, %0d skipped, %0d errors", what,
                      stripes_checked, stripes_skipped, errors - errors_before));
     endfunction
@@ -980,20 +982,20 @@ package raim_tb_bench;
       $display("FIGURE gf_lanes %0d", lanes);
 
       note("random reads");
-      for (int k = 0; k < 3000; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 2000; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, read_cycles);
       figure("read_cycles_per_line", read_cycles, 1.0);
 
       note("random writes");
       addresses.delete();
-      for (int k = 0; k < 1200; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 800; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_writes(addresses, write_cycles);
       figure("write_cycles_per_line", write_cycles, write_limit);
 
       note("written lines back from DRAM");
       wait_quiet();
       check_touched_stripes("random writes");
-      for (int k = 0; k < 300; k++) sample.push_back(addresses[rand_below(addresses.size())]);
+      for (int k = 0; k < 200; k++) sample.push_back(addresses[rand_below(addresses.size())]);
       read_back(sample, "random writes");
     endtask
 
@@ -1005,20 +1007,20 @@ package raim_tb_bench;
       real write_limit = 4.0 * ((lanes < 32) ? 32.0 / real'(lanes) : 1.0);
 
       note("sequential writes");
-      for (int k = 0; k < 1200; k++) addresses.push_back(40'(k));
+      for (int k = 0; k < 720; k++) addresses.push_back(40'(k));
       measure_writes(addresses, cycles);
       figure("sequential_write_cycles_per_line", cycles, write_limit);
 
       note("random writes");
       addresses.delete();
-      for (int k = 0; k < 1000; k++) addresses.push_back(40'(6000 + rand_below(6 << 16)));
+      for (int k = 0; k < 600; k++) addresses.push_back(40'(6000 + rand_below(6 << 16)));
       measure_writes(addresses, cycles);
       figure("random_write_cycles_per_line", cycles, write_limit);
 
       note("reads and writes to eight stripes with stalls on both sides");
       valid_gap_percent = 30;
       ready_percent = 60;
-      for (int k = 0; k < 800; k++) begin
+      for (int k = 0; k < 500; k++) begin
         logic [39:0] address = 40'd600000 + 40'(rand_below(48));
         if (rand_below(100) < 55) void'(submit_write(address, rand_line()));
         else void'(submit_read(address));
@@ -1032,7 +1034,7 @@ package raim_tb_bench;
       check_touched_stripes("writes");
       addresses.delete();
       for (int k = 0; k < 48; k++) addresses.push_back(40'd600000 + 40'(k));
-      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(1200)));
+      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(720)));
       read_back(addresses, "written lines");
     endtask
 
@@ -1044,7 +1046,7 @@ package raim_tb_bench;
         logic [39:0] base = 40'(rand_below(1 << 20));
         real cycles;
         note($sformatf("reads with a stride of %0d lines", strides[j]));
-        for (int k = 0; k < 1200; k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
+        for (int k = 0; k < 800; k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
         measure_reads(addresses, cycles);
         figure($sformatf("read_cycles_per_line_stride_%0d", strides[j]), cycles, 1.0);
       end

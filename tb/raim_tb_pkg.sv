@@ -377,6 +377,7 @@ package raim_tb_pkg;
   longint unsigned dram_read_count[CHANNELS];
   longint dram_last_write_time[CHANNELS];
   bit dram_self_refresh[CHANNELS];
+  bit dram_trace = 0;
 
   // Give the content of a line that was never written
   // After a DRAM reset the content is arbitrary, with valid check bits.
