@@ -74,7 +74,7 @@ reason = "FIFO pointers and the retired-read count cross in Gray code, one bit a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dram_seq.init_done", "u_dram_seq.link", "u_dram_seq.grade", "u_dram_seq.change_active"]
+from = ["u_dram_seq.init_done", "u_dram_seq.ready", "u_dram_seq.grade", "u_dram_seq.change_active"]
 to = ["u_fabric.u_state_sync.first_stage"]
 reason = "the memory side's state flags reach the fabric side's status through a two-stage synchronizer"
 

@@ -490,7 +490,15 @@ module raim_dram_seq
   assign write_data_clear = link == LINK_HELD;
   assign read_drop = (link != LINK_UP) | ~fabric_up;
   assign read_fifo_clear = ~fabric_up;
-  assign ready = init_done & (link == LINK_UP);
+
+  // Register the ready flag, because it crosses to the fabric side and must not glitch
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= init_done & (link == LINK_UP);
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
