@@ -1154,7 +1154,7 @@ module raim_write_engine
   logic [SLOTS-1:0]    hand_slots;
   logic [SLOTS-1:0]    hand_all_slots;
   logic [CHANNELS-1:0] hand_channels;
-  logic [3:0]          hand_step;
+  logic [1:0]          hand_step;
   logic                hand_start;
   logic                hand_readout_go;
   logic                hand_readout_done;
@@ -1254,8 +1254,8 @@ module raim_write_engine
   logic [2:0]          hand_data_channel_q;
   logic                hand_parity_lo;
   logic                hand_parity_hi;
-  logic                hand_commit_wait;
-  logic [1:0]          hand_commit_count;
+  logic                hand_reserved;
+  logic                hand_clear;
   logic                hand_readouts;
   logic                hand_stream_pass;
   logic                hand_collide;
@@ -1275,11 +1275,10 @@ module raim_write_engine
     if (!rst_n) begin
       hand_active <= 1'b0;
       hand_step <= '0;
+      hand_reserved <= 1'b0;
       hand_readout_done <= 1'b0;
       hand_readouts <= 1'b0;
       hand_stream_pass <= 1'b0;
-      hand_commit_wait <= 1'b0;
-      hand_commit_count <= '0;
       hand_data_q <= 1'b0;
       hand_data_hi <= 1'b0;
       hand_parity_lo <= 1'b0;
@@ -1291,14 +1290,17 @@ module raim_write_engine
       hand_parity_hi <= hand_parity_lo;
       if (hand_start) begin
         hand_active <= 1'b1;
-        hand_step <= 4'd0;
+        hand_step <= 2'd0;
+        hand_reserved <= 1'b0;
         hand_readout_done <= 1'b0;
         hand_readouts <= 1'b0;
         hand_stream_pass <= 1'b0;
-          hand_commit_wait <= 1'b0;
       end else if (hand_active) begin
-        if (hand_step != 4'd15) begin
-          hand_step <= hand_step + 4'd1;
+        if (hand_step != 2'd2) begin
+          hand_step <= hand_step + 2'd1;
+        end
+        if (hand_op_request) begin
+          hand_reserved <= 1'b1;
         end
         if (hand_readout_go && (!hand_collide || hand_readouts == 1'b1)) begin
           hand_readout_done <= 1'b1;
@@ -1309,26 +1311,19 @@ module raim_write_engine
         if (hand_parity_hi) begin
           hand_stream_pass <= 1'b1;
         end
-        if (hand_commit_wait) begin
-          hand_commit_count <= hand_commit_count + 2'd1;
-          if (hand_commit_count == 2'd3) begin
-            hand_active <= 1'b0;
-          end
-        end else if (hand_readout_done && !hand_parity_lo && !hand_parity_hi && (s1_kind != OP_READOUT) && (s2_kind != OP_READOUT)
-                     && hand_slots == '0 && !hand_data_q && !hand_data_hi && !hand_data_go) begin
-          hand_commit_wait <= 1'b1;
-          hand_commit_count <= '0;
+        if (hand_finish) begin
+          hand_active <= 1'b0;
         end
       end
     end
   end
 
-  // Credits for every target must be held before the readout starts
-  assign hand_op_request = hand_active & ~hand_readout_done & (hand_step >= 4'd1)
-                         & ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~quiesce;
+  // Reserve the targets' credits once; a reserved hand-over runs to its commit, also through a stop
+  assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~quiesce;
+  assign hand_op_request = hand_active & ~hand_readout_done & (hand_step != 2'd0) & (hand_reserved | hand_clear);
 
   always_ff @(posedge clk) begin
-    if (hand_active && hand_step == 4'd0) begin
+    if (hand_active && hand_step == 2'd0) begin
       hand_slots <= (hand_kind == KIND_WRITE) ? hand_all_slots : '0;
     end else if (hand_data_go) begin
       hand_slots <= hand_slots & ~hand_slot_pick;
@@ -1338,17 +1333,20 @@ module raim_write_engine
     end
   end
 
-  // Data lines go out after the parity, one every two cycles, on their channel's bus
+  // Data lines go out beside the readout, one every two cycles, clear of the parity halves on the buses
   assign hand_slot_pick = lowest64(hand_slots);
   assign hand_data_slot = encode64(hand_slot_pick);
   assign hand_data_channel = hand_rotation + 3'd2 + slot_index[hand_data_slot];
-  assign hand_data_go = hand_active & hand_readout_done & (hand_step >= 4'd2) & ~hand_parity_lo & ~hand_parity_hi
+  assign hand_data_go = hand_active & (hand_step != 2'd0) & (hand_reserved | hand_op_request) & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
-                      & (hand_slots != '0) & ~hand_data_q & ~hand_data_hi & ~hand_commit_wait
+                      & (hand_slots != '0) & ~hand_data_q & ~hand_data_hi
                       & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit;
 
   assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
-  assign hand_finish = hand_active & hand_commit_wait & (hand_commit_count == 2'd3);
+  // Commit in the cycle after the last write half, and free the hand-over with it
+  assign hand_finish = hand_active & hand_readout_done & ~hand_parity_lo & ~hand_parity_hi
+                     & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
+                     & (hand_slots == '0) & ~hand_data_q & ~hand_data_hi & (hand_step != 2'd0);
 
   //--------------------------------------------------------------------------
   // Operation select: hand-over readout, landed lines, then final operations
@@ -1494,7 +1492,7 @@ module raim_write_engine
   assign stream_q_hi = w_hi_q;
 
   // Ports are busy from the readout request until the last write request, which keeps the credits held
-  assign port_busy = (hand_active & (hand_readouts | hand_op_request)) ? hand_targets : '0;
+  assign port_busy = (hand_active & (hand_reserved | hand_op_request)) ? hand_targets : '0;
 
   // Hold hand-overs while a degraded read that has sent requests waits for lines
   always_comb begin
@@ -1526,7 +1524,7 @@ module raim_write_engine
 
   assign wr_valid = wr_next;
   assign wr_bus = bus_next;
-  assign commit = (hand_commit_wait && hand_commit_count == 2'd1) ? hand_targets : '0;
+  assign commit = hand_finish ? hand_targets : '0;
 
   //--------------------------------------------------------------------------
   // Own responses
