@@ -28,3 +28,9 @@ EQCHECK_SCRIPT := tools/eqcheck_job.tcl
 EQCHECK_WALL := 1500
 equivalence = tclsh $(EQCHECK_SCRIPT) level=$(1) folder=$(2) netlist=$(3) "files=$(4)" \
   "blackbox=$(SYNTH_BLACKBOX_$(1))" wall=$(EQCHECK_WALL) threads=$(SYNTH_THREADS)
+
+# Simulation: a netlist from X without the cells' timing, $(call simulate_netlist,FILELIST,TOP), and RTL in
+# four states, $(call simulate_rtl,FILELIST,TOP,SEED)
+SIM_THREADS := 4
+simulate_netlist = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) -f $(1) --top $(2)
+simulate_rtl = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
