@@ -278,7 +278,9 @@ module raim_ddr5_model (
         else violation("SRX before the frequency handshake ended");
       in_self_refresh = 0;
       busy_until = now + 4 * longint'(t_xs);
-      refresh_base = now;
+
+      // Count the refresh interval from the first cycle that takes a command again
+      refresh_base = busy_until;
     end else begin
       violation($sformatf("unknown command 0x%02h", ca[4:0]));
     end

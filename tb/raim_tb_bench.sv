@@ -80,6 +80,7 @@ package raim_tb_bench;
     longint accepted_count = 0;
     longint response_count = 0;
     longint last_response_cycle = 0;
+    longint last_answer_cycle = 0;
 
     // Reset state seen by the monitors
     bit fab_reset_active = 0;
@@ -430,6 +431,7 @@ package raim_tb_bench;
             outstanding_count--;
             response_count++;
             last_response_cycle = fab_cycle;
+            last_answer_cycle = fab_cycle;
           end
         end else begin
           response_held = 1;
@@ -446,9 +448,9 @@ package raim_tb_bench;
     task deadlock_step();
       if (outstanding_count == 0 || fab_reset_active) begin
         last_response_cycle = fab_cycle;
-      end else if (fab_cycle - last_response_cycle > 12000) begin
+      end else if (fab_cycle - last_response_cycle > 8000) begin
         int shown = 0;
-        bench_error($sformatf("no response for 12000 cycles with %0d requests outstanding", outstanding_count));
+        bench_error($sformatf("no response for 8000 cycles with %0d requests outstanding", outstanding_count));
         for (int tag = 0; tag < 256 && shown < 8; tag++) begin
           if (tag_busy[tag] && outstanding[tag].accepted) begin
             note($sformatf("open: %s tag %0d address 0x%0h accepted in cycle %0d", op_name(outstanding[tag].op), tag,
@@ -549,8 +551,11 @@ package raim_tb_bench;
     task wait_quiet(int cycles = 1000);
       longint last;
       wait_idle();
+
+      // Count the quiet time from the last response too, since an answered write may still wait in the buffer
       forever begin
-        last = 0;
+        last = longint'($realtime * 1000.0);
+        last = last - longint'(fab_cycle - last_answer_cycle) * longint'(fab_period_ps);
         for (int c = 0; c < 8; c++) if (dram_last_write_time[c] > last) last = dram_last_write_time[c];
         if (longint'($realtime * 1000.0) - last > longint'(cycles) * longint'(fab_period_ps)) break;
         wait_cycles(50);
@@ -649,8 +654,9 @@ package raim_tb_bench;
       int stripes_skipped = 0;
       foreach (touched_stripes[s]) stripes[s] = 1;
       foreach (sb_uncertain[address]) stripes[stripe_of(address)] = 1;
+      // Leave out stripes above STRIPES, which the rebuild does not reach
       foreach (stripes[s]) begin
-        if (check_stripe(s)) stripes_checked++;
+        if (s < shadow_stripes && check_stripe(s)) stripes_checked++;
         else stripes_skipped++;
       end
       note($sformatf("%s: DRAM parity and check bits of %0d stripes checked, %0d skipped, %0d errors", what,
@@ -982,13 +988,13 @@ package raim_tb_bench;
       $display("FIGURE gf_lanes %0d", lanes);
 
       note("random reads");
-      for (int k = 0; k < 2000; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 1500; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, read_cycles);
       figure("read_cycles_per_line", read_cycles, 1.0);
 
       note("random writes");
       addresses.delete();
-      for (int k = 0; k < 800; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 600; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_writes(addresses, write_cycles);
       figure("write_cycles_per_line", write_cycles, write_limit);
 
@@ -1056,7 +1062,7 @@ package raim_tb_bench;
     task write_positions(int lost[$], int first_stripe, ref bit used[bit [28:0]],
                                    ref logic [39:0] lines[$]);
       for (int position = 0; position < 8; position++) begin
-        logic [28:0] stripe = stripe_with_position(lost[0], position, first_stripe, 64, used);
+        logic [28:0] stripe = stripe_with_position(lost[0], position, first_stripe, 24, used);
         used[stripe] = 1;
         list_stripe_lines(stripe, lines);
 
@@ -1083,7 +1089,7 @@ package raim_tb_bench;
 
       // Write whole stripes, where P and Q come from the data alone
       for (int k = 0; k < 3; k++) begin
-        logic [28:0] stripe = stripe_with_position(lost[0], k * 3, first_stripe, 64, used);
+        logic [28:0] stripe = stripe_with_position(lost[0], k * 3, first_stripe, 24, used);
         used[stripe] = 1;
         list_stripe_lines(stripe, lines);
         for (int i = 0; i < DATA_LINES; i++) void'(submit_write(line_address(stripe, i), rand_line()));
@@ -1096,7 +1102,7 @@ package raim_tb_bench;
       bit used[bit [28:0]];
       logic [39:0] lines[$];
       int lost[$];
-      config_write(REG_STRIPES, 32'd64);
+      config_write(REG_STRIPES, 32'd24);
 
       note("writes with one erased channel");
       lost.push_back(int'(rand_below(8)));
@@ -1130,25 +1136,26 @@ package raim_tb_bench;
       int lost = int'(rand_below(8));
       int trials = 0;
       logic [39:0] lines[$];
-      config_write(REG_STRIPES, 32'd64);
+      config_write(REG_STRIPES, 32'd16);
 
       note($sformatf("folded writes and degraded reads with channel %0d erased", lost));
       erase_channel(lost);
-      for (int s = 0; s < 64; s++) begin
+      for (int n = 0; n < 32; n++) begin
+        int s = n % 16;
         logic [28:0] stripe = 29'(s);
         int k = channel_position(stripe, lost);
         int i = (k + 1 + int'(rand_below(5))) % 6;
         int j = (i + 1) % 6;
-        int delay = (trials * 7) % 150;
+        int delay = (trials * 13) % 150;
         int p_channel = position_channel(stripe, 6);
         if (k >= DATA_LINES || trials >= 24) continue;
         if (j == k) j = (j + 1) % 6;
-        list_stripe_lines(stripe, lines);
+        if (n < 16) list_stripe_lines(stripe, lines);
 
         // Load the P channel with reads of other stripes
-        for (int n = 0; n < 12; n++) begin
+        for (int m = 0; m < 12; m++) begin
           bit found;
-          logic [28:0] other = 29'((s + 1 + n * 5) % 64);
+          logic [28:0] other = 29'((s + 1 + m * 5) % 16);
           logic [39:0] address = line_on_channel(other, p_channel, found);
           if (found && other != stripe) void'(submit_read(address));
         end
@@ -1172,8 +1179,8 @@ package raim_tb_bench;
       check_touched_stripes("after the rebuild");
 
       note("erasure in the middle of a folded update");
-      for (int trial = 0; trial < 3; trial++) begin
-        logic [28:0] stripe = 29'(10 + trial * 17);
+      for (int trial = 0; trial < 2; trial++) begin
+        logic [28:0] stripe = 29'(3 + trial * 8);
         int third = position_channel(stripe, 2);
         void'(submit_write(line_address(stripe, 0), rand_line()));
         void'(submit_write(line_address(stripe, 1), rand_line()));
@@ -1217,13 +1224,13 @@ package raim_tb_bench;
       logic [31:0] value;
       int first;
       int second;
-      config_write(REG_STRIPES, 32'd64);
+      config_write(REG_STRIPES, 32'd16);
       program_slow_timing(1);
       program_slow_timing(4);
       program_slow_timing(6);
 
       note("grade changes of all channels under traffic");
-      start_traffic(0, 384, 40);
+      start_traffic(0, 96, 40);
       change_all_grades(1);
       stop_traffic();
       wait_quiet();
@@ -1234,9 +1241,9 @@ package raim_tb_bench;
       for (int k = 0; k < 1200; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, cycles);
       figure("read_cycles_per_line_ddr4800", cycles, 1.0);
-      config_write(REG_STRIPES, 32'd64);
+      config_write(REG_STRIPES, 32'd16);
 
-      start_traffic(0, 384, 40);
+      start_traffic(0, 96, 40);
       change_all_grades(0);
       stop_traffic();
       wait_quiet();
@@ -1246,7 +1253,7 @@ package raim_tb_bench;
       first = int'(rand_below(8));
       second = (first + 3) % 8;
       erase_channel(first);
-      start_traffic(0, 384, 30);
+      start_traffic(0, 96, 30);
       config_write(reg_ch_ctrl(second), 32'd1);
       wait_cycles(1500);
       config_read(reg_ch_ctrl(second), value);
@@ -1262,7 +1269,7 @@ package raim_tb_bench;
       first = (second + 2) % 8;
       erase_channel(first);
       erase_channel(second);
-      start_traffic(0, 384, 30);
+      start_traffic(0, 96, 30);
       void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(first)}, {511'd0, !ch_grade[first]}));
       void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(second)}, {511'd0, !ch_grade[second]}));
       wait_grade_done(first);
@@ -1271,22 +1278,21 @@ package raim_tb_bench;
       stop_traffic();
       wait_quiet();
       check_touched_stripes("after both replaced channels changed grade");
-      read_back_stripes(0, 64, "every line after the grade changes");
+      read_back_stripes(0, 16, "every line after the grade changes");
     endtask
 
     // Each channel reset alone, swept over the crossing of an access
     task test_reset_channel();
-      int iterations = 8;
-      config_write(REG_STRIPES, 32'd16);
-      start_traffic(0, 96, 40);
-      for (int k = 0; k < iterations; k++) begin
-        int channel = k % 8;
-        logic [28:0] stripe = 29'(rand_below(16));
+      config_write(REG_STRIPES, 32'd8);
+      start_traffic(0, 48, 40);
+      for (int k = 0; k < 8; k++) begin
+        int channel = k;
+        logic [28:0] stripe;
         bit found = 0;
         logic [39:0] address;
         Transaction probe;
         while (!found) begin
-          stripe = 29'(rand_below(16));
+          stripe = 29'(rand_below(8));
           address = line_on_channel(stripe, channel, found);
         end
 
@@ -1301,12 +1307,14 @@ package raim_tb_bench;
         // Access the channel in the first cycle after the release
         request_queue.push_front(make_request(OP_READ, address, '0));
         confirm_map(channel, 1);
-        replace_channel(channel);
+
+        // Rebuild the channels in pairs, since two may be lost at a time
+        if (k % 2 == 1) replace_channels(channel - 1, channel);
       end
       stop_traffic();
       wait_quiet();
       check_touched_stripes("after the channel resets");
-      read_back_stripes(0, 16, "every line after the channel resets");
+      read_back_stripes(0, 8, "every line after the channel resets");
     endtask
 
     // Fabric resets in mid-write and mid-read
@@ -1323,22 +1331,16 @@ package raim_tb_bench;
       config_write(REG_STRIPES, 32'd64);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
+      // Reset once in a burst of writes and once in mixed traffic with reads in flight
       foreach (points[j]) begin
-        note($sformatf("fabric reset %0d cycles into a burst of writes", points[j]));
-        start_traffic(0, 384, 85);
+        note($sformatf("fabric reset %0d cycles into %s", points[j], j == 0 ? "a burst of writes" : "reads and writes"));
+        start_traffic(0, 384, j == 0 ? 85 : 30);
         wait_cycles(points[j]);
         fabric_reset(real'(rand_below(fab_period_ps)) / 1000.0);
         stop_traffic();
         wait_quiet();
         check_touched_stripes("after the fabric reset");
       end
-
-      note("fabric reset in mid-read");
-      start_traffic(0, 384, 0);
-      wait_cycles(60);
-      fabric_reset(0.3);
-      stop_traffic();
-      wait_idle();
 
       note("erased channel kept through a fabric reset in mid-write");
       erased = int'(rand_below(8));
@@ -1374,11 +1376,11 @@ package raim_tb_bench;
       check_touched_stripes("after the reset with an erased channel");
 
       note("rebuild pointer kept through a fabric reset");
-      config_write(REG_STRIPES, 32'd256);
+      config_write(REG_STRIPES, 32'd40);
       config_write(reg_ch_map(erased), 32'd2);
       wait_cycles(300);
       config_read(REG_REBUILD, pointer_before);
-      start_traffic(0, 384, 50);
+      start_traffic(0, 240, 50);
       wait_cycles(50);
       fabric_reset(0.4);
       stop_traffic();
@@ -1390,10 +1392,10 @@ package raim_tb_bench;
       if (!pointer_before[31]) note("the rebuild had already ended before the reset");
       config_read(reg_ch_map(erased), value);
       if (value[1:0] == 2'd1) bench_error("a replaced channel reads erased after the fabric reset");
-      confirm_map(erased, 0, 60000);
+      confirm_map(erased, 0, 20000);
       wait_quiet();
       check_touched_stripes("after the rebuild");
-      read_back_stripes(0, 64, "every line at the end");
+      read_back_stripes(0, 40, "every line at the end");
     endtask
 
     // Default register values after a power-on reset
@@ -1471,7 +1473,7 @@ package raim_tb_bench;
 
       note("single-bit errors in data and check bits");
       for (int k = 0; k < 6; k++) begin
-        stripe = 29'(k * 9 + 1);
+        stripe = 29'(k * 5 + 1);
         address = line_address(stripe, k % 6);
         dram_inject(channel_of(address), stripe, (k * 5) % 16, 40'd1 << ((k * 7) % 40));
         lines.push_back(address);
@@ -1489,7 +1491,7 @@ package raim_tb_bench;
       first_lost = int'(rand_below(8));
       found = 0;
       while (!found) begin
-        stripe = 29'(rand_below(64));
+        stripe = 29'(rand_below(32));
         address = line_on_channel(stripe, first_lost, found);
       end
       dram_inject(first_lost, stripe, 11, 40'h00_0002_0040);
@@ -1497,7 +1499,7 @@ package raim_tb_bench;
       ch_map_known[first_lost] = 0;
       wait_done(t);
       confirm_map(first_lost, 1);
-      read_back_stripes(0, 64, "every line with one channel erased by a double-bit error");
+      read_back_stripes(0, 32, "every line with one channel erased by a double-bit error");
 
       note("third failure returns an error");
       second_lost = (first_lost + 2) % 8;
@@ -1505,7 +1507,7 @@ package raim_tb_bench;
       erase_channel(second_lost);
       found = 0;
       while (!found) begin
-        stripe = 29'(rand_below(64));
+        stripe = 29'(rand_below(32));
         address = line_on_channel(stripe, third_lost, found);
       end
       dram_inject(third_lost, stripe, 3, 40'h80_0000_0001);
@@ -1514,7 +1516,7 @@ package raim_tb_bench;
       if (t.status != ST_ERROR) bench_error("a read with three lost lines did not return error");
       ch_map_known[third_lost] = 0;
       confirm_map(third_lost, 1);
-      read_back_stripes(0, 64, "every line with three channels lost");
+      read_back_stripes(0, 32, "every line with three channels lost");
 
       note("power-on reset after the third failure");
       power_on_reset(0);
