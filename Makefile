@@ -155,3 +155,4 @@ model:
 	@echo "model: model/murphi/Makefile.inc is missing" >&2
 	@exit 1
 endif
+include scripts/checks.mk
