@@ -372,6 +372,7 @@ module raim_write_engine
   logic                read_hold;
   logic read_entry_waiting;
   logic d2_wants_own;
+  logic d2_too_many_lost;
 
   always_comb begin
     d2_done = 1'b0;
@@ -423,7 +424,7 @@ module raim_write_engine
         end
       end else if (d2_degraded) begin
         // Rebuild the line from its stripe, or fail with three unknown lines
-        if (d2_lost_count > 4'd2 || (d2_lost_count == 4'd2 && !d2_unavailable_now[d2_channel])) begin
+        if (d2_too_many_lost) begin
           if (!own_busy && !plan_error) begin
             d2_done = 1'b1;
             d2_respond = 1'b1;
@@ -445,8 +446,13 @@ module raim_write_engine
 
   assign d2_opened = d2_new_owner | d2_new_read_entry;
 
-  // Requests at d2 that may need the response register keep the solve off it
-  assign d2_wants_own = d2_valid & ~d2_rebuild & (~d2_in_range | d2_write | d2_line_pending | d2_degraded);
+  // Requests at d2 that wait only for the response register keep the solve off it
+  assign d2_too_many_lost = d2_lost_count > 4'd2 || (d2_lost_count == 4'd2 && !d2_unavailable_now[d2_channel]);
+  assign d2_wants_own = d2_valid & ~d2_rebuild
+                      & (~d2_in_range
+                         | (d2_write & (d2_has_owner ? d2_joinable : entry_free_found))
+                         | (~d2_write & d2_line_pending & ~d2_retry)
+                         | (~d2_write & ~(d2_line_pending & ~d2_retry) & d2_degraded & d2_too_many_lost));
   assign d2_opened_entry = entry_free;
   assign dispatch_idle = ~d2_valid;
 
@@ -1494,13 +1500,23 @@ module raim_write_engine
   // Ports are busy from the readout request until the last write request, which keeps the credits held
   assign port_busy = (hand_active & (hand_reserved | hand_op_request)) ? hand_targets : '0;
 
-  // Hold hand-overs while a degraded read that has sent requests waits for lines
+  // Hold a hand-over while a degraded read that had sent requests as it started waits for lines
+  logic [ENTRIES-1:0] read_waiting;
+  logic [ENTRIES-1:0] hand_read_mask;
+
   always_comb begin
-    read_hold = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      read_hold = read_hold | (e_valid[e] & e_issued[e] & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ));
+      read_waiting[e] = e_valid[e] & e_issued[e] & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (hand_active && hand_step == 2'd0) begin
+      hand_read_mask <= read_waiting;
+    end
+  end
+
+  assign read_hold = |(hand_read_mask & read_waiting);
 
   always_comb begin
     req_valid = '0;
