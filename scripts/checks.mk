@@ -4,7 +4,7 @@ CHECKS := $(BUILD)/checks
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODEL := tb/models/fakeram7_64x256.sv
 
-.PHONY: $(foreach level,$(LEVELS),scan-shift-$(level))
+.PHONY: xcheck $(foreach level,$(LEVELS),scan-shift-$(level))
 
 # Scan shift of each placed level: the partition's flops run on clk_fab and clk_scan alike in test mode
 SCAN_CLOCKS_raim_channel := clk_scan clk_fab
@@ -24,3 +24,16 @@ scan-shift-$(1): $(SCAN_INPUTS_$(1))
 	  --simulate '$(call simulate_netlist,{files},{top})' 2>&1 | tee $(CHECKS)/scan_shift_$(1).log
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
+
+# Four-state reset check of the top's RTL, with the kit's models of the cells that the wrappers name
+XCHECK_SEED := 1
+XCHECK_RTL = $(FILES_raim_top)
+XCHECK_CELLS = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	@test -n "$(XCHECK_CELLS)" || { echo "xcheck: FAIL: no cell models in $(CELL_MODELS)"; exit 1; }
+	@for file in $(XCHECK_RTL) $(SRAM_MODEL) scripts/xcheck.sv; do \
+	  test -f $$file || { echo "xcheck: FAIL: missing file $$file"; exit 1; }; realpath $$file; done > $(CHECKS)/xcheck/files.f
+	@printf '%s\n' $(XCHECK_CELLS) >> $(CHECKS)/xcheck/files.f
+	$(call simulate_rtl,$(CHECKS)/xcheck/files.f,xcheck_tb,$(XCHECK_SEED)) 2>&1 | tee $(CHECKS)/xcheck/simulation.log
+	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/simulation.log || { echo "xcheck: FAIL: no pass line in the log"; exit 1; }
