@@ -650,8 +650,10 @@ Commands
        - none
 
 Address split
-  DRAM line address ``L`` (29 bits) gives bank group ``L[2:0]``, bank ``L[4:3]``, column burst ``L[10:5]``
-  and row ``L[28:11]``.
+  DRAM line address ``L`` (29 bits) gives column burst ``L[10:5]`` and row ``L[28:11]``. The bank index
+  ``b = L[4:0] ^ L[9:5] ^ L[14:10] ^ L[19:15] ^ L[24:20] ^ L[28:25]`` gives bank group ``b[2:0]`` and bank
+  ``b[4:3]``. Folding the row and column into the bank spreads strided traffic over all 32 banks, where
+  the plain low bits left strides of 64 and 4,096 lines on 3 banks of each channel.
 
 Data
   A line is 16 beats of 32 data bits and 8 check bits. Beat ``k`` carries line bits ``32k+31:32k`` in its

@@ -217,6 +217,7 @@ module raim_ddr5_model (
       logic [28:0] stripe;
       two_phase = 1;
       stripe = {bank_row[bank], ca_next[5:0], ca[7:6], ca[10:8]};
+      stripe[4:0] = stripe[4:0] ^ stripe[9:5] ^ stripe[14:10] ^ stripe[19:15] ^ stripe[24:20] ^ {1'b0, stripe[28:25]};
       a_column_open: assert (bank_open[bank])
         else violation($sformatf("%s to closed bank %0d", is_write ? "WRA" : "RDA", bank));
       a_auto_precharge: assert (ca_next[10])

@@ -71,6 +71,7 @@ module raim_ch_fabric
   logic         request_write_q;
   logic [28:0]  request_address_q;
   logic [9:0]   request_id_q;
+  logic [4:0]   request_bank;
   logic         write_valid_q;
   logic [255:0] write_data_q;
   logic         commit_q;
@@ -145,7 +146,10 @@ module raim_ch_fabric
   // Requests, which stay hidden from the first uncommitted write on
   assign fifo_clear = ~channel_up;
   assign request_write = request_valid_q & channel_up;
-  assign request_entry = {request_write_q, request_address_q, request_id_q};
+  // Fold the row and column into the bank, so that strides spread over every bank
+  assign request_bank = request_address_q[4:0] ^ request_address_q[9:5] ^ request_address_q[14:10]
+                      ^ request_address_q[19:15] ^ request_address_q[24:20] ^ {1'b0, request_address_q[28:25]};
+  assign request_entry = {request_write_q, request_address_q[28:5], request_bank, request_id_q};
   assign request_hold = request_write_q;
   assign request_publish = commit_q;
 
