@@ -31,9 +31,9 @@ XCHECK_RTL = $(FILES_raim_top)
 XCHECK_CELLS = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)
 xcheck:
 	@mkdir -p $(CHECKS)/xcheck
-	@test -n "$(XCHECK_CELLS)" || { echo "xcheck: FAIL: no cell models in $(CELL_MODELS)"; exit 1; }
+	@test -n "$(XCHECK_CELLS)" || { echo "xcheck: FAIL: no cell models in $(CELL_MODELS)" >&2; exit 1; }
 	@for file in $(XCHECK_RTL) $(SRAM_MODEL) scripts/xcheck.sv; do \
-	  test -f $$file || { echo "xcheck: FAIL: missing file $$file"; exit 1; }; realpath $$file; done > $(CHECKS)/xcheck/files.f
+	  test -f $$file || { echo "xcheck: FAIL: missing file $$file" >&2; exit 1; }; realpath $$file; done > $(CHECKS)/xcheck/files.f
 	@printf '%s\n' $(XCHECK_CELLS) >> $(CHECKS)/xcheck/files.f
 	$(call simulate_rtl,$(CHECKS)/xcheck/files.f,xcheck_tb,$(XCHECK_SEED)) 2>&1 | tee $(CHECKS)/xcheck/simulation.log
-	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/simulation.log || { echo "xcheck: FAIL: no pass line in the log"; exit 1; }
+	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/simulation.log || { echo "xcheck: FAIL: no pass line in the log" >&2; exit 1; }

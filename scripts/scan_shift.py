@@ -322,6 +322,7 @@ class Level:
                 instance, block_chain = target
                 block = self.blocks[self.netlist.instances[instance][0]]
                 block_stages, block_inversions = block.traced[block_chain]
+                self.via.setdefault(chain, []).append(f"{instance} chain {block_chain}")
                 stages.extend(f"{instance}/{stage}" for stage in block_stages)
                 inversions += block_inversions
                 net = self.output_net(instance, "scan_out", block_chain)
@@ -348,6 +349,7 @@ class Level:
 
     def trace_all(self):
         self.traced = {}
+        self.via = {}
         chains = len(self.netlist.port_bits("scan_in"))
         for chain in range(chains):
             stages, own, inversions = self.trace(chain)
@@ -415,6 +417,7 @@ def write_testbench(path, level, traced, pattern_length, scan_clocks, resets, se
             lines.append(f"  wire {width}{port};")
         connections.append(f"    .{port}({port})")
     lines.append("  logic scan_clock = 1'b0;")
+    lines.append("  bit hold_clears = 1'b0;")
     lines.append("")
     lines.append(f"  {netlist.module} dut (")
     lines.append(",\n".join(connections))
@@ -448,11 +451,9 @@ def write_testbench(path, level, traced, pattern_length, scan_clocks, resets, se
     lines.append("    repeat (16) @(negedge scan_clock);")
     if hold_clears:
         lines.append("")
-        lines.append("    // Hold the clear and preset pins of the muxed flops inactive, as a reset bypass would")
-        lines.append(f"    $display(\"scan shift: holding the clear and preset of {len(hold_clears)} flops inactive\");")
-        for name in hold_clears:
-            for pin in ("RESETN", "SETN"):
-                lines.append(f"    force dut.\\{name} .{pin} = 1'b1;")
+        lines.append("    // Hold every clear and preset inactive from here on, as a reset bypass in test mode would")
+        lines.append("    $display(\"scan shift: holding every clear and preset inactive\");")
+        lines.append("    hold_clears = 1'b1;")
     lines.append("")
     lines.append("    // Shift, sampling each output before the next input bit goes in")
     lines.append(f"    $display(\"scan shift: shifting %0d cycles through %0d chains\", CYCLES, CHAINS);")
@@ -508,7 +509,7 @@ def write_testbench(path, level, traced, pattern_length, scan_clocks, resets, se
 
 # Cell models for the netlist's threshold flavours
 
-def write_cell_models(work, kit_folder, cells):
+def write_cell_models(work, kit_folder, cells, hold_clears):
     kit_files = sorted(Path(kit_folder).glob("asap7sc7p5t_*_RVT_*.v")) + [Path(kit_folder) / "empty.v"]
     for path in kit_files:
         if not path.is_file():
@@ -524,6 +525,11 @@ def write_cell_models(work, kit_folder, cells):
             text, count = re.subn(r"\bbuf\s*\((QN?),", r"buf #(0.01) (\1,", text)
             if count == 0:
                 raise TraceError(f"{path}: no register output found to delay")
+            if hold_clears:
+                text, count = re.subn(r"\bnot\s*\((int_fwire_[rs]),\s*(delayed_(RESETN|SETN))\)",
+                                      r"not (\1, \2 | scan_shift_tb.hold_clears)", text)
+                if count == 0:
+                    raise TraceError(f"{path}: no clear or preset found to hold")
         for flavour in ["R"] + flavours:
             copy = Path(work) / f"{path.stem}_{flavour}.v"
             copy.write_text(text.replace(KIT_SUFFIX, f"_ASAP7_75t_{flavour}"))
@@ -551,7 +557,7 @@ def main():
     parser.add_argument("--pattern", type=int, default=256, help="bits checked at each chain's output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold-clears", action="store_true",
-                        help="diagnosis: force the clear and preset of the level's muxed flops inactive while shifting")
+                        help="diagnosis: hold every flop's clear and preset inactive while shifting")
     parser.add_argument("--simulate", required=True, help="simulator command; {files} and {top} are filled in")
     arguments = parser.parse_args()
 
@@ -588,7 +594,7 @@ def main():
         cells = set(cell for cell, _ in netlist.instances.values())
         for block_netlist, _ in block_netlists:
             cells |= set(cell for cell, _ in block_netlist.instances.values())
-        model_files = write_cell_models(work, arguments.cells, cells)
+        model_files = write_cell_models(work, arguments.cells, cells, arguments.hold_clears)
         directions = read_model_directions(model_files + arguments.model)
 
         # Trace the blocks' chains first, then the level's own
@@ -602,7 +608,8 @@ def main():
         level = Level(netlist, arguments.chains, directions, blocks)
         traced = level.trace_all()
         for chain, (stages, inversions) in sorted(traced.items()):
-            note(f"{netlist.module} chain {chain}: {len(stages)} stages, {inversions} inversions, traced")
+            through = "".join(f", through {item}" for item in level.via.get(chain, []))
+            note(f"{netlist.module} chain {chain}: {len(stages)} stages, {inversions} inversions{through}, traced")
         missing = sorted(cells - set(directions) - set(blocks))
         if missing:
             raise TraceError(f"no model for cells {', '.join(missing[:8])}")
@@ -611,11 +618,8 @@ def main():
 
     # Write the testbench and its file list, then simulate
     testbench = work / "scan_shift_tb.sv"
-    hold_clears = []
-    if arguments.hold_clears:
-        hold_clears = sorted(name for name, (cell, _) in netlist.instances.items() if MUXED_FLOP_CELL.match(cell))
     write_testbench(testbench, level, traced, arguments.pattern, arguments.scan_clock, arguments.reset, arguments.seed,
-                    hold_clears)
+                    arguments.hold_clears)
     files = work / "files.f"
     sources = model_files + arguments.model
     sources += [str(Path(entry.split(",")[0]).resolve()) for entry in arguments.block]
