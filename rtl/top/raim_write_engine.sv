@@ -756,6 +756,7 @@ module raim_write_engine
   logic [2:0]             s3_solve_exponent;
   logic [7:0]             s3_solve_beta;
   logic                   s3_solve_use_first;
+  logic                   s1_response_first;
   logic                   s2_response_first;
   logic                   s3_response_first;
 
@@ -847,11 +848,13 @@ module raim_write_engine
     s1_from_wbuf <= op_from_wbuf;
     s1_to_response <= op_to_response;
     s1_line <= line_data;
+
+    // Solve settings reach s2 one cycle late; the final stage's fields hold for two cycles after its last issue
     s2_solve_use_p <= solve_use_p;
     s2_solve_exponent <= solve_exponent;
     s2_solve_beta <= solve_beta;
     s2_solve_use_first <= solve_use_first;
-    s2_response_first <= op_response_first;
+    s1_response_first <= op_response_first;
 
     // Register the macros' low halves and the source
     s2_entry <= s1_entry;
@@ -869,6 +872,7 @@ module raim_write_engine
     s3_solve_exponent <= s2_solve_exponent;
     s3_solve_beta <= s2_solve_beta;
     s3_solve_use_first <= s2_solve_use_first;
+    s2_response_first <= s1_response_first;
     s3_response_first <= s2_response_first;
 
     // Register the macros' high halves
