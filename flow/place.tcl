@@ -30,6 +30,46 @@ proc utilization {block blocks} {
 set start_utilization [utilization $block $hardened_blocks]
 puts [format "place: utilization at the start %.1f%%" [expr {100 * $start_utilization}]]
 
+# Hold every cell but the corridor's bus stage to the core slot while the cells are spread, where the floorplan drew
+# the slot, so that the slot's logic cannot spill into the rows and tracks of the channel buses
+proc hold_to_slot {block region} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getRegion] ne "NULL"} { continue }
+    if {[regexp $::corridor_cells [$inst getName]]} { continue }
+    $region addInst $inst
+    incr held
+  }
+  puts "place: $held more cells held to the core slot"
+}
+set slot_region [$block findRegion core_slot]
+if {$slot_region ne "NULL"} { hold_to_slot $block $slot_region }
+
+# Measure the slot's own utilization at the start: its cells over its rows less the SRAMs, their halos and the taps
+if {$slot_region ne "NULL"} {
+  set slot_box [lindex [$slot_region getBoundaries] 0]
+  set room [expr {double([$slot_box getDX]) * [$slot_box getDY]}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= [$slot_box xMin] && [$box xMax] <= [$slot_box xMax]} {
+      set room [expr {$room - double([$box getDX]) * [$box getDY]}]
+    }
+  }
+  set slot_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$inst getRegion] eq $slot_region} {
+      set slot_cells [expr {$slot_cells + $area}]
+    } elseif {[$inst isFixed] && [lindex [$inst getLocation] 0] >= [$slot_box xMin] && [lindex [$inst getLocation] 0] < [$slot_box xMax]} {
+      set room [expr {$room - $area}]
+    }
+  }
+  set slot_utilization [expr {$slot_cells / $room}]
+  puts [format "place: slot utilization at the start %.1f%%" [expr {100 * $slot_utilization}]]
+}
+
 # Place for wire length, to stitch the chains by location
 global_placement -density $place_density
 source flow/scan_stitch.tcl
@@ -50,7 +90,14 @@ puts "place: $feedthroughs ports wired straight to partition pins, left unbuffer
 
 # Buffer the other ports, place again for timing, repair limits and legalize
 buffer_ports
+if {$slot_region ne "NULL"} { hold_to_slot $block $slot_region }
 global_placement -timing_driven -density $place_density
+
+# Free the held cells, so that repair buffers and legalization may use any row
+foreach region [$block getRegions] {
+  foreach inst [$region getRegionInsts] { $region removeInst $inst }
+  odb::dbRegion_destroy $region
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -125,6 +172,7 @@ if {[llength $unconstrained]} {
 set report [open $build_dir/place.rpt w]
 puts $report [format "utilization_start_pct %.2f" [expr {100 * $start_utilization}]]
 puts $report [format "utilization_placed_pct %.2f" [expr {100 * [utilization $block $hardened_blocks]}]]
+if {[info exists slot_utilization]} { puts $report [format "slot_utilization_start_pct %.2f" [expr {100 * $slot_utilization}]] }
 puts $report "cells [llength [$block getInsts]]"
 set worst [dict create]
 set total [dict create]

@@ -15,7 +15,7 @@ set report [read $stream]
 close $stream
 if {![regexp {utilization_start_pct ([\d.]+)} $report -> start]} { error "check: place.rpt has no start utilization" }
 verdict utilization_setting [expr {$utilization == 0.52}] "flow setting $utilization"
-# Let the top fall below 52% only where the SRAM block, not the cells, sets the core slot's width
+# Let the top fall below 52% only where the SRAM block or the slot's own cells, held to it, set the slot's width
 set slot_bound utilization
 if {[file exists $build_dir/floorplan.rpt]} {
   set stream [open $build_dir/floorplan.rpt]
@@ -24,8 +24,17 @@ if {[file exists $build_dir/floorplan.rpt]} {
 }
 if {$slot_bound eq "sram_block"} {
   verdict utilization_start [expr {$start <= 53.0}] "$start% of the core less the partitions, below 52% because the SRAM block sets the slot's width"
+} elseif {$slot_bound eq "slot_logic"} {
+  verdict utilization_start [expr {$start <= 53.0}] "$start% of the core less the partitions, with the slot's width set by its own cells"
 } else {
   verdict utilization_start [expr {abs($start - 52.0) <= 1.0}] "$start% of the core less the partitions"
+}
+
+# Hold the core slot's own cells under the density limit that sized it
+if {[info exists slot_density_limit]} {
+  if {![regexp {slot_utilization_start_pct ([\d.]+)} $report -> slot_start]} { error "check: place.rpt has no slot utilization" }
+  verdict slot_utilization [expr {$slot_start <= 100.0 * $slot_density_limit + 1.0}] \
+    "$slot_start% of the core slot's rows at the start, limit [expr {100 * $slot_density_limit}]%"
 }
 
 # Read the placed design

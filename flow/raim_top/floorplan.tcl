@@ -21,6 +21,7 @@ set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set scan_flop_area [expr {[[$db findMaster SDFHx1_ASAP7_75t_R] getArea] / double($dbu * $dbu)}]
 set scan_mux_area [expr {[[$db findMaster AO22x1_ASAP7_75t_R] getArea] / double($dbu * $dbu)}]
 set cell_area 0.0
+set corridor_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,9 +34,10 @@ foreach inst [$block getInsts] {
     set area [expr {max($area, $scan_flop_area)}]
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp $corridor_cells [$inst getName]]} { set corridor_area [expr {$corridor_area + $area}] }
 }
-puts [format "floorplan: top cells %.0f um2 with scan, SRAMs %.0f um2, partition %.2f x %.2f um" \
-  $cell_area $sram_area $partition_width $partition_height]
+puts [format "floorplan: top cells %.0f um2 with scan (bus stage %.0f um2), SRAMs %.0f um2, partition %.2f x %.2f um" \
+  $cell_area $corridor_area $sram_area $partition_width $partition_height]
 
 # Size the corridor so that one side's channel buses cross the core slot's edge on M2, M4 and M6 in the corridor
 # and on M6 alone over the partitions, with a share of each layer kept for the global router and the grid
@@ -52,16 +54,22 @@ set corridor [expr {$row_height * ceil($corridor / $row_height)}]
 puts [format "floorplan: %d bus wires a side, %.0f tracks over a partition, corridor %.2f um" \
   $bus_wires $over_partition $corridor]
 
-# Size the core slot for the start utilization over the core less the partitions
+# Size the core slot for the start utilization over the core less the partitions, but wide enough for the SRAM block
+# and for every cell but the corridor's bus stage at the slot's density limit beside the SRAMs and their halos,
+# because placement holds those cells to the slot
 set core_height [expr {$row_height * ceil(($partition_height + $corridor) / $row_height)}]
 set side_width [expr {[llength $partitions_west] * ($partition_width + $channel_width)}]
 set needed [expr {($cell_area + $sram_area) / $utilization}]
 set sides_free [expr {2 * ($side_width * $core_height - [llength $partitions_west] * $partition_width * $partition_height)}]
 set slot_width [expr {($needed - $sides_free) / $core_height}]
+set slot_bound utilization
 set sram_block_width [expr {5 * $sram_width + 3 * $logic_column_width}]
 set slot_least [expr {$sram_block_width + 2 * $logic_column_width}]
-set slot_bound [expr {$slot_width < $slot_least ? "sram_block" : "utilization"}]
-set slot_width [snap [expr {max($slot_width, $slot_least)}] $site_width]
+if {$slot_least > $slot_width} { set slot_width $slot_least ; set slot_bound sram_block }
+set sram_footprint [expr {10 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+set slot_logic [expr {(($cell_area - $corridor_area) / $slot_density_limit + $sram_footprint) / $core_height}]
+if {$slot_logic > $slot_width} { set slot_width $slot_logic ; set slot_bound slot_logic }
+set slot_width [snap $slot_width $site_width]
 set core_width [snap [expr {2 * $side_width + $slot_width + 0.3}] $site_width]
 puts [format "floorplan: core slot %.2f um, core %.2f x %.2f um, aspect %.1f" \
   $slot_width $core_width $core_height [expr {$core_width / $core_height}]]
@@ -109,6 +117,11 @@ foreach row $sram_rows {
       [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
   }
 }
+
+# Draw the core slot as a region, to which placement holds the slot's cells
+set slot_region [odb::dbRegion_create $block core_slot]
+odb::dbBox_create $slot_region [expr {round($slot_west * $dbu)}] [expr {round($margin * $dbu)}] \
+  [expr {round($slot_east * $dbu)}] [expr {round(($margin + $core_height) * $dbu)}]
 
 # Record what bounds the outline, for the floorplan check
 set report [open $build_dir/floorplan.rpt w]

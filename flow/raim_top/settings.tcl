@@ -23,6 +23,11 @@ set sram_rows {
 set logic_column_width 15.0
 set macro_halo 1.0
 
+# Channel-bus stage of each partition, which placement leaves free in the corridor; every other cell of the top is
+# held to the core slot, at most at this density when placement starts
+set corridor_cells {^g_bus\\\[\d+\\\]\.u_bus/(corridor|ch|stat)_}
+set slot_density_limit 0.65
+
 # Pins
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M6}
