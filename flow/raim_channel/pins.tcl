@@ -32,6 +32,20 @@ set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -pin_names $centre -region bottom:[expr {$middle - 5}]-[expr {$middle + 5}]
 set_io_pin_constraint -pin_names $south -region bottom:*
 set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0 -min_distance 1 -min_distance_in_tracks
+
+# Keep pins off the supply straps that the grid will run to the top and bottom edges, at the 72 nm that M5 keeps
+# from a wide wire, plus half a pin
+set strap_clearance [expr {$strap_width / 2 + 0.072 + 0.012}]
+set excluded {}
+for {set strap [expr {$core_margin + $strap_pitch / 4}]} {$strap < $die_width} {set strap [expr {$strap + $strap_pitch / 2}]} {
+  foreach edge {bottom top} {
+    lappend excluded -exclude $edge:[format %.3f [expr {$strap - $strap_clearance}]]-[format %.3f [expr {$strap + $strap_clearance}]]
+  }
+}
+
+# Leave a free track between pins, because a via to each of two pins on neighbouring tracks breaks the cut and
+# end-of-line spacing rules, which the detailed router could not clear at the edges
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks \
+  {*}$excluded
 
 write_db $build_dir/2_pins.odb
