@@ -104,7 +104,7 @@ module raim_tb;
   int mem_b_offset_ps;
   int scan_offset_ps;
   bit clocks_start = 0;
-  real time_limit_ns = 400000.0;
+  real time_limit_ns = 50000.0;
 
   // Clock generators with unrelated phases
   initial begin : fab_clock

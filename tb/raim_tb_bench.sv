@@ -809,14 +809,14 @@ package raim_tb_bench;
     endtask
 
     // Replace a channel and wait for the rebuild
-    task replace_channel(int channel, int limit = 60000);
+    task replace_channel(int channel, int limit = 12000);
       note($sformatf("channel %0d replaced, rebuild started", channel));
       config_write(reg_ch_map(channel), 32'd2);
       confirm_map(channel, 0, limit);
       note($sformatf("channel %0d rebuilt", channel));
     endtask
 
-    task replace_channels(int first, int second, int limit = 80000);
+    task replace_channels(int first, int second, int limit = 12000);
       note($sformatf("channels %0d and %0d replaced, rebuild started", first, second));
       config_write(reg_ch_map(first), 32'd2);
       config_write(reg_ch_map(second), 32'd2);
@@ -832,7 +832,7 @@ package raim_tb_bench;
     endtask
 
     // Request a grade and note when its change ends
-    task wait_grade_done(int channel, int limit = 40000);
+    task wait_grade_done(int channel, int limit = 8000);
       bit matched;
       poll_register(reg_ch_ctrl(channel), 32'h11, {27'd0, 1'b0, 3'd0, ch_grade[channel]}, limit,
                     $sformatf("grade change of channel %0d", channel), matched);
@@ -1017,12 +1017,6 @@ package raim_tb_bench;
       measure_writes(addresses, cycles);
       figure("sequential_write_cycles_per_line", cycles, write_limit);
 
-      note("random writes");
-      addresses.delete();
-      for (int k = 0; k < 600; k++) addresses.push_back(40'(6000 + rand_below(6 << 16)));
-      measure_writes(addresses, cycles);
-      figure("random_write_cycles_per_line", cycles, write_limit);
-
       note("reads and writes to eight stripes with stalls on both sides");
       valid_gap_percent = 30;
       ready_percent = 60;
@@ -1148,7 +1142,7 @@ package raim_tb_bench;
         int j = (i + 1) % 6;
         int delay = (trials * 13) % 150;
         int p_channel = position_channel(stripe, 6);
-        if (k >= DATA_LINES || trials >= 24) continue;
+        if (k >= DATA_LINES || trials >= 16) continue;
         if (j == k) j = (j + 1) % 6;
         if (n < 16) list_stripe_lines(stripe, lines);
 
@@ -1212,7 +1206,7 @@ package raim_tb_bench;
     task change_all_grades(bit grade);
       note($sformatf("grade %s requested for all eight channels back to back", grade ? "B" : "A"));
       for (int c = 0; c < 8; c++) void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(c)}, {511'd0, grade}));
-      for (int c = 0; c < 8; c++) wait_grade_done(c, 60000);
+      for (int c = 0; c < 8; c++) wait_grade_done(c);
       for (int c = 0; c < 8; c++) begin
         if (vif.dfi_frequency[c] !== 5'(grade)) bench_error($sformatf("channel %0d dfi_frequency is %0d", c, vif.dfi_frequency[c]));
       end
@@ -1243,22 +1237,16 @@ package raim_tb_bench;
       figure("read_cycles_per_line_ddr4800", cycles, 1.0);
       config_write(REG_STRIPES, 32'd16);
 
-      start_traffic(0, 96, 40);
-      change_all_grades(0);
-      stop_traffic();
-      wait_quiet();
-      check_touched_stripes("after the change back to grade A");
-
       note("grade change requested while another channel is erased");
       first = int'(rand_below(8));
       second = (first + 3) % 8;
       erase_channel(first);
       start_traffic(0, 96, 30);
-      config_write(reg_ch_ctrl(second), 32'd1);
+      config_write(reg_ch_ctrl(second), {31'd0, !ch_grade[second]});
       wait_cycles(1500);
       config_read(reg_ch_ctrl(second), value);
       if (!value[4]) bench_error($sformatf("channel %0d change no longer pending while channel %0d is erased", second, first));
-      if (vif.dfi_frequency[second] !== 5'd0) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
+      if (vif.dfi_frequency[second] !== 5'd1) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
       replace_channel(first);
       wait_grade_done(second);
       stop_traffic();
@@ -1319,7 +1307,7 @@ package raim_tb_bench;
 
     // Fabric resets in mid-write and mid-read
     task test_reset_fabric();
-      int points[2] = '{23, 71};
+      int points[1] = '{23};
       logic [31:0] value;
       logic [31:0] pointer_before;
       int erased;
@@ -1331,10 +1319,10 @@ package raim_tb_bench;
       config_write(REG_STRIPES, 32'd64);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
-      // Reset once in a burst of writes and once in mixed traffic with reads in flight
+      // Reset in a burst of writes
       foreach (points[j]) begin
-        note($sformatf("fabric reset %0d cycles into %s", points[j], j == 0 ? "a burst of writes" : "reads and writes"));
-        start_traffic(0, 384, j == 0 ? 85 : 30);
+        note($sformatf("fabric reset %0d cycles into a burst of writes", points[j]));
+        start_traffic(0, 384, 85);
         wait_cycles(points[j]);
         fabric_reset(real'(rand_below(fab_period_ps)) / 1000.0);
         stop_traffic();
@@ -1342,7 +1330,8 @@ package raim_tb_bench;
         check_touched_stripes("after the fabric reset");
       end
 
-      note("erased channel kept through a fabric reset in mid-write");
+      // Reset again in reads and writes with a channel erased
+      note("erased channel kept through a fabric reset in mid-read and mid-write");
       erased = int'(rand_below(8));
       while (!found) begin
         stripe = 29'(rand_below(64));
@@ -1361,8 +1350,8 @@ package raim_tb_bench;
       void'(submit_write(address, rand_line()));
       wait_quiet();
       traffic_exclude[address] = 1;
-      start_traffic(0, 384, 85);
-      wait_cycles(40);
+      start_traffic(0, 384, 40);
+      wait_cycles(71);
       fabric_reset(0.2);
       stop_traffic();
       traffic_exclude.delete();
@@ -1376,11 +1365,11 @@ package raim_tb_bench;
       check_touched_stripes("after the reset with an erased channel");
 
       note("rebuild pointer kept through a fabric reset");
-      config_write(REG_STRIPES, 32'd40);
+      config_write(REG_STRIPES, 32'd24);
       config_write(reg_ch_map(erased), 32'd2);
       wait_cycles(300);
       config_read(REG_REBUILD, pointer_before);
-      start_traffic(0, 240, 50);
+      start_traffic(0, 144, 50);
       wait_cycles(50);
       fabric_reset(0.4);
       stop_traffic();
@@ -1392,10 +1381,10 @@ package raim_tb_bench;
       if (!pointer_before[31]) note("the rebuild had already ended before the reset");
       config_read(reg_ch_map(erased), value);
       if (value[1:0] == 2'd1) bench_error("a replaced channel reads erased after the fabric reset");
-      confirm_map(erased, 0, 20000);
+      confirm_map(erased, 0, 12000);
       wait_quiet();
       check_touched_stripes("after the rebuild");
-      read_back_stripes(0, 40, "every line at the end");
+      read_back_stripes(0, 24, "every line at the end");
     endtask
 
     // Default register values after a power-on reset

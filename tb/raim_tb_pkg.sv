@@ -41,12 +41,16 @@ package raim_tb_pkg;
 
   // Error count and report
   int errors = 0;
-  int error_limit = 40;
+  int error_limit = 25;
 
   function automatic void bench_error(string text);
     errors++;
-    if (errors <= error_limit) begin
-      $display("ERROR %0.3f ns: %s", $realtime, text);
+    $display("ERROR %0.3f ns: %s", $realtime, text);
+
+    // End a run that has failed many times over, to keep failing runs short
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
     end
   endfunction
 
