@@ -169,7 +169,6 @@ module raim_stripe_map
   logic [STRIPE_BITS-1:0]   s1_stripe;
   logic [2:0]               s1_index;
   logic                     s1_overflow;
-  logic [STRIPE_BITS-1:0]   stripe_q;
   logic [STRIPE_BITS-1:0]   s0_stripe;
   logic [2:0]               s0_index;
   logic                     s0_overflow;
@@ -541,38 +540,97 @@ module raim_stripe_map
 
   assign rsp_full = cfg_rsp_valid & ~cfg_rsp_take;
 
-  // Output register towards dispatch
-  logic s2_request;
+  // Output register towards dispatch, with a skid register so that the stall is registered
+  typedef struct packed {
+    logic                   write;
+    logic                   retry;
+    logic                   rebuild;
+    logic [TAG_BITS-1:0]    tag;
+    logic [STRIPE_BITS-1:0] stripe;
+    logic [2:0]             index;
+    logic [2:0]             rotation;
+    logic [2:0]             channel;
+    logic                   in_range;
+    logic [CHANNELS-1:0]    unavailable;
+    logic [5:0]             slot;
+  } mapped_t;
+
+  logic    s2_request;
+  logic    main_valid;
+  logic    skid_valid;
+  logic    out_take;
+  logic    skid_load;
+  mapped_t main_out;
+  mapped_t skid_out;
+  mapped_t shown;
 
   assign s2_request = s2_valid & ~s2_carry.op[1];
-  assign map_stall = (out_valid & ~out_ready) | cfg_hold;
+  assign out_take = out_valid & out_ready;
+  assign skid_load = advance & main_valid & ~out_take & ~skid_valid;
+  assign map_stall = skid_valid | cfg_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid <= s2_request;
-    end else if (out_ready) begin
-      out_valid <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        main_valid <= s2_request;
+      end else if (out_take && !skid_valid) begin
+        main_valid <= 1'b0;
+      end
+      if (skid_valid && out_take) begin
+        skid_valid <= 1'b0;
+      end else if (skid_load) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk_advance) begin
-    out_write <= s2_carry.op == OP_WRITE;
-    out_retry <= s2_carry.retry;
-    out_rebuild <= s2_carry.rebuild;
-    out_tag <= s2_carry.tag;
-    out_stripe <= s2_stripe;
-    out_index <= s2_index;
-    out_rotation <= s2_rotation;
-    out_channel <= s2_channel;
-    out_in_range <= s2_in_range;
-    out_slot <= s2_carry.slot;
+    main_out.write <= s2_carry.op == OP_WRITE;
+    main_out.retry <= s2_carry.retry;
+    main_out.rebuild <= s2_carry.rebuild;
+    main_out.tag <= s2_carry.tag;
+    main_out.stripe <= s2_stripe;
+    main_out.index <= s2_index;
+    main_out.rotation <= s2_rotation;
+    main_out.channel <= s2_channel;
+    main_out.in_range <= s2_in_range;
+    main_out.slot <= s2_carry.slot;
     for (int c = 0; c < CHANNELS; c++) begin
-      out_unavailable[c] <= (channel_state[c] == CH_ERASED)
-                          | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
-                          | change_active[c];
+      main_out.unavailable[c] <= (channel_state[c] == CH_ERASED)
+                               | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
+                               | change_active[c];
     end
   end
+
+  // Park the output that dispatch did not take while the pipeline moves on
+  logic clk_skid;
+
+  raim_clk_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid) begin
+    skid_out <= main_out;
+  end
+
+  assign shown = skid_valid ? skid_out : main_out;
+  assign out_valid = skid_valid | main_valid;
+  assign out_write = shown.write;
+  assign out_retry = shown.retry;
+  assign out_rebuild = shown.rebuild;
+  assign out_tag = shown.tag;
+  assign out_stripe = shown.stripe;
+  assign out_index = shown.index;
+  assign out_rotation = shown.rotation;
+  assign out_channel = shown.channel;
+  assign out_in_range = shown.in_range;
+  assign out_unavailable = shown.unavailable;
+  assign out_slot = shown.slot;
 
 endmodule

@@ -1273,11 +1273,24 @@ module raim_write_engine
   logic                hand_send_second;
 
   // Two rebuilt lines for channels on one bus go out in two readouts
-  assign hand_collide = hand_first_valid & hand_second_valid & hand_targets[hand_first_channel]
-                      & hand_targets[hand_second_channel] & (hand_first_channel[0] == hand_second_channel[0])
-                      & (hand_first_channel != hand_second_channel);
-  assign hand_send_first = hand_first_valid & hand_targets[hand_first_channel] & (~hand_collide | ~hand_stream_pass);
-  assign hand_send_second = hand_second_valid & hand_targets[hand_second_channel] & (~hand_collide | hand_stream_pass);
+  // Register the decode of the result channels; the readout comes at least one cycle after the hand-over starts
+  logic [2:0] hand_first_channel_q;
+  logic [2:0] hand_second_channel_q;
+  logic       hand_first_send_q;
+  logic       hand_second_send_q;
+
+  always_ff @(posedge clk) begin
+    hand_first_channel_q <= hand_first_channel;
+    hand_second_channel_q <= hand_second_channel;
+    hand_first_send_q <= hand_first_valid & hand_targets[hand_first_channel];
+    hand_second_send_q <= hand_second_valid & hand_targets[hand_second_channel];
+    hand_collide <= hand_first_valid & hand_second_valid & hand_targets[hand_first_channel]
+                  & hand_targets[hand_second_channel] & (hand_first_channel[0] == hand_second_channel[0])
+                  & (hand_first_channel != hand_second_channel);
+  end
+
+  assign hand_send_first = hand_first_send_q & (~hand_collide | ~hand_stream_pass);
+  assign hand_send_second = hand_second_send_q & (~hand_collide | hand_stream_pass);
 
   assign hand_targets = to_channels(hand_roles, hand_rotation) & hand_writable;
 
@@ -1469,14 +1482,14 @@ module raim_write_engine
     // Parity or rebuilt halves from the readout
     if (hand_parity_lo || hand_parity_hi) begin
       if (hand_send_first) begin
-        wr_next[hand_first_channel] = 1'b1;
-        hand_req_now[hand_first_channel] = hand_parity_lo;
-        bus_next[hand_first_channel[0]] = hand_parity_lo ? stream_q : stream_q_hi;
+        wr_next[hand_first_channel_q] = 1'b1;
+        hand_req_now[hand_first_channel_q] = hand_parity_lo;
+        bus_next[hand_first_channel_q[0]] = hand_parity_lo ? stream_q : stream_q_hi;
       end
       if (hand_send_second) begin
-        wr_next[hand_second_channel] = 1'b1;
-        hand_req_now[hand_second_channel] = hand_parity_lo;
-        bus_next[hand_second_channel[0]] = hand_parity_lo ? stream_p : stream_p_hi;
+        wr_next[hand_second_channel_q] = 1'b1;
+        hand_req_now[hand_second_channel_q] = hand_parity_lo;
+        bus_next[hand_second_channel_q[0]] = hand_parity_lo ? stream_p : stream_p_hi;
       end
     end
 
