@@ -155,4 +155,5 @@ model:
 	@echo "model: model/murphi/Makefile.inc is missing" >&2
 	@exit 1
 endif
+include flow/backend.mk
 include scripts/checks.mk

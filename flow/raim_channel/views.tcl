@@ -1,0 +1,18 @@
+# Routed partition abstract and timing views
+
+source flow/session.tcl
+read_db $build_dir/final.odb
+source flow/liberty.tcl
+set clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+file mkdir $build_dir/views
+
+# Write the abstract once, with every layer in use blocked over the die
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$top_module.lef
+}
+
+# Write this corner's view from the extracted wires
+read_spef $build_dir/final.spef
+write_timing_model -library_name ${top_module}_${corner_role} $build_dir/views/${top_module}_${corner_role}.lib
