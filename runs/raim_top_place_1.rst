@@ -38,8 +38,8 @@ of ``u_ch5`` to ``u_ch7`` on their way to their landing slots beside the fabric 
 write-data nets, each of which runs to four partitions across the whole die. The nets in the overflowing
 gcells east of the slot were, counted once a gcell, 42,000 write-engine nets, 45,000 read-half nets of the
 east partitions and 26,000 write-data nets. The M6 tracks over the partitions are usable, but every M8
-strap drops a via stack onto each partition's M5 supply straps every 2.7 um, so the 1.6 um under each strap
-is closed to horizontal wires (about 15% of M6 over a partition). The first run's zero-capacity gcells lie
+strap drops a via stack onto each of the partition's M5 straps of its net, every 5.4 um, so the 1.6 um under
+each strap is closed to horizontal wires (about 15% of M6 over a partition). The first run's zero-capacity gcells lie
 exactly under the strap at y = 158.8 um, near the partitions' north edge.
 
 Fix
