@@ -1747,6 +1747,11 @@ module raim_write_engine
         e_init_q[e] <= 1'b0;
       end
 
+      // Clear the restart as the planner fetches the entry; a write folding in from then on sets it again
+      if (planner_busy && planner_step == 2'd0 && planner_entry == 6'(e)) begin
+        e_restart[e] <= 1'b0;
+      end
+
       // Fold a write into its entry
       if (d2_join && d2_owner_index == 6'(e)) begin
         e_pending[e][d2_index] <= 1'b1;
@@ -1768,7 +1773,6 @@ module raim_write_engine
       if (planner_busy && planner_step == 2'd1 && planner_entry == 6'(e)) begin
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
-        e_restart[e] <= 1'b0;
       end
       if (planner_busy && planner_step == 2'd2 && planner_entry == 6'(e)) begin
         e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
