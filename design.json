@@ -67,7 +67,9 @@
     "top": "raim_tb",
     "files": [
       "tb/models/fakeram7_64x256.sv",
+      "tb/raim_tb_if.sv",
       "tb/raim_tb_pkg.sv",
+      "tb/raim_tb_bench.sv",
       "tb/raim_ddr5_model.sv",
       "tb/raim_tb.sv"
     ],
@@ -84,7 +86,13 @@
       "+test=reset_all",
       "+test=ecc",
       "+test=config"
-    ]
+    ],
+    "data": [
+      "tests/cases/model_gf.hex",
+      "tests/cases/model_secded.hex",
+      "tests/cases/model_stripe.hex"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/raim_model.py",
