@@ -613,6 +613,9 @@ module raim_write_engine
       logic [7:0] read_roles;
       logic       fail;
       logic       wait_now;
+      logic [7:0] changing_roles;
+      logic [7:0] needed_roles;
+      needed_roles = '0;
       lost_ch = erased_mask | changing_mask | in_reset_mask
               | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
       lost_roles = to_roles(lost_ch, planner_rotation);
@@ -620,6 +623,7 @@ module raim_write_engine
       read_roles = '0;
       fail = 1'b0;
       wait_now = 1'b0;
+      changing_roles = to_roles(changing_mask, planner_rotation);
       case (planner_kind)
         KIND_WRITE: begin
           if ((planner_pending & lost_data) != 6'd0 || planner_pending == 6'b111111) begin
@@ -628,9 +632,16 @@ module raim_write_engine
             if ((lost_data & ~planner_pending) != 6'd0) begin
               wait_now = 1'b1;
             end
+            needed_roles = 8'hff;
           end else begin
             // Read-modify-write of the pending lines and the parity that can be read
             read_roles = {planner_pending, 2'b11};
+            needed_roles = {planner_pending, 2'b11};
+          end
+
+          // Wait out a grade change of a channel that the update writes or reads, since it comes back
+          if ((needed_roles & changing_roles) != 8'd0) begin
+            wait_now = 1'b1;
           end
         end
         KIND_READ: begin
