@@ -20,6 +20,8 @@ module raim_rebuild_seq
 
   // Pointer and run flag survive a fabric reset
   logic last_stripe;
+  logic stale;
+  logic outstanding;
 
   assign last_stripe = (pointer + 29'd1) >= stripes;
 
@@ -32,7 +34,7 @@ module raim_rebuild_seq
       running <= 1'b1;
     end else if (running && replaced_mask == '0) begin
       running <= 1'b0;
-    end else if (running && stripe_done) begin
+    end else if (running && stripe_done && !stale) begin
       if (last_stripe) begin
         running <= 1'b0;
       end else begin
@@ -41,25 +43,30 @@ module raim_rebuild_seq
     end
   end
 
-  assign done = running & stripe_done & last_stripe & ~restart & ~power_on;
+  assign done = running & stripe_done & ~stale & last_stripe & ~restart & ~power_on;
 
   // One stripe at a time, while every replaced channel's memory side runs
-  logic outstanding;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= 1'b0;
+      stale <= 1'b0;
       request_valid <= 1'b0;
     end else begin
       if (request_take || restart) begin
         request_valid <= 1'b0;
-      end else if (running && !outstanding && !request_valid && !restart
+      end else if (running && !outstanding && !stale && !request_valid
                    && (replaced_mask & in_reset_mask) == '0) begin
         request_valid <= 1'b1;
         outstanding <= 1'b1;
       end
-      if (stripe_done || restart) begin
+
+      // A stripe already in the engine at a restart finishes without moving the new pass's pointer
+      if (restart) begin
         outstanding <= 1'b0;
+        stale <= (stale | (outstanding & (~request_valid | request_take))) & ~stripe_done;
+      end else if (stripe_done) begin
+        outstanding <= outstanding & stale;
+        stale <= 1'b0;
       end
     end
   end
