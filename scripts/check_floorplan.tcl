@@ -174,6 +174,30 @@ if {$top_level} {
     }
   }
   verdict keep_outs [expr {$intruders == 0}] "$intruders cells in SRAM halos"
+
+  # Measure the share of the slot units' cells that stand outside the core slot
+  set stream [open $build_dir/floorplan.rpt]
+  set floorplan_report [read $stream]
+  close $stream
+  if {![regexp {slot_span_um ([\d.]+) ([\d.]+)} $floorplan_report -> slot_west slot_east]} {
+    error "check: floorplan.rpt has no slot span"
+  }
+  set inside 0.0
+  set outside 0.0
+  foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] /] 0]
+    if {$unit ni $slot_units || [[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    if {$centre >= $slot_west && $centre <= $slot_east} {
+      set inside [expr {$inside + $area}]
+    } else {
+      set outside [expr {$outside + $area}]
+    }
+  }
+  set spill [expr {$inside + $outside > 0 ? 100.0 * $outside / ($inside + $outside) : 100.0}]
+  verdict slot_spill [expr {$spill <= 2.0}] [format "%.1f%% of the slot units' cell area outside the core slot" $spill]
 }
 
 # Walk each chain from its scan input to its scan output

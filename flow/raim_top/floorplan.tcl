@@ -126,6 +126,7 @@ odb::dbBox_create $slot_region [expr {round($slot_west * $dbu)}] [expr {round($m
 # Record what bounds the outline, for the floorplan check
 set report [open $build_dir/floorplan.rpt w]
 puts $report "slot_width_um $slot_width"
+puts $report "slot_span_um $slot_west $slot_east"
 puts $report "slot_bound $slot_bound"
 puts $report "corridor_um $corridor"
 puts $report "core_um $core_width $core_height"

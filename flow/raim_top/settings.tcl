@@ -28,6 +28,9 @@ set macro_halo 1.0
 set corridor_cells {^g_bus\\\[\d+\\\]\.u_bus/(corridor|ch|stat)_}
 set slot_density_limit 0.65
 
+# Units of the core slot, of whose cells at most 2% may stand outside it once placed
+set slot_units {u_fabric_port u_stripe_map u_write_engine u_read_track u_rebuild_seq u_reset_ctrl}
+
 # Pins
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M6}
