@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, by reading and arithmetic, against the requirements. Each
 finding below came with a failing case that was worked through the plan. The plan and the interface
 specification now carry every fix. The last column names the test or run that must show the case closed;
-where that test does not pass yet, the testbench's pending list or the sign-off pending list carries it.
+where that test does not pass yet, the sign-off's pending list carries it.
 
 First round
 -----------

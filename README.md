@@ -11,7 +11,7 @@ partition, `raim_channel`.
 **The design is not signed off.** Both levels are placed. The partition meets its clocks at placement. The
 top's logic is more than three times its planned size, misses the fabric clock by 803 ps at placement and
 overflows in global routing. Clock trees, routing, GDS and the sign-off runs of both levels are still to
-come. Every miss stands in `signoff/pending` and `tb/pending`.
+come. Every miss stands in `signoff/pending`.
 
 ## Targets
 
