@@ -21,7 +21,6 @@ package raim_pkg;
 
   // Credits
   localparam int REQ_CREDITS = 8;
-  localparam int LINE_CREDITS = 4;
   localparam int LANDING_SLOTS = 2;
 
   // Write gathering window, in ticks of 8 cycles

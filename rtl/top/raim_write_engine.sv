@@ -87,7 +87,6 @@ module raim_write_engine
 
   localparam logic [2:0] STATE_OPEN = 3'd0;
   localparam logic [2:0] STATE_PLAN = 3'd1;
-  localparam logic [2:0] STATE_ISSUE = 3'd2;
   localparam logic [2:0] STATE_READ = 3'd3;
   localparam logic [2:0] STATE_READY = 3'd4;
   localparam logic [2:0] STATE_FINAL = 3'd5;
@@ -1092,9 +1091,7 @@ module raim_write_engine
 
   // Solve settings from the lost roles of the entry
   logic [2:0] solve_first_role;
-  logic [2:0] solve_second_role;
   logic       solve_first_valid;
-  logic       solve_second_valid;
 
   always_comb begin
     logic [7:0] lost;
@@ -1123,33 +1120,22 @@ module raim_write_engine
     solve_beta = 8'd1;
     solve_use_first = 1'b0;
     solve_first_role = ROLE_Q;
-    solve_second_role = ROLE_P;
     solve_first_valid = 1'b0;
-    solve_second_valid = 1'b0;
     if (lost_count == 2'd1) begin
-      if (first_lost == ROLE_Q) begin
-        solve_first_valid = 1'b1;
-      end else begin
-        solve_second_role = first_lost;
-        solve_second_valid = 1'b1;
-      end
+      solve_first_valid = first_lost == ROLE_Q;
     end else if (first_lost == ROLE_P && second_lost == ROLE_Q) begin
       solve_first_valid = 1'b1;
-      solve_second_valid = 1'b1;
     end else if (first_lost == ROLE_P) begin
       // Data line and P: the line from Q, then P
       solve_beta = gf_inv_pow(second_lost - 3'd2);
       solve_use_first = 1'b1;
       solve_first_role = second_lost;
       solve_first_valid = 1'b1;
-      solve_second_valid = 1'b1;
     end else if (first_lost == ROLE_Q) begin
       // Data line and Q: the line from P, then Q
       solve_use_p = 1'b1;
       solve_exponent = second_lost - 3'd2;
-      solve_second_role = second_lost;
       solve_first_valid = 1'b1;
-      solve_second_valid = 1'b1;
     end else begin
       // Two data lines: the 2x2 solve
       solve_use_p = 1'b1;
@@ -1157,9 +1143,7 @@ module raim_write_engine
       solve_beta = gf_inv_pair(first_lost - 3'd2, second_lost - 3'd2);
       solve_use_first = 1'b1;
       solve_first_role = first_lost;
-      solve_second_role = second_lost;
       solve_first_valid = 1'b1;
-      solve_second_valid = 1'b1;
     end
     solve_target_first = solve_first_valid & (solve_first_role == final_target + 3'd2);
   end
@@ -1174,7 +1158,6 @@ module raim_write_engine
   logic [5:0]          hand_pending;
   logic [SLOTS-1:0]    hand_slots;
   logic [SLOTS-1:0]    hand_all_slots;
-  logic [CHANNELS-1:0] hand_channels;
   logic [1:0]          hand_step;
   logic                hand_start;
   logic                hand_readout_go;
