@@ -59,5 +59,3 @@ mapper's configuration registers:
 The floorplan check now also measures how much of the cell area of the slot's units (fabric port, stripe
 mapper, write engine, tracker, rebuild sequencer and reset controller) stands outside the core slot, and
 fails above 2%. The held run shows 0.5%. On the layout of ``place-top-1`` the same item fails at 26.8%.
-
-The layout picture in the documents is drawn from the held run.

@@ -41,3 +41,5 @@ then sets the slot's width at 256 um.
 The wider columns halve the overflow, to 39 in the middle column and 27 at the slot's west wall in the
 corridor, but cost 1.6 points of utilization, and the fabric clock's slack is no better. The columns stay at
 15 um, and the 239 tracks are left to detailed routing. Both runs pass every item of the floorplan check.
+
+The layout picture in the documents is drawn from the kept run with columns of 15 um.
