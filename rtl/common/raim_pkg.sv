@@ -16,7 +16,7 @@ package raim_pkg;
   // Stores
   localparam int ENTRIES = 64;
   localparam int SLOTS = 64;
-  localparam int TRACKS = 64;
+  localparam int TRACKS = 128;
   localparam int QUEUE_LINES = 128;
 
   // Credits

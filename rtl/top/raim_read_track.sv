@@ -39,11 +39,13 @@ module raim_read_track
   logic [TRACKS-1:0][STRIPE_BITS-1:0]   t_stripe;
   logic [TRACKS-1:0][2:0]               t_channel;
 
-  function automatic logic [5:0] encode64(input logic [63:0] onehot);
-    encode64 = '0;
-    for (int e = 0; e < 64; e++) begin
+  localparam int TRACK_BITS = $clog2(TRACKS);
+
+  function automatic logic [TRACK_BITS-1:0] encode(input logic [TRACKS-1:0] onehot);
+    encode = '0;
+    for (int e = 0; e < TRACKS; e++) begin
       if (onehot[e]) begin
-        encode64 = encode64 | 6'(e);
+        encode = encode | TRACK_BITS'(e);
       end
     end
   endfunction
@@ -58,20 +60,20 @@ module raim_read_track
     if (!rst_n) begin
       free_onehot <= '0;
     end else begin
-      free_onehot <= free_vector & ~(free_vector - 64'd1);
+      free_onehot <= free_vector & ~(free_vector - TRACKS'(1));
     end
   end
 
   assign track_ok = |(free_onehot & ~t_valid);
-  assign track_id = {4'd0, encode64(free_onehot)};
+  assign track_id = {(ID_BITS - TRACK_BITS)'(0), encode(free_onehot)};
 
   // Look up the tag of the selected line
-  assign sel_tag = t_tag[sel_id[5:0]];
+  assign sel_tag = t_tag[sel_id[TRACK_BITS-1:0]];
 
   // Oldest-first pick of an entry to send again
   logic [TRACKS-1:0] retry_vector;
   logic [TRACKS-1:0] retry_onehot;
-  logic [5:0]        retry_slot;
+  logic [TRACK_BITS-1:0] retry_slot;
 
   assign retry_vector = t_valid & t_retry;
 
@@ -79,7 +81,7 @@ module raim_read_track
     if (!rst_n) begin
       retry_onehot <= '0;
     end else begin
-      retry_onehot <= retry_vector & ~(retry_vector - 64'd1);
+      retry_onehot <= retry_vector & ~(retry_vector - TRACKS'(1));
     end
   end
 
@@ -115,10 +117,10 @@ module raim_read_track
 
   always_ff @(posedge clk) begin
     if (retry_load) begin
-      retry_slot <= encode64(retry_onehot);
-      retry_tag <= t_tag[encode64(retry_onehot)];
-      retry_stripe <= t_stripe[encode64(retry_onehot)];
-      retry_channel <= t_channel[encode64(retry_onehot)];
+      retry_slot <= encode(retry_onehot);
+      retry_tag <= t_tag[encode(retry_onehot)];
+      retry_stripe <= t_stripe[encode(retry_onehot)];
+      retry_channel <= t_channel[encode(retry_onehot)];
     end
     if (retry_address_ready) begin
       retry_addr <= ({11'd0, retry_stripe} << 2) + ({11'd0, retry_stripe} << 1)
@@ -133,18 +135,18 @@ module raim_read_track
       t_retry <= '0;
     end else begin
       for (int t = 0; t < TRACKS; t++) begin
-        if (sel_answer && sel_id[5:0] == 6'(t)) begin
+        if (sel_answer && sel_id[TRACK_BITS-1:0] == TRACK_BITS'(t)) begin
           t_valid[t] <= 1'b0;
         end
         for (int c = 0; c < CHANNELS; c++) begin
-          if (bad_valid[c] && bad_id[c][5:0] == 6'(t)) begin
+          if (bad_valid[c] && bad_id[c][TRACK_BITS-1:0] == TRACK_BITS'(t)) begin
             t_retry[t] <= 1'b1;
           end
           if (channel_reset_event[c] && t_valid[t] && t_channel[t] == 3'(c)) begin
             t_retry[t] <= 1'b1;
           end
         end
-        if (retry_take && retry_slot == 6'(t)) begin
+        if (retry_take && retry_slot == TRACK_BITS'(t)) begin
           t_valid[t] <= 1'b0;
           t_retry[t] <= 1'b0;
         end
