@@ -97,6 +97,9 @@ These runs were made on the placed netlists and RTL of 25 December 2026.
    * - ``make -o build/raim_channel/7_place.odb -o build/raim_top/7_place.odb scan-shift-raim_top``
      - 0 to 3: 8,029, 4 to 35: the partitions' chains in order
      - all 36 fail. Chains 0 to 3 and the partitions' chains 2 and 3 give 256 unknown bits
+   * - the same with ``SCAN_SHIFT_OPTIONS=--hold-clears``
+     - as above
+     - all 36 pass, after 45 minutes
    * - the partition's netlist with the ``SI`` pin of stage 1,000 of chain 2 cut
      - chain 2 cannot be traced
      - fails before the simulation: "the link after ... reaches no scan element"
@@ -110,8 +113,11 @@ These runs were made on the placed netlists and RTL of 25 December 2026.
 Every chain fails on the netlists as they are, because no level bypasses its reset synchronizers in test mode.
 The synchronizers (``u_fab_reset_sync`` and ``u_channel_reset_sync`` in the partition, and at the top
 ``u_reset_ctrl/u_sync_port`` and the register behind ``rst_internal_n``) are stages of the chains, so the shifted data reaches their outputs, which clear and preset the flops
-of their domains while they shift. With every clear held inactive the partition's four chains deliver their
-patterns exactly, which shows that their stitching is sound.
+of their domains while they shift. With every clear held inactive all 36 chains of the top, and the partition's
+four alone, deliver their patterns exactly, so their stitching, order and polarity are sound.
+
+A run of the partition takes about a minute and a half, and the top's about the same while most flops are held
+unknown. With every clear held inactive the top's flops all toggle, and its run took 45 minutes on one thread.
 
 .. list-table:: Reset check
    :header-rows: 1
