@@ -79,7 +79,9 @@ RTL, give the file list on the command line, for example
 Results
 -------
 
-These runs were made on the placed netlists and RTL of 25 December 2026.
+These runs were made on the placed netlists and RTL of 25 December 2026. The partition's rows come from its
+placement of 06:27 UTC, except the failing inputs, which were copies of its placement of 05:56. The top's rows
+come from its placement of 05:23.
 
 .. list-table:: Scan shift
    :header-rows: 1
@@ -89,8 +91,8 @@ These runs were made on the placed netlists and RTL of 25 December 2026.
      - Result
    * - ``make -o build/raim_channel/7_place.odb scan-shift-raim_channel``
      - 0 and 1: 3,684, 2 and 3: 2,713
-     - all 4 fail. Chains 0 and 1 give 241 and 246 unknown bits of 256, chains 2 and 3 give 112 and 138
-       wrong bits
+     - chains 0, 1 and 3 fail with 129, 122 and 118 wrong bits of 256. Chain 2 passes, since in this
+       placement it holds no flop with a clear or preset. The placement before it failed all four chains
    * - the same with ``SCAN_SHIFT_OPTIONS=--hold-clears``
      - as above
      - all 4 pass
@@ -117,7 +119,7 @@ of their domains while they shift. With every clear held inactive all 36 chains 
 four alone, deliver their patterns exactly, so their stitching, order and polarity are sound.
 
 A run of the partition takes about a minute and a half, and the top's about the same while most flops are held
-unknown. With every clear held inactive the top's flops all toggle, and its run took 45 minutes on one thread.
+unknown. With every clear held inactive the top's flops all toggle, and its run took 45 minutes.
 
 .. list-table:: Reset check
    :header-rows: 1
