@@ -81,7 +81,7 @@ Results
 
 These runs were made on the placed netlists and RTL of 25 December 2026. The partition's rows come from its
 placement of 06:27 UTC, except the failing inputs, which were copies of its placement of 05:56. The top's rows
-come from its placement of 05:23.
+come from its placement of 05:23 with the partition placed at 05:56.
 
 .. list-table:: Scan shift
    :header-rows: 1
