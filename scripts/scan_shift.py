@@ -629,7 +629,10 @@ def main():
     note(f"simulating: {' '.join(command)}")
     log_path = work / "simulation.log"
     with open(log_path, "w") as log:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            fail(f"the simulator did not start: {error}")
         for line in process.stdout:
             sys.stdout.write(line)
             log.write(line)
@@ -641,7 +644,10 @@ def main():
     failed = set(int(chain) for chain in re.findall(r"scan shift: chain (\d+) length \d+ inverted \d FAIL", log_text))
     if status != 0 or failed or passed != set(traced):
         fail(f"simulation exit {status}, {len(passed)} of {len(traced)} chains passed, {len(failed)} failed")
-    note(f"PASS: {len(passed)} chains of {netlist.module} shift their pattern")
+    if arguments.hold_clears:
+        note(f"diagnosis only: {len(passed)} chains of {netlist.module} shift their pattern with every clear held")
+    else:
+        note(f"PASS: {len(passed)} chains of {netlist.module} shift their pattern")
 
 
 if __name__ == "__main__":
