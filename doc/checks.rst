@@ -31,8 +31,8 @@ channel clock muxes to settle on ``clk_scan``. It then drives a different random
 100 MHz for as many cycles as the longest chain has stages, plus 256. A chain passes when the 256 bits at its
 output, taken exactly its length later, equal its input with the traced polarity, with no bit unknown. A
 failing chain is reported with its wrong and unknown bits and with the delay, if any, at which its pattern does
-appear. The script exits with 1 on any failing chain, on a missing or unreadable file, and on a chain that
-cannot be traced.
+appear. The script exits with 1 on any failing chain, on a missing or unreadable file, on a chain that
+cannot be traced, and when the simulator does not start, exits with an error or reports fewer chains.
 
 In test mode the partition's ``clk_fab`` pin comes from the top's clock test mux, which gives it ``clk_scan``,
 so the partition's testbench drives ``clk_fab`` and ``clk_scan`` with the same scan clock and holds the memory
@@ -42,7 +42,7 @@ at 0. The SRAMs run on the model ``tb/models/fakeram7_64x256.sv``.
 The option ``--hold-clears`` (``make scan-shift-LEVEL SCAN_SHIFT_OPTIONS=--hold-clears``) is a diagnosis and
 not a pass. It holds every flop's clear and preset inactive after the
 resets are released, as a reset bypass in test mode would, so that you can tell a broken chain from a chain that
-is only disturbed by the internal resets.
+is only disturbed by the internal resets. Its last line then reads "diagnosis only".
 
 Reset check
 -----------
