@@ -52,8 +52,8 @@ cell models (the wrappers name the clock gate and mux cells) in four states, fro
 testbench ``scripts/xcheck.sv``. Every clock runs at its period. Every input is idle: no request, ``fab_rsp_ready``
 at 1, no read data, ``dfi_init_complete`` at 1, ``test_mode`` and ``scan_en`` at 0. All resets are asserted
 together from time 0 for the longest of the specification's minimum lengths (see the Interface page, section
-Resets), and are then released together. That page gives the fabric reset as 2,400 ``clk_fab`` cycles and as
-2.7 us, which differ (2,400 cycles last 2.13 us), so the testbench holds the resets for 2.7 us.
+Resets), and are then released together. The testbench holds them for 2.7 us, longer than the 2,400
+``clk_fab`` cycles (2.13 us) of the fabric reset.
 
 From the release on, for 5 us, the testbench samples the control outputs in the middle of every cycle of
 ``clk_fab``, ``clk_mem_a`` and ``clk_mem_b`` and at every change of a top output. It fails when any bit of one is X

@@ -44,7 +44,7 @@ Resets
      - Minimum low time
    * - ``rst_fab_n``
      - fabric domain of the top and of every partition
-     - 2,400 ``clk_fab`` cycles (2.7 us)
+     - 2,400 ``clk_fab`` cycles (2.13 us)
    * - ``rst_ch_n[c]``
      - memory side of partition ``c``
      - 128 ``clk_mem_b`` cycles (213 ns)
