@@ -1,4 +1,4 @@
-# Back end of the channel partition: clock tree, routing, fill, GDS and the final views
+# Channel partition back end
 
 BACKEND_LEVEL := raim_channel
 BACKEND_DIR := $(BUILD)/$(BACKEND_LEVEL)
@@ -10,7 +10,7 @@ BACKEND_STAGES := 8_cts 9_groute 10_droute 11_finish
 BACKEND_COMMON := $(FLOW_COMMON) flow/$(BACKEND_LEVEL)/settings.tcl flow/$(BACKEND_LEVEL)/backend.tcl \
   flow/$(BACKEND_LEVEL)/corners.tcl flow/$(BACKEND_LEVEL)/report.tcl flow/constraints.tcl $(BACKEND_SDC) \
   $(SDC_SOURCES_$(BACKEND_LEVEL))
-BACKEND_SCRIPT_8_cts := flow/cts.tcl
+BACKEND_SCRIPT_8_cts := flow/cts.tcl flow/$(BACKEND_LEVEL)/scan_reorder.tcl
 BACKEND_SCRIPT_9_groute := flow/groute.tcl
 BACKEND_SCRIPT_10_droute := flow/droute.tcl
 BACKEND_SCRIPT_11_finish := flow/finish.tcl
@@ -27,7 +27,7 @@ $(BACKEND_DIR)/$(1).sig: $(BACKEND_DIR)/$(backend_previous_$(1)) FORCE
 $(BACKEND_DIR)/$(1).odb $(addprefix $(BACKEND_DIR)/,$(backend_outputs_$(1))) &: $(BACKEND_DIR)/$(1).sig
 	@echo "$(1) of $(BACKEND_LEVEL)"
 	start=$$$$(date +%s); LEVEL=$(BACKEND_LEVEL) BUILD_DIR=$(BACKEND_DIR) THREADS=$(BACKEND_THREADS) SDC="$(BACKEND_SDC)" \
-	  $$(call layout,$(BACKEND_SCRIPT_$(1))) 2>&1 | tee $(BACKEND_DIR)/$(1).log && \
+	  $$(call layout,$(firstword $(BACKEND_SCRIPT_$(1)))) 2>&1 | tee $(BACKEND_DIR)/$(1).log && \
 	  echo "$(1) of $(BACKEND_LEVEL): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/$(1).log
 endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(stage))))
