@@ -142,6 +142,7 @@ module raim_write_engine
   logic [ENTRIES-1:0]                    e_init_q;
   logic [ENTRIES-1:0]                    e_restart;
   logic [ENTRIES-1:0]                    e_issued;
+  logic [ENTRIES-1:0]                    plan_hold;
   logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
   logic [ENTRIES-1:0][2:0]               e_rotation;
   logic [ENTRIES-1:0][TAG_BITS-1:0]      e_tag;
@@ -311,10 +312,18 @@ module raim_write_engine
   logic                d2_line_pending;
   logic                d2_joinable;
 
+  // A write entry owns its stripe; a rebuild entry owns it alone or beside a write that waits for it
+  logic [ENTRIES-1:0]  d2_owner_write;
+  logic [ENTRIES-1:0]  d2_owner_rebuild;
+  logic                d2_owner_held;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      d2_owner[e] = d2_match[e] & e_valid[e] & (e_kind[e] != KIND_READ);
+      d2_owner_write[e] = d2_match[e] & e_valid[e] & (e_kind[e] == KIND_WRITE);
+      d2_owner_rebuild[e] = d2_match[e] & e_valid[e] & (e_kind[e] == KIND_REBUILD);
     end
+    d2_owner = (d2_owner_write != '0) ? d2_owner_write : d2_owner_rebuild;
+    d2_owner_held = |(d2_owner_write & plan_hold);
     d2_owner_kind = '0;
     d2_owner_state = '0;
     d2_owner_pending = '0;
@@ -390,7 +399,7 @@ module raim_write_engine
         if (!d2_in_range) begin
           d2_done = 1'b1;
           d2_rebuild_done = 1'b1;
-        end else if (!d2_has_owner && entry_free_found) begin
+        end else if (d2_owner_rebuild == '0 && (d2_owner_write == '0 || d2_owner_held) && entry_free_found) begin
           d2_done = 1'b1;
           d2_new_owner = 1'b1;
         end
@@ -523,7 +532,6 @@ module raim_write_engine
   // Planner: one entry at a time picks its reads and issues them
   //--------------------------------------------------------------------------
   logic [ENTRIES-1:0] plan_ready;
-  logic [ENTRIES-1:0] plan_hold;
   logic [ENTRIES-1:0] plan_pick;
   logic               planner_busy;
   logic [1:0]         planner_step;
@@ -550,13 +558,20 @@ module raim_write_engine
     end
   end
 
+  // Pick in turn after the entry planned last, so that entries that keep waiting do not starve the rest
+  logic [ENTRIES-1:0] plan_after;
+  logic [ENTRIES-1:0] plan_next;
+
+  assign plan_after = plan_ready & ~((64'd2 << planner_entry) - 64'd1);
+  assign plan_next = (plan_after != '0) ? lowest64(plan_after) : lowest64(plan_ready);
+
   // Skip an entry that cannot be planned yet, and retry it at the next tick
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_hold <= '0;
       plan_pick <= '0;
     end else begin
-      plan_pick <= lowest64(plan_ready & ~plan_pick);
+      plan_pick <= plan_next;
       if (tick) begin
         plan_hold <= '0;
       end else if (planner_done && planner_wait) begin
