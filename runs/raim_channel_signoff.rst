@@ -106,9 +106,9 @@ between registers that a path joins is 26.2 ps.
 
 Without the derates the channel clock's spread at SS is about 78 ps. The falling edge reaches the memory side
 about 20 ps after the rising one at SS, against the 15 ps that the plan budgets for duty-cycle distortion.
-Nearly all of it comes before the tree, in the mux's clock gate and its OR cell (rising 80 to 101 ps and
-falling 102 to 125 ps at the mux output), and the inverter pairs of the tree add less than 4 ps. The flow's
-timer reports the 600 ps pulse width missed by up to 57 ps on memory-side clock pins, because it gives little
+Nearly all of it comes before the tree, in the mux's clock gate and its OR cell (rising 80 to 101 ps and falling
+102 to 125 ps at the mux output), and the inverter pairs of the tree change it by 5 ps at most. The flow's timer
+reports the 600 ps pulse width missed by up to 57 ps on memory-side clock pins, because it gives little
 common-path credit between the two edges, while sign-off's pulse-width check passes.
 
 Decisions
@@ -117,8 +117,9 @@ Decisions
 Pins beside the supply straps
   The first detailed route left 593 violations, all at the top and bottom edges. The pins had been placed
   before the grid on every M5 track, so some lay under or beside the M5 straps that run to those edges. With
-  a free track between pins, 328 were left (shorts and spacing to the straps). Keeping each pin 144 nm from
-  a strap's centre, which is the 72 nm that M5 keeps from a wide wire plus half a pin, left none.
+  a free track between pins, 328 were left (shorts and spacing to the straps), and with pins kept 108 nm from
+  each strap's centre, 38. Keeping them 144 nm away, which is the 72 nm that M5 keeps from a wide wire plus
+  half a strap and half a pin, left none.
 
 Scan order by clock leaf
   The chains were stitched by location before the tree, so neighbours on a chain sat behind different FIFO
