@@ -337,7 +337,7 @@ module raim_write_engine
   assign d2_owner_index = encode64(d2_owner);
   assign d2_has_owner = |d2_owner;
   assign d2_joinable = d2_owner_kind == KIND_WRITE && d2_owner_state <= STATE_READ;
-  assign d2_unavailable_now = d2_unavailable | erased_mask | changing_mask | in_reset_mask;
+  assign d2_unavailable_now = d2_unavailable | erased_mask | changing_mask | in_reset_mask | channel_reset_event;
   assign d2_lost_count = count_bits(d2_unavailable_now);
   assign d2_degraded = d2_retry | d2_unavailable_now[d2_channel];
   assign d2_line_pending = d2_has_owner & (d2_owner_kind == KIND_WRITE) & d2_owner_pending[d2_index];
@@ -674,17 +674,23 @@ module raim_write_engine
       planner_fail <= fail;
       planner_wait <= wait_now;
     end else if (planner_busy && planner_step == 2'd2) begin
-      planner_read_ch <= planner_read_ch & ~planner_issue_now;
+      planner_read_ch <= planner_read_ch & ~planner_issue_now & ~lost_now;
     end
   end
 
   // Issue reads as credits allow; a degraded read sends all of them in one cycle
   logic [CHANNELS-1:0] issue_ok;
+  logic [CHANNELS-1:0] lost_now;
+  logic                planner_lost_late;
   logic                planner_atomic;
   logic                planner_issuing;
 
   assign planner_atomic = planner_kind == KIND_READ;
-  assign issue_ok = read_credit_ok & ~port_busy & ~({CHANNELS{d2_issue_read}} & (CHANNELS'(1) << d2_channel));
+  assign issue_ok = read_credit_ok & ~port_busy & ~({CHANNELS{d2_issue_read}} & (CHANNELS'(1) << d2_channel)) & ~lost_now;
+
+  // Drop the reads of a channel lost since the plan, and plan the entry again once the others are back
+  assign lost_now = erased_mask | in_reset_mask | channel_reset_event;
+  assign planner_lost_late = planner_issuing & ((planner_read_ch & lost_now) != '0);
   assign planner_issuing = planner_busy & (planner_step == 2'd2) & ~planner_fail & ~planner_wait & ~quiesce;
   assign read_entry_waiting = planner_issuing & planner_atomic;
 
@@ -1785,6 +1791,9 @@ module raim_write_engine
       end
       if (planner_busy && planner_step == 2'd2 && planner_entry == 6'(e)) begin
         e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
+        if (planner_lost_late) begin
+          e_restart[e] <= 1'b1;
+        end
         if (planner_issue_now != '0) begin
           e_outstanding[e] <= e_outstanding[e] | planner_issue_now;
           e_issued[e] <= planner_atomic;
