@@ -1277,6 +1277,7 @@ module raim_write_engine
   logic                hand_data_q;
   logic                hand_data_hi;
   logic [2:0]          hand_data_channel_q;
+  logic [2:0]          hand_data_channel_hi;
   logic                hand_parity_lo;
   logic                hand_parity_hi;
   logic                hand_reserved;
@@ -1369,6 +1370,7 @@ module raim_write_engine
     if (hand_data_go) begin
       hand_data_channel_q <= hand_data_channel;
     end
+    hand_data_channel_hi <= hand_data_channel_q;
   end
 
   // Data lines go out beside the readout, one every two cycles, clear of the parity halves on the buses
@@ -1377,7 +1379,7 @@ module raim_write_engine
   assign hand_data_channel = hand_rotation + 3'd2 + slot_index[hand_data_slot];
   assign hand_data_go = hand_active & (hand_step != 2'd0) & (hand_reserved | hand_op_request) & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
-                      & (hand_slots != '0) & ~hand_data_q & ~hand_data_hi
+                      & (hand_slots != '0) & ~(hand_data_q & (hand_data_channel[0] == hand_data_channel_q[0]))
                       & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit;
 
   assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
@@ -1509,12 +1511,19 @@ module raim_write_engine
     end
 
     // Data line halves from the buffer
-    if (hand_data_q || hand_data_hi) begin
+    // A line's low half and the previous line's high half share a cycle on the two buses
+    if (hand_data_q) begin
       if (hand_targets[hand_data_channel_q]) begin
         wr_next[hand_data_channel_q] = 1'b1;
-        hand_req_now[hand_data_channel_q] = hand_data_q;
+        hand_req_now[hand_data_channel_q] = 1'b1;
       end
-      bus_next[hand_data_channel_q[0]] = hand_data_q ? wbuf_lo_rdata : wbuf_hi_rdata;
+      bus_next[hand_data_channel_q[0]] = wbuf_lo_rdata;
+    end
+    if (hand_data_hi) begin
+      if (hand_targets[hand_data_channel_hi]) begin
+        wr_next[hand_data_channel_hi] = 1'b1;
+      end
+      bus_next[hand_data_channel_hi[0]] = wbuf_hi_rdata;
     end
   end
 
