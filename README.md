@@ -8,32 +8,33 @@ partition, `raim_channel`.
 
 ![Placed top level: the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre](doc/images/raim_top_placed.png)
 
-**The design is not signed off.** Both levels are placed. The partition meets its clocks at placement. The
-top's logic is more than three times its planned size, misses the fabric clock by 803 ps at placement and
-overflows in global routing. Clock trees, routing, GDS and the sign-off runs of both levels are still to
-come. Every miss stands in `signoff/pending`.
+**The design is not signed off.** The channel partition is routed and passes every layout, timing,
+DRC, LVS, equivalence and crossing check of the sign-off command in all three modes, but its bench-based
+checks fail with the top's testbench. The top is placed. Its logic is about four times its planned size, it
+misses the fabric clock by 499 ps at placement, and six of the eleven testbench runs pass. The top's clock
+tree, routing, GDS and sign-off are still to come. Every miss stands in `signoff/pending`.
 
 ## Targets
 
-Measured figures name the run that made them (see `runs/runs.rst`). Figures before the clock tree use ideal
-clocks and placement parasitics.
+Measured figures name the run that made them (see `runs/runs.rst`). Figures at placement use ideal clocks
+and placement parasitics. The partition's routed figures are the sign-off command's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 1.125 GHz (888.9 ps) | partition `clk_fab` WNS +182.8 ps; top `clk_fab` WNS -803.5 ps | `place-channel-1`, `place-top-1` |
-| DDR5-6400 channel clock | 1250 ps | partition WNS +264.2 ps; top WNS -124.7 ps | `place-channel-1`, `place-top-1` |
-| DDR5-4800 channel clock | 1666.7 ps | partition WNS +634.7 ps | `place-channel-1` |
-| Setup and hold at SS with OCV in every mode, hold at FF | all met | not measured: no clock tree yet | |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,719 a partition, 95,168 top, about 317,000 in all | `place-channel-1`, `place-top-1` |
-| Top logic ceiling | 48,000 logic cells at synthesis | 95,168 | `place-top-1` |
-| Utilization at start of placement | 52% | 52.0% partition, 46.8% top | `place-channel-1`, `place-top-1` |
-| Global-route overflow | none | 0 partition, 14,261 top | `place-channel-1`, `place-top-1` |
-| SLVT share | at most 32% | 5.9% partition, 5.4% top | `place-channel-1`, `place-top-1` |
-| Healthy reads | one line a fabric cycle | not measured yet | |
-| Writes | one line in four cycles with 32 lanes | not measured yet | |
-| `clk_fab` skew and insertion | 100 ps, 595 ps | not measured: no clock tree yet | |
-| `clk_ch` skew and insertion | 80 ps, 700 ps | not measured: no clock tree yet | |
-| Static IR drop | 3% per rail | not measured | |
+| Setup at SS with OCV, every mode | met | partition +97.4 ps routed; top `clk_fab` -498.7 ps and `clk_mem_a` -157.6 ps at placement | `route-channel-1`, `place-top-6` |
+| Hold at SS and FF, every mode | met | partition +19.0 ps at SS and +6.7 ps at FF routed; top not built | `route-channel-1` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,710 a partition and 101,489 top after synthesis, about 323,000 in all | `place-channel-2`, `place-top-6` |
+| Top logic ceiling | 48,000 logic cells at synthesis | 101,489 | `place-top-6` |
+| Utilization at start of placement | 52% | 52.0% partition, 47.5% top | `place-channel-2`, `place-top-6` |
+| Global-route overflow | none | 0 partition, 229 top | `place-channel-2`, `place-top-6` |
+| Router and DRC violations | none beyond a stock block's | 0 and 0 partition | `route-channel-1` |
+| SLVT share | at most 32% | 0.3% partition routed, 7.3% top after synthesis | `route-channel-1`, `place-top-6` |
+| Healthy reads | one line a fabric cycle | 1.005 cycles a line | `bench-1` |
+| Writes | one line in four cycles with 32 lanes | 13.6 cycles a line random, 3.64 sequential | `bench-1` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | partition alone 190 to 277 ps; top not built | `route-channel-1` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | 259 to 386 ps from the ports; skew 26.2 ps by sign-off | `route-channel-1` |
+| Duty-cycle distortion | 15 ps at SS | about 20 ps | `route-channel-1` |
+| Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
 | Grade-switch netlist simulation | no pulse under 600 ps, no lost line | not written yet | |
 
 ## Running
@@ -52,7 +53,9 @@ scan check. Other targets:
 | `make early` | the sign-off command's early checks of constraints and taps |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make images` | the layout pictures in `doc/images` |
-| `make signoff` | every level to GDS and the full sign-off (its back-end stages are not complete yet) |
+| `make backend-raim_channel` | the partition's clock tree, routing, fill and GDS |
+| `make scan-shift-raim_channel`, `make scan-shift-raim_top`, `make xcheck` | the scan shift simulation and the four-state reset check |
+| `make signoff` | every level to GDS and the full sign-off (the top's back-end stages are not written yet) |
 
 You need the installed ASAP7 flow platform (`FLOW_HOME`, by default `/opt/orfs/flow`), the machine's
 sign-off command `signoff`, Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
@@ -69,6 +72,7 @@ sign-off command `signoff`, Verilator, OpenROAD, KLayout, Python 3 and, for `mak
 | `doc/design_review.rst` | the review findings and their fixes |
 | `doc/constraints.rst` | the timing constraints and the derivation of each budget |
 | `doc/protocol_models.rst`, `doc/model.rst` | the Murphi models and the reference model |
+| `doc/checks.rst` | the project's own scan shift and reset checks |
 | `rtl/` | the RTL: `top/`, `channel/`, and `common/` for the package and the wrappers |
 | `tb/` | the self-checking top-level testbench and its DDR5 subchannel model |
 | `model/` | the reference model and the Murphi models |
