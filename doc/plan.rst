@@ -276,7 +276,12 @@ edge. Utilization is 52% at the start of placement at both levels.
      - repeaters and the clock buffers of the top's trunks
 
 The channel buses bind the outline. All 4 x 570 wires of one side cross the core slot's edge, and the corridor
-grows only as far as the global route's overflow requires. Each partition routes on M1 to M5 with its supply
+grows only as far as the global route's overflow requires. Trials at 12.2, 17.6, 22.7 and 25.4 um left
+45,420, 3,427, 98 and 64 of overflow, so the corridor is 22.7 um. The slot's own logic is held to the slot
+during global placement, because the placer otherwise spread about a third of it into the corridor, where
+it took the tracks of the buses. The slot is as wide as the SRAM block or as its logic at 65% density needs,
+whichever is wider, so the top's utilization at the start of placement comes out below 52% (47.5% in the
+last placement). Each partition routes on M1 to M5 with its supply
 pins on M5. The top routes signals up to M7, crosses the partitions on M6 and M7 only, and carries its power
 grid on M8 and M9.
 
