@@ -126,10 +126,10 @@ unknown. With every clear held inactive the top's flops all toggle, and its run 
 
    * - Command
      - Result
-   * - ``make xcheck``
+   * - ``make xcheck`` before the fix below
      - fails. ``fab_rsp_tag`` and ``fab_rsp_status`` are unknown in all 12,638 samples, because their registers in
-       ``raim_fabric_port`` have no reset and load only with a response. Every other signal is 0 or 1
-   * - the same with a copy of ``raim_fabric_port.sv`` under ``build/`` that resets those two registers
+       ``raim_fabric_port`` had no reset and loaded only with a response. Every other signal is 0 or 1
+   * - ``make xcheck`` after those two registers gained a reset in the RTL
      - passes, 12,638 samples
    * - as above, with a copy of ``raim_dfi.sv`` whose read-enable history has lost its reset
      - fails. ``dfi_rddata_en`` of every partition, and so of the top, is unknown in 36 samples after the release

@@ -358,13 +358,23 @@ module raim_fabric_port
     .clk_gated   (clk_output)
   );
 
-  always_ff @(posedge clk_output) begin
-    if (load_from_queue) begin
+  // Reset the tag and status, so that no control output is unknown before the first response
+  always_ff @(posedge clk_output or negedge rst_port_n) begin
+    if (!rst_port_n) begin
+      fab_rsp_tag <= '0;
+      fab_rsp_status <= 2'd0;
+    end else if (load_from_queue) begin
       {fab_rsp_tag, fab_rsp_status} <= queue_meta[read_slot];
-      fab_rsp_data <= bank_rdata[read_bank];
     end else begin
       fab_rsp_tag <= rsp_tag;
       fab_rsp_status <= sel_status;
+    end
+  end
+
+  always_ff @(posedge clk_output) begin
+    if (load_from_queue) begin
+      fab_rsp_data <= bank_rdata[read_bank];
+    end else begin
       fab_rsp_data <= sel_data;
     end
   end
