@@ -100,6 +100,24 @@ record of their own in this folder.
      - 0 router, 0 beyond stock DRC markers
      - 36,586
      - 7,182 cells, utilization 57.5%
+   * - ``scan-shift-1``
+     - both levels
+     - scan shift simulation of the placed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition chains 0, 1 and 3 and all 36 top chains fail; all pass with the clears held
+   * - ``xcheck-1``
+     - top RTL
+     - four-state reset check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes, 12,638 samples
    * - ``bench-1``
      - top RTL
      - testbench, RTL of f2fc370
@@ -120,4 +138,5 @@ its sign-off, each under that title. ``place-top-2`` to ``place-top-5`` are the 
 records. ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator,
 with ``+period_ns=0.8889``. It passes writes, degraded, fold, reset_fabric, reset_all and config, and prints
 ``read_cycles_per_line`` 1.005, ``write_cycles_per_line`` 13.626, ``sequential_write_cycles_per_line``
-3.642 and ``gf_lanes`` 32.
+3.642 and ``gf_lanes`` 32. ``scan-shift-1`` and ``xcheck-1`` are described with their commands in the
+project's checks page, ``xcheck-1`` after the response tag and status gained their reset.

@@ -36,6 +36,8 @@ and placement parasitics. The partition's routed figures are the sign-off comman
 | Duty-cycle distortion | 15 ps at SS | about 20 ps | `route-channel-1` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
 | Grade-switch netlist simulation | no pulse under 600 ps, no lost line | not written yet | |
+| Scan shift through every chain | every chain delivers its pattern | fails at both levels: the reset synchronizers are chain stages with no test-mode bypass | `scan-shift-1` |
+| No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-1` |
 
 ## Running
 
