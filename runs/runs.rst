@@ -135,7 +135,7 @@ The records in this folder are First synthesis of the top, First placement of bo
 the placed partition, Protocol models, the five top placement records (the core slot's logic, the corridor
 height, the channel-bus stage, the held slot on the newer RTL and the SRAM column) and Routed partition and
 its sign-off, each under that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement
-records. ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator,
+records. ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, and again after the response registers gained their reset, with the same results, in Verilator,
 with ``+period_ns=0.8889``. It passes writes, degraded, fold, reset_fabric, reset_all and config, and prints
 ``read_cycles_per_line`` 1.005, ``write_cycles_per_line`` 13.626, ``sequential_write_cycles_per_line``
 3.642 and ``gf_lanes`` 32. ``scan-shift-1`` and ``xcheck-1`` are described with their commands in the
