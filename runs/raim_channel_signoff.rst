@@ -193,6 +193,11 @@ missing row of ``runs/signoff.csv``.
    * - wire length, vias
      - 321,004 um, 398,949
 
+A second whole run with ``--record`` on the same layout, with later top RTL in the bench, wrote the
+partition's row of ``runs/signoff.csv`` and ended ``SIGNOFF FAIL raim_channel (not signed off): 20 passed;
+failed: bench, gatesim; open: coverage, mutants, power, ir``. Every layout, timing and deck check passed
+again with the same figures.
+
 The gate simulations fail on the synthesized and the routed netlist exactly as the bench fails on the RTL,
 so the layout adds no failure of its own. Each of these misses now stands in ``signoff/pending``. The
 degraded run passed in this run, so its bench row there no longer matches a failure.
