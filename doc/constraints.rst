@@ -26,7 +26,7 @@ libraries.
      - ``raim_channel.common.sdc``
 
 The files name ports and the pins of kit cells only, never the pins of a module, because sign-off reads the
-layout flat. They source the sign-off helper for port budgets, so a synthesis or layout session must be allowed
+layout flat. They source the sign-off command's SDC procedures for port budgets, so a synthesis or layout session must be allowed
 to read its folder.
 
 Clocks
@@ -140,7 +140,7 @@ Port budgets
 ------------
 
 A port's delay counts from the mean clock arrival at the registers behind it, not from the clock port. The SDC
-takes the reference from the sign-off helper (``at_mean_arrival``), which names the register nearest the mean
+takes the reference from the sign-off command's SDC procedure (``at_mean_arrival``), which names the register nearest the mean
 once the tree is built and the bare clock before. The minimum delays are 0, so that each level holds its own side
 of the boundary for hold, and the top's timing with the partition's view covers the boundary whole.
 
