@@ -56,7 +56,7 @@ BLOCK_VIEWS_raim_top := $(BUILD)/raim_channel/raim_channel.lef $(BUILD)/raim_cha
 sign = mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: FORCE all ci bench early model signoff images views $(foreach level,$(LEVELS),synth-$(level) place-$(level) eqcheck-$(level) early-$(level) check-floorplan-$(level))
+.PHONY: FORCE all ci bench early model signoff images views $(foreach level,$(LEVELS),synth-$(level) place-$(level) equiv-$(level) early-$(level) check-floorplan-$(level))
 FORCE:
 
 all: place-raim_channel
@@ -89,7 +89,7 @@ define level_rules
 place-$(1): $(BUILD)/$(1)/7_place.odb
 	@cat $(BUILD)/$(1)/place.rpt
 	@if [ -s $(BUILD)/$(1)/place_faults.rpt ]; then sed 's/^/fault: /' $(BUILD)/$(1)/place_faults.rpt; exit 1; fi
-eqcheck-$(1): $(BUILD)/$(1)/eqcheck/pass
+equiv-$(1): $(BUILD)/$(1)/equiv/pass
 early-$(1):
 	signoff run signoff/$(1).toml --early $$(EARLY_$(1))
 check-floorplan-$(1): $(BUILD)/$(1)/7_place.odb
@@ -113,8 +113,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
 views: $(BUILD)/raim_channel/raim_channel.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/raim_channel/raim_channel_$(view_role_$(corner)).lib)
 
 # Equivalence of the placed netlist with the RTL
-$(BUILD)/%/eqcheck/pass: $(BUILD)/%/7_place.odb
-	$(call equivalence,$*,$(BUILD)/$*/eqcheck,$(BUILD)/$*/placed.v,$(FILES_$*)) 2>&1 | tee $(BUILD)/$*/eqcheck.log
+$(BUILD)/%/equiv/pass: $(BUILD)/%/7_place.odb
+	$(call equivalence,$*,$(BUILD)/$*/equiv,$(BUILD)/$*/placed.v,$(FILES_$*)) 2>&1 | tee $(BUILD)/$*/equiv.log
 
 # Sign-off: lock, design and bench; the early checks of constraints and taps
 bench:
@@ -134,7 +134,7 @@ doc/images/%_placed.png: $(BUILD)/%/7_place.odb flow/image.py
 	BUILD_DIR=$(BUILD)/$* BLOCKS="$(BLOCKS_$*)" IMAGE=$@ IMAGE_WIDTH=$(if $(filter raim_top,$*),1800,600) klayout -zz -r flow/image.py
 
 # Continuous integration: run every part, two side by side, and fail if any part fails
-CI_PARTS := bench place-raim_channel eqcheck-raim_channel early check-floorplan-raim_channel
+CI_PARTS := bench place-raim_channel equiv-raim_channel early check-floorplan-raim_channel
 ci:
 	$(MAKE) -k -j2 $(CI_PARTS)
 

@@ -12,4 +12,4 @@ registers unset at the start.
 The proof was split into two steps. The first proves the synthesized netlist equal to the RTL with all resets
 held low at the start, and took 28 s. The second proves the placed netlist equal to the synthesized one,
 register by register, and took 2 s. Both pass, and a netlist with one planted gate change fails the second
-step. ``make eqcheck-raim_channel`` runs both, and CI runs it on every landing.
+step. ``make equiv-raim_channel`` runs both, and CI runs it on every landing.

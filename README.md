@@ -50,7 +50,7 @@ scan check. Other targets:
 |---|---|
 | `make synth-raim_channel`, `make synth-raim_top` | synthesis of a level |
 | `make place-raim_channel`, `make place-raim_top` | floorplan, pins, tap cells, power grid, scan and global placement |
-| `make eqcheck-raim_channel` | equivalence of the placed partition with the RTL |
+| `make equiv-raim_channel` | equivalence of the placed partition with the RTL |
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make early` | the sign-off command's early checks of constraints and taps |
 | `make model` | the Murphi protocol models (outside CI) |
