@@ -86,7 +86,8 @@
       "+test=reset_fabric",
       "+test=reset_all",
       "+test=ecc",
-      "+test=config"
+      "+test=config",
+      "+test=ordering"
     ],
     "data": [
       "tests/cases/model_gf.hex",

@@ -99,6 +99,7 @@ module raim_ddr5_model (
   typedef struct {
     longint due;
     logic [319:0] data;
+    logic [29:0] slot;
   } return_t;
   return_t return_queue[$];
   longint last_return_due = 0;
@@ -233,6 +234,7 @@ module raim_ddr5_model (
           else violation($sformatf("WRA %0d clocks after RDA, tRTW is %0d cycles", now - last_read_time, t_rtw));
         a_write_slot: assert (!write_slots.exists(cycle + write_latency) && !write_slots.exists(cycle + write_latency + 1))
           else violation("write data cycles overlap");
+        dram_write_commands[int'(channel)]++;
         write_slots[cycle + longint'(write_latency)] = {1'b0, stripe};
         write_slots[cycle + longint'(write_latency) + 1] = {1'b1, stripe};
         last_write_data_cycle = cycle + longint'(write_latency) + 1;
@@ -442,9 +444,11 @@ module raim_ddr5_model (
         if (due <= last_return_due) due = last_return_due + 1;
         entry.due = due;
         entry.data = line[319:0];
+        entry.slot = {1'b0, slot[28:0]};
         return_queue.push_back(entry);
         entry.due = due + 1;
         entry.data = line[639:320];
+        entry.slot = slot;
         return_queue.push_back(entry);
         last_return_due = due + 1;
         read_lines.delete(cycle - 1);
@@ -459,6 +463,12 @@ module raim_ddr5_model (
     if (return_queue.size() > 0 && return_queue[0].due <= cycle + 1) begin
       next_data = return_queue[0].data;
       next_valid = 4'hF;
+
+      // Publish the line once its second half is on the port
+      if (return_queue[0].slot[29]) begin
+        dram_return_stripe[int'(channel)] = return_queue[0].slot[28:0];
+        dram_return_count[int'(channel)]++;
+      end
       void'(return_queue.pop_front());
     end
     dfi_rddata <= next_data;

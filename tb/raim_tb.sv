@@ -28,6 +28,8 @@ module raim_tb;
   // Fabric and resets, shared with the bench class
   raim_tb_if bus ();
   assign bus.clk_fab = clk_fab;
+  assign bus.clk_mem_a = clk_mem_a;
+  assign bus.clk_mem_b = clk_mem_b;
   assign bus.dfi_frequency = dfi_frequency;
 
   // Test

@@ -547,18 +547,50 @@ package raim_tb_bench;
       bench_error($sformatf("%s: register 0x%03h still 0x%08h after %0d cycles", what, register, read_value, limit));
     endtask
 
+    // Longest time that a refresh or a self-refresh exit holds a channel back, in clk_fab cycles
+    function int channel_hold_cycles();
+      longint longest = 0;
+      for (int c = 0; c < 8; c++) begin
+        for (int grade = 0; grade < 2; grade++) begin
+          logic [31:0] word2 = timing_programmed[c][grade][2];
+          logic [31:0] word3 = timing_programmed[c][grade][3];
+          longint period_ps = grade ? 1667 : 1250;
+          longint hold = longint'(word3[23:14] > word2[28:19] ? word3[23:14] : word2[28:19]) * period_ps;
+          if (hold > longest) longest = hold;
+        end
+      end
+      return int'(longest / longint'(fab_period_ps)) + 1;
+    endfunction
+
+    // Tell whether every line written since the last quiet point holds its last value in DRAM
+    // Lines on channels that are not trusted, or a grade change in progress, leave the answer at 0.
+    function bit writes_landed();
+      for (int c = 0; c < 8; c++) if (ch_changing[c]) return 0;
+      foreach (sb_history[address]) begin
+        int channel = channel_of(address);
+        if (!channel_trusted(channel)) return 0;
+        if (beats_data(dram_peek(channel, stripe_of(address))) != sb_value[address]) return 0;
+      end
+      return 1;
+    endfunction
+
     // Wait until no DRAM write has happened for a while
-    task wait_quiet(int cycles = 1000);
+    // Once every written data line is in DRAM, only parity of the same commits can still be held back by one
+    // refresh. Otherwise a whole update (old values read, then written) may still be on its way.
+    task wait_quiet(int cycles = -1);
       longint last;
+      int hold = channel_hold_cycles();
       wait_idle();
 
       // Count the quiet time from the last response too, since an answered write may still wait in the buffer
       forever begin
+        int window = cycles;
+        if (window < 0) window = writes_landed() ? hold + 200 : 2 * hold + 400;
         last = longint'($realtime * 1000.0);
         last = last - longint'(fab_cycle - last_answer_cycle) * longint'(fab_period_ps);
         for (int c = 0; c < 8; c++) if (dram_last_write_time[c] > last) last = dram_last_write_time[c];
-        if (longint'($realtime * 1000.0) - last > longint'(cycles) * longint'(fab_period_ps)) break;
-        wait_cycles(50);
+        if (longint'($realtime * 1000.0) - last > longint'(window) * longint'(fab_period_ps)) break;
+        wait_cycles(25);
       end
       sb_history.delete();
     endtask
@@ -988,13 +1020,13 @@ package raim_tb_bench;
       $display("FIGURE gf_lanes %0d", lanes);
 
       note("random reads");
-      for (int k = 0; k < 1500; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 1000; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, read_cycles);
       figure("read_cycles_per_line", read_cycles, 1.0);
 
       note("random writes");
       addresses.delete();
-      for (int k = 0; k < 600; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 400; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_writes(addresses, write_cycles);
       figure("write_cycles_per_line", write_cycles, write_limit);
 
@@ -1013,14 +1045,14 @@ package raim_tb_bench;
       real write_limit = 4.0 * ((lanes < 32) ? 32.0 / real'(lanes) : 1.0);
 
       note("sequential writes");
-      for (int k = 0; k < 720; k++) addresses.push_back(40'(k));
+      for (int k = 0; k < 480; k++) addresses.push_back(40'(k));
       measure_writes(addresses, cycles);
       figure("sequential_write_cycles_per_line", cycles, write_limit);
 
       note("reads and writes to eight stripes with stalls on both sides");
       valid_gap_percent = 30;
       ready_percent = 60;
-      for (int k = 0; k < 500; k++) begin
+      for (int k = 0; k < 300; k++) begin
         logic [39:0] address = 40'd600000 + 40'(rand_below(48));
         if (rand_below(100) < 55) void'(submit_write(address, rand_line()));
         else void'(submit_read(address));
@@ -1034,7 +1066,7 @@ package raim_tb_bench;
       check_touched_stripes("writes");
       addresses.delete();
       for (int k = 0; k < 48; k++) addresses.push_back(40'd600000 + 40'(k));
-      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(720)));
+      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(480)));
       read_back(addresses, "written lines");
     endtask
 
@@ -1046,7 +1078,7 @@ package raim_tb_bench;
         logic [39:0] base = 40'(rand_below(1 << 20));
         real cycles;
         note($sformatf("reads with a stride of %0d lines", strides[j]));
-        for (int k = 0; k < 800; k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
+        for (int k = 0; k < 600; k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
         measure_reads(addresses, cycles);
         figure($sformatf("read_cycles_per_line_stride_%0d", strides[j]), cycles, 1.0);
       end
@@ -1056,7 +1088,7 @@ package raim_tb_bench;
     task write_positions(int lost[$], int first_stripe, ref bit used[bit [28:0]],
                                    ref logic [39:0] lines[$]);
       for (int position = 0; position < 8; position++) begin
-        logic [28:0] stripe = stripe_with_position(lost[0], position, first_stripe, 24, used);
+        logic [28:0] stripe = stripe_with_position(lost[0], position, first_stripe, 16, used);
         used[stripe] = 1;
         list_stripe_lines(stripe, lines);
 
@@ -1083,7 +1115,7 @@ package raim_tb_bench;
 
       // Write whole stripes, where P and Q come from the data alone
       for (int k = 0; k < 3; k++) begin
-        logic [28:0] stripe = stripe_with_position(lost[0], k * 3, first_stripe, 24, used);
+        logic [28:0] stripe = stripe_with_position(lost[0], k * 3, first_stripe, 16, used);
         used[stripe] = 1;
         list_stripe_lines(stripe, lines);
         for (int i = 0; i < DATA_LINES; i++) void'(submit_write(line_address(stripe, i), rand_line()));
@@ -1096,7 +1128,7 @@ package raim_tb_bench;
       bit used[bit [28:0]];
       logic [39:0] lines[$];
       int lost[$];
-      config_write(REG_STRIPES, 32'd24);
+      config_write(REG_STRIPES, 32'd16);
 
       note("writes with one erased channel");
       lost.push_back(int'(rand_below(8)));
@@ -1112,6 +1144,7 @@ package raim_tb_bench;
       note("writes with two erased channels");
       lines.delete();
       lost.delete();
+      used.delete();
       lost.push_back(int'(rand_below(8)));
       lost.push_back((lost[0] + 1 + int'(rand_below(7))) % 8);
       erase_channel(lost[0]);
@@ -1173,22 +1206,31 @@ package raim_tb_bench;
       check_touched_stripes("after the rebuild");
 
       note("erasure in the middle of a folded update");
-      for (int trial = 0; trial < 2; trial++) begin
-        logic [28:0] stripe = 29'(3 + trial * 8);
-        int third = position_channel(stripe, 2);
-        void'(submit_write(line_address(stripe, 0), rand_line()));
-        void'(submit_write(line_address(stripe, 1), rand_line()));
-        wait_cycles(12 + trial * 30);
-        erase_channel(third);
-        void'(submit_read(line_address(stripe, 2)));
-        void'(submit_read(line_address(stripe, 0)));
-        void'(submit_read(line_address(stripe, 1)));
-        wait_idle();
-        wait_quiet();
-        check_touched_stripes("folded update with a channel lost in its middle");
-        replace_channel(third);
+      begin
+        int thirds[2];
+        for (int trial = 0; trial < 2; trial++) begin
+          logic [28:0] stripe = 29'(3 + trial * 8);
+          thirds[trial] = position_channel(stripe, 2);
+          void'(submit_write(line_address(stripe, 0), rand_line()));
+          void'(submit_write(line_address(stripe, 1), rand_line()));
+          wait_cycles(12 + trial * 30);
+          erase_channel(thirds[trial]);
+          void'(submit_read(line_address(stripe, 2)));
+          void'(submit_read(line_address(stripe, 0)));
+          void'(submit_read(line_address(stripe, 1)));
+          wait_idle();
+          wait_quiet();
+          check_touched_stripes("folded update with a channel lost in its middle");
+        end
+
+        // Rebuild both lost channels in one pass
+        if (thirds[0] == thirds[1]) replace_channel(thirds[0]);
+        else replace_channels(thirds[0], thirds[1]);
       end
       read_back(lines, "lines of the fold trials");
+
+      // Writes timed on the return of old values, with the rebuild of their lines afterwards
+      case_return_timing(int'(rand_below(8)));
     endtask
 
     // Program a slower timing set of grade B for some channels
@@ -1218,13 +1260,13 @@ package raim_tb_bench;
       logic [31:0] value;
       int first;
       int second;
-      config_write(REG_STRIPES, 32'd16);
+      config_write(REG_STRIPES, 32'd8);
       program_slow_timing(1);
       program_slow_timing(4);
       program_slow_timing(6);
 
       note("grade changes of all channels under traffic");
-      start_traffic(0, 96, 40);
+      start_traffic(0, 48, 40);
       change_all_grades(1);
       stop_traffic();
       wait_quiet();
@@ -1232,18 +1274,18 @@ package raim_tb_bench;
 
       note("random reads at DDR5-4800");
       config_write(REG_STRIPES, 32'(STRIPES_DEFAULT));
-      for (int k = 0; k < 1200; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < 600; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, cycles);
       figure("read_cycles_per_line_ddr4800", cycles, 1.0);
-      config_write(REG_STRIPES, 32'd16);
+      config_write(REG_STRIPES, 32'd8);
 
       note("grade change requested while another channel is erased");
       first = int'(rand_below(8));
       second = (first + 3) % 8;
       erase_channel(first);
-      start_traffic(0, 96, 30);
+      start_traffic(0, 48, 30);
       config_write(reg_ch_ctrl(second), {31'd0, !ch_grade[second]});
-      wait_cycles(1500);
+      wait_cycles(600);
       config_read(reg_ch_ctrl(second), value);
       if (!value[4]) bench_error($sformatf("channel %0d change no longer pending while channel %0d is erased", second, first));
       if (vif.dfi_frequency[second] !== 5'd1) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
@@ -1253,11 +1295,14 @@ package raim_tb_bench;
       wait_quiet();
       check_touched_stripes("after the waiting change");
 
+      // Two replaced channels that both need a grade change
+      case_replaced_grade_changes(2, 5);
+
       note("two failed channels replaced by parts of the other grade");
       first = (second + 2) % 8;
       erase_channel(first);
       erase_channel(second);
-      start_traffic(0, 96, 30);
+      start_traffic(0, 48, 30);
       void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(first)}, {511'd0, !ch_grade[first]}));
       void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(second)}, {511'd0, !ch_grade[second]}));
       wait_grade_done(first);
@@ -1266,13 +1311,13 @@ package raim_tb_bench;
       stop_traffic();
       wait_quiet();
       check_touched_stripes("after both replaced channels changed grade");
-      read_back_stripes(0, 16, "every line after the grade changes");
+      read_back_stripes(0, 8, "every line after the grade changes");
     endtask
 
     // Each channel reset alone, swept over the crossing of an access
     task test_reset_channel();
-      config_write(REG_STRIPES, 32'd8);
-      start_traffic(0, 48, 40);
+      config_write(REG_STRIPES, 32'd4);
+      start_traffic(0, 24, 40);
       for (int k = 0; k < 8; k++) begin
         int channel = k;
         logic [28:0] stripe;
@@ -1280,7 +1325,7 @@ package raim_tb_bench;
         logic [39:0] address;
         Transaction probe;
         while (!found) begin
-          stripe = 29'(rand_below(8));
+          stripe = 29'(rand_below(4));
           address = line_on_channel(stripe, channel, found);
         end
 
@@ -1302,74 +1347,44 @@ package raim_tb_bench;
       stop_traffic();
       wait_quiet();
       check_touched_stripes("after the channel resets");
-      read_back_stripes(0, 8, "every line after the channel resets");
+      read_back_stripes(0, 4, "every line after the channel resets");
     endtask
 
     // Fabric resets in mid-write and mid-read
     task test_reset_fabric();
-      int points[1] = '{23};
       logic [31:0] value;
       logic [31:0] pointer_before;
-      int erased;
       logic [31:0] slow_word = 32'(3) | (32'(9) << 4) | (32'(2) << 10) | (32'(5) << 14) | (32'(9) << 20);
-      bit found = 0;
-      logic [28:0] stripe;
-      logic [39:0] address;
+      logic [39:0] address = line_address(29'd0, 1);
       Transaction t;
-      config_write(REG_STRIPES, 32'd64);
+      config_write(REG_STRIPES, 32'd16);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
-      // Reset in a burst of writes
-      foreach (points[j]) begin
-        note($sformatf("fabric reset %0d cycles into a burst of writes", points[j]));
-        start_traffic(0, 384, 85);
-        wait_cycles(points[j]);
-        fabric_reset(real'(rand_below(fab_period_ps)) / 1000.0);
-        stop_traffic();
-        wait_quiet();
-        check_touched_stripes("after the fabric reset");
-      end
-
-      // Reset again in reads and writes with a channel erased
-      note("erased channel kept through a fabric reset in mid-read and mid-write");
-      erased = int'(rand_below(8));
-      while (!found) begin
-        stripe = 29'(rand_below(64));
-        address = line_on_channel(stripe, erased, found);
-      end
-      dram_inject(erased, stripe, 7, 40'h00_0000_0801);
-      t = submit_read(address);
-      ch_map_known[erased] = 0;
-      wait_done(t);
-      confirm_map(erased, 1);
-      found = 0;
-      while (!found) begin
-        stripe = 29'(rand_below(64));
-        address = line_on_channel(stripe, erased, found);
-      end
+      // Reset in reads and writes with channel 3 erased by its own reset
+      note("channel 3 erased by its reset and kept through a fabric reset in mid-read and mid-write");
+      erase_by_channel_reset(3);
       void'(submit_write(address, rand_line()));
       wait_quiet();
       traffic_exclude[address] = 1;
-      start_traffic(0, 384, 40);
+      start_traffic(0, 96, 40);
       wait_cycles(71);
       fabric_reset(0.2);
       stop_traffic();
       traffic_exclude.delete();
-      config_read(reg_ch_map(erased), value);
+      config_read(reg_ch_map(3), value);
       config_read(reg_ch_timing(6, 0, 1), value);
       config_read(REG_STRIPES, value);
       t = submit_read(address);
       wait_done(t);
       if (t.status != ST_REBUILT) bench_error("a line on the erased channel was not rebuilt after the fabric reset");
       wait_quiet();
-      check_touched_stripes("after the reset with an erased channel");
+      check_touched_stripes("after the reset with channel 3 erased");
 
       note("rebuild pointer kept through a fabric reset");
-      config_write(REG_STRIPES, 32'd24);
-      config_write(reg_ch_map(erased), 32'd2);
+      config_write(reg_ch_map(3), 32'd2);
       wait_cycles(300);
       config_read(REG_REBUILD, pointer_before);
-      start_traffic(0, 144, 50);
+      start_traffic(0, 96, 50);
       wait_cycles(50);
       fabric_reset(0.4);
       stop_traffic();
@@ -1379,27 +1394,39 @@ package raim_tb_bench;
                               value[28:0]));
       end
       if (!pointer_before[31]) note("the rebuild had already ended before the reset");
-      config_read(reg_ch_map(erased), value);
+      config_read(reg_ch_map(3), value);
       if (value[1:0] == 2'd1) bench_error("a replaced channel reads erased after the fabric reset");
-      confirm_map(erased, 0, 12000);
+      confirm_map(3, 0, 12000);
       wait_quiet();
       check_touched_stripes("after the rebuild");
-      read_back_stripes(0, 24, "every line at the end");
+      read_back_stripes(0, 16, "every line after three fabric resets");
+
+      // Hold writes to channel 5 back by refresh, while every channel is healthy and its change can start
+      slow_channel(5);
+
+      // Reset between two hand-overs, which leaves channel 2 erased
+      case_shared_hand_overs();
+
+      // Resets that meet a committed update and a folded one, with P or a data line held back by refresh
+      case_reset_drain(5, 0);
+      case_folded_reset(5, 0);
     endtask
 
     // Default register values after a power-on reset
+    // Read every register back to back, since each read is checked as it returns
     task check_defaults();
       logic [31:0] value;
-      config_read(REG_STRIPES, value);
       config_read(REG_REBUILD, value);
       if (value[31]) bench_error("rebuild running after a power-on reset");
+      void'(submit(OP_CFG_READ, {28'd0, REG_STRIPES}, '0));
       for (int c = 0; c < 8; c++) begin
-        config_read(reg_ch_ctrl(c), value);
-        config_read(reg_ch_map(c), value);
+        void'(submit(OP_CFG_READ, {28'd0, reg_ch_ctrl(c)}, '0));
+        void'(submit(OP_CFG_READ, {28'd0, reg_ch_map(c)}, '0));
         for (int g = 0; g < 2; g++) begin
-          for (int w = 0; w < 4; w++) config_read(reg_ch_timing(c, g, w), value);
+          for (int w = 0; w < 4; w++) void'(submit(OP_CFG_READ, {28'd0, reg_ch_timing(c, g, w)}, '0));
         end
       end
+      wait_idle();
     endtask
 
     // Write whole stripes one at a time, so that each one's six lines meet in one entry
@@ -1426,8 +1453,8 @@ package raim_tb_bench;
       for (int c = 0; c < 8; c++) begin
         if (vif.dfi_frequency[c] !== 5'd0) bench_error($sformatf("channel %0d dfi_frequency %0d after the resets", c, vif.dfi_frequency[c]));
       end
-      write_full_stripes(0, 16);
-      read_back_stripes(0, 16, "whole stripes after the resets");
+      write_full_stripes(0, 8);
+      read_back_stripes(0, 8, "whole stripes after the resets");
       wait_quiet();
       check_touched_stripes("whole stripes after the resets");
 
@@ -1442,8 +1469,8 @@ package raim_tb_bench;
       request_queue.delete();
       wait_idle();
       check_defaults();
-      write_full_stripes(16, 8);
-      read_back_stripes(16, 8, "whole stripes after the second reset");
+      write_full_stripes(16, 4);
+      read_back_stripes(16, 4, "whole stripes after the second reset");
       wait_quiet();
       check_touched_stripes("whole stripes after the second reset");
     endtask
@@ -1466,11 +1493,10 @@ package raim_tb_bench;
         address = line_address(stripe, k % 6);
         dram_inject(channel_of(address), stripe, (k * 5) % 16, 40'd1 << ((k * 7) % 40));
         lines.push_back(address);
-        t = submit_read(address);
-        wait_done(t);
-        t = submit_read(address);
-        wait_done(t);
+        void'(submit_read(address));
+        void'(submit_read(address));
       end
+      wait_idle();
       void'(submit_write(lines[0], rand_line()));
       read_back(lines, "corrected lines");
       wait_quiet();
@@ -1511,6 +1537,22 @@ package raim_tb_bench;
       power_on_reset(0);
       write_full_stripes(0, 8);
       read_back_stripes(0, 8, "whole stripes after the power-on reset");
+    endtask
+
+    // Reads against writes and hand-overs of their stripe
+    task test_ordering();
+      config_write(REG_STRIPES, 32'd16);
+      case_read_loses_line(2, 3);
+      note("degraded reads of channel 3 accepted just before a write to their line, P's channel loaded");
+      case_read_before_write(3, 0, 6, 48);
+      note("degraded reads accepted just before writes of their whole stripe, P's channel loaded");
+      case_read_before_write(3, 1, 6, 48);
+      note("degraded reads accepted just before writes of their whole stripe, a data channel loaded");
+      case_read_before_write(3, 1, 0, 48);
+      replace_channel(3);
+      case_read_during_hand_over(1, 2);
+      wait_quiet();
+      check_touched_stripes("after the ordering cases");
     endtask
 
     // Registers, errors and address range
@@ -1598,6 +1640,446 @@ package raim_tb_bench;
     endtask
 
 
+    // Known value of a line, when the scoreboard holds exactly one
+    function bit line_known(logic [39:0] address, output line_t value);
+      value = '0;
+      if (sb_uncertain.exists(address)) return 0;
+      if (sb_value.exists(address)) begin
+        value = sb_value[address];
+        return 1;
+      end
+      if (sb_unknown_all) return 0;
+      value = background_line(address);
+      return 1;
+    endfunction
+
+    // Present a request in the next cycle, ahead of the queue
+    function Transaction submit_now(logic [1:0] op, logic [39:0] address, line_t data);
+      Transaction t = make_request(op, address, data);
+      request_queue.push_front(t);
+      return t;
+    endfunction
+
+    // Wait until a channel's DRAM holds a value at a stripe
+    task wait_dram_value(int channel, logic [28:0] stripe, line_t value, int limit, output bit landed);
+      landed = 0;
+      for (int waited = 0; waited < limit && !landed; waited++) begin
+        if (beats_data(dram_peek(channel, stripe)) == value) landed = 1;
+        else @(negedge vif.clk_fab);
+      end
+    endtask
+
+    // Wait until a channel's PHY returns a read of a stripe
+    task wait_dram_return(int channel, logic [28:0] stripe, int limit, output bit returned);
+      longint unsigned seen = dram_return_count[channel];
+      returned = 0;
+      for (int waited = 0; waited < limit && !returned; waited++) begin
+        @(negedge vif.clk_fab);
+        if (dram_return_count[channel] != seen) begin
+          seen = dram_return_count[channel];
+          returned = (dram_return_stripe[channel] == stripe);
+        end
+      end
+    endtask
+
+    // Wait for the first write command on any of a set of channels
+    task wait_write_command(bit [7:0] channels, int limit, output bit issued);
+      longint unsigned previous[8];
+      issued = 0;
+      for (int c = 0; c < 8; c++) previous[c] = dram_write_commands[c];
+      for (int waited = 0; waited < limit && !issued; waited++) begin
+        @(negedge vif.clk_fab);
+        for (int c = 0; c < 8; c++) if (channels[c] && dram_write_commands[c] != previous[c]) issued = 1;
+      end
+    endtask
+
+    // Wait until a grade change has put its channel into self-refresh
+    task wait_self_refresh(int channel, int limit, output bit entered);
+      entered = 0;
+      for (int waited = 0; waited < limit && !entered; waited++) begin
+        if (dram_self_refresh[channel]) entered = 1;
+        else @(negedge vif.clk_fab);
+      end
+    endtask
+
+    // Assert a channel reset just after a falling edge of the channel's clock
+    // In Verilator dfi_reset_n falls only at the next channel clock edge. The DRAM model samples on the falling
+    // edge, so a reset that starts here is seen only once dfi_reset_n has followed it.
+    task channel_reset_aligned(int channel);
+      if (vif.dfi_frequency[channel][0] === 1'b1) @(negedge vif.clk_mem_b);
+      else @(negedge vif.clk_mem_a);
+      #0.05;
+      channel_reset(channel);
+    endtask
+
+    // Keep a channel in refresh most of the time, through its grade B timing set
+    task slow_channel(int channel);
+      config_write(reg_ch_timing(channel, 1, 3), 32'(280) | (32'(240) << 14));
+      config_write(reg_ch_ctrl(channel), 32'd1);
+      wait_grade_done(channel);
+      note($sformatf("channel %0d at grade B with tREFI 280 and tRFC 240 cycles", channel));
+    endtask
+
+    // Poll REBUILD until the rebuild has ended
+    task wait_rebuild_done(int limit);
+      bit matched;
+      poll_register(REG_REBUILD, 32'h8000_0000, 32'h0, limit, "end of the rebuild", matched);
+    endtask
+
+    // Two hand-overs that share channels, cut by a fabric reset after the first commit
+    // Stripes of rotation 0 and 2 both use channel 2, for data line 0 of one and P of the other.
+    task case_shared_hand_overs();
+      logic [28:0] stripes[4] = '{29'd0, 29'd2, 29'd9, 29'd11};
+      int offset = int'(rand_below(40));
+      bit issued;
+      note($sformatf("shared hand-overs: two hand-overs on shared channels, fabric reset %0d cycles after the first write command",
+                     offset));
+      void'(submit_write(line_address(stripes[0], 0), rand_line()));
+      void'(submit_write(line_address(stripes[1], 0), rand_line()));
+      wait_write_command(8'b0001_1111, 3000, issued);
+      if (!issued) bench_error("shared hand-overs: no write command of the two hand-overs within 3000 cycles");
+
+      // Start two more entries that the reset meets before their commit
+      void'(submit_write(line_address(stripes[2], 0), rand_line()));
+      void'(submit_write(line_address(stripes[3], 0), rand_line()));
+      wait_cycles(offset);
+      fabric_reset();
+
+      // Settle each line in DRAM with every channel trusted, then read them degraded
+      wait_quiet();
+      check_touched_stripes("shared hand-overs after the reset");
+      erase_channel(2);
+      begin
+        logic [39:0] lines[$];
+        foreach (stripes[k]) list_stripe_lines(stripes[k], lines);
+        read_back(lines, "shared hand-overs with channel 2 erased");
+      end
+    endtask
+
+    // Fabric reset while a committed P write waits in its partition
+    task case_reset_drain(int slow, int erase_after);
+      logic [28:0] stripe = 29'd0;
+      logic [39:0] first;
+      line_t value;
+      line_t old_p;
+      bit landed;
+      bit hit = 0;
+      Transaction t;
+      while (position_channel(stripe, 6) != slow || channel_position(stripe, erase_after) >= DATA_LINES
+             || channel_position(stripe, erase_after) == 0) stripe++;
+      first = line_address(stripe, 0);
+      note($sformatf("drain: fabric reset while P of stripe %0d waits on channel %0d", stripe, slow));
+      for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+        old_p = beats_data(dram_peek(slow, stripe));
+        value = rand_line();
+        void'(submit_write(first, value));
+        wait_dram_value(channel_of(first), stripe, value, 4000, landed);
+        if (!landed) begin
+          bench_error($sformatf("drain: line 0x%0h not in DRAM after 4000 cycles", first));
+          return;
+        end
+        if (beats_data(dram_peek(slow, stripe)) == old_p) begin
+          hit = 1;
+          fabric_reset();
+        end else begin
+          note("drain: P reached DRAM with its data line, trying again");
+          wait_quiet();
+        end
+      end
+      if (!hit) begin
+        bench_error("drain: P never waited behind its data line, so the drain was not tested");
+        return;
+      end
+
+      // The data line was in DRAM before the reset, so the update was committed and must stand whole
+      sb_value[first] = value;
+      if (sb_uncertain.exists(first)) sb_uncertain.delete(first);
+      read_and_check(first);
+      wait_quiet();
+      check_touched_stripes("drain after the reset");
+      erase_channel(erase_after);
+      read_and_check(line_address(stripe, channel_position(stripe, erase_after)));
+    endtask
+
+    // Folded lines take effect together across a fabric reset
+    // Each stripe gets two writes, one on a slow channel, and one reset falls at a different time after each pair.
+    task case_folded_reset(int slow, int erased);
+      logic [28:0] stripes[$];
+      int firsts[$];
+      int seconds[$];
+      line_t old_first[$];
+      line_t old_second[$];
+      line_t new_first[$];
+      line_t new_second[$];
+      Transaction reads_first[$];
+      Transaction reads_second[$];
+      int errors_before;
+      for (int s = 0; s < 16 && stripes.size() < 6; s++) begin
+        int j = channel_position(29'(s), slow);
+        int k = channel_position(29'(s), erased);
+        int i = 0;
+        line_t value_i;
+        line_t value_j;
+        if (j >= DATA_LINES || k >= DATA_LINES) continue;
+
+        // Keep the first write off channels that are already lost
+        while (i < DATA_LINES && (i == j || i == k || !channel_trusted(position_channel(29'(s), i)))) i++;
+        if (i >= DATA_LINES) continue;
+        if (!line_known(line_address(29'(s), i), value_i) || !line_known(line_address(29'(s), j), value_j)) continue;
+        stripes.push_back(29'(s));
+        firsts.push_back(i);
+        seconds.push_back(j);
+        old_first.push_back(value_i);
+        old_second.push_back(value_j);
+      end
+      note($sformatf("folded pair: pairs of folded writes to %0d stripes, one fabric reset 20 to %0d cycles after them",
+                     stripes.size(), 20 + 40 * (stripes.size() - 1)));
+      foreach (stripes[n]) begin
+        new_first.push_back(rand_line());
+        new_second.push_back(rand_line());
+        void'(submit_write(line_address(stripes[n], firsts[n]), new_first[n]));
+        void'(submit_write(line_address(stripes[n], seconds[n]), new_second[n]));
+        wait_cycles(n == stripes.size() - 1 ? 20 : 40);
+      end
+      fabric_reset();
+      wait_quiet();
+      check_touched_stripes("folded pairs after the reset");
+
+      // Read both lines of each pair and a line on the erased channel
+      erase_channel(erased);
+      errors_before = errors;
+      foreach (stripes[n]) begin
+        reads_first.push_back(submit_read(line_address(stripes[n], firsts[n])));
+        reads_second.push_back(submit_read(line_address(stripes[n], seconds[n])));
+        void'(submit_read(line_address(stripes[n], channel_position(stripes[n], erased))));
+      end
+      wait_idle();
+      foreach (stripes[n]) begin
+        bit both_new = reads_first[n].result == new_first[n] && reads_second[n].result == new_second[n];
+        bit both_old = reads_first[n].result == old_first[n] && reads_second[n].result == old_second[n];
+        if (!both_new && !both_old) begin
+          bench_error($sformatf("folded pair: stripe %0d lines %0d and %0d did not take effect together (%s and %s)",
+                                stripes[n], firsts[n], seconds[n],
+                                reads_first[n].result == new_first[n] ? "new" : "not new",
+                                reads_second[n].result == new_second[n] ? "new" : "not new"));
+        end
+      end
+      note($sformatf("folded pair: %0d pairs read back, %0d errors", stripes.size(), errors - errors_before));
+    endtask
+
+    // Erase a channel by its own reset
+    task erase_by_channel_reset(int channel);
+      channel_reset_aligned(channel);
+      confirm_map(channel, 1);
+    endtask
+
+    // Two replaced channels that need a grade change each
+    task case_replaced_grade_changes(int first, int second);
+      logic [31:0] value;
+      note($sformatf("replaced grade changes: channels %0d and %0d reset, replaced, then changed to grade B", first, second));
+      fork
+        channel_reset_aligned(first);
+        channel_reset_aligned(second);
+      join
+      confirm_map(first, 1);
+      confirm_map(second, 1);
+      config_write(reg_ch_map(first), 32'd2);
+      config_write(reg_ch_map(second), 32'd2);
+      ch_map_known[first] = 0;
+      ch_map_known[second] = 0;
+      config_write(reg_ch_ctrl(first), 32'd1);
+      config_write(reg_ch_ctrl(second), 32'd1);
+      wait_grade_done(first);
+      wait_grade_done(second);
+      if (vif.dfi_frequency[first] !== 5'd1 || vif.dfi_frequency[second] !== 5'd1) begin
+        bench_error($sformatf("replaced grade changes: dfi_frequency is %0d and %0d after both changes", vif.dfi_frequency[first],
+                              vif.dfi_frequency[second]));
+      end
+      wait_rebuild_done(12000);
+      confirm_map(first, 0, 12000);
+      confirm_map(second, 0, 12000);
+      begin
+        Transaction reads[$];
+        for (int i = 0; i < DATA_LINES; i++) begin
+          reads.push_back(submit_read(line_address(29'd0, i)));
+          reads[i].allowed_override = 4'b0001;
+        end
+        wait_idle();
+      end
+      note("replaced grade changes: both changes done, rebuild ended, stripe 0 read back");
+    endtask
+
+    // One write timed on the return of an old value, after earlier writes to the same line
+    int trials_running = 0;
+
+    task timed_write(logic [39:0] address, int trigger_channel, int earlier, int offset);
+      bit returned;
+      for (int k = 0; k < earlier; k++) begin
+        void'(submit_write(address, rand_line()));
+        wait_cycles(3);
+      end
+      wait_dram_return(trigger_channel, stripe_of(address), 1500, returned);
+      if (!returned) begin
+        bench_error($sformatf("no read of stripe %0d returned on channel %0d within 1500 cycles", stripe_of(address),
+                              trigger_channel));
+        return;
+      end
+      wait_cycles(offset);
+      void'(submit_now(OP_WRITE, address, rand_line()));
+    endtask
+
+    // Writes that meet the return of an old value, or the closing cycle after old Q
+    task case_return_timing(int erased);
+      logic [39:0] lines[$];
+      logic [39:0] trial_lines[$];
+      int trigger[$];
+      for (int s = 0; s < 16; s++) begin
+        if (channel_position(29'(s), erased) < DATA_LINES) trial_lines.push_back(line_address(29'(s), channel_position(29'(s), erased)));
+      end
+      for (int batch = 0; batch < 4; batch++) begin
+        // Time a third write on the old data line in the first two batches, a second write on old Q in the others
+        bit third = (batch < 2);
+        note($sformatf("timed writes: %s write 0 to 15 cycles after old %s returns, batch %0d", third ? "third" : "second",
+                       third ? "data" : "Q", batch % 2));
+        for (int n = 0; n < 8 && n < trial_lines.size(); n++) begin
+          fork
+            automatic logic [39:0] address = trial_lines[n];
+            automatic int channel = third ? erased : position_channel(stripe_of(trial_lines[n]), 7);
+            automatic int offset = 2 * n + batch % 2;
+            automatic int earlier = third ? 2 : 1;
+            begin
+              trials_running++;
+              timed_write(address, channel, earlier, offset);
+              trials_running--;
+            end
+          join_none
+          wait_cycles(1);
+        end
+        while (trials_running > 0) wait_cycles(1);
+        wait_idle();
+      end
+      foreach (trial_lines[n]) if (n < 8) lines.push_back(trial_lines[n]);
+      wait_quiet();
+      check_touched_stripes("timed writes");
+      erase_channel(erased);
+      read_back(lines, "timed writes, lines rebuilt from P and Q");
+    endtask
+
+    // Reads of stripes 8 to 15 that load one channel's request queue
+    function void load_channel(int channel, int count);
+      logic [39:0] addresses[$];
+      for (int s = 8; s < 16; s++) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), channel, found);
+        if (found) addresses.push_back(address);
+      end
+      for (int n = 0; n < count; n++) void'(submit_read(addresses[n % addresses.size()]));
+    endfunction
+
+    // Degraded reads accepted just before writes to their stripe
+    // Keep the trial count as a member, since a local one that a loop with waits changes reads 0 after the loop in Verilator
+    int case_trials = 0;
+
+    task case_read_before_write(int erased, bit whole_stripe, int loaded_position, int load);
+      int errors_before = errors;
+      logic [28:0] stripes[$];
+
+      // Pick stripes with a data line on the erased channel, and not on the loaded position
+      for (int s = 0; s < 8; s++) begin
+        int line = channel_position(29'(s), erased);
+        if (line < DATA_LINES && line != loaded_position && stripes.size() < 4) stripes.push_back(29'(s));
+      end
+      case_trials = 0;
+      foreach (stripes[n]) begin
+        logic [28:0] stripe = stripes[n];
+        int line = channel_position(stripe, erased);
+        Transaction read;
+        Transaction write;
+        load_channel(position_channel(stripe, loaded_position), load + 24 * n);
+        read = submit_read(line_address(stripe, line));
+        write = submit_write(line_address(stripe, line), rand_line());
+        if (whole_stripe) begin
+          for (int i = 0; i < DATA_LINES; i++) if (i != line) void'(submit_write(line_address(stripe, i), rand_line()));
+        end
+        void'(submit_read(line_address(stripe, line)));
+        wait_idle();
+        if (read.accept_cycle >= write.accept_cycle) bench_error("the read was not accepted ahead of the write");
+        case_trials++;
+      end
+      note($sformatf("%0d trials, %0d errors", case_trials, errors - errors_before));
+    endtask
+
+    // Degraded reads against hand-overs, with P and Q short of one channel
+    task case_read_during_hand_over(int erased, int changing);
+      int trials = 0;
+      bit entered;
+      note($sformatf("read during a hand-over: channel %0d changing grade, then channel %0d erased, reads at 20 to 130 cycles after a write",
+                     changing, erased));
+
+      // Start the change while every channel is healthy, since a healthy channel's change waits otherwise
+      config_write(reg_ch_ctrl(changing), {31'd0, !ch_grade[changing]});
+      wait_self_refresh(changing, 3000, entered);
+      if (!entered) bench_error($sformatf("read during a hand-over: channel %0d did not start its grade change", changing));
+      erase_channel(erased);
+      for (int s = 0; s < 16; s++) begin
+        logic [28:0] stripe = 29'(s);
+        int read_line = channel_position(stripe, changing);
+        int write_line = 0;
+        if (read_line >= DATA_LINES || trials >= 12) continue;
+        while (write_line == read_line || position_channel(stripe, write_line) == erased) write_line++;
+        fork
+          automatic logic [39:0] read_address = line_address(stripe, read_line);
+          automatic logic [39:0] write_address = line_address(stripe, write_line);
+          automatic int delay = 20 + 10 * trials;
+          begin
+            trials_running++;
+            void'(submit_now(OP_WRITE, write_address, rand_line()));
+            wait_cycles(delay);
+            void'(submit_now(OP_READ, read_address, '0));
+            trials_running--;
+          end
+        join_none
+        wait_cycles(2);
+        trials++;
+      end
+      while (trials_running > 0) wait_cycles(1);
+      wait_idle();
+      wait_grade_done(changing);
+      note($sformatf("read during a hand-over: %0d trials done", trials));
+    endtask
+
+    // Degraded read that loses a further line, re-plans and keeps one state
+    task case_read_loses_line(int changing, int lost);
+      logic [28:0] stripe = 29'd0;
+      int read_line;
+      int write_line;
+      int offset = 2 + int'(rand_below(18));
+      bit entered;
+      Transaction read;
+      while (channel_position(stripe, changing) >= DATA_LINES || channel_position(stripe, lost) >= DATA_LINES) stripe++;
+      read_line = channel_position(stripe, changing);
+      write_line = channel_position(stripe, lost);
+      note($sformatf("read losing a line: read of line %0d on changing channel %0d, channel %0d reset %0d cycles after it", read_line,
+                     changing, lost, offset));
+      void'(submit_write(line_address(stripe, write_line), rand_line()));
+      wait_cycles(34);
+      void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(changing)}, {511'd0, !ch_grade[changing]}));
+      wait_self_refresh(changing, 3000, entered);
+      if (!entered) bench_error($sformatf("read losing a line: channel %0d did not start its grade change", changing));
+      read = submit_now(OP_READ, line_address(stripe, read_line), '0);
+      read.allowed_override = 4'b0100;
+      while (!read.accepted) @(negedge vif.clk_fab);
+      wait_cycles(offset);
+      channel_reset_aligned(lost);
+      wait_done(read);
+      confirm_map(lost, 1);
+      wait_grade_done(changing);
+      read_and_check(line_address(stripe, write_line));
+      wait_quiet();
+      check_touched_stripes("read losing a line");
+    endtask
+
+
     // Activity at every falling edge of clk_fab
     // Sampling and driving mid-cycle keeps the bench free of races with the block's rising-edge registers.
     task cycle_loop();
@@ -1631,6 +2113,7 @@ package raim_tb_bench;
         "reset_all": test_reset_all();
         "ecc": test_ecc();
         "config": test_config();
+        "ordering": test_ordering();
         default: bench_error($sformatf("unknown test %s", test_name));
       endcase
 

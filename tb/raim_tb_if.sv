@@ -2,6 +2,8 @@
 interface raim_tb_if;
 
   logic clk_fab;
+  logic clk_mem_a;
+  logic clk_mem_b;
 
   // Resets
   logic rst_fab_n;

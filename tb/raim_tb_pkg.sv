@@ -383,6 +383,11 @@ package raim_tb_pkg;
   bit dram_self_refresh[CHANNELS];
   bit dram_trace = 0;
 
+  // Write commands and the last read that each PHY returned, for tests that time a request on them
+  longint unsigned dram_write_commands[CHANNELS];
+  longint unsigned dram_return_count[CHANNELS];
+  logic [28:0] dram_return_stripe[CHANNELS];
+
   // Give the content of a line that was never written
   // After a DRAM reset the content is arbitrary, with valid check bits.
   function automatic beats_t stripe_content(longint unsigned base, int unsigned epoch, int channel,
@@ -494,6 +499,9 @@ package raim_tb_pkg;
       dram_read_count[c] = 0;
       dram_last_write_time[c] = 0;
       dram_self_refresh[c] = 0;
+      dram_write_commands[c] = 0;
+      dram_return_count[c] = 0;
+      dram_return_stripe[c] = '0;
       timing_reset(c);
     end
   endfunction
