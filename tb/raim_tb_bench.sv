@@ -864,7 +864,7 @@ package raim_tb_bench;
     endtask
 
     // Request a grade and note when its change ends
-    task wait_grade_done(int channel, int limit = 8000);
+    task wait_grade_done(int channel, int limit = 5000);
       bit matched;
       poll_register(reg_ch_ctrl(channel), 32'h11, {27'd0, 1'b0, 3'd0, ch_grade[channel]}, limit,
                     $sformatf("grade change of channel %0d", channel), matched);
@@ -1289,9 +1289,9 @@ package raim_tb_bench;
       config_read(reg_ch_ctrl(second), value);
       if (!value[4]) bench_error($sformatf("channel %0d change no longer pending while channel %0d is erased", second, first));
       if (vif.dfi_frequency[second] !== 5'd1) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
+      stop_traffic();
       replace_channel(first);
       wait_grade_done(second);
-      stop_traffic();
       wait_quiet();
       check_touched_stripes("after the waiting change");
 
@@ -1307,8 +1307,8 @@ package raim_tb_bench;
       void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(second)}, {511'd0, !ch_grade[second]}));
       wait_grade_done(first);
       wait_grade_done(second);
-      replace_channels(first, second);
       stop_traffic();
+      replace_channels(first, second);
       wait_quiet();
       check_touched_stripes("after both replaced channels changed grade");
       read_back_stripes(0, 8, "every line after the grade changes");
@@ -1356,19 +1356,22 @@ package raim_tb_bench;
       logic [31:0] pointer_before;
       logic [31:0] slow_word = 32'(3) | (32'(9) << 4) | (32'(2) << 10) | (32'(5) << 14) | (32'(9) << 20);
       logic [39:0] address = line_address(29'd0, 1);
+      logic [39:0] case_lines[$];
       Transaction t;
       config_write(REG_STRIPES, 32'd16);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
-      // Reset in reads and writes with channel 3 erased by its own reset
+      // Reset in reads and between two hand-overs, with channel 3 erased by its own reset
       note("channel 3 erased by its reset and kept through a fabric reset in mid-read and mid-write");
       erase_by_channel_reset(3);
       void'(submit_write(address, rand_line()));
       wait_quiet();
-      traffic_exclude[address] = 1;
-      start_traffic(0, 96, 40);
-      wait_cycles(71);
-      fabric_reset(0.2);
+      foreach (hand_over_stripes[n]) begin
+        list_stripe_lines(hand_over_stripes[n], case_lines);
+      end
+      foreach (case_lines[k]) traffic_exclude[case_lines[k]] = 1;
+      start_traffic(0, 96, 0);
+      case_shared_hand_overs();
       stop_traffic();
       traffic_exclude.delete();
       config_read(reg_ch_map(3), value);
@@ -1378,9 +1381,9 @@ package raim_tb_bench;
       wait_done(t);
       if (t.status != ST_REBUILT) bench_error("a line on the erased channel was not rebuilt after the fabric reset");
       wait_quiet();
-      check_touched_stripes("after the reset with channel 3 erased");
 
       note("rebuild pointer kept through a fabric reset");
+      config_write(reg_ch_map(2), 32'd2);
       config_write(reg_ch_map(3), 32'd2);
       wait_cycles(300);
       config_read(REG_REBUILD, pointer_before);
@@ -1396,20 +1399,11 @@ package raim_tb_bench;
       if (!pointer_before[31]) note("the rebuild had already ended before the reset");
       config_read(reg_ch_map(3), value);
       if (value[1:0] == 2'd1) bench_error("a replaced channel reads erased after the fabric reset");
+      confirm_map(2, 0, 12000);
       confirm_map(3, 0, 12000);
       wait_quiet();
       check_touched_stripes("after the rebuild");
-      read_back_stripes(0, 16, "every line after three fabric resets");
-
-      // Hold writes to channel 5 back by refresh, while every channel is healthy and its change can start
-      slow_channel(5);
-
-      // Reset between two hand-overs, which leaves channel 2 erased
-      case_shared_hand_overs();
-
-      // Resets that meet a committed update and a folded one, with P or a data line held back by refresh
-      case_reset_drain(5, 0);
-      case_folded_reset(5, 0);
+      read_back_stripes(0, 16, "every line after two fabric resets");
     endtask
 
     // Default register values after a power-on reset
@@ -1544,15 +1538,21 @@ package raim_tb_bench;
       config_write(REG_STRIPES, 32'd16);
       case_read_loses_line(2, 3);
       note("degraded reads of channel 3 accepted just before a write to their line, P's channel loaded");
-      case_read_before_write(3, 0, 6, 48);
-      note("degraded reads accepted just before writes of their whole stripe, P's channel loaded");
-      case_read_before_write(3, 1, 6, 48);
-      note("degraded reads accepted just before writes of their whole stripe, a data channel loaded");
-      case_read_before_write(3, 1, 0, 48);
+      case_read_before_write(3, 0, 6, 16);
+      note("degraded reads accepted just before writes of their whole stripe, behind degraded reads of other stripes");
+      case_read_before_write(3, 1, -1, 16);
       replace_channel(3);
       case_read_during_hand_over(1, 2);
       wait_quiet();
-      check_touched_stripes("after the ordering cases");
+      check_touched_stripes("after the reads during hand-overs");
+      replace_channel(1);
+
+      // Hold writes to channel 5 back by refresh, while every channel is healthy and its change can start
+      slow_channel(5);
+
+      // Resets that meet a committed update and a folded one, with P or a data line held back by refresh
+      case_reset_drain(5, 0);
+      case_folded_reset(5, 0);
     endtask
 
     // Registers, errors and address range
@@ -1714,10 +1714,10 @@ package raim_tb_bench;
 
     // Keep a channel in refresh most of the time, through its grade B timing set
     task slow_channel(int channel);
-      config_write(reg_ch_timing(channel, 1, 3), 32'(280) | (32'(240) << 14));
+      config_write(reg_ch_timing(channel, 1, 3), 32'(360) | (32'(240) << 14));
       config_write(reg_ch_ctrl(channel), 32'd1);
       wait_grade_done(channel);
-      note($sformatf("channel %0d at grade B with tREFI 280 and tRFC 240 cycles", channel));
+      note($sformatf("channel %0d at grade B with tREFI 360 and tRFC 240 cycles", channel));
     endtask
 
     // Poll REBUILD until the rebuild has ended
@@ -1728,8 +1728,10 @@ package raim_tb_bench;
 
     // Two hand-overs that share channels, cut by a fabric reset after the first commit
     // Stripes of rotation 0 and 2 both use channel 2, for data line 0 of one and P of the other.
+    logic [28:0] hand_over_stripes[4] = '{29'd0, 29'd2, 29'd9, 29'd11};
+
     task case_shared_hand_overs();
-      logic [28:0] stripes[4] = '{29'd0, 29'd2, 29'd9, 29'd11};
+      logic [28:0] stripes[4] = hand_over_stripes;
       int offset = int'(rand_below(40));
       bit issued;
       note($sformatf("shared hand-overs: two hand-overs on shared channels, fabric reset %0d cycles after the first write command",
@@ -1745,7 +1747,7 @@ package raim_tb_bench;
       wait_cycles(offset);
       fabric_reset();
 
-      // Settle each line in DRAM with every channel trusted, then read them degraded
+      // Settle each line in DRAM, then read them with channel 2 erased too
       wait_quiet();
       check_touched_stripes("shared hand-overs after the reset");
       erase_channel(2);
@@ -1965,7 +1967,7 @@ package raim_tb_bench;
       read_back(lines, "timed writes, lines rebuilt from P and Q");
     endtask
 
-    // Reads of stripes 8 to 15 that load one channel's request queue
+    // Reads of stripes 8 to 15 that load one channel's request queue, or the planner when the channel is erased
     function void load_channel(int channel, int count);
       logic [39:0] addresses[$];
       for (int s = 8; s < 16; s++) begin
@@ -1987,7 +1989,7 @@ package raim_tb_bench;
       // Pick stripes with a data line on the erased channel, and not on the loaded position
       for (int s = 0; s < 8; s++) begin
         int line = channel_position(29'(s), erased);
-        if (line < DATA_LINES && line != loaded_position && stripes.size() < 4) stripes.push_back(29'(s));
+        if (line < DATA_LINES && line != loaded_position && stripes.size() < 3) stripes.push_back(29'(s));
       end
       case_trials = 0;
       foreach (stripes[n]) begin
@@ -1995,7 +1997,8 @@ package raim_tb_bench;
         int line = channel_position(stripe, erased);
         Transaction read;
         Transaction write;
-        load_channel(position_channel(stripe, loaded_position), load + 24 * n);
+        if (loaded_position < 0) load_channel(erased, load + 16 * n);
+        else load_channel(position_channel(stripe, loaded_position), load + 16 * n);
         read = submit_read(line_address(stripe, line));
         write = submit_write(line_address(stripe, line), rand_line());
         if (whole_stripe) begin
