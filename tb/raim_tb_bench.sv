@@ -970,10 +970,13 @@ package raim_tb_bench;
 
     // Check that grade changes keep at most two channels unavailable
     bit self_refresh_last[8];
+    longint self_refresh_start[8];
+
     task grade_monitor_step();
       for (int c = 0; c < 8; c++) begin
         if (dram_self_refresh[c] && !self_refresh_last[c]) begin
           bit healthy = ch_map_known[c] && ch_map[c] == 0;
+          self_refresh_start[c] = fab_cycle;
           for (int other = 0; other < 8; other++) begin
             if (other != c && dram_self_refresh[other]) begin
               if (healthy) begin
@@ -1165,8 +1168,10 @@ package raim_tb_bench;
       logic [39:0] lines[$];
       config_write(REG_STRIPES, 32'd16);
 
+      // Writes timed on the return of old values, which leave their channel erased for the trials below
+      case_return_timing(lost);
+
       note($sformatf("folded writes and degraded reads with channel %0d erased", lost));
-      erase_channel(lost);
       for (int n = 0; n < 32; n++) begin
         int s = n % 16;
         logic [28:0] stripe = 29'(s);
@@ -1228,9 +1233,6 @@ package raim_tb_bench;
         else replace_channels(thirds[0], thirds[1]);
       end
       read_back(lines, "lines of the fold trials");
-
-      // Writes timed on the return of old values, with the rebuild of their lines afterwards
-      case_return_timing(int'(rand_below(8)));
     endtask
 
     // Program a slower timing set of grade B for some channels
@@ -1296,7 +1298,7 @@ package raim_tb_bench;
       check_touched_stripes("after the waiting change");
 
       // Two replaced channels that both need a grade change
-      case_replaced_grade_changes(2, 5);
+      case_replaced_grade_changes(2, 5, 0);
 
       note("two failed channels replaced by parts of the other grade");
       first = (second + 2) % 8;
@@ -1355,23 +1357,24 @@ package raim_tb_bench;
       logic [31:0] value;
       logic [31:0] pointer_before;
       logic [31:0] slow_word = 32'(3) | (32'(9) << 4) | (32'(2) << 10) | (32'(5) << 14) | (32'(9) << 20);
-      logic [39:0] address = line_address(29'd0, 1);
+      logic [39:0] address = line_address(29'd1, 0);
       logic [39:0] case_lines[$];
       Transaction t;
       config_write(REG_STRIPES, 32'd16);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
-      // Reset in reads and between two hand-overs, with channel 3 erased by its own reset
+      // Resets between hand-overs, which leave channel 2 erased
+      case_shared_hand_overs(8);
+
+      // Reset again in reads and writes with channel 3 erased by its own reset, on a stripe whose Q is on channel 2
       note("channel 3 erased by its reset and kept through a fabric reset in mid-read and mid-write");
       erase_by_channel_reset(3);
       void'(submit_write(address, rand_line()));
       wait_quiet();
-      foreach (hand_over_stripes[n]) begin
-        list_stripe_lines(hand_over_stripes[n], case_lines);
-      end
-      foreach (case_lines[k]) traffic_exclude[case_lines[k]] = 1;
-      start_traffic(0, 96, 0);
-      case_shared_hand_overs();
+      traffic_exclude[address] = 1;
+      start_traffic(0, 96, 40);
+      wait_cycles(71);
+      fabric_reset(0.2);
       stop_traffic();
       traffic_exclude.delete();
       config_read(reg_ch_map(3), value);
@@ -1381,6 +1384,7 @@ package raim_tb_bench;
       wait_done(t);
       if (t.status != ST_REBUILT) bench_error("a line on the erased channel was not rebuilt after the fabric reset");
       wait_quiet();
+      check_touched_stripes("after the reset with channels 2 and 3 erased");
 
       note("rebuild pointer kept through a fabric reset");
       config_write(reg_ch_map(2), 32'd2);
@@ -1403,10 +1407,22 @@ package raim_tb_bench;
       confirm_map(3, 0, 12000);
       wait_quiet();
       check_touched_stripes("after the rebuild");
-      read_back_stripes(0, 16, "every line after two fabric resets");
+      read_back_stripes(0, 16, "every line after three fabric resets");
+
+      // Two hand-overs on shared channels again, now with reads in flight and channel 3 erased by its reset
+      note("shared hand-overs with reads in flight and channel 3 erased");
+      erase_by_channel_reset(3);
+      for (int n = 0; n < 2; n++) begin
+        list_stripe_lines(hand_over_pairs[n][0], case_lines);
+        list_stripe_lines(hand_over_pairs[n][1], case_lines);
+      end
+      foreach (case_lines[k]) traffic_exclude[case_lines[k]] = 1;
+      start_traffic(0, 96, 0);
+      case_shared_hand_overs(2);
+      stop_traffic();
+      traffic_exclude.delete();
     endtask
 
-    // Default register values after a power-on reset
     // Read every register back to back, since each read is checked as it returns
     task check_defaults();
       logic [31:0] value;
@@ -1539,8 +1555,8 @@ package raim_tb_bench;
       case_read_loses_line(2, 3);
       note("degraded reads of channel 3 accepted just before a write to their line, P's channel loaded");
       case_read_before_write(3, 0, 6, 16);
-      note("degraded reads accepted just before writes of their whole stripe, behind degraded reads of other stripes");
-      case_read_before_write(3, 1, -1, 16);
+      note("degraded reads accepted just before writes of their whole stripe, behind a hand-over of another stripe");
+      case_read_behind_hand_over(3);
       replace_channel(3);
       case_read_during_hand_over(1, 2);
       wait_quiet();
@@ -1728,34 +1744,39 @@ package raim_tb_bench;
 
     // Two hand-overs that share channels, cut by a fabric reset after the first commit
     // Stripes of rotation 0 and 2 both use channel 2, for data line 0 of one and P of the other.
-    logic [28:0] hand_over_stripes[4] = '{29'd0, 29'd2, 29'd9, 29'd11};
+    // Two hand-overs that share channels, cut by a fabric reset after the first commit
+    // Stripes of rotation r and r + 2 share every channel, and channel r + 2 holds data line 0 of one and P of the
+    // other. After the first pair, further pairs follow every 6 cycles, so that the reset meets some in mid-load.
+    logic [28:0] hand_over_pairs[8][2] = '{'{29'd0, 29'd2}, '{29'd9, 29'd11}, '{29'd1, 29'd3}, '{29'd8, 29'd10},
+                                           '{29'd4, 29'd6}, '{29'd13, 29'd15}, '{29'd5, 29'd7}, '{29'd12, 29'd14}};
 
-    task case_shared_hand_overs();
-      logic [28:0] stripes[4] = hand_over_stripes;
-      int offset = int'(rand_below(40));
+    task case_shared_hand_overs(int pairs);
+      int offset = 100 + int'(rand_below(60));
+      logic [39:0] lines[$];
       bit issued;
-      note($sformatf("shared hand-overs: two hand-overs on shared channels, fabric reset %0d cycles after the first write command",
-                     offset));
-      void'(submit_write(line_address(stripes[0], 0), rand_line()));
-      void'(submit_write(line_address(stripes[1], 0), rand_line()));
+      note($sformatf("shared hand-overs: %0d pairs of writes, fabric reset %0d cycles after the first write command",
+                     pairs, offset));
+      void'(submit_write(line_address(hand_over_pairs[0][0], 0), rand_line()));
+      void'(submit_write(line_address(hand_over_pairs[0][1], 0), rand_line()));
       wait_write_command(8'b0001_1111, 3000, issued);
-      if (!issued) bench_error("shared hand-overs: no write command of the two hand-overs within 3000 cycles");
-
-      // Start two more entries that the reset meets before their commit
-      void'(submit_write(line_address(stripes[2], 0), rand_line()));
-      void'(submit_write(line_address(stripes[3], 0), rand_line()));
-      wait_cycles(offset);
+      if (!issued) bench_error("shared hand-overs: no write command of the first pair within 3000 cycles");
+      for (int n = 1; n < pairs; n++) begin
+        void'(submit_write(line_address(hand_over_pairs[n][0], 0), rand_line()));
+        void'(submit_write(line_address(hand_over_pairs[n][1], 0), rand_line()));
+        wait_cycles(6);
+      end
+      wait_cycles(offset - 6 * (pairs - 1));
       fabric_reset();
 
       // Settle each line in DRAM, then read them with channel 2 erased too
       wait_quiet();
       check_touched_stripes("shared hand-overs after the reset");
       erase_channel(2);
-      begin
-        logic [39:0] lines[$];
-        foreach (stripes[k]) list_stripe_lines(stripes[k], lines);
-        read_back(lines, "shared hand-overs with channel 2 erased");
+      for (int n = 0; n < pairs; n++) begin
+        list_stripe_lines(hand_over_pairs[n][0], lines);
+        list_stripe_lines(hand_over_pairs[n][1], lines);
       end
+      read_back(lines, "shared hand-overs with channel 2 erased");
     endtask
 
     // Fabric reset while a committed P write waits in its partition
@@ -1775,6 +1796,9 @@ package raim_tb_bench;
         old_p = beats_data(dram_peek(slow, stripe));
         value = rand_line();
         void'(submit_write(first, value));
+
+        // Fill the slow channel's request window with reads, so that the committed P queues in front of it
+        load_channel(slow, 12);
         wait_dram_value(channel_of(first), stripe, value, 4000, landed);
         if (!landed) begin
           bench_error($sformatf("drain: line 0x%0h not in DRAM after 4000 cycles", first));
@@ -1876,7 +1900,7 @@ package raim_tb_bench;
     endtask
 
     // Two replaced channels that need a grade change each
-    task case_replaced_grade_changes(int first, int second);
+    task case_replaced_grade_changes(int first, int second, int healthy);
       logic [31:0] value;
       note($sformatf("replaced grade changes: channels %0d and %0d reset, replaced, then changed to grade B", first, second));
       fork
@@ -1889,6 +1913,10 @@ package raim_tb_bench;
       config_write(reg_ch_map(second), 32'd2);
       ch_map_known[first] = 0;
       ch_map_known[second] = 0;
+
+      // Request a healthy channel's change first, which must wait while the others go ahead of it
+      for (int c = 0; c < 8; c++) self_refresh_start[c] = -1;
+      config_write(reg_ch_ctrl(healthy), {31'd0, !ch_grade[healthy]});
       config_write(reg_ch_ctrl(first), 32'd1);
       config_write(reg_ch_ctrl(second), 32'd1);
       wait_grade_done(first);
@@ -1900,6 +1928,13 @@ package raim_tb_bench;
       wait_rebuild_done(12000);
       confirm_map(first, 0, 12000);
       confirm_map(second, 0, 12000);
+      wait_grade_done(healthy);
+      if (self_refresh_start[healthy] < 0 || self_refresh_start[first] < 0 || self_refresh_start[second] < 0
+          || self_refresh_start[healthy] < self_refresh_start[first] || self_refresh_start[healthy] < self_refresh_start[second]) begin
+        bench_error($sformatf("replaced grade changes: healthy channel %0d entered self-refresh in cycle %0d, channels %0d and %0d in %0d and %0d",
+                              healthy, self_refresh_start[healthy], first, second, self_refresh_start[first],
+                              self_refresh_start[second]));
+      end
       begin
         Transaction reads[$];
         for (int i = 0; i < DATA_LINES; i++) begin
@@ -1934,7 +1969,6 @@ package raim_tb_bench;
     task case_return_timing(int erased);
       logic [39:0] lines[$];
       logic [39:0] trial_lines[$];
-      int trigger[$];
       for (int s = 0; s < 16; s++) begin
         if (channel_position(29'(s), erased) < DATA_LINES) trial_lines.push_back(line_address(29'(s), channel_position(29'(s), erased)));
       end
@@ -1967,7 +2001,7 @@ package raim_tb_bench;
       read_back(lines, "timed writes, lines rebuilt from P and Q");
     endtask
 
-    // Reads of stripes 8 to 15 that load one channel's request queue, or the planner when the channel is erased
+    // Reads of stripes 8 to 15 that load one channel's request queue
     function void load_channel(int channel, int count);
       logic [39:0] addresses[$];
       for (int s = 8; s < 16; s++) begin
@@ -1997,8 +2031,7 @@ package raim_tb_bench;
         int line = channel_position(stripe, erased);
         Transaction read;
         Transaction write;
-        if (loaded_position < 0) load_channel(erased, load + 16 * n);
-        else load_channel(position_channel(stripe, loaded_position), load + 16 * n);
+        load_channel(position_channel(stripe, loaded_position), load + 16 * n);
         read = submit_read(line_address(stripe, line));
         write = submit_write(line_address(stripe, line), rand_line());
         if (whole_stripe) begin
@@ -2049,6 +2082,37 @@ package raim_tb_bench;
       wait_idle();
       wait_grade_done(changing);
       note($sformatf("read during a hand-over: %0d trials done", trials));
+    endtask
+
+    // Degraded reads accepted just before whole-stripe writes, while a hand-over of another stripe delays them
+    // A degraded read of the other stripe waits for that hand-over, so the reads behind it are planned late.
+    task case_read_behind_hand_over(int erased);
+      logic [28:0] stripes[$];
+      int errors_before = errors;
+      for (int s = 0; s < 16; s++) if (channel_position(29'(s), erased) < DATA_LINES) stripes.push_back(29'(s));
+      case_trials = 0;
+      for (int n = 0; n < 4; n++) begin
+        logic [28:0] other = stripes[(2 * n) % stripes.size()];
+        logic [28:0] stripe = stripes[(2 * n + 1) % stripes.size()];
+        int other_line = channel_position(other, erased);
+        int line = channel_position(stripe, erased);
+        int delay = 40 + 40 * n;
+        Transaction read;
+        Transaction write;
+
+        // Write the other stripe's lines but its lost one, so that its update reads old values first
+        for (int i = 0; i < DATA_LINES; i++) if (i != other_line) void'(submit_write(line_address(other, i), rand_line()));
+        wait_cycles(delay);
+        void'(submit_read(line_address(other, other_line)));
+        read = submit_read(line_address(stripe, line));
+        write = submit_write(line_address(stripe, line), rand_line());
+        for (int i = 0; i < DATA_LINES; i++) if (i != line) void'(submit_write(line_address(stripe, i), rand_line()));
+        wait_idle();
+        if (read.accept_cycle >= write.accept_cycle) bench_error("the read was not accepted ahead of the write");
+        case_trials++;
+      end
+      note($sformatf("%0d trials with the reads 40 to 160 cycles after the other stripe's writes, %0d errors", case_trials,
+                     errors - errors_before));
     endtask
 
     // Degraded read that loses a further line, re-plans and keeps one state
