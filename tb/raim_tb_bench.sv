@@ -448,9 +448,9 @@ package raim_tb_bench;
     task deadlock_step();
       if (outstanding_count == 0 || fab_reset_active) begin
         last_response_cycle = fab_cycle;
-      end else if (fab_cycle - last_response_cycle > 8000) begin
+      end else if (fab_cycle - last_response_cycle > 4000) begin
         int shown = 0;
-        bench_error($sformatf("no response for 8000 cycles with %0d requests outstanding", outstanding_count));
+        bench_error($sformatf("no response for 4000 cycles with %0d requests outstanding", outstanding_count));
         for (int tag = 0; tag < 256 && shown < 8; tag++) begin
           if (tag_busy[tag] && outstanding[tag].accepted) begin
             note($sformatf("open: %s tag %0d address 0x%0h accepted in cycle %0d", op_name(outstanding[tag].op), tag,
@@ -1567,7 +1567,8 @@ package raim_tb_bench;
       slow_channel(5);
 
       // Resets that meet a committed update and a folded one, with P or a data line held back by refresh
-      case_reset_drain(5, 0);
+      case_reset_drain(5, 0, 0);
+      case_reset_drain(5, 0, 1);
       case_folded_reset(5, 0);
     endtask
 
@@ -1780,8 +1781,9 @@ package raim_tb_bench;
     endtask
 
     // Fabric reset while a committed P write waits in its partition
-    task case_reset_drain(int slow, int erase_after);
-      logic [28:0] stripe = 29'd0;
+    // With the whole stripe written, P and Q need no old values, so the hand-over can meet the loaded window.
+    task case_reset_drain(int slow, int erase_after, bit whole_stripe);
+      logic [28:0] stripe = whole_stripe ? 29'd6 : 29'd0;
       logic [39:0] first;
       line_t value;
       line_t old_p;
@@ -1791,11 +1793,15 @@ package raim_tb_bench;
       while (position_channel(stripe, 6) != slow || channel_position(stripe, erase_after) >= DATA_LINES
              || channel_position(stripe, erase_after) == 0) stripe++;
       first = line_address(stripe, 0);
-      note($sformatf("drain: fabric reset while P of stripe %0d waits on channel %0d", stripe, slow));
+      note($sformatf("drain: fabric reset while P of stripe %0d waits on channel %0d, %s written", stripe, slow,
+                     whole_stripe ? "every line" : "line 0"));
       for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
         old_p = beats_data(dram_peek(slow, stripe));
         value = rand_line();
         void'(submit_write(first, value));
+        if (whole_stripe) begin
+          for (int i = 1; i < DATA_LINES; i++) void'(submit_write(line_address(stripe, i), rand_line()));
+        end
 
         // Fill the slow channel's request window with reads, so that the committed P queues in front of it
         load_channel(slow, 12);
@@ -1823,7 +1829,7 @@ package raim_tb_bench;
       read_and_check(first);
       wait_quiet();
       check_touched_stripes("drain after the reset");
-      erase_channel(erase_after);
+      if (!(ch_map_known[erase_after] && ch_map[erase_after] == 1)) erase_channel(erase_after);
       read_and_check(line_address(stripe, channel_position(stripe, erase_after)));
     endtask
 
