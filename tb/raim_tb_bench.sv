@@ -1248,8 +1248,12 @@ package raim_tb_bench;
     endtask
 
     task change_all_grades(bit grade);
+      Transaction writes[$];
       note($sformatf("grade %s requested for all eight channels back to back", grade ? "B" : "A"));
-      for (int c = 0; c < 8; c++) void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(c)}, {511'd0, grade}));
+      for (int c = 0; c < 8; c++) writes.push_back(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(c)}, {511'd0, grade}));
+
+      // Wait for the writes' acceptance, which sets the grade that the polls expect
+      foreach (writes[k]) wait_done(writes[k]);
       for (int c = 0; c < 8; c++) wait_grade_done(c);
       for (int c = 0; c < 8; c++) begin
         if (vif.dfi_frequency[c] !== 5'(grade)) bench_error($sformatf("channel %0d dfi_frequency is %0d", c, vif.dfi_frequency[c]));
@@ -1305,8 +1309,8 @@ package raim_tb_bench;
       erase_channel(first);
       erase_channel(second);
       start_traffic(0, 48, 30);
-      void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(first)}, {511'd0, !ch_grade[first]}));
-      void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(second)}, {511'd0, !ch_grade[second]}));
+      config_write(reg_ch_ctrl(first), {31'd0, !ch_grade[first]});
+      config_write(reg_ch_ctrl(second), {31'd0, !ch_grade[second]});
       wait_grade_done(first);
       wait_grade_done(second);
       stop_traffic();
