@@ -296,9 +296,11 @@ check that reports a breach of the case's rule.
        on two pairs with reads in flight and channel 3 erased
 
 The ordering rule that a degraded read accepted before a write, and not yet sent to the channels, returns the old
-data is tested in the ``ordering`` run as well. Four degraded reads are each accepted just before writes of
-their whole stripe, 40 to 160 cycles after writes to another stripe whose update, and a degraded read of it,
-delay them. Each must return the value its line held when it was accepted.
+data is tested in the ``ordering`` run as well. Eight degraded reads are each accepted just before writes of
+their whole stripe, 10 to 45 cycles after writes to another stripe whose update, and a degraded read of it,
+delay them. Each must return the value its line held when it was accepted. A trial with 40 such reads, 10 to
+49 cycles after the other stripe's writes in steps of one, found no error either, so the gap that reading the
+write engine found is not shown by any run.
 
 The new checks were tried on scratch copies of the RTL with one fault each, or two where one alone left the
 check untouched. The copies were built and run under ``build/`` and never committed.

@@ -1558,7 +1558,7 @@ package raim_tb_bench;
       config_write(REG_STRIPES, 32'd16);
       case_read_loses_line(2, 3);
       note("degraded reads of channel 3 accepted just before a write to their line, P's channel loaded");
-      case_read_before_write(3, 0, 6, 16);
+      case_read_before_write(3, 16);
       note("degraded reads accepted just before writes of their whole stripe, behind a hand-over of another stripe");
       case_read_behind_hand_over(3);
       replace_channel(3);
@@ -2026,14 +2026,13 @@ package raim_tb_bench;
     // Keep the trial count as a member, since a local one that a loop with waits changes reads 0 after the loop in Verilator
     int case_trials = 0;
 
-    task case_read_before_write(int erased, bit whole_stripe, int loaded_position, int load);
+    task case_read_before_write(int erased, int load);
       int errors_before = errors;
       logic [28:0] stripes[$];
 
-      // Pick stripes with a data line on the erased channel, and not on the loaded position
+      // Pick stripes with a data line on the erased channel
       for (int s = 0; s < 8; s++) begin
-        int line = channel_position(29'(s), erased);
-        if (line < DATA_LINES && line != loaded_position && stripes.size() < 3) stripes.push_back(29'(s));
+        if (channel_position(29'(s), erased) < DATA_LINES && stripes.size() < 3) stripes.push_back(29'(s));
       end
       case_trials = 0;
       foreach (stripes[n]) begin
@@ -2041,12 +2040,11 @@ package raim_tb_bench;
         int line = channel_position(stripe, erased);
         Transaction read;
         Transaction write;
-        load_channel(position_channel(stripe, loaded_position), load + 16 * n);
+
+        // Load P's channel, then read the line and write it in the next cycle
+        load_channel(position_channel(stripe, 6), load + 16 * n);
         read = submit_read(line_address(stripe, line));
         write = submit_write(line_address(stripe, line), rand_line());
-        if (whole_stripe) begin
-          for (int i = 0; i < DATA_LINES; i++) if (i != line) void'(submit_write(line_address(stripe, i), rand_line()));
-        end
         void'(submit_read(line_address(stripe, line)));
         wait_idle();
         if (read.accept_cycle >= write.accept_cycle) bench_error("the read was not accepted ahead of the write");
@@ -2101,12 +2099,12 @@ package raim_tb_bench;
       int errors_before = errors;
       for (int s = 0; s < 16; s++) if (channel_position(29'(s), erased) < DATA_LINES) stripes.push_back(29'(s));
       case_trials = 0;
-      for (int n = 0; n < 4; n++) begin
+      for (int n = 0; n < 8; n++) begin
         logic [28:0] other = stripes[(2 * n) % stripes.size()];
         logic [28:0] stripe = stripes[(2 * n + 1) % stripes.size()];
         int other_line = channel_position(other, erased);
         int line = channel_position(stripe, erased);
-        int delay = 40 + 40 * n;
+        int delay = 10 + 5 * n;
         Transaction read;
         Transaction write;
 
@@ -2121,7 +2119,7 @@ package raim_tb_bench;
         if (read.accept_cycle >= write.accept_cycle) bench_error("the read was not accepted ahead of the write");
         case_trials++;
       end
-      note($sformatf("%0d trials with the reads 40 to 160 cycles after the other stripe's writes, %0d errors", case_trials,
+      note($sformatf("%0d trials with the reads 10 to 45 cycles after the other stripe's writes, %0d errors", case_trials,
                      errors - errors_before));
     endtask
 
