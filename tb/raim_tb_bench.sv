@@ -1748,8 +1748,6 @@ package raim_tb_bench;
     endtask
 
     // Two hand-overs that share channels, cut by a fabric reset after the first commit
-    // Stripes of rotation 0 and 2 both use channel 2, for data line 0 of one and P of the other.
-    // Two hand-overs that share channels, cut by a fabric reset after the first commit
     // Stripes of rotation r and r + 2 share every channel, and channel r + 2 holds data line 0 of one and P of the
     // other. After the first pair, further pairs follow every 6 cycles, so that the reset meets some in mid-load.
     logic [28:0] hand_over_pairs[8][2] = '{'{29'd0, 29'd2}, '{29'd9, 29'd11}, '{29'd1, 29'd3}, '{29'd8, 29'd10},
@@ -1912,7 +1910,8 @@ package raim_tb_bench;
     // Two replaced channels that need a grade change each
     task case_replaced_grade_changes(int first, int second, int healthy);
       logic [31:0] value;
-      note($sformatf("replaced grade changes: channels %0d and %0d reset, replaced, then changed to grade B", first, second));
+      note($sformatf("replaced grade changes: channels %0d and %0d reset, replaced, then changed to grade B", first,
+                     second));
       fork
         channel_reset_aligned(first);
         channel_reset_aligned(second);
@@ -1932,18 +1931,19 @@ package raim_tb_bench;
       wait_grade_done(first);
       wait_grade_done(second);
       if (vif.dfi_frequency[first] !== 5'd1 || vif.dfi_frequency[second] !== 5'd1) begin
-        bench_error($sformatf("replaced grade changes: dfi_frequency is %0d and %0d after both changes", vif.dfi_frequency[first],
-                              vif.dfi_frequency[second]));
+        bench_error($sformatf("replaced grade changes: dfi_frequency is %0d and %0d after both changes",
+                              vif.dfi_frequency[first], vif.dfi_frequency[second]));
       end
       wait_rebuild_done(12000);
       confirm_map(first, 0, 12000);
       confirm_map(second, 0, 12000);
       wait_grade_done(healthy);
       if (self_refresh_start[healthy] < 0 || self_refresh_start[first] < 0 || self_refresh_start[second] < 0
-          || self_refresh_start[healthy] < self_refresh_start[first] || self_refresh_start[healthy] < self_refresh_start[second]) begin
-        bench_error($sformatf("replaced grade changes: healthy channel %0d entered self-refresh in cycle %0d, channels %0d and %0d in %0d and %0d",
-                              healthy, self_refresh_start[healthy], first, second, self_refresh_start[first],
-                              self_refresh_start[second]));
+          || self_refresh_start[healthy] < self_refresh_start[first]
+          || self_refresh_start[healthy] < self_refresh_start[second]) begin
+        bench_error($sformatf("replaced grade changes: healthy %0d and replaced %0d and %0d began %s %0d, %0d and %0d",
+                              healthy, first, second, "self-refresh in cycles", self_refresh_start[healthy],
+                              self_refresh_start[first], self_refresh_start[second]));
       end
       begin
         Transaction reads[$];
@@ -1980,13 +1980,14 @@ package raim_tb_bench;
       logic [39:0] lines[$];
       logic [39:0] trial_lines[$];
       for (int s = 0; s < 16; s++) begin
-        if (channel_position(29'(s), erased) < DATA_LINES) trial_lines.push_back(line_address(29'(s), channel_position(29'(s), erased)));
+        int line = channel_position(29'(s), erased);
+        if (line < DATA_LINES) trial_lines.push_back(line_address(29'(s), line));
       end
       for (int batch = 0; batch < 4; batch++) begin
         // Time a third write on the old data line in the first two batches, a second write on old Q in the others
         bit third = (batch < 2);
-        note($sformatf("timed writes: %s write 0 to 15 cycles after old %s returns, batch %0d", third ? "third" : "second",
-                       third ? "data" : "Q", batch % 2));
+        note($sformatf("timed writes: %s write 0 to 15 cycles after old %s returns, batch %0d",
+                       third ? "third" : "second", third ? "data" : "Q", batch % 2));
         for (int n = 0; n < 8 && n < trial_lines.size(); n++) begin
           fork
             automatic logic [39:0] address = trial_lines[n];
@@ -2023,7 +2024,7 @@ package raim_tb_bench;
     endfunction
 
     // Degraded reads accepted just before writes to their stripe
-    // Keep the trial count as a member, since a local one that a loop with waits changes reads 0 after the loop in Verilator
+    // Keep the trial count as a member. In Verilator a local count that a loop with waits changes reads 0 after it.
     int case_trials = 0;
 
     task case_read_before_write(int erased, int load);
@@ -2057,13 +2058,15 @@ package raim_tb_bench;
     task case_read_during_hand_over(int erased, int changing);
       int trials = 0;
       bit entered;
-      note($sformatf("read during a hand-over: channel %0d changing grade, then channel %0d erased, reads at 20 to 130 cycles after a write",
-                     changing, erased));
+      note($sformatf("read during a hand-over: channel %0d changing grade, then channel %0d erased, %s",
+                     changing, erased, "reads at 20 to 130 cycles after a write"));
 
       // Start the change while every channel is healthy, since a healthy channel's change waits otherwise
       config_write(reg_ch_ctrl(changing), {31'd0, !ch_grade[changing]});
       wait_self_refresh(changing, 3000, entered);
-      if (!entered) bench_error($sformatf("read during a hand-over: channel %0d did not start its grade change", changing));
+      if (!entered) begin
+        bench_error($sformatf("read during a hand-over: channel %0d did not start its grade change", changing));
+      end
       erase_channel(erased);
       for (int s = 0; s < 16; s++) begin
         logic [28:0] stripe = 29'(s);
@@ -2109,7 +2112,9 @@ package raim_tb_bench;
         Transaction write;
 
         // Write the other stripe's lines but its lost one, so that its update reads old values first
-        for (int i = 0; i < DATA_LINES; i++) if (i != other_line) void'(submit_write(line_address(other, i), rand_line()));
+        for (int i = 0; i < DATA_LINES; i++) begin
+          if (i != other_line) void'(submit_write(line_address(other, i), rand_line()));
+        end
         wait_cycles(delay);
         void'(submit_read(line_address(other, other_line)));
         read = submit_read(line_address(stripe, line));
@@ -2119,8 +2124,8 @@ package raim_tb_bench;
         if (read.accept_cycle >= write.accept_cycle) bench_error("the read was not accepted ahead of the write");
         case_trials++;
       end
-      note($sformatf("%0d trials with the reads 10 to 45 cycles after the other stripe's writes, %0d errors", case_trials,
-                     errors - errors_before));
+      note($sformatf("%0d trials with the reads 10 to 45 cycles after the other stripe's writes, %0d errors",
+                     case_trials, errors - errors_before));
     endtask
 
     // Degraded read that loses a further line, re-plans and keeps one state
@@ -2134,8 +2139,8 @@ package raim_tb_bench;
       while (channel_position(stripe, changing) >= DATA_LINES || channel_position(stripe, lost) >= DATA_LINES) stripe++;
       read_line = channel_position(stripe, changing);
       write_line = channel_position(stripe, lost);
-      note($sformatf("read losing a line: read of line %0d on changing channel %0d, channel %0d reset %0d cycles after it", read_line,
-                     changing, lost, offset));
+      note($sformatf("read losing a line: line %0d read on changing channel %0d, channel %0d reset %0d cycles later",
+                     read_line, changing, lost, offset));
       void'(submit_write(line_address(stripe, write_line), rand_line()));
       wait_cycles(34);
       void'(submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(changing)}, {511'd0, !ch_grade[changing]}));
