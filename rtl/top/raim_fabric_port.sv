@@ -49,15 +49,24 @@ module raim_fabric_port
   output logic [LINE_BITS-1:0]         sel_data,
   input  logic [TAG_BITS-1:0]          sel_tag,
 
-  // Responses formed inside the top
+  // Responses formed by the engine
   input  logic                         own_valid,
   input  logic [TAG_BITS-1:0]          own_tag,
   input  logic [1:0]                   own_status,
   input  logic [LINE_BITS-1:0]         own_data,
-  output logic                         own_take
+  output logic                         own_take,
+
+  // Configuration answers
+  input  logic                         cfg_valid,
+  input  logic [TAG_BITS-1:0]          cfg_tag,
+  input  logic [1:0]                   cfg_status,
+  input  logic [31:0]                  cfg_value,
+  output logic                         cfg_take
 );
 
-  localparam int SOURCES = CHANNELS + 1;
+  localparam int OWN = CHANNELS;
+  localparam int CONFIG = CHANNELS + 1;
+  localparam int SOURCES = CHANNELS + 2;
 
   // Request buffer
   logic [1:0]                 req_valid_q;
@@ -154,7 +163,8 @@ module raim_fabric_port
       source_valid[c] = line_valid[c] & line_eligible[c]
                       & (line_id[c][ID_BITS-1] ? engine_ready : queue_room);
     end
-    source_valid[CHANNELS] = own_valid & queue_room;
+    source_valid[OWN] = own_valid & queue_room;
+    source_valid[CONFIG] = cfg_valid & queue_room;
   end
 
   always_comb begin
@@ -171,7 +181,8 @@ module raim_fabric_port
   assign source_grant = doubled_grant[SOURCES-1:0] | doubled_grant[2*SOURCES-1:SOURCES];
   assign select_valid = |source_valid;
   assign line_take = source_grant[CHANNELS-1:0];
-  assign own_take = source_grant[CHANNELS];
+  assign own_take = source_grant[OWN];
+  assign cfg_take = source_grant[CONFIG];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,9 +210,10 @@ module raim_fabric_port
     logic [ID_BITS-1:0]   id;
     logic [1:0]           status;
     logic [2:0]           channel;
-    data = source_grant[CHANNELS] ? own_data : '0;
+    data = source_grant[OWN] ? own_data : '0;
+    data[31:0] = data[31:0] | (source_grant[CONFIG] ? cfg_value : 32'd0);
     id = '0;
-    status = source_grant[CHANNELS] ? own_status : 2'd0;
+    status = (source_grant[OWN] ? own_status : 2'd0) | (source_grant[CONFIG] ? cfg_status : 2'd0);
     channel = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       data = data | ({LINE_BITS{source_grant[c]}} & line_data[c]);
@@ -213,8 +225,8 @@ module raim_fabric_port
     sel_id <= id;
     sel_status <= status;
     sel_channel <= channel;
-    sel_own <= source_grant[CHANNELS];
-    sel_own_tag <= own_tag;
+    sel_own <= source_grant[OWN] | source_grant[CONFIG];
+    sel_own_tag <= source_grant[CONFIG] ? cfg_tag : own_tag;
   end
 
   assign sel_engine = sel_valid & ~sel_own & sel_id[ID_BITS-1];
@@ -236,69 +248,104 @@ module raim_fabric_port
   logic                         read_bank;
   logic [6:0]                   read_slot;
   logic                         out_free;
-  logic                         bypass;
-  logic                         queue_write;
-  logic                         queue_read;
-  logic                         load_from_queue;
+  logic                         queue_empty;
+  logic                         same_bank;
+  logic                         bypass_ready;
+  logic                         reserve;
   logic [TAG_BITS+1:0]          queue_meta [QUEUE_LINES];
-  logic [1:0]                   bank_write;
-  logic [1:0]                   bank_enable;
-  logic [1:0][5:0]              bank_addr;
   logic [1:0][LINE_BITS-1:0]    bank_rdata;
 
   assign out_free = ~fab_rsp_valid | fab_rsp_ready;
+  assign queue_empty = queue_count == 8'd0;
+  assign same_bank = queue_write_ptr[0] == queue_read_ptr[0];
+  assign reserve = select_valid & ~source_grant_engine(source_grant, line_id);
 
   // Send a response straight out while nothing older waits
-  assign bypass = rsp_valid & out_free & (queue_count == 8'd0) & ~read_held;
-  assign queue_write = rsp_valid & ~bypass;
-  assign load_from_queue = read_held & out_free;
-
-  // Read the next line while the held one leaves; a write to the same bank goes first
-  assign queue_read = (queue_count != 8'd0) & (~read_held | load_from_queue)
-                    & ~(queue_write & (queue_write_ptr[0] == queue_read_ptr[0]));
+  assign bypass_ready = rsp_valid & queue_empty & ~read_held;
 
   // Room for every line that the select could still send
   assign queue_room = (queue_reserved < 8'(QUEUE_LINES - 4)) & ~stop;
 
-  always_comb begin
-    bank_enable = '0;
-    bank_write = '0;
-    bank_addr[0] = queue_read_ptr[6:1];
-    bank_addr[1] = queue_read_ptr[6:1];
-    if (queue_read) begin
-      bank_enable[queue_read_ptr[0]] = 1'b1;
+  // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
+  // both steps are formed from registers and the ready only chooses between them.
+  typedef struct packed {
+    logic       write;
+    logic       read;
+    logic       bypass;
+    logic       load;
+    logic [1:0] bank_enable;
+    logic [1:0] bank_write;
+    logic [5:0] write_addr;
+    logic [7:0] count;
+    logic [7:0] reserved;
+    logic       held;
+  } queue_step_t;
+
+  queue_step_t step_free;
+  queue_step_t step_held;
+  queue_step_t step;
+
+  // Read the next line while the held one leaves; a write to the same bank goes first
+  function automatic queue_step_t queue_step(input logic free);
+    queue_step_t next;
+    next.bypass = free & bypass_ready;
+    next.load = free & read_held;
+    next.write = rsp_valid & ~next.bypass;
+    next.read = ~queue_empty & (~read_held | next.load) & ~(next.write & same_bank);
+    next.bank_enable = '0;
+    next.bank_write = '0;
+    if (next.read) begin
+      next.bank_enable[queue_read_ptr[0]] = 1'b1;
     end
-    if (queue_write) begin
-      bank_enable[queue_write_ptr[0]] = 1'b1;
-      bank_write[queue_write_ptr[0]] = 1'b1;
-      bank_addr[queue_write_ptr[0]] = queue_write_ptr[6:1];
+    if (next.write) begin
+      next.bank_enable[queue_write_ptr[0]] = 1'b1;
+      next.bank_write[queue_write_ptr[0]] = 1'b1;
+    end
+    next.write_addr = queue_write_ptr[6:1];
+    next.count = queue_count + {7'd0, next.write} - {7'd0, next.read};
+    next.reserved = queue_reserved + {7'd0, reserve} - {7'd0, next.bypass} - {7'd0, next.load};
+    next.held = next.read | (read_held & ~next.load);
+    return next;
+  endfunction
+
+  assign step_free = queue_step(1'b1);
+  assign step_held = queue_step(1'b0);
+  assign step = out_free ? step_free : step_held;
+
+  // Each bank reads at the read pointer unless it takes the write
+  logic [1:0][5:0] bank_addr;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_addr[b] = step.bank_write[b] ? step.write_addr : queue_read_ptr[6:1];
     end
   end
 
   raim_sram_64x256 u_rspq0_lo (
-    .clk(clk), .ce_in(bank_enable[0]), .we_in(bank_write[0]), .addr_in(bank_addr[0]),
+    .clk(clk), .ce_in(step.bank_enable[0]), .we_in(step.bank_write[0]), .addr_in(bank_addr[0]),
     .wd_in(sel_data[HALF_BITS-1:0]), .rd_out(bank_rdata[0][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq0_hi (
-    .clk(clk), .ce_in(bank_enable[0]), .we_in(bank_write[0]), .addr_in(bank_addr[0]),
+    .clk(clk), .ce_in(step.bank_enable[0]), .we_in(step.bank_write[0]), .addr_in(bank_addr[0]),
     .wd_in(sel_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[0][LINE_BITS-1:HALF_BITS])
   );
   raim_sram_64x256 u_rspq1_lo (
-    .clk(clk), .ce_in(bank_enable[1]), .we_in(bank_write[1]), .addr_in(bank_addr[1]),
+    .clk(clk), .ce_in(step.bank_enable[1]), .we_in(step.bank_write[1]), .addr_in(bank_addr[1]),
     .wd_in(sel_data[HALF_BITS-1:0]), .rd_out(bank_rdata[1][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq1_hi (
-    .clk(clk), .ce_in(bank_enable[1]), .we_in(bank_write[1]), .addr_in(bank_addr[1]),
+    .clk(clk), .ce_in(step.bank_enable[1]), .we_in(step.bank_write[1]), .addr_in(bank_addr[1]),
     .wd_in(sel_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[1][LINE_BITS-1:HALF_BITS])
   );
 
-  // Keep tag and status of queued lines beside the macros
+  // Keep tag and status beside the macros. The slot at the write pointer is free whether or not the line goes out
+  // straight, so it is written for every response and the fabric's ready stays out of the enables.
   for (genvar q = 0; q < QUEUE_LINES; q++) begin : g_meta
     logic clk_meta;
 
     raim_clk_gate u_gate (
       .clk         (clk),
-      .enable      (queue_write & (queue_write_ptr == 7'(q))),
+      .enable      (rsp_valid & (queue_write_ptr == 7'(q))),
       .test_enable (scan_en),
       .clk_gated   (clk_meta)
     );
@@ -323,29 +370,28 @@ module raim_fabric_port
       read_bank <= 1'b0;
       read_slot <= '0;
     end else begin
-      queue_count <= queue_count + {7'd0, queue_write} - {7'd0, queue_read};
-      queue_reserved <= queue_reserved + {7'd0, select_valid & ~source_grant_engine(source_grant, line_id)}
-                      - {7'd0, bypass} - {7'd0, load_from_queue};
-      if (queue_write) begin
+      queue_count <= step.count;
+      queue_reserved <= step.reserved;
+      read_held <= step.held;
+      if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
       end
-      if (queue_read) begin
+      if (step.read) begin
         queue_read_ptr <= queue_read_ptr + 7'd1;
         read_bank <= queue_read_ptr[0];
         read_slot <= queue_read_ptr;
       end
-      read_held <= queue_read | (read_held & ~load_from_queue);
     end
   end
 
-  // Output register
+  // Output register, loaded from the queue while a read line is held and straight from the select otherwise
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
       fab_rsp_valid <= 1'b0;
     end else if (stop) begin
       fab_rsp_valid <= 1'b0;
     end else if (out_free) begin
-      fab_rsp_valid <= bypass | load_from_queue;
+      fab_rsp_valid <= bypass_ready | read_held;
     end
   end
 
@@ -353,7 +399,7 @@ module raim_fabric_port
 
   raim_clk_gate u_gate_output (
     .clk         (clk),
-    .enable      (load_from_queue | bypass),
+    .enable      (out_free & (bypass_ready | read_held)),
     .test_enable (scan_en),
     .clk_gated   (clk_output)
   );
@@ -363,7 +409,7 @@ module raim_fabric_port
     if (!rst_port_n) begin
       fab_rsp_tag <= '0;
       fab_rsp_status <= 2'd0;
-    end else if (load_from_queue) begin
+    end else if (read_held) begin
       {fab_rsp_tag, fab_rsp_status} <= queue_meta[read_slot];
     end else begin
       fab_rsp_tag <= rsp_tag;
@@ -372,7 +418,7 @@ module raim_fabric_port
   end
 
   always_ff @(posedge clk_output) begin
-    if (load_from_queue) begin
+    if (read_held) begin
       fab_rsp_data <= bank_rdata[read_bank];
     end else begin
       fab_rsp_data <= sel_data;

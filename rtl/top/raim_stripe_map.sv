@@ -60,10 +60,10 @@ module raim_stripe_map
   output logic [CHANNELS-1:0]               replaced_mask,
   output logic [CHANNELS-1:0]               changing_mask,
 
-  // Channel configuration bus
+  // Channel configuration bus, one word at a time for all channels
   output logic [CHANNELS-1:0]               cfg_valid,
-  output logic [CHANNELS-1:0][3:0]          cfg_addr,
-  output logic [CHANNELS-1:0][31:0]         cfg_data
+  output logic [3:0]                        cfg_addr,
+  output logic [31:0]                       cfg_data
 );
 
   localparam int DIV_STAGES = 7;
@@ -76,10 +76,8 @@ module raim_stripe_map
     logic                   retry;
     logic                   rebuild;
     logic [TAG_BITS-1:0]    tag;
-    logic [31:0]            value;
     logic [5:0]             slot;
     logic                   low_bit;
-    logic [11:0]            reg_addr;
   } carry_t;
 
   logic advance;
@@ -98,6 +96,24 @@ module raim_stripe_map
     .clk_gated   (clk_advance)
   );
 
+  // Hold the register address and value of the configuration request in flight. The top lets the next one in only
+  // after this one has executed, so one register serves the whole pipeline.
+  logic        clk_config;
+  logic [11:0] cfg_reg;
+  logic [31:0] cfg_value;
+
+  raim_clk_gate u_gate_config (
+    .clk         (clk),
+    .enable      (in_valid & in_op[1] & advance),
+    .test_enable (scan_en),
+    .clk_gated   (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
+    cfg_reg <= in_addr[11:0];
+    cfg_value <= in_value;
+  end
+
   // Divide the line address by six, six bits per stage
   carry_t                        div_carry [DIV_STAGES+1];
   logic [DIV_STAGES:0]           div_valid;
@@ -110,10 +126,8 @@ module raim_stripe_map
     div_carry[0].retry = in_retry;
     div_carry[0].rebuild = in_rebuild;
     div_carry[0].tag = in_tag;
-    div_carry[0].value = in_value;
     div_carry[0].slot = in_slot;
     div_carry[0].low_bit = in_addr[0];
-    div_carry[0].reg_addr = in_addr[11:0];
     div_rest[0] = in_addr[ADDR_BITS-1:1];
     div_remainder[0] = 2'd0;
   end
@@ -154,10 +168,8 @@ module raim_stripe_map
       div_carry[k+1].retry <= div_carry[k].retry;
       div_carry[k+1].rebuild <= div_carry[k].rebuild;
       div_carry[k+1].tag <= div_carry[k].tag;
-      div_carry[k+1].value <= div_carry[k].value;
       div_carry[k+1].slot <= div_carry[k].slot;
       div_carry[k+1].low_bit <= div_carry[k].low_bit;
-      div_carry[k+1].reg_addr <= div_carry[k].reg_addr;
       div_rest[k+1] <= rest_next;
       div_remainder[k+1] <= remainder_next;
     end
@@ -191,10 +203,8 @@ module raim_stripe_map
     s1_carry.retry <= div_carry[DIV_STAGES].retry;
     s1_carry.rebuild <= div_carry[DIV_STAGES].rebuild;
     s1_carry.tag <= div_carry[DIV_STAGES].tag;
-    s1_carry.value <= div_carry[DIV_STAGES].value;
     s1_carry.slot <= div_carry[DIV_STAGES].slot;
     s1_carry.low_bit <= div_carry[DIV_STAGES].low_bit;
-    s1_carry.reg_addr <= div_carry[DIV_STAGES].reg_addr;
     s1_stripe <= s0_stripe;
     s1_index <= s0_index;
     s1_overflow <= s0_overflow;
@@ -237,6 +247,23 @@ module raim_stripe_map
     s2_in_range <= ~s1_overflow & (s1_stripe < stripes);
   end
 
+  // Take the channel status from the corridor into a register beside its logic
+  logic [CHANNELS-1:0] in_reset;
+  logic [CHANNELS-1:0] busy;
+  logic [CHANNELS-1:0] grade;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= '1;
+      busy <= '0;
+      grade <= '0;
+    end else begin
+      in_reset <= stat_in_reset;
+      busy <= stat_busy;
+      grade <= stat_grade;
+    end
+  end
+
   // Channel state table
   logic [CHANNELS-1:0][1:0] channel_state;
   logic [CHANNELS-1:0]      target_grade;
@@ -261,7 +288,6 @@ module raim_stripe_map
   logic                     s2_config;
   logic                     cfg_write;
   logic                     cfg_read;
-  logic [11:0]              cfg_reg;
   logic [2:0]               cfg_channel;
   logic [3:0]               cfg_word;
   logic                     cfg_is_channel;
@@ -269,10 +295,8 @@ module raim_stripe_map
   logic [31:0]              cfg_read_value;
   logic                     cfg_error;
   logic                     cfg_hold;
-  logic                     rsp_full;
 
   assign s2_config = s2_valid & s2_carry.op[1];
-  assign cfg_reg = s2_carry.reg_addr;
   assign cfg_channel = cfg_reg[6:4];
   assign cfg_word = cfg_reg[3:0];
   assign cfg_is_channel = (cfg_reg[11:7] == 5'b00010);
@@ -291,10 +315,10 @@ module raim_stripe_map
       case (cfg_word)
         4'h0: begin
           cfg_defined = 1'b1;
-          cfg_read_value = {27'd0, change_active[cfg_channel] | (target_grade[cfg_channel] != stat_grade[cfg_channel]), 3'd0, target_grade[cfg_channel]};
+          cfg_read_value = {27'd0, change_active[cfg_channel] | (target_grade[cfg_channel] != grade[cfg_channel]), 3'd0, target_grade[cfg_channel]};
         end
         4'h1: begin
-          cfg_defined = ~(s2_carry.op == OP_CFG_WRITE && s2_carry.value[1:0] == 2'd3);
+          cfg_defined = ~(s2_carry.op == OP_CFG_WRITE && cfg_value[1:0] == 2'd3);
           cfg_read_value = {30'd0, channel_state[cfg_channel]};
         end
         4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'ha, 4'hb: begin
@@ -308,8 +332,9 @@ module raim_stripe_map
     end
   end
 
-  // Execute a configuration request only once everything ahead of it has been dispatched
-  assign cfg_hold = s2_config & (~downstream_idle | out_valid | rsp_full);
+  // Execute a configuration request only once everything ahead of it has been dispatched and the last answer taken.
+  // The hold reads registers only, because it stalls the whole pipeline and the fabric port behind it.
+  assign cfg_hold = s2_config & (~downstream_idle | out_valid | cfg_rsp_valid);
   assign cfg_write = s2_config & ~cfg_hold & (s2_carry.op == OP_CFG_WRITE) & cfg_defined;
   assign cfg_read = s2_config & ~cfg_hold & (s2_carry.op == OP_CFG_READ);
   assign cfg_error = ~cfg_defined;
@@ -340,13 +365,13 @@ module raim_stripe_map
     end
   end
 
-  assign rebuild_restart = cfg_write & cfg_is_channel & (cfg_word == 4'h1) & (s2_carry.value[1:0] == CH_REPLACED);
+  assign rebuild_restart = cfg_write & cfg_is_channel & (cfg_word == 4'h1) & (cfg_value[1:0] == CH_REPLACED);
 
   always_ff @(posedge clk) begin
     if (power_on) begin
       stripes <= {STRIPE_BITS{1'b1}};
     end else if (cfg_write && cfg_reg == 12'h000) begin
-      stripes <= s2_carry.value[STRIPE_BITS-1:0];
+      stripes <= cfg_value[STRIPE_BITS-1:0];
     end
   end
 
@@ -357,6 +382,8 @@ module raim_stripe_map
     assign reset_words = power_on | channel_reset_event[c];
 
     for (genvar w = 0; w < 8; w++) begin : g_word
+      localparam int BITS = (w % 4 == 2) ? 29 : ((w % 4 == 3) ? 24 : 26);
+
       logic clk_word;
       logic load;
 
@@ -370,24 +397,25 @@ module raim_stripe_map
         .clk_gated   (clk_word)
       );
 
-      logic [31:0] word;
+      // Keep the defined bits alone, the others read as zero
+      logic [BITS-1:0] word;
 
       always_ff @(posedge clk_word) begin
         if (reset_words) begin
-          word <= TIMING_DEFAULTS[w];
+          word <= TIMING_DEFAULTS[w][BITS-1:0];
         end else begin
-          word <= s2_carry.value & timing_mask(2'(w));
+          word <= cfg_value[BITS-1:0];
         end
       end
 
-      assign timing_words[c][w] = word;
+      assign timing_words[c][w] = 32'(word);
     end
 
     always_ff @(posedge clk) begin
       if (reset_words) begin
         target_grade[c] <= 1'b0;
       end else if (ctrl_write[c]) begin
-        target_grade[c] <= s2_carry.value[0];
+        target_grade[c] <= cfg_value[0];
       end
     end
 
@@ -400,7 +428,7 @@ module raim_stripe_map
       end else if (erase_event[c] && !state_hold) begin
         channel_state[c] <= CH_ERASED;
       end else if (map_write[c]) begin
-        channel_state[c] <= s2_carry.value[1:0];
+        channel_state[c] <= cfg_value[1:0];
       end else if (rebuild_done && channel_state[c] == CH_REPLACED) begin
         channel_state[c] <= CH_HEALTHY;
       end
@@ -418,17 +446,17 @@ module raim_stripe_map
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      change_wanted[c] = (target_grade[c] != stat_grade[c]) & ~change_active[c] & ~stat_in_reset[c];
+      change_wanted[c] = (target_grade[c] != grade[c]) & ~change_active[c] & ~in_reset[c];
     end
   end
 
-  // Pick one unavailable channel, else the oldest request of a healthy one
+  // Pick one unavailable channel, else the oldest request of a healthy one, while no timing word takes the bus
   always_comb begin
     logic found;
     unavailable_start = '0;
     found = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!found && change_wanted[c] && channel_state[c] != CH_HEALTHY && !timing_cfg[c]) begin
+      if (!found && change_wanted[c] && channel_state[c] != CH_HEALTHY) begin
         unavailable_start[c] = 1'b1;
         found = 1'b1;
       end
@@ -440,7 +468,7 @@ module raim_stripe_map
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      oldest_healthy[c] = change_wanted[c] & (channel_state[c] == CH_HEALTHY) & ~timing_cfg[c];
+      oldest_healthy[c] = change_wanted[c] & (channel_state[c] == CH_HEALTHY);
       for (int d = 0; d < CHANNELS; d++) begin
         if (d != c && older[d][c] && change_wanted[d] && channel_state[d] == CH_HEALTHY) begin
           oldest_healthy[c] = 1'b0;
@@ -450,7 +478,7 @@ module raim_stripe_map
     if (found || !all_in_service || state_hold) begin
       oldest_healthy = '0;
     end
-    start_change = state_hold ? '0 : (unavailable_start | (oldest_healthy & ~(oldest_healthy - 1'b1)));
+    start_change = (state_hold || timing_cfg != '0) ? '0 : (unavailable_start | (oldest_healthy & ~(oldest_healthy - 1'b1)));
   end
 
   // Keep the order of grade requests in an age matrix
@@ -476,15 +504,15 @@ module raim_stripe_map
       change_seen_busy <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (channel_reset_event[c] || stat_in_reset[c]) begin
+        if (channel_reset_event[c] || in_reset[c]) begin
           change_active[c] <= 1'b0;
           change_seen_busy[c] <= 1'b0;
         end else if (start_change[c]) begin
           change_active[c] <= 1'b1;
           change_seen_busy[c] <= 1'b0;
-        end else if (change_active[c] && stat_busy[c]) begin
+        end else if (change_active[c] && busy[c]) begin
           change_seen_busy[c] <= 1'b1;
-        end else if (change_active[c] && change_seen_busy[c] && !stat_busy[c]) begin
+        end else if (change_active[c] && change_seen_busy[c] && !busy[c]) begin
           change_active[c] <= 1'b0;
           change_seen_busy[c] <= 1'b0;
         end
@@ -507,15 +535,28 @@ module raim_stripe_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (timing_cfg[c]) begin
-        cfg_addr[c] <= cfg_word;
-        cfg_data[c] <= s2_carry.value & timing_mask(cfg_word[1:0]);
-      end else if (start_change[c]) begin
-        cfg_addr[c] <= 4'd0;
-        cfg_data[c] <= {31'd0, target_grade[c]};
-      end
+  // Load the shared word on its own clock, a timing word or the grade that a change starts
+  logic clk_bus;
+  logic bus_timing;
+  logic bus_load;
+
+  assign bus_timing = timing_cfg != '0;
+  assign bus_load = bus_timing | (start_change != '0);
+
+  raim_clk_gate u_gate_bus (
+    .clk         (clk),
+    .enable      (bus_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_bus)
+  );
+
+  always_ff @(posedge clk_bus) begin
+    if (bus_timing) begin
+      cfg_addr <= cfg_word;
+      cfg_data <= cfg_value & timing_mask(cfg_word[1:0]);
+    end else begin
+      cfg_addr <= 4'd0;
+      cfg_data <= {31'd0, |(start_change & target_grade)};
     end
   end
 
@@ -537,8 +578,6 @@ module raim_stripe_map
       cfg_rsp_value <= (cfg_read && !cfg_error) ? cfg_read_value : 32'd0;
     end
   end
-
-  assign rsp_full = cfg_rsp_valid & ~cfg_rsp_take;
 
   // Output register towards dispatch, with a skid register so that the stall is registered
   typedef struct packed {

@@ -99,8 +99,8 @@ module raim_top
   logic [CHANNELS-1:0]                   wr_valid;
   logic [CHANNELS-1:0]                   commit;
   logic [CHANNELS-1:0]                   cfg_valid;
-  logic [CHANNELS-1:0][3:0]              cfg_addr;
-  logic [CHANNELS-1:0][31:0]             cfg_data;
+  logic [3:0]                            cfg_addr;
+  logic [31:0]                           cfg_data;
   logic [CHANNELS-1:0]                   head_valid;
   logic [CHANNELS-1:0][ID_BITS-1:0]      head_id;
   logic [CHANNELS-1:0][1:0]              head_status;
@@ -145,8 +145,8 @@ module raim_top
       .wr_data           (wr_bus_q[c % 2]),
       .commit            (commit[c]),
       .cfg_valid         (cfg_valid[c]),
-      .cfg_addr          (cfg_addr[c]),
-      .cfg_data          (cfg_data[c]),
+      .cfg_addr          (cfg_addr),
+      .cfg_data          (cfg_data),
       .head_valid        (head_valid[c]),
       .head_id           (head_id[c]),
       .head_status       (head_status[c]),
@@ -211,18 +211,12 @@ module raim_top
   logic [TAG_BITS-1:0]         own_tag;
   logic [1:0]                  own_status;
   logic [LINE_BITS-1:0]        own_data;
-  logic                        rsp_take;
   logic                        cfg_rsp_valid;
   logic [TAG_BITS-1:0]         cfg_rsp_tag;
   logic [1:0]                  cfg_rsp_status;
   logic [31:0]                 cfg_rsp_value;
-  logic                        rsp_valid;
-  logic                        engine_own_valid;
   logic                        engine_own_take;
-
-  // Merge configuration answers with the engine's own responses
-  assign rsp_valid = engine_own_valid | cfg_rsp_valid;
-  assign engine_own_take = rsp_take & engine_own_valid;
+  logic                        cfg_rsp_take;
 
   raim_fabric_port u_fabric_port (
     .clk            (clk_fab_root),
@@ -261,14 +255,17 @@ module raim_top
     .sel_status     (sel_status),
     .sel_data       (sel_data),
     .sel_tag        (sel_tag),
-    .own_valid      (rsp_valid),
-    .own_tag        (engine_own_valid ? own_tag : cfg_rsp_tag),
-    .own_status     (engine_own_valid ? own_status : cfg_rsp_status),
-    .own_data       (engine_own_valid ? own_data : {480'd0, cfg_rsp_value}),
-    .own_take       (rsp_take)
+    .own_valid      (own_valid),
+    .own_tag        (own_tag),
+    .own_status     (own_status),
+    .own_data       (own_data),
+    .own_take       (engine_own_take),
+    .cfg_valid      (cfg_rsp_valid),
+    .cfg_tag        (cfg_rsp_tag),
+    .cfg_status     (cfg_rsp_status),
+    .cfg_value      (cfg_rsp_value),
+    .cfg_take       (cfg_rsp_take)
   );
-
-  assign engine_own_valid = own_valid;
 
   // Read tracker
   logic                        track_ok;
@@ -392,10 +389,8 @@ module raim_top
   logic                        dispatch_idle;
   logic [CHANNELS-1:0]         engine_erase;
   logic [CHANNELS-1:0]         erase_event;
-  logic                        cfg_rsp_take;
 
   assign erase_event = engine_erase | head_bad;
-  assign cfg_rsp_take = rsp_take & ~engine_own_valid;
 
   raim_stripe_map u_stripe_map (
     .clk                 (clk_fab_root),
