@@ -53,6 +53,8 @@ module raim_channel
 );
 
   logic         clk_ch;
+  logic         fab_reset_synced;
+  logic         memory_reset_synced;
   logic         fab_reset_n;
   logic         memory_reset_n;
   logic         channel_up;
@@ -148,15 +150,20 @@ module raim_channel
     .clk     (clk_fab),
     .reset_n (rst_fab_n),
     .d       (1'b1),
-    .q       (fab_reset_n)
+    .q       (fab_reset_synced)
   );
 
   raim_sync u_channel_reset_sync (
     .clk     (clk_ch),
     .reset_n (rst_ch_n),
     .d       (1'b1),
-    .q       (memory_reset_n)
+    .q       (memory_reset_synced)
   );
+
+  // Hold both clears inactive in test mode, because the synchronizers are chain stages and would clear the
+  // partition's flops while they shift
+  assign fab_reset_n = fab_reset_synced | test_mode;
+  assign memory_reset_n = memory_reset_synced | test_mode;
 
   // Each side sees the other side's reset through a synchronizer and clears itself. The fabric side's
   // synchronizer has no reset, so that it still follows rst_ch_n through a fabric reset.

@@ -5,6 +5,7 @@ module raim_reset_ctrl
   input  logic                 clk,
   input  logic                 rst_fab_n,
   input  logic [CHANNELS-1:0]  rst_ch_n,
+  input  logic                 test_mode = 1'b0,
   input  logic                 handover_idle,
   input  logic [CHANNELS-1:0]  stat_in_reset,
   input  logic [CHANNELS-1:0]  stat_wr_empty,
@@ -22,11 +23,13 @@ module raim_reset_ctrl
   localparam logic [2:0] STATE_RELEASE = 3'd4;
 
   // Drop ready and response valid as soon as the reset is asserted
+  logic port_reset_synced;
+
   raim_sync u_sync_port (
-    .clk   (clk),
+    .clk     (clk),
     .reset_n (rst_fab_n),
-    .d     (1'b1),
-    .q     (rst_port_n)
+    .d       (1'b1),
+    .q       (port_reset_synced)
   );
 
   // Sample every reset in the fabric clock
@@ -130,9 +133,16 @@ module raim_reset_ctrl
     end
   end
 
+  logic internal_reset_q;
+
   always_ff @(posedge clk) begin
-    rst_internal_n <= ~power_on & (state != STATE_HOLD);
+    internal_reset_q <= ~power_on & (state != STATE_HOLD);
     stop <= power_on | (state != STATE_RUN) | ~fab_running | channels_starting;
   end
+
+  // Hold both clears inactive in test mode, because their registers are chain stages and would clear the
+  // top's flops while they shift
+  assign rst_port_n = port_reset_synced | test_mode;
+  assign rst_internal_n = internal_reset_q | test_mode;
 
 endmodule
