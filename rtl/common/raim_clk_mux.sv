@@ -30,6 +30,7 @@ module raim_clk_mux (
   logic clk_a_gated;
   logic clk_b_gated;
   logic clk_scan_gated;
+  logic clk_other_gated;
 
   // Source A side
   raim_sync u_run_a_sync (
@@ -161,11 +162,18 @@ module raim_clk_mux (
     .clk_gated   (clk_scan_gated)
   );
 
-  // Combine the gated clocks, at most one of which runs
-  OR3x2_ASAP7_75t_R u_out (
+  // Combine the gated clocks, at most one of which runs. Two OR cells of two inputs stand in for one of three,
+  // whose weak inner NOR delayed the falling edge by about 25 ps at the slow corner. Source A, whose 625 ps high
+  // phase leaves the least margin, passes only the strong output cell.
+  OR2x4_ASAP7_75t_R u_join (
+    .A (clk_b_gated),
+    .B (clk_scan_gated),
+    .Y (clk_other_gated)
+  );
+
+  OR2x6_ASAP7_75t_R u_out (
     .A (clk_a_gated),
-    .B (clk_b_gated),
-    .C (clk_scan_gated),
+    .B (clk_other_gated),
     .Y (clk_out)
   );
 
