@@ -34,3 +34,6 @@ equivalence = tclsh $(EQCHECK_SCRIPT) level=$(1) folder=$(2) netlist=$(3) "files
 SIM_THREADS := 4
 simulate_netlist = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) -f $(1) --top $(2)
 simulate_rtl = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# Checks of the layouts: a timing or layout session in the router's Tcl, $(call check_session,SCRIPT)
+check_session = $(PNR) -exit $(1)
