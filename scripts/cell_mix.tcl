@@ -50,7 +50,7 @@ set micron [$block getDbUnitsPerMicron]
 
 # Count standard cells by threshold flavour, from the master's suffix, with and without the physical-only cells
 set counts [dict create]
-set area [dict create logic 0.0 physical 0.0 macro 0.0]
+set area [dict create logic 0.0 physical 0.0 macro 0.0 partition 0.0]
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     dict set area macro [expr {[dict get $area macro] + $cell_area}]
+    if {[$master getName] eq $partition} { dict set area partition [expr {[dict get $area partition] + $cell_area}] }
     continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
@@ -128,11 +129,12 @@ if {![regexp {utilization_start_pct ([\d.]+)} $report -> start]} {
 verdict utilization_start [expr {abs($start - $utilization_target) <= $utilization_tolerance}] \
   [format "%.2f%% at the start of placement, target %.0f%% within %.0f point" $start $utilization_target $utilization_tolerance]
 
-# Report the layout's own utilization of the core less the macros
+# Report the layout's own utilization of the core less the partitions, with the SRAMs as used area
 set core [$block getCoreArea]
-set free [expr {double([$core dx]) * [$core dy] / $micron / $micron - [dict get $area macro]}]
-puts [format "cell_mix: utilization of the %s layout %.2f%% with logic cells, %.2f%% with fill, decap and taps" $stage \
-  [expr {100.0 * [dict get $area logic] / $free}] [expr {100.0 * ([dict get $area logic] + [dict get $area physical]) / $free}]]
+set free [expr {double([$core dx]) * [$core dy] / $micron / $micron - [dict get $area partition]}]
+set used [expr {[dict get $area logic] + [dict get $area macro] - [dict get $area partition]}]
+puts [format "cell_mix: utilization of the %s layout %.2f%% with logic cells and SRAMs, %.2f%% with fill, decap and taps too" \
+  $stage [expr {100.0 * $used / $free}] [expr {100.0 * ($used + [dict get $area physical]) / $free}]]
 
 # Measure the channels between partitions that stand side by side with no other macro between them
 if {[llength $copies]} {

@@ -38,9 +38,7 @@ xcheck:
 	$(call simulate_rtl,$(CHECKS)/xcheck/files.f,xcheck_tb,$(XCHECK_SEED)) 2>&1 | tee $(CHECKS)/xcheck/simulation.log
 	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/simulation.log || { echo "xcheck: FAIL: no pass line in the log" >&2; exit 1; }
 
-# Clock tree, cell mix and flat timing checks of the layouts, in the open timer and layout tools
-TIMER := sta -no_init -exit
-LAYOUT_TOOL := openroad -no_init -threads $(THREADS) -exit
+# Clock tree, cell mix and flat timing checks of the layouts, each a session of the layout tool
 CHECK_MODES := ddr6400 ddr4800 scan_shift
 CHECK_CORNERS := SS FF
 check_scenes = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(1)-$(mode)-$(corner)))
@@ -54,8 +52,8 @@ LAYOUT_STAGE_raim_top := $(TOP_STAGE)
   $(call check_scenes,flat-timing)
 
 # Run one check in a session and keep its log; fail unless the log ends in the check's pass line
-# $(call check_run,NAME,LOG,ENVIRONMENT,COMMAND)
-check_run = mkdir -p $(dir $(2)) && $(3) BUILD=$(BUILD) CHECKS=$(CHECKS) $(4) 2>&1 | tee $(2) | grep -E '^($(1)|timing|wire_estimate):' ; \
+# $(call check_run,NAME,LOG,ENVIRONMENT,SCRIPT)
+check_run = mkdir -p $(dir $(2)) && $(3) BUILD=$(BUILD) CHECKS=$(CHECKS) THREADS=$(THREADS) $(call check_session,$(4)) 2>&1 | tee $(2) | grep -E '^($(1)|timing|wire_estimate):' ; \
   grep -q '^$(1): PASS' $(2) || { echo "$(1): FAIL, see $(2)" >&2; exit 1; }
 
 # Clock trees of each level at every mode and corner; make -j runs the scenes side by side
@@ -65,7 +63,7 @@ clock-check-$(1):
 	@echo "clock_check: $(1): every mode and corner within the limits"
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),
 clock-check-$(1)-$(mode)-$(corner):
-	@$$(call check_run,clock_check,$(CHECKS)/clock/$(1)/$(mode)_$(corner).log,LEVEL=$(1) MODE=$(mode) CORNER=$(corner) TOP_STAGE=final,$(TIMER) scripts/clock_check.tcl)
+	@$$(call check_run,clock_check,$(CHECKS)/clock/$(1)/$(mode)_$(corner).log,LEVEL=$(1) MODE=$(mode) CORNER=$(corner) TOP_STAGE=final,scripts/clock_check.tcl)
 ))
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_check_rules,$(level))))
@@ -73,7 +71,7 @@ $(foreach level,$(LEVELS),$(eval $(call clock_check_rules,$(level))))
 # Threshold mix, utilization and channels of each level; the top's whole-block share needs the partition's counts
 define cell_mix_rules
 cell-mix-$(1): $(if $(filter raim_top,$(1)),cell-mix-raim_channel)
-	@$$(call check_run,cell_mix,$(CHECKS)/cell_mix/$(1).log,LEVEL=$(1) LAYOUT_STAGE=$(LAYOUT_STAGE_$(1)),$(LAYOUT_TOOL) scripts/cell_mix.tcl)
+	@$$(call check_run,cell_mix,$(CHECKS)/cell_mix/$(1).log,LEVEL=$(1) LAYOUT_STAGE=$(LAYOUT_STAGE_$(1)),scripts/cell_mix.tcl)
 endef
 $(foreach level,$(LEVELS),$(eval $(call cell_mix_rules,$(level))))
 
@@ -82,9 +80,9 @@ flat-timing:
 	@$(MAKE) --no-print-directory -k $(call check_scenes,flat-timing)
 	@echo "flat_timing: every mode and corner met"
 $(CHECKS)/flat/raim_top_placed.spef: $(wildcard $(BUILD)/raim_top/placed.def) scripts/top_wire_estimate.tcl
-	@$(call check_run,wire_estimate,$(CHECKS)/flat/wire_estimate.log,,$(LAYOUT_TOOL) scripts/top_wire_estimate.tcl)
+	@$(call check_run,wire_estimate,$(CHECKS)/flat/wire_estimate.log,,scripts/top_wire_estimate.tcl)
 define flat_timing_rules
 flat-timing-$(1)-$(2): $(if $(filter placed,$(TOP_STAGE)),$(CHECKS)/flat/raim_top_placed.spef)
-	@$$(call check_run,flat_timing,$(CHECKS)/flat/$(1)_$(2).log,LEVEL=raim_top MODE=$(1) CORNER=$(2) TOP_STAGE=$(TOP_STAGE),$(TIMER) scripts/flat_timing.tcl)
+	@$$(call check_run,flat_timing,$(CHECKS)/flat/$(1)_$(2).log,LEVEL=raim_top MODE=$(1) CORNER=$(2) TOP_STAGE=$(TOP_STAGE),scripts/flat_timing.tcl)
 endef
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_timing_rules,$(mode),$(corner)))))

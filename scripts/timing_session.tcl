@@ -49,6 +49,11 @@ foreach file [concat $liberty_files $netlists $wire_files [list $sdc]] {
   }
 }
 
+# Pin the thread count
+if {[llength [info commands set_thread_count]] && [info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
 # Read the corner's libraries
 foreach file $liberty_files {
   read_liberty $file
@@ -77,6 +82,32 @@ foreach copy $copies {
   read_spef -path [get_full_name $copy] [lindex $wire_files 1]
 }
 
+# Fail where a driver with a load has no wires in what was read, which a wrong or stale wire file gives
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set unannotated 0
+foreach line $annotation {
+  set pin [get_pins -quiet [string trim $line]]
+  if {[llength $pin] != 1 || [$pin net] eq "NULL"} { continue }
+
+  # Pass over tie cells, whose constant has no timing, and outputs that drive nothing, such as an adder's unused carry
+  set port [$pin liberty_port]
+  if {$port ne "NULL" && [$port function] in {0 1}} { continue }
+  set pins [[$pin net] connected_pin_iterator]
+  set count 0
+  while {[$pins has_next]} {
+    $pins next
+    incr count
+  }
+  $pins finish
+  if {$count > 1 && [incr unannotated] <= 5} { puts "timing: no wires read for the net of [get_full_name $pin]" }
+}
+if {$unannotated || ![regexp {Found 0 partially} [join $annotation]]} {
+  puts "timing: FAIL: $unannotated drivers with loads have no wires, [lsearch -inline -glob $annotation *partially*]"
+  exit 1
+}
+
 # Read the mode's constraints as the built tree sees them
 set clock_tree_built 1
 read_sdc $sdc
@@ -86,9 +117,10 @@ if {[llength $copies]} {
   source scripts/flat_constraints.tcl
 }
 if {$level ne $partition && $top_stage ne "final"} {
-  # Keep the top's clocks ideal up to the partitions' clock pins, because the placed top has no tree yet
-  set_propagated_clock [get_pins -of_objects $copies -filter "name =~ clk_*"]
-  puts "timing: the top's clocks are ideal up to the partitions' clock pins, its wires estimated from placement"
+  # Keep every clock ideal, because the placed top has no tree yet and its clock nets are single unbuffered nets;
+  # the port budgets' mean arrival has propagated them while the constraints were read
+  unset_propagated_clock [all_clocks]
+  puts "timing: clocks ideal, inside the partitions too, and the top's wires estimated from placement"
 } else {
   set_propagated_clock [all_clocks]
 }
