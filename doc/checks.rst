@@ -165,3 +165,284 @@ The reset check runs one power-on reset with every reset released in the same cy
 not assert a reset alone or in mid-traffic, does not start from a random state, does not check data outputs
 (``fab_rsp_data``, ``dfi_wrdata``, ``ch_rd_data``, ``scan_out``), and does not look inside the partitions beyond
 their ports. It runs on RTL, not on a netlist.
+
+Clock trees
+-----------
+
+``make clock-check-raim_channel`` and ``make clock-check-raim_top`` measure the clock trees of a level's routed
+layout in every mode (``ddr6400``, ``ddr4800``, ``scan_shift``) at the SS and FF corners, one timing session for
+each, with ``scripts/clock_check.tcl``. A session reads the corner's Liberty, the level's ``final.v`` and
+``final.spef``, and the mode's constraints with the tree built (``clock_tree_built`` set), so that each
+partition's channel clock is the generated clock on its mux output. At the top it reads the partition's routed
+netlist and wires under every copy as well, as the flat timing below does, and adds the constraints that the
+partition's own files hold. The check fails when an input is missing, so it fails at the top until the top is
+routed. To run one mode and corner, name it, for example ``make clock-check-raim_channel-ddr6400-SS``.
+
+The sinks are found in the netlist. From the ``clk_fab`` port (at the top in scan shift, from the output of the
+root mux ``u_fab_clk_mux``) and from each partition's mux output ``u_clk_mux/u_out/Y``, the script follows the
+clock through buffers, inverters, clock gates and muxes, across the partitions' boundaries, to the clock pins of
+registers and SRAMs. The mux's own enable registers lie before the mux and belong to neither tree. Every sink
+must be reached by exactly one clock with an arrival of both edges, or the check fails. Each arrival is taken
+from the timer with the constraints' derates and port drivers, so it counts the clock port's driving cell (about
+11 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - fabric insertion
+     - latest late arrival of the rising edge from the ``clk_fab`` port (``clk_scan`` at the top in scan shift)
+     - 595 ps
+   * - fabric skew
+     - latest less earliest late arrival over every fabric sink of the level
+     - 100 ps
+   * - channel insertion
+     - latest late arrival from the memory clock port of the mode (``clk_scan`` in scan shift), through the mux
+     - 700 ps
+   * - channel skew
+     - latest less earliest late arrival over one partition's channel sinks
+     - 80 ps
+   * - duty-cycle distortion, SS only, DDR modes only
+     - largest difference, late or early, between the falling edge's and the rising edge's latency at one sink
+     - 15 ps
+   * - channel pulse width
+     - narrower phase at each sink, half the period plus or minus that sink's distortion
+     - 600 ps
+
+Skew is taken within one analysis, because the derates on both ends are on-chip variation, which the timing
+checks already count. Each session also prints the earliest early arrival, from which you can read the skew with
+that variation counted in. In scan shift the shift enable is left free, because the timer passes no rising edge
+through a clock gate whose test enable is held at 1, which would leave the gated sinks without an arrival.
+
+Every session fails when a driver that has a load has no wires in the parasitics it read, so that a wrong or
+stale SPEF cannot pass unnoticed. Tie cells and outputs that drive nothing are passed over.
+
+The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so the project has no
+clock slew check of its own.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top flat, with each partition's routed netlist and its SPEF read under every copy
+(``read_spef -path u_chN``), in every mode at both corners, setup and hold, with ``scripts/flat_timing.tcl``. The
+top's constraints are read as they are, and ``scripts/flat_constraints.tcl`` adds what the partition's own files
+hold and the top's do not:
+
+* case analysis on the enables of the mux gates that the mode stops in every copy,
+* a generated channel clock on every copy's mux output, with the source's uncertainty,
+* the bounds of the crossing FIFOs between ``clk_fab`` and each channel clock at the shorter period without hold,
+  as in the partition, and
+* the bounds of the mux handshake between the sources and from the channel clocks to the other sources.
+
+In scan shift the fabric side and the memory side both run on ``clk_scan`` at the top, so the crossings are
+timed there as paths of one clock.
+
+The top's DFI budgets count from the virtual clocks ``clk_phy_a`` and ``clk_phy_b``, whose latency the
+constraints estimate at 600 ps. The script finds the DFI registers inside the partitions (the registers that
+drive the top's DFI outputs or take its DFI inputs), replaces that latency by their mean clock arrival, late for
+setup and early for hold, and times the DFI ports again. It fails on any negative slack.
+
+Until the top is routed, the target runs on the placed top (``build/raim_top/placed.v``). The wires of its nets
+are then estimated from ``build/raim_top/placed.def`` by ``scripts/top_wire_estimate.tcl``, and every clock is
+kept ideal, because the top's clock nets are not yet buffered. Every figure of a path that crosses the top's
+wires is then an estimate, and the partitions' own trees are left out. A session of the flat top takes about a
+minute, and the six take about seven.
+
+Cell mix and utilization
+------------------------
+
+``make cell-mix-raim_channel`` and ``make cell-mix-raim_top`` read the level's layout (``final.def``, and at the
+top ``placed.def`` until the top is routed) with ``scripts/cell_mix.tcl``. The threshold flavour of each standard
+cell is read from its master's suffix (``_R``, ``_L``, ``_SL``). Fill and decap cells (class spacer) and well taps
+are physical only. Every other standard cell counts as a logic cell, tie cells and antenna diodes included. The
+specification does not say which cells it counts, so the SLVT share must be at most 32% both of the logic cells
+and of every standard cell. At the top, the share over the top's logic cells and the eight copies of the
+partition's is held too, with the partition's counts from its own run, which the top's target runs first.
+
+The utilization at the start of placement is read from the placement stage's report (``place.rpt``) and must be
+52% within one point. The layout's own utilization of the core less the partitions, with the SRAMs as used
+area, is printed beside it. At the top, each channel between two partitions that stand side by side with no
+other macro between them is measured in the layout and must be at most 10 um.
+
+Results of the layout checks
+----------------------------
+
+These runs were made on the routed partition of 06:30 UTC on 25 December 2026 and on a placement of the top from
+the same checkout.
+
+.. list-table:: Clock trees of the partition, ``make -k clock-check-raim_channel``
+   :header-rows: 1
+
+   * - Mode and corner
+     - Fabric insertion / skew (ps)
+     - Channel insertion / skew (ps)
+     - Duty-cycle distortion (ps)
+     - Narrowest pulse (ps)
+     - Result
+   * - ``ddr6400`` SS
+     - 277.2 / 29.5
+     - 368.7 / 31.7
+     - 28.6
+     - 596.4
+     - fails, distortion and pulse width
+   * - ``ddr4800`` SS
+     - 277.2 / 29.5
+     - 386.4 / 31.7
+     - 25.1
+     - 808.2
+     - fails, distortion
+   * - ``scan_shift`` SS
+     - 277.2 / 29.5
+     - 380.0 / 31.7
+     - not held
+     - 4,974.4
+     - passes
+   * - ``ddr6400`` FF
+     - 167.0 / 18.9
+     - 221.2 / 23.9
+     - not held
+     - 609.5
+     - passes
+   * - ``ddr4800`` FF
+     - 167.0 / 18.9
+     - 229.7 / 23.9
+     - not held
+     - 817.3
+     - passes
+   * - ``scan_shift`` FF
+     - 167.0 / 18.9
+     - 226.5 / 23.9
+     - not held
+     - 4,984.7
+     - passes
+
+The worst distortion lies at ``u_dram_seq/entry_id[5][2]$_DFFE_PP_`` in ``ddr6400``, whose falling edge arrives
+28.6 ps later than its rising edge. Its low phase is then 596.4 ps. The check also prints the distortion at the
+mux output, which carries 24.0 ps of it in ``ddr6400`` and 20.6 ps in ``ddr4800`` at SS. With the earliest early arrival counted in,
+the skew would be 86.9 ps for the fabric tree and 109.7 ps for the channel tree at SS.
+
+.. list-table:: Flat timing of the placed top, ``make -k flat-timing``, worst slack in ps (violating endpoints)
+   :header-rows: 1
+
+   * - Mode and corner
+     - PHY clock latency, late / early
+     - Setup
+     - Hold
+     - DFI outputs, setup / hold
+     - DFI inputs, setup / hold
+   * - ``ddr6400`` SS
+     - 133.4 / 94.1
+     - -612.5 (6,655)
+     - -5.2 (592)
+     - 427.7 / -5.2 (592)
+     - 273.0 / 223.8
+   * - ``ddr6400`` FF
+     - 74.2 / 54.0
+     - 14.8
+     - -17.2 (2,937)
+     - 531.7 / -17.2 (2,912)
+     - 497.5 / 119.4
+   * - ``ddr4800`` SS
+     - 133.4 / 94.1
+     - -612.5 (6,651)
+     - -5.3 (608)
+     - 832.0 / -5.3 (608)
+     - 677.1 / 223.8
+   * - ``ddr4800`` FF
+     - 74.2 / 54.0
+     - 14.8
+     - -17.2 (2,937)
+     - 935.9 / -17.2 (2,912)
+     - 901.7 / 119.5
+   * - ``scan_shift`` SS
+     - none
+     - -79.2 (14)
+     - 10.6
+     - 8,821.2 / 128.2
+     - 8,902.4 / 145.9
+   * - ``scan_shift`` FF
+     - none
+     - 278.3
+     - -9.8 (25)
+     - 8,965.2 / 57.0
+     - 9,061.1 / 65.4
+
+Every figure of this table rests on estimated top wires and ideal clocks, so it is an estimate, and the top's
+setup figure at SS is the placed top's own (the placement stage reported -612.1 ps for ``clk_fab``). The worst
+setup path in scan shift runs from ``rst_ch_n[0]`` to ``u_ch0/u_channel_up_sync/first_stage``, against the
+constraints' 888.9 ps bound on the resets. The DFI outputs miss hold in ``u_ch3``, whose DFI registers are clocked
+earlier than the mean of all eight partitions, since ``u_ch3`` stands nearest the memory clock ports and the
+top's clock nets are not yet buffered. Once the top has its tree, the same figure shows how well the top
+balances the memory clocks over the partitions, because one PHY latency serves all eight.
+
+.. list-table:: Cell mix, ``make cell-mix-raim_channel`` and ``make cell-mix-raim_top``
+   :header-rows: 1
+
+   * - Level and layout
+     - Logic cells (SLVT)
+     - SLVT of logic / of all cells
+     - Start utilization
+     - Layout utilization
+     - Widest channel
+     - Result
+   * - partition, ``final.def``
+     - 36,586 (111)
+     - 0.30% / 0.31%
+     - 52.01%
+     - 56.99%
+     - none
+     - passes
+   * - top, ``placed.def``
+     - 166,751 (29,306)
+     - 17.57% / 16.23%, 6.57% with the eight copies
+     - 47.46%
+     - 54.72%
+     - 10.04 um, ``u_ch0`` to ``u_ch1``
+     - fails, start utilization and channel
+
+The top's other five channels measure 10.00 um. ``u_ch1`` stands 48 nm east of the pitch of its neighbours, so the
+channel west of it is 10.04 um.
+
+Each check was seen to fail on a bad input made as a copy under ``build/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and run
+     - Bad input
+     - Result
+   * - ``make clock-check-raim_channel-scan_shift-SS BUILD=build/checks/bad_clock CHECKS=build/checks/bad_clock/checks``
+     - ``final.v`` with the clock inverters ``clkbuf_7_1__f__0001_`` and ``clkbuf_leaf_13__0001_`` of the channel tree
+       resized from ``INVx8`` to ``INVx1``
+     - fails, channel skew 232.9 ps, insertion 584.2 ps
+   * - ``make clock-check-raim_top-ddr6400-SS``
+     - no routed top
+     - fails, "missing input build/raim_top/final.v"
+   * - flat timing ``ddr6400`` FF with ``BUILD=build/checks/bad_spef``
+     - the partition's SPEF with every tenth net left out
+     - fails, "28576 drivers with loads have no wires"
+   * - flat timing ``ddr6400`` FF with ``BUILD=build/checks/bad_flat``
+     - the top's SPEF in place of the partition's
+     - fails, the timer stops on a net that leaves ``u_ch0`` by a port
+   * - ``make cell-mix-raim_channel BUILD=build/checks/bad_mix CHECKS=build/checks/bad_mix/checks``
+     - ``final.def`` with 21,759 RVT inverters, buffers and simple gates swapped to their SLVT twins
+     - fails, 59.78% of logic cells. The share of all cells is 9.83%, diluted by the fill
+   * - cell mix of the top with ``BUILD=build/checks/bad_channel``
+     - ``placed.def`` with ``u_ch1`` moved 5 um east
+     - fails, widest channel 15.04 um
+
+The flat runs were made with the command that ``make -n flat-timing-ddr6400-FF`` prints, and the top's cell mix
+with that of ``make -n cell-mix-raim_top``, each with ``BUILD`` pointing at the copy.
+
+What the layout checks leave out
+--------------------------------
+
+The clock check reads the timer's arrivals, so its distortion is that of the Liberty's rise and fall delays and
+of the extracted wires, with no jitter or supply noise. Its pulse width is the static width at each sink and says
+nothing of the pulses around a grade change, which only the switch simulation shows. The check has not yet run at
+the top, whose clock tree is not built. The flat timing of the placed top keeps every clock ideal, so it shows
+the data paths across the boundary but no skew between the levels. The cell mix takes the flavour from the
+master's name and the start utilization from the placement stage's own report, not from a measurement of its
+own.

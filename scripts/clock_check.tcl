@@ -155,7 +155,16 @@ measure "fabric tree" $fabric_sinks 0
 
 # Channel tree of each partition, from the memory clock or clk_scan port through its mux
 foreach prefix $prefixes {
-  measure [string trimleft "[string trimright $prefix /] channel tree"] [clock_sinks [get_nets -of_objects [get_pins $prefix\u_clk_mux/u_out/Y]]] 1
+  set mux_output [get_pins $prefix\u_clk_mux/u_out/Y]
+  set group [string trimleft "[string trimright $prefix /] channel tree"]
+  measure $group [clock_sinks [get_nets -of_objects $mux_output]] 1
+
+  # Show how much of the distortion the mux output already carries
+  set figures [sink_latency $mux_output]
+  if {![dict exists $figures fault]} {
+    puts [format "clock_check: %s: at the mux output, fall %+.1f ps against rise, late" $group \
+      [expr {[dict get $figures fall_max] - [dict get $figures rise_max]}]]
+  }
 }
 if {$clock_as_data} {
   puts "clock_check: $clock_as_data register inputs other than clock pins take a clock net and are left out"

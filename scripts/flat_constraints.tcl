@@ -25,15 +25,19 @@ foreach prefix $prefixes {
 }
 
 # Bound the crossing FIFOs between the fabric side and each channel clock by the shorter period, without hold,
-# because each pointer crosses through a synchronizer and each word is read only behind a synchronized pointer
+# because each pointer crosses through a synchronizer and each word is read only behind a synchronized pointer.
+# In scan shift both sides run on clk_scan, and an exception between the two would also catch the DFI and scan
+# ports, which count from clk_scan, so the crossings are then timed as paths of one clock
 set fabric_period [get_property [get_clocks $fabric_clock] period]
 set channel_period [get_property [get_clocks $channel_source] period]
 set crossing_bound [expr {min($fabric_period, $channel_period)}]
-foreach name $channel_clocks {
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $fabric_clock] -to [get_clocks $name]
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $name] -to [get_clocks $fabric_clock]
-  set_false_path -hold -from [get_clocks $fabric_clock] -to [get_clocks $name]
-  set_false_path -hold -from [get_clocks $name] -to [get_clocks $fabric_clock]
+if {$fabric_clock ne $channel_source} {
+  foreach name $channel_clocks {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $fabric_clock] -to [get_clocks $name]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $name] -to [get_clocks $fabric_clock]
+    set_false_path -hold -from [get_clocks $fabric_clock] -to [get_clocks $name]
+    set_false_path -hold -from [get_clocks $name] -to [get_clocks $fabric_clock]
+  }
 }
 
 # Bound the mux handshake between the sources, and from each channel clock to the other sources, likewise
@@ -55,4 +59,5 @@ foreach {from to} $handshakes {
   set_max_delay [expr {min($from_period, $to_period)}] -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
-puts "timing: [llength $channel_clocks] channel clocks on $channel_source, crossings to $fabric_clock bounded at $crossing_bound ps"
+puts "timing: [llength $channel_clocks] channel clocks on $channel_source, crossings to $fabric_clock\
+  [expr {$fabric_clock ne $channel_source ? "bounded at $crossing_bound ps" : "timed as one clock"}]"
