@@ -21,13 +21,15 @@ phase of 596.4 ps against the 600 ps minimum::
   clock_check: channel tree: at the mux output, fall +24.0 ps against rise, late
 
 Cause
-  Of the 28.6 ps, 24.0 ps is already present at the mux output ``u_clk_mux/u_out/Y``, behind the clock gate and
-  the ``OR3x4`` cell of the mux, whose falling delays exceed their rising ones. The inverter pairs of the tree
-  add about 4.6 ps more. In ``ddr4800`` the figures are 25.1 ps at the worst sink and 20.6 ps at the mux output.
+  Of the 28.6 ps, 24.0 ps is already present at the mux output ``u_clk_mux/u_out/Y``. The port buffer, the
+  trunk inverters and the clock gate ``u_gate_a`` each shift the falling edge by less than 2 ps, but the mux's
+  ``OR3x4`` output cell takes 55.1 ps to fall and 29.4 ps to rise at the late SS corner, so it alone adds
+  25.7 ps. The inverter pairs of the tree add about 4.6 ps more. In ``ddr4800`` the figures are 25.1 ps at the
+  worst sink and 20.6 ps at the mux output.
 
 Fix
-  None yet. The mux's output stage needs cells whose rise and fall delays match, or a pair that cancels them,
-  before the tree.
+  None yet. The mux's output stage needs a cell whose rise and fall delays match, or an inverting stage whose
+  distortion cancels that of the next, in the clock mux wrapper.
 
 ``make cell-mix-raim_channel`` passes: 111 of 36,586 logic cells are SLVT (0.30%), 0.31% with the fill, decap
 and tap cells, and placement started at 52.01%.
