@@ -34,3 +34,10 @@ equivalence = tclsh $(EQCHECK_SCRIPT) level=$(1) folder=$(2) netlist=$(3) "files
 SIM_THREADS := 4
 simulate_netlist = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) -f $(1) --top $(2)
 simulate_rtl = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# Simulation of a netlist with its cells' timing: $(call simulate_timed,FILELIST,TOP,ANNOTATIONS,CHECK_REPORT), where
+# ANNOTATIONS holds one $(call sdf_annotation,SCOPE,SDF) for each timed instance. The late values of the SDF are taken,
+# and timing checks are written to CHECK_REPORT without turning the flops' values unknown.
+sdf_annotation = -sdf max:$(1)=$(2)
+simulate_timed = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) -sdf_mtm max $(3) +no_notifier -tchk_report $(4) \
+  -f $(1) --top $(2)
