@@ -157,3 +157,4 @@ model:
 endif
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/switch.mk
