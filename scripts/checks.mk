@@ -54,9 +54,9 @@ LAYOUT_STAGE_raim_top := $(TOP_STAGE)
 # Run one check in a session and keep its log; fail unless the log ends in the check's pass line
 # $(call check_run,NAME,LOG,ENVIRONMENT,SCRIPT)
 check_run = mkdir -p $(dir $(2)) && $(3) BUILD=$(BUILD) CHECKS=$(CHECKS) THREADS=$(THREADS) $(call check_session,$(4)) 2>&1 | tee $(2) | grep -E '^($(1)|timing|wire_estimate):' ; \
-  grep -q '^$(1): PASS' $(2) || { echo "$(1): FAIL, see $(2)" >&2; exit 1; }
+  tail -n 1 $(2) | grep -q '^$(1): PASS$$' || { echo "$(1): FAIL, see $(2)" >&2; exit 1; }
 
-# Clock trees of each level at every mode and corner; make -j runs the scenes side by side
+# Clock trees of each level at every mode and corner; make -j runs the scenes side by side, each on THREADS threads
 define clock_check_rules
 clock-check-$(1):
 	@$$(MAKE) --no-print-directory -k $(call check_scenes,clock-check-$(1))

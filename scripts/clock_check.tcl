@@ -145,13 +145,13 @@ if {$mode eq "scan_shift"} {
 
 # Fabric tree, block-wide from the clk_fab port, or from clk_scan through the top's root mux in scan shift
 puts "clock_check: tracing the trees"
-set fabric_port [expr {$level ne $partition && $mode eq "scan_shift" ? "clk_scan" : "clk_fab"}]
-set fabric_sinks [clock_sinks [get_nets $fabric_port]]
 if {$level ne $partition && $mode eq "scan_shift"} {
-  # Keep the sinks behind the root mux, because clk_scan also reaches every partition's clock mux
-  set fabric_sinks [clock_sinks [get_nets -of_objects [get_pins u_fab_clk_mux/u_mux/Y]]]
+  # Start behind the root mux, because clk_scan also reaches every partition's clock mux
+  set fabric_root [get_nets -of_objects [get_pins u_fab_clk_mux/u_mux/Y]]
+} else {
+  set fabric_root [get_nets clk_fab]
 }
-measure "fabric tree" $fabric_sinks 0
+measure "fabric tree" [clock_sinks $fabric_root] 0
 
 # Channel tree of each partition, from the memory clock or clk_scan port through its mux
 foreach prefix $prefixes {

@@ -87,9 +87,17 @@ sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [split [sta::redirect_string_end] \n]
 set unannotated 0
+set unread 0
 foreach line $annotation {
-  set pin [get_pins -quiet [string trim $line]]
-  if {[llength $pin] != 1 || [$pin net] eq "NULL"} { continue }
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} { continue }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} { set pin [sta::get_port_pin [get_ports $name]] }
+  if {[llength $pin] != 1} {
+    if {[incr unread] <= 5} { puts "timing: cannot find the pin of the report line '$name'" }
+    continue
+  }
+  if {[$pin net] eq "NULL"} { continue }
 
   # Pass over tie cells, whose constant has no timing, and outputs that drive nothing, such as an adder's unused carry
   set port [$pin liberty_port]
@@ -103,8 +111,9 @@ foreach line $annotation {
   $pins finish
   if {$count > 1 && [incr unannotated] <= 5} { puts "timing: no wires read for the net of [get_full_name $pin]" }
 }
-if {$unannotated || ![regexp {Found 0 partially} [join $annotation]]} {
-  puts "timing: FAIL: $unannotated drivers with loads have no wires, [lsearch -inline -glob $annotation *partially*]"
+if {$unannotated || $unread || ![regexp {Found 0 partially} [join $annotation]]} {
+  puts "timing: FAIL: $unannotated drivers with loads have no wires, $unread report lines unread,\
+    [lsearch -inline -glob $annotation *partially*]"
   exit 1
 }
 
@@ -124,4 +133,4 @@ if {$level ne $partition && $top_stage ne "final"} {
 } else {
   set_propagated_clock [all_clocks]
 }
-puts "timing: [llength $prefixes] level instance(s) read"
+puts "timing: $level read[expr {[llength $copies] ? " with [llength $copies] copies of the partition" : ""}]"
