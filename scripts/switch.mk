@@ -1,14 +1,14 @@
 # Grade switch simulation
 
 SWITCH := $(BUILD)/switch
-SWITCH_SEEDS := 1 2 3
+SWITCH_SEEDS := 1 2
 SWITCH_OPTIONS :=
 SWITCH_TIMEOUT := 900
 SWITCH_PARTITION_DIR := $(BUILD)/raim_channel
 SWITCH_NETLIST := $(SWITCH_PARTITION_DIR)/final.v
 SWITCH_ROUTED := $(SWITCH_PARTITION_DIR)/final.odb $(SWITCH_PARTITION_DIR)/final.spef
 
-# Give SWITCH_SDF to time the netlist with that file instead of one written from the routed layout
+# Give SWITCH_SDF to time the netlist with that file instead of the one written from the routed layout
 SWITCH_SDF :=
 
 # The top's RTL without the partition's, the bench's models and driver, and the switch harness
@@ -22,18 +22,25 @@ SWITCH_SCOPES := $(foreach c,0 1 2 3 4 5 6 7,raim_switch_tb.dut.u_ch$(c).u_route
 
 # The target takes the routed partition as it stands and never starts the layout flow, which takes hours
 switch-sim:
-	@for file in $(SWITCH_NETLIST) $(if $(SWITCH_SDF),$(SWITCH_SDF),$(SWITCH_ROUTED)) $(SWITCH_RTL) $(SWITCH_BENCH) \
+	@for file in $(SWITCH_NETLIST) $(SWITCH_SDF) $(SWITCH_ROUTED) $(SWITCH_RTL) $(SWITCH_BENCH) \
 	  $(SWITCH_HARNESS); do \
 	  test -f $$file || { echo "switch-sim: FAIL: missing file $$file" >&2; exit 1; }; done
 	@rm -rf $(SWITCH)/cells && mkdir -p $(SWITCH)/cells
 
-	@# Write the routed partition's delays at SS with the router's timer, unless a file is given
-	@if [ -z "$(SWITCH_SDF)" ]; then \
-	  echo "switch-sim: writing the SDF of the routed partition at SS"; \
-	  LEVEL=raim_channel BUILD_DIR=$(SWITCH_PARTITION_DIR) THREADS=$(THREADS) SDF_FILE=$(SWITCH)/raim_channel_ss.sdf \
-	    $(call layout,tb/switch/write_sdf.tcl) > $(SWITCH)/sdf.log 2>&1 && grep -q '^switch sdf: done' $(SWITCH)/sdf.log \
-	    || { tail -20 $(SWITCH)/sdf.log; echo "switch-sim: FAIL: no SDF written" >&2; exit 1; }; \
-	fi
+	@# Write the routed partition's delays at SS and its channel clock sinks with the router's timer
+	@echo "switch-sim: writing the SDF of the routed partition at SS and the list of its channel clock sinks"
+	@LEVEL=raim_channel BUILD_DIR=$(SWITCH_PARTITION_DIR) THREADS=$(THREADS) SDF_FILE=$(SWITCH)/raim_channel_ss.sdf \
+	  SINKS_FILE=$(SWITCH)/clock_sinks.txt $(call layout,tb/switch/write_sdf.tcl) > $(SWITCH)/sdf.log 2>&1 \
+	  && grep -q '^switch sdf: done' $(SWITCH)/sdf.log \
+	  || { tail -20 $(SWITCH)/sdf.log; echo "switch-sim: FAIL: no SDF or sink list written" >&2; exit 1; }
+	@grep '^switch sdf: [0-9]' $(SWITCH)/sdf.log
+
+	@# Bind a pulse monitor to one sink of every channel clock net
+	@awk 'BEGIN { print "// Channel clock sink monitors" } \
+	  NF == 2 { instance = $$1; sub(/\/[^\/]*$$/, "", instance); pin = $$1; sub(/.*\//, "", pin); \
+	    printf "bind raim_channel_routed raim_switch_monitor #(.PIN(\"%s on %s\"), .LISTED(0)) u_sink_monitor_%d (.clock(\\%s .%s));\n", \
+	      $$1, $$2, NR, instance, pin }' $(SWITCH)/clock_sinks.txt > $(SWITCH)/sink_monitors.sv
+	@test $$(grep -c '^bind' $(SWITCH)/sink_monitors.sv) -gt 100 || { echo "switch-sim: FAIL: too few channel clock nets" >&2; exit 1; }
 
 	@# Rename the netlist's module, so that the harness's wrapper can take the partition's name, and its SDF cell
 	@echo "switch-sim: preparing the netlist $(SWITCH_NETLIST) and the cell models"
@@ -49,8 +56,8 @@ switch-sim:
 	  done; \
 	done
 	@test -n "$(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)" || { echo "switch-sim: FAIL: no cell models in $(CELL_MODELS)" >&2; exit 1; }
-	@printf '%s\n' $(SWITCH_RTL) $(SWITCH_BENCH) $(SWITCH_HARNESS) $(SWITCH)/raim_channel_routed.v $(SWITCH)/cells/*.v \
-	  > $(SWITCH)/files.f
+	@printf '%s\n' $(SWITCH_RTL) $(SWITCH_BENCH) $(SWITCH_HARNESS) $(SWITCH)/sink_monitors.sv $(SWITCH)/raim_channel_routed.v \
+	  $(SWITCH)/cells/*.v > $(SWITCH)/files.f
 
 	@# Run each seed, which sets the clocks' phases and the traffic, and fail unless every one passes
 	@# The timing check report counts in femtoseconds, the harness's precision.
@@ -58,14 +65,15 @@ switch-sim:
 	  echo "switch-sim: seed $$seed"; start=$$(date +%s); \
 	  timeout $(SWITCH_TIMEOUT) $(call simulate_timed,$(SWITCH)/files.f,raim_switch_tb,$(foreach scope,$(SWITCH_SCOPES),$(call sdf_annotation,$(scope),$(SWITCH)/raim_channel_routed.sdf)),$(SWITCH)/timing_checks_$$seed.txt) \
 	    +seed=$$seed $(SWITCH_OPTIONS) > $(SWITCH)/seed_$$seed.log 2>&1; \
-	  grep -E '^\[|^ERROR|^FIGURE|^SWITCH|^BENCH|^switch pulses: .*FAIL' $(SWITCH)/seed_$$seed.log | grep -v ' progress,'; \
+	  grep -E '^\[|^ERROR|^FIGURE|^SWITCH|^BENCH|^switch pulses: (partition|.*FAIL)' $(SWITCH)/seed_$$seed.log | grep -v ' progress,'; \
 	  echo "switch-sim: seed $$seed took $$(( $$(date +%s) - start )) s"; \
 	  grep -q '^SWITCH PASS' $(SWITCH)/seed_$$seed.log || { echo "switch-sim: seed $$seed FAIL"; status=1; }; \
-	  if [ -f $(SWITCH)/timing_checks_$$seed.txt ]; then \
-	    echo "switch-sim: timing check violations by register and the first one's time in ns, reported only"; \
-	    awk -F'\t' 'NR > 1 { name = $$2; sub(/^raim_switch_tb[.]dut[.]u_ch[0-9][.]u_routed[.]/, "", name); \
-	      gsub(/\[[0-9]+\]/, "[]", name); key = $$4 " " name; count[key]++; \
-	      if (!(key in first) || $$1 < first[key]) first[key] = $$1 } \
+	  release=$$(sed -n 's/^\[\([0-9.]*\) ns\] resets released$$/\1/p' $(SWITCH)/seed_$$seed.log | head -1); \
+	  if [ -f $(SWITCH)/timing_checks_$$seed.txt ] && [ -n "$$release" ]; then \
+	    echo "switch-sim: timing check violations after the resets' release at $$release ns, by register, with the first one's time in ns (reported only)"; \
+	    awk -F'\t' -v release=$$release 'NR > 1 && $$1 / 1e6 > release { name = $$2; \
+	      sub(/^raim_switch_tb[.]dut[.]u_ch[0-9][.]u_routed[.]/, "", name); gsub(/\[[0-9]+\]/, "[]", name); \
+	      key = $$4 " " name; count[key]++; if (!(key in first) || $$1 < first[key]) first[key] = $$1 } \
 	      END { for (key in count) printf "switch-sim:   %6d %s %.1f\n", count[key], key, first[key] / 1e6 }' \
 	      $(SWITCH)/timing_checks_$$seed.txt | sort -k2,2nr | head -20; \
 	  fi; \

@@ -18,6 +18,7 @@ package raim_switch_pkg;
   typedef struct {
     int partition;
     string pin;
+    bit listed;
     realtime narrowest_high;
     realtime narrowest_low;
     realtime narrowest_high_time;
@@ -31,12 +32,16 @@ package raim_switch_pkg;
     longint unknown;
   } pulse_row_t;
 
-  pulse_row_t pulse_rows[$];
+  pulse_row_t pulse_rows[];
+  int pulse_row_count = 0;
+  bit narrow_reported[CHANNELS][2];
+  bit unknown_reported[CHANNELS];
 
-  function automatic int pulse_register(int partition, string pin);
+  function automatic int pulse_register(int partition, string pin, bit listed);
     pulse_row_t row;
     row.partition = partition;
     row.pin = pin;
+    row.listed = listed;
     row.narrowest_high = 1.0e9;
     row.narrowest_low = 1.0e9;
     row.narrowest_high_time = 0.0;
@@ -48,8 +53,10 @@ package raim_switch_pkg;
     row.pauses = 0;
     row.narrow = 0;
     row.unknown = 0;
-    pulse_rows.push_back(row);
-    return pulse_rows.size() - 1;
+    if (pulse_row_count == pulse_rows.size()) pulse_rows = new[2 * pulse_row_count + 64](pulse_rows);
+    pulse_rows[pulse_row_count] = row;
+    pulse_row_count++;
+    return pulse_row_count - 1;
   endfunction
 
   // Record one pulse and fail on a narrow one
@@ -72,55 +79,91 @@ package raim_switch_pkg;
         pulse_rows[index].narrowest_low_time = $realtime;
       end
     end
+
+    // Report the first narrow pulse of each partition and edge, and count the rest
     if (width < pulse_limit_ns) begin
+      int partition = pulse_rows[index].partition;
       pulse_rows[index].narrow++;
-      bench_error($sformatf("partition %0d %s: %s pulse of %0.1f ps, under %0.0f ps", pulse_rows[index].partition,
-                            pulse_rows[index].pin, high ? "high" : "low", width * 1000.0, pulse_limit_ns * 1000.0));
+      if (partition < 0 || partition >= CHANNELS || !narrow_reported[partition][high]) begin
+        if (partition >= 0 && partition < CHANNELS) narrow_reported[partition][high] = 1;
+        bench_error($sformatf("partition %0d %s: %s pulse of %0.1f ps, under %0.0f ps, further ones counted only",
+                              pulse_rows[index].partition, pulse_rows[index].pin, high ? "high" : "low", width * 1000.0,
+                              pulse_limit_ns * 1000.0));
+      end
     end
   endfunction
 
   function automatic void pulse_unknown(int index);
+    int partition = pulse_rows[index].partition;
     pulse_rows[index].unknown++;
-    bench_error($sformatf("partition %0d %s: clock unknown", pulse_rows[index].partition, pulse_rows[index].pin));
+    if (partition < 0 || partition >= CHANNELS || !unknown_reported[partition]) begin
+      if (partition >= 0 && partition < CHANNELS) unknown_reported[partition] = 1;
+      bench_error($sformatf("partition %0d %s: clock unknown", pulse_rows[index].partition, pulse_rows[index].pin));
+    end
   endfunction
 
-  // Print the table and count the rows that saw too little to pass
+  function automatic string picoseconds(realtime width);
+    if (width > 1.0e8) return "none";
+    return $sformatf("%0.1f", width * 1000.0);
+  endfunction
+
   bit pulse_reported = 0;
 
+  // Print the listed pins and every failing one, then the narrowest pulses of each partition
+  // A listed pin must see pulses of both grades. Any other sink may sit behind a clock gate that stayed closed, so
+  // it fails only on a narrow or unknown pulse.
   function automatic int pulse_report();
     int failing = 0;
+    int shown = 0;
     pulse_reported = 1;
-    $display("switch pulses: partition, pin, narrowest high ps (time ns), narrowest low ps (time ns), high pulses A/B, pauses, longest pause ns");
-    foreach (pulse_rows[k]) begin
+    $display("switch pulses: partition, pin, narrowest high ps (at ns), narrowest low ps (at ns), high pulses at A and B, pauses, longest pause ns");
+    for (int k = 0; k < pulse_row_count; k++) begin
       pulse_row_t row = pulse_rows[k];
       string verdict = "ok";
       if (row.narrow != 0 || row.unknown != 0) verdict = "FAIL";
-      else if (row.highs_a == 0 || row.highs_b == 0 || row.lows == 0) verdict = "FAIL: both grades not seen";
+      else if (row.listed && (row.highs_a == 0 || row.highs_b == 0 || row.lows == 0)) verdict = "FAIL: both grades not seen";
       if (verdict != "ok") failing++;
-      $display("switch pulses: %0d %s high %0.1f (%0.1f) low %0.1f (%0.1f) highs %0d/%0d pauses %0d longest %0.1f %s",
-               row.partition, row.pin, row.narrowest_high * 1000.0, row.narrowest_high_time,
-               row.narrowest_low * 1000.0, row.narrowest_low_time, row.highs_a, row.highs_b, row.pauses,
-               row.longest_pause, verdict);
+      if (row.listed) begin
+        $display("switch pulses: %0d %s high %s (%0.1f) low %s (%0.1f) highs %0d/%0d pauses %0d longest %0.1f, %0d narrow, %0d unknown %s",
+                 row.partition, row.pin, picoseconds(row.narrowest_high), row.narrowest_high_time,
+                 picoseconds(row.narrowest_low), row.narrowest_low_time, row.highs_a, row.highs_b, row.pauses,
+                 row.longest_pause, row.narrow, row.unknown, verdict);
+      end else if (verdict != "ok" && shown < 40) begin
+        shown++;
+        $display("switch pulses: %0d %s high %s (%0.1f) low %s (%0.1f), %0d narrow, %0d unknown %s", row.partition,
+                 row.pin, picoseconds(row.narrowest_high), row.narrowest_high_time, picoseconds(row.narrowest_low),
+                 row.narrowest_low_time, row.narrow, row.unknown, verdict);
+      end
     end
 
-    // Narrowest per partition and edge over its pins
+    // Narrowest per partition and edge over all its pins
     for (int c = 0; c < CHANNELS; c++) begin
       realtime high = 1.0e9;
       realtime low = 1.0e9;
+      string high_pin = "none";
+      string low_pin = "none";
       int pins = 0;
-      foreach (pulse_rows[k]) begin
-        if (pulse_rows[k].partition == c) begin
-          pins++;
-          if (pulse_rows[k].narrowest_high < high) high = pulse_rows[k].narrowest_high;
-          if (pulse_rows[k].narrowest_low < low) low = pulse_rows[k].narrowest_low;
+      int idle = 0;
+      int failed = 0;
+      for (int k = 0; k < pulse_row_count; k++) begin
+        if (pulse_rows[k].partition != c) continue;
+        pins++;
+        if (pulse_rows[k].listed && (pulse_rows[k].highs_a == 0 || pulse_rows[k].highs_b == 0)) idle++;
+        if (pulse_rows[k].narrow != 0 || pulse_rows[k].unknown != 0) failed++;
+        if (pulse_rows[k].narrowest_high < high) begin
+          high = pulse_rows[k].narrowest_high;
+          high_pin = pulse_rows[k].pin;
+        end
+        if (pulse_rows[k].narrowest_low < low) begin
+          low = pulse_rows[k].narrowest_low;
+          low_pin = pulse_rows[k].pin;
         end
       end
-      if (pins == 0) begin
-        $display("switch pulses: partition %0d has no monitor", c);
-        failing++;
-      end
-      $display("FIGURE narrowest_high_ps_u_ch%0d %0.1f", c, high * 1000.0);
-      $display("FIGURE narrowest_low_ps_u_ch%0d %0.1f", c, low * 1000.0);
+      if (pins == 0) failing++;
+      $display("switch pulses: partition %0d, %0d pins, %0d with a narrow or unknown pulse, %0d listed ones without pulses of both grades, narrowest high %s ps at %s, narrowest low %s ps at %s",
+               c, pins, failed, idle, picoseconds(high), high_pin, picoseconds(low), low_pin);
+      $display("FIGURE narrowest_high_ps_u_ch%0d %s", c, picoseconds(high));
+      $display("FIGURE narrowest_low_ps_u_ch%0d %s", c, picoseconds(low));
     end
     return failing;
   endfunction
@@ -183,21 +226,29 @@ package raim_switch_pkg;
       note($sformatf("switch: line of stripe %0d on channel %0d corrupted in DRAM", stripe, channel));
     endtask
 
-    // Count the reads whose data was compared
-    function int lines_compared(output int writes);
+    // Count the reads whose data was compared, the answered writes and the requests never answered
+    bit lines_reported = 0;
+
+    function void report_lines();
       int reads = 0;
-      writes = 0;
+      int writes = 0;
+      int open_requests = 0;
+      lines_reported = 1;
       foreach (issued[k]) begin
-        if (!issued[k].done) continue;
+        if (!issued[k].done) begin
+          open_requests++;
+          continue;
+        end
         if (issued[k].op == OP_READ && issued[k].check_data && issued[k].status != ST_ERROR) reads++;
         if (issued[k].op == OP_WRITE) writes++;
       end
-      return reads;
+      $display("FIGURE switch_lines_compared %0d", reads);
+      $display("FIGURE switch_writes_answered %0d", writes);
+      $display("FIGURE switch_requests_unanswered %0d", open_requests);
+      $display("FIGURE switch_requests %0d", accepted_count);
     endfunction
 
     task test_switch();
-      int reads;
-      int writes;
       logic [39:0] addresses[$];
       config_write(REG_STRIPES, 32'(stripes));
 
@@ -227,11 +278,8 @@ package raim_switch_pkg;
         issued.push_back(submit_read(40'(k)));
       end
       wait_idle();
-      reads = lines_compared(writes);
       note($sformatf("switch: %0d lines read back", addresses.size()));
-      $display("FIGURE switch_lines_compared %0d", reads);
-      $display("FIGURE switch_writes %0d", writes);
-      $display("FIGURE switch_requests %0d", accepted_count);
+      report_lines();
     endtask
 
     task run_switch();

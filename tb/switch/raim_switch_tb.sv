@@ -185,10 +185,13 @@ module raim_switch_tb;
     $finish;
   end
 
-  // Pulse table of a run that another check ended early
+  // Pulse table and line counts of a run that another check ended early
+  SwitchBench bench;
+
   final begin
     if (!pulse_reported) begin
       void'(pulse_report());
+      if (bench != null && !bench.lines_reported) bench.report_lines();
       $display("SWITCH FAIL ended early, %0d errors", errors);
     end
   end
@@ -207,7 +210,6 @@ module raim_switch_tb;
   // Run
   initial begin : main
     string text;
-    SwitchBench bench;
     bus.rst_fab_n = 1'b0;
     bus.rst_ch_n = 8'h00;
     bus.fab_req_valid = 1'b0;
@@ -216,6 +218,8 @@ module raim_switch_tb;
     bus.fab_req_tag = 8'd0;
     bus.fab_req_data = '0;
     bus.fab_rsp_ready = 1'b0;
+    // Let every pin's first narrow pulse be reported without ending the run
+    error_limit = 200;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("time_limit_ns=%s", text)) time_limit_ns = text.atoreal();
     seed_random(longint'(seed));
@@ -231,6 +235,7 @@ module raim_switch_tb;
     bench = new(bus, "switch", longint'(seed), fab_period_ps);
     void'($value$plusargs("stripes=%d", bench.stripes));
     void'($value$plusargs("traffic_gap=%d", bench.traffic_gap));
+    void'($value$plusargs("write_percent=%d", bench.write_percent));
     bench.corrupt_line = $test$plusargs("corrupt_line");
     bench.trace = $test$plusargs("trace");
     dram_trace = $test$plusargs("trace_dram");
