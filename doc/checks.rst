@@ -165,3 +165,178 @@ The reset check runs one power-on reset with every reset released in the same cy
 not assert a reset alone or in mid-traffic, does not start from a random state, does not check data outputs
 (``fab_rsp_data``, ``dfi_wrdata``, ``ch_rd_data``, ``scan_out``), and does not look inside the partitions beyond
 their ports. It runs on RTL, not on a netlist.
+
+Grade switch simulation
+-----------------------
+
+The grade switch simulation is the project's third simulation. It runs the RTL of ``raim_top`` with each of its
+eight partitions replaced by the routed partition's netlist, timed at the slow corner, and switches every partition
+from grade A to grade B and back under read and write traffic. It fails on any channel clock pulse narrower than
+the specification's 600 ps and on any line that is lost or corrupted. ``make switch-sim`` runs it, one run a seed.
+
+The target takes the routed partition (``build/raim_channel/final.v``, ``final.odb`` and ``final.spef``) as it
+stands and never starts the layout flow, which takes hours. It fails when one of these files is missing.
+``tb/switch/write_sdf.tcl`` reads the routed database, its SPEF and the SS libraries (0.63 V, 100 C) in the router's
+timer, clocks the four clock ports without any mode's case analysis, so that every input of the clock mux gets its
+delays, and writes an SDF of every cell arc and wire. It also lists the channel clock's sinks, the register clock
+pins that both memory clocks reach through the mux (7,368 in this layout, on 286 clock nets). The simulator takes
+the late value of every SDF entry and counts time in femtoseconds, so that the delays are not rounded.
+
+Harness
+~~~~~~~
+
+``tb/switch/raim_switch_tb.sv`` holds ``raim_top``, the bench's eight DDR5 models, and the bench's fabric driver and
+scoreboard, which ``tb/switch/raim_switch_pkg.sv`` extends by the switch test. ``tb/switch/raim_channel.sv`` takes the
+partition's module name in the top and wraps the netlist. Two parts of the harness stand in for the top's own
+layout.
+
+- The top is RTL and clocks its registers at the ``clk_fab`` edge itself, while the partition's registers see the
+  edge after their own tree (190 to 277 ps at SS). The wrapper therefore delays every signal that a top register
+  launches into the partition by 444 ps, which lies inside the window that the partition's input budget allows,
+  from its clock arrival to 470 ps after it.
+- Each DDR5 model is clocked from the clock pin of its partition's ``dfi_cs_n[0]`` register, so it samples the DFI
+  outputs and drives the read data half a channel cycle after the tree, as a PHY on the same distribution would. The
+  models' clocks are held for the first 10 ns, while the asserted resets reach the registers through the cells'
+  delays.
+
+The four clocks start at phases that the seed sets. The test runs these steps.
+
+1. All resets are asserted together for 2,400 ``clk_fab`` cycles and released.
+2. ``STRIPES`` is set to 16 (96 lines), and random reads and writes of these lines start, half of each, one request
+   every 12 ``clk_fab`` cycles on average.
+3. ``CH_CTRL`` of all eight channels is written with grade B, back to back. Once the writes are answered, each
+   channel's ``CH_CTRL`` is read until bit 4 is clear and bit 0 is B, and its ``dfi_frequency`` is then checked. The
+   top takes the changes one at a time, in the order of the writes.
+4. Step 3 is repeated with grade A.
+5. The traffic stops. Once no write has reached DRAM for 1,000 cycles, every stripe that was written is checked in
+   the models' DRAM, and all 96 lines are read back through the fabric port.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+     - Fails when
+   * - Pulse width, listed pins
+     - ``u_clk_mux/u_out/Y``, and the clock pins of the DFI registers ``dfi_cs_n[0]``, ``dfi_wrdata[0]``,
+       ``dfi_wrdata_en[0]``, ``dfi_rddata_en[0]``, ``read_beats[0]`` and ``dfi_init_start``, in every partition
+     - a high or low pulse is narrower than 600 ps, the clock turns unknown after its first edge, or no high pulse
+       of either grade is seen
+   * - Pulse width, every clock net
+     - the clock pin of one sink on each of the 286 channel clock nets, in every partition
+     - a pulse is narrower than 600 ps or the clock turns unknown
+   * - Lines
+     - the bench's scoreboard at the fabric port and on the models' DRAM
+     - a response has a wrong status or wrong data, a stripe in DRAM disagrees with its data lines or with the
+       scoreboard, or no response comes for 8,000 ``clk_fab`` cycles while requests are open
+   * - DRAM protocol
+     - the bench's DDR5 models
+     - a command breaks the DRAM timing or the frequency handshake
+   * - Watchdog
+     - the harness and the target
+     - a run is still going after 40 us of simulated time or 900 s of wall time
+
+A pulse is measured between two known edges. The first narrow pulse of each partition and edge is reported as an
+error, and the rest are counted in the table at the end. A sink behind a clock gate may see no pulse of one grade,
+so only the listed pins must see both. In the SDF the wire from a clock net's driver to any of its sinks changes
+the pulse width by at most 0.4 ps, so one sink stands for the whole net.
+
+A run prints a progress line every microsecond of simulated time and a line when each change ends. At the end it
+prints the listed pins' rows (narrowest high and low pulse with its time, high pulses at each grade, pauses of the
+clock), up to 40 failing sinks, each partition's narrowest high and low pulse with its pin and net, and these
+figures: ``narrowest_high_ps_u_chN``, ``narrowest_low_ps_u_chN``, ``switch_lines_compared`` (reads whose data was
+compared), ``switch_writes_answered``, ``switch_requests_unanswered`` and ``switch_requests``. A run passes only with
+the line ``SWITCH PASS``, and the target fails unless every seed passes. The cells' timing checks stay on, but a
+violation does not make a flop unknown. The target lists the violations after the resets' release by register,
+for diagnosis only, because synchronizers and the fabric side's read data register, which loads in every cycle,
+see them by design (see the Tools page, section Grade switch simulation).
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``SWITCH_SEEDS``
+     - ``1 2``
+     - seeds, one run each
+   * - ``SWITCH_OPTIONS``
+     - none
+     - plusargs for the run, such as ``+traffic_gap=N`` (0 runs the changes without traffic, a diagnosis and never
+       a pass), ``+write_percent=N``, ``+stripes=N``, ``+corrupt_line``, ``+fabric_launch_ns=T`` and
+       ``+time_limit_ns=T``
+   * - ``SWITCH_NETLIST``
+     - ``build/raim_channel/final.v``
+     - the netlist to time
+   * - ``SWITCH_SDF``
+     - none
+     - an SDF to use instead of the one written from the routed layout
+   * - ``SWITCH``
+     - ``build/switch``
+     - work folder, with a log and a timing check report for each seed
+
+Results
+~~~~~~~
+
+These runs were made on 25 December 2026 on the routed partition of ``route-channel-1`` and the top's RTL of this
+branch. A run of one seed takes 60 to 95 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make switch-sim``
+     - fails in every seed. Reads of a line on a channel whose grade change is in progress are never answered, and
+       some time after the eighth change to grade B no request is answered at all. The bench's deadlock check ends
+       the run at about 12 us, so no change back to grade A runs under traffic. The low pulses at grade A are 598.1
+       ps at the narrowest, in all eight partitions, on 21 of the 286 clock nets (sinks in ``u_dram_seq`` and the
+       DFI address registers). The narrowest high pulse is 639.6 ps, and the mux output's are 647.7 ps high and
+       602.3 ps low
+   * - the same with ``SWITCH_OPTIONS=+traffic_gap=0``, a diagnosis
+     - all sixteen changes end, every ``dfi_frequency`` follows, and the 96 lines read back match. The pulses are
+       those above, so the run fails on them alone
+   * - the same as the first, with write traffic alone (``+write_percent=100``)
+     - fails by the same deadlock, two writes open
+   * - the harness with the partitions' RTL, as a scratch copy
+     - fails by the same deadlock, so it comes from the RTL and not from the layout or its timing
+
+A rise of the mux's OR cell 50 ps slower from input A, in a scratch copy of the SDF, made every grade A high pulse
+narrower: 597.7 ps at the mux output and 589.6 ps at the narrowest sink, on 272 of the 293 pins of each partition.
+The mux's A clock gate replaced by a plain AND cell in a scratch copy of the netlist, which switches the clock
+without its gating latch, gave high pulses of 266.1 ps at the mux output and 260.4 ps at the sinks, on 115 pins of
+each partition, in each switch. A line changed behind the block's back in the models' DRAM, with valid check bits
+(``+corrupt_line``), failed on that line's read: "data word 0 is 1386674e35d0220d, expected 1386674e35d0228d". The
+netlist with its ``ch_rd_data[7]`` output tied to 0 failed on 73 of the 96 lines read back. Each of these ran with
+``SWITCH_SEEDS=1 SWITCH_OPTIONS=+traffic_gap=0``. They were made under ``build/`` like this::
+
+  python3 - <<'EOF'
+  text = open('build/switch/raim_channel_ss.sdf').read()
+  start = text.index('(INSTANCE u_clk_mux\\/u_out)')
+  text = text[:start] + text[start:].replace('(25.938::27.925)', '(75.938::77.925)', 1)
+  open('build/switch_bad/slow_mux_rise.sdf', 'w').write(text)
+  EOF
+  make switch-sim SWITCH=build/switch_bad/slow_mux_rise SWITCH_SDF=build/switch_bad/slow_mux_rise.sdf ...
+
+and for the netlists, ``SWITCH_NETLIST`` named a copy of ``final.v`` in which the cell
+``\u_clk_mux/u_gate_a/u_icg`` became ``AND2x2_ASAP7_75t_R`` (``A`` the clock, ``B`` the enable, ``Y`` the gated
+clock), or in which the driver of ``ch_rd_data[7]`` drove a new wire and ``ch_rd_data[7]`` was assigned 0.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+- The top is RTL, not the top's netlist. Its clock trunks are absent, so every partition's clock pins see ideal
+  clock edges, and the trunk's own duty-cycle distortion, which the plan budgets together with the partition's,
+  would make the pulses narrower still. The eight partitions time from one SDF, so their figures differ only by
+  the traffic.
+- One corner is timed (SS, the late values), without the 5% derates and without the fast corner. The derates
+  are what the sign-off's pulse-width check adds, and the flow's own timer reports the limit missed by up to 57 ps
+  with them.
+- The simulator delays are inertial, so a glitch shorter than a cell's delay is swallowed rather than shown.
+- Metastability is not modelled. A synchronizer takes whatever value the cell model gives under a violation.
+- The top's launch into the partition is one fixed delay, and the PHY samples and drives at half a channel cycle,
+  so neither budget is swept.
+- Only the fabric port's view of the lines and the models' DRAM are checked. The traffic covers 96 lines.
