@@ -303,6 +303,22 @@ branch. A run of one seed takes 60 to 95 s.
      - fails by the same deadlock, two writes open
    * - the harness with the partitions' RTL, as a scratch copy
      - fails by the same deadlock, so it comes from the RTL and not from the layout or its timing
+   * - the first command's runs with ``planner_entry`` of ``u_write_engine`` set to 0 at time 0, in scratch copies
+     - all sixteen changes end under traffic in both seeds, and every stripe in DRAM and every line read back
+       matches. Seed 1 then fails on one read (below), seed 2 on the pulses alone, with 199 reads compared and 101
+       writes answered
+
+The deadlock is an unknown value in the write engine. ``planner_entry`` has no reset and is loaded only when the
+planner starts, but the planner's choice of the next entry (``plan_after``, hence ``plan_pick`` and
+``planner_start``) depends on it. In four states it stays unknown, so no entry that needs planning, which is every
+write and every degraded read, is ever planned. Verilator, which runs the bench, starts it at a known value. A
+reset of the register in the RTL would remove it.
+
+With that register set at time 0, seed 1 returned wrong data for one read: "read tag 66 address 0x1c ... data word
+0 is eb46d7522a613e1a, expected 7eecb18a2262db37". The value is the one written to line 0x4b about 800 ns before,
+a line of the same channel (2) whose write was still pending, and the top sent no read of line 0x1c to the channel
+before the response. The read was therefore answered from the pending-write buffer with another line's data. The
+partition takes no part in that path, so this is the top's fault, which this run's timing exposed.
 
 A rise of the mux's OR cell 50 ps slower from input A, in a scratch copy of the SDF, made every grade A high pulse
 narrower: 597.7 ps at the mux output and 589.6 ps at the narrowest sink, on 272 of the 293 pins of each partition.
