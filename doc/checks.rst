@@ -282,7 +282,7 @@ Results
 ~~~~~~~
 
 These runs were made on 25 December 2026 on the routed partition of ``route-channel-1`` and the top's RTL of this
-branch. A run of one seed takes 60 to 95 s.
+branch. A run of one seed takes 60 to 100 s.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +311,7 @@ branch. A run of one seed takes 60 to 95 s.
 The deadlock is an unknown value in the write engine. ``planner_entry`` has no reset and is loaded only when the
 planner starts, but the planner's choice of the next entry (``plan_after``, hence ``plan_pick`` and
 ``planner_start``) depends on it. In four states it stays unknown, so no entry that needs planning, which is every
-write and every degraded read, is ever planned. Verilator, which runs the bench, starts it at a known value. A
+write and every degraded read, is ever planned. Verilator, which runs the bench, starts every register at a known value. A
 reset of the register in the RTL would remove it.
 
 With that register set at time 0, seed 1 returned wrong data for one read: "read tag 66 address 0x1c ... data word
