@@ -311,8 +311,8 @@ branch. A run of one seed takes 60 to 100 s.
 The deadlock is an unknown value in the write engine. ``planner_entry`` has no reset and is loaded only when the
 planner starts, but the planner's choice of the next entry (``plan_after``, hence ``plan_pick`` and
 ``planner_start``) depends on it. In four states it stays unknown, so no entry that needs planning, which is every
-write and every degraded read, is ever planned. Verilator, which runs the bench, starts every register at a known value. A
-reset of the register in the RTL would remove it.
+write and every degraded read, is ever planned. Verilator, which runs the bench, starts every register at a known
+value. A reset of the register in the RTL would remove it.
 
 With that register set at time 0, seed 1 returned wrong data for one read: "read tag 66 address 0x1c ... data word
 0 is eb46d7522a613e1a, expected 7eecb18a2262db37". The value is the one written to line 0x4b about 800 ns before,
