@@ -5,7 +5,7 @@ module raim_reset_ctrl
   input  logic                 clk,
   input  logic                 rst_fab_n,
   input  logic [CHANNELS-1:0]  rst_ch_n,
-  input  logic                 test_mode = 1'b0,
+  input  logic                 test_mode,
   input  logic                 handover_idle,
   input  logic [CHANNELS-1:0]  stat_in_reset,
   input  logic [CHANNELS-1:0]  stat_wr_empty,

@@ -115,6 +115,7 @@ module raim_top
     .clk                 (clk_fab_root),
     .rst_fab_n           (rst_fab_n),
     .rst_ch_n            (rst_ch_n),
+    .test_mode           (test_mode),
     .handover_idle       (handover_idle),
     .stat_in_reset       (stat_in_reset),
     .stat_wr_empty       (stat_wr_empty),
