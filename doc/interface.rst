@@ -52,7 +52,9 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside its own domain. A reset is
 asserted at power-on, together with all others, for at least the longer of the two lengths. While a
 domain is in reset, or until it has finished the sequence below, no port in front of it accepts a
-transfer (``fab_req_ready`` is 0 and no credit is returned).
+transfer (``fab_req_ready`` is 0 and no credit is returned). While ``test_mode`` is 1, the synchronized resets
+of the top and of every partition are held inactive, so that shifting the scan chains clears no register, and
+``rst_ch_n`` then clears only its partition's clock mux.
 
 Power-on reset
   All nine resets low together clears everything, the channel state table and the configuration
@@ -689,7 +691,7 @@ Test ports
      - Meaning
    * - ``test_mode``
      - 1
-     - 1 puts every clock root on ``clk_scan``
+     - 1 puts every clock root on ``clk_scan`` and holds every synchronized reset inactive
    * - ``scan_en``
      - 1
      - 1 shifts the scan chains

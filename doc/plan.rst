@@ -148,7 +148,9 @@ Clocking
 
 The fabric clock is asynchronous to the memory clocks and to ``clk_scan``. The two memory clocks come from one
 PLL but are treated as asynchronous. Each partition's glitch-free mux is built from clock gates whose enable
-flip-flops are clocked by the source that they gate, and its three generated clocks are physically exclusive.
+flip-flops are clocked by the source that they gate. Two OR cells join the gated clocks, and ``clk_mem_a``
+passes only the output cell, whose rise and fall delays are close, so that the fast grade's pulses keep their
+width. The mux's three generated clocks are physically exclusive.
 The top's ``clk_fab`` root has a test mux that selects ``clk_scan`` while ``test_mode`` is high.
 
 .. list-table:: Modes
@@ -297,4 +299,5 @@ Test
 
 Scan chains are stitched by location after the first global placement, each within one clock tree. A
 partition has four chains, two on its memory side and two on its fabric side, and the top has four of its
-own, so the top has 36 chain inputs and outputs. No chain ends on a synchronizer's first stage.
+own, so the top has 36 chain inputs and outputs. No chain ends on a synchronizer's first stage. In test mode
+the synchronized resets are held inactive at the synchronizers' outputs, so a chain can shift through them.
