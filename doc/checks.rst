@@ -818,8 +818,10 @@ Run time
 ~~~~~~~~
 
 The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``). Run one
-at a time from its own build on the shared machine, at a load average of about 13, the twelve runs take
-25.7 s in all. The eleven runs before the model cases took 28.2 s the same way, at a load of about 9.
+at a time from the sign-off command's own build on the shared machine, at a load average of about 12, the
+twelve runs take 24.4 s in all. The eleven runs before the model cases took 28.2 s the same way, at a load of
+about 9. With three runs side by side, as the command runs them, the figure was 22.7 to 34.6 s, depending on
+the load. A build with Verilator's default optimization runs the same runs about three times slower.
 
 .. list-table::
    :header-rows: 1
@@ -829,55 +831,55 @@ at a time from its own build on the shared machine, at a load average of about 1
      - ``clk_fab`` cycles
      - Result
    * - ``config``
-     - 1.75
+     - 1.26
      - 8,194
      - pass
    * - ``degraded``
-     - 1.98
+     - 1.97
      - 12,900
      - pass
    * - ``ecc``
-     - 0.88
+     - 0.84
      - 7,365
      - pass
    * - ``fold``
-     - 2.00
+     - 1.78
      - 12,412
      - pass
    * - ``grade``
-     - 2.72
-     - 18,155
-     - fails, reads at DDR5-4800 take 1.057 cycles per line
+     - 2.91
+     - 17,976
+     - fails, reads at DDR5-4800 take 1.174 cycles per line
    * - ``ordering``
-     - 4.33
-     - 23,830
+     - 4.03
+     - 23,768
      - pass
    * - ``reset_all``
      - 1.57
      - 11,805
      - pass
    * - ``reset_channel``
-     - 3.22
-     - 19,415
-     - fails, five reads return wrong data after channel resets, and two ``dfi_reset_n`` errors
+     - 2.90
+     - 18,380
+     - fails, ``dfi_reset_n`` is still high at four channel resets, as described below
    * - ``reset_fabric``
-     - 3.88
+     - 3.68
      - ends in a deadlock
-     - fails, see below
+     - fails, as described below
    * - ``strides``
-     - 0.81
+     - 0.72
      - 5,227
      - fails, 1.014, 1.007, 1.000 and 1.019 cycles per line
    * - ``workload``
-     - 1.75
+     - 1.73
      - 10,094
      - fails, 1.007 read and 13.097 write cycles per line
    * - ``writes``
-     - 0.84
+     - 1.06
      - 6,333
      - pass
 
-Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 159,000 cycles of a full set are
+Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 158,000 cycles of a full set are
 spent in reset. The fabric resets of the ``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The
 quiet waits before each stripe check last as long as the longest refresh or self-refresh exit that the
 programmed timing allows, plus 200 cycles once every written data line is seen in DRAM, and twice that plus
@@ -897,4 +899,6 @@ that the case names, and the writes timed on old values cover 0 to 15 cycles aft
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
 block sustains one line per cycle while all eight channels refresh together. Channel resets of the model cases
 are asserted just after a falling edge of the channel clock, because in Verilator ``dfi_reset_n`` falls only at
-the next edge of that clock and the DRAM model, which samples on the falling edge, would report it.
+the next edge of that clock and the DRAM model, which samples on the falling edge, would report it. The
+``reset_channel`` run asserts its resets at any phase, so it reports that late fall ("dfi_reset_n high while
+rst_ch_n is low"). The project's four-state simulator does not show it.
