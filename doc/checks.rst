@@ -901,4 +901,4 @@ block sustains one line per cycle while all eight channels refresh together. Cha
 are asserted just after a falling edge of the channel clock, because in Verilator ``dfi_reset_n`` falls only at
 the next edge of that clock and the DRAM model, which samples on the falling edge, would report it. The
 ``reset_channel`` run asserts its resets at any phase, so it reports that late fall ("dfi_reset_n high while
-rst_ch_n is low"). The project's four-state simulator does not show it.
+rst_ch_n is low").
