@@ -771,7 +771,8 @@ delay them. Each must return the value its line held when it was accepted. A tri
 write engine found is not shown by any run.
 
 The new checks were tried on scratch copies of the RTL with one fault each, or two where one alone left the
-check untouched. The copies were built and run under ``build/`` and never committed.
+check untouched. The copies were built and run under ``build/`` and never committed. The two faults in the stripe
+map were tried again on the merged RTL with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -790,7 +791,8 @@ check untouched. The copies were built and run under ``build/`` and never commit
      - ``CH_MAP`` of channel 3 reads 0 where 1 is expected, and reads of its lines return ``ok`` with wrong data
    * - erased and replaced channels no longer go ahead of waiting changes
      - ``grade``
-     - "healthy channel 0 entered self-refresh in cycle 16512, channels 2 and 5 in 16942 and 17381"
+     - "replaced grade changes: healthy 0 and replaced 2 and 5 began self-refresh in cycles 13887, 14318 and
+       14760"
    * - a line lost to a channel reset is not re-planned
      - ``ordering``
      - the stripe check after the read that loses a line fails ("stripe 0 line 0x1: DRAM word 0 is ...").
