@@ -150,10 +150,10 @@ module raim_fabric_port
   // Landing select: one line a cycle, rotating past the last grant
   logic [SOURCES-1:0]          source_valid;
   logic [SOURCES-1:0]          source_grant;
-  logic [SOURCES-1:0]          rotate_mask;
-  logic [2*SOURCES-1:0]        doubled_request;
-  logic [2*SOURCES-1:0]        doubled_grant;
-  logic [SOURCES-1:0]          last_grant;
+  logic [SOURCES-1:0]          above_last;
+  logic [SOURCES-1:0]          upper_request;
+  logic [SOURCES-1:0]          upper_grant;
+  logic [SOURCES-1:0]          lower_grant;
   logic                        queue_room;
   logic                        select_valid;
 
@@ -167,28 +167,30 @@ module raim_fabric_port
     source_valid[CONFIG] = cfg_valid & queue_room;
   end
 
+  // Grant the lowest request above the last grant, else the lowest of all, each found by an OR of the bits below
+  assign upper_request = source_valid & above_last;
+
   always_comb begin
-    rotate_mask = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      for (int t = 0; t < s; t++) begin
-        rotate_mask[s] = rotate_mask[s] | last_grant[t];
-      end
+      upper_grant[s] = upper_request[s] & ~|(upper_request & SOURCES'((1 << s) - 1));
+      lower_grant[s] = source_valid[s] & ~|(source_valid & SOURCES'((1 << s) - 1));
     end
   end
 
-  assign doubled_request = {source_valid, source_valid & rotate_mask};
-  assign doubled_grant = doubled_request & ~(doubled_request - 1'b1);
-  assign source_grant = doubled_grant[SOURCES-1:0] | doubled_grant[2*SOURCES-1:SOURCES];
+  assign source_grant = (upper_request != '0) ? upper_grant : lower_grant;
   assign select_valid = |source_valid;
   assign line_take = source_grant[CHANNELS-1:0];
   assign own_take = source_grant[OWN];
   assign cfg_take = source_grant[CONFIG];
 
+  // Keep the sources above the grant for the next pick
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant <= {1'b1, {(SOURCES-1){1'b0}}};
+      above_last <= '0;
     end else if (select_valid) begin
-      last_grant <= source_grant;
+      for (int s = 0; s < SOURCES; s++) begin
+        above_last[s] <= |(source_grant & SOURCES'((1 << s) - 1));
+      end
     end
   end
 
@@ -267,7 +269,8 @@ module raim_fabric_port
   assign queue_room = (queue_reserved < 8'(QUEUE_LINES - 4)) & ~stop;
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
-  // both steps are formed from registers and the ready only chooses between them.
+  // both steps are formed from registers and the ready only chooses between them, as the select's reservation
+  // chooses between the two counts.
   typedef struct packed {
     logic       write;
     logic       read;
@@ -278,6 +281,7 @@ module raim_fabric_port
     logic [5:0] write_addr;
     logic [7:0] count;
     logic [7:0] reserved;
+    logic [7:0] reserved_plus;
     logic       held;
   } queue_step_t;
 
@@ -303,7 +307,8 @@ module raim_fabric_port
     end
     next.write_addr = queue_write_ptr[6:1];
     next.count = queue_count + {7'd0, next.write} - {7'd0, next.read};
-    next.reserved = queue_reserved + {7'd0, reserve} - {7'd0, next.bypass} - {7'd0, next.load};
+    next.reserved = queue_reserved - {7'd0, next.bypass} - {7'd0, next.load};
+    next.reserved_plus = next.reserved + 8'd1;
     next.held = next.read | (read_held & ~next.load);
     return next;
   endfunction
@@ -371,7 +376,7 @@ module raim_fabric_port
       read_slot <= '0;
     end else begin
       queue_count <= step.count;
-      queue_reserved <= step.reserved;
+      queue_reserved <= reserve ? step.reserved_plus : step.reserved;
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;

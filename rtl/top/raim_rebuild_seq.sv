@@ -18,19 +18,26 @@ module raim_rebuild_seq
   output logic                       done
 );
 
-  // Pointer and run flag survive a fabric reset
-  logic last_stripe;
-  logic stale;
-  logic outstanding;
+  // Pointer and run flag survive a fabric reset. The next pointer and the stripe's first line address move with the
+  // pointer, so that neither needs an adder behind the pointer.
+  logic                   last_stripe;
+  logic                   stale;
+  logic                   outstanding;
+  logic [STRIPE_BITS-1:0] pointer_next;
+  logic [STRIPE_BITS+2:0] first_line;
 
-  assign last_stripe = (pointer + 29'd1) >= stripes;
+  assign last_stripe = pointer_next >= stripes;
 
   always_ff @(posedge clk) begin
     if (power_on) begin
       pointer <= '0;
+      pointer_next <= 29'd1;
+      first_line <= '0;
       running <= 1'b0;
     end else if (restart) begin
       pointer <= '0;
+      pointer_next <= 29'd1;
+      first_line <= '0;
       running <= 1'b1;
     end else if (running && replaced_mask == '0) begin
       running <= 1'b0;
@@ -38,7 +45,9 @@ module raim_rebuild_seq
       if (last_stripe) begin
         running <= 1'b0;
       end else begin
-        pointer <= pointer + 29'd1;
+        pointer <= pointer_next;
+        pointer_next <= pointer_next + 29'd1;
+        first_line <= first_line + 32'd6;
       end
     end
   end
@@ -71,10 +80,6 @@ module raim_rebuild_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!request_valid) begin
-      request_addr <= ({11'd0, pointer} << 2) + ({11'd0, pointer} << 1);
-    end
-  end
+  assign request_addr = ADDR_BITS'(first_line);
 
 endmodule

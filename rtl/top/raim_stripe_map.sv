@@ -181,11 +181,15 @@ module raim_stripe_map
   logic [STRIPE_BITS-1:0]   s1_stripe;
   logic [2:0]               s1_index;
   logic                     s1_overflow;
+  logic                     s1_high_below;
+  logic                     s1_high_equal;
+  logic                     s1_low_below;
   logic [STRIPE_BITS-1:0]   s0_stripe;
   logic [2:0]               s0_index;
   logic                     s0_overflow;
 
-  // The dividend register has taken in the quotient bit by bit
+  // The dividend register has taken in the quotient bit by bit. The range check against STRIPES is split over two
+  // stages, which is safe because no fabric request enters behind a configuration request.
   assign s0_stripe = div_rest[DIV_STAGES][STRIPE_BITS-1:0];
   assign s0_overflow = |div_rest[DIV_STAGES][DIVIDEND_BITS-1:STRIPE_BITS];
   assign s0_index = {div_remainder[DIV_STAGES], div_carry[DIV_STAGES].low_bit};
@@ -208,6 +212,9 @@ module raim_stripe_map
     s1_stripe <= s0_stripe;
     s1_index <= s0_index;
     s1_overflow <= s0_overflow;
+    s1_high_below <= s0_stripe[STRIPE_BITS-1:15] < stripes[STRIPE_BITS-1:15];
+    s1_high_equal <= s0_stripe[STRIPE_BITS-1:15] == stripes[STRIPE_BITS-1:15];
+    s1_low_below <= s0_stripe[14:0] < stripes[14:0];
   end
 
   // Rotation, channel and range check
@@ -244,7 +251,7 @@ module raim_stripe_map
     s2_index <= s1_index;
     s2_rotation <= s1_rotation;
     s2_channel <= s1_rotation + 3'd2 + s1_index;
-    s2_in_range <= ~s1_overflow & (s1_stripe < stripes);
+    s2_in_range <= ~s1_overflow & (s1_high_below | (s1_high_equal & s1_low_below));
   end
 
   // Take the channel status from the corridor into a register beside its logic
@@ -330,6 +337,21 @@ module raim_stripe_map
         end
       endcase
     end
+  end
+
+  // Read the register a cycle ahead, from the stage before on, on its own clock
+  logic        clk_read;
+  logic [31:0] read_value;
+
+  raim_clk_gate u_gate_read (
+    .clk         (clk),
+    .enable      ((s1_valid & s1_carry.op[1]) | s2_config),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    read_value <= cfg_read_value;
   end
 
   // Execute a configuration request only once everything ahead of it has been dispatched and the last answer taken.
@@ -575,7 +597,7 @@ module raim_stripe_map
     if (s2_config && !cfg_hold) begin
       cfg_rsp_tag <= s2_carry.tag;
       cfg_rsp_status <= cfg_error ? ST_ERROR : ST_OK;
-      cfg_rsp_value <= (cfg_read && !cfg_error) ? cfg_read_value : 32'd0;
+      cfg_rsp_value <= (cfg_read && !cfg_error) ? read_value : 32'd0;
     end
   end
 
