@@ -265,8 +265,10 @@ module raim_fabric_port
   // Send a response straight out while nothing older waits
   assign bypass_ready = rsp_valid & queue_empty & ~read_held;
 
-  // Room for every line that the select could still send
-  assign queue_room = (queue_reserved < 8'(QUEUE_LINES - 4)) & ~stop;
+  // Room for every line that the select could still send, kept as a flag beside the count
+  logic room;
+
+  assign queue_room = room & ~stop;
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
   // both steps are formed from registers and the ready only chooses between them, as the select's reservation
@@ -282,6 +284,8 @@ module raim_fabric_port
     logic [7:0] count;
     logic [7:0] reserved;
     logic [7:0] reserved_plus;
+    logic       room;
+    logic       room_plus;
     logic       held;
   } queue_step_t;
 
@@ -309,6 +313,8 @@ module raim_fabric_port
     next.count = queue_count + {7'd0, next.write} - {7'd0, next.read};
     next.reserved = queue_reserved - {7'd0, next.bypass} - {7'd0, next.load};
     next.reserved_plus = next.reserved + 8'd1;
+    next.room = next.reserved < 8'(QUEUE_LINES - 4);
+    next.room_plus = next.reserved_plus < 8'(QUEUE_LINES - 4);
     next.held = next.read | (read_held & ~next.load);
     return next;
   endfunction
@@ -369,6 +375,7 @@ module raim_fabric_port
     if (!rst_n) begin
       queue_count <= '0;
       queue_reserved <= '0;
+      room <= 1'b1;
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       read_held <= 1'b0;
@@ -377,6 +384,7 @@ module raim_fabric_port
     end else begin
       queue_count <= step.count;
       queue_reserved <= reserve ? step.reserved_plus : step.reserved;
+      room <= reserve ? step.room_plus : step.room;
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;

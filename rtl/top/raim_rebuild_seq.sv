@@ -28,6 +28,15 @@ module raim_rebuild_seq
 
   assign last_stripe = pointer_next >= stripes;
 
+  // Add six in two halves, the upper half chosen by the carry of the lower
+  logic [16:0]            low_sum;
+  logic [15:0]            high_carried;
+  logic [STRIPE_BITS+2:0] first_line_next;
+
+  assign low_sum = {1'b0, first_line[15:0]} + 17'd6;
+  assign high_carried = first_line[STRIPE_BITS+2:16] + 16'd1;
+  assign first_line_next = {low_sum[16] ? high_carried : first_line[STRIPE_BITS+2:16], low_sum[15:0]};
+
   always_ff @(posedge clk) begin
     if (power_on) begin
       pointer <= '0;
@@ -47,7 +56,7 @@ module raim_rebuild_seq
       end else begin
         pointer <= pointer_next;
         pointer_next <= pointer_next + 29'd1;
-        first_line <= first_line + 32'd6;
+        first_line <= first_line_next;
       end
     end
   end

@@ -225,6 +225,7 @@ module raim_stripe_map
   logic [2:0]               s2_rotation;
   logic [2:0]               s2_channel;
   logic                     s2_in_range;
+  logic                     s2_rebuilt;
   logic [2:0]               s1_rotation;
   logic [30:0]              s1_stripe_wide;
 
@@ -252,6 +253,11 @@ module raim_stripe_map
     s2_rotation <= s1_rotation;
     s2_channel <= s1_rotation + 3'd2 + s1_index;
     s2_in_range <= ~s1_overflow & (s1_high_below | (s1_high_equal & s1_low_below));
+
+    // Compare with the rebuild pointer a stage early. Between restarts the pointer only moves forward, so an old
+    // result can only send a read the degraded way, and a restart comes from a configuration write, behind which
+    // no fabric request enters.
+    s2_rebuilt <= s1_stripe < rebuild_pointer;
   end
 
   // Take the channel status from the corridor into a register beside its logic
@@ -661,7 +667,7 @@ module raim_stripe_map
     main_out.slot <= s2_carry.slot;
     for (int c = 0; c < CHANNELS; c++) begin
       main_out.unavailable[c] <= (channel_state[c] == CH_ERASED)
-                               | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
+                               | ((channel_state[c] == CH_REPLACED) & ~s2_rebuilt)
                                | change_active[c];
     end
   end
