@@ -69,6 +69,23 @@ package raim_pkg;
   localparam logic [31:0] TIMING_MASK2 = 32'h1fff_ffff;
   localparam logic [31:0] TIMING_MASK3 = 32'h00ff_ffff;
 
+  // Compare unsigned values by a tree of bit pairs, so that the compare does not run bit by bit
+  function automatic logic below(input logic [31:0] left, input logic [31:0] right);
+    logic [31:0] less;
+    logic [31:0] equal;
+    for (int i = 0; i < 32; i++) begin
+      less[i] = ~left[i] & right[i];
+      equal[i] = ~(left[i] ^ right[i]);
+    end
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int i = 0; i < 32; i = i + 2 * width) begin
+        less[i] = less[i + width] | (equal[i + width] & less[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+    below = less[0];
+  endfunction
+
   // Multiply by g = 2 modulo 0x11D
   function automatic logic [7:0] gf_xtime(input logic [7:0] value);
     gf_xtime = {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);

@@ -133,6 +133,11 @@ module raim_channel_bus
   logic                                     flush;
   logic                                     land_low;
   logic                                     land_high;
+  logic [LANDING_SLOTS-1:0]                 full_next;
+  logic                                     fill_next;
+  logic                                     head_next;
+  logic [LANDING_SLOTS-1:0][ID_BITS-1:0]    id_next;
+  logic [LANDING_SLOTS-1:0][1:0]            status_next;
 
   // Drop everything in flight once the partition reports its reset
   assign flush = stat_in_reset;
@@ -176,10 +181,38 @@ module raim_channel_bus
 
     // Keep the worse status of the two halves
     always_ff @(posedge clk) begin
+      slot_status[s] <= status_next[s];
+    end
+  end
+
+  // Next state of the slots
+
+  always_comb begin
+    full_next = slot_full;
+    fill_next = fill_ptr;
+    head_next = head_ptr;
+    if (flush) begin
+      full_next = '0;
+      fill_next = 1'b0;
+      head_next = 1'b0;
+    end else begin
+      if (land_high) begin
+        full_next[fill_ptr] = 1'b1;
+        fill_next = ~fill_ptr;
+      end
+      if (head_pop) begin
+        full_next[head_ptr] = 1'b0;
+        head_next = ~head_ptr;
+      end
+    end
+    for (int s = 0; s < LANDING_SLOTS; s++) begin
+      id_next[s] = slot_id[s];
+      status_next[s] = slot_status[s];
       if (land_low && fill_ptr == 1'(s)) begin
-        slot_status[s] <= corridor_status;
+        id_next[s] = corridor_id;
+        status_next[s] = corridor_status;
       end else if (land_high && fill_ptr == 1'(s)) begin
-        slot_status[s] <= slot_status[s] | corridor_status;
+        status_next[s] = slot_status[s] | corridor_status;
       end
     end
   end
@@ -189,25 +222,21 @@ module raim_channel_bus
       slot_full <= '0;
       fill_ptr <= 1'b0;
       head_ptr <= 1'b0;
-    end else if (flush) begin
-      slot_full <= '0;
-      fill_ptr <= 1'b0;
-      head_ptr <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      if (land_high) begin
-        slot_full[fill_ptr] <= 1'b1;
-        fill_ptr <= ~fill_ptr;
-      end
-      if (head_pop) begin
-        slot_full[head_ptr] <= 1'b0;
-        head_ptr <= ~head_ptr;
-      end
+      slot_full <= full_next;
+      fill_ptr <= fill_next;
+      head_ptr <= head_next;
+      head_valid <= full_next[head_next];
     end
   end
 
-  assign head_valid = slot_full[head_ptr];
-  assign head_id = slot_id[head_ptr];
-  assign head_status = slot_status[head_ptr];
+  // Copy the head's id and status into registers of their own, so that the landing select starts from registers
+  always_ff @(posedge clk) begin
+    head_id <= id_next[head_next];
+    head_status <= status_next[head_next];
+  end
+
   assign head_data = slot_data[head_ptr];
 
   // Return the line credit as a slot empties

@@ -26,7 +26,16 @@ module raim_rebuild_seq
   logic [STRIPE_BITS-1:0] pointer_next;
   logic [STRIPE_BITS+2:0] first_line;
 
-  assign last_stripe = pointer_next >= stripes;
+  assign last_stripe = ~below(32'(pointer_next), 32'(stripes));
+
+  // Count the next pointer up in two halves as well
+  logic [15:0]            next_low;
+  logic [STRIPE_BITS-17:0] next_high;
+  logic [STRIPE_BITS-1:0] pointer_after;
+
+  assign next_low = pointer_next[15:0] + 16'd1;
+  assign next_high = pointer_next[STRIPE_BITS-1:16] + 13'd1;
+  assign pointer_after = {(&pointer_next[15:0]) ? next_high : pointer_next[STRIPE_BITS-1:16], next_low};
 
   // Add six in two halves, the upper half chosen by the carry of the lower
   logic [16:0]            low_sum;
@@ -55,7 +64,7 @@ module raim_rebuild_seq
         running <= 1'b0;
       end else begin
         pointer <= pointer_next;
-        pointer_next <= pointer_next + 29'd1;
+        pointer_next <= pointer_after;
         first_line <= first_line_next;
       end
     end

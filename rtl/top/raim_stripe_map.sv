@@ -212,9 +212,9 @@ module raim_stripe_map
     s1_stripe <= s0_stripe;
     s1_index <= s0_index;
     s1_overflow <= s0_overflow;
-    s1_high_below <= s0_stripe[STRIPE_BITS-1:15] < stripes[STRIPE_BITS-1:15];
+    s1_high_below <= below(32'(s0_stripe[STRIPE_BITS-1:15]), 32'(stripes[STRIPE_BITS-1:15]));
     s1_high_equal <= s0_stripe[STRIPE_BITS-1:15] == stripes[STRIPE_BITS-1:15];
-    s1_low_below <= s0_stripe[14:0] < stripes[14:0];
+    s1_low_below <= below(32'(s0_stripe[14:0]), 32'(stripes[14:0]));
   end
 
   // Rotation, channel and range check
@@ -257,7 +257,7 @@ module raim_stripe_map
     // Compare with the rebuild pointer a stage early. Between restarts the pointer only moves forward, so an old
     // result can only send a read the degraded way, and a restart comes from a configuration write, behind which
     // no fabric request enters.
-    s2_rebuilt <= s1_stripe < rebuild_pointer;
+    s2_rebuilt <= below(32'(s1_stripe), 32'(rebuild_pointer));
   end
 
   // Take the channel status from the corridor into a register beside its logic
