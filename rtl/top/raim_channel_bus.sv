@@ -242,8 +242,14 @@ module raim_channel_bus
   // Return the line credit as a slot empties
   assign line_credit_return = head_pop & ~flush;
 
-  // Request credits, refilled while the partition is in reset
+  // Request credits, refilled while the partition is in reset. The request itself arrives late, so it only
+  // chooses between two counts formed from registers.
   logic [3:0] req_credits;
+  logic [3:0] credits_kept;
+  logic [3:0] credits_used;
+
+  assign credits_kept = req_credits + {3'd0, corridor_credit};
+  assign credits_used = credits_kept - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,7 +257,7 @@ module raim_channel_bus
     end else if (flush) begin
       req_credits <= 4'(REQ_CREDITS);
     end else begin
-      req_credits <= req_credits + {3'd0, corridor_credit} - {3'd0, req_valid};
+      req_credits <= req_valid ? credits_used : credits_kept;
     end
   end
 

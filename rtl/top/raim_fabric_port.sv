@@ -242,7 +242,6 @@ module raim_fabric_port
   assign rsp_tag = sel_own ? sel_own_tag : sel_tag;
 
   // Queue state
-  logic [7:0]                   queue_count;
   logic [7:0]                   queue_reserved;
   logic [6:0]                   queue_write_ptr;
   logic [6:0]                   queue_read_ptr;
@@ -258,21 +257,26 @@ module raim_fabric_port
   logic [1:0][LINE_BITS-1:0]    bank_rdata;
 
   assign out_free = ~fab_rsp_valid | fab_rsp_ready;
-  assign queue_empty = queue_count == 8'd0;
+  assign queue_empty = queue_write_ptr == queue_read_ptr;
   assign same_bank = queue_write_ptr[0] == queue_read_ptr[0];
   assign reserve = select_valid & ~source_grant_engine(source_grant, line_id);
 
   // Send a response straight out while nothing older waits
   assign bypass_ready = rsp_valid & queue_empty & ~read_held;
 
-  // Room for every line that the select could still send, kept as a flag beside the count
-  logic room;
+  // Room for every line that the select could still send, kept as a flag beside the count. A line that leaves is
+  // counted out a cycle later, which keeps the fabric's ready out of the count and errs on the safe side.
+  logic       room;
+  logic       left;
+  logic [7:0] reserved_kept;
+  logic [7:0] reserved_added;
 
   assign queue_room = room & ~stop;
+  assign reserved_kept = queue_reserved - {7'd0, left};
+  assign reserved_added = reserved_kept + 8'd1;
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
-  // both steps are formed from registers and the ready only chooses between them, as the select's reservation
-  // chooses between the two counts.
+  // both steps are formed from registers and the ready only chooses between them.
   typedef struct packed {
     logic       write;
     logic       read;
@@ -281,11 +285,6 @@ module raim_fabric_port
     logic [1:0] bank_enable;
     logic [1:0] bank_write;
     logic [5:0] write_addr;
-    logic [7:0] count;
-    logic [7:0] reserved;
-    logic [7:0] reserved_plus;
-    logic       room;
-    logic       room_plus;
     logic       held;
   } queue_step_t;
 
@@ -310,11 +309,6 @@ module raim_fabric_port
       next.bank_write[queue_write_ptr[0]] = 1'b1;
     end
     next.write_addr = queue_write_ptr[6:1];
-    next.count = queue_count + {7'd0, next.write} - {7'd0, next.read};
-    next.reserved = queue_reserved - {7'd0, next.bypass} - {7'd0, next.load};
-    next.reserved_plus = next.reserved + 8'd1;
-    next.room = next.reserved < 8'(QUEUE_LINES - 4);
-    next.room_plus = next.reserved_plus < 8'(QUEUE_LINES - 4);
     next.held = next.read | (read_held & ~next.load);
     return next;
   endfunction
@@ -373,18 +367,18 @@ module raim_fabric_port
   // The macro holds its output until the next read, so a read line waits there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
       queue_reserved <= '0;
       room <= 1'b1;
+      left <= 1'b0;
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       read_held <= 1'b0;
       read_bank <= 1'b0;
       read_slot <= '0;
     end else begin
-      queue_count <= step.count;
-      queue_reserved <= reserve ? step.reserved_plus : step.reserved;
-      room <= reserve ? step.room_plus : step.room;
+      left <= out_free & (bypass_ready | read_held);
+      queue_reserved <= reserve ? reserved_added : reserved_kept;
+      room <= reserve ? (reserved_added < 8'(QUEUE_LINES - 4)) : (reserved_kept < 8'(QUEUE_LINES - 4));
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
