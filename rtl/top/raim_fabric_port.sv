@@ -68,84 +68,84 @@ module raim_fabric_port
   localparam int CONFIG = CHANNELS + 1;
   localparam int SOURCES = CHANNELS + 2;
 
-  // Request buffer
-  logic [1:0]                 req_valid_q;
-  logic [1:0][1:0]            req_op_q;
-  logic [1:0][ADDR_BITS-1:0]  req_addr_q;
-  logic [1:0][TAG_BITS-1:0]   req_tag_q;
-  logic [1:0][LINE_BITS-1:0]  req_data_q;
-  logic                       req_write_ptr;
-  logic                       req_read_ptr;
+  // Request buffer: the head register feeds the mapper straight, and a spare takes the request that arrives
+  // while the head waits
   logic                       req_accept;
-  logic [1:0]                 req_count;
-  logic [1:0]                 req_count_next;
+  logic                       head_free;
+  logic                       load_head;
+  logic                       load_spare;
+  logic                       spare_valid;
+  logic                       head_valid_next;
+  logic                       spare_valid_next;
+  logic [1:0]                 spare_op;
+  logic [ADDR_BITS-1:0]       spare_addr;
+  logic [TAG_BITS-1:0]        spare_tag;
+  logic [LINE_BITS-1:0]       spare_data;
 
   assign req_accept = fab_req_valid & fab_req_ready;
+  assign head_free = ~head_valid | head_pop;
+  assign load_head = head_free & (spare_valid | req_accept);
+  assign load_spare = req_accept & ~(head_free & ~spare_valid);
+  assign head_valid_next = load_head | (head_valid & ~head_pop);
+  assign spare_valid_next = load_spare | (spare_valid & ~head_free);
 
-  // Capture the request straight from the port into a free entry, on the entry's gated clock
-  for (genvar e = 0; e < 2; e++) begin : g_request
-    logic clk_entry;
+  // Capture the request from the port, or move the spare forward, on each register's gated clock
+  logic clk_head;
+  logic clk_spare;
 
-    raim_clk_gate u_gate (
-      .clk         (clk),
-      .enable      (req_accept & (req_write_ptr == 1'(e))),
-      .test_enable (scan_en),
-      .clk_gated   (clk_entry)
-    );
+  raim_clk_gate u_gate_head (
+    .clk         (clk),
+    .enable      (load_head),
+    .test_enable (scan_en),
+    .clk_gated   (clk_head)
+  );
 
-    logic [1:0]            op;
-    logic [ADDR_BITS-1:0]  addr;
-    logic [TAG_BITS-1:0]   tag;
-    logic [LINE_BITS-1:0]  data;
+  raim_clk_gate u_gate_spare (
+    .clk         (clk),
+    .enable      (load_spare),
+    .test_enable (scan_en),
+    .clk_gated   (clk_spare)
+  );
 
-    always_ff @(posedge clk_entry) begin
-      op <= fab_req_op;
-      addr <= fab_req_addr;
-      tag <= fab_req_tag;
-      data <= fab_req_data;
+  always_ff @(posedge clk_head) begin
+    if (spare_valid) begin
+      head_op <= spare_op;
+      head_addr <= spare_addr;
+      head_tag <= spare_tag;
+      head_data <= spare_data;
+    end else begin
+      head_op <= fab_req_op;
+      head_addr <= fab_req_addr;
+      head_tag <= fab_req_tag;
+      head_data <= fab_req_data;
     end
-
-    assign req_op_q[e] = op;
-    assign req_addr_q[e] = addr;
-    assign req_tag_q[e] = tag;
-    assign req_data_q[e] = data;
   end
 
-  // Track entries and pointers
+  always_ff @(posedge clk_spare) begin
+    spare_op <= fab_req_op;
+    spare_addr <= fab_req_addr;
+    spare_tag <= fab_req_tag;
+    spare_data <= fab_req_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid_q <= '0;
-      req_write_ptr <= 1'b0;
-      req_read_ptr <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      if (req_accept) begin
-        req_valid_q[req_write_ptr] <= 1'b1;
-        req_write_ptr <= ~req_write_ptr;
-      end
-      if (head_pop) begin
-        req_valid_q[req_read_ptr] <= 1'b0;
-        req_read_ptr <= ~req_read_ptr;
-      end
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
     end
   end
 
-  assign req_count = {1'b0, req_valid_q[0]} + {1'b0, req_valid_q[1]};
-  assign req_count_next = req_count + {1'b0, req_accept} - {1'b0, head_pop};
-
-  // Raise ready only while an entry is free for the next cycle's transfer
+  // Raise ready only while a register is free for the next cycle's transfer
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
       fab_req_ready <= 1'b0;
     end else begin
-      fab_req_ready <= ~stop & (req_count_next < 2'd2);
+      fab_req_ready <= ~stop & ~(head_valid_next & spare_valid_next);
     end
   end
-
-  assign head_valid = req_valid_q[req_read_ptr];
-  assign head_op = req_op_q[req_read_ptr];
-  assign head_addr = req_addr_q[req_read_ptr];
-  assign head_tag = req_tag_q[req_read_ptr];
-  assign head_data = req_data_q[req_read_ptr];
 
   // Landing select: one line a cycle, rotating past the last grant
   logic [SOURCES-1:0]          source_valid;
@@ -264,16 +264,16 @@ module raim_fabric_port
   // Send a response straight out while nothing older waits
   assign bypass_ready = rsp_valid & queue_empty & ~read_held;
 
-  // Room for every line that the select could still send, kept as a flag beside the count. A line that leaves is
-  // counted out a cycle later, which keeps the fabric's ready out of the count and errs on the safe side.
+  // Room for every line that the select could still send, kept as a flag beside the count. The count takes a
+  // granted line and a line that left a cycle late, which keeps the select and the fabric's ready out of it. The
+  // flag leaves one more line free for the grant not yet counted.
   logic       room;
   logic       left;
-  logic [7:0] reserved_kept;
-  logic [7:0] reserved_added;
+  logic       reserved_late;
+  logic [7:0] reserved_next;
 
   assign queue_room = room & ~stop;
-  assign reserved_kept = queue_reserved - {7'd0, left};
-  assign reserved_added = reserved_kept + 8'd1;
+  assign reserved_next = queue_reserved + {7'd0, reserved_late} - {7'd0, left};
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
   // both steps are formed from registers and the ready only chooses between them.
@@ -370,6 +370,7 @@ module raim_fabric_port
       queue_reserved <= '0;
       room <= 1'b1;
       left <= 1'b0;
+      reserved_late <= 1'b0;
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       read_held <= 1'b0;
@@ -377,8 +378,9 @@ module raim_fabric_port
       read_slot <= '0;
     end else begin
       left <= out_free & (bypass_ready | read_held);
-      queue_reserved <= reserve ? reserved_added : reserved_kept;
-      room <= reserve ? (reserved_added < 8'(QUEUE_LINES - 4)) : (reserved_kept < 8'(QUEUE_LINES - 4));
+      reserved_late <= reserve;
+      queue_reserved <= reserved_next;
+      room <= reserved_next < 8'(QUEUE_LINES - 5);
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
