@@ -68,84 +68,84 @@ module raim_fabric_port
   localparam int CONFIG = CHANNELS + 1;
   localparam int SOURCES = CHANNELS + 2;
 
-  // Request buffer: the head register feeds the mapper straight, and a spare takes the request that arrives
-  // while the head waits
+  // Request buffer
+  logic [1:0]                 req_valid_q;
+  logic [1:0][1:0]            req_op_q;
+  logic [1:0][ADDR_BITS-1:0]  req_addr_q;
+  logic [1:0][TAG_BITS-1:0]   req_tag_q;
+  logic [1:0][LINE_BITS-1:0]  req_data_q;
+  logic                       req_write_ptr;
+  logic                       req_read_ptr;
   logic                       req_accept;
-  logic                       head_free;
-  logic                       load_head;
-  logic                       load_spare;
-  logic                       spare_valid;
-  logic                       head_valid_next;
-  logic                       spare_valid_next;
-  logic [1:0]                 spare_op;
-  logic [ADDR_BITS-1:0]       spare_addr;
-  logic [TAG_BITS-1:0]        spare_tag;
-  logic [LINE_BITS-1:0]       spare_data;
+  logic [1:0]                 req_count;
+  logic [1:0]                 req_count_next;
 
   assign req_accept = fab_req_valid & fab_req_ready;
-  assign head_free = ~head_valid | head_pop;
-  assign load_head = head_free & (spare_valid | req_accept);
-  assign load_spare = req_accept & ~(head_free & ~spare_valid);
-  assign head_valid_next = load_head | (head_valid & ~head_pop);
-  assign spare_valid_next = load_spare | (spare_valid & ~head_free);
 
-  // Capture the request from the port, or move the spare forward, on each register's gated clock
-  logic clk_head;
-  logic clk_spare;
+  // Capture the request straight from the port into a free entry, on the entry's gated clock
+  for (genvar e = 0; e < 2; e++) begin : g_request
+    logic clk_entry;
 
-  raim_clk_gate u_gate_head (
-    .clk         (clk),
-    .enable      (load_head),
-    .test_enable (scan_en),
-    .clk_gated   (clk_head)
-  );
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (req_accept & (req_write_ptr == 1'(e))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_entry)
+    );
 
-  raim_clk_gate u_gate_spare (
-    .clk         (clk),
-    .enable      (load_spare),
-    .test_enable (scan_en),
-    .clk_gated   (clk_spare)
-  );
+    logic [1:0]            op;
+    logic [ADDR_BITS-1:0]  addr;
+    logic [TAG_BITS-1:0]   tag;
+    logic [LINE_BITS-1:0]  data;
 
-  always_ff @(posedge clk_head) begin
-    if (spare_valid) begin
-      head_op <= spare_op;
-      head_addr <= spare_addr;
-      head_tag <= spare_tag;
-      head_data <= spare_data;
-    end else begin
-      head_op <= fab_req_op;
-      head_addr <= fab_req_addr;
-      head_tag <= fab_req_tag;
-      head_data <= fab_req_data;
+    always_ff @(posedge clk_entry) begin
+      op <= fab_req_op;
+      addr <= fab_req_addr;
+      tag <= fab_req_tag;
+      data <= fab_req_data;
     end
+
+    assign req_op_q[e] = op;
+    assign req_addr_q[e] = addr;
+    assign req_tag_q[e] = tag;
+    assign req_data_q[e] = data;
   end
 
-  always_ff @(posedge clk_spare) begin
-    spare_op <= fab_req_op;
-    spare_addr <= fab_req_addr;
-    spare_tag <= fab_req_tag;
-    spare_data <= fab_req_data;
-  end
-
+  // Track entries and pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      req_valid_q <= '0;
+      req_write_ptr <= 1'b0;
+      req_read_ptr <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
+      if (req_accept) begin
+        req_valid_q[req_write_ptr] <= 1'b1;
+        req_write_ptr <= ~req_write_ptr;
+      end
+      if (head_pop) begin
+        req_valid_q[req_read_ptr] <= 1'b0;
+        req_read_ptr <= ~req_read_ptr;
+      end
     end
   end
 
-  // Raise ready only while a register is free for the next cycle's transfer
+  assign req_count = {1'b0, req_valid_q[0]} + {1'b0, req_valid_q[1]};
+  assign req_count_next = req_count + {1'b0, req_accept} - {1'b0, head_pop};
+
+  // Raise ready only while an entry is free for the next cycle's transfer
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
       fab_req_ready <= 1'b0;
     end else begin
-      fab_req_ready <= ~stop & ~(head_valid_next & spare_valid_next);
+      fab_req_ready <= ~stop & (req_count_next < 2'd2);
     end
   end
+
+  assign head_valid = req_valid_q[req_read_ptr];
+  assign head_op = req_op_q[req_read_ptr];
+  assign head_addr = req_addr_q[req_read_ptr];
+  assign head_tag = req_tag_q[req_read_ptr];
+  assign head_data = req_data_q[req_read_ptr];
 
   // Landing select: one line a cycle, rotating past the last grant
   logic [SOURCES-1:0]          source_valid;
@@ -344,13 +344,32 @@ module raim_fabric_port
   );
 
   // Keep tag and status beside the macros. The slot at the write pointer is free whether or not the line goes out
-  // straight, so it is written for every response and the fabric's ready stays out of the enables.
+  // straight, so it is written for every response and the fabric's ready stays out of the enables. The write
+  // lands a cycle after the line's, still before the earliest read of the slot, so that the tag lookup does not
+  // drive every slot in its own cycle.
+  logic                meta_write;
+  logic [6:0]          meta_slot;
+  logic [TAG_BITS+1:0] meta_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_write <= 1'b0;
+    end else begin
+      meta_write <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_slot <= queue_write_ptr;
+    meta_value <= {rsp_tag, sel_status};
+  end
+
   for (genvar q = 0; q < QUEUE_LINES; q++) begin : g_meta
     logic clk_meta;
 
     raim_clk_gate u_gate (
       .clk         (clk),
-      .enable      (rsp_valid & (queue_write_ptr == 7'(q))),
+      .enable      (meta_write & (meta_slot == 7'(q))),
       .test_enable (scan_en),
       .clk_gated   (clk_meta)
     );
@@ -358,7 +377,7 @@ module raim_fabric_port
     logic [TAG_BITS+1:0] meta;
 
     always_ff @(posedge clk_meta) begin
-      meta <= {rsp_tag, sel_status};
+      meta <= meta_value;
     end
 
     assign queue_meta[q] = meta;

@@ -68,6 +68,7 @@ module raim_stripe_map
 
   localparam int DIV_STAGES = 7;
   localparam int DIV_STEP = 6;
+  localparam int FIRST_STEP = 3;
   localparam int DIVIDEND_BITS = ADDR_BITS - 1;
 
   // Pipeline fields carried by every stage
@@ -114,7 +115,8 @@ module raim_stripe_map
     cfg_value <= in_value;
   end
 
-  // Divide the line address by six, six bits per stage
+  // Divide the line address by six, three bits in the first stage, whose input comes through the request mux, and
+  // six in each of the others
   carry_t                        div_carry [DIV_STAGES+1];
   logic [DIV_STAGES:0]           div_valid;
   logic [DIVIDEND_BITS-1:0]      div_rest [DIV_STAGES+1];
@@ -133,10 +135,13 @@ module raim_stripe_map
   end
 
   for (genvar k = 0; k < DIV_STAGES; k++) begin : g_div
+    localparam int BITS = (k == 0) ? FIRST_STEP : DIV_STEP;
+    localparam int FIRST = (k == 0) ? 0 : FIRST_STEP + (k - 1) * DIV_STEP;
+
     logic [DIVIDEND_BITS-1:0] rest_next;
     logic [1:0]               remainder_next;
 
-    // Shift six dividend bits through the remainder
+    // Shift the stage's dividend bits through the remainder
     always_comb begin
       logic [1:0] remainder;
       logic       bit_in;
@@ -144,7 +149,7 @@ module raim_stripe_map
       remainder = div_remainder[k];
       rest_next = div_rest[k];
       for (int b = 0; b < DIV_STEP; b++) begin
-        if (k * DIV_STEP + b < DIVIDEND_BITS) begin
+        if (b < BITS && FIRST + b < DIVIDEND_BITS) begin
           bit_in = rest_next[DIVIDEND_BITS-1];
           quotient_bit = remainder[1] | (remainder[0] & bit_in);
           remainder = {(remainder[0] & ~bit_in) | (remainder[1] & bit_in),
