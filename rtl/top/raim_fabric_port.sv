@@ -266,13 +266,14 @@ module raim_fabric_port
 
   // Room for every line that the select could still send, kept as a flag beside the count. The count takes a
   // granted line and a line that left a cycle late, which keeps the select and the fabric's ready out of it. The
-  // flag leaves one more line free for the grant not yet counted.
+  // flag leaves one more line free for the grant not yet counted, and takes the fabric reset's stop a cycle late,
+  // while the output register drops every response at once.
   logic       room;
   logic       left;
   logic       reserved_late;
   logic [7:0] reserved_next;
 
-  assign queue_room = room & ~stop;
+  assign queue_room = room;
   assign reserved_next = queue_reserved + {7'd0, reserved_late} - {7'd0, left};
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
@@ -399,7 +400,7 @@ module raim_fabric_port
       left <= out_free & (bypass_ready | read_held);
       reserved_late <= reserve;
       queue_reserved <= reserved_next;
-      room <= reserved_next < 8'(QUEUE_LINES - 5);
+      room <= (reserved_next < 8'(QUEUE_LINES - 5)) & ~stop;
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;

@@ -28,23 +28,39 @@ module raim_rebuild_seq
 
   assign last_stripe = ~below(32'(pointer_next), 32'(stripes));
 
-  // Count the next pointer up in two halves as well
-  logic [15:0]            next_low;
-  logic [STRIPE_BITS-17:0] next_high;
+  // Count the next pointer up and add six to the first line address byte by byte, each upper byte taken one higher
+  // when every byte below it carries, so that neither sum ripples through all its bits
   logic [STRIPE_BITS-1:0] pointer_after;
-
-  assign next_low = pointer_next[15:0] + 16'd1;
-  assign next_high = pointer_next[STRIPE_BITS-1:16] + 13'd1;
-  assign pointer_after = {(&pointer_next[15:0]) ? next_high : pointer_next[STRIPE_BITS-1:16], next_low};
-
-  // Add six in two halves, the upper half chosen by the carry of the lower
-  logic [16:0]            low_sum;
-  logic [15:0]            high_carried;
   logic [STRIPE_BITS+2:0] first_line_next;
 
-  assign low_sum = {1'b0, first_line[15:0]} + 17'd6;
-  assign high_carried = first_line[STRIPE_BITS+2:16] + 16'd1;
-  assign first_line_next = {low_sum[16] ? high_carried : first_line[STRIPE_BITS+2:16], low_sum[15:0]};
+  always_comb begin
+    logic [8:0]  low;
+    logic        carry;
+    logic [31:0] count;
+    logic [31:0] counted;
+    count = 32'(pointer_next);
+    low = {1'b0, count[7:0]} + 9'd1;
+    counted = count;
+    counted[7:0] = low[7:0];
+    carry = low[8];
+    for (int k = 1; k < 4; k++) begin
+      if (carry) begin
+        counted[8*k +: 8] = count[8*k +: 8] + 8'd1;
+      end
+      carry = carry & (&count[8*k +: 8]);
+    end
+    pointer_after = counted[STRIPE_BITS-1:0];
+    low = {1'b0, first_line[7:0]} + 9'd6;
+    first_line_next = first_line;
+    first_line_next[7:0] = low[7:0];
+    carry = low[8];
+    for (int k = 1; k < 4; k++) begin
+      if (carry) begin
+        first_line_next[8*k +: 8] = first_line[8*k +: 8] + 8'd1;
+      end
+      carry = carry & (&first_line[8*k +: 8]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (power_on) begin
