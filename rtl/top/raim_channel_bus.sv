@@ -17,11 +17,6 @@ module raim_channel_bus
   input  logic [HALF_BITS-1:0]        wr_data,
   input  logic                        commit,
 
-  // Configuration
-  input  logic                        cfg_valid,
-  input  logic [3:0]                  cfg_addr,
-  input  logic [31:0]                 cfg_data,
-
   // Landed read lines, oldest first
   output logic                        head_valid,
   output logic [ID_BITS-1:0]          head_id,
@@ -50,9 +45,6 @@ module raim_channel_bus
   input  logic [1:0]                  ch_rd_status,
   input  logic [HALF_BITS-1:0]        ch_rd_data,
   output logic                        ch_rd_credit,
-  output logic                        ch_cfg_valid,
-  output logic [3:0]                  ch_cfg_addr,
-  output logic [31:0]                 ch_cfg_data,
   input  logic                        ch_stat_in_reset,
   input  logic                        ch_stat_busy,
   input  logic                        ch_stat_grade,
@@ -68,13 +60,11 @@ module raim_channel_bus
       ch_wr_valid <= 1'b0;
       ch_commit <= 1'b0;
       ch_rd_credit <= 1'b0;
-      ch_cfg_valid <= 1'b0;
     end else begin
       ch_req_valid <= req_valid;
       ch_wr_valid <= wr_valid;
       ch_commit <= commit;
       ch_rd_credit <= line_credit_return;
-      ch_cfg_valid <= cfg_valid;
     end
   end
 
@@ -86,8 +76,6 @@ module raim_channel_bus
     ch_req_write <= req_write;
     ch_req_addr <= req_addr;
     ch_req_id <= req_id;
-    ch_cfg_addr <= cfg_addr;
-    ch_cfg_data <= cfg_data;
   end
 
   // Corridor stage of the read halves and the status

@@ -604,12 +604,20 @@ module raim_stripe_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_config && !cfg_hold) begin
-      cfg_rsp_tag <= s2_carry.tag;
-      cfg_rsp_status <= cfg_error ? ST_ERROR : ST_OK;
-      cfg_rsp_value <= (cfg_read && !cfg_error) ? read_value : 32'd0;
-    end
+  // Load the answer on its own clock
+  logic clk_answer;
+
+  raim_clk_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (cfg_done),
+    .test_enable (scan_en),
+    .clk_gated   (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer) begin
+    cfg_rsp_tag <= s2_carry.tag;
+    cfg_rsp_status <= cfg_error ? ST_ERROR : ST_OK;
+    cfg_rsp_value <= (cfg_read && !cfg_error) ? read_value : 32'd0;
   end
 
   // Output register towards dispatch, with a skid register so that the stall is registered

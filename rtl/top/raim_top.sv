@@ -98,7 +98,6 @@ module raim_top
   logic [1:0][HALF_BITS-1:0]             wr_bus_q;
   logic [CHANNELS-1:0]                   wr_valid;
   logic [CHANNELS-1:0]                   commit;
-  logic [CHANNELS-1:0]                   cfg_valid;
   logic [3:0]                            cfg_addr;
   logic [31:0]                           cfg_data;
   logic [CHANNELS-1:0]                   head_valid;
@@ -144,9 +143,6 @@ module raim_top
       .wr_valid          (wr_valid[c]),
       .wr_data           (wr_bus_q[c % 2]),
       .commit            (commit[c]),
-      .cfg_valid         (cfg_valid[c]),
-      .cfg_addr          (cfg_addr),
-      .cfg_data          (cfg_data),
       .head_valid        (head_valid[c]),
       .head_id           (head_id[c]),
       .head_status       (head_status[c]),
@@ -170,9 +166,6 @@ module raim_top
       .ch_rd_status      (ch_rd_status[c]),
       .ch_rd_data        (ch_rd_data[c]),
       .ch_rd_credit      (ch_rd_credit[c]),
-      .ch_cfg_valid      (ch_cfg_valid[c]),
-      .ch_cfg_addr       (ch_cfg_addr[c]),
-      .ch_cfg_data       (ch_cfg_data[c]),
       .ch_stat_in_reset  (ch_stat_in_reset[c]),
       .ch_stat_busy      (ch_stat_busy[c]),
       .ch_stat_grade     (ch_stat_grade[c]),
@@ -440,10 +433,19 @@ module raim_top
     .erased_mask         (erased_mask),
     .replaced_mask       (replaced_mask),
     .changing_mask       (changing_mask),
-    .cfg_valid           (cfg_valid),
+    .cfg_valid           (ch_cfg_valid),
     .cfg_addr            (cfg_addr),
     .cfg_data            (cfg_data)
   );
+
+  // The stripe map's configuration registers are the top's side of every partition's configuration port, since
+  // all partitions take the same word and only the valid bits differ
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_cfg_addr[c] = cfg_addr;
+      ch_cfg_data[c] = cfg_data;
+    end
+  end
 
   // Write engine
   raim_write_engine u_write_engine (
