@@ -247,7 +247,7 @@ module raim_fabric_port
   logic [6:0]                   queue_read_ptr;
   logic                         read_held;
   logic                         read_bank;
-  logic [6:0]                   read_slot;
+  logic [TAG_BITS+1:0]          read_meta;
   logic                         out_free;
   logic                         queue_empty;
   logic                         same_bank;
@@ -259,7 +259,19 @@ module raim_fabric_port
   assign out_free = ~fab_rsp_valid | fab_rsp_ready;
   assign queue_empty = queue_write_ptr == queue_read_ptr;
   assign same_bank = queue_write_ptr[0] == queue_read_ptr[0];
-  assign reserve = select_valid & ~source_grant_engine(source_grant, line_id);
+
+  // Reserve a place for an answer, found from the priority vectors beside the grant's wide fan-out
+  logic [SOURCES-1:0] answer_source;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      answer_source[c] = ~line_id[c][ID_BITS-1];
+    end
+    answer_source[OWN] = 1'b1;
+    answer_source[CONFIG] = 1'b1;
+  end
+
+  assign reserve = (upper_request != '0) ? |(upper_grant & answer_source) : |(lower_grant & answer_source);
 
   // Send a response straight out while nothing older waits
   assign bypass_ready = rsp_valid & queue_empty & ~read_held;
@@ -384,6 +396,11 @@ module raim_fabric_port
     assign queue_meta[q] = meta;
   end
 
+  // Read the tag and status beside the line, taking the value still on its way into the table
+  logic [TAG_BITS+1:0] slot_meta;
+
+  assign slot_meta = (meta_write && meta_slot == queue_read_ptr) ? meta_value : queue_meta[queue_read_ptr];
+
   // The macro holds its output until the next read, so a read line waits there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,7 +412,6 @@ module raim_fabric_port
       queue_read_ptr <= '0;
       read_held <= 1'b0;
       read_bank <= 1'b0;
-      read_slot <= '0;
     end else begin
       left <= out_free & (bypass_ready | read_held);
       reserved_late <= reserve;
@@ -408,8 +424,13 @@ module raim_fabric_port
       if (step.read) begin
         queue_read_ptr <= queue_read_ptr + 7'd1;
         read_bank <= queue_read_ptr[0];
-        read_slot <= queue_read_ptr;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step.read) begin
+      read_meta <= slot_meta;
     end
   end
 
@@ -439,7 +460,7 @@ module raim_fabric_port
       fab_rsp_tag <= '0;
       fab_rsp_status <= 2'd0;
     end else if (read_held) begin
-      {fab_rsp_tag, fab_rsp_status} <= queue_meta[read_slot];
+      {fab_rsp_tag, fab_rsp_status} <= read_meta;
     end else begin
       fab_rsp_tag <= rsp_tag;
       fab_rsp_status <= sel_status;
@@ -453,14 +474,5 @@ module raim_fabric_port
       fab_rsp_data <= sel_data;
     end
   end
-
-  // A granted engine line needs no place in the queue
-  function automatic logic source_grant_engine(input logic [SOURCES-1:0] grant,
-                                               input logic [CHANNELS-1:0][ID_BITS-1:0] ids);
-    source_grant_engine = 1'b0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      source_grant_engine = source_grant_engine | (grant[c] & ids[c][ID_BITS-1]);
-    end
-  endfunction
 
 endmodule
