@@ -293,8 +293,6 @@ module raim_fabric_port
   typedef struct packed {
     logic       write;
     logic       read;
-    logic       bypass;
-    logic       load;
     logic [1:0] bank_enable;
     logic [1:0] bank_write;
     logic [5:0] write_addr;
@@ -308,10 +306,12 @@ module raim_fabric_port
   // Read the next line while the held one leaves; a write to the same bank goes first
   function automatic queue_step_t queue_step(input logic free);
     queue_step_t next;
-    next.bypass = free & bypass_ready;
-    next.load = free & read_held;
-    next.write = rsp_valid & ~next.bypass;
-    next.read = ~queue_empty & (~read_held | next.load) & ~(next.write & same_bank);
+    logic        bypass;
+    logic        load;
+    bypass = free & bypass_ready;
+    load = free & read_held;
+    next.write = rsp_valid & ~bypass;
+    next.read = ~queue_empty & (~read_held | load) & ~(next.write & same_bank);
     next.bank_enable = '0;
     next.bank_write = '0;
     if (next.read) begin
@@ -322,7 +322,7 @@ module raim_fabric_port
       next.bank_write[queue_write_ptr[0]] = 1'b1;
     end
     next.write_addr = queue_write_ptr[6:1];
-    next.held = next.read | (read_held & ~next.load);
+    next.held = next.read | (read_held & ~load);
     return next;
   endfunction
 
