@@ -112,21 +112,45 @@ module raim_fabric_port
   end
 
   // Track entries and pointers
+  logic [1:0]      valid_next;
+  logic            read_ptr_next;
+  logic [1:0][1:0] op_next;
+
+  always_comb begin
+    valid_next = req_valid_q;
+    read_ptr_next = req_read_ptr;
+    if (req_accept) begin
+      valid_next[req_write_ptr] = 1'b1;
+    end
+    if (head_pop) begin
+      valid_next[req_read_ptr] = 1'b0;
+      read_ptr_next = ~req_read_ptr;
+    end
+    for (int e = 0; e < 2; e++) begin
+      op_next[e] = (req_accept && req_write_ptr == 1'(e)) ? fab_req_op : req_op_q[e];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid_q <= '0;
       req_write_ptr <= 1'b0;
       req_read_ptr <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
+      req_valid_q <= valid_next;
+      req_read_ptr <= read_ptr_next;
+      head_valid <= valid_next[read_ptr_next];
       if (req_accept) begin
-        req_valid_q[req_write_ptr] <= 1'b1;
         req_write_ptr <= ~req_write_ptr;
       end
-      if (head_pop) begin
-        req_valid_q[req_read_ptr] <= 1'b0;
-        req_read_ptr <= ~req_read_ptr;
-      end
     end
+  end
+
+  // Copy the head's opcode into a register of its own, so that the mapper's and the intake's decisions stay off
+  // the read pointer's fan-out to the entry multiplexer
+  always_ff @(posedge clk) begin
+    head_op <= op_next[read_ptr_next];
   end
 
   assign req_count = {1'b0, req_valid_q[0]} + {1'b0, req_valid_q[1]};
@@ -141,8 +165,6 @@ module raim_fabric_port
     end
   end
 
-  assign head_valid = req_valid_q[req_read_ptr];
-  assign head_op = req_op_q[req_read_ptr];
   assign head_addr = req_addr_q[req_read_ptr];
   assign head_tag = req_tag_q[req_read_ptr];
   assign head_data = req_data_q[req_read_ptr];
