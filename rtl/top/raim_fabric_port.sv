@@ -310,6 +310,17 @@ module raim_fabric_port
   assign queue_room = room;
   assign reserved_next = queue_reserved + {7'd0, reserved_late} - {7'd0, left};
 
+  // Compare the count before the step with three limits instead of the new count with one
+  logic room_next;
+
+  always_comb begin
+    case ({reserved_late, left})
+      2'b10: room_next = queue_reserved < 8'(QUEUE_LINES - 6);
+      2'b01: room_next = queue_reserved < 8'(QUEUE_LINES - 4);
+      default: room_next = queue_reserved < 8'(QUEUE_LINES - 5);
+    endcase
+  end
+
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
   // both steps are formed from registers and the ready only chooses between them.
   typedef struct packed {
@@ -438,7 +449,7 @@ module raim_fabric_port
       left <= out_free & (bypass_ready | read_held);
       reserved_late <= reserve;
       queue_reserved <= reserved_next;
-      room <= (reserved_next < 8'(QUEUE_LINES - 5)) & ~stop;
+      room <= room_next & ~stop;
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
