@@ -60,7 +60,7 @@ ten-way grant and the 512-bit select into ``sel_data``, at about -54 ps. The inp
 ``u_ch7`` misses its 888.9 ps bound by -148.8 ps in both runs, because the pins sit at the middle of the PHY edge
 and the net also reaches the reset controller in the core slot.
 
-The figures move from run to run by more than most single changes. Twelve runs on the RTL between commits
+The figures move from run to run by more than most single changes. Thirteen runs on the RTL between commits
 3b276ee and 67c0b87, which changed in small steps, gave ``clk_fab`` TNS between -608 and -1,364 ns and WNS
 between -383 and -625 ps, so the table compares the two ends and no single run is taken as the measure of one
 change. The same netlist was not placed twice. Timing after the clock tree and routing was not run.
