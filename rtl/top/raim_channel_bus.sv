@@ -17,11 +17,6 @@ module raim_channel_bus
   input  logic [HALF_BITS-1:0]        wr_data,
   input  logic                        commit,
 
-  // Configuration
-  input  logic                        cfg_valid,
-  input  logic [3:0]                  cfg_addr,
-  input  logic [31:0]                 cfg_data,
-
   // Landed read lines, oldest first
   output logic                        head_valid,
   output logic [ID_BITS-1:0]          head_id,
@@ -50,9 +45,6 @@ module raim_channel_bus
   input  logic [1:0]                  ch_rd_status,
   input  logic [HALF_BITS-1:0]        ch_rd_data,
   output logic                        ch_rd_credit,
-  output logic                        ch_cfg_valid,
-  output logic [3:0]                  ch_cfg_addr,
-  output logic [31:0]                 ch_cfg_data,
   input  logic                        ch_stat_in_reset,
   input  logic                        ch_stat_busy,
   input  logic                        ch_stat_grade,
@@ -68,13 +60,11 @@ module raim_channel_bus
       ch_wr_valid <= 1'b0;
       ch_commit <= 1'b0;
       ch_rd_credit <= 1'b0;
-      ch_cfg_valid <= 1'b0;
     end else begin
       ch_req_valid <= req_valid;
       ch_wr_valid <= wr_valid;
       ch_commit <= commit;
       ch_rd_credit <= line_credit_return;
-      ch_cfg_valid <= cfg_valid;
     end
   end
 
@@ -86,8 +76,6 @@ module raim_channel_bus
     ch_req_write <= req_write;
     ch_req_addr <= req_addr;
     ch_req_id <= req_id;
-    ch_cfg_addr <= cfg_addr;
-    ch_cfg_data <= cfg_data;
   end
 
   // Corridor stage of the read halves and the status
@@ -133,6 +121,11 @@ module raim_channel_bus
   logic                                     flush;
   logic                                     land_low;
   logic                                     land_high;
+  logic [LANDING_SLOTS-1:0]                 full_next;
+  logic                                     fill_next;
+  logic                                     head_next;
+  logic [LANDING_SLOTS-1:0][ID_BITS-1:0]    id_next;
+  logic [LANDING_SLOTS-1:0][1:0]            status_next;
 
   // Drop everything in flight once the partition reports its reset
   assign flush = stat_in_reset;
@@ -176,10 +169,38 @@ module raim_channel_bus
 
     // Keep the worse status of the two halves
     always_ff @(posedge clk) begin
+      slot_status[s] <= status_next[s];
+    end
+  end
+
+  // Next state of the slots
+
+  always_comb begin
+    full_next = slot_full;
+    fill_next = fill_ptr;
+    head_next = head_ptr;
+    if (flush) begin
+      full_next = '0;
+      fill_next = 1'b0;
+      head_next = 1'b0;
+    end else begin
+      if (land_high) begin
+        full_next[fill_ptr] = 1'b1;
+        fill_next = ~fill_ptr;
+      end
+      if (head_pop) begin
+        full_next[head_ptr] = 1'b0;
+        head_next = ~head_ptr;
+      end
+    end
+    for (int s = 0; s < LANDING_SLOTS; s++) begin
+      id_next[s] = slot_id[s];
+      status_next[s] = slot_status[s];
       if (land_low && fill_ptr == 1'(s)) begin
-        slot_status[s] <= corridor_status;
+        id_next[s] = corridor_id;
+        status_next[s] = corridor_status;
       end else if (land_high && fill_ptr == 1'(s)) begin
-        slot_status[s] <= slot_status[s] | corridor_status;
+        status_next[s] = slot_status[s] | corridor_status;
       end
     end
   end
@@ -189,32 +210,34 @@ module raim_channel_bus
       slot_full <= '0;
       fill_ptr <= 1'b0;
       head_ptr <= 1'b0;
-    end else if (flush) begin
-      slot_full <= '0;
-      fill_ptr <= 1'b0;
-      head_ptr <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      if (land_high) begin
-        slot_full[fill_ptr] <= 1'b1;
-        fill_ptr <= ~fill_ptr;
-      end
-      if (head_pop) begin
-        slot_full[head_ptr] <= 1'b0;
-        head_ptr <= ~head_ptr;
-      end
+      slot_full <= full_next;
+      fill_ptr <= fill_next;
+      head_ptr <= head_next;
+      head_valid <= full_next[head_next];
     end
   end
 
-  assign head_valid = slot_full[head_ptr];
-  assign head_id = slot_id[head_ptr];
-  assign head_status = slot_status[head_ptr];
+  // Copy the head's id and status into registers of their own, so that the landing select starts from registers
+  always_ff @(posedge clk) begin
+    head_id <= id_next[head_next];
+    head_status <= status_next[head_next];
+  end
+
   assign head_data = slot_data[head_ptr];
 
   // Return the line credit as a slot empties
   assign line_credit_return = head_pop & ~flush;
 
-  // Request credits, refilled while the partition is in reset
+  // Request credits, refilled while the partition is in reset. The request itself arrives late, so it only
+  // chooses between two counts formed from registers.
   logic [3:0] req_credits;
+  logic [3:0] credits_kept;
+  logic [3:0] credits_used;
+
+  assign credits_kept = req_credits + {3'd0, corridor_credit};
+  assign credits_used = credits_kept - 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,7 +245,7 @@ module raim_channel_bus
     end else if (flush) begin
       req_credits <= 4'(REQ_CREDITS);
     end else begin
-      req_credits <= req_credits + {3'd0, corridor_credit} - {3'd0, req_valid};
+      req_credits <= req_valid ? credits_used : credits_kept;
     end
   end
 

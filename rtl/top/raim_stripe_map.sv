@@ -68,6 +68,7 @@ module raim_stripe_map
 
   localparam int DIV_STAGES = 7;
   localparam int DIV_STEP = 6;
+  localparam int FIRST_STEP = 3;
   localparam int DIVIDEND_BITS = ADDR_BITS - 1;
 
   // Pipeline fields carried by every stage
@@ -114,7 +115,8 @@ module raim_stripe_map
     cfg_value <= in_value;
   end
 
-  // Divide the line address by six, six bits per stage
+  // Divide the line address by six, three bits in the first stage, whose input comes through the request mux, and
+  // six in each of the others
   carry_t                        div_carry [DIV_STAGES+1];
   logic [DIV_STAGES:0]           div_valid;
   logic [DIVIDEND_BITS-1:0]      div_rest [DIV_STAGES+1];
@@ -133,10 +135,13 @@ module raim_stripe_map
   end
 
   for (genvar k = 0; k < DIV_STAGES; k++) begin : g_div
+    localparam int BITS = (k == 0) ? FIRST_STEP : DIV_STEP;
+    localparam int FIRST = (k == 0) ? 0 : FIRST_STEP + (k - 1) * DIV_STEP;
+
     logic [DIVIDEND_BITS-1:0] rest_next;
     logic [1:0]               remainder_next;
 
-    // Shift six dividend bits through the remainder
+    // Shift the stage's dividend bits through the remainder
     always_comb begin
       logic [1:0] remainder;
       logic       bit_in;
@@ -144,7 +149,7 @@ module raim_stripe_map
       remainder = div_remainder[k];
       rest_next = div_rest[k];
       for (int b = 0; b < DIV_STEP; b++) begin
-        if (k * DIV_STEP + b < DIVIDEND_BITS) begin
+        if (b < BITS && FIRST + b < DIVIDEND_BITS) begin
           bit_in = rest_next[DIVIDEND_BITS-1];
           quotient_bit = remainder[1] | (remainder[0] & bit_in);
           remainder = {(remainder[0] & ~bit_in) | (remainder[1] & bit_in),
@@ -181,11 +186,15 @@ module raim_stripe_map
   logic [STRIPE_BITS-1:0]   s1_stripe;
   logic [2:0]               s1_index;
   logic                     s1_overflow;
+  logic                     s1_high_below;
+  logic                     s1_high_equal;
+  logic                     s1_low_below;
   logic [STRIPE_BITS-1:0]   s0_stripe;
   logic [2:0]               s0_index;
   logic                     s0_overflow;
 
-  // The dividend register has taken in the quotient bit by bit
+  // The dividend register has taken in the quotient bit by bit. The range check against STRIPES is split over two
+  // stages, which is safe because no fabric request enters behind a configuration request.
   assign s0_stripe = div_rest[DIV_STAGES][STRIPE_BITS-1:0];
   assign s0_overflow = |div_rest[DIV_STAGES][DIVIDEND_BITS-1:STRIPE_BITS];
   assign s0_index = {div_remainder[DIV_STAGES], div_carry[DIV_STAGES].low_bit};
@@ -208,6 +217,9 @@ module raim_stripe_map
     s1_stripe <= s0_stripe;
     s1_index <= s0_index;
     s1_overflow <= s0_overflow;
+    s1_high_below <= below(32'(s0_stripe[STRIPE_BITS-1:15]), 32'(stripes[STRIPE_BITS-1:15]));
+    s1_high_equal <= s0_stripe[STRIPE_BITS-1:15] == stripes[STRIPE_BITS-1:15];
+    s1_low_below <= below(32'(s0_stripe[14:0]), 32'(stripes[14:0]));
   end
 
   // Rotation, channel and range check
@@ -218,6 +230,7 @@ module raim_stripe_map
   logic [2:0]               s2_rotation;
   logic [2:0]               s2_channel;
   logic                     s2_in_range;
+  logic                     s2_rebuilt;
   logic [2:0]               s1_rotation;
   logic [30:0]              s1_stripe_wide;
 
@@ -244,7 +257,12 @@ module raim_stripe_map
     s2_index <= s1_index;
     s2_rotation <= s1_rotation;
     s2_channel <= s1_rotation + 3'd2 + s1_index;
-    s2_in_range <= ~s1_overflow & (s1_stripe < stripes);
+    s2_in_range <= ~s1_overflow & (s1_high_below | (s1_high_equal & s1_low_below));
+
+    // Compare with the rebuild pointer a stage early. Between restarts the pointer only moves forward, so an old
+    // result can only send a read the degraded way, and a restart comes from a configuration write, behind which
+    // no fabric request enters.
+    s2_rebuilt <= below(32'(s1_stripe), 32'(rebuild_pointer));
   end
 
   // Take the channel status from the corridor into a register beside its logic
@@ -330,6 +348,21 @@ module raim_stripe_map
         end
       endcase
     end
+  end
+
+  // Read the register a cycle ahead, from the stage before on, on its own clock
+  logic        clk_read;
+  logic [31:0] read_value;
+
+  raim_clk_gate u_gate_read (
+    .clk         (clk),
+    .enable      ((s1_valid & s1_carry.op[1]) | s2_config),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    read_value <= cfg_read_value;
   end
 
   // Execute a configuration request only once everything ahead of it has been dispatched and the last answer taken.
@@ -571,12 +604,20 @@ module raim_stripe_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_config && !cfg_hold) begin
-      cfg_rsp_tag <= s2_carry.tag;
-      cfg_rsp_status <= cfg_error ? ST_ERROR : ST_OK;
-      cfg_rsp_value <= (cfg_read && !cfg_error) ? cfg_read_value : 32'd0;
-    end
+  // Load the answer on its own clock
+  logic clk_answer;
+
+  raim_clk_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (cfg_done),
+    .test_enable (scan_en),
+    .clk_gated   (clk_answer)
+  );
+
+  always_ff @(posedge clk_answer) begin
+    cfg_rsp_tag <= s2_carry.tag;
+    cfg_rsp_status <= cfg_error ? ST_ERROR : ST_OK;
+    cfg_rsp_value <= (cfg_read && !cfg_error) ? read_value : 32'd0;
   end
 
   // Output register towards dispatch, with a skid register so that the stall is registered
@@ -639,7 +680,7 @@ module raim_stripe_map
     main_out.slot <= s2_carry.slot;
     for (int c = 0; c < CHANNELS; c++) begin
       main_out.unavailable[c] <= (channel_state[c] == CH_ERASED)
-                               | ((channel_state[c] == CH_REPLACED) & (s2_stripe >= rebuild_pointer))
+                               | ((channel_state[c] == CH_REPLACED) & ~s2_rebuilt)
                                | change_active[c];
     end
   end
