@@ -67,10 +67,11 @@ Power-on reset
   whose memory side is running has written every committed write to DRAM, or until 2,048 cycles have
   passed, and only then resets the fabric logic of the top and of the partitions. Requests that were
   accepted and not answered are discarded, reads in flight in a partition complete on the DRAM and their
-  data is dropped, and the pending-write buffer and its stripe entries are emptied. The channel state
-  table, the rebuild pointer and every configuration register keep their values, so a channel that was
-  erased or partly rebuilt stays so. After release, ``fab_req_ready`` rises no earlier than 8 cycles
-  after the internal reset ends. The first request after that is served normally.
+  data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
+  answered but not yet handed over is lost. The channel state table, the rebuild pointer and every
+  configuration register keep their values, so a channel that was erased or partly rebuilt stays so.
+  After release, ``fab_req_ready`` rises no earlier than 8 cycles after the internal reset ends. The
+  first request after that is served normally.
 
 ``rst_ch_n[c]`` alone
   The memory side of partition ``c`` stops at once and its DRAM commands end. The partition's fabric
@@ -443,7 +444,8 @@ Partition interface
 -------------------
 
 Every ``ch_*`` signal is on ``clk_fab`` and is registered on both sides. At the top the signals of
-partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline.
+partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline, except ``ch_cfg_*``, which come
+from the stripe map's configuration register, one word shared by all partitions with a valid bit for each.
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,7 @@ M4 along one 46.8 um edge) hold the top's stores. A line takes two macros.
      - ``u_rspq0_lo``, ``u_rspq0_hi``, ``u_rspq1_lo``, ``u_rspq1_hi``
 
 The response queue writes one bank while it reads the other. When the next write and the next read fall on
-the same bank, a one-line staging register delays the write by a cycle. The macros have a typical timing
+the same bank, the write goes first and the read waits a cycle. The macros have a typical timing
 view only, so their timing carries a 10% derate and every figure that rests on it is an estimate.
 
 Clocking

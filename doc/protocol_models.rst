@@ -343,8 +343,8 @@ window given.
    rebuilt. Once the read's requests are queued, assert ``rst_ch_n[3]`` so that its line from
    channel 3 is lost. The read returns line 0's value with status ``rebuilt``, and the hand-over
    of line 1 completes after it.
-7. **A degraded read waits for a hand-over.** Erase channel 1 (Q) and start a grade change of
-   channel 2. Write line 1 and, once its hand-over has started loading, read line 0. The read
+7. **A degraded read waits for a hand-over.** Start a grade change of channel 2, then erase
+   channel 1 (Q), since a healthy channel's change cannot start while another channel is erased. Write line 1 and, once its hand-over has started loading, read line 0. The read
    returns line 0's value with status ``rebuilt``, never the old line 1 combined with the new P.
 8. **An old value returning with a write to its line.** Write line 0 twice within the window.
    When the engine reads the old values, accept a third write to line 0 in the cycle in which
