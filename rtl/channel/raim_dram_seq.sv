@@ -149,7 +149,6 @@ module raim_dram_seq
   logic              read_allowed;
   logic              write_allowed;
   logic              write_line_ready;
-  logic              read_slot_free;
   logic [WINDOW-1:0] activate_candidate;
   logic [WINDOW-1:0] column_candidate;
   logic [WINDOW-1:0] activate_pick;
@@ -165,7 +164,6 @@ module raim_dram_seq
   logic              issue_write;
   logic [4:0]        issue_bank;
   logic              issue_read;
-  logic              issue_read_activate;
   logic              issue_write_column;
   logic [WINDOW-1:0] flush_discard;
 
@@ -244,18 +242,14 @@ module raim_dram_seq
   // Shared timing limits
   assign activate_allowed = run_or_drain & ~quiet & ~refresh_due & (activate_timer == 4'd0) & (window_timer[window_index] == 6'd0);
   assign write_line_ready = (link != LINK_UP) | ~fabric_up | (write_reserved != write_fifo_filled);
-  assign read_allowed = run_or_drain & ~quiet & (column_timer == 4'd0) & (read_timer == 7'd0);
+  assign read_allowed = run_or_drain & ~quiet & (column_timer == 4'd0) & (read_timer == 7'd0) & ((read_slots != 4'd0) | (link != LINK_UP));
   assign write_allowed = run_or_drain & ~quiet & (column_timer == 4'd0) & (write_timer == 6'd0) & write_line_ready;
-
-  // Open a read's bank only with a read FIFO slot reserved for it. A read that waited for a slot with its bank
-  // open would hold off refresh for as long as the top holds back its line credits.
-  assign read_slot_free = read_slots != 4'd0;
 
   // Candidates for ACT and for RDA or WRA
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
       activate_candidate[slot] = entry_valid[slot] & ~entry_open[slot] & ~flush_discard[slot] & entry_bank_free[slot]
-                                 & ~activate_blocked[slot] & (entry_write[slot] | read_slot_free);
+                                 & ~activate_blocked[slot];
       column_candidate[slot] = entry_valid[slot] & entry_open[slot] & (entry_wait[slot] == 6'd0)
                                & (entry_write[slot] ? (write_allowed & ~column_blocked[slot]) : read_allowed);
     end
@@ -307,7 +301,6 @@ module raim_dram_seq
 
   assign issue_bank = issue_address[4:0];
   assign issue_read = issue_column & ~issue_write;
-  assign issue_read_activate = issue_activate & ~issue_write;
   assign issue_write_column = issue_column & issue_write;
 
   // Drop reads that have not opened their bank when the fabric side resets
@@ -480,7 +473,7 @@ module raim_dram_seq
         write_reserved <= write_reserved + 4'd1;
       end
       if (link == LINK_UP) begin
-        read_slots <= read_slots - {3'd0, issue_read_activate} + {3'd0, read_freed_seen != read_fifo_freed};
+        read_slots <= read_slots - {3'd0, issue_read} + {3'd0, read_freed_seen != read_fifo_freed};
         if (read_freed_seen != read_fifo_freed) begin
           read_freed_seen <= read_freed_seen + 4'd1;
         end
