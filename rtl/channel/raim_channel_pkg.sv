@@ -57,6 +57,7 @@ package raim_channel_pkg;
     logic [6:0]  read_bank_gap;
     logic [6:0]  write_bank_gap;
     logic [5:0]  precharge;
+    logic [6:0]  row_active;
     logic [9:0]  refresh_cycle;
     logic [9:0]  self_refresh_exit;
     logic [13:0] refresh_interval;
@@ -124,6 +125,7 @@ package raim_channel_pkg;
     timing.read_bank_gap = (read_gap > 10'd127) ? 7'd127 : read_gap[6:0];
     timing.write_bank_gap = (write_gap > 10'd127) ? 7'd127 : write_gap[6:0];
     timing.precharge = 6'(less_one({4'd0, word0[11:6]}));
+    timing.row_active = 7'(less_one({3'd0, word0[18:12]}));
     timing.refresh_cycle = less_one(word3[23:14]);
     timing.self_refresh_exit = less_one(word2[28:19]);
 

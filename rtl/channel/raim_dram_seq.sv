@@ -118,6 +118,7 @@ module raim_dram_seq
   logic [WINDOW-1:0] entry_bank_free;
   logic              last_activate;
   logic [3:0]        activate_timer;
+  logic [6:0]        row_timer;
   logic [5:0]        window_timer [4];
   logic [1:0]        window_index;
   logic [3:0]        column_timer;
@@ -149,6 +150,8 @@ module raim_dram_seq
   logic              read_allowed;
   logic              write_allowed;
   logic              write_line_ready;
+  logic              read_stalled;
+  logic              refresh_precharge;
   logic [WINDOW-1:0] activate_candidate;
   logic [WINDOW-1:0] column_candidate;
   logic [WINDOW-1:0] activate_pick;
@@ -156,6 +159,7 @@ module raim_dram_seq
   logic              special_valid;
   command_t          special_kind;
   logic              issue_special;
+  logic              issue_precharge;
   logic              issue_column;
   logic              issue_activate;
   logic [WINDOW-1:0] issue_pick;
@@ -263,6 +267,11 @@ module raim_dram_seq
     end
   end
 
+  // Close the rows of reads that wait for a read FIFO slot once refresh is due. The slots free only as the top
+  // returns line credits, which it may hold back for any time, and refresh must not wait for them.
+  assign read_stalled = (link == LINK_UP) & (read_slots == 4'd0) & |(entry_valid & entry_open & ~entry_write);
+  assign refresh_precharge = run_or_drain & refresh_due & read_stalled & (row_timer == 7'd0) & ~quiet;
+
   // Commands outside the window
   always_comb begin
     special_valid = 1'b0;
@@ -270,6 +279,9 @@ module raim_dram_seq
     if (run_or_drain & refresh_due & banks_idle & ~quiet) begin
       special_valid = 1'b1;
       special_kind = COMMAND_REFRESH;
+    end else if (refresh_precharge) begin
+      special_valid = 1'b1;
+      special_kind = COMMAND_PRECHARGE_ALL;
     end else if ((mode == MODE_DRAIN) & drained) begin
       special_valid = 1'b1;
       special_kind = COMMAND_PRECHARGE_ALL;
@@ -284,6 +296,7 @@ module raim_dram_seq
 
   // Issue one command a cycle, column commands first
   assign issue_special = special_valid;
+  assign issue_precharge = special_valid & (special_kind == COMMAND_PRECHARGE_ALL);
   assign issue_column = ~special_valid & |column_candidate;
   assign issue_activate = ~special_valid & ~|column_candidate & |activate_candidate & activate_allowed;
   assign issue_pick = issue_column ? column_pick : activate_pick;
@@ -325,6 +338,8 @@ module raim_dram_seq
           entry_open[slot] <= 1'b0;
         end else if (issue_activate & issue_pick[slot]) begin
           entry_open[slot] <= 1'b1;
+        end else if (issue_precharge) begin
+          entry_open[slot] <= 1'b0;
         end
       end
     end
@@ -399,11 +414,13 @@ module raim_dram_seq
       for (int bank = 0; bank < BANKS; bank++) begin
         if (issue_activate & (issue_bank == bank[4:0])) begin
           bank_open[bank] <= 1'b1;
-        end else if (issue_column & (issue_bank == bank[4:0])) begin
+        end else if ((issue_column & (issue_bank == bank[4:0])) | issue_precharge) begin
           bank_open[bank] <= 1'b0;
         end
         if (issue_column & (issue_bank == bank[4:0])) begin
           bank_timer[bank] <= issue_write ? active.write_bank_gap : active.read_bank_gap;
+        end else if (issue_precharge & bank_open[bank]) begin
+          bank_timer[bank] <= {1'b0, active.precharge};
         end else if (bank_timer[bank] != 7'd0) begin
           bank_timer[bank] <= bank_timer[bank] - 7'd1;
         end
@@ -415,6 +432,7 @@ module raim_dram_seq
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       activate_timer <= 4'd0;
+      row_timer <= 7'd0;
       for (int index = 0; index < 4; index++) begin
         window_timer[index] <= 6'd0;
       end
@@ -428,6 +446,13 @@ module raim_dram_seq
         window_index <= window_index + 2'd1;
       end else if (activate_timer != 4'd0) begin
         activate_timer <= activate_timer - 4'd1;
+      end
+
+      // Count tRAS from the last ACT, which is the latest row to open
+      if (issue_activate) begin
+        row_timer <= active.row_active;
+      end else if (row_timer != 7'd0) begin
+        row_timer <= row_timer - 7'd1;
       end
       for (int index = 0; index < 4; index++) begin
         if (issue_activate & (window_index == index[1:0])) begin
@@ -591,7 +616,7 @@ module raim_dram_seq
           end
         end
         MODE_DRAIN: begin
-          if (issue_special & (special_kind == COMMAND_PRECHARGE_ALL)) begin
+          if (issue_precharge & ~refresh_due) begin
             quiet_timer <= {4'd0, active.precharge};
             mode <= MODE_PRECHARGE_WAIT;
           end
