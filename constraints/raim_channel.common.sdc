@@ -129,13 +129,16 @@ set_output_delay {*}$fabric_side -max 420 [get_ports -filter "direction == outpu
 set_output_delay {*}$fabric_side -min 0 [get_ports -filter "direction == output" ch_*]
 
 # DFI
+# Hold the DFI outputs 40 ps past this partition's mean arrival, half the 80 ps channel clock skew, because the top
+# times them against the mean over every partition's DFI registers, which this partition's may precede
+set dfi_output_hold -40
 set add {}
 foreach channel $channel_clocks {
   set memory_side [at_mean_arrival $channel]
   set_input_delay {*}$memory_side -max 500 {*}$add [get_ports -filter "direction == input" dfi_*]
   set_input_delay {*}$memory_side -min 0 {*}$add [get_ports -filter "direction == input" dfi_*]
   set_output_delay {*}$memory_side -max 560 {*}$add [get_ports -filter "direction == output" dfi_*]
-  set_output_delay {*}$memory_side -min 0 {*}$add [get_ports -filter "direction == output" dfi_*]
+  set_output_delay {*}$memory_side -min $dfi_output_hold {*}$add [get_ports -filter "direction == output" dfi_*]
   set add -add_delay
 }
 

@@ -30,11 +30,12 @@ name = ["ch_*"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.420]
 
-# The PHY's windows are absolute, so both grades keep the same budget
+# The PHY's windows are absolute, so both grades keep the same budget; the outputs hold 40 ps past the mean,
+# because the top's reference is the mean over every partition's DFI registers
 [[timing.port]]
 name = ["dfi_*"]
 input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.560]
+output_ns = [-0.040, 0.560]
 
 # Scan ports take 30% of the period of the clock that shifts their chain
 [[timing.port]]

@@ -11,9 +11,11 @@ set clock_cluster_size 32
 # Give only the roots double spacing, because the spaced upper levels crowded the memory clock pins out of tracks
 set clock_rule root_only
 
-# Timing repair margins, in ps
+# Timing repair margins, in ps; hold at both corners takes 20, because extraction after the detailed route reads up
+# to 5 ps less than the global route's estimate, and flat timing of the top reads hold inside a partition about 6 ps
+# worse than the partition alone
 set setup_margin 10
-set hold_margin 5
+set hold_margin 20
 
 # Global route: keep a quarter of each layer back for the detailed router
 set route_adjustment 0.25
