@@ -129,8 +129,9 @@ set_output_delay {*}$fabric_side -max 420 [get_ports -filter "direction == outpu
 set_output_delay {*}$fabric_side -min 0 [get_ports -filter "direction == output" ch_*]
 
 # DFI
-# Hold the DFI outputs 40 ps past this partition's mean arrival, half the 80 ps channel clock skew, because the top
-# times them against the mean over every partition's DFI registers, which this partition's may precede
+# Hold the DFI outputs 40 ps past this partition's mean arrival, because the top times them against a virtual clock
+# at the mean arrival over every partition's DFI registers, late against this partition's early launch and without
+# common-path credit; the 5% derates part the two by about 40 ps on the 600 ps path to the registers, 400 ps at FF
 set dfi_output_hold -40
 set add {}
 foreach channel $channel_clocks {

@@ -31,7 +31,7 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.420]
 
 # The PHY's windows are absolute, so both grades keep the same budget; the outputs hold 40 ps past the mean,
-# because the top's reference is the mean over every partition's DFI registers
+# because the top times them against a virtual clock at the mean, with the derates and no common-path credit
 [[timing.port]]
 name = ["dfi_*"]
 input_ns = [0.0, 0.500]
