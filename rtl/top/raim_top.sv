@@ -484,6 +484,7 @@ module raim_top
     .in_reset_mask       (stat_in_reset),
     .rebuild_pointer     (rebuild_pointer),
     .channel_reset_event (channel_reset_event),
+    .wr_empty            (stat_wr_empty),
     .track_ok            (track_ok),
     .track_id            (track_id),
     .track_alloc         (track_alloc),

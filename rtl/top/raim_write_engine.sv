@@ -40,6 +40,7 @@ module raim_write_engine
   input  logic [CHANNELS-1:0]               in_reset_mask,
   input  logic [STRIPE_BITS-1:0]            rebuild_pointer,
   input  logic [CHANNELS-1:0]               channel_reset_event,
+  input  logic [CHANNELS-1:0]               wr_empty,
 
   // Read tracker
   input  logic                              track_ok,
@@ -91,6 +92,7 @@ module raim_write_engine
   localparam logic [2:0] STATE_READY = 3'd4;
   localparam logic [2:0] STATE_FINAL = 3'd5;
   localparam logic [2:0] STATE_HAND = 3'd6;
+  localparam logic [2:0] STATE_DONE = 3'd7;
 
   // Pipeline operations
   localparam logic [1:0] OP_ACC = 2'd1;
@@ -142,6 +144,14 @@ module raim_write_engine
   logic [ENTRIES-1:0]                    e_init_q;
   logic [ENTRIES-1:0]                    e_restart;
   logic [ENTRIES-1:0]                    e_issued;
+  logic [ENTRIES-1:0]                    e_fused;
+
+  // Rebuilt stripe waiting for its writes to leave
+  logic                                  settle_valid;
+  logic [5:0]                            settle_entry;
+  logic [CHANNELS-1:0]                   settle_targets;
+  logic [2:0]                            settle_count;
+  logic                                  settle_done;
   logic [ENTRIES-1:0]                    plan_hold;
   logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
   logic [ENTRIES-1:0][2:0]               e_rotation;
@@ -425,8 +435,8 @@ module raim_write_engine
           end
         end
       end else if (d2_line_pending && !d2_retry) begin
-        // Answer a read of a pending line from the buffer
-        if (!own_busy && !plan_error) begin
+        // Answer a read of a pending line from the buffer, clear of the buffer reads of a landed line
+        if (!own_busy && !plan_error && !line_valid && !(land_valid && land_combine)) begin
           d2_done = 1'b1;
           d2_hit = 1'b1;
         end
@@ -546,6 +556,7 @@ module raim_write_engine
   logic [7:0]         planner_read_ch;
   logic               planner_fail;
   logic               planner_wait;
+  logic               planner_fused;
   logic [7:0]         planner_issue_now;
   logic               planner_done;
   logic               hand_active;
@@ -629,7 +640,9 @@ module raim_write_engine
       logic       wait_now;
       logic [7:0] changing_roles;
       logic [7:0] needed_roles;
+      logic       fused;
       needed_roles = '0;
+      fused = 1'b0;
       lost_ch = erased_mask | changing_mask | in_reset_mask
               | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
       lost_roles = to_roles(lost_ch, planner_rotation);
@@ -651,10 +664,16 @@ module raim_write_engine
             // Read-modify-write of the pending lines and the parity that can be read
             read_roles = {planner_pending, 2'b11};
             needed_roles = {planner_pending, 2'b11};
+            fused = 1'b1;
           end
 
           // Wait out a grade change of a channel that the update writes or reads, since it comes back
           if ((needed_roles & changing_roles) != 8'd0) begin
+            wait_now = 1'b1;
+          end
+
+          // Wait while a rebuild holds the stripe, which would write back the old lines it rebuilt
+          if (rebuild_busy && rebuild_busy_stripe == planner_stripe) begin
             wait_now = 1'b1;
           end
         end
@@ -673,8 +692,29 @@ module raim_write_engine
       planner_read_ch <= to_channels(read_roles, planner_rotation);
       planner_fail <= fail;
       planner_wait <= wait_now;
+      planner_fused <= fused;
     end else if (planner_busy && planner_step == 2'd2) begin
       planner_read_ch <= planner_read_ch & ~planner_issue_now & ~lost_now;
+    end
+  end
+
+  // Stripe of the rebuild entry, one at a time
+  logic                   rebuild_busy;
+  logic [STRIPE_BITS-1:0] rebuild_busy_stripe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_busy <= 1'b0;
+    end else if (d2_new_owner && d2_rebuild) begin
+      rebuild_busy <= 1'b1;
+    end else if (settle_done) begin
+      rebuild_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_new_owner && d2_rebuild) begin
+      rebuild_busy_stripe <= d2_stripe;
     end
   end
 
@@ -698,7 +738,7 @@ module raim_write_engine
     planner_issue_now = '0;
     if (planner_issuing) begin
       if (planner_atomic) begin
-        if ((planner_read_ch & ~issue_ok) == 8'd0 && (planner_issued || !(hand_active && hand_stripe == planner_stripe))) begin
+        if ((planner_read_ch & ~issue_ok) == 8'd0 && (planner_issued || !(hand_active && hand_reserved && hand_stripe == planner_stripe))) begin
           planner_issue_now = planner_read_ch;
         end
       end else begin
@@ -735,7 +775,7 @@ module raim_write_engine
   logic                   s1_zero_q;
   logic                   s1_from_wbuf;
   logic                   s1_to_response;
-  logic [LINE_BITS-1:0]   s1_line;
+  logic                   s1_combine;
 
   // Stage 2: low half computed
   logic [1:0]             s2_kind;
@@ -749,6 +789,7 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   s2_acc_q;
   logic [HALF_BITS-1:0]   s2_source;
   logic [HALF_BITS-1:0]   s2_source_hi;
+  logic                   s2_combine;
   logic                   s2_forward;
 
   // Stage 3: high half computed
@@ -878,7 +919,7 @@ module raim_write_engine
     s1_zero_q <= op_zero_q;
     s1_from_wbuf <= op_from_wbuf;
     s1_to_response <= op_to_response;
-    s1_line <= line_data;
+    s1_combine <= line_take_op & land_combine;
 
     // Solve settings reach s2 one cycle late; the final stage's fields hold for two cycles after its last issue
     s2_solve_use_p <= solve_use_p;
@@ -896,8 +937,9 @@ module raim_write_engine
     s2_to_response <= s1_to_response;
     s2_acc_p <= ppart_lo_rdata;
     s2_acc_q <= qpart_lo_rdata;
-    s2_source <= s1_from_wbuf ? wbuf_lo_rdata : s1_line[HALF_BITS-1:0];
-    s2_source_hi <= s1_line[LINE_BITS-1:HALF_BITS];
+    s2_source <= s1_from_wbuf ? wbuf_lo_rdata : (land_data[HALF_BITS-1:0] ^ (s1_combine ? wbuf_lo_rdata : '0));
+    s2_source_hi <= land_data[LINE_BITS-1:HALF_BITS];
+    s2_combine <= s1_combine;
     s2_forward <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry);
     s3_solve_use_p <= s2_solve_use_p;
     s3_solve_exponent <= s2_solve_exponent;
@@ -914,7 +956,7 @@ module raim_write_engine
     s3_to_response <= s2_to_response;
     s3_acc_p <= ppart_hi_rdata;
     s3_acc_q <= qpart_hi_rdata;
-    s3_source <= s2_from_wbuf ? wbuf_hi_rdata : s2_source_hi;
+    s3_source <= (s2_from_wbuf | s2_combine) ? (wbuf_hi_rdata ^ (s2_combine ? s2_source_hi : '0)) : s2_source_hi;
     s3_forward <= s2_forward;
 
   end
@@ -997,18 +1039,75 @@ module raim_write_engine
   logic       final_op_wbuf;
   logic       hand_op_request;
 
-  assign line_entry = line_id[8:3];
-  assign line_role = line_id[2:0];
-  assign line_drop = line_valid & (line_bad | e_restart[line_entry] | ~e_valid[line_entry]);
+  // Register each landed line with the buffer slot of its new data
+  logic                 land_valid;
+  logic [ID_BITS-1:0]   land_id;
+  logic [2:0]           land_channel;
+  logic                 land_bad;
+  logic [LINE_BITS-1:0] land_data;
+  logic                 land_combine;
+  logic [5:0]           land_slot;
+  logic [SLOTS-1:0]     land_match;
+  logic                 clk_land;
 
-  // Take a landed line only on an operation slot; the select offers lines on even cycles
-  assign line_ready = phase;
-  assign line_take_op = line_valid & ~line_drop;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      land_match[s] = slot_live[s] & (slot_entry[s] == line_id[8:3]) & (3'(slot_index[s] + 3'd2) == line_id[2:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= line_valid;
+    end
+  end
+
+  // Combine the old data of a line with its new data when the entry plans a read-modify-write
+  always_ff @(posedge clk) begin
+    land_id <= line_id;
+    land_channel <= line_channel;
+    land_bad <= line_bad;
+    land_slot <= encode64(land_match);
+    land_combine <= line_valid & e_fused[line_id[8:3]] & (line_id[2:1] != 2'b00) & (land_match != '0);
+  end
+
+  raim_clk_gate u_gate_land (
+    .clk         (clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_land)
+  );
+
+  always_ff @(posedge clk_land) begin
+    land_data <= line_data;
+  end
+
+  assign line_entry = land_id[8:3];
+  assign line_role = land_id[2:0];
+  assign line_drop = land_valid & (land_bad | e_restart[line_entry] | ~e_valid[line_entry]);
+
+  // Take a landed line only on an operation slot; the select offers lines on odd cycles, which land on even ones
+  // Leave a slot free for a readout that lost the previous one to a landed line
+  logic hand_readout_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_readout_late <= 1'b0;
+    end else begin
+      hand_readout_late <= hand_op_request & ~hand_readout_go;
+    end
+  end
+
+  // Keep the slot after the last parity half free for the next write's readout
+  assign line_ready = ~phase & ~hand_readout_late & ~(hand_parity_hi & hand_next_valid & (hand_next_kind == KIND_WRITE));
+  assign line_take_op = land_valid & ~line_drop;
 
   always_comb begin
     erase_event = '0;
-    if (line_valid && line_bad) begin
-      erase_event[line_channel] = 1'b1;
+    if (land_valid && land_bad) begin
+      erase_event[land_channel] = 1'b1;
     end
   end
 
@@ -1032,7 +1131,7 @@ module raim_write_engine
   logic               final_done;
   logic               final_init_p;
   logic               final_init_q;
-  logic               hand_free;
+  logic               hand_next_room;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -1085,7 +1184,7 @@ module raim_write_engine
       final_init_p <= e_init_p[final_entry];
       final_init_q <= e_init_q[final_entry];
       for (int s = 0; s < SLOTS; s++) begin
-        final_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
+        final_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry) & ~e_fused[final_entry];
       end
     end else if (final_busy && final_step == 2'd2 && op_issue && op_from_wbuf) begin
       final_slots <= final_slots & ~final_slot_pick;
@@ -1104,10 +1203,10 @@ module raim_write_engine
   assign final_solve_ok = (final_kind != KIND_READ) | (~own_busy & ~plan_error & ~d2_wants_own);
   assign final_op_request = final_busy & (final_step == 2'd2)
                           & (final_write ? (final_slots != '0) : final_solve_ok)
-                          & (final_write | hand_free | (final_kind == KIND_READ));
+                          & (final_write | hand_next_room | (final_kind == KIND_READ));
   assign final_op_wbuf = final_write;
   assign final_done = final_busy & (final_step == 2'd2)
-                    & (final_write ? ((final_slots == '0) | ((final_slots & ~final_slot_pick) == '0) & op_issue & op_from_wbuf) & hand_free
+                    & (final_write ? ((final_slots == '0) | ((final_slots & ~final_slot_pick) == '0) & op_issue & op_from_wbuf) & hand_next_room
                                    : op_issue & (op_kind == OP_SOLVE));
 
   // Solve settings from the lost roles of the entry
@@ -1186,24 +1285,64 @@ module raim_write_engine
   logic                hand_finish;
   logic [CHANNELS-1:0] hand_writable;
 
-  assign hand_free = ~hand_active;
-  assign handover_idle = ~hand_active;
+  // A reserved hand-over runs to its commit, so only a reserved one is loading
+  assign handover_idle = ~(hand_active & hand_reserved);
   assign hand_writable = ~erased_mask & ~in_reset_mask;
 
-  // Take the entry from the final stage
-  assign hand_start = final_done & (final_kind != KIND_READ);
+  // Next entry from the final stage, waiting for the hand-over
+  logic                   hand_next_valid;
+  logic [5:0]             hand_next_entry;
+  logic [1:0]             hand_next_kind;
+  logic [2:0]             hand_next_rotation;
+  logic [7:0]             hand_next_lost;
+  logic [STRIPE_BITS-1:0] hand_next_stripe;
+  logic [5:0]             hand_next_pending;
+  logic                   hand_next_load;
+
+  assign hand_next_load = final_done & (final_kind != KIND_READ);
+  assign hand_next_room = ~hand_next_valid | hand_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_next_valid <= 1'b0;
+    end else if (hand_next_load) begin
+      hand_next_valid <= 1'b1;
+    end else if (hand_start) begin
+      hand_next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_next_load) begin
+      hand_next_entry <= final_entry;
+      hand_next_kind <= final_kind;
+      hand_next_rotation <= final_rotation;
+      hand_next_lost <= final_lost;
+      hand_next_stripe <= final_stripe;
+      hand_next_pending <= final_pending;
+    end
+  end
+
+  // Start the next hand-over, at the latest in the commit cycle of the previous one
+  logic [SLOTS-1:0] hand_next_slots;
+
+  assign hand_start = hand_next_valid & (~hand_active | hand_finish);
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      hand_next_slots[s] = slot_live[s] & (slot_entry[s] == hand_next_entry);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (hand_start) begin
-      hand_entry <= final_entry;
-      hand_kind <= final_kind;
-      hand_rotation <= final_rotation;
-      hand_lost <= final_lost;
-      hand_stripe <= final_stripe;
-      hand_pending <= final_pending;
-      for (int s = 0; s < SLOTS; s++) begin
-        hand_all_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
-      end
+      hand_entry <= hand_next_entry;
+      hand_kind <= hand_next_kind;
+      hand_rotation <= hand_next_rotation;
+      hand_lost <= hand_next_lost;
+      hand_stripe <= hand_next_stripe;
+      hand_pending <= hand_next_pending;
+      hand_all_slots <= hand_next_slots;
     end
   end
 
@@ -1338,10 +1477,10 @@ module raim_write_engine
         if (hand_step != 2'd2) begin
           hand_step <= hand_step + 2'd1;
         end
-        if (hand_op_request) begin
+        if (hand_clear) begin
           hand_reserved <= 1'b1;
         end
-        if (hand_readout_go && (!hand_collide || hand_readouts == 1'b1)) begin
+        if (hand_readout_go && (!hand_collide || hand_readouts == 1'b1 || hand_kind == KIND_WRITE)) begin
           hand_readout_done <= 1'b1;
         end
         if (hand_readout_go) begin
@@ -1359,11 +1498,13 @@ module raim_write_engine
 
   // Reserve the targets' credits once; a reserved hand-over runs to its commit, also through a stop
   assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~quiesce;
-  assign hand_op_request = hand_active & ~hand_readout_done & (hand_step != 2'd0) & (hand_reserved | hand_clear);
+  // A write's readout may go in the first cycle; a rebuild's waits for its registered collision check
+  assign hand_op_request = hand_active & ~hand_readout_done & ((hand_step != 2'd0) | (hand_kind == KIND_WRITE))
+                         & (hand_reserved | hand_clear);
 
   always_ff @(posedge clk) begin
-    if (hand_active && hand_step == 2'd0) begin
-      hand_slots <= (hand_kind == KIND_WRITE) ? hand_all_slots : '0;
+    if (hand_start) begin
+      hand_slots <= (hand_next_kind == KIND_WRITE) ? hand_next_slots : '0;
     end else if (hand_data_go) begin
       hand_slots <= hand_slots & ~hand_slot_pick;
     end
@@ -1377,10 +1518,11 @@ module raim_write_engine
   assign hand_slot_pick = lowest64(hand_slots);
   assign hand_data_slot = encode64(hand_slot_pick);
   assign hand_data_channel = hand_rotation + 3'd2 + slot_index[hand_data_slot];
-  assign hand_data_go = hand_active & (hand_step != 2'd0) & (hand_reserved | hand_op_request) & ~hand_parity_lo
+  assign hand_data_go = hand_active & (hand_reserved | hand_clear) & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
                       & (hand_slots != '0) & ~(hand_data_q & (hand_data_channel[0] == hand_data_channel_q[0]))
-                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit;
+                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit
+                      & ~(land_valid & land_combine);
 
   assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
   // Commit in the cycle after the last write half, and free the hand-over with it
@@ -1439,7 +1581,7 @@ module raim_write_engine
   assign h1_hit_read = h1_hit;
 
   always_ff @(posedge clk) begin
-    s1_slot <= encode64(final_slot_pick);
+    s1_slot <= (line_take_op & land_combine) ? land_slot : encode64(final_slot_pick);
     hand_data_slot_q <= hand_data_slot;
   end
 
@@ -1456,7 +1598,10 @@ module raim_write_engine
       wbuf_hi_enable = 1'b1;
       wbuf_hi_write = 1'b1;
     end else begin
-      if (h1_hit_read) begin
+      if (line_take_op && land_combine) begin
+        wbuf_lo_enable = 1'b1;
+        wbuf_lo_addr = land_slot;
+      end else if (h1_hit_read) begin
         wbuf_lo_enable = 1'b1;
         wbuf_lo_addr = h1_slot;
         wbuf_hi_enable = 1'b1;
@@ -1472,7 +1617,7 @@ module raim_write_engine
         if (hand_data_q) begin
           wbuf_hi_enable = 1'b1;
           wbuf_hi_addr = hand_data_slot_q;
-        end else if (s1_kind == OP_ACC && s1_from_wbuf) begin
+        end else if (s1_kind == OP_ACC && (s1_from_wbuf || s1_combine)) begin
           wbuf_hi_enable = 1'b1;
           wbuf_hi_addr = s1_slot;
         end
@@ -1481,7 +1626,8 @@ module raim_write_engine
   end
 
   // Keep intake off the cycles whose buffer reads are already committed
-  assign intake_ready = ~h1_hit & ~hand_data_q & ~((s1_kind == OP_ACC) & s1_from_wbuf) & ~quiesce;
+  assign intake_ready = ~h1_hit & ~hand_data_q & ~((s1_kind == OP_ACC) & (s1_from_wbuf | s1_combine))
+                      & ~(land_valid & land_combine) & ~quiesce;
 
   //--------------------------------------------------------------------------
   // Channel buses: requests and write halves
@@ -1539,20 +1685,21 @@ module raim_write_engine
   assign stream_q_hi = w_hi_q;
 
   // Ports are busy from the readout request until the last write request, which keeps the credits held
-  assign port_busy = (hand_active & (hand_reserved | hand_op_request)) ? hand_targets : '0;
+  // Hold back new reads on the targets while the hand-over gathers their credits, except through a grade change
+  assign port_busy = (hand_active & (hand_reserved | (~read_hold & ((hand_targets & changing_mask) == '0)))) ? hand_targets : '0;
 
-  // Hold a hand-over while a degraded read that had sent requests as it started waits for lines
+  // Hold a hand-over while a degraded read open as it started has not had all its lines, sent or not
   logic [ENTRIES-1:0] read_waiting;
   logic [ENTRIES-1:0] hand_read_mask;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      read_waiting[e] = e_valid[e] & e_issued[e] & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ);
+      read_waiting[e] = e_valid[e] & (e_kind[e] == KIND_READ) & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hand_active && hand_step == 2'd0) begin
+    if (hand_start) begin
       hand_read_mask <= read_waiting;
     end
   end
@@ -1704,7 +1851,33 @@ module raim_write_engine
     end
   end
 
-  assign rebuild_stripe_done = (hand_finish & (hand_kind == KIND_REBUILD)) | d2_rebuild_done;
+  // Count a rebuilt stripe done once its lines have left the write FIFOs; its entry keeps the stripe until then
+
+  assign settle_done = settle_valid & (settle_count == 3'd7)
+                     & ((settle_targets & ~(wr_empty | in_reset_mask)) == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_valid <= 1'b0;
+      settle_count <= '0;
+    end else if (hand_finish && hand_kind == KIND_REBUILD) begin
+      settle_valid <= 1'b1;
+      settle_count <= '0;
+    end else if (settle_done) begin
+      settle_valid <= 1'b0;
+    end else if (settle_valid && settle_count != 3'd7) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_finish && hand_kind == KIND_REBUILD) begin
+      settle_entry <= hand_entry;
+      settle_targets <= hand_targets;
+    end
+  end
+
+  assign rebuild_stripe_done = settle_done | d2_rebuild_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1714,7 +1887,10 @@ module raim_write_engine
         if (d2_opened && entry_free == 6'(e)) begin
           e_valid[e] <= 1'b1;
         end
-        if (hand_finish && hand_entry == 6'(e)) begin
+        if (hand_finish && hand_kind != KIND_REBUILD && hand_entry == 6'(e)) begin
+          e_valid[e] <= 1'b0;
+        end
+        if (settle_done && settle_entry == 6'(e)) begin
           e_valid[e] <= 1'b0;
         end
         if (final_done && final_kind == KIND_READ && final_entry == 6'(e)) begin
@@ -1769,6 +1945,7 @@ module raim_write_engine
         e_issued[e] <= 1'b0;
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
+        e_fused[e] <= 1'b0;
       end
 
       // Clear the restart as the planner fetches the entry; a write folding in from then on sets it again
@@ -1777,9 +1954,10 @@ module raim_write_engine
       end
 
       // Fold a write into its entry
+      // A combined entry has added the data it replaces, so any fold after the window plans it again
       if (d2_join && d2_owner_index == 6'(e)) begin
         e_pending[e][d2_index] <= 1'b1;
-        if (!e_pending[e][d2_index] && e_state[e] != STATE_OPEN) begin
+        if ((!e_pending[e][d2_index] || e_fused[e]) && e_state[e] != STATE_OPEN) begin
           e_restart[e] <= 1'b1;
         end
       end
@@ -1800,6 +1978,7 @@ module raim_write_engine
       end
       if (planner_busy && planner_step == 2'd2 && planner_entry == 6'(e)) begin
         e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
+        e_fused[e] <= planner_fused;
         if (planner_lost_late) begin
           e_restart[e] <= 1'b1;
         end
@@ -1813,9 +1992,9 @@ module raim_write_engine
       end
 
       // Lines back: clear the channel, restart on an error
-      if (line_valid && line_entry == 6'(e) && (line_drop || line_take_op && op_issue)) begin
-        e_outstanding[e][line_channel] <= 1'b0;
-        if (line_bad) begin
+      if (land_valid && line_entry == 6'(e) && (line_drop || line_take_op && op_issue)) begin
+        e_outstanding[e][land_channel] <= 1'b0;
+        if (land_bad) begin
           e_restart[e] <= 1'b1;
         end
       end
@@ -1837,7 +2016,7 @@ module raim_write_engine
       // All reads back
       if (e_valid[e] && e_state[e] == STATE_READ && e_outstanding[e] == 8'd0
           && !(planner_busy && planner_entry == 6'(e))) begin
-        e_state[e] <= (e_restart[e] | (d2_join & (d2_owner_index == 6'(e)) & ~e_pending[e][d2_index]))
+        e_state[e] <= (e_restart[e] | (d2_join & (d2_owner_index == 6'(e)) & (~e_pending[e][d2_index] | e_fused[e])))
                     ? STATE_PLAN : STATE_READY;
       end
 
@@ -1845,7 +2024,10 @@ module raim_write_engine
       if (final_start && final_pick[e]) begin
         e_state[e] <= STATE_FINAL;
       end
-      if (hand_start && final_entry == 6'(e)) begin
+      if (hand_next_load && final_entry == 6'(e)) begin
+        e_state[e] <= STATE_DONE;
+      end
+      if (hand_start && hand_next_entry == 6'(e)) begin
         e_state[e] <= STATE_HAND;
       end
     end
