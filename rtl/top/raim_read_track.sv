@@ -41,6 +41,16 @@ module raim_read_track
 
   localparam int TRACK_BITS = $clog2(TRACKS);
 
+  // Lowest set bit by a prefix OR, not by a subtraction, which synthesizes as a ripple chain
+  function automatic logic [TRACKS-1:0] lowest(input logic [TRACKS-1:0] vector);
+    logic [TRACKS-1:0] below;
+    below = vector;
+    for (int step = 1; step < TRACKS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest = vector & ~(below << 1);
+  endfunction
+
   function automatic logic [TRACK_BITS-1:0] encode(input logic [TRACKS-1:0] onehot);
     encode = '0;
     for (int e = 0; e < TRACKS; e++) begin
@@ -56,15 +66,17 @@ module raim_read_track
 
   assign free_vector = ~t_valid & ~(track_alloc ? free_onehot : '0);
 
+  // Only an allocation sets an entry, so the registered pick is still free a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_onehot <= '0;
+      track_ok <= 1'b0;
     end else begin
-      free_onehot <= free_vector & ~(free_vector - TRACKS'(1));
+      free_onehot <= lowest(free_vector);
+      track_ok <= free_vector != '0;
     end
   end
 
-  assign track_ok = |(free_onehot & ~t_valid);
   assign track_id = {(ID_BITS - TRACK_BITS)'(0), encode(free_onehot)};
 
   // Look up the tag of the selected line
@@ -81,7 +93,7 @@ module raim_read_track
     if (!rst_n) begin
       retry_onehot <= '0;
     end else begin
-      retry_onehot <= retry_vector & ~(retry_vector - TRACKS'(1));
+      retry_onehot <= lowest(retry_vector);
     end
   end
 

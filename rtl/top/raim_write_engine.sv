@@ -128,8 +128,14 @@ module raim_write_engine
     end
   endfunction
 
+  // Lowest set bit by a prefix OR in six steps, not by a subtraction, which synthesizes as a ripple chain
   function automatic logic [63:0] lowest64(input logic [63:0] vector);
-    lowest64 = vector & ~(vector - 64'd1);
+    logic [63:0] below;
+    below = vector;
+    for (int step = 1; step < 64; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest64 = vector & ~(below << 1);
   endfunction
 
   // Entry table
@@ -214,22 +220,33 @@ module raim_write_engine
   logic [SLOTS-1:0] slot_claim;
   logic [SLOTS-1:0] slot_release;
 
+  // Find the pick with and without the offered slot, so that the take only selects
+  logic [SLOTS-1:0] slot_free_onehot;
+  logic [SLOTS-1:0] slot_open_all;
+  logic [SLOTS-1:0] slot_open_other;
+
+  assign slot_open_all = ~slot_busy;
+  assign slot_open_other = ~slot_busy & ~slot_free_onehot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_free_valid <= 1'b0;
       slot_free <= '0;
-    end else if (!slot_free_valid || slot_free_take) begin
-      slot_free_valid <= |(~slot_busy & ~slot_claim);
-      slot_free <= encode64(lowest64(~slot_busy & ~slot_claim));
+      slot_free_onehot <= '0;
+    end else if (slot_free_take) begin
+      slot_free_valid <= slot_open_other != '0;
+      slot_free <= encode64(lowest64(slot_open_other));
+      slot_free_onehot <= lowest64(slot_open_other);
+    end else if (!slot_free_valid) begin
+      slot_free_valid <= slot_open_all != '0;
+      slot_free <= encode64(lowest64(slot_open_all));
+      slot_free_onehot <= lowest64(slot_open_all);
     end
   end
 
   // Claim the offered slot as the fabric port takes it
   always_comb begin
-    slot_claim = '0;
-    if (slot_free_take) begin
-      slot_claim[slot_free] = 1'b1;
-    end
+    slot_claim = slot_free_take ? slot_free_onehot : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -273,10 +290,10 @@ module raim_write_engine
   logic [CHANNELS-1:0]        d2_unavailable;
   logic [5:0]                 d2_slot;
   logic [ENTRIES-1:0]         d2_match;
+  logic [CHANNELS-1:0]        d2_channel_onehot;
   logic                       d2_done;
   logic                       d2_take;
   logic                       d2_opened;
-  logic [5:0]                 d2_opened_entry;
 
   assign disp_ready = ~d2_valid | (d2_done & ~d2_opened);
   assign d2_take = disp_valid & disp_ready;
@@ -306,6 +323,7 @@ module raim_write_engine
       d2_unavailable <= disp_unavailable;
       d2_slot <= disp_slot;
       d2_match <= owner_match_now;
+      d2_channel_onehot <= CHANNELS'(1) << disp_channel;
     end
   end
 
@@ -349,7 +367,7 @@ module raim_write_engine
   assign d2_joinable = d2_owner_kind == KIND_WRITE && d2_owner_state <= STATE_READ;
   assign d2_unavailable_now = d2_unavailable | erased_mask | changing_mask | in_reset_mask | channel_reset_event;
   assign d2_lost_count = count_bits(d2_unavailable_now);
-  assign d2_degraded = d2_retry | d2_unavailable_now[d2_channel];
+  assign d2_degraded = d2_retry | ((d2_unavailable_now & d2_channel_onehot) != '0);
   assign d2_line_pending = d2_has_owner & (d2_owner_kind == KIND_WRITE) & d2_owner_pending[d2_index];
 
   // Free entry, registered find-first
@@ -357,15 +375,26 @@ module raim_write_engine
   logic [5:0]         entry_free;
   logic               entry_free_found;
 
+  // Find both candidates ahead of the decision, which only selects between them
+  logic [ENTRIES-1:0] entry_free_all;
+  logic [ENTRIES-1:0] entry_free_other;
+
+  assign entry_free_all = ~e_valid;
+  assign entry_free_other = ~e_valid & ~entry_free_onehot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_free_onehot <= '0;
+      entry_free_found <= 1'b0;
+    end else if (d2_opened) begin
+      entry_free_onehot <= lowest64(entry_free_other);
+      entry_free_found <= entry_free_other != '0;
     end else begin
-      entry_free_onehot <= lowest64(~e_valid & ~(d2_opened ? (64'd1 << d2_opened_entry) : 64'd0));
+      entry_free_onehot <= lowest64(entry_free_all);
+      entry_free_found <= entry_free_all != '0;
     end
   end
 
-  assign entry_free_found = |(entry_free_onehot & ~e_valid);
   assign entry_free = encode64(entry_free_onehot);
 
   // Own response register and hit lookups
@@ -454,7 +483,7 @@ module raim_write_engine
         end
       end else begin
         // Send a healthy read to its channel
-        if (track_ok && read_credit_ok[d2_channel] && !port_busy[d2_channel] && !read_entry_waiting) begin
+        if (track_ok && ((read_credit_ok & ~port_busy & d2_channel_onehot) != '0) && !read_entry_waiting) begin
           d2_done = 1'b1;
           d2_issue_read = 1'b1;
         end
@@ -471,7 +500,6 @@ module raim_write_engine
                          | (d2_write & (d2_has_owner ? d2_joinable : entry_free_found))
                          | (~d2_write & d2_line_pending & ~d2_retry)
                          | (~d2_write & ~(d2_line_pending & ~d2_retry) & d2_degraded & d2_too_many_lost));
-  assign d2_opened_entry = entry_free;
   assign dispatch_idle = ~d2_valid;
 
   // Record healthy reads in the tracker
@@ -573,7 +601,11 @@ module raim_write_engine
   logic [ENTRIES-1:0] plan_after;
   logic [ENTRIES-1:0] plan_next;
 
-  assign plan_after = plan_ready & ~((64'd2 << planner_entry) - 64'd1);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      plan_after[e] = plan_ready[e] & (6'(e) > planner_entry);
+    end
+  end
   assign plan_next = (plan_after != '0) ? lowest64(plan_after) : lowest64(plan_ready);
 
   // Skip an entry that cannot be planned yet, and retry it at the next tick
@@ -824,10 +856,6 @@ module raim_write_engine
   logic [2:0]             s2_solve_exponent;
   logic [7:0]             s2_solve_beta;
   logic                   s2_solve_use_first;
-  logic                   s3_solve_use_p;
-  logic [2:0]             s3_solve_exponent;
-  logic [7:0]             s3_solve_beta;
-  logic                   s3_solve_use_first;
   logic                   s1_response_first;
   logic                   s2_response_first;
   logic                   s3_response_first;
@@ -941,10 +969,6 @@ module raim_write_engine
     s2_source_hi <= land_data[LINE_BITS-1:HALF_BITS];
     s2_combine <= s1_combine;
     s2_forward <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry);
-    s3_solve_use_p <= s2_solve_use_p;
-    s3_solve_exponent <= s2_solve_exponent;
-    s3_solve_beta <= s2_solve_beta;
-    s3_solve_use_first <= s2_solve_use_first;
     s2_response_first <= s1_response_first;
     s3_response_first <= s2_response_first;
 
@@ -1004,26 +1028,55 @@ module raim_write_engine
 
   // Share one array: operations start two cycles apart, so the low half of one
   // and the high half of the previous never compute in the same cycle
-  logic       gf_high;
-  logic [1:0] gf_kind;
-  logic [2:0] gf_role;
+  // Register the array's settings a cycle ahead from the stage before, and the half select in eight copies
+  logic       next_high;
+  logic [1:0] next_kind;
+  logic [2:0] next_role;
+  logic [7:0] gf_high;
+  logic       gf_solving;
+  logic [2:0] gf_exponent;
+  logic       gf_use_p;
+  logic       gf_use_q;
+  logic [7:0] gf_beta;
+  logic       gf_use_first;
 
-  assign gf_high = s3_kind != 2'd0;
-  assign gf_kind = gf_high ? s3_kind : s2_kind;
-  assign gf_role = gf_high ? s3_role : s2_role;
+  assign next_high = s2_kind != 2'd0;
+  assign next_kind = next_high ? s2_kind : s1_kind;
+  assign next_role = next_high ? s2_role : s1_role;
+
+  always_ff @(posedge clk) begin
+    gf_high <= {8{next_high}};
+    gf_solving <= next_kind == OP_SOLVE;
+    gf_exponent <= (next_kind == OP_SOLVE) ? (next_high ? s2_solve_exponent : solve_exponent)
+                                           : ((next_role >= 3'd2) ? next_role - 3'd2 : 3'd0);
+    gf_use_p <= (next_kind == OP_SOLVE) ? (next_high ? s2_solve_use_p : solve_use_p)
+                                        : ((next_kind == OP_ACC) & (next_role != ROLE_Q));
+    gf_use_q <= (next_kind == OP_ACC) & (next_role != ROLE_P);
+    gf_beta <= next_high ? s2_solve_beta : solve_beta;
+    gf_use_first <= next_high ? s2_solve_use_first : solve_use_first;
+  end
+
+  // Operands of the half in this cycle, each group of 32 bits on its own copy of the select
+  logic [HALF_BITS-1:0] gf_acc_p;
+  logic [HALF_BITS-1:0] gf_acc_q;
+  logic [HALF_BITS-1:0] gf_source;
+
+  for (genvar g = 0; g < 8; g++) begin : g_operand
+    assign gf_acc_p[32*g +: 32] = gf_high[g] ? hi_acc_p[32*g +: 32] : lo_acc_p[32*g +: 32];
+    assign gf_acc_q[32*g +: 32] = gf_high[g] ? hi_acc_q[32*g +: 32] : lo_acc_q[32*g +: 32];
+    assign gf_source[32*g +: 32] = gf_high[g] ? s3_source[32*g +: 32] : s2_source[32*g +: 32];
+  end
 
   raim_gf_array u_gf_array (
-    .solving   (gf_kind == OP_SOLVE),
-    .exponent  ((gf_kind == OP_SOLVE) ? (gf_high ? s3_solve_exponent : s2_solve_exponent)
-                                      : ((gf_role >= 3'd2) ? gf_role - 3'd2 : 3'd0)),
-    .use_p     ((gf_kind == OP_SOLVE) ? (gf_high ? s3_solve_use_p : s2_solve_use_p)
-                                      : ((gf_kind == OP_ACC) & (gf_role != ROLE_Q))),
-    .use_q     ((gf_kind == OP_ACC) & (gf_role != ROLE_P)),
-    .beta      (gf_high ? s3_solve_beta : s2_solve_beta),
-    .use_first (gf_high ? s3_solve_use_first : s2_solve_use_first),
-    .acc_p     (gf_high ? hi_acc_p : lo_acc_p),
-    .acc_q     (gf_high ? hi_acc_q : lo_acc_q),
-    .source    (gf_high ? s3_source : s2_source),
+    .solving   (gf_solving),
+    .exponent  (gf_exponent),
+    .use_p     (gf_use_p),
+    .use_q     (gf_use_q),
+    .beta      (gf_beta),
+    .use_first (gf_use_first),
+    .acc_p     (gf_acc_p),
+    .acc_q     (gf_acc_q),
+    .source    (gf_source),
     .out_p     (gf_out_p),
     .out_q     (gf_out_q)
   );
@@ -1086,7 +1139,14 @@ module raim_write_engine
 
   assign line_entry = land_id[8:3];
   assign line_role = land_id[2:0];
-  assign line_drop = land_valid & (land_bad | e_restart[line_entry] | ~e_valid[line_entry]);
+  // Drop a line by its entry as it arrives; a restart set in that cycle lets one line through, whose sum the new plan clears
+  logic land_drop;
+
+  always_ff @(posedge clk) begin
+    land_drop <= line_bad | e_restart[line_id[8:3]] | ~e_valid[line_id[8:3]];
+  end
+
+  assign line_drop = land_valid & land_drop;
 
   // Take a landed line only on an operation slot; the select offers lines on odd cycles, which land on even ones
   // Leave a slot free for a readout that lost the previous one to a landed line
@@ -1193,7 +1253,15 @@ module raim_write_engine
     end
   end
 
-  assign final_slot_pick = lowest64(final_slots);
+  // Pick the next slot a cycle ahead; operations start two cycles apart, so a fresh pick waits for each
+  logic [5:0] final_slot;
+  logic [2:0] final_role;
+
+  always_ff @(posedge clk) begin
+    final_slot_pick <= lowest64(final_slots);
+    final_slot <= encode64(lowest64(final_slots));
+    final_role <= slot_index[encode64(lowest64(final_slots))] + 3'd2;
+  end
 
   // Operation request of the final stage at step 2
   logic final_write;
@@ -1298,6 +1366,7 @@ module raim_write_engine
   logic [STRIPE_BITS-1:0] hand_next_stripe;
   logic [5:0]             hand_next_pending;
   logic                   hand_next_load;
+  logic [SLOTS-1:0]       hand_next_slots;
 
   assign hand_next_load = final_done & (final_kind != KIND_READ);
   assign hand_next_room = ~hand_next_valid | hand_start;
@@ -1320,19 +1389,16 @@ module raim_write_engine
       hand_next_lost <= final_lost;
       hand_next_stripe <= final_stripe;
       hand_next_pending <= final_pending;
+      for (int s = 0; s < SLOTS; s++) begin
+        hand_next_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
+      end
     end
   end
 
   // Start the next hand-over, at the latest in the commit cycle of the previous one
-  logic [SLOTS-1:0] hand_next_slots;
 
   assign hand_start = hand_next_valid & (~hand_active | hand_finish);
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      hand_next_slots[s] = slot_live[s] & (slot_entry[s] == hand_next_entry);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (hand_start) begin
@@ -1343,21 +1409,15 @@ module raim_write_engine
       hand_stripe <= hand_next_stripe;
       hand_pending <= hand_next_pending;
       hand_all_slots <= hand_next_slots;
+      hand_write_channels <= to_channels({hand_next_pending, 2'b11}, hand_next_rotation);
     end
   end
 
   // Channels written: data lines and parity, or the rebuilt lines of replaced channels
-  logic [7:0] hand_roles;
   logic [7:0] hand_lost_roles;
+  logic [7:0] hand_write_channels;
 
-  always_comb begin
-    hand_lost_roles = to_roles(hand_lost, hand_rotation);
-    if (hand_kind == KIND_WRITE) begin
-      hand_roles = {hand_pending, 2'b11} & ~hand_lost_roles;
-    end else begin
-      hand_roles = hand_lost_roles & to_roles(replaced_mask, hand_rotation);
-    end
-  end
+  assign hand_lost_roles = to_roles(hand_lost, hand_rotation);
 
   // Rebuilt lines: the second result sits in the P partial, the first in the Q partial
   logic [2:0] hand_first_channel;
@@ -1447,7 +1507,9 @@ module raim_write_engine
   assign hand_send_first = hand_first_send_q & (~hand_collide | ~hand_stream_pass);
   assign hand_send_second = hand_second_send_q & (~hand_collide | hand_stream_pass);
 
-  assign hand_targets = to_channels(hand_roles, hand_rotation) & hand_writable;
+  // Rotate the data and parity roles once, as the hand-over starts
+  assign hand_targets = ((hand_kind == KIND_WRITE) ? (hand_write_channels & ~hand_lost) : (hand_lost & replaced_mask))
+                      & hand_writable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1502,11 +1564,25 @@ module raim_write_engine
   assign hand_op_request = hand_active & ~hand_readout_done & ((hand_step != 2'd0) | (hand_kind == KIND_WRITE))
                          & (hand_reserved | hand_clear);
 
+  // Keep the pick and its slot registered; the next one is found from registers and only taken on a send
+  logic [SLOTS-1:0] hand_slots_first;
+  logic [SLOTS-1:0] hand_slots_rest;
+  logic [2:0]       hand_data_index;
+
+  assign hand_slots_first = (hand_next_kind == KIND_WRITE) ? hand_next_slots : '0;
+  assign hand_slots_rest = hand_slots & ~hand_slot_pick;
+
   always_ff @(posedge clk) begin
     if (hand_start) begin
-      hand_slots <= (hand_next_kind == KIND_WRITE) ? hand_next_slots : '0;
+      hand_slots <= hand_slots_first;
+      hand_slot_pick <= lowest64(hand_slots_first);
+      hand_data_slot <= encode64(lowest64(hand_slots_first));
+      hand_data_index <= slot_index[encode64(lowest64(hand_slots_first))];
     end else if (hand_data_go) begin
-      hand_slots <= hand_slots & ~hand_slot_pick;
+      hand_slots <= hand_slots_rest;
+      hand_slot_pick <= lowest64(hand_slots_rest);
+      hand_data_slot <= encode64(lowest64(hand_slots_rest));
+      hand_data_index <= slot_index[encode64(lowest64(hand_slots_rest))];
     end
     if (hand_data_go) begin
       hand_data_channel_q <= hand_data_channel;
@@ -1515,9 +1591,7 @@ module raim_write_engine
   end
 
   // Data lines go out beside the readout, one every two cycles, clear of the parity halves on the buses
-  assign hand_slot_pick = lowest64(hand_slots);
-  assign hand_data_slot = encode64(hand_slot_pick);
-  assign hand_data_channel = hand_rotation + 3'd2 + slot_index[hand_data_slot];
+  assign hand_data_channel = hand_rotation + 3'd2 + hand_data_index;
   assign hand_data_go = hand_active & (hand_reserved | hand_clear) & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
                       & (hand_slots != '0) & ~(hand_data_q & (hand_data_channel[0] == hand_data_channel_q[0]))
@@ -1557,7 +1631,7 @@ module raim_write_engine
         op_issue = 1'b1;
         op_kind = final_write ? OP_ACC : OP_SOLVE;
         op_entry = final_entry;
-        op_role = final_write ? slot_index[encode64(final_slot_pick)] + 3'd2 : 3'd0;
+        op_role = final_write ? final_role : 3'd0;
         op_zero_p = ~final_init_p;
         op_zero_q = ~final_init_q;
         op_from_wbuf = final_write;
@@ -1581,7 +1655,7 @@ module raim_write_engine
   assign h1_hit_read = h1_hit;
 
   always_ff @(posedge clk) begin
-    s1_slot <= (line_take_op & land_combine) ? land_slot : encode64(final_slot_pick);
+    s1_slot <= (line_take_op & land_combine) ? land_slot : final_slot;
     hand_data_slot_q <= hand_data_slot;
   end
 
@@ -1611,7 +1685,7 @@ module raim_write_engine
         wbuf_lo_addr = hand_data_slot;
       end else if (op_issue && op_from_wbuf) begin
         wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = encode64(final_slot_pick);
+        wbuf_lo_addr = final_slot;
       end
       if (!h1_hit_read) begin
         if (hand_data_q) begin
@@ -1704,7 +1778,16 @@ module raim_write_engine
     end
   end
 
-  assign read_hold = |(hand_read_mask & read_waiting);
+  // Register the hold; the reads of the mask only leave it, so a late release is the only effect
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_hold <= 1'b0;
+    end else if (hand_start) begin
+      read_hold <= read_waiting != '0;
+    end else begin
+      read_hold <= (hand_read_mask & read_waiting) != '0;
+    end
+  end
 
   always_comb begin
     req_valid = '0;
@@ -1884,7 +1967,7 @@ module raim_write_engine
       e_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (d2_opened && entry_free == 6'(e)) begin
+        if (d2_opened && entry_free_onehot[e]) begin
           e_valid[e] <= 1'b1;
         end
         if (hand_finish && hand_kind != KIND_REBUILD && hand_entry == 6'(e)) begin
@@ -1935,7 +2018,7 @@ module raim_write_engine
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // Open an entry
-      if (d2_opened && entry_free == 6'(e)) begin
+      if (d2_opened && entry_free_onehot[e]) begin
         e_kind[e] <= d2_new_read_entry ? KIND_READ : (d2_rebuild ? KIND_REBUILD : KIND_WRITE);
         e_state[e] <= (d2_new_owner && !d2_rebuild) ? STATE_OPEN : STATE_PLAN;
         e_pending[e] <= (d2_new_owner && !d2_rebuild) ? (6'd1 << d2_index) : 6'd0;
@@ -1955,7 +2038,7 @@ module raim_write_engine
 
       // Fold a write into its entry
       // A combined entry has added the data it replaces, so any fold after the window plans it again
-      if (d2_join && d2_owner_index == 6'(e)) begin
+      if (d2_join && d2_owner[e]) begin
         e_pending[e][d2_index] <= 1'b1;
         if ((!e_pending[e][d2_index] || e_fused[e]) && e_state[e] != STATE_OPEN) begin
           e_restart[e] <= 1'b1;
@@ -1992,13 +2075,14 @@ module raim_write_engine
       end
 
       // Lines back: clear the channel, restart on an error
-      if (land_valid && line_entry == 6'(e) && (line_drop || line_take_op && op_issue)) begin
+      // Lines land only in operation cycles, where they take the slot
+      if (land_valid && line_entry == 6'(e)) begin
         e_outstanding[e][land_channel] <= 1'b0;
         if (land_bad) begin
           e_restart[e] <= 1'b1;
         end
       end
-      if (line_take_op && op_issue && op_kind == OP_ACC && op_entry == 6'(e) && !op_from_wbuf) begin
+      if (line_take_op && line_entry == 6'(e)) begin
         if (line_role != ROLE_Q) begin
           e_init_p[e] <= 1'b1;
         end
@@ -2016,7 +2100,7 @@ module raim_write_engine
       // All reads back
       if (e_valid[e] && e_state[e] == STATE_READ && e_outstanding[e] == 8'd0
           && !(planner_busy && planner_entry == 6'(e))) begin
-        e_state[e] <= (e_restart[e] | (d2_join & (d2_owner_index == 6'(e)) & (~e_pending[e][d2_index] | e_fused[e])))
+        e_state[e] <= (e_restart[e] | (d2_join & d2_owner[e] & (~e_pending[e][d2_index] | e_fused[e])))
                     ? STATE_PLAN : STATE_READY;
       end
 
