@@ -62,9 +62,12 @@ module raim_read_track
 
   // Lowest free entry, registered
   logic [TRACKS-1:0] free_onehot;
-  logic [TRACKS-1:0] free_vector;
+  logic [TRACKS-1:0] free_all;
+  logic [TRACKS-1:0] free_other;
 
-  assign free_vector = ~t_valid & ~(track_alloc ? free_onehot : '0);
+  // Find the pick with and without the offered entry, so that the allocation only selects
+  assign free_all = ~t_valid;
+  assign free_other = ~t_valid & ~free_onehot;
 
   // Only an allocation sets an entry, so the registered pick is still free a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,8 +75,8 @@ module raim_read_track
       free_onehot <= '0;
       track_ok <= 1'b0;
     end else begin
-      free_onehot <= lowest(free_vector);
-      track_ok <= free_vector != '0;
+      free_onehot <= track_alloc ? lowest(free_other) : lowest(free_all);
+      track_ok <= track_alloc ? (free_other != '0) : (free_all != '0);
     end
   end
 
@@ -103,8 +106,11 @@ module raim_read_track
   logic [2:0]             retry_rotation;
   logic                   retry_load;
   logic                   retry_address_ready;
+  logic                   retry_sum_ready;
+  logic [31:0]            retry_triple;
+  logic [2:0]             retry_index;
 
-  assign retry_load = ~retry_valid & ~retry_address_ready & |(retry_onehot & retry_vector);
+  assign retry_load = ~retry_valid & ~retry_address_ready & ~retry_sum_ready & |(retry_onehot & retry_vector);
 
   always_comb begin
     retry_rotation = 3'd0;
@@ -117,11 +123,15 @@ module raim_read_track
     if (!rst_n) begin
       retry_valid <= 1'b0;
       retry_address_ready <= 1'b0;
+      retry_sum_ready <= 1'b0;
     end else if (retry_take) begin
       retry_valid <= 1'b0;
+    end else if (retry_sum_ready) begin
+      retry_sum_ready <= 1'b0;
+      retry_valid <= 1'b1;
     end else if (retry_address_ready) begin
       retry_address_ready <= 1'b0;
-      retry_valid <= 1'b1;
+      retry_sum_ready <= 1'b1;
     end else if (retry_load) begin
       retry_address_ready <= 1'b1;
     end
@@ -134,10 +144,30 @@ module raim_read_track
       retry_stripe <= t_stripe[encode(retry_onehot)];
       retry_channel <= t_channel[encode(retry_onehot)];
     end
+    // Form three times the stripe and the index, then the address, in two steps
     if (retry_address_ready) begin
-      retry_addr <= ({11'd0, retry_stripe} << 2) + ({11'd0, retry_stripe} << 1)
-                  + {37'd0, retry_channel - retry_rotation - 3'd2};
+      retry_triple <= {3'd0, retry_stripe} + {2'd0, retry_stripe, 1'b0};
+      retry_index <= retry_channel - retry_rotation - 3'd2;
     end
+    if (retry_sum_ready) begin
+      retry_addr <= {7'd0, retry_triple, 1'b0} + {37'd0, retry_index};
+    end
+  end
+
+  // Register the uncorrectable lines' ids before matching them against every entry
+  logic [CHANNELS-1:0]              bad_valid_q;
+  logic [CHANNELS-1:0][ID_BITS-1:0] bad_id_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_valid_q <= '0;
+    end else begin
+      bad_valid_q <= bad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bad_id_q <= bad_id;
   end
 
   // Entry updates
@@ -151,7 +181,7 @@ module raim_read_track
           t_valid[t] <= 1'b0;
         end
         for (int c = 0; c < CHANNELS; c++) begin
-          if (bad_valid[c] && bad_id[c][TRACK_BITS-1:0] == TRACK_BITS'(t)) begin
+          if (bad_valid_q[c] && bad_id_q[c][TRACK_BITS-1:0] == TRACK_BITS'(t)) begin
             t_retry[t] <= 1'b1;
           end
           if (channel_reset_event[c] && t_valid[t] && t_channel[t] == 3'(c)) begin

@@ -158,6 +158,50 @@ module raim_write_engine
   logic [CHANNELS-1:0]                   settle_targets;
   logic [2:0]                            settle_count;
   logic                                  settle_done;
+
+  // Stage signals used ahead of their stages
+  logic                                  hand_finish;
+  logic                                  hand_op_request;
+  logic                                  final_op_request;
+  logic [5:0]                            hand_entry;
+  logic                                  final_claim;
+  logic                                  final_claim_soon;
+  logic                                  hand_data_claim;
+  logic                                  buffer_claim_soon;
+  logic                                  land_valid;
+  logic [ID_BITS-1:0]                    land_id;
+  logic [2:0]                            land_channel;
+  logic                                  land_bad;
+  logic [LINE_BITS-1:0]                  land_data;
+  logic                                  land_combine;
+  logic [5:0]                            land_slot;
+  logic [SLOTS-1:0]                      land_match;
+  logic                                  hand_next_valid;
+  logic [5:0]                            hand_next_entry;
+  logic [1:0]                            hand_next_kind;
+  logic [2:0]                            hand_next_rotation;
+  logic [7:0]                            hand_next_lost;
+  logic [STRIPE_BITS-1:0]                hand_next_stripe;
+  logic [5:0]                            hand_next_pending;
+  logic                                  hand_next_load;
+  logic [SLOTS-1:0]                      hand_next_slots;
+  logic                                  hand_parity_hi;
+  logic                                  hand_readout_go;
+  logic                                  hand_reserved;
+  logic [7:0]                            hand_write_channels;
+  logic                                  rebuild_busy;
+  logic [STRIPE_BITS-1:0]                rebuild_busy_stripe;
+  logic                                  final_busy;
+  logic [1:0]                            final_step;
+  logic [5:0]                            final_entry;
+  logic                                  line_take_op;
+  logic                                  line_drop;
+  logic [5:0]                            line_entry;
+  logic [2:0]                            line_role;
+  logic                                  h1_hit_read;
+  logic                                  h1_join;
+  logic [5:0]                            h1_new_slot;
+  logic [CHANNELS-1:0]                   lost_now;
   logic [ENTRIES-1:0]                    plan_hold;
   logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
   logic [ENTRIES-1:0][2:0]               e_rotation;
@@ -331,9 +375,6 @@ module raim_write_engine
   logic [ENTRIES-1:0]  d2_owner;
   logic                d2_has_owner;
   logic [5:0]          d2_owner_index;
-  logic [1:0]          d2_owner_kind;
-  logic [2:0]          d2_owner_state;
-  logic [5:0]          d2_owner_pending;
   logic [CHANNELS-1:0] d2_unavailable_now;
   logic [3:0]          d2_lost_count;
   logic                d2_degraded;
@@ -345,30 +386,28 @@ module raim_write_engine
   logic [ENTRIES-1:0]  d2_owner_rebuild;
   logic                d2_owner_held;
 
+  // Reduce per-entry flags over the matching entries, rather than select the owner's fields first
+  logic [ENTRIES-1:0]  d2_joinable_match;
+  logic [ENTRIES-1:0]  d2_pending_match;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       d2_owner_write[e] = d2_match[e] & e_valid[e] & (e_kind[e] == KIND_WRITE);
       d2_owner_rebuild[e] = d2_match[e] & e_valid[e] & (e_kind[e] == KIND_REBUILD);
-    end
-    d2_owner = (d2_owner_write != '0) ? d2_owner_write : d2_owner_rebuild;
-    d2_owner_held = |(d2_owner_write & plan_hold);
-    d2_owner_kind = '0;
-    d2_owner_state = '0;
-    d2_owner_pending = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      d2_owner_kind = d2_owner_kind | ({2{d2_owner[e]}} & e_kind[e]);
-      d2_owner_state = d2_owner_state | ({3{d2_owner[e]}} & e_state[e]);
-      d2_owner_pending = d2_owner_pending | ({6{d2_owner[e]}} & e_pending[e]);
+      d2_joinable_match[e] = d2_owner_write[e] & (e_state[e] <= STATE_READ);
+      d2_pending_match[e] = d2_owner_write[e] & e_pending[e][d2_index];
     end
   end
 
+  assign d2_owner = (d2_owner_write != '0) ? d2_owner_write : d2_owner_rebuild;
+  assign d2_owner_held = |(d2_owner_write & plan_hold);
   assign d2_owner_index = encode64(d2_owner);
-  assign d2_has_owner = |d2_owner;
-  assign d2_joinable = d2_owner_kind == KIND_WRITE && d2_owner_state <= STATE_READ;
+  assign d2_has_owner = (d2_owner_write | d2_owner_rebuild) != '0;
+  assign d2_joinable = d2_joinable_match != '0;
   assign d2_unavailable_now = d2_unavailable | erased_mask | changing_mask | in_reset_mask | channel_reset_event;
   assign d2_lost_count = count_bits(d2_unavailable_now);
   assign d2_degraded = d2_retry | ((d2_unavailable_now & d2_channel_onehot) != '0);
-  assign d2_line_pending = d2_has_owner & (d2_owner_kind == KIND_WRITE) & d2_owner_pending[d2_index];
+  assign d2_line_pending = d2_pending_match != '0;
 
   // Free entry, registered find-first
   logic [ENTRIES-1:0] entry_free_onehot;
@@ -465,7 +504,9 @@ module raim_write_engine
         end
       end else if (d2_line_pending && !d2_retry) begin
         // Answer a read of a pending line from the buffer, clear of the buffer reads of a landed line
-        if (!own_busy && !plan_error && !line_valid && !(land_valid && land_combine)) begin
+        // A commit releases the entry's slots before the lookup of the next cycle, so a hit waits it out
+        if (!own_busy && !plan_error && !line_valid && !(land_valid && land_combine) && !buffer_claim_soon
+            && !hand_finish) begin
           d2_done = 1'b1;
           d2_hit = 1'b1;
         end
@@ -510,10 +551,8 @@ module raim_write_engine
 
   // Slot lookups one cycle after the decision: hit read and replaced line
   logic       h1_hit;
-  logic       h1_join;
   logic [5:0] h1_entry;
   logic [2:0] h1_index;
-  logic [5:0] h1_new_slot;
   logic [SLOTS-1:0] h1_match;
   logic [5:0] h1_slot;
   logic       h1_found;
@@ -645,18 +684,38 @@ module raim_write_engine
     end
   end
 
-  // Fetch the entry's fields through one read port
+  // One read port of the entry table serves the planner and the final stage; the planner goes first
+  logic                   fetch_planner;
+  logic                   fetch_final;
+  logic [5:0]             fetch_entry;
+  logic [1:0]             fetch_kind;
+  logic [STRIPE_BITS-1:0] fetch_stripe;
+  logic [2:0]             fetch_rotation;
+  logic [5:0]             fetch_pending;
+  logic [2:0]             fetch_target;
+  logic [TAG_BITS-1:0]    fetch_tag;
+
+  assign fetch_planner = planner_busy & (planner_step == 2'd0);
+  assign fetch_final = final_busy & (final_step == 2'd0) & ~fetch_planner;
+  assign fetch_entry = fetch_planner ? planner_entry : final_entry;
+  assign fetch_kind = e_kind[fetch_entry];
+  assign fetch_stripe = e_stripe[fetch_entry];
+  assign fetch_rotation = e_rotation[fetch_entry];
+  assign fetch_pending = e_pending[fetch_entry];
+  assign fetch_target = e_target[fetch_entry];
+  assign fetch_tag = e_tag[fetch_entry];
+
   always_ff @(posedge clk) begin
     if (planner_start) begin
       planner_entry <= encode64(plan_pick);
     end
-    if (planner_busy && planner_step == 2'd0) begin
-      planner_kind <= e_kind[planner_entry];
-      planner_stripe <= e_stripe[planner_entry];
-      planner_rotation <= e_rotation[planner_entry];
-      planner_pending <= e_pending[planner_entry];
-      planner_target <= e_target[planner_entry];
-      planner_tag <= e_tag[planner_entry];
+    if (fetch_planner) begin
+      planner_kind <= fetch_kind;
+      planner_stripe <= fetch_stripe;
+      planner_rotation <= fetch_rotation;
+      planner_pending <= fetch_pending;
+      planner_target <= fetch_target;
+      planner_tag <= fetch_tag;
       planner_issued <= e_issued[planner_entry];
     end
   end
@@ -731,8 +790,6 @@ module raim_write_engine
   end
 
   // Stripe of the rebuild entry, one at a time
-  logic                   rebuild_busy;
-  logic [STRIPE_BITS-1:0] rebuild_busy_stripe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -752,7 +809,6 @@ module raim_write_engine
 
   // Issue reads as credits allow; a degraded read sends all of them in one cycle
   logic [CHANNELS-1:0] issue_ok;
-  logic [CHANNELS-1:0] lost_now;
   logic                planner_lost_late;
   logic                planner_atomic;
   logic                planner_issuing;
@@ -822,19 +878,19 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   s2_source;
   logic [HALF_BITS-1:0]   s2_source_hi;
   logic                   s2_combine;
-  logic                   s2_forward;
+  logic                   s2_forward_p;
+  logic                   s2_forward_q;
 
   // Stage 3: high half computed
   logic [1:0]             s3_kind;
   logic [5:0]             s3_entry;
   logic [2:0]             s3_role;
-  logic                   s3_zero_p;
-  logic                   s3_zero_q;
   logic                   s3_to_response;
   logic [HALF_BITS-1:0]   s3_acc_p;
   logic [HALF_BITS-1:0]   s3_acc_q;
   logic [HALF_BITS-1:0]   s3_source;
-  logic                   s3_forward;
+  logic                   s3_forward_p;
+  logic                   s3_forward_q;
 
   // Results waiting to be written
   logic [5:0]             w_lo_entry;
@@ -872,16 +928,23 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   qpart_lo_rdata;
   logic [HALF_BITS-1:0]   qpart_hi_rdata;
 
-  // Read low halves when an operation starts, write them three cycles later
+  // Read low halves when an operation may start, write them three cycles later
+  // The read goes ahead of the final stage's buffer checks, and is unused when that operation does not start
+  logic [5:0] part_read_entry;
+  logic       part_read;
+
+  assign part_read_entry = line_take_op ? line_entry : (hand_op_request ? hand_entry : final_entry);
+  assign part_read = ~phase & (line_take_op | hand_op_request | final_op_request);
+
   always_comb begin
     part_lo_enable = 1'b0;
     part_lo_write = 1'b0;
-    part_lo_addr = op_entry;
+    part_lo_addr = part_read_entry;
     if (w_lo_valid) begin
       part_lo_enable = 1'b1;
       part_lo_write = 1'b1;
       part_lo_addr = w_lo_entry;
-    end else if (op_issue) begin
+    end else if (part_read) begin
       part_lo_enable = 1'b1;
     end
     part_hi_enable = 1'b0;
@@ -963,25 +1026,26 @@ module raim_write_engine
     s2_zero_q <= s1_zero_q;
     s2_from_wbuf <= s1_from_wbuf;
     s2_to_response <= s1_to_response;
-    s2_acc_p <= ppart_lo_rdata;
-    s2_acc_q <= qpart_lo_rdata;
+    // Clear a partial that starts from zero as it is registered, and take no forwarded value for it
+    s2_acc_p <= s1_zero_p ? '0 : ppart_lo_rdata;
+    s2_acc_q <= s1_zero_q ? '0 : qpart_lo_rdata;
     s2_source <= s1_from_wbuf ? wbuf_lo_rdata : (land_data[HALF_BITS-1:0] ^ (s1_combine ? wbuf_lo_rdata : '0));
     s2_source_hi <= land_data[LINE_BITS-1:HALF_BITS];
     s2_combine <= s1_combine;
-    s2_forward <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry);
+    s2_forward_p <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_p;
+    s2_forward_q <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_q;
     s2_response_first <= s1_response_first;
     s3_response_first <= s2_response_first;
 
     // Register the macros' high halves
     s3_entry <= s2_entry;
     s3_role <= s2_role;
-    s3_zero_p <= s2_zero_p;
-    s3_zero_q <= s2_zero_q;
     s3_to_response <= s2_to_response;
-    s3_acc_p <= ppart_hi_rdata;
-    s3_acc_q <= qpart_hi_rdata;
+    s3_acc_p <= s2_zero_p ? '0 : ppart_hi_rdata;
+    s3_acc_q <= s2_zero_q ? '0 : qpart_hi_rdata;
     s3_source <= (s2_from_wbuf | s2_combine) ? (wbuf_hi_rdata ^ (s2_combine ? s2_source_hi : '0)) : s2_source_hi;
-    s3_forward <= s2_forward;
+    s3_forward_p <= s2_forward_p;
+    s3_forward_q <= s2_forward_q;
 
   end
 
@@ -991,14 +1055,14 @@ module raim_write_engine
 
   raim_clk_gate u_gate_result_lo (
     .clk         (clk),
-    .enable      (s2_writes),
+    .enable      (s2_writes | own_solve_lo),
     .test_enable (scan_en),
     .clk_gated   (clk_result_lo)
   );
 
   raim_clk_gate u_gate_result_hi (
     .clk         (clk),
-    .enable      (s3_writes),
+    .enable      (s3_writes | own_solve_hi),
     .test_enable (scan_en),
     .clk_gated   (clk_result_hi)
   );
@@ -1021,10 +1085,10 @@ module raim_write_engine
   logic [HALF_BITS-1:0] hi_acc_p;
   logic [HALF_BITS-1:0] hi_acc_q;
 
-  assign lo_acc_p = s2_zero_p ? '0 : (s2_forward ? w_lo_p : s2_acc_p);
-  assign lo_acc_q = s2_zero_q ? '0 : (s2_forward ? w_lo_q : s2_acc_q);
-  assign hi_acc_p = s3_zero_p ? '0 : (s3_forward ? w_hi_p : s3_acc_p);
-  assign hi_acc_q = s3_zero_q ? '0 : (s3_forward ? w_hi_q : s3_acc_q);
+  assign lo_acc_p = s2_forward_p ? w_lo_p : s2_acc_p;
+  assign lo_acc_q = s2_forward_q ? w_lo_q : s2_acc_q;
+  assign hi_acc_p = s3_forward_p ? w_hi_p : s3_acc_p;
+  assign hi_acc_q = s3_forward_q ? w_hi_q : s3_acc_q;
 
   // Share one array: operations start two cycles apart, so the low half of one
   // and the high half of the previous never compute in the same cycle
@@ -1084,23 +1148,9 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Landed lines
   //--------------------------------------------------------------------------
-  logic [5:0] line_entry;
-  logic [2:0] line_role;
-  logic       line_take_op;
-  logic       line_drop;
-  logic       final_op_request;
   logic       final_op_wbuf;
-  logic       hand_op_request;
 
   // Register each landed line with the buffer slot of its new data
-  logic                 land_valid;
-  logic [ID_BITS-1:0]   land_id;
-  logic [2:0]           land_channel;
-  logic                 land_bad;
-  logic [LINE_BITS-1:0] land_data;
-  logic                 land_combine;
-  logic [5:0]           land_slot;
-  logic [SLOTS-1:0]     land_match;
   logic                 clk_land;
 
   always_comb begin
@@ -1176,9 +1226,6 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   logic [ENTRIES-1:0] final_ready;
   logic [ENTRIES-1:0] final_pick;
-  logic               final_busy;
-  logic [1:0]         final_step;
-  logic [5:0]         final_entry;
   logic [1:0]         final_kind;
   logic [2:0]         final_rotation;
   logic [7:0]         final_lost;
@@ -1219,7 +1266,7 @@ module raim_write_engine
       final_busy <= 1'b1;
       final_step <= 2'd0;
     end else if (final_busy) begin
-      if (final_step != 2'd2) begin
+      if (final_step == 2'd1 || fetch_final) begin
         final_step <= final_step + 2'd1;
       end
       if (final_done) begin
@@ -1233,14 +1280,14 @@ module raim_write_engine
     if (final_start) begin
       final_entry <= encode64(final_pick);
     end
-    if (final_busy && final_step == 2'd0) begin
-      final_kind <= e_kind[final_entry];
-      final_rotation <= e_rotation[final_entry];
+    if (fetch_final) begin
+      final_kind <= fetch_kind;
+      final_rotation <= fetch_rotation;
       final_lost <= e_lost[final_entry];
-      final_target <= e_target[final_entry];
-      final_tag <= e_tag[final_entry];
-      final_stripe <= e_stripe[final_entry];
-      final_pending <= e_pending[final_entry];
+      final_target <= fetch_target;
+      final_tag <= fetch_tag;
+      final_stripe <= fetch_stripe;
+      final_pending <= fetch_pending;
       final_init_p <= e_init_p[final_entry];
       final_init_q <= e_init_q[final_entry];
       for (int s = 0; s < SLOTS; s++) begin
@@ -1261,6 +1308,19 @@ module raim_write_engine
     final_slot_pick <= lowest64(final_slots);
     final_slot <= encode64(lowest64(final_slots));
     final_role <= slot_index[encode64(lowest64(final_slots))] + 3'd2;
+  end
+
+  // Claim the buffer port for the final stage's next operation a cycle ahead, so that hits keep off it
+  // A landed line takes that slot; the hand-over's data lines start on the other cycles
+  assign final_claim_soon = phase & final_busy & (final_step != 2'd0) & (final_kind == KIND_WRITE) & (final_slots != '0)
+                          & ~line_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_claim <= 1'b0;
+    end else begin
+      final_claim <= final_claim_soon;
+    end
   end
 
   // Operation request of the final stage at step 2
@@ -1339,7 +1399,6 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Hand-over: load data, P and Q, then commit them together
   //--------------------------------------------------------------------------
-  logic [5:0]          hand_entry;
   logic [1:0]          hand_kind;
   logic [2:0]          hand_rotation;
   logic [7:0]          hand_lost;
@@ -1348,9 +1407,7 @@ module raim_write_engine
   logic [SLOTS-1:0]    hand_all_slots;
   logic [1:0]          hand_step;
   logic                hand_start;
-  logic                hand_readout_go;
   logic                hand_readout_done;
-  logic                hand_finish;
   logic [CHANNELS-1:0] hand_writable;
 
   // A reserved hand-over runs to its commit, so only a reserved one is loading
@@ -1358,15 +1415,6 @@ module raim_write_engine
   assign hand_writable = ~erased_mask & ~in_reset_mask;
 
   // Next entry from the final stage, waiting for the hand-over
-  logic                   hand_next_valid;
-  logic [5:0]             hand_next_entry;
-  logic [1:0]             hand_next_kind;
-  logic [2:0]             hand_next_rotation;
-  logic [7:0]             hand_next_lost;
-  logic [STRIPE_BITS-1:0] hand_next_stripe;
-  logic [5:0]             hand_next_pending;
-  logic                   hand_next_load;
-  logic [SLOTS-1:0]       hand_next_slots;
 
   assign hand_next_load = final_done & (final_kind != KIND_READ);
   assign hand_next_room = ~hand_next_valid | hand_start;
@@ -1415,7 +1463,6 @@ module raim_write_engine
 
   // Channels written: data lines and parity, or the rebuilt lines of replaced channels
   logic [7:0] hand_lost_roles;
-  logic [7:0] hand_write_channels;
 
   assign hand_lost_roles = to_roles(hand_lost, hand_rotation);
 
@@ -1478,8 +1525,6 @@ module raim_write_engine
   logic [2:0]          hand_data_channel_q;
   logic [2:0]          hand_data_channel_hi;
   logic                hand_parity_lo;
-  logic                hand_parity_hi;
-  logic                hand_reserved;
   logic                hand_clear;
   logic                hand_readouts;
   logic                hand_stream_pass;
@@ -1590,13 +1635,16 @@ module raim_write_engine
     hand_data_channel_hi <= hand_data_channel_q;
   end
 
+  // A hand-over with lines to send holds the buffer port against hits, in its first cycle and once reserved; intake goes first
+  assign hand_data_claim = hand_active & (hand_slots != '0) & (hand_reserved | (hand_step == 2'd0));
+  assign buffer_claim_soon = final_claim_soon | final_claim | hand_data_claim;
+
   // Data lines go out beside the readout, one every two cycles, clear of the parity halves on the buses
   assign hand_data_channel = hand_rotation + 3'd2 + hand_data_index;
-  assign hand_data_go = hand_active & (hand_reserved | hand_clear) & ~hand_parity_lo
+  assign hand_data_go = hand_data_claim & (hand_reserved | hand_clear) & ~intake_valid & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
                       & (hand_slots != '0) & ~(hand_data_q & (hand_data_channel[0] == hand_data_channel_q[0]))
-                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit
-                      & ~(land_valid & land_combine);
+                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~(land_valid & land_combine);
 
   assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
   // Commit in the cycle after the last write half, and free the hand-over with it
@@ -1627,7 +1675,7 @@ module raim_write_engine
         op_issue = 1'b1;
         op_kind = OP_READOUT;
         op_entry = hand_entry;
-      end else if (final_op_request && (!final_op_wbuf || (!h1_hit_read && !intake_valid && !d2_hit))) begin
+      end else if (final_op_request && (!final_op_wbuf || (final_claim && !h1_hit_read && !intake_valid))) begin
         op_issue = 1'b1;
         op_kind = final_write ? OP_ACC : OP_SOLVE;
         op_entry = final_entry;
@@ -1646,7 +1694,6 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Write buffer port: intake, hit reads, final and hand-over reads
   //--------------------------------------------------------------------------
-  logic       h1_hit_read;
   logic [5:0] s1_slot;
   logic [5:0] hand_data_slot_q;
   logic       hit_hi;
@@ -1699,7 +1746,7 @@ module raim_write_engine
     end
   end
 
-  // Keep intake off the cycles whose buffer reads are already committed
+  // Keep intake off the cycles whose buffer reads are already committed or claimed, from registers alone
   assign intake_ready = ~h1_hit & ~hand_data_q & ~((s1_kind == OP_ACC) & (s1_from_wbuf | s1_combine))
                       & ~(land_valid & land_combine) & ~quiesce;
 
@@ -1816,7 +1863,7 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Own responses
   //--------------------------------------------------------------------------
-  logic [1:0] solve_fill;
+  logic [2:0] solve_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1838,13 +1885,13 @@ module raim_write_engine
         hit_pending <= 1'b1;
       end else if (solve_to_response) begin
         hit_pending <= 1'b1;
-        solve_fill <= 2'd3;
+        solve_fill <= 3'd4;
       end else if (hit_data_valid) begin
         hit_pending <= 1'b0;
         own_valid <= 1'b1;
-      end else if (solve_fill != 2'd0) begin
-        solve_fill <= solve_fill - 2'd1;
-        if (solve_fill == 2'd1) begin
+      end else if (solve_fill != 3'd0) begin
+        solve_fill <= solve_fill - 3'd1;
+        if (solve_fill == 3'd1) begin
           hit_pending <= 1'b0;
           own_valid <= 1'b1;
         end
@@ -1879,16 +1926,37 @@ module raim_write_engine
   assign own_solve_lo = (s2_kind == OP_SOLVE) & s2_to_response;
   assign own_solve_hi = (s3_kind == OP_SOLVE) & s3_to_response;
 
+  // Take the solved halves from the result registers a cycle after the array
+  logic own_take_lo;
+  logic own_take_hi;
+  logic own_first_lo;
+  logic own_first_hi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_take_lo <= 1'b0;
+      own_take_hi <= 1'b0;
+    end else begin
+      own_take_lo <= own_solve_lo;
+      own_take_hi <= own_solve_hi;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_first_lo <= s2_response_first;
+    own_first_hi <= s3_response_first;
+  end
+
   raim_clk_gate u_gate_own_lo (
     .clk         (clk),
-    .enable      (own_zero | hit_hi | own_solve_lo),
+    .enable      (own_zero | hit_hi | own_take_lo),
     .test_enable (scan_en),
     .clk_gated   (clk_own_lo)
   );
 
   raim_clk_gate u_gate_own_hi (
     .clk         (clk),
-    .enable      (own_zero | hit_hi | own_solve_hi),
+    .enable      (own_zero | hit_hi | own_take_hi),
     .test_enable (scan_en),
     .clk_gated   (clk_own_hi)
   );
@@ -1899,8 +1967,8 @@ module raim_write_engine
   always_ff @(posedge clk_own_lo) begin
     if (hit_hi) begin
       own_data_lo <= wbuf_lo_rdata;
-    end else if (own_solve_lo) begin
-      own_data_lo <= s2_response_first ? gf_out_q : gf_out_p;
+    end else if (own_take_lo) begin
+      own_data_lo <= own_first_lo ? w_lo_q : w_lo_p;
     end else begin
       own_data_lo <= '0;
     end
@@ -1909,8 +1977,8 @@ module raim_write_engine
   always_ff @(posedge clk_own_hi) begin
     if (hit_hi) begin
       own_data_hi <= wbuf_hi_rdata;
-    end else if (own_solve_hi) begin
-      own_data_hi <= s3_response_first ? gf_out_q : gf_out_p;
+    end else if (own_take_hi) begin
+      own_data_hi <= own_first_hi ? w_hi_q : w_hi_p;
     end else begin
       own_data_hi <= '0;
     end
