@@ -160,6 +160,7 @@ module raim_write_engine
   logic                                  settle_done;
 
   // Stage signals used ahead of their stages
+  logic                                  hand_data_want;
   logic                                  hand_finish;
   logic                                  hand_op_request;
   logic                                  final_op_request;
@@ -1333,9 +1334,9 @@ module raim_write_engine
                           & (final_write ? (final_slots != '0) : final_solve_ok)
                           & (final_write | hand_next_room | (final_kind == KIND_READ));
   assign final_op_wbuf = final_write;
+  // A write's final stage ends in the cycle after its last operation
   assign final_done = final_busy & (final_step == 2'd2)
-                    & (final_write ? ((final_slots == '0) | ((final_slots & ~final_slot_pick) == '0) & op_issue & op_from_wbuf) & hand_next_room
-                                   : op_issue & (op_kind == OP_SOLVE));
+                    & (final_write ? (final_slots == '0) & hand_next_room : final_solve_go);
 
   // Solve settings from the lost roles of the entry
   logic [2:0] solve_first_role;
@@ -1641,10 +1642,11 @@ module raim_write_engine
 
   // Data lines go out beside the readout, one every two cycles, clear of the parity halves on the buses
   assign hand_data_channel = hand_rotation + 3'd2 + hand_data_index;
-  assign hand_data_go = hand_data_claim & (hand_reserved | hand_clear) & ~intake_valid & ~hand_parity_lo
+  assign hand_data_go = hand_data_want & ~intake_valid;
+  assign hand_data_want = hand_data_claim & (hand_reserved | hand_clear) & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
                       & (hand_slots != '0) & ~(hand_data_q & (hand_data_channel[0] == hand_data_channel_q[0]))
-                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~(land_valid & land_combine);
+                      & ~final_wbuf_want & ~h1_hit_read & ~(land_valid & land_combine);
 
   assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
   // Commit in the cycle after the last write half, and free the hand-over with it
@@ -1655,6 +1657,17 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Operation select: hand-over readout, landed lines, then final operations
   //--------------------------------------------------------------------------
+  // A final buffer read waits for the fabric port's intake, which is late, so nothing else waits for that read
+  logic final_slot_free;
+  logic final_solve_go;
+  logic final_wbuf_want;
+  logic final_wbuf_go;
+
+  assign final_slot_free = ~phase & ~line_take_op & ~hand_op_request & final_op_request;
+  assign final_solve_go = final_slot_free & ~final_op_wbuf;
+  assign final_wbuf_want = final_slot_free & final_op_wbuf & final_claim & ~h1_hit_read;
+  assign final_wbuf_go = final_wbuf_want & ~intake_valid;
+
   always_comb begin
     op_issue = 1'b0;
     op_kind = 2'd0;
@@ -1675,7 +1688,7 @@ module raim_write_engine
         op_issue = 1'b1;
         op_kind = OP_READOUT;
         op_entry = hand_entry;
-      end else if (final_op_request && (!final_op_wbuf || (final_claim && !h1_hit_read && !intake_valid))) begin
+      end else if (final_solve_go || final_wbuf_go) begin
         op_issue = 1'b1;
         op_kind = final_write ? OP_ACC : OP_SOLVE;
         op_entry = final_entry;
@@ -1689,7 +1702,7 @@ module raim_write_engine
     end
   end
 
-  assign solve_to_response = op_issue & (op_kind == OP_SOLVE) & op_to_response;
+  assign solve_to_response = final_solve_go & (final_kind == KIND_READ);
 
   //--------------------------------------------------------------------------
   // Write buffer port: intake, hit reads, final and hand-over reads
@@ -1713,27 +1726,30 @@ module raim_write_engine
     wbuf_hi_enable = 1'b0;
     wbuf_hi_write = 1'b0;
     wbuf_hi_addr = intake_slot;
+    // Select the late intake last, over the reads that yield to it
+    if (line_take_op && land_combine) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = land_slot;
+    end else if (h1_hit_read) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = h1_slot;
+      wbuf_hi_enable = 1'b1;
+      wbuf_hi_addr = h1_slot;
+    end else if (hand_data_want) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = hand_data_slot;
+    end else if (final_wbuf_want) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = final_slot;
+    end
     if (intake_valid) begin
       wbuf_lo_enable = 1'b1;
       wbuf_lo_write = 1'b1;
+      wbuf_lo_addr = intake_slot;
       wbuf_hi_enable = 1'b1;
       wbuf_hi_write = 1'b1;
+      wbuf_hi_addr = intake_slot;
     end else begin
-      if (line_take_op && land_combine) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = land_slot;
-      end else if (h1_hit_read) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = h1_slot;
-        wbuf_hi_enable = 1'b1;
-        wbuf_hi_addr = h1_slot;
-      end else if (hand_data_go) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = hand_data_slot;
-      end else if (op_issue && op_from_wbuf) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = final_slot;
-      end
       if (!h1_hit_read) begin
         if (hand_data_q) begin
           wbuf_hi_enable = 1'b1;
