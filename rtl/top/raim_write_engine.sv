@@ -160,6 +160,7 @@ module raim_write_engine
   logic                                  settle_done;
 
   // Stage signals used ahead of their stages
+  logic [SLOTS-1:0]                      final_entry_slots;
   logic                                  hand_data_want;
   logic                                  hand_finish;
   logic                                  hand_op_request;
@@ -1291,13 +1292,18 @@ module raim_write_engine
       final_pending <= fetch_pending;
       final_init_p <= e_init_p[final_entry];
       final_init_q <= e_init_q[final_entry];
-      for (int s = 0; s < SLOTS; s++) begin
-        final_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry) & ~e_fused[final_entry];
-      end
+      final_slots <= final_entry_slots & ~{SLOTS{e_fused[final_entry]}};
     end else if (final_busy && final_step == 2'd2 && op_issue && op_from_wbuf) begin
       final_slots <= final_slots & ~final_slot_pick;
       final_init_p <= 1'b1;
       final_init_q <= 1'b1;
+    end
+  end
+
+  // Find the final stage's entry's slots once, for its operations and for the hand-over
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      final_entry_slots[s] = slot_live[s] & (slot_entry[s] == final_entry);
     end
   end
 
@@ -1438,9 +1444,7 @@ module raim_write_engine
       hand_next_lost <= final_lost;
       hand_next_stripe <= final_stripe;
       hand_next_pending <= final_pending;
-      for (int s = 0; s < SLOTS; s++) begin
-        hand_next_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
-      end
+      hand_next_slots <= final_entry_slots;
     end
   end
 
