@@ -1449,9 +1449,7 @@ module raim_write_engine
   end
 
   // Start the next hand-over, at the latest in the commit cycle of the previous one
-
   assign hand_start = hand_next_valid & (~hand_active | hand_finish);
-
 
   always_ff @(posedge clk) begin
     if (hand_start) begin
