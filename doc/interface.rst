@@ -67,10 +67,11 @@ Power-on reset
   whose memory side is running has written every committed write to DRAM, or until 2,048 cycles have
   passed, and only then resets the fabric logic of the top and of the partitions. Requests that were
   accepted and not answered are discarded, reads in flight in a partition complete on the DRAM and their
-  data is dropped, and the pending-write buffer and its stripe entries are emptied. The channel state
-  table, the rebuild pointer and every configuration register keep their values, so a channel that was
-  erased or partly rebuilt stays so. After release, ``fab_req_ready`` rises no earlier than 8 cycles
-  after the internal reset ends. The first request after that is served normally.
+  data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
+  answered but not yet handed over is lost. The channel state table, the rebuild pointer and every
+  configuration register keep their values, so a channel that was erased or partly rebuilt stays so.
+  After release, ``fab_req_ready`` rises no earlier than 8 cycles after the internal reset ends. The
+  first request after that is served normally.
 
 ``rst_ch_n[c]`` alone
   The memory side of partition ``c`` stops at once and its DRAM commands end. The partition's fabric
@@ -295,9 +296,10 @@ The rebuild sequencer takes every ``replaced`` channel from stripe 0 up to ``STR
 One rebuild pointer serves all replaced channels. A map write that makes a channel ``replaced`` sets the
 pointer back to 0, also in the middle of a rebuild, and the rebuild then covers every replaced channel.
 For each stripe it takes the stripe's entry, reads the stripe, rebuilds the replaced channels' lines and
-writes them with a commit, then advances the rebuild pointer. Stripes below the pointer are served
-normally, those at or above it degraded. Writes to the stripe in progress wait, and reads are served
-degraded from a consistent state.
+writes them with a commit, and advances the rebuild pointer once every partition written has sent those
+lines on its DFI port (``ch_stat_wr_empty``). Stripes below the pointer are served normally, those at or
+above it degraded. Writes to the stripe in progress wait, also those that folded into an entry opened
+before the rebuild took the stripe, and reads are served degraded from a consistent state.
 
 Grade change
 ------------
@@ -443,7 +445,8 @@ Partition interface
 -------------------
 
 Every ``ch_*`` signal is on ``clk_fab`` and is registered on both sides. At the top the signals of
-partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline.
+partition ``c`` run between ``u_ch<c>`` and the top's channel-bus pipeline, except ``ch_cfg_*``, which come
+from the stripe map's configuration register, one word shared by all partitions with a valid bit for each.
 
 .. list-table::
    :header-rows: 1

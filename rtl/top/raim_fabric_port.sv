@@ -112,21 +112,45 @@ module raim_fabric_port
   end
 
   // Track entries and pointers
+  logic [1:0]      valid_next;
+  logic            read_ptr_next;
+  logic [1:0][1:0] op_next;
+
+  always_comb begin
+    valid_next = req_valid_q;
+    read_ptr_next = req_read_ptr;
+    if (req_accept) begin
+      valid_next[req_write_ptr] = 1'b1;
+    end
+    if (head_pop) begin
+      valid_next[req_read_ptr] = 1'b0;
+      read_ptr_next = ~req_read_ptr;
+    end
+    for (int e = 0; e < 2; e++) begin
+      op_next[e] = (req_accept && req_write_ptr == 1'(e)) ? fab_req_op : req_op_q[e];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid_q <= '0;
       req_write_ptr <= 1'b0;
       req_read_ptr <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
+      req_valid_q <= valid_next;
+      req_read_ptr <= read_ptr_next;
+      head_valid <= valid_next[read_ptr_next];
       if (req_accept) begin
-        req_valid_q[req_write_ptr] <= 1'b1;
         req_write_ptr <= ~req_write_ptr;
       end
-      if (head_pop) begin
-        req_valid_q[req_read_ptr] <= 1'b0;
-        req_read_ptr <= ~req_read_ptr;
-      end
     end
+  end
+
+  // Copy the head's opcode into a register of its own, so that the mapper's and the intake's decisions stay off
+  // the read pointer's fan-out to the entry multiplexer
+  always_ff @(posedge clk) begin
+    head_op <= op_next[read_ptr_next];
   end
 
   assign req_count = {1'b0, req_valid_q[0]} + {1'b0, req_valid_q[1]};
@@ -141,8 +165,6 @@ module raim_fabric_port
     end
   end
 
-  assign head_valid = req_valid_q[req_read_ptr];
-  assign head_op = req_op_q[req_read_ptr];
   assign head_addr = req_addr_q[req_read_ptr];
   assign head_tag = req_tag_q[req_read_ptr];
   assign head_data = req_data_q[req_read_ptr];
@@ -150,10 +172,10 @@ module raim_fabric_port
   // Landing select: one line a cycle, rotating past the last grant
   logic [SOURCES-1:0]          source_valid;
   logic [SOURCES-1:0]          source_grant;
-  logic [SOURCES-1:0]          rotate_mask;
-  logic [2*SOURCES-1:0]        doubled_request;
-  logic [2*SOURCES-1:0]        doubled_grant;
-  logic [SOURCES-1:0]          last_grant;
+  logic [SOURCES-1:0]          above_last;
+  logic [SOURCES-1:0]          upper_request;
+  logic [SOURCES-1:0]          upper_grant;
+  logic [SOURCES-1:0]          lower_grant;
   logic                        queue_room;
   logic                        select_valid;
 
@@ -167,28 +189,30 @@ module raim_fabric_port
     source_valid[CONFIG] = cfg_valid & queue_room;
   end
 
+  // Grant the lowest request above the last grant, else the lowest of all, each found by an OR of the bits below
+  assign upper_request = source_valid & above_last;
+
   always_comb begin
-    rotate_mask = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      for (int t = 0; t < s; t++) begin
-        rotate_mask[s] = rotate_mask[s] | last_grant[t];
-      end
+      upper_grant[s] = upper_request[s] & ~|(upper_request & SOURCES'((1 << s) - 1));
+      lower_grant[s] = source_valid[s] & ~|(source_valid & SOURCES'((1 << s) - 1));
     end
   end
 
-  assign doubled_request = {source_valid, source_valid & rotate_mask};
-  assign doubled_grant = doubled_request & ~(doubled_request - 1'b1);
-  assign source_grant = doubled_grant[SOURCES-1:0] | doubled_grant[2*SOURCES-1:SOURCES];
+  assign source_grant = (upper_request != '0) ? upper_grant : lower_grant;
   assign select_valid = |source_valid;
   assign line_take = source_grant[CHANNELS-1:0];
   assign own_take = source_grant[OWN];
   assign cfg_take = source_grant[CONFIG];
 
+  // Keep the sources above the grant for the next pick
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant <= {1'b1, {(SOURCES-1){1'b0}}};
+      above_last <= '0;
     end else if (select_valid) begin
-      last_grant <= source_grant;
+      for (int s = 0; s < SOURCES; s++) begin
+        above_last[s] <= |(source_grant & SOURCES'((1 << s) - 1));
+      end
     end
   end
 
@@ -240,13 +264,12 @@ module raim_fabric_port
   assign rsp_tag = sel_own ? sel_own_tag : sel_tag;
 
   // Queue state
-  logic [7:0]                   queue_count;
   logic [7:0]                   queue_reserved;
   logic [6:0]                   queue_write_ptr;
   logic [6:0]                   queue_read_ptr;
   logic                         read_held;
   logic                         read_bank;
-  logic [6:0]                   read_slot;
+  logic [TAG_BITS+1:0]          read_meta;
   logic                         out_free;
   logic                         queue_empty;
   logic                         same_bank;
@@ -256,28 +279,56 @@ module raim_fabric_port
   logic [1:0][LINE_BITS-1:0]    bank_rdata;
 
   assign out_free = ~fab_rsp_valid | fab_rsp_ready;
-  assign queue_empty = queue_count == 8'd0;
+  assign queue_empty = queue_write_ptr == queue_read_ptr;
   assign same_bank = queue_write_ptr[0] == queue_read_ptr[0];
-  assign reserve = select_valid & ~source_grant_engine(source_grant, line_id);
+
+  // Reserve a place for an answer, found from the priority vectors beside the grant's wide fan-out
+  logic [SOURCES-1:0] answer_source;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      answer_source[c] = ~line_id[c][ID_BITS-1];
+    end
+    answer_source[OWN] = 1'b1;
+    answer_source[CONFIG] = 1'b1;
+  end
+
+  assign reserve = (upper_request != '0) ? |(upper_grant & answer_source) : |(lower_grant & answer_source);
 
   // Send a response straight out while nothing older waits
   assign bypass_ready = rsp_valid & queue_empty & ~read_held;
 
-  // Room for every line that the select could still send
-  assign queue_room = (queue_reserved < 8'(QUEUE_LINES - 4)) & ~stop;
+  // Room for every line that the select could still send, kept as a flag beside the count. The count takes a
+  // granted line and a line that left a cycle late, which keeps the select and the fabric's ready out of it. The
+  // flag leaves one more line free for the grant not yet counted, and takes the fabric reset's stop a cycle late,
+  // while the output register drops every response at once.
+  logic       room;
+  logic       left;
+  logic       reserved_late;
+  logic [7:0] reserved_next;
+
+  assign queue_room = room;
+  assign reserved_next = queue_reserved + {7'd0, reserved_late} - {7'd0, left};
+
+  // Compare the count before the step with three limits instead of the new count with one
+  logic room_next;
+
+  always_comb begin
+    case ({reserved_late, left})
+      2'b10: room_next = queue_reserved < 8'(QUEUE_LINES - 6);
+      2'b01: room_next = queue_reserved < 8'(QUEUE_LINES - 4);
+      default: room_next = queue_reserved < 8'(QUEUE_LINES - 5);
+    endcase
+  end
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
   // both steps are formed from registers and the ready only chooses between them.
   typedef struct packed {
     logic       write;
     logic       read;
-    logic       bypass;
-    logic       load;
     logic [1:0] bank_enable;
     logic [1:0] bank_write;
     logic [5:0] write_addr;
-    logic [7:0] count;
-    logic [7:0] reserved;
     logic       held;
   } queue_step_t;
 
@@ -288,10 +339,12 @@ module raim_fabric_port
   // Read the next line while the held one leaves; a write to the same bank goes first
   function automatic queue_step_t queue_step(input logic free);
     queue_step_t next;
-    next.bypass = free & bypass_ready;
-    next.load = free & read_held;
-    next.write = rsp_valid & ~next.bypass;
-    next.read = ~queue_empty & (~read_held | next.load) & ~(next.write & same_bank);
+    logic        bypass;
+    logic        load;
+    bypass = free & bypass_ready;
+    load = free & read_held;
+    next.write = rsp_valid & ~bypass;
+    next.read = ~queue_empty & (~read_held | load) & ~(next.write & same_bank);
     next.bank_enable = '0;
     next.bank_write = '0;
     if (next.read) begin
@@ -302,9 +355,7 @@ module raim_fabric_port
       next.bank_write[queue_write_ptr[0]] = 1'b1;
     end
     next.write_addr = queue_write_ptr[6:1];
-    next.count = queue_count + {7'd0, next.write} - {7'd0, next.read};
-    next.reserved = queue_reserved + {7'd0, reserve} - {7'd0, next.bypass} - {7'd0, next.load};
-    next.held = next.read | (read_held & ~next.load);
+    next.held = next.read | (read_held & ~load);
     return next;
   endfunction
 
@@ -339,13 +390,32 @@ module raim_fabric_port
   );
 
   // Keep tag and status beside the macros. The slot at the write pointer is free whether or not the line goes out
-  // straight, so it is written for every response and the fabric's ready stays out of the enables.
+  // straight, so it is written for every response and the fabric's ready stays out of the enables. The write
+  // lands a cycle after the line's, still before the earliest read of the slot, so that the tag lookup does not
+  // drive every slot in its own cycle.
+  logic                meta_write;
+  logic [6:0]          meta_slot;
+  logic [TAG_BITS+1:0] meta_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta_write <= 1'b0;
+    end else begin
+      meta_write <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_slot <= queue_write_ptr;
+    meta_value <= {rsp_tag, sel_status};
+  end
+
   for (genvar q = 0; q < QUEUE_LINES; q++) begin : g_meta
     logic clk_meta;
 
     raim_clk_gate u_gate (
       .clk         (clk),
-      .enable      (rsp_valid & (queue_write_ptr == 7'(q))),
+      .enable      (meta_write & (meta_slot == 7'(q))),
       .test_enable (scan_en),
       .clk_gated   (clk_meta)
     );
@@ -353,25 +423,33 @@ module raim_fabric_port
     logic [TAG_BITS+1:0] meta;
 
     always_ff @(posedge clk_meta) begin
-      meta <= {rsp_tag, sel_status};
+      meta <= meta_value;
     end
 
     assign queue_meta[q] = meta;
   end
 
+  // Read the tag and status beside the line, taking the value still on its way into the table
+  logic [TAG_BITS+1:0] slot_meta;
+
+  assign slot_meta = (meta_write && meta_slot == queue_read_ptr) ? meta_value : queue_meta[queue_read_ptr];
+
   // The macro holds its output until the next read, so a read line waits there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
       queue_reserved <= '0;
+      room <= 1'b1;
+      left <= 1'b0;
+      reserved_late <= 1'b0;
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       read_held <= 1'b0;
       read_bank <= 1'b0;
-      read_slot <= '0;
     end else begin
-      queue_count <= step.count;
-      queue_reserved <= step.reserved;
+      left <= out_free & (bypass_ready | read_held);
+      reserved_late <= reserve;
+      queue_reserved <= reserved_next;
+      room <= room_next & ~stop;
       read_held <= step.held;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
@@ -379,8 +457,13 @@ module raim_fabric_port
       if (step.read) begin
         queue_read_ptr <= queue_read_ptr + 7'd1;
         read_bank <= queue_read_ptr[0];
-        read_slot <= queue_read_ptr;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step.read) begin
+      read_meta <= slot_meta;
     end
   end
 
@@ -410,7 +493,7 @@ module raim_fabric_port
       fab_rsp_tag <= '0;
       fab_rsp_status <= 2'd0;
     end else if (read_held) begin
-      {fab_rsp_tag, fab_rsp_status} <= queue_meta[read_slot];
+      {fab_rsp_tag, fab_rsp_status} <= read_meta;
     end else begin
       fab_rsp_tag <= rsp_tag;
       fab_rsp_status <= sel_status;
@@ -424,14 +507,5 @@ module raim_fabric_port
       fab_rsp_data <= sel_data;
     end
   end
-
-  // A granted engine line needs no place in the queue
-  function automatic logic source_grant_engine(input logic [SOURCES-1:0] grant,
-                                               input logic [CHANNELS-1:0][ID_BITS-1:0] ids);
-    source_grant_engine = 1'b0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      source_grant_engine = source_grant_engine | (grant[c] & ids[c][ID_BITS-1]);
-    end
-  endfunction
 
 endmodule

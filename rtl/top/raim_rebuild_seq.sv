@@ -18,19 +18,60 @@ module raim_rebuild_seq
   output logic                       done
 );
 
-  // Pointer and run flag survive a fabric reset
-  logic last_stripe;
-  logic stale;
-  logic outstanding;
+  // Pointer and run flag survive a fabric reset. The next pointer and the stripe's first line address move with the
+  // pointer, so that neither needs an adder behind the pointer.
+  logic                   last_stripe;
+  logic                   stale;
+  logic                   outstanding;
+  logic [STRIPE_BITS-1:0] pointer_next;
+  logic [STRIPE_BITS+2:0] first_line;
 
-  assign last_stripe = (pointer + 29'd1) >= stripes;
+  assign last_stripe = ~below(32'(pointer_next), 32'(stripes));
+
+  // Count the next pointer up and add six to the first line address byte by byte, each upper byte taken one higher
+  // when every byte below it carries, so that neither sum ripples through all its bits
+  logic [STRIPE_BITS-1:0] pointer_after;
+  logic [STRIPE_BITS+2:0] first_line_next;
+
+  always_comb begin
+    logic [8:0]  low;
+    logic        carry;
+    logic [31:0] count;
+    logic [31:0] counted;
+    count = 32'(pointer_next);
+    low = {1'b0, count[7:0]} + 9'd1;
+    counted = count;
+    counted[7:0] = low[7:0];
+    carry = low[8];
+    for (int k = 1; k < 4; k++) begin
+      if (carry) begin
+        counted[8*k +: 8] = count[8*k +: 8] + 8'd1;
+      end
+      carry = carry & (&count[8*k +: 8]);
+    end
+    pointer_after = counted[STRIPE_BITS-1:0];
+    low = {1'b0, first_line[7:0]} + 9'd6;
+    first_line_next = first_line;
+    first_line_next[7:0] = low[7:0];
+    carry = low[8];
+    for (int k = 1; k < 4; k++) begin
+      if (carry) begin
+        first_line_next[8*k +: 8] = first_line[8*k +: 8] + 8'd1;
+      end
+      carry = carry & (&first_line[8*k +: 8]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (power_on) begin
       pointer <= '0;
+      pointer_next <= 29'd1;
+      first_line <= '0;
       running <= 1'b0;
     end else if (restart) begin
       pointer <= '0;
+      pointer_next <= 29'd1;
+      first_line <= '0;
       running <= 1'b1;
     end else if (running && replaced_mask == '0) begin
       running <= 1'b0;
@@ -38,7 +79,9 @@ module raim_rebuild_seq
       if (last_stripe) begin
         running <= 1'b0;
       end else begin
-        pointer <= pointer + 29'd1;
+        pointer <= pointer_next;
+        pointer_next <= pointer_after;
+        first_line <= first_line_next;
       end
     end
   end
@@ -71,10 +114,6 @@ module raim_rebuild_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!request_valid) begin
-      request_addr <= ({11'd0, pointer} << 2) + ({11'd0, pointer} << 1);
-    end
-  end
+  assign request_addr = ADDR_BITS'(first_line);
 
 endmodule

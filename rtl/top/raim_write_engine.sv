@@ -40,6 +40,7 @@ module raim_write_engine
   input  logic [CHANNELS-1:0]               in_reset_mask,
   input  logic [STRIPE_BITS-1:0]            rebuild_pointer,
   input  logic [CHANNELS-1:0]               channel_reset_event,
+  input  logic [CHANNELS-1:0]               wr_empty,
 
   // Read tracker
   input  logic                              track_ok,
@@ -91,6 +92,7 @@ module raim_write_engine
   localparam logic [2:0] STATE_READY = 3'd4;
   localparam logic [2:0] STATE_FINAL = 3'd5;
   localparam logic [2:0] STATE_HAND = 3'd6;
+  localparam logic [2:0] STATE_DONE = 3'd7;
 
   // Pipeline operations
   localparam logic [1:0] OP_ACC = 2'd1;
@@ -126,8 +128,14 @@ module raim_write_engine
     end
   endfunction
 
+  // Lowest set bit by a prefix OR in six steps, not by a subtraction, which synthesizes as a ripple chain
   function automatic logic [63:0] lowest64(input logic [63:0] vector);
-    lowest64 = vector & ~(vector - 64'd1);
+    logic [63:0] below;
+    below = vector;
+    for (int step = 1; step < 64; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest64 = vector & ~(below << 1);
   endfunction
 
   // Entry table
@@ -142,6 +150,60 @@ module raim_write_engine
   logic [ENTRIES-1:0]                    e_init_q;
   logic [ENTRIES-1:0]                    e_restart;
   logic [ENTRIES-1:0]                    e_issued;
+  logic [ENTRIES-1:0]                    e_fused;
+
+  // Rebuilt stripe waiting for its writes to leave
+  logic                                  settle_valid;
+  logic [5:0]                            settle_entry;
+  logic [CHANNELS-1:0]                   settle_targets;
+  logic [2:0]                            settle_count;
+  logic                                  settle_done;
+
+  // Stage signals used ahead of their stages
+  logic [SLOTS-1:0]                      final_entry_slots;
+  logic                                  hand_data_want;
+  logic                                  hand_finish;
+  logic                                  hand_op_request;
+  logic                                  final_op_request;
+  logic [5:0]                            hand_entry;
+  logic                                  final_claim;
+  logic                                  final_claim_soon;
+  logic                                  hand_data_claim;
+  logic                                  buffer_claim_soon;
+  logic                                  land_valid;
+  logic [ID_BITS-1:0]                    land_id;
+  logic [2:0]                            land_channel;
+  logic                                  land_bad;
+  logic [LINE_BITS-1:0]                  land_data;
+  logic                                  land_combine;
+  logic [5:0]                            land_slot;
+  logic [SLOTS-1:0]                      land_match;
+  logic                                  hand_next_valid;
+  logic [5:0]                            hand_next_entry;
+  logic [1:0]                            hand_next_kind;
+  logic [2:0]                            hand_next_rotation;
+  logic [7:0]                            hand_next_lost;
+  logic [STRIPE_BITS-1:0]                hand_next_stripe;
+  logic [5:0]                            hand_next_pending;
+  logic                                  hand_next_load;
+  logic [SLOTS-1:0]                      hand_next_slots;
+  logic                                  hand_parity_hi;
+  logic                                  hand_readout_go;
+  logic                                  hand_reserved;
+  logic [7:0]                            hand_write_channels;
+  logic                                  rebuild_busy;
+  logic [STRIPE_BITS-1:0]                rebuild_busy_stripe;
+  logic                                  final_busy;
+  logic [1:0]                            final_step;
+  logic [5:0]                            final_entry;
+  logic                                  line_take_op;
+  logic                                  line_drop;
+  logic [5:0]                            line_entry;
+  logic [2:0]                            line_role;
+  logic                                  h1_hit_read;
+  logic                                  h1_join;
+  logic [5:0]                            h1_new_slot;
+  logic [CHANNELS-1:0]                   lost_now;
   logic [ENTRIES-1:0]                    plan_hold;
   logic [ENTRIES-1:0][STRIPE_BITS-1:0]   e_stripe;
   logic [ENTRIES-1:0][2:0]               e_rotation;
@@ -204,22 +266,33 @@ module raim_write_engine
   logic [SLOTS-1:0] slot_claim;
   logic [SLOTS-1:0] slot_release;
 
+  // Find the pick with and without the offered slot, so that the take only selects
+  logic [SLOTS-1:0] slot_free_onehot;
+  logic [SLOTS-1:0] slot_open_all;
+  logic [SLOTS-1:0] slot_open_other;
+
+  assign slot_open_all = ~slot_busy;
+  assign slot_open_other = ~slot_busy & ~slot_free_onehot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_free_valid <= 1'b0;
       slot_free <= '0;
-    end else if (!slot_free_valid || slot_free_take) begin
-      slot_free_valid <= |(~slot_busy & ~slot_claim);
-      slot_free <= encode64(lowest64(~slot_busy & ~slot_claim));
+      slot_free_onehot <= '0;
+    end else if (slot_free_take) begin
+      slot_free_valid <= slot_open_other != '0;
+      slot_free <= encode64(lowest64(slot_open_other));
+      slot_free_onehot <= lowest64(slot_open_other);
+    end else if (!slot_free_valid) begin
+      slot_free_valid <= slot_open_all != '0;
+      slot_free <= encode64(lowest64(slot_open_all));
+      slot_free_onehot <= lowest64(slot_open_all);
     end
   end
 
   // Claim the offered slot as the fabric port takes it
   always_comb begin
-    slot_claim = '0;
-    if (slot_free_take) begin
-      slot_claim[slot_free] = 1'b1;
-    end
+    slot_claim = slot_free_take ? slot_free_onehot : '0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,10 +336,10 @@ module raim_write_engine
   logic [CHANNELS-1:0]        d2_unavailable;
   logic [5:0]                 d2_slot;
   logic [ENTRIES-1:0]         d2_match;
+  logic [CHANNELS-1:0]        d2_channel_onehot;
   logic                       d2_done;
   logic                       d2_take;
   logic                       d2_opened;
-  logic [5:0]                 d2_opened_entry;
 
   assign disp_ready = ~d2_valid | (d2_done & ~d2_opened);
   assign d2_take = disp_valid & disp_ready;
@@ -296,6 +369,7 @@ module raim_write_engine
       d2_unavailable <= disp_unavailable;
       d2_slot <= disp_slot;
       d2_match <= owner_match_now;
+      d2_channel_onehot <= CHANNELS'(1) << disp_channel;
     end
   end
 
@@ -303,9 +377,6 @@ module raim_write_engine
   logic [ENTRIES-1:0]  d2_owner;
   logic                d2_has_owner;
   logic [5:0]          d2_owner_index;
-  logic [1:0]          d2_owner_kind;
-  logic [2:0]          d2_owner_state;
-  logic [5:0]          d2_owner_pending;
   logic [CHANNELS-1:0] d2_unavailable_now;
   logic [3:0]          d2_lost_count;
   logic                d2_degraded;
@@ -317,45 +388,54 @@ module raim_write_engine
   logic [ENTRIES-1:0]  d2_owner_rebuild;
   logic                d2_owner_held;
 
+  // Reduce per-entry flags over the matching entries, rather than select the owner's fields first
+  logic [ENTRIES-1:0]  d2_joinable_match;
+  logic [ENTRIES-1:0]  d2_pending_match;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       d2_owner_write[e] = d2_match[e] & e_valid[e] & (e_kind[e] == KIND_WRITE);
       d2_owner_rebuild[e] = d2_match[e] & e_valid[e] & (e_kind[e] == KIND_REBUILD);
-    end
-    d2_owner = (d2_owner_write != '0) ? d2_owner_write : d2_owner_rebuild;
-    d2_owner_held = |(d2_owner_write & plan_hold);
-    d2_owner_kind = '0;
-    d2_owner_state = '0;
-    d2_owner_pending = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      d2_owner_kind = d2_owner_kind | ({2{d2_owner[e]}} & e_kind[e]);
-      d2_owner_state = d2_owner_state | ({3{d2_owner[e]}} & e_state[e]);
-      d2_owner_pending = d2_owner_pending | ({6{d2_owner[e]}} & e_pending[e]);
+      d2_joinable_match[e] = d2_owner_write[e] & (e_state[e] <= STATE_READ);
+      d2_pending_match[e] = d2_owner_write[e] & e_pending[e][d2_index];
     end
   end
 
+  assign d2_owner = (d2_owner_write != '0) ? d2_owner_write : d2_owner_rebuild;
+  assign d2_owner_held = |(d2_owner_write & plan_hold);
   assign d2_owner_index = encode64(d2_owner);
-  assign d2_has_owner = |d2_owner;
-  assign d2_joinable = d2_owner_kind == KIND_WRITE && d2_owner_state <= STATE_READ;
+  assign d2_has_owner = (d2_owner_write | d2_owner_rebuild) != '0;
+  assign d2_joinable = d2_joinable_match != '0;
   assign d2_unavailable_now = d2_unavailable | erased_mask | changing_mask | in_reset_mask | channel_reset_event;
   assign d2_lost_count = count_bits(d2_unavailable_now);
-  assign d2_degraded = d2_retry | d2_unavailable_now[d2_channel];
-  assign d2_line_pending = d2_has_owner & (d2_owner_kind == KIND_WRITE) & d2_owner_pending[d2_index];
+  assign d2_degraded = d2_retry | ((d2_unavailable_now & d2_channel_onehot) != '0);
+  assign d2_line_pending = d2_pending_match != '0;
 
   // Free entry, registered find-first
   logic [ENTRIES-1:0] entry_free_onehot;
   logic [5:0]         entry_free;
   logic               entry_free_found;
 
+  // Find both candidates ahead of the decision, which only selects between them
+  logic [ENTRIES-1:0] entry_free_all;
+  logic [ENTRIES-1:0] entry_free_other;
+
+  assign entry_free_all = ~e_valid;
+  assign entry_free_other = ~e_valid & ~entry_free_onehot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_free_onehot <= '0;
+      entry_free_found <= 1'b0;
+    end else if (d2_opened) begin
+      entry_free_onehot <= lowest64(entry_free_other);
+      entry_free_found <= entry_free_other != '0;
     end else begin
-      entry_free_onehot <= lowest64(~e_valid & ~(d2_opened ? (64'd1 << d2_opened_entry) : 64'd0));
+      entry_free_onehot <= lowest64(entry_free_all);
+      entry_free_found <= entry_free_all != '0;
     end
   end
 
-  assign entry_free_found = |(entry_free_onehot & ~e_valid);
   assign entry_free = encode64(entry_free_onehot);
 
   // Own response register and hit lookups
@@ -425,8 +505,10 @@ module raim_write_engine
           end
         end
       end else if (d2_line_pending && !d2_retry) begin
-        // Answer a read of a pending line from the buffer
-        if (!own_busy && !plan_error) begin
+        // Answer a read of a pending line from the buffer, clear of the buffer reads of a landed line
+        // A commit releases the entry's slots before the lookup of the next cycle, so a hit waits it out
+        if (!own_busy && !plan_error && !line_valid && !(land_valid && land_combine) && !buffer_claim_soon
+            && !hand_finish) begin
           d2_done = 1'b1;
           d2_hit = 1'b1;
         end
@@ -444,7 +526,7 @@ module raim_write_engine
         end
       end else begin
         // Send a healthy read to its channel
-        if (track_ok && read_credit_ok[d2_channel] && !port_busy[d2_channel] && !read_entry_waiting) begin
+        if (track_ok && ((read_credit_ok & ~port_busy & d2_channel_onehot) != '0) && !read_entry_waiting) begin
           d2_done = 1'b1;
           d2_issue_read = 1'b1;
         end
@@ -461,7 +543,6 @@ module raim_write_engine
                          | (d2_write & (d2_has_owner ? d2_joinable : entry_free_found))
                          | (~d2_write & d2_line_pending & ~d2_retry)
                          | (~d2_write & ~(d2_line_pending & ~d2_retry) & d2_degraded & d2_too_many_lost));
-  assign d2_opened_entry = entry_free;
   assign dispatch_idle = ~d2_valid;
 
   // Record healthy reads in the tracker
@@ -472,10 +553,8 @@ module raim_write_engine
 
   // Slot lookups one cycle after the decision: hit read and replaced line
   logic       h1_hit;
-  logic       h1_join;
   logic [5:0] h1_entry;
   logic [2:0] h1_index;
-  logic [5:0] h1_new_slot;
   logic [SLOTS-1:0] h1_match;
   logic [5:0] h1_slot;
   logic       h1_found;
@@ -546,6 +625,7 @@ module raim_write_engine
   logic [7:0]         planner_read_ch;
   logic               planner_fail;
   logic               planner_wait;
+  logic               planner_fused;
   logic [7:0]         planner_issue_now;
   logic               planner_done;
   logic               hand_active;
@@ -562,7 +642,11 @@ module raim_write_engine
   logic [ENTRIES-1:0] plan_after;
   logic [ENTRIES-1:0] plan_next;
 
-  assign plan_after = plan_ready & ~((64'd2 << planner_entry) - 64'd1);
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      plan_after[e] = plan_ready[e] & (6'(e) > planner_entry);
+    end
+  end
   assign plan_next = (plan_after != '0) ? lowest64(plan_after) : lowest64(plan_ready);
 
   // Skip an entry that cannot be planned yet, and retry it at the next tick
@@ -602,18 +686,38 @@ module raim_write_engine
     end
   end
 
-  // Fetch the entry's fields through one read port
+  // One read port of the entry table serves the planner and the final stage; the planner goes first
+  logic                   fetch_planner;
+  logic                   fetch_final;
+  logic [5:0]             fetch_entry;
+  logic [1:0]             fetch_kind;
+  logic [STRIPE_BITS-1:0] fetch_stripe;
+  logic [2:0]             fetch_rotation;
+  logic [5:0]             fetch_pending;
+  logic [2:0]             fetch_target;
+  logic [TAG_BITS-1:0]    fetch_tag;
+
+  assign fetch_planner = planner_busy & (planner_step == 2'd0);
+  assign fetch_final = final_busy & (final_step == 2'd0) & ~fetch_planner;
+  assign fetch_entry = fetch_planner ? planner_entry : final_entry;
+  assign fetch_kind = e_kind[fetch_entry];
+  assign fetch_stripe = e_stripe[fetch_entry];
+  assign fetch_rotation = e_rotation[fetch_entry];
+  assign fetch_pending = e_pending[fetch_entry];
+  assign fetch_target = e_target[fetch_entry];
+  assign fetch_tag = e_tag[fetch_entry];
+
   always_ff @(posedge clk) begin
     if (planner_start) begin
       planner_entry <= encode64(plan_pick);
     end
-    if (planner_busy && planner_step == 2'd0) begin
-      planner_kind <= e_kind[planner_entry];
-      planner_stripe <= e_stripe[planner_entry];
-      planner_rotation <= e_rotation[planner_entry];
-      planner_pending <= e_pending[planner_entry];
-      planner_target <= e_target[planner_entry];
-      planner_tag <= e_tag[planner_entry];
+    if (fetch_planner) begin
+      planner_kind <= fetch_kind;
+      planner_stripe <= fetch_stripe;
+      planner_rotation <= fetch_rotation;
+      planner_pending <= fetch_pending;
+      planner_target <= fetch_target;
+      planner_tag <= fetch_tag;
       planner_issued <= e_issued[planner_entry];
     end
   end
@@ -629,7 +733,9 @@ module raim_write_engine
       logic       wait_now;
       logic [7:0] changing_roles;
       logic [7:0] needed_roles;
+      logic       fused;
       needed_roles = '0;
+      fused = 1'b0;
       lost_ch = erased_mask | changing_mask | in_reset_mask
               | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
       lost_roles = to_roles(lost_ch, planner_rotation);
@@ -651,10 +757,16 @@ module raim_write_engine
             // Read-modify-write of the pending lines and the parity that can be read
             read_roles = {planner_pending, 2'b11};
             needed_roles = {planner_pending, 2'b11};
+            fused = 1'b1;
           end
 
           // Wait out a grade change of a channel that the update writes or reads, since it comes back
           if ((needed_roles & changing_roles) != 8'd0) begin
+            wait_now = 1'b1;
+          end
+
+          // Wait while a rebuild holds the stripe, which would write back the old lines it rebuilt
+          if (rebuild_busy && rebuild_busy_stripe == planner_stripe) begin
             wait_now = 1'b1;
           end
         end
@@ -673,14 +785,32 @@ module raim_write_engine
       planner_read_ch <= to_channels(read_roles, planner_rotation);
       planner_fail <= fail;
       planner_wait <= wait_now;
+      planner_fused <= fused;
     end else if (planner_busy && planner_step == 2'd2) begin
       planner_read_ch <= planner_read_ch & ~planner_issue_now & ~lost_now;
     end
   end
 
+  // Stripe of the rebuild entry, one at a time
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebuild_busy <= 1'b0;
+    end else if (d2_new_owner && d2_rebuild) begin
+      rebuild_busy <= 1'b1;
+    end else if (settle_done) begin
+      rebuild_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_new_owner && d2_rebuild) begin
+      rebuild_busy_stripe <= d2_stripe;
+    end
+  end
+
   // Issue reads as credits allow; a degraded read sends all of them in one cycle
   logic [CHANNELS-1:0] issue_ok;
-  logic [CHANNELS-1:0] lost_now;
   logic                planner_lost_late;
   logic                planner_atomic;
   logic                planner_issuing;
@@ -698,7 +828,7 @@ module raim_write_engine
     planner_issue_now = '0;
     if (planner_issuing) begin
       if (planner_atomic) begin
-        if ((planner_read_ch & ~issue_ok) == 8'd0 && (planner_issued || !(hand_active && hand_stripe == planner_stripe))) begin
+        if ((planner_read_ch & ~issue_ok) == 8'd0 && (planner_issued || !(hand_active && hand_reserved && hand_stripe == planner_stripe))) begin
           planner_issue_now = planner_read_ch;
         end
       end else begin
@@ -735,7 +865,7 @@ module raim_write_engine
   logic                   s1_zero_q;
   logic                   s1_from_wbuf;
   logic                   s1_to_response;
-  logic [LINE_BITS-1:0]   s1_line;
+  logic                   s1_combine;
 
   // Stage 2: low half computed
   logic [1:0]             s2_kind;
@@ -749,19 +879,20 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   s2_acc_q;
   logic [HALF_BITS-1:0]   s2_source;
   logic [HALF_BITS-1:0]   s2_source_hi;
-  logic                   s2_forward;
+  logic                   s2_combine;
+  logic                   s2_forward_p;
+  logic                   s2_forward_q;
 
   // Stage 3: high half computed
   logic [1:0]             s3_kind;
   logic [5:0]             s3_entry;
   logic [2:0]             s3_role;
-  logic                   s3_zero_p;
-  logic                   s3_zero_q;
   logic                   s3_to_response;
   logic [HALF_BITS-1:0]   s3_acc_p;
   logic [HALF_BITS-1:0]   s3_acc_q;
   logic [HALF_BITS-1:0]   s3_source;
-  logic                   s3_forward;
+  logic                   s3_forward_p;
+  logic                   s3_forward_q;
 
   // Results waiting to be written
   logic [5:0]             w_lo_entry;
@@ -783,10 +914,6 @@ module raim_write_engine
   logic [2:0]             s2_solve_exponent;
   logic [7:0]             s2_solve_beta;
   logic                   s2_solve_use_first;
-  logic                   s3_solve_use_p;
-  logic [2:0]             s3_solve_exponent;
-  logic [7:0]             s3_solve_beta;
-  logic                   s3_solve_use_first;
   logic                   s1_response_first;
   logic                   s2_response_first;
   logic                   s3_response_first;
@@ -803,16 +930,23 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   qpart_lo_rdata;
   logic [HALF_BITS-1:0]   qpart_hi_rdata;
 
-  // Read low halves when an operation starts, write them three cycles later
+  // Read low halves when an operation may start, write them three cycles later
+  // The read goes ahead of the final stage's buffer checks, and is unused when that operation does not start
+  logic [5:0] part_read_entry;
+  logic       part_read;
+
+  assign part_read_entry = line_take_op ? line_entry : (hand_op_request ? hand_entry : final_entry);
+  assign part_read = ~phase & (line_take_op | hand_op_request | final_op_request);
+
   always_comb begin
     part_lo_enable = 1'b0;
     part_lo_write = 1'b0;
-    part_lo_addr = op_entry;
+    part_lo_addr = part_read_entry;
     if (w_lo_valid) begin
       part_lo_enable = 1'b1;
       part_lo_write = 1'b1;
       part_lo_addr = w_lo_entry;
-    end else if (op_issue) begin
+    end else if (part_read) begin
       part_lo_enable = 1'b1;
     end
     part_hi_enable = 1'b0;
@@ -878,7 +1012,7 @@ module raim_write_engine
     s1_zero_q <= op_zero_q;
     s1_from_wbuf <= op_from_wbuf;
     s1_to_response <= op_to_response;
-    s1_line <= line_data;
+    s1_combine <= line_take_op & land_combine;
 
     // Solve settings reach s2 one cycle late; the final stage's fields hold for two cycles after its last issue
     s2_solve_use_p <= solve_use_p;
@@ -894,28 +1028,26 @@ module raim_write_engine
     s2_zero_q <= s1_zero_q;
     s2_from_wbuf <= s1_from_wbuf;
     s2_to_response <= s1_to_response;
-    s2_acc_p <= ppart_lo_rdata;
-    s2_acc_q <= qpart_lo_rdata;
-    s2_source <= s1_from_wbuf ? wbuf_lo_rdata : s1_line[HALF_BITS-1:0];
-    s2_source_hi <= s1_line[LINE_BITS-1:HALF_BITS];
-    s2_forward <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry);
-    s3_solve_use_p <= s2_solve_use_p;
-    s3_solve_exponent <= s2_solve_exponent;
-    s3_solve_beta <= s2_solve_beta;
-    s3_solve_use_first <= s2_solve_use_first;
+    // Clear a partial that starts from zero as it is registered, and take no forwarded value for it
+    s2_acc_p <= s1_zero_p ? '0 : ppart_lo_rdata;
+    s2_acc_q <= s1_zero_q ? '0 : qpart_lo_rdata;
+    s2_source <= s1_from_wbuf ? wbuf_lo_rdata : (land_data[HALF_BITS-1:0] ^ (s1_combine ? wbuf_lo_rdata : '0));
+    s2_source_hi <= land_data[LINE_BITS-1:HALF_BITS];
+    s2_combine <= s1_combine;
+    s2_forward_p <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_p;
+    s2_forward_q <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_q;
     s2_response_first <= s1_response_first;
     s3_response_first <= s2_response_first;
 
     // Register the macros' high halves
     s3_entry <= s2_entry;
     s3_role <= s2_role;
-    s3_zero_p <= s2_zero_p;
-    s3_zero_q <= s2_zero_q;
     s3_to_response <= s2_to_response;
-    s3_acc_p <= ppart_hi_rdata;
-    s3_acc_q <= qpart_hi_rdata;
-    s3_source <= s2_from_wbuf ? wbuf_hi_rdata : s2_source_hi;
-    s3_forward <= s2_forward;
+    s3_acc_p <= s2_zero_p ? '0 : ppart_hi_rdata;
+    s3_acc_q <= s2_zero_q ? '0 : qpart_hi_rdata;
+    s3_source <= (s2_from_wbuf | s2_combine) ? (wbuf_hi_rdata ^ (s2_combine ? s2_source_hi : '0)) : s2_source_hi;
+    s3_forward_p <= s2_forward_p;
+    s3_forward_q <= s2_forward_q;
 
   end
 
@@ -925,14 +1057,14 @@ module raim_write_engine
 
   raim_clk_gate u_gate_result_lo (
     .clk         (clk),
-    .enable      (s2_writes),
+    .enable      (s2_writes | own_solve_lo),
     .test_enable (scan_en),
     .clk_gated   (clk_result_lo)
   );
 
   raim_clk_gate u_gate_result_hi (
     .clk         (clk),
-    .enable      (s3_writes),
+    .enable      (s3_writes | own_solve_hi),
     .test_enable (scan_en),
     .clk_gated   (clk_result_hi)
   );
@@ -955,33 +1087,62 @@ module raim_write_engine
   logic [HALF_BITS-1:0] hi_acc_p;
   logic [HALF_BITS-1:0] hi_acc_q;
 
-  assign lo_acc_p = s2_zero_p ? '0 : (s2_forward ? w_lo_p : s2_acc_p);
-  assign lo_acc_q = s2_zero_q ? '0 : (s2_forward ? w_lo_q : s2_acc_q);
-  assign hi_acc_p = s3_zero_p ? '0 : (s3_forward ? w_hi_p : s3_acc_p);
-  assign hi_acc_q = s3_zero_q ? '0 : (s3_forward ? w_hi_q : s3_acc_q);
+  assign lo_acc_p = s2_forward_p ? w_lo_p : s2_acc_p;
+  assign lo_acc_q = s2_forward_q ? w_lo_q : s2_acc_q;
+  assign hi_acc_p = s3_forward_p ? w_hi_p : s3_acc_p;
+  assign hi_acc_q = s3_forward_q ? w_hi_q : s3_acc_q;
 
   // Share one array: operations start two cycles apart, so the low half of one
   // and the high half of the previous never compute in the same cycle
-  logic       gf_high;
-  logic [1:0] gf_kind;
-  logic [2:0] gf_role;
+  // Register the array's settings a cycle ahead from the stage before, and the half select in eight copies
+  logic       next_high;
+  logic [1:0] next_kind;
+  logic [2:0] next_role;
+  logic [7:0] gf_high;
+  logic       gf_solving;
+  logic [2:0] gf_exponent;
+  logic       gf_use_p;
+  logic       gf_use_q;
+  logic [7:0] gf_beta;
+  logic       gf_use_first;
 
-  assign gf_high = s3_kind != 2'd0;
-  assign gf_kind = gf_high ? s3_kind : s2_kind;
-  assign gf_role = gf_high ? s3_role : s2_role;
+  assign next_high = s2_kind != 2'd0;
+  assign next_kind = next_high ? s2_kind : s1_kind;
+  assign next_role = next_high ? s2_role : s1_role;
+
+  always_ff @(posedge clk) begin
+    gf_high <= {8{next_high}};
+    gf_solving <= next_kind == OP_SOLVE;
+    gf_exponent <= (next_kind == OP_SOLVE) ? (next_high ? s2_solve_exponent : solve_exponent)
+                                           : ((next_role >= 3'd2) ? next_role - 3'd2 : 3'd0);
+    gf_use_p <= (next_kind == OP_SOLVE) ? (next_high ? s2_solve_use_p : solve_use_p)
+                                        : ((next_kind == OP_ACC) & (next_role != ROLE_Q));
+    gf_use_q <= (next_kind == OP_ACC) & (next_role != ROLE_P);
+    gf_beta <= next_high ? s2_solve_beta : solve_beta;
+    gf_use_first <= next_high ? s2_solve_use_first : solve_use_first;
+  end
+
+  // Operands of the half in this cycle, each group of 32 bits on its own copy of the select
+  logic [HALF_BITS-1:0] gf_acc_p;
+  logic [HALF_BITS-1:0] gf_acc_q;
+  logic [HALF_BITS-1:0] gf_source;
+
+  for (genvar g = 0; g < 8; g++) begin : g_operand
+    assign gf_acc_p[32*g +: 32] = gf_high[g] ? hi_acc_p[32*g +: 32] : lo_acc_p[32*g +: 32];
+    assign gf_acc_q[32*g +: 32] = gf_high[g] ? hi_acc_q[32*g +: 32] : lo_acc_q[32*g +: 32];
+    assign gf_source[32*g +: 32] = gf_high[g] ? s3_source[32*g +: 32] : s2_source[32*g +: 32];
+  end
 
   raim_gf_array u_gf_array (
-    .solving   (gf_kind == OP_SOLVE),
-    .exponent  ((gf_kind == OP_SOLVE) ? (gf_high ? s3_solve_exponent : s2_solve_exponent)
-                                      : ((gf_role >= 3'd2) ? gf_role - 3'd2 : 3'd0)),
-    .use_p     ((gf_kind == OP_SOLVE) ? (gf_high ? s3_solve_use_p : s2_solve_use_p)
-                                      : ((gf_kind == OP_ACC) & (gf_role != ROLE_Q))),
-    .use_q     ((gf_kind == OP_ACC) & (gf_role != ROLE_P)),
-    .beta      (gf_high ? s3_solve_beta : s2_solve_beta),
-    .use_first (gf_high ? s3_solve_use_first : s2_solve_use_first),
-    .acc_p     (gf_high ? hi_acc_p : lo_acc_p),
-    .acc_q     (gf_high ? hi_acc_q : lo_acc_q),
-    .source    (gf_high ? s3_source : s2_source),
+    .solving   (gf_solving),
+    .exponent  (gf_exponent),
+    .use_p     (gf_use_p),
+    .use_q     (gf_use_q),
+    .beta      (gf_beta),
+    .use_first (gf_use_first),
+    .acc_p     (gf_acc_p),
+    .acc_q     (gf_acc_q),
+    .source    (gf_source),
     .out_p     (gf_out_p),
     .out_q     (gf_out_q)
   );
@@ -989,26 +1150,76 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Landed lines
   //--------------------------------------------------------------------------
-  logic [5:0] line_entry;
-  logic [2:0] line_role;
-  logic       line_take_op;
-  logic       line_drop;
-  logic       final_op_request;
   logic       final_op_wbuf;
-  logic       hand_op_request;
 
-  assign line_entry = line_id[8:3];
-  assign line_role = line_id[2:0];
-  assign line_drop = line_valid & (line_bad | e_restart[line_entry] | ~e_valid[line_entry]);
+  // Register each landed line with the buffer slot of its new data
+  logic                 clk_land;
 
-  // Take a landed line only on an operation slot; the select offers lines on even cycles
-  assign line_ready = phase;
-  assign line_take_op = line_valid & ~line_drop;
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      land_match[s] = slot_live[s] & (slot_entry[s] == line_id[8:3]) & (3'(slot_index[s] + 3'd2) == line_id[2:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= line_valid;
+    end
+  end
+
+  // Combine the old data of a line with its new data when the entry plans a read-modify-write
+  always_ff @(posedge clk) begin
+    land_id <= line_id;
+    land_channel <= line_channel;
+    land_bad <= line_bad;
+    land_slot <= encode64(land_match);
+    land_combine <= line_valid & e_fused[line_id[8:3]] & (line_id[2:1] != 2'b00) & (land_match != '0);
+  end
+
+  raim_clk_gate u_gate_land (
+    .clk         (clk),
+    .enable      (line_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_land)
+  );
+
+  always_ff @(posedge clk_land) begin
+    land_data <= line_data;
+  end
+
+  assign line_entry = land_id[8:3];
+  assign line_role = land_id[2:0];
+  // Drop a line by its entry as it arrives; a restart set in that cycle lets one line through, whose sum the new plan clears
+  logic land_drop;
+
+  always_ff @(posedge clk) begin
+    land_drop <= line_bad | e_restart[line_id[8:3]] | ~e_valid[line_id[8:3]];
+  end
+
+  assign line_drop = land_valid & land_drop;
+
+  // Take a landed line only on an operation slot; the select offers lines on odd cycles, which land on even ones
+  // Leave a slot free for a readout that lost the previous one to a landed line
+  logic hand_readout_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_readout_late <= 1'b0;
+    end else begin
+      hand_readout_late <= hand_op_request & ~hand_readout_go;
+    end
+  end
+
+  // Keep the slot after the last parity half free for the next write's readout
+  assign line_ready = ~phase & ~hand_readout_late & ~(hand_parity_hi & hand_next_valid & (hand_next_kind == KIND_WRITE));
+  assign line_take_op = land_valid & ~line_drop;
 
   always_comb begin
     erase_event = '0;
-    if (line_valid && line_bad) begin
-      erase_event[line_channel] = 1'b1;
+    if (land_valid && land_bad) begin
+      erase_event[land_channel] = 1'b1;
     end
   end
 
@@ -1017,9 +1228,6 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   logic [ENTRIES-1:0] final_ready;
   logic [ENTRIES-1:0] final_pick;
-  logic               final_busy;
-  logic [1:0]         final_step;
-  logic [5:0]         final_entry;
   logic [1:0]         final_kind;
   logic [2:0]         final_rotation;
   logic [7:0]         final_lost;
@@ -1032,7 +1240,7 @@ module raim_write_engine
   logic               final_done;
   logic               final_init_p;
   logic               final_init_q;
-  logic               hand_free;
+  logic               hand_next_room;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -1060,7 +1268,7 @@ module raim_write_engine
       final_busy <= 1'b1;
       final_step <= 2'd0;
     end else if (final_busy) begin
-      if (final_step != 2'd2) begin
+      if (final_step == 2'd1 || fetch_final) begin
         final_step <= final_step + 2'd1;
       end
       if (final_done) begin
@@ -1074,19 +1282,17 @@ module raim_write_engine
     if (final_start) begin
       final_entry <= encode64(final_pick);
     end
-    if (final_busy && final_step == 2'd0) begin
-      final_kind <= e_kind[final_entry];
-      final_rotation <= e_rotation[final_entry];
+    if (fetch_final) begin
+      final_kind <= fetch_kind;
+      final_rotation <= fetch_rotation;
       final_lost <= e_lost[final_entry];
-      final_target <= e_target[final_entry];
-      final_tag <= e_tag[final_entry];
-      final_stripe <= e_stripe[final_entry];
-      final_pending <= e_pending[final_entry];
+      final_target <= fetch_target;
+      final_tag <= fetch_tag;
+      final_stripe <= fetch_stripe;
+      final_pending <= fetch_pending;
       final_init_p <= e_init_p[final_entry];
       final_init_q <= e_init_q[final_entry];
-      for (int s = 0; s < SLOTS; s++) begin
-        final_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
-      end
+      final_slots <= final_entry_slots & ~{SLOTS{e_fused[final_entry]}};
     end else if (final_busy && final_step == 2'd2 && op_issue && op_from_wbuf) begin
       final_slots <= final_slots & ~final_slot_pick;
       final_init_p <= 1'b1;
@@ -1094,7 +1300,35 @@ module raim_write_engine
     end
   end
 
-  assign final_slot_pick = lowest64(final_slots);
+  // Find the final stage's entry's slots once, for its operations and for the hand-over
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      final_entry_slots[s] = slot_live[s] & (slot_entry[s] == final_entry);
+    end
+  end
+
+  // Pick the next slot a cycle ahead; operations start two cycles apart, so a fresh pick waits for each
+  logic [5:0] final_slot;
+  logic [2:0] final_role;
+
+  always_ff @(posedge clk) begin
+    final_slot_pick <= lowest64(final_slots);
+    final_slot <= encode64(lowest64(final_slots));
+    final_role <= slot_index[encode64(lowest64(final_slots))] + 3'd2;
+  end
+
+  // Claim the buffer port for the final stage's next operation a cycle ahead, so that hits keep off it
+  // A landed line takes that slot; the hand-over's data lines start on the other cycles
+  assign final_claim_soon = phase & final_busy & (final_step != 2'd0) & (final_kind == KIND_WRITE) & (final_slots != '0)
+                          & ~line_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_claim <= 1'b0;
+    end else begin
+      final_claim <= final_claim_soon;
+    end
+  end
 
   // Operation request of the final stage at step 2
   logic final_write;
@@ -1104,11 +1338,11 @@ module raim_write_engine
   assign final_solve_ok = (final_kind != KIND_READ) | (~own_busy & ~plan_error & ~d2_wants_own);
   assign final_op_request = final_busy & (final_step == 2'd2)
                           & (final_write ? (final_slots != '0) : final_solve_ok)
-                          & (final_write | hand_free | (final_kind == KIND_READ));
+                          & (final_write | hand_next_room | (final_kind == KIND_READ));
   assign final_op_wbuf = final_write;
+  // A write's final stage ends in the cycle after its last operation
   assign final_done = final_busy & (final_step == 2'd2)
-                    & (final_write ? ((final_slots == '0) | ((final_slots & ~final_slot_pick) == '0) & op_issue & op_from_wbuf) & hand_free
-                                   : op_issue & (op_kind == OP_SOLVE));
+                    & (final_write ? (final_slots == '0) & hand_next_room : final_solve_go);
 
   // Solve settings from the lost roles of the entry
   logic [2:0] solve_first_role;
@@ -1172,7 +1406,6 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Hand-over: load data, P and Q, then commit them together
   //--------------------------------------------------------------------------
-  logic [5:0]          hand_entry;
   logic [1:0]          hand_kind;
   logic [2:0]          hand_rotation;
   logic [7:0]          hand_lost;
@@ -1181,44 +1414,60 @@ module raim_write_engine
   logic [SLOTS-1:0]    hand_all_slots;
   logic [1:0]          hand_step;
   logic                hand_start;
-  logic                hand_readout_go;
   logic                hand_readout_done;
-  logic                hand_finish;
   logic [CHANNELS-1:0] hand_writable;
 
-  assign hand_free = ~hand_active;
-  assign handover_idle = ~hand_active;
+  // A reserved hand-over runs to its commit, so only a reserved one is loading
+  assign handover_idle = ~(hand_active & hand_reserved);
   assign hand_writable = ~erased_mask & ~in_reset_mask;
 
-  // Take the entry from the final stage
-  assign hand_start = final_done & (final_kind != KIND_READ);
+  // Next entry from the final stage, waiting for the hand-over
+
+  assign hand_next_load = final_done & (final_kind != KIND_READ);
+  assign hand_next_room = ~hand_next_valid | hand_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hand_next_valid <= 1'b0;
+    end else if (hand_next_load) begin
+      hand_next_valid <= 1'b1;
+    end else if (hand_start) begin
+      hand_next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_next_load) begin
+      hand_next_entry <= final_entry;
+      hand_next_kind <= final_kind;
+      hand_next_rotation <= final_rotation;
+      hand_next_lost <= final_lost;
+      hand_next_stripe <= final_stripe;
+      hand_next_pending <= final_pending;
+      hand_next_slots <= final_entry_slots;
+    end
+  end
+
+  // Start the next hand-over, at the latest in the commit cycle of the previous one
+  assign hand_start = hand_next_valid & (~hand_active | hand_finish);
 
   always_ff @(posedge clk) begin
     if (hand_start) begin
-      hand_entry <= final_entry;
-      hand_kind <= final_kind;
-      hand_rotation <= final_rotation;
-      hand_lost <= final_lost;
-      hand_stripe <= final_stripe;
-      hand_pending <= final_pending;
-      for (int s = 0; s < SLOTS; s++) begin
-        hand_all_slots[s] <= slot_live[s] & (slot_entry[s] == final_entry);
-      end
+      hand_entry <= hand_next_entry;
+      hand_kind <= hand_next_kind;
+      hand_rotation <= hand_next_rotation;
+      hand_lost <= hand_next_lost;
+      hand_stripe <= hand_next_stripe;
+      hand_pending <= hand_next_pending;
+      hand_all_slots <= hand_next_slots;
+      hand_write_channels <= to_channels({hand_next_pending, 2'b11}, hand_next_rotation);
     end
   end
 
   // Channels written: data lines and parity, or the rebuilt lines of replaced channels
-  logic [7:0] hand_roles;
   logic [7:0] hand_lost_roles;
 
-  always_comb begin
-    hand_lost_roles = to_roles(hand_lost, hand_rotation);
-    if (hand_kind == KIND_WRITE) begin
-      hand_roles = {hand_pending, 2'b11} & ~hand_lost_roles;
-    end else begin
-      hand_roles = hand_lost_roles & to_roles(replaced_mask, hand_rotation);
-    end
-  end
+  assign hand_lost_roles = to_roles(hand_lost, hand_rotation);
 
   // Rebuilt lines: the second result sits in the P partial, the first in the Q partial
   logic [2:0] hand_first_channel;
@@ -1279,8 +1528,6 @@ module raim_write_engine
   logic [2:0]          hand_data_channel_q;
   logic [2:0]          hand_data_channel_hi;
   logic                hand_parity_lo;
-  logic                hand_parity_hi;
-  logic                hand_reserved;
   logic                hand_clear;
   logic                hand_readouts;
   logic                hand_stream_pass;
@@ -1308,7 +1555,9 @@ module raim_write_engine
   assign hand_send_first = hand_first_send_q & (~hand_collide | ~hand_stream_pass);
   assign hand_send_second = hand_second_send_q & (~hand_collide | hand_stream_pass);
 
-  assign hand_targets = to_channels(hand_roles, hand_rotation) & hand_writable;
+  // Rotate the data and parity roles once, as the hand-over starts
+  assign hand_targets = ((hand_kind == KIND_WRITE) ? (hand_write_channels & ~hand_lost) : (hand_lost & replaced_mask))
+                      & hand_writable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1338,10 +1587,10 @@ module raim_write_engine
         if (hand_step != 2'd2) begin
           hand_step <= hand_step + 2'd1;
         end
-        if (hand_op_request) begin
+        if (hand_clear) begin
           hand_reserved <= 1'b1;
         end
-        if (hand_readout_go && (!hand_collide || hand_readouts == 1'b1)) begin
+        if (hand_readout_go && (!hand_collide || hand_readouts == 1'b1 || hand_kind == KIND_WRITE)) begin
           hand_readout_done <= 1'b1;
         end
         if (hand_readout_go) begin
@@ -1359,13 +1608,29 @@ module raim_write_engine
 
   // Reserve the targets' credits once; a reserved hand-over runs to its commit, also through a stop
   assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~quiesce;
-  assign hand_op_request = hand_active & ~hand_readout_done & (hand_step != 2'd0) & (hand_reserved | hand_clear);
+  // A write's readout may go in the first cycle; a rebuild's waits for its registered collision check
+  assign hand_op_request = hand_active & ~hand_readout_done & ((hand_step != 2'd0) | (hand_kind == KIND_WRITE))
+                         & (hand_reserved | hand_clear);
+
+  // Keep the pick and its slot registered; the next one is found from registers and only taken on a send
+  logic [SLOTS-1:0] hand_slots_first;
+  logic [SLOTS-1:0] hand_slots_rest;
+  logic [2:0]       hand_data_index;
+
+  assign hand_slots_first = (hand_next_kind == KIND_WRITE) ? hand_next_slots : '0;
+  assign hand_slots_rest = hand_slots & ~hand_slot_pick;
 
   always_ff @(posedge clk) begin
-    if (hand_active && hand_step == 2'd0) begin
-      hand_slots <= (hand_kind == KIND_WRITE) ? hand_all_slots : '0;
+    if (hand_start) begin
+      hand_slots <= hand_slots_first;
+      hand_slot_pick <= lowest64(hand_slots_first);
+      hand_data_slot <= encode64(lowest64(hand_slots_first));
+      hand_data_index <= slot_index[encode64(lowest64(hand_slots_first))];
     end else if (hand_data_go) begin
-      hand_slots <= hand_slots & ~hand_slot_pick;
+      hand_slots <= hand_slots_rest;
+      hand_slot_pick <= lowest64(hand_slots_rest);
+      hand_data_slot <= encode64(lowest64(hand_slots_rest));
+      hand_data_index <= slot_index[encode64(lowest64(hand_slots_rest))];
     end
     if (hand_data_go) begin
       hand_data_channel_q <= hand_data_channel;
@@ -1373,14 +1638,17 @@ module raim_write_engine
     hand_data_channel_hi <= hand_data_channel_q;
   end
 
+  // A hand-over with lines to send holds the buffer port against hits, in its first cycle and once reserved; intake goes first
+  assign hand_data_claim = hand_active & (hand_slots != '0) & (hand_reserved | (hand_step == 2'd0));
+  assign buffer_claim_soon = final_claim_soon | final_claim | hand_data_claim;
+
   // Data lines go out beside the readout, one every two cycles, clear of the parity halves on the buses
-  assign hand_slot_pick = lowest64(hand_slots);
-  assign hand_data_slot = encode64(hand_slot_pick);
-  assign hand_data_channel = hand_rotation + 3'd2 + slot_index[hand_data_slot];
-  assign hand_data_go = hand_active & (hand_step != 2'd0) & (hand_reserved | hand_op_request) & ~hand_parity_lo
+  assign hand_data_channel = hand_rotation + 3'd2 + hand_data_index;
+  assign hand_data_go = hand_data_want & ~intake_valid;
+  assign hand_data_want = hand_data_claim & (hand_reserved | hand_clear) & ~hand_parity_lo
                       & (s1_kind != OP_READOUT) & (s2_kind != OP_READOUT)
                       & (hand_slots != '0) & ~(hand_data_q & (hand_data_channel[0] == hand_data_channel_q[0]))
-                      & ~(op_issue & op_from_wbuf) & ~h1_hit_read & ~intake_valid & ~d2_hit;
+                      & ~final_wbuf_want & ~h1_hit_read & ~(land_valid & land_combine);
 
   assign hand_readout_go = op_issue & (op_kind == OP_READOUT);
   // Commit in the cycle after the last write half, and free the hand-over with it
@@ -1391,6 +1659,17 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Operation select: hand-over readout, landed lines, then final operations
   //--------------------------------------------------------------------------
+  // A final buffer read waits for the fabric port's intake, which is late, so nothing else waits for that read
+  logic final_slot_free;
+  logic final_solve_go;
+  logic final_wbuf_want;
+  logic final_wbuf_go;
+
+  assign final_slot_free = ~phase & ~line_take_op & ~hand_op_request & final_op_request;
+  assign final_solve_go = final_slot_free & ~final_op_wbuf;
+  assign final_wbuf_want = final_slot_free & final_op_wbuf & final_claim & ~h1_hit_read;
+  assign final_wbuf_go = final_wbuf_want & ~intake_valid;
+
   always_comb begin
     op_issue = 1'b0;
     op_kind = 2'd0;
@@ -1411,11 +1690,11 @@ module raim_write_engine
         op_issue = 1'b1;
         op_kind = OP_READOUT;
         op_entry = hand_entry;
-      end else if (final_op_request && (!final_op_wbuf || (!h1_hit_read && !intake_valid && !d2_hit))) begin
+      end else if (final_solve_go || final_wbuf_go) begin
         op_issue = 1'b1;
         op_kind = final_write ? OP_ACC : OP_SOLVE;
         op_entry = final_entry;
-        op_role = final_write ? slot_index[encode64(final_slot_pick)] + 3'd2 : 3'd0;
+        op_role = final_write ? final_role : 3'd0;
         op_zero_p = ~final_init_p;
         op_zero_q = ~final_init_q;
         op_from_wbuf = final_write;
@@ -1425,12 +1704,11 @@ module raim_write_engine
     end
   end
 
-  assign solve_to_response = op_issue & (op_kind == OP_SOLVE) & op_to_response;
+  assign solve_to_response = final_solve_go & (final_kind == KIND_READ);
 
   //--------------------------------------------------------------------------
   // Write buffer port: intake, hit reads, final and hand-over reads
   //--------------------------------------------------------------------------
-  logic       h1_hit_read;
   logic [5:0] s1_slot;
   logic [5:0] hand_data_slot_q;
   logic       hit_hi;
@@ -1439,7 +1717,7 @@ module raim_write_engine
   assign h1_hit_read = h1_hit;
 
   always_ff @(posedge clk) begin
-    s1_slot <= encode64(final_slot_pick);
+    s1_slot <= (line_take_op & land_combine) ? land_slot : final_slot;
     hand_data_slot_q <= hand_data_slot;
   end
 
@@ -1450,29 +1728,35 @@ module raim_write_engine
     wbuf_hi_enable = 1'b0;
     wbuf_hi_write = 1'b0;
     wbuf_hi_addr = intake_slot;
+    // Select the late intake last, over the reads that yield to it
+    if (line_take_op && land_combine) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = land_slot;
+    end else if (h1_hit_read) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = h1_slot;
+      wbuf_hi_enable = 1'b1;
+      wbuf_hi_addr = h1_slot;
+    end else if (hand_data_want) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = hand_data_slot;
+    end else if (final_wbuf_want) begin
+      wbuf_lo_enable = 1'b1;
+      wbuf_lo_addr = final_slot;
+    end
     if (intake_valid) begin
       wbuf_lo_enable = 1'b1;
       wbuf_lo_write = 1'b1;
+      wbuf_lo_addr = intake_slot;
       wbuf_hi_enable = 1'b1;
       wbuf_hi_write = 1'b1;
+      wbuf_hi_addr = intake_slot;
     end else begin
-      if (h1_hit_read) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = h1_slot;
-        wbuf_hi_enable = 1'b1;
-        wbuf_hi_addr = h1_slot;
-      end else if (hand_data_go) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = hand_data_slot;
-      end else if (op_issue && op_from_wbuf) begin
-        wbuf_lo_enable = 1'b1;
-        wbuf_lo_addr = encode64(final_slot_pick);
-      end
       if (!h1_hit_read) begin
         if (hand_data_q) begin
           wbuf_hi_enable = 1'b1;
           wbuf_hi_addr = hand_data_slot_q;
-        end else if (s1_kind == OP_ACC && s1_from_wbuf) begin
+        end else if (s1_kind == OP_ACC && (s1_from_wbuf || s1_combine)) begin
           wbuf_hi_enable = 1'b1;
           wbuf_hi_addr = s1_slot;
         end
@@ -1480,8 +1764,9 @@ module raim_write_engine
     end
   end
 
-  // Keep intake off the cycles whose buffer reads are already committed
-  assign intake_ready = ~h1_hit & ~hand_data_q & ~((s1_kind == OP_ACC) & s1_from_wbuf) & ~quiesce;
+  // Keep intake off the cycles whose buffer reads are already committed or claimed, from registers alone
+  assign intake_ready = ~h1_hit & ~hand_data_q & ~((s1_kind == OP_ACC) & (s1_from_wbuf | s1_combine))
+                      & ~(land_valid & land_combine) & ~quiesce;
 
   //--------------------------------------------------------------------------
   // Channel buses: requests and write halves
@@ -1539,25 +1824,35 @@ module raim_write_engine
   assign stream_q_hi = w_hi_q;
 
   // Ports are busy from the readout request until the last write request, which keeps the credits held
-  assign port_busy = (hand_active & (hand_reserved | hand_op_request)) ? hand_targets : '0;
+  // Hold back new reads on the targets while the hand-over gathers their credits, except through a grade change
+  assign port_busy = (hand_active & (hand_reserved | (~read_hold & ((hand_targets & changing_mask) == '0)))) ? hand_targets : '0;
 
-  // Hold a hand-over while a degraded read that had sent requests as it started waits for lines
+  // Hold a hand-over while a degraded read open as it started has not had all its lines, sent or not
   logic [ENTRIES-1:0] read_waiting;
   logic [ENTRIES-1:0] hand_read_mask;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      read_waiting[e] = e_valid[e] & e_issued[e] & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ);
+      read_waiting[e] = e_valid[e] & (e_kind[e] == KIND_READ) & (e_state[e] == STATE_PLAN | e_state[e] == STATE_READ);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hand_active && hand_step == 2'd0) begin
+    if (hand_start) begin
       hand_read_mask <= read_waiting;
     end
   end
 
-  assign read_hold = |(hand_read_mask & read_waiting);
+  // Register the hold; the reads of the mask only leave it, so a late release is the only effect
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_hold <= 1'b0;
+    end else if (hand_start) begin
+      read_hold <= read_waiting != '0;
+    end else begin
+      read_hold <= (hand_read_mask & read_waiting) != '0;
+    end
+  end
 
   always_comb begin
     req_valid = '0;
@@ -1586,7 +1881,7 @@ module raim_write_engine
   //--------------------------------------------------------------------------
   // Own responses
   //--------------------------------------------------------------------------
-  logic [1:0] solve_fill;
+  logic [2:0] solve_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1608,13 +1903,13 @@ module raim_write_engine
         hit_pending <= 1'b1;
       end else if (solve_to_response) begin
         hit_pending <= 1'b1;
-        solve_fill <= 2'd3;
+        solve_fill <= 3'd4;
       end else if (hit_data_valid) begin
         hit_pending <= 1'b0;
         own_valid <= 1'b1;
-      end else if (solve_fill != 2'd0) begin
-        solve_fill <= solve_fill - 2'd1;
-        if (solve_fill == 2'd1) begin
+      end else if (solve_fill != 3'd0) begin
+        solve_fill <= solve_fill - 3'd1;
+        if (solve_fill == 3'd1) begin
           hit_pending <= 1'b0;
           own_valid <= 1'b1;
         end
@@ -1649,16 +1944,37 @@ module raim_write_engine
   assign own_solve_lo = (s2_kind == OP_SOLVE) & s2_to_response;
   assign own_solve_hi = (s3_kind == OP_SOLVE) & s3_to_response;
 
+  // Take the solved halves from the result registers a cycle after the array
+  logic own_take_lo;
+  logic own_take_hi;
+  logic own_first_lo;
+  logic own_first_hi;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_take_lo <= 1'b0;
+      own_take_hi <= 1'b0;
+    end else begin
+      own_take_lo <= own_solve_lo;
+      own_take_hi <= own_solve_hi;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_first_lo <= s2_response_first;
+    own_first_hi <= s3_response_first;
+  end
+
   raim_clk_gate u_gate_own_lo (
     .clk         (clk),
-    .enable      (own_zero | hit_hi | own_solve_lo),
+    .enable      (own_zero | hit_hi | own_take_lo),
     .test_enable (scan_en),
     .clk_gated   (clk_own_lo)
   );
 
   raim_clk_gate u_gate_own_hi (
     .clk         (clk),
-    .enable      (own_zero | hit_hi | own_solve_hi),
+    .enable      (own_zero | hit_hi | own_take_hi),
     .test_enable (scan_en),
     .clk_gated   (clk_own_hi)
   );
@@ -1669,8 +1985,8 @@ module raim_write_engine
   always_ff @(posedge clk_own_lo) begin
     if (hit_hi) begin
       own_data_lo <= wbuf_lo_rdata;
-    end else if (own_solve_lo) begin
-      own_data_lo <= s2_response_first ? gf_out_q : gf_out_p;
+    end else if (own_take_lo) begin
+      own_data_lo <= own_first_lo ? w_lo_q : w_lo_p;
     end else begin
       own_data_lo <= '0;
     end
@@ -1679,8 +1995,8 @@ module raim_write_engine
   always_ff @(posedge clk_own_hi) begin
     if (hit_hi) begin
       own_data_hi <= wbuf_hi_rdata;
-    end else if (own_solve_hi) begin
-      own_data_hi <= s3_response_first ? gf_out_q : gf_out_p;
+    end else if (own_take_hi) begin
+      own_data_hi <= own_first_hi ? w_hi_q : w_hi_p;
     end else begin
       own_data_hi <= '0;
     end
@@ -1704,17 +2020,46 @@ module raim_write_engine
     end
   end
 
-  assign rebuild_stripe_done = (hand_finish & (hand_kind == KIND_REBUILD)) | d2_rebuild_done;
+  // Count a rebuilt stripe done once its lines have left the write FIFOs; its entry keeps the stripe until then
+
+  assign settle_done = settle_valid & (settle_count == 3'd7)
+                     & ((settle_targets & ~(wr_empty | in_reset_mask)) == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_valid <= 1'b0;
+      settle_count <= '0;
+    end else if (hand_finish && hand_kind == KIND_REBUILD) begin
+      settle_valid <= 1'b1;
+      settle_count <= '0;
+    end else if (settle_done) begin
+      settle_valid <= 1'b0;
+    end else if (settle_valid && settle_count != 3'd7) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_finish && hand_kind == KIND_REBUILD) begin
+      settle_entry <= hand_entry;
+      settle_targets <= hand_targets;
+    end
+  end
+
+  assign rebuild_stripe_done = settle_done | d2_rebuild_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (d2_opened && entry_free == 6'(e)) begin
+        if (d2_opened && entry_free_onehot[e]) begin
           e_valid[e] <= 1'b1;
         end
-        if (hand_finish && hand_entry == 6'(e)) begin
+        if (hand_finish && hand_kind != KIND_REBUILD && hand_entry == 6'(e)) begin
+          e_valid[e] <= 1'b0;
+        end
+        if (settle_done && settle_entry == 6'(e)) begin
           e_valid[e] <= 1'b0;
         end
         if (final_done && final_kind == KIND_READ && final_entry == 6'(e)) begin
@@ -1759,7 +2104,7 @@ module raim_write_engine
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // Open an entry
-      if (d2_opened && entry_free == 6'(e)) begin
+      if (d2_opened && entry_free_onehot[e]) begin
         e_kind[e] <= d2_new_read_entry ? KIND_READ : (d2_rebuild ? KIND_REBUILD : KIND_WRITE);
         e_state[e] <= (d2_new_owner && !d2_rebuild) ? STATE_OPEN : STATE_PLAN;
         e_pending[e] <= (d2_new_owner && !d2_rebuild) ? (6'd1 << d2_index) : 6'd0;
@@ -1769,6 +2114,7 @@ module raim_write_engine
         e_issued[e] <= 1'b0;
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
+        e_fused[e] <= 1'b0;
       end
 
       // Clear the restart as the planner fetches the entry; a write folding in from then on sets it again
@@ -1777,9 +2123,10 @@ module raim_write_engine
       end
 
       // Fold a write into its entry
-      if (d2_join && d2_owner_index == 6'(e)) begin
+      // A combined entry has added the data it replaces, so any fold after the window plans it again
+      if (d2_join && d2_owner[e]) begin
         e_pending[e][d2_index] <= 1'b1;
-        if (!e_pending[e][d2_index] && e_state[e] != STATE_OPEN) begin
+        if ((!e_pending[e][d2_index] || e_fused[e]) && e_state[e] != STATE_OPEN) begin
           e_restart[e] <= 1'b1;
         end
       end
@@ -1800,6 +2147,7 @@ module raim_write_engine
       end
       if (planner_busy && planner_step == 2'd2 && planner_entry == 6'(e)) begin
         e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
+        e_fused[e] <= planner_fused;
         if (planner_lost_late) begin
           e_restart[e] <= 1'b1;
         end
@@ -1813,13 +2161,14 @@ module raim_write_engine
       end
 
       // Lines back: clear the channel, restart on an error
-      if (line_valid && line_entry == 6'(e) && (line_drop || line_take_op && op_issue)) begin
-        e_outstanding[e][line_channel] <= 1'b0;
-        if (line_bad) begin
+      // Lines land only in operation cycles, where they take the slot
+      if (land_valid && line_entry == 6'(e)) begin
+        e_outstanding[e][land_channel] <= 1'b0;
+        if (land_bad) begin
           e_restart[e] <= 1'b1;
         end
       end
-      if (line_take_op && op_issue && op_kind == OP_ACC && op_entry == 6'(e) && !op_from_wbuf) begin
+      if (line_take_op && line_entry == 6'(e)) begin
         if (line_role != ROLE_Q) begin
           e_init_p[e] <= 1'b1;
         end
@@ -1837,7 +2186,7 @@ module raim_write_engine
       // All reads back
       if (e_valid[e] && e_state[e] == STATE_READ && e_outstanding[e] == 8'd0
           && !(planner_busy && planner_entry == 6'(e))) begin
-        e_state[e] <= (e_restart[e] | (d2_join & (d2_owner_index == 6'(e)) & ~e_pending[e][d2_index]))
+        e_state[e] <= (e_restart[e] | (d2_join & d2_owner[e] & (~e_pending[e][d2_index] | e_fused[e])))
                     ? STATE_PLAN : STATE_READY;
       end
 
@@ -1845,7 +2194,10 @@ module raim_write_engine
       if (final_start && final_pick[e]) begin
         e_state[e] <= STATE_FINAL;
       end
-      if (hand_start && final_entry == 6'(e)) begin
+      if (hand_next_load && final_entry == 6'(e)) begin
+        e_state[e] <= STATE_DONE;
+      end
+      if (hand_start && hand_next_entry == 6'(e)) begin
         e_state[e] <= STATE_HAND;
       end
     end
