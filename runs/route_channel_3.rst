@@ -88,7 +88,21 @@ The project's clock check passed in all six modes and corners. At SS the channel
 duty-cycle distortion 6.8 ps (``ddr6400``) and 6.5 ps (``ddr4800``) against the 15 ps budget, and its narrowest
 pulse 618.2 ps. The cell mix passed with 0.32% SLVT logic cells.
 
-SWITCH_RESULTS
+The grade switch simulation ran on this layout with the top's RTL of d6f7571. In both seeds and in all eight
+partitions the narrowest channel clock pulse was 618.2 ps high and 622.3 ps low, with no narrow or unknown pulse
+on any of the 417 watched pins of a partition. ``route-channel-1``, with the OR3 output cell, had shown lows of
+598.1 ps. Both seeds still fail, because the write engine's ``planner_entry`` has no reset, as the project
+checks page describes: after six channels reach grade B no request is answered for 8,000 cycles ("ERROR
+12142.734 ns: no response for 8000 cycles with 13 requests outstanding" in seed 1), so no change back to grade A
+runs under traffic. A run without traffic (``SWITCH_OPTIONS=+traffic_gap=0``, a diagnosis and not a pass) made all
+sixteen changes, read the 96 lines back correctly and gave the same pulse figures.
+
+.. code-block:: text
+
+   switch pulses: partition 3, 417 pins, 0 with a narrow or unknown pulse, 0 listed ones without pulses of both
+   grades, narrowest high 618.2 ps at u_xfifo_rd/g_section[0].g_entry[3].word[100]$_DFF_P_/CLK on
+   clknet_leaf_4_u_xfifo_rd__04322_, narrowest low 622.3 ps at u_dram_seq/entry_address[0][12]$_DFFE_PP_/CLK on
+   clknet_leaf_17__0001_
 
 Commands
 --------
@@ -107,7 +121,7 @@ Commands
    * - flat DFI hold
      - ``make THREADS=3 place-raim_top``, then ``make -k THREADS=3 flat-timing``
    * - pulses
-     - ``make THREADS=4 switch-sim``
+     - ``make THREADS=4 switch-sim``, and with ``SWITCH_SEEDS=1 SWITCH_OPTIONS=+traffic_gap=0``
 
 The flat figures of ``route-channel-2`` came from the same placed top, with ``BUILD`` naming a copy of the build
 folder in which the partition's ``final.v`` and ``final.spef`` were those of ``route-channel-2``.
@@ -115,8 +129,8 @@ folder in which the partition's ``final.v`` and ``final.spef`` were those of ``r
 What was not done
 -----------------
 
-The placed top keeps every clock ideal, so its flat figures count the spread of the top's unbuffered memory clock
-nets between the partitions and none of the partitions' trees. They are estimates until the top is routed with
-its own tree. The flat timing of the placed top cannot show hold inside the partitions, so the 4 to 6 ps by which
+The placed top keeps every clock ideal, so its flat DFI figures compare a launch at 0 with the mean that the
+constraints propagated, and show neither the partitions' trees nor a spread of the top's trunk between them. They
+are estimates until the top is routed with its own tree, and the top was placed from its RTL of d6f7571. The flat timing of the placed top cannot show hold inside the partitions, so the 4 to 6 ps by which
 flat timing reads it worse is not measured here. Flat timing still fails on the top's own paths (setup -587.2 ps at
 SS, hold -4.1 ps at FF into a response queue SRAM). A whole sign-off of this layout was not run.
