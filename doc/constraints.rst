@@ -143,6 +143,7 @@ A port's delay counts from the mean clock arrival at the registers behind it, no
 takes the reference from the sign-off command's SDC procedure (``at_mean_arrival``), which names the register nearest the mean
 once the tree is built and the bare clock before. The minimum delays are 0, so that each level holds its own side
 of the boundary for hold, and the top's timing with the partition's view covers the boundary whole.
+The partition's DFI outputs are the exception, with a minimum of -40 ps (see `Top DFI ports`_).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,13 @@ clock pin plus the mean arrival inside the partition that the partition's own ru
 it, the latency is an estimate of 600 ps, as 300 ps of top trunk and 300 ps through the mux and the partition's
 tree, within the 700 ps insertion target. The flat-timing script holds the latency to the flat layout's mean
 arrival and times the DFI budgets flat.
+
+The top's hold check on a DFI output takes the virtual clock's mean latency late against a partition
+register's early launch, and a virtual clock shares no path with the register, so no common-path credit is
+given back. With the 5% derates on the path from the memory clock port to the DFI registers, 600 ps at SS by
+the estimate above and about 400 ps at FF, that costs about 40 ps. The partition's constraints therefore give
+its DFI outputs a minimum output delay of -40 ps, so that they hold 40 ps past its own mean arrival. A spread
+of the top's memory clock trunk between the partitions is not covered, and the top's tree must keep it small.
 
 In scan shift the PHY exchanges nothing with the block. The DFI ports keep their delays, against ``clk_scan``,
 but both memory clocks are stopped at the top in that mode, so no path is timed on them.
