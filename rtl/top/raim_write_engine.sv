@@ -707,10 +707,16 @@ module raim_write_engine
   assign fetch_target = e_target[fetch_entry];
   assign fetch_tag = e_tag[fetch_entry];
 
-  always_ff @(posedge clk) begin
-    if (planner_start) begin
+  // Reset the round-robin pointer, which the next pick reads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      planner_entry <= '0;
+    end else if (planner_start) begin
       planner_entry <= encode64(plan_pick);
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (fetch_planner) begin
       planner_kind <= fetch_kind;
       planner_stripe <= fetch_stripe;
