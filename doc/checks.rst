@@ -188,6 +188,42 @@ must be reached by exactly one clock with an arrival of both edges, or the check
 from the timer with the constraints' derates and port drivers, so it counts the clock port's driving cell (about
 11 ps at SS).
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - fabric insertion
+     - latest late arrival of the rising edge from the ``clk_fab`` port (``clk_scan`` at the top in scan shift)
+     - 595 ps
+   * - fabric skew
+     - latest less earliest late arrival over every fabric sink of the level
+     - 100 ps
+   * - channel insertion
+     - latest late arrival from the memory clock port of the mode (``clk_scan`` in scan shift), through the mux
+     - 700 ps
+   * - channel skew
+     - latest less earliest late arrival over one partition's channel sinks
+     - 80 ps
+   * - duty-cycle distortion, SS only, DDR modes only
+     - largest difference, late or early, between the falling edge's and the rising edge's latency at one sink
+     - 15 ps
+   * - channel pulse width
+     - narrower phase at each sink, half the period plus or minus that sink's distortion
+     - 600 ps
+
+Skew is taken within one analysis, because the derates on both ends are on-chip variation, which the timing
+checks already count. Each session also prints the earliest early arrival, from which you can read the skew with
+that variation counted in. In scan shift the shift enable is left free, because the timer passes no rising edge
+through a clock gate whose test enable is held at 1, which would leave the gated sinks without an arrival.
+
+Every session fails when a driver that has a load has no wires in the parasitics it read, so that a wrong or
+stale SPEF cannot pass unnoticed. Tie cells and outputs that drive nothing are passed over.
+
+The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so the project has no
+clock slew check of its own.
+
 Flat timing
 -----------
 
@@ -373,6 +409,97 @@ channel west of it is 10.04 um.
 
 Each check was seen to fail on a bad input made as a copy under ``build/``:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Check and run
+     - Bad input
+     - Result
+   * - ``make clock-check-raim_channel-scan_shift-SS BUILD=build/checks/bad_clock CHECKS=build/checks/bad_clock/checks``
+     - ``final.v`` with the clock inverters ``clkbuf_7_1__f__0001_`` and ``clkbuf_leaf_13__0001_`` of the channel tree
+       resized from ``INVx8`` to ``INVx1``
+     - fails, channel skew 232.9 ps, insertion 584.2 ps
+   * - ``make clock-check-raim_top-ddr6400-SS``
+     - no routed top
+     - fails, "missing input build/raim_top/final.v"
+   * - flat timing ``ddr6400`` FF with ``BUILD=build/checks/bad_spef``
+     - the partition's SPEF with every tenth net left out
+     - fails, "28576 drivers with loads have no wires"
+   * - flat timing ``ddr6400`` FF with ``BUILD=build/checks/bad_flat``
+     - the top's SPEF in place of the partition's
+     - fails, the timer stops on a net that leaves ``u_ch0`` by a port
+   * - ``make cell-mix-raim_channel BUILD=build/checks/bad_mix CHECKS=build/checks/bad_mix/checks``
+     - ``final.def`` with 21,759 RVT inverters, buffers and simple gates swapped to their SLVT twins
+     - fails, 59.78% of logic cells. The share of all cells is 9.83%, diluted by the fill
+   * - cell mix of the top with ``BUILD=build/checks/bad_channel``
+     - ``placed.def`` with ``u_ch1`` moved 5 um east
+     - fails, widest channel 15.04 um
+
+The flat runs were made with the command that ``make -n flat-timing-ddr6400-FF`` prints, and the top's cell mix
+with that of ``make -n cell-mix-raim_top``, each with ``BUILD`` pointing at the copy.
+
+What the layout checks leave out
+--------------------------------
+
+The clock check reads the timer's arrivals, so its distortion is that of the Liberty's rise and fall delays and
+of the extracted wires, with no jitter or supply noise. Its pulse width is the static width at each sink and says
+nothing of the pulses around a grade change, which only the switch simulation shows. The check has not yet run at
+the top, whose clock tree is not built. The flat timing of the placed top keeps every clock ideal, so it shows
+the data paths across the boundary but no skew between the levels. The cell mix takes the flavour from the
+master's name and the start utilization from the placement stage's own report, not from a measurement of its
+own.
+
+Grade switch simulation
+-----------------------
+
+The grade switch simulation is the project's third simulation. It runs the RTL of ``raim_top`` with each of its
+eight partitions replaced by the routed partition's netlist, timed at the slow corner, and switches every partition
+from grade A to grade B and back under read and write traffic. It fails on any channel clock pulse narrower than
+the specification's 600 ps and on any line that is lost or corrupted. ``make switch-sim`` runs it, one run a seed.
+
+The target takes the routed partition (``build/raim_channel/final.v``, ``final.odb`` and ``final.spef``) as it
+stands and never starts the layout flow, which takes hours. It fails when one of these files is missing.
+``tb/switch/write_sdf.tcl`` reads the routed database, its SPEF and the SS libraries (0.63 V, 100 C) in the router's
+timer, clocks the four clock ports without any mode's case analysis, so that every input of the clock mux gets its
+delays, and writes an SDF of every cell arc and wire. It also lists the channel clock's sinks, the register clock
+pins that both memory clocks reach through the mux (7,368 in this layout, on 286 clock nets). The simulator takes
+the late value of every SDF entry and counts time in femtoseconds, so that the delays are not rounded.
+
+Harness
+~~~~~~~
+
+``tb/switch/raim_switch_tb.sv`` holds ``raim_top``, the bench's eight DDR5 models, and the bench's fabric driver and
+scoreboard, which ``tb/switch/raim_switch_pkg.sv`` extends by the switch test. ``tb/switch/raim_channel.sv`` takes the
+partition's module name in the top and wraps the netlist. Two parts of the harness stand in for the top's own
+layout.
+
+- The top is RTL and clocks its registers at the ``clk_fab`` edge itself, while the partition's registers see the
+  edge after their own tree (190 to 277 ps at SS). The wrapper therefore delays every signal that a top register
+  launches into the partition by 444 ps, which lies inside the window that the partition's input budget allows,
+  from its clock arrival to 470 ps after it.
+- Each DDR5 model is clocked from the clock pin of its partition's ``dfi_cs_n[0]`` register, so it samples the DFI
+  outputs and drives the read data half a channel cycle after the tree, as a PHY on the same distribution would. The
+  models' clocks are held for the first 10 ns, while the asserted resets reach the registers through the cells'
+  delays.
+
+The four clocks start at phases that the seed sets. The test runs these steps.
+
+1. All resets are asserted together for 2,400 ``clk_fab`` cycles and released.
+2. ``STRIPES`` is set to 16 (96 lines), and random reads and writes of these lines start, half of each, one request
+   every 12 ``clk_fab`` cycles on average.
+3. ``CH_CTRL`` of all eight channels is written with grade B, back to back. Once the writes are answered, each
+   channel's ``CH_CTRL`` is read until bit 4 is clear and bit 0 is B, and its ``dfi_frequency`` is then checked. The
+   top takes the changes one at a time, in the order of the writes.
+4. Step 3 is repeated with grade A.
+5. The traffic stops. Once no write has reached DRAM for 1,000 cycles, every stripe that was written is checked in
+   the models' DRAM, and all 96 lines are read back through the fabric port.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
    * - Check
      - Where
      - Fails when
@@ -437,48 +564,45 @@ see them by design (see the Tools page, section Grade switch simulation).
 Results
 ~~~~~~~
 
-These runs were made on 25 December 2026 on the routed partition of ``route-channel-1`` and the top's RTL of this
-branch. A run of one seed takes 60 to 100 s.
+Run ``switch-2`` was made on the routed partition of ``route-channel-3`` and the top's RTL once the write
+engine's planner pointer had its reset. ``make switch-sim`` passes in both seeds, in 128 and 131 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check and run
-     - Bad input
-     - Result
-   * - ``make clock-check-raim_channel-scan_shift-SS BUILD=build/checks/bad_clock CHECKS=build/checks/bad_clock/checks``
-     - ``final.v`` with the clock inverters ``clkbuf_7_1__f__0001_`` and ``clkbuf_leaf_13__0001_`` of the channel tree
-       resized from ``INVx8`` to ``INVx1``
-     - fails, channel skew 232.9 ps, insertion 584.2 ps
-   * - ``make clock-check-raim_top-ddr6400-SS``
-     - no routed top
-     - fails, "missing input build/raim_top/final.v"
-   * - flat timing ``ddr6400`` FF with ``BUILD=build/checks/bad_spef``
-     - the partition's SPEF with every tenth net left out
-     - fails, "28576 drivers with loads have no wires"
-   * - flat timing ``ddr6400`` FF with ``BUILD=build/checks/bad_flat``
-     - the top's SPEF in place of the partition's
-     - fails, the timer stops on a net that leaves ``u_ch0`` by a port
-   * - ``make cell-mix-raim_channel BUILD=build/checks/bad_mix CHECKS=build/checks/bad_mix/checks``
-     - ``final.def`` with 21,759 RVT inverters, buffers and simple gates swapped to their SLVT twins
-     - fails, 59.78% of logic cells. The share of all cells is 9.83%, diluted by the fill
-   * - cell mix of the top with ``BUILD=build/checks/bad_channel``
-     - ``placed.def`` with ``u_ch1`` moved 5 um east
-     - fails, widest channel 15.04 um
+   * - Seed
+     - Requests
+     - Lines compared
+     - Writes answered
+     - Unanswered
+     - Narrowest high pulse
+     - Narrowest low pulse
+   * - 1
+     - 356
+     - 199
+     - 96
+     - 0
+     - 618.2 ps
+     - 622.3 ps
+   * - 2
+     - 331
+     - 178
+     - 94
+     - 0
+     - 618.2 ps
+     - 622.3 ps
 
-The flat runs were made with the command that ``make -n flat-timing-ddr6400-FF`` prints, and the top's cell mix
-with that of ``make -n cell-mix-raim_top``, each with ``BUILD`` pointing at the copy.
+The narrowest pulses are the same in all eight partitions, on 417 watched clock pins each, because the
+partitions share one SDF. The timing checks of the cell models report setup and hold violations at the
+partition's fabric-side input registers (``u_fabric/ch_rd_data``, ``u_write_data/half_data``), which come from
+the harness's fixed 444 ps launch delay of the top's RTL, and at the first stages of the synchronizers, which
+sample asynchronous data by design. They are listed in the run's report and do not decide the result.
 
-What the layout checks leave out
---------------------------------
+The first run, ``switch-1``, was made on the routed partition of ``route-channel-1``, whose mux joined the gated
+clocks in one OR3 cell, and on the top's RTL before that reset. Its results follow.
 
-The clock check reads the timer's arrivals, so its distortion is that of the Liberty's rise and fall delays and
-of the extracted wires, with no jitter or supply noise. Its pulse width is the static width at each sink and says
-nothing of the pulses around a grade change, which only the switch simulation shows. The check has not yet run at
-the top, whose clock tree is not built. The flat timing of the placed top keeps every clock ideal, so it shows
-the data paths across the boundary but no skew between the levels. The cell mix takes the flavour from the
-master's name and the start utilization from the placement stage's own report, not from a measurement of its
-own.
+.. list-table::
+   :header-rows: 1
 
    * - Command
      - Result
@@ -505,13 +629,15 @@ The deadlock is an unknown value in the write engine. ``planner_entry`` has no r
 planner starts, but the planner's choice of the next entry (``plan_after``, hence ``plan_pick`` and
 ``planner_start``) depends on it. In four states it stays unknown, so no entry that needs planning, which is every
 write and every degraded read, is ever planned. Verilator, which runs the bench, starts every register at a known
-value. A reset of the register in the RTL would remove it.
+value. The register now has its reset, and ``switch-2`` passes.
 
 With that register set at time 0, seed 1 returned wrong data for one read: "read tag 66 address 0x1c ... data word
 0 is eb46d7522a613e1a, expected 7eecb18a2262db37". The value is the one written to line 0x4b about 800 ns before,
 a line of the same channel (2) whose write was still pending, and the top sent no read of line 0x1c to the channel
 before the response. The read was therefore answered from the pending-write buffer with another line's data. The
-partition takes no part in that path, so this is the top's fault, which this run's timing exposed.
+partition takes no part in that path, so this is the top's fault, which this run's timing exposed. It is the
+race of a pending-buffer hit in the cycle in which its entry hands over, which the write engine now closes, and
+``switch-2`` did not see it again.
 
 A rise of the mux's OR cell 50 ps slower from input A, in a scratch copy of the SDF, made every grade A high pulse
 narrower: 597.7 ps at the mux output and 589.6 ps at the narrowest sink, on 272 of the 293 pins of each partition.
@@ -550,90 +676,6 @@ What it leaves out
   so neither budget is swept.
 - Only the fabric port's view of the lines and the models' DRAM are checked. The traffic covers 96 lines.
 
-Grade switch simulation
------------------------
-
-The grade switch simulation is the project's third simulation. It runs the RTL of ``raim_top`` with each of its
-eight partitions replaced by the routed partition's netlist, timed at the slow corner, and switches every partition
-from grade A to grade B and back under read and write traffic. It fails on any channel clock pulse narrower than
-the specification's 600 ps and on any line that is lost or corrupted. ``make switch-sim`` runs it, one run a seed.
-
-The target takes the routed partition (``build/raim_channel/final.v``, ``final.odb`` and ``final.spef``) as it
-stands and never starts the layout flow, which takes hours. It fails when one of these files is missing.
-``tb/switch/write_sdf.tcl`` reads the routed database, its SPEF and the SS libraries (0.63 V, 100 C) in the router's
-timer, clocks the four clock ports without any mode's case analysis, so that every input of the clock mux gets its
-delays, and writes an SDF of every cell arc and wire. It also lists the channel clock's sinks, the register clock
-pins that both memory clocks reach through the mux (7,368 in this layout, on 286 clock nets). The simulator takes
-the late value of every SDF entry and counts time in femtoseconds, so that the delays are not rounded.
-
-Harness
-~~~~~~~
-
-``tb/switch/raim_switch_tb.sv`` holds ``raim_top``, the bench's eight DDR5 models, and the bench's fabric driver and
-scoreboard, which ``tb/switch/raim_switch_pkg.sv`` extends by the switch test. ``tb/switch/raim_channel.sv`` takes the
-partition's module name in the top and wraps the netlist. Two parts of the harness stand in for the top's own
-layout.
-
-- The top is RTL and clocks its registers at the ``clk_fab`` edge itself, while the partition's registers see the
-  edge after their own tree (190 to 277 ps at SS). The wrapper therefore delays every signal that a top register
-  launches into the partition by 444 ps, which lies inside the window that the partition's input budget allows,
-  from its clock arrival to 470 ps after it.
-- Each DDR5 model is clocked from the clock pin of its partition's ``dfi_cs_n[0]`` register, so it samples the DFI
-  outputs and drives the read data half a channel cycle after the tree, as a PHY on the same distribution would. The
-  models' clocks are held for the first 10 ns, while the asserted resets reach the registers through the cells'
-  delays.
-
-The four clocks start at phases that the seed sets. The test runs these steps.
-
-1. All resets are asserted together for 2,400 ``clk_fab`` cycles and released.
-2. ``STRIPES`` is set to 16 (96 lines), and random reads and writes of these lines start, half of each, one request
-   every 12 ``clk_fab`` cycles on average.
-3. ``CH_CTRL`` of all eight channels is written with grade B, back to back. Once the writes are answered, each
-   channel's ``CH_CTRL`` is read until bit 4 is clear and bit 0 is B, and its ``dfi_frequency`` is then checked. The
-   top takes the changes one at a time, in the order of the writes.
-4. Step 3 is repeated with grade A.
-5. The traffic stops. Once no write has reached DRAM for 1,000 cycles, every stripe that was written is checked in
-   the models' DRAM, and all 96 lines are read back through the fabric port.
-
-Checks
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Measured as
-     - Limit
-   * - fabric insertion
-     - latest late arrival of the rising edge from the ``clk_fab`` port (``clk_scan`` at the top in scan shift)
-     - 595 ps
-   * - fabric skew
-     - latest less earliest late arrival over every fabric sink of the level
-     - 100 ps
-   * - channel insertion
-     - latest late arrival from the memory clock port of the mode (``clk_scan`` in scan shift), through the mux
-     - 700 ps
-   * - channel skew
-     - latest less earliest late arrival over one partition's channel sinks
-     - 80 ps
-   * - duty-cycle distortion, SS only, DDR modes only
-     - largest difference, late or early, between the falling edge's and the rising edge's latency at one sink
-     - 15 ps
-   * - channel pulse width
-     - narrower phase at each sink, half the period plus or minus that sink's distortion
-     - 600 ps
-
-Skew is taken within one analysis, because the derates on both ends are on-chip variation, which the timing
-checks already count. Each session also prints the earliest early arrival, from which you can read the skew with
-that variation counted in. In scan shift the shift enable is left free, because the timer passes no rising edge
-through a clock gate whose test enable is held at 1, which would leave the gated sinks without an arrival.
-
-Every session fails when a driver that has a load has no wires in the parasitics it read, so that a wrong or
-stale SPEF cannot pass unnoticed. Tie cells and outputs that drive nothing are passed over.
-
-The constraints set no slew limit on clock paths (``set_max_transition -clock_path``), so the project has no
-clock slew check of its own.
-
 Testbench
 ---------
 
@@ -646,6 +688,13 @@ own, so you run them all with ``signoff run signoff/raim_top.toml --only bench``
 its figures as ``FIGURE`` lines, and ``BENCH PASS`` or ``BENCH FAIL`` last. A watchdog ends a run after 50 us
 of simulated time, and a run in which no response arrives for 4,000 cycles while requests are open ends with a
 deadlock report.
+
+The bench drives ``rst_fab_n`` and ``rst_ch_n`` from variables of ``raim_tb``, which a process copies from the
+bench's interface in the time step in which the bench writes them. In Verilator 5.046 a value written through the
+virtual interface reached a partition's reset port only at the next clock edge, so the partition's asynchronous
+clear came late and the DRAM model reported "dfi_reset_n high while rst_ch_n is low" in the ``reset_channel``,
+``reset_all`` and ``ecc`` runs. The model checks at each falling edge of the channel clock that ``dfi_reset_n``
+is low whenever ``rst_ch_n`` is low.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -816,14 +865,30 @@ each of these protections is backed by another. The checks of cases 2, 5 and 7 a
 stripe were therefore not seen to fail on the rule they guard. They are comparisons of read data and stripe
 parity that the faults above make fail in other sections.
 
+The DRAM model's reset check was tried the same way once the bench drove the resets from module variables. The
+unchanged RTL passes the ``reset_channel``, ``reset_all`` and ``ecc`` runs, and each fault below fails all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``dfi_reset_n`` cleared synchronously, in a register of its own on the channel clock
+     - the channel clock stops during the reset, so "dfi_reset_n high while rst_ch_n is low" is reported at each
+       falling edge from the first reset of a running channel until the run ends at its error limit
+   * - the DFI output registers cleared only at the next rising edge of ``clk_mem_a`` after ``rst_ch_n`` falls,
+       as Verilator did before
+     - 4, 8 and 8 errors "dfi_reset_n high while rst_ch_n is low", at the same times and channels as the runs
+       reported before the change
+
 Run time
 ~~~~~~~~
 
 The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``). Run one
-at a time from the sign-off command's own build on the shared machine, at a load average of about 12, the
-twelve runs take 24.4 s in all. The eleven runs before the model cases took 28.2 s the same way, at a load of
-about 9. With three runs side by side, as the command runs them, the figure was 22.7 to 34.6 s, depending on
-the load. A build with Verilator's default optimization runs the same runs about three times slower.
+at a time from the sign-off command's own build on a machine loaded by other jobs, at a load average of about 8,
+the twelve runs take 41.5 s in all, 11.3 s of it in the ``reset_fabric`` run that the watchdog ends. With three
+runs side by side, as the command runs them, the figure was 37.2 s. A build with Verilator's default optimization
+runs the same runs about three times slower.
 
 .. list-table::
    :header-rows: 1
@@ -833,65 +898,65 @@ the load. A build with Verilator's default optimization runs the same runs about
      - ``clk_fab`` cycles
      - Result
    * - ``config``
-     - 1.26
-     - 8,194
+     - 1.62
+     - 9,062
      - pass
    * - ``degraded``
-     - 1.97
-     - 12,900
+     - 4.09
+     - 14,824
      - pass
    * - ``ecc``
-     - 0.84
-     - 7,365
+     - 1.49
+     - 7,350
      - pass
    * - ``fold``
-     - 1.78
-     - 12,412
+     - 2.98
+     - 13,851
      - pass
    * - ``grade``
-     - 2.91
-     - 17,976
-     - fails, reads at DDR5-4800 take 1.174 cycles per line
+     - 3.48
+     - 20,034
+     - fails, reads at DDR5-4800 take 1.026 cycles per line
    * - ``ordering``
-     - 4.03
-     - 23,768
+     - 5.36
+     - 25,125
      - pass
    * - ``reset_all``
-     - 1.57
-     - 11,805
+     - 2.50
+     - 11,850
      - pass
    * - ``reset_channel``
-     - 2.90
-     - 18,380
-     - fails, ``dfi_reset_n`` is still high at four channel resets, as described below
+     - 4.41
+     - 20,585
+     - pass
    * - ``reset_fabric``
-     - 3.68
-     - ends in a deadlock
+     - 11.32
+     - ends at the watchdog
      - fails, as described below
    * - ``strides``
-     - 0.72
+     - 0.91
      - 5,227
      - fails, 1.014, 1.007, 1.000 and 1.019 cycles per line
    * - ``workload``
-     - 1.73
-     - 10,094
-     - fails, 1.007 read and 13.097 write cycles per line
+     - 2.35
+     - 9,544
+     - fails, 1.007 read and 12.980 write cycles per line
    * - ``writes``
-     - 1.06
-     - 6,333
+     - 0.99
+     - 6,456
      - pass
 
-Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 158,000 cycles of a full set are
-spent in reset. The fabric resets of the ``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The
-quiet waits before each stripe check last as long as the longest refresh or self-refresh exit that the
-programmed timing allows, plus 200 cycles once every written data line is seen in DRAM, and twice that plus
-400 cycles otherwise.
+Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 200,000 cycles of a full set are
+spent in reset. About 56,000 of them are the ``reset_fabric`` run's, up to its watchdog. The fabric resets of the
+``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The quiet waits before each stripe check last as long
+as the longest refresh or self-refresh exit that the programmed timing allows, plus 200 cycles once every written
+data line is seen in DRAM, and twice that plus 400 cycles otherwise.
 
-The last reset of the ``reset_fabric`` run, with two pairs of hand-overs, reads in flight and channel 3 erased
-by its own reset, stops the refresh of several channels ("channel 0 cycle 14130: no REFab for 3181 cycles")
-and leaves a request without a response for 4,000 cycles. The run also fails when its random writes reach a
-line on an erased channel while another data line of the stripe is lost, since that write never completes and
-the next fabric reset discards it.
+The last section of the ``reset_fabric`` run writes two pairs of stripes with reads in flight and channel 3
+erased by its own reset. No write command of the first pair reaches the DRAM within 3,000 cycles ("shared
+hand-overs: no write command of the first pair within 3000 cycles"), and the run is still going when the
+watchdog ends it at 50 us. The run also fails when its random writes reach a line on an erased channel while
+another data line of the stripe is lost, since that write never completes and the next fabric reset discards it.
 
 What the runs leave out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,8 +964,4 @@ What the runs leave out
 The sweeps of the model cases are sampled. Each fabric reset is one point, placed by the seed within the window
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
-block sustains one line per cycle while all eight channels refresh together. Channel resets of the model cases
-are asserted just after a falling edge of the channel clock, because in Verilator ``dfi_reset_n`` falls only at
-the next edge of that clock and the DRAM model, which samples on the falling edge, would report it. The
-``reset_channel`` run asserts its resets at any phase, so it reports that late fall ("dfi_reset_n high while
-rst_ch_n is low").
+block sustains one line per cycle while all eight channels refresh together.
