@@ -32,6 +32,21 @@ module raim_tb;
   assign bus.clk_mem_b = clk_mem_b;
   assign bus.dfi_frequency = dfi_frequency;
 
+  // Resets
+  // In Verilator 5.046 a write through the virtual interface reached a partition's reset port only at the next
+  // clock edge, so its asynchronous clear came late. Module variables copied by a process reach the ports in
+  // the same time step.
+  logic rst_fab_n;
+  logic [7:0] rst_ch_n;
+
+  initial begin : reset_copy
+    forever begin
+      rst_fab_n = bus.rst_fab_n;
+      rst_ch_n = bus.rst_ch_n;
+      @(bus.rst_fab_n or bus.rst_ch_n);
+    end
+  end
+
   // Test
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -43,8 +58,8 @@ module raim_tb;
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (bus.rst_fab_n),
-    .rst_ch_n          (bus.rst_ch_n),
+    .rst_fab_n         (rst_fab_n),
+    .rst_ch_n          (rst_ch_n),
     .fab_req_valid     (bus.fab_req_valid),
     .fab_req_ready     (bus.fab_req_ready),
     .fab_req_op        (bus.fab_req_op),
@@ -79,7 +94,7 @@ module raim_tb;
       .channel           (3'(c)),
       .clk_mem_a         (clk_mem_a),
       .clk_mem_b         (clk_mem_b),
-      .rst_ch_n          (bus.rst_ch_n[c]),
+      .rst_ch_n          (rst_ch_n[c]),
       .dfi_address       (dfi_address[c]),
       .dfi_cs_n          (dfi_cs_n[c]),
       .dfi_wrdata        (dfi_wrdata[c]),
