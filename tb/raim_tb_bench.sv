@@ -1723,16 +1723,6 @@ package raim_tb_bench;
       end
     endtask
 
-    // Assert a channel reset just after a falling edge of the channel's clock
-    // In Verilator dfi_reset_n falls only at the next channel clock edge. The DRAM model samples on the falling
-    // edge, so a reset that starts here is seen only once dfi_reset_n has followed it.
-    task channel_reset_aligned(int channel);
-      if (vif.dfi_frequency[channel][0] === 1'b1) @(negedge vif.clk_mem_b);
-      else @(negedge vif.clk_mem_a);
-      #0.05;
-      channel_reset(channel);
-    endtask
-
     // Keep a channel in refresh most of the time, through its grade B timing set
     task slow_channel(int channel);
       config_write(reg_ch_timing(channel, 1, 3), 32'(360) | (32'(240) << 14));
@@ -1903,7 +1893,7 @@ package raim_tb_bench;
 
     // Erase a channel by its own reset
     task erase_by_channel_reset(int channel);
-      channel_reset_aligned(channel);
+      channel_reset(channel);
       confirm_map(channel, 1);
     endtask
 
@@ -1913,8 +1903,8 @@ package raim_tb_bench;
       note($sformatf("replaced grade changes: channels %0d and %0d reset, replaced, then changed to grade B", first,
                      second));
       fork
-        channel_reset_aligned(first);
-        channel_reset_aligned(second);
+        channel_reset(first);
+        channel_reset(second);
       join
       confirm_map(first, 1);
       confirm_map(second, 1);
@@ -2150,7 +2140,7 @@ package raim_tb_bench;
       read.allowed_override = 4'b0100;
       while (!read.accepted) @(negedge vif.clk_fab);
       wait_cycles(offset);
-      channel_reset_aligned(lost);
+      channel_reset(lost);
       wait_done(read);
       confirm_map(lost, 1);
       wait_grade_done(changing);
