@@ -647,6 +647,13 @@ its figures as ``FIGURE`` lines, and ``BENCH PASS`` or ``BENCH FAIL`` last. A wa
 of simulated time, and a run in which no response arrives for 4,000 cycles while requests are open ends with a
 deadlock report.
 
+The bench drives ``rst_fab_n`` and ``rst_ch_n`` from variables of ``raim_tb``, which a process copies from the
+bench's interface in the time step in which the bench writes them. In Verilator 5.046 a value written through the
+virtual interface reached a partition's reset port only at the next clock edge, so the partition's asynchronous
+clear came late and the DRAM model reported "dfi_reset_n high while rst_ch_n is low" in the ``reset_channel``,
+``reset_all`` and ``ecc`` runs. The model checks at each falling edge of the channel clock that ``dfi_reset_n``
+is low whenever ``rst_ch_n`` is low.
+
 .. list-table:: Runs
    :header-rows: 1
 
@@ -816,14 +823,30 @@ each of these protections is backed by another. The checks of cases 2, 5 and 7 a
 stripe were therefore not seen to fail on the rule they guard. They are comparisons of read data and stripe
 parity that the faults above make fail in other sections.
 
+The DRAM model's reset check was tried the same way once the bench drove the resets from module variables. The
+unchanged RTL passes the ``reset_channel``, ``reset_all`` and ``ecc`` runs, and each fault below fails all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``dfi_reset_n`` cleared synchronously, in a register of its own on the channel clock
+     - the channel clock stops during the reset, so "dfi_reset_n high while rst_ch_n is low" is reported at each
+       falling edge from the first reset of a running channel until the run ends at its error limit
+   * - the DFI output registers cleared only at the next rising edge of ``clk_mem_a`` after ``rst_ch_n`` falls,
+       as Verilator did before
+     - 4, 8 and 8 errors "dfi_reset_n high while rst_ch_n is low", at the same times and channels as the runs
+       reported before the change
+
 Run time
 ~~~~~~~~
 
 The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``). Run one
-at a time from the sign-off command's own build on the shared machine, at a load average of about 12, the
-twelve runs take 24.4 s in all. The eleven runs before the model cases took 28.2 s the same way, at a load of
-about 9. With three runs side by side, as the command runs them, the figure was 22.7 to 34.6 s, depending on
-the load. A build with Verilator's default optimization runs the same runs about three times slower.
+at a time from the sign-off command's own build on a machine loaded by other jobs, at a load average of about 8,
+the twelve runs take 41.5 s in all, 11.3 s of it in the ``reset_fabric`` run that the watchdog ends. With three
+runs side by side, as the command runs them, the figure was 37.2 s. A build with Verilator's default optimization
+runs the same runs about three times slower.
 
 .. list-table::
    :header-rows: 1
@@ -833,65 +856,65 @@ the load. A build with Verilator's default optimization runs the same runs about
      - ``clk_fab`` cycles
      - Result
    * - ``config``
-     - 1.26
-     - 8,194
+     - 1.62
+     - 9,062
      - pass
    * - ``degraded``
-     - 1.97
-     - 12,900
+     - 4.09
+     - 14,824
      - pass
    * - ``ecc``
-     - 0.84
-     - 7,365
+     - 1.49
+     - 7,350
      - pass
    * - ``fold``
-     - 1.78
-     - 12,412
+     - 2.98
+     - 13,851
      - pass
    * - ``grade``
-     - 2.91
-     - 17,976
-     - fails, reads at DDR5-4800 take 1.174 cycles per line
+     - 3.48
+     - 20,034
+     - fails, reads at DDR5-4800 take 1.026 cycles per line
    * - ``ordering``
-     - 4.03
-     - 23,768
+     - 5.36
+     - 25,125
      - pass
    * - ``reset_all``
-     - 1.57
-     - 11,805
+     - 2.50
+     - 11,850
      - pass
    * - ``reset_channel``
-     - 2.90
-     - 18,380
-     - fails, ``dfi_reset_n`` is still high at four channel resets, as described below
+     - 4.41
+     - 20,585
+     - pass
    * - ``reset_fabric``
-     - 3.68
-     - ends in a deadlock
+     - 11.32
+     - ends at the watchdog
      - fails, as described below
    * - ``strides``
-     - 0.72
+     - 0.91
      - 5,227
      - fails, 1.014, 1.007, 1.000 and 1.019 cycles per line
    * - ``workload``
-     - 1.73
-     - 10,094
-     - fails, 1.007 read and 13.097 write cycles per line
+     - 2.35
+     - 9,544
+     - fails, 1.007 read and 12.980 write cycles per line
    * - ``writes``
-     - 1.06
-     - 6,333
+     - 0.99
+     - 6,456
      - pass
 
-Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 158,000 cycles of a full set are
-spent in reset. The fabric resets of the ``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The
-quiet waits before each stripe check last as long as the longest refresh or self-refresh exit that the
-programmed timing allows, plus 200 cycles once every written data line is seen in DRAM, and twice that plus
-400 cycles otherwise.
+Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 200,000 cycles of a full set are
+spent in reset. About 56,000 of them are the ``reset_fabric`` run's, up to its watchdog. The fabric resets of the
+``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The quiet waits before each stripe check last as long
+as the longest refresh or self-refresh exit that the programmed timing allows, plus 200 cycles once every written
+data line is seen in DRAM, and twice that plus 400 cycles otherwise.
 
-The last reset of the ``reset_fabric`` run, with two pairs of hand-overs, reads in flight and channel 3 erased
-by its own reset, stops the refresh of several channels ("channel 0 cycle 14130: no REFab for 3181 cycles")
-and leaves a request without a response for 4,000 cycles. The run also fails when its random writes reach a
-line on an erased channel while another data line of the stripe is lost, since that write never completes and
-the next fabric reset discards it.
+The last section of the ``reset_fabric`` run writes two pairs of stripes with reads in flight and channel 3
+erased by its own reset. No write command of the first pair reaches the DRAM within 3,000 cycles ("shared
+hand-overs: no write command of the first pair within 3000 cycles"), and the run is still going when the
+watchdog ends it at 50 us. The run also fails when its random writes reach a line on an erased channel while
+another data line of the stripe is lost, since that write never completes and the next fabric reset discards it.
 
 What the runs leave out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -899,8 +922,4 @@ What the runs leave out
 The sweeps of the model cases are sampled. Each fabric reset is one point, placed by the seed within the window
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
-block sustains one line per cycle while all eight channels refresh together. Channel resets of the model cases
-are asserted just after a falling edge of the channel clock, because in Verilator ``dfi_reset_n`` falls only at
-the next edge of that clock and the DRAM model, which samples on the falling edge, would report it. The
-``reset_channel`` run asserts its resets at any phase, so it reports that late fall ("dfi_reset_n high while
-rst_ch_n is low").
+block sustains one line per cycle while all eight channels refresh together.

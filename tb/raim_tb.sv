@@ -33,12 +33,13 @@ module raim_tb;
   assign bus.dfi_frequency = dfi_frequency;
 
   // Resets
-  // In Verilator 5.046 a write through the virtual interface reached a partition's reset port only at the next
-  // clock edge, so its asynchronous clear came late. Module variables copied by a process reach the ports in
-  // the same time step.
   logic rst_fab_n;
   logic [7:0] rst_ch_n;
 
+  // Copy the bench's resets to the ports
+  // In Verilator 5.046 a write through the virtual interface reached a partition's reset port only at the next
+  // clock edge, so its asynchronous clear came late. Variables of this module set by a process reach the ports
+  // in the same time step.
   initial begin : reset_copy
     forever begin
       rst_fab_n = bus.rst_fab_n;
