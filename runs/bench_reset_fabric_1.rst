@@ -56,6 +56,18 @@ Fix
 The run stops at the watchdog with both RTL changes because its last case calls ``wait_quiet`` while the
 random reads it started still run, and ``wait_idle`` cannot end while they keep the request queue filled.
 
+On the RTL of main at 5cc6e80, the write engine already counts only a reserved hand-over as busy
+(``handover_idle = ~(hand_active & hand_reserved)``), and the run fails earlier in the same case: "shared
+hand-overs: no write command of the first pair within 3000 cycles". The hand-over of stripe 0 became active at
+15,358 ns with ``hand_read_mask`` 0x3ffc, and ``read_hold`` stayed 1 until the reset at 18,026 ns. The degraded
+reads of the mask ended, but the running traffic's new degraded reads took the same entries (entry 3 again at
+15,402 ns, entry 2 at 15,464 ns), so the mask never emptied. Clearing each bit of the mask as its entry stops
+waiting (``hand_read_mask <= hand_read_mask & read_waiting`` in every cycle after ``hand_start``) lets the
+hand-over go. With that change and the traffic stopped after the reset, both in a copy, ``reset_fabric`` passes
+in 20,992 cycles, and the other runs keep their results and cycle counts. The trial section fails on 5cc6e80
+too, with 7 refresh errors at DDR5-6400 and 12 at DDR5-4800, and passes with the partition fix, which issued
+14 and 15 PREab for refresh. PREab was not issued in the ``reset_fabric`` run on the merged RTL.
+
 Every other run gives the same result, figures and cycle count with the partition fix as on 2bfb8a0. The
 placed partition has 34,796 cells (34,527 before) and a setup WNS of 199.4 ps on ``clk_mem_a`` (164.7 ps
 before), and the placed netlist is equal to the RTL.
