@@ -1843,9 +1843,12 @@ module raim_write_engine
     end
   end
 
+  // Drop each read from the mask once it has its lines, so that a new read in a freed entry is not waited for
   always_ff @(posedge clk) begin
     if (hand_start) begin
       hand_read_mask <= read_waiting;
+    end else begin
+      hand_read_mask <= hand_read_mask & read_waiting;
     end
   end
 
