@@ -681,7 +681,9 @@ SEC-DED
 Start and refresh
   ``dfi_reset_n`` is 0 while ``rst_ch_n`` is low and for at least 16 channel cycles after its release. The partition
   then waits for ``dfi_init_complete`` before its first command. It issues REFab every ``tREFI`` cycles,
-  with every bank idle, and no other command for ``tRFC`` cycles after it.
+  with every bank idle, and no other command for ``tRFC`` cycles after it. When refresh falls due while reads
+  wait with their rows open for a read FIFO slot, the partition closes every row with PREab, no sooner than
+  ``tRAS`` after the last ACT, and issues REFab ``tRP`` later. The reads open their rows again after ``tRFC``.
 
 Test ports
 ----------
