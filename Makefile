@@ -48,9 +48,9 @@ previous_4_grid = 3_tapcells.odb
 previous_5_scan_swap = 4_grid.odb
 previous_7_place = 5_scan_swap.odb
 
-# The top reads the partition's placed abstract and timing view
+# The top reads the routed partition's abstract and timing view
 BLOCK_VIEWS_raim_channel :=
-BLOCK_VIEWS_raim_top := $(BUILD)/raim_channel/raim_channel.lef $(BUILD)/raim_channel/raim_channel_slow.lib
+BLOCK_VIEWS_raim_top := $(BUILD)/raim_channel/views/raim_channel.lef $(BUILD)/raim_channel/views/raim_channel_slow.lib
 
 # Sign a target by the content of its inputs: the signature changes, and the target is remade, only when one of them does
 sign = mkdir -p $(dir $(1)) && { cat $(2); echo '$(3)'; } | sha256sum > $(1).new && \
@@ -121,7 +121,7 @@ bench:
 	@status=0; for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || status=1; done; exit $$status
 
 EARLY_raim_channel := $(BUILD)/raim_channel/placed.def
-EARLY_raim_top := $(BUILD)/raim_top/synth.v
+EARLY_raim_top := $(BUILD)/raim_top/synth.v -D views=$(BUILD)/raim_channel
 early-raim_channel: $(BUILD)/raim_channel/7_place.odb
 early-raim_top: $(BUILD)/raim_top/synth.v views
 early: $(foreach level,$(LEVELS),early-$(level))
@@ -138,13 +138,10 @@ CI_PARTS := bench place-raim_channel equiv-raim_channel early check-floorplan-ra
 ci:
 	$(MAKE) -k -j2 $(CI_PARTS)
 
-# Full flow: the clock tree, routing and GDS stages come after global placement
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+# Full flow: both levels to GDS and views, the partition first since the top reads its views, then sign-off of each
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds final-views-$(level))
 	signoff run signoff/raim_channel.toml
 	signoff run signoff/raim_top.toml
-$(BUILD)/%/final.def: $(BUILD)/%/7_place.odb
-	@echo "signoff: the flow ends at global placement; clock tree, routing and GDS stages are not written yet" >&2
-	@exit 1
 
 # Protocol models
 ifneq ($(wildcard model/murphi/Makefile.inc),)

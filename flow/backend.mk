@@ -1,54 +1,61 @@
-# Channel partition back end
+# Back end of both levels
 
-BACKEND_LEVEL := raim_channel
-BACKEND_DIR := $(BUILD)/$(BACKEND_LEVEL)
-BACKEND_THREADS := 8
-BACKEND_SDC := flow/$(BACKEND_LEVEL)/backend.sdc
+BACKEND_LEVELS := raim_channel raim_top
 BACKEND_STAGES := 8_cts 9_groute 10_droute 11_finish
-
-# Scripts of each stage, beside the shared ones
-BACKEND_COMMON := $(FLOW_COMMON) flow/$(BACKEND_LEVEL)/settings.tcl flow/$(BACKEND_LEVEL)/backend.tcl \
-  flow/$(BACKEND_LEVEL)/corners.tcl flow/$(BACKEND_LEVEL)/report.tcl flow/constraints.tcl $(BACKEND_SDC) \
-  $(SDC_SOURCES_$(BACKEND_LEVEL))
-BACKEND_SCRIPT_8_cts := flow/cts.tcl flow/$(BACKEND_LEVEL)/scan_reorder.tcl
-BACKEND_SCRIPT_9_groute := flow/groute.tcl
-BACKEND_SCRIPT_10_droute := flow/droute.tcl
-BACKEND_SCRIPT_11_finish := flow/finish.tcl
 backend_previous_8_cts := 7_place.odb
 backend_previous_9_groute := 8_cts.odb
 backend_previous_10_droute := 9_groute.odb
 backend_previous_11_finish := 10_droute.odb
 backend_outputs_11_finish := final.odb final.def final.v final.gds final.spef
 
+# Scripts and inputs of each level's stages, beside the shared ones
+backend_common = $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/backend.tcl flow/$(1)/corners.tcl flow/$(1)/report.tcl \
+  flow/constraints.tcl flow/$(1)/backend.sdc $(SDC_SOURCES_$(1)) $(BACKEND_BLOCKS_$(1))
+BACKEND_SCRIPT_8_cts = flow/cts.tcl flow/clock_steps.tcl flow/$(1)/scan_reorder.tcl flow/raim_channel/scan_reorder.tcl
+BACKEND_SCRIPT_9_groute = flow/groute.tcl
+BACKEND_SCRIPT_10_droute = flow/droute.tcl
+BACKEND_SCRIPT_11_finish = flow/finish.tcl
+
+# The top times the routed partition by its views at both corners, and streams the partition's layout into its own
+BACKEND_BLOCKS_raim_channel :=
+BACKEND_BLOCKS_raim_top := $(BUILD)/raim_channel/views/raim_channel.lef $(BUILD)/raim_channel/views/raim_channel_slow.lib \
+  $(BUILD)/raim_channel/views/raim_channel_fast.lib $(BUILD)/raim_channel/final.gds
+
 # Sign each stage by its inputs' content, and run it with the thread count pinned
 define backend_stage_rules
-$(BACKEND_DIR)/$(1).sig: $(BACKEND_DIR)/$(backend_previous_$(1)) FORCE
-	@$$(call sign,$$@,$(BACKEND_DIR)/$(backend_previous_$(1)) $(BACKEND_COMMON) $(BACKEND_SCRIPT_$(1)),$(BACKEND_SDC))
-$(BACKEND_DIR)/$(1).odb $(addprefix $(BACKEND_DIR)/,$(backend_outputs_$(1))) &: $(BACKEND_DIR)/$(1).sig
-	@echo "$(1) of $(BACKEND_LEVEL)"
-	start=$$$$(date +%s); LEVEL=$(BACKEND_LEVEL) BUILD_DIR=$(BACKEND_DIR) THREADS=$(BACKEND_THREADS) SDC="$(BACKEND_SDC)" \
-	  $$(call layout,$(firstword $(BACKEND_SCRIPT_$(1)))) 2>&1 | tee $(BACKEND_DIR)/$(1).log && \
-	  echo "$(1) of $(BACKEND_LEVEL): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BACKEND_DIR)/$(1).log
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(backend_previous_$(2)) $(BACKEND_BLOCKS_$(1)) FORCE
+	@$$(call sign,$$@,$(BUILD)/$(1)/$(backend_previous_$(2)) $(call backend_common,$(1)) $(call BACKEND_SCRIPT_$(2),$(1)),flow/$(1)/backend.sdc)
+$(BUILD)/$(1)/$(2).odb $(addprefix $(BUILD)/$(1)/,$(backend_outputs_$(2))) &: $(BUILD)/$(1)/$(2).sig
+	@echo "$(2) of $(1)"
+	start=$$$$(date +%s); LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC="flow/$(1)/backend.sdc" \
+	  /usr/bin/time -f "$(2) of $(1): peak %M kB" $$(call layout,$(firstword $(call BACKEND_SCRIPT_$(2),$(1)))) 2>&1 | tee $(BUILD)/$(1)/$(2).log && \
+	  echo "$(2) of $(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/$(2).log
 endef
-$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(stage))))
+$(foreach level,$(BACKEND_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rules,$(level),$(stage)))))
 
-# Views of the routed partition, one corner a session, from the views' constraints and the extracted wires
-FINAL_VIEWS_DIR := $(BACKEND_DIR)/views
-$(FINAL_VIEWS_DIR)/views.sig: $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef FORCE
-	@$(call sign,$@,$(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef $(FLOW_COMMON) flow/liberty.tcl flow/constraints.tcl \
-	  flow/$(BACKEND_LEVEL)/views.tcl constraints/$(BACKEND_LEVEL).views.sdc $(SDC_SOURCES_$(BACKEND_LEVEL)),views)
+# Views of each routed level, one corner a session, from the views' constraints and the extracted wires
+VIEWS_SDC_raim_channel := constraints/raim_channel.views.sdc
+VIEWS_SDC_raim_top := flow/raim_top/views.sdc
+define final_views_rules
+$(BUILD)/$(1)/views/views.sig: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BACKEND_BLOCKS_$(1)) FORCE
+	@$$(call sign,$$@,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BACKEND_BLOCKS_$(1)) $(FLOW_COMMON) flow/liberty.tcl \
+	  flow/constraints.tcl flow/$(1)/views.tcl $(VIEWS_SDC_$(1)) $(SDC_SOURCES_$(1)),views)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call final_view_rules,$(1),$(corner))))
+.PHONY: backend-$(1) final-views-$(1)
+backend-$(1): $(BUILD)/$(1)/final.def
+	@cat $(BUILD)/$(1)/11_finish.rpt
+final-views-$(1): $(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(view_role_$(corner)).lib)
+endef
 define final_view_rules
-$(FINAL_VIEWS_DIR)/$(BACKEND_LEVEL)_$(view_role_$(1)).lib $(if $(filter SS,$(1)),$(FINAL_VIEWS_DIR)/$(BACKEND_LEVEL).lef) &: $(FINAL_VIEWS_DIR)/views.sig
-	CORNER=$(1) LEVEL=$(BACKEND_LEVEL) BUILD_DIR=$(BACKEND_DIR) THREADS=$(BACKEND_THREADS) SDC=constraints/$(BACKEND_LEVEL).views.sdc \
-	  $$(call layout,flow/$(BACKEND_LEVEL)/views.tcl) 2>&1 | tee $(FINAL_VIEWS_DIR)/views_$(1).log
+$(BUILD)/$(1)/views/$(1)_$(view_role_$(2)).lib $(if $(filter SS,$(2)),$(BUILD)/$(1)/views/$(1).lef) &: $(BUILD)/$(1)/views/views.sig
+	CORNER=$(2) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC=$(VIEWS_SDC_$(1)) \
+	  $$(call layout,flow/$(1)/views.tcl) 2>&1 | tee $(BUILD)/$(1)/views/views_$(2).log
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call final_view_rules,$(corner))))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call final_views_rules,$(level))))
 
-# The routed partition, its hand-off views and its picture
-.PHONY: backend-$(BACKEND_LEVEL) final-views-$(BACKEND_LEVEL)
-backend-$(BACKEND_LEVEL): $(BACKEND_DIR)/final.def
-	@cat $(BACKEND_DIR)/11_finish.rpt
-final-views-$(BACKEND_LEVEL): $(FINAL_VIEWS_DIR)/$(BACKEND_LEVEL).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(FINAL_VIEWS_DIR)/$(BACKEND_LEVEL)_$(view_role_$(corner)).lib)
-doc/images/$(BACKEND_LEVEL)_routed.png: $(BACKEND_DIR)/final.def flow/$(BACKEND_LEVEL)/routed_image.py
-	BUILD_DIR=$(BACKEND_DIR) BLOCKS="" IMAGE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/$(BACKEND_LEVEL)/routed_image.py
+# Pictures of the routed levels
+doc/images/raim_channel_routed.png: $(BUILD)/raim_channel/final.def flow/raim_channel/routed_image.py
+	BUILD_DIR=$(BUILD)/raim_channel BLOCKS="" IMAGE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/raim_channel/routed_image.py
+doc/images/raim_top_routed.png: $(BUILD)/raim_top/final.def flow/image.py
+	BUILD_DIR=$(BUILD)/raim_top BLOCKS=raim_channel DEF=final.def IMAGE=$@ IMAGE_WIDTH=1200 klayout -zz -r flow/image.py

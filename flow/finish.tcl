@@ -1,6 +1,10 @@
 # Fill, final checks and hand-off files
 
 source flow/session.tcl
+
+# Stage defaults, which a level's back-end settings may change
+set block_layouts {}
+set empty_layouts {}
 source flow/$level/backend.tcl
 read_db $build_dir/10_droute.odb
 source flow/$level/corners.tcl
@@ -30,12 +34,15 @@ file copy -force $build_dir/11_finish.odb $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# Stream the layout with the platform's layer map, each cell as an instance of the kit's own layout
+# Stream the layout with the platform's layer map, each cell as an instance of the kit's own layout and each
+# hardened block as an instance of its own routed layout
 set cell_layouts {}
 foreach flavour {R L SL} {
   lappend cell_layouts $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts $build_dir/final.gds
+set gds_options {}
+if {[llength $empty_layouts]} { lappend gds_options -allow_empty [join $empty_layouts |] }
+write_gds -tech $platform/KLayout/asap7.lyt -cells [concat $cell_layouts $block_layouts] {*}$gds_options $build_dir/final.gds
 
 # Extract the routed wires, write them for the views, and time them
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -1,6 +1,9 @@
 # Global route
 
 source flow/session.tcl
+
+# Stage defaults, which a level's back-end settings may change
+set setup_repair_options {}
 source flow/$level/backend.tcl
 read_db $build_dir/8_cts.odb
 source flow/$level/corners.tcl
@@ -10,17 +13,18 @@ set_propagated_clock [all_clocks]
 source flow/$level/report.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route with a quarter of every layer kept back for the detailed router
+# Route with a share of every layer kept back for the detailed router, letting congestion stand so that the stage
+# reports the overflow before it fails on it
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 utl::teeStringBegin
-global_route -congestion_report_file $build_dir/9_groute_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/9_groute_congestion.rpt -verbose -allow_congestion
 set route_log [utl::teeStringEnd]
 
 # Repair on the routes' wires, and route again what the repair moved
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -7,14 +7,14 @@ platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 build_dir = os.path.abspath(os.environ["BUILD_DIR"])
 lefs = [platform + "asap7_tech_1x_201209.lef", platform + "fakeram7_64x256.lef"]
 lefs += [platform + "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("R", "L", "SL")]
-lefs += [os.path.join(os.path.dirname(build_dir), block, block + ".lef") for block in os.environ.get("BLOCKS", "").split()]
+lefs += [os.path.join(os.path.dirname(build_dir), block, "views", block + ".lef") for block in os.environ.get("BLOCKS", "").split()]
 
-# Read the placed DEF with the kit's and the partitions' abstracts
+# Read the placed or routed DEF with the kit's and the routed partitions' abstracts
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
-view.load_layout(os.path.join(build_dir, "placed.def"), options, True)
+view.load_layout(os.path.join(build_dir, os.environ.get("DEF", "placed.def")), options, True)
 view.max_hier()
 view.add_missing_layers()
 

@@ -1,6 +1,6 @@
 # Libraries of one corner
 
-# Read one corner, the slow one unless CORNER names another, with the SRAM and the partitions' placed views
+# Read one corner, the slow one unless CORNER names another, with the SRAM and the routed partitions' views
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set corner_role [dict get {SS slow TT typical FF fast} $corner]
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -12,5 +12,5 @@ foreach flavour {RVT LVT SLVT} {
 }
 read_liberty $liberty_dir/fakeram7_64x256.lib
 foreach block $hardened_blocks {
-  read_liberty $build_root/$block/${block}_${corner_role}.lib
+  read_liberty $build_root/$block/views/${block}_${corner_role}.lib
 }

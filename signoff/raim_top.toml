@@ -2,10 +2,12 @@
 include = "signoff/raim_top.limits.toml"
 design = "design.json"
 
-# The flow's build folders; a trial run names others with -D build=FOLDER -D partition=FOLDER
+# The flow's build folders; a trial run names others with -D build=FOLDER -D partition=FOLDER, and an early run the
+# partition's placed views with -D views=FOLDER
 [vars]
 build = "build/raim_top"
 partition = "build/raim_channel"
+views = "build/raim_channel/views"
 
 [files]
 synth = "$build/synth.v"
@@ -54,9 +56,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Channel partition, hardened at its own level
 [[macro]]
 name = "raim_channel"
-lef = "$partition/raim_channel.lef"
+lef = "$views/raim_channel.lef"
 gds = "$partition/final.gds"
-lib = { slow = "$partition/raim_channel_slow.lib", typical = "$partition/raim_channel_typical.lib", fast = "$partition/raim_channel_fast.lib" }
+lib = { slow = "$views/raim_channel_slow.lib", typical = "$views/raim_channel_typical.lib", fast = "$views/raim_channel_fast.lib" }
 model = [
   "rtl/channel/raim_channel_pkg.sv",
   "rtl/common/raim_sync.sv",

@@ -63,8 +63,9 @@ set needed [expr {($cell_area + $sram_area) / $utilization}]
 set sides_free [expr {2 * ($side_width * $core_height - [llength $partitions_west] * $partition_width * $partition_height)}]
 set slot_width [expr {($needed - $sides_free) / $core_height}]
 set slot_bound utilization
-set sram_block_width [expr {5 * $sram_width + 3 * $logic_column_width}]
-set slot_least [expr {$sram_block_width + 2 * $logic_column_width}]
+lassign $logic_column_widths west_column middle_column east_column
+set sram_block_width [expr {5 * $sram_width + $west_column + $middle_column + $east_column}]
+set slot_least [expr {$sram_block_width + 2 * $west_column}]
 if {$slot_least > $slot_width} { set slot_width $slot_least ; set slot_bound sram_block }
 set sram_footprint [expr {10 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set slot_logic [expr {(($cell_area - $corridor_area) / $slot_density_limit + $sram_footprint) / $core_height}]
@@ -99,8 +100,8 @@ foreach name $partitions_east {
 # Place the SRAMs in two rows of five, back to back in pairs, with their pin edges on the three logic columns
 set block_west [snap [expr {($slot_west + $slot_east - $sram_block_width) / 2}] $site_width]
 set orientations {{MY R0 MY R0 MY} {R180 MX R180 MX R180}}
-set offsets [list 0 [expr {$sram_width + $logic_column_width}] [expr {2 * $sram_width + $logic_column_width}] \
-  [expr {3 * $sram_width + 2 * $logic_column_width}] [expr {4 * $sram_width + 2 * $logic_column_width}]]
+set offsets [list 0 [expr {$sram_width + $west_column}] [expr {2 * $sram_width + $west_column}] \
+  [expr {3 * $sram_width + $west_column + $middle_column}] [expr {4 * $sram_width + $west_column + $middle_column}]]
 set y $margin
 foreach row $sram_rows row_orientations $orientations {
   foreach name $row offset $offsets orientation $row_orientations {

@@ -42,4 +42,48 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# List the feed points for sign-off: under each bump pad of the package's array, a point on every M9 strap of the
+# bump's net that crosses the pad, so that the drop counts the straps' own resistance from the bumps on
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set columns [expr {int([$die dx] / $dbu / $bump_pitch)}]
+set rows [expr {int([$die dy] / $dbu / $bump_pitch)}]
+set first_x [expr {([$die dx] / double($dbu) - ($columns - 1) * $bump_pitch) / 2}]
+
+# Put the bump columns midway between a VDD and a VSS strap, so that every pad covers one strap of each net
+set strap ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { set strap [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] ; break }
+  }
+  if {$strap ne ""} { break }
+}
+set phase [expr {$strap + $upper_strap_pitch / 4}]
+set first_x [expr {$phase + $upper_strap_pitch * round(($first_x - $phase) / $upper_strap_pitch)}]
+set first_y [expr {([$die dy] / double($dbu) - ($rows - 1) * $bump_pitch) / 2}]
+set sources [dict create VDD {} VSS {}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {abs($centre - $x) <= $bump_pad / 2 && [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
+          dict lappend sources $net [format {["M9", %.3f, %.3f]} $centre $y]
+        }
+      }
+    }
+  }
+}
+set stream [open $build_dir/power_sources.toml w]
+dict for {net points} $sources {
+  puts $stream "sources.$net = \[[join $points {, }]\]"
+  puts "grid: [llength $points] feed points of $net under [expr {$rows * $columns}] bumps of ${bump_pitch} um pitch"
+}
+close $stream
+
 write_db $build_dir/4_grid.odb

@@ -20,7 +20,9 @@ set sram_rows {
   {u_fabric_port/u_rspq0_hi/u_macro u_fabric_port/u_rspq1_hi/u_macro u_write_engine/u_wbuf_hi/u_macro
    u_write_engine/u_ppart_hi/u_macro u_write_engine/u_qpart_hi/u_macro}
 }
-set logic_column_width 15.0
+# Logic columns west, middle and east in the SRAM block; the middle one faces the pins of four SRAMs a row pair
+# (pending-write buffer and P partials), the others two
+set logic_column_widths {15.0 21.0 15.0}
 set macro_halo 1.0
 
 # Channel-bus stage of each partition, which placement leaves free in the corridor; every other cell of the top is
@@ -46,6 +48,11 @@ set rail_strap_width 0.12
 set rail_strap_pitch 10.8
 set upper_strap_width 1.6
 set upper_strap_pitch 21.6
+
+# Bumps: an array of this pitch about the die's centre, VDD and VSS alternating, with pads of this width; the pitch
+# is twice the M9 straps', and each column stands midway between a VDD and a VSS strap
+set bump_pitch 43.2
+set bump_pad 16.0
 
 # Scan: the top's four chains on the fabric clock's root mux
 set scan_chains {{u_fab_clk_mux/u_mux 0 1 2 3}}

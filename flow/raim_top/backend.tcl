@@ -1,0 +1,45 @@
+# Top level back-end settings
+
+# Clock tree: inverters in pairs, as in the partitions, in SLVT, because in LVT the fabric tree's 35,000 sinks put
+# its latest registers at about 600 ps against the 595 ps insertion limit; trunk wires estimated on M6, which
+# carries them along the strip
+set clock_inverters {INVx4_ASAP7_75t_SL INVx5_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
+set clock_wire_layer M6
+set clock_max_skew 40
+set clock_sink_slew 70
+set clock_slew 60
+set clock_cluster_size 32
+set clock_rule root_only
+
+# Balance the tree by its sinks alone, because the builder otherwise skews registers on purpose for the RTL's long
+# paths, which left about 1,200 registers over 50 ps behind the rest
+set clock_tree_options {-no_timing}
+
+# Hang the SRAMs on the register tree after it is built
+set macro_clock_pins {fakeram7_64x256 clk}
+
+# Build the clk_mem_b tree as a twin of clk_mem_a's, since both reach the same partition pins; the builder delays
+# clk_mem_b's own tree to about 550 ps, against the 700 ps that the partition's 330 ps leave 370 ps of
+set twin_clock_trees {clk_mem_a clk_mem_b}
+
+# Move clock gates and leaf inverters whose registers arrive over 20 ps after the average up their branches, and pad
+# the trunks to the partitions' clk_fab pins to within 10 ps of the latest
+set late_branch_tolerance 20
+set balanced_block_pins {u_ch*/clk_fab BUFx4_ASAP7_75t_SL 10}
+
+# Timing repair margins, in ps; setup repair stops after a few passes, because the RTL's long paths miss by far
+# more than repair can mend
+set setup_margin 0
+set hold_margin 5
+set setup_repair_options {-max_passes 3}
+
+# Global route: keep a tenth of each layer back for the detailed router; a quarter, as in the partition, left over
+# a thousand gcell edges short in the corridor and the SRAM block's logic columns
+set route_adjustment 0.10
+
+# Fill, for the rows of each threshold voltage
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Layout: the routed partitions' own, and none for the SRAMs, whose kit ships no layout
+set block_layouts [lmap block $hardened_blocks { string cat $build_root/$block/final.gds }]
+set empty_layouts {fakeram7_64x256}
