@@ -1,6 +1,9 @@
 # Detailed route
 
 source flow/session.tcl
+
+# Stage defaults, which a level's back-end settings may change
+set detailed_route_options {}
 source flow/$level/backend.tcl
 read_db $build_dir/9_groute.odb
 read_guides $build_dir/9_groute.guide
@@ -14,7 +17,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Route on the guides within the partition's layers
 set bottom [lindex [split $signal_layers -] 0]
 set top [lindex [split $signal_layers -] 1]
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build_dir/10_droute_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build_dir/10_droute_drc.rpt -verbose 1 \
+  {*}$detailed_route_options
 
 # Count what the router's checker still finds, and the wiring faults
 utl::teeStringBegin

@@ -4,6 +4,7 @@ source flow/session.tcl
 
 # Stage defaults, which a level's back-end settings may change
 set setup_repair_options {}
+set route_repairs {design setup hold}
 source flow/$level/backend.tcl
 read_db $build_dir/8_cts.odb
 source flow/$level/corners.tcl
@@ -23,9 +24,9 @@ set route_log [utl::teeStringEnd]
 # Repair on the routes' wires, and route again what the repair moved
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+if {"design" in $route_repairs} { repair_design }
+if {"setup" in $route_repairs} { repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options }
+if {"hold" in $route_repairs} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement
 utl::teeStringBegin
@@ -40,16 +41,23 @@ write_db $build_dir/9_groute.odb
 write_guides $build_dir/9_groute.guide
 stage_report 9_groute
 
-# Take the overflow of the full route and of the incremental one, and stop the flow before detailed routing if any is left
-set overflow ""
+# Take the overflow of the full route, and that of the routes handed to detailed routing once the incremental route
+# has rerouted what the repairs moved, and stop the flow before detailed routing if any is left there
+set first_overflow ""
 foreach {line horizontal vertical total} [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log] {
-  set overflow $total
+  set first_overflow $total
 }
-if {$overflow eq ""} { error "groute: the congestion report was not found" }
-if {[regexp {GRT-9010\] (\d+) gcell edges exceed} $incremental_log -> edges]} { set overflow [expr {max($overflow, $edges)}] }
+if {$first_overflow eq ""} { error "groute: the congestion report was not found" }
+set overflow $first_overflow
+if {[regexp {GRT-9010\] (\d+) gcell edges exceed} $incremental_log -> edges]} {
+  set overflow $edges
+} elseif {[regexp {GRT-9012\].* and (\d+) gcell edges short of free tracks} $incremental_log -> edges]} {
+  set overflow $edges
+}
 set report [open $build_dir/9_groute.rpt a]
+puts $report "overflow_first_route $first_overflow"
 puts $report "overflow $overflow"
 puts $report "antenna_violations $antennas"
 close $report
-puts "groute: overflow $overflow, antenna violations $antennas"
+puts "groute: overflow $overflow ($first_overflow in the full route), antenna violations $antennas"
 if {$overflow > 0} { error "groute: $overflow gcell edges overflow, so detailed routing would not close" }

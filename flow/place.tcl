@@ -45,14 +45,16 @@ proc hold_to_slot {block region} {
 set slot_region [$block findRegion core_slot]
 if {$slot_region ne "NULL"} { hold_to_slot $block $slot_region }
 
-# Measure the slot's own utilization at the start: its cells over its rows less the SRAMs, their halos and the taps
+# Measure the slot's own utilization at the start: its cells over its rows less the SRAMs, their halos and the taps,
+# and less what a blockage with a density limit keeps free
 if {$slot_region ne "NULL"} {
   set slot_box [lindex [$slot_region getBoundaries] 0]
   set room [expr {double([$slot_box getDX]) * [$slot_box getDY]}]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
+    set kept [expr {[$blockage getMaxDensity] > 0 ? 1.0 - [$blockage getMaxDensity] / 100.0 : 1.0}]
     if {[$box xMin] >= [$slot_box xMin] && [$box xMax] <= [$slot_box xMax]} {
-      set room [expr {$room - double([$box getDX]) * [$box getDY]}]
+      set room [expr {$room - $kept * double([$box getDX]) * [$box getDY]}]
     }
   }
   set slot_cells 0.0
@@ -93,10 +95,14 @@ buffer_ports
 if {$slot_region ne "NULL"} { hold_to_slot $block $slot_region }
 global_placement -timing_driven -density $place_density
 
-# Free the held cells, so that repair buffers and legalization may use any row
+# Free the held cells, so that repair buffers and legalization may use any row, and lift the density limits, which
+# legalization would fail on the fixed taps under them
 foreach region [$block getRegions] {
   foreach inst [$region getRegionInsts] { $region removeInst $inst }
   odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 estimate_parasitics -placement
 repair_design

@@ -100,5 +100,99 @@ scheme = "reset"
 from = ["rst_fab_n"]
 reason = "the fabric reset is asserted at once and released through the reset controller's synchronizer"
 
+# Feed points on the M9 straps under the bump array (43.2 um pitch, VDD and VSS alternating, 16 um pads) that the
+# grid stage lists in power_sources.toml; a new outline needs them listed again
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["M9", 39.960, 29.160],
+  ["M9", 126.360, 29.160],
+  ["M9", 212.760, 29.160],
+  ["M9", 299.160, 29.160],
+  ["M9", 385.560, 29.160],
+  ["M9", 471.960, 29.160],
+  ["M9", 558.360, 29.160],
+  ["M9", 644.760, 29.160],
+  ["M9", 731.160, 29.160],
+  ["M9", 817.560, 29.160],
+  ["M9", 903.960, 29.160],
+  ["M9", 83.160, 72.360],
+  ["M9", 169.560, 72.360],
+  ["M9", 255.960, 72.360],
+  ["M9", 342.360, 72.360],
+  ["M9", 428.760, 72.360],
+  ["M9", 515.160, 72.360],
+  ["M9", 601.560, 72.360],
+  ["M9", 687.960, 72.360],
+  ["M9", 774.360, 72.360],
+  ["M9", 860.760, 72.360],
+  ["M9", 947.160, 72.360],
+  ["M9", 39.960, 115.560],
+  ["M9", 126.360, 115.560],
+  ["M9", 212.760, 115.560],
+  ["M9", 299.160, 115.560],
+  ["M9", 385.560, 115.560],
+  ["M9", 471.960, 115.560],
+  ["M9", 558.360, 115.560],
+  ["M9", 644.760, 115.560],
+  ["M9", 731.160, 115.560],
+  ["M9", 817.560, 115.560],
+  ["M9", 903.960, 115.560],
+  ["M9", 83.160, 158.760],
+  ["M9", 169.560, 158.760],
+  ["M9", 255.960, 158.760],
+  ["M9", 342.360, 158.760],
+  ["M9", 428.760, 158.760],
+  ["M9", 515.160, 158.760],
+  ["M9", 601.560, 158.760],
+  ["M9", 687.960, 158.760],
+  ["M9", 774.360, 158.760],
+  ["M9", 860.760, 158.760],
+  ["M9", 947.160, 158.760],
+]
+sources.VSS = [
+  ["M9", 93.960, 29.160],
+  ["M9", 180.360, 29.160],
+  ["M9", 266.760, 29.160],
+  ["M9", 353.160, 29.160],
+  ["M9", 439.560, 29.160],
+  ["M9", 525.960, 29.160],
+  ["M9", 612.360, 29.160],
+  ["M9", 698.760, 29.160],
+  ["M9", 785.160, 29.160],
+  ["M9", 871.560, 29.160],
+  ["M9", 957.960, 29.160],
+  ["M9", 50.760, 72.360],
+  ["M9", 137.160, 72.360],
+  ["M9", 223.560, 72.360],
+  ["M9", 309.960, 72.360],
+  ["M9", 396.360, 72.360],
+  ["M9", 482.760, 72.360],
+  ["M9", 569.160, 72.360],
+  ["M9", 655.560, 72.360],
+  ["M9", 741.960, 72.360],
+  ["M9", 828.360, 72.360],
+  ["M9", 914.760, 72.360],
+  ["M9", 93.960, 115.560],
+  ["M9", 180.360, 115.560],
+  ["M9", 266.760, 115.560],
+  ["M9", 353.160, 115.560],
+  ["M9", 439.560, 115.560],
+  ["M9", 525.960, 115.560],
+  ["M9", 612.360, 115.560],
+  ["M9", 698.760, 115.560],
+  ["M9", 785.160, 115.560],
+  ["M9", 871.560, 115.560],
+  ["M9", 957.960, 115.560],
+  ["M9", 50.760, 158.760],
+  ["M9", 137.160, 158.760],
+  ["M9", 223.560, 158.760],
+  ["M9", 309.960, 158.760],
+  ["M9", 396.360, 158.760],
+  ["M9", 482.760, 158.760],
+  ["M9", 569.160, 158.760],
+  ["M9", 655.560, 158.760],
+  ["M9", 741.960, 158.760],
+  ["M9", 828.360, 158.760],
+  ["M9", 914.760, 158.760],
+]

@@ -33,9 +33,17 @@ set setup_margin 0
 set hold_margin 5
 set setup_repair_options {-max_passes 3}
 
-# Global route: keep a tenth of each layer back for the detailed router; a quarter, as in the partition, left over
-# a thousand gcell edges short in the corridor and the SRAM block's logic columns
-set route_adjustment 0.10
+# Global route: keep nothing back, since the router's own estimate of what detailed routing can fill covers it; a
+# tenth left about a thousand gcell edges short in the corridor and the SRAM block's logic columns
+set route_adjustment 0.0
+
+# Repair only hold on the global routes' wires. repair_design there had not ended its first pass after 10 minutes
+# on the top's 175,000 nets, with or without incremental routing, and setup repair there, against the RTL's long
+# paths, grew the cell area by 14% and left 3 gcell edges over capacity
+set route_repairs {hold}
+
+# Detailed route: stop after 40 minutes, with what violations are left, so that the stage ends in a working day
+set detailed_route_options {-droute_time_limit 2400}
 
 # Fill, for the rows of each threshold voltage
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -68,7 +68,9 @@ set sram_block_width [expr {5 * $sram_width + $west_column + $middle_column + $e
 set slot_least [expr {$sram_block_width + 2 * $west_column}]
 if {$slot_least > $slot_width} { set slot_width $slot_least ; set slot_bound sram_block }
 set sram_footprint [expr {10 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
-set slot_logic [expr {(($cell_area - $corridor_area) / $slot_density_limit + $sram_footprint) / $core_height}]
+set middle_kept [expr {(1 - $middle_column_density / 100.0) * ($middle_column + 2 * $middle_column_margin) * \
+  ($core_height - 2 * $sram_height)}]
+set slot_logic [expr {(($cell_area - $corridor_area) / $slot_density_limit + $sram_footprint + $middle_kept) / $core_height}]
 if {$slot_logic > $slot_width} { set slot_width $slot_logic ; set slot_bound slot_logic }
 set slot_width [snap $slot_width $site_width]
 set core_width [snap [expr {2 * $side_width + $slot_width + 0.3}] $site_width]
@@ -118,6 +120,13 @@ foreach row $sram_rows {
       [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
   }
 }
+
+# Hold the middle logic column, from the SRAM block's north edge to the mesh edge, to a lower density, where the
+# wires of the four SRAMs' pins that it faces leave the block
+set middle_west [expr {$block_west + 3 * $sram_width + $west_column - $middle_column_margin}]
+set middle_east [expr {$block_west + 3 * $sram_width + $west_column + $middle_column + $middle_column_margin}]
+create_blockage -region [list $middle_west [expr {$margin + 2 * $sram_height}] $middle_east [expr {$margin + $core_height}]] \
+  -max_density $middle_column_density
 
 # Draw the core slot as a region, to which placement holds the slot's cells
 set slot_region [odb::dbRegion_create $block core_slot]
