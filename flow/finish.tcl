@@ -44,11 +44,17 @@ set gds_options {}
 if {[llength $empty_layouts]} { lappend gds_options -allow_empty [join $empty_layouts |] }
 write_gds -tech $platform/KLayout/asap7.lyt -cells [concat $cell_layouts $block_layouts] {*}$gds_options $build_dir/final.gds
 
-# Extract the routed wires, write them for the views, and time them
+# Extract the routed wires, write them for the views, and time them. Where the detailed route left violations, keep
+# the extraction despite the shorts among them, so that the layout still gets its SPEF and views; the router's
+# count in the reports and sign-off's routing check still fail it
+set stream [open $build_dir/10_droute.rpt]
+regexp {router_violations (\d+)} [read $stream] -> routed_violations
+close $stream
+set extraction_options [expr {$routed_violations > 0 ? "-allow_connection_faults" : ""}]
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
+extract_parasitics {*}$extraction_options
 write_spef $build_dir/final.spef
-extract_parasitics -for_timing
+extract_parasitics -for_timing {*}$extraction_options
 stage_report 11_finish
 set report [open $build_dir/11_finish.rpt a]
 puts $report "wiring_faults $wiring"
