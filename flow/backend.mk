@@ -58,4 +58,5 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call final_views_rules,$(level))))
 doc/images/raim_channel_routed.png: $(BUILD)/raim_channel/final.def flow/raim_channel/routed_image.py
 	BUILD_DIR=$(BUILD)/raim_channel BLOCKS="" IMAGE=$@ IMAGE_WIDTH=600 klayout -zz -r flow/raim_channel/routed_image.py
 doc/images/raim_top_routed.png: $(BUILD)/raim_top/final.def flow/image.py
-	BUILD_DIR=$(BUILD)/raim_top BLOCKS=raim_channel DEF=final.def IMAGE=$@ IMAGE_WIDTH=1200 klayout -zz -r flow/image.py
+	BUILD_DIR=$(BUILD)/raim_top BLOCKS=raim_channel DEF=final.def LAYERS="M4 M5 M6 M7 OUTLINE" IMAGE=$@ IMAGE_WIDTH=1200 \
+	  klayout -zz -r flow/image.py

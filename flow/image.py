@@ -18,6 +18,18 @@ view.load_layout(os.path.join(build_dir, os.environ.get("DEF", "placed.def")), o
 view.max_hier()
 view.add_missing_layers()
 
+# Show only the named layers, where LAYERS names some, so that the wires of a routed level are not covered by the
+# power straps and the cells' own shapes
+shown = os.environ.get("LAYERS", "").split()
+if shown:
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current().dup()
+        name = properties.source.split("@")[0].split(" ")[0].split(".")[0]
+        properties.visible = name in shown and ".OBS" not in properties.source
+        view.set_layer_properties(layer, properties)
+        layer.next()
+
 # Draw the whole die at the picture's width
 die = view.active_cellview().cell.dbbox()
 width = int(os.environ.get("IMAGE_WIDTH", "1600"))
