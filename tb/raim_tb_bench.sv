@@ -1761,6 +1761,9 @@ package raim_tb_bench;
       wait_cycles(offset - 6 * (pairs - 1));
       fabric_reset();
 
+      // Stop the caller's reads, which kept the request queue filled, so that the quiet wait can end
+      if (traffic_on) stop_traffic();
+
       // Settle each line in DRAM, then read them with channel 2 erased too
       wait_quiet();
       check_touched_stripes("shared hand-overs after the reset");
