@@ -254,6 +254,7 @@ module raim_ddr5_model (
       bank_open[bank] = 0;
       bank_wrote[bank] = is_write;
     end else if (ca[4:0] == CMD_PREAB) begin
+      dram_precharge_all_commands[int'(channel)]++;
       for (int b = 0; b < 32; b++) begin
         if (bank_open[b]) begin
           a_tras: assert (now - bank_act_time[b] >= 4 * longint'(t_ras))
@@ -271,6 +272,7 @@ module raim_ddr5_model (
       refresh_base = now;
       busy_until = now + 4 * longint'(t_rfc);
       refresh_count++;
+      dram_refresh_commands[int'(channel)]++;
     end else if (ca[4:0] == CMD_SRE) begin
       check_banks_idle(now, "SRE");
       in_self_refresh = 1;

@@ -1038,6 +1038,9 @@ package raim_tb_bench;
       check_touched_stripes("random writes");
       for (int k = 0; k < 200; k++) sample.push_back(addresses[rand_below(addresses.size())]);
       read_back(sample, "random writes");
+
+      // Refresh while the mesh holds back responses
+      case_response_hold("DDR5-6400");
     endtask
 
     // Sequential, random and folded writes
@@ -1773,6 +1776,56 @@ package raim_tb_bench;
         list_stripe_lines(hand_over_pairs[n][1], lines);
       end
       read_back(lines, "shared hand-overs with channel 2 erased");
+    endtask
+
+    // Hold the response port low three times while reads wait in every channel
+    // Reads that keep rows open while their partition has no free read slot must not stop its refresh.
+    int response_hold_cycles = 3500;
+
+    task case_response_hold(string speed);
+      longint unsigned refreshes_before[8];
+      longint unsigned precharges_before[8];
+      longint start_ps;
+      longint elapsed_ps;
+      int errors_before = errors;
+      int stalled = 0;
+      int refreshes = 0;
+      int precharges = 0;
+      note($sformatf("response hold: fab_rsp_ready low for %0d cycles three times with reads in flight at %s",
+                     response_hold_cycles, speed));
+      for (int c = 0; c < 8; c++) begin
+        refreshes_before[c] = dram_refresh_commands[c];
+        precharges_before[c] = dram_precharge_all_commands[c];
+      end
+      start_ps = longint'($realtime * 1000.0);
+
+      // Hold the port while random reads fill the block
+      start_traffic(0, 6 * int'(shadow_stripes), 0);
+      for (int k = 0; k < 3; k++) begin
+        ready_percent = 0;
+        wait_cycles(response_hold_cycles);
+
+        // Confirm that reads waited behind the held response
+        note($sformatf("response hold %0d: %0d requests outstanding, fab_rsp_valid %b, fab_req_ready %b", k + 1,
+                       outstanding_count, vif.fab_rsp_valid, vif.fab_req_ready));
+        if (vif.fab_rsp_valid === 1'b1 && outstanding_count >= 128) stalled++;
+        ready_percent = 100;
+        wait_cycles(100);
+      end
+      stop_traffic();
+      wait_idle();
+      if (stalled < 3) begin
+        bench_error($sformatf("response hold: only %0d of 3 holds had 128 reads waiting behind a response", stalled));
+      end
+
+      // Count the refreshes, whose interval the DRAM models check
+      elapsed_ps = longint'($realtime * 1000.0) - start_ps;
+      for (int c = 0; c < 8; c++) begin
+        refreshes += int'(dram_refresh_commands[c] - refreshes_before[c]);
+        precharges += int'(dram_precharge_all_commands[c] - precharges_before[c]);
+      end
+      note($sformatf("response hold at %s: %0d ns, %0d REFab and %0d PREab in all channels, %0d errors", speed,
+                     elapsed_ps / 1000, refreshes, precharges, errors - errors_before));
     endtask
 
     // Fabric reset while a committed P write waits in its partition

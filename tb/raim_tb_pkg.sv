@@ -388,6 +388,10 @@ package raim_tb_pkg;
   longint unsigned dram_return_count[CHANNELS];
   logic [28:0] dram_return_stripe[CHANNELS];
 
+  // Refresh and precharge-all commands, for the hold of the response port
+  longint unsigned dram_refresh_commands[CHANNELS];
+  longint unsigned dram_precharge_all_commands[CHANNELS];
+
   // Give the content of a line that was never written
   // After a DRAM reset the content is arbitrary, with valid check bits.
   function automatic beats_t stripe_content(longint unsigned base, int unsigned epoch, int channel,
@@ -502,6 +506,8 @@ package raim_tb_pkg;
       dram_write_commands[c] = 0;
       dram_return_count[c] = 0;
       dram_return_stripe[c] = '0;
+      dram_refresh_commands[c] = 0;
+      dram_precharge_all_commands[c] = 0;
       timing_reset(c);
     end
   endfunction
