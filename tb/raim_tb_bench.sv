@@ -1286,6 +1286,7 @@ package raim_tb_bench;
       for (int k = 0; k < 600; k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, cycles);
       figure("read_cycles_per_line_ddr4800", cycles, 1.0);
+      case_response_hold("DDR5-4800");
       config_write(REG_STRIPES, 32'd8);
 
       note("grade change requested while another channel is erased");
