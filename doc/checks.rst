@@ -703,7 +703,8 @@ is low whenever ``rst_ch_n`` is low.
      - What it drives and checks
      - Figures
    * - ``workload``
-     - 1,000 random reads and 400 random writes at DDR5-6400, the written stripes in DRAM, 200 lines read back
+     - 1,000 random reads and 400 random writes at DDR5-6400, the written stripes in DRAM, 200 lines read back,
+       then the response hold at DDR5-6400
      - ``gf_lanes``, ``read_cycles_per_line``, ``write_cycles_per_line``
    * - ``writes``
      - 480 sequential writes, then reads and writes to eight stripes with stalls on both sides of the port
@@ -720,15 +721,16 @@ is low whenever ``rst_ch_n`` is low.
        a folded update
      -
    * - ``grade``
-     - grade changes of all channels under traffic, reads at DDR5-4800, a change that waits for an erased
-       channel, replaced channels that change grade, erased channels replaced by the other grade
+     - grade changes of all channels under traffic, reads at DDR5-4800, the response hold at DDR5-4800, a change
+       that waits for an erased channel, replaced channels that change grade, erased channels replaced by the other
+       grade
      - ``read_cycles_per_line_ddr4800``
    * - ``reset_channel``
      - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it
      -
    * - ``reset_fabric``
-     - fabric resets between hand-overs, with an erased channel in reads and writes, during a rebuild, and with
-       reads in flight
+     - fabric resets between hand-overs, with two erased channels in reads and writes, during a rebuild, and
+       with reads in flight
      -
    * - ``reset_all``
      - every reset together at the minimum length, from traffic, a rebuild and a waiting grade change
@@ -751,6 +753,39 @@ from the first quarter of a batch to its end, once the pending-write buffer is f
 lines in the workload run and 360 in the sequential batch. Every channel refreshes right after its
 initialization and then every 4,387 cycles, all eight together. The read windows of the workload and strides
 runs lie between the first two refreshes, so they contain none.
+
+Response hold
+~~~~~~~~~~~~~
+
+The mesh may leave a response untaken for as long as it likes, and the block must still refresh every channel.
+The response hold checks this at both grades, at the end of the ``workload`` run at DDR5-6400 and after the
+read figure of the ``grade`` run at DDR5-4800, with every channel at the grade named. Random reads over every
+stripe run throughout, and the bench holds ``fab_rsp_ready`` low for 3,500 cycles three times, with 100 cycles of
+ready high between the holds. With ``tREFI`` between 3,750 and 4,390 cycles, each channel has one to three
+refreshes due inside the holds. At the end of each hold a response must be presented and at least 128 reads must be open, or
+the section fails, so the hold is known to have backed the reads up into the partitions. Afterwards every read
+must be answered with the scoreboard's data. The DRAM models check that each channel issues REFab with every bank idle
+and within ``tREFI`` of the last one, with a margin of ``tWRC`` and 8 cycles, and the section's log line gives the
+number of REFab and PREab that the channels issued.
+
+The check was tried on a scratch copy of the RTL under ``build/``, never committed, in which the partition no
+longer closes its rows with PREab when refresh is due while its reads wait for a read FIFO slot
+(``refresh_precharge`` held at 0 in the sequencer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``workload``, DDR5-6400
+     - ``grade``, DDR5-4800
+   * - PREab on refresh due removed
+     - 14 errors "no REFab for 3181 cycles, tREFI is 3120", on all eight channels in the first hold and on six
+       in the second, no PREab
+     - 10 errors "no REFab for 2389 cycles, tREFI is 2340" or "no REFab for 2055 cycles, tREFI is 2000", on all
+       eight channels, no PREab
+   * - unchanged
+     - no error, 20 PREab
+     - no error, 16 PREab
 
 Cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,7 +845,7 @@ check that reports a breach of the case's rule.
      - eight pairs of stripes of rotation r and r + 2 are written, the later ones every 6 cycles, and one fabric
        reset falls 100 to 159 cycles after the first write command. The stripe check must hold with every
        channel trusted, and every line must read back with channel 2 erased. The run ends with the same reset
-       on two pairs with reads in flight and channel 3 erased
+       on two pairs with reads in flight and channel 3 erased, and the reads stop after the reset
 
 The ordering rule that a degraded read accepted before a write, and not yet sent to the channels, returns the old
 data is tested in the ``ordering`` run as well. Eight degraded reads are each accepted just before writes of
@@ -884,79 +919,104 @@ unchanged RTL passes the ``reset_channel``, ``reset_all`` and ``ecc`` runs, and 
 Run time
 ~~~~~~~~
 
-The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``). Run one
-at a time from the sign-off command's own build on a machine loaded by other jobs, at a load average of about 8,
-the twelve runs take 41.5 s in all, 11.3 s of it in the ``reset_fabric`` run that the watchdog ends. With three
-runs side by side, as the command runs them, the figure was 37.2 s. A build with Verilator's default optimization
-runs the same runs about three times slower.
+The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``). From
+the sign-off command's own build, on a machine at a load average of about 11, the twelve runs took 33.3 s in all
+with three runs side by side, as the command runs them, and 35.2 s run one at a time. The response holds add
+about 11,000 cycles to each of the ``workload`` and ``grade`` runs, some 2 s each. Figures taken at other loads
+differ by up to a fifth. A build with Verilator's default optimization runs the same runs about three times slower.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - CPU time (s)
+     - CPU time, side by side (s)
+     - CPU time, one at a time (s)
      - ``clk_fab`` cycles
      - Result
    * - ``config``
-     - 1.62
+     - 1.35
+     - 1.92
      - 9,062
      - pass
    * - ``degraded``
-     - 4.09
+     - 2.78
+     - 3.17
      - 14,824
      - pass
    * - ``ecc``
-     - 1.49
+     - 1.16
+     - 0.98
      - 7,350
      - pass
    * - ``fold``
-     - 2.98
+     - 2.92
+     - 2.13
      - 13,851
      - pass
    * - ``grade``
-     - 3.48
-     - 20,034
+     - 5.15
+     - 5.87
+     - 31,268
      - fails, reads at DDR5-4800 take 1.026 cycles per line
    * - ``ordering``
-     - 5.36
+     - 4.04
+     - 4.87
      - 25,125
      - pass
    * - ``reset_all``
-     - 2.50
+     - 1.60
+     - 1.95
      - 11,850
      - pass
    * - ``reset_channel``
-     - 4.41
+     - 3.77
+     - 4.12
      - 20,585
      - pass
    * - ``reset_fabric``
-     - 11.32
-     - ends at the watchdog
-     - fails, as described below
+     - 3.89
+     - 3.52
+     - 20,992
+     - pass
    * - ``strides``
-     - 0.91
+     - 1.39
+     - 1.08
      - 5,227
      - fails, 1.014, 1.007, 1.000 and 1.019 cycles per line
    * - ``workload``
-     - 2.35
-     - 9,544
+     - 3.93
+     - 4.34
+     - 20,582
      - fails, 1.007 read and 12.980 write cycles per line
    * - ``writes``
-     - 0.99
+     - 1.32
+     - 1.29
      - 6,456
      - pass
 
-Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 200,000 cycles of a full set are
-spent in reset. About 56,000 of them are the ``reset_fabric`` run's, up to its watchdog. The fabric resets of the
-``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The quiet waits before each stripe check last as long
-as the longest refresh or self-refresh exit that the programmed timing allows, plus 200 cycles once every written
-data line is seen in DRAM, and twice that plus 400 cycles otherwise.
+Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 187,000 cycles of a full set are
+spent in reset. The fabric resets of the ``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The quiet
+waits before each stripe check last as long as the longest refresh or self-refresh exit that the programmed
+timing allows, plus 200 cycles once every written data line is seen in DRAM, and twice that plus 400 cycles
+otherwise.
 
 The last section of the ``reset_fabric`` run writes two pairs of stripes with reads in flight and channel 3
-erased by its own reset. No write command of the first pair reaches the DRAM within 3,000 cycles ("shared
-hand-overs: no write command of the first pair within 3000 cycles"), and the run is still going when the
-watchdog ends it at 50 us. The run also fails when its random writes reach a line on an erased channel while
-another data line of the stripe is lost, since that write never completes and the next fabric reset discards it.
+erased by its own reset. The reads stop once the section's fabric reset has ended, because the quiet wait that
+follows cannot end while they keep the request queue filled. Before that change the run was still going when
+the watchdog ended it at 50 us.
+
+The runs use seed 1. With seeds 2 to 8 (``+seed=N``) the ``reset_fabric`` run passes at seeds 2 and 3 and fails
+at seeds 4 to 8 in the stripe check after its second fabric reset, which falls while random reads and writes
+run with channels 2 and 3 erased. Every line that the check reports lies in a stripe whose data lines on both
+erased channels are lost, and its write reached a data line on an erased channel. At seed 4, writes to lines
+2, 3 and 5 of stripe 13 (channels 0, 1 and 3) are accepted 25 to 28 ns after the reset ends and answered
+``ok``, and 1.2 us later, with no reset in between, channels 0 and 1 still hold the old lines. The bench's
+expectation follows the Interface page. Only a fabric reset loses an answered write, and the bench already
+lets every line written before that reset hold its old or its new value. The Writes section of the Interface page has the old value
+of a line on an unavailable channel rebuilt from the stripe, which P and Q allow with two lines lost, and no
+rule there lets such a write wait for the channel. The write engine instead waits for a lost data line that
+the update does not write, so the update waits while channel 3 stays erased, and the run's next fabric reset
+discards it.
 
 What the runs leave out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -964,4 +1024,7 @@ What the runs leave out
 The sweeps of the model cases are sampled. Each fabric reset is one point, placed by the seed within the window
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
-block sustains one line per cycle while all eight channels refresh together.
+block sustains one line per cycle while all eight channels refresh together. Each run uses one seed, so the
+``reset_fabric`` failure at seeds 4 to 8 does not show in the sign-off's result. The response hold is run at one
+length and from one starting point at each grade, and it judges refresh only through the DRAM models' interval
+check, which a channel meets as long as REFab follows within its margin.
