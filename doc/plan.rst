@@ -23,11 +23,11 @@ Levels
      - ``raim_top``
      - 1
      - 16,000 cells by the requirements, about 28,000 by its registers, and ten SRAMs; 95,168 at the first
-       flow synthesis
+       flow synthesis and 104,165 at the latest (``route-top-1``)
    * - channel partition
      - ``raim_channel``
      - ``u_ch0`` to ``u_ch7``
-     - 24,000 cells each; 27,719 at the first flow synthesis
+     - 24,000 cells each; 27,719 at the first flow synthesis and 27,821 at the latest (``route-channel-4``)
 
 The partition is instantiated with no parameter override. The channel number, grade and timing arrive as
 configuration. The four copies east of the core slot are mirrored about the y axis, so one abstract
@@ -38,8 +38,10 @@ The first synthesis of the flow counted 27,719 cells in a partition and 95,168 a
 all, so the planned size is corrected to those counts. The partition is 15% over its estimate, mostly in the
 read and write crossing FIFOs (about 8,500 registers together). The top is more than three times its
 estimate, in its write engine, channel buses and read tracker, and it stands above the ceiling of its
-locked limit. That is an open item of the RTL, not a new plan. The sizing rule points at 16 lanes, which the
-RTL does not support yet, so ``GF_LANES`` is 32.
+locked limit. That is an open item of the RTL, not a new plan. Two reworks of the top's units cut registers
+and wide selects, but the pipeline registers that its timing needed took the count back up, to 104,165 at the
+latest synthesis. The sizing rule points at 16 lanes, which the write engine does not support yet, since its
+pipeline takes the GF array's ports as 256-bit halves, so ``GF_LANES`` is 32.
 
 Units
 -----
