@@ -209,3 +209,11 @@ build/signoff_top_partial`` read the finished layout with the bump feed points a
    PASS  placement    4 of 4 items passed, 157 s
    PASS  grid         7 of 7 items passed, 502 s
    PASS  macros       11 of 11 items passed, 826 s
+   FAIL  routing      3 of 44 items passed, 2706 s
+           fail opens: 2 of 188985 signal nets open: net65194 (u_write_engine/_54523_/A1 on M1 at 509.193
+           54.657 um does not reach u_write_engine/_54525_/A1), net3902 (g_bus[3].u_bus/corridor_data[113]$_DFF_P_/SE ...
+   SIGNOFF FAIL raim_top (not signed off): 3 passed; failed: routing; not applicable: antenna
+
+The routing check counts 9,251 markers by its own run of the router's checker, against the 7,804 of the finish
+stage, and 2 open nets. Its figures give 177,463 placed cells, 26,641 um2 of cell area, 3,652,424 um of signal
+wire and 3,307,548 vias. Timing, DRC, LVS, power and IR drop were not run on this layout.
