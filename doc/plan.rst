@@ -23,7 +23,7 @@ Levels
      - ``raim_top``
      - 1
      - 16,000 cells by the requirements, about 28,000 by its registers, and ten SRAMs; 95,168 at the first
-       flow synthesis and 104,165 at the latest (``route-top-1``)
+       flow synthesis and 104,165 at the latest (``route-top-2``)
    * - channel partition
      - ``raim_channel``
      - ``u_ch0`` to ``u_ch7``
