@@ -127,16 +127,133 @@ record of their own in this folder.
      - -
      - -
      - six of eleven runs pass
+   * - ``route-channel-2``
+     - partition
+     - detailed route and fill; sign-off of crossings, slack and clocks
+     - +107.1 / 0 (worst mode, SS, sign-off)
+     - +1.7 at FF
+     - 0
+     - 0 router violations; DRC not run
+     - 37,008
+     - 7,224 cells, utilization 57.5%
+   * - ``route-channel-3``
+     - partition
+     - detailed route and fill; sign-off of slack, clocks, crossings and electrical
+     - +79.8 / 0 (worst mode, SS, sign-off)
+     - +12.1 at FF, +30.3 at SS
+     - 0
+     - 0 router violations; DRC not run
+     - 38,464
+     - 7,385 cells, utilization 58.8%
+   * - ``checks-1``
+     - partition
+     - the project's layout checks on ``route-channel-1``
+     - -
+     - -
+     - -
+     - -
+     - 36,586
+     - duty-cycle distortion 28.6 ps, SLVT 0.30%
+   * - ``place-top-rtl-0``
+     - top
+     - global placement, RTL of 9716457
+     - -612.1 / -1,659,854 (``clk_fab``)
+     - -
+     - 151
+     - -
+     - 180,636 placed
+     - not read
+   * - ``place-top-rtl-1``
+     - top
+     - global placement, top units reworked
+     - -484.9 / -861,836 (``clk_fab``)
+     - -
+     - 59
+     - -
+     - 176,683 placed
+     - not read
+   * - ``place-top-e4``
+     - top
+     - global placement, write engine reworked
+     - -401.4 / -502,584 (``clk_fab``), -157.6 / -5,737 (``clk_mem_a``)
+     - -
+     - 23
+     - -
+     - 106,809 after synthesis, 184,043 placed
+     - not read
+   * - ``synth-top-3``
+     - top
+     - flow synthesis of the merged top RTL
+     - -
+     - -
+     - -
+     - -
+     - 103,583
+     - 32,854
+   * - ``scan-shift-2``
+     - both levels
+     - scan shift simulation with the test-mode reset bypass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 4 of 4 chains pass; top 36 of 36 in a trial with ``test_mode`` connected
+   * - ``switch-1``
+     - top RTL, routed partitions
+     - grade switch simulation on ``route-channel-1``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fails: no response after the changes to grade B, low pulses of 598.1 ps
+   * - ``switch-2``
+     - top RTL, routed partitions
+     - grade switch simulation on ``route-channel-3``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes both seeds, narrowest pulses 618.2 ps high and 622.3 ps low
+   * - ``bench-2``
+     - top RTL
+     - testbench, twelve runs, merged RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eight of twelve runs pass
+   * - ``route-top-1``
+     - top
+     - detailed route (40-minute limit), fill, GDS and views, RTL of 9716457
+     - -498.2 / -1,443,304 (``clk_fab``, global route); -410.4 / -1,112,832 after detailed route
+     - -71.6 at FF (global route), -61.8 after detailed route
+     - 0
+     - 7,856 router violations (sign-off routing: 9,251 markers, 2 opens)
+     - 176,906
+     - core 996.6 x 183.6 um
 
 Records
 -------
 
 The records in this folder are First synthesis of the top, First placement of both levels, Equivalence of
 the placed partition, Protocol models, the five top placement records (the core slot's logic, the corridor
-height, the channel-bus stage, the held slot on the newer RTL and the SRAM column) and Routed partition and
-its sign-off, each under that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement
-records. ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, and again after the response registers gained their reset, with the same results, in Verilator,
-with ``+period_ns=0.8889``. It passes writes, degraded, fold, reset_fabric, reset_all and config, and prints
-``read_cycles_per_line`` 1.005, ``write_cycles_per_line`` 13.626, ``sequential_write_cycles_per_line``
-3.642 and ``gf_lanes`` 32. ``scan-shift-1`` and ``xcheck-1`` are described with their commands in the
-project's checks page, ``xcheck-1`` after the response tag and status gained their reset.
+height, the channel-bus stage, the held slot on the newer RTL and the SRAM column), Routed partition and its
+sign-off, Channel clock duty-cycle distortion (``route-channel-2``), Hold margin of the routed partition
+(``route-channel-3``), Layout checks of the routed partition (``checks-1``), Top placement: the stripe map,
+fabric port, channel buses and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placement:
+the write engine's hand-over and paths (``place-top-e4``), First routed top (``route-top-1``), Bench: read rate
+and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under that title.
+``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
+
+``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
+``+period_ns=0.8889``. It passed six of eleven runs and printed ``read_cycles_per_line`` 1.005 and
+``write_cycles_per_line`` 13.626. ``bench-2`` is the twelve-run testbench on the merged RTL of this session,
+built the same way. It passes writes, degraded, fold, reset_fabric, reset_channel, ecc, reset_all, config and
+ordering, and fails workload (``read_cycles_per_line`` 1.007, ``write_cycles_per_line`` 12.980), strides (1.014,
+1.007, 1.000 and 1.019) and grade (``read_cycles_per_line_ddr4800`` 1.026), each only on its figure. The
+sign-off command counts 33.3 s for the twelve runs, three side by side. ``scan-shift-1``, ``scan-shift-2``,
+``xcheck-1``, ``switch-1`` and ``switch-2`` are described with their commands in the project's checks page.
