@@ -6,38 +6,41 @@ and a Q line to a stripe, so that any two lost lines of a stripe are rebuilt in-
 as one top level, `raim_top`, with five units and ten SRAMs, and eight copies of one hardened channel
 partition, `raim_channel`.
 
-![Placed top level: the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre](doc/images/raim_top_placed.png)
+![Routed top level: the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
-**The design is not signed off.** The channel partition is routed and passes every layout, timing,
-DRC, LVS, equivalence and crossing check of the sign-off command in all three modes, but its bench-based
-checks fail with the top's testbench. The top is placed. Its logic is about four times its planned size, it
-misses the fabric clock by 499 ps at placement, and six of the eleven testbench runs pass. The top's clock
-tree, routing, GDS and sign-off are still to come. Every miss stands in `signoff/pending`.
+**The design is not signed off.** The channel partition is routed and passes the sign-off command's layout,
+timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-based checks fail where the
+top's testbench fails. The top reaches GDS, but its logic is about three times its ceiling, it misses the fabric
+clock by about 300 ps, and its detailed route is not clean. Nine of the twelve testbench runs pass; the other
+three fail only on their throughput figures. Every miss stands in `signoff/pending`.
 
 ## Targets
 
 Measured figures name the run that made them (see `runs/runs.rst`). Figures at placement use ideal clocks
-and placement parasitics. The partition's routed figures are the sign-off command's.
+and placement parasitics; figures marked "flow" come from the flow's timer on the routed layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +97.4 ps routed; top `clk_fab` -498.7 ps and `clk_mem_a` -157.6 ps at placement | `route-channel-1`, `place-top-6` |
-| Hold at SS and FF, every mode | met | partition +19.0 ps at SS and +6.7 ps at FF routed; top not built | `route-channel-1` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,710 a partition and 101,489 top after synthesis, about 323,000 in all | `place-channel-2`, `place-top-6` |
-| Top logic ceiling | 48,000 logic cells at synthesis | 101,489 | `place-top-6` |
-| Utilization at start of placement | 52% | 52.0% partition, 47.5% top | `place-channel-2`, `place-top-6` |
-| Global-route overflow | none | 0 partition, 229 top | `place-channel-2`, `place-top-6` |
-| Router and DRC violations | none beyond a stock block's | 0 and 0 partition | `route-channel-1` |
-| SLVT share | at most 32% | 0.3% partition routed, 7.3% top after synthesis | `route-channel-1`, `place-top-6` |
-| Healthy reads | one line a fabric cycle | 1.005 cycles a line | `bench-1` |
-| Writes | one line in four cycles with 32 lanes | 13.6 cycles a line random, 3.64 sequential | `bench-1` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | partition alone 190 to 277 ps; top not built | `route-channel-1` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | 259 to 386 ps from the ports; skew 26.2 ps by sign-off | `route-channel-1` |
-| Duty-cycle distortion | 15 ps at SS | about 20 ps | `route-channel-1` |
+| Setup at SS with OCV, every mode | met | partition met in every mode (sign-off); top `clk_fab` -302.5 ps (flow) | `route-channel-4`, `route-top-2` |
+| Hold at SS and FF, every mode | met | partition met (sign-off; flow +14.2 ps at FF); top `clk_fab` -15.4 ps at FF, and port misses on `scan_in` and the DFI outputs (flow) | `route-channel-4`, `route-top-2` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 104,165 top after synthesis, about 327,000 in all | `route-channel-4`, `route-top-2` |
+| Top logic ceiling | 48,000 logic cells at synthesis | 104,165 | `route-top-2` |
+| Utilization at start of placement | 52% | 52.0% partition, 46.3% top | `route-channel-4`, `route-top-2` |
+| Global-route overflow | none | 0 partition, 0 top | `route-channel-4`, `route-top-2` |
+| Router and DRC violations | none beyond a stock block's | partition 0 and 0; top 3,906 router violations and 12,164 wiring faults left by a 40-minute route | `route-channel-4`, `route-top-2` |
+| SLVT share | at most 32% | 1.0% partition, 13.2% top | `route-channel-4`, `route-top-2` |
+| Healthy reads | one line a fabric cycle | 1.007 cycles a line at DDR5-6400, 1.026 at DDR5-4800 | `bench-2` |
+| Writes | one line in four cycles with 32 lanes | 12.98 cycles a line random, 3.73 sequential | `bench-2` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 681.2 ps and 122.8 ps at SS, flat over both levels | `route-top-2` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | 603 to 607 ps and 31.8 ps at SS, flat | `route-top-2` |
+| Duty-cycle distortion | 15 ps at SS | at most 10.5 ps, flat; narrowest pulse 614.5 ps | `route-top-2` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | not written yet | |
-| Scan shift through every chain | every chain delivers its pattern | fails at both levels: the reset synchronizers are chain stages with no test-mode bypass | `scan-shift-1` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 618.2 ps high, 622.3 ps low | `switch-2` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4; top 36 of 36 in a trial | `scan-shift-2` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-1` |
+
+The RTL is not frozen: the testbench still fails its throughput figures, and the top's size and timing need
+further RTL work.
 
 ## Running
 
@@ -55,9 +58,12 @@ scan check. Other targets:
 | `make early` | the sign-off command's early checks of constraints and taps |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make images` | the layout pictures in `doc/images` |
-| `make backend-raim_channel` | the partition's clock tree, routing, fill and GDS |
+| `make backend-raim_channel`, `make backend-raim_top` | a level's clock tree, routing, fill and GDS |
+| `make final-views-raim_channel`, `make final-views-raim_top` | a level's LEF and Liberty views, one corner a session |
 | `make scan-shift-raim_channel`, `make scan-shift-raim_top`, `make xcheck` | the scan shift simulation and the four-state reset check |
-| `make signoff` | every level to GDS and the full sign-off (the top's back-end stages are not written yet) |
+| `make clock-check-LEVEL`, `make cell-mix-LEVEL`, `make flat-timing` | the project's clock tree, cell mix and flat timing checks |
+| `make switch-sim` | the grade switch simulation of the top with the routed partitions |
+| `make signoff` | both levels to GDS and views, and the full sign-off of each |
 
 You need the installed ASAP7 flow platform (`FLOW_HOME`, by default `/opt/orfs/flow`), the machine's
 sign-off command `signoff`, Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
@@ -74,7 +80,7 @@ sign-off command `signoff`, Verilator, OpenROAD, KLayout, Python 3 and, for `mak
 | `doc/design_review.rst` | the review findings and their fixes |
 | `doc/constraints.rst` | the timing constraints and the derivation of each budget |
 | `doc/protocol_models.rst`, `doc/model.rst` | the Murphi models and the reference model |
-| `doc/checks.rst` | the project's own scan shift and reset checks |
+| `doc/checks.rst` | the project's own checks and the testbench |
 | `rtl/` | the RTL: `top/`, `channel/`, and `common/` for the package and the wrappers |
 | `tb/` | the self-checking top-level testbench and its DDR5 subchannel model |
 | `model/` | the reference model and the Murphi models |
