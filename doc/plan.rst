@@ -267,7 +267,9 @@ edge. Utilization is 52% at the start of placement at both levels.
    * - core slot
      - centre, full height
      - fabric port along the north edge, the ten SRAMs in two rows of five mirrored so that their pin edges face
-       three logic columns about 15 um wide, and the GF array, write engine, mapper and rebuild sequencer
+       three logic columns, 15, 24 and 15 um wide, and the GF array, write engine, mapper and rebuild
+       sequencer. The middle column faces both pending-buffer and P-partial pin edges, so it is wider, and the
+       area north of the SRAM block is held to 50% density during global placement to leave its wires room
    * - partitions
      - four each side of the core slot along the south edge, 10 um channels, eastern four mirrored
      - DFI pins on the south edge facing their PHY, ``ch_*`` pins and ``clk_fab`` on the north edge, memory
