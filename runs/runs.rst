@@ -235,19 +235,37 @@ record of their own in this folder.
      - 7,856 router violations (sign-off routing: 9,251 markers, 2 opens)
      - 176,906
      - core 996.6 x 183.6 um
+   * - ``route-channel-4``
+     - partition
+     - detailed route, fill, GDS and views; whole sign-off
+     - +107.7 / 0 (worst mode, SS, sign-off)
+     - +11.8 (sign-off, worst corner)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 27,821 after synthesis, 38,937 routed
+     - 7,403.5 cells, utilization 58.4%
+   * - ``route-top-2``
+     - top
+     - detailed route (40-minute limit), fill, GDS and views, merged RTL
+     - -383.5 / -551,849 (``clk_fab``, global route); -302.5 / -356,101 after detailed route
+     - -15.4 at FF (``clk_fab``)
+     - 0
+     - 3,906 router violations, 12,164 wiring faults
+     - 104,165 after synthesis, 174,403 routed
+     - core 998.2 x 184.1 um
 
 Records
 -------
 
-The records in this folder are First synthesis of the top, First placement of both levels, Equivalence of
-the placed partition, Protocol models, the five top placement records (the core slot's logic, the corridor
-height, the channel-bus stage, the held slot on the newer RTL and the SRAM column), Routed partition and its
-sign-off, Channel clock duty-cycle distortion (``route-channel-2``), Hold margin of the routed partition
-(``route-channel-3``), Layout checks of the routed partition (``checks-1``), Top placement: the stripe map,
-fabric port, channel buses and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placement:
-the write engine's hand-over and paths (``place-top-e4``), First routed top (``route-top-1``), Bench: read rate
-and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under that title.
-``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
+The records in this folder are First synthesis of the top, First placement of both levels, Equivalence of the
+placed partition, Protocol models, the five top placement records (the core slot's logic, the corridor height, the
+channel-bus stage, the held slot on the newer RTL and the SRAM column), Routed partition and its sign-off, Channel
+clock duty-cycle distortion (``route-channel-2``), Hold margin of the routed partition (``route-channel-3``),
+Layout checks of the routed partition (``checks-1``), Top placement: the stripe map, fabric port, channel buses
+and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placement: the write engine's hand-over
+and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``),
+Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
+that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
 ``+period_ns=0.8889``. It passed six of eleven runs and printed ``read_cycles_per_line`` 1.005 and
