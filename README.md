@@ -21,8 +21,8 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition met in every mode (sign-off); top `clk_fab` -302.5 ps (flow) | `route-channel-4`, `route-top-2` |
-| Hold at SS and FF, every mode | met | partition met (sign-off; flow +14.2 ps at FF); top `clk_fab` -15.4 ps at FF, and port misses on `scan_in` and the DFI outputs (flow) | `route-channel-4`, `route-top-2` |
+| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top `clk_fab` -302.5 ps (flow) | `route-channel-4`, `route-top-2` |
+| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top `clk_fab` -15.4 ps at FF, and port misses on `scan_in` and the DFI outputs (flow) | `route-channel-4`, `route-top-2` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 104,165 top after synthesis, about 327,000 in all | `route-channel-4`, `route-top-2` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 104,165 | `route-top-2` |
 | Utilization at start of placement | 52% | 52.0% partition, 46.3% top | `route-channel-4`, `route-top-2` |
