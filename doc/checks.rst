@@ -114,11 +114,17 @@ come from its placement of 05:23 with the partition placed at 05:56.
      - none
      - fails: "missing file"
 
-Every chain fails on the netlists as they are, because no level bypasses its reset synchronizers in test mode.
-The synchronizers (``u_fab_reset_sync`` and ``u_channel_reset_sync`` in the partition, and at the top
-``u_reset_ctrl/u_sync_port`` and the register behind ``rst_internal_n``) are stages of the chains, so the shifted data reaches their outputs, which clear and preset the flops
-of their domains while they shift. With every clear held inactive all 36 chains of the top, and the partition's
-four alone, deliver their patterns exactly, so their stitching, order and polarity are sound.
+In those runs every chain failed on the netlists as they were, because no level bypassed its reset
+synchronizers in test mode. The synchronizers (``u_fab_reset_sync`` and ``u_channel_reset_sync`` in the
+partition, and at the top ``u_reset_ctrl/u_sync_port`` and the register behind ``rst_internal_n``) are stages of
+the chains, so the shifted data reached their outputs, which cleared and preset the flops of their domains while
+they shifted. With every clear held inactive all 36 chains of the top, and the partition's four alone, delivered
+their patterns exactly, so their stitching, order and polarity were sound.
+
+The synchronized resets of both levels are now held inactive while ``test_mode`` is 1. ``make
+scan-shift-raim_channel`` and ``make scan-shift-raim_top``, without ``--hold-clears``, then pass all 4 chains of
+the partition and all 36 of the top, on the placed netlists of ``route-channel-4`` and ``route-top-2``
+(``scan-shift-3``).
 
 A run of the partition takes about a minute and a half, and the top's about the same while most flops are held
 unknown. With every clear held inactive the top's flops all toggle, and its run took 45 minutes.

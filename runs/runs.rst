@@ -253,6 +253,15 @@ record of their own in this folder.
      - 3,906 router violations, 12,164 wiring faults
      - 104,165 after synthesis, 174,403 routed
      - core 998.2 x 184.1 um
+   * - ``scan-shift-3``
+     - both levels
+     - scan shift simulation of ``route-channel-4`` and ``route-top-2``'s placed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 4 of 4 chains pass, top 36 of 36
 
 Records
 -------
@@ -273,5 +282,5 @@ that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement
 built the same way. It passes writes, degraded, fold, reset_fabric, reset_channel, ecc, reset_all, config and
 ordering, and fails workload (``read_cycles_per_line`` 1.007, ``write_cycles_per_line`` 12.980), strides (1.014,
 1.007, 1.000 and 1.019) and grade (``read_cycles_per_line_ddr4800`` 1.026), each only on its figure. The
-sign-off command counts 33.3 s for the twelve runs, three side by side. ``scan-shift-1``, ``scan-shift-2``,
+sign-off command counts 33.3 s for the twelve runs, three side by side. ``scan-shift-1`` to ``scan-shift-3``,
 ``xcheck-1``, ``switch-1`` and ``switch-2`` are described with their commands in the project's checks page.

@@ -36,7 +36,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Duty-cycle distortion | 15 ps at SS | at most 10.5 ps, flat; narrowest pulse 614.5 ps | `route-top-2` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
 | Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 618.2 ps high, 622.3 ps low | `switch-2` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4; top 36 of 36 in a trial | `scan-shift-2` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `scan-shift-3` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-1` |
 
 The RTL is not frozen: the testbench still fails its throughput figures, and the top's size and timing need
