@@ -116,7 +116,7 @@ come from its placement of 05:23 with the partition placed at 05:56.
 
 In those runs every chain failed on the netlists as they were, because no level bypassed its reset
 synchronizers in test mode. The synchronizers (``u_fab_reset_sync`` and ``u_channel_reset_sync`` in the
-partition, and at the top ``u_reset_ctrl/u_sync_port`` and the register behind ``rst_internal_n``) are stages of
+partition, and at the top ``u_reset_ctrl/u_sync_port`` and the registers behind ``rst_internal_n``) are stages of
 the chains, so the shifted data reached their outputs, which cleared and preset the flops of their domains while
 they shifted. With every clear held inactive all 36 chains of the top, and the partition's four alone, delivered
 their patterns exactly, so their stitching, order and polarity were sound.

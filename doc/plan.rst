@@ -252,6 +252,14 @@ a refresh (``tRFC``, 295 ns). That is 830 ns, well inside the 2,048-cycle (1.82 
 sequence that follows (stop, drain bound, internal reset and release) fits in the 2,400 cycles that the
 specification gives.
 
+The internal reset leaves the reset controller as one register, which would reach some thousand registers in
+every unit and the eight partitions' ``rst_fab_n`` pins through a buffer tree across the whole core slot. Its
+release is a one-cycle recovery path, and on the routed top that tree took about 700 ps of the 889 ps period.
+The top therefore copies the internal reset into one register for each unit, each channel bus and each
+partition, all loaded from the controller's register in the same cycle, so that each release travels only
+within its unit and every unit leaves reset in the same cycle, one cycle after the controller's register. In
+test mode each copy's output is held inactive, as the synchronizers' are.
+
 Floorplan
 ---------
 

@@ -125,6 +125,39 @@ module raim_top
     .channel_reset_event (channel_reset_event)
   );
 
+  // Internal reset distribution: one register for each unit, bus and partition, placed beside its loads, so that
+  // each release travels a short net in its cycle. Every copy samples the controller's register in the same cycle,
+  // so all of them release together, one cycle after it. In test mode each copy's output is held inactive, because
+  // the copies are chain stages and would clear their registers while they shift.
+  localparam int RST_FABRIC_PORT = 0;
+  localparam int RST_READ_TRACK = 1;
+  localparam int RST_REBUILD_SEQ = 2;
+  localparam int RST_TOP_REGS = 3;
+  localparam int RST_STRIPE_MAP = 4;
+  localparam int RST_WRITE_ENGINE = 5;
+  localparam int RST_UNITS = 6;
+
+  logic [RST_UNITS-1:0] rst_unit_q;
+  logic [RST_UNITS-1:0] rst_unit_n;
+  logic [CHANNELS-1:0]  rst_bus_q;
+  logic [CHANNELS-1:0]  rst_bus_n;
+  logic [CHANNELS-1:0]  rst_part_q;
+  logic [CHANNELS-1:0]  rst_part_n;
+
+  always_ff @(posedge clk_fab_root) begin
+    rst_unit_q <= {RST_UNITS{rst_internal_n}};
+    rst_bus_q <= {CHANNELS{rst_internal_n}};
+    rst_part_q <= {CHANNELS{rst_internal_n}};
+  end
+
+  assign rst_unit_n = rst_unit_q | {RST_UNITS{test_mode}};
+  assign rst_bus_n = rst_bus_q | {CHANNELS{test_mode}};
+  assign rst_part_n = rst_part_q | {CHANNELS{test_mode}};
+
+  logic rst_top_regs_n;
+
+  assign rst_top_regs_n = rst_unit_n[RST_TOP_REGS];
+
   // Write halves, one shared register for the even channels and one for the odd
   always_ff @(posedge clk_fab_root) begin
     wr_bus_q <= wr_bus;
@@ -133,7 +166,7 @@ module raim_top
   for (genvar c = 0; c < CHANNELS; c++) begin : g_bus
     raim_channel_bus u_bus (
       .clk               (clk_fab_root),
-      .rst_n             (rst_internal_n),
+      .rst_n             (rst_bus_n[c]),
       .scan_en           (scan_en),
       .req_valid         (req_valid[c]),
       .req_write         (req_write[c]),
@@ -214,7 +247,7 @@ module raim_top
 
   raim_fabric_port u_fabric_port (
     .clk            (clk_fab_root),
-    .rst_n          (rst_internal_n),
+    .rst_n          (rst_unit_n[RST_FABRIC_PORT]),
     .scan_en        (scan_en),
     .rst_port_n     (rst_port_n),
     .stop           (stop),
@@ -275,7 +308,7 @@ module raim_top
 
   raim_read_track u_read_track (
     .clk                 (clk_fab_root),
-    .rst_n               (rst_internal_n),
+    .rst_n               (rst_unit_n[RST_READ_TRACK]),
     .scan_en             (scan_en),
     .track_ok            (track_ok),
     .track_id            (track_id),
@@ -311,7 +344,7 @@ module raim_top
 
   raim_rebuild_seq u_rebuild_seq (
     .clk           (clk_fab_root),
-    .rst_n         (rst_internal_n),
+    .rst_n         (rst_unit_n[RST_REBUILD_SEQ]),
     .power_on      (power_on),
     .restart       (rebuild_restart),
     .stripes       (stripes),
@@ -356,8 +389,8 @@ module raim_top
   assign map_in_tag = retry_valid ? retry_tag : fab_head_tag;
 
   // Let one configuration request through at a time
-  always_ff @(posedge clk_fab_root or negedge rst_internal_n) begin
-    if (!rst_internal_n) begin
+  always_ff @(posedge clk_fab_root or negedge rst_top_regs_n) begin
+    if (!rst_top_regs_n) begin
       cfg_inflight <= 1'b0;
     end else if (fab_head_pop && fab_head_op[1]) begin
       cfg_inflight <= 1'b1;
@@ -388,7 +421,7 @@ module raim_top
 
   raim_stripe_map u_stripe_map (
     .clk                 (clk_fab_root),
-    .rst_n               (rst_internal_n),
+    .rst_n               (rst_unit_n[RST_STRIPE_MAP]),
     .scan_en             (scan_en),
     .power_on            (power_on),
     .in_valid            (map_in_valid),
@@ -451,7 +484,7 @@ module raim_top
   // Write engine
   raim_write_engine u_write_engine (
     .clk                 (clk_fab_root),
-    .rst_n               (rst_internal_n),
+    .rst_n               (rst_unit_n[RST_WRITE_ENGINE]),
     .scan_en             (scan_en),
     .quiesce             (stop),
     .handover_idle       (handover_idle),
@@ -519,7 +552,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[0]),
     .rst_ch_n          (rst_ch_n[0]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -564,7 +597,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[1]),
     .rst_ch_n          (rst_ch_n[1]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -609,7 +642,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[2]),
     .rst_ch_n          (rst_ch_n[2]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -654,7 +687,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[3]),
     .rst_ch_n          (rst_ch_n[3]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -699,7 +732,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[4]),
     .rst_ch_n          (rst_ch_n[4]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -744,7 +777,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[5]),
     .rst_ch_n          (rst_ch_n[5]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -789,7 +822,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[6]),
     .rst_ch_n          (rst_ch_n[6]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -834,7 +867,7 @@ module raim_top
     .clk_mem_a         (clk_mem_a),
     .clk_mem_b         (clk_mem_b),
     .clk_scan          (clk_scan),
-    .rst_fab_n         (rst_internal_n),
+    .rst_fab_n         (rst_part_n[7]),
     .rst_ch_n          (rst_ch_n[7]),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
