@@ -85,18 +85,38 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Place the partitions along the south edge, those east of the slot mirrored, with 0.3 um at the east end
-# for place_macro to put the mirrored pins on tracks
+# for place_macro to put the mirrored pins on tracks. place_macro moves each partition onto the pins' tracks,
+# which widened the channels between them to 10.26 to 10.31 um, so each partition after the first of a side is
+# moved west by the excess until its channel is at most channel_width
+set dbu [$block getDbUnitsPerMicron]
+proc place_partition {name x orientation west_edge} {
+  global channel_width dbu margin block
+  set inst [$block findInst $name]
+  for {set try 0} {$try < 8} {incr try} {
+    place_macro -macro_name $name -location [list $x $margin] -orientation $orientation
+    if {$west_edge < 0} { break }
+    set gap [expr {([[$inst getBBox] xMin] - $west_edge) / double($dbu)}]
+    if {$gap <= $channel_width + 1e-6} { break }
+    set x [expr {$x - ($gap - $channel_width) - 0.01 * $try}]
+  }
+  if {$west_edge >= 0 && $gap > $channel_width + 1e-6} {
+    error [format "floorplan: the channel west of %s is %.3f um, above %.1f" $name $gap $channel_width]
+  }
+  return [[$inst getBBox] xMax]
+}
 set x $margin
+set edge -1
 foreach name $partitions_west {
-  place_macro -macro_name $name -location [list $x $margin] -orientation R0
-  set x [expr {$x + $partition_width + $channel_width}]
+  set edge [place_partition $name $x R0 $edge]
+  set x [expr {$edge / double($dbu) + $channel_width}]
 }
 set slot_west $x
 set slot_east [expr {$slot_west + $slot_width}]
 set x [expr {$slot_east + $channel_width}]
+set edge -1
 foreach name $partitions_east {
-  place_macro -macro_name $name -location [list $x $margin] -orientation MY
-  set x [expr {$x + $partition_width + $channel_width}]
+  set edge [place_partition $name $x MY $edge]
+  set x [expr {$edge / double($dbu) + $channel_width}]
 }
 
 # Place the SRAMs in two rows of five, back to back in pairs, with their pin edges on the three logic columns
