@@ -25,9 +25,17 @@ foreach {name source} $phy_selection {
   set_clock_uncertainty -setup [dict get $margins $source] [get_clocks $name]
   set_clock_uncertainty -hold 8 [get_clocks $name]
 
-  # Estimate the mean arrival at the partitions' DFI registers as 300 ps of top trunk to the partition's clock
-  # pin and 300 ps through its mux and tree, within the 700 ps insertion target, until the runs measure it
-  set dfi_arrival 600
+  # Estimate the mean arrival at the partitions' DFI registers at the corner being timed: 600 ps at the slow
+  # corner (300 ps of top trunk to the partition's clock pin and 300 ps through its mux and tree, within the 700 ps
+  # insertion target; flat, the routed top measured 603 to 607 ps) and about 400 ps at the fast one, as flat
+  # timing measured on the routed partitions. A session with several corners loaded gets the slow estimate, since
+  # one source latency serves every corner there; the flat-timing check sets each corner's measured mean instead
+  set dfi_arrivals {slow 600 typical 500 fast 400}
+  set dfi_role slow
+  if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $dfi_arrivals $::env(SIGNOFF_ROLE)]} {
+    set dfi_role $::env(SIGNOFF_ROLE)
+  }
+  set dfi_arrival [dict get $dfi_arrivals $dfi_role]
   set_clock_latency -source $dfi_arrival [get_clocks $name]
   dict set periods $name [dict get $periods $source]
 }
@@ -72,6 +80,13 @@ set_output_delay {*}$dfi_side -min 0 [get_ports -filter "direction == output" df
 # Scan chains 0 to 3 of the top, then four of each partition: two on its memory side and two on its fabric side
 set scan_fraction 0.3
 set memory_side [at_mean_arrival $memory_root]
+
+# In the functional modes the top has no register on the memory clock, so its memory-side chains count from the
+# PHY clock, whose latency is the mean arrival at the partitions' memory-side registers, and not from the bare
+# clock port, which put their hold some 600 ps short of the registers' clock
+if {[llength $phy_selection]} {
+  set memory_side [list -clock [lindex $phy_selection 0]]
+}
 set fabric_chains {0 1 2 3}
 set memory_chains {}
 for {set channel 0} {$channel < 8} {incr channel} {
