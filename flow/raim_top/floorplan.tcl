@@ -93,6 +93,7 @@ proc place_partition {name x orientation west_edge} {
   global channel_width dbu margin block
   set inst [$block findInst $name]
   for {set try 0} {$try < 8} {incr try} {
+    if {$try > 0} { $inst setPlacementStatus PLACED }
     place_macro -macro_name $name -location [list $x $margin] -orientation $orientation
     if {$west_edge < 0} { break }
     set gap [expr {([[$inst getBBox] xMin] - $west_edge) / double($dbu)}]
