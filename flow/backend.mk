@@ -1,11 +1,12 @@
 # Back end of both levels
 
 BACKEND_LEVELS := raim_channel raim_top
-BACKEND_STAGES := 8_cts 9_groute 10_droute 11_finish
+BACKEND_STAGES := 8_cts 9_groute 10_droute 10_eco 11_finish
 backend_previous_8_cts := 7_place.odb
 backend_previous_9_groute := 8_cts.odb
 backend_previous_10_droute := 9_groute.odb
-backend_previous_11_finish := 10_droute.odb
+backend_previous_10_eco := 10_droute.odb
+backend_previous_11_finish := 10_eco.odb
 backend_outputs_11_finish := final.odb final.def final.v final.gds final.spef
 
 # Scripts and inputs of each level's stages, beside the shared ones
@@ -14,6 +15,7 @@ backend_common = $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/backend.tcl flo
 BACKEND_SCRIPT_8_cts = flow/cts.tcl flow/clock_steps.tcl flow/$(1)/scan_reorder.tcl flow/raim_channel/scan_reorder.tcl
 BACKEND_SCRIPT_9_groute = flow/groute.tcl
 BACKEND_SCRIPT_10_droute = flow/droute.tcl
+BACKEND_SCRIPT_10_eco = flow/eco.tcl
 BACKEND_SCRIPT_11_finish = flow/finish.tcl
 
 # The top times the routed partition by its views at both corners, and streams the partition's layout into its own

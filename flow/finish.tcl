@@ -6,7 +6,7 @@ source flow/session.tcl
 set block_layouts {}
 set empty_layouts {}
 source flow/$level/backend.tcl
-read_db $build_dir/10_droute.odb
+read_db $build_dir/10_eco.odb
 source flow/$level/corners.tcl
 set clock_tree_built 1
 source flow/constraints.tcl
@@ -47,7 +47,7 @@ write_gds -tech $platform/KLayout/asap7.lyt -cells [concat $cell_layouts $block_
 # Extract the routed wires, write them for the views, and time them. Where the detailed route left violations, keep
 # the extraction despite the shorts among them, so that the layout still gets its SPEF and views; the router's
 # count in the reports and sign-off's routing check still fail it
-set stream [open $build_dir/10_droute.rpt]
+set stream [open $build_dir/10_eco.rpt]
 regexp {router_violations (\d+)} [read $stream] -> routed_violations
 close $stream
 set extraction_options [expr {$routed_violations > 0 ? "-allow_connection_faults" : ""}]

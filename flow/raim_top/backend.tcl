@@ -42,6 +42,11 @@ set route_adjustment 0.0
 # paths, grew the cell area by 14% and left 3 gcell edges over capacity
 set route_repairs {hold}
 
+# Routed repair: rounds of setup, hold and limit repair on the extracted wires, each routed and extracted again,
+# after the detailed route; the late long nets of the corridor and the channel buses go first onto the faster layers
+set routed_repair_rounds 3
+set routed_repair_options {}
+
 # Detailed route: stop after 40 minutes, with what violations are left, so that the stage ends in a working day
 set detailed_route_options {-droute_time_limit 2400}
 
