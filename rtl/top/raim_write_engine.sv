@@ -151,6 +151,8 @@ module raim_write_engine
   logic [ENTRIES-1:0]                    e_restart;
   logic [ENTRIES-1:0]                    e_issued;
   logic [ENTRIES-1:0]                    e_fused;
+  logic [ENTRIES-1:0]                    e_prebuild;
+  logic [ENTRIES-1:0]                    e_prebuilt;
 
   // Rebuilt stripe waiting for its writes to leave
   logic                                  settle_valid;
@@ -626,6 +628,14 @@ module raim_write_engine
   logic               planner_fail;
   logic               planner_wait;
   logic               planner_fused;
+  logic               planner_prebuild;
+  logic               planner_prebuilt;
+  logic [7:0]         planner_prebuilt_lost;
+  logic [7:0]         planner_lost_now;
+  logic [5:0]         planner_lost_data;
+  logic               planner_keep;
+  logic               planner_keep_q;
+  logic               planner_clear_late;
   logic [7:0]         planner_issue_now;
   logic               planner_done;
   logic               hand_active;
@@ -725,6 +735,26 @@ module raim_write_engine
       planner_target <= fetch_target;
       planner_tag <= fetch_tag;
       planner_issued <= e_issued[planner_entry];
+      planner_prebuilt <= e_prebuilt[planner_entry];
+      planner_prebuilt_lost <= e_lost[planner_entry];
+    end
+  end
+
+  // Channels unavailable for the planned stripe
+  assign planner_lost_now = erased_mask | changing_mask | in_reset_mask
+                          | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
+  assign planner_lost_data = to_roles(planner_lost_now, planner_rotation) >> 2;
+
+  // Keep the rebuilt lost line in the partials while the lost channels stay the same and it is still not written
+  assign planner_keep = (planner_kind == KIND_WRITE) & planner_prebuilt
+                      & (planner_lost_now == planner_prebuilt_lost) & ((planner_lost_data & ~planner_pending) != 6'd0);
+
+  // Clear the partials of a rebuilt entry in the first issue cycle, once the plan has decided against keeping them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      planner_clear_late <= 1'b0;
+    end else begin
+      planner_clear_late <= planner_busy & (planner_step == 2'd1) & planner_prebuilt;
     end
   end
 
@@ -740,10 +770,11 @@ module raim_write_engine
       logic [7:0] changing_roles;
       logic [7:0] needed_roles;
       logic       fused;
+      logic       prebuild;
       needed_roles = '0;
       fused = 1'b0;
-      lost_ch = erased_mask | changing_mask | in_reset_mask
-              | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
+      prebuild = 1'b0;
+      lost_ch = planner_lost_now;
       lost_roles = to_roles(lost_ch, planner_rotation);
       lost_data = lost_roles[7:2];
       read_roles = '0;
@@ -755,8 +786,14 @@ module raim_write_engine
           if ((planner_pending & lost_data) != 6'd0 || planner_pending == 6'b111111) begin
             // Form the parity from every data line when a pending line is lost
             read_roles = {~planner_pending, 2'b00};
-            if ((lost_data & ~planner_pending) != 6'd0) begin
-              wait_now = 1'b1;
+            if ((lost_data & ~planner_pending) != 6'd0 && !planner_keep) begin
+              // A data line that is not written is lost too: rebuild it into the partials first from every line
+              if (lost_roles[1:0] == 2'b00 && count_bits(lost_roles) == 4'd2) begin
+                read_roles = 8'hff;
+                prebuild = 1'b1;
+              end else begin
+                wait_now = 1'b1;
+              end
             end
             needed_roles = 8'hff;
           end else begin
@@ -792,6 +829,8 @@ module raim_write_engine
       planner_fail <= fail;
       planner_wait <= wait_now;
       planner_fused <= fused;
+      planner_prebuild <= prebuild;
+      planner_keep_q <= planner_keep;
     end else if (planner_busy && planner_step == 2'd2) begin
       planner_read_ch <= planner_read_ch & ~planner_issue_now & ~lost_now;
     end
@@ -1246,6 +1285,9 @@ module raim_write_engine
   logic               final_done;
   logic               final_init_p;
   logic               final_init_q;
+  logic               final_prebuild;
+  logic               final_first_sent;
+  logic               final_second;
   logic               hand_next_room;
 
   always_comb begin
@@ -1298,11 +1340,25 @@ module raim_write_engine
       final_pending <= fetch_pending;
       final_init_p <= e_init_p[final_entry];
       final_init_q <= e_init_q[final_entry];
-      final_slots <= final_entry_slots & ~{SLOTS{e_fused[final_entry]}};
+      final_prebuild <= e_prebuild[final_entry];
+      final_slots <= final_entry_slots & ~{SLOTS{e_fused[final_entry] | e_prebuild[final_entry]}};
     end else if (final_busy && final_step == 2'd2 && op_issue && op_from_wbuf) begin
       final_slots <= final_slots & ~final_slot_pick;
       final_init_p <= 1'b1;
       final_init_q <= 1'b1;
+    end
+  end
+
+  // Count the two solves of a rebuilt lost line; the second one's settings apply from two cycles after the first
+  always_ff @(posedge clk) begin
+    if (fetch_final) begin
+      final_first_sent <= 1'b0;
+      final_second <= 1'b0;
+    end else begin
+      if (final_solve_go) begin
+        final_first_sent <= 1'b1;
+      end
+      final_second <= final_first_sent;
     end
   end
 
@@ -1340,15 +1396,17 @@ module raim_write_engine
   logic final_write;
   logic final_solve_ok;
 
-  assign final_write = final_kind == KIND_WRITE;
+  assign final_write = (final_kind == KIND_WRITE) & ~final_prebuild;
   assign final_solve_ok = (final_kind != KIND_READ) | (~own_busy & ~plan_error & ~d2_wants_own);
   assign final_op_request = final_busy & (final_step == 2'd2)
                           & (final_write ? (final_slots != '0) : final_solve_ok)
-                          & (final_write | hand_next_room | (final_kind == KIND_READ));
+                          & (~final_prebuild | ~final_first_sent | final_second)
+                          & (final_write | final_prebuild | hand_next_room | (final_kind == KIND_READ));
   assign final_op_wbuf = final_write;
   // A write's final stage ends in the cycle after its last operation
   assign final_done = final_busy & (final_step == 2'd2)
-                    & (final_write ? (final_slots == '0) & hand_next_room : final_solve_go);
+                    & (final_write ? (final_slots == '0) & hand_next_room
+                                   : final_solve_go & (~final_prebuild | final_second));
 
   // Solve settings from the lost roles of the entry
   logic [2:0] solve_first_role;
@@ -1359,6 +1417,8 @@ module raim_write_engine
     logic [2:0] first_lost;
     logic [2:0] second_lost;
     logic [1:0] lost_count;
+    logic [2:0] unwritten_lost;
+    logic [5:0] unwritten_onehot;
     lost = to_roles(final_lost, final_rotation);
     if (final_kind == KIND_READ) begin
       lost[final_target + 3'd2] = 1'b1;
@@ -1382,7 +1442,21 @@ module raim_write_engine
     solve_use_first = 1'b0;
     solve_first_role = ROLE_Q;
     solve_first_valid = 1'b0;
-    if (lost_count == 2'd1) begin
+    unwritten_onehot = lost[7:2] & ~final_pending;
+    unwritten_lost = '0;
+    for (int index = 0; index < 6; index++) begin
+      if (unwritten_onehot[index]) begin
+        unwritten_lost = unwritten_lost | 3'(index);
+      end
+    end
+    if (final_prebuild) begin
+      // Two lost data lines: the written one into the Q partial and the unwritten one into the P partial,
+      // then the unwritten one again with the Q partial cleared, which leaves its own P and Q terms
+      solve_use_p = 1'b1;
+      solve_exponent = unwritten_lost;
+      solve_beta = final_second ? 8'd1 : gf_inv_pair(first_lost - 3'd2, second_lost - 3'd2);
+      solve_use_first = ~final_second;
+    end else if (lost_count == 2'd1) begin
       solve_first_valid = first_lost == ROLE_Q;
     end else if (first_lost == ROLE_P && second_lost == ROLE_Q) begin
       solve_first_valid = 1'b1;
@@ -1429,7 +1503,7 @@ module raim_write_engine
 
   // Next entry from the final stage, waiting for the hand-over
 
-  assign hand_next_load = final_done & (final_kind != KIND_READ);
+  assign hand_next_load = final_done & (final_kind != KIND_READ) & ~final_prebuild;
   assign hand_next_room = ~hand_next_valid | hand_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1702,7 +1776,7 @@ module raim_write_engine
         op_entry = final_entry;
         op_role = final_write ? final_role : 3'd0;
         op_zero_p = ~final_init_p;
-        op_zero_q = ~final_init_q;
+        op_zero_q = ~final_init_q | (final_prebuild & final_second);
         op_from_wbuf = final_write;
         op_to_response = ~final_write & (final_kind == KIND_READ);
         op_response_first = solve_target_first;
@@ -2124,6 +2198,8 @@ module raim_write_engine
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
         e_fused[e] <= 1'b0;
+        e_prebuild[e] <= 1'b0;
+        e_prebuilt[e] <= 1'b0;
       end
 
       // Clear the restart as the planner fetches the entry; a write folding in from then on sets it again
@@ -2150,13 +2226,16 @@ module raim_write_engine
       end
 
       // Planned: reads issued, or nothing to read
-      if (planner_busy && planner_step == 2'd1 && planner_entry == 6'(e)) begin
+      if (planner_busy && planner_entry == 6'(e)
+          && ((planner_step == 2'd1 && !planner_prebuilt) || (planner_clear_late && !planner_keep_q))) begin
         e_init_p[e] <= 1'b0;
         e_init_q[e] <= 1'b0;
       end
       if (planner_busy && planner_step == 2'd2 && planner_entry == 6'(e)) begin
         e_lost[e] <= planner_fail ? 8'd0 : planner_lost_ch;
         e_fused[e] <= planner_fused;
+        e_prebuild[e] <= planner_prebuild;
+        e_prebuilt[e] <= 1'b0;
         if (planner_lost_late) begin
           e_restart[e] <= 1'b1;
         end
@@ -2205,6 +2284,10 @@ module raim_write_engine
       end
       if (hand_next_load && final_entry == 6'(e)) begin
         e_state[e] <= STATE_DONE;
+      end
+      if (final_done && final_prebuild && final_entry == 6'(e)) begin
+        e_state[e] <= STATE_PLAN;
+        e_prebuilt[e] <= 1'b1;
       end
       if (hand_start && hand_next_entry == 6'(e)) begin
         e_state[e] <= STATE_HAND;
