@@ -1011,18 +1011,29 @@ erased by its own reset. The reads stop once the section's fabric reset has ende
 follows cannot end while they keep the request queue filled. Before that change the run was still going when
 the watchdog ended it at 50 us.
 
-The runs use seed 1. With seeds 2 to 8 (``+seed=N``) the ``reset_fabric`` run passes at seeds 2 and 3 and fails
+The runs use seed 1. With seeds 2 to 8 (``+seed=N``) the ``reset_fabric`` run passed at seeds 2 and 3 and failed
 at seeds 4 to 8 in the stripe check after its second fabric reset, which falls while random reads and writes
-run with channels 2 and 3 erased. Every line that the check reports lies in a stripe whose data lines on both
-erased channels are lost, and its write reached a data line on an erased channel. At seed 4, writes to lines
-2, 3 and 5 of stripe 13 (channels 0, 1 and 3) are accepted 25 to 28 ns after the reset ends and answered
-``ok``, and 1.2 us later, with no reset in between, channels 0 and 1 still hold the old lines. The bench's
-expectation follows the Interface page. Only a fabric reset loses an answered write, and the bench already
-lets every line written before that reset hold its old or its new value. The Writes section of the Interface page has the old value
-of a line on an unavailable channel rebuilt from the stripe, which P and Q allow with two lines lost, and no
-rule there lets such a write wait for the channel. The write engine instead waits for a lost data line that
-the update does not write, so the update waits while channel 3 stays erased, and the run's next fabric reset
-discards it.
+run with channels 2 and 3 erased. Every line that the check reported lay in a stripe whose data lines on both
+erased channels were lost, and its write reached a data line on an erased channel. At seed 4, writes to lines
+2, 3 and 5 of stripe 13 (channels 0, 1 and 3) were accepted 25 to 28 ns after the reset ended and answered
+``ok``, and 1.2 us later, with no reset in between, channels 0 and 1 still held the old lines. The Writes section
+of the Interface page has the old value of a line on an unavailable channel rebuilt from the stripe, which P and
+Q allow with two lines lost, and no rule there lets such a write wait for the channel. The write engine instead
+waited for a lost data line that the update did not write, so the update waited while channel 3 stayed erased,
+and the run's next fabric reset discarded it.
+
+The write engine now rebuilds that unwritten lost line first. The entry reads every available line of the
+stripe into its partials, solves for the two lost lines, solves once more with the Q partial cleared to leave
+the unwritten line's P and Q terms, and then plans the update again as a read-modify-write that keeps those
+partials, as long as the same channels are lost. With that change ``reset_fabric`` passes at seeds 1 to 13, and
+every other run keeps its result and figures. The case in which the lost channels change between the two rounds,
+and the partials are dropped, did not occur in any run.
+
+The ``reset_channel`` run fails at seeds 2, 4 and 5 (seed 2 before that change too, seeds 4 and 5 only after
+it), in reads first sent to a channel that is then reset and retried from the other channels. At seeds 2 and
+4 the retry is made after a later write to the line has been handed over, so it returns the new data where the
+read must return the value at its acceptance; at seed 5 the read had already been answered and the retry
+answers its tag a second time.
 
 What the runs leave out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,6 +1042,6 @@ The sweeps of the model cases are sampled. Each fabric reset is one point, place
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
 block sustains one line per cycle while all eight channels refresh together. Each run uses one seed, so the
-``reset_fabric`` failure at seeds 4 to 8 does not show in the sign-off's result. The response hold is run at one
+``reset_channel`` failure at seeds 2, 4 and 5 does not show in the sign-off's result. The response hold is run at one
 length and from one starting point at each grade, and it judges refresh only through the DRAM models' interval
 check, which a channel meets as long as REFab follows within its margin.

@@ -76,3 +76,7 @@ Seeds 2 to 13 of ``reset_fabric`` were also run with both changes, and seeds 2, 
 Eleven of the twelve fail the stripe check after the second fabric reset, with the same first error with and
 without the changes (seed 11: "stripe 0 line 0x0: DRAM word 0 is 74f2af1c5f994c81, expected
 043abe87aaf372e7"). That failure was not looked into.
+
+The cause was later found in the write engine, which waited for a lost data line that an update did not write
+where the specification rebuilds it first. With that rebuild in the write engine, seeds 1 to 13 of
+``reset_fabric`` pass (``bench-3`` in the run table).
