@@ -32,7 +32,9 @@ foreach {name source} $phy_selection {
   # one source latency serves every corner there; the flat-timing check sets each corner's measured mean instead
   set dfi_arrivals {slow 600 typical 500 fast 400}
   set dfi_role slow
-  if {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $dfi_arrivals $::env(SIGNOFF_ROLE)]} {
+  if {[info exists ::SIGNOFF_ROLE] && [dict exists $dfi_arrivals $::SIGNOFF_ROLE]} {
+    set dfi_role $::SIGNOFF_ROLE
+  } elseif {[info exists ::env(SIGNOFF_ROLE)] && [dict exists $dfi_arrivals $::env(SIGNOFF_ROLE)]} {
     set dfi_role $::env(SIGNOFF_ROLE)
   }
   set dfi_arrival [dict get $dfi_arrivals $dfi_role]
