@@ -210,3 +210,35 @@ that the requirements ask for beside sign-off, were not run. The top still reads
 view, not the routed ones in ``build/raim_channel/views``, and the partition's pins have moved, so the top must
 be placed again against them. The scan shift simulation reads ``scan_chains.txt`` and ``placed.v``, so it does
 not yet cover the reordered chains of ``final.v``, which ``scan_chains_cts.txt`` lists.
+
+Whole sign-off of ``route-channel-4`` and ``route-channel-5``
+-------------------------------------------------------------
+
+The partition was routed again as ``route-channel-4``, with the two-cell clock mux output, the 20 ps hold
+margin and the DFI output budget of ``route-channel-3``, and the sequencer's PREab on refresh due. ``signoff run
+signoff/raim_channel.toml -j 4`` ran every check in 55 minutes. It passed lock, design, placement, size,
+structure, rtl, equiv, crossings, grid, routing, parasitics, corners, slack, electrical, clocks, sdc,
+constrained, exceptions, drc and lvs. Bench, gatesim, coverage, mutants, power and ir were open on the pending
+list, because the workload, strides and grade runs fail on their throughput figures. The record check failed,
+because the figures had moved since the last recording (bench cycles 6,456 against 14,229, cell area 7,403.5
+against 7,181.6 um2, wire length 329,000 against 321,000 um).
+
+The partition was then built again from the committed files on another machine as ``route-channel-5``
+(``make THREADS=8 build/raim_channel/final.gds final-views-raim_channel``, about three minutes to the views),
+and came out with the same 38,937 cells and the same slack. ``signoff run signoff/raim_channel.toml -j 4
+--record`` ran every check in 65 minutes and wrote the figures to ``runs/signoff.csv``, so the record check
+was not compared in that run. The same 20 checks pass and the same six are open::
+
+  PASS  slack        60 of 60 items passed, 647 s
+  PASS  routing      6 of 6 items passed, 912 s
+  PASS  crossings    11 of 11 items passed, 1143 s
+  PASS  drc          3 of 3 items passed, 2093 s
+  PASS  clocks       24 of 24 items passed, 3866 s
+  OPEN  bench        15 of 18 items passed, 1438 s
+  OPEN  gatesim      18 of 24 items passed, 2135 s
+  figures: bench_sequential_write_cycles_per_line=3.758 bench_cycles=6498 synth_cells=27821
+    cell_area_um2=7403.5 wire_length_um=3.2899e+05 setup_slack_ns=0.1077 hold_slack_ns=0.011787
+  SIGNOFF OPEN raim_channel (not signed off): 20 passed; open: bench, coverage, mutants, gatesim, power, ir
+
+The bench figures come from the top's testbench, so they move with the top's RTL; a later change of that RTL
+needs the figures recorded again.
