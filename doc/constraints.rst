@@ -238,10 +238,18 @@ Top DFI ports
 At the top the DFI registers lie inside the partitions, which the top's timer sees only through their Liberty
 views. The DFI delays therefore count against the virtual clocks ``clk_phy_a`` and ``clk_phy_b``, whose source
 latency stands for the mean arrival at the partitions' DFI registers: the top's arrival at a partition's memory
-clock pin plus the mean arrival inside the partition that the partition's own run reports. Until both runs measure
-it, the latency is an estimate of 600 ps, as 300 ps of top trunk and 300 ps through the mux and the partition's
-tree, within the 700 ps insertion target. The flat-timing script holds the latency to the flat layout's mean
-arrival and times the DFI budgets flat.
+clock pin plus the mean arrival inside the partition that the partition's own run reports. The latency is an
+estimate for the corner being timed: 600 ps at the slow corner, as 300 ps of top trunk and 300 ps through the
+mux and the partition's tree, within the 700 ps insertion target (flat, the routed top measured 603 to 607 ps),
+about 400 ps at the fast one, as flat timing measured on the routed partitions, and 500 ps between them at the
+typical corner. The constraints take the corner from the role that the sign-off command names for each session
+(``SIGNOFF_ROLE``: slow, typical or fast), and the slow estimate where no role is named. The flat-timing script
+holds the latency to the flat layout's mean arrival at each corner and times the DFI budgets flat.
+
+The layout flow times both corners in one session, where one source latency serves both, so the PHY clock keeps
+the slow estimate at the fast corner. The outputs that count from it, the DFI outputs and the memory-side scan
+outputs, would read about 200 ps short of hold there and draw needless hold buffers, so the flow's own file for
+the clock tree and routing leaves their hold out, and only sign-off, one corner at a time, times it.
 
 The top's hold check on a DFI output takes the virtual clock's mean latency late against a partition
 register's early launch, and a virtual clock shares no path with the register, so no common-path credit is
@@ -260,6 +268,11 @@ The partition's chains 0 and 1 run on its memory side and chains 2 and 3 on its 
 them, and each scan port is timed against the clock that runs its chain in the mode. At the top, chains 0 to 3 are
 the top's own, and chains ``4 + 4c`` to ``7 + 4c`` lead to partition ``c`` in the same order. The tester is given
 30% of the period on each side, 3 ns in scan shift.
+
+In the functional modes the top has no register on the memory clocks, so a budget at the memory clock's mean
+arrival would fall back to the bare clock port, and the memory-side chains' scan inputs then missed hold by about
+375 ps at FF against registers clocked some 600 ps later. Those scan ports therefore count from the PHY clock,
+whose latency stands for the mean arrival at the partitions' memory-side registers.
 
 Partition views
 ---------------
