@@ -139,9 +139,20 @@ ci:
 	$(MAKE) -k -j2 $(CI_PARTS)
 
 # Full flow: both levels to GDS and views, the partition first since the top reads its views, then sign-off of each
+# and the project's own checks of the layouts; every part runs, and the target fails if any part fails
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds final-views-$(level))
-	signoff run signoff/raim_channel.toml
-	signoff run signoff/raim_top.toml
+	@status=0; \
+	  signoff run signoff/raim_channel.toml || status=1; \
+	  signoff run signoff/raim_top.toml || status=1; \
+	  $(MAKE) --no-print-directory -k checks || status=1; \
+	  exit $$status
+
+# The project's own checks of the routed layouts, beside sign-off
+OWN_CHECKS := xcheck scan-shift-raim_channel scan-shift-raim_top clock-check-raim_channel clock-check-raim_top \
+  cell-mix-raim_top flat-timing switch-sim
+.PHONY: checks
+checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds final-views-$(level))
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 # Protocol models
 ifneq ($(wildcard model/murphi/Makefile.inc),)

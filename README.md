@@ -63,7 +63,8 @@ scan check. Other targets:
 | `make scan-shift-raim_channel`, `make scan-shift-raim_top`, `make xcheck` | the scan shift simulation and the four-state reset check |
 | `make clock-check-LEVEL`, `make cell-mix-LEVEL`, `make flat-timing` | the project's clock tree, cell mix and flat timing checks |
 | `make switch-sim` | the grade switch simulation of the top with the routed partitions |
-| `make signoff` | both levels to GDS and views, and the full sign-off of each |
+| `make checks` | every project check of the routed layouts: four-state reset check, scan shift, clock trees, cell mix, flat timing and the grade switch simulation |
+| `make signoff` | both levels to GDS and views, the full sign-off of each, then `make checks` |
 
 You need the installed ASAP7 flow platform (`FLOW_HOME`, by default `/opt/orfs/flow`), the machine's
 sign-off command `signoff`, Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
