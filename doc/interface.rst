@@ -78,8 +78,10 @@ Power-on reset
   side sees the reset through a synchronizer on ``clk_fab``, clears both sides of its crossing FIFOs and
   returns no credit until the memory side is running again. The top marks channel ``c`` erased, exactly as
   an uncorrectable beat does, and completes the channel's outstanding reads from the other channels with
-  status ``rebuilt``. The channel stays erased after the reset ends. Its timing and grade registers
-  return to their defaults, and it is used again only after a ``replaced`` map write and the rebuild.
+  status ``rebuilt``. A read whose line had already left the partition when the reset reached it is
+  answered with that line instead, and only once. The channel stays erased after the reset ends. Its
+  timing and grade registers return to their defaults, and it is used again only after a ``replaced`` map
+  write and the rebuild.
 
 Fabric port
 -----------
@@ -258,7 +260,8 @@ Sustained healthy random reads are served at one line per ``clk_fab`` cycle with
 Writes
 ------
 
-The top holds up to 64 pending lines and 64 stripe entries. A write allocates a pending line and joins
+The top holds up to 64 pending lines and 64 stripe entries, of which the last free entry is kept for a read
+that is rebuilt after its channel was lost. A write allocates a pending line and joins
 its stripe's entry, or opens a new one. While an entry is open, later writes to the same stripe fold into
 it. A write to a line that is already pending in the open entry replaces the pending data.
 
@@ -280,7 +283,9 @@ partition holds. A line whose channel becomes erased during loading is not commi
 uncommitted write to DRAM.
 
 A hand-over of a stripe waits until every read of that stripe accepted before it has been sent to its
-partition, so that such a read returns the old data. A degraded read holds its stripe against hand-overs
+partition, so that such a read returns the old data. A read of a line that the hand-over writes holds it
+until the line has returned, because a read that loses its line first (a channel reset or an uncorrectable
+line) is rebuilt from the stripe, which must then still hold the old line. A degraded read holds its stripe against hand-overs
 until its last line has returned, and it sends no request while a hand-over of its stripe is loaded but not
 committed. A degraded read that loses a further line plans its reads again under the same hold and keeps
 the lines that it already has. A write to a stripe

@@ -23,14 +23,24 @@ module raim_read_track
   input  logic [CHANNELS-1:0]                bad_valid,
   input  logic [CHANNELS-1:0][ID_BITS-1:0]   bad_id,
 
-  // Channels that lost their memory side
+  // Channels that lost their memory side, and channel buses that drop their lines
   input  logic [CHANNELS-1:0]                channel_reset_event,
+  input  logic [CHANNELS-1:0]                in_reset_mask,
 
-  // Reads sent again, degraded
+  // Reads sent again, degraded, straight to the write engine
   output logic                               retry_valid,
-  output logic [ADDR_BITS-1:0]               retry_addr,
+  output logic [STRIPE_BITS-1:0]             retry_stripe,
+  output logic [2:0]                         retry_index,
+  output logic [2:0]                         retry_rotation,
   output logic [TAG_BITS-1:0]                retry_tag,
-  input  logic                               retry_take
+  input  logic                               retry_take,
+
+  // Hand-overs, held while a read of a line that they write is out
+  input  logic                               hold_load,
+  input  logic [STRIPE_BITS-1:0]             hold_stripe,
+  input  logic [CHANNELS-1:0]                hold_channels,
+  input  logic                               hand_start,
+  output logic                               track_hold
 );
 
   logic [TRACKS-1:0]                    t_valid;
@@ -100,40 +110,32 @@ module raim_read_track
     end
   end
 
-  // Register the retried address, six times the stripe plus the index
-  logic [STRIPE_BITS-1:0] retry_stripe;
+  // Register the retried line's stripe, then its rotation and data index
   logic [2:0]             retry_channel;
-  logic [2:0]             retry_rotation;
+  logic [2:0]             retry_rotation_now;
   logic                   retry_load;
-  logic                   retry_address_ready;
-  logic                   retry_sum_ready;
-  logic [31:0]            retry_triple;
-  logic [2:0]             retry_index;
+  logic                   retry_index_ready;
 
-  assign retry_load = ~retry_valid & ~retry_address_ready & ~retry_sum_ready & |(retry_onehot & retry_vector);
+  assign retry_load = ~retry_valid & ~retry_index_ready & |(retry_onehot & retry_vector);
 
   always_comb begin
-    retry_rotation = 3'd0;
+    retry_rotation_now = 3'd0;
     for (int g = 0; g < 10; g++) begin
-      retry_rotation = retry_rotation ^ 3'({2'b00, retry_stripe} >> (3 * g));
+      retry_rotation_now = retry_rotation_now ^ 3'({2'b00, retry_stripe} >> (3 * g));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
-      retry_address_ready <= 1'b0;
-      retry_sum_ready <= 1'b0;
+      retry_index_ready <= 1'b0;
     end else if (retry_take) begin
       retry_valid <= 1'b0;
-    end else if (retry_sum_ready) begin
-      retry_sum_ready <= 1'b0;
+    end else if (retry_index_ready) begin
+      retry_index_ready <= 1'b0;
       retry_valid <= 1'b1;
-    end else if (retry_address_ready) begin
-      retry_address_ready <= 1'b0;
-      retry_sum_ready <= 1'b1;
     end else if (retry_load) begin
-      retry_address_ready <= 1'b1;
+      retry_index_ready <= 1'b1;
     end
   end
 
@@ -144,13 +146,9 @@ module raim_read_track
       retry_stripe <= t_stripe[encode(retry_onehot)];
       retry_channel <= t_channel[encode(retry_onehot)];
     end
-    // Form three times the stripe and the index, then the address, in two steps
-    if (retry_address_ready) begin
-      retry_triple <= {3'd0, retry_stripe} + {2'd0, retry_stripe, 1'b0};
-      retry_index <= retry_channel - retry_rotation - 3'd2;
-    end
-    if (retry_sum_ready) begin
-      retry_addr <= {7'd0, retry_triple, 1'b0} + {37'd0, retry_index};
+    if (retry_index_ready) begin
+      retry_rotation <= retry_rotation_now;
+      retry_index <= retry_channel - retry_rotation_now - 3'd2;
     end
   end
 
@@ -170,6 +168,54 @@ module raim_read_track
     bad_id_q <= bad_id;
   end
 
+  // Retry the reads of a reset channel only once its channel bus has dropped the lines in flight. A line that
+  // landed before the drop is answered, and its entry is then free by the time the retries are marked.
+  logic [CHANNELS-1:0] flush_seen;
+  logic [CHANNELS-1:0] flush_wait;
+  logic [CHANNELS-1:0] channel_flushed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_seen <= '0;
+      flush_wait <= '0;
+    end else begin
+      flush_seen <= in_reset_mask;
+      flush_wait <= (flush_wait | channel_reset_event) & ~flush_seen;
+    end
+  end
+
+  assign channel_flushed = (flush_wait | channel_reset_event) & flush_seen;
+
+  // Hold a hand-over while a read of a line that it writes is out. Such a read went to its channel ahead of the
+  // write, but if the channel is reset it is rebuilt from the stripe, which must then still hold the old line.
+  // Entries are matched as the hand-over is queued; a read of its lines sent later would have hit the buffer.
+  logic [TRACKS-1:0] hold_match;
+  logic [TRACKS-1:0] hold_queued;
+  logic [TRACKS-1:0] hold_active;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TRACKS; t++) begin
+      if (hold_load) begin
+        hold_match[t] <= t_valid[t] & (t_stripe[t] == hold_stripe) & hold_channels[t_channel[t]];
+      end
+    end
+  end
+
+  assign hold_queued = hold_match & t_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_active <= '0;
+      track_hold <= 1'b0;
+    end else if (hand_start) begin
+      hold_active <= hold_queued;
+      track_hold <= hold_queued != '0;
+    end else begin
+      hold_active <= hold_active & t_valid;
+      track_hold <= (hold_active & t_valid) != '0;
+    end
+  end
+
   // Entry updates
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,7 +230,7 @@ module raim_read_track
           if (bad_valid_q[c] && bad_id_q[c][TRACK_BITS-1:0] == TRACK_BITS'(t)) begin
             t_retry[t] <= 1'b1;
           end
-          if (channel_reset_event[c] && t_valid[t] && t_channel[t] == 3'(c)) begin
+          if (channel_flushed[c] && t_valid[t] && t_channel[t] == 3'(c)) begin
             t_retry[t] <= 1'b1;
           end
         end

@@ -302,9 +302,16 @@ module raim_top
   logic [STRIPE_BITS-1:0]      track_stripe;
   logic [2:0]                  track_channel;
   logic                        retry_valid;
-  logic [ADDR_BITS-1:0]        retry_addr;
+  logic [STRIPE_BITS-1:0]      retry_stripe;
+  logic [2:0]                  retry_index;
+  logic [2:0]                  retry_rotation;
   logic [TAG_BITS-1:0]         retry_tag;
   logic                        retry_take;
+  logic                        hold_load;
+  logic [STRIPE_BITS-1:0]      hold_stripe;
+  logic [CHANNELS-1:0]         hold_channels;
+  logic                        hold_start;
+  logic                        track_hold;
 
   raim_read_track u_read_track (
     .clk                 (clk_fab_root),
@@ -322,10 +329,18 @@ module raim_top
     .bad_valid           (head_bad),
     .bad_id              (head_id),
     .channel_reset_event (channel_reset_event),
+    .in_reset_mask       (stat_in_reset),
     .retry_valid         (retry_valid),
-    .retry_addr          (retry_addr),
+    .retry_stripe        (retry_stripe),
+    .retry_index         (retry_index),
+    .retry_rotation      (retry_rotation),
     .retry_tag           (retry_tag),
-    .retry_take          (retry_take)
+    .retry_take          (retry_take),
+    .hold_load           (hold_load),
+    .hold_stripe         (hold_stripe),
+    .hold_channels       (hold_channels),
+    .hand_start          (hold_start),
+    .track_hold          (track_hold)
   );
 
   // Rebuild sequencer
@@ -377,16 +392,16 @@ module raim_top
 
   assign fab_head_ok = fab_head_valid & ~cfg_inflight & ~stop
                      & ((fab_head_op != OP_WRITE) | (intake_ready & slot_free_valid));
-  assign map_in_valid = retry_valid | rebuild_valid | fab_head_ok;
-  assign retry_take = retry_valid & map_in_ready;
-  assign rebuild_take = rebuild_valid & ~retry_valid & map_in_ready;
-  assign fab_head_pop = fab_head_ok & ~retry_valid & ~rebuild_valid & map_in_ready;
+  assign map_in_valid = rebuild_valid | fab_head_ok;
+  assign rebuild_take = rebuild_valid & map_in_ready;
+  assign fab_head_pop = fab_head_ok & ~rebuild_valid & map_in_ready;
   assign intake_valid = fab_head_pop & (fab_head_op == OP_WRITE);
-  assign map_in_op = (retry_valid | rebuild_valid) ? OP_READ : fab_head_op;
-  assign map_in_retry = retry_valid;
-  assign map_in_rebuild = ~retry_valid & rebuild_valid;
-  assign map_in_addr = retry_valid ? retry_addr : (rebuild_valid ? rebuild_addr : fab_head_addr);
-  assign map_in_tag = retry_valid ? retry_tag : fab_head_tag;
+  assign map_in_op = rebuild_valid ? OP_READ : fab_head_op;
+  // Retried reads open their degraded reads in the write engine, not through the mapper
+  assign map_in_retry = 1'b0;
+  assign map_in_rebuild = rebuild_valid;
+  assign map_in_addr = rebuild_valid ? rebuild_addr : fab_head_addr;
+  assign map_in_tag = fab_head_tag;
 
   // Let one configuration request through at a time
   always_ff @(posedge clk_fab_root or negedge rst_top_regs_n) begin
@@ -522,6 +537,17 @@ module raim_top
     .track_tag           (track_tag),
     .track_stripe        (track_stripe),
     .track_channel       (track_channel),
+    .retry_valid         (retry_valid),
+    .retry_stripe        (retry_stripe),
+    .retry_index         (retry_index),
+    .retry_rotation      (retry_rotation),
+    .retry_tag           (retry_tag),
+    .retry_take          (retry_take),
+    .hold_load           (hold_load),
+    .hold_stripe         (hold_stripe),
+    .hold_channels       (hold_channels),
+    .hold_start          (hold_start),
+    .track_hold          (track_hold),
     .req_valid           (req_valid),
     .req_write           (req_write),
     .req_addr            (req_addr),

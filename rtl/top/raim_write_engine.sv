@@ -50,6 +50,19 @@ module raim_write_engine
   output logic [STRIPE_BITS-1:0]            track_stripe,
   output logic [2:0]                        track_channel,
 
+  // Retried reads from the read tracker, and the hold of a hand-over on the reads still out
+  input  logic                              retry_valid,
+  input  logic [STRIPE_BITS-1:0]            retry_stripe,
+  input  logic [2:0]                        retry_index,
+  input  logic [2:0]                        retry_rotation,
+  input  logic [TAG_BITS-1:0]               retry_tag,
+  output logic                              retry_take,
+  output logic                              hold_load,
+  output logic [STRIPE_BITS-1:0]            hold_stripe,
+  output logic [CHANNELS-1:0]               hold_channels,
+  output logic                              hold_start,
+  input  logic                              track_hold,
+
   // Channel requests and write halves
   output logic [CHANNELS-1:0]               req_valid,
   output logic [CHANNELS-1:0]               req_write,
@@ -417,6 +430,7 @@ module raim_write_engine
   logic [ENTRIES-1:0] entry_free_onehot;
   logic [5:0]         entry_free;
   logic               entry_free_found;
+  logic               entry_spare_found;
 
   // Find both candidates ahead of the decision, which only selects between them
   logic [ENTRIES-1:0] entry_free_all;
@@ -429,16 +443,31 @@ module raim_write_engine
     if (!rst_n) begin
       entry_free_onehot <= '0;
       entry_free_found <= 1'b0;
-    end else if (d2_opened) begin
+      entry_spare_found <= 1'b0;
+    end else if (entry_open) begin
       entry_free_onehot <= lowest64(entry_free_other);
       entry_free_found <= entry_free_other != '0;
+      entry_spare_found <= (entry_free_other & ~lowest64(entry_free_other)) != '0;
     end else begin
       entry_free_onehot <= lowest64(entry_free_all);
       entry_free_found <= entry_free_all != '0;
+      entry_spare_found <= (entry_free_all & ~lowest64(entry_free_all)) != '0;
     end
   end
 
   assign entry_free = encode64(entry_free_onehot);
+
+  // A retried read opens its degraded read here rather than behind dispatch, where a write may wait for a
+  // hand-over that waits for this read. It goes ahead of dispatch, because it was accepted before anything there.
+  // Dispatch leaves the last free entry to retried reads, since entries otherwise free only through that hand-over.
+  logic retry_open;
+  logic entry_open;
+  logic entry_free_dispatch;
+
+  assign retry_open = retry_valid & entry_free_found & ~quiesce;
+  assign retry_take = retry_open;
+  assign entry_open = d2_opened | retry_open;
+  assign entry_free_dispatch = entry_spare_found & ~retry_valid;
 
   // Own response register and hit lookups
   logic own_busy;
@@ -481,7 +510,7 @@ module raim_write_engine
         if (!d2_in_range) begin
           d2_done = 1'b1;
           d2_rebuild_done = 1'b1;
-        end else if (d2_owner_rebuild == '0 && (d2_owner_write == '0 || d2_owner_held) && entry_free_found) begin
+        end else if (d2_owner_rebuild == '0 && (d2_owner_write == '0 || d2_owner_held) && entry_free_dispatch) begin
           d2_done = 1'b1;
           d2_new_owner = 1'b1;
         end
@@ -500,7 +529,7 @@ module raim_write_engine
             d2_done = 1'b1;
             d2_join = 1'b1;
             d2_respond = 1'b1;
-          end else if (!d2_has_owner && entry_free_found) begin
+          end else if (!d2_has_owner && entry_free_dispatch) begin
             d2_done = 1'b1;
             d2_new_owner = 1'b1;
             d2_respond = 1'b1;
@@ -522,7 +551,7 @@ module raim_write_engine
             d2_respond = 1'b1;
             d2_status = ST_ERROR;
           end
-        end else if (entry_free_found) begin
+        end else if (entry_free_dispatch) begin
           d2_done = 1'b1;
           d2_new_read_entry = 1'b1;
         end
@@ -542,7 +571,7 @@ module raim_write_engine
   assign d2_too_many_lost = d2_lost_count > 4'd2 || (d2_lost_count == 4'd2 && !d2_unavailable_now[d2_channel]);
   assign d2_wants_own = d2_valid & ~d2_rebuild
                       & (~d2_in_range
-                         | (d2_write & (d2_has_owner ? d2_joinable : entry_free_found))
+                         | (d2_write & (d2_has_owner ? d2_joinable : entry_free_dispatch))
                          | (~d2_write & d2_line_pending & ~d2_retry)
                          | (~d2_write & ~(d2_line_pending & ~d2_retry) & d2_degraded & d2_too_many_lost));
   assign dispatch_idle = ~d2_valid;
@@ -1531,6 +1560,12 @@ module raim_write_engine
   // Start the next hand-over, at the latest in the commit cycle of the previous one
   assign hand_start = hand_next_valid & (~hand_active | hand_finish);
 
+  // Match the queued hand-over's data lines against the reads still out
+  assign hold_load = hand_next_load;
+  assign hold_stripe = final_stripe;
+  assign hold_channels = (final_kind == KIND_WRITE) ? to_channels({final_pending, 2'b00}, final_rotation) : '0;
+  assign hold_start = hand_start;
+
   always_ff @(posedge clk) begin
     if (hand_start) begin
       hand_entry <= hand_next_entry;
@@ -1687,7 +1722,7 @@ module raim_write_engine
   end
 
   // Reserve the targets' credits once; a reserved hand-over runs to its commit, also through a stop
-  assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~quiesce;
+  assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~track_hold & ~quiesce;
   // A write's readout may go in the first cycle; a rebuild's waits for its registered collision check
   assign hand_op_request = hand_active & ~hand_readout_done & ((hand_step != 2'd0) | (hand_kind == KIND_WRITE))
                          & (hand_reserved | hand_clear);
@@ -1905,7 +1940,8 @@ module raim_write_engine
 
   // Ports are busy from the readout request until the last write request, which keeps the credits held
   // Hold back new reads on the targets while the hand-over gathers their credits, except through a grade change
-  assign port_busy = (hand_active & (hand_reserved | (~read_hold & ((hand_targets & changing_mask) == '0)))) ? hand_targets : '0;
+  assign port_busy = (hand_active & (hand_reserved | (~read_hold & ~track_hold & ((hand_targets & changing_mask) == '0))))
+                   ? hand_targets : '0;
 
   // Hold a hand-over while a degraded read open as it started has not had all its lines, sent or not
   logic [ENTRIES-1:0] read_waiting;
@@ -1917,12 +1953,17 @@ module raim_write_engine
     end
   end
 
-  // Drop each read from the mask once it has its lines, so that a new read in a freed entry is not waited for
+  // Drop each read from the mask once it has its lines, so that a new read in a freed entry is not waited for.
+  // Add a retried read as it opens, since the read tracker's hold on the hand-over ends with its opening.
+  logic [ENTRIES-1:0] retry_entry;
+
+  assign retry_entry = retry_open ? entry_free_onehot : '0;
+
   always_ff @(posedge clk) begin
     if (hand_start) begin
-      hand_read_mask <= read_waiting;
+      hand_read_mask <= read_waiting | retry_entry;
     end else begin
-      hand_read_mask <= hand_read_mask & read_waiting;
+      hand_read_mask <= (hand_read_mask & read_waiting) | retry_entry;
     end
   end
 
@@ -2136,7 +2177,7 @@ module raim_write_engine
       e_valid <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (d2_opened && entry_free_onehot[e]) begin
+        if (entry_open && entry_free_onehot[e]) begin
           e_valid[e] <= 1'b1;
         end
         if (hand_finish && hand_kind != KIND_REBUILD && hand_entry == 6'(e)) begin
@@ -2161,7 +2202,7 @@ module raim_write_engine
 
     raim_clk_gate u_gate (
       .clk         (clk),
-      .enable      (d2_opened & entry_free_onehot[e]),
+      .enable      (entry_open & entry_free_onehot[e]),
       .test_enable (scan_en),
       .clk_gated   (clk_entry)
     );
@@ -2172,10 +2213,10 @@ module raim_write_engine
     logic [2:0]             target;
 
     always_ff @(posedge clk_entry) begin
-      stripe <= d2_stripe;
-      rotation <= d2_rotation;
-      tag <= d2_tag;
-      target <= d2_index;
+      stripe <= retry_open ? retry_stripe : d2_stripe;
+      rotation <= retry_open ? retry_rotation : d2_rotation;
+      tag <= retry_open ? retry_tag : d2_tag;
+      target <= retry_open ? retry_index : d2_index;
     end
 
     assign e_stripe[e] = stripe;
@@ -2187,8 +2228,8 @@ module raim_write_engine
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // Open an entry
-      if (d2_opened && entry_free_onehot[e]) begin
-        e_kind[e] <= d2_new_read_entry ? KIND_READ : (d2_rebuild ? KIND_REBUILD : KIND_WRITE);
+      if (entry_open && entry_free_onehot[e]) begin
+        e_kind[e] <= (retry_open | d2_new_read_entry) ? KIND_READ : (d2_rebuild ? KIND_REBUILD : KIND_WRITE);
         e_state[e] <= (d2_new_owner && !d2_rebuild) ? STATE_OPEN : STATE_PLAN;
         e_pending[e] <= (d2_new_owner && !d2_rebuild) ? (6'd1 << d2_index) : 6'd0;
         e_timer[e] <= '0;
