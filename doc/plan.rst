@@ -222,6 +222,15 @@ Healthy read
      - ``fab_rsp_*`` output register
      - north edge
 
+Requests to a partition
+  A request leaves the engine in the cycle in which it is decided and takes two registers of the channel bus
+  before the partition's input register: a core stage in the core slot beside the engine, then the corridor
+  stage above the partition. The write halves take the same two steps, through the shared register of the
+  even or odd channels and then a copy of it for each side of the slot, so that a request, its write halves
+  and a commit stay in step. The core stage keeps the engine's late decisions off the wires to the far
+  partitions. The request credits count each request from the core stage, and the credit check allows for the
+  request held there.
+
 Write
   The new line waits in the pending-write buffer and joins its stripe's entry. The entry gathers further
   writes to its stripe for up to 32 cycles. A full stripe forms P and Q from its six lines, otherwise the old

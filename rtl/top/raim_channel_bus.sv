@@ -51,9 +51,34 @@ module raim_channel_bus
   input  logic                        ch_stat_wr_empty
 );
 
-  // Core edge stage towards the partition, whose input register spans the rest
-  logic line_credit_return;
+  // Core stage of the requests, write valids and commits, beside the engine that forms them
+  logic                   send_valid;
+  logic                   send_write;
+  logic [STRIPE_BITS-1:0] send_addr;
+  logic [ID_BITS-1:0]     send_id;
+  logic                   send_wr_valid;
+  logic                   send_commit;
+  logic                   line_credit_return;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      send_wr_valid <= 1'b0;
+      send_commit <= 1'b0;
+    end else begin
+      send_valid <= req_valid;
+      send_wr_valid <= wr_valid;
+      send_commit <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_write <= req_write;
+    send_addr <= req_addr;
+    send_id <= req_id;
+  end
+
+  // Corridor stage towards the partition, whose input register spans the rest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ch_req_valid <= 1'b0;
@@ -61,22 +86,22 @@ module raim_channel_bus
       ch_commit <= 1'b0;
       ch_rd_credit <= 1'b0;
     end else begin
-      ch_req_valid <= req_valid;
-      ch_wr_valid <= wr_valid;
-      ch_commit <= commit;
+      ch_req_valid <= send_valid;
+      ch_wr_valid <= send_wr_valid;
+      ch_commit <= send_commit;
       ch_rd_credit <= line_credit_return;
     end
   end
 
-  // The write halves come from the shared bus registers of the core
-  assign ch_wr_data = wr_data;
-
   // Valid bits qualify the data, which loads every cycle
   always_ff @(posedge clk) begin
-    ch_req_write <= req_write;
-    ch_req_addr <= req_addr;
-    ch_req_id <= req_id;
+    ch_req_write <= send_write;
+    ch_req_addr <= send_addr;
+    ch_req_id <= send_id;
   end
+
+  // The write halves come from the core's register for this side, which is in step with the corridor stage
+  assign ch_wr_data = wr_data;
 
   // Corridor stage of the read halves and the status
   logic                       corridor_valid;
@@ -230,26 +255,39 @@ module raim_channel_bus
   // Return the line credit as a slot empties
   assign line_credit_return = head_pop & ~flush;
 
-  // Request credits, refilled while the partition is in reset. The request itself arrives late, so it only
-  // chooses between two counts formed from registers.
+  // Request credits, refilled while the partition is in reset. The count takes each request a cycle late, from
+  // the core stage, so that the engine's late requests load one register only, and the credit check allows for
+  // the request in the core stage from two limits of the count registered beside it. A request sent in the last
+  // cycle of a flush is not taken from the refilled count.
   logic [3:0] req_credits;
-  logic [3:0] credits_kept;
-  logic [3:0] credits_used;
+  logic [3:0] credits_next;
+  logic       credits_two;
+  logic       credits_one;
+  logic       flush_q;
 
-  assign credits_kept = req_credits + {3'd0, corridor_credit};
-  assign credits_used = credits_kept - 4'd1;
+  assign credits_next = req_credits + {3'd0, corridor_credit} - {3'd0, send_valid & ~flush_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_credits <= 4'(REQ_CREDITS);
-    end else if (flush) begin
-      req_credits <= 4'(REQ_CREDITS);
+      credits_two <= 1'b1;
+      credits_one <= 1'b1;
+      flush_q <= 1'b1;
     end else begin
-      req_credits <= req_valid ? credits_used : credits_kept;
+      flush_q <= flush;
+      if (flush) begin
+        req_credits <= 4'(REQ_CREDITS);
+        credits_two <= 1'b1;
+        credits_one <= 1'b1;
+      end else begin
+        req_credits <= credits_next;
+        credits_two <= credits_next >= 4'd2;
+        credits_one <= credits_next != 4'd0;
+      end
     end
   end
 
-  assign req_credit_ok = (req_credits != 4'd0) & ~flush;
+  assign req_credit_ok = (credits_two | (credits_one & ~send_valid)) & ~flush;
   assign read_credit_ok = req_credit_ok;
 
 endmodule
