@@ -61,26 +61,47 @@ module raim_read_track
   endfunction
 
   // Lowest free entry, registered
-  logic [TRACKS-1:0] free_onehot;
-  logic [TRACKS-1:0] free_all;
-  logic [TRACKS-1:0] free_other;
+  logic [TRACKS-1:0]     free_onehot;
+  logic [TRACKS-1:0]     free_all;
+  logic [TRACKS-1:0]     free_other;
+  logic [TRACKS-1:0]     pick_all;
+  logic [TRACKS-1:0]     pick_other;
+  logic                  ok_all;
+  logic                  ok_other;
+  logic [TRACK_BITS-1:0] id_all;
+  logic [TRACK_BITS-1:0] id_other;
+  logic                  alloc_q;
 
-  // Find the pick with and without the offered entry, so that the allocation only selects
+  // Find the pick with and without the offered entry and register both, so that the late allocation only
+  // chooses between them in the next cycle and drives no more than one register
   assign free_all = ~t_valid;
   assign free_other = ~t_valid & ~free_onehot;
 
   // Only an allocation sets an entry, so the registered pick is still free a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_onehot <= '0;
-      track_ok <= 1'b0;
+      pick_all <= '0;
+      pick_other <= '0;
+      ok_all <= 1'b0;
+      ok_other <= 1'b0;
+      id_all <= '0;
+      id_other <= '0;
+      alloc_q <= 1'b0;
     end else begin
-      free_onehot <= track_alloc ? lowest(free_other) : lowest(free_all);
-      track_ok <= track_alloc ? (free_other != '0) : (free_all != '0);
+      pick_all <= lowest(free_all);
+      pick_other <= lowest(free_other);
+      ok_all <= free_all != '0;
+      ok_other <= free_other != '0;
+      id_all <= encode(lowest(free_all));
+      id_other <= encode(lowest(free_other));
+      alloc_q <= track_alloc;
     end
   end
 
-  assign track_id = {(ID_BITS - TRACK_BITS)'(0), encode(free_onehot)};
+  assign free_onehot = alloc_q ? pick_other : pick_all;
+  assign track_ok = alloc_q ? ok_other : ok_all;
+
+  assign track_id = {(ID_BITS - TRACK_BITS)'(0), alloc_q ? id_other : id_all};
 
   // Look up the tag of the selected line
   assign sel_tag = t_tag[sel_id[TRACK_BITS-1:0]];
@@ -105,12 +126,14 @@ module raim_read_track
   logic [2:0]             retry_channel;
   logic [2:0]             retry_rotation;
   logic                   retry_load;
+  logic                   retry_fetch;
   logic                   retry_address_ready;
   logic                   retry_sum_ready;
   logic [31:0]            retry_triple;
   logic [2:0]             retry_index;
 
-  assign retry_load = ~retry_valid & ~retry_address_ready & ~retry_sum_ready & |(retry_onehot & retry_vector);
+  assign retry_load = ~retry_valid & ~retry_fetch & ~retry_address_ready & ~retry_sum_ready
+                    & |(retry_onehot & retry_vector);
 
   always_comb begin
     retry_rotation = 3'd0;
@@ -122,6 +145,7 @@ module raim_read_track
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
+      retry_fetch <= 1'b0;
       retry_address_ready <= 1'b0;
       retry_sum_ready <= 1'b0;
     end else if (retry_take) begin
@@ -132,17 +156,41 @@ module raim_read_track
     end else if (retry_address_ready) begin
       retry_address_ready <= 1'b0;
       retry_sum_ready <= 1'b1;
-    end else if (retry_load) begin
+    end else if (retry_fetch) begin
+      retry_fetch <= 1'b0;
       retry_address_ready <= 1'b1;
+    end else if (retry_load) begin
+      retry_fetch <= 1'b1;
+    end
+  end
+
+  // Read the entry's fields in the cycle after the pick, by an AND-OR on a copy of the one-hot pick, because the
+  // select spans every entry
+  logic [TRACKS-1:0]      retry_pick;
+  logic [TAG_BITS-1:0]    pick_tag;
+  logic [STRIPE_BITS-1:0] pick_stripe;
+  logic [2:0]             pick_channel;
+
+  always_comb begin
+    pick_tag = '0;
+    pick_stripe = '0;
+    pick_channel = '0;
+    for (int t = 0; t < TRACKS; t++) begin
+      pick_tag = pick_tag | ({TAG_BITS{retry_pick[t]}} & t_tag[t]);
+      pick_stripe = pick_stripe | ({STRIPE_BITS{retry_pick[t]}} & t_stripe[t]);
+      pick_channel = pick_channel | ({3{retry_pick[t]}} & t_channel[t]);
     end
   end
 
   always_ff @(posedge clk) begin
+    retry_pick <= retry_onehot;
     if (retry_load) begin
       retry_slot <= encode(retry_onehot);
-      retry_tag <= t_tag[encode(retry_onehot)];
-      retry_stripe <= t_stripe[encode(retry_onehot)];
-      retry_channel <= t_channel[encode(retry_onehot)];
+    end
+    if (retry_fetch) begin
+      retry_tag <= pick_tag;
+      retry_stripe <= pick_stripe;
+      retry_channel <= pick_channel;
     end
     // Form three times the stripe and the index, then the address, in two steps
     if (retry_address_ready) begin
