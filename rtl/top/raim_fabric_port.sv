@@ -44,10 +44,12 @@ module raim_fabric_port
   output logic                         sel_engine,
   output logic                         sel_answer,
   output logic [ID_BITS-1:0]           sel_id,
-  output logic [2:0]                   sel_channel,
   output logic [1:0]                   sel_status,
   output logic [LINE_BITS-1:0]         sel_data,
   input  logic [TAG_BITS-1:0]          sel_tag,
+  output logic [ID_BITS-1:0]           engine_id,
+  output logic [2:0]                   engine_channel,
+  output logic                         engine_bad,
 
   // Responses formed by the engine
   input  logic                         own_valid,
@@ -233,27 +235,55 @@ module raim_fabric_port
     logic [LINE_BITS-1:0] data;
     logic [ID_BITS-1:0]   id;
     logic [1:0]           status;
-    logic [2:0]           channel;
     data = source_grant[OWN] ? own_data : '0;
     data[31:0] = data[31:0] | (source_grant[CONFIG] ? cfg_value : 32'd0);
     id = '0;
     status = (source_grant[OWN] ? own_status : 2'd0) | (source_grant[CONFIG] ? cfg_status : 2'd0);
-    channel = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       data = data | ({LINE_BITS{source_grant[c]}} & line_data[c]);
       id = id | ({ID_BITS{source_grant[c]}} & line_id[c]);
       status = status | ({2{source_grant[c]}} & line_status[c]);
-      channel = channel | ({3{source_grant[c]}} & 3'(c));
     end
     sel_data <= data;
     sel_id <= id;
     sel_status <= status;
-    sel_channel <= channel;
     sel_own <= source_grant[OWN] | source_grant[CONFIG];
     sel_own_tag <= source_grant[CONFIG] ? cfg_tag : own_tag;
   end
 
-  assign sel_engine = sel_valid & ~sel_own & sel_id[ID_BITS-1];
+  // Copy the select's fields for the engine, which lies away from the queue
+  logic                 engine_valid;
+  logic                 engine_own;
+  logic [1:0]           engine_status;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_valid <= 1'b0;
+    end else begin
+      engine_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [ID_BITS-1:0] id;
+    logic [1:0]         status;
+    logic [2:0]         channel;
+    id = '0;
+    status = (source_grant[OWN] ? own_status : 2'd0) | (source_grant[CONFIG] ? cfg_status : 2'd0);
+    channel = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      id = id | ({ID_BITS{source_grant[c]}} & line_id[c]);
+      status = status | ({2{source_grant[c]}} & line_status[c]);
+      channel = channel | ({3{source_grant[c]}} & 3'(c));
+    end
+    engine_id <= id;
+    engine_status <= status;
+    engine_channel <= channel;
+    engine_own <= source_grant[OWN] | source_grant[CONFIG];
+  end
+
+  assign engine_bad = engine_status == ST_ERROR;
+  assign sel_engine = engine_valid & ~engine_own & engine_id[ID_BITS-1];
   assign sel_answer = sel_valid & ~sel_own & ~sel_id[ID_BITS-1];
 
   // Response of the selected line

@@ -238,10 +238,12 @@ module raim_top
   logic                        sel_engine;
   logic                        sel_answer;
   logic [ID_BITS-1:0]          sel_id;
-  logic [2:0]                  sel_channel;
   logic [1:0]                  sel_status;
   logic [LINE_BITS-1:0]        sel_data;
   logic [TAG_BITS-1:0]         sel_tag;
+  logic [ID_BITS-1:0]          engine_id;
+  logic [2:0]                  engine_channel;
+  logic                        engine_bad;
   logic                        own_valid;
   logic [TAG_BITS-1:0]         own_tag;
   logic [1:0]                  own_status;
@@ -286,10 +288,12 @@ module raim_top
     .sel_engine     (sel_engine),
     .sel_answer     (sel_answer),
     .sel_id         (sel_id),
-    .sel_channel    (sel_channel),
     .sel_status     (sel_status),
     .sel_data       (sel_data),
     .sel_tag        (sel_tag),
+    .engine_id      (engine_id),
+    .engine_channel (engine_channel),
+    .engine_bad     (engine_bad),
     .own_valid      (own_valid),
     .own_tag        (own_tag),
     .own_status     (own_status),
@@ -541,9 +545,9 @@ module raim_top
     .commit              (commit),
     .line_ready          (engine_ready),
     .line_valid          (sel_engine),
-    .line_id             (sel_id),
-    .line_channel        (sel_channel),
-    .line_bad            (sel_status == ST_ERROR),
+    .line_id             (engine_id),
+    .line_channel        (engine_channel),
+    .line_bad            (engine_bad),
     .line_data           (sel_data),
     .erase_event         (engine_erase),
     .own_valid           (own_valid),
