@@ -158,9 +158,17 @@ module raim_top
 
   assign rst_top_regs_n = rst_unit_n[RST_TOP_REGS];
 
-  // Write halves, one shared register for the even channels and one for the odd
+  // Write halves, one shared register for the even channels and one for the odd, then a copy of each for either
+  // side of the core slot, in step with the channel buses' core stage
+  localparam int SIDES = 2;
+
+  logic [SIDES-1:0][1:0][HALF_BITS-1:0] wr_side_q;
+
   always_ff @(posedge clk_fab_root) begin
     wr_bus_q <= wr_bus;
+    for (int side = 0; side < SIDES; side++) begin
+      wr_side_q[side] <= wr_bus_q;
+    end
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_bus
@@ -175,7 +183,7 @@ module raim_top
       .req_credit_ok     (req_credit_ok[c]),
       .read_credit_ok    (read_credit_ok[c]),
       .wr_valid          (wr_valid[c]),
-      .wr_data           (wr_bus_q[c % 2]),
+      .wr_data           (wr_side_q[c / (CHANNELS / SIDES)][c % 2]),
       .commit            (commit[c]),
       .head_valid        (head_valid[c]),
       .head_id           (head_id[c]),
@@ -230,10 +238,12 @@ module raim_top
   logic                        sel_engine;
   logic                        sel_answer;
   logic [ID_BITS-1:0]          sel_id;
-  logic [2:0]                  sel_channel;
   logic [1:0]                  sel_status;
   logic [LINE_BITS-1:0]        sel_data;
   logic [TAG_BITS-1:0]         sel_tag;
+  logic [ID_BITS-1:0]          engine_id;
+  logic [2:0]                  engine_channel;
+  logic                        engine_bad;
   logic                        own_valid;
   logic [TAG_BITS-1:0]         own_tag;
   logic [1:0]                  own_status;
@@ -278,10 +288,12 @@ module raim_top
     .sel_engine     (sel_engine),
     .sel_answer     (sel_answer),
     .sel_id         (sel_id),
-    .sel_channel    (sel_channel),
     .sel_status     (sel_status),
     .sel_data       (sel_data),
     .sel_tag        (sel_tag),
+    .engine_id      (engine_id),
+    .engine_channel (engine_channel),
+    .engine_bad     (engine_bad),
     .own_valid      (own_valid),
     .own_tag        (own_tag),
     .own_status     (own_status),
@@ -559,9 +571,9 @@ module raim_top
     .commit              (commit),
     .line_ready          (engine_ready),
     .line_valid          (sel_engine),
-    .line_id             (sel_id),
-    .line_channel        (sel_channel),
-    .line_bad            (sel_status == ST_ERROR),
+    .line_id             (engine_id),
+    .line_channel        (engine_channel),
+    .line_bad            (engine_bad),
     .line_data           (sel_data),
     .erase_event         (engine_erase),
     .own_valid           (own_valid),
