@@ -150,3 +150,39 @@ These cases were found by a second reading of the plan. Each held for the plan a
      - ``rst_ch_n`` is synchronized into ``clk_fab``, and the fabric side is cleared and released
        synchronously from that synchronizer.
      - crossing check at sign-off, and bench runs of channel resets at several points of a transfer
+
+Found by the testbench
+----------------------
+
+These faults were found in the RTL by testbench runs at seeds other than the sign-off's, after the two readings
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S7
+     - A write to a line on an unavailable channel waited for a second lost data line of its stripe that it did
+       not write, so the update never reached DRAM while that channel stayed erased and a later fabric reset
+       discarded it.
+     - high
+     - The write engine rebuilds the unwritten lost line first from the other lines, P and Q, keeps that line's
+       terms in its partials, and then updates the stripe by read-modify-write, as the Writes section of the
+       interface specification states.
+     - bench run ``reset_fabric`` at seeds 1 to 13
+   * - S8
+     - A read sent to a channel that was then reset was retried as soon as the top saw the reset, so a line that
+       still landed was answered twice; a retry could also wait behind a later write to its stripe, or a
+       hand-over could commit while a read of a line that it wrote was still out, so the rebuilt line held the
+       new data.
+     - high
+     - A reset channel's reads are retried only once its channel bus has dropped the lines in flight; a retried
+       read goes straight to the write engine as a degraded read, with the last free stripe entry kept for such
+       reads; and a hand-over waits until every read of a line that it writes has returned or been reopened as a
+       degraded read.
+     - bench run ``reset_channel`` at seeds 1 to 30
