@@ -22,6 +22,26 @@ set macro_clock_pins {fakeram7_64x256 clk}
 # clk_mem_b's own tree to about 550 ps, against the 700 ps that the partition's 330 ps leave 370 ps of
 set twin_clock_trees {clk_mem_a clk_mem_b}
 
+# Build the register tree without the partitions' clk_fab pins, which the builder otherwise balances by padding
+# every register branch with the partitions' internal insertion, about 240 ps, so that paths went 11 to 26
+# inverters deep and hold between neighbouring registers paid the derates on most of the tree. The pins get a
+# trunk of their own in the corridor, halved along x, with an inverter at most every 60 um, 6 um above the pins;
+# the register tree is then delayed at its root, where every register shares the delay, to the partitions'
+# registers: their clk_fab pin plus the midpoint of their internal clock paths, derated late as in the constraints.
+# The delay is built from small LVT inverters, as the partitions' trees are LVT, so that it follows them across
+# corners, spread 4 um apart towards the tree, since 26 SLVT inverters at the root, where the fabric ports come in,
+# left a gcell edge short of tracks there
+set block_clock_pins {raim_channel clk_fab}
+set block_trunk {INVx13_ASAP7_75t_SL 60.0 6.0}
+set register_tree_delay {INVx1_ASAP7_75t_L 4.0 1.05}
+
+# Give each SRAM a leaf inverter of its own, and bring its clock pin to within 10 ps of 20 ps ahead of the
+# registers' mean arrival once the register tree is delayed; on the registers' leaves they came 40 to 100 ps early
+# or late. The lead spares hold buffers on the SRAMs' inputs, which need about 50 ps of hold, and stays within the
+# partitions' spread of internal arrivals, so that it adds no block-wide skew
+set macro_leaf_of_own 1
+set balanced_macro_clocks {BUFx4_ASAP7_75t_SL 10 20}
+
 # Move clock gates and leaf inverters whose registers arrive over 20 ps after the average up their branches, and pad
 # the trunks to the partitions' clk_fab pins to within 10 ps of the latest
 set late_branch_tolerance 20
