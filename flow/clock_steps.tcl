@@ -17,7 +17,7 @@ proc detach_clock_pins {clock_pins} {
 
 # Hang each detached pin on the leaf net of its own clock that drives the registers nearest to it, or on a copy of
 # that leaf's inverter
-proc attach_clock_pins {detached {leaf_of_own 0}} {
+proc attach_clock_pins {detached {own_leaves 0}} {
   set macros 0
   foreach {iterm root} $detached {
     lassign [$iterm getAvgXY] found x y
@@ -36,7 +36,7 @@ proc attach_clock_pins {detached {leaf_of_own 0}} {
     # Give the macro a leaf inverter of its own beside the leaf's, where the leaf is driven by one, so that the
     # macro's large clock pin slows no register; the SRAMs' pin edges are the most crowded part of the top
     set driver [[$best getFirstOutput] getInst]
-    if {$leaf_of_own && [string match INV* [[$driver getMaster] getName]]} {
+    if {$own_leaves && [string match INV* [[$driver getMaster] getName]]} {
       set leaf [odb::dbNet_create [ord::get_db_block] [$best getName]_macro_[incr macros]]
       $leaf setSigType CLOCK
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -214,14 +214,14 @@ proc balance_macro_clocks {clock_pins buffer tolerance lead} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
-  set mean [expr {[mean_register_arrival] - $lead}]
+  set aim [expr {[mean_register_arrival] - $lead}]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $clock_pins $master]} { continue }
     set iterm [$inst findITerm [dict get $clock_pins $master]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
     set name [$inst getName]/[dict get $clock_pins $master]
-    set excess [expr {[slow_arrival [get_pins $name]] - $mean}]
+    set excess [expr {[slow_arrival [get_pins $name]] - $aim}]
     set driver [[[$iterm getNet] getFirstOutput] getInst]
     if {$excess > $tolerance && [string match INV* [[$driver getMaster] getName]]} {
       move_branch_up $driver A $excess
@@ -229,7 +229,7 @@ proc balance_macro_clocks {clock_pins buffer tolerance lead} {
     }
     lassign [$iterm getAvgXY] found x y
     set added 0
-    while {$mean - [slow_arrival [get_pins $name]] > $tolerance && $added < 12} {
+    while {$aim - [slow_arrival [get_pins $name]] > $tolerance && $added < 12} {
       set cell [insert_buffer -buffer_cell $buffer -load_pins $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_balance -net_name clock_balance]
       set_dont_touch $cell
@@ -237,7 +237,7 @@ proc balance_macro_clocks {clock_pins buffer tolerance lead} {
       incr added
     }
     puts [format "clock steps: %s at %.1f ps after %d buffers, %.1f ps from its aim" $name [slow_arrival [get_pins $name]] \
-      $added [expr {[slow_arrival [get_pins $name]] - $mean}]]
+      $added [expr {[slow_arrival [get_pins $name]] - $aim}]]
   }
 }
 
@@ -309,7 +309,7 @@ proc twin_clock_tree {source_port target_port} {
   puts "clock steps: $target_port tree rebuilt as a twin of $source_port, $copies cells for $removed"
 }
 
-# Place one clock inverter at a point in microns, between two nets, and hold it against later repair
+# Place one clock inverter at a point in microns, between two nets
 proc place_clock_inverter {master name x y input output} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

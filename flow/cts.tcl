@@ -10,7 +10,7 @@ set late_branch_tolerance {}
 set balanced_block_pins {}
 set twin_clock_trees {}
 set block_clock_pins {}
-set macro_leaf_of_own 0
+set macro_own_leaves 0
 set block_trunk {}
 set register_tree_delay {}
 set balanced_macro_clocks {}
@@ -39,7 +39,7 @@ foreach clock [all_clocks] {
 clock_tree_synthesis -buf_list $clock_inverters \
   -max_skew $clock_max_skew -max_slew $clock_slew -max_sink_slew $clock_sink_slew -sink_clustering_size $clock_cluster_size \
   -apply_ndr $clock_rule {*}$clock_tree_options
-attach_clock_pins $detached $macro_leaf_of_own
+attach_clock_pins $detached $macro_own_leaves
 if {[llength $detached_blocks]} { build_block_trunk $detached_blocks {*}$block_trunk }
 
 # Read the constraints again with the tree built, which creates the channel clocks on the mux and moves the port

@@ -37,9 +37,9 @@ set register_tree_delay {INVx1_ASAP7_75t_L 4.0 1.05}
 
 # Give each SRAM a leaf inverter of its own, and bring its clock pin to within 10 ps of 20 ps ahead of the
 # registers' mean arrival once the register tree is delayed; on the registers' leaves they came 40 to 100 ps early
-# or late. The lead spares hold buffers on the SRAMs' inputs, which need about 50 ps of hold, and stays within the
-# partitions' spread of internal arrivals, so that it adds no block-wide skew
-set macro_leaf_of_own 1
+# or late. Clocking them early spares hold buffers on their inputs, which need about 50 ps of hold, and keeps them
+# within the partitions' spread of internal arrivals, so that it adds no block-wide skew
+set macro_own_leaves 1
 set balanced_macro_clocks {BUFx4_ASAP7_75t_SL 10 20}
 
 # Move clock gates and leaf inverters whose registers arrive over 20 ps after the average up their branches, and pad
