@@ -183,6 +183,18 @@ Clock budgets
   about 250 ps at the top and 250 ps inside a partition. The memory clocks have at most 700 ps of insertion
   from either port through the mux, and 80 ps of skew inside each partition.
 
+``clk_fab`` tree at the top
+  The partitions' ``clk_fab`` pins get a trunk of their own along the corridor, split evenly along the strip so
+  that every pin sees the same inverters, and the tree builder builds the top's register tree alone, 10 to 14
+  inverters deep. The register tree is delayed at its root by inverter pairs that every register shares, to the
+  partitions' pin arrival plus the middle of their inner clock paths as the slow view gives them (199 to 262.5 ps),
+  so that the top's registers sit in the middle of the partitions' registers. Each SRAM hangs on a leaf inverter
+  of its own and is clocked about 20 ps ahead of the registers' mean. Balanced instead against the partitions' inner
+  delay branch by branch, the register tree ran 11 to 26 inverters deep, and hold between neighbouring registers
+  paid the derates on most of it; at the clock tree stage the separate trunk took the hold buffers from 10,321 to
+  8,159, and at global route from 12,317 to 9,849. The partition spreads its own fabric-side registers over about
+  66 ps, so the block-wide skew cannot come under that from the top alone.
+
 Pulse width
   The high phase of ``clk_mem_a`` is 625 ps, and no channel clock pulse may be narrower than 600 ps. That
   leaves 25 ps, of which 15 ps is budgeted for duty-cycle distortion from a memory clock port to any
