@@ -936,8 +936,6 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   s3_acc_p;
   logic [HALF_BITS-1:0]   s3_acc_q;
   logic [HALF_BITS-1:0]   s3_source;
-  logic                   s3_forward_p;
-  logic                   s3_forward_q;
 
   // Results waiting to be written
   logic [5:0]             w_lo_entry;
@@ -1026,10 +1024,14 @@ module raim_write_engine
   // Stage registers
   logic s2_writes;
   logic s3_writes;
+  logic forward_p_next;
+  logic forward_q_next;
 
   // A readout passes the partials through unchanged, so its halves follow the same registers
   assign s2_writes = (s2_kind != 2'd0) & ~s2_to_response;
   assign s3_writes = (s3_kind != 2'd0) & ~s3_to_response;
+  assign forward_p_next = (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_p;
+  assign forward_q_next = (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1079,8 +1081,8 @@ module raim_write_engine
     s2_source <= s1_from_wbuf ? wbuf_lo_rdata : (land_data[HALF_BITS-1:0] ^ (s1_combine ? wbuf_lo_rdata : '0));
     s2_source_hi <= land_data[LINE_BITS-1:HALF_BITS];
     s2_combine <= s1_combine;
-    s2_forward_p <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_p;
-    s2_forward_q <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_q;
+    s2_forward_p <= forward_p_next;
+    s2_forward_q <= forward_q_next;
     s2_response_first <= s1_response_first;
     s3_response_first <= s2_response_first;
 
@@ -1091,8 +1093,6 @@ module raim_write_engine
     s3_acc_p <= s2_zero_p ? '0 : ppart_hi_rdata;
     s3_acc_q <= s2_zero_q ? '0 : qpart_hi_rdata;
     s3_source <= (s2_from_wbuf | s2_combine) ? (wbuf_hi_rdata ^ (s2_combine ? s2_source_hi : '0)) : s2_source_hi;
-    s3_forward_p <= s2_forward_p;
-    s3_forward_q <= s2_forward_q;
 
   end
 
@@ -1126,17 +1126,6 @@ module raim_write_engine
     w_hi_q <= gf_out_q;
   end
 
-  // Take the previous result when it belongs to the same entry and is not written yet
-  logic [HALF_BITS-1:0] lo_acc_p;
-  logic [HALF_BITS-1:0] lo_acc_q;
-  logic [HALF_BITS-1:0] hi_acc_p;
-  logic [HALF_BITS-1:0] hi_acc_q;
-
-  assign lo_acc_p = s2_forward_p ? w_lo_p : s2_acc_p;
-  assign lo_acc_q = s2_forward_q ? w_lo_q : s2_acc_q;
-  assign hi_acc_p = s3_forward_p ? w_hi_p : s3_acc_p;
-  assign hi_acc_q = s3_forward_q ? w_hi_q : s3_acc_q;
-
   // Share one array: operations start two cycles apart, so the low half of one
   // and the high half of the previous never compute in the same cycle
   // Register the array's settings a cycle ahead from the stage before, and the half select in eight copies
@@ -1154,6 +1143,29 @@ module raim_write_engine
   assign next_high = s2_kind != 2'd0;
   assign next_kind = next_high ? s2_kind : s1_kind;
   assign next_role = next_high ? s2_role : s1_role;
+
+  // Choose each operand from four registers, the previous result of its half when it belongs to the same entry
+  // and is not written yet, else the half's partial. The choice is registered a cycle ahead as one-hot selects,
+  // in eight copies, so that the array starts from an AND-OR of registers.
+  logic [7:0] take_w_hi_p;
+  logic [7:0] take_s3_p;
+  logic [7:0] take_w_lo_p;
+  logic [7:0] take_s2_p;
+  logic [7:0] take_w_hi_q;
+  logic [7:0] take_s3_q;
+  logic [7:0] take_w_lo_q;
+  logic [7:0] take_s2_q;
+
+  always_ff @(posedge clk) begin
+    take_w_hi_p <= {8{next_high & s2_forward_p}};
+    take_s3_p <= {8{next_high & ~s2_forward_p}};
+    take_w_lo_p <= {8{~next_high & forward_p_next}};
+    take_s2_p <= {8{~next_high & ~forward_p_next}};
+    take_w_hi_q <= {8{next_high & s2_forward_q}};
+    take_s3_q <= {8{next_high & ~s2_forward_q}};
+    take_w_lo_q <= {8{~next_high & forward_q_next}};
+    take_s2_q <= {8{~next_high & ~forward_q_next}};
+  end
 
   always_ff @(posedge clk) begin
     gf_high <= {8{next_high}};
@@ -1173,8 +1185,14 @@ module raim_write_engine
   logic [HALF_BITS-1:0] gf_source;
 
   for (genvar g = 0; g < 8; g++) begin : g_operand
-    assign gf_acc_p[32*g +: 32] = gf_high[g] ? hi_acc_p[32*g +: 32] : lo_acc_p[32*g +: 32];
-    assign gf_acc_q[32*g +: 32] = gf_high[g] ? hi_acc_q[32*g +: 32] : lo_acc_q[32*g +: 32];
+    assign gf_acc_p[32*g +: 32] = ({32{take_w_hi_p[g]}} & w_hi_p[32*g +: 32])
+                                | ({32{take_s3_p[g]}} & s3_acc_p[32*g +: 32])
+                                | ({32{take_w_lo_p[g]}} & w_lo_p[32*g +: 32])
+                                | ({32{take_s2_p[g]}} & s2_acc_p[32*g +: 32]);
+    assign gf_acc_q[32*g +: 32] = ({32{take_w_hi_q[g]}} & w_hi_q[32*g +: 32])
+                                | ({32{take_s3_q[g]}} & s3_acc_q[32*g +: 32])
+                                | ({32{take_w_lo_q[g]}} & w_lo_q[32*g +: 32])
+                                | ({32{take_s2_q[g]}} & s2_acc_q[32*g +: 32]);
     assign gf_source[32*g +: 32] = gf_high[g] ? s3_source[32*g +: 32] : s2_source[32*g +: 32];
   end
 
