@@ -1718,17 +1718,37 @@ module raim_write_engine
   assign hand_slots_first = (hand_next_kind == KIND_WRITE) ? hand_next_slots : '0;
   assign hand_slots_rest = hand_slots & ~hand_slot_pick;
 
+  // Form the pick after a send and the first pick of the next hand-over, each with its line's index by an AND-OR
+  // on the one-hot pick, so that the late send only selects the result. A send and a start never meet, because
+  // a hand-over starts only once no line is left to send.
+  logic [SLOTS-1:0] rest_pick;
+  logic [2:0]       rest_index;
+  logic [SLOTS-1:0] first_pick;
+  logic [2:0]       first_index;
+
+  assign rest_pick = lowest64(hand_slots_rest);
+  assign first_pick = lowest64(hand_slots_first);
+
+  always_comb begin
+    rest_index = '0;
+    first_index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      rest_index = rest_index | ({3{rest_pick[slot]}} & slot_index[slot]);
+      first_index = first_index | ({3{first_pick[slot]}} & slot_index[slot]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (hand_start) begin
-      hand_slots <= hand_slots_first;
-      hand_slot_pick <= lowest64(hand_slots_first);
-      hand_data_slot <= encode64(lowest64(hand_slots_first));
-      hand_data_index <= slot_index[encode64(lowest64(hand_slots_first))];
-    end else if (hand_data_go) begin
+    if (hand_data_go) begin
       hand_slots <= hand_slots_rest;
-      hand_slot_pick <= lowest64(hand_slots_rest);
-      hand_data_slot <= encode64(lowest64(hand_slots_rest));
-      hand_data_index <= slot_index[encode64(lowest64(hand_slots_rest))];
+      hand_slot_pick <= rest_pick;
+      hand_data_slot <= encode64(rest_pick);
+      hand_data_index <= rest_index;
+    end else if (hand_start) begin
+      hand_slots <= hand_slots_first;
+      hand_slot_pick <= first_pick;
+      hand_data_slot <= encode64(first_pick);
+      hand_data_index <= first_index;
     end
     if (hand_data_go) begin
       hand_data_channel_q <= hand_data_channel;
