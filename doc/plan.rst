@@ -228,8 +228,10 @@ Requests to a partition
   stage above the partition. The write halves take the same two steps, through the shared register of the
   even or odd channels and then a copy of it for each side of the slot, so that a request, its write halves
   and a commit stay in step. The core stage keeps the engine's late decisions off the wires to the far
-  partitions. The request credits count each request from the core stage, and the credit check allows for the
-  request held there.
+  partitions. It holds each request's source (hand-over, planned read or healthy read), and the address and id
+  of each source come from one register set of the core, loaded in the same cycle, so that the late decisions
+  select no fields. The request credits count each request from the core stage, and the credit check allows for
+  the request held there.
 
 Write
   The new line waits in the pending-write buffer and joins its stripe's entry. The entry gathers further

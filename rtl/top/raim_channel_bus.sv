@@ -9,8 +9,12 @@ module raim_channel_bus
   // Requests and write halves from the core
   input  logic                        req_valid,
   input  logic                        req_write,
-  input  logic [STRIPE_BITS-1:0]      req_addr,
-  input  logic [ID_BITS-1:0]          req_id,
+  input  logic                        req_planned,
+  input  logic [STRIPE_BITS-1:0]      hand_addr,
+  input  logic [STRIPE_BITS-1:0]      planned_addr,
+  input  logic [STRIPE_BITS-1:0]      read_addr,
+  input  logic [ID_BITS-1:0]          planned_id,
+  input  logic [ID_BITS-1:0]          read_id,
   output logic                        req_credit_ok,
   output logic                        read_credit_ok,
   input  logic                        wr_valid,
@@ -51,9 +55,11 @@ module raim_channel_bus
   input  logic                        ch_stat_wr_empty
 );
 
-  // Core stage of the requests, write valids and commits, beside the engine that forms them
+  // Core stage of the requests, write valids and commits, beside the engine that forms them. The stage keeps
+  // each request's source, and the fields of the sources come from the core's registers in step with it.
   logic                   send_valid;
   logic                   send_write;
+  logic                   send_planned;
   logic [STRIPE_BITS-1:0] send_addr;
   logic [ID_BITS-1:0]     send_id;
   logic                   send_wr_valid;
@@ -74,9 +80,11 @@ module raim_channel_bus
 
   always_ff @(posedge clk) begin
     send_write <= req_write;
-    send_addr <= req_addr;
-    send_id <= req_id;
+    send_planned <= req_planned;
   end
+
+  assign send_addr = send_write ? hand_addr : (send_planned ? planned_addr : read_addr);
+  assign send_id = send_planned ? planned_id : read_id;
 
   // Corridor stage towards the partition, whose input register spans the rest
   always_ff @(posedge clk or negedge rst_n) begin

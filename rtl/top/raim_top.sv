@@ -90,8 +90,19 @@ module raim_top
   // Core side of the channel buses
   logic [CHANNELS-1:0]                   req_valid;
   logic [CHANNELS-1:0]                   req_write;
-  logic [CHANNELS-1:0][STRIPE_BITS-1:0]  req_addr;
-  logic [CHANNELS-1:0][ID_BITS-1:0]      req_id;
+  logic [CHANNELS-1:0]                   req_planned;
+  logic [STRIPE_BITS-1:0]                req_hand_addr;
+  logic [STRIPE_BITS-1:0]                req_planned_addr;
+  logic [STRIPE_BITS-1:0]                req_read_addr;
+  logic [5:0]                            req_planned_entry;
+  logic [2:0]                            req_planned_rotation;
+  logic [STRIPE_BITS-1:0]                hand_addr_q;
+  logic [STRIPE_BITS-1:0]                planned_addr_q;
+  logic [STRIPE_BITS-1:0]                read_addr_q;
+  logic [ID_BITS-1:0]                    read_id_q;
+  logic [5:0]                            planned_entry_q;
+  logic [2:0]                            planned_rotation_q;
+  logic [CHANNELS-1:0][ID_BITS-1:0]      planned_id;
   logic [CHANNELS-1:0]                   req_credit_ok;
   logic [CHANNELS-1:0]                   read_credit_ok;
   logic [1:0][HALF_BITS-1:0]             wr_bus;
@@ -178,8 +189,12 @@ module raim_top
       .scan_en           (scan_en),
       .req_valid         (req_valid[c]),
       .req_write         (req_write[c]),
-      .req_addr          (req_addr[c]),
-      .req_id            (req_id[c]),
+      .req_planned       (req_planned[c]),
+      .hand_addr         (hand_addr_q),
+      .planned_addr      (planned_addr_q),
+      .read_addr         (read_addr_q),
+      .planned_id        (planned_id[c]),
+      .read_id           (read_id_q),
       .req_credit_ok     (req_credit_ok[c]),
       .read_credit_ok    (read_credit_ok[c]),
       .wr_valid          (wr_valid[c]),
@@ -339,6 +354,23 @@ module raim_top
     .retry_tag           (retry_tag),
     .retry_take          (retry_take)
   );
+
+  // Request fields of each source, in step with the buses' core stage, which chooses among them
+  always_ff @(posedge clk_fab_root) begin
+    hand_addr_q <= req_hand_addr;
+    planned_addr_q <= req_planned_addr;
+    read_addr_q <= req_read_addr;
+    read_id_q <= track_id;
+    planned_entry_q <= req_planned_entry;
+    planned_rotation_q <= req_planned_rotation;
+  end
+
+  // Number a planned read by its entry and its line's role in the stripe
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      planned_id[c] = {1'b1, planned_entry_q, 3'(3'(c) - planned_rotation_q)};
+    end
+  end
 
   // Rebuild sequencer
   logic                        rebuild_valid;
@@ -529,15 +561,18 @@ module raim_top
     .channel_reset_event (channel_reset_event),
     .wr_empty            (stat_wr_empty),
     .track_ok            (track_ok),
-    .track_id            (track_id),
     .track_alloc         (track_alloc),
     .track_tag           (track_tag),
     .track_stripe        (track_stripe),
     .track_channel       (track_channel),
     .req_valid           (req_valid),
     .req_write           (req_write),
-    .req_addr            (req_addr),
-    .req_id              (req_id),
+    .req_planned         (req_planned),
+    .req_hand_addr       (req_hand_addr),
+    .req_planned_addr    (req_planned_addr),
+    .req_read_addr       (req_read_addr),
+    .req_planned_entry   (req_planned_entry),
+    .req_planned_rotation (req_planned_rotation),
     .req_credit_ok       (req_credit_ok),
     .read_credit_ok      (read_credit_ok),
     .wr_bus              (wr_bus),

@@ -44,7 +44,6 @@ module raim_write_engine
 
   // Read tracker
   input  logic                              track_ok,
-  input  logic [ID_BITS-1:0]                track_id,
   output logic                              track_alloc,
   output logic [TAG_BITS-1:0]               track_tag,
   output logic [STRIPE_BITS-1:0]            track_stripe,
@@ -53,8 +52,12 @@ module raim_write_engine
   // Channel requests and write halves
   output logic [CHANNELS-1:0]               req_valid,
   output logic [CHANNELS-1:0]               req_write,
-  output logic [CHANNELS-1:0][STRIPE_BITS-1:0] req_addr,
-  output logic [CHANNELS-1:0][ID_BITS-1:0]  req_id,
+  output logic [CHANNELS-1:0]               req_planned,
+  output logic [STRIPE_BITS-1:0]            req_hand_addr,
+  output logic [STRIPE_BITS-1:0]            req_planned_addr,
+  output logic [STRIPE_BITS-1:0]            req_read_addr,
+  output logic [5:0]                        req_planned_entry,
+  output logic [2:0]                        req_planned_rotation,
   input  logic [CHANNELS-1:0]               req_credit_ok,
   input  logic [CHANNELS-1:0]               read_credit_ok,
   output logic [1:0][HALF_BITS-1:0]         wr_bus,
@@ -1975,25 +1978,30 @@ module raim_write_engine
     end
   end
 
+  // Give each request's source and the sources' fields; the channel buses choose the fields a cycle later, from
+  // registers, so that the late decisions drive no field select
   always_comb begin
     req_valid = '0;
     req_write = '0;
+    req_planned = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      req_addr[c] = d2_stripe;
-      req_id[c] = track_id;
       if (hand_req_now[c]) begin
         req_valid[c] = 1'b1;
         req_write[c] = 1'b1;
-        req_addr[c] = hand_stripe;
       end else if (planner_issue_now[c]) begin
         req_valid[c] = 1'b1;
-        req_addr[c] = planner_stripe;
-        req_id[c] = {1'b1, planner_entry, 3'(3'(c) - planner_rotation)};
+        req_planned[c] = 1'b1;
       end else if (d2_issue_read && d2_channel == 3'(c)) begin
         req_valid[c] = 1'b1;
       end
     end
   end
+
+  assign req_hand_addr = hand_stripe;
+  assign req_planned_addr = planner_stripe;
+  assign req_read_addr = d2_stripe;
+  assign req_planned_entry = planner_entry;
+  assign req_planned_rotation = planner_rotation;
 
   assign wr_valid = wr_next;
   assign wr_bus = bus_next;
