@@ -61,19 +61,16 @@ module raim_read_track
   endfunction
 
   // Lowest free entry, registered
-  logic [TRACKS-1:0]     free_onehot;
-  logic [TRACKS-1:0]     free_all;
-  logic [TRACKS-1:0]     free_other;
-  logic [TRACKS-1:0]     pick_all;
-  logic [TRACKS-1:0]     pick_other;
-  logic                  ok_all;
-  logic                  ok_other;
-  logic [TRACK_BITS-1:0] id_all;
-  logic [TRACK_BITS-1:0] id_other;
-  logic                  alloc_q;
+  logic [TRACKS-1:0] free_onehot;
+  logic [TRACKS-1:0] free_all;
+  logic [TRACKS-1:0] free_other;
+  logic [TRACKS-1:0] pick_all;
+  logic [TRACKS-1:0] pick_other;
+  logic              alloc_q;
 
-  // Find the pick with and without the offered entry and register both, so that the late allocation only
-  // chooses between them in the next cycle and drives no more than one register
+  // Find the pick with and without the offered entry, so that the allocation only selects. The two one-hot
+  // picks are both registered, and the allocation chooses between them a cycle later from a register of its
+  // own, so that the late allocation loads no more than the check, the id and that register.
   assign free_all = ~t_valid;
   assign free_other = ~t_valid & ~free_onehot;
 
@@ -82,26 +79,19 @@ module raim_read_track
     if (!rst_n) begin
       pick_all <= '0;
       pick_other <= '0;
-      ok_all <= 1'b0;
-      ok_other <= 1'b0;
-      id_all <= '0;
-      id_other <= '0;
       alloc_q <= 1'b0;
+      track_ok <= 1'b0;
+      track_id <= '0;
     end else begin
       pick_all <= lowest(free_all);
       pick_other <= lowest(free_other);
-      ok_all <= free_all != '0;
-      ok_other <= free_other != '0;
-      id_all <= encode(lowest(free_all));
-      id_other <= encode(lowest(free_other));
       alloc_q <= track_alloc;
+      track_ok <= track_alloc ? (free_other != '0) : (free_all != '0);
+      track_id <= {(ID_BITS - TRACK_BITS)'(0), track_alloc ? encode(lowest(free_other)) : encode(lowest(free_all))};
     end
   end
 
   assign free_onehot = alloc_q ? pick_other : pick_all;
-  assign track_ok = alloc_q ? ok_other : ok_all;
-
-  assign track_id = {(ID_BITS - TRACK_BITS)'(0), alloc_q ? id_other : id_all};
 
   // Look up the tag of the selected line
   assign sel_tag = t_tag[sel_id[TRACK_BITS-1:0]];
@@ -126,14 +116,12 @@ module raim_read_track
   logic [2:0]             retry_channel;
   logic [2:0]             retry_rotation;
   logic                   retry_load;
-  logic                   retry_fetch;
   logic                   retry_address_ready;
   logic                   retry_sum_ready;
   logic [31:0]            retry_triple;
   logic [2:0]             retry_index;
 
-  assign retry_load = ~retry_valid & ~retry_fetch & ~retry_address_ready & ~retry_sum_ready
-                    & |(retry_onehot & retry_vector);
+  assign retry_load = ~retry_valid & ~retry_address_ready & ~retry_sum_ready & |(retry_onehot & retry_vector);
 
   always_comb begin
     retry_rotation = 3'd0;
@@ -145,7 +133,6 @@ module raim_read_track
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
-      retry_fetch <= 1'b0;
       retry_address_ready <= 1'b0;
       retry_sum_ready <= 1'b0;
     end else if (retry_take) begin
@@ -156,17 +143,12 @@ module raim_read_track
     end else if (retry_address_ready) begin
       retry_address_ready <= 1'b0;
       retry_sum_ready <= 1'b1;
-    end else if (retry_fetch) begin
-      retry_fetch <= 1'b0;
-      retry_address_ready <= 1'b1;
     end else if (retry_load) begin
-      retry_fetch <= 1'b1;
+      retry_address_ready <= 1'b1;
     end
   end
 
-  // Read the entry's fields in the cycle after the pick, by an AND-OR on a copy of the one-hot pick, because the
-  // select spans every entry
-  logic [TRACKS-1:0]      retry_pick;
+  // Read the picked entry's fields by an AND-OR on the one-hot pick, which spans every entry without an encoder
   logic [TAG_BITS-1:0]    pick_tag;
   logic [STRIPE_BITS-1:0] pick_stripe;
   logic [2:0]             pick_channel;
@@ -176,18 +158,15 @@ module raim_read_track
     pick_stripe = '0;
     pick_channel = '0;
     for (int t = 0; t < TRACKS; t++) begin
-      pick_tag = pick_tag | ({TAG_BITS{retry_pick[t]}} & t_tag[t]);
-      pick_stripe = pick_stripe | ({STRIPE_BITS{retry_pick[t]}} & t_stripe[t]);
-      pick_channel = pick_channel | ({3{retry_pick[t]}} & t_channel[t]);
+      pick_tag = pick_tag | ({TAG_BITS{retry_onehot[t]}} & t_tag[t]);
+      pick_stripe = pick_stripe | ({STRIPE_BITS{retry_onehot[t]}} & t_stripe[t]);
+      pick_channel = pick_channel | ({3{retry_onehot[t]}} & t_channel[t]);
     end
   end
 
   always_ff @(posedge clk) begin
-    retry_pick <= retry_onehot;
     if (retry_load) begin
       retry_slot <= encode(retry_onehot);
-    end
-    if (retry_fetch) begin
       retry_tag <= pick_tag;
       retry_stripe <= pick_stripe;
       retry_channel <= pick_channel;
