@@ -186,7 +186,9 @@ Partition interface
 ~~~~~~~~~~~~~~~~~~~
 
 Every ``ch_*`` signal is registered in the partition and in the top's channel-bus stage in the corridor straight
-above it, so one ``clk_fab`` cycle of 888.9 ps carries the whole hop. Setup uncertainty takes 26.7 ps, which
+above it, so one ``clk_fab`` cycle of 888.9 ps carries the whole hop. The write halves are the exception: they
+leave a register in the core slot, one for each parity on each side of the slot, which drives the two
+partitions of its parity on that side. Setup uncertainty takes 26.7 ps, which
 leaves 862.2 ps to share between the two levels. The shares below are estimates at the slow corner.
 
 .. list-table::
