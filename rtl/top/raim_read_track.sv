@@ -71,19 +71,16 @@ module raim_read_track
   endfunction
 
   // Lowest free entry, registered
-  logic [TRACKS-1:0]     free_onehot;
-  logic [TRACKS-1:0]     free_all;
-  logic [TRACKS-1:0]     free_other;
-  logic [TRACKS-1:0]     pick_all;
-  logic [TRACKS-1:0]     pick_other;
-  logic                  ok_all;
-  logic                  ok_other;
-  logic [TRACK_BITS-1:0] id_all;
-  logic [TRACK_BITS-1:0] id_other;
-  logic                  alloc_q;
+  logic [TRACKS-1:0] free_onehot;
+  logic [TRACKS-1:0] free_all;
+  logic [TRACKS-1:0] free_other;
+  logic [TRACKS-1:0] pick_all;
+  logic [TRACKS-1:0] pick_other;
+  logic              alloc_q;
 
-  // Find the pick with and without the offered entry and register both, so that the late allocation only
-  // chooses between them in the next cycle and drives no more than one register
+  // Find the pick with and without the offered entry, so that the allocation only selects. The two one-hot
+  // picks are both registered, and the allocation chooses between them a cycle later from a register of its
+  // own, so that the late allocation loads no more than the check, the id and that register.
   assign free_all = ~t_valid;
   assign free_other = ~t_valid & ~free_onehot;
 
@@ -92,26 +89,19 @@ module raim_read_track
     if (!rst_n) begin
       pick_all <= '0;
       pick_other <= '0;
-      ok_all <= 1'b0;
-      ok_other <= 1'b0;
-      id_all <= '0;
-      id_other <= '0;
       alloc_q <= 1'b0;
+      track_ok <= 1'b0;
+      track_id <= '0;
     end else begin
       pick_all <= lowest(free_all);
       pick_other <= lowest(free_other);
-      ok_all <= free_all != '0;
-      ok_other <= free_other != '0;
-      id_all <= encode(lowest(free_all));
-      id_other <= encode(lowest(free_other));
       alloc_q <= track_alloc;
+      track_ok <= track_alloc ? (free_other != '0) : (free_all != '0);
+      track_id <= {(ID_BITS - TRACK_BITS)'(0), track_alloc ? encode(lowest(free_other)) : encode(lowest(free_all))};
     end
   end
 
   assign free_onehot = alloc_q ? pick_other : pick_all;
-  assign track_ok = alloc_q ? ok_other : ok_all;
-
-  assign track_id = {(ID_BITS - TRACK_BITS)'(0), alloc_q ? id_other : id_all};
 
   // Look up the tag of the selected line
   assign sel_tag = t_tag[sel_id[TRACK_BITS-1:0]];

@@ -44,7 +44,6 @@ module raim_write_engine
 
   // Read tracker
   input  logic                              track_ok,
-  input  logic [ID_BITS-1:0]                track_id,
   output logic                              track_alloc,
   output logic [TAG_BITS-1:0]               track_tag,
   output logic [STRIPE_BITS-1:0]            track_stripe,
@@ -66,8 +65,12 @@ module raim_write_engine
   // Channel requests and write halves
   output logic [CHANNELS-1:0]               req_valid,
   output logic [CHANNELS-1:0]               req_write,
-  output logic [CHANNELS-1:0][STRIPE_BITS-1:0] req_addr,
-  output logic [CHANNELS-1:0][ID_BITS-1:0]  req_id,
+  output logic [CHANNELS-1:0]               req_planned,
+  output logic [STRIPE_BITS-1:0]            req_hand_addr,
+  output logic [STRIPE_BITS-1:0]            req_planned_addr,
+  output logic [STRIPE_BITS-1:0]            req_read_addr,
+  output logic [5:0]                        req_planned_entry,
+  output logic [2:0]                        req_planned_rotation,
   input  logic [CHANNELS-1:0]               req_credit_ok,
   input  logic [CHANNELS-1:0]               read_credit_ok,
   output logic [1:0][HALF_BITS-1:0]         wr_bus,
@@ -965,8 +968,6 @@ module raim_write_engine
   logic [HALF_BITS-1:0]   s3_acc_p;
   logic [HALF_BITS-1:0]   s3_acc_q;
   logic [HALF_BITS-1:0]   s3_source;
-  logic                   s3_forward_p;
-  logic                   s3_forward_q;
 
   // Results waiting to be written
   logic [5:0]             w_lo_entry;
@@ -1055,10 +1056,14 @@ module raim_write_engine
   // Stage registers
   logic s2_writes;
   logic s3_writes;
+  logic forward_p_next;
+  logic forward_q_next;
 
   // A readout passes the partials through unchanged, so its halves follow the same registers
   assign s2_writes = (s2_kind != 2'd0) & ~s2_to_response;
   assign s3_writes = (s3_kind != 2'd0) & ~s3_to_response;
+  assign forward_p_next = (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_p;
+  assign forward_q_next = (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1108,8 +1113,8 @@ module raim_write_engine
     s2_source <= s1_from_wbuf ? wbuf_lo_rdata : (land_data[HALF_BITS-1:0] ^ (s1_combine ? wbuf_lo_rdata : '0));
     s2_source_hi <= land_data[LINE_BITS-1:HALF_BITS];
     s2_combine <= s1_combine;
-    s2_forward_p <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_p;
-    s2_forward_q <= (s1_kind != 2'd0) & s3_writes & (s3_entry == s1_entry) & ~s1_zero_q;
+    s2_forward_p <= forward_p_next;
+    s2_forward_q <= forward_q_next;
     s2_response_first <= s1_response_first;
     s3_response_first <= s2_response_first;
 
@@ -1120,8 +1125,6 @@ module raim_write_engine
     s3_acc_p <= s2_zero_p ? '0 : ppart_hi_rdata;
     s3_acc_q <= s2_zero_q ? '0 : qpart_hi_rdata;
     s3_source <= (s2_from_wbuf | s2_combine) ? (wbuf_hi_rdata ^ (s2_combine ? s2_source_hi : '0)) : s2_source_hi;
-    s3_forward_p <= s2_forward_p;
-    s3_forward_q <= s2_forward_q;
 
   end
 
@@ -1155,17 +1158,6 @@ module raim_write_engine
     w_hi_q <= gf_out_q;
   end
 
-  // Take the previous result when it belongs to the same entry and is not written yet
-  logic [HALF_BITS-1:0] lo_acc_p;
-  logic [HALF_BITS-1:0] lo_acc_q;
-  logic [HALF_BITS-1:0] hi_acc_p;
-  logic [HALF_BITS-1:0] hi_acc_q;
-
-  assign lo_acc_p = s2_forward_p ? w_lo_p : s2_acc_p;
-  assign lo_acc_q = s2_forward_q ? w_lo_q : s2_acc_q;
-  assign hi_acc_p = s3_forward_p ? w_hi_p : s3_acc_p;
-  assign hi_acc_q = s3_forward_q ? w_hi_q : s3_acc_q;
-
   // Share one array: operations start two cycles apart, so the low half of one
   // and the high half of the previous never compute in the same cycle
   // Register the array's settings a cycle ahead from the stage before, and the half select in eight copies
@@ -1183,6 +1175,29 @@ module raim_write_engine
   assign next_high = s2_kind != 2'd0;
   assign next_kind = next_high ? s2_kind : s1_kind;
   assign next_role = next_high ? s2_role : s1_role;
+
+  // Choose each operand from four registers, the previous result of its half when it belongs to the same entry
+  // and is not written yet, else the half's partial. The choice is registered a cycle ahead as one-hot selects,
+  // in eight copies, so that the array starts from an AND-OR of registers.
+  logic [7:0] take_w_hi_p;
+  logic [7:0] take_s3_p;
+  logic [7:0] take_w_lo_p;
+  logic [7:0] take_s2_p;
+  logic [7:0] take_w_hi_q;
+  logic [7:0] take_s3_q;
+  logic [7:0] take_w_lo_q;
+  logic [7:0] take_s2_q;
+
+  always_ff @(posedge clk) begin
+    take_w_hi_p <= {8{next_high & s2_forward_p}};
+    take_s3_p <= {8{next_high & ~s2_forward_p}};
+    take_w_lo_p <= {8{~next_high & forward_p_next}};
+    take_s2_p <= {8{~next_high & ~forward_p_next}};
+    take_w_hi_q <= {8{next_high & s2_forward_q}};
+    take_s3_q <= {8{next_high & ~s2_forward_q}};
+    take_w_lo_q <= {8{~next_high & forward_q_next}};
+    take_s2_q <= {8{~next_high & ~forward_q_next}};
+  end
 
   always_ff @(posedge clk) begin
     gf_high <= {8{next_high}};
@@ -1202,8 +1217,14 @@ module raim_write_engine
   logic [HALF_BITS-1:0] gf_source;
 
   for (genvar g = 0; g < 8; g++) begin : g_operand
-    assign gf_acc_p[32*g +: 32] = gf_high[g] ? hi_acc_p[32*g +: 32] : lo_acc_p[32*g +: 32];
-    assign gf_acc_q[32*g +: 32] = gf_high[g] ? hi_acc_q[32*g +: 32] : lo_acc_q[32*g +: 32];
+    assign gf_acc_p[32*g +: 32] = ({32{take_w_hi_p[g]}} & w_hi_p[32*g +: 32])
+                                | ({32{take_s3_p[g]}} & s3_acc_p[32*g +: 32])
+                                | ({32{take_w_lo_p[g]}} & w_lo_p[32*g +: 32])
+                                | ({32{take_s2_p[g]}} & s2_acc_p[32*g +: 32]);
+    assign gf_acc_q[32*g +: 32] = ({32{take_w_hi_q[g]}} & w_hi_q[32*g +: 32])
+                                | ({32{take_s3_q[g]}} & s3_acc_q[32*g +: 32])
+                                | ({32{take_w_lo_q[g]}} & w_lo_q[32*g +: 32])
+                                | ({32{take_s2_q[g]}} & s2_acc_q[32*g +: 32]);
     assign gf_source[32*g +: 32] = gf_high[g] ? s3_source[32*g +: 32] : s2_source[32*g +: 32];
   end
 
@@ -1735,17 +1756,37 @@ module raim_write_engine
   assign hand_slots_first = (hand_next_kind == KIND_WRITE) ? hand_next_slots : '0;
   assign hand_slots_rest = hand_slots & ~hand_slot_pick;
 
+  // Form the pick after a send and the first pick of the next hand-over, each with its line's index by an AND-OR
+  // on the one-hot pick, so that the late send only selects the result. A send and a start never meet, because
+  // a hand-over starts only once no line is left to send.
+  logic [SLOTS-1:0] rest_pick;
+  logic [2:0]       rest_index;
+  logic [SLOTS-1:0] first_pick;
+  logic [2:0]       first_index;
+
+  assign rest_pick = lowest64(hand_slots_rest);
+  assign first_pick = lowest64(hand_slots_first);
+
+  always_comb begin
+    rest_index = '0;
+    first_index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      rest_index = rest_index | ({3{rest_pick[slot]}} & slot_index[slot]);
+      first_index = first_index | ({3{first_pick[slot]}} & slot_index[slot]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (hand_start) begin
-      hand_slots <= hand_slots_first;
-      hand_slot_pick <= lowest64(hand_slots_first);
-      hand_data_slot <= encode64(lowest64(hand_slots_first));
-      hand_data_index <= slot_index[encode64(lowest64(hand_slots_first))];
-    end else if (hand_data_go) begin
+    if (hand_data_go) begin
       hand_slots <= hand_slots_rest;
-      hand_slot_pick <= lowest64(hand_slots_rest);
-      hand_data_slot <= encode64(lowest64(hand_slots_rest));
-      hand_data_index <= slot_index[encode64(lowest64(hand_slots_rest))];
+      hand_slot_pick <= rest_pick;
+      hand_data_slot <= encode64(rest_pick);
+      hand_data_index <= rest_index;
+    end else if (hand_start) begin
+      hand_slots <= hand_slots_first;
+      hand_slot_pick <= first_pick;
+      hand_data_slot <= encode64(first_pick);
+      hand_data_index <= first_index;
     end
     if (hand_data_go) begin
       hand_data_channel_q <= hand_data_channel;
@@ -1978,25 +2019,30 @@ module raim_write_engine
     end
   end
 
+  // Give each request's source and the sources' fields; the channel buses choose the fields a cycle later, from
+  // registers, so that the late decisions drive no field select
   always_comb begin
     req_valid = '0;
     req_write = '0;
+    req_planned = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      req_addr[c] = d2_stripe;
-      req_id[c] = track_id;
       if (hand_req_now[c]) begin
         req_valid[c] = 1'b1;
         req_write[c] = 1'b1;
-        req_addr[c] = hand_stripe;
       end else if (planner_issue_now[c]) begin
         req_valid[c] = 1'b1;
-        req_addr[c] = planner_stripe;
-        req_id[c] = {1'b1, planner_entry, 3'(3'(c) - planner_rotation)};
+        req_planned[c] = 1'b1;
       end else if (d2_issue_read && d2_channel == 3'(c)) begin
         req_valid[c] = 1'b1;
       end
     end
   end
+
+  assign req_hand_addr = hand_stripe;
+  assign req_planned_addr = planner_stripe;
+  assign req_read_addr = d2_stripe;
+  assign req_planned_entry = planner_entry;
+  assign req_planned_rotation = planner_rotation;
 
   assign wr_valid = wr_next;
   assign wr_bus = bus_next;
