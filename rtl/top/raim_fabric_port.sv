@@ -389,8 +389,15 @@ module raim_fabric_port
     return next;
   endfunction
 
-  assign step_free = queue_step(1'b1);
-  assign step_held = queue_step(1'b0);
+  // Called from always_comb, which also wakes on the registers that the function reads; a continuous assignment
+  // with a constant argument would be evaluated once in an event-driven simulator
+  always_comb begin
+    step_free = queue_step(1'b1);
+  end
+
+  always_comb begin
+    step_held = queue_step(1'b0);
+  end
   assign step = out_free ? step_free : step_held;
 
   // Each bank reads at the read pointer unless it takes the write
