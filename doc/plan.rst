@@ -336,3 +336,15 @@ Scan chains are stitched by location after the first global placement, each with
 partition has four chains, two on its memory side and two on its fabric side, and the top has four of its
 own, so the top has 36 chain inputs and outputs. No chain ends on a synchronizer's first stage. In test mode
 the synchronized resets are held inactive at the synchronizers' outputs, so a chain can shift through them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 34196c9. Its last changes before the freeze came from reports and failing tests: the
+internal reset copies (the routed top's worst path), the rebuild of an unwritten lost line before a write and the
+read retry after a channel reset (testbench runs at other seeds), the pipelining of the top's long paths
+(placement), and the response queue's steps in ``always_comb`` (a synthesis warning). At the freeze the design
+still misses these targets, each with its row in the pending list: random writes at 12.08 cycles a line against
+4.0, healthy reads at 1.004 and strided and DDR5-4800 reads up to 1.086 against 1.0, the top's 115,268 cells
+after synthesis against its ceiling of 48,000, and the top's placed setup at -193.6 ps against about -44 ps.
+A later RTL change needs a reason from a report, a review or a failing test, given in its commit.

@@ -262,6 +262,75 @@ record of their own in this folder.
      - -
      - -
      - partition 4 of 4 chains pass, top 36 of 36
+   * - ``route-channel-5``
+     - partition
+     - ``route-channel-4``'s flow rebuilt from the committed files on another machine, to the views; whole
+       sign-off with ``--record``
+     - +107.7 / 0 (worst mode, SS, sign-off); flow +104.0
+     - +11.8 (sign-off, worst corner); flow +14.2 at FF
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 27,821 after synthesis, 38,937 routed
+     - 7,403.5 cells, utilization 58.4%
+   * - ``place-top-7``
+     - top
+     - global placement, with one internal reset register for each unit, bus and partition
+     - -298.2 / -291,053
+     - -
+     - 0
+     - -
+     - 104,707 after synthesis, 181,518 placed
+     - core 998.6 x 184.1 um, start utilization 46.3%
+   * - ``route-top-3``
+     - top
+     - clock tree and global route of ``place-top-7``, first with the DFI outputs' hold repaired at the fast corner
+       against the slow latency (overflow 1, stopped), then with that hold left to sign-off; detailed route stopped
+       by hand
+     - +0.2 at the clock tree stage; -405.6 / -641,013 at global route
+     - -39.9 at FF (global route)
+     - 0 (1 in the first try)
+     - -
+     - 174,837 at global route; 10,573 hold buffers at the tree stage and 12,317 at global route
+     - -
+   * - ``place-top-8``
+     - top
+     - global placement with the core slot held to 55% instead of 65% (trial)
+     - -463.0 / -639,782
+     - -
+     - 0
+     - -
+     - 192,338 placed
+     - core 1,029.2 x 184.1 um, start utilization 43.3%; the wider slot lengthened the engine's paths, not kept
+   * - ``place-top-9``
+     - top
+     - global placement of the pipelined RTL: channel-bus core stage, write halves per side of the slot,
+       registered picks in the read tracker, the GF array's registered operand selects, the hand-over's next pick
+     - -193.6 / -70,724 (1,997 failing ends)
+     - -
+     - 0
+     - -
+     - 115,268 after synthesis, 193,418 placed
+     - start utilization 46.9%
+   * - ``cts-top-1``
+     - top
+     - clock tree stage with the partitions' ``clk_fab`` pins on a trunk of their own and the register tree built
+       apart, delayed at its root
+     - -12.9 at the tree stage; -349.4 at global route
+     - -55.3 at FF after repair
+     - 0
+     - -
+     - hold buffers 8,159 at the tree stage (10,321 before) and 9,849 at global route (12,317 before)
+     - -
+   * - ``route-top-4``
+     - top
+     - RTL with the reset copies and the lost-line rebuild (1b5b771): clock tree, global route without hold repair,
+       40-minute detailed route, no routed repair, fill, GDS and views; whole sign-off of the top
+     - -359.3 / -614,172 (global route); -318.2 / -584,566 after detailed route
+     - -139.7 at FF (no hold repair after the tree stage)
+     - 0
+     - 4,751 router violations and 265 wiring faults after the finish
+     - 165,510 routed
+     - utilization 52.4%, SLVT 15.6%
 
 Records
 -------
@@ -278,7 +347,7 @@ that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
 ``+period_ns=0.8889``. It passed six of eleven runs and printed ``read_cycles_per_line`` 1.005 and
-``write_cycles_per_line`` 13.626. ``bench-2`` is the twelve-run testbench on the merged RTL of this session,
+``write_cycles_per_line`` 13.626. ``bench-2`` is the twelve-run testbench on the merged RTL that ``route-top-2`` was built from,
 built the same way. It passes writes, degraded, fold, reset_fabric, reset_channel, ecc, reset_all, config and
 ordering, and fails workload (``read_cycles_per_line`` 1.007, ``write_cycles_per_line`` 12.980), strides (1.014,
 1.007, 1.000 and 1.019) and grade (``read_cycles_per_line_ddr4800`` 1.026), each only on its figure. The

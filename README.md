@@ -39,8 +39,8 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `scan-shift-3` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-1` |
 
-The RTL is not frozen: the testbench still fails its throughput figures, and the top's size and timing need
-further RTL work.
+The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
+a report, a review or a failing test (see the plan's RTL freeze section).
 
 ## Running
 
