@@ -2,6 +2,9 @@
 include = "signoff/raim_top.limits.toml"
 design = "design.json"
 
+# The top reads about 180,000 cells flat with eight partitions and ten SRAMs, so every tool gets three times its time
+patience = 3
+
 # The flow's build folders; a trial run names others with -D build=FOLDER -D partition=FOLDER, and an early run the
 # partition's placed views with -D views=FOLDER
 [vars]
