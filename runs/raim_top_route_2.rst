@@ -1,7 +1,7 @@
 Routed top on the merged RTL
 ============================
 
-``route-top-2`` took the top from the merged RTL of this session through the whole back end, against the
+``route-top-2`` took the top from the merged RTL through the whole back end, against the
 routed partition of ``route-channel-4``: ``make THREADS=8 backend-raim_top``. It is the first top whose RTL,
 partition and flow all match the checkout. The timing is far from closed, so the detailed route was run once,
 to give the layout, GDS, SPEF and views on which the project's own checks and the sign-off command can run,
