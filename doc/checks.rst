@@ -124,7 +124,9 @@ their patterns exactly, so their stitching, order and polarity were sound.
 The synchronized resets of both levels are now held inactive while ``test_mode`` is 1. ``make
 scan-shift-raim_channel`` and ``make scan-shift-raim_top``, without ``--hold-clears``, then pass all 4 chains of
 the partition and all 36 of the top, on the placed netlists of ``route-channel-4`` and ``route-top-2``
-(``scan-shift-3``).
+(``scan-shift-3``). With the top's reset copies, which are chain stages held inactive in test mode like the
+synchronizers, they pass again on the placed netlists of ``route-channel-5`` and the frozen RTL's top
+(``place-top-9``), all 4 and all 36 chains (``scan-shift-4``).
 
 A run of the partition takes about a minute and a half, and the top's about the same while most flops are held
 unknown. With every clear held inactive the top's flops all toggle, and its run took 45 minutes.
@@ -138,6 +140,8 @@ unknown. With every clear held inactive the top's flops all toggle, and its run 
      - fails. ``fab_rsp_tag`` and ``fab_rsp_status`` are unknown in all 12,638 samples, because their registers in
        ``raim_fabric_port`` had no reset and loaded only with a response. Every other signal is 0 or 1
    * - ``make xcheck`` after those two registers gained a reset in the RTL
+     - passes, 12,638 samples
+   * - ``make xcheck`` on the frozen RTL (34196c9), ``xcheck-2``
      - passes, 12,638 samples
    * - as above, with a copy of ``raim_dfi.sv`` whose read-enable history has lost its reset
      - fails. ``dfi_rddata_en`` of every partition, and so of the top, is unknown in 36 samples after the release
