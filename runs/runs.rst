@@ -331,6 +331,42 @@ record of their own in this folder.
      - 4,751 router violations and 265 wiring faults after the finish
      - 165,510 routed
      - utilization 52.4%, SLVT 15.6%
+   * - ``bench-3``
+     - both levels
+     - the twelve-run testbench on the frozen RTL (34196c9), in Verilator
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9 of 12 runs pass; workload, strides and grade fail only on their figures
+   * - ``xcheck-2``
+     - top
+     - four-state reset check of the frozen RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes, 12,638 samples
+   * - ``scan-shift-4``
+     - both levels
+     - scan shift simulation of ``route-channel-5``'s and ``place-top-9``'s placed netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 4 of 4 chains pass, top 36 of 36
+   * - ``switch-3``
+     - top
+     - grade switch simulation of the frozen RTL with the eight routed partitions of ``route-channel-5``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes both seeds; narrowest pulses 625.0 ps high and 613.2 ps low
 
 Records
 -------
@@ -353,3 +389,7 @@ ordering, and fails workload (``read_cycles_per_line`` 1.007, ``write_cycles_per
 1.007, 1.000 and 1.019) and grade (``read_cycles_per_line_ddr4800`` 1.026), each only on its figure. The
 sign-off command counts 33.3 s for the twelve runs, three side by side. ``scan-shift-1`` to ``scan-shift-3``,
 ``xcheck-1``, ``switch-1`` and ``switch-2`` are described with their commands in the project's checks page.
+``bench-3`` is the same testbench on the frozen RTL: it passes the same nine runs and fails workload
+(``read_cycles_per_line`` 1.004, ``write_cycles_per_line`` 12.084), strides (1.014, 1.010, 1.017 and 1.000) and
+grade (1.086), each only on its figure; ``reset_channel`` also passes at seeds 1 to 30 and ``reset_fabric`` at
+seeds 1 to 13. ``scan-shift-4``, ``xcheck-2`` and ``switch-3`` repeat the earlier commands on the frozen RTL.
