@@ -367,6 +367,30 @@ record of their own in this folder.
      - -
      - -
      - passes both seeds; narrowest pulses 625.0 ps high and 613.2 ps low
+   * - ``route-top-5``
+     - top
+     - the frozen RTL (34196c9) through the whole back end against ``route-channel-5``, with ``cts-top-1``'s
+       tree: clock tree, global route with hold repair, 40-minute detailed route, routed repair (every round
+       undone; its routing calls cleared most of the detailed route's violations), fill, GDS and views
+     - -18.3 at the tree stage; -505.4 / -645,108 at global route; -389.5 / -372,677 after detailed route;
+       -393.8 / -381,110 after the finish
+     - -55.1 at FF, -26.3 at SS (``clk_fab``, flow); the DFI outputs' hold left to sign-off
+     - 0
+     - 14,384 router violations and 11,240 wiring faults after detailed route; 3,844 and 88 after the finish
+     - 115,268 after synthesis, 193,418 placed, 177,317 routed; hold buffers 5,906 at the tree stage and 7,873
+       at global route
+     - core 1,012.7 x 184.1 um, start utilization 46.9%, 52.9% routed, SLVT 9.95%
+   * - ``checks-2``
+     - both levels
+     - the project's layout checks on ``route-top-5`` and ``route-channel-5``: ``make -k clock-check-raim_top
+       cell-mix-raim_top flat-timing clock-check-raim_channel``
+     - flat setup -393.9 at SS in both grades
+     - flat hold -46.6 at FF from ``scan_in[22]``; DFI outputs -0.9 and inputs -3.3 at FF in ``ddr6400``
+     - -
+     - -
+     - -
+     - ``clk_fab`` insertion 675.7 ps and skew 120.6 ps at SS; channel trees pass (at most 604.9 ps, 31.8 ps,
+       7.9 ps of distortion, 617.1 ps pulses); channels 9.99 um
 
 Records
 -------

@@ -17,8 +17,10 @@ set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour {R L SL} {
   lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
+# The top's final layout holds the routed partition's abstract, a placed layout the placed one's
 if {$level ne $partition} {
-  lappend lef_files $platform/lef/fakeram7_64x256.lef $build_root/$partition/$partition.lef
+  set partition_lef [expr {$stage eq "final" ? "$build_root/$partition/views/$partition.lef" : "$build_root/$partition/$partition.lef"}]
+  lappend lef_files $platform/lef/fakeram7_64x256.lef $partition_lef
 }
 foreach file [concat $lef_files [list $layout $placement_report]] {
   if {![file readable $file]} {
