@@ -390,7 +390,7 @@ record of their own in this folder.
      - -
      - -
      - ``clk_fab`` insertion 675.7 ps and skew 120.6 ps at SS; channel trees pass (at most 604.9 ps, 31.8 ps,
-       7.9 ps of distortion, 617.1 ps pulses); channels 9.99 um
+       7.9 ps of distortion, 617.1 ps pulses); channels 9.99 um (after the check read the routed abstract)
 
 Records
 -------
