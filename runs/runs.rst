@@ -401,7 +401,8 @@ channel-bus stage, the held slot on the newer RTL and the SRAM column), Routed p
 clock duty-cycle distortion (``route-channel-2``), Hold margin of the routed partition (``route-channel-3``),
 Layout checks of the routed partition (``checks-1``), Top placement: the stripe map, fabric port, channel buses
 and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placement: the write engine's hand-over
-and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``),
+and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``), Top: reset copies, pipelining, the partition trunk and the routed
+tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
 that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
