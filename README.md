@@ -9,10 +9,11 @@ partition, `raim_channel`.
 ![Routed top level: the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
 **The design is not signed off.** The channel partition is routed and passes the sign-off command's layout,
-timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-based checks fail where the
-top's testbench fails. The top reaches GDS, but its logic is about three times its ceiling, it misses the fabric
-clock by about 300 ps, and its detailed route is not clean. Nine of the twelve testbench runs pass; the other
-three fail only on their throughput figures. Every miss stands in `signoff/pending`.
+timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-based checks stay open because
+the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL, but its logic is
+about 2.4 times its ceiling, it misses the fabric clock by about 390 ps on the flow's timer, and its detailed
+route leaves 3,844 violations. Nine of the twelve testbench runs pass; the other three fail only on their
+throughput figures. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -21,23 +22,24 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top `clk_fab` -302.5 ps (flow) | `route-channel-4`, `route-top-2` |
-| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top `clk_fab` -15.4 ps at FF, and port misses on `scan_in` and the DFI outputs (flow) | `route-channel-4`, `route-top-2` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 104,165 top after synthesis, about 327,000 in all | `route-channel-4`, `route-top-2` |
-| Top logic ceiling | 48,000 logic cells at synthesis | 104,165 | `route-top-2` |
-| Utilization at start of placement | 52% | 52.0% partition, 46.3% top | `route-channel-4`, `route-top-2` |
-| Global-route overflow | none | 0 partition, 0 top | `route-channel-4`, `route-top-2` |
-| Router and DRC violations | none beyond a stock block's | partition 0 and 0; top 3,906 router violations and 12,164 wiring faults left by a 40-minute route | `route-channel-4`, `route-top-2` |
-| SLVT share | at most 32% | 1.0% partition, 13.2% top | `route-channel-4`, `route-top-2` |
-| Healthy reads | one line a fabric cycle | 1.007 cycles a line at DDR5-6400, 1.026 at DDR5-4800 | `bench-2` |
-| Writes | one line in four cycles with 32 lanes | 12.98 cycles a line random, 3.73 sequential | `bench-2` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 681.2 ps and 122.8 ps at SS, flat over both levels | `route-top-2` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | 603 to 607 ps and 31.8 ps at SS, flat | `route-top-2` |
-| Duty-cycle distortion | 15 ps at SS | at most 10.5 ps, flat; narrowest pulse 614.5 ps | `route-top-2` |
+| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top `clk_fab` -393.8 ps (flow), -393.9 ps flat | `route-channel-5`, `route-top-5`, `checks-2` |
+| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top `clk_fab` -55.1 ps at FF (flow); flat -46.6 ps from `scan_in[22]`, DFI outputs -0.9 ps and inputs -3.3 ps at FF | `route-channel-5`, `route-top-5`, `checks-2` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 115,268 top after synthesis, about 338,000 in all | `route-channel-5`, `route-top-5` |
+| Top logic ceiling | 48,000 logic cells at synthesis | 115,268 | `route-top-5` |
+| Utilization at start of placement | 52% | 52.0% partition, 46.9% top | `route-channel-5`, `checks-2` |
+| Channels between partitions | at most 10 um | 9.99 um | `checks-2` |
+| Global-route overflow | none | 0 partition, 0 top | `route-channel-5`, `route-top-5` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 3,844 router violations and 88 wiring faults | `route-channel-5`, `route-top-5` |
+| SLVT share | at most 32% | 1.0% partition, 9.94% top, 4.23% over both levels | `checks-2` |
+| Healthy reads | one line a fabric cycle | 1.004 cycles a line at DDR5-6400, 1.086 at DDR5-4800 | `bench-3` |
+| Writes | one line in four cycles with 32 lanes | 12.08 cycles a line random, 3.76 sequential | `bench-3` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 675.7 ps and 120.6 ps at SS, flat over both levels | `checks-2` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 604.9 ps and 31.8 ps at SS, flat | `checks-2` |
+| Duty-cycle distortion | 15 ps at SS | at most 7.9 ps, flat; narrowest pulse 617.1 ps | `checks-2` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 618.2 ps high, 622.3 ps low | `switch-2` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `scan-shift-3` |
-| No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-1` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 625.0 ps high, 613.2 ps low | `switch-3` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `scan-shift-4` |
+| No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-2` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section).
@@ -58,7 +60,7 @@ scan check. Other targets:
 | `make early` | the sign-off command's early checks of constraints and taps |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make images` | the layout pictures in `doc/images` |
-| `make backend-raim_channel`, `make backend-raim_top` | a level's clock tree, routing, fill and GDS |
+| `make backend-raim_channel`, `make backend-raim_top` | a level's clock tree, routing, routed repair, fill and GDS |
 | `make final-views-raim_channel`, `make final-views-raim_top` | a level's LEF and Liberty views, one corner a session |
 | `make scan-shift-raim_channel`, `make scan-shift-raim_top`, `make xcheck` | the scan shift simulation and the four-state reset check |
 | `make clock-check-LEVEL`, `make cell-mix-LEVEL`, `make flat-timing` | the project's clock tree, cell mix and flat timing checks |
