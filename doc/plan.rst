@@ -23,11 +23,11 @@ Levels
      - ``raim_top``
      - 1
      - 16,000 cells by the requirements, about 28,000 by its registers, and ten SRAMs; 95,168 at the first
-       flow synthesis and 104,165 at the latest (``route-top-2``)
+       flow synthesis and 115,268 at the frozen RTL (``route-top-5``)
    * - channel partition
      - ``raim_channel``
      - ``u_ch0`` to ``u_ch7``
-     - 24,000 cells each; 27,719 at the first flow synthesis and 27,821 at the latest (``route-channel-4``)
+     - 24,000 cells each; 27,719 at the first flow synthesis and 27,821 at the latest (``route-channel-5``)
 
 The partition is instantiated with no parameter override. The channel number, grade and timing arrive as
 configuration. The four copies east of the core slot are mirrored about the y axis, so one abstract
