@@ -40,13 +40,7 @@ module raim_tb;
   // In Verilator 5.046 a write through the virtual interface reached a partition's reset port only at the next
   // clock edge, so its asynchronous clear came late. Variables of this module set by a process reach the ports
   // in the same time step.
-  // The ports start high and fall 1 ps later, so that every asynchronous clear sees a falling edge whatever the
-  // start state: a clear that is low from time zero has no edge in simulation, and registers modelled by RTL in a
-  // gate-level run then kept their random start values until their first clock edge
   initial begin : reset_copy
-    rst_fab_n = 1'b1;
-    rst_ch_n = 8'hFF;
-    #0.001;
     forever begin
       rst_fab_n = bus.rst_fab_n;
       rst_ch_n = bus.rst_ch_n;
