@@ -55,7 +55,7 @@ Routed top for sign-off (``route-top-4``)
   To learn what the sign-off command makes of the top, the RTL of 1b5b771 (reset copies and lost-line rebuild,
   before the pipelining) was routed without hold repair at global route and without routed repair: detailed
   route 40 minutes, 4,971 router violations left (4,751 after the finish), setup -318.2 ps, hold -139.7 ps at FF
-  on the flow's timer. Its whole sign-off is recorded in the top's sign-off record.
+  on the flow's timer. Its sign-off is recorded in Sign-off of the routed top.
 
 Routed frozen RTL (``route-top-5``)
   The frozen RTL (34196c9) with the pipelining and the partition trunk went through the whole back end

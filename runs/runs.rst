@@ -391,6 +391,26 @@ record of their own in this folder.
      - -
      - ``clk_fab`` insertion 675.7 ps and skew 120.6 ps at SS; channel trees pass (at most 604.9 ps, 31.8 ps,
        7.9 ps of distortion, 617.1 ps pulses); channels 9.99 um (after the check read the routed abstract)
+   * - ``signoff-top-1``
+     - top
+     - whole sign-off of ``route-top-4`` from a checkout of 1b5b771, stopped after 2 hours 6 minutes
+     - not reached
+     - not reached
+     - -
+     - LVS: 621 shorts, 5 opens
+     - 105,150 by sign-off's count
+     - size open; design, structure, sdc, equiv, rtl, grid, placement and crossings pass; bench, lvs and
+       gatesim fail
+   * - ``signoff-top-2``
+     - top
+     - sign-off's size, equiv, slack (one mode a run) and gatesim on ``route-top-5``
+     - -371.5 / -265,600 at SS, both grades (sign-off)
+     - -79.2 at FF (``scan_in[22]``), -105.1 at FF in ``scan_shift``
+     - -
+     - -
+     - 1.15e5 by sign-off's count
+     - equiv passes; pulse width at the partitions' ``clk_mem_a`` -82.6 ps at SS against the views; gatesim
+       fails every run in its first cycle
 
 Records
 -------
@@ -403,6 +423,7 @@ Layout checks of the routed partition (``checks-1``), Top placement: the stripe 
 and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placement: the write engine's hand-over
 and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``), Top: reset copies, pipelining, the partition trunk and the routed
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
+Sign-off of the routed top (``signoff-top-1`` and ``signoff-top-2``),
 Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
 that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 

@@ -12,7 +12,8 @@ partition, `raim_channel`.
 timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-based checks stay open because
 the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL, but its logic is
 about 2.4 times its ceiling, it misses the fabric clock by about 390 ps on the flow's timer, and its detailed
-route leaves 3,844 violations. Nine of the twelve testbench runs pass; the other three fail only on their
+route leaves 3,844 violations. No whole sign-off of the top has finished; its timing, equivalence, size and
+gate-level checks ran on the routed frozen RTL (`runs/raim_top_signoff.rst`). Nine of the twelve testbench runs pass; the other three fail only on their
 throughput figures. Every miss stands in `signoff/pending`.
 
 ## Targets
@@ -22,8 +23,8 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top `clk_fab` -393.8 ps (flow), -393.9 ps flat | `route-channel-5`, `route-top-5`, `checks-2` |
-| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top `clk_fab` -55.1 ps at FF (flow); flat -46.6 ps from `scan_in[22]`, DFI outputs -0.9 ps and inputs -3.3 ps at FF | `route-channel-5`, `route-top-5`, `checks-2` |
+| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top -371.5 ps (sign-off), -393.8 ps (flow), -393.9 ps flat | `route-channel-5`, `signoff-top-2`, `route-top-5`, `checks-2` |
+| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top -79.2 ps at FF and -105.1 ps in `scan_shift`, only on the partitions' fabric-side scan ports (sign-off); `clk_fab` -55.1 ps at FF (flow); flat -46.6 ps from `scan_in[22]`, DFI outputs -0.9 ps and inputs -3.3 ps at FF | `route-channel-5`, `signoff-top-2`, `route-top-5`, `checks-2` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 115,268 top after synthesis, about 338,000 in all | `route-channel-5`, `route-top-5` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 115,268 | `route-top-5` |
 | Utilization at start of placement | 52% | 52.0% partition, 46.9% top | `route-channel-5`, `checks-2` |
