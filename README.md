@@ -13,7 +13,7 @@ timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-
 the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL, but its logic is
 about 2.4 times its ceiling, it misses the fabric clock by about 390 ps on the flow's timer, and its detailed
 route leaves 3,844 violations. No whole sign-off of the top has finished; its timing, equivalence, size and
-gate-level checks ran on the routed frozen RTL (`runs/raim_top_signoff.rst`). Nine of the twelve testbench runs pass; the other three fail only on their
+gate-level checks ran on the routed frozen RTL (see the record Sign-off of the routed top). Nine of the twelve testbench runs pass; the other three fail only on their
 throughput figures. Every miss stands in `signoff/pending`.
 
 ## Targets
