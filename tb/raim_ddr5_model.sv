@@ -299,6 +299,12 @@ module raim_ddr5_model (
 
     dram_self_refresh[channel] = in_self_refresh;
 
+    // Nothing is judged while the block powers up, before its first reset
+    if (power_up_phase) begin
+      cycle++;
+      return;
+    end
+
     // Follow the clock that the partition selects
     if ((dfi_frequency[0] === 1'b1) != (grade == 1)) begin
       grade = (dfi_frequency[0] === 1'b1) ? 1 : 0;

@@ -195,8 +195,8 @@ module raim_tb;
   initial begin : main
     string text;
     raim_tb_bench::Bench bench;
-    bus.rst_fab_n = 1'b0;
-    bus.rst_ch_n = 8'h00;
+    bus.rst_fab_n = 1'b1;
+    bus.rst_ch_n = 8'hFF;
     bus.fab_req_valid = 1'b0;
     bus.fab_req_op = 2'd0;
     bus.fab_req_addr = 40'd0;

@@ -775,6 +775,7 @@ package raim_tb_bench;
 
     // Assert vif.rst_fab_n alone for its minimum length and check the port around it
     int fab_reset_length = 2400;
+    localparam int POWER_UP_CYCLES = 64;
 
     task fabric_reset(real offset_ns = 0.0);
       longint release_cycle;
@@ -2220,8 +2221,25 @@ package raim_tb_bench;
       end
     endtask
 
+    // Power-up ahead of the first reset
+    // The block starts from whatever state the simulator gives it, with its resets high and its clocks running, and
+    // nothing is judged. The first power-on reset then lowers every reset port together, so that each asynchronous
+    // clear in the block sees a falling edge. A simulator acts on such a clear only at an edge: a clear that is low
+    // from the start state is never applied, and a partition's memory side, whose clock the partition's mux stops
+    // while rst_ch_n is low, would keep random DFI outputs through the whole reset. The power-up runs long enough
+    // for each partition's mux to start its clock and for the reset synchronizers behind it to fill with ones.
+    task power_up();
+      power_up_phase = 1;
+      vif.rst_fab_n = 1'b1;
+      vif.rst_ch_n = 8'hFF;
+      repeat (POWER_UP_CYCLES) @(posedge vif.clk_fab);
+      #((rand_below(fab_period_ps - 20) + 10) / 1000.0);
+      power_up_phase = 0;
+    endtask
+
     // Run one test
     task run();
+      power_up();
       fork
         cycle_loop();
       join_none

@@ -383,6 +383,9 @@ package raim_tb_pkg;
   bit dram_self_refresh[CHANNELS];
   bit dram_trace = 0;
 
+  // Set until the bench's first power-on reset starts; the DRAM models judge nothing before it
+  bit power_up_phase = 1;
+
   // Write commands and the last read that each PHY returned, for tests that time a request on them
   longint unsigned dram_write_commands[CHANNELS];
   longint unsigned dram_return_count[CHANNELS];
