@@ -706,6 +706,16 @@ clear came late and the DRAM model reported "dfi_reset_n high while rst_ch_n is 
 ``reset_all`` and ``ecc`` runs. The model checks at each falling edge of the channel clock that ``dfi_reset_n``
 is low whenever ``rst_ch_n`` is low.
 
+Each run starts with a power-up of 64 ``clk_fab`` cycles in which every reset port is high, the clocks run and
+nothing is judged; the first power-on reset then lowers every reset port together. A simulator applies an
+asynchronous clear only on an edge of its reset. From random start values, as the sign-off command's gate-level
+runs use, a reset port or a synchronizer output that started low gave no edge, and a partition's memory side,
+whose clock the partition's mux stops while ``rst_ch_n`` is low, kept random DFI outputs through the whole reset:
+every such run of the top failed in its first cycle with "dfi_reset_n high while rst_ch_n is low". Built with
+random start values (``--x-initial unique``, ``+verilator+rand+reset+2``), the RTL failed the same way at start
+seeds 2, 3, 4 and 6 of the ``config`` run before the power-up and passes at start seeds 1 to 12 with it; every
+run gives the same result and figures at start seeds 1 to 3 as with zero start values (``bench-4``).
+
 .. list-table:: Runs
    :header-rows: 1
 

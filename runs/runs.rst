@@ -340,6 +340,17 @@ record of their own in this folder.
      - -
      - -
      - 9 of 12 runs pass; workload, strides and grade fail only on their figures
+   * - ``bench-4``
+     - both levels
+     - the twelve-run testbench with its power-up ahead of the first reset (c67900a), in Verilator, with zero and
+       with random start values (start seeds 1 to 3, and 1 to 12 for ``config``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9 of 12 runs pass at every start state; reads 1.007, strides 1.002 / 1.010, DDR5-4800 1.045, writes 12.12
+       cycles a line
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
