@@ -93,7 +93,7 @@ puts "place: $feedthroughs ports wired straight to partition pins, left unbuffer
 # Buffer the other ports, place again for timing, repair limits and legalize
 buffer_ports
 if {$slot_region ne "NULL"} { hold_to_slot $block $slot_region }
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$timing_place_options
 
 # Free the held cells, so that repair buffers and legalization may use any row, and lift the density limits, which
 # legalization would fail on the fixed taps under them

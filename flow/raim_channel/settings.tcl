@@ -35,3 +35,5 @@ set scan_unchained_roots {clk_mem_a clk_mem_b clk_scan}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.60
+# Timing-driven placement as it comes
+set timing_place_options {}

@@ -67,8 +67,10 @@ set route_repairs {hold}
 set routed_repair_rounds 3
 set routed_repair_options {}
 
-# Detailed route: stop after 40 minutes, with what violations are left, so that the stage ends in a working day
-set detailed_route_options {-droute_time_limit 2400}
+# Detailed route: end after the twentieth iteration, with what violations are left, so that the route ends between
+# iterations; a 40-minute limit stopped the eleventh part way, with 3,033 violations before it, and left 11,024
+# nets torn up and open. The time limit stays only as a guard
+set detailed_route_options {-droute_end_iter 20 -droute_time_limit 5400}
 
 # Fill, for the rows of each threshold voltage
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -66,3 +66,7 @@ set scan_unchained_roots {}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+# Timing-driven placement also makes room for wires where the global routes would crowd: the router's estimate of
+# what detailed routing can fill lies well under the global router's track count at the corridor's mouths and the
+# SRAM block's pin edges, so the cells swell there towards 85% of the global router's capacity
+set timing_place_options {-routability_driven -routability_target_rc_metric 0.85}
