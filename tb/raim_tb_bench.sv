@@ -310,16 +310,21 @@ package raim_tb_bench;
     endfunction
 
     // Check a response against its request
+    // Name a request in an error message
+    function string describe(Transaction t);
+      return $sformatf("%s tag %0d address 0x%0h (id %0d, accepted cycle %0d)", op_name(t.op), t.tag, t.address, t.id,
+                       t.accept_cycle);
+    endfunction
+
+    // Format the request's name only for an error, since every response passes through here
     function void check_response(Transaction t, int status, line_t data);
-      string what = $sformatf("%s tag %0d address 0x%0h (id %0d, accepted cycle %0d)", op_name(t.op), t.tag,
-                              t.address, t.id, t.accept_cycle);
       t.status = status;
       t.result = data;
       if (!t.allowed[status]) begin
-        bench_error($sformatf("%s: status %0d, expected one of %b", what, status, t.allowed));
+        bench_error($sformatf("%s: status %0d, expected one of %b", describe(t), status, t.allowed));
       end
       if (status == ST_ERROR) begin
-        if (data != '0) bench_error($sformatf("%s: error status with nonzero data", what));
+        if (data != '0) bench_error($sformatf("%s: error status with nonzero data", describe(t)));
         return;
       end
       case (t.op)
@@ -329,27 +334,40 @@ package raim_tb_bench;
             bit found = t.any_candidate;
             foreach (t.candidates[k]) if (t.candidates[k] == data) found = 1;
             if (!found) begin
-              bench_error($sformatf("%s: data %0h is none of the %0d values written", what, data[63:0],
+              bench_error($sformatf("%s: data %0h is none of the %0d values written", describe(t), data[63:0],
                                     t.candidates.size()));
             end else if (sb_uncertain.exists(t.address)) begin
               sb_value[t.address] = data;
               sb_uncertain.delete(t.address);
             end
           end else if (data != t.expected) begin
-            bench_error($sformatf("%s: data %s", what, line_difference(data, t.expected)));
+            bench_error($sformatf("%s: data %s", describe(t), line_difference(data, t.expected)));
           end
         end
         OP_WRITE, OP_CFG_WRITE: begin
-          if (data != '0) bench_error($sformatf("%s: response data is not 0", what));
+          if (data != '0) bench_error($sformatf("%s: response data is not 0", describe(t)));
         end
         default: begin
-          if (data[511:32] != '0) bench_error($sformatf("%s: bits 511:32 of a register read are not 0", what));
+          if (data[511:32] != '0) begin
+            bench_error($sformatf("%s: bits 511:32 of a register read are not 0", describe(t)));
+          end
           if ((data[31:0] & t.config_mask) != (t.expected[31:0] & t.config_mask)) begin
-            bench_error($sformatf("%s: register value 0x%08h, expected 0x%08h under mask 0x%08h", what,
+            bench_error($sformatf("%s: register value 0x%08h, expected 0x%08h under mask 0x%08h", describe(t),
                                   data[31:0], t.expected[31:0], t.config_mask));
           end
         end
       endcase
+    endfunction
+
+    // Write only the request signals that change
+    // Every write through the virtual interface makes the simulator evaluate the block's inputs again, even when
+    // the value stays the same.
+    function void drive_request(logic valid, logic [1:0] op, logic [39:0] address, logic [7:0] tag, line_t data);
+      if (vif.fab_req_valid !== valid) vif.fab_req_valid = valid;
+      if (vif.fab_req_op !== op) vif.fab_req_op = op;
+      if (vif.fab_req_addr !== address) vif.fab_req_addr = address;
+      if (vif.fab_req_tag !== tag) vif.fab_req_tag = tag;
+      if (vif.fab_req_data !== data) vif.fab_req_data = data;
     endfunction
 
     // Request driver
@@ -375,17 +393,9 @@ package raim_tb_bench;
 
       // Drive mid-cycle, half a period before the block samples
       if (presenting) begin
-        vif.fab_req_valid = 1'b1;
-        vif.fab_req_op = presented.op;
-        vif.fab_req_addr = presented.address;
-        vif.fab_req_tag = presented.tag;
-        vif.fab_req_data = presented.data;
+        drive_request(1'b1, presented.op, presented.address, presented.tag, presented.data);
       end else begin
-        vif.fab_req_valid = 1'b0;
-        vif.fab_req_op = 2'd0;
-        vif.fab_req_addr = 40'd0;
-        vif.fab_req_tag = 8'd0;
-        vif.fab_req_data = '0;
+        drive_request(1'b0, 2'd0, 40'd0, 8'd0, '0);
       end
 
       // Record the transfer that the coming rising edge makes
@@ -403,6 +413,7 @@ package raim_tb_bench;
     logic [511:0] held_data;
 
     task monitor_step();
+      logic ready;
       if (response_held && !fab_reset_active) begin
         if (!(vif.fab_rsp_valid === 1'b1 && vif.fab_rsp_tag == held_tag && vif.fab_rsp_status == held_status
               && vif.fab_rsp_data == held_data)) begin
@@ -412,7 +423,8 @@ package raim_tb_bench;
       response_held = 0;
 
       // Choose the ready that the coming rising edge samples with the response shown now
-      vif.fab_rsp_ready = (rand_below(100) < ready_percent);
+      ready = (rand_below(100) < ready_percent);
+      if (vif.fab_rsp_ready !== ready) vif.fab_rsp_ready = ready;
       if (responses_forbidden && vif.fab_rsp_valid !== 1'b0) begin
         bench_error("response presented while the fabric domain is in reset");
       end else if (vif.fab_rsp_valid === 1'b1) begin
