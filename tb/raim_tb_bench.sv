@@ -457,8 +457,9 @@ package raim_tb_bench;
     endtask
 
     // Deadlock watchdog
+    // Cycles in which the bench itself holds fab_rsp_ready low do not count, since no response can be taken then.
     task deadlock_step();
-      if (outstanding_count == 0 || fab_reset_active) begin
+      if (outstanding_count == 0 || fab_reset_active || ready_percent == 0) begin
         last_response_cycle = fab_cycle;
       end else if (fab_cycle - last_response_cycle > 4000) begin
         int shown = 0;
@@ -1793,8 +1794,47 @@ package raim_tb_bench;
     endtask
 
     // Hold the response port low three times while reads wait in every channel
-    // Reads that keep rows open while their partition has no free read slot must not stop its refresh.
-    int response_hold_cycles = 3500;
+    // Reads that keep rows open while their partition has no free read slot must not stop its refresh. The first
+    // hold lasts until every channel has closed its rows with PREab and refreshed behind the waiting reads, or for
+    // twice the longest refresh interval that the DRAM models accept. The two later holds follow 100 cycles of
+    // ready high.
+    int response_rehold_cycles = 600;
+
+    // Longest refresh interval that a DRAM model accepts, in clk_fab cycles
+    function int refresh_limit_cycles();
+      longint longest = 0;
+      for (int c = 0; c < 8; c++) begin
+        for (int grade = 0; grade < 2; grade++) begin
+          logic [31:0] word2 = timing_programmed[c][grade][2];
+          logic [31:0] word3 = timing_programmed[c][grade][3];
+          longint period_ps = grade ? 1667 : 1250;
+          longint limit = longint'(word3[13:0] + word2[6:0] + 8) * period_ps;
+          if (limit > longest) longest = limit;
+        end
+      end
+      return int'(longest / longint'(fab_period_ps)) + 1;
+    endfunction
+
+    // Hold fab_rsp_ready low until every channel has refreshed behind a PREab, or until a limit
+    task hold_until_refreshed(int limit, output int held, output bit [7:0] refreshed);
+      longint unsigned precharges_start[8];
+      longint unsigned refreshes_at_precharge[8];
+      bit [7:0] precharged = 8'h00;
+      refreshed = 8'h00;
+      for (int c = 0; c < 8; c++) precharges_start[c] = dram_precharge_all_commands[c];
+      held = 0;
+      while (held < limit && refreshed != 8'hFF) begin
+        wait_cycles(1);
+        held++;
+        for (int c = 0; c < 8; c++) begin
+          if (!precharged[c] && dram_precharge_all_commands[c] != precharges_start[c]) begin
+            precharged[c] = 1;
+            refreshes_at_precharge[c] = dram_refresh_commands[c];
+          end
+          if (precharged[c] && dram_refresh_commands[c] != refreshes_at_precharge[c]) refreshed[c] = 1;
+        end
+      end
+    endtask
 
     task case_response_hold(string speed);
       longint unsigned refreshes_before[8];
@@ -1805,8 +1845,12 @@ package raim_tb_bench;
       int stalled = 0;
       int refreshes = 0;
       int precharges = 0;
-      note($sformatf("response hold: fab_rsp_ready low for %0d cycles three times with reads in flight at %s",
-                     response_hold_cycles, speed));
+      int limit = 2 * refresh_limit_cycles();
+      int held;
+      bit [7:0] refreshed;
+      note($sformatf({"response hold: fab_rsp_ready low until every channel refreshes behind a PREab, at most %0d ",
+                      "cycles, then twice for %0d cycles, with reads in flight at %s"}, limit, response_rehold_cycles,
+                     speed));
       for (int c = 0; c < 8; c++) begin
         refreshes_before[c] = dram_refresh_commands[c];
         precharges_before[c] = dram_precharge_all_commands[c];
@@ -1817,7 +1861,12 @@ package raim_tb_bench;
       start_traffic(0, 6 * int'(shadow_stripes), 0);
       for (int k = 0; k < 3; k++) begin
         ready_percent = 0;
-        wait_cycles(response_hold_cycles);
+        if (k == 0) begin
+          hold_until_refreshed(limit, held, refreshed);
+          note($sformatf("response hold 1: %0d cycles, channels refreshed behind a PREab %b", held, refreshed));
+        end else begin
+          wait_cycles(response_rehold_cycles);
+        end
 
         // Confirm that reads waited behind the held response
         note($sformatf("response hold %0d: %0d requests outstanding, fab_rsp_valid %b, fab_req_ready %b", k + 1,
