@@ -576,15 +576,36 @@ package raim_tb_bench;
     endfunction
 
     // Tell whether every line written since the last quiet point holds its last value in DRAM
-    // Lines on channels that are not trusted, or a grade change in progress, leave the answer at 0.
+    // A line on a channel that is not trusted counts once the stripe's P, or else its Q, in DRAM agrees with the
+    // scoreboard's data lines, since the data, P and Q writes of one update reach their partitions together. A grade
+    // change in progress, or a stripe with a line of unknown value, leaves the answer at 0.
     function bit writes_landed();
       for (int c = 0; c < 8; c++) if (ch_changing[c]) return 0;
       foreach (sb_history[address]) begin
         int channel = channel_of(address);
-        if (!channel_trusted(channel)) return 0;
-        if (beats_data(dram_peek(channel, stripe_of(address))) != sb_value[address]) return 0;
+        if (!channel_trusted(channel)) begin
+          if (!parity_landed(stripe_of(address))) return 0;
+        end else if (beats_data(dram_peek(channel, stripe_of(address))) != sb_value[address]) begin
+          return 0;
+        end
       end
       return 1;
+    endfunction
+
+    // Tell whether the first trusted parity of a stripe in DRAM agrees with the scoreboard's data lines
+    function bit parity_landed(logic [28:0] stripe);
+      line_t data[DATA_LINES];
+      for (int i = 0; i < DATA_LINES; i++) begin
+        if (!line_known(line_address(stripe, i), data[i])) return 0;
+      end
+      for (int position = 6; position < 8; position++) begin
+        int channel = position_channel(stripe, position);
+        if (channel_trusted(channel) && !dram_faults[channel].exists(stripe)) begin
+          line_t expected = (position == 6) ? parity_p(data) : parity_q(data);
+          return beats_data(dram_peek(channel, stripe)) == expected;
+        end
+      end
+      return 0;
     endfunction
 
     // Wait until no DRAM write has happened for a while
