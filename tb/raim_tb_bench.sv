@@ -1869,9 +1869,9 @@ package raim_tb_bench;
       int limit = 2 * refresh_limit_cycles();
       int held;
       bit [7:0] refreshed;
-      note($sformatf({"response hold: fab_rsp_ready low until every channel refreshes behind a PREab, at most %0d ",
-                      "cycles, then twice for %0d cycles, with reads in flight at %s"}, limit, response_rehold_cycles,
-                     speed));
+      note($sformatf("response hold at %s: fab_rsp_ready low until every channel refreshes behind a PREab", speed));
+      note($sformatf("response hold: the first hold lasts at most %0d cycles, the next two %0d cycles", limit,
+                     response_rehold_cycles));
       for (int c = 0; c < 8; c++) begin
         refreshes_before[c] = dram_refresh_commands[c];
         precharges_before[c] = dram_precharge_all_commands[c];
