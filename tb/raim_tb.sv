@@ -30,7 +30,23 @@ module raim_tb;
   assign bus.clk_fab = clk_fab;
   assign bus.clk_mem_a = clk_mem_a;
   assign bus.clk_mem_b = clk_mem_b;
-  assign bus.dfi_frequency = dfi_frequency;
+
+  // Fabric outputs
+  logic fab_req_ready;
+  logic fab_rsp_valid;
+  logic [7:0] fab_rsp_tag;
+  logic [1:0] fab_rsp_status;
+  logic [511:0] fab_rsp_data;
+
+  // Pass the block's outputs to the bench
+  always_comb begin
+    dut_fab_req_ready = fab_req_ready;
+    dut_fab_rsp_valid = fab_rsp_valid;
+    dut_fab_rsp_tag = fab_rsp_tag;
+    dut_fab_rsp_status = fab_rsp_status;
+    dut_fab_rsp_data = fab_rsp_data;
+    dut_dfi_frequency = dfi_frequency;
+  end
 
   // Resets
   logic rst_fab_n;
@@ -62,16 +78,16 @@ module raim_tb;
     .rst_fab_n         (rst_fab_n),
     .rst_ch_n          (rst_ch_n),
     .fab_req_valid     (bus.fab_req_valid),
-    .fab_req_ready     (bus.fab_req_ready),
+    .fab_req_ready     (fab_req_ready),
     .fab_req_op        (bus.fab_req_op),
     .fab_req_addr      (bus.fab_req_addr),
     .fab_req_tag       (bus.fab_req_tag),
     .fab_req_data      (bus.fab_req_data),
-    .fab_rsp_valid     (bus.fab_rsp_valid),
+    .fab_rsp_valid     (fab_rsp_valid),
     .fab_rsp_ready     (bus.fab_rsp_ready),
-    .fab_rsp_tag       (bus.fab_rsp_tag),
-    .fab_rsp_status    (bus.fab_rsp_status),
-    .fab_rsp_data      (bus.fab_rsp_data),
+    .fab_rsp_tag       (fab_rsp_tag),
+    .fab_rsp_status    (fab_rsp_status),
+    .fab_rsp_data      (fab_rsp_data),
     .dfi_address       (dfi_address),
     .dfi_cs_n          (dfi_cs_n),
     .dfi_wrdata        (dfi_wrdata),
@@ -183,9 +199,9 @@ module raim_tb;
     if ($test$plusargs("trace")) begin
       forever begin
         @(negedge clk_fab);
-        if (bus.fab_req_ready !== 1'b0 || bus.fab_rsp_valid !== 1'b0) begin
-          note($sformatf("req valid %b ready %b, rsp valid %b ready %b", bus.fab_req_valid, bus.fab_req_ready,
-                         bus.fab_rsp_valid, bus.fab_rsp_ready));
+        if (fab_req_ready !== 1'b0 || fab_rsp_valid !== 1'b0) begin
+          note($sformatf("req valid %b ready %b, rsp valid %b ready %b", bus.fab_req_valid, fab_req_ready,
+                         fab_rsp_valid, bus.fab_rsp_ready));
         end
       end
     end

@@ -374,8 +374,8 @@ package raim_tb_bench;
     task driver_step();
       bit gap = (rand_below(100) < valid_gap_percent);
 
-      if (presenting && vif.fab_req_ready !== 1'b1) stall_cycles++;
-      if (vif.rst_fab_n === 1'b1 && !fab_reset_active && $isunknown(vif.fab_req_ready)) begin
+      if (presenting && dut_fab_req_ready !== 1'b1) stall_cycles++;
+      if (vif.rst_fab_n === 1'b1 && !fab_reset_active && $isunknown(dut_fab_req_ready)) begin
         bench_error("fab_req_ready is unknown");
       end
 
@@ -400,7 +400,7 @@ package raim_tb_bench;
 
       // Record the transfer that the coming rising edge makes
       // The registered ready shown now is the one that the block samples with the request just driven.
-      if (presenting && vif.fab_req_ready === 1'b1) begin
+      if (presenting && dut_fab_req_ready === 1'b1) begin
         accept(presented);
         presenting = 0;
       end
@@ -415,8 +415,8 @@ package raim_tb_bench;
     task monitor_step();
       logic ready;
       if (response_held && !fab_reset_active) begin
-        if (!(vif.fab_rsp_valid === 1'b1 && vif.fab_rsp_tag == held_tag && vif.fab_rsp_status == held_status
-              && vif.fab_rsp_data == held_data)) begin
+        if (!(dut_fab_rsp_valid === 1'b1 && dut_fab_rsp_tag == held_tag && dut_fab_rsp_status == held_status
+              && dut_fab_rsp_data == held_data)) begin
           bench_error("a response that was not taken changed before fab_rsp_ready");
         end
       end
@@ -425,18 +425,18 @@ package raim_tb_bench;
       // Choose the ready that the coming rising edge samples with the response shown now
       ready = (rand_below(100) < ready_percent);
       if (vif.fab_rsp_ready !== ready) vif.fab_rsp_ready = ready;
-      if (responses_forbidden && vif.fab_rsp_valid !== 1'b0) begin
+      if (responses_forbidden && dut_fab_rsp_valid !== 1'b0) begin
         bench_error("response presented while the fabric domain is in reset");
-      end else if (vif.fab_rsp_valid === 1'b1) begin
+      end else if (dut_fab_rsp_valid === 1'b1) begin
         if (vif.fab_rsp_ready) begin
-          int tag = int'(vif.fab_rsp_tag);
+          int tag = int'(dut_fab_rsp_tag);
           if (!tag_busy[tag] || !outstanding[tag].accepted) begin
             bench_error($sformatf("response with tag %0d that is not outstanding", tag));
           end else begin
             Transaction t = outstanding[tag];
-            if (trace) note($sformatf("response tag %0d status %0d data %0h", tag, vif.fab_rsp_status, vif.fab_rsp_data[63:0]));
+            if (trace) note($sformatf("response tag %0d status %0d data %0h", tag, dut_fab_rsp_status, dut_fab_rsp_data[63:0]));
             t.response_cycle = fab_cycle;
-            check_response(t, int'(vif.fab_rsp_status), vif.fab_rsp_data);
+            check_response(t, int'(dut_fab_rsp_status), dut_fab_rsp_data);
             t.done = 1;
             outstanding[tag] = null;
             tag_busy[tag] = 0;
@@ -447,11 +447,11 @@ package raim_tb_bench;
           end
         end else begin
           response_held = 1;
-          held_tag = vif.fab_rsp_tag;
-          held_status = vif.fab_rsp_status;
-          held_data = vif.fab_rsp_data;
+          held_tag = dut_fab_rsp_tag;
+          held_status = dut_fab_rsp_status;
+          held_data = dut_fab_rsp_data;
         end
-      end else if (vif.fab_rsp_valid !== 1'b0 && vif.rst_fab_n === 1'b1 && !fab_reset_active) begin
+      end else if (dut_fab_rsp_valid !== 1'b0 && vif.rst_fab_n === 1'b1 && !fab_reset_active) begin
         bench_error("fab_rsp_valid is unknown");
       end
     endtask
@@ -819,13 +819,13 @@ package raim_tb_bench;
       fab_reset_active = 1;
       repeat (2) @(posedge vif.clk_fab);
       @(negedge vif.clk_fab);
-      if (vif.fab_req_ready !== 1'b0) bench_error("fab_req_ready still high two cycles after rst_fab_n");
+      if (dut_fab_req_ready !== 1'b0) bench_error("fab_req_ready still high two cycles after rst_fab_n");
       responses_forbidden = 1;
       discard_outstanding();
       history_to_uncertain();
       repeat (fab_reset_length - 3) begin
         @(negedge vif.clk_fab);
-        if (vif.fab_req_ready !== 1'b0) bench_error("fab_req_ready high during rst_fab_n");
+        if (dut_fab_req_ready !== 1'b0) bench_error("fab_req_ready high during rst_fab_n");
       end
       @(posedge vif.clk_fab);
       #((rand_below(fab_period_ps - 20) + 10) / 1000.0);
@@ -834,7 +834,7 @@ package raim_tb_bench;
       release_cycle = fab_cycle;
       repeat (8) begin
         @(negedge vif.clk_fab);
-        if (vif.fab_req_ready !== 1'b0) begin
+        if (dut_fab_req_ready !== 1'b0) begin
           bench_error($sformatf("fab_req_ready rose %0d cycles after the release of rst_fab_n",
                                 fab_cycle - release_cycle));
         end
@@ -920,7 +920,7 @@ package raim_tb_bench;
       @(negedge vif.clk_fab);
       responses_forbidden = 1;
       if (!first) begin
-        if (vif.fab_req_ready !== 1'b0) bench_error("fab_req_ready still high two cycles after the resets");
+        if (dut_fab_req_ready !== 1'b0) bench_error("fab_req_ready still high two cycles after the resets");
         discard_outstanding();
       end
 
@@ -945,7 +945,7 @@ package raim_tb_bench;
       note("resets released");
       repeat (8) begin
         @(negedge vif.clk_fab);
-        if (vif.fab_req_ready !== 1'b0) bench_error("fab_req_ready high within 8 cycles of the reset release");
+        if (dut_fab_req_ready !== 1'b0) bench_error("fab_req_ready high within 8 cycles of the reset release");
       end
       responses_forbidden = 0;
       fab_reset_active = 0;
@@ -1294,7 +1294,7 @@ package raim_tb_bench;
       foreach (writes[k]) wait_done(writes[k]);
       for (int c = 0; c < 8; c++) wait_grade_done(c);
       for (int c = 0; c < 8; c++) begin
-        if (vif.dfi_frequency[c] !== 5'(grade)) bench_error($sformatf("channel %0d dfi_frequency is %0d", c, vif.dfi_frequency[c]));
+        if (dut_dfi_frequency[c] !== 5'(grade)) bench_error($sformatf("channel %0d dfi_frequency is %0d", c, dut_dfi_frequency[c]));
       end
     endtask
 
@@ -1333,7 +1333,7 @@ package raim_tb_bench;
       wait_cycles(600);
       config_read(reg_ch_ctrl(second), value);
       if (!value[4]) bench_error($sformatf("channel %0d change no longer pending while channel %0d is erased", second, first));
-      if (vif.dfi_frequency[second] !== 5'd1) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
+      if (dut_dfi_frequency[second] !== 5'd1) bench_error($sformatf("channel %0d changed grade while channel %0d is erased", second, first));
       stop_traffic();
       replace_channel(first);
       wait_grade_done(second);
@@ -1504,7 +1504,7 @@ package raim_tb_bench;
       wait_idle();
       check_defaults();
       for (int c = 0; c < 8; c++) begin
-        if (vif.dfi_frequency[c] !== 5'd0) bench_error($sformatf("channel %0d dfi_frequency %0d after the resets", c, vif.dfi_frequency[c]));
+        if (dut_dfi_frequency[c] !== 5'd0) bench_error($sformatf("channel %0d dfi_frequency %0d after the resets", c, dut_dfi_frequency[c]));
       end
       write_full_stripes(0, 8);
       read_back_stripes(0, 8, "whole stripes after the resets");
@@ -1891,8 +1891,8 @@ package raim_tb_bench;
 
         // Confirm that reads waited behind the held response
         note($sformatf("response hold %0d: %0d requests outstanding, fab_rsp_valid %b, fab_req_ready %b", k + 1,
-                       outstanding_count, vif.fab_rsp_valid, vif.fab_req_ready));
-        if (vif.fab_rsp_valid === 1'b1 && outstanding_count >= 128) stalled++;
+                       outstanding_count, dut_fab_rsp_valid, dut_fab_req_ready));
+        if (dut_fab_rsp_valid === 1'b1 && outstanding_count >= 128) stalled++;
         ready_percent = 100;
         wait_cycles(100);
       end
@@ -2060,9 +2060,9 @@ package raim_tb_bench;
       config_write(reg_ch_ctrl(second), 32'd1);
       wait_grade_done(first);
       wait_grade_done(second);
-      if (vif.dfi_frequency[first] !== 5'd1 || vif.dfi_frequency[second] !== 5'd1) begin
+      if (dut_dfi_frequency[first] !== 5'd1 || dut_dfi_frequency[second] !== 5'd1) begin
         bench_error($sformatf("replaced grade changes: dfi_frequency is %0d and %0d after both changes",
-                              vif.dfi_frequency[first], vif.dfi_frequency[second]));
+                              dut_dfi_frequency[first], dut_dfi_frequency[second]));
       end
       wait_rebuild_done(12000);
       confirm_map(first, 0, 12000);

@@ -11,20 +11,12 @@ interface raim_tb_if;
 
   // Fabric request
   logic fab_req_valid;
-  logic fab_req_ready;
   logic [1:0] fab_req_op;
   logic [39:0] fab_req_addr;
   logic [7:0] fab_req_tag;
   logic [511:0] fab_req_data;
 
   // Fabric response
-  logic fab_rsp_valid;
   logic fab_rsp_ready;
-  logic [7:0] fab_rsp_tag;
-  logic [1:0] fab_rsp_status;
-  logic [511:0] fab_rsp_data;
-
-  // Grade of each DFI port
-  logic [7:0][4:0] dfi_frequency;
 
 endinterface

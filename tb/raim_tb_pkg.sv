@@ -383,6 +383,18 @@ package raim_tb_pkg;
   bit dram_self_refresh[CHANNELS];
   bit dram_trace = 0;
 
+  // Block outputs that the bench reads
+  // raim_tb copies them here in an always_comb block. As members of the bench's interface they made Verilator run
+  // its event loop once more after every register update of the block, because each write of an interface member
+  // counts as an event for the bench's processes. Verilator drops an assignment to a package variable that only
+  // class code reads, so each is declared public.
+  logic dut_fab_req_ready /* verilator public_flat_rd */;
+  logic dut_fab_rsp_valid /* verilator public_flat_rd */;
+  logic [7:0] dut_fab_rsp_tag /* verilator public_flat_rd */;
+  logic [1:0] dut_fab_rsp_status /* verilator public_flat_rd */;
+  logic [511:0] dut_fab_rsp_data /* verilator public_flat_rd */;
+  logic [7:0][4:0] dut_dfi_frequency /* verilator public_flat_rd */;
+
   // Set until the bench's first power-on reset starts; the DRAM models judge nothing before it
   bit power_up_phase = 1;
 
