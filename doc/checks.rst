@@ -697,7 +697,7 @@ The sign-off command builds the testbench in Verilator and runs each of its twel
 own, so you run them all with ``signoff run signoff/raim_top.toml --only bench``. Each run prints its progress,
 its figures as ``FIGURE`` lines, and ``BENCH PASS`` or ``BENCH FAIL`` last. A watchdog ends a run after 50 us
 of simulated time, and a run in which no response arrives for 4,000 cycles while requests are open ends with a
-deadlock report.
+deadlock report. Cycles in which the bench itself holds ``fab_rsp_ready`` low do not count toward the 4,000.
 
 The bench drives ``rst_fab_n`` and ``rst_ch_n`` from variables of ``raim_tb``, which a process copies from the
 bench's interface in the time step in which the bench writes them. In Verilator 5.046 a value written through the
@@ -780,13 +780,21 @@ Response hold
 The mesh may leave a response untaken for as long as it likes, and the block must still refresh every channel.
 The response hold checks this at both grades, at the end of the ``workload`` run at DDR5-6400 and after the
 read figure of the ``grade`` run at DDR5-4800, with every channel at the grade named. Random reads over every
-stripe run throughout, and the bench holds ``fab_rsp_ready`` low for 3,500 cycles three times, with 100 cycles of
-ready high between the holds. With ``tREFI`` between 3,750 and 4,390 cycles, each channel has one to three
-refreshes due inside the holds. At the end of each hold a response must be presented and at least 128 reads must be open, or
-the section fails, so the hold is known to have backed the reads up into the partitions. Afterwards every read
-must be answered with the scoreboard's data. The DRAM models check that each channel issues REFab with every bank idle
-and within ``tREFI`` of the last one, with a margin of ``tWRC`` and 8 cycles, and the section's log line gives the
-number of REFab and PREab that the channels issued.
+stripe run throughout, and the bench holds ``fab_rsp_ready`` low three times, with 100 cycles of ready high between
+the holds. The first hold lasts until every channel's DRAM model has seen a PREab and then a REFab, that is until
+every channel has closed the rows of its waiting reads for a refresh, and at most twice the longest refresh interval
+that the DRAM models accept (8,956 cycles with the default timing). The second and third holds last 600 cycles. At
+the end of each hold a response must be presented and at least 128 reads must be open, or the section fails, so the
+hold is known to have backed the reads up into the partitions. Afterwards every read must be answered with the
+scoreboard's data. The DRAM models check that each channel issues REFab with every bank idle and within ``tREFI`` of
+the last one, with a margin of ``tWRC`` and 8 cycles. The section's log lines give the first hold's length, the
+channels that refreshed behind a PREab in it, and the number of REFab and PREab that the channels issued.
+
+In the runs of bench-4 the first hold ended after 1,917 cycles at DDR5-6400, where the eight channels refresh
+together, and after 4,881 cycles at DDR5-4800, where the grade changes have spread their refreshes apart. Before
+bench-4 the three holds lasted 3,500 cycles each, which the deadlock check did not allow to exceed 4,000 cycles,
+so a channel whose refresh fell due in a gap between holds was not tested. The section now takes 3.3 us at
+DDR5-6400 and 6.1 us at DDR5-4800, against 9.9 us at each grade before.
 
 The check was tried on a scratch copy of the RTL under ``build/``, never committed, in which the partition no
 longer closes its rows with PREab when refresh is due while its reads wait for a read FIFO slot
@@ -795,17 +803,24 @@ longer closes its rows with PREab when refresh is due while its reads wait for a
 .. list-table::
    :header-rows: 1
 
-   * - RTL
+   * - RTL and bench
      - ``workload``, DDR5-6400
      - ``grade``, DDR5-4800
-   * - PREab on refresh due removed
+   * - PREab on refresh due removed, three holds of 3,500 cycles (bench-3)
      - 14 errors "no REFab for 3181 cycles, tREFI is 3120", on all eight channels in the first hold and on six
        in the second, no PREab
      - 10 errors "no REFab for 2389 cycles, tREFI is 2340" or "no REFab for 2055 cycles, tREFI is 2000", on all
        eight channels, no PREab
-   * - unchanged
+   * - PREab on refresh due removed, first hold until every channel refreshes (bench-4)
+     - 16 errors "no REFab for 3181 cycles, tREFI is 3120", on all eight channels twice in the first hold, which
+       runs to its limit of 8,956 cycles with no channel refreshed, no PREab
+     - 14 errors of the same two kinds, on all eight channels in the first hold, which runs to its limit, no PREab
+   * - unchanged, bench-3
      - no error, 20 PREab
      - no error, 16 PREab
+   * - unchanged, bench-4
+     - no error, 8 PREab, first hold 1,917 cycles
+     - no error, 9 PREab, first hold 4,881 cycles
 
 Cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,86 +954,147 @@ unchanged RTL passes the ``reset_channel``, ``reset_all`` and ``ecc`` runs, and 
 Run time
 ~~~~~~~~
 
-The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``). From
-the sign-off command's own build, on a machine at a load average of about 11, the twelve runs took 33.3 s in all
-with three runs side by side, as the command runs them, and 35.2 s run one at a time. The response holds add
-about 11,000 cycles to each of the ``workload`` and ``grade`` runs, some 2 s each. Figures taken at other loads
-differ by up to a fifth. A build with Verilator's default optimization runs the same runs about three times slower.
+The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``) and
+asks for less than 40 s in all, because its gate-level and mutant checks repeat the runs many times. On this
+machine the same build's sum moves by a fifth or more with the load, so the runs of bench-4 were also counted in
+executed instructions with valgrind's callgrind tool, which gives the same count at any load. The counts below
+come from a build made as the sign-off command makes it (``-O1``, ``--x-initial unique``, with its probe), before
+and after bench-4, on the same RTL.
+
+Profiles of the runs before bench-4 put about 95% of the time in Verilator's evaluation of the block itself, most
+of it paid at every edge of each of the four clocks, and about 4% in the bench's classes, the DRAM models and
+their event handling. A run's time therefore follows its simulated time, at about 0.17 ms of CPU per ``clk_fab``
+cycle. Resets and rebuilds take about half of it. Every run starts with the power-on reset of 2,400 cycles, ten
+fabric or power-on resets inside the runs take 2,400 cycles each, and a rebuild takes about 160 cycles a stripe,
+one stripe at a time. Bench-4 shortened the runs in four ways, and no check was removed or relaxed:
+
+- The block's fabric outputs and DFI grades reach the bench through package variables (``dut_*`` in
+  ``raim_tb_pkg``) instead of members of the bench's interface. Verilator counts each write of an interface
+  member as an event for the bench's processes, and the block writes its registered outputs at every ``clk_fab``
+  edge, so the simulator ran its event loop and the block's register update a second time in each cycle. This
+  saves 7.0% of the instructions for the same simulated time. The variables are declared public, because
+  Verilator 5.046 silently drops an assignment to a package variable that only class code reads.
+- The driver writes a request signal only when its value changes, and a response's request is described only in
+  an error message. This saves 1.8% of the instructions.
+- The response hold's first hold ends once every channel has refreshed behind a PREab, instead of three holds of
+  3,500 cycles (see Response hold). The ``workload`` and ``grade`` runs are 11,700 cycles shorter.
+- A written line on a channel that is not trusted counts as landed once its stripe's parity in DRAM agrees with
+  the scoreboard (see below), which shortens the quiet waits of the ``degraded``, ``reset_fabric`` and
+  ``ordering`` runs by 2,600 cycles.
+
+Each figure is measured over the same lines as before bench-4: 700 lines for the workload's read figure, 420 lines
+for each strided batch and for the DDR5-4800 reads, 300 lines for the workload's write figure and 360 for the
+sequential writes. Every run keeps its seed-1 result and every ``FIGURE`` line but ``cycles``, and the logs of all
+twelve runs stay the same as before up to the first changed wait. The runs that fail still fail only on their
+throughput figures, with the same values. With a random start state (``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` for N from 1 to 3, in a build with ``--x-initial unique`` and ``--x-assign unique``) every
+run gives its seed-1 result.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - CPU time, side by side (s)
-     - CPU time, one at a time (s)
-     - ``clk_fab`` cycles
-     - Result
+     - ``clk_fab`` cycles before
+     - ``clk_fab`` cycles, bench-4
+     - Instructions before (10^9)
+     - Instructions, bench-4 (10^9)
+     - Result, before and in bench-4
    * - ``config``
-     - 1.35
-     - 1.92
      - 9,062
+     - 9,062
+     - 5.51
+     - 4.97
      - pass
    * - ``degraded``
-     - 2.78
-     - 3.17
-     - 14,824
+     - 14,720
+     - 13,956
+     - 9.15
+     - 7.84
      - pass
    * - ``ecc``
-     - 1.16
-     - 0.98
-     - 7,350
+     - 7,345
+     - 7,345
+     - 4.07
+     - 3.69
      - pass
    * - ``fold``
-     - 2.92
-     - 2.13
-     - 13,851
+     - 13,772
+     - 13,772
+     - 8.56
+     - 7.71
      - pass
    * - ``grade``
-     - 5.15
-     - 5.87
-     - 31,268
-     - fails, reads at DDR5-4800 take 1.026 cycles per line
+     - 32,143
+     - 26,159
+     - 19.97
+     - 14.56
+     - fails, reads at DDR5-4800 take 1.045 cycles per line
    * - ``ordering``
-     - 4.04
-     - 4.87
-     - 25,125
+     - 25,208
+     - 24,357
+     - 15.63
+     - 13.29
      - pass
    * - ``reset_all``
-     - 1.60
-     - 1.95
-     - 11,850
+     - 11,821
+     - 11,821
+     - 6.59
+     - 5.97
      - pass
    * - ``reset_channel``
-     - 3.77
-     - 4.12
-     - 20,585
+     - 19,227
+     - 19,227
+     - 12.03
+     - 10.83
      - pass
    * - ``reset_fabric``
-     - 3.89
-     - 3.52
-     - 20,992
+     - 21,927
+     - 20,974
+     - 13.13
+     - 11.23
      - pass
    * - ``strides``
-     - 1.39
-     - 1.08
-     - 5,227
-     - fails, 1.014, 1.007, 1.000 and 1.019 cycles per line
+     - 5,223
+     - 5,223
+     - 3.11
+     - 2.84
+     - fails, 1.002, 1.010, 1.012 and 1.012 cycles per line
    * - ``workload``
-     - 3.93
-     - 4.34
-     - 20,582
-     - fails, 1.007 read and 12.980 write cycles per line
+     - 20,364
+     - 12,917
+     - 12.93
+     - 7.40
+     - fails, 1.007 read and 12.120 write cycles per line
    * - ``writes``
-     - 1.32
-     - 1.29
-     - 6,456
+     - 6,455
+     - 6,455
+     - 3.89
+     - 3.53
      - pass
+   * - all twelve
+     - 187,267
+     - 171,268
+     - 114.57
+     - 93.86
+     -
 
-Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 187,000 cycles of a full set are
+In all, bench-4 runs 8.5% fewer ``clk_fab`` cycles and 18.1% fewer instructions. Three runs of
+``signoff run signoff/raim_top.toml --only bench -j 2`` for each bench, at load averages between 5 and 16, gave
+``rtl_simulation_s`` of 36.8, 30.2 and 39.4 s before bench-4 (35.5 s on average) and 28.0, 25.0 and 34.1 s with
+it (29.0 s on average). The third run of each followed the other within two minutes, at a load of about 10.
+
+Holding ``clk_scan`` still in every run but one would save another 2.4% of the instructions in the ``strides``
+run, since each of its edges costs an evaluation of the block. It was not done, because the other runs would no
+longer show that the scan clock stays out of the channel clocks in functional mode.
+
+Every run begins with the power-on reset of 2,400 cycles, so 28,800 of the roughly 171,000 cycles of a full set are
 spent in reset. The fabric resets of the ``reset_fabric`` and ``ordering`` runs add 2,400 cycles each. The quiet
 waits before each stripe check last as long as the longest refresh or self-refresh exit that the programmed
-timing allows, plus 200 cycles once every written data line is seen in DRAM, and twice that plus 400 cycles
-otherwise.
+timing allows, plus 200 cycles once every written line is seen in DRAM, and twice that plus 400 cycles
+otherwise. A written data line counts as seen when its channel is trusted and holds the line's value. A line on a
+channel that is not trusted counts as seen when the stripe's P, or its Q where P's channel is not trusted either,
+agrees with the scoreboard's six data lines, because the data, P and Q writes of one update reach their partitions
+in the same cycle. Before bench-4 such a line always took the longer wait.
 
 The last section of the ``reset_fabric`` run writes two pairs of stripes with reads in flight and channel 3
 erased by its own reset. The reads stop once the section's fabric reset has ended, because the quiet wait that
@@ -1056,6 +1132,8 @@ The sweeps of the model cases are sampled. Each fabric reset is one point, place
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
 block sustains one line per cycle while all eight channels refresh together. Each run uses one seed, so the
-``reset_channel`` failure at seeds 2, 4 and 5 does not show in the sign-off's result. The response hold is run at one
-length and from one starting point at each grade, and it judges refresh only through the DRAM models' interval
-check, which a channel meets as long as REFab follows within its margin.
+``reset_channel`` failure at seeds 2, 4 and 5 does not show in the sign-off's result. The response hold is run from
+one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab, which shows
+that each channel's refresh with waiting reads was reached once, and it judges refresh only through the DRAM models'
+interval check, which a channel meets as long as REFab follows within its margin. A channel that never reaches that
+state within the hold's limit is named in the log but does not fail the run.
