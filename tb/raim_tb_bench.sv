@@ -309,14 +309,14 @@ package raim_tb_bench;
       endcase
     endfunction
 
-    // Check a response against its request
     // Name a request in an error message
     function string describe(Transaction t);
       return $sformatf("%s tag %0d address 0x%0h (id %0d, accepted cycle %0d)", op_name(t.op), t.tag, t.address, t.id,
                        t.accept_cycle);
     endfunction
 
-    // Format the request's name only for an error, since every response passes through here
+    // Check a response against its request
+    // The request is named only in an error, since every response passes through here.
     function void check_response(Transaction t, int status, line_t data);
       t.status = status;
       t.result = data;
