@@ -988,7 +988,9 @@ sequential writes. Every run keeps its seed-1 result and every ``FIGURE`` line b
 twelve runs stay the same as before up to the first changed wait. The runs that fail still fail only on their
 throughput figures, with the same values. With a random start state (``+verilator+rand+reset+2`` and
 ``+verilator+seed+N`` for N from 1 to 3, in a build with ``--x-initial unique`` and ``--x-assign unique``) every
-run gives its seed-1 result.
+run gives its seed-1 result. The coverage that all twelve runs reach together on the RTL, from the sign-off
+command's coverage build (``--only coverage``, whose verdict is open while three runs fail), is the same before and
+after bench-4: 561 of 565 line points and 776 of 794 branch points, with no point lost or gained.
 
 .. list-table::
    :header-rows: 1
