@@ -1885,6 +1885,10 @@ package raim_tb_bench;
         if (k == 0) begin
           hold_until_refreshed(limit, held, refreshed);
           note($sformatf("response hold 1: %0d cycles, channels refreshed behind a PREab %b", held, refreshed));
+          if (refreshed != 8'hFF) begin
+            bench_error($sformatf("response hold 1: channels %b did not refresh behind a PREab within %0d cycles",
+                                  ~refreshed, limit));
+          end
         end else begin
           wait_cycles(response_rehold_cycles);
         end
