@@ -788,11 +788,12 @@ the end of each hold a response must be presented and at least 128 reads must be
 hold is known to have backed the reads up into the partitions. Afterwards every read must be answered with the
 scoreboard's data. The DRAM models check that each channel issues REFab with every bank idle and within ``tREFI`` of
 the last one, with a margin of ``tWRC`` and 8 cycles. The section's log lines give the first hold's length, the
-channels that refreshed behind a PREab in it, and the number of REFab and PREab that the channels issued.
+channels that refreshed behind a PREab in it, and the number of REFab and PREab that the channels issued. A first
+hold that reaches its limit before every channel has refreshed behind a PREab fails the run.
 
-In the runs of bench-4 the first hold ended after 1,917 cycles at DDR5-6400, where the eight channels refresh
+In the runs of bench-5 the first hold ended after 1,917 cycles at DDR5-6400, where the eight channels refresh
 together, and after 4,881 cycles at DDR5-4800, where the grade changes have spread their refreshes apart. Before
-bench-4 the three holds lasted 3,500 cycles each, which the deadlock check did not allow to exceed 4,000 cycles,
+bench-5 the three holds lasted 3,500 cycles each, which the deadlock check did not allow to exceed 4,000 cycles,
 so a channel whose refresh fell due in a gap between holds was not tested. The section now takes 3.3 us at
 DDR5-6400 and 6.1 us at DDR5-4800, against 9.9 us at each grade before.
 
@@ -811,14 +812,16 @@ longer closes its rows with PREab when refresh is due while its reads wait for a
        in the second, no PREab
      - 10 errors "no REFab for 2389 cycles, tREFI is 2340" or "no REFab for 2055 cycles, tREFI is 2000", on all
        eight channels, no PREab
-   * - PREab on refresh due removed, first hold until every channel refreshes (bench-4)
+   * - PREab on refresh due removed, first hold until every channel refreshes (bench-5)
      - 16 errors "no REFab for 3181 cycles, tREFI is 3120", on all eight channels twice in the first hold, which
-       runs to its limit of 8,956 cycles with no channel refreshed, no PREab
+       runs to its limit of 8,956 cycles with no channel refreshed, no PREab; with the hold's own check on its
+       limit, 19 errors, among them "response hold 1: channels 11111111 did not refresh behind a PREab within 8956
+       cycles"
      - 14 errors of the same two kinds, on all eight channels in the first hold, which runs to its limit, no PREab
    * - unchanged, bench-3
      - no error, 20 PREab
      - no error, 16 PREab
-   * - unchanged, bench-4
+   * - unchanged, bench-5
      - no error, 8 PREab, first hold 1,917 cycles
      - no error, 9 PREab, first hold 4,881 cycles
 
@@ -956,12 +959,12 @@ Run time
 
 The sign-off command sums the CPU time that Verilator reports for each run (figure ``rtl_simulation_s``) and
 asks for less than 40 s in all, because its gate-level and mutant checks repeat the runs many times. On this
-machine the same build's sum moves by a fifth or more with the load, so the runs of bench-4 were also counted in
+machine the same build's sum moves by a fifth or more with the load, so the runs of bench-5 were also counted in
 executed instructions with valgrind's callgrind tool, which gives the same count at any load. The counts below
 come from a build made as the sign-off command makes it (``-O1``, ``--x-initial unique``, with its probe), before
-and after bench-4, on the same RTL.
+and after bench-5, on the same RTL.
 
-Profiles of the runs before bench-4 put about 95% of the time in Verilator's evaluation of the block itself, most
+Profiles of the runs before bench-5 put about 95% of the time in Verilator's evaluation of the block itself, most
 of it paid at every edge of each of the four clocks, and about 4% in the bench's classes, the DRAM models and
 their event handling. A run's time therefore follows its simulated time, at about 0.17 ms of CPU per ``clk_fab``
 cycle. Resets and rebuilds take about half of it. Every run starts with the power-on reset of 2,400 cycles, ten
@@ -982,7 +985,7 @@ one stripe at a time. Bench-4 shortened the runs in four ways, and no check was 
   the scoreboard (see below), which shortens the quiet waits of the ``degraded``, ``reset_fabric`` and
   ``ordering`` runs by 2,600 cycles.
 
-Each figure is measured over the same lines as before bench-4: 700 lines for the workload's read figure, 420 lines
+Each figure is measured over the same lines as before bench-5: 700 lines for the workload's read figure, 420 lines
 for each strided batch and for the DDR5-4800 reads, 300 lines for the workload's write figure and 360 for the
 sequential writes. Every run keeps its seed-1 result and every ``FIGURE`` line but ``cycles``, and the logs of all
 twelve runs stay the same as before up to the first changed wait. The runs that fail still fail only on their
@@ -990,17 +993,17 @@ throughput figures, with the same values. With a random start state (``+verilato
 ``+verilator+seed+N`` for N from 1 to 3, in a build with ``--x-initial unique`` and ``--x-assign unique``) every
 run gives its seed-1 result. The coverage that all twelve runs reach together on the RTL, from the sign-off
 command's coverage build (``--only coverage``, whose verdict is open while three runs fail), is the same before and
-after bench-4: 561 of 565 line points and 776 of 794 branch points, with no point lost or gained.
+after bench-5: 561 of 565 line points and 776 of 794 branch points, with no point lost or gained.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - ``clk_fab`` cycles before
-     - ``clk_fab`` cycles, bench-4
+     - ``clk_fab`` cycles, bench-5
      - Instructions before (10^9)
-     - Instructions, bench-4 (10^9)
-     - Result, before and in bench-4
+     - Instructions, bench-5 (10^9)
+     - Result, before and in bench-5
    * - ``config``
      - 9,062
      - 9,062
@@ -1080,9 +1083,9 @@ after bench-4: 561 of 565 line points and 776 of 794 branch points, with no poin
      - 93.86
      -
 
-In all, bench-4 runs 8.5% fewer ``clk_fab`` cycles and 18.1% fewer instructions. Three runs of
+In all, bench-5 runs 8.5% fewer ``clk_fab`` cycles and 18.1% fewer instructions. Three runs of
 ``signoff run signoff/raim_top.toml --only bench -j 2`` for each bench, at load averages between 5 and 16, gave
-``rtl_simulation_s`` of 36.8, 30.2 and 39.4 s before bench-4 (35.5 s on average) and 28.0, 25.0 and 34.1 s with
+``rtl_simulation_s`` of 36.8, 30.2 and 39.4 s before bench-5 (35.5 s on average) and 28.0, 25.0 and 34.1 s with
 it (29.0 s on average). The third run of each followed the other within two minutes, at a load of about 10.
 
 Holding ``clk_scan`` still in every run but one would save another 2.4% of the instructions in the ``strides``
@@ -1096,7 +1099,7 @@ timing allows, plus 200 cycles once every written line is seen in DRAM, and twic
 otherwise. A written data line counts as seen when its channel is trusted and holds the line's value. A line on a
 channel that is not trusted counts as seen when the stripe's P, or its Q where P's channel is not trusted either,
 agrees with the scoreboard's six data lines, because the data, P and Q writes of one update reach their partitions
-in the same cycle. Before bench-4 such a line always took the longer wait.
+in the same cycle. Before bench-5 such a line always took the longer wait.
 
 The last section of the ``reset_fabric`` run writes two pairs of stripes with reads in flight and channel 3
 erased by its own reset. The reads stop once the section's fabric reset has ended, because the quiet wait that

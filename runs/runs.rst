@@ -351,6 +351,17 @@ record of their own in this folder.
      - -
      - 9 of 12 runs pass at every start state; reads 1.007, strides 1.002 / 1.010, DDR5-4800 1.045, writes 12.12
        cycles a line
+   * - ``bench-5``
+     - both levels
+     - the twelve-run testbench with the shorter response hold, the parity rule for writes to erased channels and
+       the fabric outputs passed through package variables (208f04a), in Verilator
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9 of 12 runs pass with the figures of ``bench-4``; 171,268 ``clk_fab`` cycles and 93.9e9 instructions
+       over the twelve runs against 187,267 and 114.6e9
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
