@@ -917,6 +917,12 @@ package raim_tb_bench;
       vif.rst_ch_n = 8'h00;
       fab_reset_active = 1;
       repeat (2) @(posedge vif.clk_fab);
+
+      // The DRAM models judge from two cycles after the first reset falls, the time that a netlist with its
+      // delays takes to carry the clear from the reset ports through the partitions' synchronizers to the DFI
+      // outputs; without it the grade switch simulation, whose partitions carry their routed delays, failed the
+      // first sample after the reset at one start phase
+      if (first) power_up_phase = 0;
       @(negedge vif.clk_fab);
       responses_forbidden = 1;
       if (!first) begin
@@ -2320,7 +2326,6 @@ package raim_tb_bench;
       vif.rst_ch_n = 8'hFF;
       repeat (POWER_UP_CYCLES) @(posedge vif.clk_fab);
       #((rand_below(fab_period_ps - 20) + 10) / 1000.0);
-      power_up_phase = 0;
     endtask
 
     // Run one test

@@ -206,8 +206,8 @@ package raim_switch_pkg;
       foreach (requests[c]) wait_done(requests[c]);
       for (int c = 0; c < CHANNELS; c++) begin
         wait_grade_done(c);
-        if (vif.dfi_frequency[c] !== 5'(grade)) begin
-          bench_error($sformatf("channel %0d dfi_frequency is %0d after its change", c, vif.dfi_frequency[c]));
+        if (dut_dfi_frequency[c] !== 5'(grade)) begin
+          bench_error($sformatf("channel %0d dfi_frequency is %0d after its change", c, dut_dfi_frequency[c]));
         end
         note($sformatf("switch: channel %0d at grade %s, %0d requests answered, %0d errors", c, grade ? "B" : "A",
                        response_count, errors));
@@ -284,6 +284,7 @@ package raim_switch_pkg;
 
     task run_switch();
       int failing;
+      power_up();
       fork
         cycle_loop();
       join_none

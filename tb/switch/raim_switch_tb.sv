@@ -29,13 +29,28 @@ module raim_switch_tb;
   // Fabric and resets, shared with the bench class
   raim_tb_if bus ();
   assign bus.clk_fab = clk_fab;
-  assign bus.dfi_frequency = dfi_frequency;
 
   // Test
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [35:0] scan_in = '0;
   logic [35:0] scan_out;
+
+  // Fabric outputs, passed to the bench through the package's variables as in the testbench
+  logic fab_req_ready;
+  logic fab_rsp_valid;
+  logic [7:0] fab_rsp_tag;
+  logic [1:0] fab_rsp_status;
+  logic [511:0] fab_rsp_data;
+
+  always_comb begin
+    dut_fab_req_ready = fab_req_ready;
+    dut_fab_rsp_valid = fab_rsp_valid;
+    dut_fab_rsp_tag = fab_rsp_tag;
+    dut_fab_rsp_status = fab_rsp_status;
+    dut_fab_rsp_data = fab_rsp_data;
+    dut_dfi_frequency = dfi_frequency;
+  end
 
   raim_top dut (
     .clk_fab           (clk_fab),
@@ -45,16 +60,16 @@ module raim_switch_tb;
     .rst_fab_n         (bus.rst_fab_n),
     .rst_ch_n          (bus.rst_ch_n),
     .fab_req_valid     (bus.fab_req_valid),
-    .fab_req_ready     (bus.fab_req_ready),
+    .fab_req_ready     (fab_req_ready),
     .fab_req_op        (bus.fab_req_op),
     .fab_req_addr      (bus.fab_req_addr),
     .fab_req_tag       (bus.fab_req_tag),
     .fab_req_data      (bus.fab_req_data),
-    .fab_rsp_valid     (bus.fab_rsp_valid),
+    .fab_rsp_valid     (fab_rsp_valid),
     .fab_rsp_ready     (bus.fab_rsp_ready),
-    .fab_rsp_tag       (bus.fab_rsp_tag),
-    .fab_rsp_status    (bus.fab_rsp_status),
-    .fab_rsp_data      (bus.fab_rsp_data),
+    .fab_rsp_tag       (fab_rsp_tag),
+    .fab_rsp_status    (fab_rsp_status),
+    .fab_rsp_data      (fab_rsp_data),
     .dfi_address       (dfi_address),
     .dfi_cs_n          (dfi_cs_n),
     .dfi_wrdata        (dfi_wrdata),
