@@ -340,6 +340,34 @@ record of their own in this folder.
      - -
      - -
      - 9 of 12 runs pass; workload, strides and grade fail only on their figures
+   * - ``route-top-6``
+     - top
+     - frozen RTL, routability-driven timing placement, detailed route ended after its twentieth iteration, routed
+       repair, fill, GDS and views (b4b5965)
+     - -220.9 / -92,690 placed; -480.2 / -436,857 (global route); -339.1 / -246,407 routed (flow)
+     - -64.4 at FF (flow)
+     - 0 (2 after the first routes)
+     - 109 router violations and 1 wiring fault (297 and 21 after the detailed route)
+     - 178,455 routed
+     - 27,424.3 (utilization 53.0%, SLVT 11.6%)
+   * - ``checks-3``
+     - both levels
+     - ``make -k checks`` on ``route-top-6``
+     - -339.1 flat at SS
+     - -46.2 at FF from ``scan_in[26]``
+     - -
+     - -
+     - -
+     - ``clk_fab`` insertion 643.1 ps, skew 105.6 ps; start utilization 46.9%; reset check passes
+   * - ``switch-4``
+     - both levels
+     - grade switch simulation of the top's RTL with the routed partitions, with the bench's power-up (5821154)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes both seeds; narrowest pulses 625.0 ps high, 613.2 ps low
    * - ``bench-4``
      - both levels
      - the twelve-run testbench with its power-up ahead of the first reset (c67900a), in Verilator, with zero and
@@ -445,7 +473,8 @@ Layout checks of the routed partition (``checks-1``), Top placement: the stripe 
 and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placement: the write engine's hand-over
 and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``), Top: reset copies, pipelining, the partition trunk and the routed
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
-Sign-off of the routed top (``signoff-top-1`` and ``signoff-top-2``),
+Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
+(``route-top-6`` and ``checks-3``), Bench: throughput accounting,
 Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
 that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
