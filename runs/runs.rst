@@ -389,7 +389,9 @@ record of their own in this folder.
      - -
      - -
      - 9 of 12 runs pass with the figures of ``bench-4``; 171,268 ``clk_fab`` cycles and 93.9e9 instructions
-       over the twelve runs against 187,267 and 114.6e9
+       over the twelve runs against 187,267 and 114.6e9; the sign-off command's bench check at 5821154 (with the
+       DRAM models judging from two cycles after the first reset) timed the twelve runs at 32.9 s, against 44 and
+       46 s in its whole runs with ``bench-4``
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL

@@ -27,20 +27,21 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top -79.2 ps at FF and -105.1 ps in `scan_shift`, only on the partitions' fabric-side scan ports (sign-off); `clk_fab` -55.1 ps at FF (flow); flat -46.6 ps from `scan_in[22]`, DFI outputs -0.9 ps and inputs -3.3 ps at FF | `route-channel-5`, `signoff-top-2`, `route-top-5`, `checks-2` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 115,268 top after synthesis, about 338,000 in all | `route-channel-5`, `route-top-5` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 115,268 | `route-top-5` |
-| Utilization at start of placement | 52% | 52.0% partition, 46.9% top | `route-channel-5`, `checks-2` |
-| Channels between partitions | at most 10 um | 9.99 um | `checks-2` |
-| Global-route overflow | none | 0 partition, 0 top | `route-channel-5`, `route-top-5` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 3,844 router violations and 88 wiring faults | `route-channel-5`, `route-top-5` |
-| SLVT share | at most 32% | 1.0% partition, 9.94% top, 4.23% over both levels | `checks-2` |
-| Healthy reads | one line a fabric cycle | 1.004 cycles a line at DDR5-6400, 1.086 at DDR5-4800 | `bench-3` |
-| Writes | one line in four cycles with 32 lanes | 12.08 cycles a line random, 3.76 sequential | `bench-3` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 675.7 ps and 120.6 ps at SS, flat over both levels | `checks-2` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 604.9 ps and 31.8 ps at SS, flat | `checks-2` |
-| Duty-cycle distortion | 15 ps at SS | at most 7.9 ps, flat; narrowest pulse 617.1 ps | `checks-2` |
+| Utilization at start of placement | 52% | 52.0% partition, 46.9% top | `route-channel-5`, `checks-3` |
+| Channels between partitions | at most 10 um | 9.99 um | `checks-3` |
+| Global-route overflow | none | 0 partition, 0 top | `route-channel-5`, `route-top-6` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 109 router violations and 1 wiring fault (3,844 and 88 on `route-top-5`) | `route-channel-5`, `route-top-6` |
+| SLVT share | at most 32% | 1.0% partition, 11.55% top, 4.83% over both levels | `checks-3` |
+| Healthy reads | one line a fabric cycle | 1.007 cycles a line at DDR5-6400, strides up to 1.012, 1.045 at DDR5-4800 | `bench-4` |
+| Writes | one line in four cycles with 32 lanes | 12.12 cycles a line random, 3.73 sequential | `bench-4` |
+| Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 32.9 s in the sign-off command's build (44 and 46 s before the shorter runs) | `bench-5` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 643.1 ps and 105.6 ps at SS, flat over both levels | `checks-3` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 603.4 ps and 31.8 ps at SS, flat | `checks-3` |
+| Duty-cycle distortion | 15 ps at SS | at most 7.6 ps, flat; narrowest pulse 617.4 ps | `checks-3` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 625.0 ps high, 613.2 ps low | `switch-3` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `scan-shift-4` |
-| No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `xcheck-2` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 625.0 ps high, 613.2 ps low | `switch-4` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `checks-3` |
+| No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `checks-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section).
