@@ -142,6 +142,15 @@ foreach row $sram_rows {
   }
 }
 
+# Keep cells further off the pin edges that face the middle logic column, where the pins of four SRAMs leave on M4
+# and the detailed route ran short of tracks within 1 um of the pending-write buffer's pin edge
+set middle_pins_west [expr {$block_west + 3 * $sram_width + $west_column}]
+set middle_pins_east [expr {$middle_pins_west + $middle_column}]
+create_blockage -soft -region [list [expr {$middle_pins_west + $macro_halo}] $margin \
+  [expr {$middle_pins_west + $macro_halo + $middle_column_pin_keepout}] [expr {$margin + 2 * $sram_height}]]
+create_blockage -soft -region [list [expr {$middle_pins_east - $macro_halo - $middle_column_pin_keepout}] $margin \
+  [expr {$middle_pins_east - $macro_halo}] [expr {$margin + 2 * $sram_height}]]
+
 # Hold the middle logic column, from the SRAM block's north edge to the mesh edge, to a lower density, where the
 # wires of the four SRAMs' pins that it faces leave the block
 set middle_west [expr {$block_west + 3 * $sram_width + $west_column - $middle_column_margin}]

@@ -28,6 +28,8 @@ set logic_column_widths {15.0 24.0 15.0}
 set middle_column_density 50
 set middle_column_margin 8.0
 set macro_halo 1.0
+# Keep-out beyond the halo along the two SRAM pin edges of the middle column, in um
+set middle_column_pin_keepout 2.0
 
 # Channel-bus stage of each partition, which placement leaves free in the corridor; every other cell of the top is
 # held to the core slot, at most at this density when placement starts
