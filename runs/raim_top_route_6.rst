@@ -57,3 +57,23 @@ Project checks on ``route-top-6`` (``checks-3``, ``make -k checks``)
     ``scan_in[26]`` into ``u_ch5``'s fabric-side chain, by 1.4 ps on two DFI outputs and 3.6 ps on six DFI
     inputs in ``ddr6400`` (0.7 ps on two inputs in ``ddr4800``); ``scan_shift`` at SS misses hold on the
     partitions' crossings (-275.3 ps) and the DFI outputs (-141.1 ps), as on ``route-top-5``.
+
+Keep-out at the middle column's pin edges (``route-top-7``)
+  Of ``route-top-6``'s violations, the last ones stood within 1 um of the pending-write buffer's pin edge on the
+  middle logic column, short of tracks. ``route-top-7`` (8864123, THREADS 8) adds soft placement blockages of
+  2 um beyond the SRAM halo along the two pin edges of that column (soft, since the rows' end and tap cells stand
+  there; a hard blockage stopped the placement's legality check).
+
+  - Placement: setup -358.4 ps (TNS -92.6 ns); slot utilization at the start 66.0%.
+  - Clock tree stage: -25.5 ps; 6,528 hold buffers. Global route: -406.1 ps (TNS -450.5 ns), 5,760 more hold
+    buffers, no overflow even after the first routes, and no longer a warning about what detailed routing can
+    fill (tightest 126%, 22.1% of the die above 100%).
+  - Detailed route: 199 violations and no wiring fault after 954 s; setup -325.8 ps (TNS -214.4 ns).
+  - Routed repair: round 1 kept, rounds 2 and 3 undone; 94 violations and 1 wiring fault.
+  - Finish: setup -325.9 ps (TNS -214.6 ns), hold -61.3 ps at FF, 176,439 cells, 27,305.4 um2, utilization
+    52.9%, SLVT 11.0%.
+
+  The violations left still stand at the buffer's pin edge (x 512.2 to 513.3 um), over the SRAM's own M4 pins,
+  where the pins' escapes up to M5 and M6 run short of tracks; a keep-out of cells cannot make room there. The
+  flow keeps the keep-out. The whole sign-off of this round ran on ``route-top-6``, not on ``route-top-7``, and
+  the project's checks were not run on ``route-top-7``.

@@ -350,6 +350,15 @@ record of their own in this folder.
      - 109 router violations and 1 wiring fault (297 and 21 after the detailed route)
      - 178,455 routed
      - 27,424.3 (utilization 53.0%, SLVT 11.6%)
+   * - ``route-top-7``
+     - top
+     - as ``route-top-6``, with soft keep-outs along the SRAM pin edges of the middle logic column (8864123)
+     - -358.4 / -92,567 placed; -406.1 / -450,506 (global route); -325.9 / -214,623 routed (flow)
+     - -61.3 at FF (flow)
+     - 0
+     - 94 router violations and 1 wiring fault (199 and 0 after the detailed route)
+     - 176,439 routed
+     - 27,305.4 (utilization 52.9%, SLVT 11.0%)
    * - ``checks-3``
      - both levels
      - ``make -k checks`` on ``route-top-6``
