@@ -485,7 +485,7 @@ and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placeme
 and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``), Top: reset copies, pipelining, the partition trunk and the routed
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
-(``route-top-6`` and ``checks-3``), Bench: throughput accounting,
+(``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting,
 Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
 that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
