@@ -472,6 +472,24 @@ record of their own in this folder.
      - 1.15e5 by sign-off's count
      - equiv passes; pulse width at the partitions' ``clk_mem_a`` -82.6 ps at SS against the views; gatesim
        fails every run in its first cycle
+   * - ``signoff-top-3``
+     - top
+     - whole sign-off of ``route-top-5`` with the bench's power-up (b302261), stopped after 68 minutes
+     - not reached
+     - not reached
+     - -
+     - LVS 590 shorts, 1 open net
+     - 1.15e5 by sign-off's count
+     - gatesim passes every run but the three throughput runs at every start state; equiv, rtl and crossings pass
+   * - ``signoff-top-4``
+     - top
+     - whole sign-off of ``route-top-6`` (b4b5965), every check
+     - -335.7 / -174,400 at SS, both grades (sign-off)
+     - -87.8 at FF (``scan_in[26]``), -112.0 at FF in ``scan_shift``
+     - -
+     - LVS 55 shorts, no open; DRC 532 markers of 5 rules in 388 of 1,938 windows
+     - 1.15e5 by sign-off's count
+     - see Sign-off of the routed top
 
 Records
 -------

@@ -10,11 +10,12 @@ partition, `raim_channel`.
 
 **The design is not signed off.** The channel partition is routed and passes the sign-off command's layout,
 timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-based checks stay open because
-the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL, but its logic is
-about 2.4 times its ceiling, it misses the fabric clock by about 390 ps on the flow's timer, and its detailed
-route leaves 3,844 violations. No whole sign-off of the top has finished; its timing, equivalence, size and
-gate-level checks ran on the routed frozen RTL (see the record Sign-off of the routed top). Nine of the twelve testbench runs pass; the other three fail only on their
-throughput figures. Every miss stands in `signoff/pending`.
+the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL: its logic is about 2.4
+times its ceiling, it misses the fabric clock by about 336 ps at SS, its route leaves 109 router violations (55
+shorts in sign-off's LVS), and its power grid's via stacks from M5 to M8 break two DRC rules. A whole sign-off
+of the top ran on `route-top-6` (see the record Sign-off of the routed top). Nine of the twelve testbench runs
+pass at every start state and on every netlist; the other three fail only on their throughput figures, so
+coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -23,14 +24,14 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top -371.5 ps (sign-off), -393.8 ps (flow), -393.9 ps flat | `route-channel-5`, `signoff-top-2`, `route-top-5`, `checks-2` |
-| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top -79.2 ps at FF and -105.1 ps in `scan_shift`, only on the partitions' fabric-side scan ports (sign-off); `clk_fab` -55.1 ps at FF (flow); flat -46.6 ps from `scan_in[22]`, DFI outputs -0.9 ps and inputs -3.3 ps at FF | `route-channel-5`, `signoff-top-2`, `route-top-5`, `checks-2` |
+| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top -335.7 ps (sign-off), -339.1 ps (flow and flat); -325.9 ps (flow) with the pin-edge keep-outs | `route-channel-5`, `signoff-top-4`, `route-top-6`, `checks-3`, `route-top-7` |
+| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top -87.8 ps at FF, only from `scan_in[26]` into a partition's fabric-side chain, and -36.1 ps on the partitions' scan outputs to `scan_out` (sign-off); `clk_fab` -64.4 ps at FF on an asynchronous clear's removal check (flow); flat -46.2 ps from `scan_in[26]`, DFI outputs -1.4 ps and inputs -3.6 ps at FF | `route-channel-5`, `signoff-top-4`, `route-top-6`, `checks-3` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 115,268 top after synthesis, about 338,000 in all | `route-channel-5`, `route-top-5` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 115,268 | `route-top-5` |
 | Utilization at start of placement | 52% | 52.0% partition, 46.9% top | `route-channel-5`, `checks-3` |
 | Channels between partitions | at most 10 um | 9.99 um | `checks-3` |
 | Global-route overflow | none | 0 partition, 0 top | `route-channel-5`, `route-top-6` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 109 router violations and 1 wiring fault (3,844 and 88 on `route-top-5`) | `route-channel-5`, `route-top-6` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 109 router violations and 1 wiring fault (3,844 and 88 on `route-top-5`), sign-off's DRC 532 markers of 5 rules in 388 of 1,938 windows and LVS 55 shorts | `route-channel-5`, `route-top-6`, `signoff-top-4` |
 | SLVT share | at most 32% | 1.0% partition, 11.55% top, 4.83% over both levels | `checks-3` |
 | Healthy reads | one line a fabric cycle | 1.007 cycles a line at DDR5-6400, strides up to 1.012, 1.045 at DDR5-4800 | `bench-4` |
 | Writes | one line in four cycles with 32 lanes | 12.12 cycles a line random, 3.73 sequential | `bench-4` |
