@@ -69,6 +69,7 @@
       "tb/models/fakeram7_64x256.sv",
       "tb/raim_tb_if.sv",
       "tb/raim_tb_pkg.sv",
+      "tb/raim_tb_port_copy.sv",
       "tb/raim_tb_bench.sv",
       "tb/raim_ddr5_model.sv",
       "tb/raim_tb.sv"

@@ -13,7 +13,7 @@ SWITCH_SDF :=
 
 # The top's RTL without the partition's, the bench's models and driver, and the switch harness
 SWITCH_RTL = $(filter-out rtl/channel/%,$(FILES_raim_top))
-SWITCH_BENCH := tb/models/fakeram7_64x256.sv tb/raim_tb_if.sv tb/raim_tb_pkg.sv tb/raim_tb_bench.sv tb/raim_ddr5_model.sv
+SWITCH_BENCH := tb/models/fakeram7_64x256.sv tb/raim_tb_if.sv tb/raim_tb_pkg.sv tb/raim_tb_port_copy.sv tb/raim_tb_bench.sv tb/raim_ddr5_model.sv
 SWITCH_HARNESS := tb/switch/raim_switch_pkg.sv tb/switch/raim_switch_monitor.sv tb/switch/raim_channel.sv \
   tb/switch/raim_switch_tb.sv
 SWITCH_SCOPES := $(foreach c,0 1 2 3 4 5 6 7,raim_switch_tb.dut.u_ch$(c).u_routed)

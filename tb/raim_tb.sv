@@ -39,14 +39,14 @@ module raim_tb;
   logic [511:0] fab_rsp_data;
 
   // Pass the block's outputs to the bench
-  always_comb begin
-    dut_fab_req_ready = fab_req_ready;
-    dut_fab_rsp_valid = fab_rsp_valid;
-    dut_fab_rsp_tag = fab_rsp_tag;
-    dut_fab_rsp_status = fab_rsp_status;
-    dut_fab_rsp_data = fab_rsp_data;
-    dut_dfi_frequency = dfi_frequency;
-  end
+  raim_tb_port_copy u_port_copy (
+    .fab_req_ready  (fab_req_ready),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_tag    (fab_rsp_tag),
+    .fab_rsp_status (fab_rsp_status),
+    .fab_rsp_data   (fab_rsp_data),
+    .dfi_frequency  (dfi_frequency)
+  );
 
   // Resets
   logic rst_fab_n;
