@@ -577,6 +577,11 @@ Results
 Run ``switch-2`` was made on the routed partition of ``route-channel-3`` and the top's RTL once the write
 engine's planner pointer had its reset. ``make switch-sim`` passes in both seeds, in 128 and 131 s.
 
+The harness runs the bench's power-up ahead of its first reset, and the DRAM models judge from two cycles after
+that reset falls, since the routed partitions take that long to carry the clear to ``dfi_reset_n``; without the
+two cycles one start phase failed its first DRAM sample. ``switch-4``, on the partition of ``route-channel-5``
+and the frozen RTL, passes both seeds with narrowest pulses of 625.0 ps high and 613.2 ps low.
+
 .. list-table::
    :header-rows: 1
 

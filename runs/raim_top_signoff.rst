@@ -1,9 +1,9 @@
 Sign-off of the routed top
 ==========================
 
-The sign-off command ran on the top twice, on two layouts, and neither run finished every check before the
-runs had to stop. What each run checked, and what it found, is below; what neither run reached is listed at the
-end.
+The sign-off command ran on the top on four layouts. The runs on ``route-top-4`` and ``route-top-5`` were stopped
+before every check had ended; the whole run on ``route-top-6`` (``signoff-top-4``) ran every check. What each run
+checked, and what it found, is below.
 
 Whole run on ``route-top-4``
 ----------------------------
@@ -75,9 +75,50 @@ mean arrival. ``signoff run signoff/raim_top.toml --only gatesim -j 2`` on this 
 24 items passed`` with the same first-cycle failure as on ``route-top-4``, also with the bench's reset ports
 started high and lowered 1 ps later, which was therefore taken back.
 
-Not run on either layout
-------------------------
+Whole run on ``route-top-5`` with the bench's power-up (``signoff-top-3``)
+----------------------------------------------------------------------
 
-Clocks, electrical, corners, parasitics, sdc, constrained and exceptions on the routed top, and drc, routing,
-power, ir and the record. The whole sign-off of the top takes longer than the hours that these runs had; its
-timing alone, nine scenes of about 20 minutes, takes three hours when its modes are not split.
+``signoff run signoff/raim_top.toml -j 5 --record`` ran from a checkout of b302261 (the bench's power-up, the
+frozen RTL) on copies of ``route-top-5``'s files, and was stopped after 68 minutes, when ``route-top-6`` was ready,
+with its timing, DRC and the checks after them unfinished. The checks that ended::
+
+  PASS  lock, structure, design, equiv, rtl, crossings
+  OPEN  size         1 of 2 items passed
+  OPEN  coverage     1 of 2 items passed
+  OPEN  bench        15 of 18 items passed
+  OPEN  mutants      0 of 1 items passed
+  OPEN  gatesim      18 of 24 items passed
+  OPEN  lvs          5 of 7 items passed
+
+- gatesim: with the bench's power-up every gate-level run passes at every start state but the three throughput
+  runs, on both netlists; before it, every run failed in its first cycle.
+- lvs: 590 shorts and 1 open net of 188,913, from the 3,844 router violations.
+- The bench's twelve runs took 44 s in this run (46 s in a first start of it that was restarted at once), against
+  the specification's 40 s.
+
+Whole run on ``route-top-6`` (``signoff-top-4``)
+-------------------------------------------------
+
+``signoff run signoff/raim_top.toml -j 6 --record`` ran from a checkout of b4b5965 on copies of ``route-top-6``'s
+files and the partition of ``route-channel-5``, and ran every check, in SIGNOFF_TIME. Its verdict::
+
+SIGNOFF_VERDICT
+
+- size: 1.15e5 cells against 48,000.
+- bench, gatesim: 9 of 12 runs pass, and 18 of 24 gate-level items; the three throughput runs fail only on
+  their figures (reads 1.007, strides 1.002 to 1.012, DDR5-4800 1.045, writes 12.12 cycles a line).
+- coverage, mutants, power and ir could not run, because the workload run fails.
+- lvs: 55 shorts and no open net, from the 109 router violations.
+- drc, on 388 of the die's 1,938 windows: 404 markers of M6's width rule and 120 of V7's enclosure by M7, all at
+  the power grid's via stacks from the M5 straps to the M8 straps, whose M6 and M7 pads are as tall as the
+  1.6 um M8 strap; and 8 markers of M2, M6 and V6 spacing at the pending-write buffer's pin edge, where the
+  router's violations lie. 325,709 markers of 16 rules that stock blocks also break are not judged.
+- electrical: 259 pins over the 0.32 ns slew limit at SS (75 at TT, 66 at FF), worst 0.622 ns on the channel
+  buses' long nets; and the 5,760 DFI ports and 64 partition scan ports, which the flow wires straight to the
+  partitions' pins with no buffer at the top.
+- slack: setup -335.7 ps at SS in both grades (3,600 of 80,039 ends), from ``g_bus[5]``'s corridor register to
+  its slot register; hold only from ``scan_in[26]`` into ``u_ch5``'s fabric-side chain (-3.2 ps at SS, -54.5 ps
+  at TT, -87.8 ps at FF in the functional modes) and on the partitions' fabric-side scan outputs wired to
+  ``scan_out`` (-36.1 ps at TT); the pulse width at the partitions' ``clk_mem_a`` pins against the partition
+  views' requirement (-81.2 ps at SS, -56.4 ps at TT, -45.5 ps at FF).
+SIGNOFF_MORE
