@@ -76,7 +76,7 @@ mean arrival. ``signoff run signoff/raim_top.toml --only gatesim -j 2`` on this 
 started high and lowered 1 ps later, which was therefore taken back.
 
 Whole run on ``route-top-5`` with the bench's power-up (``signoff-top-3``)
-----------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 ``signoff run signoff/raim_top.toml -j 5 --record`` ran from a checkout of b302261 (the bench's power-up, the
 frozen RTL) on copies of ``route-top-5``'s files, and was stopped after 68 minutes, when ``route-top-6`` was ready,
@@ -97,18 +97,33 @@ with its timing, DRC and the checks after them unfinished. The checks that ended
   the specification's 40 s.
 
 Whole run on ``route-top-6`` (``signoff-top-4``)
--------------------------------------------------
+------------------------------------------------
 
 ``signoff run signoff/raim_top.toml -j 6 --record`` ran from a checkout of b4b5965 on copies of ``route-top-6``'s
-files and the partition of ``route-channel-5``, and ran every check, in SIGNOFF_TIME. Its verdict::
+files and the partition of ``route-channel-5``. The checks that had ended after 3 hours 20 minutes, with its
+pending list of b4b5965, whose rows did not yet name the DRC, LVS and electrical misses below (the pending list
+now does)::
 
-SIGNOFF_VERDICT
+  PASS  lock, structure, design, equiv, placement, rtl, grid, crossings, parasitics, corners, macros
+  N/A   frozen, rebuilt, antenna
+  OPEN  size         1 of 2 items passed
+  OPEN  coverage     1 of 2 items passed
+  OPEN  bench        15 of 18 items passed
+  OPEN  mutants      0 of 1 items passed
+  OPEN  gatesim      18 of 24 items passed
+  OPEN  power        0 of 1 items passed
+  OPEN  ir           0 of 1 items passed
+  FAIL  drc          3 of 8 items passed
+  FAIL  lvs          6 of 8 items passed
+  FAIL  electrical   9 of 19 items passed
+  OPEN  slack        51 of 69 items passed
 
 - size: 1.15e5 cells against 48,000.
 - bench, gatesim: 9 of 12 runs pass, and 18 of 24 gate-level items; the three throughput runs fail only on
   their figures (reads 1.007, strides 1.002 to 1.012, DDR5-4800 1.045, writes 12.12 cycles a line).
 - coverage, mutants, power and ir could not run, because the workload run fails.
-- lvs: 55 shorts and no open net, from the 109 router violations.
+- lvs: 55 shorts and no open net of the layout's nets, from the 109 router violations; the pending list's row
+  for opens, which nothing failed under, was removed.
 - drc, on 388 of the die's 1,938 windows: 404 markers of M6's width rule and 120 of V7's enclosure by M7, all at
   the power grid's via stacks from the M5 straps to the M8 straps, whose M6 and M7 pads are as tall as the
   1.6 um M8 strap; and 8 markers of M2, M6 and V6 spacing at the pending-write buffer's pin edge, where the
@@ -121,4 +136,7 @@ SIGNOFF_VERDICT
   at TT, -87.8 ps at FF in the functional modes) and on the partitions' fabric-side scan outputs wired to
   ``scan_out`` (-36.1 ps at TT); the pulse width at the partitions' ``clk_mem_a`` pins against the partition
   views' requirement (-81.2 ps at SS, -56.4 ps at TT, -45.5 ps at FF).
-SIGNOFF_MORE
+
+The run's timing audit, behind which the clocks, sdc, exceptions, constrained and routing checks and the record
+wait, was still running after 40 minutes on the first scene when the work had to be handed in, so those checks
+and the verdict of this run are not recorded here, and ``runs/signoff.csv`` keeps the partition's record only.
