@@ -13,7 +13,8 @@ timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-
 the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL: its logic is about 2.4
 times its ceiling, it misses the fabric clock by about 336 ps at SS, its route leaves 109 router violations (55
 shorts in sign-off's LVS), and its power grid's via stacks from M5 to M8 break two DRC rules. A whole sign-off
-of the top ran on `route-top-6` (see the record Sign-off of the routed top). Nine of the twelve testbench runs
+of the top ran on `route-top-6`; every check but clocks, sdc, exceptions, constrained and routing had ended when
+this work was handed in (see the record Sign-off of the routed top). Nine of the twelve testbench runs
 pass at every start state and on every netlist; the other three fail only on their throughput figures, so
 coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in `signoff/pending`.
 
