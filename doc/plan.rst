@@ -318,7 +318,11 @@ grows only as far as the global route's overflow requires. Trials at 12.2, 17.6,
 during global placement, because the placer otherwise spread about a third of it into the corridor, where
 it took the tracks of the buses. The slot is as wide as the SRAM block or as its logic at 65% density needs,
 whichever is wider, so the top's utilization at the start of placement comes out below 52% (47.5% in the
-last placement). Each partition routes on M1 to M5 with its supply
+last placement). The timing-driven placement of the top also swells cells where the global routes would exceed
+85% of the global router's capacity, and keeps cells 2 um beyond the SRAM halo off the two pin edges of the
+middle column, because the detailed router cannot fill every track that the global router counts at the
+corridor's mouths and the SRAM pin edges (``route-top-6`` and ``route-top-7``: 109 and 94 router violations left,
+against 3,844). Each partition routes on M1 to M5 with its supply
 pins on M5. The top routes signals up to M7, crosses the partitions on M6 and M7 only, and carries its power
 grid on M8 and M9.
 
