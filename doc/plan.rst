@@ -264,6 +264,15 @@ Throughput
   folding, so one write a cycle in four needs about 1.5 DRAM accesses a fabric cycle over the eight
   channels.
 
+  The request credits bound the rate of random writes. A partition keeps a write's credit until the write's
+  data has left its write FIFO, at least ``tRCD`` + ``WL`` + the burst and 62 to 110 cycles in the workload run,
+  against 10 to 14 cycles for a read (Bench: bounds of the random-write rate). A random write makes six
+  requests, and the requests keep their credits 46.6 cycles on average, so the 64 credits of the eight
+  partitions allow at best 4.37 cycles a line even if every credit were in use in every cycle. Four cycles a
+  line therefore needs a partition that returns a write's credit sooner or holds more requests. The two write
+  buses set a second limit: a random write loads four of its six halves on one bus, so hand-overs loaded one at
+  a time cannot follow each other in fewer than four cycles.
+
 Resets
 ------
 

@@ -401,6 +401,17 @@ record of their own in this folder.
        over the twelve runs against 187,267 and 114.6e9; the sign-off command's bench check at 5821154 (with the
        DRAM models judging from two cycles after the first reset) timed the twelve runs at 32.9 s, against 44 and
        46 s in its whole runs with ``bench-4``
+   * - ``bench-6``
+     - both levels
+     - the twelve-run testbench on b6b87c2 in Verilator, workload at seeds 1 to 8, the other runs at seeds 1 to
+       3, ``reset_channel`` at seeds 1 to 30 and ``reset_fabric`` at seeds 1 to 13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9 of 12 runs pass at every seed; workload writes 11.83 cycles a line over seeds 1 to 8 (10.97 to 13.11),
+       reads 1.003 to 1.009; the workload's response hold fails at seeds 4, 6 and 8 and the grade run's at seed 2
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
@@ -503,7 +514,8 @@ and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placeme
 and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``), Top: reset copies, pipelining, the partition trunk and the routed
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
-(``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting,
+(``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting, Bench: bounds of the random-write
+rate (``bench-6``),
 Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
 that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
