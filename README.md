@@ -35,7 +35,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 109 router violations and 1 wiring fault (3,844 and 88 on `route-top-5`), sign-off's DRC 532 markers of 5 rules in 388 of 1,938 windows and LVS 55 shorts | `route-channel-5`, `route-top-6`, `signoff-top-4` |
 | SLVT share | at most 32% | 1.0% partition, 11.55% top, 4.83% over both levels | `checks-3` |
 | Healthy reads | one line a fabric cycle | 1.007 cycles a line at DDR5-6400, strides up to 1.012, 1.045 at DDR5-4800 | `bench-4` |
-| Writes | one line in four cycles with 32 lanes | 12.12 cycles a line random, 3.73 sequential | `bench-4` |
+| Writes | one line in four cycles with 32 lanes | 12.12 cycles a line random (11.83 over seeds 1 to 8; the partitions' request credits allow no better than 4.37), 3.73 sequential | `bench-4`, `bench-6` |
 | Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 32.9 s in the sign-off command's build (44 and 46 s before the shorter runs) | `bench-5` |
 | `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 643.1 ps and 105.6 ps at SS, flat over both levels | `checks-3` |
 | `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 603.4 ps and 31.8 ps at SS, flat | `checks-3` |
