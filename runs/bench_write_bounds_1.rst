@@ -5,7 +5,8 @@ The workload run's random writes need at most 4.0 cycles a line with 32 GF lanes
 12.12 at seed 1 and 11.83 over seeds 1 to 8 (``bench-6``). These runs counted, in the same write window as the
 earlier throughput accounting (3,500 to 6,900 ns at seed 1, 3,825 ``clk_fab`` cycles and 322 write hand-overs),
 what each write takes of every SRAM port, of the GF array, of the channel write buses and of the partitions'
-request credits, and tried seven changes of the write engine and the channel buses. None was kept. The
+request credits, and tried seven changes of the write engine and the channel buses and two credit counts.
+None was kept. The
 counting copies of the testbench bound probe modules into the engine, the SRAM wrappers, the channel buses and
 the partitions' fabric sides, and are not part of the repository.
 
@@ -100,6 +101,13 @@ Trials
   planner, the hand-over and the credits without lowering it: the hand-over waits for credits in 25% of the
   window on b6b87c2 and in up to 54% in the trials that free the planner.
 
+  Two more trials let the channel buses count fewer credits than the partitions hold, which is safe, to see how
+  much the credits set the present figure. With 4 credits a partition the writes take 16.00 15.64 17.05 15.75
+  16.16 15.72 15.86 16.12 cycles a line (mean 16.04), with 6 credits 12.88 12.70 13.23 12.85 12.48 13.28 12.65
+  13.54 (mean 12.95), against 11.83 with 8. The gain shrinks from 3.1 to 1.1 cycles a line between the two
+  steps, so at 8 credits the top's own limits (the planner, one hand-over at a time and eight cycles of the
+  array and partials a write) set most of the figure, and the credits bound what any top could reach.
+
 Response hold
   The workload run's response hold fails on b6b87c2 at seeds 4, 6 and 8 ("channels 00101001 did not refresh
   behind a PREab within 8956 cycles" at seed 4), and on the trials at other seeds. The check needs reads waiting
@@ -110,9 +118,10 @@ Response hold
   grade run's response hold also fails on b6b87c2 at seed 2.
 
 What the target needs
-  Within the top, a readout that is formed with the last old value and streamed to the write buses, old P and
-  old Q taken in one operation, a planner that does not wait for one entry's reads, and hand-overs that
-  overlap on disjoint channels or four write buses. None of these brings the rate under 4.37 cycles a line while
+  Within the top, all of these together, since each trial above freed one limit only to meet the next: a
+  readout that is formed with the last old value and streamed to the write buses, old P and old Q taken in one
+  operation, a planner that does not wait for one entry's reads, and hand-overs that overlap on disjoint
+  channels or four write buses. None of these brings the rate under 4.37 cycles a line while
   a write keeps a request credit until its data has left the partition, 8 credits to a partition; the target
   needs the partition to return a write's credit earlier or to hold more requests, and refreshes that do not fall
   together in all eight partitions.
