@@ -19,6 +19,10 @@ package raim_pkg;
   localparam int TRACKS = 128;
   localparam int QUEUE_LINES = 128;
 
+  // Response queue reserve under sustained reads, and the longest that a response waits for it
+  localparam int RESERVE_LINES = 64;
+  localparam int RESERVE_WAIT = 96;
+
   // Credits
   localparam int REQ_CREDITS = 8;
   localparam int LANDING_SLOTS = 2;

@@ -58,6 +58,9 @@ module raim_fabric_port
   input  logic [LINE_BITS-1:0]         own_data,
   output logic                         own_take,
 
+  // At most one healthy read outstanding in the tracker
+  input  logic                         reads_lone,
+
   // Configuration answers
   input  logic                         cfg_valid,
   input  logic [TAG_BITS-1:0]          cfg_tag,
@@ -303,6 +306,7 @@ module raim_fabric_port
   logic                         out_free;
   logic                         queue_empty;
   logic                         same_bank;
+  logic                         stage_valid;
   logic                         bypass_ready;
   logic                         reserve;
   logic [TAG_BITS+1:0]          queue_meta [QUEUE_LINES];
@@ -325,8 +329,44 @@ module raim_fabric_port
 
   assign reserve = (upper_request != '0) ? |(upper_grant & answer_source) : |(lower_grant & answer_source);
 
-  // Send a response straight out while nothing older waits
-  assign bypass_ready = rsp_valid & queue_empty & ~read_held;
+  // Play-out of the queue. While other healthy reads are outstanding, responses gather in the queue until it holds
+  // the reserve, or until the first of them has waited the limit, and then leave one a cycle. A line that comes
+  // back late is then covered by the reserve, and restores it when it arrives beside the next one. The queue stops
+  // playing only once it has run dry with at most one read outstanding, and a lone read is never held.
+  logic       play;
+  logic       play_next;
+  logic [6:0] queue_count;
+  logic [7:0] wait_count;
+  logic       queue_dry;
+
+  assign queue_count = queue_write_ptr - queue_read_ptr;
+  assign queue_dry = queue_empty & ~stage_valid & ~read_held & ~rsp_valid;
+
+  always_comb begin
+    if (play) begin
+      play_next = ~(queue_dry & reads_lone);
+    end else begin
+      play_next = ~queue_dry
+                & (reads_lone | (queue_count >= 7'(RESERVE_LINES)) | (wait_count >= 8'(RESERVE_WAIT)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      play <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      play <= play_next;
+      if (play || (queue_empty && !stage_valid)) begin
+        wait_count <= '0;
+      end else if (wait_count != 8'hff) begin
+        wait_count <= wait_count + 8'd1;
+      end
+    end
+  end
+
+  // Send a response straight out while nothing older waits, unless the queue gathers its reserve
+  assign bypass_ready = rsp_valid & queue_empty & ~stage_valid & ~read_held & (play | reads_lone);
 
   // Room for every line that the select could still send, kept as a flag beside the count. The count takes a
   // granted line and a line that left a cycle late, which keeps the select and the fabric's ready out of it. The
@@ -356,6 +396,8 @@ module raim_fabric_port
   typedef struct packed {
     logic       write;
     logic       read;
+    logic       stage_load;
+    logic       stage_full;
     logic [1:0] bank_enable;
     logic [1:0] bank_write;
     logic [5:0] write_addr;
@@ -366,15 +408,33 @@ module raim_fabric_port
   queue_step_t step_held;
   queue_step_t step;
 
-  // Read the next line while the held one leaves; a write to the same bank goes first
+  // Read the next line while the held one leaves. A line that would be written to the bank being read waits a
+  // cycle in the staging register, after which the pointers lie on different banks, so a stream of one line in
+  // and one out a cycle keeps going. Only a staged line that still meets the read while the next line arrives
+  // makes the read wait.
   function automatic queue_step_t queue_step(input logic free);
     queue_step_t next;
     logic        bypass;
     logic        load;
+    logic        incoming;
+    logic        read_want;
+    logic        meet;
     bypass = free & bypass_ready;
     load = free & read_held;
-    next.write = rsp_valid & ~bypass;
-    next.read = ~queue_empty & (~read_held | load) & ~(next.write & same_bank);
+    incoming = rsp_valid & ~bypass;
+    read_want = play & ~queue_empty & (~read_held | load);
+    meet = read_want & same_bank;
+    if (stage_valid) begin
+      next.read = read_want & ~(meet & incoming);
+      next.write = ~(meet & ~incoming);
+      next.stage_load = incoming;
+      next.stage_full = incoming | ~next.write;
+    end else begin
+      next.read = read_want;
+      next.write = incoming & ~meet;
+      next.stage_load = incoming & meet;
+      next.stage_full = incoming & meet;
+    end
     next.bank_enable = '0;
     next.bank_write = '0;
     if (next.read) begin
@@ -400,6 +460,26 @@ module raim_fabric_port
   end
   assign step = out_free ? step_free : step_held;
 
+  // Staging register of one line, written to the queue ahead of the select's line
+  logic [LINE_BITS-1:0] stage_data;
+  logic [TAG_BITS+1:0]  stage_meta;
+  logic [LINE_BITS-1:0] write_data;
+  logic                 clk_stage;
+
+  raim_clk_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (step.stage_load),
+    .test_enable (scan_en),
+    .clk_gated   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
+    stage_data <= sel_data;
+    stage_meta <= {rsp_tag, sel_status};
+  end
+
+  assign write_data = stage_valid ? stage_data : sel_data;
+
   // Each bank reads at the read pointer unless it takes the write
   logic [1:0][5:0] bank_addr;
 
@@ -411,25 +491,25 @@ module raim_fabric_port
 
   raim_sram_64x256 u_rspq0_lo (
     .clk(clk), .ce_in(step.bank_enable[0]), .we_in(step.bank_write[0]), .addr_in(bank_addr[0]),
-    .wd_in(sel_data[HALF_BITS-1:0]), .rd_out(bank_rdata[0][HALF_BITS-1:0])
+    .wd_in(write_data[HALF_BITS-1:0]), .rd_out(bank_rdata[0][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq0_hi (
     .clk(clk), .ce_in(step.bank_enable[0]), .we_in(step.bank_write[0]), .addr_in(bank_addr[0]),
-    .wd_in(sel_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[0][LINE_BITS-1:HALF_BITS])
+    .wd_in(write_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[0][LINE_BITS-1:HALF_BITS])
   );
   raim_sram_64x256 u_rspq1_lo (
     .clk(clk), .ce_in(step.bank_enable[1]), .we_in(step.bank_write[1]), .addr_in(bank_addr[1]),
-    .wd_in(sel_data[HALF_BITS-1:0]), .rd_out(bank_rdata[1][HALF_BITS-1:0])
+    .wd_in(write_data[HALF_BITS-1:0]), .rd_out(bank_rdata[1][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq1_hi (
     .clk(clk), .ce_in(step.bank_enable[1]), .we_in(step.bank_write[1]), .addr_in(bank_addr[1]),
-    .wd_in(sel_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[1][LINE_BITS-1:HALF_BITS])
+    .wd_in(write_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[1][LINE_BITS-1:HALF_BITS])
   );
 
   // Keep tag and status beside the macros. The slot at the write pointer is free whether or not the line goes out
-  // straight, so it is written for every response and the fabric's ready stays out of the enables. The write
-  // lands a cycle after the line's, still before the earliest read of the slot, so that the tag lookup does not
-  // drive every slot in its own cycle.
+  // straight or waits in the staging register, so it is written for every response and every staged line, and
+  // the fabric's ready stays out of the enables. The write lands a cycle after the line's, still before the
+  // earliest read of the slot, so that the tag lookup does not drive every slot in its own cycle.
   logic                meta_write;
   logic [6:0]          meta_slot;
   logic [TAG_BITS+1:0] meta_value;
@@ -438,13 +518,13 @@ module raim_fabric_port
     if (!rst_n) begin
       meta_write <= 1'b0;
     end else begin
-      meta_write <= rsp_valid;
+      meta_write <= rsp_valid | stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     meta_slot <= queue_write_ptr;
-    meta_value <= {rsp_tag, sel_status};
+    meta_value <= stage_valid ? stage_meta : {rsp_tag, sel_status};
   end
 
   for (genvar q = 0; q < QUEUE_LINES; q++) begin : g_meta
@@ -482,7 +562,9 @@ module raim_fabric_port
       queue_read_ptr <= '0;
       read_held <= 1'b0;
       read_bank <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
+      stage_valid <= step.stage_full;
       left <= out_free & (bypass_ready | read_held);
       reserved_late <= reserve;
       queue_reserved <= reserved_next;

@@ -23,6 +23,9 @@ module raim_read_track
   input  logic [CHANNELS-1:0]                bad_valid,
   input  logic [CHANNELS-1:0][ID_BITS-1:0]   bad_id,
 
+  // At most one entry in use, for the response queue's play-out
+  output logic                               reads_lone,
+
   // Channels that lost their memory side, and channel buses that drop their lines
   input  logic [CHANNELS-1:0]                channel_reset_event,
   input  logic [CHANNELS-1:0]                in_reset_mask,
@@ -102,6 +105,29 @@ module raim_read_track
   end
 
   assign free_onehot = alloc_q ? pick_other : pick_all;
+
+  // Find whether more than one entry is in use by a tree of pairs
+  function automatic logic several(input logic [TRACKS-1:0] vector);
+    logic [TRACKS-1:0] any;
+    logic [TRACKS-1:0] more;
+    any = vector;
+    more = '0;
+    for (int width = 1; width < TRACKS; width = width * 2) begin
+      for (int i = 0; i < TRACKS; i = i + 2 * width) begin
+        more[i] = more[i] | more[i + width] | (any[i] & any[i + width]);
+        any[i] = any[i] | any[i + width];
+      end
+    end
+    several = more[0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_lone <= 1'b1;
+    end else begin
+      reads_lone <= ~several(t_valid);
+    end
+  end
 
   // Look up the tag of the selected line
   assign sel_tag = t_tag[sel_id[TRACK_BITS-1:0]];
