@@ -23,6 +23,9 @@ package raim_pkg;
   localparam int RESERVE_LINES = 64;
   localparam int RESERVE_WAIT = 96;
 
+  // Healthy reads parked at each channel bus while its partition has no request credit
+  localparam int PARK_DEPTH = 28;
+
   // Credits
   localparam int REQ_CREDITS = 8;
   localparam int LANDING_SLOTS = 2;

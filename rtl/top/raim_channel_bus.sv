@@ -86,6 +86,91 @@ module raim_channel_bus
   assign send_addr = send_write ? hand_addr : (send_planned ? planned_addr : read_addr);
   assign send_id = send_planned ? planned_id : read_id;
 
+  // Parked reads. A read that finds no request credit, or older reads parked, waits here, so that reads to the
+  // other channels go on while this partition refreshes. Reads never take the last credit, which is kept for the
+  // hand-over's write: the engine reserves it and holds back its own reads, but not those parked. A hand-over
+  // never writes a line that a parked read reads, because it waits until every read of its lines has returned.
+  localparam int PARK_BITS = $clog2(PARK_DEPTH);
+
+  logic [PARK_BITS-1:0]                     park_write_ptr;
+  logic [PARK_BITS-1:0]                     park_read_ptr;
+  logic [PARK_BITS:0]                       park_count;
+  logic                                     park_any;
+  logic                                     park_room;
+  logic [PARK_DEPTH-1:0][STRIPE_BITS-1:0]   park_addr;
+  logic [PARK_DEPTH-1:0][ID_BITS-1:0]       park_id;
+  logic                                     read_go;
+  logic                                     send_read;
+  logic                                     park_push;
+  logic                                     park_pop;
+  logic                                     out_valid;
+  logic                                     flush;
+  logic                                     flush_q;
+  logic                                     credits_two;
+  logic                                     credits_one;
+
+  assign send_read = send_valid & ~send_write;
+  assign read_go = credits_two & ~flush;
+  assign park_pop = park_any & read_go & ~(send_valid & send_write);
+  assign park_push = send_read & ~flush & (park_any | ~read_go);
+  assign out_valid = send_valid & ~park_push | park_pop;
+
+  // Advance a pointer around the park
+  function automatic logic [PARK_BITS-1:0] park_step(input logic [PARK_BITS-1:0] pointer);
+    park_step = (pointer == PARK_BITS'(PARK_DEPTH - 1)) ? '0 : pointer + PARK_BITS'(1);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_write_ptr <= '0;
+      park_read_ptr <= '0;
+      park_count <= '0;
+      park_any <= 1'b0;
+      park_room <= 1'b1;
+    end else if (flush) begin
+      park_write_ptr <= '0;
+      park_read_ptr <= '0;
+      park_count <= '0;
+      park_any <= 1'b0;
+      park_room <= 1'b1;
+    end else begin
+      logic [PARK_BITS:0] count_next;
+      count_next = park_count + (PARK_BITS + 1)'(park_push) - (PARK_BITS + 1)'(park_pop);
+      if (park_push) begin
+        park_write_ptr <= park_step(park_write_ptr);
+      end
+      if (park_pop) begin
+        park_read_ptr <= park_step(park_read_ptr);
+      end
+      park_count <= count_next;
+      park_any <= count_next != '0;
+      park_room <= count_next < (PARK_BITS + 1)'(PARK_DEPTH - 1);
+    end
+  end
+
+  // Load a parked read on its entry's gated clock
+  for (genvar p = 0; p < PARK_DEPTH; p++) begin : g_park
+    logic clk_park;
+
+    raim_clk_gate u_gate (
+      .clk         (clk),
+      .enable      (park_push & (park_write_ptr == PARK_BITS'(p))),
+      .test_enable (scan_en),
+      .clk_gated   (clk_park)
+    );
+
+    logic [STRIPE_BITS-1:0] addr;
+    logic [ID_BITS-1:0]     id;
+
+    always_ff @(posedge clk_park) begin
+      addr <= send_addr;
+      id <= send_id;
+    end
+
+    assign park_addr[p] = addr;
+    assign park_id[p] = id;
+  end
+
   // Corridor stage towards the partition, whose input register spans the rest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +179,7 @@ module raim_channel_bus
       ch_commit <= 1'b0;
       ch_rd_credit <= 1'b0;
     end else begin
-      ch_req_valid <= send_valid;
+      ch_req_valid <= out_valid;
       ch_wr_valid <= send_wr_valid;
       ch_commit <= send_commit;
       ch_rd_credit <= line_credit_return;
@@ -103,9 +188,9 @@ module raim_channel_bus
 
   // Valid bits qualify the data, which loads every cycle
   always_ff @(posedge clk) begin
-    ch_req_write <= send_write;
-    ch_req_addr <= send_addr;
-    ch_req_id <= send_id;
+    ch_req_write <= send_write & ~park_pop;
+    ch_req_addr <= park_pop ? park_addr[park_read_ptr] : send_addr;
+    ch_req_id <= park_pop ? park_id[park_read_ptr] : send_id;
   end
 
   // The write halves come from the core's register for this side, which is in step with the corridor stage
@@ -151,7 +236,6 @@ module raim_channel_bus
   logic [LANDING_SLOTS-1:0][LINE_BITS-1:0]  slot_data;
   logic                                     fill_ptr;
   logic                                     head_ptr;
-  logic                                     flush;
   logic                                     land_low;
   logic                                     land_high;
   logic [LANDING_SLOTS-1:0]                 full_next;
@@ -265,15 +349,12 @@ module raim_channel_bus
 
   // Request credits, refilled while the partition is in reset. The count takes each request a cycle late, from
   // the core stage, so that the engine's late requests load one register only, and the credit check allows for
-  // the request in the core stage from two limits of the count registered beside it. A request sent in the last
-  // cycle of a flush is not taken from the refilled count.
+  // the request leaving the core stage from two limits of the count registered beside it. A request sent in the
+  // last cycle of a flush is not taken from the refilled count.
   logic [3:0] req_credits;
   logic [3:0] credits_next;
-  logic       credits_two;
-  logic       credits_one;
-  logic       flush_q;
 
-  assign credits_next = req_credits + {3'd0, corridor_credit} - {3'd0, send_valid & ~flush_q};
+  assign credits_next = req_credits + {3'd0, corridor_credit} - {3'd0, out_valid & ~flush_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,7 +376,8 @@ module raim_channel_bus
     end
   end
 
-  assign req_credit_ok = (credits_two | (credits_one & ~send_valid)) & ~flush;
-  assign read_credit_ok = req_credit_ok;
+  // Writes take any credit; reads, parked or not, take a place in the park
+  assign req_credit_ok = (credits_two | (credits_one & ~out_valid)) & ~flush;
+  assign read_credit_ok = park_room & ~flush;
 
 endmodule
