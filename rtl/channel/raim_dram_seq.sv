@@ -127,6 +127,7 @@ module raim_dram_seq
   logic [9:0]        quiet_timer;
   logic [13:0]       refresh_timer;
   logic              refresh_due;
+  logic              refresh_early;
   logic [3:0]        write_reserved;
   logic [3:0]        read_slots;
   logic [3:0]        read_freed_seen;
@@ -225,6 +226,11 @@ module raim_dram_seq
   end
   assign drained = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty & ~refresh_due & ~quiet & banks_idle;
   assign flushed = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty;
+
+  // Pull a refresh in while the channel is idle and half its interval has passed, so that a burst that starts
+  // later runs for at least half an interval before the next refresh blacks the channel out
+  assign refresh_early = (mode == MODE_RUN) & ~change_wanted & flushed & ~request_waiting & ~quiet
+                       & (refresh_timer < {1'b0, active.refresh_interval[13:1]});
 
   // Take requests into free window slots
   assign intake = (mode == MODE_RUN) & ~change_wanted & (link == LINK_UP) & fabric_up;
@@ -581,7 +587,7 @@ module raim_dram_seq
 
       // Count the refresh interval from the last REFab
       if (run_or_drain) begin
-        if (refresh_timer == 14'd0) begin
+        if (refresh_timer == 14'd0 || refresh_early) begin
           refresh_due <= 1'b1;
         end else begin
           refresh_timer <= refresh_timer - 14'd1;
