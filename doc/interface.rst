@@ -252,10 +252,35 @@ Reads
 
 A healthy read of a line that has no pending write goes to that one channel. A read that hits a pending
 write is answered from the pending-write buffer. From the partition's read crossing FIFO to the fabric
-response port, a healthy read takes at most six ``clk_fab`` cycles when nothing else contends for the
-response port.
+response port, a healthy read takes at most six ``clk_fab`` cycles when no other healthy read is outstanding
+and nothing else contends for the response port.
 
-Sustained healthy random reads are served at one line per ``clk_fab`` cycle with both grades.
+Sustained healthy random reads are served at one line per ``clk_fab`` cycle with both grades. To keep the
+response stream going when single lines come back late, the block plays responses out of a reserve in its
+response queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Responses
+   * - at most one healthy read outstanding
+     - leave as soon as they are formed, in at most six cycles from the crossing FIFO
+   * - more healthy reads outstanding, queue not yet playing
+     - wait in the queue until it holds 64 responses, or until the first of them has waited 96 cycles
+   * - queue playing
+     - leave one a cycle while the mesh takes them; the queue keeps playing until it has run dry with at most one
+       healthy read outstanding
+
+A response therefore waits at most 96 cycles (85 ns) for the reserve. Under reads at one a cycle each response
+waits about 64 cycles (57 ns) longer than it would without the reserve, and the mesh sees about 64 more
+requests outstanding. The reserve covers a stream in which up to 64 lines come back late at once, which holds
+for the lateness of bank conflicts and for one channel's refresh at a time. Two channels refreshing together
+delay up to about 90 lines, and the stream then loses cycles.
+
+While a partition has no request credit, its healthy reads wait at the top, and reads to the other channels go
+on. The wait does not change the order rules above, because a hand-over never writes a line while a read of it
+is outstanding.
 
 Writes
 ------
@@ -551,7 +576,8 @@ Credits
   leaves the request FIFO for the sequencer, and a write's when its data leaves the write FIFO, so a
   partition holds at most 16 requests. It starts with 8 credits for each
   partition after either reset and gets one back with each ``ch_req_credit`` pulse. Room for the two
-  halves of a write comes with the request's credit. The partition may send a read line only while it
+  halves of a write comes with the request's credit. The top sends a read only while it holds at least two
+  credits, so that a hand-over's write always finds one. The partition may send a read line only while it
   holds a line credit. It starts with 2 after either reset and gets one back with each ``ch_rd_credit``
   pulse. A partition returns no credit while either of its domains is in reset.
 
@@ -685,8 +711,10 @@ SEC-DED
 
 Start and refresh
   ``dfi_reset_n`` is 0 while ``rst_ch_n`` is low and for at least 16 channel cycles after its release. The partition
-  then waits for ``dfi_init_complete`` before its first command. It issues REFab every ``tREFI`` cycles,
-  with every bank idle, and no other command for ``tRFC`` cycles after it. When refresh falls due while reads
+  then waits for ``dfi_init_complete`` before its first command. It issues REFab at most ``tREFI`` cycles
+  after the last, with every bank idle, and no other command for ``tRFC`` cycles after it. Once half of
+  ``tREFI`` has passed, a partition that holds no request, no read in flight and no write issues REFab at once,
+  so that a burst of requests that starts later runs for at least half of ``tREFI`` before the next refresh. When refresh falls due while reads
   wait with their rows open for a read FIFO slot, the partition closes every row with PREab, no sooner than
   ``tRAS`` after the last ACT, and issues REFab ``tRP`` later. The reads open their rows again after ``tRFC``.
 

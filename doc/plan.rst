@@ -110,8 +110,12 @@ M4 along one 46.8 um edge) hold the top's stores. A line takes two macros.
      - ``u_rspq0_lo``, ``u_rspq0_hi``, ``u_rspq1_lo``, ``u_rspq1_hi``
 
 The response queue writes one bank while it reads the other. When the next write and the next read fall on
-the same bank, the write goes first and the read waits a cycle. The macros have a typical timing
-view only, so their timing carries a 10% derate and every figure that rests on it is an estimate.
+the same bank, the read goes first and the line to be written waits a cycle in a one-line staging register.
+The pointers then lie on different banks, so a stream of one line in and one out a cycle goes on; the read
+waits only when a staged line still meets it while the next line arrives. A read that waited instead cost the
+port a cycle each time a late line put both pointers on one bank, which happened several times in each
+measured stream even with the queue full. The macros have a typical timing view only, so their timing carries
+a 10% derate and every figure that rests on it is an estimate.
 
 Clocking
 --------
@@ -235,7 +239,10 @@ Healthy read
      - north edge
 
 Requests to a partition
-  A request leaves the engine in the cycle in which it is decided and takes two registers of the channel bus
+  A healthy or planned read that finds its partition without a spare request credit, or older reads parked,
+  is parked at its channel bus, up to 28 reads a channel, and goes on as credits return, so that reads to the
+  other channels are not held at the engine's in-order dispatch. Reads never take a partition's last credit,
+  which stays for the hand-over's write. A request leaves the engine in the cycle in which it is decided and takes two registers of the channel bus
   before the partition's input register: a core stage in the core slot beside the engine, then the corridor
   stage above the partition. The write halves take the same two steps, through the shared register of the
   even or odd channels and then a copy of it for each side of the slot, so that a request, its write halves
@@ -263,6 +270,19 @@ Throughput
   request credits of each partition allow. Writes cost three reads and three writes for each line without
   folding, so one write a cycle in four needs about 1.5 DRAM accesses a fabric cycle over the eight
   channels.
+
+  Requests arrive at most one a cycle and responses leave at most one a cycle, so a response port that runs
+  dry loses the cycle for good. The queue therefore plays responses out of a reserve: while other healthy reads
+  are outstanding it gathers 64 responses, or waits at most 96 cycles, before it plays. A refresh holds its
+  channel for ``tRFC`` (about 295 ns at both grades), in which about 42 reads of that channel arrive at one a
+  cycle; random reads at DDR5-6400 showed up to 16 lines late at once from bank conflicts. The reserve of 64
+  covers one refresh and that lateness. The 42 reads of a refreshing channel wait at the top, less the 15 that
+  the partition holds with one credit kept free, hence 28 parked reads a channel. Two channels that refresh
+  together hold up to about 90 lines, which the 128-line queue does not cover once the lines in flight are
+  counted. Each partition therefore refreshes early while it is idle and at least half of ``tREFI`` has passed,
+  so that bursts shorter than half of ``tREFI`` (1.95 us with the default timing of either grade) see no refresh. The reserve costs
+  about 64 cycles (57 ns) of latency under sustained reads and at most 96 cycles at the start of a burst; a lone
+  read is not held.
 
 Resets
 ------

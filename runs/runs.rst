@@ -401,6 +401,18 @@ record of their own in this folder.
        over the twelve runs against 187,267 and 114.6e9; the sign-off command's bench check at 5821154 (with the
        DRAM models judging from two cycles after the first reset) timed the twelve runs at 32.9 s, against 44 and
        46 s in its whole runs with ``bench-4``
+   * - ``bench-6``
+     - top RTL
+     - the twelve-run testbench on the response reserve, parked reads and early refresh (71ff076), in Verilator;
+       workload 1 to 8, strides 1 to 3, grade 1 to 10, the other runs at 1 to 3, ``reset_channel`` 1 to 30,
+       ``reset_fabric`` 1 to 13; ``make synth-raim_top`` of the same RTL
+     - -961.1 / -5,194,671 by synthesis's own timer (main's RTL: -760.5 / -4,484,158)
+     - -
+     - -
+     - -
+     - 132,584 after synthesis
+     - every read figure 1.000; workload and grade fail the response hold's PREab check (and workload its write
+       figure), all other runs pass
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
@@ -504,8 +516,8 @@ and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on 
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
 (``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting,
-Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
-that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
+Bench: read rate and grade run on the top RTL, Bench: refresh and deadlock in the fabric reset run, and Bench:
+response reserve, parked reads and early refresh (``bench-6``), each under that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
 ``+period_ns=0.8889``. It passed six of eleven runs and printed ``read_cycles_per_line`` 1.005 and

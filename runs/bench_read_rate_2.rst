@@ -1,0 +1,107 @@
+Bench: response reserve, parked reads and early refresh
+=======================================================
+
+The workload, strides and grade runs failed on their read figures at the frozen RTL (``bench-4``). These runs
+found three causes, changed the top's fabric port and channel buses and the partition's refresh, and measured
+each step in Verilator with the project's testbench (``bench-6``). A copy of the testbench top under ``build/``,
+never committed, logged every line that reached the response select, every accepted read and every response,
+and the channel buses' park and credit counts every 100 cycles. A replay of the logged arrivals in a short
+script gave the figure that a given reserve would reach.
+
+Causes
+  The response queue's read waited a cycle whenever the next write fell on its bank. A late line stops the
+  writes for a cycle while the reads go on, which puts both pointers on one bank, so in a full stream the next
+  read waited and the port lost the cycle with 35 to 49 lines queued (workload seed 1 lost 6 cycles this way
+  once a reserve was held).
+
+  At DDR5-6400 single lines come back late after bank conflicts. The replay shows up to 16 lines late at once in
+  the workload and strides runs at seeds 1 to 3, so a reserve of 16 lines brings every one to 1.000.
+
+  At DDR5-4800 a refresh holds its channel for ``tRFC`` (about 295 ns), in which about 42 reads of it arrive.
+  With in-order dispatch the ninth of them stopped every channel. With parked reads the other channels go on,
+  but the refreshing channel drains its backlog only at its own rate afterwards (0.12 to 0.19 lines a cycle in
+  the logs). Two channels refreshing together held 94 lines 145 cycles after the last request of the batch at
+  seed 5, more than the 60 lines that the window leaves out at its end, so no reserve within the 128-line queue
+  passes such a batch (1.208 with a reserve of 112).
+
+Changes
+  The queue stages a write that meets the read's bank for a cycle, and reads first. While other healthy reads
+  are outstanding, responses gather until 64 are queued or the first has waited 96 cycles, then play one a
+  cycle until the queue runs dry with at most one read outstanding. Each channel bus parks up to 28 reads
+  while its partition has fewer than two credits. A partition that is idle with half its refresh interval gone
+  refreshes at once.
+
+.. list-table:: Read figures, cycles a line
+   :header-rows: 1
+
+   * - Run and seeds
+     - Frozen RTL
+     - ``bench-6``
+   * - workload, seeds 1 to 8
+     - 1.007 1.007 1.003 1.003 1.006 1.006 1.009 1.007
+     - 1.000 at every seed
+   * - strides 1, 16, 64, 4,096, seed 1
+     - 1.002 1.010 1.012 1.012
+     - 1.000 1.000 1.000 1.000
+   * - strides, seeds 2 and 3
+     - not run
+     - 1.000 for every stride
+   * - grade (DDR5-4800), seeds 1 to 10
+     - 1.045 1.220 1.002 1.007 1.315 1.029 1.360 1.267 1.029 1.038
+     - 1.000 at every seed
+
+.. list-table:: Trials on the way, grade run at seeds 1 to 10
+   :header-rows: 1
+
+   * - Trial
+     - Figures
+   * - staging register, reserve 48 (wait 48), 48 parked reads, 128 tracker entries
+     - 1.000 at 4 seeds, up to 1.146; the tracker full at 126 to 127 while reads waited
+   * - as above with 256 tracker entries
+     - up to 1.093; the replay needs a reserve of 64 with a wait of 96 at these seeds
+   * - reserve 64 (wait 96), 256 entries
+     - 1.000 at 6 seeds, up to 1.124, because the changed timing moved the refreshes
+   * - reserve 112 (wait 160), 256 entries
+     - 1.000 at 6 seeds, up to 1.208 (refreshes near the end of the batch)
+   * - early refresh, reserve 64, no parking, 128 entries
+     - up to 1.683: an early refresh just before the batch stops every channel at the in-order dispatch
+   * - early refresh with reserve 112 and 64, 48 parked reads and 256 entries, and with reserve 64, 48 and 24
+       parked reads and 128 entries
+     - 1.000 at every seed in each of the four
+   * - ``bench-6``: early refresh, reserve 64, 28 parked reads, 128 entries
+     - 1.000 at every seed
+   * - ``bench-6`` without the early refresh
+     - 1.310, 1.193, 1.038 and 1.208 at seeds 1, 5, 6 and 10, 1.000 at the others
+
+Latency
+  Under reads at one a cycle each response waits about 64 cycles longer: the workload's mean latency is 153.0
+  cycles at seed 1 against 89.3, the strides' 143.0, 149.0, 145.0 and 244.5 against 77.7, 82.9, 88.3 and 82.3,
+  and the DDR5-4800 batch's 175.1 against 112.7. At the stride of 4,096 lines ``fab_req_ready`` fell for 164
+  cycles, against none on the frozen RTL. A lone read is not held.
+
+Synthesis
+  ``make synth-raim_top`` counts 132,584 cells against 115,318 for the frozen RTL (main, same script), 46,074
+  registers against 36,661. The channel buses grow from 18,944 to 33,993 cells with the parked reads, the fabric
+  port from 9,253 to 10,906 with the staging register and the play-out, the read tracker from 22,528 to 22,871.
+  The synthesis reports a worst slack of -961.1 ps against -760.5 ps, and its estimate of the layout misses the
+  clock by 38 ps against 72 ps. In both the worst path lies in the write engine (``gf_solving`` to ``w_lo_p``
+  here), which this change does not touch, and no path of the changed units is among the estimate's worst. With
+  256 tracker entries and 48 parked reads the count was 166,457, the tracker alone 46,288 cells.
+
+Other runs
+  writes, degraded, fold, reset_all, ecc, config and ordering pass at seeds 1 to 3, ``reset_channel`` at seeds
+  1 to 30 and ``reset_fabric`` at seeds 1 to 13. The workload's write figure is 11.749 at seed 1 (12.12 on the
+  frozen RTL), 10.870 to 12.789 over seeds 1 to 8.
+
+Still failing
+  The response hold of the workload and grade runs, which holds ``fab_rsp_ready`` low until every channel has
+  refreshed behind a PREab, fails at workload seeds 1 to 5 and 8 and at every grade seed. On the frozen RTL it
+  fails at workload seeds 4, 6 and 8 and grade seeds 2, 4, 6, 8 and 9. A channel refreshes behind a PREab only
+  when more than its landing slots and read FIFO hold (10 lines) are stuck in it, and the about 130 reads that
+  the top holds behind a full queue spread over the channels by chance. At grade seed 8 the failing channel
+  held 8 reads on both RTLs; with parking the fullest channel held 36 (11 of them parked) against 23 on the
+  frozen RTL, so parking makes an uneven spread likelier. A trial that parked reads only while the queue had
+  room gave the same hold results at every seed, with and without the early refresh (then all ten grade seeds
+  and workload seeds 2, 7 and 8 failed the check), and was not kept. Without the early refresh and without that
+  gate, with 256 tracker entries, six grade seeds of ten failed it. The gate-level runs, the layout and the sign-off command's checks were not run on this
+  RTL.
