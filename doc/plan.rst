@@ -272,8 +272,9 @@ Throughput
   channels.
 
   Requests arrive at most one a cycle and responses leave at most one a cycle, so a response port that runs
-  dry loses the cycle for good. The queue therefore plays responses out of a reserve: while other healthy reads
-  are outstanding it gathers 64 responses, or waits at most 96 cycles, before it plays. A refresh holds its
+  dry loses the cycle for good. The queue therefore plays responses out of a reserve: while 32 or more healthy
+  reads are outstanding, which a stream at one a cycle reaches before its first line returns (after 61 cycles
+  or more), it gathers 64 responses, or waits at most 96 cycles, before it plays. A refresh holds its
   channel for ``tRFC`` (about 295 ns at both grades), in which about 42 reads of that channel arrive at one a
   cycle; random reads at DDR5-6400 showed up to 16 lines late at once from bank conflicts. The reserve of 64
   covers one refresh and that lateness. The 42 reads of a refreshing channel wait at the top, less the 15 that
@@ -281,8 +282,10 @@ Throughput
   together hold up to about 90 lines, which the 128-line queue does not cover once the lines in flight are
   counted. Each partition therefore refreshes early while it is idle and at least half of ``tREFI`` has passed,
   so that bursts shorter than half of ``tREFI`` (1.95 us with the default timing of either grade) see no refresh. The reserve costs
-  about 64 cycles (57 ns) of latency under sustained reads and at most 96 cycles at the start of a burst; a lone
-  read is not held.
+  about 64 cycles (57 ns) of latency under sustained reads and at most 96 cycles at the start of a burst of 32
+  or more reads; a read with fewer outstanding is not held. The 96 cycles let the queue gather its reserve
+  when a refresh at the start of a stream slows the returns to seven or six lines in eight cycles; 80 cycles
+  left two of ten DDR5-4800 batches short in a replay of their returns.
 
 Resets
 ------

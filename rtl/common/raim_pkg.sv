@@ -19,9 +19,11 @@ package raim_pkg;
   localparam int TRACKS = 128;
   localparam int QUEUE_LINES = 128;
 
-  // Response queue reserve under sustained reads, and the longest that a response waits for it
+  // Response queue reserve under sustained reads, the longest that a response waits for it, and the healthy reads
+  // outstanding below which it is not gathered
   localparam int RESERVE_LINES = 64;
   localparam int RESERVE_WAIT = 96;
+  localparam int RESERVE_READS = 32;
 
   // Healthy reads parked at each channel bus while its partition has no request credit
   localparam int PARK_DEPTH = 28;

@@ -58,8 +58,8 @@ module raim_fabric_port
   input  logic [LINE_BITS-1:0]         own_data,
   output logic                         own_take,
 
-  // At most one healthy read outstanding in the tracker
-  input  logic                         reads_lone,
+  // Fewer healthy reads outstanding than a stream holds
+  input  logic                         reads_few,
 
   // Configuration answers
   input  logic                         cfg_valid,
@@ -329,10 +329,10 @@ module raim_fabric_port
 
   assign reserve = (upper_request != '0) ? |(upper_grant & answer_source) : |(lower_grant & answer_source);
 
-  // Play-out of the queue. While other healthy reads are outstanding, responses gather in the queue until it holds
-  // the reserve, or until the first of them has waited the limit, and then leave one a cycle. A line that comes
-  // back late is then covered by the reserve, and restores it when it arrives beside the next one. The queue stops
-  // playing only once it has run dry with at most one read outstanding, and a lone read is never held.
+  // Play-out of the queue. While a stream of healthy reads is outstanding, responses gather in the queue until it
+  // holds the reserve, or until the first of them has waited the limit, and then leave one a cycle. A line that
+  // comes back late is then covered by the reserve, and restores it when it arrives beside the next one. The queue
+  // stops playing only once it has run dry with few reads outstanding, and under light load nothing is held.
   logic       play;
   logic       play_next;
   logic [6:0] queue_count;
@@ -344,10 +344,10 @@ module raim_fabric_port
 
   always_comb begin
     if (play) begin
-      play_next = ~(queue_dry & reads_lone);
+      play_next = ~(queue_dry & reads_few);
     end else begin
       play_next = ~queue_dry
-                & (reads_lone | (queue_count >= 7'(RESERVE_LINES)) | (wait_count >= 8'(RESERVE_WAIT)));
+                & (reads_few | (queue_count >= 7'(RESERVE_LINES)) | (wait_count >= 8'(RESERVE_WAIT)));
     end
   end
 
@@ -366,7 +366,7 @@ module raim_fabric_port
   end
 
   // Send a response straight out while nothing older waits, unless the queue gathers its reserve
-  assign bypass_ready = rsp_valid & queue_empty & ~stage_valid & ~read_held & (play | reads_lone);
+  assign bypass_ready = rsp_valid & queue_empty & ~stage_valid & ~read_held & (play | reads_few);
 
   // Room for every line that the select could still send, kept as a flag beside the count. The count takes a
   // granted line and a line that left a cycle late, which keeps the select and the fabric's ready out of it. The

@@ -23,8 +23,8 @@ module raim_read_track
   input  logic [CHANNELS-1:0]                bad_valid,
   input  logic [CHANNELS-1:0][ID_BITS-1:0]   bad_id,
 
-  // At most one entry in use, for the response queue's play-out
-  output logic                               reads_lone,
+  // Fewer entries in use than a stream holds, for the response queue's play-out
+  output logic                               reads_few,
 
   // Channels that lost their memory side, and channel buses that drop their lines
   input  logic [CHANNELS-1:0]                channel_reset_event,
@@ -106,26 +106,37 @@ module raim_read_track
 
   assign free_onehot = alloc_q ? pick_other : pick_all;
 
-  // Find whether more than one entry is in use by a tree of pairs
-  function automatic logic several(input logic [TRACKS-1:0] vector);
-    logic [TRACKS-1:0] any;
-    logic [TRACKS-1:0] more;
-    any = vector;
-    more = '0;
-    for (int width = 1; width < TRACKS; width = width * 2) begin
-      for (int i = 0; i < TRACKS; i = i + 2 * width) begin
-        more[i] = more[i] | more[i + width] | (any[i] & any[i + width]);
-        any[i] = any[i] | any[i + width];
+  // Count the entries in use in groups of 16, then add the groups and compare a cycle later; the play-out only
+  // steers by the result, so its lag costs nothing
+  localparam int GROUPS = TRACKS / 16;
+
+  logic [GROUPS-1:0][4:0] group_count;
+  logic [GROUPS-1:0][4:0] group_count_q;
+  logic [TRACK_BITS:0]    in_use;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_count[g] = '0;
+      for (int t = 0; t < 16; t++) begin
+        group_count[g] = group_count[g] + 5'(t_valid[16 * g + t]);
       end
     end
-    several = more[0];
-  endfunction
+  end
+
+  always_comb begin
+    in_use = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      in_use = in_use + (TRACK_BITS + 1)'(group_count_q[g]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reads_lone <= 1'b1;
+      group_count_q <= '0;
+      reads_few <= 1'b1;
     end else begin
-      reads_lone <= ~several(t_valid);
+      group_count_q <= group_count;
+      reads_few <= in_use < (TRACK_BITS + 1)'(RESERVE_READS);
     end
   end
 

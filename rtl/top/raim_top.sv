@@ -269,7 +269,7 @@ module raim_top
   logic [31:0]                 cfg_rsp_value;
   logic                        engine_own_take;
   logic                        cfg_rsp_take;
-  logic                        reads_lone;
+  logic                        reads_few;
 
   raim_fabric_port u_fabric_port (
     .clk            (clk_fab_root),
@@ -315,7 +315,7 @@ module raim_top
     .own_status     (own_status),
     .own_data       (own_data),
     .own_take       (engine_own_take),
-    .reads_lone     (reads_lone),
+    .reads_few      (reads_few),
     .cfg_valid      (cfg_rsp_valid),
     .cfg_tag        (cfg_rsp_tag),
     .cfg_status     (cfg_rsp_status),
@@ -357,7 +357,7 @@ module raim_top
     .sel_tag             (sel_tag),
     .bad_valid           (head_bad),
     .bad_id              (head_id),
-    .reads_lone          (reads_lone),
+    .reads_few           (reads_few),
     .channel_reset_event (channel_reset_event),
     .in_reset_mask       (stat_in_reset),
     .retry_valid         (retry_valid),
