@@ -25,9 +25,12 @@ Causes
   passes such a batch (1.208 with a reserve of 112).
 
 Changes
-  The queue stages a write that meets the read's bank for a cycle, and reads first. While other healthy reads
-  are outstanding, responses gather until 64 are queued or the first has waited 96 cycles, then play one a
-  cycle until the queue runs dry with at most one read outstanding. Each channel bus parks up to 28 reads
+  The queue stages a write that meets the read's bank for a cycle, and reads first. While 32 or more healthy
+  reads are outstanding, responses gather until 64 are queued or the first has waited 96 cycles, then play one
+  a cycle until the queue runs dry with fewer than 32 reads outstanding. A first version gathered whenever two
+  reads were outstanding; it gave the same figures, but responses in the ecc run, whose reads come in short
+  bursts, then waited 13.6 cycles more on average and up to 100 (time from a line's arrival at the select to
+  the next response), so the threshold of 32 was added. Each channel bus parks up to 28 reads
   while its partition has fewer than two credits. A partition that is idle with half its refresh interval gone
   refreshes at once.
 
@@ -68,25 +71,29 @@ Changes
    * - early refresh with reserve 112 and 64, 48 parked reads and 256 entries, and with reserve 64, 48 and 24
        parked reads and 128 entries
      - 1.000 at every seed in each of the four
-   * - ``bench-6``: early refresh, reserve 64, 28 parked reads, 128 entries
+   * - ``bench-6``: early refresh, reserve 64 from 32 reads outstanding, 28 parked reads, 128 entries
      - 1.000 at every seed
-   * - ``bench-6`` without the early refresh
+   * - as ``bench-6`` before the threshold of 32, with parking closed while the queue has no room, without the
+       early refresh
      - 1.310, 1.193, 1.038 and 1.208 at seeds 1, 5, 6 and 10, 1.000 at the others
 
 Latency
   Under reads at one a cycle each response waits about 64 cycles longer: the workload's mean latency is 153.0
   cycles at seed 1 against 89.3, the strides' 143.0, 149.0, 145.0 and 244.5 against 77.7, 82.9, 88.3 and 82.3,
-  and the DDR5-4800 batch's 175.1 against 112.7. At the stride of 4,096 lines ``fab_req_ready`` fell for 164
-  cycles, against none on the frozen RTL. A lone read is not held.
+  and the DDR5-4800 batch's 180.5 against 112.7. At the stride of 4,096 lines ``fab_req_ready`` fell for 164
+  cycles, against none on the frozen RTL, and the latency reached 244.5: the batches follow each other with the
+  channels idle between them, so a channel past half its interval refreshes just as the next batch starts, and
+  its reads then fill the read tracker. Reads with fewer than 32 outstanding are not held.
 
 Synthesis
-  ``make synth-raim_top`` counts 132,584 cells against 115,318 for the frozen RTL (main, same script), 46,074
-  registers against 36,661. The channel buses grow from 18,944 to 33,993 cells with the parked reads, the fabric
-  port from 9,253 to 10,906 with the staging register and the play-out, the read tracker from 22,528 to 22,871.
-  The synthesis reports a worst slack of -961.1 ps against -760.5 ps, and its estimate of the layout misses the
-  clock by 38 ps against 72 ps. In both the worst path lies in the write engine (``gf_solving`` to ``w_lo_p``
-  here), which this change does not touch, and no path of the changed units is among the estimate's worst. With
-  256 tracker entries and 48 parked reads the count was 166,457, the tracker alone 46,288 cells.
+  ``make synth-raim_top`` counts 132,801 cells against 115,318 for the frozen RTL (main, same script), 46,114
+  registers against 36,661. The channel buses grow from 18,944 to 33,989 cells with the parked reads, the fabric
+  port from 9,253 to 10,923 with the staging register and the play-out, the read tracker from 22,528 to 23,144
+  with the count of its entries. The synthesis reports a worst slack of -767.5 ps against -760.5 ps, and its
+  estimate of the layout misses the clock by 12 ps, on a DFI port's path through the top, against 72 ps. A
+  one-cycle count of the tracker's 128 entries was the estimate's latest path (64 ps short) until it was split
+  into groups of 16 added a cycle later. With 256 tracker entries and 48 parked reads the count was 166,457, the
+  tracker alone 46,288 cells.
 
 Other runs
   writes, degraded, fold, reset_all, ecc, config and ordering pass at seeds 1 to 3, ``reset_channel`` at seeds

@@ -403,14 +403,14 @@ record of their own in this folder.
        46 s in its whole runs with ``bench-4``
    * - ``bench-6``
      - top RTL
-     - the twelve-run testbench on the response reserve, parked reads and early refresh (71ff076), in Verilator;
+     - the twelve-run testbench on the response reserve, parked reads and early refresh (eb4d573), in Verilator;
        workload 1 to 8, strides 1 to 3, grade 1 to 10, the other runs at 1 to 3, ``reset_channel`` 1 to 30,
        ``reset_fabric`` 1 to 13; ``make synth-raim_top`` of the same RTL
-     - -961.1 / -5,194,671 by synthesis's own timer (main's RTL: -760.5 / -4,484,158)
+     - -767.5 / -4,613,176 by synthesis's own timer (main's RTL: -760.5 / -4,484,158)
      - -
      - -
      - -
-     - 132,584 after synthesis
+     - 132,801 after synthesis
      - every read figure 1.000; workload and grade fail the response hold's PREab check (and workload its write
        figure), all other runs pass
    * - ``xcheck-2``
