@@ -95,6 +95,11 @@ Synthesis
   into groups of 16 added a cycle later. With 256 tracker entries and 48 parked reads the count was 166,457, the
   tracker alone 46,288 cells.
 
+  ``make synth-raim_channel`` counts 27,835 cells for the partition with the early refresh against 27,821 for the
+  frozen RTL, with a worst slack of -570.1 ps against -588.7 ps by synthesis's own timer. The partition's routed
+  layout and its sign-off rest on the frozen RTL, so the early refresh needs a new layout of the partition and
+  then of the top.
+
 Other runs
   writes, degraded, fold, reset_all, ecc, config and ordering pass at seeds 1 to 3, ``reset_channel`` at seeds
   1 to 30 and ``reset_fabric`` at seeds 1 to 13. The workload's write figure is 11.749 at seed 1 (12.12 on the
