@@ -28,9 +28,10 @@ Changes
   The queue stages a write that meets the read's bank for a cycle, and reads first. While 32 or more healthy
   reads are outstanding, responses gather until 64 are queued or the first has waited 96 cycles, then play one
   a cycle until the queue runs dry with fewer than 32 reads outstanding. A first version gathered whenever two
-  reads were outstanding; it gave the same figures, but responses in the ecc run, whose reads come in short
-  bursts, then waited 13.6 cycles more on average and up to 100 (time from a line's arrival at the select to
-  the next response), so the threshold of 32 was added. Each channel bus parks up to 28 reads
+  reads were outstanding. It gave the same figures, but in the ecc run, whose reads come in bursts, the time from
+  a line's arrival at the select to the next response rose from at most 1 cycle to 16.4 on average and up to 100.
+  With the threshold of 32 it is 13.6 on average and still up to 100, because that run's bursts keep more than
+  32 reads outstanding. Each channel bus parks up to 28 reads
   while its partition has fewer than two credits. A partition that is idle with half its refresh interval gone
   refreshes at once.
 
@@ -63,7 +64,7 @@ Changes
    * - as above with 256 tracker entries
      - up to 1.093; the replay needs a reserve of 64 with a wait of 96 at these seeds
    * - reserve 64 (wait 96), 256 entries
-     - 1.000 at 6 seeds, up to 1.124, because the changed timing moved the refreshes
+     - 1.000 at 7 seeds, up to 1.124, because the changed timing moved the refreshes
    * - reserve 112 (wait 160), 256 entries
      - 1.000 at 6 seeds, up to 1.208 (refreshes near the end of the batch)
    * - early refresh, reserve 64, no parking, 128 entries
