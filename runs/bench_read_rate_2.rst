@@ -82,9 +82,12 @@ Latency
   Under reads at one a cycle each response waits about 64 cycles longer: the workload's mean latency is 153.0
   cycles at seed 1 against 89.3, the strides' 143.0, 149.0, 145.0 and 244.5 against 77.7, 82.9, 88.3 and 82.3,
   and the DDR5-4800 batch's 180.5 against 112.7. At the stride of 4,096 lines ``fab_req_ready`` fell for 164
-  cycles, against none on the frozen RTL, and the latency reached 244.5: the batches follow each other with the
-  channels idle between them, so a channel past half its interval refreshes just as the next batch starts, and
-  its reads then fill the read tracker. Reads with fewer than 32 outstanding are not held.
+  cycles, against none on the frozen RTL, and the latency reached 244.5. At the start of that batch no line came
+  back for about 200 cycles while every channel held its reads down to one credit and the tracker was full,
+  which points to all eight channels refreshing together: they start together at power-on with the same
+  interval, and the batches before it had left them idle past half of it. The figure stays at 1.000 because
+  the reserve is gathered after that stop, before the window starts. Reads with fewer than 32 outstanding are
+  not held.
 
 Synthesis
   ``make synth-raim_top`` counts 132,801 cells against 115,318 for the frozen RTL (main, same script), 46,114
@@ -116,5 +119,9 @@ Still failing
   frozen RTL, so parking makes an uneven spread likelier. A trial that parked reads only while the queue had
   room gave the same hold results at every seed, with and without the early refresh (then all ten grade seeds
   and workload seeds 2, 7 and 8 failed the check), and was not kept. Without the early refresh and without that
-  gate, with 256 tracker entries, six grade seeds of ten failed it. The gate-level runs, the layout and the sign-off command's checks were not run on this
-  RTL.
+  gate, with 256 tracker entries, six grade seeds of ten failed it.
+
+  The channels' refreshes stay aligned in runs without grade changes, and a stream longer than half an interval
+  then meets all eight refreshing together, which no reserve covers (about 330 cycles without a line). The
+  partitions would need their refreshes spread over the interval, which was not done. The gate-level runs, the
+  layout and the sign-off command's checks were not run on this RTL.
