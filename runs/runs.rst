@@ -402,7 +402,7 @@ record of their own in this folder.
        DRAM models judging from two cycles after the first reset) timed the twelve runs at 32.9 s, against 44 and
        46 s in its whole runs with ``bench-4``
    * - ``bench-6``
-     - top RTL
+     - both levels' RTL
      - the twelve-run testbench on the response reserve, parked reads and early refresh (eb4d573), in Verilator;
        workload 1 to 8, strides 1 to 3, grade 1 to 10, the other runs at 1 to 3, ``reset_channel`` 1 to 30,
        ``reset_fabric`` 1 to 13; ``make synth-raim_top`` of the same RTL
