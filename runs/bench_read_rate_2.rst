@@ -107,7 +107,11 @@ Synthesis
 Other runs
   writes, degraded, fold, reset_all, ecc, config and ordering pass at seeds 1 to 3, ``reset_channel`` at seeds
   1 to 30 and ``reset_fabric`` at seeds 1 to 13. The workload's write figure is 11.749 at seed 1 (12.12 on the
-  frozen RTL), 10.870 to 12.789 over seeds 1 to 8.
+  frozen RTL), 10.870 to 12.789 over seeds 1 to 8. The four-state reset check (``make xcheck``) passes, every
+  control output 0 or 1 in 12,640 samples, and the sign-off command's design check passes. Its bench check
+  gives OPEN, 16 of 18 items passed, with the workload and grade runs on their pending rows; the twelve runs took
+  44 s against the 32.9 s of ``bench-5``, over the 40 s that the gate-level and mutant runs need, because a
+  failing response hold runs to its limit of 8,956 cycles.
 
 Still failing
   The response hold of the workload and grade runs, which holds ``fab_rsp_ready`` low until every channel has
