@@ -412,6 +412,18 @@ record of their own in this folder.
      - -
      - 9 of 12 runs pass at every seed; workload writes 11.83 cycles a line over seeds 1 to 8 (10.97 to 13.11),
        reads 1.003 to 1.009; the workload's response hold fails at seeds 4, 6 and 8 and the grade run's at seed 2
+   * - ``bench-7``
+     - both levels' RTL
+     - the twelve-run testbench on the response reserve, parked reads and early refresh (eb4d573), in Verilator;
+       workload 1 to 8, strides 1 to 3, grade 1 to 10, the other runs at 1 to 3, ``reset_channel`` 1 to 30,
+       ``reset_fabric`` 1 to 13; ``make synth-raim_top`` of the same RTL
+     - -767.5 / -4,613,176 by synthesis's own timer (main's RTL: -760.5 / -4,484,158)
+     - -
+     - -
+     - -
+     - 132,801 after synthesis
+     - every read figure 1.000; workload and grade fail the response hold's PREab check (and workload its write
+       figure), all other runs pass
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
@@ -515,9 +527,9 @@ and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on 
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
 (``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting, Bench: bounds of the random-write
-rate (``bench-6``),
-Bench: read rate and grade run on the top RTL, and Bench: refresh and deadlock in the fabric reset run, each under
-that title. ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
+rate (``bench-6``), Bench: read rate and grade run on the top RTL, Bench: refresh and deadlock in the fabric reset
+run, and Bench: response reserve, parked reads and early refresh (``bench-7``), each under that title.
+``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
 ``+period_ns=0.8889``. It passed six of eleven runs and printed ``read_cycles_per_line`` 1.005 and

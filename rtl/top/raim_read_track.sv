@@ -23,6 +23,9 @@ module raim_read_track
   input  logic [CHANNELS-1:0]                bad_valid,
   input  logic [CHANNELS-1:0][ID_BITS-1:0]   bad_id,
 
+  // Fewer entries in use than a stream holds, for the response queue's play-out
+  output logic                               reads_few,
+
   // Channels that lost their memory side, and channel buses that drop their lines
   input  logic [CHANNELS-1:0]                channel_reset_event,
   input  logic [CHANNELS-1:0]                in_reset_mask,
@@ -102,6 +105,40 @@ module raim_read_track
   end
 
   assign free_onehot = alloc_q ? pick_other : pick_all;
+
+  // Count the entries in use in groups of 16, then add the groups and compare a cycle later; the play-out only
+  // steers by the result, so its lag costs nothing
+  localparam int GROUPS = TRACKS / 16;
+
+  logic [GROUPS-1:0][4:0] group_count;
+  logic [GROUPS-1:0][4:0] group_count_q;
+  logic [TRACK_BITS:0]    in_use;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_count[g] = '0;
+      for (int t = 0; t < 16; t++) begin
+        group_count[g] = group_count[g] + 5'(t_valid[16 * g + t]);
+      end
+    end
+  end
+
+  always_comb begin
+    in_use = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      in_use = in_use + (TRACK_BITS + 1)'(group_count_q[g]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_count_q <= '0;
+      reads_few <= 1'b1;
+    end else begin
+      group_count_q <= group_count;
+      reads_few <= in_use < (TRACK_BITS + 1)'(RESERVE_READS);
+    end
+  end
 
   // Look up the tag of the selected line
   assign sel_tag = t_tag[sel_id[TRACK_BITS-1:0]];
