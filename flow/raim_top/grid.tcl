@@ -22,20 +22,22 @@ add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing [expr {$u
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Space the cuts of the stacks above M5 as the kit's rules ask, which pdngen's default arrays break
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Space the cuts of the stacks above M5 as the kit's rules ask, which pdngen's default arrays break, and keep each
+# stack from M5 to M8 within $stack_rows rows of cuts, so that its M6 pad stays under M6's widest allowed shape and its
+# V7 cuts stay inside the M8 strap's edges with M7 around them (a stack as tall as the 1.6 um M8 strap breaks both)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Drop from the M8 straps onto each partition's M5 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $hardened_blocks -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 # Cross each SRAM with M5 straps onto its M4 supply pins
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width $rail_strap_width -spacing [expr {$rail_strap_pitch / 4 - $rail_strap_width}] \
   -pitch [expr {$rail_strap_pitch / 2}] -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 pdngen
 
 # Check that each supply reaches every cell

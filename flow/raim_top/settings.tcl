@@ -54,6 +54,8 @@ set rail_strap_width 0.12
 set rail_strap_pitch 10.8
 set upper_strap_width 1.6
 set upper_strap_pitch 21.6
+# Rows of cuts in a stack from M5 to M8: six rows at 78 nm make a 0.44 um pad on M6, whose shapes may be 640 nm wide
+set stack_rows 6
 
 # Bumps: an array of this pitch about the die's centre, VDD and VSS alternating, with pads of this width; the pitch
 # is twice the M9 straps', and each column stands midway between a VDD and a VSS strap
