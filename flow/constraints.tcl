@@ -5,6 +5,12 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Where a level asks for it, estimate unrouted wires from the extraction rules, which count the coupling between
+# crowded wires, in place of the kit's flat values per micron
+if {[info exists estimate_from_rules] && $estimate_from_rules} {
+  set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+}
+
 # Bar the kit's cells for repair, and DFFHQx4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 

@@ -39,6 +39,11 @@ set slot_density_limit 0.65
 # Units of the core slot, of whose cells at most 2% may stand outside it once placed
 set slot_units {u_fabric_port u_stripe_map u_write_engine u_read_track u_rebuild_seq u_reset_ctrl}
 
+# Estimate the wires of placement and the clock tree stage from the extraction rules: on the global routes of the
+# channel buses (route-top-8) the kit's flat values gave half the capacitance, so that placement repair left buffers
+# too weak for the wires between the core slot and the far partitions
+set estimate_from_rules 1
+
 # Pins
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M6}
