@@ -74,7 +74,8 @@ reorder_scan_chains $build_dir/scan_chains.txt $build_dir/scan_chains_cts.txt
 repair_clock_tree -max_skew $clock_max_skew -rounds 4
 
 # Repair setup at the slow corner and hold at both, then legalize
-repair_design
+if {![info exists design_repair_options]} { set design_repair_options {} }
+repair_design {*}$design_repair_options
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -78,9 +78,11 @@ source flow/scan_stitch.tcl
 write_db $build_dir/6_scan_stitch.odb
 
 # Leave unbuffered the ports wired straight to a partition pin, whose buffer would have to stand beside the
-# partition and draw every such wire along the die's edge to it
+# partition and draw every such wire along the die's edge to it, except those that a level names for buffers
+if {![info exists buffered_feedthroughs]} { set buffered_feedthroughs {} }
 set feedthroughs 0
 foreach bterm [$block getBTerms] {
+  if {$buffered_feedthroughs ne "" && [regexp $buffered_feedthroughs [$bterm getName]]} { continue }
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
   if {[[[[lindex [$net getITerms] 0] getInst] getMaster] getName] in $hardened_blocks} {
@@ -105,7 +107,8 @@ foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
 }
 estimate_parasitics -placement
-repair_design
+if {![info exists design_repair_options]} { set design_repair_options {} }
+repair_design {*}$design_repair_options
 detailed_placement
 global_connect
 check_placement

@@ -44,6 +44,15 @@ set slot_units {u_fabric_port u_stripe_map u_write_engine u_read_track u_rebuild
 # too weak for the wires between the core slot and the far partitions
 set estimate_from_rules 1
 
+# Repair slews to 40% of the limit, 128 ps at the slow corner: the long wires between the core slot and the corridor
+# came out of placement behind x2 and x3 buffers with slews up to 307 ps, and 150 to 220 ps of delay a stage
+# (route-top-9)
+set design_repair_options {-slew_margin 60}
+
+# Give the scan ports that run straight to a partition's chain a buffer, so that hold repair can pad them: unbuffered
+# and untouchable, scan_in[26] into u_ch5 missed hold by 88 ps at the fast corner (signoff-top-4)
+set buffered_feedthroughs {^scan_(in|out)\[}
+
 # Pins
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M6}
