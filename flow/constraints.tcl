@@ -11,6 +11,11 @@ if {[info exists estimate_from_rules] && $estimate_from_rules} {
   set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 }
 
+# A level's price of timing against area for every repair
+if {[info exists optimization_options]} {
+  set_opt_config {*}$optimization_options
+}
+
 # Bar the kit's cells for repair, and DFFHQx4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 

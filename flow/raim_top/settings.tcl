@@ -32,7 +32,10 @@ set macro_halo 1.0
 set middle_column_pin_keepout 2.0
 
 # Channel-bus stage of each partition, which placement leaves free in the corridor; every other cell of the top is
-# held to the core slot, at most at this density when placement starts
+# held to the core slot, at most at this density when placement starts. Freeing the landing slots of the read halves
+# as well (8,192 registers with their selects) drew cells into the corridor, and the placement's global route
+# overflowed by 1,587,971 (route-top-11); freeing the write halves' copies for each side moved the corridor stage
+# and lost 144 ps at global route (route-top-12)
 set corridor_cells {^g_bus\\\[\d+\\\]\.u_bus/(corridor|ch|stat)_}
 set slot_density_limit 0.65
 
@@ -52,6 +55,11 @@ set design_repair_options {-slew_margin 60}
 # Give the scan ports that run straight to a partition's chain a buffer, so that hold repair can pad them: unbuffered
 # and untouchable, scan_in[26] into u_ch5 missed hold by 88 ps at the fast corner (signoff-top-4)
 set buffered_feedthroughs {^scan_(in|out)\[}
+
+# Let repair spend area on the long misses: at the default price, far from the target, repair took x2 and x3 buffers
+# in RVT for wires of 300 um from the corridor to the landing slots (route-top-10), while the top's rows stand about
+# half full
+set optimization_options {-area_per_period 10}
 
 # Pins
 set pin_layers_vertical {M5 M7}
