@@ -32,12 +32,34 @@ set macro_halo 1.0
 set middle_column_pin_keepout 2.0
 
 # Channel-bus stage of each partition, which placement leaves free in the corridor; every other cell of the top is
-# held to the core slot, at most at this density when placement starts
+# held to the core slot, at most at this density when placement starts. Freeing the landing slots of the read halves
+# as well (8,192 registers with their selects) drew cells into the corridor, and the placement's global route
+# overflowed by 1,587,971 (route-top-11); freeing the write halves' copies for each side moved the corridor stage
+# and lost 144 ps at global route (route-top-12)
 set corridor_cells {^g_bus\\\[\d+\\\]\.u_bus/(corridor|ch|stat)_}
 set slot_density_limit 0.65
 
 # Units of the core slot, of whose cells at most 2% may stand outside it once placed
 set slot_units {u_fabric_port u_stripe_map u_write_engine u_read_track u_rebuild_seq u_reset_ctrl}
+
+# Estimate the wires of placement and the clock tree stage from the extraction rules: on the global routes of the
+# channel buses (route-top-8) the kit's flat values gave half the capacitance, so that placement repair left buffers
+# too weak for the wires between the core slot and the far partitions
+set estimate_from_rules 1
+
+# Repair slews to 40% of the limit, 128 ps at the slow corner: the long wires between the core slot and the corridor
+# came out of placement behind x2 and x3 buffers with slews up to 307 ps, and 150 to 220 ps of delay a stage
+# (route-top-9)
+set design_repair_options {-slew_margin 60}
+
+# Give the scan ports that run straight to a partition's chain a buffer, so that hold repair can pad them: unbuffered
+# and untouchable, scan_in[26] into u_ch5 missed hold by 88 ps at the fast corner (signoff-top-4)
+set buffered_feedthroughs {^scan_(in|out)\[}
+
+# Let repair spend area on the long misses: at the default price, far from the target, repair took x2 and x3 buffers
+# in RVT for wires of 300 um from the corridor to the landing slots (route-top-10), while the top's rows stand about
+# half full
+set optimization_options {-area_per_period 10}
 
 # Pins
 set pin_layers_vertical {M5 M7}
@@ -54,6 +76,8 @@ set rail_strap_width 0.12
 set rail_strap_pitch 10.8
 set upper_strap_width 1.6
 set upper_strap_pitch 21.6
+# Rows of cuts in a stack from M5 to M8: six rows at 78 nm make a 0.44 um pad on M6, whose shapes may be 640 nm wide
+set stack_rows 6
 
 # Bumps: an array of this pitch about the die's centre, VDD and VSS alternating, with pads of this width; the pitch
 # is twice the M9 straps', and each column stands midway between a VDD and a VSS strap
