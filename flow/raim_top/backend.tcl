@@ -57,12 +57,13 @@ set setup_repair_options {-max_passes 3}
 # tenth left about a thousand gcell edges short in the corridor and the SRAM block's logic columns
 set route_adjustment 0.0
 
-# Repair setup and hold on the global routes' wires, not the limits: repair_design there had not ended its first pass
-# after 10 minutes on the top's 175,000 nets. Setup repair there once grew the cell area by 14% and left 3 gcell
-# edges over capacity; at the area price of the optimization options, three passes took the global routes' setup
-# from -305.7 to -207.9 ps and its total from -248.8 to -33.1 ns, for 6.4% more cell area and no edge over capacity
-# (route-top-15)
-set route_repairs {setup hold}
+# Repair only hold on the global routes' wires. repair_design there had not ended its first pass after 10 minutes
+# on the top's 175,000 nets. Three passes of setup repair there, at the area price of the optimization options,
+# took the global routes' setup from -305.7 to -207.9 ps for 6.4% more cell area (route-top-15), but left 195,774
+# tracks over 115% of what detailed routing can fill (44,052 before them), and the detailed route gave up with
+# 161,333 violations, most in the corridor and the slot's upper rows (81,677 after the first iteration on
+# route-top-7, 506,348 there)
+set route_repairs {hold}
 
 # Routed repair: rounds of setup, hold and limit repair on the extracted wires, each routed and extracted again,
 # after the detailed route; the late long nets of the corridor and the channel buses go first onto the faster layers
