@@ -186,3 +186,52 @@ above.
        reads; and a hand-over waits until every read of a line that it writes has returned or been reopened as a
        degraded read.
      - bench run ``reset_channel`` at seeds 1 to 30
+
+Found by the throughput runs
+----------------------------
+
+These cases come from the accounting of the workload, strides and grade runs on the frozen RTL (Bench: throughput
+accounting, Bench: bounds of the random-write rate, and Bench: response reserve, parked reads and early refresh).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Requests arrive at most one a cycle and responses leave at most one a cycle, so a line that came back
+       later than those before it, or a queue read that waited a cycle behind a write to its bank, cost the
+       response port a cycle for good: healthy reads ran at 1.003 to 1.012 cycles a line.
+     - medium
+     - A staging register delays the queue's write instead of its read, and while 32 or more healthy reads are
+       outstanding the queue gathers 64 responses, or waits at most 96 cycles, before it plays them out, one a
+       cycle. Under sustained reads this costs about 64 cycles of latency; a read with fewer outstanding is not
+       held.
+     - bench runs ``workload`` and ``strides`` (read figures)
+   * - T2
+     - At DDR5-4800 a refresh holds its channel for about 295 ns, in which about 42 reads of that channel arrive;
+       with 8 request credits a partition and reads dispatched in order, the top stopped reads to every channel.
+     - medium
+     - Each channel bus parks up to 28 reads while its partition has fewer than two request credits, and an idle
+       partition refreshes early once half of ``tREFI`` has passed.
+     - bench run ``grade`` (DDR5-4800 read figure)
+   * - T3
+     - The eight partitions' refresh timers run from power-on alike when no grade change intervenes, so all
+       eight refresh together: in a stride batch no line came back for about 200 cycles. A stream longer than
+       half of ``tREFI`` loses about 330 cycles in each refresh interval, which neither the reserve nor the
+       parked reads cover.
+     - medium
+     - none yet: the refreshes need spreading over the partitions (a partition change). Listed as open.
+     - none; the runs' batches are shorter than half of ``tREFI`` and, with the early refresh, see no refresh
+   * - T4
+     - A partition keeps a write's request credit until the write's data has left its write FIFO (62 to 110
+       cycles in the workload run), and a random write makes six requests, so the 64 credits allow no better
+       than about 4.37 cycles a line; the two write buses carry four of a write's six halves on one bus.
+     - high
+     - none yet: four cycles a line needs a partition that returns a write's credit sooner or holds more
+       requests, and a top that streams the parity readout and overlaps hand-overs. Listed as open.
+     - bench run ``workload`` (write figure, fails)

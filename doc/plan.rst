@@ -384,3 +384,9 @@ still misses these targets, each with its row in the pending list: random writes
 4.0, healthy reads at 1.004 and strided and DDR5-4800 reads up to 1.086 against 1.0, the top's 115,268 cells
 after synthesis against its ceiling of 48,000, and the top's placed setup at -193.6 ps against about -44 ps.
 A later RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
+Changes after the freeze
+  - The response queue's staging register and play-out reserve, the parked reads of each channel bus, and the
+    partition's early refresh while idle (one change of the top and one of the partition): the workload, strides
+    and grade runs failed on their read figures (``bench-4``), and with these changes every read figure is 1.000
+    (``bench-7``). The top's count after synthesis rises from 115,318 to 132,801 cells.
