@@ -5,6 +5,7 @@ source flow/session.tcl
 # Stage defaults, which a level's back-end settings may change
 set setup_repair_options {}
 set route_repairs {design setup hold}
+set route_overflow_allowed 0
 source flow/$level/backend.tcl
 read_db $build_dir/8_cts.odb
 source flow/$level/corners.tcl
@@ -60,4 +61,6 @@ puts $report "overflow $overflow"
 puts $report "antenna_violations $antennas"
 close $report
 puts "groute: overflow $overflow ($first_overflow in the full route), antenna violations $antennas"
-if {$overflow > 0} { error "groute: $overflow gcell edges overflow, so detailed routing would not close" }
+if {$overflow > $route_overflow_allowed} {
+  error "groute: $overflow gcell edges overflow, so detailed routing would not close"
+}

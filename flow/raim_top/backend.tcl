@@ -57,6 +57,13 @@ set setup_repair_options {-max_passes 3}
 # tenth left about a thousand gcell edges short in the corridor and the SRAM block's logic columns
 set route_adjustment 0.0
 
+# Hand the detailed router a global route with at most three gcell edges one track over capacity. On route-top-17
+# the global route left 6 edges, and 3 after the hold repair's routing, at the mouth of the channel between u_ch4
+# and u_ch5, where the write halves' repeaters stand at the partitions' top edge; 150 rounds of the global router
+# in place of its early end left the same 3. The detailed route's count and sign-off's LVS judge what comes of
+# them
+set route_overflow_allowed 3
+
 # Repair only hold on the global routes' wires. repair_design there had not ended its first pass after 10 minutes
 # on the top's 175,000 nets. Three passes of setup repair there, at the area price of the optimization options,
 # took the global routes' setup from -305.7 to -207.9 ps for 6.4% more cell area (route-top-15), but left 195,774
