@@ -156,6 +156,7 @@ module raim_ddr5_model (
     read_lines.delete();
     write_assembly.delete();
     return_queue.delete();
+    dram_open_banks[int'(channel)] = 0;
   endfunction
 
   // Check that every bank has finished its precharge
@@ -255,6 +256,7 @@ module raim_ddr5_model (
       bank_wrote[bank] = is_write;
     end else if (ca[4:0] == CMD_PREAB) begin
       dram_precharge_all_commands[int'(channel)]++;
+      if (dram_open_banks[int'(channel)] > 0) dram_precharge_open_commands[int'(channel)]++;
       for (int b = 0; b < 32; b++) begin
         if (bank_open[b]) begin
           a_tras: assert (now - bank_act_time[b] >= 4 * longint'(t_ras))
@@ -289,6 +291,10 @@ module raim_ddr5_model (
     end else begin
       violation($sformatf("unknown command 0x%02h", ca[4:0]));
     end
+
+    // Publish the open banks
+    dram_open_banks[int'(channel)] = 0;
+    for (int b = 0; b < 32; b++) dram_open_banks[int'(channel)] += int'(bank_open[b]);
   endtask
 
   // Examine the DFI outputs of one channel cycle

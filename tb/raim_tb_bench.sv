@@ -1822,9 +1822,9 @@ package raim_tb_bench;
 
     // Hold the response port low three times while reads wait in every channel
     // Reads that keep rows open while their partition has no free read slot must not stop its refresh. The first
-    // hold lasts until every channel has closed its rows with PREab and refreshed behind the waiting reads, or for
-    // twice the longest refresh interval that the DRAM models accept. The two later holds follow 100 cycles of
-    // ready high.
+    // hold lasts until every channel, with reads waiting in it, has closed its open rows with PREab and refreshed,
+    // or for twice the longest refresh interval that the DRAM models accept. The two later holds follow 100 cycles
+    // of ready high.
     int response_rehold_cycles = 600;
 
     // Longest refresh interval that a DRAM model accepts, in clk_fab cycles
@@ -1842,23 +1842,145 @@ package raim_tb_bench;
       return int'(longest / longint'(fab_period_ps)) + 1;
     endfunction
 
-    // Hold fab_rsp_ready low until every channel has refreshed behind a PREab, or until a limit
+    // Reads of the hold, counted by channel
+    // Each read goes to the channel with the fewest reads waiting. The first 192 fill the response queue and the
+    // partitions' read FIFO slots. The rest follow once no channel has read DRAM for 64 cycles or refreshed for 400,
+    // so that a channel that was refreshing while the queue filled is not counted as full. Random lines spread the
+    // reads that back up behind the full queue unevenly, and a channel that holds no more than its slots and line
+    // credits has no row open when its refresh falls due.
+    bit hold_reads_on = 0;
+    int hold_fill_reads = 192;
+    longint unsigned hold_reads_accepted[8];
+    longint unsigned hold_reads_base[8];
+    Transaction hold_reads_presented[$];
+    int hold_reads_channel[$];
+
+    // Reads that a channel has accepted in the hold and its DRAM has not yet read
+    function int hold_reads_waiting(int channel);
+      return int'(hold_reads_accepted[channel]) - int'(dram_read_count[channel] - hold_reads_base[channel]);
+    endfunction
+
+    task hold_reads_loop();
+      longint unsigned reads_seen[8];
+      longint unsigned refreshes_seen[8];
+      int read_quiet[8];
+      int refresh_quiet[8];
+      int sent = 0;
+      bit settled = 0;
+      for (int c = 0; c < 8; c++) begin
+        reads_seen[c] = dram_read_count[c];
+        refreshes_seen[c] = dram_refresh_commands[c];
+        read_quiet[c] = 0;
+        refresh_quiet[c] = 0;
+      end
+      while (hold_reads_on) begin
+        int channel = -1;
+        bit found = 0;
+        logic [39:0] address;
+
+        // Wait until every channel has filled its slots
+        if (!settled && sent >= hold_fill_reads) begin
+          settled = 1;
+          for (int c = 0; c < 8; c++) begin
+            if (read_quiet[c] < 64 || refresh_quiet[c] < 400) settled = 0;
+          end
+          if (settled) begin
+            string waiting = "";
+            for (int c = 0; c < 8; c++) waiting = {waiting, $sformatf(" %0d", hold_reads_waiting(c))};
+            note($sformatf("response hold: slots filled, reads waiting by channel%s", waiting));
+          end
+        end
+
+        // Pick the channel with the fewest reads waiting, the lowest number first
+        if (request_queue.size() == 0 && hold_reads_presented.size() == 0 && (sent < hold_fill_reads || settled)) begin
+          channel = 0;
+          for (int c = 1; c < 8; c++) begin
+            if (hold_reads_waiting(c) < hold_reads_waiting(channel)) channel = c;
+          end
+          while (!found) begin
+            address = line_on_channel(29'(rand_below(int'(shadow_stripes))), channel, found);
+          end
+          hold_reads_presented.push_back(submit_read(address));
+          hold_reads_channel.push_back(channel);
+          sent++;
+        end
+        @(negedge vif.clk_fab);
+
+        // Count each read once the block has accepted it
+        while (hold_reads_presented.size() > 0 && hold_reads_presented[0].accepted) begin
+          void'(hold_reads_presented.pop_front());
+          hold_reads_accepted[hold_reads_channel.pop_front()]++;
+        end
+
+        // Count the cycles since each channel last read DRAM and refreshed
+        for (int c = 0; c < 8; c++) begin
+          read_quiet[c] = (dram_read_count[c] != reads_seen[c]) ? 0 : read_quiet[c] + 1;
+          refresh_quiet[c] = (dram_refresh_commands[c] != refreshes_seen[c]) ? 0 : refresh_quiet[c] + 1;
+          reads_seen[c] = dram_read_count[c];
+          refreshes_seen[c] = dram_refresh_commands[c];
+        end
+      end
+    endtask
+
+    task start_hold_reads();
+      for (int c = 0; c < 8; c++) begin
+        hold_reads_accepted[c] = 0;
+        hold_reads_base[c] = dram_read_count[c];
+      end
+      hold_reads_presented.delete();
+      hold_reads_channel.delete();
+      hold_reads_on = 1;
+      fork
+        hold_reads_loop();
+      join_none
+    endtask
+
+    task stop_hold_reads();
+      hold_reads_on = 0;
+      wait_cycles(2);
+    endtask
+
+    // Hold fab_rsp_ready low until every channel has closed the rows of its waiting reads with PREab and then
+    // refreshed, or until a limit
     task hold_until_refreshed(int limit, output int held, output bit [7:0] refreshed);
+      longint unsigned refreshes_start[8];
       longint unsigned precharges_start[8];
-      longint unsigned refreshes_at_precharge[8];
-      bit [7:0] precharged = 8'h00;
+      longint unsigned closes_seen[8];
+      longint unsigned refreshes_at_close[8];
+      int waiting_at_close[8];
+      bit [7:0] closed = 8'h00;
+      string waiting = "";
       refreshed = 8'h00;
-      for (int c = 0; c < 8; c++) precharges_start[c] = dram_precharge_all_commands[c];
+      for (int c = 0; c < 8; c++) begin
+        refreshes_start[c] = dram_refresh_commands[c];
+        precharges_start[c] = dram_precharge_all_commands[c];
+        closes_seen[c] = dram_precharge_open_commands[c];
+      end
       held = 0;
       while (held < limit && refreshed != 8'hFF) begin
         wait_cycles(1);
         held++;
         for (int c = 0; c < 8; c++) begin
-          if (!precharged[c] && dram_precharge_all_commands[c] != precharges_start[c]) begin
-            precharged[c] = 1;
-            refreshes_at_precharge[c] = dram_refresh_commands[c];
+          // Take the latest PREab that closed rows while reads waited, and the next REFab behind it
+          if (!refreshed[c] && dram_precharge_open_commands[c] != closes_seen[c]) begin
+            closes_seen[c] = dram_precharge_open_commands[c];
+            waiting_at_close[c] = hold_reads_waiting(c);
+            closed[c] = (waiting_at_close[c] > 0);
+            refreshes_at_close[c] = dram_refresh_commands[c];
           end
-          if (precharged[c] && dram_refresh_commands[c] != refreshes_at_precharge[c]) refreshed[c] = 1;
+          if (closed[c] && dram_refresh_commands[c] != refreshes_at_close[c]) refreshed[c] = 1;
+        end
+      end
+      for (int c = 0; c < 8; c++) waiting = {waiting, $sformatf(" %0d", refreshed[c] ? waiting_at_close[c] : 0)};
+      note($sformatf("response hold 1: reads waiting at the PREab by channel%s", waiting));
+
+      // Describe each channel that did not refresh behind its waiting reads
+      for (int c = 0; c < 8; c++) begin
+        if (!refreshed[c]) begin
+          note($sformatf("response hold 1: channel %0d %0d REFab, %0d PREab, %0d rows open, %0d reads waiting", c,
+                         dram_refresh_commands[c] - refreshes_start[c],
+                         dram_precharge_all_commands[c] - precharges_start[c], dram_open_banks[c],
+                         hold_reads_waiting(c)));
         end
       end
     endtask
@@ -1875,7 +1997,9 @@ package raim_tb_bench;
       int limit = 2 * refresh_limit_cycles();
       int held;
       bit [7:0] refreshed;
-      note($sformatf("response hold at %s: fab_rsp_ready low until every channel refreshes behind a PREab", speed));
+      string waiting = "";
+      note($sformatf("response hold at %s: fab_rsp_ready low until every channel refreshes behind a PREab of waiting reads",
+                     speed));
       note($sformatf("response hold: the first hold lasts at most %0d cycles, the next two %0d cycles", limit,
                      response_rehold_cycles));
       for (int c = 0; c < 8; c++) begin
@@ -1884,15 +2008,18 @@ package raim_tb_bench;
       end
       start_ps = longint'($realtime * 1000.0);
 
-      // Hold the port while random reads fill the block
-      start_traffic(0, 6 * int'(shadow_stripes), 0);
+      // Hold the port while reads spread evenly over the channels fill the block
+      start_hold_reads();
       for (int k = 0; k < 3; k++) begin
         ready_percent = 0;
         if (k == 0) begin
           hold_until_refreshed(limit, held, refreshed);
-          note($sformatf("response hold 1: %0d cycles, channels refreshed behind a PREab %b", held, refreshed));
+          for (int c = 0; c < 8; c++) waiting = {waiting, $sformatf(" %0d", hold_reads_waiting(c))};
+          note($sformatf("response hold 1: %0d cycles, channels refreshed behind a PREab of waiting reads %b", held,
+                         refreshed));
+          note($sformatf("response hold 1: reads waiting at its end by channel%s", waiting));
           if (refreshed != 8'hFF) begin
-            bench_error($sformatf("response hold 1: channels %b did not refresh behind a PREab within %0d cycles",
+            bench_error($sformatf("response hold 1: channels %b did not refresh behind a PREab of waiting reads within %0d cycles",
                                   ~refreshed, limit));
           end
         end else begin
@@ -1906,7 +2033,7 @@ package raim_tb_bench;
         ready_percent = 100;
         wait_cycles(100);
       end
-      stop_traffic();
+      stop_hold_reads();
       wait_idle();
       if (stalled < 3) begin
         bench_error($sformatf("response hold: only %0d of 3 holds had 128 reads waiting behind a response", stalled));

@@ -403,9 +403,11 @@ package raim_tb_pkg;
   longint unsigned dram_return_count[CHANNELS];
   logic [28:0] dram_return_stripe[CHANNELS];
 
-  // Refresh and precharge-all commands, for the hold of the response port
+  // Refresh and precharge-all commands and open banks, for the hold of the response port
   longint unsigned dram_refresh_commands[CHANNELS];
   longint unsigned dram_precharge_all_commands[CHANNELS];
+  longint unsigned dram_precharge_open_commands[CHANNELS];
+  int dram_open_banks[CHANNELS];
 
   // Give the content of a line that was never written
   // After a DRAM reset the content is arbitrary, with valid check bits.
