@@ -784,27 +784,52 @@ Response hold
 
 The mesh may leave a response untaken for as long as it likes, and the block must still refresh every channel.
 The response hold checks this at both grades, at the end of the ``workload`` run at DDR5-6400 and after the
-read figure of the ``grade`` run at DDR5-4800, with every channel at the grade named. Random reads over every
-stripe run throughout, and the bench holds ``fab_rsp_ready`` low three times, with 100 cycles of ready high between
-the holds. The first hold lasts until every channel's DRAM model has seen a PREab and then a REFab, that is until
-every channel has closed the rows of its waiting reads for a refresh, and at most twice the longest refresh interval
-that the DRAM models accept (8,956 cycles with the default timing). The second and third holds last 600 cycles. At
-the end of each hold a response must be presented and at least 128 reads must be open, or the section fails, so the
-hold is known to have backed the reads up into the partitions. Afterwards every read must be answered with the
-scoreboard's data. The DRAM models check that each channel issues REFab with every bank idle and within ``tREFI`` of
-the last one, with a margin of ``tWRC`` and 8 cycles. The section's log lines give the first hold's length, the
-channels that refreshed behind a PREab in it, and the number of REFab and PREab that the channels issued. A first
-hold that reaches its limit before every channel has refreshed behind a PREab fails the run.
+read figure of the ``grade`` run at DDR5-4800, with every channel at the grade named. The bench holds
+``fab_rsp_ready`` low three times, with 100 cycles of ready high between the holds, and sends reads throughout.
+
+The case under test is the one that the Interface page's Start and refresh rule names: refresh falls due while
+reads wait with their rows open for a read FIFO slot, and the partition must close every row with PREab and then
+issue REFab within its interval. A channel is in that case only when more reads back up in it than its read FIFO
+slots and line credits hold (10 lines), so the bench fills the channels evenly. Each read goes to a random line of
+the channel that has the fewest reads waiting, that is reads the block has accepted and the channel's DRAM model
+has not yet seen an RDA for. The first 192 reads fill the response queue and every channel's slots. The other 64
+follow once no channel has issued an RDA for 64 cycles or a REFab for 400, so that a channel that was refreshing
+while the queue filled is not taken for full. Every channel then holds reads beyond its slots with their rows
+open. With reads to random lines instead, the about 130 reads held behind the full queue spread over the channels
+by chance, and a channel with too few of them refreshed with no row open.
+
+The first hold lasts until every channel has issued a PREab that closed open rows while reads of the hold waited
+in it, followed by a REFab, and at most twice the longest refresh interval that the DRAM models accept (8,956
+cycles with the default timing). A channel that does not do so within the limit fails the run, and the log gives
+its REFab and PREab in the hold, its open rows and its waiting reads. The log also gives each channel's waiting
+reads at its PREab. The DRAM models judge the rest of the rule in every run: each channel issues REFab with every
+bank idle, within ``tREFI`` of the last one with a margin of ``tWRC`` and 8 cycles, no sooner than ``tRP`` after
+a PREab, and a PREab no sooner than ``tRAS`` after the ACT of each bank that it closes. The second and third holds
+last 600 cycles. At the end of each hold a response must be presented and at least 128 reads must be open, or the
+section fails, so the hold is known to have backed the reads up into the partitions. Afterwards every read must be
+answered with the scoreboard's data. The section's last log line gives the number of REFab and PREab that the
+channels issued.
+
+The check relies on the partition opening rows for reads that have no read FIFO slot yet. The Interface page
+allows this but does not require it. A partition that opened no row until a slot was free would never need the
+PREab, and this check would fail on it although it meets the rule.
 
 In the runs of bench-5 the first hold ended after 1,917 cycles at DDR5-6400, where the eight channels refresh
 together, and after 4,881 cycles at DDR5-4800, where the grade changes have spread their refreshes apart. Before
 bench-5 the three holds lasted 3,500 cycles each, which the deadlock check did not allow to exceed 4,000 cycles,
-so a channel whose refresh fell due in a gap between holds was not tested. The section now takes 3.3 us at
+so a channel whose refresh fell due in a gap between holds was not tested. The section then took 3.3 us at
 DDR5-6400 and 6.1 us at DDR5-4800, against 9.9 us at each grade before.
+
+On the RTL with the response reserve, parked reads and early refresh, the first hold with reads to random lines
+failed at workload seeds 1 to 5 and 8 and at every grade seed, and ran to its limit each time (bench-7). With the
+reads spread by channel (bench-8), each channel has 3 to 8 reads waiting at its PREab, and the first hold ends
+after 3,053 to 5,154 cycles at DDR5-6400 (workload seeds 1 to 8) and 4,643 to 5,599 cycles at DDR5-4800 (grade
+seeds 1 to 10). The section takes 4.3 to 6.1 us at DDR5-6400 and 5.7 to 6.5 us at DDR5-4800, against 9.5 and
+9.6 us in the failing runs of bench-7 at seed 1.
 
 The check was tried on a scratch copy of the RTL under ``build/``, never committed, in which the partition no
 longer closes its rows with PREab when refresh is due while its reads wait for a read FIFO slot
-(``refresh_precharge`` held at 0 in the sequencer).
+(``refresh_precharge`` held at 0 in the sequencer). Bench-8 ran it at seed 1 of both runs.
 
 .. list-table::
    :header-rows: 1
@@ -829,6 +854,20 @@ longer closes its rows with PREab when refresh is due while its reads wait for a
    * - unchanged, bench-5
      - no error, 8 PREab, first hold 1,917 cycles
      - no error, 9 PREab, first hold 4,881 cycles
+   * - PREab on refresh due removed, reads spread by channel (bench-8)
+     - 17 errors besides the write figure: 16 "no REFab for 3181 cycles, tREFI is 3120", on all eight channels
+       twice, and "response hold 1: channels 11111111 did not refresh behind a PREab of waiting reads within 8956
+       cycles", with 4 to 6 rows open and 5 to 7 reads waiting in each channel, no PREab
+     - 13 errors: 12 "no REFab for 2389 cycles, tREFI is 2340" or "no REFab for 2055 cycles, tREFI is 2000", on
+       all eight channels, and the hold's own error, with 3 to 6 rows open and 4 to 7 reads waiting in each
+       channel, no PREab. Six channels issued one REFab early in the hold, before their rows were held, which the
+       check does not count
+   * - response reserve, parked reads and early refresh, reads to random lines (bench-7)
+     - "response hold 1: channels 01000000 did not refresh behind a PREab within 8956 cycles", 14 PREab
+     - "response hold 1: channels 10000101 did not refresh behind a PREab within 8956 cycles", 11 PREab
+   * - the same RTL, reads spread by channel (bench-8)
+     - no error from the hold, 8 PREab, first hold 3,489 cycles
+     - no error, 8 PREab, first hold 5,599 cycles
 
 Cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1143,7 +1182,10 @@ that the case names, and the writes timed on old values cover 0 to 15 cycles aft
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
 block sustains one line per cycle while all eight channels refresh together. Each run uses one seed, so the
 ``reset_channel`` failure at seeds 2, 4 and 5 does not show in the sign-off's result. The response hold is run from
-one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab, which shows
-that each channel's refresh with waiting reads was reached once, and it judges refresh only through the DRAM models'
-interval check, which a channel meets as long as REFab follows within its margin. A channel that never reaches that
-state within the hold's limit is named in the log but does not fail the run.
+one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab that closed
+the rows of its waiting reads, which shows that each channel met that case once. Later refreshes are judged only by
+the DRAM models' checks, which a channel meets as long as REFab follows within its margin with every bank idle.
+The reads are spread by what the bench sees of each channel, and every seed tried left 3 to 8 reads waiting in
+each channel. A channel that started a refresh while the last 64 reads were sent, with read FIFO slots still free,
+could take those reads into its slots after the refresh and end with none waiting, and the hold would then fail on
+it.

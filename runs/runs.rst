@@ -424,6 +424,18 @@ record of their own in this folder.
      - 132,801 after synthesis
      - every read figure 1.000; workload and grade fail the response hold's PREab check (and workload its write
        figure), all other runs pass
+   * - ``bench-8``
+     - both levels' RTL
+     - the twelve-run testbench with the response hold's reads spread by channel, on 1884d61, in Verilator;
+       workload 1 to 8, grade 1 to 10, the other runs at 1 to 3, ``reset_channel`` 1 to 30, ``reset_fabric`` 1 to
+       13, and a scratch copy of the RTL with ``refresh_precharge`` held at 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - every response hold passes; workload fails only its write figure, all other runs pass; the scratch copy
+       fails the hold on all eight channels; 183,416 cycles over the twelve runs against 193,823
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
@@ -528,7 +540,8 @@ tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``ro
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
 (``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting, Bench: bounds of the random-write
 rate (``bench-6``), Bench: read rate and grade run on the top RTL, Bench: refresh and deadlock in the fabric reset
-run, and Bench: response reserve, parked reads and early refresh (``bench-7``), each under that title.
+run, Bench: response reserve, parked reads and early refresh (``bench-7``), and Bench: response hold by channel
+(``bench-8``), each under that title.
 ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
