@@ -41,6 +41,11 @@ Change
      - 16 "no REFab for 3181 cycles" on all eight channels, and the hold's error on channels 11111111
      - 12 "no REFab" errors on all eight channels, and the hold's error on channels 11111111
 
+Workload seeds 9 to 16 and grade seeds 11 to 20 were also run. Every hold passes, in 3,370 to 4,657 and 4,352 to
+5,642 cycles, with 4 to 8 reads waiting in each channel at its PREab. Grade seeds 14 and 15 fail on their
+DDR5-4800 read figure (1.017 and 1.076), which is measured before the hold, and fail on it with the unchanged
+testbench too.
+
 Two earlier forms were tried. One sent every read to the channel with the fewest reads waiting from the start,
 with no wait for the slots to fill. It passed at workload and grade seed 1, the only seeds run, but one channel of
 the grade run ended the hold with a single read counted as waiting, against 8 or 9 in others, which left no
