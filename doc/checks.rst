@@ -793,9 +793,9 @@ issue REFab within its interval. A channel is in that case only when more reads 
 slots and line credits hold (10 lines), so the bench fills the channels evenly. Each read goes to a random line of
 the channel that has the fewest reads waiting, that is reads the block has accepted and the channel's DRAM model
 has not yet seen an RDA for. The first 192 reads fill the response queue and every channel's slots. The other 64
-follow once no channel has issued an RDA for 64 cycles or a REFab for 400, so that a channel that was refreshing
-while the queue filled is not taken for full. Every channel then holds reads beyond its slots with their rows
-open. With reads to random lines instead, the about 130 reads held behind the full queue spread over the channels
+follow once no channel has issued an RDA for 64 cycles or a REFab for 400, and pause while any channel is within
+400 cycles of a REFab, so that a channel that is refreshing is not taken for full while its waiting reads can still
+take free slots. Every channel then holds reads beyond its slots with their rows open. With reads to random lines instead, the about 130 reads held behind the full queue spread over the channels
 by chance, and a channel with too few of them refreshed with no row open.
 
 The first hold lasts until every channel has issued a PREab that closed open rows while reads of the hold waited
@@ -823,8 +823,8 @@ DDR5-6400 and 6.1 us at DDR5-4800, against 9.9 us at each grade before.
 On the RTL with the response reserve, parked reads and early refresh, the first hold with reads to random lines
 failed at workload seeds 1 to 5 and 8 and at every grade seed, and ran to its limit each time (bench-7). With the
 reads spread by channel (bench-8), each channel has 3 to 8 reads waiting at its PREab, and the first hold ends
-after 3,053 to 5,154 cycles at DDR5-6400 (workload seeds 1 to 8) and 4,643 to 5,599 cycles at DDR5-4800 (grade
-seeds 1 to 10). The section takes 4.3 to 6.1 us at DDR5-6400 and 5.7 to 6.5 us at DDR5-4800, against 9.5 and
+after 3,053 to 5,154 cycles at DDR5-6400 (workload seeds 1 to 16) and 4,352 to 5,642 cycles at DDR5-4800 (grade
+seeds 1 to 20). The section takes 4.3 to 6.1 us at DDR5-6400 and 5.4 to 6.6 us at DDR5-4800, against 9.5 and
 9.6 us in the failing runs of bench-7 at seed 1.
 
 The check was tried on a scratch copy of the RTL under ``build/``, never committed, in which the partition no
@@ -859,7 +859,7 @@ longer closes its rows with PREab when refresh is due while its reads wait for a
        twice, and "response hold 1: channels 11111111 did not refresh behind a PREab of waiting reads within 8956
        cycles", with 4 to 6 rows open and 5 to 7 reads waiting in each channel, no PREab
      - 13 errors: 12 "no REFab for 2389 cycles, tREFI is 2340" or "no REFab for 2055 cycles, tREFI is 2000", on
-       all eight channels, and the hold's own error, with 3 to 6 rows open and 4 to 7 reads waiting in each
+       all eight channels, and the hold's own error, with 3 to 7 rows open and 4 to 7 reads waiting in each
        channel, no PREab. Six channels issued one REFab early in the hold, before their rows were held, which the
        check does not count
    * - response reserve, parked reads and early refresh, reads to random lines (bench-7)
@@ -1186,7 +1186,6 @@ DDR5-4800 read figure of 1.017 and 1.076 at seeds 14 and 15 (bench-8). The respo
 one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab that closed
 the rows of its waiting reads, which shows that each channel met that case once. Later refreshes are judged only by
 the DRAM models' checks, which a channel meets as long as REFab follows within its margin with every bank idle.
-The reads are spread by what the bench sees of each channel, and every seed tried left 3 to 8 reads waiting in
-each channel. A channel that started a refresh while the last 64 reads were sent, with read FIFO slots still free,
-could take those reads into its slots after the refresh and end with none waiting, and the hold would then fail on
-it.
+The reads are spread by what the bench sees of each channel, which is the accepted reads and the RDA commands, not
+the free read FIFO slots. Every seed tried left 3 to 8 reads waiting in each channel, but the spread is not proven
+to leave one in every channel for every timing.

@@ -19,7 +19,8 @@ Change
   Each read of the hold goes to a random line of the channel with the fewest reads waiting, counted from the
   reads that the block has accepted and the RDA commands that the channel's DRAM model has seen. The first 192
   reads fill the response queue and the slots. The other 64 follow once no channel has issued an RDA for 64
-  cycles or a REFab for 400, so that a channel that was refreshing while the queue filled is not taken for full.
+  cycles or a REFab for 400, and pause while any channel is within 400 cycles of a REFab, so that a channel that
+  is refreshing is not taken for full while its waiting reads can still take free slots.
   The DRAM model now counts the PREab commands that close at least one open row and publishes its open banks.
   A channel passes the first hold once such a PREab, with reads of the hold waiting in it, is followed by a
   REFab. The DRAM models still check the interval, the idle banks at REFab, ``tRAS`` and ``tRP``.
@@ -46,30 +47,33 @@ Workload seeds 9 to 16 and grade seeds 11 to 20 were also run. Every hold passes
 DDR5-4800 read figure (1.017 and 1.076), which is measured before the hold, and fail on it with the unchanged
 testbench too.
 
-Two earlier forms were tried. One sent every read to the channel with the fewest reads waiting from the start,
-with no wait for the slots to fill. It passed at workload and grade seed 1, the only seeds run, but one channel of
-the grade run ended the hold with a single read counted as waiting, against 8 or 9 in others, which left no
-margin. The other sent the first 192 reads to the channels in turn and counted reads that the block had not yet
-accepted as waiting. It failed the hold at grade seeds 1, 9 and 10: two or three channels kept 11 to 14 reads that
-the others lacked, and a channel whose only read was still in the bench's queue counted as one with a read
-waiting.
+Three earlier forms were tried. The first sent every read to the channel with the fewest reads waiting from the
+start, with no wait for the slots to fill. It passed at workload and grade seed 1, the only seeds run, but one
+channel of the grade run ended the hold with a single read counted as waiting, against 8 or 9 in others, which
+left no margin. The second sent the first 192 reads to the channels in turn and counted reads that the block had
+not yet accepted as waiting. It failed the hold at grade seeds 1, 9 and 10: two or three channels kept 11 to 14
+reads that the others lacked, and a channel whose only read was still in the bench's queue counted as one with a
+read waiting. The third was the present form without the pause for refreshes. It passed the same 36 seeds with
+the same hold lengths but one (grade seed 19, 4,648 cycles) and with 3 to 8 reads waiting, but a channel that
+refreshed while the last 64 reads were sent could have taken them into its free slots after the refresh and been
+left with none.
 
 Other runs
   writes, strides, degraded, fold, reset_all, ecc, config and ordering pass at seeds 1 to 3, ``reset_channel`` at
   seeds 1 to 30 and ``reset_fabric`` at seeds 1 to 13. At seed 1 each keeps its cycle count of ``bench-7``.
 
 Run time
-  At seed 1 the workload run takes 14,513 ``clk_fab`` cycles against 19,995 and the grade run 28,013 against
-  32,938, so the twelve runs take 183,416 cycles against 193,823 (5.4% fewer). The other ten runs keep their
-  cycle counts. Both testbenches were built by the project's run script (``-O2``) and each of the twelve runs was
-  started for both at once, twice, on a loaded machine. Verilator's CPU time for the workload and grade runs fell
-  from 7.2 and 5.9 s to 5.4 and 5.5 s, and from 12.6 and 11.2 s to 9.0 and 9.0 s. The twelve runs summed to
-  68.5 and 64.8 s before and 63.8 and 62.7 s after, a ratio of 0.95, while identical runs moved by up to 40%
-  between the two passes. Scaled from the 44 s that the sign-off command counted for ``bench-7``, by either
-  ratio, the twelve runs would take about 41.5 s, still above the 40 s that the sign-off command allows. Per
-  ``clk_fab`` cycle the runs cost about a fifth more than in ``bench-5`` (32.9 s for 171,268 cycles, on the frozen
-  RTL). The hold cannot recover that, and where the extra cost arises was not measured. The sign-off command's
-  bench check was not run on this RTL and testbench.
+  At seed 1 the workload run takes 14,513 ``clk_fab`` cycles against 19,995 and the grade run 28,604 against
+  32,938, so the twelve runs take 184,007 cycles against 193,823 (5.1% fewer). The other ten runs keep their
+  cycle counts. Both testbenches were built by the project's run script (``-O2``), and each run was started for
+  both at once, twice, on a loaded machine. Verilator's CPU time for the workload run fell from 6.0 and 5.7 s to
+  4.7 and 4.2 s, and for the grade run from 10.2 and 8.9 s to 9.0 and 7.7 s. For the third form above, all twelve
+  runs summed to 68.5 and 64.8 s before and 63.8 and 62.7 s after, a ratio of 0.95, while identical runs moved by
+  up to 40% between the two passes. Scaled from the 44 s that the sign-off command counted for ``bench-7``, the
+  twelve runs would take about 42 s, still above the 40 s that the sign-off command allows. Per ``clk_fab`` cycle
+  the runs cost about a fifth more than in ``bench-5`` (32.9 s for 171,268 cycles, on the frozen RTL). The hold
+  cannot recover that, and where the extra cost arises was not measured. The sign-off command's bench check was
+  not run on this RTL and testbench.
 
 Not run
   The sign-off command's checks (bench, gate-level runs, coverage and mutants) and the four-state reset check.

@@ -427,7 +427,7 @@ record of their own in this folder.
    * - ``bench-8``
      - both levels' RTL
      - the twelve-run testbench with the response hold's reads spread by channel, on 1884d61, in Verilator;
-       workload 1 to 8, grade 1 to 10, the other runs at 1 to 3, ``reset_channel`` 1 to 30, ``reset_fabric`` 1 to
+       workload 1 to 16, grade 1 to 20, the other runs at 1 to 3, ``reset_channel`` 1 to 30, ``reset_fabric`` 1 to
        13, and a scratch copy of the RTL with ``refresh_precharge`` held at 0
      - -
      - -
@@ -435,7 +435,7 @@ record of their own in this folder.
      - -
      - -
      - every response hold passes; workload fails only its write figure, all other runs pass; the scratch copy
-       fails the hold on all eight channels; 183,416 cycles over the twelve runs against 193,823
+       fails the hold on all eight channels; 184,007 cycles over the twelve runs against 193,823
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL

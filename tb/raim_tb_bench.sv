@@ -1867,6 +1867,7 @@ package raim_tb_bench;
       int refresh_quiet[8];
       int sent = 0;
       bit settled = 0;
+      bit refreshing;
       for (int c = 0; c < 8; c++) begin
         reads_seen[c] = dram_read_count[c];
         refreshes_seen[c] = dram_refresh_commands[c];
@@ -1891,8 +1892,14 @@ package raim_tb_bench;
           end
         end
 
+        // Pause the last reads of the first fill while a channel refreshes, whose waiting reads may still take
+        // free slots
+        refreshing = 0;
+        for (int c = 0; c < 8; c++) refreshing |= (refresh_quiet[c] < 400);
+
         // Pick the channel with the fewest reads waiting, the lowest number first
-        if (request_queue.size() == 0 && hold_reads_presented.size() == 0 && (sent < hold_fill_reads || settled)) begin
+        if (request_queue.size() == 0 && hold_reads_presented.size() == 0
+            && (sent < hold_fill_reads || (settled && (sent >= 256 || !refreshing)))) begin
           channel = 0;
           for (int c = 1; c < 8; c++) begin
             if (hold_reads_waiting(c) < hold_reads_waiting(channel)) channel = c;
