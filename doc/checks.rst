@@ -1172,7 +1172,8 @@ The ``reset_channel`` run fails at seeds 2, 4 and 5 (seed 2 before that change t
 it), in reads first sent to a channel that is then reset and retried from the other channels. At seeds 2 and
 4 the retry is made after a later write to the line has been handed over, so it returns the new data where the
 read must return the value at its acceptance; at seed 5 the read had already been answered and the retry
-answers its tag a second time.
+answers its tag a second time. The retry of a reset channel's reads was changed after that (design review case
+S8), and ``reset_channel`` has passed at seeds 1 to 30 since (``bench-3`` to ``bench-8``).
 
 What the runs leave out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1181,8 +1182,8 @@ The sweeps of the model cases are sampled. Each fabric reset is one point, place
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
 of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
 block sustains one line per cycle while all eight channels refresh together. Each run uses one seed, so the
-``reset_channel`` failure at seeds 2, 4 and 5 does not show in the sign-off's result, nor does the ``grade`` run's
-DDR5-4800 read figure of 1.017 and 1.076 at seeds 14 and 15 (bench-8). The response hold is run from
+``grade`` run's DDR5-4800 read figure of 1.017 and 1.076 at seeds 14 and 15 (bench-8) does not show in the
+sign-off's result. The response hold is run from
 one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab that closed
 the rows of its waiting reads, which shows that each channel met that case once. Later refreshes are judged only by
 the DRAM models' checks, which a channel meets as long as REFab follows within its margin with every bank idle.
