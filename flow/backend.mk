@@ -23,6 +23,10 @@ BACKEND_BLOCKS_raim_channel :=
 BACKEND_BLOCKS_raim_top := $(BUILD)/raim_channel/views/raim_channel.lef $(BUILD)/raim_channel/views/raim_channel_slow.lib \
   $(BUILD)/raim_channel/views/raim_channel_fast.lib $(BUILD)/raim_channel/final.gds
 
+# A level's views are timed at every corner, so they also need the blocks' typical views
+VIEWS_BLOCKS_raim_channel :=
+VIEWS_BLOCKS_raim_top := $(BACKEND_BLOCKS_raim_top) $(BUILD)/raim_channel/views/raim_channel_typical.lib
+
 # Sign each stage by its inputs' content, and run it with the thread count pinned
 define backend_stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(backend_previous_$(2)) $(BACKEND_BLOCKS_$(1)) FORCE
@@ -39,8 +43,8 @@ $(foreach level,$(BACKEND_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(cal
 VIEWS_SDC_raim_channel := constraints/raim_channel.views.sdc
 VIEWS_SDC_raim_top := flow/raim_top/views.sdc
 define final_views_rules
-$(BUILD)/$(1)/views/views.sig: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BACKEND_BLOCKS_$(1)) FORCE
-	@$$(call sign,$$@,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BACKEND_BLOCKS_$(1)) $(FLOW_COMMON) flow/liberty.tcl \
+$(BUILD)/$(1)/views/views.sig: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(VIEWS_BLOCKS_$(1)) FORCE
+	@$$(call sign,$$@,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(VIEWS_BLOCKS_$(1)) $(FLOW_COMMON) flow/liberty.tcl \
 	  flow/constraints.tcl flow/$(1)/views.tcl $(VIEWS_SDC_$(1)) $(SDC_SOURCES_$(1)),views)
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call final_view_rules,$(1),$(corner))))
 .PHONY: backend-$(1) final-views-$(1)

@@ -359,6 +359,113 @@ record of their own in this folder.
      - 94 router violations and 1 wiring fault (199 and 0 after the detailed route)
      - 176,439 routed
      - 27,305.4 (utilization 52.9%, SLVT 11.0%)
+   * - ``route-top-8``
+     - top
+     - frozen RTL, ``route-top-7``'s flow with the grid's stacks from M5 to M8 kept within six rows of cuts;
+       stopped at global route
+     - -189.5 / -82,246 placed; -429.2 / -501,977 (global route)
+     - -107.9 at FF (global route)
+     - 0
+     - -
+     - 178,472 (global route)
+     - 27,411.4
+   * - ``route-top-9``
+     - top
+     - as ``route-top-8``, with the wires before global route estimated from the extraction rules; stopped at
+       global route
+     - -458.8 / -112,076 placed; -354.5 / -372,974 (global route)
+     - -60.3 at FF (global route)
+     - 0
+     - -
+     - 173,485 (global route)
+     - 27,126.0
+   * - ``route-top-10``
+     - top
+     - as ``route-top-9``, with the slew margin of repair at 60% and buffers on the scan ports; stopped at global
+       route
+     - -388.4 / -397,947 placed; -325.9 / -269,137 (global route)
+     - +8.9 at FF (global route)
+     - 0
+     - -
+     - 187,704 (global route)
+     - 28,680.1
+   * - ``route-top-11``
+     - top
+     - as ``route-top-10``, with the landing slots and the write halves' side copies free of the core slot;
+       stopped after placement
+     - -761.3 / -1,899,348 placed
+     - -
+     - 1,587,971 (placement's global route)
+     - -
+     - 238,833 placed
+     - utilization 64.1% placed
+   * - ``route-top-12``
+     - top
+     - as ``route-top-10``, with only the write halves' side copies free; stopped at global route
+     - -497.9 / -285,238 placed; -469.6 / -561,645 (global route)
+     - +2.8 at FF (global route)
+     - 0
+     - -
+     - 193,486 (global route)
+     - 29,221.1
+   * - ``route-top-13``
+     - top
+     - as ``route-top-10``, with repair's price of timing against area raised (``-area_per_period 10``); stopped
+       at global route
+     - -318.0 / -85,061 placed; -305.7 / -248,796 (global route)
+     - +8.7 at FF (global route)
+     - 0
+     - -
+     - 185,683 (global route)
+     - 28,472.5
+   * - ``route-top-14``
+     - top
+     - as ``route-top-13``, on an RTL trial with a corridor stage for the write halves and the configuration port;
+       stopped after placement, trial not merged
+     - -689.5 / -590,939 placed
+     - -
+     - 275,126 (placement's global route)
+     - -
+     - 211,222 placed
+     - utilization 57.0% placed
+   * - ``route-top-15``
+     - top
+     - as ``route-top-13``, with setup repair on the global routes; GDS and views
+     - -207.9 / -33,058 (global route); -118.2 / -12,359 routed (flow)
+     - +7.7 at FF (flow)
+     - 0 (195,774 tracks over 115% of what detailed routing fills)
+     - 161,333 router violations and 180 wiring faults; the router gave up
+     - 186,107 routed
+     - 30,284.4 (utilization 56.5%, SLVT 16.4%)
+   * - ``route-top-16``
+     - top
+     - ``route-top-13``'s flow to GDS and views (hold only on the global routes), THREADS 5
+     - -318.0 / -85,061 placed; -305.7 / -248,796 (global route); -242.4 / -169,068 routed (flow)
+     - +6.9 at FF (flow)
+     - 0
+     - 661 router violations and 18 wiring faults (721 and 24 after the detailed route)
+     - 185,743 routed
+     - 28,477.1 (utilization 54.3%, SLVT 11.4%)
+   * - ``route-channel-6``
+     - partition
+     - the partition with the early refresh (b0bac4a's RTL), to GDS and views; whole sign-off, then bench and
+       gatesim again with the bench's response hold by channel
+     - +86.4 / 0 (worst mode, SS, sign-off); flow +81.7
+     - +10.2 (sign-off, worst corner); flow +11.4 at FF
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 27,835 after synthesis, 38,731 routed
+     - 7,394.2 cells, utilization 58.4%
+   * - ``route-top-17``
+     - top
+     - the RTL with the response reserve and parked reads, ``route-top-16``'s flow with up to three gcell edges
+       over capacity allowed into the detailed route; GDS and views, on ``route-channel-6``
+     - -259.8 / -186,289 placed; -363.2 / -400,629 (global route); -312.2 / -313,266 routed (flow)
+     - +10.4 at FF (flow)
+     - 3 gcell edges one track over (6 in the full route)
+     - 3,764 router violations and 80 wiring faults (2,342 and 112 after the detailed route)
+     - 132,755 after synthesis, 215,235 routed
+     - 34,142.7 (utilization 56.5%, SLVT 13.6%)
    * - ``checks-3``
      - both levels
      - ``make -k checks`` on ``route-top-6``
@@ -377,6 +484,28 @@ record of their own in this folder.
      - -
      - -
      - passes both seeds; narrowest pulses 625.0 ps high, 613.2 ps low
+   * - ``checks-4``
+     - both levels
+     - the project's checks on ``route-top-17`` and ``route-channel-6`` but flat timing: four-state reset check,
+       scan shift, clock trees, cell mix
+     - -
+     - -
+     - -
+     - -
+     - -
+     - xcheck passes (12,640 samples); scan shift 4 of 4 and 36 of 36 chains; ``clk_fab`` insertion 741.4 ps and
+       skew 102.4 ps at SS (fail); channel trees pass (576.2 ps, 17.3 ps, 8.1 ps, 616.9 ps); SLVT 13.62% and
+       6.06%; start utilization 48.33% (fail); channels 9.99 um
+   * - ``switch-5``
+     - top
+     - grade switch simulation of the RTL with the response reserve and parked reads and the eight routed
+       partitions of ``route-channel-6``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes both seeds; narrowest pulses 620.5 ps high and 619.9 ps low
    * - ``bench-4``
      - both levels
      - the twelve-run testbench with its power-up ahead of the first reset (c67900a), in Verilator, with zero and

@@ -8,15 +8,16 @@ partition, `raim_channel`.
 
 ![Routed top level: the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
-**The design is not signed off.** The channel partition is routed and passes the sign-off command's layout,
-timing, DRC, LVS, equivalence and crossing checks in all three modes; its bench-based checks stay open because
-the top's testbench fails three throughput figures. The top reaches GDS on the frozen RTL: its logic is about 2.4
-times its ceiling, it misses the fabric clock by about 336 ps at SS, its route leaves 109 router violations (55
-shorts in sign-off's LVS), and its power grid's via stacks from M5 to M8 break two DRC rules. A whole sign-off
-of the top ran on `route-top-6`; every check but clocks, sdc, exceptions, constrained and routing had ended when
-this work was handed in (see the record Sign-off of the routed top). Nine of the twelve testbench runs
-pass at every start state and on every netlist; the other three fail only on their throughput figures, so
-coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in `signoff/pending`.
+**The design is not signed off.** The channel partition is routed with the early refresh (`route-channel-6`) and
+passes the sign-off command's layout, timing, DRC, LVS, equivalence, crossing and clock checks in all three modes;
+its bench-based checks stay open because the top's workload run fails its write figure. The top reaches GDS on
+the RTL with the response reserve and parked reads (`route-top-17`): its logic is about 2.8 times its ceiling, it
+misses the fabric clock by about 312 ps at SS on the flow's timer, and its route leaves 3,764 router violations.
+Sign-off's layout and timing checks of this round ran on `route-top-16`, the frozen RTL's top laid out with the
+same flow (see the record Top: wire estimates, repair prices and the grid's via stacks). Eleven of the twelve
+testbench runs pass and every read figure is 1.000; the workload run fails its write figure (11.75 cycles a line
+against 4.0), so coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in
+`signoff/pending`.
 
 ## Targets
 
@@ -25,18 +26,18 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +107.7 ps (sign-off, every mode); top -335.7 ps (sign-off), -339.1 ps (flow and flat); -325.9 ps (flow) with the pin-edge keep-outs | `route-channel-5`, `signoff-top-4`, `route-top-6`, `checks-3`, `route-top-7` |
-| Hold at SS and FF, every mode | met | partition +11.8 ps (sign-off, every mode and corner); top -87.8 ps at FF, only from `scan_in[26]` into a partition's fabric-side chain, and -36.1 ps on the partitions' scan outputs to `scan_out` (sign-off); `clk_fab` -64.4 ps at FF on an asynchronous clear's removal check (flow); flat -46.2 ps from `scan_in[26]`, DFI outputs -1.4 ps and inputs -3.6 ps at FF | `route-channel-5`, `signoff-top-4`, `route-top-6`, `checks-3` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,821 a partition and 115,268 top after synthesis, about 338,000 in all | `route-channel-5`, `route-top-5` |
-| Top logic ceiling | 48,000 logic cells at synthesis | 115,268 | `route-top-5` |
-| Utilization at start of placement | 52% | 52.0% partition, 46.9% top | `route-channel-5`, `checks-3` |
+| Setup at SS with OCV, every mode | met | partition +86.4 ps (sign-off, every mode); top -312.2 ps (flow) on the landed RTL; -242.4 ps (flow) and SO16SETUP on the frozen RTL with this round's flow | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
+| Hold at SS and FF, every mode | met | partition +10.2 ps (sign-off, every mode and corner); top +10.4 ps at FF (flow) on the landed RTL; +6.9 ps at FF (flow) and SO16HOLD on the frozen RTL with this round's flow, whose buffered scan ports took the `scan_in[26]` miss away (-87.8 ps on `signoff-top-4`) | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,835 a partition and 132,755 top after synthesis, about 355,000 in all | `route-channel-6`, `route-top-17` |
+| Top logic ceiling | 48,000 logic cells at synthesis | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
+| Utilization at start of placement | 52% | 52.0% partition, 48.3% top | `route-channel-6`, `route-top-17` |
 | Channels between partitions | at most 10 um | 9.99 um | `checks-3` |
-| Global-route overflow | none | 0 partition, 0 top | `route-channel-5`, `route-top-6` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 109 router violations and 1 wiring fault (3,844 and 88 on `route-top-5`), sign-off's DRC 532 markers of 5 rules in 388 of 1,938 windows and LVS 55 shorts | `route-channel-5`, `route-top-6`, `signoff-top-4` |
-| SLVT share | at most 32% | 1.0% partition, 11.55% top, 4.83% over both levels | `checks-3` |
-| Healthy reads | one line a fabric cycle | 1.007 cycles a line at DDR5-6400, strides up to 1.012, 1.045 at DDR5-4800 | `bench-4` |
-| Writes | one line in four cycles with 32 lanes | 12.12 cycles a line random (11.83 over seeds 1 to 8; the partitions' request credits allow no better than 4.37), 3.73 sequential | `bench-4`, `bench-6` |
-| Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 32.9 s in the sign-off command's build (44 and 46 s before the shorter runs) | `bench-5` |
+| Global-route overflow | none | 0 partition; top 3 gcell edges one track over after the repairs (6 in the full route) on the landed RTL, 0 on the frozen RTL | `route-channel-6`, `route-top-17`, `route-top-16` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 3,764 router violations and 80 wiring faults on the landed RTL; 661 and 18 on the frozen RTL, where sign-off found SO16DRC and 198 LVS shorts | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
+| SLVT share | at most 32% | 0.84% partition, 13.6% top (flow) | `route-channel-6`, `route-top-17` |
+| Healthy reads | one line a fabric cycle | 1.000 cycles a line at DDR5-6400 (seeds 1 to 8), on strides of 1, 16, 64 and 4,096 lines, and at DDR5-4800 (seeds 1 to 13 and 16 to 20; 1.017 and 1.076 at seeds 14 and 15) | `bench-7`, `bench-8` |
+| Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8; the partitions' request credits allow no better than 4.37), 3.73 sequential | `bench-6`, `bench-8` |
+| Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 44 s in the sign-off command's build on a loaded machine (32.9 s before the response reserve and parked reads) | `bench-5`, `bench-8` |
 | `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 643.1 ps and 105.6 ps at SS, flat over both levels | `checks-3` |
 | `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 603.4 ps and 31.8 ps at SS, flat | `checks-3` |
 | Duty-cycle distortion | 15 ps at SS | at most 7.6 ps, flat; narrowest pulse 617.4 ps | `checks-3` |
@@ -46,7 +47,9 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `checks-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
-a report, a review or a failing test (see the plan's RTL freeze section).
+a report, a review or a failing test (see the plan's RTL freeze section, which lists the read changes made since
+for the failing read figures). The clock, scan, cell-mix and switch figures above come from the frozen RTL's
+layouts (`checks-3`, `switch-4`) unless a later run is named.
 
 ## Running
 
