@@ -363,7 +363,10 @@ Power
 
 Static IR drop is at most 3% per rail at the typical corner, with each SRAM taken at 4 mW. The budget is split
 into 1% inside a partition, fed over its M5 pins, and 2% at the top, fed from the bump positions on M9. The top
-grid runs M8 and M9 straps down to M5 straps over the partitions and to the SRAMs' M4 supply pins.
+grid runs M8 and M9 straps down to M5 straps over the partitions and to the SRAMs' M4 supply pins. Each stack of
+vias from an M5 strap to an M8 strap has at most six rows of cuts, so that its M6 and M7 pads stay within M6's
+widest allowed shape (640 nm) and inside the 1.6 um M8 strap; a stack as tall as the strap broke M6's width rule
+and V7's enclosure (``signoff-top-4``).
 
 Test
 ----

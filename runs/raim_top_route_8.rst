@@ -90,3 +90,20 @@ Where the time went on ``route-top-7``
   block-wide skew 102.4 ps, at the stripe map's configuration registers; the start utilization is 48.3% against
   52%. The grade switch simulation on its partitions passes both seeds (``switch-5``). Flat timing and the
   sign-off command were not run on this layout.
+
+Sign-off of ``route-top-16`` (``signoff-top-5``)
+  The sign-off command ran ``--only drc`` (-j 4, 7,528 s) and ``--only lvs,slack,electrical,parasitics,corners``
+  (-j 3) on ``route-top-16``'s layout, on the frozen RTL.
+
+  - drc, on 388 of the die's 1,938 windows: the 404 markers of M6's width rule and 120 of V7's enclosure at the
+    grid's stacks from M5 to M8 on ``route-top-6`` are gone, and so is the M2 corner marker. What is left is 104
+    markers of seven spacing rules (M4.S.2 34, M5.S.2 16, M6.S.2 20, M7.S.2 4, V4 1, V5 9, V6 20), all but one at
+    the pending-write buffer's pin edge in the SRAM block's middle column (x 511 to 523 um, y 85 to 97 um), where
+    the router's violations lie. 313,702 markers of 16 rules that stock blocks also break are not judged.
+  - lvs: 198 shorts (55 on ``route-top-6``) and no open net; the SRAMs are taken as their LEF pins and the
+    partitions traced to their pins.
+  - slack: at hand-in the command had written every timing scene of ``ddr6400`` and ``ddr4800`` and was running
+    ``scan_shift``, and had not given its verdict. Its reports give setup -224.2 ps at SS in both grades (write half
+    ``wr_side_q[997]`` into ``u_ch7``), hold -14.9 ps at FF from ``scan_in[26]`` into ``u_ch5`` (-87.8 ps on
+    ``route-top-6``) and -22.0 ps at TT from ``u_ch7`` to ``scan_out[33]``.
+  - electrical, parasitics and corners had not ended at hand-in.

@@ -654,6 +654,17 @@ record of their own in this folder.
      - LVS 55 shorts, no open; DRC 532 markers of 5 rules in 388 of 1,938 windows
      - 1.15e5 by sign-off's count
      - see Sign-off of the routed top
+   * - ``signoff-top-5``
+     - top
+     - sign-off's drc (whole run of that check) and lvs, slack, electrical, parasitics and corners on
+       ``route-top-16``; the second run had not ended at hand-in
+     - -224.2 at SS, both grades (sign-off's timing reports)
+     - -14.9 at FF (``scan_in[26]``), -22.0 at TT (a scan output)
+     - -
+     - LVS 198 shorts, no open; DRC 104 markers of 7 spacing rules in 388 of 1,938 windows, none at the grid's
+       via stacks
+     - -
+     - -
 
 Records
 -------
@@ -667,7 +678,8 @@ and rebuild sequencer (``place-top-rtl-0`` and ``place-top-rtl-1``), Top placeme
 and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on the merged RTL (``route-top-2``), Top: reset copies, pipelining, the partition trunk and the routed
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
-(``route-top-6``, ``checks-3`` and ``route-top-7``), Bench: throughput accounting, Bench: bounds of the random-write
+(``route-top-6``, ``checks-3`` and ``route-top-7``), Top: wire estimates, repair prices and the grid's via stacks
+(``route-top-8`` to ``route-top-17``, ``checks-4`` and ``signoff-top-5``), Bench: throughput accounting, Bench: bounds of the random-write
 rate (``bench-6``), Bench: read rate and grade run on the top RTL, Bench: refresh and deadlock in the fabric reset
 run, Bench: response reserve, parked reads and early refresh (``bench-7``), and Bench: response hold by channel
 (``bench-8``), each under that title.
