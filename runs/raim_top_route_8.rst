@@ -93,7 +93,7 @@ Where the time went on ``route-top-7``
 
 Sign-off of ``route-top-16`` (``signoff-top-5``)
   The sign-off command ran ``--only drc`` (-j 4, 7,528 s) and ``--only lvs,slack,electrical,parasitics,corners``
-  (-j 3) on ``route-top-16``'s layout, on the frozen RTL.
+  (-j 3, 9,453 s) on ``route-top-16``'s layout, on the frozen RTL.
 
   - drc, on 388 of the die's 1,938 windows: the 404 markers of M6's width rule and 120 of V7's enclosure at the
     grid's stacks from M5 to M8 on ``route-top-6`` are gone, and so is the M2 corner marker. What is left is 104
@@ -102,8 +102,18 @@ Sign-off of ``route-top-16`` (``signoff-top-5``)
     the router's violations lie. 313,702 markers of 16 rules that stock blocks also break are not judged.
   - lvs: 198 shorts (55 on ``route-top-6``) and no open net; the SRAMs are taken as their LEF pins and the
     partitions traced to their pins.
-  - slack: at hand-in the command had written every timing scene of ``ddr6400`` and ``ddr4800`` and was running
-    ``scan_shift``, and had not given its verdict. Its reports give setup -224.2 ps at SS in both grades (write half
-    ``wr_side_q[997]`` into ``u_ch7``), hold -14.9 ps at FF from ``scan_in[26]`` into ``u_ch5`` (-87.8 ps on
-    ``route-top-6``) and -22.0 ps at TT from ``u_ch7`` to ``scan_out[33]``.
-  - electrical, parasitics and corners had not ended at hand-in.
+  - slack (fails, 53 of 69 items, after 9,452 s): setup -224.2 ps at SS in both grades (write half
+    ``wr_side_q[997]`` into ``u_ch7``, 2,619 of 80,039 ends; -335.7 ps on ``route-top-6``); hold -14.9 ps at FF
+    from ``scan_in[26]`` into ``u_ch5`` (-87.8 ps on ``route-top-6``); output hold -22.0 ps at TT and -8.4 ps at
+    FF from ``u_ch7`` to ``scan_out[33]``, and -33.8 ps at TT in ``ddr4800`` from ``u_ch0`` to ``scan_out[5]``;
+    the partitions' ``clk_mem_a`` pulse width -79.4, -55.2 and -44.9 ps at SS, TT and FF against their views;
+    and a recovery check that ``route-top-6`` met, -79.5 ps at SS from the channel bus's reset copy
+    ``rst_bus_q[1]`` to ``g_bus[1].u_bus/stat_in_reset``, one end.
+  - electrical (open, 9 of 19 items): 48 pins over the 0.32 ns slew limit at SS, 16 at TT and 9 at FF (259, 75 and
+    66 on ``route-top-6``), worst 0.4945 ns at ``g_bus[4].u_bus/corridor_data[154]``; the 5,760 DFI ports without
+    a buffer at the top, as listed (the scan ports now have one).
+  - parasitics and corners pass.
+
+Sign-off of ``route-top-17`` (``signoff-top-6``)
+  ``--only slack,lvs`` (-j 4) on the landed RTL's layout: lvs finds 640 shorts (fab_req_data nets among them) from
+  the route's 3,764 violations. The slack check had not ended when this record was written.

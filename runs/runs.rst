@@ -656,13 +656,21 @@ record of their own in this folder.
      - see Sign-off of the routed top
    * - ``signoff-top-5``
      - top
-     - sign-off's drc (whole run of that check) and lvs, slack, electrical, parasitics and corners on
-       ``route-top-16``; the second run had not ended at hand-in
-     - -224.2 at SS, both grades (sign-off's timing reports)
-     - -14.9 at FF (``scan_in[26]``), -22.0 at TT (a scan output)
+     - sign-off's drc, and lvs, slack, electrical, parasitics and corners, on ``route-top-16``
+     - -224.2 / -119,800 at SS, both grades (sign-off)
+     - -14.9 at FF (``scan_in[26]``), -33.8 at TT (a scan output), recovery -79.5 at SS (sign-off)
      - -
      - LVS 198 shorts, no open; DRC 104 markers of 7 spacing rules in 388 of 1,938 windows, none at the grid's
-       via stacks
+       via stacks; slew 48 pins at SS
+     - -
+     - -
+   * - ``signoff-top-6``
+     - top
+     - sign-off's lvs and slack on ``route-top-17``, the landed RTL's layout; slack had not ended at hand-in
+     - not reached
+     - not reached
+     - -
+     - LVS 640 shorts
      - -
      - -
 
@@ -679,7 +687,7 @@ and paths (``place-top-e4``), First routed top (``route-top-1``), Routed top on 
 tops (``place-top-7`` to ``place-top-9``, ``cts-top-1``, ``route-top-3`` to ``route-top-5`` and ``checks-2``),
 Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room for wires at placement
 (``route-top-6``, ``checks-3`` and ``route-top-7``), Top: wire estimates, repair prices and the grid's via stacks
-(``route-top-8`` to ``route-top-17``, ``checks-4`` and ``signoff-top-5``), Bench: throughput accounting, Bench: bounds of the random-write
+(``route-top-8`` to ``route-top-17``, ``checks-4``, ``signoff-top-5`` and ``signoff-top-6``), Bench: throughput accounting, Bench: bounds of the random-write
 rate (``bench-6``), Bench: read rate and grade run on the top RTL, Bench: refresh and deadlock in the fabric reset
 run, Bench: response reserve, parked reads and early refresh (``bench-7``), and Bench: response hold by channel
 (``bench-8``), each under that title.

@@ -14,7 +14,7 @@ its bench-based checks stay open because the top's workload run fails its write 
 the RTL with the response reserve and parked reads (`route-top-17`): its logic is about 2.8 times its ceiling, it
 misses the fabric clock by about 312 ps at SS on the flow's timer, and its route leaves 3,764 router violations.
 Sign-off's layout and timing checks of this round ran on `route-top-16`, the frozen RTL's top laid out with the
-same flow (see the record Top: wire estimates, repair prices and the grid's via stacks). Eleven of the twelve
+same flow, and only its LVS on `route-top-17` (see the record Top: wire estimates, repair prices and the grid's via stacks). Eleven of the twelve
 testbench runs pass and every read figure is 1.000; the workload run fails its write figure (11.75 cycles a line
 against 4.0), so coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in
 `signoff/pending`.
@@ -26,14 +26,14 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +86.4 ps (sign-off, every mode); top -312.2 ps (flow) on the landed RTL; -242.4 ps (flow) and -224.2 ps in sign-off's timing reports on the frozen RTL with this round's flow | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
-| Hold at SS and FF, every mode | met | partition +10.2 ps (sign-off, every mode and corner); top +10.4 ps at FF (flow) on the landed RTL; +6.9 ps at FF (flow) and -14.9 ps at FF from `scan_in[26]` and -22.0 ps at TT on a partition's scan output in sign-off's timing reports on the frozen RTL with this round's flow, whose buffered scan ports cut the `scan_in[26]` miss from -87.8 ps (`signoff-top-4`) | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
+| Setup at SS with OCV, every mode | met | partition +86.4 ps (sign-off, every mode); top -312.2 ps (flow) on the landed RTL; -242.4 ps (flow) and -224.2 ps (sign-off) on the frozen RTL with this round's flow | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
+| Hold at SS and FF, every mode | met | partition +10.2 ps (sign-off, every mode and corner); top +10.4 ps at FF (flow) on the landed RTL; +6.9 ps at FF (flow) and -14.9 ps at FF from `scan_in[26]`, -33.8 ps at TT on a partition's scan output and -79.5 ps at SS on one reset copy's recovery check (sign-off) on the frozen RTL with this round's flow, whose buffered scan ports cut the `scan_in[26]` miss from -87.8 ps (`signoff-top-4`) | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,835 a partition and 132,755 top after synthesis, about 355,000 in all | `route-channel-6`, `route-top-17` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
 | Utilization at start of placement | 52% | 52.0% partition, 48.3% top | `route-channel-6`, `route-top-17` |
 | Channels between partitions | at most 10 um | 9.99 um | `checks-3` |
 | Global-route overflow | none | 0 partition; top 3 gcell edges one track over after the repairs (6 in the full route) on the landed RTL, 0 on the frozen RTL | `route-channel-6`, `route-top-17`, `route-top-16` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 3,764 router violations and 80 wiring faults on the landed RTL; 661 and 18 on the frozen RTL, where sign-off's DRC found 104 markers of 7 spacing rules in 388 of 1,938 windows, none at the grid's via stacks (524 there on `route-top-6`), and its LVS 198 shorts | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 3,764 router violations and 80 wiring faults on the landed RTL, where sign-off's LVS found 640 shorts; 661 and 18 on the frozen RTL, where sign-off's DRC found 104 markers of 7 spacing rules in 388 of 1,938 windows, none at the grid's via stacks (524 there on `route-top-6`), and its LVS 198 shorts | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
 | SLVT share | at most 32% | 0.84% partition, 13.6% top (flow) | `route-channel-6`, `route-top-17` |
 | Healthy reads | one line a fabric cycle | 1.000 cycles a line at DDR5-6400 (seeds 1 to 8), on strides of 1, 16, 64 and 4,096 lines, and at DDR5-4800 (seeds 1 to 13 and 16 to 20; 1.017 and 1.076 at seeds 14 and 15) | `bench-7`, `bench-8` |
 | Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8; the partitions' request credits allow no better than 4.37), 3.73 sequential | `bench-6`, `bench-8` |
