@@ -70,7 +70,8 @@ if {$slot_least > $slot_width} { set slot_width $slot_least ; set slot_bound sra
 set sram_footprint [expr {10 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set middle_kept [expr {(1 - $middle_column_density / 100.0) * ($middle_column + 2 * $middle_column_margin) * \
   ($core_height - 2 * $sram_height)}]
-set slot_logic [expr {(($cell_area - $corridor_area) / $slot_density_limit + $sram_footprint + $middle_kept) / $core_height}]
+set slot_logic [expr {(($cell_area - $corridor_area) * $slot_cell_growth / $slot_density_limit + $sram_footprint + \
+  $middle_kept) / $core_height}]
 if {$slot_logic > $slot_width} { set slot_width $slot_logic ; set slot_bound slot_logic }
 set slot_width [snap $slot_width $site_width]
 set core_width [snap [expr {2 * $side_width + $slot_width + 0.3}] $site_width]

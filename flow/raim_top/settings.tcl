@@ -39,6 +39,12 @@ set middle_column_pin_keepout 2.0
 set corridor_cells {^g_bus\\\[\d+\\\]\.u_bus/(corridor|ch|stat)_}
 set slot_density_limit 0.65
 
+# Size the slot for its cells as they stand after placement and hold repair, which added 29% to the synthesized
+# area (route-top-17), so that the density limit holds where the router meets them: sized for the synthesized
+# cells, the slot stood at 75% density and the global route found 24% of the die over what detailed routing can
+# fill, most in the slot's upper rows and at the corridor's mouths, where 2,342 violations were left
+set slot_cell_growth 1.25
+
 # Units of the core slot, of whose cells at most 2% may stand outside it once placed
 set slot_units {u_fabric_port u_stripe_map u_write_engine u_read_track u_rebuild_seq u_reset_ctrl}
 
