@@ -10,7 +10,10 @@ set channel_width 10.0
 set partitions_west {u_ch0 u_ch1 u_ch2 u_ch3}
 set partitions_east {u_ch4 u_ch5 u_ch6 u_ch7}
 set corridor_least 10.0
-set corridor_margin 1.2
+# Bus wires a side that the corridor and the M6 tracks over a partition carry, against the wires themselves: at 1.2
+# the global route of route-top-17 was tightest at the corridor's east mouth, at 140% of what detailed routing can
+# fill, beside the write halves' repeaters at the partitions' top edge
+set corridor_margin 1.4
 set routing_reserve 0.25
 
 # SRAMs: five positions in each row, west to east, the south row first
