@@ -122,10 +122,12 @@ set_false_path -hold -from $resets
 source /opt/signoff/sdc.tcl
 set fabric_side [at_mean_arrival clk_fab]
 
-# Fabric side, registered on both sides
-set_input_delay {*}$fabric_side -max 470 [get_ports -filter "direction == input" ch_*]
-set_input_delay {*}$fabric_side -min 0 [get_ports -filter "direction == input" ch_*]
-set_output_delay {*}$fabric_side -max 420 [get_ports -filter "direction == output" ch_*]
+# Fabric side, registered on both sides. The top's wires to the far partitions run up to 500 um, so the top takes
+# the larger share of the cycle; its registers' clock-to-output and first repeater give every input 40 ps past the
+# mean arrival, which the top's own hold repair provides where a path is shorter
+set_input_delay {*}$fabric_side -max 600 [get_ports -filter "direction == input" ch_*]
+set_input_delay {*}$fabric_side -min 40 [get_ports -filter "direction == input" ch_*]
+set_output_delay {*}$fabric_side -max 560 [get_ports -filter "direction == output" ch_*]
 set_output_delay {*}$fabric_side -min 0 [get_ports -filter "direction == output" ch_*]
 
 # DFI

@@ -27,8 +27,8 @@ sdc = ["constraints/raim_channel.scan_shift.sdc"]
 # Port budgets, from the mean clock arrival at the partition's registers
 [[timing.port]]
 name = ["ch_*"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.420]
+input_ns = [0.040, 0.600]
+output_ns = [0.0, 0.560]
 
 # The PHY's windows are absolute, so both grades keep the same budget; the outputs hold 40 ps past the mean,
 # because the top times them against a virtual clock at the mean, with the derates and no common-path credit
