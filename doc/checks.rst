@@ -486,7 +486,7 @@ layout.
 - The top is RTL and clocks its registers at the ``clk_fab`` edge itself, while the partition's registers see the
   edge after their own tree (190 to 277 ps at SS). The wrapper therefore delays every signal that a top register
   launches into the partition by 444 ps, which lies inside the window that the partition's input budget allows,
-  from its clock arrival to 470 ps after it.
+  from 40 ps to 600 ps after its clock arrival.
 - Each DDR5 model is clocked from the clock pin of its partition's ``dfi_cs_n[0]`` register, so it samples the DFI
   outputs and drives the read data half a channel cycle after the tree, as a PHY on the same distribution would. The
   models' clocks are held for the first 10 ns, while the asserted resets reach the registers through the cells'

@@ -143,7 +143,8 @@ A port's delay counts from the mean clock arrival at the registers behind it, no
 takes the reference from the sign-off command's SDC procedure (``at_mean_arrival``), which names the register nearest the mean
 once the tree is built and the bare clock before. The minimum delays are 0, so that each level holds its own side
 of the boundary for hold, and the top's timing with the partition's view covers the boundary whole.
-The partition's DFI outputs are the exception, with a minimum of -40 ps (see `Top DFI ports`_).
+The partition's ``ch_*`` inputs, with a minimum of 40 ps (see `Partition interface`_), and its DFI outputs, with
+-40 ps (see `Top DFI ports`_), are the exceptions.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +172,8 @@ The partition's DFI outputs are the exception, with a minimum of -40 ps (see `To
    * - partition
      - ``ch_*``
      - ``clk_fab``
-     - 470
-     - 420
+     - 600
+     - 560
    * - both
      - ``scan_in*``, ``scan_out*``
      - the clock that shifts the chain
@@ -185,11 +186,11 @@ are absolute.
 Partition interface
 ~~~~~~~~~~~~~~~~~~~
 
-Every ``ch_*`` signal is registered in the partition and in the top's channel-bus stage in the corridor straight
-above it, so one ``clk_fab`` cycle of 888.9 ps carries the whole hop. The write halves are the exception: they
-leave a register in the core slot, one for each parity on each side of the slot, which drives the two
-partitions of its parity on that side. Setup uncertainty takes 26.7 ps, which
-leaves 862.2 ps to share between the two levels. The shares below are estimates at the slow corner.
+Every ``ch_*`` signal is registered in the partition and at the top, where the register stands in the core slot or
+in the channel bus's corridor stage. The top's wires to the far partitions run up to 550 um (``route-top-20``),
+so the top takes the larger share of the ``clk_fab`` cycle. Setup uncertainty takes 26.7 ps, which leaves 862.2 ps
+to share. The partition keeps what its routed layout needs, with a margin for its placement, and the top takes the
+rest. The partition's figures below are from its layout at the slow corner (``route-channel-7``).
 
 .. list-table::
    :header-rows: 1
@@ -197,42 +198,31 @@ leaves 862.2 ps to share between the two levels. The shares below are estimates 
    * - Part of the cycle
      - Input (top to partition)
      - Output (partition to top)
-   * - skew between the two levels' registers, the block-wide ``clk_fab`` limit
-     - 100
-     - 100
-   * - top register's clock-to-output (input) or setup (output)
+   * - port buffer and hold buffer (input), or register's clock-to-output, port buffer and wire (output)
      - 80
-     - 30
-   * - top wire and one repeater between the register and the pin
-     - 70
-     - 70
-   * - outside the partition
-     - 250
-     - 200
-   * - partition register's clock-to-output and wire to the port buffer
-     -
-     - 140
-   * - partition port buffer and its wire
-     - 95
-     - 35
+     - 172
    * - partition register's setup
-     - 30
+     - 41
      -
    * - port register's offset from the partition's mean arrival
      - 44
      - 44
+   * - margin for the partition's placement
+     - 98
+     - 86
    * - inside the partition
-     - 169
-     - 219
-   * - left over, of 862.2
-     - 443
-     - 443
-   * - budget, the outside part and half of what is left
-     - 470
-     - 420
+     - 263
+     - 302
+   * - budget, 862.2 less the inside
+     - 600
+     - 560
 
-Half of the spare time goes to each level, so that neither is closed at the other's expense. The port register's
-offset is the 5% of the period within which sign-off holds port registers to the mean arrival.
+The port register's offset is the 5% of the period within which sign-off holds port registers to the mean
+arrival. The inputs' minimum delay is 40 ps. Every top register that drives a ``ch_*`` input is balanced to the
+partitions' registers, and its clock-to-output and first repeater take about that at the fast corner. The top's
+timing with the partition's view checks the boundary, and its hold repair pads a shorter path. With a minimum of
+0, the partition padded every input by three hold buffers, about 135 ps at the slow corner, which the top paid on
+its longest wires (``route-top-19``).
 
 Top DFI ports
 ~~~~~~~~~~~~~

@@ -56,8 +56,8 @@ module raim_channel (
   // Launch time of the top's registers
   // The top is RTL and clocks its registers at the clk_fab edge itself, while the partition's registers see the
   // edge after their own tree. Every signal that a top register launches therefore reaches the partition this
-  // long after the edge, inside the window that the partition's input budget allows (from its clock arrival to
-  // 470 ps after it), as a balanced clock distribution and the top's own paths would deliver it.
+  // long after the edge, inside the window that the partition's input budget allows (from 40 ps to 600 ps after
+  // its clock arrival), as a balanced clock distribution and the top's own paths would deliver it.
   realtime launch_ns = 0.444;
 
   initial begin : launch_setting
