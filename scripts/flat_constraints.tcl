@@ -13,6 +13,13 @@ foreach prefix $prefixes {
   }
 }
 
+# Leave out the hold of each copy's resets, as the partition's constraints do, because each release passes a
+# synchronizer there; the top's reset copies release them in step with clk_fab, but the synchronizer's stages take
+# them as asynchronous
+foreach prefix $prefixes {
+  set_false_path -hold -through [get_pins [list ${prefix}rst_fab_n ${prefix}rst_ch_n]]
+}
+
 # Create each copy's channel clock on its mux output, as the partition's constraints do once the tree is built
 set channel_clocks {}
 foreach prefix $prefixes {
