@@ -6,6 +6,7 @@ source flow/session.tcl
 set routed_repair_rounds 0
 set routed_repair_options {}
 set detailed_route_options {}
+set routed_hold_eco 0
 source flow/$level/backend.tcl
 read_db $build_dir/10_droute.odb
 source flow/$level/corners.tcl
@@ -27,6 +28,32 @@ set extraction_options [expr {$routed_violations > 0 ? "-allow_connection_faults
 if {$routed_repair_rounds > 0} {
   repair_routed_timing -rounds $routed_repair_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -route_args $detailed_route_options -extract_args [concat -for_timing $extraction_options] {*}$routed_repair_options
+}
+
+# Pad the hold misses that the rounds left, as an edit of the routed layout: only the new buffers are placed, the
+# nets that they split lose their wires, and the router wires them again
+if {$routed_hold_eco} {
+  extract_parasitics -for_timing {*}$extraction_options
+  set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$hold_before < 0} {
+    set block [ord::get_db_block]
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+      dict set existing [$inst getName] 1
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    global_route -end_incremental
+    detailed_route {*}$detailed_route_options
+    extract_parasitics -for_timing {*}$extraction_options
+    puts [format "eco: hold %.1f ps before the edit, %.1f ps after, %d cells added" $hold_before \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[llength [$block getInsts]] - [dict size $existing]}]]
+  }
 }
 
 # Count what the router's checker still finds, and the wiring faults
