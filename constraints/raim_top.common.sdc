@@ -25,12 +25,12 @@ foreach {name source} $phy_selection {
   set_clock_uncertainty -setup [dict get $margins $source] [get_clocks $name]
   set_clock_uncertainty -hold 8 [get_clocks $name]
 
-  # Estimate the mean arrival at the partitions' DFI registers at the corner being timed: 600 ps at the slow
-  # corner (300 ps of top trunk to the partition's clock pin and 300 ps through its mux and tree, within the 700 ps
-  # insertion target; flat, the routed top measured 603 to 607 ps) and about 400 ps at the fast one, as flat
-  # timing measured on the routed partitions. A session with several corners loaded gets the slow estimate, since
-  # one source latency serves every corner there; the flat-timing check sets each corner's measured mean instead
-  set dfi_arrivals {slow 600 typical 500 fast 400}
+  # Estimate the mean arrival at the partitions' DFI registers at the corner being timed, as flat timing measured it
+  # on the routed top (route-top-24: 583.3 ps late and 459.6 ps early at the slow corner, 407.6 and 322.7 ps at the
+  # fast one), midway between the late and the early mean, and midway between the two corners at the typical one.
+  # A session with several corners loaded gets the slow estimate, since one source latency serves every corner
+  # there; the flat-timing check sets each corner's measured means instead
+  set dfi_arrivals {slow 520 typical 445 fast 365}
   set dfi_role slow
   if {[info exists ::SIGNOFF_ROLE] && [dict exists $dfi_arrivals $::SIGNOFF_ROLE]} {
     set dfi_role $::SIGNOFF_ROLE

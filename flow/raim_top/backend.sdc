@@ -14,9 +14,9 @@ set memory_root clk_mem_a
 set phy_selection {clk_phy_a clk_mem_a}
 source constraints/raim_top.common.sdc
 
-# One source latency serves both corners in this session, so the PHY clock keeps the slow corner's 600 ps at the
-# fast corner too, where the partitions' DFI registers are clocked about 200 ps sooner. The outputs that count from
-# it, the DFI outputs and the memory-side scan outputs, would then read about 200 ps short of hold at the fast
+# One source latency serves both corners in this session, so the PHY clock keeps the slow corner's 520 ps at the
+# fast corner too, where the partitions' DFI registers are clocked about 155 ps sooner. The outputs that count from
+# it, the DFI outputs and the memory-side scan outputs, would then read about 155 ps short of hold at the fast
 # corner and take needless hold buffers (global route then added 14,929, and 12,317 without these paths). Their
 # hold is left to sign-off's timing, which times each corner alone with that corner's latency
 set phy_timed_outputs [get_ports -filter "direction == output" dfi_*]
