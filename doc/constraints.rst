@@ -231,10 +231,10 @@ At the top the DFI registers lie inside the partitions, which the top's timer se
 views. The DFI delays therefore count against the virtual clocks ``clk_phy_a`` and ``clk_phy_b``, whose source
 latency stands for the mean arrival at the partitions' DFI registers: the top's arrival at a partition's memory
 clock pin plus the mean arrival inside the partition that the partition's own run reports. The latency is an
-estimate for the corner being timed: 600 ps at the slow corner, as 300 ps of top trunk and 300 ps through the
-mux and the partition's tree, within the 700 ps insertion target (flat, the routed top measured 603 to 607 ps),
-about 400 ps at the fast one, as flat timing measured on the routed partitions, and 500 ps between them at the
-typical corner. The constraints take the corner from the role that the sign-off command names for each session
+estimate for the corner being timed, from flat timing of the routed top (``route-top-24``): 520 ps at the slow
+corner and 365 ps at the fast one, midway between the late and the early mean arrival (583.3 and 459.6 ps, 407.6
+and 322.7 ps), and 445 ps between them at the typical corner. Until that run the estimates were 600, 500 and
+400 ps, which counted the DFI outputs and the memory-side scan outputs short of hold by the difference. The constraints take the corner from the role that the sign-off command names for each session
 (``SIGNOFF_ROLE``: slow, typical or fast), and the slow estimate where no role is named. The flat-timing script
 holds the latency to the flat layout's mean arrival at each corner and times the DFI budgets flat.
 
