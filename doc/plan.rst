@@ -345,12 +345,16 @@ edge. Utilization is 52% at the start of placement at both levels.
      - repeaters and the clock buffers of the top's trunks
 
 The channel buses bind the outline. All 4 x 570 wires of one side cross the core slot's edge, and the corridor
-grows only as far as the global route's overflow requires. Trials at 12.2, 17.6, 22.7 and 25.4 um left
-45,420, 3,427, 98 and 64 of overflow, so the corridor is 22.7 um. The slot's own logic is held to the slot
-during global placement, because the placer otherwise spread about a third of it into the corridor, where
-it took the tracks of the buses. The slot is as wide as the SRAM block or as its logic at 65% density needs,
-whichever is wider, so the top's utilization at the start of placement comes out below 52% (47.5% in the
-last placement). The timing-driven placement of the top also swells cells where the global routes would exceed
+grows as far as the routes require. Trials at 12.2, 17.6, 22.7 and 25.4 um left 45,420, 3,427, 98 and 64 of
+global-route overflow, and at 22.7 um the detailed route of the top with the parked reads still left 2,342
+violations at the corridor's mouths and in the slot's upper rows (``route-top-17``). The corridor now carries
+1.4 times one side's bus wires with the M6 tracks over a partition, 33.2 um, and the detailed route leaves no
+violation of its own there (``route-top-24``). The slot's own logic is held to the slot during global placement,
+because the placer otherwise spread about a third of it into the corridor, where it took the tracks of the
+buses. The slot is as wide as the SRAM block or as its logic at 65% density needs, whichever is wider, with the
+logic taken at 1.25 times its synthesized area for what placement and hold repair add (29% on ``route-top-17``).
+The top's utilization at the start of placement therefore comes out well below 52% (40.2% on ``route-top-24``),
+and the outline at 5.6:1. The timing-driven placement of the top also swells cells where the global routes would exceed
 85% of the global router's capacity, and keeps cells 2 um beyond the SRAM halo off the two pin edges of the
 middle column, because the detailed router cannot fill every track that the global router counts at the
 corridor's mouths and the SRAM pin edges (``route-top-6`` and ``route-top-7``: 109 and 94 router violations left,
