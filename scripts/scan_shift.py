@@ -15,7 +15,9 @@ BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_CELL = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 MUXED_FLOP_CELL = re.compile(r"^DFFASRHQN\w*_ASAP7_75t_\w+$")
-TRACE_DEPTH = 16
+# Buffers and inverters followed between two scan elements; the top's link from scan_in[4] to u_ch0 runs through
+# 20 repeaters (route-top-24)
+TRACE_DEPTH = 64
 
 
 class TraceError(Exception):
