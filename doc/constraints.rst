@@ -234,19 +234,20 @@ clock pin plus the mean arrival inside the partition that the partition's own ru
 estimate for the corner being timed, from flat timing of the routed top (``route-top-24``): 520 ps at the slow
 corner and 365 ps at the fast one, midway between the late and the early mean arrival (583.3 and 459.6 ps, 407.6
 and 322.7 ps), and 445 ps between them at the typical corner. Until that run the estimates were 600, 500 and
-400 ps, which counted the DFI outputs and the memory-side scan outputs short of hold by the difference. The constraints take the corner from the role that the sign-off command names for each session
-(``SIGNOFF_ROLE``: slow, typical or fast), and the slow estimate where no role is named. The flat-timing script
-holds the latency to the flat layout's mean arrival at each corner and times the DFI budgets flat.
+400 ps, which counted the DFI outputs and the memory-side scan outputs short of hold by the difference. The
+constraints take the corner from the role that the sign-off command names for each session (``SIGNOFF_ROLE``:
+slow, typical or fast), and the slow estimate where no role is named. The flat-timing script holds the latency to
+the flat layout's mean arrival at each corner and times the DFI budgets flat.
 
 The layout flow times both corners in one session, where one source latency serves both, so the PHY clock keeps
 the slow estimate at the fast corner. The outputs that count from it, the DFI outputs and the memory-side scan
-outputs, would read about 200 ps short of hold there and draw needless hold buffers, so the flow's own file for
+outputs, would read about 155 ps short of hold there and draw needless hold buffers, so the flow's own file for
 the clock tree and routing leaves their hold out, and only sign-off, one corner at a time, times it.
 
 The top's hold check on a DFI output takes the virtual clock's mean latency late against a partition
 register's early launch, and a virtual clock shares no path with the register, so no common-path credit is
-given back. With the 5% derates on the path from the memory clock port to the DFI registers, 600 ps at SS by
-the estimate above and about 400 ps at FF, that costs about 40 ps. The partition's constraints therefore give
+given back. With the 5% derates on the path from the memory clock port to the DFI registers, about 520 ps at SS
+and 365 ps at FF, that costs about 40 ps. The partition's constraints therefore give
 its DFI outputs a minimum output delay of -40 ps, so that they hold 40 ps past its own mean arrival. A spread
 of the top's memory clock trunk between the partitions is not covered, and the top's tree must keep it small.
 

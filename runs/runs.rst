@@ -466,6 +466,105 @@ record of their own in this folder.
      - 3,764 router violations and 80 wiring faults (2,342 and 112 after the detailed route)
      - 132,755 after synthesis, 215,235 routed
      - 34,142.7 (utilization 56.5%, SLVT 13.6%)
+   * - ``route-top-18``
+     - top
+     - the landed RTL (c1f0592) with the core slot sized for its cells after repair (1.25 times the synthesized
+       area at 65%); to global route
+     - -394.3 / -466,852 placed; -372.9 / -386,774 (global route)
+     - +3.2 at FF (global route)
+     - 0 (39,517 tracks over 115% of what detailed routing fills)
+     - not routed
+     - 219,126 at global route
+     - 34,459.5 (start utilization 43.5%, core 1,103.2 x 184.1 um)
+   * - ``route-top-19``
+     - top
+     - ``route-top-18`` with the corridor at 1.4 times one side's bus wires (33.2 um); to global route, its detailed
+       route stopped
+     - -469.7 / -334,448 placed; -310.5 / -349,382 (global route)
+     - +1.8 at FF (global route)
+     - 0 (19.4% of the die over what detailed routing fills, at most 124%)
+     - not reached
+     - 220,850 at global route
+     - 34,516.3 (start utilization 40.2%, core 1,084.3 x 194.7 um)
+   * - ``route-channel-7``
+     - partition
+     - ``route-channel-6`` with the fabric-side budgets input 600 ps (minimum 40 ps) and output 560 ps; GDS, views
+       and whole sign-off
+     - +50.0 / 0 (flow); sign-off in the record of sign-off runs below
+     - +15.9 at SS, flow
+     - 0
+     - 0 router violations
+     - 27,835 after synthesis
+     - see the sign-off row
+   * - ``route-top-20``
+     - top
+     - ``route-top-19`` on ``route-channel-7``; GDS
+     - -403.7 / -454,867 placed; -251.6 / -182,843 (global route); -188.2 / -133,530 routed (flow)
+     - -25.0 at FF (flow)
+     - 0 (13,560 tracks over 115%)
+     - 13 router violations, 1 wiring fault (13 and none after the detailed route, in 457 s)
+     - 224,195 routed
+     - 34,851.1 (utilization 47.7%, SLVT 13.9%)
+   * - ``route-top-21``
+     - top
+     - ``route-top-20`` with M6 and M7 for the 2,505 nets to the partitions of 300 um or more and M4 to M7 for the
+       1,454 of 100 um or more; to global route
+     - -358.6 / -482,172 placed; -448.8 / -253,526 (global route)
+     - +9.0 at FF (global route)
+     - 0 (16.1% of the die over what detailed routing fills)
+     - not routed
+     - 222,230 at global route
+     - 34,686.0
+   * - ``route-top-22``
+     - top
+     - ``route-top-20`` with three passes of setup repair on the global routes; detailed route stopped in its
+       fifth iteration
+     - -83.8 / -17,068 (global route)
+     - +5.8 at FF (global route)
+     - 0 (148,893 tracks over 115%, at most 144%)
+     - 451,904 after the detailed route's first iteration, 137,717 after its fifth
+     - 224,154 at global route
+     - 36,239.7
+   * - ``route-top-23``
+     - top
+     - ``route-top-22`` with sizes and threshold voltages only in that repair; to global route
+     - -94.0 / -16,684 (global route)
+     - +5.8 at FF (global route)
+     - 0 (147,518 tracks over 115%)
+     - not routed
+     - 222,882 at global route
+     - 36,161.1
+   * - ``route-top-24``
+     - top
+     - ``route-top-20`` with a hold edit of the routed layout after the routed repair; GDS and views
+     - -189.4 / -138,264 routed (flow)
+     - +1.6 at FF (flow)
+     - 0
+     - 13 router violations, all where the two SRAM rows abut; no wiring fault
+     - 227,550 routed
+     - 35,104.3 (utilization 47.9%, SLVT 13.7%)
+   * - ``route-top-25``
+     - top
+     - ``route-top-24``'s flow with 0.54 um between the two SRAM rows and the PHY latency estimates of 242b27d,
+       whose constraints synthesis reads, so the netlist differs; stopped in its routed repair
+     - -200.6 / -75,905 (global route); -177.4 / -31,160 after the detailed route (flow)
+     - -16.2 at FF after the detailed route (flow)
+     - 0 (14,371 tracks over 115%)
+     - 192 router violations and 20 wiring faults after the detailed route (1,298 s at 4 threads)
+     - 220,608 at global route
+     - -
+   * - ``checks-5``
+     - both levels
+     - the project's checks on ``route-top-24`` and ``route-channel-7``: clock trees, cell mix, scan shift, flat
+       timing in ``ddr6400``
+     - -189.4 flat at SS (3,710 ends)
+     - -49.3 at FF (reset synchronizers; left out since), -21.3 at FF on 1,842 DFI inputs, -13.9 on 606 DFI outputs
+     - -
+     - -
+     - -
+     - ``clk_fab`` insertion 693.4 ps and skew 111.6 ps at SS, 489.5 ps and 149.8 ps at FF (fail); channel trees
+       pass; SLVT 13.70% and 6.61%; start utilization 40.24% (fail); channels 9.99 um; scan shift 4 of 4 and 36
+       of 36 with the trace followed through 64 repeaters
    * - ``checks-3``
      - both levels
      - ``make -k checks`` on ``route-top-6``
