@@ -553,6 +553,26 @@ record of their own in this folder.
      - 192 router violations and 20 wiring faults after the detailed route (1,298 s at 4 threads)
      - 220,608 at global route
      - -
+   * - ``route-channel-8``
+     - partition
+     - the RTL of ``bench-9`` (not merged) with ``route-channel-7``'s flow, one gcell edge over the kept-back
+       capacity allowed into the detailed route; GDS and views
+     - +14.8 / 0 (flow)
+     - +16.5 at FF (flow)
+     - 1 gcell edge one track over the kept-back capacity (101%)
+     - 0 router violations
+     - 34,508 after synthesis, 48,332 routed
+     - 9,613.2 (utilization 58.4%, 92.9 x 183.6 um)
+   * - ``route-top-26``
+     - top
+     - the RTL of ``bench-9`` (not merged) with ``route-top-24``'s flow on ``route-channel-8``; stopped at global
+       route, which the flow's check refuses
+     - -627.9 / -1,279,349 placed; -203.4 / -39,153 after the tree; -465.2 / -792,200 (global route)
+     - +6.8 at FF (global route)
+     - 2,429 gcell edges (2,706 in the full route), 195,346 tracks over 115%
+     - not routed
+     - 166,705 after synthesis, 270,742 at global route
+     - 41,717.9 (start utilization 41.3%, core 1,202.9 x 211.1 um)
    * - ``checks-5``
      - both levels
      - the project's checks on ``route-top-24`` and ``route-channel-7``: clock trees, cell mix, scan shift, flat
@@ -664,6 +684,20 @@ record of their own in this folder.
      - -
      - every response hold passes; workload fails only its write figure, all other runs pass; the scratch copy
        fails the hold on all eight channels; 184,007 cycles over the twelve runs against 193,823
+   * - ``bench-9``
+     - both levels' RTL
+     - trial, not merged (branch ``write-rate-trial``): the twelve-run testbench with 16 request credits a
+       partition, the write engine's parity cache, a write bus for each channel, reads past a reserved hand-over
+       and old P and old Q lines in pairs (7a8cef7), in Verilator; workload 1 to 8, the other runs at 1 to 3,
+       ``grade`` 1 to 20, ``reset_channel`` 1 to 30, ``reset_fabric`` 1 to 13
+     - -601.9 (partition) and -776.6 (top, 5120615) by synthesis's own timer
+     - -
+     - -
+     - -
+     - 34,508 a partition and 166,705 top after the flow's synthesis of the merged trial
+     - workload writes 7.46 cycles a line over seeds 1 to 8 (7.08 to 8.32), against 11.69 on c1f0592; workload
+       fails only its write figure, all other runs pass; every read figure 1.000, DDR5-4800 at seeds 1 to 20 too;
+       sequential writes 3.630
    * - ``xcheck-2``
      - top
      - four-state reset check of the frozen RTL
@@ -788,8 +822,10 @@ Sign-off of the routed top (``signoff-top-1`` to ``signoff-top-4``), Top: room f
 (``route-top-6``, ``checks-3`` and ``route-top-7``), Top: wire estimates, repair prices and the grid's via stacks
 (``route-top-8`` to ``route-top-17``, ``checks-4``, ``signoff-top-5`` and ``signoff-top-6``), Bench: throughput accounting, Bench: bounds of the random-write
 rate (``bench-6``), Bench: read rate and grade run on the top RTL, Bench: refresh and deadlock in the fabric reset
-run, Bench: response reserve, parked reads and early refresh (``bench-7``), and Bench: response hold by channel
-(``bench-8``), each under that title.
+run, Bench: response reserve, parked reads and early refresh (``bench-7``), Bench: response hold by channel
+(``bench-8``), Bench: random-write rate, third attempt (``bench-9``), and Top: corridor, slot and the partition's
+budgets (``route-top-18`` to ``route-top-26``, ``route-channel-7`` and ``route-channel-8``, ``checks-5`` and the
+sign-off runs of ``route-top-24``), each under that title.
 ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
