@@ -57,6 +57,18 @@ Where ``route-top-17`` lost
   wiring fault, 227,550 cells, 35,104.3 um2, utilization 47.9%, SLVT 13.7%. Every one of the 13 violations lies
   where the two SRAM rows abut at y 48.96 um: the SRAMs' own M4 obstructions come within M4's spacing there.
 
+``route-top-25``: 0.54 um between the two SRAM rows (floorplan), not kept
+  With the rows apart the SRAMs' obstructions no longer meet, but this run also took the PHY latency estimates of
+  the constraints that synthesis reads, so its netlist and placement differ from ``route-top-24``'s. Global route:
+  -200.6 ps, -75.9 ns, 14,371 tracks over 115%. Its detailed route, on 4 threads, left 192 violations and 20
+  wiring faults after 1,298 s, and the run was stopped in its routed repair. The 13 violations of ``route-top-24``
+  stay listed.
+
+``route-top-26``: the RTL of the third write-rate attempt (not merged)
+  On the partition of that RTL (``route-channel-8``, 92.9 x 183.6 um), the same flow gave a core of 1,202.9 x
+  211.1 um and a global route that overflowed by 2,429 gcell edges, with setup at -465.2 ps; the flow stopped
+  there (Bench: random-write rate, third attempt).
+
 .. list-table:: Top, SS, ``ddr6400``, flow's timer
    :header-rows: 1
 
@@ -101,5 +113,6 @@ Flat timing of ``route-top-24``
   365 ps (445 ps at TT).
 
 Not run
-  ``route-top-18`` and ``route-top-19`` were not routed, and ``route-top-21`` to ``route-top-23`` not past global
-  route or the detailed route's fifth iteration. The flat-timing run covered ``ddr6400`` only.
+  ``route-top-18`` and ``route-top-19`` were not routed, ``route-top-21`` to ``route-top-23`` not past global
+  route or the detailed route's fifth iteration, and ``route-top-25`` not past its detailed route. The flat-timing
+  run covered ``ddr6400`` only.
