@@ -103,16 +103,18 @@ Where ``route-top-17`` lost
      - +1.6
      - 13
 
-Flat timing of ``route-top-24``
-  In ``ddr6400`` at SS setup misses by 189.4 ps at 3,710 ends, from ``wr_side_q[181]`` into ``u_ch0``'s
-  ``write_data_q[181]``, and every DFI budget passes. At FF hold misses by 49.3 ps from the top's reset copy
-  ``rst_part_q[4]`` into ``u_ch4``'s reset synchronizer, by 21.3 ps at 1,842 DFI inputs and by 13.9 ps at 606 DFI
-  outputs. The flat constraints now leave the partitions' reset hold out, as the partition's own constraints
-  do; the DFI ends stay listed. The mean arrival at the DFI registers was 583.3 ps late and 459.6 ps early at
+Flat timing of ``route-top-24`` (``checks-5``)
+  At SS setup misses by 189.4 ps at 3,710 ends in both grades, from ``wr_side_q[181]`` into ``u_ch0``'s
+  ``write_data_q[181]``, and every DFI budget passes in ``ddr6400``. At FF hold missed by 49.3 ps from the top's
+  reset copy ``rst_part_q[4]`` into ``u_ch4``'s reset synchronizer; the flat constraints now leave the partitions'
+  reset hold out, as the partition's own constraints do, and the scenes were timed again so. Hold at FF then
+  misses on the DFI ports alone: by 21.3 ps at 1,842 DFI inputs and 13.9 ps at 606 DFI outputs in ``ddr6400``,
+  by 30.3 ps and 22.5 ps in ``ddr4800``, where the DFI inputs also miss by 5.9 ps at SS. In ``scan_shift``, which
+  times the partitions' crossings as one clock across two trees, hold misses by up to 365.1 ps there and by
+  175.3 ps on the DFI outputs, as on ``route-top-6``. The mean arrival at the DFI registers was 583.3 ps late and 459.6 ps early at
   SS, 407.6 and 322.7 ps at FF, against the constraints' estimates of 600 and 400 ps, which are now 520 and
   365 ps (445 ps at TT).
 
 Not run
   ``route-top-18`` and ``route-top-19`` were not routed, ``route-top-21`` to ``route-top-23`` not past global
-  route or the detailed route's fifth iteration, and ``route-top-25`` not past its detailed route. The flat-timing
-  run covered ``ddr6400`` only.
+  route or the detailed route's fifth iteration, and ``route-top-25`` not past its detailed route.

@@ -576,9 +576,11 @@ record of their own in this folder.
    * - ``checks-5``
      - both levels
      - the project's checks on ``route-top-24`` and ``route-channel-7``: clock trees, cell mix, scan shift, flat
-       timing in ``ddr6400``
-     - -189.4 flat at SS (3,710 ends)
-     - -49.3 at FF (reset synchronizers; left out since), -21.3 at FF on 1,842 DFI inputs, -13.9 on 606 DFI outputs
+       timing in every mode and corner
+     - -189.4 flat at SS in ``ddr6400`` and ``ddr4800`` (3,710 ends)
+     - at FF -21.3 (``ddr6400``) and -30.3 (``ddr4800``) on DFI inputs, -13.9 and -22.5 on DFI outputs; -5.9 at SS
+       on 56 DFI inputs in ``ddr4800``; in ``scan_shift`` -365.1 on the partitions' crossings and -175.3 on DFI
+       outputs; the reset synchronizers' -49.3 at FF is left out since
      - -
      - -
      - -
@@ -625,6 +627,16 @@ record of their own in this folder.
      - -
      - -
      - passes both seeds; narrowest pulses 620.5 ps high and 619.9 ps low
+   * - ``switch-6``
+     - top
+     - grade switch simulation of c1f0592's top RTL and the eight routed partitions of ``route-channel-7``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes both seeds (365 and 451 requests, every one answered, no error); narrowest pulses 618.2 ps high
+       and 621.4 ps low
    * - ``bench-4``
      - both levels
      - the twelve-run testbench with its power-up ahead of the first reset (c67900a), in Verilator, with zero and
