@@ -1,5 +1,6 @@
 name,figure,value
 raim_channel,bench_cycles,6703
+raim_channel,bench_read_cycles_per_line_ddr4800,1
 raim_channel,bench_read_cycles_per_line_stride_1,1
 raim_channel,bench_read_cycles_per_line_stride_16,1
 raim_channel,bench_read_cycles_per_line_stride_4096,1
@@ -10,10 +11,10 @@ raim_channel,core_area_um2,12653.8
 raim_channel,die_area_um2,13174.2
 raim_channel,excepted_endpoints,7082
 raim_channel,exceptions,19
-raim_channel,hold_slack_ns,0.010152
+raim_channel,hold_slack_ns,0.017195
 raim_channel,max_delays_ns,3.80557
 raim_channel,period_ns,0.8889
-raim_channel,setup_slack_ns,0.086359
+raim_channel,setup_slack_ns,0.047531
 raim_channel,synth_cells,27835
 raim_channel,timed_endpoints,77802
 raim_channel,wire_length_um,336104
