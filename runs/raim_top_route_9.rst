@@ -115,6 +115,15 @@ Flat timing of ``route-top-24`` (``checks-5``)
   SS, 407.6 and 322.7 ps at FF, against the constraints' estimates of 600 and 400 ps, which are now 520 and
   365 ps (445 ps at TT).
 
+Clock trees of ``route-top-24`` (``checks-5``)
+  ``clk_fab`` reaches the partitions' clock pins at 386 to 411 ps late at SS, the west side 23 ps after the east,
+  and their registers at 641 to 692 ps; the top's own registers arrive at 591 to 693 ps (mean 631 ps) and the
+  SRAMs at 582 to 651 ps. Insertion is therefore 693.4 ps against 595 and skew 111.6 ps. At FF the partitions'
+  registers arrive at 441 to 490 ps and the top's at 340 to 428 ps (mean 373 ps), so skew grows to 149.8 ps: the
+  top's tree is built of SLVT inverters and the partitions' of LVT, and the LVT delay at the register tree's root
+  follows the partitions only in part. The channel trees pass, but the longer die takes their insertion at SS in
+  ``ddr4800`` to 698.6 ps against 700, and the duty-cycle distortion to 14.1 ps against 15.
+
 Not run
   ``route-top-18`` and ``route-top-19`` were not routed, ``route-top-21`` to ``route-top-23`` not past global
   route or the detailed route's fifth iteration, and ``route-top-25`` not past its detailed route.
