@@ -18,8 +18,8 @@ without a new placement, add ``-o build/LEVEL/7_place.odb`` (at the top, also ``
 The script copies its inputs into ``build/checks/scan_shift/LEVEL`` before it reads them, so that a placement
 run that rewrites them cannot mix two versions.
 
-The script first traces each chain in the netlist. It starts at ``scan_in[c]``, follows buffers and inverters
-to the next scan input (the ``SI`` pin of a scan flop, or the scan mux in front of a flop with a clear or
+The script first traces each chain in the netlist. It starts at ``scan_in[c]``, follows up to 64 buffers and
+inverters to the next scan input (the ``SI`` pin of a scan flop, or the scan mux in front of a flop with a clear or
 preset), takes the flop's ``QN`` output, and goes on until it reaches ``scan_out[c]``. Every stage must appear in
 the chain file in the same order, every link must reach exactly one scan input, and the chain must end on its
 own output port. At the top, a link into a partition's ``scan_in[j]`` takes in the partition's chain ``j``, traced
