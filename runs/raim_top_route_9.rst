@@ -115,6 +115,18 @@ Flat timing of ``route-top-24`` (``checks-5``)
   SS, 407.6 and 322.7 ps at FF, against the constraints' estimates of 600 and 400 ps, which are now 520 and
   365 ps (445 ps at TT).
 
+Sign-off of ``route-top-24`` (``signoff-top-7``)
+  Sign-off ran on ``route-top-24`` in three parts, with the constraints of 242b27d. DRC ran its deck on 436 of
+  the die's 2,180 windows and found no marker in any rule that it judges (104 markers of seven spacing rules on
+  ``route-top-16``, at the pending-write buffer's pin edge); the SRAMs have no layout and are taken as their LEF
+  pins. LVS found no short and no open net (198 shorts on ``route-top-16``, 640 on ``route-top-17``). Lock, design,
+  structure, equivalence with the synthesized netlist, the RTL proof (46,106 of 46,128 registers' next states, every
+  output, clock, reset and macro input), the grid, placement, macros and crossings pass; size stays open at
+  1.3242e5 logic cells; antenna has nothing to judge in this kit. The third part had written every timing scene and most scenes' audits of its
+  constraints after about 2 h 30 min at four cores, and had not ended when the round closed, so slack,
+  electrical, parasitics, corners, clocks, sdc, exceptions, constrained and routing have no result on this
+  layout. An earlier start of it was stopped by the machine running out of memory, with other runs beside it.
+
 Clock trees of ``route-top-24`` (``checks-5``)
   ``clk_fab`` reaches the partitions' clock pins at 386 to 411 ps late at SS, the west side 23 ps after the east,
   and their registers at 641 to 692 ps; the top's own registers arrive at 591 to 693 ps (mean 631 ps) and the

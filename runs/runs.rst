@@ -573,6 +573,15 @@ record of their own in this folder.
      - not routed
      - 166,705 after synthesis, 270,742 at global route
      - 41,717.9 (start utilization 41.3%, core 1,202.9 x 211.1 um)
+   * - ``route-top-27``
+     - top
+     - ``route-top-24``'s placement with the top's clock tree of LVT inverters in place of SLVT; to the tree stage
+     - -61.6 / -4,112 after the tree (-42.2 / -990 on ``route-top-24``)
+     - +3.9 at FF after the tree
+     - -
+     - -
+     - -
+     - ``clk_fab``'s latest register at FF 373.6 ps after the tree (376.1 ps with SLVT); not taken further
    * - ``checks-5``
      - both levels
      - the project's checks on ``route-top-24`` and ``route-channel-7``: clock trees, cell mix, scan shift, flat
@@ -818,7 +827,28 @@ record of their own in this folder.
      - LVS 640 shorts
      - -
      - -
-
+   * - ``signoff-channel-7``
+     - partition
+     - whole sign-off of ``route-channel-7``, then its slack and bench checks again with the figures recorded
+     - +47.5 / 0 at SS, every mode (sign-off)
+     - +17.2 (sign-off, worst corner)
+     - -
+     - DRC and LVS pass
+     - 27,803 logic cells by sign-off's count
+     - 20 checks pass; record failed on the moved slack figures and the unlisted DDR5-4800 read figure, which the
+       second run recorded; bench and gatesim open on the workload run's write figure; coverage, mutants, power
+       and IR cannot run
+   * - ``signoff-top-7``
+     - top
+     - sign-off of ``route-top-24`` in three parts with the constraints of 242b27d: drc; lock, design, size, equiv,
+       rtl, structure, crossings, placement, macros, grid and antenna; lvs, slack, electrical, parasitics, corners,
+       clocks, sdc, exceptions, constrained and routing, which had not ended at hand-in past lvs
+     - not reached
+     - not reached
+     - -
+     - DRC no marker in 436 of 2,180 windows; LVS no short, no open net
+     - 1.3242e5 logic cells by sign-off's count (size open)
+     - lock, design, structure, equiv, rtl, crossings, placement, macros and grid pass; antenna has nothing to judge
 Records
 -------
 

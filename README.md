@@ -6,17 +6,18 @@ and a Q line to a stripe, so that any two lost lines of a stripe are rebuilt in-
 as one top level, `raim_top`, with five units and ten SRAMs, and eight copies of one hardened channel
 partition, `raim_channel`.
 
-![Routed top level: the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
+![Routed top level (route-top-24, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
-**The design is not signed off.** The channel partition is routed with the early refresh (`route-channel-6`) and
-passes the sign-off command's layout, timing, DRC, LVS, equivalence, crossing and clock checks in all three modes;
-its bench-based checks stay open because the top's workload run fails its write figure. The top reaches GDS on
-the RTL with the response reserve and parked reads (`route-top-17`): its logic is about 2.8 times its ceiling, it
-misses the fabric clock by about 312 ps at SS on the flow's timer, and its route leaves 3,764 router violations.
-Sign-off's layout and timing checks of this round ran on `route-top-16`, the frozen RTL's top laid out with the
-same flow, and only its LVS on `route-top-17` (see the record Top: wire estimates, repair prices and the grid's via stacks). Eleven of the twelve
-testbench runs pass and every read figure is 1.000; the workload run fails its write figure (11.75 cycles a line
-against 4.0), so coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in
+**The design is not signed off.** The channel partition (`route-channel-7`) passes the sign-off command's
+layout, timing, DRC, LVS, equivalence, crossing and clock checks in all three modes; its bench-based checks stay
+open because the top's workload run fails its write figure. The top reaches GDS with 13 router violations, all
+where the two SRAM rows abut, and no wiring fault (`route-top-24`): its logic is about 2.8 times its ceiling and
+it misses the fabric clock by about 189 ps at SS on the flow's timer. On that layout sign-off's DRC finds no
+marker in the 436 windows that it ran and its LVS no short and no open net, and its equivalence, RTL, structure,
+crossing, grid, placement and macro checks pass; its timing checks had not ended when this round closed. Eleven
+of the twelve testbench runs pass and every read figure is 1.000 but two DDR5-4800 seeds; the workload run fails
+its write figure (11.75 cycles a line against 4.0, 7.46 in a trial that is not merged, see Bench: random-write
+rate, third attempt), so coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in
 `signoff/pending`.
 
 ## Targets
@@ -26,30 +27,31 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +86.4 ps (sign-off, every mode); top -312.2 ps (flow) on the landed RTL; -242.4 ps (flow) and -224.2 ps (sign-off) on the frozen RTL with this round's flow | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
-| Hold at SS and FF, every mode | met | partition +10.2 ps (sign-off, every mode and corner); top +10.4 ps at FF (flow) on the landed RTL; +6.9 ps at FF (flow) and -14.9 ps at FF from `scan_in[26]`, -33.8 ps at TT on a partition's scan output and -79.5 ps at SS on one reset copy's recovery check (sign-off) on the frozen RTL with this round's flow, whose buffered scan ports cut the `scan_in[26]` miss from -87.8 ps (`signoff-top-4`) | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,835 a partition and 132,755 top after synthesis, about 355,000 in all | `route-channel-6`, `route-top-17` |
+| Setup at SS with OCV, every mode | met | partition +47.5 ps (sign-off, every mode); top -189.4 ps (flow), whose sign-off timing had not ended at hand-in; -224.2 ps (sign-off) on `route-top-16` | `route-channel-7`, `route-top-24`, `signoff-top-5` |
+| Hold at SS and FF, every mode | met | partition +17.2 ps (sign-off, every mode and corner); top +1.6 ps at FF (flow), sign-off not ended; on `route-top-16` sign-off found -14.9 ps at FF from `scan_in[26]`, -33.8 ps at TT on a partition's scan output and -79.5 ps at SS on one reset copy's recovery check | `route-channel-7`, `route-top-24`, `signoff-top-5` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,835 a partition and 132,755 top after synthesis, about 355,000 in all | `route-channel-7`, `route-top-17` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
-| Utilization at start of placement | 52% | 52.0% partition, 48.3% top | `route-channel-6`, `route-top-17` |
-| Channels between partitions | at most 10 um | 9.99 um | `checks-3` |
-| Global-route overflow | none | 0 partition; top 3 gcell edges one track over after the repairs (6 in the full route) on the landed RTL, 0 on the frozen RTL | `route-channel-6`, `route-top-17`, `route-top-16` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 3,764 router violations and 80 wiring faults on the landed RTL, where sign-off's LVS found 640 shorts; 661 and 18 on the frozen RTL, where sign-off's DRC found 104 markers of 7 spacing rules in 388 of 1,938 windows, none at the grid's via stacks (524 there on `route-top-6`), and its LVS 198 shorts | `route-channel-6`, `route-top-17`, `route-top-16`, `signoff-top-5` |
-| SLVT share | at most 32% | 0.84% partition, 13.6% top (flow) | `route-channel-6`, `route-top-17` |
+| Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `checks-5` |
+| Outline | about 6:1 | 5.6:1 (core 1,084.3 x 194.7 um) | `route-top-24` |
+| Channels between partitions | at most 10 um | 9.99 um | `checks-5` |
+| Global-route overflow | none | 0 at both levels | `route-channel-7`, `route-top-24` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC passes; top 13 router violations where the SRAM rows abut and no wiring fault (3,764 and 80 on `route-top-17`); sign-off's DRC finds no marker in 436 of 2,180 windows and its LVS no short and no open net | `route-channel-7`, `route-top-24`, `signoff-top-7` |
+| SLVT share | at most 32% | 1.34% partition, 13.70% top, 6.61% of the whole block's logic cells | `checks-5` |
 | Healthy reads | one line a fabric cycle | 1.000 cycles a line at DDR5-6400 (seeds 1 to 8), on strides of 1, 16, 64 and 4,096 lines, and at DDR5-4800 (seeds 1 to 13 and 16 to 20; 1.017 and 1.076 at seeds 14 and 15) | `bench-7`, `bench-8` |
-| Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8; the partitions' request credits allow no better than 4.37), 3.73 sequential | `bench-6`, `bench-8` |
-| Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 44 s in the sign-off command's build on a loaded machine (32.9 s before the response reserve and parked reads) | `bench-5`, `bench-8` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 643.1 ps and 105.6 ps at SS, flat over both levels | `checks-3` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 603.4 ps and 31.8 ps at SS, flat | `checks-3` |
-| Duty-cycle distortion | 15 ps at SS | at most 7.6 ps, flat; narrowest pulse 617.4 ps | `checks-3` |
+| Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-8`, `bench-9` |
+| Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 41 s in the sign-off command's build on a loaded machine (32.9 s before the response reserve and parked reads) | `bench-5`, `route-channel-7` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 693.4 ps and 111.6 ps at SS, 149.8 ps of skew at FF, flat over both levels | `checks-5` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 698.6 ps (DDR5-4800 at SS) and 22.2 ps, flat | `checks-5` |
+| Duty-cycle distortion | 15 ps at SS | at most 14.1 ps, flat; narrowest pulse 614.5 ps | `checks-5` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 625.0 ps high, 613.2 ps low | `switch-4` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `checks-3` |
-| No control output unknown after reset | four-state simulation clean | passes, 12,638 samples | `checks-3` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 618.2 ps high, 621.4 ps low | `switch-6` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4, top 36 of 36 | `checks-5` |
+| No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `checks-4` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section, which lists the read changes made since
-for the failing read figures). The clock, scan, cell-mix and switch figures above come from the frozen RTL's
-layouts (`checks-3`, `switch-4`) unless a later run is named.
+for the failing read figures). The clock, scan, cell-mix and switch figures above come from this round's layouts
+of the landed RTL (`checks-5`, `switch-6`) unless another run is named.
 
 ## Running
 
