@@ -122,10 +122,15 @@ Sign-off of ``route-top-24`` (``signoff-top-7``)
   pins. LVS found no short and no open net (198 shorts on ``route-top-16``, 640 on ``route-top-17``). Lock, design,
   structure, equivalence with the synthesized netlist, the RTL proof (46,106 of 46,128 registers' next states, every
   output, clock, reset and macro input), the grid, placement, macros and crossings pass; size stays open at
-  1.3242e5 logic cells; antenna has nothing to judge in this kit. The third part had written every timing scene and most scenes' audits of its
-  constraints after about 2 h 30 min at four cores, and had not ended when the round closed, so slack,
-  electrical, parasitics, corners, clocks, sdc, exceptions, constrained and routing have no result on this
-  layout. An earlier start of it was stopped by the machine running out of memory, with other runs beside it.
+  1.3242e5 logic cells; antenna has nothing to judge in this kit. In the third part slack misses setup by 175.2 ps at SS in both grades (2,749 of 98,983
+  ends, from ``wr_side_q[181]`` into ``u_ch0``; -224.2 ps on ``route-top-16``) and hold by 7.5 ps at FF in
+  ``ddr6400``, 11.7 and 17.3 ps at SS and FF in ``ddr4800`` on DFI inputs and 34.1 ps at FF in ``scan_shift`` on
+  scan inputs; the scan outputs' hold and the reset copy's recovery, which missed on ``route-top-16``, pass. With
+  the PHY clock now counted from the measured mean arrival, the DFI inputs come that much sooner against the
+  partitions' registers, whose DFI inputs keep a minimum delay of 0. Pulse width misses by 61.3 ps at SS on
+  ``u_ch5``'s memory clock pin, slew is over the limit at 21 pins at SS, and parasitics and corners pass. Its
+  clocks, sdc, exceptions, constrained and routing checks had not ended after 2 h 50 min at four cores when the
+  round closed. An earlier start of that part was stopped by the machine running out of memory.
 
 Clock trees of ``route-top-24`` (``checks-5``)
   ``clk_fab`` reaches the partitions' clock pins at 386 to 411 ps late at SS, the west side 23 ps after the east,

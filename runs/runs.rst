@@ -842,13 +842,14 @@ record of their own in this folder.
      - top
      - sign-off of ``route-top-24`` in three parts with the constraints of 242b27d: drc; lock, design, size, equiv,
        rtl, structure, crossings, placement, macros, grid and antenna; lvs, slack, electrical, parasitics, corners,
-       clocks, sdc, exceptions, constrained and routing, which had not ended at hand-in past lvs
-     - not reached
-     - not reached
+       clocks, sdc, exceptions, constrained and routing, of which the last five had not ended at hand-in
+     - -175.2 / -98,190 at SS, both grades (sign-off)
+     - -17.3 at FF in ``ddr4800`` on DFI inputs, -34.1 at FF in ``scan_shift`` on scan inputs (sign-off)
      - -
-     - DRC no marker in 436 of 2,180 windows; LVS no short, no open net
+     - DRC no marker in 436 of 2,180 windows; LVS no short, no open net; slew 21 pins at SS
      - 1.3242e5 logic cells by sign-off's count (size open)
-     - lock, design, structure, equiv, rtl, crossings, placement, macros and grid pass; antenna has nothing to judge
+     - lock, design, structure, equiv, rtl, crossings, placement, macros, grid, parasitics and corners pass;
+       pulse width -61.3 ps at SS on ``u_ch5/clk_mem_a``; antenna has nothing to judge
 Records
 -------
 

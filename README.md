@@ -14,7 +14,8 @@ open because the top's workload run fails its write figure. The top reaches GDS 
 where the two SRAM rows abut, and no wiring fault (`route-top-24`): its logic is about 2.8 times its ceiling and
 it misses the fabric clock by about 189 ps at SS on the flow's timer. On that layout sign-off's DRC finds no
 marker in the 436 windows that it ran and its LVS no short and no open net, and its equivalence, RTL, structure,
-crossing, grid, placement and macro checks pass; its timing checks had not ended when this round closed. Eleven
+crossing, grid, placement and macro checks pass; its slack check misses setup by 175.2 ps and hold on the DFI and
+scan inputs by up to 34.1 ps, and its clock and constraint audits had not ended when this round closed. Eleven
 of the twelve testbench runs pass and every read figure is 1.000 but two DDR5-4800 seeds; the workload run fails
 its write figure (11.75 cycles a line against 4.0, 7.46 in a trial that is not merged, see Bench: random-write
 rate, third attempt), so coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in
@@ -27,8 +28,8 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +47.5 ps (sign-off, every mode); top -189.4 ps (flow), whose sign-off timing had not ended at hand-in; -224.2 ps (sign-off) on `route-top-16` | `route-channel-7`, `route-top-24`, `signoff-top-5` |
-| Hold at SS and FF, every mode | met | partition +17.2 ps (sign-off, every mode and corner); top +1.6 ps at FF (flow), sign-off not ended; on `route-top-16` sign-off found -14.9 ps at FF from `scan_in[26]`, -33.8 ps at TT on a partition's scan output and -79.5 ps at SS on one reset copy's recovery check | `route-channel-7`, `route-top-24`, `signoff-top-5` |
+| Setup at SS with OCV, every mode | met | partition +47.5 ps (sign-off, every mode); top -189.4 ps (flow) and -175.2 ps (sign-off, 2,749 ends, the write halves into the far partitions) | `route-channel-7`, `route-top-24`, `signoff-top-7` |
+| Hold at SS and FF, every mode | met | partition +17.2 ps (sign-off, every mode and corner); top +1.6 ps at FF (flow); sign-off finds the DFI inputs short by up to 17.3 ps at FF and the scan inputs by 34.1 ps in `scan_shift`, now that the PHY clock counts from the measured mean arrival, and no longer the scan outputs or the reset copy's recovery | `route-channel-7`, `route-top-24`, `signoff-top-7` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,835 a partition and 132,755 top after synthesis, about 355,000 in all | `route-channel-7`, `route-top-17` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
 | Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `checks-5` |
