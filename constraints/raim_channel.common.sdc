@@ -131,24 +131,30 @@ set_output_delay {*}$fabric_side -max 560 [get_ports -filter "direction == outpu
 set_output_delay {*}$fabric_side -min 0 [get_ports -filter "direction == output" ch_*]
 
 # DFI
-# Hold the DFI outputs 40 ps past this partition's mean arrival, because the top times them against a virtual clock
-# at the mean arrival over every partition's DFI registers, late against this partition's early launch and without
-# common-path credit; the 5% derates part the two by about 40 ps on the 600 ps path to the registers, 400 ps at FF
-set dfi_output_hold -40
+# Hold the DFI outputs 70 ps past this partition's mean arrival and the DFI inputs 50 ps before it, because the top
+# times both against a virtual clock at the mean arrival over every partition's DFI registers, without common-path
+# credit: the 5% derates part the two by about 40 ps on the 400 ps path to the registers at FF, and the partitions'
+# trees reach their registers up to 30 ps apart at the top. With 40 ps and 0 ps, flat timing missed hold by 22.5 ps
+# on the outputs and by 30.3 ps on the inputs at FF in ddr4800 (checks-5)
+set dfi_output_hold -70
+set dfi_input_hold -50
 set add {}
 foreach channel $channel_clocks {
   set memory_side [at_mean_arrival $channel]
   set_input_delay {*}$memory_side -max 500 {*}$add [get_ports -filter "direction == input" dfi_*]
-  set_input_delay {*}$memory_side -min 0 {*}$add [get_ports -filter "direction == input" dfi_*]
+  set_input_delay {*}$memory_side -min $dfi_input_hold {*}$add [get_ports -filter "direction == input" dfi_*]
   set_output_delay {*}$memory_side -max 560 {*}$add [get_ports -filter "direction == output" dfi_*]
   set_output_delay {*}$memory_side -min $dfi_output_hold {*}$add [get_ports -filter "direction == output" dfi_*]
   set add -add_delay
 }
 
-# Scan chains 0 and 1 on the memory side, 2 and 3 on the fabric side, each against the clock that shifts it
+# Scan chains 0 and 1 on the memory side, 2 and 3 on the fabric side, each against the clock that shifts it. Hold
+# the scan inputs 50 ps before the mean arrival, because the top's scan ports reach the partitions through a buffer
+# and a short wire, and with 0 ps scan_in[11] missed hold into u_ch1 by 34.1 ps at FF in scan_shift (signoff-top-7)
 set scan_fraction 0.3
+set scan_input_hold -50
 set_input_delay {*}$fabric_side -max [expr {$scan_fraction * 888.9}] [get_ports {scan_in[2] scan_in[3]}]
-set_input_delay {*}$fabric_side -min 0 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$fabric_side -min $scan_input_hold [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$fabric_side -max [expr {$scan_fraction * 888.9}] [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$fabric_side -min 0 [get_ports {scan_out[2] scan_out[3]}]
 set add {}
@@ -156,7 +162,7 @@ foreach channel $channel_clocks {
   set memory_side [at_mean_arrival $channel]
   set period [dict get $channel_periods [dict get $channel_sources $channel]]
   set_input_delay {*}$memory_side -max [expr {$scan_fraction * $period}] {*}$add [get_ports {scan_in[0] scan_in[1]}]
-  set_input_delay {*}$memory_side -min 0 {*}$add [get_ports {scan_in[0] scan_in[1]}]
+  set_input_delay {*}$memory_side -min $scan_input_hold {*}$add [get_ports {scan_in[0] scan_in[1]}]
   set_output_delay {*}$memory_side -max [expr {$scan_fraction * $period}] {*}$add [get_ports {scan_out[0] scan_out[1]}]
   set_output_delay {*}$memory_side -min 0 {*}$add [get_ports {scan_out[0] scan_out[1]}]
   set add -add_delay

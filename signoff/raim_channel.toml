@@ -30,17 +30,19 @@ name = ["ch_*"]
 input_ns = [0.040, 0.600]
 output_ns = [0.0, 0.560]
 
-# The PHY's windows are absolute, so both grades keep the same budget; the outputs hold 40 ps past the mean,
-# because the top times them against a virtual clock at the mean, with the derates and no common-path credit
+# The PHY's windows are absolute, so both grades keep the same budget; the outputs hold 70 ps past the mean and the
+# inputs 50 ps before it, because the top times them against a virtual clock at the mean over every partition's
+# registers, with the derates and no common-path credit
 [[timing.port]]
 name = ["dfi_*"]
-input_ns = [0.0, 0.500]
-output_ns = [-0.040, 0.560]
+input_ns = [-0.050, 0.500]
+output_ns = [-0.070, 0.560]
 
-# Scan ports take 30% of the period of the clock that shifts their chain
+# Scan ports take 30% of the period of the clock that shifts their chain; the inputs hold 50 ps before the mean,
+# which is at most -3% of each period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [0.0, 30.0]
+input_pct = [-3.0, 30.0]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
