@@ -16,6 +16,7 @@ set register_tree_delay {}
 set balanced_macro_clocks {}
 set setup_repair_options {}
 source flow/$level/backend.tcl
+if {![info exists cts_setup_margin]} { set cts_setup_margin $setup_margin }
 
 read_db $build_dir/7_place.odb
 source flow/$level/corners.tcl
@@ -76,7 +77,7 @@ repair_clock_tree -max_skew $clock_max_skew -rounds 4
 # Repair setup at the slow corner and hold at both, then legalize
 if {![info exists design_repair_options]} { set design_repair_options {} }
 repair_design {*}$design_repair_options
-repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+repair_timing -setup -setup_margin $cts_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

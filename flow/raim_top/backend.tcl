@@ -53,6 +53,12 @@ set setup_margin 0
 set hold_margin 5
 set setup_repair_options {-max_passes 3}
 
+# Setup margin of the repair after the tree, in ps: the placement's wire estimates there read the long paths
+# between the core slot and the partitions about 150 ps faster than the routed wires, so that the repair met them
+# with weak repeaters and the routed layout missed by 149.1 ps on the same paths (route-top-28: +4.3 ps after the
+# tree, -212.4 ps at global route)
+set cts_setup_margin 150
+
 # Global route: keep nothing back, since the router's own estimate of what detailed routing can fill covers it; a
 # tenth left about a thousand gcell edges short in the corridor and the SRAM block's logic columns
 set route_adjustment 0.0
