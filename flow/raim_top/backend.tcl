@@ -47,17 +47,18 @@ set balanced_macro_clocks {BUFx4_ASAP7_75t_SL 10 20}
 set late_branch_tolerance 20
 set balanced_block_pins {u_ch*/clk_fab BUFx4_ASAP7_75t_SL 10}
 
-# Timing repair margins, in ps; setup repair stops after a few passes, because the RTL's long paths miss by far
-# more than repair can mend
+# Timing repair margins, in ps; setup repair after the tree stops after five passes
 set setup_margin 0
 set hold_margin 5
-set setup_repair_options {-max_passes 3}
+set setup_repair_options {-max_passes 5}
 
-# Setup margin of the repair after the tree, in ps: the placement's wire estimates there read the long paths
-# between the core slot and the partitions about 150 ps faster than the routed wires, so that the repair met them
-# with weak repeaters and the routed layout missed by 149.1 ps on the same paths (route-top-28: +4.3 ps after the
-# tree, -212.4 ps at global route)
-set cts_setup_margin 150
+# Setup margin of the repair after the tree, in ps. The placement's wire estimates there read the long paths
+# between the core slot and the partitions far faster than the routed wires: with no margin, the repair met them
+# with weak repeaters (+4.3 ps after the tree) and the routed layout missed by 149.1 ps (route-top-28); with 150 ps
+# and three passes it missed by 109.9 ps (route-top-31), and with 250 ps and five passes by 6.8 ps
+# (route-top-32), for 3.2% more cell area than route-top-28 and an SLVT share of 29.7% (24.3% on route-top-31;
+# the limit is 32%)
+set cts_setup_margin 250
 
 # Global route: keep nothing back, since the router's own estimate of what detailed routing can fill covers it; a
 # tenth left about a thousand gcell edges short in the corridor and the SRAM block's logic columns
