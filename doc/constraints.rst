@@ -143,8 +143,9 @@ A port's delay counts from the mean clock arrival at the registers behind it, no
 takes the reference from the sign-off command's SDC procedure (``at_mean_arrival``), which names the register nearest the mean
 once the tree is built and the bare clock before. The minimum delays are 0, so that each level holds its own side
 of the boundary for hold, and the top's timing with the partition's view covers the boundary whole.
-The partition's ``ch_*`` inputs, with a minimum of 40 ps (see `Partition interface`_), and its DFI outputs, with
--40 ps (see `Top DFI ports`_), are the exceptions.
+The partition's ``ch_*`` inputs, with a minimum of 40 ps (see `Partition interface`_), its DFI inputs and
+outputs, with -50 ps and -70 ps (see `Top DFI ports`_), and its scan inputs, with -50 ps (see `Scan ports`_), are
+the exceptions.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +247,15 @@ the clock tree and routing leaves their hold out, and only sign-off, one corner 
 
 The top's hold check on a DFI output takes the virtual clock's mean latency late against a partition
 register's early launch, and a virtual clock shares no path with the register, so no common-path credit is
-given back. With the 5% derates on the path from the memory clock port to the DFI registers, about 520 ps at SS
-and 365 ps at FF, that costs about 40 ps. The partition's constraints therefore give
-its DFI outputs a minimum output delay of -40 ps, so that they hold 40 ps past its own mean arrival. A spread
-of the top's memory clock trunk between the partitions is not covered, and the top's tree must keep it small.
+given back; on a DFI input it takes the latency early against the register's late capture. With the 5% derates on
+the path from the memory clock port to the DFI registers, about 520 ps at SS and 365 ps at FF, that costs about
+40 ps, and the partitions' trees reach their DFI registers up to 30 ps apart at the top, so that one partition
+stands that much off the mean over all of them. With a minimum output delay of -40 ps and a minimum input delay of
+0 on the partition's DFI ports, flat timing of ``route-top-24`` missed hold at FF in ddr4800 by 22.5 ps on the
+outputs and by 30.3 ps on the inputs, and sign-off by 17.3 ps on the inputs (``checks-5``, ``signoff-top-7``). The
+partition's constraints therefore give its DFI outputs a minimum output delay of -70 ps and its DFI inputs a
+minimum input delay of -50 ps, so that the partition holds them 70 ps past and 50 ps before its own mean arrival,
+and its own hold repair pads the difference.
 
 In scan shift the PHY exchanges nothing with the block. The DFI ports keep their delays, against ``clk_scan``,
 but both memory clocks are stopped at the top in that mode, so no path is timed on them.
@@ -266,6 +272,10 @@ In the functional modes the top has no register on the memory clocks, so a budge
 arrival would fall back to the bare clock port, and the memory-side chains' scan inputs then missed hold by about
 375 ps at FF against registers clocked some 600 ps later. Those scan ports therefore count from the PHY clock,
 whose latency stands for the mean arrival at the partitions' memory-side registers.
+
+The partition's scan inputs have a minimum input delay of -50 ps, so that they hold 50 ps before its mean arrival:
+the top's scan ports reach a partition's chain through a port buffer and a short wire, and with a minimum of 0,
+``scan_in[11]`` missed hold into ``u_ch1`` by 34.1 ps at FF in scan shift (``signoff-top-7``).
 
 Partition views
 ---------------
