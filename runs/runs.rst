@@ -582,6 +582,63 @@ record of their own in this folder.
      - -
      - -
      - ``clk_fab``'s latest register at FF 373.6 ps after the tree (376.1 ps with SLVT); not taken further
+   * - ``route-channel-9``
+     - partition
+     - ``route-channel-7`` with the DFI outputs held 70 ps past the mean arrival and the DFI and scan inputs 50 ps
+       before it; GDS, views and whole sign-off
+     - +46.9 / 0 (flow); sign-off in the record of sign-off runs below
+     - +15.0 at FF (flow)
+     - 0
+     - 0 router violations
+     - 39,877 routed
+     - 7,509.4 (utilization 59.3%)
+   * - ``route-top-28``
+     - top
+     - ``route-top-24``'s placement, the tree onwards on ``route-channel-9``'s views; GDS and views (8 threads)
+     - -212.4 / -91,743 (global route); -149.1 / -48,984 routed (flow)
+     - +1.0 at FF (flow)
+     - 0
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 216,844 routed
+     - 34,200.8 (SLVT 13.4%)
+   * - ``route-top-29``
+     - top
+     - ``route-top-28`` with the write halves' side copies placed and held at the middle of their partitions'
+       pins; stopped in the detailed route, not kept
+     - -409.1 / -366,811 placed; -334.5 / -127,530 (global route)
+     - +7.9 at FF (global route)
+     - 0
+     - not routed
+     - 224,133 at global route
+     - 34,859.1
+   * - ``route-top-30``
+     - top
+     - an RTL trial with a configuration word for each side, and the side copies of both placed 60% of the way
+       from their driver to their pins; stopped in the detailed route, not kept
+     - -294.9 / -234,468 placed; -461.5 / -172,261 (global route)
+     - +11.2 at FF (global route)
+     - 0 (20,395 tracks over 115%)
+     - not routed
+     - 132,979 after synthesis, 221,995 at global route
+     - 34,568.4
+   * - ``route-top-31``
+     - top
+     - ``route-top-28`` with a setup margin of 150 ps in the repair after the tree; GDS and views (8 threads)
+     - -10.3 after the tree; -154.1 / -21,063 (global route); -109.9 / -7,417 routed (flow)
+     - +4.3 at FF (flow)
+     - 0 (9,107 tracks over 115%)
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 218,645 routed
+     - 34,602.3 (SLVT 24.3%)
+   * - ``route-top-32``
+     - top
+     - ``route-top-31`` with 250 ps and five passes; GDS and views (4 threads); the layout this round keeps
+     - +5.6 after the tree; -111.8 / -24,093 (global route); -6.8 / -262 routed (flow)
+     - -4.4 at FF (flow), ``fab_rsp_ready`` into an SRAM's ``ce_in``
+     - 0 (10,536 tracks over 115%)
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 225,644 routed
+     - 35,286.7 (utilization 48.1%, SLVT 29.7%)
    * - ``checks-5``
      - both levels
      - the project's checks on ``route-top-24`` and ``route-channel-7``: clock trees, cell mix, scan shift, flat
@@ -868,7 +925,9 @@ rate (``bench-6``), Bench: read rate and grade run on the top RTL, Bench: refres
 run, Bench: response reserve, parked reads and early refresh (``bench-7``), Bench: response hold by channel
 (``bench-8``), Bench: random-write rate, third attempt (``bench-9``), and Top: corridor, slot and the partition's
 budgets (``route-top-18`` to ``route-top-26``, ``route-channel-7`` and ``route-channel-8``, ``checks-5`` and the
-sign-off runs of ``route-top-24``), each under that title.
+sign-off runs of ``route-top-24``), and Top: hold budgets of the partition, side copies and the repair after the
+tree (``route-channel-9``, ``route-top-28`` to ``route-top-32``, ``checks-6`` and the sign-off runs of
+``route-top-32``), each under that title.
 ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with

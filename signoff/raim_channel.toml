@@ -39,10 +39,10 @@ input_ns = [-0.050, 0.500]
 output_ns = [-0.070, 0.560]
 
 # Scan ports take 30% of the period of the clock that shifts their chain; the inputs hold 50 ps before the mean,
-# which is at most -3% of each period
+# which is at most -0.5% of each period (10 ns in scan shift)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [-3.0, 30.0]
+input_pct = [-0.5, 30.0]
 output_pct = [0.0, 30.0]
 
 [[timing.port]]
