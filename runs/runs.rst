@@ -639,6 +639,30 @@ record of their own in this folder.
      - 13 router violations where the SRAM rows abut; no wiring fault
      - 225,644 routed
      - 35,286.7 (utilization 48.1%, SLVT 29.7%)
+   * - ``checks-6``
+     - both levels
+     - the project's checks on ``route-top-32`` and ``route-channel-9``: clock trees, cell mix, flat timing in
+       every mode and corner, scan shift
+     - -27.9 flat at SS in ``ddr6400`` and ``ddr4800`` (520 ends, scan inputs into the partitions' chains); the
+       functional paths meet
+     - at FF -10.1 (``ddr6400``) and -16.4 (``ddr4800``) on two scan outputs; every DFI budget passes (FF: inputs
+       +24.8, outputs +9.7); in ``scan_shift`` -307.8 on the partitions' crossings and -96.0 on DFI outputs
+     - -
+     - -
+     - -
+     - ``clk_fab`` insertion 651.8 ps at SS (fail), skew 97.8 ps at SS and 122.5 ps at FF (fail); channel trees
+       pass (689.2 ps, 21.5 ps, 11.9 ps, 613.1 ps); SLVT 29.61% and 13.33%; start utilization 40.24% (fail);
+       channels 9.99 um; scan shift 4 of 4 and 36 of 36
+   * - ``switch-7``
+     - top
+     - grade switch simulation of c1f0592's top RTL and the eight routed partitions of ``route-channel-9``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes both seeds (365 and 447 requests, every one answered, no error); narrowest pulses 619.4 ps high
+       and 620.4 ps low
    * - ``checks-5``
      - both levels
      - the project's checks on ``route-top-24`` and ``route-channel-7``: clock trees, cell mix, scan shift, flat
@@ -907,6 +931,40 @@ record of their own in this folder.
      - 1.3242e5 logic cells by sign-off's count (size open)
      - lock, design, structure, equiv, rtl, crossings, placement, macros, grid, parasitics and corners pass;
        pulse width -61.3 ps at SS on ``u_ch5/clk_mem_a``; antenna has nothing to judge
+   * - ``signoff-channel-8``
+     - partition
+     - whole sign-off of ``route-channel-9`` with ``--record``, then its sdc check again once the scan inputs' bound
+       in the configuration was mended
+     - +43.9 / 0 at SS, every mode (sign-off)
+     - +15.3 (sign-off, worst corner)
+     - -
+     - DRC, LVS and routing pass
+     - 27,847 after synthesis
+     - 20 checks pass (sdc on its second run); bench and gatesim open on the workload run's write figure; coverage,
+       mutants, power and IR cannot run
+   * - ``signoff-top-7``, routing and audits
+     - top
+     - the routing check of ``route-top-24`` alone, and its clocks, sdc, exceptions and constrained checks alone
+     - -
+     - -
+     - -
+     - routing passes (2,466 s)
+     - -
+     - the four audits ended in an error after 9,323 s: the machine ran out of memory and one of their timing
+       sessions was stopped
+   * - ``signoff-top-8``
+     - top
+     - sign-off of ``route-top-32`` in four parts: lock, design, size, equiv, rtl, structure, crossings, placement,
+       macros, grid and antenna; lvs and routing; slack, electrical, parasitics, corners, clocks, sdc, exceptions and
+       constrained, of which the last four had not ended at hand-in; drc, not ended at hand-in
+     - -4.0 / -56 at SS, both grades, 27 ends (sign-off)
+     - -6.4 at FF on the response-queue SRAMs' enables; -27.8 at FF in ``scan_shift`` (sign-off)
+     - -
+     - LVS and routing pass; DRC not ended
+     - 1.3243e5 logic cells by sign-off's count
+     - size open; pulse width -61.2 ps at SS on the partitions' memory clock pins; slew over the limit at 51 pins at
+       SS; port buffers open; parasitics and corners pass
+
 Records
 -------
 
