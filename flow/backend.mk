@@ -15,7 +15,7 @@ backend_common = $(FLOW_COMMON) flow/$(1)/settings.tcl flow/$(1)/backend.tcl flo
 BACKEND_SCRIPT_8_cts = flow/cts.tcl flow/clock_steps.tcl flow/$(1)/scan_reorder.tcl flow/raim_channel/scan_reorder.tcl
 BACKEND_SCRIPT_9_groute = flow/groute.tcl
 BACKEND_SCRIPT_10_droute = flow/droute.tcl
-BACKEND_SCRIPT_10_eco = flow/eco.tcl
+BACKEND_SCRIPT_10_eco = flow/eco.tcl $(wildcard flow/$(1)/eco.tcl)
 BACKEND_SCRIPT_11_finish = flow/finish.tcl
 
 # The top times the routed partition by its views at both corners, and streams the partition's layout into its own

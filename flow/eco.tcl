@@ -7,7 +7,9 @@ set routed_repair_rounds 0
 set routed_repair_options {}
 set detailed_route_options {}
 set routed_hold_eco 0
+set branch_hold_buffers {}
 source flow/$level/backend.tcl
+if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
 read_db $build_dir/10_droute.odb
 source flow/$level/corners.tcl
 set clock_tree_built 1
@@ -53,6 +55,127 @@ if {$routed_hold_eco} {
     extract_parasitics -for_timing {*}$extraction_options
     puts [format "eco: hold %.1f ps before the edit, %.1f ps after, %d cells added" $hold_before \
       [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[llength [$block getInsts]] - [dict size $existing]}]]
+  }
+}
+
+# Pad the hold misses that are left on their own short branches. From each such end towards its start, try each
+# input of a standard cell in turn: put the fewest buffers that are taken to make up the miss before it, beside
+# its cell, and keep them if the late paths through that input keep their setup slack, else take them out and go
+# on. The timing is updated after each end, and the ends that still miss get further passes
+proc setup_through {ref} {
+  set late [find_timing_paths -through $ref -path_delay max -scenes slow]
+  return [expr {$late eq "" ? 1e6 : [$late slack] * 1e12}]
+}
+
+proc remove_padding {buffers load} {
+  set block [ord::get_db_block]
+  set source [[[lindex $buffers 0] findITerm A] getNet]
+  $load disconnect
+  $load connect $source
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+proc pad_branch {path_end need} {
+  global branch_hold_buffers branch_hold_setup_keep branch_hold_most
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach ref [[$path_end path] pins] {
+    if {[$ref is_top_level_port] || [sta::pin_direction $ref] ne "input"} { continue }
+    set pin [sta::sta_to_db_pin $ref]
+    set inst [$pin getInst]
+    if {[[$inst getMaster] getType] ne "CORE"} { continue }
+    set room [expr {[setup_through $ref] - $branch_hold_setup_keep}]
+    lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set count 1} {$count <= $branch_hold_most} {incr count} {
+      foreach {cell gain cost} $branch_hold_buffers {
+        if {$count * $gain < $need || $count * $cost > $room} { continue }
+        set source [[$pin getNet] getName]
+        set buffers {}
+        for {set copy 0} {$copy < $count} {incr copy} {
+          set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [get_full_name $ref]] -location $location \
+            -buffer_name eco_hold -net_name eco_hold]
+          lappend buffers [sta::sta_to_db_inst $buffer]
+        }
+        if {[setup_through $ref] >= $branch_hold_setup_keep} {
+          return [list [get_full_name $ref] $cell $count $source]
+        }
+        remove_padding $buffers $pin
+      }
+    }
+  }
+  return {}
+}
+
+proc hold_short_ends {target} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$slack < $target} { lappend ends [list [get_full_name [$path_end pin]] $slack] }
+  }
+  return [lsort -real -index 1 $ends]
+}
+
+proc end_object {name} {
+  set object [get_pins -quiet $name]
+  return [expr {[llength $object] ? $object : [get_ports $name]}]
+}
+
+if {[llength $branch_hold_buffers]} {
+  extract_parasitics -for_timing {*}$extraction_options
+  set short_ends [hold_short_ends $branch_hold_target]
+  if {[llength $short_ends]} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    global_route -start_incremental
+    set padded {}
+    set touched {}
+    for {set pass 1} {$pass <= $branch_hold_passes} {incr pass} {
+      set gained 0
+      foreach entry [hold_short_ends $branch_hold_target] {
+        set end [lindex $entry 0]
+        set path_end [find_timing_paths -to [end_object $end] -path_delay min -scenes fast]
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {$slack >= $branch_hold_target} { continue }
+        set setup_before [setup_through [lindex [[$path_end path] pins] 0]]
+        set choice [pad_branch $path_end [expr {$branch_hold_target - $slack}]]
+        if {![llength $choice]} { continue }
+        lassign $choice ref cell count source
+        lappend touched $source
+        lappend padded $end
+        incr gained
+        puts [format "eco: pass %d: %s at %.1f ps of hold and %.1f ps of setup; %d %s before %s" $pass $end $slack \
+          $setup_before $count $cell $ref]
+      }
+      if {!$gained} { break }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    foreach name [lsort -unique $touched] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route {*}$detailed_route_options
+    extract_parasitics -for_timing {*}$extraction_options
+    foreach end [lsort -unique $padded] {
+      set early [find_timing_paths -to [end_object $end] -path_delay min -scenes fast]
+      set late [find_timing_paths -to [end_object $end] -path_delay max -scenes slow]
+      puts [format "eco: padded %s: hold %.1f ps, setup %s ps" $end [expr {[$early slack] * 1e12}] \
+        [expr {$late eq "" ? "none" : [format %.1f [expr {[$late slack] * 1e12}]]}]]
+    }
+    set left [hold_short_ends $branch_hold_target]
+    puts [format "eco: %d ends short of %.1f ps of hold before the padding, %d padded, %d short after it, worst %.1f ps" \
+      [llength $short_ends] $branch_hold_target [llength [lsort -unique $padded]] [llength $left] \
+      [expr {[llength $left] ? [lindex $left 0 1] : $branch_hold_target}]]
   }
 }
 

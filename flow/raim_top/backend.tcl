@@ -79,16 +79,6 @@ set route_overflow_allowed 3
 # route-top-7, 506,348 there)
 set route_repairs {hold}
 
-# Routed repair: rounds of setup, hold and limit repair on the extracted wires, each routed and extracted again,
-# after the detailed route; the late long nets of the corridor and the channel buses go first onto the faster layers
-set routed_repair_rounds 3
-set routed_repair_options {}
-
-# Pad what hold misses are left after the rounds by an edit of the routed layout. On route-top-20 the rounds left
-# 44 ends short of hold at the fast corner, by up to 25.0 ps, at the partitions' inputs from the corridor stage and
-# the scan ports, and undid the round that mended them because it lost setup slack elsewhere
-set routed_hold_eco 1
-
 # Detailed route: end after the twentieth iteration, with what violations are left, so that the route ends between
 # iterations; a 40-minute limit stopped the eleventh part way, with 3,033 violations before it, and left 11,024
 # nets torn up and open. The time limit stays only as a guard

@@ -1,0 +1,30 @@
+# Top level settings of the repair of the routed layout, apart from the back-end settings, so that a change here
+# redoes only that stage and the finish
+
+# Routed repair: rounds of setup, hold and limit repair on the extracted wires, each routed and extracted again,
+# after the detailed route; the late long nets of the corridor and the channel buses go first onto the faster
+# layers. Three rounds left setup at -6.8 ps (route-top-32); five rounds and the repair's further rounds took it
+# to -1.7 ps on the same detailed route (route-top-33)
+set routed_repair_rounds 5
+set routed_repair_options {-more_rounds}
+
+# Pad what hold misses are left after the rounds by an edit of the routed layout. On route-top-20 the rounds left
+# 44 ends short of hold at the fast corner, by up to 25.0 ps, at the partitions' inputs from the corridor stage and
+# the scan ports, and undid the round that mended them because it lost setup slack elsewhere
+set routed_hold_eco 1
+
+# Then pad each end that still misses hold on its own short branch: a delay buffer goes before the gate input
+# nearest the end where the shortest path into it has parted from the late ones, so that only the short path is
+# delayed. The fabric port's response-queue SRAMs need 50 ps of hold at their enables, which fab_rsp_ready reaches
+# through a few gates whose late paths from the same port have under 4 ps of setup slack; every padding round of
+# the repair there was undone, because it put its buffers at the SRAMs' pin edge where they could not be routed,
+# and the hold edit did not reach those ends (route-top-32 and route-top-33, -4.4 ps at the fast corner). The
+# buffers, each with the delay in ps that it is taken to add at the fast corner and to cost at the slow one beside
+# a few fF of load, low at the fast and high at the slow corner (the stage's report times every padded end on the
+# routed wires); the hold slack aimed at, in ps; the setup slack that each branch keeps, in ps; the most
+# buffers before one pin; and the most passes over the ends that still miss
+set branch_hold_buffers {BUFx2_ASAP7_75t_SL 6 16 BUFx2_ASAP7_75t_L 9 22 BUFx2_ASAP7_75t_R 14 38}
+set branch_hold_target 5
+set branch_hold_setup_keep 5
+set branch_hold_most 2
+set branch_hold_passes 3
