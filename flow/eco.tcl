@@ -2,14 +2,17 @@
 
 source flow/session.tcl
 
-# Stage defaults, which a level's back-end settings may change: no rounds leave the routed layout as it is
+# Stage defaults, which a level's back-end or ECO settings may change: no rounds leave the routed layout as it is,
+# and the rounds aim at the back-end settings' setup margin unless the ECO settings give one of their own
 set routed_repair_rounds 0
 set routed_repair_options {}
+set routed_setup_margin {}
 set detailed_route_options {}
 set routed_hold_eco 0
 set branch_hold_buffers {}
 source flow/$level/backend.tcl
 if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
+if {$routed_setup_margin eq ""} { set routed_setup_margin $setup_margin }
 read_db $build_dir/10_droute.odb
 source flow/$level/corners.tcl
 set clock_tree_built 1
@@ -28,7 +31,7 @@ set extraction_options [expr {$routed_violations > 0 ? "-allow_connection_faults
 # Repair setup, hold and the limits on the extracted wires, route what changed again and extract again, round by
 # round, undoing a round that loses; late long nets are first routed again on the faster layers
 if {$routed_repair_rounds > 0} {
-  repair_routed_timing -rounds $routed_repair_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin -hold_margin $hold_margin \
     -route_args $detailed_route_options -extract_args [concat -for_timing $extraction_options] {*}$routed_repair_options
 }
 
@@ -104,6 +107,8 @@ proc pad_branch {path_end need} {
         if {[setup_through $ref] >= $branch_hold_setup_keep} {
           return [list [get_full_name $ref] $cell $count $source]
         }
+        puts [format "eco: %d %s before %s taken out, which left its late paths %.1f ps of setup" $count $cell \
+          [get_full_name $ref] [setup_through $ref]]
         remove_padding $buffers $pin
       }
     }
