@@ -8,6 +8,11 @@
 set routed_repair_rounds 5
 set routed_repair_options {-more_rounds}
 
+# The rounds aim at 8 ps of setup slack. Sign-off's own extraction put the fabric port's request registers'
+# clock 5.7 ps earlier than the flow's did, so that their inputs missed by 4.0 ps in sign-off where the flow read
+# +0.8 ps (route-top-32, signoff-top-8)
+set routed_setup_margin 8
+
 # Pad what hold misses are left after the rounds by an edit of the routed layout. On route-top-20 the rounds left
 # 44 ends short of hold at the fast corner, by up to 25.0 ps, at the partitions' inputs from the corridor stage and
 # the scan ports, and undid the round that mended them because it lost setup slack elsewhere
