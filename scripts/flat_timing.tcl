@@ -63,7 +63,7 @@ foreach phy_clock [get_clocks -quiet clk_phy_*] {
   set early [expr {$early / $registers}]
   set_clock_latency -source -max $late $phy_clock
   set_clock_latency -source -min $early $phy_clock
-  puts [format "flat_timing: %s latency from the mean arrival at %d DFI registers: %.1f ps late, %.1f ps early, against the constraints' 600 ps" \
+  puts [format "flat_timing: %s latency from the mean arrival at %d DFI registers: %.1f ps late, %.1f ps early, in place of the constraints' estimate" \
     [get_name $phy_clock] $registers $late $early]
 }
 
