@@ -257,7 +257,8 @@ partition's constraints therefore give its DFI outputs a minimum output delay of
 minimum input delay of -50 ps, so that the partition holds them 70 ps past and 50 ps before its own mean arrival,
 and its own hold repair pads the difference. With them, flat timing of ``route-top-32`` meets every DFI budget in
 both grades, hold at FF by 24.8 ps on the inputs and 9.7 ps on the outputs (``checks-6``), and sign-off finds no
-DFI port short of hold (``signoff-top-8``).
+DFI port short of hold (``signoff-top-8``); on ``route-top-35`` flat timing holds the outputs by 10.2 ps
+(``checks-7``), and sign-off again finds no DFI port short (``signoff-top-9``).
 
 In scan shift the PHY exchanges nothing with the block. The DFI ports keep their delays, against ``clk_scan``,
 but both memory clocks are stopped at the top in that mode, so no path is timed on them.
@@ -278,7 +279,10 @@ whose latency stands for the mean arrival at the partitions' memory-side registe
 The partition's scan inputs have a minimum input delay of -50 ps, so that they hold 50 ps before its mean arrival:
 the top's scan ports reach a partition's chain through a port buffer and a short wire, and with a minimum of 0,
 ``scan_in[11]`` missed hold into ``u_ch1`` by 34.1 ps at FF in scan shift (``signoff-top-7``); on ``route-top-32``
-every scan input meets hold in sign-off (``signoff-top-8``).
+every scan input meets hold in sign-off (``signoff-top-8``). On ``route-top-35``, whose routed repair aimed at
+8 ps of setup slack in the functional mode, 12 scan-input ends miss hold in scan shift at FF, by up to 12.0 ps
+into ``u_ch6`` (``signoff-top-9``), likely because the repair sped up their paths in a mode that the flow does
+not time for hold; their paths were not traced.
 
 Partition views
 ---------------

@@ -639,6 +639,54 @@ record of their own in this folder.
      - 13 router violations where the SRAM rows abut; no wiring fault
      - 225,644 routed
      - 35,286.7 (utilization 48.1%, SLVT 29.7%)
+   * - ``route-top-33``
+     - top
+     - the routed repair of ``route-top-32``'s detailed route again with five rounds and the further rounds; GDS;
+       a trial on a branch, not landed
+     - -1.7 / -24 routed (flow)
+     - -4.4 at FF (flow), ``fab_rsp_ready`` into an SRAM's ``ce_in``
+     - -
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 225,630 routed
+     - 35,291.3 (SLVT 29.66%)
+   * - ``route-top-34``
+     - top
+     - ``route-top-33`` with delay buffers on the short branches into the SRAMs after the hold edit (cb032d4); GDS
+     - -1.7 / -24 routed (flow)
+     - -2.3 at FF (flow), ``fab_rsp_ready`` into the response-queue SRAMs
+     - -
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 225,643 routed
+     - 35,292.2 (SLVT 29.66%)
+   * - ``route-top-35``
+     - top
+     - ``route-top-34`` with the routed repair aiming at 8 ps of setup slack (586183b); GDS and views (4 threads);
+       the layout this round keeps
+     - +1.1 / 0 routed (flow)
+     - -2.3 at FF (flow), ``fab_rsp_ready`` into the response-queue SRAMs
+     - -
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 227,591 routed
+     - 35,453.7 (utilization 48.3%, SLVT 29.32%)
+   * - ``route-top-36``
+     - top
+     - ``route-top-35`` with the late ends' RVT buffers swapped to LVT (61e25c0); stopped in its routed repair
+     - -
+     - -
+     - -
+     - not finished
+     - -
+     - -
+   * - ``route-top-37``
+     - top
+     - ``route-top-36`` with the short paths' cells swapped to a slower threshold voltage before padding (26a82ec);
+       GDS; a trial on the branch routed-eco-swap, not signed off
+     - +1.5 / 0 routed (flow)
+     - -1.2 at FF (flow), the response-queue SRAMs' ``ce_in``
+     - -
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 227,588 routed
+     - 35,453.5 (SLVT 29.31%)
    * - ``checks-6``
      - both levels
      - the project's checks on ``route-top-32`` and ``route-channel-9``: clock trees, cell mix, flat timing in
@@ -954,16 +1002,53 @@ record of their own in this folder.
        sessions was stopped
    * - ``signoff-top-8``
      - top
-     - sign-off of ``route-top-32`` in four parts: lock, design, size, equiv, rtl, structure, crossings, placement,
+     - sign-off of ``route-top-32`` in parts: lock, design, size, equiv, rtl, structure, crossings, placement,
        macros, grid and antenna; lvs and routing; slack, electrical, parasitics, corners, clocks, sdc, exceptions and
-       constrained, of which the last four had not ended at hand-in; drc, not ended at hand-in
+       constrained, of which the last four had not ended at hand-in; drc alone (passes, 8,848 s, next round); the
+       four audits alone again, stopped after six of their nine scenes to free memory
      - -4.0 / -56 at SS, both grades, 27 ends (sign-off)
      - -6.4 at FF on the response-queue SRAMs' enables; -27.8 at FF in ``scan_shift`` (sign-off)
      - -
-     - LVS and routing pass; DRC not ended
+     - LVS, routing and DRC pass (DRC on 436 of 2,180 windows)
      - 1.3243e5 logic cells by sign-off's count
      - size open; pulse width -61.2 ps at SS on the partitions' memory clock pins; slew over the limit at 51 pins at
        SS; port buffers open; parasitics and corners pass
+   * - ``checks-7``
+     - both levels
+     - the project's checks on ``route-top-35`` and ``route-channel-9``: clock trees, cell mix, flat timing in
+       every mode and corner, the top's scan shift
+     - -17.3 flat at SS in ``ddr6400`` and ``ddr4800`` (201 ends; the worst from the fabric request data inputs
+       into the fabric port's request register, where the flow reads +1.1 ps)
+     - at FF -10.1 (``ddr6400``) and -15.9 (``ddr4800``) on two scan outputs; every DFI budget passes (FF: inputs
+       +24.8, outputs +10.2); in ``scan_shift`` -308.9 on the partitions' crossings and -97.3 on DFI outputs
+     - -
+     - -
+     - -
+     - ``clk_fab`` insertion 652.3 ps at SS (fail), skew 97.3 ps at SS and 122.3 ps at FF (fail); channel trees
+       pass (687.4 ps, 21.5 ps, 11.9 ps, 613.1 ps); SLVT 29.27% and 13.25%; start utilization 40.24% (fail);
+       channels 9.99 um; top scan shift 36 of 36
+   * - ``switch-8``
+     - top
+     - grade switch simulation of c1f0592's top RTL and the eight routed partitions of ``route-channel-9``, again
+       beside ``checks-7``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passes seeds 1 and 2, 447 requests answered, narrowest pulses 619.4 ps high and 620.4 ps low
+   * - ``signoff-top-9``
+     - top
+     - sign-off of ``route-top-35`` in three parts: lock, design, size, equiv, rtl, structure, crossings,
+       placement, macros, grid and antenna; lvs and routing; slack, electrical, parasitics, corners, clocks, sdc,
+       exceptions and constrained, which had not ended at hand-in (its nine timing scenes had, and are read here)
+     - -2.0 at SS, both grades, 11 ends (sign-off's timing scenes)
+     - -3.8 at FF on two response-queue SRAM enables; -3.0 at TT and -25.4 at FF (44 ends) in ``scan_shift``
+     - -
+     - LVS and routing pass; DRC not run
+     - 1.3243e5 logic cells by sign-off's count
+     - size open; pulse width -61.2 ps at SS on the partitions' memory clock pins; slew over the limit at 51 pins
+       at SS
 
 Records
 -------
@@ -985,7 +1070,9 @@ run, Bench: response reserve, parked reads and early refresh (``bench-7``), Benc
 budgets (``route-top-18`` to ``route-top-26``, ``route-channel-7`` and ``route-channel-8``, ``checks-5`` and the
 sign-off runs of ``route-top-24``), and Top: hold budgets of the partition, side copies and the repair after the
 tree (``route-channel-9``, ``route-top-28`` to ``route-top-32``, ``checks-6`` and the sign-off runs of
-``route-top-32``), each under that title.
+``route-top-32``), and Top: the repair of the routed layout and the short branches into the SRAMs (``route-top-33``
+to ``route-top-37``, ``checks-7``, ``switch-8``, the DRC of ``route-top-32`` and ``signoff-top-9``), each under that
+title.
 ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
