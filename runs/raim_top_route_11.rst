@@ -10,10 +10,10 @@ Figures are at SS in ``ddr6400`` for setup and at FF for hold, on the flow's tim
   ps, -0.26 ns. Five rounds with the repair's further rounds kept rounds 1, 2, 4, 6 and 8 (setup -6.7 ps, then
   +0.1, +0.3 and +0.45 ps in the repair's working parasitics) and undid every round that repaired hold: each
   reached +6.9 ps of hold but lost setup, to between -82.0 and -86.7 ps, and most of its cells could not be routed
-  at the SRAMs' pin edge (the repair's message RCX-0953). The hold edit after the rounds added 1,332 buffers and
-  left hold at -4.4 ps. After the finish: setup -1.7 ps, -24.2 ps at three ends from the write halves' side copies
-  into ``u_ch7`` and ``u_ch1``; hold -4.4 ps, on ``fab_rsp_ready`` into the response-queue SRAMs' enables. A trial
-  on a branch, not landed and not signed off.
+  at the SRAMs' pin edge. The hold edit after the rounds added 1,332 buffers and left hold at -4.4 ps. After the
+  finish: setup -1.7 ps, -24.2 ps at three ends from the write halves' side copies into ``u_ch7`` and ``u_ch1``;
+  hold -4.4 ps, on ``fab_rsp_ready`` into the response-queue SRAMs' enables. A trial on a branch, not landed and
+  not signed off.
 
 Why the SRAM enables miss hold
   ``fab_rsp_ready`` reaches the enables (``ce_in``, ``we_in``) of the four response-queue SRAMs through about ten
