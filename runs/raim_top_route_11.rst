@@ -104,7 +104,8 @@ Sign-off of ``route-top-35`` (``signoff-top-9``)
   hold in every mode. The partitions' ``clk_mem_a`` pins miss the pulse width that the partition's views ask, by
   61.2, 38.1 and 25.8 ps at SS, TT and FF, as on ``route-top-32``. Electrical: 51 pins over the 0.32 ns slew limit
   at SS, 48 of them the partitions' DFI address outputs on their wires to the die's edge (0.359 ns and less) and
-  three on top nets, the worst 0.367 ns at ``max_length156922``'s input (0.394 ns on ``route-top-32``). These slack
-  and slew figures are read from the reports of the nine timing scenes: the part that holds slack, electrical,
-  parasitics, corners and the four audits had not ended at hand-in, its audits still running, so it gave no verdict
-  on those eight checks. DRC was not run on this layout.
+  three on top nets, the worst 0.367 ns at ``max_length156922``'s input (0.394 ns on ``route-top-32``). The part
+  that holds slack, electrical, parasitics, corners and the four audits gave its verdicts on the first four after
+  10,719 s: slack open (60 of 69 items), electrical open (15 of 19: slew in the three modes and the DFI ports'
+  buffers), parasitics and corners pass; the four audits were still running at hand-in. DRC was not run on this
+  layout.

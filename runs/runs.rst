@@ -1041,14 +1041,14 @@ record of their own in this folder.
      - top
      - sign-off of ``route-top-35`` in three parts: lock, design, size, equiv, rtl, structure, crossings,
        placement, macros, grid and antenna; lvs and routing; slack, electrical, parasitics, corners, clocks, sdc,
-       exceptions and constrained, which had not ended at hand-in (its nine timing scenes had, and are read here)
-     - -2.0 at SS, both grades, 11 ends (sign-off's timing scenes)
+       exceptions and constrained, whose four audits had not ended at hand-in
+     - -2.0 / -11 at SS, both grades, 11 ends (sign-off)
      - -3.8 at FF on two response-queue SRAM enables; -3.0 at TT and -25.4 at FF (44 ends) in ``scan_shift``
      - -
      - LVS and routing pass; DRC not run
      - 1.3243e5 logic cells by sign-off's count
-     - size open; pulse width -61.2 ps at SS on the partitions' memory clock pins; slew over the limit at 51 pins
-       at SS
+     - size open; slack open (pulse width -61.2 ps at SS on the partitions' memory clock pins); electrical open
+       (slew over the limit at 51 pins at SS, port buffers); parasitics and corners pass
 
 Records
 -------
