@@ -184,6 +184,62 @@ if {[llength $branch_hold_buffers]} {
   }
 }
 
+# Give the late ends the slack that sign-off's extraction takes from them: on each end short of the level's late
+# margin, walk the late path back from the end and swap its buffers, one at a time, to the faster threshold
+# voltage of the same footprint, keeping a swap only if the end gains and every path through the buffer keeps the
+# hold margin at the fast corner. A swap keeps the cell's outline and pins, so the routes stay as they are
+proc faster_flavour {master} {
+  global late_end_flavours
+  foreach {slow fast} $late_end_flavours {
+    if {[string match "BUF*_ASAP7_75t_$slow" $master]} { return [regsub "_$slow\$" $master "_$fast"] }
+  }
+  return ""
+}
+
+proc hold_through {pin} {
+  set early [find_timing_paths -through $pin -path_delay min -scenes fast]
+  return [expr {$early eq "" ? 1e6 : [$early slack] * 1e12}]
+}
+
+proc end_setup {end} {
+  set late [find_timing_paths -to $end -path_delay max -scenes slow]
+  return [expr {$late eq "" ? 1e6 : [$late slack] * 1e12}]
+}
+
+if {[info exists late_end_margin]} {
+  extract_parasitics -for_timing {*}$extraction_options
+  set late_ends {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$slack < $late_end_margin} { lappend late_ends [list [get_full_name [$path_end pin]] $slack] }
+  }
+  set swaps 0
+  set short 0
+  foreach entry [lsort -real -index 1 $late_ends] {
+    set end [end_object [lindex $entry 0]]
+    set path_end [find_timing_paths -to $end -path_delay max -scenes slow]
+    foreach ref [[$path_end path] pins] {
+      if {[end_setup $end] >= $late_end_margin} { break }
+      if {[$ref is_top_level_port] || [sta::pin_direction $ref] ne "output"} { continue }
+      set inst [sta::sta_to_db_inst [$ref instance]]
+      if {[[[sta::sta_to_db_pin $ref] getNet] getSigType] eq "CLOCK"} { continue }
+      set master [[$inst getMaster] getName]
+      set faster [faster_flavour $master]
+      if {$faster eq ""} { continue }
+      set before [end_setup $end]
+      replace_cell [$inst getName] $faster
+      if {[end_setup $end] > $before && [hold_through $ref] >= $hold_margin} {
+        incr swaps
+      } else {
+        replace_cell [$inst getName] $master
+      }
+    }
+    if {[end_setup $end] < $late_end_margin} { incr short }
+  }
+  puts [format "eco: %d ends under %.1f ps of setup, %d buffers swapped to a faster flavour, %d ends still under it" \
+    [llength $late_ends] $late_end_margin $swaps $short]
+}
+
 # Count what the router's checker still finds, and the wiring faults
 utl::teeStringBegin
 detailed_route -check_only

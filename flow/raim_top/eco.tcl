@@ -33,3 +33,10 @@ set branch_hold_target 5
 set branch_hold_setup_keep 5
 set branch_hold_most 2
 set branch_hold_passes 3
+
+# Then swap the buffers on the late paths of each end under 8 ps of setup slack from RVT to LVT, where the end
+# gains and hold keeps its margin. On route-top-35 sign-off read setup 2 to 4 ps below the flow at the fabric
+# port's request data inputs, whose paths run through ten RVT hold buffers and keep over 40 ps of hold slack at FF,
+# and missed there by up to 2.0 ps at 11 ends (signoff-top-9)
+set late_end_margin 8
+set late_end_flavours {R L}
