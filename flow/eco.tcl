@@ -10,6 +10,7 @@ set routed_setup_margin {}
 set detailed_route_options {}
 set routed_hold_eco 0
 set branch_hold_buffers {}
+set branch_hold_flavours {}
 source flow/$level/backend.tcl
 if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
 if {$routed_setup_margin eq ""} { set routed_setup_margin $setup_margin }
@@ -116,6 +117,39 @@ proc pad_branch {path_end need} {
   return {}
 }
 
+# Swap the cells on an end's shortest path, one at a time, to a slower threshold voltage of the same footprint,
+# keeping a swap only if the end's hold gains and the late paths through the cell keep their setup slack; return
+# the number of swaps kept
+proc slow_branch {end} {
+  global branch_hold_flavours branch_hold_setup_keep branch_hold_target
+  set kept 0
+  set path_end [find_timing_paths -to $end -path_delay min -scenes fast]
+  foreach ref [[$path_end path] pins] {
+    set early [find_timing_paths -to $end -path_delay min -scenes fast]
+    if {[$early slack] * 1e12 >= $branch_hold_target} { break }
+    if {[$ref is_top_level_port] || [sta::pin_direction $ref] ne "output"} { continue }
+    set pin [sta::sta_to_db_pin $ref]
+    if {[[$pin getNet] getSigType] eq "CLOCK"} { continue }
+    set inst [$pin getInst]
+    if {[[$inst getMaster] getType] ne "CORE"} { continue }
+    set master [[$inst getMaster] getName]
+    set slower ""
+    foreach {fast slow} $branch_hold_flavours {
+      if {[string match "*_ASAP7_75t_$fast" $master]} { set slower [regsub "_$fast\$" $master "_$slow"] }
+    }
+    if {$slower eq ""} { continue }
+    set before [$early slack]
+    replace_cell [$inst getName] $slower
+    set after [[find_timing_paths -to $end -path_delay min -scenes fast] slack]
+    if {$after > $before && [setup_through $ref] >= $branch_hold_setup_keep} {
+      incr kept
+    } else {
+      replace_cell [$inst getName] $master
+    }
+  }
+  return $kept
+}
+
 proc hold_short_ends {target} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1] {
@@ -149,6 +183,18 @@ if {[llength $branch_hold_buffers]} {
         set slack [expr {[$path_end slack] * 1e12}]
         if {$slack >= $branch_hold_target} { continue }
         set setup_before [setup_through [lindex [[$path_end path] pins] 0]]
+        if {[llength $branch_hold_flavours]} {
+          set swapped [slow_branch [end_object $end]]
+          if {$swapped} {
+            lappend padded $end
+            incr gained
+            puts [format "eco: pass %d: %s at %.1f ps of hold and %.1f ps of setup; %d cells of its short path swapped to a slower flavour" \
+              $pass $end $slack $setup_before $swapped]
+            set path_end [find_timing_paths -to [end_object $end] -path_delay min -scenes fast]
+            set slack [expr {[$path_end slack] * 1e12}]
+            if {$slack >= $branch_hold_target} { continue }
+          }
+        }
         set choice [pad_branch $path_end [expr {$branch_hold_target - $slack}]]
         if {![llength $choice]} { continue }
         lassign $choice ref cell count source

@@ -34,6 +34,12 @@ set branch_hold_setup_keep 5
 set branch_hold_most 2
 set branch_hold_passes 3
 
+# Before padding an end, swap the cells of its shortest path, one at a time, to a slower threshold voltage of the
+# same footprint (SLVT to LVT, LVT to RVT), where the late paths through the cell keep their setup slack: the
+# branches into the response-queue SRAMs' ce_in had no room for a buffer, and sign-off still found two of those
+# ends 3.8 ps short at FF (route-top-35, signoff-top-9)
+set branch_hold_flavours {SL L L R}
+
 # Then swap the buffers on the late paths of each end under 8 ps of setup slack from RVT to LVT, where the end
 # gains and hold keeps its margin. On route-top-35 sign-off read setup 2 to 4 ps below the flow at the fabric
 # port's request data inputs, whose paths run through ten RVT hold buffers and keep over 40 ps of hold slack at FF,
