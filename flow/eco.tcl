@@ -29,6 +29,72 @@ regexp {router_violations (\d+)} [read $stream] -> routed_violations
 close $stream
 set extraction_options [expr {$routed_violations > 0 ? "-allow_connection_faults" : ""}]
 
+# Feed each listed clock pin straight from its port: take the pin off its tree, take out the tree's cells that then
+# drive nothing, and drive the pin through the listed buffers, the first beside the port and the last beside the
+# pin's cell, on nets of the clock's type. The wires of the nets that lost or gained a pin are routed again
+proc feed_from_port {port_name inst_name pin_name buffers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set load [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$load getNet]
+  $load disconnect
+  set removed {}
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set input [[$inst findITerm A] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set port_net [[$block findBTerm $port_name] getNet]
+  $load connect $port_net
+  if {[$port_net getWire] ne "NULL"} { odb::dbWire_destroy [$port_net getWire] }
+  # The first buffer stands where the port meets the core, the last beside the pin's cell, any others between
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [[$block findBTerm $port_name] getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  lassign [[$load getInst] getLocation] x_end y_end
+  set count [llength $buffers]
+  set index 0
+  set added {}
+  foreach cell $buffers {
+    set share [expr {$count > 1 ? double($index) / ($count - 1) : 0.0}]
+    set location [list [expr {($x + $share * ($x_end - $x)) / $dbu}] [expr {($y + $share * ($y_end - $y)) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin_name] -location $location \
+      -buffer_name clock_feed -net_name clock_feed]
+    lappend added [get_full_name $buffer]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr index
+  }
+  puts "eco: $inst_name/$pin_name fed from $port_name through [join $added {, }]; [join $removed {, }] taken out"
+}
+
+if {[info exists port_feeds] && [llength $port_feeds]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  foreach {port_name inst_name pin_name buffers} $port_feeds {
+    feed_from_port $port_name $inst_name $pin_name $buffers
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  detailed_route {*}$detailed_route_options
+  extract_parasitics -for_timing {*}$extraction_options
+  foreach {port_name inst_name pin_name buffers} $port_feeds {
+    set pin [get_pins $inst_name/$pin_name]
+    puts [format "eco: %s at %s/%s: latest %.1f ps, earliest %.1f ps" $port_name $inst_name $pin_name \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+}
+
 # Repair setup, hold and the limits on the extracted wires, route what changed again and extract again, round by
 # round, undoing a round that loses; late long nets are first routed again on the faster layers
 if {$routed_repair_rounds > 0} {
