@@ -72,29 +72,6 @@ proc feed_from_port {port_name inst_name pin_name buffers} {
   puts "eco: $inst_name/$pin_name fed from $port_name through [join $added {, }]; [join $removed {, }] taken out"
 }
 
-if {[info exists port_feeds] && [llength $port_feeds]} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  global_route -start_incremental
-  foreach {port_name inst_name pin_name buffers} $port_feeds {
-    feed_from_port $port_name $inst_name $pin_name $buffers
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  global_route -end_incremental
-  detailed_route {*}$detailed_route_options
-  extract_parasitics -for_timing {*}$extraction_options
-  foreach {port_name inst_name pin_name buffers} $port_feeds {
-    set pin [get_pins $inst_name/$pin_name]
-    puts [format "eco: %s at %s/%s: latest %.1f ps, earliest %.1f ps" $port_name $inst_name $pin_name \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-  }
-}
-
 # Repair setup, hold and the limits on the extracted wires, route what changed again and extract again, round by
 # round, undoing a round that loses; late long nets are first routed again on the faster layers
 if {$routed_repair_rounds > 0} {
@@ -350,6 +327,31 @@ if {[info exists late_end_margin]} {
   }
   puts [format "eco: %d ends under %.1f ps of setup, %d buffers swapped to a faster flavour, %d ends still under it" \
     [llength $late_ends] $late_end_margin $swaps $short]
+}
+
+# Feed the listed clock pins from their ports, last, so that the repair before it sees the same layout with or
+# without the feeds
+if {[info exists port_feeds] && [llength $port_feeds]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  global_route -start_incremental
+  foreach {port_name inst_name pin_name buffers} $port_feeds {
+    feed_from_port $port_name $inst_name $pin_name $buffers
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  detailed_route {*}$detailed_route_options
+  extract_parasitics -for_timing {*}$extraction_options
+  foreach {port_name inst_name pin_name buffers} $port_feeds {
+    set pin [get_pins $inst_name/$pin_name]
+    puts [format "eco: %s at %s/%s: latest %.1f ps, earliest %.1f ps" $port_name $inst_name $pin_name \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
 }
 
 # Count what the router's checker still finds, and the wiring faults

@@ -47,13 +47,15 @@ set branch_hold_flavours {SL L L R}
 set late_end_margin 8
 set late_end_flavours {R L}
 
-# Feed the root mux's scan clock input from the scan clock's port by its own buffers, before the rounds. The tree
-# builder hung that input on the scan clock's tree along the PHY edge, 3 inverters deep and some 240 um round, so that
+# Feed the root mux's scan clock input from the scan clock's port by its own buffers, after the repairs. The tree
+# builder hung that input on the scan clock's tree along the PHY edge, 4 inverters deep and some 240 um round, so that
 # clk_scan reached the mux 160 ps after its port at FF where clk_fab takes 30 ps. Sign-off times scan_shift a corner
 # at a time with the constraints' derates and no common-path credit between a port's reference register and the
 # register or SRAM that captures the port's input, so the longer feed cost every port-launched path 21 ps of hold
 # there: the partitions' scan inputs and the response-queue SRAMs' enables missed by up to 25.4 ps at FF in
 # scan_shift where they passed or missed by 3.8 ps in the functional modes (route-top-35, signoff-top-9). The mux
-# passes clk_fab in the functional modes, so no functional path changes. Each entry: the port, the cell, its pin,
-# and the buffers from the port's side to the pin's
+# passes clk_fab in the functional modes, so no functional path changes; but the rounds of repair, which follow a
+# layout's smallest change to another end, kept setup at -1.0 ps when the feed came first (route-top-38) where they
+# reached +1.5 ps without it (route-top-37), so the feed comes last. Each entry: the port, the cell, its pin, and the
+# buffers from the port's side to the pin's
 set port_feeds {clk_scan u_fab_clk_mux/u_mux B1 {BUFx12f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}}
