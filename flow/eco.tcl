@@ -79,6 +79,25 @@ if {$routed_repair_rounds > 0} {
     -route_args $detailed_route_options -extract_args [concat -for_timing $extraction_options] {*}$routed_repair_options
 }
 
+# Hold every placed cell where it stands, so that an edit of the routed layout places only its own cells
+proc hold_placement {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+
+# Legalise an edit's cells, release the others, and route and extract what the edit changed
+proc route_edit {} {
+  global detailed_route_options extraction_options
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  global_route -end_incremental
+  detailed_route {*}$detailed_route_options
+  extract_parasitics -for_timing {*}$extraction_options
+}
+
 # Pad the hold misses that the rounds left, as an edit of the routed layout: only the new buffers are placed, the
 # nets that they split lose their wires, and the router wires them again
 if {$routed_hold_eco} {
@@ -89,17 +108,11 @@ if {$routed_hold_eco} {
     set existing [dict create]
     foreach inst [$block getInsts] {
       dict set existing [$inst getName] 1
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
+    hold_placement
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    global_route -end_incremental
-    detailed_route {*}$detailed_route_options
-    extract_parasitics -for_timing {*}$extraction_options
+    route_edit
     puts [format "eco: hold %.1f ps before the edit, %.1f ps after, %d cells added" $hold_before \
       [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[llength [$block getInsts]] - [dict size $existing]}]]
   }
@@ -212,9 +225,7 @@ if {[llength $branch_hold_buffers]} {
   set short_ends [hold_short_ends $branch_hold_target]
   if {[llength $short_ends]} {
     set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
+    hold_placement
     global_route -start_incremental
     set padded {}
     set touched {}
@@ -332,21 +343,12 @@ if {[info exists late_end_margin]} {
 # Feed the listed clock pins from their ports, last, so that the repair before it sees the same layout with or
 # without the feeds
 if {[info exists port_feeds] && [llength $port_feeds]} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
+  hold_placement
   global_route -start_incremental
   foreach {port_name inst_name pin_name buffers} $port_feeds {
     feed_from_port $port_name $inst_name $pin_name $buffers
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  global_route -end_incremental
-  detailed_route {*}$detailed_route_options
-  extract_parasitics -for_timing {*}$extraction_options
+  route_edit
   foreach {port_name inst_name pin_name buffers} $port_feeds {
     set pin [get_pins $inst_name/$pin_name]
     puts [format "eco: %s at %s/%s: latest %.1f ps, earliest %.1f ps" $port_name $inst_name $pin_name \
