@@ -279,10 +279,14 @@ whose latency stands for the mean arrival at the partitions' memory-side registe
 The partition's scan inputs have a minimum input delay of -50 ps, so that they hold 50 ps before its mean arrival:
 the top's scan ports reach a partition's chain through a port buffer and a short wire, and with a minimum of 0,
 ``scan_in[11]`` missed hold into ``u_ch1`` by 34.1 ps at FF in scan shift (``signoff-top-7``); on ``route-top-32``
-every scan input meets hold in sign-off (``signoff-top-8``). On ``route-top-35``, whose routed repair aimed at
-8 ps of setup slack in the functional mode, 12 scan-input ends miss hold in scan shift at FF, by up to 12.0 ps
-into ``u_ch6`` (``signoff-top-9``), likely because the repair sped up their paths in a mode that the flow does
-not time for hold; their paths were not traced.
+every scan input meets hold in sign-off (``signoff-top-8``). On ``route-top-35`` 12 scan-input ends missed hold
+in scan shift at FF, by up to 12.0 ps into ``u_ch6`` (``signoff-top-9``), where the functional modes gave them
++9.6 ps and more: in scan shift the port's budget counts from a register behind the fabric clock's test mux, and
+the scan clock reached that mux from its port through 160 ps of the scan clock's tree at FF, which sign-off
+derates early for the port's reference and late for the capturing register, with no common-path credit since a
+port has no clock path of its own. The routed repair therefore feeds the mux's scan input straight from the port
+(the top's ECO settings), and on ``route-top-39`` every scan input meets hold in sign-off, the worst by 4.3 ps
+into ``u_ch6`` (``signoff-top-11``).
 
 Partition views
 ---------------

@@ -687,6 +687,26 @@ record of their own in this folder.
      - 13 router violations where the SRAM rows abut; no wiring fault
      - 227,588 routed
      - 35,453.5 (SLVT 29.31%)
+   * - ``route-top-38``
+     - top
+     - ``route-top-37`` with the scan clock fed from its port to the root mux before the routed repair (b9e56a8);
+       GDS; the rounds took another course; not kept
+     - -1.0 / -1.2 routed (flow)
+     - -1.0 at FF (flow), a response-queue SRAM's ``ce_in``
+     - -
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 225,692 routed
+     - 35,323.7 (SLVT 29.69%)
+   * - ``route-top-39``
+     - top
+     - ``route-top-37`` with the scan clock fed from its port to the root mux after the routed repair (1c299cb);
+       GDS; kept
+     - +1.3 / 0 routed (flow)
+     - -1.3 at FF (flow), the response-queue SRAMs' ``ce_in``
+     - -
+     - 13 router violations where the SRAM rows abut; no wiring fault
+     - 227,588 routed
+     - 35,453.6 (SLVT 29.31%)
    * - ``checks-6``
      - both levels
      - the project's checks on ``route-top-32`` and ``route-channel-9``: clock trees, cell mix, flat timing in
@@ -1049,6 +1069,46 @@ record of their own in this folder.
      - 1.3243e5 logic cells by sign-off's count
      - size open; slack open (pulse width -61.2 ps at SS on the partitions' memory clock pins); electrical open
        (slew over the limit at 51 pins at SS, port buffers); parasitics and corners pass
+   * - ``checks-8``
+     - both levels
+     - the project's checks on ``route-top-39`` and ``route-channel-9``: clock trees, cell mix, flat timing in
+       every mode and corner, the top's scan shift, and the grade switch simulation
+     - -17.2 flat at SS in ``ddr6400`` and ``ddr4800`` (207 ends; the worst from ``fab_rsp_ready`` into the
+       fabric port's queue pointer)
+     - at FF -10.1 (``ddr6400``) and -15.7 (``ddr4800``) on two scan outputs; every DFI budget passes (FF: inputs
+       +24.8, outputs +16.0 and +10.4); in ``scan_shift`` -235.9 on the partitions' crossings and -43.0 on DFI
+       outputs
+     - -
+     - -
+     - -
+     - ``clk_fab`` insertion 652.3 ps at SS (fail), skew 95.6 ps at SS and 121.5 ps at FF (fail); channel trees
+       pass (686.5 ps, 21.5 ps, 11.9 ps, 613.1 ps); SLVT 29.27% and 13.25%; start utilization 40.24% (fail);
+       channels 9.99 um; top scan shift 36 of 36; switch simulation passes seeds 1 and 2 (447 requests, 619.4 and
+       620.4 ps)
+   * - ``signoff-top-10``
+     - top
+     - sign-off of ``route-top-37`` in part: four of the nine timing scenes of slack, electrical, parasitics and
+       corners, then stopped; DRC
+     - +2.0 at SS in ``ddr6400`` and ``ddr4800`` (sign-off)
+     - -2.3 at FF in ``ddr6400`` on two response-queue SRAM enables
+     - -
+     - DRC passes (436 of 2,180 windows)
+     - -
+     - DRC passes; the timing part gave no verdicts, since it was stopped
+   * - ``signoff-top-11``
+     - top
+     - sign-off of ``route-top-39`` in parts: lock, design, size, equiv, rtl, structure, crossings, placement,
+       macros, grid and antenna; slack, electrical, parasitics, corners, clocks, sdc, exceptions and constrained;
+       routing; LVS
+     - +2.6 at SS in every mode (sign-off)
+     - +0.015 at FF in ``ddr6400`` and ``ddr4800``; -8.4 at FF in ``scan_shift`` at four response-queue SRAM
+       enables
+     - -
+     - routing and LVS pass; DRC not run
+     - 1.3243e5 logic cells by sign-off's count
+     - size open; slack failed on the pending row for the setup miss that this layout closed, which is now
+       taken out, and stays open for the pulse width and the ``scan_shift`` hold; electrical open (51 slew pins
+       at SS, port buffers); parasitics and corners pass; the four audits had not ended at hand-in
 
 Records
 -------
@@ -1071,8 +1131,9 @@ budgets (``route-top-18`` to ``route-top-26``, ``route-channel-7`` and ``route-c
 sign-off runs of ``route-top-24``), and Top: hold budgets of the partition, side copies and the repair after the
 tree (``route-channel-9``, ``route-top-28`` to ``route-top-32``, ``checks-6`` and the sign-off runs of
 ``route-top-32``), and Top: the repair of the routed layout and the short branches into the SRAMs (``route-top-33``
-to ``route-top-37``, ``checks-7``, ``switch-8``, the DRC of ``route-top-32`` and ``signoff-top-9``), each under that
-title.
+to ``route-top-37``, ``checks-7``, ``switch-8``, the DRC of ``route-top-32`` and ``signoff-top-9``), and Top: the
+scan clock's feed to the root mux (``route-top-38`` and ``route-top-39``, ``signoff-top-10``, ``signoff-top-11`` and
+``checks-8``), each under that title.
 ``place-top-2`` to ``place-top-5`` are the runs of the top placement records.
 
 ``bench-1`` is the testbench built from the design description at the RTL of f2fc370, in Verilator, with
