@@ -6,22 +6,23 @@ and a Q line to a stripe, so that any two lost lines of a stripe are rebuilt in-
 as one top level, `raim_top`, with five units and ten SRAMs, and eight copies of one hardened channel
 partition, `raim_channel`.
 
-![Routed top level (route-top-35, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
+![Routed top level (route-top-39, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
 **The design is not signed off.** The channel partition (`route-channel-9`) passes the sign-off command's layout,
 timing, DRC, LVS, equivalence, crossing, clock and constraint checks in all three modes; its bench-based checks
 stay open because the top's workload run fails its write figure. The top reaches GDS with 13 router violations,
-all where the two SRAM rows abut, and no wiring fault (`route-top-35`, a repair of `route-top-32`'s routed
+all where the two SRAM rows abut, and no wiring fault (`route-top-39`, a repair of `route-top-32`'s routed
 layout); its logic is about 2.8 times its ceiling. On that layout sign-off's LVS, routing, equivalence, RTL,
-structure, crossing, grid, placement and macro checks pass; its slack check misses setup by 2.0 ps at 11 fabric
-request inputs and hold by 3.8 ps at FF at two response-queue SRAM enables (by 25.4 ps at 44 ends in `scan_shift`,
-the partitions' scan inputs among them), and the partitions' memory clock pins miss the pulse width that the
-partition's views ask. Sign-off's DRC passes on `route-top-32`, the layout before the repair, and was not run on
-`route-top-35`; its clock and constraint audits had not ended when this round closed, on either layout. Eleven of
-the twelve testbench runs pass and every read figure is 1.000 but two DDR5-4800 seeds; the workload run fails its
-write figure (11.75 cycles a line against 4.0, 7.46 in a trial that is not merged, see Bench: random-write rate,
-third attempt), so coverage, mutants, power and IR drop cannot be judged yet. Every miss stands in
-`signoff/pending`.
+structure, crossing, grid, placement and macro checks pass, and its slack check meets setup and hold in both
+functional modes at every corner (setup +2.6 ps at SS; hold +0.015 ps at FF, at a response-queue SRAM enable) and
+in `scan_shift` at SS and TT; it still misses hold in `scan_shift` at FF by 8.4 ps at the four response-queue SRAMs'
+enables, whose setup and hold window the RTL leaves too narrow, and the partitions' memory clock pins miss the pulse
+width that the partition's views ask. Sign-off's DRC passes on `route-top-37`, which differs from `route-top-39` only by the scan
+clock's feed to the fabric clock's test mux, and was not run on `route-top-39`; its clock and constraint audits
+had not ended when this round closed, on any top layout. Eleven of the twelve testbench runs pass and every read figure is 1.000 but two DDR5-4800 seeds; the
+workload run fails its write figure (11.75 cycles a line against 4.0, 7.46 in a trial that is not merged, see
+Bench: random-write rate, third attempt), so coverage, mutants, power and IR drop cannot be judged yet. Every miss
+stands in `signoff/pending`.
 
 ## Targets
 
@@ -30,31 +31,31 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +43.9 ps (sign-off, every mode); top +1.1 ps (flow) and -2.0 ps (sign-off, 11 ends, the fabric request data inputs); flat over both levels 201 ends miss by up to 17.3 ps, the worst on the same inputs | `signoff-channel-8`, `route-top-35`, `signoff-top-9`, `checks-7` |
-| Hold at SS and FF, every mode | met | partition +15.3 ps (sign-off, every mode and corner); top -2.3 ps at FF (flow); sign-off finds two response-queue SRAM enables short by 3.8 ps at FF (3.0 ps at TT and 25.4 ps at FF in `scan_shift`, where 44 ends miss, among them 12 of the partitions' scan inputs by up to 12.0 ps); the DFI inputs pass, and every DFI budget passes flat | `signoff-channel-8`, `route-top-35`, `signoff-top-9`, `checks-7` |
+| Setup at SS with OCV, every mode | met | partition +43.9 ps (sign-off, every mode); top +1.3 ps (flow) and +2.6 ps (sign-off, every mode); flat over both levels 207 ends miss by up to 17.2 ps, the worst from `fab_rsp_ready`, since flat timing counts the fabric ports from the mean arrival over both levels | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `checks-8` |
+| Hold at SS and FF, every mode | met | partition +15.3 ps (sign-off, every mode and corner); top -1.3 ps at FF (flow); sign-off meets hold in both functional modes at every corner (+0.015 ps at FF, at a response-queue SRAM enable) and in `scan_shift` at SS and TT, and misses it in `scan_shift` at FF by 8.4 ps at four response-queue SRAM enables; every DFI budget passes flat | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `checks-8` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,847 a partition and 132,755 top after synthesis, about 355,500 in all | `route-channel-9`, `route-top-17` |
 | Top logic ceiling | 48,000 logic cells at synthesis | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
-| Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-9`, `checks-7` |
-| Outline | about 6:1 | 5.6:1 (core 1,084.3 x 194.7 um) | `route-top-35` |
-| Channels between partitions | at most 10 um | 9.99 um | `checks-7` |
-| Global-route overflow | none | 0 at both levels (`route-top-33` to `route-top-35` keep `route-top-32`'s routes) | `route-channel-9`, `route-top-32` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's routing check and LVS pass on `route-top-35`, and its DRC passes on `route-top-32` (436 of 2,180 windows, markers only in the rules that stock blocks break too) | `signoff-channel-8`, `route-top-35`, `signoff-top-9`, `signoff-top-8` |
-| SLVT share | at most 32% | 1.9% partition, 29.3% top, 13.3% of the whole block's logic cells | `route-channel-9`, `checks-7` |
+| Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-9`, `checks-8` |
+| Outline | about 6:1 | 5.6:1 (core 1,084.3 x 194.7 um) | `route-top-39` |
+| Channels between partitions | at most 10 um | 9.99 um | `checks-8` |
+| Global-route overflow | none | 0 at both levels (`route-top-33` to `route-top-39` keep `route-top-32`'s routes) | `route-channel-9`, `route-top-32` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's routing check and LVS pass on `route-top-39`, and its DRC passes on `route-top-37` (436 of 2,180 windows, markers only in the rules that stock blocks break too) | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `signoff-top-10` |
+| SLVT share | at most 32% | 1.9% partition, 29.3% top, 13.3% of the whole block's logic cells | `route-channel-9`, `checks-8` |
 | Healthy reads | one line a fabric cycle | 1.000 cycles a line at DDR5-6400 (seeds 1 to 8), on strides of 1, 16, 64 and 4,096 lines, and at DDR5-4800 (seeds 1 to 13 and 16 to 20; 1.017 and 1.076 at seeds 14 and 15) | `bench-7`, `bench-8` |
 | Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-8`, `bench-9` |
 | Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 41 s in the sign-off command's build on a loaded machine (32.9 s before the response reserve and parked reads) | `bench-5`, `route-channel-7` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 652.3 ps and 97.3 ps at SS, 122.3 ps of skew at FF, flat over both levels | `checks-7` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 687.4 ps (DDR5-4800 at SS) and 21.5 ps, flat | `checks-7` |
-| Duty-cycle distortion | 15 ps at SS | at most 11.9 ps, flat; narrowest pulse 613.1 ps | `checks-7` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 652.3 ps and 95.6 ps at SS, 121.5 ps of skew at FF, flat over both levels | `checks-8` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 686.5 ps (DDR5-4800 at SS) and 21.5 ps, flat | `checks-8` |
+| Duty-cycle distortion | 15 ps at SS | at most 11.9 ps, flat; narrowest pulse 613.1 ps | `checks-8` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 619.4 ps high, 620.4 ps low | `switch-8` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 (`checks-6`), top 36 of 36 (`checks-7`) | `checks-6`, `checks-7` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 619.4 ps high, 620.4 ps low | `checks-8` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 (`checks-6`), top 36 of 36 (`checks-8`) | `checks-6`, `checks-8` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `checks-4` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section, which lists the read changes made since
 for the failing read figures). The clock, scan, cell-mix and switch figures above come from this round's layouts
-of the landed RTL (`checks-7`, `switch-8`) unless another run is named.
+of the landed RTL (`checks-8`) unless another run is named.
 
 ## Running
 
