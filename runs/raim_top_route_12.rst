@@ -65,7 +65,9 @@ Trial edits of the feed
   port at the latest (SS) and 74.1 ps at the earliest (FF), on the flow's timer. After the finish: setup +1.3 ps
   with no failing end, hold -1.3 ps, -3.4 ps at FF, at three of the response-queue SRAMs' enables from
   ``fab_rsp_ready``, 13 router violations where the SRAM rows abut, no wiring fault, 227,588 cells, 35,453.6 um2,
-  utilization 48.28%, SLVT 29.31%. The stage took 2,870 s and 10.1 GB. This is the layout that this round keeps.
+  utilization 48.28%, SLVT 29.31%. The stage took 2,870 s and 10.1 GB. This is the layout that this round keeps. The stage was run again from
+  the same detailed route with c150c52, which only gathers the edits' placement and routing steps into two
+  procedures, and wrote a byte-identical database (2,698 s).
 
 Sign-off of ``route-top-39`` (``signoff-top-11``)
   In four parts, beside one another as memory allowed. Lock, design, structure, equivalence, crossings, grid,
