@@ -18,8 +18,8 @@ Sign-off of ``route-top-37``, in part (``signoff-top-10``)
   timed the same scenes again. The DRC check of ``route-top-37`` ran on four cores beside the
   others and passed its three items in 9,317 s: the deck ran on 436 of the die's 2,180 windows, which the command
   draws, and found 285,132 markers in the 16 rules that stock blocks break too and that it does not judge
-  (281,901 on ``route-top-32``); the SRAMs were taken as their LEF pins. It was not run on ``route-top-39``, which
-  differs from this layout by the scan feed's two buffers and the nets that were routed again for them.
+  (281,901 on ``route-top-32``); the SRAMs were taken as their LEF pins. It ran again on ``route-top-39``, which differs
+  from this layout by the scan feed's two buffers and the nets that were routed again for them (below).
 
 Why the scan inputs and the SRAM enables miss hold in ``scan_shift``
   In ``scan_shift`` every register runs on ``clk_scan``, which reaches the fabric clock's root mux from its port
@@ -84,7 +84,9 @@ Sign-off of ``route-top-39`` (``signoff-top-11``)
   -38.1 and -25.8 ps at SS, TT and FF). The slack check failed rather than stayed open, because the pending row
   for the setup miss that this layout closed was still listed; the row is taken out. Electrical stays open as
   before: 51 pins over the slew limit at SS, the worst 0.367 ns at ``max_length156922``'s input, and the DFI
-  ports without a top buffer. Parasitics and corners pass. The four audits were still running at hand-in.
+  ports without a top buffer. Parasitics and corners pass. The four audits were still running at hand-in. DRC, run
+  on eight cores beside the audits, passed its three items in 6,220 s, on the same 436 windows, with 285,220 markers
+  in the 16 unjudged rules.
 
 The project's checks on ``route-top-39`` (``checks-8``)
   Run with two threads from the layout's worktree, as ``checks-7`` was. Beside ``checks-7``: ``clk_fab`` skew

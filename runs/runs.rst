@@ -1099,12 +1099,12 @@ record of their own in this folder.
      - top
      - sign-off of ``route-top-39`` in parts: lock, design, size, equiv, rtl, structure, crossings, placement,
        macros, grid and antenna; slack, electrical, parasitics, corners, clocks, sdc, exceptions and constrained;
-       routing; LVS
+       routing; LVS; DRC
      - +2.6 at SS in every mode (sign-off)
      - +0.015 at FF in ``ddr6400`` and ``ddr4800``; -8.4 at FF in ``scan_shift`` at four response-queue SRAM
        enables
      - -
-     - routing and LVS pass; DRC not run
+     - routing, LVS and DRC pass (436 of 2,180 windows)
      - 1.3243e5 logic cells by sign-off's count
      - size open; slack failed on the pending row for the setup miss that this layout closed, which is now
        taken out, and stays open for the pulse width and the ``scan_shift`` hold; electrical open (51 slew pins

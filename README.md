@@ -17,9 +17,9 @@ structure, crossing, grid, placement and macro checks pass, and its slack check 
 functional modes at every corner (setup +2.6 ps at SS; hold +0.015 ps at FF, at a response-queue SRAM enable) and
 in `scan_shift` at SS and TT; it still misses hold in `scan_shift` at FF by 8.4 ps at the four response-queue SRAMs'
 enables, whose setup and hold window the RTL leaves too narrow, and the partitions' memory clock pins miss the pulse
-width that the partition's views ask. Sign-off's DRC passes on `route-top-37`, which differs from `route-top-39` only by the scan
-clock's feed to the fabric clock's test mux, and was not run on `route-top-39`; its clock and constraint audits
-had not ended when this round closed, on any top layout. Eleven of the twelve testbench runs pass and every read figure is 1.000 but two DDR5-4800 seeds; the
+width that the partition's views ask. Sign-off's DRC passes on `route-top-39` (and on `route-top-37`); its clock
+and constraint audits had not ended when this round closed, on any top layout. Eleven of the twelve testbench runs
+pass and every read figure is 1.000 but two DDR5-4800 seeds; the
 workload run fails its write figure (11.75 cycles a line against 4.0, 7.46 in a trial that is not merged, see
 Bench: random-write rate, third attempt), so coverage, mutants, power and IR drop cannot be judged yet. Every miss
 stands in `signoff/pending`.
@@ -39,7 +39,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Outline | about 6:1 | 5.6:1 (core 1,084.3 x 194.7 um) | `route-top-39` |
 | Channels between partitions | at most 10 um | 9.99 um | `checks-8` |
 | Global-route overflow | none | 0 at both levels (`route-top-33` to `route-top-39` keep `route-top-32`'s routes) | `route-channel-9`, `route-top-32` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's routing check and LVS pass on `route-top-39`, and its DRC passes on `route-top-37` (436 of 2,180 windows, markers only in the rules that stock blocks break too) | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `signoff-top-10` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's routing check, LVS and DRC pass on `route-top-39` (DRC on 436 of 2,180 windows, markers only in the rules that stock blocks break too) | `signoff-channel-8`, `route-top-39`, `signoff-top-11` |
 | SLVT share | at most 32% | 1.9% partition, 29.3% top, 13.3% of the whole block's logic cells | `route-channel-9`, `checks-8` |
 | Healthy reads | one line a fabric cycle | 1.000 cycles a line at DDR5-6400 (seeds 1 to 8), on strides of 1, 16, 64 and 4,096 lines, and at DDR5-4800 (seeds 1 to 13 and 16 to 20; 1.017 and 1.076 at seeds 14 and 15) | `bench-7`, `bench-8` |
 | Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-8`, `bench-9` |
