@@ -12,11 +12,13 @@ Scan shift
 ----------
 
 ``make scan-shift-raim_channel`` and ``make scan-shift-raim_top`` run ``scripts/scan_shift.py`` on the level's
-placed netlist (``build/LEVEL/placed.v``) and chain file (``build/LEVEL/scan_chains.txt``), which the placement
-stage writes. The target places the level first when its inputs have changed. To check the netlist as it stands,
-without a new placement, add ``-o build/LEVEL/7_place.odb`` (at the top, also ``-o build/raim_channel/7_place.odb``).
-The script copies its inputs into ``build/checks/scan_shift/LEVEL`` before it reads them, so that a placement
-run that rewrites them cannot mix two versions.
+routed netlist (``build/LEVEL/final.v``) and the chain order that is handed off (``build/LEVEL/scan_chains_cts.txt``).
+The clock tree stage writes that order when it regroups each chain by clock branch, and the routed repair and the
+top's edit stage change the shift paths after it, so only the final netlist shows the chains in the GDS. At the top
+the partitions' chains are traced in the partition's final netlist and order. The target runs the back end of the
+level first when its inputs have changed. To check the netlists as they stand, add ``-o build/LEVEL/final.def`` (at
+the top, also ``-o build/raim_channel/final.def``). The script copies its inputs into
+``build/checks/scan_shift/LEVEL`` before it reads them, so that a run that rewrites them cannot mix two versions.
 
 The script first traces each chain in the netlist. It starts at ``scan_in[c]``, follows up to 64 buffers and
 inverters to the next scan input (the ``SI`` pin of a scan flop, or the scan mux in front of a flop with a clear or

@@ -6,19 +6,21 @@ SRAM_MODEL := tb/models/fakeram7_64x256.sv
 
 .PHONY: xcheck $(foreach level,$(LEVELS),scan-shift-$(level))
 
-# Scan shift of each placed level: the partition's flops run on clk_fab and clk_scan alike in test mode
+# Scan shift of each routed level, on the netlist and chain order that are handed off: the clock tree stage reorders
+# the chains and the routed repair edits the shift paths, so the placed netlist is not the one in the GDS. The
+# partition's flops run on clk_fab and clk_scan alike in test mode
 SCAN_CLOCKS_raim_channel := clk_scan clk_fab
 SCAN_CLOCKS_raim_top := clk_scan
 SCAN_RESETS := rst_fab_n rst_ch_n
-SCAN_INPUTS_raim_channel := $(BUILD)/raim_channel/7_place.odb
-SCAN_INPUTS_raim_top := $(BUILD)/raim_top/7_place.odb $(BUILD)/raim_channel/7_place.odb
+SCAN_INPUTS_raim_channel := $(BUILD)/raim_channel/final.def
+SCAN_INPUTS_raim_top := $(BUILD)/raim_top/final.def $(BUILD)/raim_channel/final.def
 SCAN_OPTIONS_raim_channel :=
-SCAN_OPTIONS_raim_top := --block $(BUILD)/raim_channel/placed.v,$(BUILD)/raim_channel/scan_chains.txt --model $(SRAM_MODEL)
+SCAN_OPTIONS_raim_top := --block $(BUILD)/raim_channel/final.v,$(BUILD)/raim_channel/scan_chains_cts.txt --model $(SRAM_MODEL)
 
 define scan_shift_rules
 scan-shift-$(1): $(SCAN_INPUTS_$(1))
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/$(1)/placed.v --chains $(BUILD)/$(1)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/$(1)/final.v --chains $(BUILD)/$(1)/scan_chains_cts.txt \
 	  --cells $(CELL_MODELS) --work $(CHECKS)/scan_shift/$(1) $(SCAN_OPTIONS_$(1)) $(SCAN_SHIFT_OPTIONS) \
 	  $(foreach clock,$(SCAN_CLOCKS_$(1)),--scan-clock $(clock)) $(foreach reset,$(SCAN_RESETS),--reset $(reset)) \
 	  --simulate '$(call simulate_netlist,{files},{top})' 2>&1 | tee $(CHECKS)/scan_shift_$(1).log

@@ -12,9 +12,10 @@ from pathlib import Path
 
 KIT_SUFFIX = "_ASAP7_75t_R"
 BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER_CELL = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER_CELL = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 MUXED_FLOP_CELL = re.compile(r"^DFFASRHQN\w*_ASAP7_75t_\w+$")
+AND_OR_CELL = re.compile(r"^AOI?\d+x\w*_ASAP7_75t_\w+$")
 # Buffers and inverters followed between two scan elements; the top's link from scan_in[4] to u_ch0 runs through
 # 20 repeaters (route-top-24)
 TRACE_DEPTH = 64
@@ -229,6 +230,7 @@ class Level:
             raise TraceError(f"{netlist.path}: no scan_in or scan_out port")
         self.scan_outputs = set(netlist.port_bits("scan_out"))
         self.index_loads()
+        self.find_scan_muxes()
 
     def direction(self, cell, pin):
         if cell in self.blocks:
@@ -248,6 +250,68 @@ class Level:
                     continue
                 for position, bit in enumerate(bits):
                     self.loads.setdefault(bit, []).append((name, pin, len(bits) - 1 - position))
+
+    def find_scan_muxes(self):
+        # Find each flop's scan mux by its structure, since the routed repair renames cells, swaps their inputs and
+        # merges the mux with the logic in front of it: an AND-OR cell whose output reaches the D pin of a flop with
+        # a clear or preset, and in which one AND term holds the shift enable and one other input, the shift input.
+        # An AND-OR-invert cell adds an inversion
+        enable = set()
+        frontier = [(bit, 0) for bit in self.netlist.port_bits("scan_en")] if "scan_en" in self.netlist.ports else []
+        for _ in range(TRACE_DEPTH):
+            following = []
+            for current, inversions in frontier:
+                if inversions % 2 == 0:
+                    enable.add(current)
+                for name, pin, _ in self.loads.get(current, []):
+                    cell, _ = self.netlist.instances[name]
+                    if BUFFER_CELL.match(cell) and pin == "A":
+                        following.append((self.output_net(name, "Y"), inversions))
+                    elif INVERTER_CELL.match(cell) and pin == "A":
+                        following.append((self.output_net(name, "Y"), inversions + 1))
+            frontier = [(item, inversions) for item, inversions in following if item is not None]
+            if not frontier:
+                break
+        self.mux_inputs = {}
+        self.mux_of = {}
+        for name, (cell, pins) in self.netlist.instances.items():
+            if not AND_OR_CELL.match(cell):
+                continue
+
+            # Group the inputs by AND term (A1 A2, B1 B2, C) and take the term that holds the enable
+            terms = {}
+            for pin, bits in pins.items():
+                if pin != "Y":
+                    terms.setdefault(pin[0], []).append((pin, bits[0]))
+            shift_pins = []
+            for term in terms.values():
+                if any(net in enable for _, net in term):
+                    others = [pin for pin, net in term if net not in enable]
+                    shift_pins.append(others[0] if len(others) == 1 else None)
+            if len(shift_pins) != 1 or shift_pins[0] is None:
+                continue
+            flop = self.flop_behind(self.output_net(name, "Y"))
+            if flop is None:
+                continue
+            self.mux_inputs[(name, shift_pins[0])] = flop
+            self.mux_of[flop] = name
+
+    def flop_behind(self, net):
+        # Follow buffers and inverters from a net to the D pin of a flop with a clear or preset
+        frontier = [net]
+        for _ in range(TRACE_DEPTH):
+            following = []
+            for current in frontier:
+                for name, pin, _ in self.loads.get(current, []):
+                    cell, _ = self.netlist.instances[name]
+                    if MUXED_FLOP_CELL.match(cell) and pin == "D":
+                        return name
+                    if (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and pin == "A":
+                        following.append(self.output_net(name, "Y"))
+            frontier = [item for item in following if item is not None]
+            if not frontier:
+                break
+        return None
 
     def output_net(self, name, pin, bit=0):
         cell, pins = self.netlist.instances[name]
@@ -269,8 +333,8 @@ class Level:
                     cell, _ = self.netlist.instances[name]
                     if SCAN_FLOP_CELL.match(cell) and pin == "SI":
                         found.append(("flop", name, inversions))
-                    elif name.endswith("_scan_mux") and pin == "A2":
-                        found.append(("muxed", name[: -len("_scan_mux")], inversions))
+                    elif (name, pin) in self.mux_inputs:
+                        found.append(("muxed", self.mux_inputs[(name, pin)], inversions))
                     elif cell in self.blocks and pin == "scan_in":
                         found.append(("block", (name, bit), inversions))
                     elif BUFFER_CELL.match(cell) and pin == "A":
@@ -333,12 +397,11 @@ class Level:
                 raise TraceError(f"chain {chain} loops")
             cell, pins = self.netlist.instances[target]
             if kind == "muxed":
-                if not MUXED_FLOP_CELL.match(cell):
-                    raise TraceError(f"chain {chain}: {target}_scan_mux drives a {cell}")
-                mux_inversions = self.path_to_pin(self.output_net(f"{target}_scan_mux", "Y"), target, "D")
+                mux = self.mux_of[target]
+                mux_inversions = self.path_to_pin(self.output_net(mux, "Y"), target, "D")
                 if mux_inversions is None:
-                    raise TraceError(f"chain {chain}: {target}_scan_mux does not drive the D pin of {target}")
-                inversions += mux_inversions
+                    raise TraceError(f"chain {chain}: the scan mux {mux} does not drive the D pin of {target}")
+                inversions += mux_inversions + self.netlist.instances[mux][0].startswith("AOI")
             if "QN" in pins:
                 inversions += 1
                 net = pins["QN"][0]
