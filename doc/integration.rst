@@ -8,7 +8,8 @@ edge. This page tells you what the block needs from the chip around it and what 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from a clean checkout.
+``make backend-LEVEL`` and ``make final-views-LEVEL`` build the views of a level from a clean checkout, the
+partition first, since the top reads its views.
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +21,20 @@ Hand-off views
      - ``build/raim_top/final.gds``
      - ``build/raim_channel/final.gds``
    * - LEF abstract
-     - ``build/raim_top/raim_top.lef``
-     - ``build/raim_channel/raim_channel.lef``
-   * - Liberty, one file per corner
-     - ``build/raim_top/raim_top_<corner>.lib``
-     - ``build/raim_channel/raim_channel_<corner>.lib``
+     - ``build/raim_top/views/raim_top.lef``
+     - ``build/raim_channel/views/raim_channel.lef``
+   * - Liberty, one file per corner (``slow``, ``typical``, ``fast``)
+     - ``build/raim_top/views/raim_top_<corner>.lib``
+     - ``build/raim_channel/views/raim_channel_<corner>.lib``
    * - netlist
      - ``build/raim_top/final.v``
      - ``build/raim_channel/final.v``
    * - parasitics
-     - ``build/raim_top/final_<corner>.spef``
-     - ``build/raim_channel/final_<corner>.spef``
+     - ``build/raim_top/final.spef``
+     - ``build/raim_channel/final.spef``
+   * - scan chain order, one line per flop (chain, instance) from ``scan_in`` to ``scan_out``
+     - ``build/raim_top/scan_chains_cts.txt``
+     - ``build/raim_channel/scan_chains_cts.txt``
    * - constraints, one file per mode
      - ``constraints/raim_top.<mode>.sdc``
      - ``constraints/raim_channel.<mode>.sdc``
