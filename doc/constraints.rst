@@ -352,7 +352,12 @@ Crossings
 
 The sign-off configurations list each crossing with its scheme. In the partition the crossing FIFOs' Gray pointers
 and the retired-read count, the memory side's state flags, each side's view of the other's reset, and the clock
-mux's handshake and grade select pass synchronizers. The FIFO words are qualified by the synchronized pointers. Both
+mux's handshake and grade select pass synchronizers. The registers that take FIFO words load them only at entries
+that the synchronized write pointer has passed, except two that sample unqualified data. ``ch_rd_data`` loads the
+read FIFO's word and the write path's ``half_data`` loads the write FIFO's word in every cycle, so with the FIFO
+empty they take the entry that the other clock is writing. ``ch_rd_valid`` qualifies ``ch_rd_data`` at the port,
+and ``dfi_wrdata_en`` qualifies ``half_data`` and ``dfi_wrdata``, which is loaded from it. The sign-off command
+takes these two on their written reason and does not verify them. Both
 resets clear at once and are released through synchronizers in each domain. The mux's enable registers are cleared
 by the raw channel reset and are listed on their own, because each one loads 0 until its source's run synchronizer
 releases, so the raw release meets an input that already equals the reset value.

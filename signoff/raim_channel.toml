@@ -92,10 +92,25 @@ scheme = "synchroniser"
 from = ["u_clk_mux.enable_a_low", "u_clk_mux.enable_b_low", "u_clk_mux.enable_scan_low", "u_dram_seq.select_b"]
 reason = "the clock mux's handshake: each source's enable and the grade select reach the other sources through synchronizers"
 
+# Two registers sample FIFO words unqualified: they load in every cycle, so with the FIFO empty they take the
+# entry that the other clock writes next while it changes, and a valid flag of their own qualifies the data
+[[crossing]]
+scheme = "other"
+from = ["u_xfifo_rd.*word"]
+to = ["u_fabric.ch_rd_data*"]
+reason = "sampled unqualified: ch_rd_data loads the read FIFO's word in every cycle, and ch_rd_valid, which follows the synchronized write pointer, qualifies it at the port"
+
+[[crossing]]
+scheme = "other"
+from = ["u_xfifo_wr.*word"]
+to = ["u_write_data.half_data*"]
+reason = "sampled unqualified: half_data loads the write FIFO's word in every cycle, and dfi_wrdata_en qualifies it and dfi_wrdata, which is loaded from it"
+
 [[crossing]]
 scheme = "qualified"
-from = ["u_xfifo_req.*word", "u_xfifo_wr.*word", "u_xfifo_rd.*word", "u_xfifo_cfg.*word"]
-reason = "FIFO words are read only at entries that the synchronized write pointer has passed, so they are held while read"
+from = ["u_xfifo_req.*word", "u_xfifo_rd.*word", "u_xfifo_cfg.*word"]
+to = ["u_dram_seq.*", "u_fabric.ch_rd_id*", "u_fabric.ch_rd_status*"]
+reason = "the other registers load FIFO words only at entries that the synchronized write pointer has passed, so the words are held while read"
 
 # Resets
 [[crossing]]
