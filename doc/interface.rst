@@ -335,7 +335,7 @@ before the rebuild took the stripe, and reads are served degraded from a consist
 Grade change
 ------------
 
-A write of ``CH_CTRL`` with a grade other than the one last written requests a change. A grade change
+You request a grade change with ``CH_CTRL`` (see `Configuration registers`_). A grade change
 that is waiting or in progress is kept through a fabric reset alone. A channel reset drops the channel's
 changes and puts it back to grade A. When the change starts,
 the channel is unavailable, so its reads are rebuilt. The partition stops taking new requests and
@@ -370,7 +370,9 @@ ignored on a write and read as 0, and address bits 39:12 are ignored. A configur
    * - 0x100 + 16c
      - ``CH_CTRL``
      - read, write
-     - bit 0 grade last written (0 A, 1 B); read adds bit 4, set while a change is waiting or in progress
+     - bit 0 grade last written (0 A, 1 B), which the channel moves to. A write that restores the grade the
+       channel runs at before its change starts withdraws the change. A read adds bit 4, which is 1 while the
+       grade last written differs from the grade the channel runs at or a change is in progress.
    * - 0x101 + 16c
      - ``CH_MAP``
      - read, write

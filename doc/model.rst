@@ -34,7 +34,7 @@ What it models
    * - rebuild sequencer
      - replaced channels rebuilt stripe by stripe in address order, then marked healthy
    * - grade changes
-     - the queue of changes and the rules for when each may start
+     - the grade each channel moves to and the rules for when each change may start
    * - registers
      - every address, field, default and error answer of the configuration registers
    * - faults and resets
@@ -162,10 +162,13 @@ The model settles these points. The interface specification now states points 2 
    while any channel is replaced. Writing ``STRIPES`` at or below the pointer ends the rebuild.
 9. A ``CH_MAP`` write of healthy takes effect at once, without a rebuild. A write of the current state
    changes nothing. A map write that leaves three channels unavailable is accepted.
-10. A ``CH_CTRL`` write requests a change when its grade differs from the grade last written, and two
-    opposite writes make two changes in order. Bit 0 reads back the grade last written, and bit 4 is 1
-    until its change has finished. A channel runs one change at a time. Changes of erased and replaced
-    channels may run at the same time.
+10. Each channel moves to the grade last written to its ``CH_CTRL``. A second write that restores the grade
+    the channel runs at before the change starts withdraws the change. A write that arrives while a change is
+    in progress starts a further change once that one has finished, if the grades then differ. Bit 0 reads
+    back the grade last written, and bit 4 is 1 while it differs from the grade the channel runs at or a
+    change is in progress. A channel runs one change at a time, and waiting changes of healthy channels
+    start in the order of each channel's last ``CH_CTRL`` write. Changes of erased and replaced channels may
+    run at the same time.
 11. A write to ``REBUILD`` answers ``error`` and changes nothing, because the register is read-only.
 12. Register bits outside the defined fields are dropped on a write and read as 0. Address bits 39:12 of a
     configuration request are ignored. Channel offsets 0x2, 0x3 and 0xC to 0xF are undefined.

@@ -349,7 +349,7 @@ class RaimModel:
         self.state = [HEALTHY] * CHANNELS
         self.rebuild_pointer = 0
         self.registers = [ChannelRegisters() for _ in range(CHANNELS)]
-        self.change_queue = []
+        self.change_order = []
         self.changes_in_progress = {}
         self.entries = {}
 
@@ -363,7 +363,6 @@ class RaimModel:
     def reset_channel(self, channel):
         """rst_ch_n[c] alone: the channel is erased and its registers return to defaults."""
         self.registers[channel] = ChannelRegisters()
-        self.change_queue = [item for item in self.change_queue if item[0] != channel]
         self.changes_in_progress.pop(channel, None)
         self._set_state(channel, ERASED)
 
@@ -642,16 +641,18 @@ class RaimModel:
         self._check_rebuild_done()
         self._start_changes()
 
+    def _change_wanted(self, channel):
+        registers = self.registers[channel]
+        return channel not in self.changes_in_progress and registers.grade_request != registers.grade
+
     def _start_changes(self):
         started = True
         while started:
             started = False
-            busy_or_earlier = set(self.changes_in_progress)
             healthy_blocked = False
-            for position, (channel, grade) in enumerate(self.change_queue):
-                if channel in busy_or_earlier:
+            for channel in self.change_order:
+                if not self._change_wanted(channel):
                     continue
-                busy_or_earlier.add(channel)
                 if self.state[channel] == HEALTHY:
                     if healthy_blocked:
                         continue
@@ -659,7 +660,7 @@ class RaimModel:
                     others_healthy = all(self.state[c] == HEALTHY for c in range(CHANNELS) if c != channel)
                     if self.changes_in_progress or not others_healthy:
                         continue
-                del self.change_queue[position]
+                grade = self.registers[channel].grade_request
                 self.changes_in_progress[channel] = grade
                 self._note(f"grade change of channel {channel} to {'AB'[grade]} starts")
                 if self.instant_grade_change:
@@ -674,7 +675,8 @@ class RaimModel:
         self._start_changes()
 
     def grade_change_pending(self, channel):
-        return channel in self.changes_in_progress or any(c == channel for c, _ in self.change_queue)
+        registers = self.registers[channel]
+        return channel in self.changes_in_progress or registers.grade_request != registers.grade
 
     # Configuration registers
 
@@ -698,11 +700,12 @@ class RaimModel:
             return ERROR, 0
         registers = self.registers[channel]
         if offset == 0x0:
-            grade = value & 1
-            if grade != registers.grade_request:
-                registers.grade_request = grade
-                self.change_queue.append((channel, grade))
-                self._start_changes()
+            # Make the channel the youngest in the order of changes, on every write
+            registers.grade_request = value & 1
+            if channel in self.change_order:
+                self.change_order.remove(channel)
+            self.change_order.append(channel)
+            self._start_changes()
             return OK, 0
         if offset == 0x1:
             state = value & 3
@@ -993,6 +996,23 @@ class SelfTest:
         self.check("healthy change starts after the rebuild", list(model.changes_in_progress) == [1])
         model.finish_grade_change(1)
         self.check("grades", [model.registers[c].grade for c in (1, 2, 5)] == [1, 1, 1])
+
+        # Withdraw a waiting change, then reverse one in progress
+        model.config_write(0x100 + 16 * 3 + 1, ERASED)
+        model.config_write(0x100 + 16 * 4, 1)
+        model.config_write(0x100 + 16 * 4, 0)
+        self.check("restoring write withdraws", model.config_read(0x140).data == 0x00)
+        model.config_write(0x100 + 16 * 3 + 1, HEALTHY)
+        self.check("withdrawn change never starts", 4 not in model.changes_in_progress)
+        model.config_write(0x100 + 16 * 4, 1)
+        model.config_write(0x100 + 16 * 4, 0)
+        self.check("write during a change reads back", model.config_read(0x140).data == 0x10)
+        model.finish_grade_change(4)
+        self.check("channel moves to the grade last written",
+                   model.changes_in_progress.get(4) == 0 and model.registers[4].grade == 1)
+        model.finish_grade_change(4)
+        self.check("bit 4 clears at the grade last written",
+                   model.config_read(0x140).data == 0x00 and model.registers[4].grade == 0)
 
     def test_held_writes(self):
         model = self.model(hold_writes=True)
