@@ -389,7 +389,7 @@ read retry after a channel reset (testbench runs at other seeds), the pipelining
 (placement), and the response queue's steps in ``always_comb`` (a synthesis warning). At the freeze the design
 still misses these targets, each with its row in the pending list: random writes at 12.08 cycles a line against
 4.0, healthy reads at 1.004 and strided and DDR5-4800 reads up to 1.086 against 1.0, the top's 115,268 cells
-after synthesis against its ceiling of 48,000, and the top's placed setup at -193.6 ps against about -44 ps.
+after synthesis against its ceiling of 32,000, and the top's placed setup at -193.6 ps against about -44 ps.
 A later RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
 Changes after the freeze

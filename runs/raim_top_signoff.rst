@@ -27,7 +27,7 @@ ended::
   FAIL  lvs          5 of 7 items passed, 3463 s
   FAIL  gatesim      0 of 24 items passed, 5134 s
 
-- size: 105,150 cells against the limit's 48,000.
+- size: 105,150 cells against the size check's 48,000, 1.5 times the limit's 32,000.
 - bench: besides the three throughput runs, ``reset_channel`` failed with a second answer to tag 161, the
   read-retry fault that the frozen RTL fixes (``bench-3`` passes it at seeds 1 to 30).
 - lvs: 621 shorts and 5 opens of 177,033 nets, from the detailed route's violations.
@@ -118,7 +118,7 @@ now does)::
   FAIL  electrical   9 of 19 items passed
   OPEN  slack        51 of 69 items passed
 
-- size: 1.15e5 cells against 48,000.
+- size: 1.15e5 cells against the size check's 48,000, 1.5 times the limit's 32,000.
 - bench, gatesim: 9 of 12 runs pass, and 18 of 24 gate-level items; the three throughput runs fail only on
   their figures (reads 1.007, strides 1.002 to 1.012, DDR5-4800 1.045, writes 12.12 cycles a line).
 - coverage, mutants, power and ir could not run, because the workload run fails.

@@ -49,8 +49,9 @@ Fix
 
 Result
   ``synth-top-2`` gave 98,842 cells, 31,606 of them registers, and a worst path of about 1.9 ns. Both are
-  still far from the plan, which allows about 28,000 cells for the top, and from the locked ceiling of 48,000
-  logic cells at synthesis. With eight partitions of 27,719 cells (``place-channel-1``) the block comes to
-  about 317,000 cells, so the sizing rule of the plan points at the smallest array, 16 lanes, which saves
-  about 4,400 cells. The GF array and the write engine's schedule work only at 32 lanes so far, so
-  ``GF_LANES`` stays at 32 and the rule's choice stands as an open item, as do the size and the timing.
+  still far from the plan, which allows about 28,000 cells for the top, and from the locked ceiling of 32,000
+  logic cells at synthesis (sign-off's size check allows 1.5 times it, 48,000). With eight partitions of
+  27,719 cells (``place-channel-1``) the block comes to about 317,000 cells, so the sizing rule of the plan
+  points at the smallest array, 16 lanes, which saves about 4,400 cells. The GF array and the write engine's
+  schedule work only at 32 lanes so far, so ``GF_LANES`` stays at 32 and the rule's choice stands as an open
+  item, as do the size and the timing.

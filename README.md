@@ -12,7 +12,7 @@ partition, `raim_channel`.
 timing, DRC, LVS, equivalence, crossing, clock and constraint checks in all three modes; its bench-based checks
 stay open because the top's workload run fails its write figure. The top reaches GDS with 13 router violations,
 all where the two SRAM rows abut, and no wiring fault (`route-top-39`, a repair of `route-top-32`'s routed
-layout); its logic is about 2.8 times its ceiling. On that layout sign-off's LVS, routing, equivalence, RTL,
+layout); its logic is about 4.1 times its ceiling. On that layout sign-off's LVS, routing, equivalence, RTL,
 structure, crossing, grid, placement and macro checks pass, and its slack check meets setup and hold in both
 functional modes at every corner (setup +2.6 ps at SS; hold +0.015 ps at FF, at a response-queue SRAM enable) and
 in `scan_shift` at SS and TT; it still misses hold in `scan_shift` at FF by 8.4 ps at the four response-queue SRAMs'
@@ -34,7 +34,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Setup at SS with OCV, every mode | met | partition +43.9 ps (sign-off, every mode); top +1.3 ps (flow) and +2.6 ps (sign-off, every mode); flat over both levels 207 ends miss by up to 17.2 ps, the worst from `fab_rsp_ready`, since flat timing counts the fabric ports from the mean arrival over both levels | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `checks-8` |
 | Hold at SS and FF, every mode | met | partition +15.3 ps (sign-off, every mode and corner); top -1.3 ps at FF (flow); sign-off meets hold in both functional modes at every corner (+0.015 ps at FF, at a response-queue SRAM enable) and in `scan_shift` at SS and TT, and misses it in `scan_shift` at FF by 8.4 ps at four response-queue SRAM enables; every DFI budget passes flat | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `checks-8` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,847 a partition and 132,755 top after synthesis, about 355,500 in all | `route-channel-9`, `route-top-17` |
-| Top logic ceiling | 48,000 logic cells at synthesis | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
+| Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
 | Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-9`, `checks-8` |
 | Outline | about 6:1 | 5.6:1 (core 1,084.3 x 194.7 um) | `route-top-39` |
 | Channels between partitions | at most 10 um | 9.99 um | `checks-8` |
