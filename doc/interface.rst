@@ -61,8 +61,8 @@ Power-on reset
   registers included. Every channel is then available at grade A with the default timing.
 
 ``rst_fab_n`` alone
-  The top first stops. ``fab_req_ready`` falls within two cycles of the assertion and no response
-  is presented after that. A stripe update that has been handed to the partitions but not committed is
+  ``fab_req_ready`` and ``fab_rsp_valid`` fall as ``rst_fab_n`` is asserted, without a clock edge, and the
+  top stops. A stripe update that has been handed to the partitions but not committed is
   either committed in full or dropped in full (see `Writes`_). The top then waits until every partition
   whose memory side is running has written every committed write to DRAM, or until 2,048 cycles have
   passed, and only then resets the fabric logic of the top and of the partitions. Requests that were
@@ -70,8 +70,8 @@ Power-on reset
   data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
   answered but not yet handed over is lost. The channel state table, the rebuild pointer and every
   configuration register keep their values, so a channel that was erased or partly rebuilt stays so.
-  After release, ``fab_req_ready`` rises no earlier than 8 cycles after the internal reset ends. The
-  first request after that is served normally.
+  ``fab_req_ready`` rises no earlier than 8 cycles after ``rst_fab_n`` is released, and the first request
+  after that is served normally.
 
 ``rst_ch_n[c]`` alone
   The memory side of partition ``c`` stops at once and its DRAM commands end. The partition's fabric
