@@ -141,9 +141,10 @@ Decisions where the specification is silent
 
 The model settles these points. The interface specification now states points 2 to 4, 8 to 11, 13 and 14.
 
-1. DRAM starts as all-zero beats, which is a valid codeword, so a line never written reads as zero with
-   status ``ok`` and every stripe starts with consistent P and Q. The testbench's DRAM model must start the
-   same way.
+1. The model's DRAM starts as all-zero beats, which is a valid codeword, so a line never written reads as
+   zero with status ``ok`` and every stripe starts with consistent P and Q. This describes only the model and
+   the testbench's DRAM model, which must start the same way. Real DRAM holds random data after power-on,
+   and the integration notes (Bring-up) tell you to write every stripe in full before any other access.
 2. A single flipped check bit is corrected and gives status ``corrected``, as a flipped data bit does.
 3. A line that a read uses and that shows an uncorrectable beat erases its channel, and the read then goes
    on as a degraded read with status ``rebuilt``. It returns ``error`` only when the stripe then has three
