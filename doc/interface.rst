@@ -255,8 +255,8 @@ Reads
 
 A healthy read of a line that has no pending write goes to that one channel. A read that hits a pending
 write is answered from the pending-write buffer. From the partition's read crossing FIFO to the fabric
-response port, a healthy read takes at most six ``clk_fab`` cycles when fewer than 32 healthy reads are
-outstanding and nothing else contends for the response port.
+response port, a healthy read takes at most six ``clk_fab`` cycles when the response reserve below does not
+hold it and nothing else contends for the response port.
 
 Sustained healthy random reads are served at one line per ``clk_fab`` cycle with both grades. To keep the
 response stream going when single lines come back late, the block plays responses out of a reserve in its
@@ -267,15 +267,16 @@ response queue:
 
    * - Condition
      - Responses
-   * - fewer than 32 healthy reads outstanding
+   * - fewer than 32 healthy reads whose lines have not yet entered the response queue
      - leave as soon as they are formed, in at most six cycles from the crossing FIFO
-   * - 32 or more healthy reads outstanding, queue not yet playing
+   * - 32 or more healthy reads whose lines have not yet entered the response queue, queue not yet playing
      - wait in the queue until it holds 64 responses, or until the first of them has waited 96 cycles
    * - queue playing
      - leave one a cycle while the mesh takes them; the queue keeps playing until it has run dry with fewer than
-       32 healthy reads outstanding
+       32 healthy reads whose lines have not yet entered the response queue
 
-The count of outstanding reads is taken two cycles late. A response therefore waits at most 96 cycles (85 ns)
+The count of healthy reads whose lines have not yet entered the response queue starts as the top passes a
+read to its channel's bus, and is taken two cycles late. A response therefore waits at most 96 cycles (85 ns)
 for the reserve, once at the start of each stream of 32 or more reads. Under reads at one a cycle each response
 waits about 64 cycles (57 ns) longer than it would without the reserve, and the mesh sees about 64 more
 requests outstanding. The reserve covers a stream in which up to 64 lines come back late at once, which holds

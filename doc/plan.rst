@@ -282,8 +282,9 @@ Throughput
 
   Requests arrive at most one a cycle and responses leave at most one a cycle, so a response port that runs
   dry loses the cycle for good. The queue therefore plays responses out of a reserve: while 32 or more healthy
-  reads are outstanding, which a stream at one a cycle reaches before its first line returns (after 61 cycles
-  or more), it gathers 64 responses, or waits at most 96 cycles, before it plays. A refresh holds its
+  reads whose lines have not yet entered the queue are counted, which a stream at one a cycle reaches before
+  its first line returns (after 61 cycles or more), it gathers 64 responses, or waits at most 96 cycles, before
+  it plays. A refresh holds its
   channel for ``tRFC`` (about 295 ns at both grades), in which about 42 reads of that channel arrive at one a
   cycle; random reads at DDR5-6400 showed up to 16 lines late at once from bank conflicts. The reserve of 64
   covers one refresh and that lateness. The 42 reads of a refreshing channel wait at the top, less the 15 that
@@ -292,7 +293,7 @@ Throughput
   counted. Each partition therefore refreshes early while it is idle and at least half of ``tREFI`` has passed,
   so that bursts shorter than half of ``tREFI`` (1.95 us with the default timing of either grade) see no refresh. The reserve costs
   about 64 cycles (57 ns) of latency under sustained reads and at most 96 cycles at the start of a burst of 32
-  or more reads; a read with fewer outstanding is not held. The 96 cycles let the queue gather its reserve
+  or more reads; while fewer are counted, a read is not held. The 96 cycles let the queue gather its reserve
   when a refresh at the start of a stream slows the returns to seven or six lines in eight cycles; 80 cycles
   left two of ten DDR5-4800 batches short in a replay of their returns.
 
