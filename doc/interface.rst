@@ -232,9 +232,12 @@ The top keeps a state for each channel.
      - ``s`` is at or above the rebuild pointer
 
 A channel becomes ``erased`` when a read returns an uncorrectable beat from it, when its ``rst_ch_n`` is
-asserted alone, or by a map write. It becomes ``replaced`` by a map write, and ``healthy`` when the rebuild
-sequencer has rebuilt every stripe below ``STRIPES``. A map write to ``healthy`` takes effect at once,
-without a rebuild. A map write is accepted even when it leaves more than two channels unavailable.
+asserted alone, or by a map write. ``CH_MAP`` of channel ``c`` then reads ``erased`` for every configuration
+read accepted after the response of the read that met the uncorrectable line, or 8 or more ``clk_fab``
+cycles after ``rst_ch_n[c]`` is asserted, until a map write changes the state. A channel becomes ``replaced``
+by a map write, and ``healthy`` when the rebuild sequencer has rebuilt every stripe below ``STRIPES``. A map
+write to ``healthy`` takes effect at once, without a rebuild. A map write is accepted even when it leaves more
+than two channels unavailable.
 
 A read of a line on an unavailable channel is rebuilt from the other lines of its stripe, one lost line
 from P and two from P and Q, and returns ``rebuilt``. Such a read returns ``error`` when its stripe has
