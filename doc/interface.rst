@@ -61,8 +61,8 @@ Power-on reset
   registers included. Every channel is then available at grade A with the default timing.
 
 ``rst_fab_n`` alone
-  The top first stops. ``fab_req_ready`` falls within two cycles of the assertion and no response
-  is presented after that. A stripe update that has been handed to the partitions but not committed is
+  ``fab_req_ready`` and ``fab_rsp_valid`` fall as ``rst_fab_n`` is asserted, without a clock edge, and the
+  top stops. A stripe update that has been handed to the partitions but not committed is
   either committed in full or dropped in full (see `Writes`_). The top then waits until every partition
   whose memory side is running has written every committed write to DRAM, or until 2,048 cycles have
   passed, and only then resets the fabric logic of the top and of the partitions. Requests that were
@@ -70,8 +70,8 @@ Power-on reset
   data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
   answered but not yet handed over is lost. The channel state table, the rebuild pointer and every
   configuration register keep their values, so a channel that was erased or partly rebuilt stays so.
-  After release, ``fab_req_ready`` rises no earlier than 8 cycles after the internal reset ends. The
-  first request after that is served normally.
+  ``fab_req_ready`` rises no earlier than 8 cycles after ``rst_fab_n`` is released, and the first request
+  after that is served normally.
 
 ``rst_ch_n[c]`` alone
   The memory side of partition ``c`` stops at once and its DRAM commands end. The partition's fabric
@@ -88,7 +88,10 @@ Fabric port
 
 Requests and responses are valid/ready transfers on ``clk_fab``. A transfer happens in each cycle in which
 valid and ready are both 1. Ready is registered and backed by a free buffer entry, so it never depends on
-valid in the same cycle. Every port of the fabric interface is registered at the boundary.
+valid in the same cycle. Every output of the fabric interface comes from a register. Every input enters a
+register through a multiplexer at most, except two. ``fab_req_valid``, with ``fab_req_ready``, enables the
+clock gates of the request entries, and ``fab_rsp_ready`` steps the response queue, its SRAM enables and
+the clock gate of the response register through logic.
 
 .. list-table:: Request
    :header-rows: 1
@@ -229,9 +232,12 @@ The top keeps a state for each channel.
      - ``s`` is at or above the rebuild pointer
 
 A channel becomes ``erased`` when a read returns an uncorrectable beat from it, when its ``rst_ch_n`` is
-asserted alone, or by a map write. It becomes ``replaced`` by a map write, and ``healthy`` when the rebuild
-sequencer has rebuilt every stripe below ``STRIPES``. A map write to ``healthy`` takes effect at once,
-without a rebuild. A map write is accepted even when it leaves more than two channels unavailable.
+asserted alone, or by a map write. ``CH_MAP`` of channel ``c`` then reads ``erased`` for every configuration
+read accepted after the response of the read that met the uncorrectable line, or 8 or more ``clk_fab``
+cycles after ``rst_ch_n[c]`` is asserted, until a map write changes the state. A channel becomes ``replaced``
+by a map write, and ``healthy`` when the rebuild sequencer has rebuilt every stripe below ``STRIPES``. A map
+write to ``healthy`` takes effect at once, without a rebuild. A map write is accepted even when it leaves more
+than two channels unavailable.
 
 A read of a line on an unavailable channel is rebuilt from the other lines of its stripe, one lost line
 from P and two from P and Q, and returns ``rebuilt``. Such a read returns ``error`` when its stripe has
@@ -252,8 +258,8 @@ Reads
 
 A healthy read of a line that has no pending write goes to that one channel. A read that hits a pending
 write is answered from the pending-write buffer. From the partition's read crossing FIFO to the fabric
-response port, a healthy read takes at most six ``clk_fab`` cycles when fewer than 32 healthy reads are
-outstanding and nothing else contends for the response port.
+response port, a healthy read takes at most six ``clk_fab`` cycles when the response reserve below does not
+hold it and nothing else contends for the response port.
 
 Sustained healthy random reads are served at one line per ``clk_fab`` cycle with both grades. To keep the
 response stream going when single lines come back late, the block plays responses out of a reserve in its
@@ -264,15 +270,16 @@ response queue:
 
    * - Condition
      - Responses
-   * - fewer than 32 healthy reads outstanding
+   * - fewer than 32 healthy reads whose lines have not yet entered the response queue
      - leave as soon as they are formed, in at most six cycles from the crossing FIFO
-   * - 32 or more healthy reads outstanding, queue not yet playing
+   * - 32 or more healthy reads whose lines have not yet entered the response queue, queue not yet playing
      - wait in the queue until it holds 64 responses, or until the first of them has waited 96 cycles
    * - queue playing
      - leave one a cycle while the mesh takes them; the queue keeps playing until it has run dry with fewer than
-       32 healthy reads outstanding
+       32 healthy reads whose lines have not yet entered the response queue
 
-The count of outstanding reads is taken two cycles late. A response therefore waits at most 96 cycles (85 ns)
+The count of healthy reads whose lines have not yet entered the response queue starts as the top passes a
+read to its channel's bus, and is taken two cycles late. A response therefore waits at most 96 cycles (85 ns)
 for the reserve, once at the start of each stream of 32 or more reads. Under reads at one a cycle each response
 waits about 64 cycles (57 ns) longer than it would without the reserve, and the mesh sees about 64 more
 requests outstanding. The reserve covers a stream in which up to 64 lines come back late at once, which holds
@@ -335,7 +342,7 @@ before the rebuild took the stripe, and reads are served degraded from a consist
 Grade change
 ------------
 
-A write of ``CH_CTRL`` with a grade other than the one last written requests a change. A grade change
+You request a grade change with ``CH_CTRL`` (see `Configuration registers`_). A grade change
 that is waiting or in progress is kept through a fabric reset alone. A channel reset drops the channel's
 changes and puts it back to grade A. When the change starts,
 the channel is unavailable, so its reads are rebuilt. The partition stops taking new requests and
@@ -370,7 +377,9 @@ ignored on a write and read as 0, and address bits 39:12 are ignored. A configur
    * - 0x100 + 16c
      - ``CH_CTRL``
      - read, write
-     - bit 0 grade last written (0 A, 1 B); read adds bit 4, set while a change is waiting or in progress
+     - bit 0 grade last written (0 A, 1 B), which the channel moves to. A write that restores the grade the
+       channel runs at before its change starts withdraws the change. A read adds bit 4, which is 1 while the
+       grade last written differs from the grade the channel runs at or a change is in progress.
    * - 0x101 + 16c
      - ``CH_MAP``
      - read, write
