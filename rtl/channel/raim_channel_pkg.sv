@@ -99,7 +99,6 @@ package raim_channel_pkg;
     logic [9:0] ccd;
     logic [9:0] write_to_read;
     logic [9:0] write_tap;
-    logic [9:0] read_tap;
 
     rcd = {4'd0, word0[5:0]};
 
@@ -114,7 +113,6 @@ package raim_channel_pkg;
     write_to_read = {4'd0, word2[12:7]} + {4'd0, word1[19:14]} + 10'd1;
 
     write_tap = ({4'd0, word2[12:7]} < 10'd2) ? 10'd0 : {4'd0, word2[12:7]} - 10'd2;
-    read_tap = less_one({4'd0, word2[18:13]});
 
     timing.activate_to_column = 6'(less_one(rcd));
     timing.activate_to_activate = 4'(less_one({6'd0, word1[3:0]}));
@@ -132,7 +130,7 @@ package raim_channel_pkg;
     // Make refresh due tWRC before the interval ends, so that open banks can close in time
     timing.refresh_interval = (word3[13:0] > {7'd0, word2[6:0]}) ? word3[13:0] - {7'd0, word2[6:0]} - 14'd1 : 14'd0;
     timing.write_tap = 6'(write_tap);
-    timing.read_tap = 6'(read_tap);
+    timing.read_tap = word2[18:13];
     return timing;
   endfunction
 

@@ -42,7 +42,9 @@ module raim_dfi
   logic [17:0] row;
   logic [13:0] first_phase;
   logic [13:0] second_phase;
-  logic [63:0] read_history;
+  logic        read_now;
+  logic [62:0] read_history;
+  logic [63:0] read_taps;
   logic        read_tap_now;
   logic        read_tap_late;
 
@@ -88,17 +90,27 @@ module raim_dfi
   end
 
   // Expect read data RL cycles after each RDA
+  assign read_now = command_valid & (command_kind == COMMAND_READ);
+
+  // Clear the history at SRE, by which time every read has returned. The grade change that follows moves the tap,
+  // and an older RDA still in the history would reach the new tap and raise dfi_rddata_en with no read.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_history <= 64'd0;
+      read_history <= 63'd0;
       read_tap_late <= 1'b0;
     end else begin
-      read_history <= {read_history[62:0], command_valid & (command_kind == COMMAND_READ)};
+      if (command_valid & (command_kind == COMMAND_SELF_REFRESH_ENTRY)) begin
+        read_history <= 63'd0;
+      end else begin
+        read_history <= {read_history[61:0], read_now};
+      end
       read_tap_late <= read_tap_now;
     end
   end
 
-  assign read_tap_now = read_history[read_tap];
+  // Tap RL cycles back, where RL 0 takes the RDA in the command register
+  assign read_taps = {read_history, read_now};
+  assign read_tap_now = read_taps[read_tap];
 
   // Output registers
   always_ff @(posedge clk or negedge reset_n) begin
