@@ -712,12 +712,19 @@ SEC-DED
 
 Start and refresh
   ``dfi_reset_n`` is 0 while ``rst_ch_n`` is low and for at least 16 channel cycles after its release. The partition
-  then waits for ``dfi_init_complete`` before its first command. It issues REFab at most ``tREFI`` cycles
-  after the last, with every bank idle, and no other command for ``tRFC`` cycles after it. Once half of
-  ``tREFI`` has passed, a partition that holds no request, no read in flight and no write issues REFab at once,
-  so that a burst of requests that starts later runs for at least half of ``tREFI`` before the next refresh. When refresh falls due while reads
-  wait with their rows open for a read FIFO slot, the partition closes every row with PREab, no sooner than
-  ``tRAS`` after the last ACT, and issues REFab ``tRP`` later. The reads open their rows again after ``tRFC``.
+  then waits for ``dfi_init_complete`` before its first command. It issues REFab with every bank idle, that is at
+  least ``tRC`` after the bank's last ACT if it was read, ``tWRC`` if it was written, and ``tRP`` after PREab, and
+  no other command for ``tRFC`` cycles after it. The first REFab comes at most ``tREFI`` cycles after
+  ``dfi_init_complete`` first rises, and after ``tXS`` ends following SRX. Every later REFab comes at most
+  ``tREFI`` cycles after the last one, or else the SRE of a grade change comes within that time. This holds for
+  every timing set in which ``tRFC`` is at most ``tREFI``, whatever the top does with its line credits.
+
+  To keep that interval, the partition stops opening rows some time before each REFab. ``tRAS`` cycles later it
+  stops its column commands too and closes with PREab every row that is still open, for instance the row of a read
+  that waits for a read FIFO slot, so that PREab comes no sooner than ``tRAS`` after the last ACT. Those requests
+  open their rows again after ``tRFC``. Once half of ``tREFI`` has passed, a partition that holds no request, no
+  read in flight and no write issues REFab as soon as every bank is idle, so that a burst of requests that starts
+  later runs for at least half of ``tREFI`` before the next refresh.
 
 Test ports
 ----------

@@ -99,6 +99,8 @@ package raim_channel_pkg;
     logic [9:0] ccd;
     logic [9:0] write_to_read;
     logic [9:0] write_tap;
+    logic [9:0] settle;
+    logic [9:0] closing;
 
     rcd = {4'd0, word0[5:0]};
 
@@ -127,8 +129,18 @@ package raim_channel_pkg;
     timing.refresh_cycle = less_one(word3[23:14]);
     timing.self_refresh_exit = less_one(word2[28:19]);
 
-    // Make refresh due tWRC before the interval ends, so that open banks can close in time
-    timing.refresh_interval = (word3[13:0] > {7'd0, word2[6:0]}) ? word3[13:0] - {7'd0, word2[6:0]} - 14'd1 : 14'd0;
+    // Make refresh due early enough to close every row that it finds open. A row gets tRAS for its column
+    // command and is then closed by PREab, and the banks take the longest bank gap or tRP more. Five cycles cover
+    // the command and DFI registers and the input register of dfi_init_complete.
+    settle = {3'd0, (timing.read_bank_gap > timing.write_bank_gap) ? timing.read_bank_gap : timing.write_bank_gap};
+    if (settle < {4'd0, word0[11:6]}) begin
+      settle = {4'd0, word0[11:6]};
+    end
+    if (settle < 10'd2) begin
+      settle = 10'd2;
+    end
+    closing = {3'd0, timing.row_active} + 10'd1 + settle + 10'd5;
+    timing.refresh_interval = (word3[13:0] > {4'd0, closing}) ? word3[13:0] - {4'd0, closing} : 14'd0;
     timing.write_tap = 6'(write_tap);
     timing.read_tap = word2[18:13];
     return timing;

@@ -118,7 +118,6 @@ module raim_dram_seq
   logic [WINDOW-1:0] entry_bank_free;
   logic              last_activate;
   logic [3:0]        activate_timer;
-  logic [6:0]        row_timer;
   logic [5:0]        window_timer [4];
   logic [1:0]        window_index;
   logic [3:0]        column_timer;
@@ -127,6 +126,7 @@ module raim_dram_seq
   logic [9:0]        quiet_timer;
   logic [13:0]       refresh_timer;
   logic              refresh_due;
+  logic              refresh_urgent;
   logic              refresh_early;
   logic [3:0]        write_reserved;
   logic [3:0]        read_slots;
@@ -151,7 +151,6 @@ module raim_dram_seq
   logic              read_allowed;
   logic              write_allowed;
   logic              write_line_ready;
-  logic              read_stalled;
   logic              refresh_precharge;
   logic [WINDOW-1:0] activate_candidate;
   logic [WINDOW-1:0] column_candidate;
@@ -252,8 +251,10 @@ module raim_dram_seq
   // Shared timing limits
   assign activate_allowed = run_or_drain & ~quiet & ~refresh_due & (activate_timer == 4'd0) & (window_timer[window_index] == 6'd0);
   assign write_line_ready = (link != LINK_UP) | ~fabric_up | (write_reserved != write_fifo_filled);
-  assign read_allowed = run_or_drain & ~quiet & (column_timer == 4'd0) & (read_timer == 7'd0) & ((read_slots != 4'd0) | (link != LINK_UP));
-  assign write_allowed = run_or_drain & ~quiet & (column_timer == 4'd0) & (write_timer == 6'd0) & write_line_ready;
+  assign read_allowed = run_or_drain & ~quiet & ~refresh_urgent & (column_timer == 4'd0) & (read_timer == 7'd0)
+                      & ((read_slots != 4'd0) | (link != LINK_UP));
+  assign write_allowed = run_or_drain & ~quiet & ~refresh_urgent & (column_timer == 4'd0) & (write_timer == 6'd0)
+                       & write_line_ready;
 
   // Candidates for ACT and for RDA or WRA
   always_comb begin
@@ -273,10 +274,10 @@ module raim_dram_seq
     end
   end
 
-  // Close the rows of reads that wait for a read FIFO slot once refresh is due. The slots free only as the top
-  // returns line credits, which it may hold back for any time, and refresh must not wait for them.
-  assign read_stalled = (link == LINK_UP) & (read_slots == 4'd0) & |(entry_valid & entry_open & ~entry_write);
-  assign refresh_precharge = run_or_drain & refresh_due & read_stalled & (row_timer == 7'd0) & ~quiet;
+  // Close the rows still open tRAS after refresh fell due, when column commands stop too, so that REFab meets its
+  // interval. A read may wait for a read FIFO slot for as long as the top holds back its line credits, and a
+  // column command may come late behind others.
+  assign refresh_precharge = run_or_drain & refresh_urgent & |entry_open & ~quiet;
 
   // Commands outside the window
   always_comb begin
@@ -438,7 +439,6 @@ module raim_dram_seq
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       activate_timer <= 4'd0;
-      row_timer <= 7'd0;
       for (int index = 0; index < 4; index++) begin
         window_timer[index] <= 6'd0;
       end
@@ -452,13 +452,6 @@ module raim_dram_seq
         window_index <= window_index + 2'd1;
       end else if (activate_timer != 4'd0) begin
         activate_timer <= activate_timer - 4'd1;
-      end
-
-      // Count tRAS from the last ACT, which is the latest row to open
-      if (issue_activate) begin
-        row_timer <= active.row_active;
-      end else if (row_timer != 7'd0) begin
-        row_timer <= row_timer - 7'd1;
       end
       for (int index = 0; index < 4; index++) begin
         if (issue_activate & (window_index == index[1:0])) begin
@@ -580,15 +573,24 @@ module raim_dram_seq
       quiet_timer <= 10'd0;
       refresh_timer <= 14'd0;
       refresh_due <= 1'b0;
+      refresh_urgent <= 1'b0;
     end else begin
       if (quiet) begin
         quiet_timer <= quiet_timer - 10'd1;
       end
 
-      // Count the refresh interval from the last REFab
+      // Count the refresh interval from the last REFab, then tRAS from the time refresh falls due. No ACT comes
+      // after refresh is due, so every open row has had tRAS when the second count ends.
       if (run_or_drain) begin
-        if (refresh_timer == 14'd0 || refresh_early) begin
-          refresh_due <= 1'b1;
+        if (!refresh_due) begin
+          if (refresh_timer == 14'd0 || refresh_early) begin
+            refresh_due <= 1'b1;
+            refresh_timer <= {7'd0, active.row_active};
+          end else begin
+            refresh_timer <= refresh_timer - 14'd1;
+          end
+        end else if (refresh_timer == 14'd0) begin
+          refresh_urgent <= 1'b1;
         end else begin
           refresh_timer <= refresh_timer - 14'd1;
         end
@@ -596,6 +598,7 @@ module raim_dram_seq
       if (issue_special & (special_kind == COMMAND_REFRESH)) begin
         refresh_timer <= active.refresh_interval;
         refresh_due <= 1'b0;
+        refresh_urgent <= 1'b0;
         quiet_timer <= active.refresh_cycle;
       end
 
@@ -675,6 +678,7 @@ module raim_dram_seq
             change_active <= 1'b0;
             refresh_timer <= active.refresh_interval;
             refresh_due <= 1'b0;
+            refresh_urgent <= 1'b0;
             mode <= MODE_RUN;
           end
         end
