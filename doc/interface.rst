@@ -433,7 +433,7 @@ clock cycles.
      - 2
    * - 1
      - 19:14
-     - ``tWTR``, end of write data to RD
+     - ``tWTR``, second cycle of write data to RD
      - 4
      - 3
    * - 1

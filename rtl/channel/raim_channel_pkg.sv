@@ -111,7 +111,7 @@ package raim_channel_pkg;
     // Keep two cycles between column commands, since each burst takes two DFI cycles
     ccd = (word1[13:10] < 4'd2) ? 10'd2 : {6'd0, word1[13:10]};
 
-    // Time RD after WR from the cycle after the write data
+    // Time RD after WR so that tWTR cycles pass between the second write data cycle and RD
     write_to_read = {4'd0, word2[12:7]} + {4'd0, word1[19:14]} + 10'd1;
 
     write_tap = ({4'd0, word2[12:7]} < 10'd2) ? 10'd0 : {4'd0, word2[12:7]} - 10'd2;
