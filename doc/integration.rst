@@ -63,7 +63,9 @@ After power-on every channel runs at grade A with the default DDR5-6400 timing o
 specification, and ``STRIPES`` covers the full address range.
 
 1. Write ``CH_TA0`` to ``CH_TA3`` and ``CH_TB0`` to ``CH_TB3`` of each channel if your DIMMs need other
-   timing. A timing write takes effect at the channel's next reset or grade change.
+   timing. A timing set takes effect at the channel's next grade change to its grade, and a channel reset
+   returns it to its defaults, in the top and in the partition. A channel that must run grade A with other
+   timing is therefore changed to grade B and back.
 2. Write ``STRIPES`` to the number of stripes that your DIMMs hold, so that the rebuild sequencer stops at
    the end of the memory.
 3. Write ``CH_CTRL`` of a channel to move it to grade B. Do this one channel at a time, and only while every

@@ -79,9 +79,10 @@ Power-on reset
   returns no credit until the memory side is running again. The top marks channel ``c`` erased, exactly as
   an uncorrectable beat does, and completes the channel's outstanding reads from the other channels with
   status ``rebuilt``. A read whose line had already left the partition when the reset reached it is
-  answered with that line instead, and only once. The channel stays erased after the reset ends. Its
-  timing and grade registers return to their defaults, and it is used again only after a ``replaced`` map
-  write and the rebuild.
+  answered with that line instead, and only once. The channel stays erased after the reset ends, and it is used
+  again only after a ``replaced`` map write and the rebuild. Its ``CH_CTRL`` and timing registers return to their
+  defaults when ``rst_ch_n[c]`` is asserted. A write to them made while it is low is kept and takes effect as any
+  other write does.
 
 Fabric port
 -----------
@@ -384,8 +385,10 @@ ignored on a write and read as 0, and address bits 39:12 are ignored. A configur
      - read, write
      - timing of grade B, fields below
 
-``c`` is the channel, 0 to 7. A timing write takes effect at the channel's next use of that set, which is
-the end of its next reset or of its next grade change to that grade. Timing values are counted in channel
+``c`` is the channel, 0 to 7. A timing write takes effect at the end of the channel's next grade change to that
+grade. A channel reset returns the timing registers to their defaults in the top and in the partition (see
+`Resets`_), so a written set is used only from such a change. A write made while a change to that grade is
+waiting or in progress takes effect with that change or with the next one. Timing values are counted in channel
 clock cycles.
 
 .. list-table:: Timing fields
@@ -591,8 +594,11 @@ Configuration
   ``ch_cfg`` writes reach the memory side in order. The partition holds 8 of them, and the top sends no more
   than that before the memory side has taken them. Address 0 with bit 0 set to the other grade starts a
   grade change, and ``ch_stat_busy`` is 1 from the second cycle after ``ch_cfg_valid`` until the change is
-  done. The timing words
-  are kept through a fabric reset and reset only by ``rst_ch_n``.
+  done. The timing words are kept through a fabric reset, and ``rst_ch_n`` returns them to their defaults. A
+  write may be lost if it arrives after ``rst_ch_n`` is asserted and before ``ch_stat_in_reset`` falls, or if
+  either reset clears the FIFO before the memory side has taken it. Each time ``ch_stat_in_reset`` falls, the
+  top therefore sends the partition all eight timing words again from its own registers, one every four
+  cycles, and it sends a grade request only after them.
 
 DFI port
 --------

@@ -54,8 +54,6 @@ module raim_ch_fabric
   // Configuration FIFO write side
   output logic         config_write,
   output logic [35:0]  config_entry,
-  input  logic [3:0]   config_fifo_pointer,
-  input  logic [3:0]   config_fifo_taken,
 
   // Memory side state
   input  logic [3:0]   read_retired_gray,
@@ -95,7 +93,6 @@ module raim_ch_fabric
   logic         sending_high;
   logic         line_waiting;
   logic         line_start;
-  logic         config_full;
   logic         grade_request;
   logic         busy_request;
   logic         busy_target;
@@ -248,9 +245,9 @@ module raim_ch_fabric
     ch_rd_data <= read_fifo_data[255:0];
   end
 
-  // Configuration words, dropped when the FIFO is full
-  assign config_full = (config_fifo_pointer[3] != config_fifo_taken[3]) & (config_fifo_pointer[2:0] == config_fifo_taken[2:0]);
-  assign config_write = config_valid_q & channel_up & ~config_full;
+  // Take configuration words. One that arrives while the memory side is in reset is lost, and the top sends every
+  // timing word again once the memory side runs. The top spaces its words so that the FIFO never fills.
+  assign config_write = config_valid_q & channel_up;
   assign config_entry = {config_address_q, config_data_q};
 
   // Grade change requests

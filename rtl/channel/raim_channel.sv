@@ -79,8 +79,6 @@ module raim_channel
   logic         read_advance;
   logic         config_write;
   logic [35:0]  config_entry_in;
-  logic [3:0]   config_fifo_pointer;
-  logic [3:0]   config_fifo_taken;
 
   // Memory side of the FIFOs
   logic [3:0]   request_filled;
@@ -224,8 +222,6 @@ module raim_channel
     .read_advance         (read_advance),
     .config_write         (config_write),
     .config_entry         (config_entry_in),
-    .config_fifo_pointer  (config_fifo_pointer),
-    .config_fifo_taken    (config_fifo_taken),
     .read_retired_gray    (read_retired_gray),
     .memory_init_done     (memory_init_done),
     .memory_ready         (memory_ready),
@@ -336,8 +332,8 @@ module raim_channel
     .write_advance           (config_write),
     .write_hold              (1'b0),
     .publish                 (1'b0),
-    .write_pointer           (config_fifo_pointer),
-    .write_side_read_pointer (config_fifo_taken),
+    .write_pointer           (),
+    .write_side_read_pointer (),
     .clk_read                (clk_ch),
     .reset_read_n            (memory_reset_n),
     .clear_read              (config_clear),

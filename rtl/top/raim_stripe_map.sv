@@ -319,6 +319,61 @@ module raim_stripe_map
   assign cfg_word = cfg_reg[3:0];
   assign cfg_is_channel = (cfg_reg[11:7] == 5'b00010);
 
+  // Send a channel's eight timing words again once it has started after a reset of either domain. The partition
+  // loses the words that reach it in reset, and its timing registers are at their defaults then. One word goes
+  // out every four cycles, which the partition's configuration FIFO takes with room to spare.
+  logic [CHANNELS-1:0] resend_pending;
+  logic [CHANNELS-1:0] resend_ready;
+  logic                resend_active;
+  logic                resend_active_q;
+  logic [2:0]          resend_channel;
+  logic [4:0]          resend_step;
+  logic                resend_send;
+
+  assign resend_ready = resend_pending & ~in_reset;
+  assign resend_send = resend_active & (resend_step[1:0] == 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resend_pending <= '1;
+      resend_active <= 1'b0;
+      resend_active_q <= 1'b0;
+      resend_channel <= 3'd0;
+      resend_step <= 5'd0;
+    end else begin
+      resend_active_q <= resend_active;
+      if (resend_active) begin
+        resend_pending <= resend_pending | in_reset;
+        resend_step <= resend_step + 5'd1;
+        if (in_reset[resend_channel]) begin
+          resend_active <= 1'b0;
+        end else if (resend_step == 5'd31) begin
+          resend_pending[resend_channel] <= 1'b0;
+          resend_active <= 1'b0;
+        end
+      end else begin
+        resend_pending <= resend_pending | in_reset;
+        resend_step <= 5'd0;
+        for (int c = CHANNELS - 1; c >= 0; c--) begin
+          if (resend_ready[c]) begin
+            resend_channel <= 3'(c);
+            resend_active <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Select the timing word of a configuration read or of the resend. A configuration request waits while the
+  // resend runs and for one cycle after, so that its read value comes from its own word.
+  logic [2:0]  timing_channel;
+  logic [2:0]  timing_index;
+  logic [31:0] timing_selected;
+
+  assign timing_channel = resend_active ? resend_channel : cfg_channel;
+  assign timing_index = resend_active ? resend_step[4:2] : {cfg_word[3], cfg_word[1:0]};
+  assign timing_selected = timing_words[timing_channel][timing_index];
+
   // Decode the register address
   always_comb begin
     cfg_defined = 1'b0;
@@ -341,7 +396,7 @@ module raim_stripe_map
         end
         4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'ha, 4'hb: begin
           cfg_defined = 1'b1;
-          cfg_read_value = timing_words[cfg_channel][3'(cfg_word - 4'h4)];
+          cfg_read_value = timing_selected;
         end
         default: begin
           cfg_defined = 1'b0;
@@ -367,7 +422,7 @@ module raim_stripe_map
 
   // Execute a configuration request only once everything ahead of it has been dispatched and the last answer taken.
   // The hold reads registers only, because it stalls the whole pipeline and the fabric port behind it.
-  assign cfg_hold = s2_config & (~downstream_idle | out_valid | cfg_rsp_valid);
+  assign cfg_hold = s2_config & (~downstream_idle | out_valid | cfg_rsp_valid | resend_active | resend_active_q);
   assign cfg_write = s2_config & ~cfg_hold & (s2_carry.op == OP_CFG_WRITE) & cfg_defined;
   assign cfg_read = s2_config & ~cfg_hold & (s2_carry.op == OP_CFG_READ);
   assign cfg_error = ~cfg_defined;
@@ -479,7 +534,7 @@ module raim_stripe_map
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      change_wanted[c] = (target_grade[c] != grade[c]) & ~change_active[c] & ~in_reset[c];
+      change_wanted[c] = (target_grade[c] != grade[c]) & ~change_active[c] & ~in_reset[c] & ~resend_pending[c];
     end
   end
 
@@ -511,7 +566,8 @@ module raim_stripe_map
     if (found || !all_in_service || state_hold) begin
       oldest_healthy = '0;
     end
-    start_change = (state_hold || timing_cfg != '0) ? '0 : (unavailable_start | (oldest_healthy & ~(oldest_healthy - 1'b1)));
+    start_change = (state_hold || timing_cfg != '0 || resend_active) ? '0
+                 : (unavailable_start | (oldest_healthy & ~(oldest_healthy - 1'b1)));
   end
 
   // Keep the order of grade requests in an age matrix
@@ -564,17 +620,17 @@ module raim_stripe_map
     if (!rst_n) begin
       cfg_valid <= '0;
     end else begin
-      cfg_valid <= timing_cfg | start_change;
+      cfg_valid <= timing_cfg | start_change | (CHANNELS'(resend_send) << resend_channel);
     end
   end
 
-  // Load the shared word on its own clock, a timing word or the grade that a change starts
+  // Load the shared word on its own clock, a timing word, a word of the resend or the grade that a change starts
   logic clk_bus;
   logic bus_timing;
   logic bus_load;
 
   assign bus_timing = timing_cfg != '0;
-  assign bus_load = bus_timing | (start_change != '0);
+  assign bus_load = bus_timing | resend_send | (start_change != '0);
 
   raim_clk_gate u_gate_bus (
     .clk         (clk),
@@ -587,6 +643,9 @@ module raim_stripe_map
     if (bus_timing) begin
       cfg_addr <= cfg_word;
       cfg_data <= cfg_value & timing_mask(cfg_word[1:0]);
+    end else if (resend_send) begin
+      cfg_addr <= {resend_step[4], ~resend_step[4], resend_step[3:2]};
+      cfg_data <= timing_selected;
     end else begin
       cfg_addr <= 4'd0;
       cfg_data <= {31'd0, |(start_change & target_grade)};
