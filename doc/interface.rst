@@ -79,9 +79,10 @@ Power-on reset
   returns no credit until the memory side is running again. The top marks channel ``c`` erased, exactly as
   an uncorrectable beat does, and completes the channel's outstanding reads from the other channels with
   status ``rebuilt``. A read whose line had already left the partition when the reset reached it is
-  answered with that line instead, and only once. The channel stays erased after the reset ends. Its
-  timing and grade registers return to their defaults, and it is used again only after a ``replaced`` map
-  write and the rebuild.
+  answered with that line instead, and only once. The channel stays erased after the reset ends, and it is used
+  again only after a ``replaced`` map write and the rebuild. Its ``CH_CTRL`` and timing registers return to their
+  defaults when ``rst_ch_n[c]`` is asserted. A write to them made while it is low is kept and takes effect as any
+  other write does.
 
 Fabric port
 -----------
@@ -393,8 +394,10 @@ ignored on a write and read as 0, and address bits 39:12 are ignored. A configur
      - read, write
      - timing of grade B, fields below
 
-``c`` is the channel, 0 to 7. A timing write takes effect at the channel's next use of that set, which is
-the end of its next reset or of its next grade change to that grade. Timing values are counted in channel
+``c`` is the channel, 0 to 7. A timing write takes effect at the end of the channel's next grade change to that
+grade. A channel reset returns the timing registers to their defaults in the top and in the partition (see
+`Resets`_), so a written set is used only from such a change. A write made while a change to that grade is
+waiting or in progress takes effect with that change or with the next one. Timing values are counted in channel
 clock cycles.
 
 .. list-table:: Timing fields
@@ -442,7 +445,7 @@ clock cycles.
      - 2
    * - 1
      - 19:14
-     - ``tWTR``, end of write data to RD
+     - ``tWTR``, second cycle of write data to RD
      - 4
      - 3
    * - 1
@@ -600,8 +603,11 @@ Configuration
   ``ch_cfg`` writes reach the memory side in order. The partition holds 8 of them, and the top sends no more
   than that before the memory side has taken them. Address 0 with bit 0 set to the other grade starts a
   grade change, and ``ch_stat_busy`` is 1 from the second cycle after ``ch_cfg_valid`` until the change is
-  done. The timing words
-  are kept through a fabric reset and reset only by ``rst_ch_n``.
+  done. The timing words are kept through a fabric reset, and ``rst_ch_n`` returns them to their defaults. A
+  write may be lost if it arrives after ``rst_ch_n`` is asserted and before ``ch_stat_in_reset`` falls, or if
+  either reset clears the FIFO before the memory side has taken it. Each time ``ch_stat_in_reset`` falls, the
+  top therefore sends the partition all eight timing words again from its own registers, one every four
+  cycles, and it sends a grade request only after them.
 
 DFI port
 --------
@@ -721,12 +727,19 @@ SEC-DED
 
 Start and refresh
   ``dfi_reset_n`` is 0 while ``rst_ch_n`` is low and for at least 16 channel cycles after its release. The partition
-  then waits for ``dfi_init_complete`` before its first command. It issues REFab at most ``tREFI`` cycles
-  after the last, with every bank idle, and no other command for ``tRFC`` cycles after it. Once half of
-  ``tREFI`` has passed, a partition that holds no request, no read in flight and no write issues REFab at once,
-  so that a burst of requests that starts later runs for at least half of ``tREFI`` before the next refresh. When refresh falls due while reads
-  wait with their rows open for a read FIFO slot, the partition closes every row with PREab, no sooner than
-  ``tRAS`` after the last ACT, and issues REFab ``tRP`` later. The reads open their rows again after ``tRFC``.
+  then waits for ``dfi_init_complete`` before its first command. It issues REFab with every bank idle, that is at
+  least ``tRC`` after the bank's last ACT if it was read, ``tWRC`` if it was written, and ``tRP`` after PREab, and
+  no other command for ``tRFC`` cycles after it. The first REFab comes at most ``tREFI`` cycles after
+  ``dfi_init_complete`` first rises, and after ``tXS`` ends following SRX. Every later REFab comes at most
+  ``tREFI`` cycles after the last one, or else the SRE of a grade change comes within that time. This holds for
+  every timing set in which ``tRFC`` is at most ``tREFI``, whatever the top does with its line credits.
+
+  To keep that interval, the partition stops opening rows some time before each REFab. ``tRAS`` cycles later it
+  stops its column commands too and closes with PREab every row that is still open, for instance the row of a read
+  that waits for a read FIFO slot, so that PREab comes no sooner than ``tRAS`` after the last ACT. Those requests
+  open their rows again after ``tRFC``. Once half of ``tREFI`` has passed, a partition that holds no request, no
+  read in flight and no write issues REFab as soon as every bank is idle, so that a burst of requests that starts
+  later runs for at least half of ``tREFI`` before the next refresh.
 
 Test ports
 ----------
