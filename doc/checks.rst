@@ -751,7 +751,9 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        grade
      - ``read_cycles_per_line_ddr4800``
    * - ``reset_channel``
-     - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it
+     - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it, and
+       one held low for 2 us while a slower grade B set (``tRCD`` 35) and a change to grade B are written and read
+       back, followed by the change and a rebuild that the DRAM model judges by that set
      -
    * - ``reset_fabric``
      - fabric resets between hand-overs, with two erased channels in reads and writes, during a rebuild, and
@@ -778,6 +780,15 @@ from the first quarter of a batch to its end, once the pending-write buffer is f
 lines in the workload run and 360 in the sequential batch. Every channel refreshes right after its
 initialization and then every 4,387 cycles, all eight together. The read windows of the workload and strides
 runs lie between the first two refreshes, so they contain none.
+
+DRAM timing
+~~~~~~~~~~~
+
+Each DRAM model judges every command by the timing in effect on its channel. It takes that timing from the
+registers as the bench wrote them through the fabric port, and never from the block. A channel's registers return
+to their defaults when its ``rst_ch_n`` is asserted, a write is kept whenever it is made, also while the reset is
+low, and a model loads the set of its grade when the channel's DRAM reset ends and when the frequency handshake of
+a grade change ends.
 
 Response hold
 ~~~~~~~~~~~~~

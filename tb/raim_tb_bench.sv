@@ -847,6 +847,13 @@ package raim_tb_bench;
     real channel_reset_ns = 128 * 1.66667 + 0.01;
 
     task channel_reset(int channel);
+      channel_reset_assert(channel);
+      #(channel_reset_ns);
+      channel_reset_release(channel);
+    endtask
+
+    // The channel's grade and timing registers return to their defaults as the reset is asserted
+    function void channel_reset_assert(int channel);
       note($sformatf("rst_ch_n[%0d] asserted", channel));
       vif.rst_ch_n[channel] = 1'b0;
       ch_map_known[channel] = 0;
@@ -861,10 +868,12 @@ package raim_tb_bench;
           outstanding[tag].allowed[ST_REBUILT] = 1;
         end
       end
-      #(channel_reset_ns);
+    endfunction
+
+    function void channel_reset_release(int channel);
       vif.rst_ch_n[channel] = 1'b1;
       note($sformatf("rst_ch_n[%0d] released", channel));
-    endtask
+    endfunction
 
     // Confirm a channel state through CH_MAP
     task confirm_map(int channel, int state, int limit = 4000);
@@ -1396,10 +1405,55 @@ package raim_tb_bench;
         if (k % 2 == 1) replace_channels(channel - 1, channel);
       end
       stop_traffic();
+      case_timing_in_reset(int'(rand_below(8)));
       wait_quiet();
       check_touched_stripes("after the channel resets");
       read_back_stripes(0, 4, "every line after the channel resets");
     endtask
+
+    // Timing written while a channel is held in reset, as while its DIMM is swapped
+    // The slower grade B set takes effect at the channel's change to grade B, so the DRAM model judges the rebuild's
+    // commands by it.
+    real timing_reset_hold_ns = 2000.0;
+
+    task case_timing_in_reset(int channel);
+      logic [31:0] words[4];
+      logic [31:0] value;
+      longint start_ps = longint'($realtime * 1000.0);
+      words[0] = 32'(35) | (32'(12) << 6) | (32'(50) << 12) | (32'(64) << 19);
+      words[1] = timing_default(1, 1);
+      words[2] = 32'(80) | (32'(9) << 7) | (32'(9) << 13) | (32'(183) << 19);
+      words[3] = timing_default(1, 3);
+      note($sformatf("timing in reset: rst_ch_n[%0d] held for %0.0f ns while %s", channel, timing_reset_hold_ns,
+                     "a grade B set with tRCD 35 and a change to grade B are written"));
+      channel_reset_assert(channel);
+
+      // Write the set and the grade, and read them back, while the reset is low
+      for (int w = 0; w < 4; w++) config_write(reg_ch_timing(channel, 1, w), words[w]);
+      config_write(reg_ch_ctrl(channel), 32'd1);
+      for (int w = 0; w < 4; w++) config_read(reg_ch_timing(channel, 1, w), value);
+      config_read(reg_ch_ctrl(channel), value);
+      note($sformatf("timing in reset: written and read back in %0.0f ns", elapsed_ns(start_ps)));
+      if (elapsed_ns(start_ps) >= timing_reset_hold_ns) begin
+        bench_error("timing in reset: the writes and reads took longer than the reset");
+      end
+      #(timing_reset_hold_ns - elapsed_ns(start_ps));
+      channel_reset_release(channel);
+
+      // Change the erased channel to grade B, then rebuild it under the written set
+      confirm_map(channel, 1);
+      wait_grade_done(channel);
+      if (dut_dfi_frequency[channel] !== 5'd1) begin
+        bench_error($sformatf("timing in reset: channel %0d dfi_frequency is %0d after its change", channel,
+                              dut_dfi_frequency[channel]));
+      end
+      replace_channel(channel);
+      note($sformatf("timing in reset: channel %0d rebuilt at grade B with tRCD 35", channel));
+    endtask
+
+    function real elapsed_ns(longint start_ps);
+      return real'(longint'($realtime * 1000.0) - start_ps) / 1000.0;
+    endfunction
 
     // Fabric resets in mid-write and mid-read
     task test_reset_fabric();
