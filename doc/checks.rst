@@ -748,7 +748,7 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
    * - ``grade``
      - grade changes of all channels under traffic, reads at DDR5-4800, the response hold at DDR5-4800, a change
        that waits for an erased channel, replaced channels that change grade, erased channels replaced by the other
-       grade
+       grade, and a channel changed to an ``RL`` of 63 right behind 24 reads and writes of its lines
      - ``read_cycles_per_line_ddr4800``
    * - ``reset_channel``
      - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it, and
@@ -788,7 +788,8 @@ Each DRAM model judges every command by the timing in effect on its channel. It 
 registers as the bench wrote them through the fabric port, and never from the block. A channel's registers return
 to their defaults when its ``rst_ch_n`` is asserted, a write is kept whenever it is made, also while the reset is
 low, and a model loads the set of its grade when the channel's DRAM reset ends and when the frequency handshake of
-a grade change ends.
+a grade change ends. A read's ``dfi_rddata_en`` is expected in the two cycles that start ``RL`` cycles after its
+RDA, with the ``RL`` in effect at the RDA, and an enable in any other cycle is reported.
 
 Response hold
 ~~~~~~~~~~~~~

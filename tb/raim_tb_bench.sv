@@ -1372,6 +1372,48 @@ package raim_tb_bench;
       wait_quiet();
       check_touched_stripes("after both replaced channels changed grade");
       read_back_stripes(0, 8, "every line after the grade changes");
+
+      // Reads in flight at a change to a read latency of 63 cycles
+      case_long_read_latency(int'(rand_below(8)));
+    endtask
+
+    // Change a channel to grade B, whose set has RL 63, right behind reads and writes of the channel
+    // The DRAM model expects dfi_rddata_en only RL cycles after each RDA, under the set that was in effect at the
+    // RDA, so an enable that an RDA of grade A makes again under the new RL is reported.
+    task case_long_read_latency(int channel);
+      logic [31:0] word2 = timing_default(1, 2);
+      Transaction change;
+      int sent = 0;
+      word2[6:0] = 7'd80;
+      word2[18:13] = 6'd63;
+      note($sformatf("long read latency: channel %0d changes to grade B with RL 63 and tWRC 80 %s", channel,
+                     "behind 24 reads and writes"));
+      if (ch_grade[channel]) begin
+        config_write(reg_ch_ctrl(channel), 32'd0);
+        wait_grade_done(channel);
+      end
+      config_write(reg_ch_timing(channel, 1, 2), word2);
+
+      // Queue the requests and the change together, so that reads are in flight when the change starts
+      for (int s = 0; sent < 24; s = (s + 1) % 8) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), channel, found);
+        if (found) begin
+          if (sent % 3 == 2) void'(submit_write(address, rand_line()));
+          else void'(submit_read(address));
+          sent++;
+        end
+      end
+      change = submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(channel)}, 512'd1);
+      wait_done(change);
+      wait_grade_done(channel);
+      if (dut_dfi_frequency[channel] !== 5'd1) begin
+        bench_error($sformatf("long read latency: channel %0d dfi_frequency is %0d after its change", channel,
+                              dut_dfi_frequency[channel]));
+      end
+      wait_quiet();
+      check_touched_stripes("after the change to RL 63");
+      read_back_stripes(0, 8, "every line at RL 63");
     endtask
 
     // Each channel reset alone, swept over the crossing of an access
