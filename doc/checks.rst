@@ -748,7 +748,9 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
    * - ``grade``
      - grade changes of all channels under traffic, reads at DDR5-4800, the response hold at DDR5-4800, a change
        that waits for an erased channel, replaced channels that change grade, erased channels replaced by the other
-       grade, and a channel changed to an ``RL`` of 63 right behind 24 reads and writes of its lines
+       grade, a channel changed to a set with a ``tRTW`` of 40 and a ``tREFI`` of 300 cycles that gets reads and
+       writes until it has refreshed three times, and another channel changed to an ``RL`` of 63 right behind 24
+       reads and writes of its lines
      - ``read_cycles_per_line_ddr4800``
    * - ``reset_channel``
      - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it, and
@@ -791,6 +793,11 @@ low, and a model loads the set of its grade when the channel's DRAM reset ends a
 a grade change ends. A read's ``dfi_rddata_en`` is expected in the two cycles that start ``RL`` cycles after its
 RDA, with the ``RL`` in effect at the RDA, and an enable in any other cycle is reported.
 
+A model counts the refresh interval from the last REFab, from the cycle after the one in which it raises
+``dfi_init_complete`` at the end of a DRAM reset, and from the end of ``tXS`` after SRX. It reports a REFab, or a
+cycle without one, that comes more than ``tREFI`` cycles after that point. The count stops during self-refresh,
+where the DRAM refreshes itself, and a DRAM reset ends it, since the content is then lost.
+
 Response hold
 ~~~~~~~~~~~~~
 
@@ -811,11 +818,11 @@ take free slots. Every channel then holds reads beyond its slots with their rows
 by chance, and a channel with too few of them refreshed with no row open.
 
 The first hold lasts until every channel has issued a PREab that closed open rows while reads of the hold waited
-in it, followed by a REFab, and at most twice the longest refresh interval that the DRAM models accept (8,956
+in it, followed by a REFab, and at most twice the longest refresh interval that the DRAM models accept (8,776
 cycles with the default timing). A channel that does not do so within the limit fails the run, and the log gives
 its REFab and PREab in the hold, its open rows and its waiting reads. The log also gives each channel's waiting
 reads at its PREab. The DRAM models judge the rest of the rule in every run: each channel issues REFab with every
-bank idle, within ``tREFI`` of the last one with a margin of ``tWRC`` and 8 cycles, no sooner than ``tRP`` after
+bank idle, within ``tREFI`` of the last one (see `DRAM timing`_), no sooner than ``tRP`` after
 a PREab, and a PREab no sooner than ``tRAS`` after the ACT of each bank that it closes. The second and third holds
 last 600 cycles. At the end of each hold a response must be presented and at least 128 reads must be open, or the
 section fails, so the hold is known to have backed the reads up into the partitions. Afterwards every read must be
@@ -1198,7 +1205,12 @@ block sustains one line per cycle while all eight channels refresh together. Eac
 sign-off's result. The response hold is run from
 one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab that closed
 the rows of its waiting reads, which shows that each channel met that case once. Later refreshes are judged only by
-the DRAM models' checks, which a channel meets as long as REFab follows within its margin with every bank idle.
+the DRAM models' checks, which a channel meets as long as REFab follows within ``tREFI`` with every bank idle.
 The reads are spread by what the bench sees of each channel, which is the accepted reads and the RDA commands, not
 the free read FIFO slots. Every seed tried left 3 to 8 reads waiting in each channel, but the spread is not proven
 to leave one in every channel for every timing.
+
+A write whose row is open when refresh falls due, and which waits behind reads for ``tRTW``, is the case that the
+``grade`` run's refresh case meets at every refresh, through its ``tRTW`` of 40 cycles. At the default timing
+``tRTW`` is 8 cycles, so the wait is short, and whether random traffic meets it at a refresh depends on the seed.
+No run at the default timing is known to meet it.

@@ -79,6 +79,7 @@ module raim_ddr5_model (
   longint last_write_data_cycle = -1000000;
   longint busy_until = 0;
   longint refresh_base = 0;
+  string refresh_from = "dfi_init_complete";
   bit in_self_refresh = 0;
 
   // Frequency change handshake
@@ -269,9 +270,11 @@ module raim_ddr5_model (
       end
     end else if (ca[4:0] == CMD_REFAB) begin
       check_banks_idle(now, "REFab");
-      a_refresh_interval: assert (now - refresh_base <= 4 * longint'(t_refi + t_wrc + 8))
-        else violation($sformatf("REFab %0d cycles after the last, tREFI is %0d", (now - refresh_base) / 4, t_refi));
+      a_refresh_interval: assert (now - refresh_base <= 4 * longint'(t_refi))
+        else violation($sformatf("REFab %0d cycles after %s, tREFI is %0d", (now - refresh_base) / 4, refresh_from,
+                                 t_refi));
       refresh_base = now;
+      refresh_from = "the last REFab";
       busy_until = now + 4 * longint'(t_rfc);
       refresh_count++;
       dram_refresh_commands[int'(channel)]++;
@@ -286,8 +289,9 @@ module raim_ddr5_model (
       in_self_refresh = 0;
       busy_until = now + 4 * longint'(t_xs);
 
-      // Count the refresh interval from the first cycle that takes a command again
+      // Count the refresh interval from the end of tXS, the first cycle that takes a command again
       refresh_base = busy_until;
+      refresh_from = "the end of tXS";
     end else begin
       violation($sformatf("unknown command 0x%02h", ca[4:0]));
     end
@@ -360,7 +364,10 @@ module raim_ddr5_model (
       end else begin
         init_done = 1;
         dfi_init_complete <= 1'b1;
-        refresh_base = cycle * 4;
+
+        // Count the first refresh interval from the next cycle, whose rising edge is the first to see the rise
+        refresh_base = (cycle + 1) * 4;
+        refresh_from = "dfi_init_complete";
       end
     end
 
@@ -489,11 +496,14 @@ module raim_ddr5_model (
     dfi_rddata_valid <= next_valid;
 
     // Refresh interval
+    // Self-refresh stops the count, and a DRAM reset starts it again at dfi_init_complete.
     if (init_done && !in_self_refresh && handshake == HS_IDLE) begin
-      a_refresh_due: assert (cycle * 4 - refresh_base <= 4 * longint'(t_refi + t_wrc + 8))
+      a_refresh_due: assert (cycle * 4 - refresh_base <= 4 * longint'(t_refi))
         else begin
-          violation($sformatf("no REFab for %0d cycles, tREFI is %0d", cycle - refresh_base / 4, t_refi));
+          violation($sformatf("no REFab for %0d cycles after %s, tREFI is %0d", cycle - refresh_base / 4,
+                              refresh_from, t_refi));
           refresh_base = cycle * 4;
+          refresh_from = "the last report";
         end
     end
 

@@ -752,11 +752,22 @@ package raim_tb_bench;
     int traffic_write_percent = 50;
     int traffic_depth = 16;
     bit traffic_exclude[bit [39:0]];
+    int traffic_channel = -1;
 
     task traffic_loop();
       while (traffic_on) begin
         if (request_queue.size() < traffic_depth) begin
           logic [39:0] address = traffic_base + 40'(rand_below(traffic_lines));
+
+          // Keep to the lines of one channel when one is named
+          if (traffic_channel >= 0) begin
+            bit found = 0;
+            logic [28:0] stripe;
+            while (!found) begin
+              stripe = stripe_of(traffic_base + 40'(rand_below(traffic_lines)));
+              address = line_on_channel(stripe, traffic_channel, found);
+            end
+          end
           if (!traffic_exclude.exists(address)) begin
             if (rand_below(100) < traffic_write_percent) void'(submit_write(address, rand_line()));
             else void'(submit_read(address));
@@ -1373,8 +1384,57 @@ package raim_tb_bench;
       check_touched_stripes("after both replaced channels changed grade");
       read_back_stripes(0, 8, "every line after the grade changes");
 
-      // Reads in flight at a change to a read latency of 63 cycles
-      case_long_read_latency(int'(rand_below(8)));
+      // Refresh of a channel whose writes wait behind its reads, then a change of another channel to RL 63
+      first = int'(rand_below(8));
+      second = (first + 1 + int'(rand_below(7))) % 8;
+      case_refresh_behind_reads(first);
+      case_long_read_latency(second);
+    endtask
+
+    // Refresh within tREFI while a write waits behind reads for tRTW
+    // The channel changes to a set with a tRTW of 40 and a tREFI of 300 cycles, then gets reads and writes until it
+    // has refreshed three times among them. A write whose row is open when refresh falls due can take its WRA only
+    // tRTW after the last RDA, and the REFab must still come within tREFI.
+    task case_refresh_behind_reads(int channel);
+      int grade = ch_grade[channel] ? 0 : 1;
+      logic [31:0] word1 = timing_default(grade, 1);
+      logic [31:0] word3 = timing_default(grade, 3);
+      longint unsigned refreshes;
+      int count = 0;
+      int waited = 0;
+      int limit;
+      word1[25:20] = 6'd40;
+      word3 = 32'(300) | (32'(60) << 14);
+      note($sformatf("refresh behind reads: channel %0d changes to grade %s with tRTW 40, tREFI 300 and tRFC 60",
+                     channel, grade ? "B" : "A"));
+      config_write(reg_ch_timing(channel, grade, 1), word1);
+      config_write(reg_ch_timing(channel, grade, 3), word3);
+      config_write(reg_ch_ctrl(channel), 32'(grade));
+      wait_grade_done(channel);
+
+      // Run reads and writes of the channel's lines until it has refreshed three times
+      limit = 3 * (300 * (grade ? 1667 : 1250) / fab_period_ps + 1) + 400;
+      refreshes = dram_refresh_commands[channel];
+      traffic_channel = channel;
+      start_traffic(0, 6 * 8, 15);
+      while (count < 3 && waited < limit) begin
+        wait_cycles(1);
+        waited++;
+        if (dram_refresh_commands[channel] != refreshes) begin
+          refreshes = dram_refresh_commands[channel];
+          count++;
+        end
+      end
+      stop_traffic();
+      traffic_channel = -1;
+      if (count < 3) begin
+        bench_error($sformatf("refresh behind reads: channel %0d refreshed %0d times in %0d cycles", channel, count,
+                              limit));
+      end
+      wait_idle();
+      note($sformatf("refresh behind reads: three REFab in %0d cycles of traffic", waited));
+      wait_quiet();
+      check_touched_stripes("after the refresh behind reads");
     endtask
 
     // Change a channel to grade B, whose set has RL 63, right behind reads and writes of the channel
@@ -1923,15 +1983,14 @@ package raim_tb_bench;
     // of ready high.
     int response_rehold_cycles = 600;
 
-    // Longest refresh interval that a DRAM model accepts, in clk_fab cycles
+    // Longest refresh interval that a DRAM model accepts, tREFI, in clk_fab cycles
     function int refresh_limit_cycles();
       longint longest = 0;
       for (int c = 0; c < 8; c++) begin
         for (int grade = 0; grade < 2; grade++) begin
-          logic [31:0] word2 = timing_programmed[c][grade][2];
           logic [31:0] word3 = timing_programmed[c][grade][3];
           longint period_ps = grade ? 1667 : 1250;
-          longint limit = longint'(word3[13:0] + word2[6:0] + 8) * period_ps;
+          longint limit = longint'(word3[13:0]) * period_ps;
           if (limit > longest) longest = limit;
         end
       end
