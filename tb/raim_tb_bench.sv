@@ -1438,8 +1438,8 @@ package raim_tb_bench;
     endtask
 
     // Change a channel to grade B, whose set has RL 63, right behind reads and writes of the channel
-    // The DRAM model expects dfi_rddata_en only RL cycles after each RDA, under the set that was in effect at the
-    // RDA, so an enable that an RDA of grade A makes again under the new RL is reported.
+    // The DRAM model expects dfi_rddata_en only RL cycles after each RDA, under the set in effect at the RDA, and
+    // reports an enable in any other cycle, also in self-refresh.
     task case_long_read_latency(int channel);
       logic [31:0] word2 = timing_default(1, 2);
       Transaction change;
