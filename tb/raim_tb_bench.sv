@@ -752,11 +752,22 @@ package raim_tb_bench;
     int traffic_write_percent = 50;
     int traffic_depth = 16;
     bit traffic_exclude[bit [39:0]];
+    int traffic_channel = -1;
 
     task traffic_loop();
       while (traffic_on) begin
         if (request_queue.size() < traffic_depth) begin
           logic [39:0] address = traffic_base + 40'(rand_below(traffic_lines));
+
+          // Keep to the lines of one channel when one is named
+          if (traffic_channel >= 0) begin
+            bit found = 0;
+            logic [28:0] stripe;
+            while (!found) begin
+              stripe = stripe_of(traffic_base + 40'(rand_below(traffic_lines)));
+              address = line_on_channel(stripe, traffic_channel, found);
+            end
+          end
           if (!traffic_exclude.exists(address)) begin
             if (rand_below(100) < traffic_write_percent) void'(submit_write(address, rand_line()));
             else void'(submit_read(address));
@@ -847,6 +858,13 @@ package raim_tb_bench;
     real channel_reset_ns = 128 * 1.66667 + 0.01;
 
     task channel_reset(int channel);
+      channel_reset_assert(channel);
+      #(channel_reset_ns);
+      channel_reset_release(channel);
+    endtask
+
+    // The channel's grade and timing registers return to their defaults as the reset is asserted
+    function void channel_reset_assert(int channel);
       note($sformatf("rst_ch_n[%0d] asserted", channel));
       vif.rst_ch_n[channel] = 1'b0;
       ch_map_known[channel] = 0;
@@ -861,10 +879,12 @@ package raim_tb_bench;
           outstanding[tag].allowed[ST_REBUILT] = 1;
         end
       end
-      #(channel_reset_ns);
+    endfunction
+
+    function void channel_reset_release(int channel);
       vif.rst_ch_n[channel] = 1'b1;
       note($sformatf("rst_ch_n[%0d] released", channel));
-    endtask
+    endfunction
 
     // Confirm a channel state through CH_MAP
     task confirm_map(int channel, int state, int limit = 4000);
@@ -1363,6 +1383,97 @@ package raim_tb_bench;
       wait_quiet();
       check_touched_stripes("after both replaced channels changed grade");
       read_back_stripes(0, 8, "every line after the grade changes");
+
+      // Refresh of a channel whose writes wait behind its reads, then a change of another channel to RL 63
+      first = int'(rand_below(8));
+      second = (first + 1 + int'(rand_below(7))) % 8;
+      case_refresh_behind_reads(first);
+      case_long_read_latency(second);
+    endtask
+
+    // Refresh within tREFI while a write waits behind reads for tRTW
+    // The channel changes to a set with a tRTW of 40 and a tREFI of 300 cycles, then gets reads and writes until it
+    // has refreshed three times among them. A write whose row is open when refresh falls due can take its WRA only
+    // tRTW after the last RDA, and the REFab must still come within tREFI.
+    task case_refresh_behind_reads(int channel);
+      int grade = ch_grade[channel] ? 0 : 1;
+      logic [31:0] word1 = timing_default(grade, 1);
+      logic [31:0] word3 = timing_default(grade, 3);
+      longint unsigned refreshes;
+      int count = 0;
+      int waited = 0;
+      int limit;
+      word1[25:20] = 6'd40;
+      word3 = 32'(300) | (32'(60) << 14);
+      note($sformatf("refresh behind reads: channel %0d changes to grade %s with tRTW 40, tREFI 300 and tRFC 60",
+                     channel, grade ? "B" : "A"));
+      config_write(reg_ch_timing(channel, grade, 1), word1);
+      config_write(reg_ch_timing(channel, grade, 3), word3);
+      config_write(reg_ch_ctrl(channel), 32'(grade));
+      wait_grade_done(channel);
+
+      // Run reads and writes of the channel's lines until it has refreshed three times
+      limit = 3 * (300 * (grade ? 1667 : 1250) / fab_period_ps + 1) + 400;
+      refreshes = dram_refresh_commands[channel];
+      traffic_channel = channel;
+      start_traffic(0, 6 * 8, 15);
+      while (count < 3 && waited < limit) begin
+        wait_cycles(1);
+        waited++;
+        if (dram_refresh_commands[channel] != refreshes) begin
+          refreshes = dram_refresh_commands[channel];
+          count++;
+        end
+      end
+      stop_traffic();
+      traffic_channel = -1;
+      if (count < 3) begin
+        bench_error($sformatf("refresh behind reads: channel %0d refreshed %0d times in %0d cycles", channel, count,
+                              limit));
+      end
+      wait_idle();
+      note($sformatf("refresh behind reads: three REFab in %0d cycles of traffic", waited));
+      wait_quiet();
+      check_touched_stripes("after the refresh behind reads");
+    endtask
+
+    // Change a channel to grade B, whose set has RL 63, right behind reads and writes of the channel
+    // The DRAM model expects dfi_rddata_en only RL cycles after each RDA, under the set in effect at the RDA, and
+    // reports an enable in any other cycle, also in self-refresh.
+    task case_long_read_latency(int channel);
+      logic [31:0] word2 = timing_default(1, 2);
+      Transaction change;
+      int sent = 0;
+      word2[6:0] = 7'd80;
+      word2[18:13] = 6'd63;
+      note($sformatf("long read latency: channel %0d changes to grade B with RL 63 and tWRC 80 %s", channel,
+                     "behind 24 reads and writes"));
+      if (ch_grade[channel]) begin
+        config_write(reg_ch_ctrl(channel), 32'd0);
+        wait_grade_done(channel);
+      end
+      config_write(reg_ch_timing(channel, 1, 2), word2);
+
+      // Queue the requests and the change together, so that reads are in flight when the change starts
+      for (int s = 0; sent < 24; s = (s + 1) % 8) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), channel, found);
+        if (found) begin
+          if (sent % 3 == 2) void'(submit_write(address, rand_line()));
+          else void'(submit_read(address));
+          sent++;
+        end
+      end
+      change = submit(OP_CFG_WRITE, {28'd0, reg_ch_ctrl(channel)}, 512'd1);
+      wait_done(change);
+      wait_grade_done(channel);
+      if (dut_dfi_frequency[channel] !== 5'd1) begin
+        bench_error($sformatf("long read latency: channel %0d dfi_frequency is %0d after its change", channel,
+                              dut_dfi_frequency[channel]));
+      end
+      wait_quiet();
+      check_touched_stripes("after the change to RL 63");
+      read_back_stripes(0, 8, "every line at RL 63");
     endtask
 
     // Each channel reset alone, swept over the crossing of an access
@@ -1396,10 +1507,55 @@ package raim_tb_bench;
         if (k % 2 == 1) replace_channels(channel - 1, channel);
       end
       stop_traffic();
+      case_timing_in_reset(int'(rand_below(8)));
       wait_quiet();
       check_touched_stripes("after the channel resets");
       read_back_stripes(0, 4, "every line after the channel resets");
     endtask
+
+    // Timing written while a channel is held in reset, as while its DIMM is swapped
+    // The slower grade B set takes effect at the channel's change to grade B, so the DRAM model judges the rebuild's
+    // commands by it.
+    real timing_reset_hold_ns = 2000.0;
+
+    task case_timing_in_reset(int channel);
+      logic [31:0] words[4];
+      logic [31:0] value;
+      longint start_ps = longint'($realtime * 1000.0);
+      words[0] = 32'(35) | (32'(12) << 6) | (32'(50) << 12) | (32'(64) << 19);
+      words[1] = timing_default(1, 1);
+      words[2] = 32'(80) | (32'(9) << 7) | (32'(9) << 13) | (32'(183) << 19);
+      words[3] = timing_default(1, 3);
+      note($sformatf("timing in reset: rst_ch_n[%0d] held for %0.0f ns while %s", channel, timing_reset_hold_ns,
+                     "a grade B set with tRCD 35 and a change to grade B are written"));
+      channel_reset_assert(channel);
+
+      // Write the set and the grade, and read them back, while the reset is low
+      for (int w = 0; w < 4; w++) config_write(reg_ch_timing(channel, 1, w), words[w]);
+      config_write(reg_ch_ctrl(channel), 32'd1);
+      for (int w = 0; w < 4; w++) config_read(reg_ch_timing(channel, 1, w), value);
+      config_read(reg_ch_ctrl(channel), value);
+      note($sformatf("timing in reset: written and read back in %0.0f ns", elapsed_ns(start_ps)));
+      if (elapsed_ns(start_ps) >= timing_reset_hold_ns) begin
+        bench_error("timing in reset: the writes and reads took longer than the reset");
+      end
+      #(timing_reset_hold_ns - elapsed_ns(start_ps));
+      channel_reset_release(channel);
+
+      // Change the erased channel to grade B, then rebuild it under the written set
+      confirm_map(channel, 1);
+      wait_grade_done(channel);
+      if (dut_dfi_frequency[channel] !== 5'd1) begin
+        bench_error($sformatf("timing in reset: channel %0d dfi_frequency is %0d after its change", channel,
+                              dut_dfi_frequency[channel]));
+      end
+      replace_channel(channel);
+      note($sformatf("timing in reset: channel %0d rebuilt at grade B with tRCD 35", channel));
+    endtask
+
+    function real elapsed_ns(longint start_ps);
+      return real'(longint'($realtime * 1000.0) - start_ps) / 1000.0;
+    endfunction
 
     // Fabric resets in mid-write and mid-read
     task test_reset_fabric();
@@ -1827,15 +1983,14 @@ package raim_tb_bench;
     // of ready high.
     int response_rehold_cycles = 600;
 
-    // Longest refresh interval that a DRAM model accepts, in clk_fab cycles
+    // Longest refresh interval that a DRAM model accepts, tREFI, in clk_fab cycles
     function int refresh_limit_cycles();
       longint longest = 0;
       for (int c = 0; c < 8; c++) begin
         for (int grade = 0; grade < 2; grade++) begin
-          logic [31:0] word2 = timing_programmed[c][grade][2];
           logic [31:0] word3 = timing_programmed[c][grade][3];
           longint period_ps = grade ? 1667 : 1250;
-          longint limit = longint'(word3[13:0] + word2[6:0] + 8) * period_ps;
+          longint limit = longint'(word3[13:0]) * period_ps;
           if (limit > longest) longest = limit;
         end
       end
