@@ -764,7 +764,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      - corrected beats, an uncorrectable beat that erases its channel, a third failure
      -
    * - ``config``
-     - every register, undefined addresses, addresses out of range, configuration writes in order with requests
+     - every register, undefined addresses, addresses out of range, configuration writes in order with requests,
+       ``REBUILD`` after a rebuild
      -
    * - ``ordering``
      - reads against writes and hand-overs of their stripe, a read that loses a line, fabric resets that meet a
@@ -997,6 +998,24 @@ unchanged RTL passes the ``reset_channel``, ``reset_all`` and ``ecc`` runs, and 
        as Verilator did before
      - 4, 8 and 8 errors "dfi_reset_n high while rst_ch_n is low", at the same times and channels as the runs
        reported before the change
+
+Cases of resets, rebuilds and hand-overs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases drive inputs that meet a rule of the Interface page only with a particular timing or load. Each is part
+of a run, and the table names the check that reports a breach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it drives
+     - Check that reports a breach
+   * - the rebuild pointer after a rebuild
+     - ``config``
+     - A channel erased by a map write is replaced and rebuilt with ``STRIPES`` at 16
+     - ``REBUILD`` must read 0x00000010, ``STRIPES`` with bit 31 clear
 
 Run time
 ~~~~~~~~

@@ -1700,6 +1700,7 @@ package raim_tb_bench;
       void'(submit_read(address));
       wait_idle();
       replace_channel(channel);
+      check_rebuild_end("configuration test");
       read_and_check(address);
       wait_quiet();
       check_touched_stripes("after the configuration test");
@@ -2433,6 +2434,17 @@ package raim_tb_bench;
       check_touched_stripes("read losing a line");
     endtask
 
+
+    // Check that REBUILD holds STRIPES with its running bit clear once a rebuild has ended
+    task check_rebuild_end(string what);
+      logic [31:0] value;
+      logic [31:0] expected = {3'd0, shadow_stripes};
+      config_read(REG_REBUILD, value);
+      if (value != expected) begin
+        bench_error($sformatf("%s: REBUILD reads 0x%08h once the rebuild has ended, expected 0x%08h (STRIPES)", what,
+                              value, expected));
+      end
+    endtask
 
     // Activity at every falling edge of clk_fab
     // Sampling and driving mid-cycle keeps the bench free of races with the block's rising-edge registers.
