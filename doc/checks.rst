@@ -761,7 +761,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      - every reset together at the minimum length, from traffic, a rebuild and a waiting grade change
      -
    * - ``ecc``
-     - corrected beats, an uncorrectable beat that erases its channel, a third failure
+     - corrected beats, an uncorrectable beat that erases its channel, a third failure, a rebuild with three
+       channels lost
      -
    * - ``config``
      - every register, undefined addresses, addresses out of range, configuration writes in order with requests,
@@ -1016,6 +1017,11 @@ of a run, and the table names the check that reports a breach.
      - ``config``
      - A channel erased by a map write is replaced and rebuilt with ``STRIPES`` at 16
      - ``REBUILD`` must read 0x00000010, ``STRIPES`` with bit 31 clear
+   * - a rebuild of stripes with three unknown lines
+     - ``ecc``
+     - With three channels erased and ``STRIPES`` at 8, one of them gets a new DIMM and a map write of replaced
+     - once ``REBUILD`` bit 31 has fallen, ``CH_MAP`` of the channel must read erased, and each of its six data
+       lines must read ``error``
 
 Run time
 ~~~~~~~~

@@ -1592,6 +1592,9 @@ package raim_tb_bench;
       confirm_map(third_lost, 1);
       read_back_stripes(0, 32, "every line with three channels lost");
 
+      // Rebuild with three channels lost
+      case_rebuild_three_lost(second_lost);
+
       note("power-on reset after the third failure");
       power_on_reset(0);
       write_full_stripes(0, 8);
@@ -2444,6 +2447,40 @@ package raim_tb_bench;
         bench_error($sformatf("%s: REBUILD reads 0x%08h once the rebuild has ended, expected 0x%08h (STRIPES)", what,
                               value, expected));
       end
+    endtask
+
+    // Rebuild of a channel whose stripes have three unknown lines
+    // The pass ends at the first such stripe, the channel returns to erased and its lines read error.
+    task case_rebuild_three_lost(int replaced);
+      logic [31:0] value;
+      int errors_before = errors;
+      int lines = 0;
+      note($sformatf("rebuild with three lost channels: channel %0d replaced with a new DIMM", replaced));
+      config_write(REG_STRIPES, 32'd8);
+      dram_lose(replaced);
+      config_write(reg_ch_map(replaced), 32'd2);
+      wait_rebuild_done(3000);
+      config_read(reg_ch_map(replaced), value);
+      if (value[1:0] != 2'd1) begin
+        bench_error($sformatf("rebuild with three lost channels: channel %0d reads state %0d once the pass has ended, %s",
+                              replaced, value[1:0], "expected erased"));
+      end
+      ch_map[replaced] = 1;
+      ch_map_known[replaced] = 1;
+
+      // Read the lines of the replaced channel, which no stripe can rebuild
+      for (int s = 0; s < 8; s++) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), replaced, found);
+        if (found) begin
+          Transaction t = submit_read(address);
+          t.allowed_override = 4'b1000;
+          lines++;
+        end
+      end
+      wait_idle();
+      note($sformatf("rebuild with three lost channels: %0d lines of channel %0d read, %0d errors", lines, replaced,
+                     errors - errors_before));
     endtask
 
     // Activity at every falling edge of clk_fab
