@@ -761,8 +761,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      - every reset together at the minimum length, from traffic, a rebuild and a waiting grade change
      -
    * - ``ecc``
-     - corrected beats, an uncorrectable beat that erases its channel, a third failure, a rebuild with three
-       channels lost
+     - corrected beats, an uncorrectable beat that erases its channel, a third failure, a rebuild and writes with
+       three channels lost
      -
    * - ``config``
      - every register, undefined addresses, addresses out of range, configuration writes in order with requests,
@@ -1022,6 +1022,14 @@ of a run, and the table names the check that reports a breach.
      - With three channels erased and ``STRIPES`` at 8, one of them gets a new DIMM and a map write of replaced
      - once ``REBUILD`` bit 31 has fallen, ``CH_MAP`` of the channel must read erased, and each of its six data
        lines must read ``error``
+   * - writes that cannot be planned while three channels are lost
+     - ``ecc``
+     - With three channels erased and ``STRIPES`` at 96, 66 writes go to a lost data line each, one a stripe, in
+       stripes with a second lost data line, so that none of them can rebuild its old line. They outnumber the
+       stripe entries. A lost channel then gets a new DIMM and a map write of replaced, ``REBUILD`` and ``CH_MAP``
+       are polled, and lines on the other channels are read and written
+     - the last write must be answered within 2,000 cycles, and every request after it within the deadlock
+       watchdog's 4,000 cycles
 
 Run time
 ~~~~~~~~

@@ -1592,8 +1592,10 @@ package raim_tb_bench;
       confirm_map(third_lost, 1);
       read_back_stripes(0, 32, "every line with three channels lost");
 
-      // Rebuild with three channels lost
+      // Rebuild and writes with three channels lost
       case_rebuild_three_lost(second_lost);
+      erase_channel(second_lost);
+      case_writes_three_lost('{second_lost, first_lost, third_lost});
 
       note("power-on reset after the third failure");
       power_on_reset(0);
@@ -2481,6 +2483,48 @@ package raim_tb_bench;
       wait_idle();
       note($sformatf("rebuild with three lost channels: %0d lines of channel %0d read, %0d errors", lines, replaced,
                      errors - errors_before));
+    endtask
+
+    // Writes of lines that cannot be rebuilt, with three lost channels, then a replacement
+    // Each write goes to a lost line of its own stripe, which has another lost data line, so that no old value can
+    // be rebuilt. Each such write is dropped, so more of them than the block has stripe entries must all be answered,
+    // and the requests and polls behind them too.
+    task case_writes_three_lost(int lost[3]);
+      int errors_before = errors;
+      logic [39:0] addresses[$];
+      logic [31:0] value;
+      Transaction last;
+      config_write(REG_STRIPES, 32'd96);
+      for (int s = 0; s < 96 && addresses.size() < 66; s++) begin
+        logic [28:0] stripe = 29'(s);
+        int lost_lines[$];
+        foreach (lost[j]) begin
+          if (channel_position(stripe, lost[j]) < DATA_LINES) lost_lines.push_back(channel_position(stripe, lost[j]));
+        end
+        if (lost_lines.size() >= 2) addresses.push_back(line_address(stripe, lost_lines[0]));
+      end
+      note($sformatf("writes with three lost channels: %0d writes of lost lines, one a stripe, %s", addresses.size(),
+                     $sformatf("with channels %0d, %0d and %0d lost", lost[0], lost[1], lost[2])));
+      foreach (addresses[k]) last = submit_write(addresses[k], rand_line());
+      wait_done(last, 2000);
+      config_read(reg_ch_map(lost[0]), value);
+
+      // Replace a lost channel with a new DIMM, poll the rebuild, and go on with requests to the channels in service
+      dram_lose(lost[0]);
+      config_write(reg_ch_map(lost[0]), 32'd2);
+      wait_rebuild_done(3000);
+      config_read(reg_ch_map(lost[0]), value);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < DATA_LINES; i++) begin
+          int channel = position_channel(29'(s), i);
+          if (channel != lost[0] && channel != lost[1] && channel != lost[2]) begin
+            if (s == 1 && i == 0) void'(submit_write(line_address(29'(s), i), rand_line()));
+            void'(submit_read(line_address(29'(s), i)));
+          end
+        end
+      end
+      wait_idle();
+      note($sformatf("writes with three lost channels: every request answered, %0d errors", errors - errors_before));
     endtask
 
     // Activity at every falling edge of clk_fab
