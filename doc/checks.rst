@@ -743,7 +743,7 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      -
    * - ``fold``
      - writes timed on the return of old values, folded writes against degraded reads, erasure in the middle of
-       a folded update
+       a folded update, erasure while a hand-over loads its line and the replacement that follows
      -
    * - ``grade``
      - grade changes of all channels under traffic, reads at DDR5-4800, the response hold at DDR5-4800, a change
@@ -1030,6 +1030,18 @@ of a run, and the table names the check that reports a breach.
        are polled, and lines on the other channels are read and written
      - the last write must be answered within 2,000 cycles, and every request after it within the deadlock
        watchdog's 4,000 cycles
+   * - an erasure while a hand-over loads its line
+     - ``fold``
+     - With ``STRIPES`` at 1, one data line of stripe 0 is written, and its channel is erased by a map write 12, 11
+       or 13 cycles after the PHYs have returned the update's old line, P and Q. Six reads of the stripe, a new DIMM
+       and a map write of replaced follow. This is done for lines 0, 1 and 2, one offset each
+     - ``REBUILD`` bit 31 must fall within 6,000 cycles and ``CH_MAP`` must read healthy, the DRAM models check the
+       channel's refresh interval meanwhile, and the stripe is read back at the end
+
+The erasure case depends on timing that you should check after a change of the write engine. Its hand-over loads
+the line 12 cycles after the old values return in every trial made, on five lines of three stripes, and the erasure
+leaves part of a line in its partition only when it falls in that one cycle. The offsets 11 and 13 allow for a
+cycle of drift.
 
 Run time
 ~~~~~~~~

@@ -1277,6 +1277,9 @@ package raim_tb_bench;
         else replace_channels(thirds[0], thirds[1]);
       end
       read_back(lines, "lines of the fold trials");
+
+      // Erasures while a hand-over loads, then replacements, on a pass of one stripe
+      case_erase_during_loading('{12, 11, 13});
     endtask
 
     // Program a slower timing set of grade B for some channels
@@ -2525,6 +2528,62 @@ package raim_tb_bench;
       end
       wait_idle();
       note($sformatf("writes with three lost channels: every request answered, %0d errors", errors - errors_before));
+    endtask
+
+    // Wait until the PHYs have returned a stripe's old line and old P and Q, which an update reads
+    task wait_old_values(logic [28:0] stripe, int line, int limit, output bit returned);
+      int channels[3];
+      longint unsigned counts[3];
+      bit [2:0] seen = 3'b000;
+      channels[0] = position_channel(stripe, line);
+      channels[1] = position_channel(stripe, 6);
+      channels[2] = position_channel(stripe, 7);
+      for (int k = 0; k < 3; k++) counts[k] = dram_return_count[channels[k]];
+      for (int waited = 0; waited < limit && seen != 3'b111; waited++) begin
+        @(negedge vif.clk_fab);
+        for (int k = 0; k < 3; k++) begin
+          if (dram_return_count[channels[k]] != counts[k]) begin
+            counts[k] = dram_return_count[channels[k]];
+            if (dram_return_stripe[channels[k]] == stripe) seen[k] = 1;
+          end
+        end
+      end
+      returned = (seen == 3'b111);
+    endtask
+
+    // Erasures of a written line's channel while the hand-over loads the line, each followed by a replacement
+    // The hand-over loads the line a fixed number of cycles after the update's old values have returned, give or take
+    // a cycle of the clocks' phases, so the erasure is tried at three offsets from that return, on one channel each.
+    // Each rebuild must run to its end, and the DRAM models check that the channel keeps refreshing.
+    task case_erase_during_loading(int offsets[3]);
+      config_write(REG_STRIPES, 32'd1);
+      foreach (offsets[k]) begin
+        int channel = position_channel(29'd0, k);
+        Transaction write;
+        bit returned;
+        bit matched;
+        note($sformatf("erasure during loading: channel %0d erased %0d cycles after the old values of stripe 0 line %0d %s",
+                       channel, offsets[k], k, "returned"));
+        write = submit_write(line_address(29'd0, k), rand_line());
+        wait_old_values(29'd0, k, 1000, returned);
+        if (!returned) begin
+          bench_error($sformatf("erasure during loading: the old values of stripe 0 line %0d did not return in 1000 cycles",
+                                k));
+          return;
+        end
+        wait_cycles(offsets[k]);
+        void'(submit_now(OP_CFG_WRITE, {28'd0, reg_ch_map(channel)}, 512'd1));
+        for (int i = 0; i < DATA_LINES; i++) void'(submit_read(line_address(29'd0, i)));
+        wait_idle();
+
+        // Fit a new DIMM and rebuild it
+        dram_lose(channel);
+        config_write(reg_ch_map(channel), 32'd2);
+        poll_register(REG_REBUILD, 32'h8000_0000, 32'h0, 6000, "erasure during loading: end of the rebuild", matched);
+        if (!matched) return;
+        confirm_map(channel, 0, 2000);
+      end
+      read_back_stripes(0, 1, "erasure during loading");
     endtask
 
     // Activity at every falling edge of clk_fab
