@@ -769,8 +769,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        ``REBUILD`` after a rebuild
      -
    * - ``ordering``
-     - reads against writes and hand-overs of their stripe, a read that loses a line, fabric resets that meet a
-       committed update and folded pairs
+     - reads against writes and hand-overs of their stripe, rebuilt reads against a hand-over that waits for a busy
+       channel, a read that loses a line, fabric resets that meet a committed update and folded pairs
      -
 
 Every run also prints ``FIGURE cycles``. A read figure is the number of ``clk_fab`` cycles between the responses
@@ -1037,6 +1037,13 @@ of a run, and the table names the check that reports a breach.
        and a map write of replaced follow. This is done for lines 0, 1 and 2, one offset each
      - ``REBUILD`` bit 31 must fall within 6,000 cycles and ``CH_MAP`` must read healthy, the DRAM models check the
        channel's refresh interval meanwhile, and the stripe is read back at the end
+   * - rebuilt reads against a hand-over that waits for credits
+     - ``ordering``
+     - With channel 3 erased and responses taken in 60% of cycles, one data line of a stripe is written while its
+       channel is kept busy with 24 reads of other stripes. From the return of the update's old Q until 300 cycles
+       after its first write command, the stripe's line on channel 3 is read every 3 to 6 cycles, with at most 8 of
+       these reads open. Two stripes are tried, the second with two lines in the update
+     - the scoreboard: each read must return its line's own value
 
 The erasure case depends on timing that you should check after a change of the write engine. Its hand-over loads
 the line 12 cycles after the old values return in every trial made, on five lines of three stripes, and the erasure

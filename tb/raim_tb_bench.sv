@@ -1614,6 +1614,8 @@ package raim_tb_bench;
       case_read_before_write(3, 16);
       note("degraded reads accepted just before writes of their whole stripe, behind a hand-over of another stripe");
       case_read_behind_hand_over(3);
+      note("rebuilt reads of channel 3 while a hand-over of their stripe waits for a busy channel");
+      case_rebuilt_read_during_hand_over(3, 2);
       replace_channel(3);
       case_read_during_hand_over(1, 2);
       wait_quiet();
@@ -2584,6 +2586,87 @@ package raim_tb_bench;
         confirm_map(channel, 0, 2000);
       end
       read_back_stripes(0, 1, "erasure during loading");
+    endtask
+
+    // Reads that keep one channel busy, from every stripe but one
+    bit busy_on = 0;
+
+    task busy_loop(int channel, logic [28:0] skip, int depth);
+      Transaction reads[$];
+      int n = 0;
+      while (busy_on) begin
+        while (reads.size() > 0 && reads[0].done) void'(reads.pop_front());
+        if (reads.size() < depth && request_queue.size() == 0) begin
+          bit found = 0;
+          logic [39:0] address;
+          while (!found) begin
+            if (29'(n % 16) != skip) address = line_on_channel(29'(n % 16), channel, found);
+            n++;
+          end
+          reads.push_back(submit_read(address));
+        end
+        @(negedge vif.clk_fab);
+      end
+    endtask
+
+    // Rebuilt reads of a stripe while a hand-over of it waits for the credits of a busy channel
+    // The written line's channel is kept busy with reads of other stripes, so that a rebuilt read's request to it
+    // waits at the top. Each read must return its own line, never one rebuilt from old P and a new line. The second
+    // trial writes two lines of the stripe in one update.
+    task case_rebuilt_read_during_hand_over(int erased, int trials);
+      int errors_before = errors;
+      ready_percent = 60;
+      case_trials = 0;
+      for (int s = 0; s < 16 && case_trials < trials; s++) begin
+        logic [28:0] stripe = 29'(s);
+        int lost_line = channel_position(stripe, erased);
+        int line = (lost_line + 1 + case_trials) % DATA_LINES;
+        int busy;
+        longint unsigned writes_before[8];
+        longint first_write = -1;
+        longint start_cycle;
+        Transaction reads[$];
+        bit returned;
+        if (lost_line >= DATA_LINES) continue;
+        if (line == lost_line) line = (line + 1) % DATA_LINES;
+        busy = position_channel(stripe, line);
+
+        // Keep the written line's channel busy with reads of other stripes
+        busy_on = 1;
+        fork
+          busy_loop(busy, stripe, 24);
+        join_none
+        wait_cycles(60);
+        for (int c = 0; c < 8; c++) writes_before[c] = dram_write_commands[c];
+        void'(submit_write(line_address(stripe, line), rand_line()));
+        if (case_trials % 2 == 1) begin
+          int other = (line + 1) % DATA_LINES;
+          if (other == lost_line) other = (other + 1) % DATA_LINES;
+          void'(submit_write(line_address(stripe, other), rand_line()));
+        end
+
+        // Read the lost line every 3 to 6 cycles, with at most 8 reads open, from the return of old Q until 300 cycles
+        // after the update's first write command
+        wait_dram_return(position_channel(stripe, 7), stripe, 3000, returned);
+        if (!returned) bench_error($sformatf("rebuilt reads during a hand-over: old Q of stripe %0d not read", stripe));
+        start_cycle = fab_cycle;
+        while ((first_write < 0 || fab_cycle - first_write < 300) && fab_cycle - start_cycle < 1500) begin
+          int open = 0;
+          foreach (reads[k]) if (!reads[k].done) open++;
+          if (open < 8) reads.push_back(submit_now(OP_READ, line_address(stripe, lost_line), '0));
+          wait_cycles(3 + int'(rand_below(4)));
+          if (first_write < 0) begin
+            for (int c = 0; c < 8; c++) if (dram_write_commands[c] != writes_before[c]) first_write = fab_cycle;
+          end
+        end
+        busy_on = 0;
+        wait_idle();
+        note($sformatf("rebuilt reads during a hand-over: stripe %0d line %0d written on busy channel %0d, %s", stripe, line,
+                       busy, $sformatf("%0d reads of line %0d", reads.size(), lost_line)));
+        case_trials++;
+      end
+      ready_percent = 100;
+      note($sformatf("rebuilt reads during a hand-over: %0d trials, %0d errors", case_trials, errors - errors_before));
     endtask
 
     // Activity at every falling edge of clk_fab
