@@ -754,8 +754,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it
      -
    * - ``reset_fabric``
-     - fabric resets between hand-overs, with two erased channels in reads and writes, during a rebuild, and
-       with reads in flight
+     - a fabric reset while a committed update waits behind reads that the mesh holds back, fabric resets between
+       hand-overs, with two erased channels in reads and writes, during a rebuild, and with reads in flight
      -
    * - ``reset_all``
      - every reset together at the minimum length, from traffic, a rebuild and a waiting grade change
@@ -1044,11 +1044,28 @@ of a run, and the table names the check that reports a breach.
        after its first write command, the stripe's line on channel 3 is read every 3 to 6 cycles, with at most 8 of
        these reads open. Two stripes are tried, the second with two lines in the update
      - the scoreboard: each read must return its line's own value
+   * - a fabric reset while a committed update waits behind reads
+     - ``reset_fabric``
+     - Stripe 5 is written whole while channel 4, which holds its line 5, changes grade, so that the update waits.
+       The bench takes no response, and 108 reads of the other channels and 60 reads of channel 6, which holds Q,
+       fill the response queue and then channel 6's read FIFO and request window. The update then commits, and
+       ``rst_fab_n`` is asserted for its minimum length once line 0 is in DRAM and Q is not
+     - the stripe check after the reset, with every line of stripe 5 expected new ("Q in DRAM is not the field sum
+       of the data lines"). If Q reaches DRAM with line 0, the run fails, because the drain was not tested
 
 The erasure case depends on timing that you should check after a change of the write engine. Its hand-over loads
 the line 12 cycles after the old values return in every trial made, on five lines of three stripes, and the erasure
 leaves part of a line in its partition only when it falls in that one cycle. The offsets 11 and 13 allow for a
 cycle of drift.
+
+The reset case relies on the partition holding its committed Q write behind reads that wait for read FIFO slots,
+which the Interface page allows but does not require, and a partition that issues the write first makes the case
+fail without a fault.
+
+Together the six cases add about 8,500 ``clk_fab`` cycles to the twelve runs, about 1.4 s of CPU: 3,500 in
+``reset_fabric``, 2,500 in ``ordering``, 1,700 in ``fold``, about 800 in ``ecc`` and a few in ``config``. The
+figures for ``fold`` and ``ecc`` are estimates for RTL that passes, because on RTL that fails these cases the rebuild
+poll runs to its limit in ``fold`` and the ``ecc`` run ends in a deadlock.
 
 Run time
 ~~~~~~~~

@@ -1415,6 +1415,9 @@ package raim_tb_bench;
       config_write(REG_STRIPES, 32'd16);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
+      // Reset while a committed Q write waits behind reads held by the mesh
+      case_reset_behind_reads(29'd5);
+
       // Resets between hand-overs, which leave channel 2 erased
       case_shared_hand_overs(8);
 
@@ -2667,6 +2670,67 @@ package raim_tb_bench;
       end
       ready_percent = 100;
       note($sformatf("rebuilt reads during a hand-over: %0d trials, %0d errors", case_trials, errors - errors_before));
+    endtask
+
+    // Fabric reset while a committed Q write waits behind reads that cannot leave their partition
+    // The mesh takes no response, so the response queue fills and the reads of Q's channel fill its window with
+    // their rows open, waiting for read FIFO slots, ahead of the Q write of a whole-stripe update. A grade change of
+    // a channel of the stripe holds the update back until Q's channel has filled.
+    task case_reset_behind_reads(logic [28:0] stripe);
+      int q_channel = position_channel(stripe, 7);
+      int changing = position_channel(stripe, 5);
+      int first_channel = position_channel(stripe, 0);
+      line_t values[DATA_LINES];
+      line_t old_q = beats_data(dram_peek(q_channel, stripe));
+      int fill_channels[$];
+      bit landed;
+      note($sformatf("reset behind reads: stripe %0d written whole while channel %0d changes grade, %s", stripe,
+                     changing, $sformatf("no response taken, Q's channel %0d filled with reads", q_channel)));
+      config_write(reg_ch_ctrl(changing), {31'd0, !ch_grade[changing]});
+
+      // Write the stripe, whose update waits for the grade change
+      ready_percent = 0;
+      for (int i = 0; i < DATA_LINES; i++) begin
+        values[i] = rand_line();
+        void'(submit_write(line_address(stripe, i), values[i]));
+      end
+
+      // Fill the response queue from the other channels, then Q's channel beyond its read FIFO slots
+      for (int c = 0; c < 8; c++) if (c != q_channel && c != changing) fill_channels.push_back(c);
+      for (int n = 0; n < 108; n++) begin
+        int c = fill_channels[n % fill_channels.size()];
+        bit found = 0;
+        logic [39:0] address;
+        for (int t = n; !found; t++) if (29'(t % 16) != stripe) address = line_on_channel(29'(t % 16), c, found);
+        void'(submit_read(address));
+      end
+      for (int n = 0; n < 60; n++) begin
+        bit found = 0;
+        logic [39:0] address;
+        for (int t = n; !found; t++) begin
+          if (29'(t % 16) != stripe) address = line_on_channel(29'(t % 16), q_channel, found);
+        end
+        void'(submit_read(address));
+      end
+
+      // Reset once line 0 is in DRAM and Q is not
+      wait_dram_value(first_channel, stripe, values[0], 3000, landed);
+      if (!landed) begin
+        bench_error($sformatf("reset behind reads: line 0 of stripe %0d not in DRAM after 3000 cycles", stripe));
+      end else if (beats_data(dram_peek(q_channel, stripe)) != old_q) begin
+        bench_error("reset behind reads: Q reached DRAM with line 0, so the drain was not tested");
+      end
+      fabric_reset();
+      ready_percent = 100;
+      wait_grade_done(changing);
+
+      // The update was committed before the reset, so it must stand whole
+      for (int i = 0; i < DATA_LINES; i++) begin
+        sb_value[line_address(stripe, i)] = values[i];
+        if (sb_uncertain.exists(line_address(stripe, i))) sb_uncertain.delete(line_address(stripe, i));
+      end
+      wait_quiet();
+      check_touched_stripes("reset behind reads");
     endtask
 
     // Activity at every falling edge of clk_fab
