@@ -1024,7 +1024,7 @@ of a run, and the table names the check that reports a breach.
        lines must read ``error``
    * - writes that cannot be planned while three channels are lost
      - ``ecc``
-     - With three channels erased and ``STRIPES`` at 96, 66 writes go to a lost data line each, one a stripe, in
+     - With three channels erased and ``STRIPES`` at 96, 66 writes go to a lost data line each, one in each of 66
        stripes with a second lost data line, so that none of them can rebuild its old line. They outnumber the
        stripe entries. A lost channel then gets a new DIMM and a map write of replaced, ``REBUILD`` and ``CH_MAP``
        are polled, and lines on the other channels are read and written
@@ -1053,10 +1053,10 @@ of a run, and the table names the check that reports a breach.
      - the stripe check after the reset, with every line of stripe 5 expected new ("Q in DRAM is not the field sum
        of the data lines"). If Q reaches DRAM with line 0, the run fails, because the drain was not tested
 
-The erasure case depends on timing that you should check after a change of the write engine. Its hand-over loads
-the line 12 cycles after the old values return in every trial made, on five lines of three stripes, and the erasure
-leaves part of a line in its partition only when it falls in that one cycle. The offsets 11 and 13 allow for a
-cycle of drift.
+The erasure case depends on timing that you should check after a change of the write engine. An erasure can split
+a line only when it falls between the line's two halves, and in every trial made, on five lines of three stripes,
+the hand-over sent those halves in the one cycle that lies 12 cycles after the old values returned. The offsets 11
+and 13 allow for a cycle of drift.
 
 The reset case relies on the partition holding its committed Q write behind reads that wait for read FIFO slots,
 which the Interface page allows but does not require, and a partition that issues the write first makes the case

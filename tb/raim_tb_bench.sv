@@ -2511,7 +2511,7 @@ package raim_tb_bench;
         end
         if (lost_lines.size() >= 2) addresses.push_back(line_address(stripe, lost_lines[0]));
       end
-      note($sformatf("writes with three lost channels: %0d writes of lost lines, one a stripe, %s", addresses.size(),
+      note($sformatf("writes with three lost channels: %0d writes of lost lines, one in each stripe, %s", addresses.size(),
                      $sformatf("with channels %0d, %0d and %0d lost", lost[0], lost[1], lost[2])));
       foreach (addresses[k]) last = submit_write(addresses[k], rand_line());
       wait_done(last, 2000);
