@@ -745,7 +745,7 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      -
    * - ``fold``
      - writes timed on the return of old values, folded writes against degraded reads, erasure in the middle of
-       a folded update
+       a folded update, erasure while a hand-over loads its line and the replacement that follows
      -
    * - ``grade``
      - grade changes of all channels under traffic, reads at DDR5-4800, the response hold at DDR5-4800, a change
@@ -760,21 +760,23 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        back, followed by the change and a rebuild that the DRAM model judges by that set
      -
    * - ``reset_fabric``
-     - fabric resets between hand-overs, with two erased channels in reads and writes, during a rebuild, and
-       with reads in flight
+     - a fabric reset while a committed update waits behind reads that the mesh holds back, fabric resets between
+       hand-overs, with two erased channels in reads and writes, during a rebuild, and with reads in flight
      -
    * - ``reset_all``
      - every reset together at the minimum length, from traffic, a rebuild and a waiting grade change
      -
    * - ``ecc``
-     - corrected beats, an uncorrectable beat that erases its channel, a third failure
+     - corrected beats, an uncorrectable beat that erases its channel, a third failure, a rebuild and writes with
+       three channels lost
      -
    * - ``config``
-     - every register, undefined addresses, addresses out of range, configuration writes in order with requests
+     - every register, undefined addresses, addresses out of range, configuration writes in order with requests,
+       ``REBUILD`` after a rebuild
      -
    * - ``ordering``
-     - reads against writes and hand-overs of their stripe, a read that loses a line, fabric resets that meet a
-       committed update and folded pairs
+     - reads against writes and hand-overs of their stripe, rebuilt reads against a hand-over that waits for a busy
+       channel, a read that loses a line, fabric resets that meet a committed update and folded pairs
      -
 
 Every run also prints ``FIGURE cycles``. A read figure is the number of ``clk_fab`` cycles between the responses
@@ -1018,6 +1020,73 @@ unchanged RTL passes the ``reset_channel``, ``reset_all`` and ``ecc`` runs, and 
        as Verilator did before
      - 4, 8 and 8 errors "dfi_reset_n high while rst_ch_n is low", at the same times and channels as the runs
        reported before the change
+
+Cases of resets, rebuilds and hand-overs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases drive inputs that meet a rule of the Interface page only with a particular timing or load. Each is part
+of a run, and the table names the check that reports a breach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it drives
+     - Check that reports a breach
+   * - the rebuild pointer after a rebuild
+     - ``config``
+     - A channel erased by a map write is replaced and rebuilt with ``STRIPES`` at 16
+     - ``REBUILD`` must read 0x00000010, ``STRIPES`` with bit 31 clear
+   * - a rebuild of stripes with three unknown lines
+     - ``ecc``
+     - With three channels erased and ``STRIPES`` at 8, one of them gets a new DIMM and a map write of replaced
+     - once ``REBUILD`` bit 31 has fallen, ``CH_MAP`` of the channel must read erased, and each of its six data
+       lines must read ``error``
+   * - writes that cannot be planned while three channels are lost
+     - ``ecc``
+     - With three channels erased and ``STRIPES`` at 96, 66 writes go to a lost data line each, one in each of 66
+       stripes with a second lost data line, so that none of them can rebuild its old line. They outnumber the
+       stripe entries. A lost channel then gets a new DIMM and a map write of replaced, ``REBUILD`` and ``CH_MAP``
+       are polled, and lines on the other channels are read and written
+     - the last write must be answered within 2,000 cycles, and every request after it within the deadlock
+       watchdog's 4,000 cycles
+   * - an erasure while a hand-over loads its line
+     - ``fold``
+     - With ``STRIPES`` at 1, one data line of stripe 0 is written, and its channel is erased by a map write 12, 11
+       or 13 cycles after the PHYs have returned the update's old line, P and Q. Six reads of the stripe, a new DIMM
+       and a map write of replaced follow. This is done for lines 0, 1 and 2, one offset each
+     - ``REBUILD`` bit 31 must fall within 6,000 cycles and ``CH_MAP`` must read healthy, the DRAM models check the
+       channel's refresh interval meanwhile, and the stripe is read back at the end
+   * - rebuilt reads against a hand-over that waits for credits
+     - ``ordering``
+     - With channel 3 erased and responses taken in 60% of cycles, one data line of a stripe is written while its
+       channel is kept busy with 24 reads of other stripes. From the return of the update's old Q until 300 cycles
+       after its first write command, the stripe's line on channel 3 is read every 3 to 6 cycles, with at most 8 of
+       these reads open. Two stripes are tried, the second with two lines in the update
+     - the scoreboard: each read must return its line's own value
+   * - a fabric reset while a committed update waits behind reads
+     - ``reset_fabric``
+     - Stripe 5 is written whole while channel 4, which holds its line 5, changes grade, so that the update waits.
+       The bench takes no response, and 108 reads of the other channels and 60 reads of channel 6, which holds Q,
+       fill the response queue and then channel 6's read FIFO and request window. The update then commits, and
+       ``rst_fab_n`` is asserted for its minimum length once line 0 is in DRAM and Q is not
+     - the stripe check after the reset, with every line of stripe 5 expected new ("Q in DRAM is not the field sum
+       of the data lines"). If Q reaches DRAM with line 0, the run fails, because the drain was not tested
+
+The erasure case depends on timing that you should check after a change of the write engine. An erasure can split
+a line only when it falls between the line's two halves, and in every trial made, on five lines of three stripes,
+the hand-over sent those halves in the one cycle that lies 12 cycles after the old values returned. The offsets 11
+and 13 allow for a cycle of drift.
+
+The reset case relies on the partition holding its committed Q write behind reads that wait for read FIFO slots,
+which the Interface page allows but does not require, and a partition that issues the write first makes the case
+fail without a fault.
+
+Together the six cases add about 8,500 ``clk_fab`` cycles to the twelve runs, about 1.4 s of CPU: 3,500 in
+``reset_fabric``, 2,500 in ``ordering``, 1,700 in ``fold``, about 800 in ``ecc`` and a few in ``config``. The
+figures for ``fold`` and ``ecc`` are estimates for RTL that passes, because on RTL that fails these cases the rebuild
+poll runs to its limit in ``fold`` and the ``ecc`` run ends in a deadlock.
 
 Run time
 ~~~~~~~~

@@ -1297,6 +1297,9 @@ package raim_tb_bench;
         else replace_channels(thirds[0], thirds[1]);
       end
       read_back(lines, "lines of the fold trials");
+
+      // Erasures while a hand-over loads, then replacements, on a pass of one stripe
+      case_erase_during_loading('{12, 11, 13});
     endtask
 
     // Program a slower timing set of grade B for some channels
@@ -1568,6 +1571,9 @@ package raim_tb_bench;
       config_write(REG_STRIPES, 32'd16);
       config_write(reg_ch_timing(6, 0, 1), slow_word);
 
+      // Reset while a committed Q write waits behind reads held by the mesh
+      case_reset_behind_reads(29'd5);
+
       // Resets between hand-overs, which leave channel 2 erased
       case_shared_hand_overs(8);
 
@@ -1748,6 +1754,11 @@ package raim_tb_bench;
       confirm_map(third_lost, 1);
       read_back_stripes(0, 32, "every line with three channels lost");
 
+      // Rebuild and writes with three channels lost
+      case_rebuild_three_lost(second_lost);
+      erase_channel(second_lost);
+      case_writes_three_lost('{second_lost, first_lost, third_lost});
+
       note("power-on reset after the third failure");
       power_on_reset(0);
       write_full_stripes(0, 8);
@@ -1762,6 +1773,8 @@ package raim_tb_bench;
       case_read_before_write(3, 16);
       note("degraded reads accepted just before writes of their whole stripe, behind a hand-over of another stripe");
       case_read_behind_hand_over(3);
+      note("rebuilt reads of channel 3 while a hand-over of their stripe waits for a busy channel");
+      case_rebuilt_read_during_hand_over(3, 2);
       replace_channel(3);
       case_read_during_hand_over(1, 2);
       wait_quiet();
@@ -1856,6 +1869,7 @@ package raim_tb_bench;
       void'(submit_read(address));
       wait_idle();
       replace_channel(channel);
+      check_rebuild_end("configuration test");
       read_and_check(address);
       wait_quiet();
       check_touched_stripes("after the configuration test");
@@ -2588,6 +2602,291 @@ package raim_tb_bench;
       check_touched_stripes("read losing a line");
     endtask
 
+
+    // Check that REBUILD holds STRIPES with its running bit clear once a rebuild has ended
+    task check_rebuild_end(string what);
+      logic [31:0] value;
+      logic [31:0] expected = {3'd0, shadow_stripes};
+      config_read(REG_REBUILD, value);
+      if (value != expected) begin
+        bench_error($sformatf("%s: REBUILD reads 0x%08h once the rebuild has ended, expected 0x%08h (STRIPES)", what,
+                              value, expected));
+      end
+    endtask
+
+    // Rebuild of a channel whose stripes have three unknown lines
+    // The pass ends at the first such stripe, the channel returns to erased and its lines read error.
+    task case_rebuild_three_lost(int replaced);
+      logic [31:0] value;
+      int errors_before = errors;
+      int lines = 0;
+      note($sformatf("rebuild with three lost channels: channel %0d replaced with a new DIMM", replaced));
+      config_write(REG_STRIPES, 32'd8);
+      dram_lose(replaced);
+      config_write(reg_ch_map(replaced), 32'd2);
+      wait_rebuild_done(3000);
+      config_read(reg_ch_map(replaced), value);
+      if (value[1:0] != 2'd1) begin
+        bench_error($sformatf("rebuild with three lost channels: channel %0d reads state %0d once the pass has ended, %s",
+                              replaced, value[1:0], "expected erased"));
+      end
+      ch_map[replaced] = 1;
+      ch_map_known[replaced] = 1;
+
+      // Read the lines of the replaced channel, which no stripe can rebuild
+      for (int s = 0; s < 8; s++) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), replaced, found);
+        if (found) begin
+          Transaction t = submit_read(address);
+          t.allowed_override = 4'b1000;
+          lines++;
+        end
+      end
+      wait_idle();
+      note($sformatf("rebuild with three lost channels: %0d lines of channel %0d read, %0d errors", lines, replaced,
+                     errors - errors_before));
+    endtask
+
+    // Writes of lines that cannot be rebuilt, with three lost channels, then a replacement
+    // Each write goes to a lost line of its own stripe, which has another lost data line, so that no old value can
+    // be rebuilt. Each such write is dropped, so more of them than the block has stripe entries must all be answered,
+    // and the requests and polls behind them too.
+    task case_writes_three_lost(int lost[3]);
+      int errors_before = errors;
+      logic [39:0] addresses[$];
+      logic [31:0] value;
+      Transaction last;
+      config_write(REG_STRIPES, 32'd96);
+      for (int s = 0; s < 96 && addresses.size() < 66; s++) begin
+        logic [28:0] stripe = 29'(s);
+        int lost_lines[$];
+        foreach (lost[j]) begin
+          if (channel_position(stripe, lost[j]) < DATA_LINES) lost_lines.push_back(channel_position(stripe, lost[j]));
+        end
+        if (lost_lines.size() >= 2) addresses.push_back(line_address(stripe, lost_lines[0]));
+      end
+      note($sformatf("writes with three lost channels: %0d writes of lost lines, one in each stripe, %s", addresses.size(),
+                     $sformatf("with channels %0d, %0d and %0d lost", lost[0], lost[1], lost[2])));
+      foreach (addresses[k]) last = submit_write(addresses[k], rand_line());
+      wait_done(last, 2000);
+      config_read(reg_ch_map(lost[0]), value);
+
+      // Replace a lost channel with a new DIMM, poll the rebuild, and go on with requests to the channels in service
+      dram_lose(lost[0]);
+      config_write(reg_ch_map(lost[0]), 32'd2);
+      wait_rebuild_done(3000);
+      config_read(reg_ch_map(lost[0]), value);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < DATA_LINES; i++) begin
+          int channel = position_channel(29'(s), i);
+          if (channel != lost[0] && channel != lost[1] && channel != lost[2]) begin
+            if (s == 1 && i == 0) void'(submit_write(line_address(29'(s), i), rand_line()));
+            void'(submit_read(line_address(29'(s), i)));
+          end
+        end
+      end
+      wait_idle();
+      note($sformatf("writes with three lost channels: every request answered, %0d errors", errors - errors_before));
+    endtask
+
+    // Wait until the PHYs have returned a stripe's old line and old P and Q, which an update reads
+    task wait_old_values(logic [28:0] stripe, int line, int limit, output bit returned);
+      int channels[3];
+      longint unsigned counts[3];
+      bit [2:0] seen = 3'b000;
+      channels[0] = position_channel(stripe, line);
+      channels[1] = position_channel(stripe, 6);
+      channels[2] = position_channel(stripe, 7);
+      for (int k = 0; k < 3; k++) counts[k] = dram_return_count[channels[k]];
+      for (int waited = 0; waited < limit && seen != 3'b111; waited++) begin
+        @(negedge vif.clk_fab);
+        for (int k = 0; k < 3; k++) begin
+          if (dram_return_count[channels[k]] != counts[k]) begin
+            counts[k] = dram_return_count[channels[k]];
+            if (dram_return_stripe[channels[k]] == stripe) seen[k] = 1;
+          end
+        end
+      end
+      returned = (seen == 3'b111);
+    endtask
+
+    // Erasures of a written line's channel while the hand-over loads the line, each followed by a replacement
+    // The hand-over loads the line a fixed number of cycles after the update's old values have returned, give or take
+    // a cycle of the clocks' phases, so the erasure is tried at three offsets from that return, on one channel each.
+    // Each rebuild must run to its end, and the DRAM models check that the channel keeps refreshing.
+    task case_erase_during_loading(int offsets[3]);
+      config_write(REG_STRIPES, 32'd1);
+      foreach (offsets[k]) begin
+        int channel = position_channel(29'd0, k);
+        Transaction write;
+        bit returned;
+        bit matched;
+        note($sformatf("erasure during loading: channel %0d erased %0d cycles after the old values of stripe 0 line %0d %s",
+                       channel, offsets[k], k, "returned"));
+        write = submit_write(line_address(29'd0, k), rand_line());
+        wait_old_values(29'd0, k, 1000, returned);
+        if (!returned) begin
+          bench_error($sformatf("erasure during loading: the old values of stripe 0 line %0d did not return in 1000 cycles",
+                                k));
+          return;
+        end
+        wait_cycles(offsets[k]);
+        void'(submit_now(OP_CFG_WRITE, {28'd0, reg_ch_map(channel)}, 512'd1));
+        for (int i = 0; i < DATA_LINES; i++) void'(submit_read(line_address(29'd0, i)));
+        wait_idle();
+
+        // Fit a new DIMM and rebuild it
+        dram_lose(channel);
+        config_write(reg_ch_map(channel), 32'd2);
+        poll_register(REG_REBUILD, 32'h8000_0000, 32'h0, 6000, "erasure during loading: end of the rebuild", matched);
+        if (!matched) return;
+        confirm_map(channel, 0, 2000);
+      end
+      read_back_stripes(0, 1, "erasure during loading");
+    endtask
+
+    // Reads that keep one channel busy, from every stripe but one
+    bit busy_on = 0;
+
+    task busy_loop(int channel, logic [28:0] skip, int depth);
+      Transaction reads[$];
+      int n = 0;
+      while (busy_on) begin
+        while (reads.size() > 0 && reads[0].done) void'(reads.pop_front());
+        if (reads.size() < depth && request_queue.size() == 0) begin
+          bit found = 0;
+          logic [39:0] address;
+          while (!found) begin
+            if (29'(n % 16) != skip) address = line_on_channel(29'(n % 16), channel, found);
+            n++;
+          end
+          reads.push_back(submit_read(address));
+        end
+        @(negedge vif.clk_fab);
+      end
+    endtask
+
+    // Rebuilt reads of a stripe while a hand-over of it waits for the credits of a busy channel
+    // The written line's channel is kept busy with reads of other stripes, so that a rebuilt read's request to it
+    // waits at the top. Each read must return its own line, never one rebuilt from old P and a new line. The second
+    // trial writes two lines of the stripe in one update.
+    task case_rebuilt_read_during_hand_over(int erased, int trials);
+      int errors_before = errors;
+      ready_percent = 60;
+      case_trials = 0;
+      for (int s = 0; s < 16 && case_trials < trials; s++) begin
+        logic [28:0] stripe = 29'(s);
+        int lost_line = channel_position(stripe, erased);
+        int line = (lost_line + 1 + case_trials) % DATA_LINES;
+        int busy;
+        longint unsigned writes_before[8];
+        longint first_write = -1;
+        longint start_cycle;
+        Transaction reads[$];
+        bit returned;
+        if (lost_line >= DATA_LINES) continue;
+        if (line == lost_line) line = (line + 1) % DATA_LINES;
+        busy = position_channel(stripe, line);
+
+        // Keep the written line's channel busy with reads of other stripes
+        busy_on = 1;
+        fork
+          busy_loop(busy, stripe, 24);
+        join_none
+        wait_cycles(60);
+        for (int c = 0; c < 8; c++) writes_before[c] = dram_write_commands[c];
+        void'(submit_write(line_address(stripe, line), rand_line()));
+        if (case_trials % 2 == 1) begin
+          int other = (line + 1) % DATA_LINES;
+          if (other == lost_line) other = (other + 1) % DATA_LINES;
+          void'(submit_write(line_address(stripe, other), rand_line()));
+        end
+
+        // Read the lost line every 3 to 6 cycles, with at most 8 reads open, from the return of old Q until 300 cycles
+        // after the update's first write command
+        wait_dram_return(position_channel(stripe, 7), stripe, 3000, returned);
+        if (!returned) bench_error($sformatf("rebuilt reads during a hand-over: old Q of stripe %0d not read", stripe));
+        start_cycle = fab_cycle;
+        while ((first_write < 0 || fab_cycle - first_write < 300) && fab_cycle - start_cycle < 1500) begin
+          int open = 0;
+          foreach (reads[k]) if (!reads[k].done) open++;
+          if (open < 8) reads.push_back(submit_now(OP_READ, line_address(stripe, lost_line), '0));
+          wait_cycles(3 + int'(rand_below(4)));
+          if (first_write < 0) begin
+            for (int c = 0; c < 8; c++) if (dram_write_commands[c] != writes_before[c]) first_write = fab_cycle;
+          end
+        end
+        busy_on = 0;
+        wait_idle();
+        note($sformatf("rebuilt reads during a hand-over: stripe %0d line %0d written on busy channel %0d, %s", stripe, line,
+                       busy, $sformatf("%0d reads of line %0d", reads.size(), lost_line)));
+        case_trials++;
+      end
+      ready_percent = 100;
+      note($sformatf("rebuilt reads during a hand-over: %0d trials, %0d errors", case_trials, errors - errors_before));
+    endtask
+
+    // Fabric reset while a committed Q write waits behind reads that cannot leave their partition
+    // The mesh takes no response, so the response queue fills and the reads of Q's channel fill its window with
+    // their rows open, waiting for read FIFO slots, ahead of the Q write of a whole-stripe update. A grade change of
+    // a channel of the stripe holds the update back until Q's channel has filled.
+    task case_reset_behind_reads(logic [28:0] stripe);
+      int q_channel = position_channel(stripe, 7);
+      int changing = position_channel(stripe, 5);
+      int first_channel = position_channel(stripe, 0);
+      line_t values[DATA_LINES];
+      line_t old_q = beats_data(dram_peek(q_channel, stripe));
+      int fill_channels[$];
+      bit landed;
+      note($sformatf("reset behind reads: stripe %0d written whole while channel %0d changes grade, %s", stripe,
+                     changing, $sformatf("no response taken, Q's channel %0d filled with reads", q_channel)));
+      config_write(reg_ch_ctrl(changing), {31'd0, !ch_grade[changing]});
+
+      // Write the stripe, whose update waits for the grade change
+      ready_percent = 0;
+      for (int i = 0; i < DATA_LINES; i++) begin
+        values[i] = rand_line();
+        void'(submit_write(line_address(stripe, i), values[i]));
+      end
+
+      // Fill the response queue from the other channels, then Q's channel beyond its read FIFO slots
+      for (int c = 0; c < 8; c++) if (c != q_channel && c != changing) fill_channels.push_back(c);
+      for (int n = 0; n < 108; n++) begin
+        int c = fill_channels[n % fill_channels.size()];
+        bit found = 0;
+        logic [39:0] address;
+        for (int t = n; !found; t++) if (29'(t % 16) != stripe) address = line_on_channel(29'(t % 16), c, found);
+        void'(submit_read(address));
+      end
+      for (int n = 0; n < 60; n++) begin
+        bit found = 0;
+        logic [39:0] address;
+        for (int t = n; !found; t++) begin
+          if (29'(t % 16) != stripe) address = line_on_channel(29'(t % 16), q_channel, found);
+        end
+        void'(submit_read(address));
+      end
+
+      // Reset once line 0 is in DRAM and Q is not
+      wait_dram_value(first_channel, stripe, values[0], 3000, landed);
+      if (!landed) begin
+        bench_error($sformatf("reset behind reads: line 0 of stripe %0d not in DRAM after 3000 cycles", stripe));
+      end else if (beats_data(dram_peek(q_channel, stripe)) != old_q) begin
+        bench_error("reset behind reads: Q reached DRAM with line 0, so the drain was not tested");
+      end
+      fabric_reset();
+      ready_percent = 100;
+      wait_grade_done(changing);
+
+      // The update was committed before the reset, so it must stand whole
+      for (int i = 0; i < DATA_LINES; i++) begin
+        sb_value[line_address(stripe, i)] = values[i];
+        if (sb_uncertain.exists(line_address(stripe, i))) sb_uncertain.delete(line_address(stripe, i));
+      end
+      wait_quiet();
+      check_touched_stripes("reset behind reads");
+    endtask
 
     // Activity at every falling edge of clk_fab
     // Sampling and driving mid-cycle keeps the bench free of races with the block's rising-edge registers.
