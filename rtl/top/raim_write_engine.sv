@@ -815,17 +815,14 @@ module raim_write_engine
       changing_roles = to_roles(changing_mask, planner_rotation);
       case (planner_kind)
         KIND_WRITE: begin
-          if ((planner_pending & lost_data) != 6'd0 || planner_pending == 6'b111111) begin
+          if (((planner_pending & lost_data) != 6'd0 && count_bits(lost_roles) <= 4'd2)
+              || planner_pending == 6'b111111) begin
             // Form the parity from every data line when a pending line is lost
             read_roles = {~planner_pending, 2'b00};
             if ((lost_data & ~planner_pending) != 6'd0 && !planner_keep) begin
               // A data line that is not written is lost too: rebuild it into the partials first from every line
-              if (lost_roles[1:0] == 2'b00 && count_bits(lost_roles) == 4'd2) begin
-                read_roles = 8'hff;
-                prebuild = 1'b1;
-              end else begin
-                wait_now = 1'b1;
-              end
+              read_roles = 8'hff;
+              prebuild = 1'b1;
             end
             needed_roles = 8'hff;
           end else begin
@@ -833,6 +830,13 @@ module raim_write_engine
             read_roles = {planner_pending, 2'b11};
             needed_roles = {planner_pending, 2'b11};
             fused = 1'b1;
+
+            // With three lines unknown the old data of a lost pending line cannot be rebuilt, so the line is dropped,
+            // and nothing is read, added or written for it. Such a plan first waits out a grade change anywhere in
+            // the stripe, which may end the third loss.
+            if ((planner_pending & lost_data) != 6'd0) begin
+              needed_roles = 8'hff;
+            end
           end
 
           // Wait out a grade change of a channel that the update writes or reads, since it comes back
