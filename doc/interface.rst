@@ -305,8 +305,9 @@ included in that step, and one that arrives in the closing cycle waits for the n
 is then handed over. All its data lines and its P and Q are loaded into their partitions' write FIFOs, and
 then a single commit, in one cycle to every partition that holds a line of the update, releases them. Only
 one hand-over is loaded at a time in the whole block, because a commit releases every write that its
-partition holds. A line whose channel becomes erased during loading is not committed. A partition issues no
-uncommitted write to DRAM.
+partition holds. The partitions that a hand-over loads are fixed when its loading starts, so a channel that
+becomes erased during loading still receives its whole line and the commit. A partition issues no uncommitted
+write to DRAM.
 
 A hand-over of a stripe waits until every read of that stripe accepted before it has been sent to its
 partition, so that such a read returns the old data. A read of a line that the hand-over writes holds it

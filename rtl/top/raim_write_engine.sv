@@ -1696,8 +1696,23 @@ module raim_write_engine
   assign hand_send_second = hand_second_send_q & (~hand_collide | hand_stream_pass);
 
   // Rotate the data and parity roles once, as the hand-over starts
-  assign hand_targets = ((hand_kind == KIND_WRITE) ? (hand_write_channels & ~hand_lost) : (hand_lost & replaced_mask))
-                      & hand_writable;
+  logic [CHANNELS-1:0] hand_targets_open;
+  logic [CHANNELS-1:0] hand_targets_fixed;
+
+  assign hand_targets_open = ((hand_kind == KIND_WRITE) ? (hand_write_channels & ~hand_lost)
+                                                        : (hand_lost & replaced_mask))
+                           & hand_writable;
+
+  // Fix the targets when the hand-over reserves, where its loading starts. A channel erased during loading still
+  // takes its whole line and the commit, because a partition left with part of a write, or with a write that is
+  // never committed, stalls. A channel reset clears its partition anyway.
+  always_ff @(posedge clk) begin
+    if (!hand_reserved) begin
+      hand_targets_fixed <= hand_targets_open;
+    end
+  end
+
+  assign hand_targets = hand_reserved ? hand_targets_fixed : hand_targets_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
