@@ -209,6 +209,7 @@ module raim_write_engine
   logic                                  hand_readout_go;
   logic                                  hand_reserved;
   logic [7:0]                            hand_write_channels;
+  logic [ENTRIES-1:0]                    hand_read_mask;
   logic                                  rebuild_busy;
   logic [STRIPE_BITS-1:0]                rebuild_busy_stripe;
   logic                                  final_busy;
@@ -853,6 +854,12 @@ module raim_write_engine
           lost_roles[planner_target + 3'd2] = 1'b1;
           fail = count_bits(lost_roles) > 4'd2;
           read_roles = ~lost_roles;
+
+          // Wait out a hand-over of the stripe that started before this read opened, since it does not wait for
+          // the read, whose request could then park at a busy channel and be overtaken by the hand-over's write
+          if (!fail && hand_active && !hand_read_mask[planner_entry] && hand_stripe == planner_stripe) begin
+            wait_now = 1'b1;
+          end
         end
         default: begin
           fail = count_bits(lost_roles) > 4'd2;
@@ -2005,7 +2012,6 @@ module raim_write_engine
 
   // Hold a hand-over while a degraded read open as it started has not had all its lines, sent or not
   logic [ENTRIES-1:0] read_waiting;
-  logic [ENTRIES-1:0] hand_read_mask;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
