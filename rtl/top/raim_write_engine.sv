@@ -1769,7 +1769,9 @@ module raim_write_engine
   end
 
   // Reserve the targets' credits once; a reserved hand-over runs to its commit, also through a stop
-  assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~track_hold & ~quiesce;
+  // The check counts only until the hand-over is reserved, so it takes the open set, clear of the fixed set's select
+  assign hand_clear = ((hand_targets_open & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~track_hold
+                    & ~quiesce;
   // A write's readout may go in the first cycle; a rebuild's waits for its registered collision check
   assign hand_op_request = hand_active & ~hand_readout_done & ((hand_step != 2'd0) | (hand_kind == KIND_WRITE))
                          & (hand_reserved | hand_clear);
@@ -2007,7 +2009,8 @@ module raim_write_engine
 
   // Ports are busy from the readout request until the last write request, which keeps the credits held
   // Hold back new reads on the targets while the hand-over gathers their credits, except through a grade change
-  assign port_busy = (hand_active & (hand_reserved | (~read_hold & ~track_hold & ((hand_targets & changing_mask) == '0))))
+  assign port_busy = (hand_active
+                      & (hand_reserved | (~read_hold & ~track_hold & ((hand_targets_open & changing_mask) == '0))))
                    ? hand_targets : '0;
 
   // Hold a hand-over while a degraded read open as it started has not had all its lines, sent or not
