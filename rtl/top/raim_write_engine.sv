@@ -209,6 +209,7 @@ module raim_write_engine
   logic                                  hand_readout_go;
   logic                                  hand_reserved;
   logic [7:0]                            hand_write_channels;
+  logic [ENTRIES-1:0]                    hand_read_mask;
   logic                                  rebuild_busy;
   logic [STRIPE_BITS-1:0]                rebuild_busy_stripe;
   logic                                  final_busy;
@@ -815,17 +816,14 @@ module raim_write_engine
       changing_roles = to_roles(changing_mask, planner_rotation);
       case (planner_kind)
         KIND_WRITE: begin
-          if ((planner_pending & lost_data) != 6'd0 || planner_pending == 6'b111111) begin
+          if (((planner_pending & lost_data) != 6'd0 && count_bits(lost_roles) <= 4'd2)
+              || planner_pending == 6'b111111) begin
             // Form the parity from every data line when a pending line is lost
             read_roles = {~planner_pending, 2'b00};
             if ((lost_data & ~planner_pending) != 6'd0 && !planner_keep) begin
               // A data line that is not written is lost too: rebuild it into the partials first from every line
-              if (lost_roles[1:0] == 2'b00 && count_bits(lost_roles) == 4'd2) begin
-                read_roles = 8'hff;
-                prebuild = 1'b1;
-              end else begin
-                wait_now = 1'b1;
-              end
+              read_roles = 8'hff;
+              prebuild = 1'b1;
             end
             needed_roles = 8'hff;
           end else begin
@@ -833,6 +831,13 @@ module raim_write_engine
             read_roles = {planner_pending, 2'b11};
             needed_roles = {planner_pending, 2'b11};
             fused = 1'b1;
+
+            // With three lines unknown the old data of a lost pending line cannot be rebuilt, so the line is dropped,
+            // and nothing is read, added or written for it. Such a plan first waits out a grade change anywhere in
+            // the stripe, which may end the third loss.
+            if ((planner_pending & lost_data) != 6'd0) begin
+              needed_roles = 8'hff;
+            end
           end
 
           // Wait out a grade change of a channel that the update writes or reads, since it comes back
@@ -849,6 +854,12 @@ module raim_write_engine
           lost_roles[planner_target + 3'd2] = 1'b1;
           fail = count_bits(lost_roles) > 4'd2;
           read_roles = ~lost_roles;
+
+          // Wait out a hand-over of the stripe that started before this read opened, since it does not wait for
+          // the read, whose request could then park at a busy channel and be overtaken by the hand-over's write
+          if (!fail && hand_active && !hand_read_mask[planner_entry] && hand_stripe == planner_stripe) begin
+            wait_now = 1'b1;
+          end
         end
         default: begin
           fail = count_bits(lost_roles) > 4'd2;
@@ -1692,8 +1703,23 @@ module raim_write_engine
   assign hand_send_second = hand_second_send_q & (~hand_collide | hand_stream_pass);
 
   // Rotate the data and parity roles once, as the hand-over starts
-  assign hand_targets = ((hand_kind == KIND_WRITE) ? (hand_write_channels & ~hand_lost) : (hand_lost & replaced_mask))
-                      & hand_writable;
+  logic [CHANNELS-1:0] hand_targets_open;
+  logic [CHANNELS-1:0] hand_targets_fixed;
+
+  assign hand_targets_open = ((hand_kind == KIND_WRITE) ? (hand_write_channels & ~hand_lost)
+                                                        : (hand_lost & replaced_mask))
+                           & hand_writable;
+
+  // Fix the targets when the hand-over reserves, where its loading starts. A channel erased during loading still
+  // takes its whole line and the commit, because a partition left with part of a write, or with a write that is
+  // never committed, stalls. A channel reset clears its partition anyway.
+  always_ff @(posedge clk) begin
+    if (!hand_reserved) begin
+      hand_targets_fixed <= hand_targets_open;
+    end
+  end
+
+  assign hand_targets = hand_reserved ? hand_targets_fixed : hand_targets_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1743,7 +1769,9 @@ module raim_write_engine
   end
 
   // Reserve the targets' credits once; a reserved hand-over runs to its commit, also through a stop
-  assign hand_clear = ((hand_targets & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~track_hold & ~quiesce;
+  // The check counts only until the hand-over is reserved, so it takes the open set, clear of the fixed set's select
+  assign hand_clear = ((hand_targets_open & (changing_mask | ~req_credit_ok)) == '0) & ~read_hold & ~track_hold
+                    & ~quiesce;
   // A write's readout may go in the first cycle; a rebuild's waits for its registered collision check
   assign hand_op_request = hand_active & ~hand_readout_done & ((hand_step != 2'd0) | (hand_kind == KIND_WRITE))
                          & (hand_reserved | hand_clear);
@@ -1981,12 +2009,12 @@ module raim_write_engine
 
   // Ports are busy from the readout request until the last write request, which keeps the credits held
   // Hold back new reads on the targets while the hand-over gathers their credits, except through a grade change
-  assign port_busy = (hand_active & (hand_reserved | (~read_hold & ~track_hold & ((hand_targets & changing_mask) == '0))))
+  assign port_busy = (hand_active
+                      & (hand_reserved | (~read_hold & ~track_hold & ((hand_targets_open & changing_mask) == '0))))
                    ? hand_targets : '0;
 
   // Hold a hand-over while a degraded read open as it started has not had all its lines, sent or not
   logic [ENTRIES-1:0] read_waiting;
-  logic [ENTRIES-1:0] hand_read_mask;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
