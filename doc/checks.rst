@@ -728,14 +728,14 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      - What it drives and checks
      - Figures
    * - ``workload``
-     - 1,000 random reads and 400 random writes at DDR5-6400, the written stripes in DRAM, 200 lines read back,
-       then the response hold at DDR5-6400
+     - a stream of random reads and 400 random writes at DDR5-6400, the written stripes in DRAM, 200 lines read
+       back, then the response hold at DDR5-6400
      - ``gf_lanes``, ``read_cycles_per_line``, ``write_cycles_per_line``
    * - ``writes``
      - 480 sequential writes, then reads and writes to eight stripes with stalls on both sides of the port
      - ``sequential_write_cycles_per_line``
    * - ``strides``
-     - 600 reads at each stride of 1, 16, 64 and 4,096 lines
+     - a stream of reads at each stride of 1, 16, 64 and 4,096 lines
      - ``read_cycles_per_line_stride_N``
    * - ``degraded``
      - writes to every position of stripes with one and with two erased channels, read back before and after
@@ -746,9 +746,9 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        a folded update
      -
    * - ``grade``
-     - grade changes of all channels under traffic, reads at DDR5-4800, the response hold at DDR5-4800, a change
-       that waits for an erased channel, replaced channels that change grade, erased channels replaced by the other
-       grade
+     - grade changes of all channels under traffic, a stream of random reads at DDR5-4800, the response hold at
+       DDR5-4800, a change that waits for an erased channel, replaced channels that change grade, erased channels
+       replaced by the other grade
      - ``read_cycles_per_line_ddr4800``
    * - ``reset_channel``
      - each ``rst_ch_n`` alone in traffic, swept over a crossing, with an access in the first cycle after it
@@ -771,13 +771,30 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        committed update and folded pairs
      -
 
-Every run also prints ``FIGURE cycles``. A read figure is the number of ``clk_fab`` cycles between the responses
-at the 20th and the 90th percentile of a batch, divided by the lines between them, so the window holds 700 lines
-in the workload run and 420 lines in the strided and DDR5-4800 batches. A write figure counts the acceptances
-from the first quarter of a batch to its end, once the pending-write buffer is full, so the window holds 300
-lines in the workload run and 360 in the sequential batch. Every channel refreshes right after its
-initialization and then every 4,387 cycles, all eight together. The read windows of the workload and strides
-runs lie between the first two refreshes, so they contain none.
+Every run also prints ``FIGURE cycles``. A read figure comes from a stream of healthy reads offered one a cycle,
+with every response taken at once. The stream holds as many reads as the longest refresh interval that the DRAM
+models accept (``tREFI`` and ``tWRC`` and 8 cycles) has ``clk_fab`` cycles, plus 16, which makes 4,494 reads with
+the default timing. It therefore lasts longer than ``tREFI`` even at one read a cycle, and every channel
+refreshes in it. The bench counts each channel's REFab from the first
+acceptance to the last response and reports an error for a channel that issued none.
+
+The figure is the larger of two ratios, each taken over the whole stream and divided by the reads after the
+first. The request ratio counts the cycles from the first acceptance to the last, so every cycle in which
+``fab_req_ready`` held a read back is in it. The response ratio counts the cycles from the first response to the
+last, so every cycle in which no response was ready is in it, the drain after the last acceptance included. A
+refresh that falls near the end of a stream therefore shows in the response ratio even where the request port
+has no reads left to hold back. The cycles before the first acceptance, in which the block leaves its reset, are
+not counted. The log gives both ratios, each channel's REFab count, the latency and the cycles in which
+``fab_req_ready`` was low.
+
+A write figure counts the acceptances from the first quarter of a batch to its end, once the pending-write buffer
+is full, so the window holds 300 lines in the workload run and 360 in the sequential batch.
+
+Every channel refreshes right after its initialization and then every 4,387 cycles at the default timing. At
+DDR5-6400 the eight channels start together at power-on, so they refresh together, and each read stream of the
+workload and strides runs meets one refresh of all eight at once. A channel that is idle past half its interval
+refreshes early, so a stream can also meet single early refreshes. At DDR5-4800 the grade changes, made one
+channel at a time, leave the channels' refreshes apart.
 
 Response hold
 ~~~~~~~~~~~~~
@@ -1029,11 +1046,11 @@ one stripe at a time. Bench-4 shortened the runs in four ways, and no check was 
   the scoreboard (see below), which shortens the quiet waits of the ``degraded``, ``reset_fabric`` and
   ``ordering`` runs by 2,600 cycles.
 
-Each figure is measured over the same lines as before bench-5: 700 lines for the workload's read figure, 420 lines
-for each strided batch and for the DDR5-4800 reads, 300 lines for the workload's write figure and 360 for the
-sequential writes. Every run keeps its seed-1 result and every ``FIGURE`` line but ``cycles``, and the logs of all
-twelve runs stay the same as before up to the first changed wait. The runs that fail still fail only on their
-throughput figures, with the same values. With a random start state (``+verilator+rand+reset+2`` and
+Bench-5 measured each figure over the same lines as the bench before it: 700 lines for the workload's read
+figure, 420 lines for each strided batch and for the DDR5-4800 reads, 300 lines for the workload's write figure
+and 360 for the sequential writes. Every run keeps its seed-1 result and every ``FIGURE`` line but ``cycles``, and
+the logs of all twelve runs stay the same as before up to the first changed wait. The runs that fail still fail
+only on their throughput figures, with the same values. With a random start state (``+verilator+rand+reset+2`` and
 ``+verilator+seed+N`` for N from 1 to 3, in a build with ``--x-initial unique`` and ``--x-assign unique``) every
 run gives its seed-1 result. The coverage that all twelve runs reach together on the RTL, from the sign-off
 command's coverage build (``--only coverage``, whose verdict is open while three runs fail), is the same before and
@@ -1132,6 +1149,14 @@ In all, bench-5 runs 8.5% fewer ``clk_fab`` cycles and 18.1% fewer instructions.
 ``rtl_simulation_s`` of 36.8, 30.2 and 39.4 s before bench-5 (35.5 s on average) and 28.0, 25.0 and 34.1 s with
 it (29.0 s on average). The third run of each followed the other within two minutes, at a load of about 10.
 
+Each read figure takes a stream of 4,494 reads (see Testbench), where bench-5 took batches of 1,000 and 600, so
+the ``workload``, ``strides`` and ``grade`` runs take 20,799, 22,259 and 32,445 cycles at seed 1, and the twelve
+runs 210,718 cycles against 183,997 with the batches. Three runs of ``signoff run signoff/raim_top.toml --only
+design,bench -j 2`` gave ``rtl_simulation_s`` of 36.9, 41.6 and 44.4 s at load averages between 6 and 11. Run
+two at a time at a load of about 11, the twelve runs took 40.8 s of CPU with the streams and 37.1 s with the
+batches, so the streams add about a seventh, and the sum stays under 40 s only on a machine that is not heavily
+loaded.
+
 Holding ``clk_scan`` still in every run but one would save another 2.4% of the instructions in the ``strides``
 run, since each of its edges costs an evaluation of the block. It was not done, because the other runs would no
 longer show that the scan clock stays out of the channel clocks in functional mode.
@@ -1180,10 +1205,10 @@ What the runs leave out
 
 The sweeps of the model cases are sampled. Each fabric reset is one point, placed by the seed within the window
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
-of one. The read windows of the workload and strides runs contain no refresh, so they do not show whether the
-block sustains one line per cycle while all eight channels refresh together. Each run uses one seed, so the
-``grade`` run's DDR5-4800 read figure of 1.017 and 1.076 at seeds 14 and 15 (bench-8) does not show in the
-sign-off's result. The response hold is run from
+of one. Each read stream lasts about one refresh interval, so a read figure carries one refresh of each channel
+and the start and drain of one stream, and where the refreshes fall in the stream moves the figure. Each run uses
+one seed, and seeds 1 to 3 gave 1.064 to 1.108 for the workload's read figure, 1.068 to 1.075 for the strided
+streams and 1.087 to 1.101 at DDR5-4800. The response hold is run from
 one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab that closed
 the rows of its waiting reads, which shows that each channel met that case once. Later refreshes are judged only by
 the DRAM models' checks, which a channel meets as long as REFab follows within its margin with every bank idle.

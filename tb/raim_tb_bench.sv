@@ -957,20 +957,49 @@ package raim_tb_bench;
       fab_reset_active = 0;
     endtask
 
-    // Read throughput over the middle of a batch of reads
+    // Reads in a stream that outlasts the longest refresh interval, at one read a cycle or slower
+    function int stream_reads();
+      return refresh_limit_cycles() + 16;
+    endfunction
+
+    // Read throughput over a whole stream, at the request port and at the response port
+    // The stream lasts longer than the refresh interval, so every channel refreshes in it. The figure is the larger
+    // of the cycles per accepted request, from the first acceptance to the last, and the cycles per response, from
+    // the first response to the last.
     task measure_reads(logic [39:0] addresses[$], output real cycles_per_line);
       longint stalls_before = stall_cycles;
+      longint unsigned refreshes[8];
       Transaction batch[$];
-      longint cycles[$];
-      int low;
-      int high;
+      longint first_response;
+      longint last_response;
+      real request_cycles;
+      real response_cycles;
+      string counts = "";
       foreach (addresses[k]) batch.push_back(submit_read(addresses[k]));
+
+      // Count each channel's refreshes from the first acceptance
+      while (!batch[0].accepted) @(negedge vif.clk_fab);
+      for (int c = 0; c < 8; c++) refreshes[c] = dram_refresh_commands[c];
       wait_idle();
-      foreach (batch[k]) cycles.push_back(batch[k].response_cycle);
-      cycles.sort();
-      low = cycles.size() / 5;
-      high = cycles.size() - 1 - cycles.size() / 10;
-      cycles_per_line = real'(cycles[high] - cycles[low]) / real'(high - low);
+      for (int c = 0; c < 8; c++) begin
+        counts = {counts, $sformatf(" %0d", dram_refresh_commands[c] - refreshes[c])};
+        if (dram_refresh_commands[c] == refreshes[c]) begin
+          bench_error($sformatf("channel %0d did not refresh during the read stream", c));
+        end
+      end
+
+      // Take both ports over the whole stream
+      first_response = batch[0].response_cycle;
+      last_response = batch[0].response_cycle;
+      foreach (batch[k]) begin
+        if (batch[k].response_cycle < first_response) first_response = batch[k].response_cycle;
+        if (batch[k].response_cycle > last_response) last_response = batch[k].response_cycle;
+      end
+      request_cycles = real'(batch[batch.size() - 1].accept_cycle - batch[0].accept_cycle) / real'(batch.size() - 1);
+      response_cycles = real'(last_response - first_response) / real'(batch.size() - 1);
+      cycles_per_line = (request_cycles > response_cycles) ? request_cycles : response_cycles;
+      note($sformatf("%0d reads from cycle %0d: %0.3f cycles per accepted request, %0.3f per response, refreshes%s",
+                     batch.size(), batch[0].accept_cycle, request_cycles, response_cycles, counts));
       report_batch(batch, stalls_before);
     endtask
 
@@ -1064,7 +1093,7 @@ package raim_tb_bench;
       $display("FIGURE gf_lanes %0d", lanes);
 
       note("random reads");
-      for (int k = 0; k < 1000; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < stream_reads(); k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, read_cycles);
       figure("read_cycles_per_line", read_cycles, 1.0);
 
@@ -1125,7 +1154,7 @@ package raim_tb_bench;
         logic [39:0] base = 40'(rand_below(1 << 20));
         real cycles;
         note($sformatf("reads with a stride of %0d lines", strides[j]));
-        for (int k = 0; k < 600; k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
+        for (int k = 0; k < stream_reads(); k++) addresses.push_back(base + 40'(k) * 40'(strides[j]));
         measure_reads(addresses, cycles);
         figure($sformatf("read_cycles_per_line_stride_%0d", strides[j]), cycles, 1.0);
       end
@@ -1324,7 +1353,7 @@ package raim_tb_bench;
 
       note("random reads at DDR5-4800");
       config_write(REG_STRIPES, 32'(STRIPES_DEFAULT));
-      for (int k = 0; k < 600; k++) addresses.push_back(40'(rand_below(6 << 20)));
+      for (int k = 0; k < stream_reads(); k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, cycles);
       figure("read_cycles_per_line_ddr4800", cycles, 1.0);
       case_response_hold("DDR5-4800");
