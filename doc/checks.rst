@@ -773,19 +773,20 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
 
 Every run also prints ``FIGURE cycles``. A read figure comes from a stream of healthy reads offered one a cycle,
 with every response taken at once. The stream holds as many reads as the longest refresh interval that the DRAM
-models accept (``tREFI`` and ``tWRC`` and 8 cycles) has ``clk_fab`` cycles, plus 16, which makes 4,494 reads with
-the default timing. It therefore lasts longer than ``tREFI`` even at one read a cycle, and every channel
-refreshes in it. The bench counts each channel's REFab from the first
-acceptance to the last response and reports an error for a channel that issued none.
+models accept (``tREFI`` and ``tWRC`` and 8 cycles) and the longest refresh (``tRFC`` or ``tXS``) have ``clk_fab``
+cycles, plus 16, which makes 4,838 reads with the default timing. At one read a cycle or slower every channel
+therefore issues a REFab, and finishes its refresh, while the stream is still offered. The bench notes each
+channel's first REFab after the first acceptance and reports an error for a channel whose first REFab does not
+come at least the longest refresh before the last acceptance.
 
-The figure is the larger of two ratios, each taken over the whole stream and divided by the reads after the
-first. The request ratio counts the cycles from the first acceptance to the last, so every cycle in which
-``fab_req_ready`` held a read back is in it. The response ratio counts the cycles from the first response to the
-last, so every cycle in which no response was ready is in it, the drain after the last acceptance included. A
-refresh that falls near the end of a stream therefore shows in the response ratio even where the request port
-has no reads left to hold back. The cycles before the first acceptance, in which the block leaves its reset, are
-not counted. The log gives both ratios, each channel's REFab count, the latency and the cycles in which
-``fab_req_ready`` was low.
+The figure is the larger of two ratios, each taken from the first acceptance to the last. The request ratio is
+the cycles between the first and the last acceptance, divided by the reads after the first, so every cycle in which
+``fab_req_ready`` held a read back is in it. The response ratio is the cycles from the first response to the last
+acceptance, divided by the responses in that stretch less one, so every cycle in which no response was ready while
+reads were still offered is in it. The drain after the last acceptance is left out, because in a longer stream its
+late lines would go out among later ones. The cycles before the first acceptance, in which the block leaves its
+reset, are not counted either. The log gives both ratios, the cycle of each channel's first REFab, the cycles of the
+last acceptance and the last response, the latency and the cycles in which ``fab_req_ready`` was low.
 
 A write figure counts the acceptances from the first quarter of a batch to its end, once the pending-write buffer
 is full, so the window holds 300 lines in the workload run and 360 in the sequential batch.
@@ -1149,13 +1150,13 @@ In all, bench-5 runs 8.5% fewer ``clk_fab`` cycles and 18.1% fewer instructions.
 ``rtl_simulation_s`` of 36.8, 30.2 and 39.4 s before bench-5 (35.5 s on average) and 28.0, 25.0 and 34.1 s with
 it (29.0 s on average). The third run of each followed the other within two minutes, at a load of about 10.
 
-Each read figure takes a stream of 4,494 reads (see Testbench), where bench-5 took batches of 1,000 and 600, so
-the ``workload``, ``strides`` and ``grade`` runs take 20,799, 22,259 and 32,445 cycles at seed 1, and the twelve
-runs 210,718 cycles against 183,997 with the batches. Three runs of ``signoff run signoff/raim_top.toml --only
-design,bench -j 2`` gave ``rtl_simulation_s`` of 36.9, 41.6 and 44.4 s at load averages between 6 and 11. Run
-two at a time at a load of about 11, the twelve runs took 40.8 s of CPU with the streams and 37.1 s with the
-batches, so the streams add about a seventh, and the sum stays under 40 s only on a machine that is not heavily
-loaded.
+Each read figure takes a stream of 4,838 reads (see Testbench), where bench-5 took batches of 1,000 and 600, so
+the ``workload``, ``strides`` and ``grade`` runs take 19,916, 23,848 and 32,372 cycles at seed 1, and the twelve
+runs 211,351 cycles against 183,997 with the batches. ``signoff run signoff/raim_top.toml --only design,bench -j 2``
+gave ``rtl_simulation_s`` of 35.7 s at a load average of about 7, against 30.9 s for the batches at a load of
+about 5. Run two at a time at a load of about 11, the twelve runs took 40.8 s of CPU with streams of 4,494 reads
+and 37.1 s with the batches, so the streams add about a seventh, and the sum stays under 40 s only on a machine
+that is not heavily loaded.
 
 Holding ``clk_scan`` still in every run but one would save another 2.4% of the instructions in the ``strides``
 run, since each of its edges costs an evaluation of the block. It was not done, because the other runs would no
@@ -1205,10 +1206,11 @@ What the runs leave out
 
 The sweeps of the model cases are sampled. Each fabric reset is one point, placed by the seed within the window
 that the case names, and the writes timed on old values cover 0 to 15 cycles after the PHY's return in steps
-of one. Each read stream lasts about one refresh interval, so a read figure carries one refresh of each channel
-and the start and drain of one stream, and where the refreshes fall in the stream moves the figure. Each run uses
-one seed, and seeds 1 to 3 gave 1.064 to 1.108 for the workload's read figure, 1.068 to 1.075 for the strided
-streams and 1.087 to 1.101 at DDR5-4800. The response hold is run from
+of one. Each read stream lasts a little more than one refresh interval, so a read figure carries one refresh of
+each channel, and where the refreshes fall in the stream moves the figure. A refresh whose lines come back only
+after the last acceptance counts only as far as it holds the request port back. Each run uses one seed, and seeds 1
+to 3 gave 1.059 to 1.066 for the workload's read figure, 1.064 to 1.066 for the strides of 1, 16 and 64 lines,
+1.106 to 1.114 for the stride of 4,096 lines and 1.071 to 1.089 at DDR5-4800. The response hold is run from
 one starting point at each grade. Its first hold ends once every channel has refreshed behind a PREab that closed
 the rows of its waiting reads, which shows that each channel met that case once. Later refreshes are judged only by
 the DRAM models' checks, which a channel meets as long as REFab follows within its margin with every bank idle.

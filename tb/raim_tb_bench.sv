@@ -957,49 +957,73 @@ package raim_tb_bench;
       fab_reset_active = 0;
     endtask
 
-    // Reads in a stream that outlasts the longest refresh interval, at one read a cycle or slower
+    // Reads in a stream that outlasts the longest refresh interval and the longest refresh, at one read a cycle or
+    // slower
     function int stream_reads();
-      return refresh_limit_cycles() + 16;
+      return refresh_limit_cycles() + channel_hold_cycles() + 16;
     endfunction
 
     // Read throughput over a whole stream, at the request port and at the response port
-    // The stream lasts longer than the refresh interval, so every channel refreshes in it. The figure is the larger
-    // of the cycles per accepted request, from the first acceptance to the last, and the cycles per response, from
-    // the first response to the last.
+    // Every channel must refresh, and finish its refresh, while the stream is still offered, so that the refresh
+    // shows at both ports. The figure is the larger of the cycles per accepted request, from the first acceptance to
+    // the last, and the cycles per response over the same stretch, from the first response to the last acceptance.
+    // The drain after the last acceptance is left out, because its late lines would follow other reads in a longer
+    // stream.
     task measure_reads(logic [39:0] addresses[$], output real cycles_per_line);
       longint stalls_before = stall_cycles;
+      int hold = channel_hold_cycles();
       longint unsigned refreshes[8];
+      longint refreshed[8];
       Transaction batch[$];
+      longint first_accept;
+      longint last_accept;
       longint first_response;
       longint last_response;
+      int answered = 0;
       real request_cycles;
       real response_cycles;
       string counts = "";
       foreach (addresses[k]) batch.push_back(submit_read(addresses[k]));
 
-      // Count each channel's refreshes from the first acceptance
+      // Note each channel's first refresh after the first acceptance
       while (!batch[0].accepted) @(negedge vif.clk_fab);
-      for (int c = 0; c < 8; c++) refreshes[c] = dram_refresh_commands[c];
-      wait_idle();
       for (int c = 0; c < 8; c++) begin
-        counts = {counts, $sformatf(" %0d", dram_refresh_commands[c] - refreshes[c])};
-        if (dram_refresh_commands[c] == refreshes[c]) begin
-          bench_error($sformatf("channel %0d did not refresh during the read stream", c));
+        refreshes[c] = dram_refresh_commands[c];
+        refreshed[c] = -1;
+      end
+      while (!batch[batch.size() - 1].accepted) begin
+        @(negedge vif.clk_fab);
+        for (int c = 0; c < 8; c++) begin
+          if (refreshed[c] < 0 && dram_refresh_commands[c] != refreshes[c]) refreshed[c] = fab_cycle;
         end
       end
+      first_accept = batch[0].accept_cycle;
+      last_accept = batch[batch.size() - 1].accept_cycle;
+      for (int c = 0; c < 8; c++) begin
+        counts = {counts, (refreshed[c] < 0) ? " none" : $sformatf(" %0d", refreshed[c] - first_accept)};
+        if (refreshed[c] < 0 || refreshed[c] + longint'(hold) > last_accept) begin
+          bench_error($sformatf("channel %0d did not refresh at least %0d cycles before the end of the read stream",
+                                c, hold));
+        end
+      end
+      wait_idle();
 
-      // Take both ports over the whole stream
+      // Take both ports over the stretch in which reads are offered
       first_response = batch[0].response_cycle;
       last_response = batch[0].response_cycle;
       foreach (batch[k]) begin
         if (batch[k].response_cycle < first_response) first_response = batch[k].response_cycle;
         if (batch[k].response_cycle > last_response) last_response = batch[k].response_cycle;
       end
-      request_cycles = real'(batch[batch.size() - 1].accept_cycle - batch[0].accept_cycle) / real'(batch.size() - 1);
-      response_cycles = real'(last_response - first_response) / real'(batch.size() - 1);
+      foreach (batch[k]) if (batch[k].response_cycle <= last_accept) answered++;
+      request_cycles = real'(last_accept - first_accept) / real'(batch.size() - 1);
+      response_cycles = real'(last_accept - first_response) / real'(answered - 1);
       cycles_per_line = (request_cycles > response_cycles) ? request_cycles : response_cycles;
-      note($sformatf("%0d reads from cycle %0d: %0.3f cycles per accepted request, %0.3f per response, refreshes%s",
-                     batch.size(), batch[0].accept_cycle, request_cycles, response_cycles, counts));
+      note($sformatf("%0d reads from cycle %0d: %0.3f cycles per accepted request, %0.3f per response while offered",
+                     batch.size(), first_accept, request_cycles, response_cycles));
+      note($sformatf("first refresh of each channel, cycles into the stream:%s", counts));
+      note($sformatf("last acceptance %0d and last response %0d cycles into the stream", last_accept - first_accept,
+                     last_response - first_accept));
       report_batch(batch, stalls_before);
     endtask
 
