@@ -779,7 +779,7 @@ therefore issues a REFab, and finishes its refresh, while the stream is still of
 channel's first REFab after the first acceptance and reports an error for a channel whose first REFab does not
 come at least the longest refresh before the last acceptance.
 
-The figure is the larger of two ratios, each taken from the first acceptance to the last. The request ratio is
+The figure is the larger of two ratios, each taken while the stream is offered. The request ratio is
 the cycles between the first and the last acceptance, divided by the reads after the first, so every cycle in which
 ``fab_req_ready`` held a read back is in it. The response ratio is the cycles from the first response to the last
 acceptance, divided by the responses in that stretch less one, so every cycle in which no response was ready while
@@ -795,7 +795,7 @@ Every channel refreshes right after its initialization and then every 4,387 cycl
 DDR5-6400 the eight channels start together at power-on, so they refresh together, and each read stream of the
 workload and strides runs meets one refresh of all eight at once. A channel that is idle past half its interval
 refreshes early, so a stream can also meet single early refreshes. At DDR5-4800 the grade changes, made one
-channel at a time, leave the channels' refreshes apart.
+channel at a time, spread the channels' refreshes out, though some of them still overlap.
 
 Response hold
 ~~~~~~~~~~~~~
