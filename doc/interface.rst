@@ -328,9 +328,10 @@ One rebuild pointer serves all replaced channels. A map write that makes a chann
 pointer back to 0, also in the middle of a rebuild, and the rebuild then covers every replaced channel.
 For each stripe it takes the stripe's entry, reads the stripe, rebuilds the replaced channels' lines and
 writes them with a commit, and advances the rebuild pointer once every partition written has sent those
-lines on its DFI port (``ch_stat_wr_empty``). Stripes below the pointer are served normally, those at or
-above it degraded. Writes to the stripe in progress wait, also those that folded into an entry opened
-before the rebuild took the stripe, and reads are served degraded from a consistent state.
+lines on its DFI port (``ch_stat_wr_empty``), so that the pointer reads ``STRIPES`` when the rebuild ends.
+Stripes below the pointer are served normally, those at or above it degraded. Writes to the stripe in
+progress wait, also those that folded into an entry opened before the rebuild took the stripe, and reads
+are served degraded from a consistent state.
 
 Grade change
 ------------

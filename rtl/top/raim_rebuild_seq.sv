@@ -25,8 +25,10 @@ module raim_rebuild_seq
   logic                   outstanding;
   logic [STRIPE_BITS-1:0] pointer_next;
   logic [STRIPE_BITS+2:0] first_line;
+  logic                   pointer_in_range;
 
   assign last_stripe = ~below(32'(pointer_next), 32'(stripes));
+  assign pointer_in_range = below(32'(pointer), 32'(stripes));
 
   // Count the next pointer up and add six to the first line address byte by byte, each upper byte taken one higher
   // when every byte below it carries, so that neither sum ripples through all its bits
@@ -76,8 +78,12 @@ module raim_rebuild_seq
     end else if (running && replaced_mask == '0) begin
       running <= 1'b0;
     end else if (running && stripe_done && !stale) begin
+      // End on STRIPES, or keep a pointer that a smaller STRIPES has left out of range
       if (last_stripe) begin
         running <= 1'b0;
+        if (pointer_in_range) begin
+          pointer <= pointer_next;
+        end
       end else begin
         pointer <= pointer_next;
         pointer_next <= pointer_after;
