@@ -77,7 +77,9 @@ line of that channel from parity with status ``rebuilt``. Read ``CH_MAP`` to fin
 and ``REBUILD`` to follow a rebuild. After you replace a DIMM, write ``CH_MAP`` of its channel to
 ``replaced``. The rebuild sequencer then repopulates it in address order under traffic, and the channel
 returns to ``healthy`` at the end. Keep at most two channels unavailable at a time, because double parity
-rebuilds at most two lines of a stripe. If the new DIMM needs another grade, write ``CH_CTRL`` before you write
+rebuilds at most two lines of a stripe. If a third channel is lost during a rebuild, the pass ends and the
+replaced channel reads ``erased`` again. Write it ``replaced`` again once at most two channels are
+unavailable. If the new DIMM needs another grade, write ``CH_CTRL`` before you write
 ``replaced``, because the rebuild holds each stripe that it works on until every replaced channel can be
 written.
 

@@ -229,7 +229,8 @@ The top keeps a state for each channel.
      - ``s`` is at or above the rebuild pointer
 
 A channel becomes ``erased`` when a read returns an uncorrectable beat from it, when its ``rst_ch_n`` is
-asserted alone, or by a map write. It becomes ``replaced`` by a map write, and ``healthy`` when the rebuild
+asserted alone, by a map write, or when the rebuild pass that was rebuilding it meets a stripe with three
+unavailable lines (see `Rebuild`_). It becomes ``replaced`` by a map write, and ``healthy`` when the rebuild
 sequencer has rebuilt every stripe below ``STRIPES``. A map write to ``healthy`` takes effect at once,
 without a rebuild. A map write is accepted even when it leaves more than two channels unavailable.
 
@@ -332,6 +333,12 @@ lines on its DFI port (``ch_stat_wr_empty``), so that the pointer reads ``STRIPE
 Stripes below the pointer are served normally, those at or above it degraded. Writes to the stripe in
 progress wait, also those that folded into an entry opened before the rebuild took the stripe, and reads
 are served degraded from a consistent state.
+
+A stripe with three or more unavailable lines, counting those of the replaced channels, ends the pass
+before anything of it is written. The rebuild pointer stays at that stripe, ``REBUILD`` bit 31 falls, and
+every replaced channel returns to ``erased``, so that its lines are served degraded. The lines that the
+pass rebuilt earlier are then not used. A later map write that makes a channel ``replaced`` starts a new
+pass from stripe 0.
 
 Grade change
 ------------

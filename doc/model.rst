@@ -32,7 +32,8 @@ What it models
      - stripe entries that fold writes, read-modify-write of P and Q, the full-stripe path that reads
        nothing, rebuild of old data on an unavailable channel, and the single commit of an entry
    * - rebuild sequencer
-     - replaced channels rebuilt stripe by stripe in address order, then marked healthy
+     - replaced channels rebuilt stripe by stripe in address order, then marked healthy, or erased again when
+       a stripe has three unknown lines
    * - grade changes
      - the queue of changes and the rules for when each may start
    * - registers
@@ -139,7 +140,7 @@ loads with ``$readmemh``.
 Decisions where the specification is silent
 -------------------------------------------
 
-The model settles these points. The interface specification now states points 2 to 4, 8 to 11, 13 and 14.
+The model settles these points. The interface specification now states points 2 to 4, 7 to 11, 13 and 14.
 
 1. DRAM starts as all-zero beats, which is a valid codeword, so a line never written reads as zero with
    status ``ok`` and every stripe starts with consistent P and Q. The testbench's DRAM model must start the
@@ -156,7 +157,11 @@ The model settles these points. The interface specification now states points 2 
 6. A write whose old data is on an unavailable channel and cannot be rebuilt, because the stripe has three
    unknown lines, is dropped from its entry. Its response was already ``ok``. The other lines of the entry
    are committed.
-7. The rebuild sequencer writes nothing for a stripe with three unknown lines and moves on.
+7. A stripe with three or more unknown lines, counting the lines of the replaced channels and of channels in
+   a grade change, ends the rebuild pass before anything of it is written. The rebuild pointer stays at that
+   stripe, and every replaced channel returns to erased, so that its lines are served degraded. The lines
+   that the pass rebuilt earlier are not used. A later map write that makes a channel replaced starts a new
+   pass from stripe 0.
 8. The rebuild pointer returns to 0 whenever a channel becomes replaced, also in the middle of a rebuild of
    another channel. It keeps its final value, ``STRIPES``, after the rebuild ends. ``REBUILD`` bit 31 is 1
    while any channel is replaced. Writing ``STRIPES`` at or below the pointer ends the rebuild.

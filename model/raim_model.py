@@ -596,6 +596,12 @@ class RaimModel:
         if not self.rebuild_running():
             return self.rebuild_pointer
 
+        # The unknown lines of a stripe at the pointer are whole channels, the same for every stripe, so a pass that
+        # cannot rebuild the next stripe ends there whether or not that stripe holds anything
+        if len(self.unavailable_for_read(self.rebuild_pointer)) > 2:
+            self._end_rebuild_pass(self.rebuild_pointer)
+            return self.rebuild_pointer
+
         # Visit only stripes that hold anything, because absent lines read as zero everywhere
         candidates = set(self.entries)
         for contents in self.dram:
@@ -604,25 +610,37 @@ class RaimModel:
             if not self.rebuild_running():
                 break
             self.rebuild_pointer = stripe
-            self._rebuild_stripe(stripe)
+            if not self._rebuild_stripe(stripe):
+                self._end_rebuild_pass(stripe)
+                return self.rebuild_pointer
         if self.rebuild_running():
             self.rebuild_pointer = end
         self._check_rebuild_done()
         return self.rebuild_pointer
 
     def _rebuild_stripe(self, stripe):
+        """Rebuild the replaced channels' lines of one stripe; return False when it has three unknown lines."""
         self.commit(stripe)
         channels = stripe_channels(stripe)
         targets = [pos for pos in range(CHANNELS) if self.state[channels[pos]] == REPLACED]
-        unavailable = self.unavailable_for_write(stripe)
+        unavailable = self.unavailable_for_read(stripe)
         try:
             rebuilt = self._rebuild_lines(stripe, targets, unavailable, full=True)
         except StripeLost:
-            self._note(f"rebuild of stripe {stripe} has three unknown lines, nothing written")
-            return
+            return False
         for pos in targets:
             if self.state[channels[pos]] == REPLACED:
                 self._dram_write(channels[pos], stripe, rebuilt[pos])
+        return True
+
+    def _end_rebuild_pass(self, stripe):
+        """A stripe with three unknown lines ends the pass: the pointer stays, replaced channels return to erased."""
+        self.rebuild_pointer = stripe
+        for c in range(CHANNELS):
+            if self.state[c] == REPLACED:
+                self.state[c] = ERASED
+        self._note(f"rebuild of stripe {stripe} has three unknown lines, the pass ends and its channels are erased")
+        self._start_changes()
 
     def _check_rebuild_done(self):
         if self.rebuild_running() and self.rebuild_pointer >= self.stripes:
@@ -976,6 +994,39 @@ class SelfTest:
                    and model.config_read(REG_REBUILD).data == 100)
         response = model.read(0)
         self.check("rebuilt line served", (response.status, response.data) == (OK, new_line))
+
+        # A stripe with three unknown lines ends the pass, at the start and in the middle
+        for middle in (False, True):
+            model = self.model()
+            model.config_write(REG_STRIPES, 8)
+            lines = [self.random_line() for _ in range(48)]
+            for addr, value in enumerate(lines):
+                model.write(addr, value)
+            first, second, third = 1, 4, 6
+            model.config_write(REG_CHANNEL_BASE + REG_CHANNEL_STRIDE * second + 1, ERASED)
+            if not middle:
+                model.reset_channel(third)
+            model.replace_dimm(first)
+            model.config_write(REG_CHANNEL_BASE + REG_CHANNEL_STRIDE * first + 1, REPLACED)
+            if middle:
+                model.advance_rebuild(3)
+                model.reset_channel(third)
+            model.advance_rebuild()
+            stop = 3 if middle else 0
+            self.check("pass ends at three unknown lines", model.config_read(REG_REBUILD).data == stop
+                       and model.state[first] == ERASED, f"middle {middle}")
+            lost = [addr for addr in range(48) if map_address(addr)[3] == first]
+            self.check("unbuilt lines return error", all(model.read(addr).status == ERROR for addr in lost),
+                       f"middle {middle}")
+
+            # A new pass with two unknown lines runs to the end
+            model.config_write(REG_CHANNEL_BASE + REG_CHANNEL_STRIDE * second + 1, HEALTHY)
+            model.config_write(REG_CHANNEL_BASE + REG_CHANNEL_STRIDE * first + 1, REPLACED)
+            model.advance_rebuild()
+            self.check("new pass rebuilds", model.state[first] == HEALTHY
+                       and model.config_read(REG_REBUILD).data == 8
+                       and all(model.read(addr) == Response(0, OK, lines[addr]) for addr in lost),
+                       f"middle {middle}")
 
     def test_grade_changes(self):
         model = self.model(instant_grade_change=False)

@@ -10,12 +10,14 @@ module raim_rebuild_seq
   input  logic [CHANNELS-1:0]        replaced_mask,
   input  logic [CHANNELS-1:0]        in_reset_mask,
   input  logic                       stripe_done,
+  input  logic                       stripe_fail,
   output logic                       request_valid,
   output logic [ADDR_BITS-1:0]       request_addr,
   input  logic                       request_take,
   output logic [STRIPE_BITS-1:0]     pointer,
   output logic                       running,
-  output logic                       done
+  output logic                       done,
+  output logic                       failed
 );
 
   // Pointer and run flag survive a fabric reset. The next pointer and the stripe's first line address move with the
@@ -26,9 +28,11 @@ module raim_rebuild_seq
   logic [STRIPE_BITS-1:0] pointer_next;
   logic [STRIPE_BITS+2:0] first_line;
   logic                   pointer_in_range;
+  logic                   stripe_end;
 
   assign last_stripe = ~below(32'(pointer_next), 32'(stripes));
   assign pointer_in_range = below(32'(pointer), 32'(stripes));
+  assign stripe_end = stripe_done | stripe_fail;
 
   // Count the next pointer up and add six to the first line address byte by byte, each upper byte taken one higher
   // when every byte below it carries, so that neither sum ripples through all its bits
@@ -77,6 +81,8 @@ module raim_rebuild_seq
       running <= 1'b1;
     end else if (running && replaced_mask == '0) begin
       running <= 1'b0;
+    end else if (running && stripe_fail && !stale) begin
+      running <= 1'b0;
     end else if (running && stripe_done && !stale) begin
       // End on STRIPES, or keep a pointer that a smaller STRIPES has left out of range
       if (last_stripe) begin
@@ -93,6 +99,9 @@ module raim_rebuild_seq
   end
 
   assign done = running & stripe_done & ~stale & last_stripe & ~restart & ~power_on;
+
+  // A stripe with three unknown lines ends the pass where it stands
+  assign failed = running & stripe_fail & ~stale & ~restart & ~power_on;
 
   // One stripe at a time, while every replaced channel's memory side runs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,8 +121,8 @@ module raim_rebuild_seq
       // A stripe already in the engine at a restart finishes without moving the new pass's pointer
       if (restart) begin
         outstanding <= 1'b0;
-        stale <= (stale | (outstanding & (~request_valid | request_take))) & ~stripe_done;
-      end else if (stripe_done) begin
+        stale <= (stale | (outstanding & (~request_valid | request_take))) & ~stripe_end;
+      end else if (stripe_end) begin
         outstanding <= outstanding & stale;
         stale <= 1'b0;
       end

@@ -54,6 +54,7 @@ module raim_stripe_map
   input  logic [STRIPE_BITS-1:0]            rebuild_pointer,
   input  logic                              rebuild_running,
   input  logic                              rebuild_done,
+  input  logic                              rebuild_failed,
   output logic                              rebuild_restart,
   output logic [STRIPE_BITS-1:0]            stripes,
   output logic [CHANNELS-1:0]               erased_mask,
@@ -452,7 +453,8 @@ module raim_stripe_map
       end
     end
 
-    // State: map writes, erasures and the end of a rebuild pass
+    // State: map writes, erasures and the end of a rebuild pass, which returns its channels to erased when it meets
+    // a stripe with three unknown lines
     always_ff @(posedge clk) begin
       if (power_on) begin
         channel_state[c] <= CH_HEALTHY;
@@ -464,6 +466,8 @@ module raim_stripe_map
         channel_state[c] <= cfg_value[1:0];
       end else if (rebuild_done && channel_state[c] == CH_REPLACED) begin
         channel_state[c] <= CH_HEALTHY;
+      end else if (rebuild_failed && channel_state[c] == CH_REPLACED) begin
+        channel_state[c] <= CH_ERASED;
       end
     end
   end

@@ -397,8 +397,10 @@ module raim_top
   logic [STRIPE_BITS-1:0]      rebuild_pointer;
   logic                        rebuild_running;
   logic                        rebuild_done;
+  logic                        rebuild_failed;
   logic                        rebuild_restart;
   logic                        rebuild_stripe_done;
+  logic                        rebuild_stripe_fail;
   logic [STRIPE_BITS-1:0]      stripes;
   logic [CHANNELS-1:0]         erased_mask;
   logic [CHANNELS-1:0]         replaced_mask;
@@ -413,12 +415,14 @@ module raim_top
     .replaced_mask (replaced_mask),
     .in_reset_mask (stat_in_reset),
     .stripe_done   (rebuild_stripe_done),
+    .stripe_fail   (rebuild_stripe_fail),
     .request_valid (rebuild_valid),
     .request_addr  (rebuild_addr),
     .request_take  (rebuild_take),
     .pointer       (rebuild_pointer),
     .running       (rebuild_running),
-    .done          (rebuild_done)
+    .done          (rebuild_done),
+    .failed        (rebuild_failed)
   );
 
   // Mapper input: retried reads, then rebuild steps, then the fabric
@@ -524,6 +528,7 @@ module raim_top
     .rebuild_pointer     (rebuild_pointer),
     .rebuild_running     (rebuild_running),
     .rebuild_done        (rebuild_done),
+    .rebuild_failed      (rebuild_failed),
     .rebuild_restart     (rebuild_restart),
     .stripes             (stripes),
     .erased_mask         (erased_mask),
@@ -619,7 +624,8 @@ module raim_top
     .own_status          (own_status),
     .own_data            (own_data),
     .own_take            (engine_own_take),
-    .rebuild_stripe_done (rebuild_stripe_done)
+    .rebuild_stripe_done (rebuild_stripe_done),
+    .rebuild_stripe_fail (rebuild_stripe_fail)
   );
 
   // Channel partitions

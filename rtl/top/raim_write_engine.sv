@@ -94,7 +94,8 @@ module raim_write_engine
   input  logic                              own_take,
 
   // Rebuild progress
-  output logic                              rebuild_stripe_done
+  output logic                              rebuild_stripe_done,
+  output logic                              rebuild_stripe_fail
 );
 
   // Entry kinds and states
@@ -875,7 +876,7 @@ module raim_write_engine
       rebuild_busy <= 1'b0;
     end else if (d2_new_owner && d2_rebuild) begin
       rebuild_busy <= 1'b1;
-    end else if (settle_done) begin
+    end else if (settle_done || rebuild_stripe_fail) begin
       rebuild_busy <= 1'b0;
     end
   end
@@ -2218,6 +2219,9 @@ module raim_write_engine
 
   assign rebuild_stripe_done = settle_done | d2_rebuild_done;
 
+  // Free a rebuild entry whose stripe has three unknown lines before it writes anything, and end the pass there
+  assign rebuild_stripe_fail = planner_done & planner_fail & (planner_kind == KIND_REBUILD);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= '0;
@@ -2236,6 +2240,9 @@ module raim_write_engine
           e_valid[e] <= 1'b0;
         end
         if (planner_done && planner_fail && planner_kind == KIND_READ && planner_entry == 6'(e)) begin
+          e_valid[e] <= 1'b0;
+        end
+        if (rebuild_stripe_fail && planner_entry == 6'(e)) begin
           e_valid[e] <= 1'b0;
         end
       end
@@ -2331,7 +2338,7 @@ module raim_write_engine
           e_issued[e] <= planner_atomic;
         end
         if (planner_done && !planner_wait) begin
-          e_state[e] <= planner_fail ? ((planner_kind == KIND_REBUILD) ? STATE_READY : STATE_PLAN) : STATE_READ;
+          e_state[e] <= planner_fail ? STATE_PLAN : STATE_READ;
         end
       end
 
