@@ -57,7 +57,8 @@ First round
        flight returned into a flushed FIFO.
      - high
      - The writes of one update are committed together, partitions complete committed writes and drop the
-       data of reads in flight, and the reset's minimum length covers the longest read.
+       data of reads in flight, and the top drains every committed write before the reset with no cycle
+       limit, taking and dropping the read lines that land meanwhile.
      - bench runs of fabric resets in mid-write and mid-read, followed by a parity check of every stripe
    * - R7
      - Ten clock buffers and a gate at the slow corner took about 60 ps from the 625 ps high phase of

@@ -61,17 +61,19 @@ Power-on reset
   registers included. Every channel is then available at grade A with the default timing.
 
 ``rst_fab_n`` alone
-  The top first stops. ``fab_req_ready`` falls within two cycles of the assertion and no response
-  is presented after that. A stripe update that has been handed to the partitions but not committed is
-  either committed in full or dropped in full (see `Writes`_). The top then waits until every partition
-  whose memory side is running has written every committed write to DRAM, or until 2,048 cycles have
-  passed, and only then resets the fabric logic of the top and of the partitions. Requests that were
-  accepted and not answered are discarded, reads in flight in a partition complete on the DRAM and their
-  data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
-  answered but not yet handed over is lost. The channel state table, the rebuild pointer and every
-  configuration register keep their values, so a channel that was erased or partly rebuilt stays so.
-  After release, ``fab_req_ready`` rises no earlier than 8 cycles after the internal reset ends. The
-  first request after that is served normally.
+  The top first stops. ``fab_req_ready`` falls within two cycles of the assertion and no response is
+  presented after that. A stripe update that has been handed to the partitions but not committed is either
+  committed in full or dropped in full (see `Writes`_). The top keeps taking the read lines that the
+  partitions return and drops them, so that their reads finish. It then waits until every partition whose
+  memory side is running has written every committed write to DRAM, and only then resets the fabric logic of
+  the top and of the partitions. The wait has no cycle limit, because a committed write can wait behind
+  reads that the PHY returns late, and it goes on after ``rst_fab_n`` is released, with ``fab_req_ready``
+  held at 0. Requests that were accepted and not answered are discarded, reads in flight in a partition
+  complete on the DRAM and their data is dropped, and the pending-write buffer and its stripe entries are
+  emptied, so a write that was answered but not yet handed over is lost. The channel state table, the
+  rebuild pointer and every configuration register keep their values, so a channel that was erased or partly
+  rebuilt stays so. After release, ``fab_req_ready`` rises no earlier than 8 cycles after the internal reset
+  ends. The first request after that is served normally.
 
 ``rst_ch_n[c]`` alone
   The memory side of partition ``c`` stops at once and its DRAM commands end. The partition's fabric
@@ -705,8 +707,9 @@ Data
   bits 31:0 and their check bits in bits 39:32. A write's data is given in the two DFI cycles that start
   ``WL`` cycles after the cycle of its WRA, beats 0 to 7 and then 8 to 15, with ``dfi_wrdata_en`` 1 in
   both. A read's ``dfi_rddata_en`` is 1 in the two DFI cycles that start ``RL`` cycles after the cycle of its
-  RDA. The PHY returns the read's beats in the same order, in two cycles with ``dfi_rddata_valid`` 1, any
-  number of cycles later but in the order of the reads.
+  RDA. The PHY returns the read's beats in the same order, in two cycles with ``dfi_rddata_valid`` 1, which
+  need not be consecutive, any number of cycles after the read's first ``dfi_rddata_en`` cycle and in the
+  order of the reads.
 
 SEC-DED
   Check bit ``j`` is the XOR of the data bits ``d`` whose column ``H[d]`` has bit ``j`` set. The 32 data

@@ -299,13 +299,18 @@ Throughput
 Resets
 ------
 
-Each clock domain has its own reset (``rst_fab_n`` and ``rst_ch_n[7:0]``). What each reset does alone, and
-its minimum length, is given in the interface specification. The minimum length of ``rst_fab_n`` is set by the
-drain of committed writes before the fabric logic is reset. A partition's write FIFO holds at most 8 lines,
-and in the worst case all of them go to one bank at DDR5-4800, at ``tWRC`` (40 cycles of 1.667 ns) each, behind
-a refresh (``tRFC``, 295 ns). That is 830 ns, well inside the 2,048-cycle (1.82 us) bound of the drain. The
-sequence that follows (stop, drain bound, internal reset and release) fits in the 2,400 cycles that the
-specification gives.
+Each clock domain has its own reset (``rst_fab_n`` and ``rst_ch_n[7:0]``). What each reset does alone, and its
+minimum length, is given in the interface specification. Before the fabric logic is reset, the top drains the
+committed writes, and that drain has no cycle limit. A committed write can wait in its partition behind reads
+whose rows are open until a read FIFO slot frees, and a slot frees only when the PHY has returned a read and
+the top has taken its line. The top therefore takes and drops every line that lands during the drain, and a PHY
+that returns reads late only makes the drain longer. A partition's write FIFO holds at most 8 lines, and in the
+worst case all of them go to one bank at DDR5-4800, at ``tWRC`` (40 cycles of 1.667 ns) each, behind a refresh
+(``tRFC``, 295 ns), which takes 830 ns. Up to 16 reads can stand ahead of them in the partition, which on one
+bank take another 770 ns (``tRC``, 48 ns each) when the PHY returns them at its usual latency. The stop, the
+drain, the internal reset and the release then fit in the 2,400 cycles (2.13 us) that the specification gives
+as the minimum length of ``rst_fab_n``. A drain that lasts longer holds ``fab_req_ready`` at 0 after the
+release until it ends.
 
 The internal reset leaves the reset controller as one register, which would reach some thousand registers in
 every unit and the eight partitions' ``rst_fab_n`` pins through a buffer tree across the whole core slot. Its

@@ -95,12 +95,12 @@ The model leaves out the following. The stripe has two data lines instead of six
 stripe instead of many, so the rotation and the traffic between stripes are not covered (the
 pipeline model has two stripes). There is one fabric tag, and the partition FIFOs and the read
 return path hold one request, so the model does not cover credit counts or the response queue.
-Read data reach the top in the step in which the partition reads the DRAM. The 2,048-cycle
-limit of the drain, a reset of both domains together, map writes that erase a channel, the
-``STRIPES`` register and configuration other than grade and map are left out. The model also
-assumes that a map write of ``replaced`` finds the channel's FIFO empty, as it is after the
-channel reset that goes with a DIMM swap, and it discards states with three unavailable
-channels, which the specification answers with status ``error``.
+Read data reach the top in the step in which the partition reads the DRAM. A reset of both
+domains together, map writes that erase a channel, the ``STRIPES`` register and configuration
+other than grade and map are left out. The model also assumes that a map write of ``replaced``
+finds the channel's FIFO empty, as it is after the channel reset that goes with a DIMM swap,
+and it discards states with three unavailable channels, which the specification answers with
+status ``error``.
 
 The write-pipeline model
 ------------------------

@@ -36,7 +36,6 @@ package raim_pkg;
   localparam int WINDOW_TICKS = 4;
 
   // Fabric reset sequence
-  localparam int DRAIN_CYCLES = 2048;
   localparam int DRAIN_SETTLE = 16;
   localparam int INTERNAL_RESET_CYCLES = 16;
   localparam int RELEASE_CYCLES = 8;

@@ -206,7 +206,18 @@ module raim_fabric_port
 
   assign source_grant = (upper_request != '0) ? upper_grant : lower_grant;
   assign select_valid = |source_valid;
-  assign line_take = source_grant[CHANNELS-1:0];
+
+  // Drop every healthy line that lands while the top is stopped, since no response may leave then. Its line
+  // credit returns, so that a partition's reads finish and the committed writes queued behind them reach DRAM.
+  logic [CHANNELS-1:0] line_drop;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_drop[c] = stop & line_valid[c] & ~line_id[c][ID_BITS-1];
+    end
+  end
+
+  assign line_take = source_grant[CHANNELS-1:0] | line_drop;
   assign own_take = source_grant[OWN];
   assign cfg_take = source_grant[CONFIG];
 

@@ -96,9 +96,13 @@ module raim_reset_ctrl
             count <= '0;
           end
         end
+        // Wait with no cycle limit, because the PHY may return a read any number of cycles late and a committed
+        // write can wait behind such reads in its partition
         STATE_DRAIN: begin
-          count <= count + 12'd1;
-          if ((drained && count >= 12'(DRAIN_SETTLE)) || count == 12'(DRAIN_CYCLES - 1)) begin
+          if (count != 12'(DRAIN_SETTLE)) begin
+            count <= count + 12'd1;
+          end
+          if (drained && count == 12'(DRAIN_SETTLE)) begin
             state <= STATE_HOLD;
             count <= '0;
           end
