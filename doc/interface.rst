@@ -62,12 +62,14 @@ Power-on reset
 
 ``rst_fab_n`` alone
   ``fab_req_ready`` and ``fab_rsp_valid`` fall as ``rst_fab_n`` is asserted, without a clock edge, and the
-  top stops. A stripe update that has been handed to the partitions but not committed is
-  either committed in full or dropped in full (see `Writes`_). The top then waits until every partition
-  whose memory side is running has written every committed write to DRAM, or until 2,048 cycles have
-  passed, and only then resets the fabric logic of the top and of the partitions. Requests that were
-  accepted and not answered are discarded, reads in flight in a partition complete on the DRAM and their
-  data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
+  top stops. A stripe update that has been handed to the partitions but not committed is either committed in
+  full or dropped in full (see `Writes`_). The top keeps taking the read lines that the partitions return and
+  drops them, so that their reads finish. It then waits until every partition whose memory side is running has
+  written every committed write to DRAM, and only then resets the fabric logic of the top and of the
+  partitions. The wait has no cycle limit, because a committed write can wait behind reads that the PHY
+  returns late, and it goes on after ``rst_fab_n`` is released, with ``fab_req_ready`` held at 0. Requests
+  that were accepted and not answered are discarded, reads in flight in a partition complete on the DRAM and
+  their data is dropped, and the pending-write buffer and its stripe entries are emptied, so a write that was
   answered but not yet handed over is lost. The channel state table, the rebuild pointer and every
   configuration register keep their values, so a channel that was erased or partly rebuilt stays so.
   ``fab_req_ready`` rises no earlier than 8 cycles after ``rst_fab_n`` is released, and the first request
@@ -233,7 +235,8 @@ The top keeps a state for each channel.
      - ``s`` is at or above the rebuild pointer
 
 A channel becomes ``erased`` when a read returns an uncorrectable beat from it, when its ``rst_ch_n`` is
-asserted alone, or by a map write. ``CH_MAP`` of channel ``c`` then reads ``erased`` for every configuration
+asserted alone, by a map write, or when the rebuild pass that was rebuilding it meets a stripe with three
+unavailable lines (see `Rebuild`_). ``CH_MAP`` of channel ``c`` then reads ``erased`` for every configuration
 read accepted after the response of the read that met the uncorrectable line, or 8 or more ``clk_fab``
 cycles after ``rst_ch_n[c]`` is asserted, until a map write changes the state. A channel becomes ``replaced``
 by a map write, and ``healthy`` when the rebuild sequencer has rebuilt every stripe below ``STRIPES``. A map
@@ -337,9 +340,16 @@ One rebuild pointer serves all replaced channels. A map write that makes a chann
 pointer back to 0, also in the middle of a rebuild, and the rebuild then covers every replaced channel.
 For each stripe it takes the stripe's entry, reads the stripe, rebuilds the replaced channels' lines and
 writes them with a commit, and advances the rebuild pointer once every partition written has sent those
-lines on its DFI port (``ch_stat_wr_empty``). Stripes below the pointer are served normally, those at or
-above it degraded. Writes to the stripe in progress wait, also those that folded into an entry opened
-before the rebuild took the stripe, and reads are served degraded from a consistent state.
+lines on its DFI port (``ch_stat_wr_empty``), so that the pointer reads ``STRIPES`` when the rebuild ends.
+Stripes below the pointer are served normally, those at or above it degraded. Writes to the stripe in
+progress wait, also those that folded into an entry opened before the rebuild took the stripe, and reads
+are served degraded from a consistent state.
+
+A stripe with three or more unavailable lines, counting those of the replaced channels, ends the pass
+before anything of it is written. The rebuild pointer stays at that stripe, ``REBUILD`` bit 31 falls, and
+every replaced channel returns to ``erased``, so that its lines are served degraded. The lines that the
+pass rebuilt earlier are then not used. A later map write that makes a channel ``replaced`` starts a new
+pass from stripe 0.
 
 Grade change
 ------------
@@ -713,8 +723,9 @@ Data
   bits 31:0 and their check bits in bits 39:32. A write's data is given in the two DFI cycles that start
   ``WL`` cycles after the cycle of its WRA, beats 0 to 7 and then 8 to 15, with ``dfi_wrdata_en`` 1 in
   both. A read's ``dfi_rddata_en`` is 1 in the two DFI cycles that start ``RL`` cycles after the cycle of its
-  RDA. The PHY returns the read's beats in the same order, in two cycles with ``dfi_rddata_valid`` 1, any
-  number of cycles later but in the order of the reads.
+  RDA. The PHY returns the read's beats in the same order, in two cycles with ``dfi_rddata_valid`` 1, which
+  need not be consecutive, any number of cycles after the read's first ``dfi_rddata_en`` cycle and in the
+  order of the reads.
 
 SEC-DED
   Check bit ``j`` is the XOR of the data bits ``d`` whose column ``H[d]`` has bit ``j`` set. The 32 data

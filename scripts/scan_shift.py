@@ -15,7 +15,6 @@ BUFFER_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER_CELL = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP_CELL = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 MUXED_FLOP_CELL = re.compile(r"^DFFASRHQN\w*_ASAP7_75t_\w+$")
-AND_OR_CELL = re.compile(r"^AOI?\d+x\w*_ASAP7_75t_\w+$")
 # Buffers and inverters followed between two scan elements; the top's link from scan_in[4] to u_ch0 runs through
 # 20 repeaters (route-top-24)
 TRACE_DEPTH = 64
@@ -217,20 +216,82 @@ def read_model_directions(paths):
     return directions
 
 
+# Cell functions, read from the gate primitives of the kit's models
+
+GATES = {"and", "or", "nand", "nor", "xor", "xnor", "not", "buf"}
+
+
+def read_model_functions(paths):
+    functions = {}
+    for path in paths:
+        text = re.sub(r"//[^\n]*", " ", Path(path).read_text())
+        for match in re.finditer(r"\bmodule\s+(\w+)\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S):
+            name, _, body = match.groups()
+            body = re.sub(r"\bspecify\b.*?\bendspecify\b", " ", body, flags=re.S)
+            gates = []
+            combinational = True
+            for statement in body.split(";"):
+                statement = statement.strip()
+                found = re.match(r"^(\w+)\s*(?:#\s*\([^)]*\)\s*)?\((.*)\)$", statement, re.S)
+                if not found or found.group(1) in ("input", "output", "wire", "reg", "inout"):
+                    continue
+                if found.group(1) not in GATES:
+                    combinational = False
+                    break
+                terms = [term.strip() for term in found.group(2).split(",")]
+                gates.append((found.group(1), terms[0], terms[1:]))
+            if combinational and gates:
+                functions[name] = gates
+    return functions
+
+
+def gate_value(kind, values):
+    if kind in ("buf", "not"):
+        value = values[0]
+        return value if value is None or kind == "buf" else 1 - value
+    if kind in ("and", "nand"):
+        value = 0 if 0 in values else (1 if None not in values else None)
+    elif kind in ("or", "nor"):
+        value = 1 if 1 in values else (0 if None not in values else None)
+    else:
+        value = None if None in values else sum(values) % 2
+    if value is None or kind in ("and", "or", "xor"):
+        return value
+    return 1 - value
+
+
+def cell_outputs(gates, inputs):
+    # Evaluate the gates in three values (0, 1, None for unknown) until nothing changes
+    values = dict(inputs)
+    values["1'b1"], values["1'b0"] = 1, 0
+    for _ in range(len(gates) + 1):
+        changed = False
+        for kind, output, terms in gates:
+            value = gate_value(kind, [values.get(term) for term in terms])
+            if values.get(output) != value:
+                values[output] = value
+                changed = True
+        if not changed:
+            break
+    return values
+
+
 # Chain tracing
 
 class Level:
-    def __init__(self, netlist, chain_file, directions, blocks):
+    def __init__(self, netlist, chain_file, directions, functions, blocks):
         self.netlist = netlist
         self.directions = directions
+        self.functions = functions
         self.blocks = blocks
         self.loads = {}
         self.listed = read_chain_file(chain_file)
+        self.listed_names = {name for names in self.listed.values() for name in names}
         if "scan_in" not in netlist.ports or "scan_out" not in netlist.ports:
             raise TraceError(f"{netlist.path}: no scan_in or scan_out port")
         self.scan_outputs = set(netlist.port_bits("scan_out"))
         self.index_loads()
-        self.find_scan_muxes()
+        self.find_shift_constants()
 
     def direction(self, cell, pin):
         if cell in self.blocks:
@@ -251,67 +312,58 @@ class Level:
                 for position, bit in enumerate(bits):
                     self.loads.setdefault(bit, []).append((name, pin, len(bits) - 1 - position))
 
-    def find_scan_muxes(self):
-        # Find each flop's scan mux by its structure, since the routed repair renames cells, swaps their inputs and
-        # merges the mux with the logic in front of it: an AND-OR cell whose output reaches the D pin of a flop with
-        # a clear or preset, and in which one AND term holds the shift enable and one other input, the shift input.
-        # An AND-OR-invert cell adds an inversion
-        enable = set()
-        frontier = [(bit, 0) for bit in self.netlist.port_bits("scan_en")] if "scan_en" in self.netlist.ports else []
-        for _ in range(TRACE_DEPTH):
-            following = []
-            for current, inversions in frontier:
-                if inversions % 2 == 0:
-                    enable.add(current)
-                for name, pin, _ in self.loads.get(current, []):
-                    cell, _ = self.netlist.instances[name]
-                    if BUFFER_CELL.match(cell) and pin == "A":
-                        following.append((self.output_net(name, "Y"), inversions))
-                    elif INVERTER_CELL.match(cell) and pin == "A":
-                        following.append((self.output_net(name, "Y"), inversions + 1))
-            frontier = [(item, inversions) for item, inversions in following if item is not None]
-            if not frontier:
+    def find_shift_constants(self):
+        # Propagate the shift's constants (scan_en and test_mode high) through the logic. The routed repair renames
+        # the scan muxes, swaps their inputs and merges them with the logic around them, so the shift path is found
+        # by its function: a path through cells whose other inputs these constants fix
+        self.constant = {}
+        pending = []
+        for port in ("scan_en", "test_mode"):
+            if port in self.netlist.ports:
+                for bit in self.netlist.port_bits(port):
+                    self.constant[bit] = 1
+                    pending.append(bit)
+        cells = [name for name, (cell, _) in self.netlist.instances.items() if cell in self.functions]
+        while True:
+            for name in cells:
+                self.settle(name, pending)
+            if not pending:
                 break
-        self.mux_inputs = {}
-        self.mux_of = {}
-        for name, (cell, pins) in self.netlist.instances.items():
-            if not AND_OR_CELL.match(cell):
-                continue
+            cells = []
+            for net in pending:
+                cells.extend(name for name, _, _ in self.loads.get(net, []) if self.netlist.instances[name][0] in self.functions)
+            pending = []
 
-            # Group the inputs by AND term (A1 A2, B1 B2, C) and take the term that holds the enable
-            terms = {}
-            for pin, bits in pins.items():
-                if pin != "Y":
-                    terms.setdefault(pin[0], []).append((pin, bits[0]))
-            shift_pins = []
-            for term in terms.values():
-                if any(net in enable for _, net in term):
-                    others = [pin for pin, net in term if net not in enable]
-                    shift_pins.append(others[0] if len(others) == 1 else None)
-            if len(shift_pins) != 1 or shift_pins[0] is None:
-                continue
-            flop = self.flop_behind(self.output_net(name, "Y"))
-            if flop is None:
-                continue
-            self.mux_inputs[(name, shift_pins[0])] = flop
-            self.mux_of[flop] = name
+    def settle(self, name, pending):
+        cell, pins = self.netlist.instances[name]
+        values = cell_outputs(self.functions[cell], self.pin_values(pins))
+        for pin, bits in pins.items():
+            if self.direction(cell, pin) == "output" and values.get(pin) is not None and bits[0] not in self.constant:
+                self.constant[bits[0]] = values[pin]
+                pending.append(bits[0])
 
-    def flop_behind(self, net):
-        # Follow buffers and inverters from a net to the D pin of a flop with a clear or preset
-        frontier = [net]
-        for _ in range(TRACE_DEPTH):
-            following = []
-            for current in frontier:
-                for name, pin, _ in self.loads.get(current, []):
-                    cell, _ = self.netlist.instances[name]
-                    if MUXED_FLOP_CELL.match(cell) and pin == "D":
-                        return name
-                    if (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and pin == "A":
-                        following.append(self.output_net(name, "Y"))
-            frontier = [item for item in following if item is not None]
-            if not frontier:
-                break
-        return None
+    def pin_values(self, pins):
+        values = {}
+        for pin, bits in pins.items():
+            net = bits[0]
+            values[pin] = int(net[-1]) if net in ("const:0", "const:1") else self.constant.get(net)
+        return values
+
+    def passes(self, name, pin):
+        # Give each output that follows the pin under the shift's constants, with its inversion
+        cell, pins = self.netlist.instances[name]
+        values = self.pin_values(pins)
+        values[pin] = 0
+        low = cell_outputs(self.functions[cell], values)
+        values[pin] = 1
+        high = cell_outputs(self.functions[cell], values)
+        found = []
+        for output, bits in pins.items():
+            if self.direction(cell, output) != "output":
+                continue
+            if low.get(output) is not None and high.get(output) is not None and low[output] != high[output]:
+                found.append((bits[0], low[output]))
+        return found
 
     def output_net(self, name, pin, bit=0):
         cell, pins = self.netlist.instances[name]
@@ -321,9 +373,10 @@ class Level:
         return bits[len(bits) - 1 - bit]
 
     def next_stages(self, net):
-        # Follow buffers and inverters from a net to every scan element that it reaches
+        # Follow the shift path from a net to every scan element that it reaches
         found = []
         frontier = [(net, 0)]
+        seen = {net}
         for _ in range(TRACE_DEPTH):
             following = []
             for current, inversions in frontier:
@@ -333,35 +386,19 @@ class Level:
                     cell, _ = self.netlist.instances[name]
                     if SCAN_FLOP_CELL.match(cell) and pin == "SI":
                         found.append(("flop", name, inversions))
-                    elif (name, pin) in self.mux_inputs:
-                        found.append(("muxed", self.mux_inputs[(name, pin)], inversions))
+                    elif MUXED_FLOP_CELL.match(cell) and pin == "D" and name in self.listed_names:
+                        found.append(("muxed", name, inversions))
                     elif cell in self.blocks and pin == "scan_in":
                         found.append(("block", (name, bit), inversions))
-                    elif BUFFER_CELL.match(cell) and pin == "A":
-                        following.append((self.output_net(name, "Y"), inversions))
-                    elif INVERTER_CELL.match(cell) and pin == "A":
-                        following.append((self.output_net(name, "Y"), inversions + 1))
-            frontier = [(item, inversions) for item, inversions in following if item is not None]
+                    elif cell in self.functions:
+                        for output, inverted in self.passes(name, pin):
+                            if output not in seen:
+                                seen.add(output)
+                                following.append((output, inversions + inverted))
+            frontier = following
             if not frontier:
                 break
         return found
-
-    def path_to_pin(self, net, instance, pin):
-        # Follow buffers and inverters from a net to one pin, giving the inversions on the way
-        frontier = [(net, 0)]
-        for _ in range(TRACE_DEPTH):
-            following = []
-            for current, inversions in frontier:
-                for name, load_pin, _ in self.loads.get(current, []):
-                    cell, _ = self.netlist.instances[name]
-                    if name == instance and load_pin == pin:
-                        return inversions
-                    if BUFFER_CELL.match(cell) and load_pin == "A":
-                        following.append((self.output_net(name, "Y"), inversions))
-                    elif INVERTER_CELL.match(cell) and load_pin == "A":
-                        following.append((self.output_net(name, "Y"), inversions + 1))
-            frontier = [(item, inversions) for item, inversions in following if item is not None]
-        return None
 
     def trace(self, chain):
         stages = []
@@ -396,12 +433,6 @@ class Level:
             if len(stages) > 200000:
                 raise TraceError(f"chain {chain} loops")
             cell, pins = self.netlist.instances[target]
-            if kind == "muxed":
-                mux = self.mux_of[target]
-                mux_inversions = self.path_to_pin(self.output_net(mux, "Y"), target, "D")
-                if mux_inversions is None:
-                    raise TraceError(f"chain {chain}: the scan mux {mux} does not drive the D pin of {target}")
-                inversions += mux_inversions + self.netlist.instances[mux][0].startswith("AOI")
             if "QN" in pins:
                 inversions += 1
                 net = pins["QN"][0]
@@ -661,16 +692,17 @@ def main():
             cells |= set(cell for cell, _ in block_netlist.instances.values())
         model_files = write_cell_models(work, arguments.cells, cells, arguments.hold_clears)
         directions = read_model_directions(model_files + arguments.model)
+        functions = read_model_functions(model_files)
 
         # Trace the blocks' chains first, then the level's own
         blocks = {}
         for block_netlist, block_chains in block_netlists:
-            block = Level(block_netlist, block_chains, directions, {})
+            block = Level(block_netlist, block_chains, directions, functions, {})
             block.trace_all()
             blocks[block_netlist.module] = block
             for chain, (stages, inversions) in sorted(block.traced.items()):
                 note(f"{block_netlist.module} chain {chain}: {len(stages)} stages, {inversions} inversions, traced")
-        level = Level(netlist, arguments.chains, directions, blocks)
+        level = Level(netlist, arguments.chains, directions, functions, blocks)
         traced = level.trace_all()
         for chain, (stages, inversions) in sorted(traced.items()):
             through = "".join(f", through {item}" for item in level.via.get(chain, []))
