@@ -20,13 +20,18 @@ level first when its inputs have changed. To check the netlists as they stand, a
 the top, also ``-o build/raim_channel/final.def``). The script copies its inputs into
 ``build/checks/scan_shift/LEVEL`` before it reads them, so that a run that rewrites them cannot mix two versions.
 
-The script first traces each chain in the netlist. It starts at ``scan_in[c]``, follows up to 64 buffers and
-inverters to the next scan input (the ``SI`` pin of a scan flop, or the scan mux in front of a flop with a clear or
-preset), takes the flop's ``QN`` output, and goes on until it reaches ``scan_out[c]``. Every stage must appear in
-the chain file in the same order, every link must reach exactly one scan input, and the chain must end on its
-own output port. At the top, a link into a partition's ``scan_in[j]`` takes in the partition's chain ``j``, traced
-from the partition's own netlist and chain file. The expected polarity at the output counts one inversion for
-each ``QN`` stage and one for each inverter on the links.
+The script first traces each chain in the netlist. It sets ``scan_en`` and ``test_mode`` to 1, carries these
+constants through the logic with the gate functions of the kit's cell models, and then follows the shift path.
+From ``scan_in[c]`` it passes through every cell whose output follows the shifted value while the constants fix
+its other inputs, for up to 64 cell levels, to the next scan input: the ``SI`` pin of a scan flop, or the ``D``
+pin of a listed flop with a clear or preset, whose scan mux lies in front of it. It takes the flop's ``QN``
+output and goes on until it reaches ``scan_out[c]``. The path is found by its function, not by cell names,
+because the routed repair renames the scan muxes, swaps their inputs and merges them with the logic around them
+(an AND-OR-invert cell with an inverter, or a mux split into two AND-OR cells that join again). Every stage must
+appear in the chain file in the same order, every link must reach exactly one scan input, and the chain must
+end on its own output port. At the top, a link into a partition's ``scan_in[j]`` takes in the partition's chain
+``j``, traced from the partition's own netlist and chain file. The expected polarity at the output counts one
+inversion for each ``QN`` stage and each inversion on the links.
 
 It then writes a testbench and runs the simulator on the netlist from unknown values, with the kit's standard
 cell models read from the ASAP7 platform at run time. The testbench holds ``test_mode`` and ``scan_en`` at 1 and
@@ -83,9 +88,8 @@ RTL, give the file list on the command line, for example
 Results
 -------
 
-These runs were made on the placed netlists and RTL of 25 December 2026. The partition's rows come from its
-placement of 06:27 UTC, except the failing inputs, which were copies of its placement of 05:56. The top's rows
-come from its placement of 05:23 with the partition placed at 05:56.
+The scan shift runs below were made on the routed layouts of RTL 1477f72 (``route-channel-10`` and
+``route-top-40``), as ``scan-1``. The failing inputs were copies of the partition's routed netlist and chain file.
 
 .. list-table:: Scan shift
    :header-rows: 1
@@ -93,45 +97,30 @@ come from its placement of 05:23 with the partition placed at 05:56.
    * - Command
      - Chains and lengths
      - Result
-   * - ``make -o build/raim_channel/7_place.odb scan-shift-raim_channel``
-     - 0 and 1: 3,684, 2 and 3: 2,713
-     - chains 0, 1 and 3 fail with 129, 122 and 118 wrong bits of 256. Chain 2 passes, since in this
-       placement it holds no flop with a clear or preset. The placement before it failed all four chains
-   * - the same with ``SCAN_SHIFT_OPTIONS=--hold-clears``
-     - as above
-     - all 4 pass
-   * - ``make -o build/raim_channel/7_place.odb -o build/raim_top/7_place.odb scan-shift-raim_top``
-     - 0 to 3: 8,029, 4 to 35: the partitions' chains in order
-     - all 36 fail. Chains 0 to 3 and the partitions' chains 2 and 3 give 256 unknown bits
-   * - the same with ``SCAN_SHIFT_OPTIONS=--hold-clears``
-     - as above
-     - all 36 pass, after 45 minutes
-   * - the partition's netlist with the ``SI`` pin of stage 1,000 of chain 2 cut
-     - chain 2 cannot be traced
+   * - ``make -o build/raim_channel/final.def scan-shift-raim_channel``
+     - 0: 3,694, 1: 3,695, 2 and 3: 2,713
+     - all 4 pass, in 6 s
+   * - ``make -o build/raim_channel/final.def -o build/raim_top/final.def scan-shift-raim_top``
+     - 0 to 3: the top's own, 4 to 35: the partitions' chains in order
+     - all 36 pass, in 46 s
+   * - the partition's netlist with the shift input of one merged scan mux (``remap5076``, an AND-OR-invert
+       cell in front of stage 2,224 of chain 0) cut
+     - chain 0 cannot be traced
      - fails before the simulation: "the link after ... reaches no scan element"
-   * - the partition's netlist with the ``SE`` pin of that stage tied to 0, with ``--hold-clears``
+   * - the same netlist with that mux's shift enable tied to 0
      - as above
-     - chain 2 fails with 132 wrong bits, chains 0, 1 and 3 pass
+     - fails in the same way
+   * - the partition's chain file with two neighbours of chain 2 swapped
+     - as above
+     - fails before the simulation: "stage 500 is ... in the netlist and ... in the chain file"
    * - a netlist path that does not exist
      - none
      - fails: "missing file"
 
-In those runs every chain failed on the netlists as they were, because no level bypassed its reset
-synchronizers in test mode. The synchronizers (``u_fab_reset_sync`` and ``u_channel_reset_sync`` in the
-partition, and at the top ``u_reset_ctrl/u_sync_port`` and the registers behind ``rst_internal_n``) are stages of
-the chains, so the shifted data reached their outputs, which cleared and preset the flops of their domains while
-they shifted. With every clear held inactive all 36 chains of the top, and the partition's four alone, delivered
-their patterns exactly, so their stitching, order and polarity were sound.
-
-The synchronized resets of both levels are now held inactive while ``test_mode`` is 1. ``make
-scan-shift-raim_channel`` and ``make scan-shift-raim_top``, without ``--hold-clears``, then pass all 4 chains of
-the partition and all 36 of the top, on the placed netlists of ``route-channel-4`` and ``route-top-2``
-(``scan-shift-3``). With the top's reset copies, which are chain stages held inactive in test mode like the
-synchronizers, they pass again on the placed netlists of ``route-channel-5`` and the frozen RTL's top
-(``place-top-9``), all 4 and all 36 chains (``scan-shift-4``).
-
-A run of the partition takes about a minute and a half, and the top's about the same while most flops are held
-unknown. With every clear held inactive the top's flops all toggle, and its run took 45 minutes.
+The reset synchronizers of both levels, and the top's reset copies, are chain stages that are held inactive while
+``test_mode`` is 1, so the shifted data never clears a flop. The simulation itself was seen to fail on a placed
+partition (``route-channel-4``) whose shift enable was tied low at one stage of chain 2, run with every clear held
+inactive (``SCAN_SHIFT_OPTIONS=--hold-clears``): that chain gave 132 wrong bits of 256 (``scan-shift-3``).
 
 .. list-table:: Reset check
    :header-rows: 1
@@ -148,19 +137,18 @@ unknown. With every clear held inactive the top's flops all toggle, and its run 
    * - as above, with a copy of ``raim_dfi.sv`` whose read-enable history has lost its reset
      - fails. ``dfi_rddata_en`` of every partition, and so of the top, is unknown in 36 samples after the release
 
-The failing inputs were made as copies under ``build/``. For the scan shift, stage 1,000 of the partition's
-chain 2 (``u_xfifo_wr/g_section[0].g_entry[2].word[82]$_DFF_P_`` in that netlist) lost its scan input, or had
-its shift enable tied low::
+The failing inputs were made as copies under ``build/``. For the scan shift, the partition's merged scan mux in
+front of stage 2,224 of chain 0 lost its shift input or had its enable tied low, and two neighbours of chain 2
+changed places in the chain file::
 
   mkdir -p build/checks/scan_shift_bad
-  cp build/raim_channel/placed.v build/raim_channel/scan_chains.txt build/checks/scan_shift_bad/
+  cp build/raim_channel/final.v build/raim_channel/scan_chains_cts.txt build/checks/scan_shift_bad/
   cd build/checks/scan_shift_bad
-  stage='u_xfifo_wr\/g_section\[0\]\.g_entry\[2\]\.word\[82\]\$_DFF_P_ '
-  sed "/$stage/,/\.SI(/s/\.SI([^)]*)/.SI(scan_link_cut)/" placed.v > placed_cut.v
-  sed "/$stage/,/\.SI(/s/\.SE([^)]*)/.SE(1'b0)/" placed.v > placed_se_tied.v
+  sed '/^ AOI22x1_ASAP7_75t_R remap5076 /,/\.Y(/s/\.B2([^)]*)/.B2(scan_link_cut)/' final.v > final_cut.v
+  sed "/^ AOI22x1_ASAP7_75t_R remap5076 /,/\.Y(/s/\.B1([^)]*)/.B1(1'b0)/" final.v > final_se_low.v
 
 Each copy was then checked by the command that ``make -n scan-shift-raim_channel`` prints, with ``--netlist``
-and ``--chains`` pointing at the copies (and ``--hold-clears`` for the tied enable). For the reset check, the
+and ``--chains`` pointing at the copies. For the reset check, the
 copies of ``raim_fabric_port.sv`` and ``raim_dfi.sv`` took the place of the originals in the list that
 ``XCHECK_RTL`` gives, with ``CHECKS`` set to a folder of their own.
 

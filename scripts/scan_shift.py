@@ -349,14 +349,19 @@ class Level:
             values[pin] = int(net[-1]) if net in ("const:0", "const:1") else self.constant.get(net)
         return values
 
-    def passes(self, name, pin):
-        # Give each output that follows the pin under the shift's constants, with its inversion
+    def passes(self, name, shift):
+        # Give each output of a cell that follows the shifted value under the shift's constants, with its
+        # inversion. Every input on the shift path takes the shifted value, since the repair may feed it to a
+        # cell twice (a mux split into an AND-OR pair that joins again)
         cell, pins = self.netlist.instances[name]
-        values = self.pin_values(pins)
-        values[pin] = 0
-        low = cell_outputs(self.functions[cell], values)
-        values[pin] = 1
-        high = cell_outputs(self.functions[cell], values)
+        results = []
+        for value in (0, 1):
+            values = self.pin_values(pins)
+            for pin, bits in pins.items():
+                if bits[0] in shift and self.direction(cell, pin) == "input":
+                    values[pin] = value ^ (shift[bits[0]] % 2)
+            results.append(cell_outputs(self.functions[cell], values))
+        low, high = results
         found = []
         for output, bits in pins.items():
             if self.direction(cell, output) != "output":
@@ -375,11 +380,12 @@ class Level:
     def next_stages(self, net):
         # Follow the shift path from a net to every scan element that it reaches
         found = []
-        frontier = [(net, 0)]
-        seen = {net}
+        shift = {net: 0}
+        frontier = [net]
         for _ in range(TRACE_DEPTH):
             following = []
-            for current, inversions in frontier:
+            for current in frontier:
+                inversions = shift[current]
                 if current in self.scan_outputs:
                     found.append(("port", current, inversions))
                 for name, pin, bit in self.loads.get(current, []):
@@ -391,10 +397,10 @@ class Level:
                     elif cell in self.blocks and pin == "scan_in":
                         found.append(("block", (name, bit), inversions))
                     elif cell in self.functions:
-                        for output, inverted in self.passes(name, pin):
-                            if output not in seen:
-                                seen.add(output)
-                                following.append((output, inversions + inverted))
+                        for output, inverted in self.passes(name, shift):
+                            if output not in shift:
+                                shift[output] = inverted
+                                following.append(output)
             frontier = following
             if not frontier:
                 break
