@@ -749,7 +749,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      -
    * - ``reset_fabric``
      - a fabric reset while a committed update waits behind reads that the mesh holds back, fabric resets between
-       hand-overs, with two erased channels in reads and writes, during a rebuild, and with reads in flight
+       hand-overs, with two erased channels in reads and writes, during a rebuild, with reads in flight, and with
+       sixteen reads in flight in one channel whose PHY returns them later than the reset lasts
      -
    * - ``reset_all``
      - every reset together at the minimum length, from traffic, a rebuild and a waiting grade change
@@ -1249,10 +1250,23 @@ channel that is not trusted counts as seen when the stripe's P, or its Q where P
 agrees with the scoreboard's six data lines, because the data, P and Q writes of one update reach their partitions
 in the same cycle. Before bench-5 such a line always took the longer wait.
 
-The last section of the ``reset_fabric`` run writes two pairs of stripes with reads in flight and channel 3
+The section of the ``reset_fabric`` run that writes two pairs of stripes does so with reads in flight and channel 3
 erased by its own reset. The reads stop once the section's fabric reset has ended, because the quiet wait that
 follows cannot end while they keep the request queue filled. Before that change the run was still going when
 the watchdog ended it at 50 us.
+
+The ``reset_fabric`` run ends with a fabric reset while channel 0 holds as many reads as it can take, eight in its
+read FIFO slots and eight in its request window with their rows open. The channel's PHY model returns every read
+1,906 cycles late, 200 cycles more than the reset lasts at DDR5-6400. The Interface page allows this (section DFI
+port, Data), because it bounds no PHY latency. The flush of the reset issues the window's eight reads as well, so
+sixteen reads are in flight, and the partition must take no request until all sixteen lines have come back. Eight
+reads of other lines of the channel follow the release, and each must return its own line. One that returns a line
+of the reads before the reset is reported as "late reads: the read of ... after the reset returned the line of ...,
+a read before it". The case fails as not set up unless the channel has issued eight reads, holds eight rows open
+and has returned no line when the reset is asserted, so a partition that opened no row for a read without a read
+FIFO slot would fail it without a fault. Because a refresh would close those rows with PREab, the case first waits
+for the channel's next REFab when that REFab is due within 600 cycles. The case adds about 2,900 ``clk_fab`` cycles
+(2.6 us) to the run.
 
 The runs use seed 1. With seeds 2 to 8 (``+seed=N``) the ``reset_fabric`` run passed at seeds 2 and 3 and failed
 at seeds 4 to 8 in the stripe check after its second fabric reset, which falls while random reads and writes

@@ -278,6 +278,7 @@ module raim_ddr5_model (
       busy_until = now + 4 * longint'(t_rfc);
       refresh_count++;
       dram_refresh_commands[int'(channel)]++;
+      dram_refresh_ns[int'(channel)] = $realtime;
     end else if (ca[4:0] == CMD_SRE) begin
       check_banks_idle(now, "SRE");
       in_self_refresh = 1;
@@ -461,7 +462,8 @@ module raim_ddr5_model (
       if (slot[29]) begin
         beats_t line = read_lines[cycle - 1];
         return_t entry;
-        longint due = cycle + longint'(phy_latency) + longint'(rand_below(phy_jitter + 1));
+        longint due = cycle + longint'(phy_latency) + longint'(phy_added_latency[int'(channel)])
+                      + longint'(rand_below(phy_jitter + 1));
         if (due <= last_return_due) due = last_return_due + 1;
         entry.due = due;
         entry.data = line[319:0];

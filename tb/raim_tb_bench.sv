@@ -1685,6 +1685,9 @@ package raim_tb_bench;
       case_shared_hand_overs(2);
       stop_traffic();
       traffic_exclude.delete();
+
+      // Reset with sixteen reads in flight in one channel
+      case_reset_late_reads(0);
     endtask
 
     // Read every register back to back, since each read is checked as it returns
@@ -2939,6 +2942,79 @@ package raim_tb_bench;
       end
       wait_quiet();
       check_touched_stripes("reset behind reads");
+    endtask
+
+    // Fabric reset while a channel holds as many reads as it can, all of which its PHY returns late
+    // Eight reads fill the channel's read FIFO slots and eight more wait in its request window with their rows open.
+    // The flush of the reset issues those eight too, so sixteen reads are in flight, and the partition must take no
+    // request until all sixteen lines have come back. The PHY returns each line later than the reset lasts, so the
+    // reads sent after the release reach the channel while the old lines are still on their way.
+    task case_reset_late_reads(int channel);
+      longint period_ps = ch_grade[channel] ? 1667 : 1250;
+      int refresh_interval = int'(timing_programmed[channel][ch_grade[channel]][3][13:0]);
+      int added = int'(longint'(fab_reset_length) * longint'(fab_period_ps) / period_ps) + 200;
+      logic [39:0] old_addresses[$];
+      logic [39:0] new_addresses[$];
+      line_t old_lines[$];
+      Transaction reads[$];
+      longint unsigned issued;
+      longint unsigned returned;
+      longint unsigned refreshes = dram_refresh_commands[channel];
+      int waited = 0;
+
+      // Take lines of the channel from stripes 16 to 47, which lie in 32 different banks, and from stripes 48 on
+      config_write(REG_STRIPES, 32'd80);
+      for (int s = 16; s < 80; s++) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), channel, found);
+        if (found && s < 48) old_addresses.push_back(address);
+        if (found && s >= 48 && new_addresses.size() < 8) new_addresses.push_back(address);
+      end
+      foreach (old_addresses[k]) old_lines.push_back(background_line(old_addresses[k]));
+
+      // Start after a refresh when the next one is near, because its PREab would close the rows of the waiting reads
+      if ($realtime - dram_refresh_ns[channel] > real'((refresh_interval - 600) * period_ps) / 1000.0) begin
+        while (dram_refresh_commands[channel] == refreshes && waited < 2000) begin
+          @(negedge vif.clk_fab);
+          waited++;
+        end
+      end
+      note($sformatf("late reads: channel %0d returns reads %0d cycles late, %0d reads before a fabric reset",
+                     channel, added, old_addresses.size()));
+
+      // Fill the read FIFO slots and the request window
+      issued = dram_read_count[channel];
+      returned = dram_return_count[channel];
+      phy_added_latency[channel] = added;
+      foreach (old_addresses[k]) void'(submit_read(old_addresses[k]));
+      waited = 0;
+      while (waited < 1000 && !(dram_read_count[channel] - issued >= 8 && dram_open_banks[channel] >= 8)) begin
+        @(negedge vif.clk_fab);
+        waited++;
+      end
+      if (dram_read_count[channel] - issued < 8 || dram_open_banks[channel] < 8
+          || dram_return_count[channel] != returned) begin
+        bench_error($sformatf("late reads: channel %0d issued %0d reads with %0d rows open and %0d lines returned, %s",
+                              channel, dram_read_count[channel] - issued, dram_open_banks[channel],
+                              dram_return_count[channel] - returned, "so the case was not set up"));
+      end
+      fabric_reset();
+      note($sformatf("late reads: channel %0d issued %0d reads and returned %0d lines by the end of the reset", channel,
+                     dram_read_count[channel] - issued, dram_return_count[channel] - returned));
+
+      // Read other lines of the channel, which must return their own data
+      phy_added_latency[channel] = 0;
+      foreach (new_addresses[k]) reads.push_back(submit_read(new_addresses[k]));
+      foreach (reads[k]) begin
+        wait_done(reads[k], 3000);
+        foreach (old_lines[n]) begin
+          if (reads[k].done && reads[k].result == old_lines[n]) begin
+            bench_error($sformatf("late reads: the read of 0x%0h after the reset returned the line of 0x%0h, %s",
+                                  reads[k].address, old_addresses[n],
+                                  "a read before it, so the partition lost count of its sixteen reads in flight"));
+          end
+        end
+      end
     endtask
 
     // Activity at every falling edge of clk_fab

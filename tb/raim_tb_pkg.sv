@@ -383,6 +383,9 @@ package raim_tb_pkg;
   bit dram_self_refresh[CHANNELS];
   bit dram_trace = 0;
 
+  // Cycles that each PHY adds to its read latency, which the Interface page leaves unbounded
+  int phy_added_latency[CHANNELS];
+
   // Block outputs that the bench reads
   // raim_tb copies them here in an always_comb block. As members of the bench's interface they made Verilator run
   // its event loop once more after every register update of the block, because each write of an interface member
@@ -403,8 +406,10 @@ package raim_tb_pkg;
   longint unsigned dram_return_count[CHANNELS];
   logic [28:0] dram_return_stripe[CHANNELS];
 
-  // Refresh and precharge-all commands and open banks, for the hold of the response port
+  // Refresh and precharge-all commands, the time of the last REFab and the open banks, for tests that time reads
+  // on refresh
   longint unsigned dram_refresh_commands[CHANNELS];
+  real dram_refresh_ns[CHANNELS];
   longint unsigned dram_precharge_all_commands[CHANNELS];
   longint unsigned dram_precharge_open_commands[CHANNELS];
   int dram_open_banks[CHANNELS];
@@ -518,12 +523,14 @@ package raim_tb_pkg;
       dram_epoch[c] = 0;
       dram_write_count[c] = 0;
       dram_read_count[c] = 0;
+      phy_added_latency[c] = 0;
       dram_last_write_time[c] = 0;
       dram_self_refresh[c] = 0;
       dram_write_commands[c] = 0;
       dram_return_count[c] = 0;
       dram_return_stripe[c] = '0;
       dram_refresh_commands[c] = 0;
+      dram_refresh_ns[c] = 0.0;
       dram_precharge_all_commands[c] = 0;
       timing_reset(c);
     end
