@@ -11,12 +11,12 @@ module raim_ch_read_return (
   input  logic [1:0]   half_status,
   output logic         line_write,
   output logic [535:0] line_data,
-  output logic [3:0]   in_flight
+  output logic [4:0]   in_flight
 );
 
   logic [9:0]   id_queue [8];
-  logic [3:0]   push_pointer;
-  logic [3:0]   pop_pointer;
+  logic [4:0]   push_pointer;
+  logic [4:0]   pop_pointer;
   logic         half_high;
   logic [255:0] low_data;
   logic [1:0]   low_status;
@@ -24,27 +24,29 @@ module raim_ch_read_return (
   logic [1:0]   line_status;
   logic [9:0]   line_id;
 
-  // Queue the ids of issued reads, which return in order
+  // Queue the ids of issued reads, which return in order. While the link to the fabric side is down the sequencer
+  // issues the reads of its window without read slots, so up to 16 are in flight; their ids may overwrite the queue,
+  // since every line is dropped until the count is back to 0, but the count must not wrap
   always_ff @(posedge clk) begin
     if (read_issue) begin
       id_queue[push_pointer[2:0]] <= read_id;
     end
   end
 
-  assign line_done = half_valid & half_high & (in_flight != 4'd0);
+  assign line_done = half_valid & half_high & (in_flight != 5'd0);
   assign in_flight = push_pointer - pop_pointer;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      push_pointer <= 4'd0;
-      pop_pointer <= 4'd0;
+      push_pointer <= 5'd0;
+      pop_pointer <= 5'd0;
       half_high <= 1'b0;
     end else begin
       if (read_issue) begin
-        push_pointer <= push_pointer + 4'd1;
+        push_pointer <= push_pointer + 5'd1;
       end
       if (line_done) begin
-        pop_pointer <= pop_pointer + 4'd1;
+        pop_pointer <= pop_pointer + 5'd1;
       end
       if (half_valid) begin
         half_high <= ~half_high;

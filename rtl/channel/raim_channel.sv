@@ -119,7 +119,7 @@ module raim_channel
   logic         memory_ready;
   logic         memory_grade;
   logic         memory_change_active;
-  logic [3:0]   reads_in_flight;
+  logic [4:0]   reads_in_flight;
   logic         write_data_busy;
   logic         write_half_valid;
   logic [255:0] write_half_out;

@@ -27,7 +27,7 @@ module raim_dram_seq
 
   // Read return
   input  logic [3:0]  read_fifo_freed,
-  input  logic [3:0]  reads_in_flight,
+  input  logic [4:0]  reads_in_flight,
   output logic        read_drop,
   output logic        read_fifo_clear,
 
@@ -223,8 +223,8 @@ module raim_dram_seq
       entry_bank_free[slot] = entry_bank_soon[slot] & ~(last_activate & (command_address[4:0] == entry_address[slot][4:0]));
     end
   end
-  assign drained = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty & ~refresh_due & ~quiet & banks_idle;
-  assign flushed = window_empty & (reads_in_flight == 4'd0) & write_pipe_empty;
+  assign drained = window_empty & (reads_in_flight == 5'd0) & write_pipe_empty & ~refresh_due & ~quiet & banks_idle;
+  assign flushed = window_empty & (reads_in_flight == 5'd0) & write_pipe_empty;
 
   // Pull a refresh in while the channel is idle and half its interval has passed, so that a burst that starts
   // later runs for at least half an interval before the next refresh blacks the channel out
