@@ -90,7 +90,8 @@ Causes and mends
      - "the read of 0x120 after the reset returned the line of 0x64"
      - pass
 
-In ``bench-11`` nine runs pass. ``workload``, ``strides`` and ``grade`` fail only on their read figures, which
+In ``bench-11`` nine runs pass, at seeds 1 to 3. ``workload``, ``strides`` and ``grade`` fail only on their read
+figures at those seeds, which
 the testbench now measures over a stream longer than ``tREFI`` at both ports (Bench: read rate over a refresh
 interval), and ``workload`` also on its write figure. The twelve runs took 40.07 s of CPU at a load average of
 6.8 (``rtl_simulation_s``), against 32.2 s for the testbench before this round.
