@@ -9,6 +9,7 @@ const
   READS: 1;
   RESETS: 1;
   FAILURES: 1;
+  ERASES: 0;
   HEALTHY_CHANGES: 1;
   CHANGE_CHANNEL: 0;
   FAIL_CHANNEL_A: 1;
@@ -22,6 +23,7 @@ const
   HAND_OVER_WAITS_FOR_READS: true;
   HAND_OVER_WAITS_FOR_READ_DATA: true;
   DEGRADED_READS_WAIT_FOR_HAND_OVER: true;
+  LOAD_FIXED_AT_START: true;
 
   LINE_P: 2;
   LINE_Q: 3;
@@ -39,6 +41,7 @@ type
   queue_count_t: 0..4;
   queue_slot_t: 0..3;
   failures_t: 0..FAILURES;
+  erases_t: 0..ERASES;
   writes_t: 0..WRITES;
   reads_t: 0..READS;
   resets_t: 0..RESETS;
@@ -69,6 +72,7 @@ type
     out: array [line_t] of out_t;
     outv: array [line_t] of value_t;
     rebuilding: boolean;
+    loading: boolean;
   end;
 
   request_t: record
@@ -105,6 +109,7 @@ var
   pointer: 0..1;
   reset_state: enum { Run, Stopping, Draining };
   failures_left: failures_t;
+  erases_left: erases_t;
   writes_left: writes_t;
   reads_left: reads_t;
   resets_left: resets_t;
@@ -297,6 +302,7 @@ begin
     undefine entry.outv[l];
   endfor;
   undefine entry.rebuilding;
+  undefine entry.loading;
 end;
 
 function reads_gathering(): boolean;
@@ -348,6 +354,7 @@ begin
   endfor;
   clear_gather(entry.gather);
   entry.rebuilding := false;
+  entry.loading := false;
   entry.state := EntryHandOver;
 end;
 
@@ -377,6 +384,14 @@ begin
   undefine part[l].fifo;
 end;
 
+-- Forget the contents of an erased channel once no read in its FIFO needs them
+procedure forget_erased(l: line_t);
+begin
+  if chan[l].state = Erased & forall s: slot_t do s < part[l].count -> part[l].fifo[s].write endforall then
+    undefine dram[l];
+  endif;
+end;
+
 function committed_write_queued(l: line_t): boolean;
 begin
   return exists s: slot_t do s < part[l].count & part[l].fifo[s].write & part[l].fifo[s].committed endexists;
@@ -401,8 +416,9 @@ end;
 -- Commit a loaded hand-over in one step to every partition involved
 procedure commit_hand_over();
 begin
+  -- Leave out a channel erased since its line was loaded under the earlier plan
   for l: line_t do
-    if entry.out[l] = Loaded & COMMIT_ALL then
+    if entry.out[l] = Loaded & COMMIT_ALL & (LOAD_FIXED_AT_START | chan[l].state != Erased) then
       commit_partition(l);
     endif;
   endfor;
@@ -507,6 +523,7 @@ begin
   pointer := 0;
   reset_state := Run;
   failures_left := FAILURES;
+  erases_left := ERASES;
   writes_left := WRITES;
   reads_left := READS;
   resets_left := RESETS;
@@ -682,16 +699,24 @@ begin
   close_entry();
 end;
 
+-- Leave out a channel erased before loading starts, and under the earlier plan one erased during it
+function load_drops(l: line_t): boolean;
+begin
+  return chan[l].state = Erased & (!entry.loading | !LOAD_FIXED_AT_START);
+end;
+
+-- The design sends a line in two halves. The model loads it in one step, which is exact because a line
+-- whose loading has started is always finished, or cleared by a channel reset.
 ruleset l: line_t do
   rule "load write"
     (reset_state = Run | reset_state = Stopping)
     & entry.state = EntryHandOver & entry.out[l] = ToLoad
-    & (chan[l].state = Erased | (part[l].running & part[l].count < FIFO_DEPTH & !chan[l].changing
-                                 & (chan[l].state != Replaced | chan[l].grade = chan[l].dimm)))
+    & (load_drops(l) | (part[l].running & part[l].count < FIFO_DEPTH & !chan[l].changing
+                        & (chan[l].state != Replaced | chan[l].grade = chan[l].dimm)))
   ==>
   var r: request_t;
   begin
-    if chan[l].state = Erased then
+    if load_drops(l) then
       entry.out[l] := NoWrite;
     else
       r.write := true;
@@ -700,6 +725,7 @@ ruleset l: line_t do
       undefine r.id;
       push(l, r);
       entry.out[l] := Loaded;
+      entry.loading := true;
     endif;
     -- Apply each line on its own under the earlier plan, which had no common commit
     if !COMMIT_ALL & l < LINE_P & !entry.rebuilding then
@@ -746,6 +772,7 @@ begin
   endfor;
   clear_gather(entry.gather);
   entry.rebuilding := true;
+  entry.loading := false;
   entry.state := EntryHandOver;
 end;
 
@@ -778,6 +805,7 @@ ruleset l: line_t do
     else
       read_data(l, id, true, dram[l]);
     endif;
+    forget_erased(l);
   end;
 
   rule "uncorrectable line"
@@ -802,6 +830,7 @@ ruleset l: line_t do
       dram[l] := part[l].fifo[0].value;
     endif;
     pop(l);
+    forget_erased(l);
   end;
 endruleset;
 
@@ -828,6 +857,19 @@ ruleset c: line_t do
     replan_all(c, true);
   end;
 
+  -- Erase by a map write. The partition keeps running and serves the requests it holds.
+  rule "map write erased"
+    reset_state = Run & chan[c].state != Erased & erases_left > 0 & may_fail(c)
+    & (unavailable_count() < 2 | !valid(c) | chan[c].changing)
+  ==>
+  begin
+    erases_left := erases_left - 1;
+    mark_erased(c);
+    remove_change_request(c);
+    replan_all(c, false);
+    forget_erased(c);
+  end;
+
   rule "channel reset ends"
     !part[c].running
   ==>
@@ -845,6 +887,7 @@ ruleset c: line_t do
       chan[c].in_pass := false;
       chan[c].dimm := g;
       part[c].corrupt := false;
+      undefine dram[c];
     end;
   endruleset;
 
