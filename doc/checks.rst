@@ -951,6 +951,12 @@ check that reports a breach of the case's rule.
        reset falls 100 to 159 cycles after the first write command. The stripe check must hold with every
        channel trusted, and every line must read back with channel 2 erased. The run ends with the same reset
        on two pairs with reads in flight and channel 3 erased, and the reads stop after the reset
+   * - 11, a channel erased during loading takes its line and the commit
+     - ``fold``
+     - one data line of stripe 0 is written and its channel is erased by a map write 11 to 13 cycles after the
+       PHYs return the update's old values, then replaced. ``REBUILD`` bit 31 must fall within 6,000 cycles and
+       ``CH_MAP`` must read healthy, the DRAM models check the channel's refresh interval, and the stripe is read
+       back
 
 The ordering rule that a degraded read accepted before a write, and not yet sent to the channels, returns the old
 data is tested in the ``ordering`` run as well. Eight degraded reads are each accepted just before writes of

@@ -26,7 +26,7 @@ when it is generated. Each run prints one line with its result, and the target f
 error, time-out or missing tool. The checker's log, with the trace of any error, is in
 ``build/murphi/NAME.log``.
 
-Three runs must find no error. Ten more runs each switch one rule back to the earlier plan and
+Four runs must find no error. Eleven more runs each switch one rule back to the earlier plan and
 must stop at a named property. They show that each property can fail, and their traces are the
 cases for the testbench below.
 
@@ -45,8 +45,9 @@ and one-entry partition FIFOs. These parts are modelled:
   that releases every write since the last one, and the partition's order per address
 - the DRAM contents of every channel
 - degraded reads from P, from Q, or from P and Q, and re-planning when a line is lost
-- uncorrectable lines, channel resets, replacement with a DIMM of either grade, the rebuild
-  pointer and pass, and grade changes of healthy and replaced channels with their order
+- uncorrectable lines, channel resets, map writes that erase a channel, replacement with a DIMM
+  of either grade, the rebuild pointer and pass, and grade changes of healthy and replaced
+  channels with their order
 - a fabric reset at any point, with the commit-or-drop choice and the drain
 
 Each rule that replaced a rule of the earlier plan is a constant in the model. The
@@ -71,6 +72,9 @@ specification's rule, or the rule that the model showed to be necessary, is ``tr
      - that wait lasts until the read's last line has returned, not only until it is queued
    * - ``DEGRADED_READS_WAIT_FOR_HAND_OVER``
      - a degraded read sends no request while a hand-over of its stripe is in progress
+   * - ``LOAD_FIXED_AT_START``
+     - the partitions that a hand-over loads are fixed when its loading starts, so a channel erased
+       during loading still receives its line and the commit
 
 The model checks these properties:
 
@@ -89,18 +93,27 @@ The model counts its environment down so that every path ends. A run allows thre
 read, one fabric reset, one failure (an uncorrectable line or a channel reset, on channel 1 or
 channel 3) and one grade change of healthy channel 0. Replaced channels may request their own
 changes without limit. The second run allows two writes and two failures and no healthy
-change.
+change. Only the run ``stripe_map_erase`` has a map write that erases a channel (channel 1 or
+channel 3). It allows one write, one failure, that map write and no healthy change.
 
 The model leaves out the following. The stripe has two data lines instead of six and one
 stripe instead of many, so the rotation and the traffic between stripes are not covered (the
 pipeline model has two stripes). There is one fabric tag, and the partition FIFOs and the read
 return path hold one request, so the model does not cover credit counts or the response queue.
-Read data reach the top in the step in which the partition reads the DRAM. The 2,048-cycle
-limit of the drain, a reset of both domains together, map writes that erase a channel, the
+Read data reach the top in the step in which the partition reads the DRAM. The model loads a
+line into its partition in one step, while the design sends it in two halves. This is exact,
+because a line whose loading has started is always finished or cleared by a channel reset. The
+2,048-cycle limit of the drain, a reset of both domains together, map writes of ``healthy``, the
 ``STRIPES`` register and configuration other than grade and map are left out. The model also
 assumes that a map write of ``replaced`` finds the channel's FIFO empty, as it is after the
-channel reset that goes with a DIMM swap, and it discards states with three unavailable
-channels, which the specification answers with status ``error``.
+channel reset that goes with a DIMM swap.
+
+The model discards states with three unavailable channels, so it never meets a stripe with three
+unknown lines and does not cover the design's rules for one. A read of such a stripe returns
+status ``error``. A write whose old data cannot be rebuilt drops that lost line, updates P and Q
+with the entry's other lines only, and is still answered. A rebuild pass that reaches such a
+stripe ends there. The rebuild pointer stays at the stripe, the sequencer stops, and every
+channel that the pass was rebuilding returns to ``erased``, so its lines are served degraded.
 
 The write-pipeline model
 ------------------------
@@ -154,16 +167,18 @@ settled stripe in DRAM holds its committed data and parity. Deadlock detection (
 every next cycle leaves it unchanged) covers stalls.
 
 The model leaves out fabric reads, failures, degraded service, rebuild and resets, which the
-stripe model covers. It has no port conflicts on the partial SRAMs, whose update it treats as
-one registered add, and only one partition serves per cycle. The sizes are 2 entries instead of
+stripe model covers, so it never meets a stripe with three unknown lines either. It has no port
+conflicts on the partial SRAMs, whose update it treats as one registered add, and only one
+partition serves per cycle. The sizes are 2 entries instead of
 64, 3 pending lines instead of 64, FIFOs of 2, and a window of 2 cycles instead of 32.
 
 Results
 -------
 
-Each figure is from one ``make model`` run on the project's machine, with four threads, which
-took 6 minutes 15 seconds in all. The state count at which a counterexample is found varies
-from run to run with the order in which the threads explore.
+Each figure is from one run of ``make model MURPHI_THREADS=2`` on the project's machine, with
+two threads, which took 9 minutes 43 seconds in all, compilation included. The state count at
+which a counterexample is found varies from run to run with the order in which the threads
+explore.
 
 .. list-table::
    :header-rows: 1
@@ -176,72 +191,86 @@ from run to run with the order in which the threads explore.
    * - ``stripe``
      - none
      - no error
-     - 13,713,481
-     - 149 s
+     - 13,761,479
+     - 264 s
    * - ``stripe_two_losses``
      - 2 writes, 2 failures, no healthy change
      - no error
-     - 5,474,571
-     - 57 s
+     - 5,525,719
+     - 101 s
+   * - ``stripe_map_erase``
+     - 1 write, 1 map write that erases, no healthy change
+     - no error
+     - 1,484,712
+     - 25 s
    * - ``write_pipe``
      - none
      - no error
      - 3,358,071
-     - 71 s
+     - 115 s
    * - ``stripe_commit_per_line``
      - ``COMMIT_ALL`` false
      - stripe inconsistent
-     - 356
+     - 218
      - under 1 s
    * - ``stripe_reset_no_drain``
      - ``RESET_DRAINS`` false
      - stripe inconsistent
-     - 62,163
-     - under 1 s
+     - 49,175
+     - 1 s
    * - ``stripe_reset_loses_table``
      - ``RESET_KEEPS_TABLE`` false
      - erased channel read
-     - 183
+     - 783
      - under 1 s
    * - ``stripe_grade_change_order``
      - ``UNAVAILABLE_CHANGE_ANY_TIME`` false
      - deadlock
-     - 4,753
+     - 8,133
      - under 1 s
    * - ``stripe_hand_over_ignores_reads``
      - ``HAND_OVER_WAITS_FOR_READS`` false
      - read returns a later write
-     - 55,729
-     - under 1 s
+     - 57,862
+     - 1 s
    * - ``stripe_hand_over_after_queue``
      - ``HAND_OVER_WAITS_FOR_READ_DATA`` false
      - read returns a wrong value
-     - 373,088
-     - 4 s
+     - 383,363
+     - 6 s
    * - ``stripe_degraded_read_in_hand_over``
      - ``DEGRADED_READS_WAIT_FOR_HAND_OVER`` false
      - read returns a wrong value
-     - 708,487
-     - 7 s
+     - 62,014
+     - 1 s
+   * - ``stripe_erased_not_committed``
+     - ``LOAD_FIXED_AT_START`` false, 1 write, 1 map write that erases, no healthy change
+     - uncommitted write left in a partition
+     - 39,956
+     - 1 s
    * - ``write_pipe_no_forward``
      - ``SAME_CYCLE_FORWARD`` false
      - wrong P
-     - 3,957
+     - 2,580
      - under 1 s
    * - ``write_pipe_close_early``
      - ``CLOSE_WAITS_FOR_DELTA`` false
      - wrong P
-     - 1,041
+     - 2,409
      - under 1 s
    * - ``write_pipe_shared_commit``
      - ``ONE_HAND_OVER`` false
      - commit releases another stripe's write
-     - 4,704
+     - 7,335
      - under 1 s
 
-A larger stripe run (three writes and two reads) reached 26.7 million states in 294 s, too close
-to the five-minute limit, so the model was cut to one read. The earlier size of two tags and
-two-entry FIFOs did not finish within 15 minutes.
+A larger stripe run (three writes and two reads) reached 26.7 million states in 294 s with four
+threads, too close to the five-minute limit, so the model was cut to one read. The earlier size
+of two tags and two-entry FIFOs did not finish within 15 minutes. A map write that erases a
+channel, taken into the ``stripe`` run as a third kind of failure, raised it to 17.4 million
+states and 328 s with two threads, and one such map write beside one failure and two writes did
+not finish within 15 minutes. The map write therefore has the run ``stripe_map_erase`` of its
+own, with one write and no healthy change.
 
 Findings
 --------
@@ -252,7 +281,8 @@ clears the write FIFOs tears a committed update. A fabric reset that forgets the
 serves a read from an erased channel. Ordering grade changes strictly by request, with every
 other channel available, deadlocks two replaced channels that both need a new grade. A
 degraded read that sends its line requests during a hand-over combines two states of the
-stripe.
+stripe. A hand-over whose commit skips a channel erased during loading leaves that partition
+holding a write that is never committed.
 
 The models also found five faults that hold under the specification as written:
 
@@ -274,7 +304,7 @@ The models also found five faults that hold under the specification as written:
 Decisions for the specification
 -------------------------------
 
-The models needed the following rules, which the specification does not state yet.
+The models needed the following rules.
 
 1. Every read of a stripe that needs DRAM, healthy or degraded, holds the stripe against
    hand-overs from its acceptance until its last line has returned. A hand-over of that stripe
@@ -286,9 +316,11 @@ The models needed the following rules, which the specification does not state ye
    plans its lines again under the same hold and keeps the lines it has.
 4. One hand-over at a time is loaded into the partitions, over the whole write engine, and
    each is committed before the next is loaded.
-5. The commit goes to every partition that holds a line of the update and whose memory side has
-   not been reset since the line was loaded. A partition never receives a commit with nothing
-   to release, and a line whose channel became erased during loading is not loaded.
+5. The partitions that a hand-over loads are fixed when its loading starts. A channel erased
+   before then is left out, and a channel erased during loading still receives its whole line and
+   the commit. A partition whose memory side is reset during loading clears the lines that it
+   holds and is still in reset when the commit comes, so no partition is left with part of a
+   write, and none receives a commit with nothing to release.
 6. An entry closes only when every old value has returned and every delta has been added into
    the partials. A write that arrives in the closing cycle waits and opens the next entry.
 7. A write accepted in the cycle in which the old value of its line returns is included in
@@ -360,3 +392,9 @@ window given.
     ``erased``, which holds line 0 of stripe 0 and P of stripe 2, and read every line of both
     stripes. Each written line returns either its new or its old value, line 0 of stripe 0 with
     status ``rebuilt``, and every other line reads back unchanged.
+11. **A channel erased during loading takes its line and the commit.** Write line 0. Map-write
+    its channel, channel 2, ``erased`` while the hand-over loads, sweeping the map write over the
+    cycles from the return of the old values to the commit. Channel 2's partition receives the
+    whole line and the commit, writes the line to its DRAM and holds no write afterwards. Then
+    map-write channel 2 ``replaced``. The rebuild ends (``REBUILD`` bit 31 clears), channel 2 reads
+    healthy and keeps refreshing, and a read of line 0 returns the new value.
