@@ -402,4 +402,11 @@ Changes after the freeze
   - The response queue's staging register and play-out reserve, the parked reads of each channel bus, and the
     partition's early refresh while idle (one change of the top and one of the partition): the workload, strides
     and grade runs failed on their read figures (``bench-4``), and with these changes every read figure is 1.000
-    (``bench-7``). The top's count after synthesis rises from 115,318 to 132,801 cells.
+    (``bench-7``). The top's count after synthesis rises from 115,318 to 132,801 cells. Measured since over a
+    stream longer than ``tREFI`` at both ports, the read figures miss again, at 1.060 to 1.106 (``bench-11``).
+  - The fabric reset's drain, hand-overs whose targets are fixed when they reserve, writes and rebuilds over
+    stripes with three unknown lines, degraded reads against a started hand-over, the rebuild pointer's final
+    value, timing words sent again after a channel starts, the refresh deadline, the read enables after a timing
+    load, and the partition's count of reads in flight: each failed a testbench case written for it
+    (``bench-10``, Bench: defects seen at the ports) and passes after its change (``bench-11``). The top's count
+    after synthesis is 133,066 cells and the partition's 28,112.
