@@ -72,7 +72,7 @@ reason = "scan flops and chains are added after synthesis, and functional use ho
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_xfifo_req.visible_gray", "u_xfifo_wr.visible_gray", "u_xfifo_rd.visible_gray", "u_xfifo_cfg.visible_gray",
-        "u_xfifo_wr.read_gray", "u_xfifo_rd.read_gray", "u_xfifo_cfg.read_gray", "u_dram_seq.read_retired_gray"]
+        "u_xfifo_wr.read_gray", "u_xfifo_rd.read_gray", "u_dram_seq.read_retired_gray"]
 reason = "FIFO pointers and the retired-read count cross in Gray code, one bit a cycle, into synchronizers of two or three stages"
 
 [[crossing]]
