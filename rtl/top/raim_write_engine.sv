@@ -211,6 +211,8 @@ module raim_write_engine
   logic                                  hand_reserved;
   logic [7:0]                            hand_write_channels;
   logic [ENTRIES-1:0]                    hand_read_mask;
+  logic [ENTRIES-1:0]                    hand_read_mask_next;
+  logic                                  planner_in_hand_reads;
   logic                                  rebuild_busy;
   logic [STRIPE_BITS-1:0]                rebuild_busy_stripe;
   logic                                  final_busy;
@@ -771,6 +773,10 @@ module raim_write_engine
       planner_issued <= e_issued[planner_entry];
       planner_prebuilt <= e_prebuilt[planner_entry];
       planner_prebuilt_lost <= e_lost[planner_entry];
+
+      // Take the entry's bit of the hand-over's read mask as it stands in the plan step, a cycle ahead, to keep
+      // the 64-way select off the plan's path
+      planner_in_hand_reads <= hand_read_mask_next[planner_entry];
     end
   end
 
@@ -858,7 +864,7 @@ module raim_write_engine
 
           // Wait out a hand-over of the stripe that started before this read opened, since it does not wait for
           // the read, whose request could then park at a busy channel and be overtaken by the hand-over's write
-          if (!fail && hand_active && !hand_read_mask[planner_entry] && hand_stripe == planner_stripe) begin
+          if (!fail && hand_active && !planner_in_hand_reads && hand_stripe == planner_stripe) begin
             wait_now = 1'b1;
           end
         end
@@ -2029,12 +2035,10 @@ module raim_write_engine
 
   assign retry_entry = retry_open ? entry_free_onehot : '0;
 
+  assign hand_read_mask_next = (hand_start ? read_waiting : (hand_read_mask & read_waiting)) | retry_entry;
+
   always_ff @(posedge clk) begin
-    if (hand_start) begin
-      hand_read_mask <= read_waiting | retry_entry;
-    end else begin
-      hand_read_mask <= (hand_read_mask & read_waiting) | retry_entry;
-    end
+    hand_read_mask <= hand_read_mask_next;
   end
 
   // Register the hold; the reads of the mask only leave it, so a late release is the only effect
