@@ -24,8 +24,9 @@ set sram_rows {
    u_write_engine/u_ppart_hi/u_macro u_write_engine/u_qpart_hi/u_macro}
 }
 # Logic columns west, middle and east in the SRAM block; the middle one faces the pins of four SRAMs a row pair
-# (pending-write buffer and P partials), the others two; at 21 um it still overflowed at the SRAMs' pin edges
-set logic_column_widths {15.0 24.0 15.0}
+# (pending-write buffer and P partials), the others two. At 21 um it still overflowed at the SRAMs' pin edges, and
+# at 24 um the detailed route of the mended write engine kept about 700 violations in it (route-top-41)
+set logic_column_widths {15.0 28.0 15.0}
 
 # Density limit, in percent, north of the SRAM block over the middle column and this margin on either side
 set middle_column_density 50
