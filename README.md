@@ -41,16 +41,16 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Global-route overflow | none | 0 at both levels (`route-top-33` to `route-top-39` keep `route-top-32`'s routes) | `route-channel-9`, `route-top-32` |
 | Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's routing check, LVS and DRC pass on `route-top-39` (DRC on 436 of 2,180 windows, markers only in the rules that stock blocks break too) | `signoff-channel-8`, `route-top-39`, `signoff-top-11` |
 | SLVT share | at most 32% | 1.9% partition, 29.3% top, 13.3% of the whole block's logic cells | `route-channel-9`, `checks-8` |
-| Healthy reads | one line a fabric cycle | 1.000 cycles a line at DDR5-6400 (seeds 1 to 8), on strides of 1, 16, 64 and 4,096 lines, and at DDR5-4800 (seeds 1 to 13 and 16 to 20; 1.017 and 1.076 at seeds 14 and 15) | `bench-7`, `bench-8` |
-| Writes | one line in four cycles with 32 lanes | 11.75 cycles a line random (10.87 to 12.79 over seeds 1 to 8), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-8`, `bench-9` |
-| Testbench | at most 12 runs, under 40 s together in Verilator | 12 runs, 41 s in the sign-off command's build on a loaded machine (32.9 s before the response reserve and parked reads) | `bench-5`, `route-channel-7` |
+| Healthy reads | one line a fabric cycle | missed: 1.070 cycles a line at DDR5-6400 over a stream of 4,838 random reads that holds a refresh of every channel (1.060 to 1.070 over seeds 1 to 3), counted at both ports; strides of 1, 16 and 64 lines 1.066 to 1.068, of 4,096 lines 1.106 to 1.111; DDR5-4800 1.070 to 1.086. The eight partitions refresh together, and no line reaches the top for 358 cycles in each interval (Bench: read rate over a refresh interval) | `bench-11` |
+| Writes | one line in four cycles with 32 lanes | 12.06 cycles a line random (11.23 to 12.06 over seeds 1 to 3), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-11`, `bench-9` |
+| Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 40.07 s of CPU at a load average of 6.8 (`bench-11`) and 43 s in the partition's sign-off (`signoff-channel-9`); the read streams longer than `tREFI` and this round's cases added about 30% to the simulated cycles | `bench-11`, `signoff-channel-9` |
 | `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 652.3 ps and 95.6 ps at SS, 121.5 ps of skew at FF, flat over both levels | `checks-8` |
 | `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 686.5 ps (DDR5-4800 at SS) and 21.5 ps, flat | `checks-8` |
 | Duty-cycle distortion | 15 ps at SS | at most 11.9 ps, flat; narrowest pulse 613.1 ps | `checks-8` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
 | Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 619.4 ps high, 620.4 ps low | `checks-8` |
 | Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 (`checks-6`), top 36 of 36 (`checks-8`) | `checks-6`, `checks-8` |
-| No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `checks-4` |
+| No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `xcheck-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section, which lists the read changes made since
