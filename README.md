@@ -31,16 +31,16 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +43.9 ps (sign-off, every mode); top +1.3 ps (flow) and +2.6 ps (sign-off, every mode); flat over both levels 207 ends miss by up to 17.2 ps, the worst from `fab_rsp_ready`, since flat timing counts the fabric ports from the mean arrival over both levels | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `checks-8` |
-| Hold at SS and FF, every mode | met | partition +15.3 ps (sign-off, every mode and corner); top -1.3 ps at FF (flow); sign-off meets hold in both functional modes at every corner (+0.015 ps at FF, at a response-queue SRAM enable) and in `scan_shift` at SS and TT, and misses it in `scan_shift` at FF by 8.4 ps at four response-queue SRAM enables; every DFI budget passes flat | `signoff-channel-8`, `route-top-39`, `signoff-top-11`, `checks-8` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,847 a partition and 132,755 top after synthesis, about 355,500 in all | `route-channel-9`, `route-top-17` |
-| Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 132,755 (115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-17`, `bench-7` |
-| Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-9`, `checks-8` |
-| Outline | about 6:1 | 5.6:1 (core 1,084.3 x 194.7 um) | `route-top-39` |
+| Setup at SS with OCV, every mode | met | partition +15.5 ps (flow) and +13.5 ps (sign-off, every mode); top -30.4 ps (flow, total -2,146 ps), the worst from the rebuild pointer into the plan step's read channels and from `fab_rsp_ready` into the response-queue SRAMs; the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
+| Hold at SS and FF, every mode | met | partition +14.9 ps (flow) and +15.0 ps (sign-off, every mode and corner); top +1.1 ps at FF (flow); the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 28,112 a partition and 133,066 top after synthesis, about 358,000 in all | `route-channel-11`, `route-top-41` |
+| Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 133,066 (1.3301e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-41`, `signoff-top-12` |
+| Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-11`, `route-top-45` |
+| Outline | about 6:1 | 5.6:1 (core 1,088.0 x 194.7 um) | `route-top-45` |
 | Channels between partitions | at most 10 um | 9.99 um | `checks-8` |
-| Global-route overflow | none | 0 at both levels (`route-top-33` to `route-top-39` keep `route-top-32`'s routes) | `route-channel-9`, `route-top-32` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's routing check, LVS and DRC pass on `route-top-39` (DRC on 436 of 2,180 windows, markers only in the rules that stock blocks break too) | `signoff-channel-8`, `route-top-39`, `signoff-top-11` |
-| SLVT share | at most 32% | 1.9% partition, 29.3% top, 13.3% of the whole block's logic cells | `route-channel-9`, `checks-8` |
+| Global-route overflow | none | 0 at both levels | `route-channel-12`, `route-top-45` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; the top's sign-off DRC, routing and LVS had not ended at hand-in | `signoff-channel-10`, `route-top-45` |
+| SLVT share | at most 32% | 1.85% partition, 28.10% top | `route-channel-12`, `route-top-45` |
 | Healthy reads | one line a fabric cycle | missed: 1.070 cycles a line at DDR5-6400 over a stream of 4,838 random reads that holds a refresh of every channel (1.060 to 1.070 over seeds 1 to 3), counted at both ports; strides of 1, 16 and 64 lines 1.066 to 1.068, of 4,096 lines 1.106 to 1.111; DDR5-4800 1.070 to 1.086. The eight partitions refresh together, and no line reaches the top for 358 cycles in each interval (Bench: read rate over a refresh interval) | `bench-11` |
 | Writes | one line in four cycles with 32 lanes | 12.06 cycles a line random (11.23 to 12.06 over seeds 1 to 3), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-11`, `bench-9` |
 | Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 40.07 s of CPU at a load average of 6.8 (`bench-11`) and 43 s in the partition's sign-off (`signoff-channel-9`); the read streams longer than `tREFI` and this round's cases added about 30% to the simulated cycles | `bench-11`, `signoff-channel-9` |
