@@ -6,23 +6,18 @@ and a Q line to a stripe, so that any two lost lines of a stripe are rebuilt in-
 as one top level, `raim_top`, with five units and ten SRAMs, and eight copies of one hardened channel
 partition, `raim_channel`.
 
-![Routed top level (route-top-39, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
+![Routed top level (route-top-45, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
-**The design is not signed off.** The channel partition (`route-channel-9`) passes the sign-off command's layout,
-timing, DRC, LVS, equivalence, crossing, clock and constraint checks in all three modes; its bench-based checks
-stay open because the top's workload run fails its write figure. The top reaches GDS with 13 router violations,
-all where the two SRAM rows abut, and no wiring fault (`route-top-39`, a repair of `route-top-32`'s routed
-layout); its logic is about 4.1 times its ceiling. On that layout sign-off's LVS, routing, equivalence, RTL,
-structure, crossing, grid, placement and macro checks pass, and its slack check meets setup and hold in both
-functional modes at every corner (setup +2.6 ps at SS; hold +0.015 ps at FF, at a response-queue SRAM enable) and
-in `scan_shift` at SS and TT; it still misses hold in `scan_shift` at FF by 8.4 ps at the four response-queue SRAMs'
-enables, whose setup and hold window the RTL leaves too narrow, and the partitions' memory clock pins miss the pulse
-width that the partition's views ask. Sign-off's DRC passes on `route-top-39` (and on `route-top-37`); its clock
-and constraint audits had not ended when this round closed, on any top layout. Eleven of the twelve testbench runs
-pass and every read figure is 1.000 but two DDR5-4800 seeds; the
-workload run fails its write figure (11.75 cycles a line against 4.0, 7.46 in a trial that is not merged, see
-Bench: random-write rate, third attempt), so coverage, mutants, power and IR drop cannot be judged yet. Every miss
-stands in `signoff/pending`.
+**The design is not signed off.** This round mends ten defects found by driving the block at its ports, and one
+more of the same kind, each with a testbench case that fails on the RTL before (`bench-10`) and passes after
+(`bench-11`), and takes both levels through the flow again. The channel partition (`route-channel-12`) passes
+every sign-off check but those that need a passing workload run (`signoff-channel-10`). The top (`route-top-45`)
+reaches GDS with the 13 router violations where the two SRAM rows abut and no wiring fault, and misses setup by 30.4 ps at SS on the flow's timer, from the rebuild pointer into the write engine's plan step and from `fab_rsp_ready` into the response-queue SRAMs, where the RTL before the mends had closed; its
+logic is about 4.2 times its ceiling. @@TOPSIGNOFF@@ The testbench now measures healthy reads over a stream longer
+than `tREFI` at both ports, and they miss at 1.060 to 1.111 cycles a line, because the eight partitions refresh
+together; random writes miss at 12.06 cycles a line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the
+limit. Coverage, mutants, power and IR drop cannot be judged while the workload run fails. Every miss stands in
+`signoff/pending`.
 
 ## Targets
 
@@ -35,27 +30,28 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Hold at SS and FF, every mode | met | partition +14.9 ps (flow) and +15.0 ps (sign-off, every mode and corner); top +1.1 ps at FF (flow); the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 28,112 a partition and 133,066 top after synthesis, about 358,000 in all | `route-channel-11`, `route-top-41` |
 | Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 133,066 (1.3301e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-41`, `signoff-top-12` |
-| Utilization at start of placement | 52% | 52.0% partition, 40.2% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-11`, `route-top-45` |
+| Utilization at start of placement | 52% | 52.0% partition, 40.15% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-12`, `checks-9` |
 | Outline | about 6:1 | 5.6:1 (core 1,088.0 x 194.7 um) | `route-top-45` |
-| Channels between partitions | at most 10 um | 9.99 um | `checks-8` |
+| Channels between partitions | at most 10 um | 9.96 um | `checks-9` |
 | Global-route overflow | none | 0 at both levels | `route-channel-12`, `route-top-45` |
 | Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; the top's sign-off DRC, routing and LVS had not ended at hand-in | `signoff-channel-10`, `route-top-45` |
 | SLVT share | at most 32% | 1.85% partition, 28.10% top | `route-channel-12`, `route-top-45` |
 | Healthy reads | one line a fabric cycle | missed: 1.070 cycles a line at DDR5-6400 over a stream of 4,838 random reads that holds a refresh of every channel (1.060 to 1.070 over seeds 1 to 3), counted at both ports; strides of 1, 16 and 64 lines 1.066 to 1.068, of 4,096 lines 1.106 to 1.111; DDR5-4800 1.070 to 1.086. The eight partitions refresh together, and no line reaches the top for 358 cycles in each interval (Bench: read rate over a refresh interval) | `bench-11` |
 | Writes | one line in four cycles with 32 lanes | 12.06 cycles a line random (11.23 to 12.06 over seeds 1 to 3), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-11`, `bench-9` |
 | Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 40.07 s of CPU at a load average of 6.8 (`bench-11`) and 43 s in the partition's sign-off (`signoff-channel-9`); the read streams longer than `tREFI` and this round's cases added about 30% to the simulated cycles | `bench-11`, `signoff-channel-9` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | 652.3 ps and 95.6 ps at SS, 121.5 ps of skew at FF, flat over both levels | `checks-8` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 686.5 ps (DDR5-4800 at SS) and 21.5 ps, flat | `checks-8` |
-| Duty-cycle distortion | 15 ps at SS | at most 11.9 ps, flat; narrowest pulse 613.1 ps | `checks-8` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 706.8 ps and 136.2 ps at SS, 125.2 ps of skew at FF, flat over both levels | `checks-9` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 553.3 ps (DDR5-4800 at SS) and 19.3 ps, flat | `checks-9` |
+| Duty-cycle distortion | 15 ps at SS | at most 7.5 ps, flat; narrowest pulse 617.9 ps | `checks-9` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
 | Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 619.4 ps high, 620.4 ps low | `checks-8` |
 | Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 (`checks-6`), top 36 of 36 (`checks-8`) | `checks-6`, `checks-8` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `xcheck-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
-a report, a review or a failing test (see the plan's RTL freeze section, which lists the read changes made since
-for the failing read figures). The clock, scan, cell-mix and switch figures above come from this round's layouts
-of the landed RTL (`checks-8`) unless another run is named.
+a report, a review or a failing test (see the plan's RTL freeze section, which lists the changes made since and
+the failing cases that asked for each). The clock, scan, cell-mix, flat-timing and switch figures above come from
+this round's layouts of the mended RTL (`checks-9` on `route-top-45` and `route-channel-12`) unless another run is
+named.
 
 ## Running
 
