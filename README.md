@@ -44,7 +44,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Duty-cycle distortion | 15 ps at SS | at most 7.5 ps, flat; narrowest pulse 617.9 ps | `checks-9` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
 | Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 619.4 ps high, 620.4 ps low | `checks-8` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 (`checks-6`), top 36 of 36 (`checks-8`) | `checks-6`, `checks-8` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 and top 36 of 36, on the routed netlists and the chain orders that are handed off | `checks-9` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `xcheck-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
