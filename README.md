@@ -10,14 +10,17 @@ partition, `raim_channel`.
 
 **The design is not signed off.** This round mends ten defects found by driving the block at its ports, and one
 more of the same kind, each with a testbench case that fails on the RTL before (`bench-10`) and passes after
-(`bench-11`), and takes both levels through the flow again. The channel partition (`route-channel-12`) passes
-every sign-off check but those that need a passing workload run (`signoff-channel-10`). The top (`route-top-45`)
-reaches GDS with the 13 router violations where the two SRAM rows abut and no wiring fault, and misses setup by 30.4 ps at SS on the flow's timer, from the rebuild pointer into the write engine's plan step and from `fab_rsp_ready` into the response-queue SRAMs, where the RTL before the mends had closed; its
-logic is about 4.2 times its ceiling. @@TOPSIGNOFF@@ The testbench now measures healthy reads over a stream longer
-than `tREFI` at both ports, and they miss at 1.060 to 1.111 cycles a line, because the eight partitions refresh
-together; random writes miss at 12.06 cycles a line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the
-limit. Coverage, mutants, power and IR drop cannot be judged while the workload run fails. Every miss stands in
-`signoff/pending`.
+(`bench-11`), and takes both levels through the flow again. The channel partition (`route-channel-12`) passes every
+sign-off check but those that need a passing workload run (`signoff-channel-10`). The top (`route-top-45`) reaches
+GDS with the 13 router violations where the two SRAM rows abut and no wiring fault, and misses setup by 30.4 ps at
+SS on the flow's timer, from the rebuild pointer into the write engine's plan step and from `fab_rsp_ready` into
+the response-queue SRAMs, where the layouts of the RTL before the mends met setup; its logic is about 4.2 times its
+ceiling. On that layout sign-off's design, equivalence, RTL, structure, crossing, placement, macro, grid and LVS
+checks pass and size stays open (`signoff-top-13`); its slack, electrical, routing, DRC and clock and constraint
+audits had not ended at hand-in. The testbench now measures healthy reads over a stream longer than `tREFI` at both
+ports, and they miss at 1.060 to 1.111 cycles a line, because the eight partitions refresh together; random writes
+miss at 12.06 cycles a line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the limit. Coverage,
+mutants, power and IR drop cannot be judged while the workload run fails. Every miss stands in `signoff/pending`.
 
 ## Targets
 
