@@ -46,7 +46,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 553.3 ps (DDR5-4800 at SS) and 19.3 ps, flat | `checks-9` |
 | Duty-cycle distortion | 15 ps at SS | at most 7.5 ps, flat; narrowest pulse 617.9 ps | `checks-9` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | not ended on `route-channel-12` at hand-in; passed both seeds on `route-channel-9` (narrowest pulses 619.4 ps high, 620.4 ps low) | `checks-8` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 618.5 ps high, 622.3 ps low | `checks-9` |
 | Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 and top 36 of 36, on the routed netlists and the chain orders that are handed off | `checks-9` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `xcheck-3` |
 
