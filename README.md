@@ -31,17 +31,17 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 |---|---|---|---|
 | Setup at SS with OCV, every mode | met | partition +15.5 ps (flow) and +13.5 ps (sign-off, every mode); top -30.4 ps (flow, total -2,146 ps), the worst from the rebuild pointer into the plan step's read channels and from `fab_rsp_ready` into the response-queue SRAMs; the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
 | Hold at SS and FF, every mode | met | partition +14.9 ps (flow) and +15.0 ps (sign-off, every mode and corner); top +1.1 ps at FF (flow); the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 28,112 a partition and 133,066 top after synthesis, about 358,000 in all | `route-channel-11`, `route-top-41` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 28,044 a partition and 133,066 top after synthesis, about 357,400 in all | `route-channel-12`, `route-top-41` |
 | Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 133,066 (1.3301e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-41`, `signoff-top-12` |
 | Utilization at start of placement | 52% | 52.0% partition, 40.15% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-12`, `checks-9` |
 | Outline | about 6:1 | 5.6:1 (core 1,088.0 x 194.7 um) | `route-top-45` |
 | Channels between partitions | at most 10 um | 9.96 um | `checks-9` |
 | Global-route overflow | none | 0 at both levels | `route-channel-12`, `route-top-45` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; the top's sign-off DRC, routing and LVS had not ended at hand-in | `signoff-channel-10`, `route-top-45` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's LVS passes on `route-top-45`, and its routing check and DRC had not ended at hand-in | `signoff-channel-10`, `route-top-45`, `signoff-top-13` |
 | SLVT share | at most 32% | 1.85% partition, 28.10% top | `route-channel-12`, `route-top-45` |
 | Healthy reads | one line a fabric cycle | missed: 1.070 cycles a line at DDR5-6400 over a stream of 4,838 random reads that holds a refresh of every channel (1.060 to 1.070 over seeds 1 to 3), counted at both ports; strides of 1, 16 and 64 lines 1.066 to 1.068, of 4,096 lines 1.106 to 1.111; DDR5-4800 1.070 to 1.086. The eight partitions refresh together, and no line reaches the top for 358 cycles in each interval (Bench: read rate over a refresh interval) | `bench-11` |
 | Writes | one line in four cycles with 32 lanes | 12.06 cycles a line random (11.23 to 12.06 over seeds 1 to 3), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-11`, `bench-9` |
-| Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 40.07 s of CPU at a load average of 6.8 (`bench-11`) and 43 s in the partition's sign-off (`signoff-channel-9`); the read streams longer than `tREFI` and this round's cases added about 30% to the simulated cycles | `bench-11`, `signoff-channel-9` |
+| Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 40.07 s of CPU at a load average of 6.8 (`bench-11`) and 45 s in the partition's sign-off (`signoff-channel-10`); the read streams longer than `tREFI` and this round's cases added about 30% to the simulated cycles | `bench-11`, `signoff-channel-10` |
 | `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 706.8 ps and 136.2 ps at SS, 125.2 ps of skew at FF, flat over both levels | `checks-9` |
 | `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 553.3 ps (DDR5-4800 at SS) and 19.3 ps, flat | `checks-9` |
 | Duty-cycle distortion | 15 ps at SS | at most 7.5 ps, flat; narrowest pulse 617.9 ps | `checks-9` |
