@@ -15,12 +15,13 @@ sign-off check but those that need a passing workload run (`signoff-channel-10`)
 GDS with the 13 router violations where the two SRAM rows abut and no wiring fault, and misses setup by 30.4 ps at
 SS on the flow's timer, from the rebuild pointer into the write engine's plan step and from `fab_rsp_ready` into
 the response-queue SRAMs, where the layouts of the RTL before the mends met setup; its logic is about 4.2 times its
-ceiling. On that layout sign-off's design, equivalence, RTL, structure, crossing, placement, macro, grid and LVS
-checks pass and size stays open (`signoff-top-13`); its slack, electrical, routing, DRC and clock and constraint
-audits had not ended at hand-in. The testbench now measures healthy reads over a stream longer than `tREFI` at both
-ports, and they miss at 1.060 to 1.111 cycles a line, because the eight partitions refresh together; random writes
-miss at 12.06 cycles a line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the limit. Coverage,
-mutants, power and IR drop cannot be judged while the workload run fails. Every miss stands in `signoff/pending`.
+ceiling. On that layout sign-off's design, equivalence, RTL, structure, crossing, placement, macro, grid, LVS and
+routing checks pass and size stays open (`signoff-top-13`); its slack and electrical checks, nine timing scenes on
+one core, had not ended at hand-in, and its DRC and clock and constraint audits were not run. The testbench now
+measures healthy reads over a stream longer than `tREFI` at both ports, and they miss at 1.060 to 1.111 cycles a
+line, because the eight partitions refresh together; random writes miss at 12.06 cycles a line against 4.0, and the
+twelve runs take 40 to 45 s of CPU, over the limit. Coverage, mutants, power and IR drop cannot be judged while the
+workload run fails. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -37,7 +38,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Outline | about 6:1 | 5.6:1 (core 1,088.0 x 194.7 um) | `route-top-45` |
 | Channels between partitions | at most 10 um | 9.96 um | `checks-9` |
 | Global-route overflow | none | 0 at both levels | `route-channel-12`, `route-top-45` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's LVS passes on `route-top-45`, and its routing check and DRC had not ended at hand-in | `signoff-channel-10`, `route-top-45`, `signoff-top-13` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's LVS and routing check pass on `route-top-45`, and its DRC was not run | `signoff-channel-10`, `route-top-45`, `signoff-top-13` |
 | SLVT share | at most 32% | 1.85% partition, 28.10% top | `route-channel-12`, `route-top-45` |
 | Healthy reads | one line a fabric cycle | missed: 1.070 cycles a line at DDR5-6400 over a stream of 4,838 random reads that holds a refresh of every channel (1.060 to 1.070 over seeds 1 to 3), counted at both ports; strides of 1, 16 and 64 lines 1.066 to 1.068, of 4,096 lines 1.106 to 1.111; DDR5-4800 1.070 to 1.086. The eight partitions refresh together, and no line reaches the top for 358 cycles in each interval (Bench: read rate over a refresh interval) | `bench-11` |
 | Writes | one line in four cycles with 32 lanes | 12.06 cycles a line random (11.23 to 12.06 over seeds 1 to 3), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-11`, `bench-9` |
