@@ -16,12 +16,12 @@ GDS with the 13 router violations where the two SRAM rows abut and no wiring fau
 SS on the flow's timer, from the rebuild pointer into the write engine's plan step and from `fab_rsp_ready` into
 the response-queue SRAMs, where the layouts of the RTL before the mends met setup; its logic is about 4.2 times its
 ceiling. On that layout sign-off's design, equivalence, RTL, structure, crossing, placement, macro, grid, LVS and
-routing checks pass and size stays open (`signoff-top-13`); its slack and electrical checks, nine timing scenes on
-one core, had not ended at hand-in, and its DRC and clock and constraint audits were not run. The testbench now
-measures healthy reads over a stream longer than `tREFI` at both ports, and they miss at 1.060 to 1.111 cycles a
-line, because the eight partitions refresh together; random writes miss at 12.06 cycles a line against 4.0, and the
-twelve runs take 40 to 45 s of CPU, over the limit. Coverage, mutants, power and IR drop cannot be judged while the
-workload run fails. Every miss stands in `signoff/pending`.
+routing checks pass and size stays open (`signoff-top-13`); its slack and electrical checks were stopped after two
+of their nine timing scenes so as not to run past hand-in, and its DRC and clock and constraint audits were not
+run. The testbench now measures healthy reads over a stream longer than `tREFI` at both ports, and they miss at
+1.060 to 1.111 cycles a line, because the eight partitions refresh together; random writes miss at 12.06 cycles a
+line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the limit. Coverage, mutants, power and IR drop
+cannot be judged while the workload run fails. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -30,8 +30,8 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +15.5 ps (flow) and +13.5 ps (sign-off, every mode); top -30.4 ps (flow, total -2,146 ps), the worst from the rebuild pointer into the plan step's read channels and from `fab_rsp_ready` into the response-queue SRAMs; the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
-| Hold at SS and FF, every mode | met | partition +14.9 ps (flow) and +15.0 ps (sign-off, every mode and corner); top +1.1 ps at FF (flow); the top's sign-off timing had not ended at hand-in | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
+| Setup at SS with OCV, every mode | met | partition +15.5 ps (flow) and +13.5 ps (sign-off, every mode); top -30.4 ps (flow, total -2,146 ps), the worst from the rebuild pointer into the plan step's read channels and from `fab_rsp_ready` into the response-queue SRAMs; the top's sign-off timing was stopped before it ended | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
+| Hold at SS and FF, every mode | met | partition +14.9 ps (flow) and +15.0 ps (sign-off, every mode and corner); top +1.1 ps at FF (flow); the top's sign-off timing was stopped before it ended | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
 | Size | 208,000 cells (24,000 a partition, 16,000 top) | 28,044 a partition and 133,066 top after synthesis, about 357,400 in all | `route-channel-12`, `route-top-41` |
 | Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 133,066 (1.3301e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-41`, `signoff-top-12` |
 | Utilization at start of placement | 52% | 52.0% partition, 40.15% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-12`, `checks-9` |
