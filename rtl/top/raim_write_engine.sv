@@ -39,6 +39,9 @@ module raim_write_engine
   input  logic [CHANNELS-1:0]               changing_mask,
   input  logic [CHANNELS-1:0]               in_reset_mask,
   input  logic [STRIPE_BITS-1:0]            rebuild_pointer,
+  input  logic [STRIPE_BITS-1:0]            rebuild_pointer_ahead,
+  input  logic                              rebuild_pointer_clear,
+  input  logic                              rebuild_pointer_load,
   input  logic [CHANNELS-1:0]               channel_reset_event,
   input  logic [CHANNELS-1:0]               wr_empty,
 
@@ -780,9 +783,33 @@ module raim_write_engine
     end
   end
 
+  // Whether the planned stripe lies at or above the rebuild pointer, kept a cycle ahead so that the compare stays
+  // off the plan's path. In the next cycle the planned stripe is the fetched one or the same, and the pointer is
+  // cleared, loaded from the sequencer's next pointer or held, so the register equals the compare of the two
+  // values that the next cycle holds
+  logic planner_above;
+  logic fetched_above;
+  logic fetched_above_ahead;
+  logic held_above;
+  logic held_above_ahead;
+
+  assign fetched_above = fetch_stripe >= rebuild_pointer;
+  assign fetched_above_ahead = fetch_stripe >= rebuild_pointer_ahead;
+  assign held_above = planner_stripe >= rebuild_pointer;
+  assign held_above_ahead = planner_stripe >= rebuild_pointer_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rebuild_pointer_clear) begin
+      planner_above <= 1'b1;
+    end else if (rebuild_pointer_load) begin
+      planner_above <= fetch_planner ? fetched_above_ahead : held_above_ahead;
+    end else begin
+      planner_above <= fetch_planner ? fetched_above : held_above;
+    end
+  end
+
   // Channels unavailable for the planned stripe
-  assign planner_lost_now = erased_mask | changing_mask | in_reset_mask
-                          | (replaced_mask & {8{planner_stripe >= rebuild_pointer}});
+  assign planner_lost_now = erased_mask | changing_mask | in_reset_mask | (replaced_mask & {8{planner_above}});
   assign planner_lost_data = to_roles(planner_lost_now, planner_rotation) >> 2;
 
   // Keep the rebuilt lost line in the partials while the lost channels stay the same and it is still not written
