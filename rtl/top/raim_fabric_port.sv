@@ -312,6 +312,7 @@ module raim_fabric_port
   logic [6:0]                   queue_write_ptr;
   logic [6:0]                   queue_read_ptr;
   logic                         read_held;
+  logic                         spill_valid;
   logic                         read_bank;
   logic [TAG_BITS+1:0]          read_meta;
   logic                         out_free;
@@ -351,7 +352,7 @@ module raim_fabric_port
   logic       queue_dry;
 
   assign queue_count = queue_write_ptr - queue_read_ptr;
-  assign queue_dry = queue_empty & ~stage_valid & ~read_held & ~rsp_valid;
+  assign queue_dry = queue_empty & ~stage_valid & ~read_held & ~spill_valid & ~rsp_valid;
 
   always_comb begin
     if (play) begin
@@ -377,7 +378,7 @@ module raim_fabric_port
   end
 
   // Send a response straight out while nothing older waits, unless the queue gathers its reserve
-  assign bypass_ready = rsp_valid & queue_empty & ~stage_valid & ~read_held & (play | reads_few);
+  assign bypass_ready = rsp_valid & queue_empty & ~stage_valid & ~read_held & ~spill_valid & (play | reads_few);
 
   // Room for every line that the select could still send, kept as a flag beside the count. The count takes a
   // granted line and a line that left a cycle late, which keeps the select and the fabric's ready out of it. The
@@ -403,7 +404,9 @@ module raim_fabric_port
   end
 
   // Queue steps with the output register free and with it held. The fabric's ready arrives late in the cycle, so
-  // both steps are formed from registers and the ready only chooses between them.
+  // both steps are formed from registers and the ready only chooses between them. The macros' pins take the held
+  // step, which differs from the free one only where a line goes straight out, and then writes the line to the free
+  // slot at the write pointer without moving the pointer; so the ready reaches registers only, never a macro.
   typedef struct packed {
     logic       write;
     logic       read;
@@ -419,10 +422,10 @@ module raim_fabric_port
   queue_step_t step_held;
   queue_step_t step;
 
-  // Read the next line while the held one leaves. A line that would be written to the bank being read waits a
-  // cycle in the staging register, after which the pointers lie on different banks, so a stream of one line in
-  // and one out a cycle keeps going. Only a staged line that still meets the read while the next line arrives
-  // makes the read wait.
+  // Read the next line while the spill register is empty, as the held line leaves or spills. A line that would be
+  // written to the bank being read waits a cycle in the staging register, after which the pointers lie on
+  // different banks, so a stream of one line in and one out a cycle keeps going. Only a staged line that still
+  // meets the read while the next line arrives makes the read wait.
   function automatic queue_step_t queue_step(input logic free);
     queue_step_t next;
     logic        bypass;
@@ -431,9 +434,9 @@ module raim_fabric_port
     logic        read_want;
     logic        meet;
     bypass = free & bypass_ready;
-    load = free & read_held;
+    load = free & read_held & ~spill_valid;
     incoming = rsp_valid & ~bypass;
-    read_want = play & ~queue_empty & (~read_held | load);
+    read_want = play & ~queue_empty & ~spill_valid;
     meet = read_want & same_bank;
     if (stage_valid) begin
       next.read = read_want & ~(meet & incoming);
@@ -471,6 +474,28 @@ module raim_fabric_port
   end
   assign step = out_free ? step_free : step_held;
 
+  // Spill register of one line: a read made while a line is held on the macros' outputs takes that line here, so
+  // that a read never waits for the ready. The spill leaves first, then the held line, and no read is made while
+  // the spill is full, so the order stays and neither is overwritten
+  logic                 spill_take;
+  logic                 clk_spill;
+  logic [LINE_BITS-1:0] spill_data;
+  logic [TAG_BITS+1:0]  spill_meta;
+
+  assign spill_take = read_held & step_held.read;
+
+  raim_clk_gate u_gate_spill (
+    .clk         (clk),
+    .enable      (spill_take),
+    .test_enable (scan_en),
+    .clk_gated   (clk_spill)
+  );
+
+  always_ff @(posedge clk_spill) begin
+    spill_data <= bank_rdata[read_bank];
+    spill_meta <= read_meta;
+  end
+
   // Staging register of one line, written to the queue ahead of the select's line
   logic [LINE_BITS-1:0] stage_data;
   logic [TAG_BITS+1:0]  stage_meta;
@@ -479,7 +504,7 @@ module raim_fabric_port
 
   raim_clk_gate u_gate_stage (
     .clk         (clk),
-    .enable      (step.stage_load),
+    .enable      (step_held.stage_load),
     .test_enable (scan_en),
     .clk_gated   (clk_stage)
   );
@@ -496,24 +521,24 @@ module raim_fabric_port
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_addr[b] = step.bank_write[b] ? step.write_addr : queue_read_ptr[6:1];
+      bank_addr[b] = step_held.bank_write[b] ? step_held.write_addr : queue_read_ptr[6:1];
     end
   end
 
   raim_sram_64x256 u_rspq0_lo (
-    .clk(clk), .ce_in(step.bank_enable[0]), .we_in(step.bank_write[0]), .addr_in(bank_addr[0]),
+    .clk(clk), .ce_in(step_held.bank_enable[0]), .we_in(step_held.bank_write[0]), .addr_in(bank_addr[0]),
     .wd_in(write_data[HALF_BITS-1:0]), .rd_out(bank_rdata[0][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq0_hi (
-    .clk(clk), .ce_in(step.bank_enable[0]), .we_in(step.bank_write[0]), .addr_in(bank_addr[0]),
+    .clk(clk), .ce_in(step_held.bank_enable[0]), .we_in(step_held.bank_write[0]), .addr_in(bank_addr[0]),
     .wd_in(write_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[0][LINE_BITS-1:HALF_BITS])
   );
   raim_sram_64x256 u_rspq1_lo (
-    .clk(clk), .ce_in(step.bank_enable[1]), .we_in(step.bank_write[1]), .addr_in(bank_addr[1]),
+    .clk(clk), .ce_in(step_held.bank_enable[1]), .we_in(step_held.bank_write[1]), .addr_in(bank_addr[1]),
     .wd_in(write_data[HALF_BITS-1:0]), .rd_out(bank_rdata[1][HALF_BITS-1:0])
   );
   raim_sram_64x256 u_rspq1_hi (
-    .clk(clk), .ce_in(step.bank_enable[1]), .we_in(step.bank_write[1]), .addr_in(bank_addr[1]),
+    .clk(clk), .ce_in(step_held.bank_enable[1]), .we_in(step_held.bank_write[1]), .addr_in(bank_addr[1]),
     .wd_in(write_data[LINE_BITS-1:HALF_BITS]), .rd_out(bank_rdata[1][LINE_BITS-1:HALF_BITS])
   );
 
@@ -572,15 +597,17 @@ module raim_fabric_port
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       read_held <= 1'b0;
+      spill_valid <= 1'b0;
       read_bank <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= step.stage_full;
-      left <= out_free & (bypass_ready | read_held);
+      left <= out_free & (bypass_ready | read_held | spill_valid);
       reserved_late <= reserve;
       queue_reserved <= reserved_next;
       room <= room_next & ~stop;
       read_held <= step.held;
+      spill_valid <= (spill_valid | spill_take) & ~out_free;
       if (step.write) begin
         queue_write_ptr <= queue_write_ptr + 7'd1;
       end
@@ -597,14 +624,15 @@ module raim_fabric_port
     end
   end
 
-  // Output register, loaded from the queue while a read line is held and straight from the select otherwise
+  // Output register, loaded from the spill register, else from the queue while a read line is held, and straight
+  // from the select otherwise
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
       fab_rsp_valid <= 1'b0;
     end else if (stop) begin
       fab_rsp_valid <= 1'b0;
     end else if (out_free) begin
-      fab_rsp_valid <= bypass_ready | read_held;
+      fab_rsp_valid <= bypass_ready | read_held | spill_valid;
     end
   end
 
@@ -612,7 +640,7 @@ module raim_fabric_port
 
   raim_clk_gate u_gate_output (
     .clk         (clk),
-    .enable      (out_free & (bypass_ready | read_held)),
+    .enable      (out_free & (bypass_ready | read_held | spill_valid)),
     .test_enable (scan_en),
     .clk_gated   (clk_output)
   );
@@ -622,6 +650,8 @@ module raim_fabric_port
     if (!rst_port_n) begin
       fab_rsp_tag <= '0;
       fab_rsp_status <= 2'd0;
+    end else if (spill_valid) begin
+      {fab_rsp_tag, fab_rsp_status} <= spill_meta;
     end else if (read_held) begin
       {fab_rsp_tag, fab_rsp_status} <= read_meta;
     end else begin
@@ -631,7 +661,9 @@ module raim_fabric_port
   end
 
   always_ff @(posedge clk_output) begin
-    if (read_held) begin
+    if (spill_valid) begin
+      fab_rsp_data <= spill_data;
+    end else if (read_held) begin
       fab_rsp_data <= bank_rdata[read_bank];
     end else begin
       fab_rsp_data <= sel_data;
