@@ -106,6 +106,31 @@ proc balance_block_pins {patterns buffer tolerance} {
   }
 }
 
+# Bring the named block clock pins to the given lag after the latest of all the pins that the pattern matches, by
+# buffers right in front of each, held against later repair
+proc lag_block_pins {patterns lagged buffer lag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin [get_pins $patterns] { set latest [expr {max($latest, [slow_arrival $pin])}] }
+  foreach pin [get_pins $lagged] {
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    lassign [$iterm getAvgXY] found x y
+    set added 0
+    while {$latest + $lag - [slow_arrival $pin] > 0 && $added < 12} {
+      set cell [insert_buffer -buffer_cell $buffer -load_pins $name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.0}]] \
+        -buffer_name clock_lag -net_name clock_lag]
+      set_dont_touch $cell
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "clock steps: %s at %.1f ps after %d buffers, %.1f ps after the latest block pin" $name [slow_arrival $pin] \
+      $added [expr {[slow_arrival $pin] - $latest}]]
+  }
+}
+
 # Walk a gate's fanout through buffers and inverters and return the clock pins of its registers
 proc gated_register_pins {gate} {
   set pins {}

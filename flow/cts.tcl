@@ -14,6 +14,7 @@ set macro_own_leaves 0
 set block_trunk {}
 set register_tree_delay {}
 set balanced_macro_clocks {}
+set lagged_block_pins {}
 set setup_repair_options {}
 source flow/$level/backend.tcl
 if {![info exists cts_setup_margin]} { set cts_setup_margin $setup_margin }
@@ -54,7 +55,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Build twin trees, bring late branches forward, even out the trunks to the blocks' clock pins, delay the register
-# tree to the blocks' registers, and even out the macros' clock pins
+# tree to the blocks' registers, delay the named blocks' clock pins, and even out the macros' clock pins
 foreach {source target} $twin_clock_trees { twin_clock_tree $source $target }
 if {$late_branch_tolerance ne ""} { advance_late_branches ICG* $late_branch_tolerance }
 if {[llength $balanced_block_pins]} { balance_block_pins {*}$balanced_block_pins }
@@ -64,6 +65,7 @@ if {[llength $detached_blocks]} {
   delay_register_tree $detached_blocks $delay_inverter $delay_spacing $build_root/$block_master/views/${block_master}_slow.lib \
     [dict get $block_clock_pins $block_master] $late_derate
 }
+if {[llength $lagged_block_pins]} { lag_block_pins {*}$lagged_block_pins }
 if {[llength $balanced_macro_clocks]} { balance_macro_clocks $macro_clock_pins {*}$balanced_macro_clocks }
 write_db $build_dir/8_cts_tree.odb
 
