@@ -93,8 +93,8 @@ Requests and responses are valid/ready transfers on ``clk_fab``. A transfer happ
 valid and ready are both 1. Ready is registered and backed by a free buffer entry, so it never depends on
 valid in the same cycle. Every output of the fabric interface comes from a register. Every input enters a
 register through a multiplexer at most, except two. ``fab_req_valid``, with ``fab_req_ready``, enables the
-clock gates of the request entries, and ``fab_rsp_ready`` steps the response queue, its SRAM enables and
-the clock gate of the response register through logic.
+clock gates of the request entries, and ``fab_rsp_ready`` steps the response queue's pointers and the clock
+gate of the response register through logic. It reaches no SRAM pin.
 
 .. list-table:: Request
    :header-rows: 1

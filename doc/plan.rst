@@ -114,7 +114,11 @@ the same bank, the read goes first and the line to be written waits a cycle in a
 The pointers then lie on different banks, so a stream of one line in and one out a cycle goes on; the read
 waits only when a staged line still meets it while the next line arrives. A read that waited instead cost the
 port a cycle each time a late line put both pointers on one bank, which happened several times in each
-measured stream even with the queue full. The macros have a typical timing view only, so their timing carries
+measured stream even with the queue full. A read line waits on the macros' outputs until it leaves; a read
+made while it waits moves it to a one-line spill register, which leaves first, and no read is made while the
+spill register is full. The reads, the writes and the macros' pins thus never depend on ``fab_rsp_ready``:
+a line that goes straight out is also written to the free slot at the write pointer, which then does not
+move. The macros have a typical timing view only, so their timing carries
 a 10% derate and every figure that rests on it is an estimate.
 
 Clocking
