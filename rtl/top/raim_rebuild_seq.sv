@@ -15,9 +15,6 @@ module raim_rebuild_seq
   output logic [ADDR_BITS-1:0]       request_addr,
   input  logic                       request_take,
   output logic [STRIPE_BITS-1:0]     pointer,
-  output logic [STRIPE_BITS-1:0]     pointer_ahead,
-  output logic                       pointer_clear,
-  output logic                       pointer_load,
   output logic                       running,
   output logic                       done,
   output logic                       failed
@@ -71,31 +68,30 @@ module raim_rebuild_seq
     end
   end
 
-  // The pointer's step in this cycle, which the write engine also reads to keep its compare a cycle ahead: cleared
-  // at power-on and at a restart, loaded from the next pointer as a stripe ends, and held otherwise. On the last
-  // stripe the pointer ends on STRIPES, or keeps a value that a smaller STRIPES has left out of range
-  logic run_ends;
-  logic stripe_ends;
-
-  assign pointer_clear = power_on | restart;
-  assign run_ends = running & ((replaced_mask == '0) | (stripe_fail & ~stale));
-  assign stripe_ends = running & ~run_ends & stripe_done & ~stale;
-  assign pointer_load = ~pointer_clear & stripe_ends & (~last_stripe | pointer_in_range);
-  assign pointer_ahead = pointer_next;
-
   always_ff @(posedge clk) begin
-    if (pointer_clear) begin
+    if (power_on) begin
       pointer <= '0;
       pointer_next <= 29'd1;
       first_line <= '0;
-      running <= restart & ~power_on;
-    end else begin
-      if (pointer_load) begin
-        pointer <= pointer_next;
-      end
-      if (run_ends || (stripe_ends && last_stripe)) begin
+      running <= 1'b0;
+    end else if (restart) begin
+      pointer <= '0;
+      pointer_next <= 29'd1;
+      first_line <= '0;
+      running <= 1'b1;
+    end else if (running && replaced_mask == '0) begin
+      running <= 1'b0;
+    end else if (running && stripe_fail && !stale) begin
+      running <= 1'b0;
+    end else if (running && stripe_done && !stale) begin
+      // End on STRIPES, or keep a pointer that a smaller STRIPES has left out of range
+      if (last_stripe) begin
         running <= 1'b0;
-      end else if (stripe_ends) begin
+        if (pointer_in_range) begin
+          pointer <= pointer_next;
+        end
+      end else begin
+        pointer <= pointer_next;
         pointer_next <= pointer_after;
         first_line <= first_line_next;
       end

@@ -395,9 +395,6 @@ module raim_top
   logic [ADDR_BITS-1:0]        rebuild_addr;
   logic                        rebuild_take;
   logic [STRIPE_BITS-1:0]      rebuild_pointer;
-  logic [STRIPE_BITS-1:0]      rebuild_pointer_ahead;
-  logic                        rebuild_pointer_clear;
-  logic                        rebuild_pointer_load;
   logic                        rebuild_running;
   logic                        rebuild_done;
   logic                        rebuild_failed;
@@ -423,9 +420,6 @@ module raim_top
     .request_addr  (rebuild_addr),
     .request_take  (rebuild_take),
     .pointer       (rebuild_pointer),
-    .pointer_ahead (rebuild_pointer_ahead),
-    .pointer_clear (rebuild_pointer_clear),
-    .pointer_load  (rebuild_pointer_load),
     .running       (rebuild_running),
     .done          (rebuild_done),
     .failed        (rebuild_failed)
@@ -587,9 +581,6 @@ module raim_top
     .changing_mask       (changing_mask),
     .in_reset_mask       (stat_in_reset),
     .rebuild_pointer     (rebuild_pointer),
-    .rebuild_pointer_ahead (rebuild_pointer_ahead),
-    .rebuild_pointer_clear (rebuild_pointer_clear),
-    .rebuild_pointer_load  (rebuild_pointer_load),
     .channel_reset_event (channel_reset_event),
     .wr_empty            (stat_wr_empty),
     .track_ok            (track_ok),

@@ -39,9 +39,6 @@ module raim_write_engine
   input  logic [CHANNELS-1:0]               changing_mask,
   input  logic [CHANNELS-1:0]               in_reset_mask,
   input  logic [STRIPE_BITS-1:0]            rebuild_pointer,
-  input  logic [STRIPE_BITS-1:0]            rebuild_pointer_ahead,
-  input  logic                              rebuild_pointer_clear,
-  input  logic                              rebuild_pointer_load,
   input  logic [CHANNELS-1:0]               channel_reset_event,
   input  logic [CHANNELS-1:0]               wr_empty,
 
@@ -670,9 +667,6 @@ module raim_write_engine
   logic               planner_prebuild;
   logic               planner_prebuilt;
   logic [7:0]         planner_prebuilt_lost;
-  logic [7:0]         planner_lost_now;
-  logic [5:0]         planner_lost_data;
-  logic               planner_keep;
   logic               planner_keep_q;
   logic               planner_clear_late;
   logic [7:0]         planner_issue_now;
@@ -783,38 +777,13 @@ module raim_write_engine
     end
   end
 
-  // Whether the planned stripe lies at or above the rebuild pointer, kept a cycle ahead so that the compare stays
-  // off the plan's path. In the next cycle the planned stripe is the fetched one or the same, and the pointer is
-  // cleared, loaded from the sequencer's next pointer or held, so the register equals the compare of the two
-  // values that the next cycle holds
-  logic planner_above;
-  logic fetched_above;
-  logic fetched_above_ahead;
-  logic held_above;
-  logic held_above_ahead;
+  // Channels unavailable for the planned stripe, but for the replaced channels, whose lines are unavailable only at
+  // or above the rebuild pointer
+  logic [7:0] planner_lost_base;
+  logic       planner_above;
 
-  assign fetched_above = fetch_stripe >= rebuild_pointer;
-  assign fetched_above_ahead = fetch_stripe >= rebuild_pointer_ahead;
-  assign held_above = planner_stripe >= rebuild_pointer;
-  assign held_above_ahead = planner_stripe >= rebuild_pointer_ahead;
-
-  always_ff @(posedge clk) begin
-    if (rebuild_pointer_clear) begin
-      planner_above <= 1'b1;
-    end else if (rebuild_pointer_load) begin
-      planner_above <= fetch_planner ? fetched_above_ahead : held_above_ahead;
-    end else begin
-      planner_above <= fetch_planner ? fetched_above : held_above;
-    end
-  end
-
-  // Channels unavailable for the planned stripe
-  assign planner_lost_now = erased_mask | changing_mask | in_reset_mask | (replaced_mask & {8{planner_above}});
-  assign planner_lost_data = to_roles(planner_lost_now, planner_rotation) >> 2;
-
-  // Keep the rebuilt lost line in the partials while the lost channels stay the same and it is still not written
-  assign planner_keep = (planner_kind == KIND_WRITE) & planner_prebuilt
-                      & (planner_lost_now == planner_prebuilt_lost) & ((planner_lost_data & ~planner_pending) != 6'd0);
+  assign planner_lost_base = erased_mask | changing_mask | in_reset_mask;
+  assign planner_above = planner_stripe >= rebuild_pointer;
 
   // Clear the partials of a rebuilt entry in the first issue cycle, once the plan has decided against keeping them
   always_ff @(posedge clk or negedge rst_n) begin
@@ -825,89 +794,133 @@ module raim_write_engine
     end
   end
 
+  // A plan of the reads from a set of unavailable channels
+  typedef struct packed {
+    logic [7:0] lost_ch;
+    logic [7:0] read_ch;
+    logic       fail;
+    logic       wait_now;
+    logic       fused;
+    logic       prebuild;
+    logic       keep;
+  } plan_t;
+
+  function automatic plan_t plan_for(input logic [7:0] lost_ch);
+    plan_t      plan;
+    logic [7:0] lost_roles;
+    logic [5:0] lost_data;
+    logic [7:0] read_roles;
+    logic       fail;
+    logic       wait_now;
+    logic [7:0] changing_roles;
+    logic [7:0] needed_roles;
+    logic       fused;
+    logic       prebuild;
+    logic       keep;
+    lost_roles = to_roles(lost_ch, planner_rotation);
+    lost_data = lost_roles[7:2];
+
+    // Keep the rebuilt lost line in the partials while the lost channels stay the same and it is still not written
+    keep = (planner_kind == KIND_WRITE) & planner_prebuilt & (lost_ch == planner_prebuilt_lost)
+         & ((lost_data & ~planner_pending) != 6'd0);
+
+    needed_roles = '0;
+    fused = 1'b0;
+    prebuild = 1'b0;
+    read_roles = '0;
+    fail = 1'b0;
+    wait_now = 1'b0;
+    changing_roles = to_roles(changing_mask, planner_rotation);
+    case (planner_kind)
+      KIND_WRITE: begin
+        if (((planner_pending & lost_data) != 6'd0 && count_bits(lost_roles) <= 4'd2)
+            || planner_pending == 6'b111111) begin
+          // Form the parity from every data line when a pending line is lost
+          read_roles = {~planner_pending, 2'b00};
+          if ((lost_data & ~planner_pending) != 6'd0 && !keep) begin
+            // A data line that is not written is lost too: rebuild it into the partials first from every line
+            read_roles = 8'hff;
+            prebuild = 1'b1;
+          end
+          needed_roles = 8'hff;
+        end else begin
+          // Read-modify-write of the pending lines and the parity that can be read
+          read_roles = {planner_pending, 2'b11};
+          needed_roles = {planner_pending, 2'b11};
+          fused = 1'b1;
+
+          // With three lines unknown the old data of a lost pending line cannot be rebuilt, so the line is dropped,
+          // and nothing is read, added or written for it. Such a plan first waits out a grade change anywhere in
+          // the stripe, which may end the third loss.
+          if ((planner_pending & lost_data) != 6'd0) begin
+            needed_roles = 8'hff;
+          end
+        end
+
+        // Wait out a grade change of a channel that the update writes or reads, since it comes back
+        if ((needed_roles & changing_roles) != 8'd0) begin
+          wait_now = 1'b1;
+        end
+
+        // Wait while a rebuild holds the stripe, which would write back the old lines it rebuilt
+        if (rebuild_busy && rebuild_busy_stripe == planner_stripe) begin
+          wait_now = 1'b1;
+        end
+      end
+      KIND_READ: begin
+        lost_roles[planner_target + 3'd2] = 1'b1;
+        fail = count_bits(lost_roles) > 4'd2;
+        read_roles = ~lost_roles;
+
+        // Wait out a hand-over of the stripe that started before this read opened, since it does not wait for
+        // the read, whose request could then park at a busy channel and be overtaken by the hand-over's write
+        if (!fail && hand_active && !planner_in_hand_reads && hand_stripe == planner_stripe) begin
+          wait_now = 1'b1;
+        end
+      end
+      default: begin
+        fail = count_bits(lost_roles) > 4'd2;
+        read_roles = ~lost_roles;
+      end
+    endcase
+    read_roles = read_roles & ~lost_roles;
+    plan.lost_ch = lost_ch;
+    plan.read_ch = to_channels(read_roles, planner_rotation);
+    plan.fail = fail;
+    plan.wait_now = wait_now;
+    plan.fused = fused;
+    plan.prebuild = prebuild;
+    plan.keep = keep;
+    return plan;
+  endfunction
+
+  // Plan both ways, with the replaced channels' lines lost and with them available, beside the compare with the
+  // rebuild pointer, which then picks one, so that the compare stays off the plan's path. Called from always_comb,
+  // which also wakes on the registers that the function reads
+  plan_t plan_above;
+  plan_t plan_below;
+  plan_t plan_now;
+
+  always_comb begin
+    plan_above = plan_for(planner_lost_base | replaced_mask);
+  end
+
+  always_comb begin
+    plan_below = plan_for(planner_lost_base);
+  end
+
+  assign plan_now = planner_above ? plan_above : plan_below;
+
   // Plan the reads from the channels unavailable now
   always_ff @(posedge clk) begin
     if (planner_busy && planner_step == 2'd1) begin
-      logic [7:0] lost_ch;
-      logic [7:0] lost_roles;
-      logic [5:0] lost_data;
-      logic [7:0] read_roles;
-      logic       fail;
-      logic       wait_now;
-      logic [7:0] changing_roles;
-      logic [7:0] needed_roles;
-      logic       fused;
-      logic       prebuild;
-      needed_roles = '0;
-      fused = 1'b0;
-      prebuild = 1'b0;
-      lost_ch = planner_lost_now;
-      lost_roles = to_roles(lost_ch, planner_rotation);
-      lost_data = lost_roles[7:2];
-      read_roles = '0;
-      fail = 1'b0;
-      wait_now = 1'b0;
-      changing_roles = to_roles(changing_mask, planner_rotation);
-      case (planner_kind)
-        KIND_WRITE: begin
-          if (((planner_pending & lost_data) != 6'd0 && count_bits(lost_roles) <= 4'd2)
-              || planner_pending == 6'b111111) begin
-            // Form the parity from every data line when a pending line is lost
-            read_roles = {~planner_pending, 2'b00};
-            if ((lost_data & ~planner_pending) != 6'd0 && !planner_keep) begin
-              // A data line that is not written is lost too: rebuild it into the partials first from every line
-              read_roles = 8'hff;
-              prebuild = 1'b1;
-            end
-            needed_roles = 8'hff;
-          end else begin
-            // Read-modify-write of the pending lines and the parity that can be read
-            read_roles = {planner_pending, 2'b11};
-            needed_roles = {planner_pending, 2'b11};
-            fused = 1'b1;
-
-            // With three lines unknown the old data of a lost pending line cannot be rebuilt, so the line is dropped,
-            // and nothing is read, added or written for it. Such a plan first waits out a grade change anywhere in
-            // the stripe, which may end the third loss.
-            if ((planner_pending & lost_data) != 6'd0) begin
-              needed_roles = 8'hff;
-            end
-          end
-
-          // Wait out a grade change of a channel that the update writes or reads, since it comes back
-          if ((needed_roles & changing_roles) != 8'd0) begin
-            wait_now = 1'b1;
-          end
-
-          // Wait while a rebuild holds the stripe, which would write back the old lines it rebuilt
-          if (rebuild_busy && rebuild_busy_stripe == planner_stripe) begin
-            wait_now = 1'b1;
-          end
-        end
-        KIND_READ: begin
-          lost_roles[planner_target + 3'd2] = 1'b1;
-          fail = count_bits(lost_roles) > 4'd2;
-          read_roles = ~lost_roles;
-
-          // Wait out a hand-over of the stripe that started before this read opened, since it does not wait for
-          // the read, whose request could then park at a busy channel and be overtaken by the hand-over's write
-          if (!fail && hand_active && !planner_in_hand_reads && hand_stripe == planner_stripe) begin
-            wait_now = 1'b1;
-          end
-        end
-        default: begin
-          fail = count_bits(lost_roles) > 4'd2;
-          read_roles = ~lost_roles;
-        end
-      endcase
-      read_roles = read_roles & ~lost_roles;
-      planner_lost_ch <= lost_ch;
-      planner_read_ch <= to_channels(read_roles, planner_rotation);
-      planner_fail <= fail;
-      planner_wait <= wait_now;
-      planner_fused <= fused;
-      planner_prebuild <= prebuild;
-      planner_keep_q <= planner_keep;
+      planner_lost_ch <= plan_now.lost_ch;
+      planner_read_ch <= plan_now.read_ch;
+      planner_fail <= plan_now.fail;
+      planner_wait <= plan_now.wait_now;
+      planner_fused <= plan_now.fused;
+      planner_prebuild <= plan_now.prebuild;
+      planner_keep_q <= plan_now.keep;
     end else if (planner_busy && planner_step == 2'd2) begin
       planner_read_ch <= planner_read_ch & ~planner_issue_now & ~lost_now;
     end
