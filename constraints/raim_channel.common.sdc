@@ -127,8 +127,8 @@ set fabric_side [at_mean_arrival clk_fab]
 # mean arrival, which the top's own hold repair provides where a path is shorter
 set_input_delay {*}$fabric_side -max 600 [get_ports -filter "direction == input" ch_*]
 
-# The write data reach the far partitions through the top's side copies, whose paths have the least room, so the
-# partition keeps 40 ps more of the cycle for them
+# The write data come from the top's copies of the write halves, whose paths to the far partitions have the least
+# room, so the partition keeps 40 ps more of the cycle for them
 set_input_delay {*}$fabric_side -max 640 [get_ports ch_wr_data*]
 set_input_delay {*}$fabric_side -min 40 [get_ports -filter "direction == input" ch_*]
 set_output_delay {*}$fabric_side -max 560 [get_ports -filter "direction == output" ch_*]

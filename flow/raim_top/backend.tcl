@@ -35,10 +35,10 @@ set block_clock_pins {raim_channel clk_fab}
 set block_trunk {INVx13_ASAP7_75t_SL 60.0 6.0}
 set register_tree_delay {INVx1_ASAP7_75t_L 4.0 1.05}
 
-# Then delay the clk_fab pins of the two partitions at each end of the strip by 40 ps past the latest pin. The side
-# copies' and the stripe map's wires into those partitions run up to 500 um from the core slot and missed setup by
-# 12.9 to 21.3 ps at their inputs, while the partitions' outputs to the channel buses kept 92 to 157 ps of setup
-# and their inputs 56 to 117 ps of hold (route-top-45)
+# Then delay the clk_fab pins of the two partitions at each end of the strip by 40 ps past the latest pin. On
+# route-top-45 the wires into those partitions from the write halves' side copies and the configuration word's
+# registers ran up to 500 um from the core slot and missed setup by 12.9 to 21.3 ps at their inputs, while the
+# partitions' outputs to the channel buses kept 92 to 157 ps of setup and their inputs 56 to 117 ps of hold
 set lagged_block_pins {u_ch*/clk_fab {u_ch0/clk_fab u_ch1/clk_fab u_ch6/clk_fab u_ch7/clk_fab} BUFx4_ASAP7_75t_SL 40}
 
 # Give each SRAM a leaf inverter of its own, and bring its clock pin to within 10 ps of 20 ps ahead of the
