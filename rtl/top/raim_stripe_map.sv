@@ -63,8 +63,8 @@ module raim_stripe_map
 
   // Channel configuration bus, one word at a time for all channels
   output logic [CHANNELS-1:0]               cfg_valid,
-  output logic [3:0]                        cfg_addr,
-  output logic [31:0]                       cfg_data
+  output logic [CHANNELS-1:0][3:0]          cfg_addr,
+  output logic [CHANNELS-1:0][31:0]         cfg_data
 );
 
   localparam int DIV_STAGES = 7;
@@ -628,10 +628,13 @@ module raim_stripe_map
     end
   end
 
-  // Load the shared word on its own clock, a timing word, a word of the resend or the grade that a change starts
-  logic clk_bus;
-  logic bus_timing;
-  logic bus_load;
+  // Load the word on its own clock, a timing word, a word of the resend or the grade that a change starts, into a
+  // copy for each partition, so that each copy can stand near its partition along the strip
+  logic        clk_bus;
+  logic        bus_timing;
+  logic        bus_load;
+  logic [3:0]  bus_addr;
+  logic [31:0] bus_data;
 
   assign bus_timing = timing_cfg != '0;
   assign bus_load = bus_timing | resend_send | (start_change != '0);
@@ -643,16 +646,23 @@ module raim_stripe_map
     .clk_gated   (clk_bus)
   );
 
-  always_ff @(posedge clk_bus) begin
+  always_comb begin
     if (bus_timing) begin
-      cfg_addr <= cfg_word;
-      cfg_data <= cfg_value & timing_mask(cfg_word[1:0]);
+      bus_addr = cfg_word;
+      bus_data = cfg_value & timing_mask(cfg_word[1:0]);
     end else if (resend_send) begin
-      cfg_addr <= {resend_step[4], ~resend_step[4], resend_step[3:2]};
-      cfg_data <= timing_selected;
+      bus_addr = {resend_step[4], ~resend_step[4], resend_step[3:2]};
+      bus_data = timing_selected;
     end else begin
-      cfg_addr <= 4'd0;
-      cfg_data <= {31'd0, |(start_change & target_grade)};
+      bus_addr = 4'd0;
+      bus_data = {31'd0, |(start_change & target_grade)};
+    end
+  end
+
+  always_ff @(posedge clk_bus) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg_addr[c] <= bus_addr;
+      cfg_data[c] <= bus_data;
     end
   end
 

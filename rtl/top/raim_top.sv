@@ -109,8 +109,6 @@ module raim_top
   logic [1:0][HALF_BITS-1:0]             wr_bus_q;
   logic [CHANNELS-1:0]                   wr_valid;
   logic [CHANNELS-1:0]                   commit;
-  logic [3:0]                            cfg_addr;
-  logic [31:0]                           cfg_data;
   logic [CHANNELS-1:0]                   head_valid;
   logic [CHANNELS-1:0][ID_BITS-1:0]      head_id;
   logic [CHANNELS-1:0][1:0]              head_status;
@@ -533,18 +531,9 @@ module raim_top
     .replaced_mask       (replaced_mask),
     .changing_mask       (changing_mask),
     .cfg_valid           (ch_cfg_valid),
-    .cfg_addr            (cfg_addr),
-    .cfg_data            (cfg_data)
+    .cfg_addr            (ch_cfg_addr),
+    .cfg_data            (ch_cfg_data)
   );
-
-  // The stripe map's configuration registers are the top's side of every partition's configuration port, since
-  // all partitions take the same word and only the valid bits differ
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      ch_cfg_addr[c] = cfg_addr;
-      ch_cfg_data[c] = cfg_data;
-    end
-  end
 
   // Write engine
   raim_write_engine u_write_engine (
