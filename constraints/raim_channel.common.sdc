@@ -60,6 +60,10 @@ set_timing_derate -late 1.05
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# The DFI outputs also drive the top's wires to its ports, about 23 fF beside the ports' 10 fF, which took 48 of
+# them over the slew limit at SS in the top's sign-off (route-top-39)
+set_load 35 [get_ports -filter "direction == output" dfi_*]
 if {![info exists timing_view]} {
   # Drive the clock ports too, but not for the timing views, whose writer counts that driver into every arc
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_fab clk_mem_a clk_mem_b clk_scan}]

@@ -32,11 +32,13 @@ output_ns = [0.0, 0.560]
 
 # The PHY's windows are absolute, so both grades keep the same budget; the outputs hold 70 ps past the mean and the
 # inputs 50 ps before it, because the top times them against a virtual clock at the mean over every partition's
-# registers, with the derates and no common-path credit
+# registers, with the derates and no common-path credit. The outputs drive 35 fF: the top's wires to its ports,
+# about 23 fF, and the ports' 10 fF
 [[timing.port]]
 name = ["dfi_*"]
 input_ns = [-0.050, 0.500]
 output_ns = [-0.070, 0.560]
+load_ff = 35.0
 
 # Scan ports take 30% of the period of the clock that shifts their chain; the inputs hold 50 ps before the mean,
 # which is at most -0.5% of each period (10 ns in scan shift)
