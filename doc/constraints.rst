@@ -221,7 +221,7 @@ rest. The partition's figures below are from its layout at the slow corner (``ro
 The write data inputs (``ch_wr_data``) take 640 ps instead of 600, so that the partition keeps 40 ps more of the
 cycle on them. They come from the top's copies of the write halves, whose paths to the far partitions have the
 least room; on the routed top of ``route-top-43``, with one copy for each side of the core slot, they missed setup
-by up to 126.5 ps against the partition of ``route-channel-11``, and the top now has a copy for each partition. The port register's offset is the 5% of the period within which sign-off holds port
+by up to 126.5 ps against the partition of ``route-channel-11``. The port register's offset is the 5% of the period within which sign-off holds port
 registers to the mean arrival. The inputs' minimum delay is 40 ps. Every top register that drives a ``ch_*`` input is balanced to the
 partitions' registers, and its clock-to-output and first repeater take about that at the fast corner. The top's
 timing with the partition's view checks the boundary, and its hold repair pads a shorter path. With a minimum of

@@ -167,14 +167,16 @@ module raim_top
 
   assign rst_top_regs_n = rst_unit_n[RST_TOP_REGS];
 
-  // Write halves, one shared register for the even channels and one for the odd, then a copy for each partition,
-  // in step with the channel buses' core stage, so that each copy can stand near its partition along the strip
-  logic [CHANNELS-1:0][HALF_BITS-1:0] wr_part_q;
+  // Write halves, one shared register for the even channels and one for the odd, then a copy of each for either
+  // side of the core slot, in step with the channel buses' core stage
+  localparam int SIDES = 2;
+
+  logic [SIDES-1:0][1:0][HALF_BITS-1:0] wr_side_q;
 
   always_ff @(posedge clk_fab_root) begin
     wr_bus_q <= wr_bus;
-    for (int c = 0; c < CHANNELS; c++) begin
-      wr_part_q[c] <= wr_bus_q[c % 2];
+    for (int side = 0; side < SIDES; side++) begin
+      wr_side_q[side] <= wr_bus_q;
     end
   end
 
@@ -194,7 +196,7 @@ module raim_top
       .req_credit_ok     (req_credit_ok[c]),
       .read_credit_ok    (read_credit_ok[c]),
       .wr_valid          (wr_valid[c]),
-      .wr_data           (wr_part_q[c]),
+      .wr_data           (wr_side_q[c / (CHANNELS / SIDES)][c % 2]),
       .commit            (commit[c]),
       .head_valid        (head_valid[c]),
       .head_id           (head_id[c]),
