@@ -196,7 +196,9 @@ Clock budgets
   that every pin sees the same inverters, and the tree builder builds the top's register tree alone, 10 to 14
   inverters deep. The register tree is delayed at its root by inverter pairs that every register shares, to the
   partitions' pin arrival plus the middle of their inner clock paths as the slow view gives them (199 to 262.5 ps),
-  so that the top's registers sit in the middle of the partitions' registers. Each SRAM hangs on a leaf inverter
+  so that the top's registers sit in the middle of the partitions' registers. The pins of the two partitions at
+  each end of the strip then get buffers that put them 40 ps after the latest pin, since the wires into those
+  partitions are the longest of the top and their outputs have the room to give. Each SRAM hangs on a leaf inverter
   of its own and is clocked about 20 ps ahead of the registers' mean. Balanced instead against the partitions' inner
   delay branch by branch, the register tree ran 11 to 26 inverters deep, and hold between neighbouring registers
   paid the derates on most of it; at the clock tree stage the separate trunk took the hold buffers from 10,321 to
@@ -414,3 +416,9 @@ Changes after the freeze
     load, and the partition's count of reads in flight: each failed a testbench case written for it
     (``bench-10``, Bench: defects seen at the ports) and passes after its change (``bench-11``). The top's count
     after synthesis is 133,066 cells and the partition's 28,112.
+  - The plan step's plan formed both ways beside its compare with the rebuild pointer, a spill register that
+    keeps ``fab_rsp_ready`` off the response queue's SRAM pins, and a copy of the configuration word's registers
+    for each partition: the routed top of the mended RTL missed setup on each of these paths (``route-top-45``
+    and ``route-top-46``, Top: closing setup on the mended RTL). None of them changes what the ports see; every
+    testbench run gives the same figures and errors before and after each (``bench-13``). The top's count after
+    synthesis is 134,859 cells.

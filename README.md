@@ -6,22 +6,26 @@ and a Q line to a stripe, so that any two lost lines of a stripe are rebuilt in-
 as one top level, `raim_top`, with five units and ten SRAMs, and eight copies of one hardened channel
 partition, `raim_channel`.
 
-![Routed top level (route-top-45, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
+![Routed top level (route-top-49, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
-**The design is not signed off.** This round mends ten defects found by driving the block at its ports, and one
-more of the same kind, each with a testbench case that fails on the RTL before (`bench-10`) and passes after
-(`bench-11`), and takes both levels through the flow again. The channel partition (`route-channel-12`) passes every
-sign-off check but those that need a passing workload run (`signoff-channel-10`). The top (`route-top-45`) reaches
-GDS with the 13 router violations where the two SRAM rows abut and no wiring fault, and misses setup by 30.4 ps at
-SS on the flow's timer, from the rebuild pointer into the write engine's plan step and from `fab_rsp_ready` into
-the response-queue SRAMs, where the layouts of the RTL before the mends met setup; its logic is about 4.2 times its
-ceiling. On that layout sign-off's design, equivalence, RTL, structure, crossing, placement, macro, grid, LVS and
-routing checks pass and size stays open (`signoff-top-13`); its slack and electrical checks were stopped after two
-of their nine timing scenes so as not to run past hand-in, and its DRC and clock and constraint audits were not
-run. The testbench now measures healthy reads over a stream longer than `tREFI` at both ports, and they miss at
-1.060 to 1.111 cycles a line, because the eight partitions refresh together; random writes miss at 12.06 cycles a
-line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the limit. Coverage, mutants, power and IR drop
-cannot be judged while the workload run fails. Every miss stands in `signoff/pending`.
+**The design is not signed off.** The RTL carries the mends of ten defects found by driving the block at its ports,
+each with a testbench case that fails on the RTL before (`bench-10`) and passes after (`bench-11`), and this round
+closes the top's setup on the flow's timer: the write engine's plan step is formed both ways beside its compare with
+the rebuild pointer, a spill register keeps `fab_rsp_ready` off the response queue's SRAMs, each partition takes its
+own copy of the configuration word, and the partitions at the strip's ends are clocked 40 ps late (Top: closing
+setup on the mended RTL). The channel partition (`route-channel-13`, its DFI outputs now sized for the top's wires)
+passes every sign-off check but those that need a passing workload run (`signoff-channel-11`). The top
+(`route-top-49`) reaches GDS at +5.7 ps setup and +5.9 ps hold on the flow's timer, with the 13 router violations
+where the two SRAM rows abut and no wiring fault; its logic is about 4.2 times its ceiling. On that layout sign-off
+(`signoff-top-15`, run in parts) passes its design, equivalence, RTL, structure, crossing, placement, macro, grid,
+routing, DRC and LVS checks, and size stays open; its timing misses setup by 1.9 ps at SS at two partition outputs
+into their channel buses, in the partitions clocked late, hold by up to 19.3 ps at TT on the partitions' memory-side
+scan outputs and by up to 12.5 ps at FF on their fabric-side scan inputs, the pulse width that the partitions'
+timing views ask of their memory clock pins, and the slew limit at TT on 24 of their DFI address outputs; the clock
+and constraint audits were not run. The testbench measures healthy reads over a stream longer than `tREFI` at both
+ports, and they miss at 1.060 to 1.111 cycles a line, because the eight partitions refresh together; random writes
+miss at 12.06 cycles a line against 4.0, and the twelve runs take 40 to 45 s of CPU, over the limit. Coverage,
+mutants, power and IR drop cannot be judged while the workload run fails. Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -30,32 +34,31 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +15.5 ps (flow) and +13.5 ps (sign-off, every mode); top -30.4 ps (flow, total -2,146 ps), the worst from the rebuild pointer into the plan step's read channels and from `fab_rsp_ready` into the response-queue SRAMs; the top's sign-off timing was stopped before it ended | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
-| Hold at SS and FF, every mode | met | partition +14.9 ps (flow) and +15.0 ps (sign-off, every mode and corner); top +1.1 ps at FF (flow); the top's sign-off timing was stopped before it ended | `route-channel-12`, `signoff-channel-10`, `route-top-45` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 28,044 a partition and 133,066 top after synthesis, about 357,400 in all | `route-channel-12`, `route-top-41` |
-| Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 133,066 (1.3301e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-41`, `signoff-top-12` |
-| Utilization at start of placement | 52% | 52.0% partition, 40.15% top (the slot is sized for its cells after repair, and the corridor for the routes) | `route-channel-12`, `checks-9` |
-| Outline | about 6:1 | 5.6:1 (core 1,088.0 x 194.7 um) | `route-top-45` |
-| Channels between partitions | at most 10 um | 9.96 um | `checks-9` |
-| Global-route overflow | none | 0 at both levels | `route-channel-12`, `route-top-45` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's LVS and routing check pass on `route-top-45`, and its DRC was not run | `signoff-channel-10`, `route-top-45`, `signoff-top-13` |
-| SLVT share | at most 32% | 1.85% partition, 28.10% top | `route-channel-12`, `route-top-45` |
+| Setup at SS with OCV, every mode | met | partition +9.0 ps (flow) and +11.7 ps (sign-off, every mode); top +5.7 ps (flow) and +5.7 ps flat over both levels in both grades; sign-off -1.9 ps at SS in both grades, at two partition outputs into their channel buses | `route-channel-13`, `signoff-channel-11`, `route-top-49`, `checks-10`, `signoff-top-15` |
+| Hold at SS and FF, every mode | met | partition +17.5 ps (flow) and +16.4 ps (sign-off, every mode and corner); top +5.9 ps at FF (flow), and flat -2.1 ps at FF on `scan_out[0]`; sign-off misses by up to 19.3 ps at TT on the partitions' memory-side scan outputs and by up to 12.5 ps at FF on their fabric-side scan inputs (6.3 ps in the functional modes) | `route-channel-13`, `signoff-channel-11`, `route-top-49`, `checks-10`, `signoff-top-15` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,892 a partition and 134,859 top after synthesis, about 358,000 in all | `route-channel-13`, `route-top-49` |
+| Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 134,859 (1.346e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-49`, `signoff-top-15` |
+| Utilization at start of placement | 52% | 51.99% partition, 40.25% top (the slot is sized for its cells after repair, and the corridor for the routes) | `checks-10` |
+| Outline | about 6:1 | 5.6:1 (core 1,091.6 x 194.1 um) | `route-top-49` |
+| Channels between partitions | at most 10 um | 9.97 um | `checks-10` |
+| Global-route overflow | none | 0 at both levels | `route-channel-13`, `route-top-49` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC and routing checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's DRC (on its sample of 440 windows) and routing check pass, and its LVS passes | `signoff-channel-11`, `route-top-49`, `signoff-top-15` |
+| SLVT share | at most 32% | 1.45% partition, 29.54% top | `route-channel-13`, `route-top-49` |
 | Healthy reads | one line a fabric cycle | missed: 1.070 cycles a line at DDR5-6400 over a stream of 4,838 random reads that holds a refresh of every channel (1.060 to 1.070 over seeds 1 to 3), counted at both ports; strides of 1, 16 and 64 lines 1.066 to 1.068, of 4,096 lines 1.106 to 1.111; DDR5-4800 1.070 to 1.086. The eight partitions refresh together, and no line reaches the top for 358 cycles in each interval (Bench: read rate over a refresh interval) | `bench-11` |
 | Writes | one line in four cycles with 32 lanes | 12.06 cycles a line random (11.23 to 12.06 over seeds 1 to 3), 3.73 sequential; 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `bench-11`, `bench-9` |
 | Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 40.07 s of CPU at a load average of 6.8 (`bench-11`) and 45 s in the partition's sign-off (`signoff-channel-10`); the read streams longer than `tREFI` and this round's cases added about 30% to the simulated cycles | `bench-11`, `signoff-channel-10` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 706.8 ps and 136.2 ps at SS, 125.2 ps of skew at FF, flat over both levels | `checks-9` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 553.3 ps (DDR5-4800 at SS) and 19.3 ps, flat | `checks-9` |
-| Duty-cycle distortion | 15 ps at SS | at most 7.5 ps, flat; narrowest pulse 617.9 ps | `checks-9` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 694.2 ps and 114.2 ps at SS, 126.3 ps of skew at FF, flat over both levels | `checks-10` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 595.6 ps (DDR5-4800 at SS) and 17.3 ps, flat | `checks-10` |
+| Duty-cycle distortion | 15 ps at SS | at most 14.3 ps, flat; narrowest pulse 613.2 ps | `checks-10` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 618.5 ps high, 622.3 ps low | `checks-9` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 and top 36 of 36, on the routed netlists and the chain orders that are handed off | `checks-9` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 621.2 ps high, 614.5 ps low | `checks-10` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 and top 36 of 36, on the routed netlists and the chain orders that are handed off | `checks-10` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `xcheck-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section, which lists the changes made since and
 the failing cases that asked for each). The clock, scan, cell-mix, flat-timing and switch figures above come from
-this round's layouts of the mended RTL (`checks-9` on `route-top-45` and `route-channel-12`) unless another run is
-named.
+this round's layouts (`checks-10` on `route-top-49` and `route-channel-13`) unless another run is named.
 
 ## Running
 
