@@ -248,6 +248,7 @@ module raim_ddr5_model (
           else violation("read enable cycles overlap");
         read_slots[cycle + longint'(read_latency)] = {1'b0, stripe};
         read_slots[cycle + longint'(read_latency) + 1] = {1'b1, stripe};
+        if (power_on_line(int'(channel), stripe)) power_on_read(int'(channel), stripe, cycle);
         read_lines[cycle + longint'(read_latency)] = dram_peek(int'(channel), stripe);
         dram_read_count[int'(channel)]++;
         last_read_time = now;
@@ -455,15 +456,24 @@ module raim_ddr5_model (
     end
 
     // Read enables and the data that the PHY will return
+    // A drawn delay counts from the first enable cycle and may be 0, so the line is queued in that cycle; the fixed
+    // latency counts from the second.
     if (read_slots.exists(cycle)) begin
       logic [29:0] slot = read_slots[cycle];
+      bit drawn = (phy_delay_max >= 0);
       a_read_enable: assert (dfi_rddata_en === 4'hF)
         else violation($sformatf("dfi_rddata_en %b when read data is due", dfi_rddata_en));
-      if (slot[29]) begin
-        beats_t line = read_lines[cycle - 1];
+      if (slot[29] != drawn) begin
+        longint first = drawn ? cycle : cycle - 1;
+        beats_t line = read_lines[first];
         return_t entry;
-        longint due = cycle + longint'(phy_latency) + longint'(phy_added_latency[int'(channel)])
-                      + longint'(rand_below(phy_jitter + 1));
+        longint due;
+        if (drawn) begin
+          due = first + 1 + longint'(rand_below(phy_delay_max + 1));
+        end else begin
+          due = cycle + longint'(phy_latency) + longint'(phy_added_latency[int'(channel)])
+                + longint'(rand_below(phy_jitter + 1));
+        end
         if (due <= last_return_due) due = last_return_due + 1;
         entry.due = due;
         entry.data = line[319:0];
@@ -471,10 +481,10 @@ module raim_ddr5_model (
         return_queue.push_back(entry);
         entry.due = due + 1;
         entry.data = line[639:320];
-        entry.slot = slot;
+        entry.slot = {1'b1, slot[28:0]};
         return_queue.push_back(entry);
         last_return_due = due + 1;
-        read_lines.delete(cycle - 1);
+        read_lines.delete(first);
       end
       read_slots.delete(cycle);
     end else begin

@@ -21,6 +21,7 @@ package raim_tb_bench;
     bit any_candidate = 0;
     line_t candidates[$];
     logic [31:0] config_mask = 0;
+    longint present_cycle = 0;
     longint accept_cycle = 0;
     longint response_cycle = 0;
     bit accepted = 0;
@@ -102,8 +103,9 @@ package raim_tb_bench;
 
     typedef enum int {AV_YES, AV_NO, AV_MAYBE} availability_t;
 
+    // A channel that read a line never written since power-on may have been erased by its uncorrectable beats
     function availability_t availability(int channel);
-      if (!ch_map_known[channel]) return AV_MAYBE;
+      if (!ch_map_known[channel] || power_on_read_channels[channel]) return AV_MAYBE;
       if (ch_map[channel] == 1) return AV_NO;
       if (ch_map[channel] == 2) return AV_MAYBE;
       if (ch_changing[channel]) return AV_MAYBE;
@@ -383,6 +385,7 @@ package raim_tb_bench;
       if (!presenting && !driver_hold && request_queue.size() > 0 && outstanding_count < 256 && !gap) begin
         while (tag_busy[next_tag]) next_tag = (next_tag + 1) % 256;
         presented = request_queue.pop_front();
+        presented.present_cycle = fab_cycle;
         presenting = 1;
         presented.tag = 8'(next_tag);
         tag_busy[next_tag] = 1;
@@ -1061,19 +1064,23 @@ package raim_tb_bench;
     endfunction
 
     // Write throughput from the acceptance of writes once the buffer is full
-    task measure_writes(logic [39:0] addresses[$], output real cycles_per_line);
-      longint stalls_before = stall_cycles;
-      Transaction batch[$];
+    function real write_rate(Transaction batch[$]);
       longint cycles[$];
       int low;
       int high;
-      foreach (addresses[k]) batch.push_back(submit_write(addresses[k], rand_line()));
-      wait_idle();
       foreach (batch[k]) cycles.push_back(batch[k].accept_cycle);
       cycles.sort();
       low = cycles.size() / 4;
       high = cycles.size() - 1;
-      cycles_per_line = real'(cycles[high] - cycles[low]) / real'(high - low);
+      return real'(cycles[high] - cycles[low]) / real'(high - low);
+    endfunction
+
+    task measure_writes(logic [39:0] addresses[$], output real cycles_per_line);
+      longint stalls_before = stall_cycles;
+      Transaction batch[$];
+      foreach (addresses[k]) batch.push_back(submit_write(addresses[k], rand_line()));
+      wait_idle();
+      cycles_per_line = write_rate(batch);
       report_batch(batch, stalls_before);
     endtask
 
@@ -1157,23 +1164,139 @@ package raim_tb_bench;
       case_response_hold("DDR5-6400");
     endtask
 
-    // Sequential, random and folded writes
+    // Bring-up over random power-on content
+    // From here on the DRAM holds random beats with random check bits wherever nothing was written since power-on,
+    // and every PHY returns each read 0 to 6 cycles after its first enable cycle. STRIPES is written, and then every
+    // stripe in service is written whole in address order, so that the six lines of a stripe come in consecutive
+    // requests, with a request offered in every cycle from the first in which fab_req_ready is high and every
+    // response taken at once. The six writes of a stripe must make one update that reads nothing, however long a
+    // full pending-write buffer holds them up, so no DRAM read may meet a line never written. The stream must
+    // outlast a refresh of every channel, which holds back the commits while the buffer is full.
+    int bring_up_stripes = 256;
+
+    task case_bring_up(output Transaction batch[$]);
+      int stripes = bring_up_stripes;
+      longint stalls_before = stall_cycles;
+      int hold = channel_hold_cycles();
+      longint unsigned refreshes[8];
+      longint refreshed[8];
+      Transaction setting;
+      longint first_accept;
+      longint last_accept;
+      longint longest_gap = 0;
+      int late = 0;
+      string counts = "";
+      note($sformatf("bring-up: STRIPES %0d, then lines 0 to %0d written at the port's full rate over random content",
+                     stripes, DATA_LINES * stripes - 1));
+      power_on_random = 1;
+      sb_unknown_all = 1;
+      phy_delay_max = 6;
+      setting = submit(OP_CFG_WRITE, {28'd0, REG_STRIPES}, {480'd0, 32'(stripes)});
+      for (int k = 0; k < DATA_LINES * stripes; k++) batch.push_back(submit_write(40'(k), rand_line()));
+
+      // Note each channel's first refresh after the first acceptance
+      while (!batch[0].accepted) @(negedge vif.clk_fab);
+      for (int c = 0; c < 8; c++) begin
+        refreshes[c] = dram_refresh_commands[c];
+        refreshed[c] = -1;
+      end
+      while (!batch[batch.size() - 1].accepted) begin
+        @(negedge vif.clk_fab);
+        for (int c = 0; c < 8; c++) begin
+          if (refreshed[c] < 0 && dram_refresh_commands[c] != refreshes[c]) refreshed[c] = fab_cycle;
+        end
+      end
+      wait_idle();
+
+      // Check that STRIPES waited for fab_req_ready to rise, and that each write was offered in the cycle after the
+      // request before it was accepted
+      if (setting.accept_cycle == setting.present_cycle) begin
+        bench_error("bring-up: STRIPES was accepted in the cycle it was offered, so the case was not set up");
+      end
+      for (int k = 0; k < batch.size(); k++) begin
+        Transaction previous = (k == 0) ? setting : batch[k - 1];
+        if (batch[k].present_cycle != previous.accept_cycle + 1) late++;
+        if (batch[k].accept_cycle - previous.accept_cycle > longest_gap) begin
+          longest_gap = batch[k].accept_cycle - previous.accept_cycle;
+        end
+      end
+      if (late > 0) begin
+        bench_error($sformatf("bring-up: %0d writes were not offered in the cycle after the request before them %s",
+                              late, "was accepted, so the case was not set up"));
+      end
+
+      // Check that every channel refreshed while the writes were offered
+      first_accept = batch[0].accept_cycle;
+      last_accept = batch[batch.size() - 1].accept_cycle;
+      for (int c = 0; c < 8; c++) begin
+        counts = {counts, (refreshed[c] < 0) ? " none" : $sformatf(" %0d", refreshed[c] - first_accept)};
+        if (refreshed[c] < 0 || refreshed[c] + longint'(hold) > last_accept) begin
+          bench_error($sformatf("bring-up: channel %0d did not refresh at least %0d cycles before the last write, %s",
+                                c, hold, "so the case was not set up"));
+        end
+      end
+      note($sformatf("bring-up: STRIPES offered in cycle %0d and accepted in cycle %0d, %0d writes accepted from %s",
+                     setting.present_cycle, setting.accept_cycle, batch.size(),
+                     $sformatf("cycle %0d in %0d cycles, longest gap between acceptances %0d cycles", first_accept,
+                               last_accept - first_accept, longest_gap)));
+      note($sformatf("bring-up: first refresh of each channel, cycles into the stream:%s", counts));
+      report_batch(batch, stalls_before);
+    endtask
+
+    // Check the channels, the DRAM and a sample of the lines after the bring-up
+    task check_bring_up(Transaction batch[$]);
+      logic [39:0] sample[$];
+      for (int c = 0; c < 8; c++) begin
+        logic [31:0] state;
+        ch_map_known[c] = 0;
+        config_read(reg_ch_map(c), state);
+        if (state[1:0] != 2'd0) begin
+          bench_error($sformatf("bring-up: CH_MAP of channel %0d reads %0d, expected healthy", c, state[1:0]));
+        end
+
+        // Go on with the state that the block reports
+        ch_map[c] = int'(state[1:0]);
+        ch_map_known[c] = 1;
+        power_on_read_channels[c] = 0;
+      end
+      if (power_on_reads > POWER_ON_READS_SHOWN) begin
+        bench_error($sformatf("bring-up: %0d DRAM reads of lines never written since power-on, the first %0d shown",
+                              power_on_reads, POWER_ON_READS_SHOWN));
+      end
+      note($sformatf("bring-up: CH_MAP of every channel read, %0d DRAM reads of lines never written", power_on_reads));
+      check_touched_stripes("bring-up");
+      for (int k = 0; k < 120; k++) sample.push_back(batch[rand_below(batch.size())].address);
+      read_back(sample, "bring-up");
+    endtask
+
+    // Bring-up, then reads and writes with stalls
     task test_writes();
+      Transaction batch[$];
+      Transaction first_lines[$];
       logic [39:0] addresses[$];
-      real cycles;
+      logic [39:0] base;
       int lanes = raim_pkg::GF_LANES;
       real write_limit = 4.0 * ((lanes < 32) ? 32.0 / real'(lanes) : 1.0);
+      void'($value$plusargs("bring_up_stripes=%d", bring_up_stripes));
+      if (bring_up_stripes < 80) begin
+        bench_error($sformatf("bring-up: %0d stripes, fewer than the 80 that the sequential figure needs",
+                              bring_up_stripes));
+        return;
+      end
 
-      note("sequential writes");
-      for (int k = 0; k < 480; k++) addresses.push_back(40'(k));
-      measure_writes(addresses, cycles);
-      figure("sequential_write_cycles_per_line", cycles, write_limit);
+      // Take the sequential figure from the first 480 writes of the bring-up
+      case_bring_up(batch);
+      for (int k = 0; k < 480; k++) first_lines.push_back(batch[k]);
+      figure("sequential_write_cycles_per_line", write_rate(first_lines), write_limit);
+      wait_quiet();
+      check_bring_up(batch);
 
       note("reads and writes to eight stripes with stalls on both sides");
+      base = line_address(29'(bring_up_stripes - 8), 0);
       valid_gap_percent = 30;
       ready_percent = 60;
       for (int k = 0; k < 300; k++) begin
-        logic [39:0] address = 40'd600000 + 40'(rand_below(48));
+        logic [39:0] address = base + 40'(rand_below(48));
         if (rand_below(100) < 55) void'(submit_write(address, rand_line()));
         else void'(submit_read(address));
       end
@@ -1184,9 +1307,8 @@ package raim_tb_bench;
       note("stripes checked in DRAM");
       wait_quiet();
       check_touched_stripes("writes");
-      addresses.delete();
-      for (int k = 0; k < 48; k++) addresses.push_back(40'd600000 + 40'(k));
-      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(480)));
+      for (int k = 0; k < 48; k++) addresses.push_back(base + 40'(k));
+      for (int k = 0; k < 120; k++) addresses.push_back(40'(rand_below(DATA_LINES * bring_up_stripes)));
       read_back(addresses, "written lines");
     endtask
 

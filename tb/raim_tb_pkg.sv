@@ -386,6 +386,10 @@ package raim_tb_pkg;
   // Cycles that each PHY adds to its read latency, which the Interface page leaves unbounded
   int phy_added_latency[CHANNELS];
 
+  // Draw each read's return from 0 to this many cycles after its first dfi_rddata_en cycle, in every PHY, in place
+  // of the fixed latency; -1 keeps the fixed latency
+  int phy_delay_max = -1;
+
   // Block outputs that the bench reads
   // raim_tb copies them here in an always_comb block. As members of the bench's interface they made Verilator run
   // its event loop once more after every register update of the block, because each write of an interface member
@@ -436,7 +440,42 @@ package raim_tb_pkg;
     return encode_line(parity_q(data));
   endfunction
 
+  // Power-on content
+  // A run that sets power_on_random starts from DRAM as it is after power-on: every line never written since then
+  // holds random beats with random check bits, so nearly every beat of it is uncorrectable, and a DRAM read of such
+  // a line is an error. A DRAM reset replaces that content as it replaces every other line.
+  bit power_on_random = 0;
+  int power_on_reads = 0;
+  bit power_on_read_channels[CHANNELS];
+  localparam int POWER_ON_READS_SHOWN = 8;
+
+  function automatic bit power_on_line(int channel, logic [28:0] stripe);
+    return power_on_random && dram_epoch[channel] == 0 && !dram_lines[channel].exists(stripe);
+  endfunction
+
+  function automatic beats_t power_on_beats(int channel, logic [28:0] stripe);
+    /* verilator no_inline_task */
+    beats_t beats;
+    for (int word = 0; word < 10; word++) begin
+      beats[64*word+:64] = mix64(background_seed ^ 64'h3C6E_F372_FE94_F82B ^ ({35'd0, stripe} << 8)
+                                 ^ (longint'(channel) << 48) ^ longint'(word));
+    end
+    return beats;
+  endfunction
+
+  // Report a DRAM read of a line never written since power-on
+  // The first few are reported one by one and the rest only counted, to keep the log short.
+  function automatic void power_on_read(int channel, logic [28:0] stripe, longint cycle);
+    power_on_reads++;
+    power_on_read_channels[channel] = 1;
+    if (power_on_reads <= POWER_ON_READS_SHOWN) begin
+      bench_error($sformatf("channel %0d cycle %0d: RDA of stripe %0d, which was never written since power-on",
+                            channel, cycle, stripe));
+    end
+  endfunction
+
   function automatic beats_t dram_background(int channel, logic [28:0] stripe);
+    if (power_on_line(channel, stripe)) return power_on_beats(channel, stripe);
     return stripe_content(background_seed, dram_epoch[channel], channel, stripe);
   endfunction
 
@@ -532,8 +571,12 @@ package raim_tb_pkg;
       dram_refresh_commands[c] = 0;
       dram_refresh_ns[c] = 0.0;
       dram_precharge_all_commands[c] = 0;
+      power_on_read_channels[c] = 0;
       timing_reset(c);
     end
+    power_on_random = 0;
+    power_on_reads = 0;
+    phy_delay_max = -1;
   endfunction
 
 endpackage
