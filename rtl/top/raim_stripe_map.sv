@@ -32,6 +32,7 @@ module raim_stripe_map
   output logic                              out_in_range,
   output logic [CHANNELS-1:0]               out_unavailable,
   output logic [5:0]                        out_slot,
+  output logic                              write_inside,
 
   // Configuration responses
   output logic                              cfg_rsp_valid,
@@ -770,6 +771,15 @@ module raim_stripe_map
 
   always_ff @(posedge clk_skid) begin
     skid_out <= main_out;
+  end
+
+  // A write anywhere between the request mux and dispatch, for the write engine's entry wait
+  always_comb begin
+    write_inside = (s1_valid & (s1_carry.op == OP_WRITE)) | (s2_valid & (s2_carry.op == OP_WRITE))
+                 | (main_valid & main_out.write) | (skid_valid & skid_out.write);
+    for (int k = 1; k <= DIV_STAGES; k++) begin
+      write_inside = write_inside | (div_valid[k] & (div_carry[k].op == OP_WRITE));
+    end
   end
 
   assign shown = skid_valid ? skid_out : main_out;

@@ -477,6 +477,8 @@ module raim_top
   logic                        disp_in_range;
   logic [CHANNELS-1:0]         disp_unavailable;
   logic [5:0]                  disp_slot;
+  logic                        map_write_inside;
+  logic                        write_behind;
   logic                        dispatch_idle;
   logic [CHANNELS-1:0]         engine_erase;
   logic [CHANNELS-1:0]         erase_event;
@@ -510,6 +512,7 @@ module raim_top
     .out_in_range        (disp_in_range),
     .out_unavailable     (disp_unavailable),
     .out_slot            (disp_slot),
+    .write_inside        (map_write_inside),
     .cfg_rsp_valid       (cfg_rsp_valid),
     .cfg_rsp_take        (cfg_rsp_take),
     .cfg_rsp_tag         (cfg_rsp_tag),
@@ -536,6 +539,9 @@ module raim_top
     .cfg_addr            (ch_cfg_addr),
     .cfg_data            (ch_cfg_data)
   );
+
+  // A write accepted at the port that has not reached dispatch: at the request head or in the mapper
+  assign write_behind = (fab_head_valid & (fab_head_op == OP_WRITE)) | map_write_inside;
 
   // Write engine
   raim_write_engine u_write_engine (
@@ -565,6 +571,7 @@ module raim_top
     .disp_in_range       (disp_in_range),
     .disp_unavailable    (disp_unavailable),
     .disp_slot           (disp_slot),
+    .write_behind        (write_behind),
     .erased_mask         (erased_mask),
     .replaced_mask       (replaced_mask),
     .changing_mask       (changing_mask),

@@ -32,6 +32,7 @@ module raim_write_engine
   input  logic                              disp_in_range,
   input  logic [CHANNELS-1:0]               disp_unavailable,
   input  logic [5:0]                        disp_slot,
+  input  logic                              write_behind,
 
   // Channel state now
   input  logic [CHANNELS-1:0]               erased_mask,
@@ -475,6 +476,39 @@ module raim_write_engine
   assign retry_take = retry_open;
   assign entry_open = d2_opened | retry_open;
   assign entry_free_dispatch = entry_spare_found & ~retry_valid;
+
+  // Entry of the last write that dispatch joined or opened. Its wait does not count while the next write accepted
+  // at the port is on its way to dispatch, so that writes accepted back to back join one entry whatever holds them
+  // up: a full pending-write buffer, the mapper or the rebuild steps ahead of them. A request other than a write
+  // waiting at d2, which may wait for this entry, and a fabric reset let the wait count.
+  logic             last_write_valid;
+  logic [5:0]       last_write_entry;
+  logic             window_hold;
+  logic [ENTRIES-1:0] e_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write_valid <= 1'b0;
+      window_hold <= 1'b0;
+    end else begin
+      if (d2_join || (d2_new_owner && !d2_rebuild)) begin
+        last_write_valid <= 1'b1;
+      end
+      window_hold <= (write_behind | d2_valid) & ~(d2_valid & ~d2_write) & ~quiesce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_join || (d2_new_owner && !d2_rebuild)) begin
+      last_write_entry <= d2_new_owner ? entry_free : d2_owner_index;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      e_hold[e] = window_hold & last_write_valid & (last_write_entry == 6'(e));
+    end
+  end
 
   // Own response register and hit lookups
   logic own_busy;
@@ -2384,9 +2418,9 @@ module raim_write_engine
 
       // Close the window
       if (e_valid[e] && e_state[e] == STATE_OPEN) begin
-        if (e_pending[e] == 6'b111111 || (tick && e_timer[e] == 2'(WINDOW_TICKS - 1))) begin
+        if (e_pending[e] == 6'b111111 || (tick && !e_hold[e] && e_timer[e] == 2'(WINDOW_TICKS - 1))) begin
           e_state[e] <= STATE_PLAN;
-        end else if (tick) begin
+        end else if (tick && !e_hold[e]) begin
           e_timer[e] <= e_timer[e] + 2'd1;
         end
       end
