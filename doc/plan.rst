@@ -260,7 +260,8 @@ Requests to a partition
 
 Write
   The new line waits in the pending-write buffer and joins its stripe's entry. The entry gathers further
-  writes to its stripe for up to 32 cycles. A full stripe forms P and Q from its six lines, otherwise the old
+  writes to its stripe for up to 32 cycles, not counting the cycles in which the next accepted write is on its
+  way to the entry table. A full stripe forms P and Q from its six lines, otherwise the old
   data and parity are read and the GF array forms the deltas. The entry then closes, its data lines and
   parity are loaded into the partitions' write FIFOs, and one commit releases them together.
 
