@@ -722,7 +722,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        back, then the response hold at DDR5-6400
      - ``gf_lanes``, ``read_cycles_per_line``, ``write_cycles_per_line``
    * - ``writes``
-     - 480 sequential writes, then reads and writes to eight stripes with stalls on both sides of the port
+     - the bring-up over random power-on content, 256 whole stripes written in order at the port's full rate,
+       then reads and writes to eight stripes with stalls on both sides of the port
      - ``sequential_write_cycles_per_line``
    * - ``strides``
      - a stream of reads at each stride of 1, 16, 64 and 4,096 lines
@@ -786,7 +787,8 @@ reset, are not counted either. The log gives both ratios, the cycle of each chan
 last acceptance and the last response, the latency and the cycles in which ``fab_req_ready`` was low.
 
 A write figure counts the acceptances from the first quarter of a batch to its end, once the pending-write buffer
-is full, so the window holds 300 lines in the workload run and 360 in the sequential batch.
+is full, so the window holds 300 lines in the workload run. The sequential figure of the ``writes`` run is taken
+over the first 480 writes of the bring-up, so its window holds 360 lines.
 
 Every channel refreshes right after its initialization and then every 4,387 cycles at the default timing. At
 DDR5-6400 the eight channels start together at power-on, so they refresh together, and each read stream of the
@@ -898,6 +900,36 @@ longer closes its rows with PREab when refresh is due while its reads wait for a
    * - the same RTL, reads spread by channel (bench-8)
      - no error from the hold, 8 PREab, first hold 3,489 cycles
      - no error, 8 PREab, first hold 5,599 cycles
+
+Bring-up
+~~~~~~~~
+
+The ``writes`` run starts with step 4 of the bring-up in the integration notes (Bring-up), right after the run's
+power-on reset of all nine resets at the minimum length. From then on each DRAM model holds random beats with
+random check bits in every line not written since power-on, so nearly every beat of such a line is
+uncorrectable, and it reports each RDA of such a line as an error ("RDA of stripe N, which was never written since
+power-on"). Each PHY model returns every read 0 to 6 channel cycles after its first ``dfi_rddata_en`` cycle,
+drawn at random for each read and kept in order, where the other runs use a fixed latency.
+
+The bench writes ``STRIPES`` to 256 and then lines 0 to 1,535 in address order, so that the six lines of each
+stripe come in consecutive requests. A request is offered in every cycle from the first in which
+``fab_req_ready`` is high, and every response is taken at once. The pending-write buffer fills early in the
+stream, and while the stream lasts every channel refreshes, which holds the request port and the commits back.
+The six writes of each stripe must make one update that reads nothing, so no RDA may come at all. Once every
+write is in DRAM, the bench reads ``CH_MAP`` of each channel, which must be healthy, checks P, Q and the check bits
+of all 256 stripes in DRAM against the scoreboard, and reads 120 of the lines back through the port. The rest of
+the run goes on with the channel states that ``CH_MAP`` gave.
+
+The case fails as not set up unless ``STRIPES`` waited for ``fab_req_ready`` to rise, each write was offered in
+the cycle after the request before it was accepted, and every channel issued a REFab at least the longest refresh
+before the last write was accepted. The log gives each channel's first REFab in the stream, the cycles that the
+stream took and its longest gap between acceptances. For a diagnosis, ``+bring_up_stripes=N`` (80 or more)
+changes the number of stripes, and the section with stalls then uses the last eight of them.
+
+A write engine that lets an entry's wait end while the stripe's next accepted write still waits for a place in
+the pending-write buffer fails the case at the first refresh of the stream. The update of the partly pending
+stripe reads its old lines and parity, the DRAM models report those RDAs, the uncorrectable beats erase the
+channels, and ``CH_MAP`` then reads 1 ("bring-up: CH_MAP of channel 2 reads 1, expected healthy").
 
 Cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1315,6 +1347,11 @@ the DRAM models' checks, which a channel meets as long as REFab follows within `
 The reads are spread by what the bench sees of each channel, which is the accepted reads and the RDA commands, not
 the free read FIFO slots. Every seed tried left 3 to 8 reads waiting in each channel, but the spread is not proven
 to leave one in every channel for every timing.
+
+The bring-up is run from one starting point. The seed moves only the clocks' phases and the data, and the eight
+channels refresh together, so the first REFab falls at the same point of the stream at every seed and the stream
+meets no second one. A write engine whose fault shows only where a refresh falls elsewhere in a stripe can pass
+the case.
 
 A write whose row is open when refresh falls due, and which waits behind reads for ``tRTW``, is the case that the
 ``grade`` run's refresh case meets at every refresh, through its ``tRTW`` of 40 cycles. At the default timing
