@@ -222,6 +222,7 @@ module raim_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%s", text)) fab_period_ps = int'(text.atoreal() * 1000.0 + 0.5);
+    if ($value$plusargs("time_limit_ns=%s", text)) time_limit_ns = text.atoreal();
     seed_random(longint'(seed));
     store_setup();
     vector_self_check();
@@ -234,6 +235,8 @@ module raim_tb;
     clocks_start = 1;
     bench = new(bus, test_name, longint'(seed), fab_period_ps);
     bench.trace = $test$plusargs("trace");
+    void'($value$plusargs("read_stream=%d", bench.read_stream_length));
+    bench.reads_only = $test$plusargs("reads_only");
     dram_trace = $test$plusargs("trace_dram");
     bench.run();
   end

@@ -979,8 +979,17 @@ package raim_tb_bench;
 
     // Reads in a stream that outlasts the longest refresh interval and the longest refresh, at one read a cycle or
     // slower
-    function int stream_reads();
+    function int interval_reads();
       return refresh_limit_cycles() + channel_hold_cycles() + 16;
+    endfunction
+
+    // Measurement options, off by default: the reads of each stream (+read_stream=N), and runs that end after their
+    // read figure (+reads_only)
+    int read_stream_length = 0;
+    bit reads_only = 0;
+
+    function int stream_reads();
+      return (read_stream_length > 0) ? read_stream_length : interval_reads();
     endfunction
 
     // Read throughput over a whole stream, at the request port and at the response port
@@ -993,6 +1002,7 @@ package raim_tb_bench;
       longint stalls_before = stall_cycles;
       int hold = channel_hold_cycles();
       longint unsigned refreshes[8];
+      longint unsigned refreshes_offered[8];
       longint refreshed[8];
       Transaction batch[$];
       longint first_accept;
@@ -1019,6 +1029,7 @@ package raim_tb_bench;
       end
       first_accept = batch[0].accept_cycle;
       last_accept = batch[batch.size() - 1].accept_cycle;
+      for (int c = 0; c < 8; c++) refreshes_offered[c] = dram_refresh_commands[c] - refreshes[c];
       for (int c = 0; c < 8; c++) begin
         counts = {counts, (refreshed[c] < 0) ? " none" : $sformatf(" %0d", refreshed[c] - first_accept)};
         if (refreshed[c] < 0 || refreshed[c] + longint'(hold) > last_accept) begin
@@ -1044,8 +1055,37 @@ package raim_tb_bench;
       note($sformatf("first refresh of each channel, cycles into the stream:%s", counts));
       note($sformatf("last acceptance %0d and last response %0d cycles into the stream", last_accept - first_accept,
                      last_response - first_accept));
+      if (read_stream_length > 0) begin
+        report_stream(batch, first_response, refreshes_offered, request_cycles, response_cycles);
+      end
       report_batch(batch, stalls_before);
     endtask
+
+    // Rate over the stream's first reads, as a stream of the default length would give it, and the REFab count of
+    // each channel from the first acceptance to the last
+    // Reads are accepted in the order of the stream, and no read accepted later is answered by the first reads' last
+    // acceptance, so the first reads' figure is that of the shorter stream alone.
+    function void report_stream(Transaction batch[$], longint first_response, longint unsigned refresh_counts[8],
+                                real request_cycles, real response_cycles);
+      int first_reads = (interval_reads() < batch.size()) ? interval_reads() : batch.size();
+      longint first_accept = batch[0].accept_cycle;
+      longint last_accept = batch[first_reads - 1].accept_cycle;
+      int answered = 0;
+      real first_request;
+      real first_response_cycles;
+      string counts = "";
+      foreach (batch[k]) if (batch[k].response_cycle <= last_accept) answered++;
+      first_request = real'(last_accept - first_accept) / real'(first_reads - 1);
+      first_response_cycles = real'(last_accept - first_response) / real'(answered - 1);
+      for (int c = 0; c < 8; c++) counts = {counts, $sformatf(" %0d", refresh_counts[c])};
+      note({$sformatf("read stream: %0d reads, %0d cycles from the first to the last acceptance, ", batch.size(),
+                      batch[batch.size() - 1].accept_cycle - first_accept),
+            $sformatf("%0.3f per accepted request, %0.3f per response; ", request_cycles, response_cycles),
+            $sformatf("first %0d reads: %0.3f per accepted request, %0.3f per response, figure %0.3f; ", first_reads,
+                      first_request, first_response_cycles,
+                      (first_request > first_response_cycles) ? first_request : first_response_cycles),
+            $sformatf("refreshes of each channel:%s", counts)});
+    endfunction
 
     // Latency and stalls of a batch
     function void report_batch(Transaction batch[$], longint stalls_before);
@@ -1140,6 +1180,7 @@ package raim_tb_bench;
       for (int k = 0; k < stream_reads(); k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, read_cycles);
       figure("read_cycles_per_line", read_cycles, 1.0);
+      if (reads_only) return;
 
       note("random writes");
       addresses.delete();
@@ -1403,6 +1444,7 @@ package raim_tb_bench;
       for (int k = 0; k < stream_reads(); k++) addresses.push_back(40'(rand_below(6 << 20)));
       measure_reads(addresses, cycles);
       figure("read_cycles_per_line_ddr4800", cycles, 1.0);
+      if (reads_only) return;
       case_response_hold("DDR5-4800");
       config_write(REG_STRIPES, 32'd8);
 
