@@ -97,7 +97,7 @@ def build(work, threads):
 
 
 def simulate(binary, period, work, test, seed, reads, limit_ns):
-    log_path = os.path.join(work, f"{test}_seed{seed}.log")
+    log_path = os.path.join(work, f"{test}_{reads}_seed{seed}.log")
     command = [binary, "+verilator+seed+1", f"+test={test}", f"+seed={seed}", "+reads_only", f"+read_stream={reads}",
                f"+time_limit_ns={limit_ns}", f"+period_ns={period}"]
     with open(log_path, "w") as log:
@@ -152,7 +152,7 @@ def main():
     parser = argparse.ArgumentParser(description="Measure the healthy-read rate over long streams, one run a seed")
     parser.add_argument("--seeds", default="1-16", help="seeds, as 1-16 or 1,4,9 (default 1-16)")
     parser.add_argument("--reads", type=int, default=20000, help="reads in each stream (default 20000)")
-    parser.add_argument("--grades", default="6400,4800", help="grades to run, 6400 and 4800 (default both)")
+    parser.add_argument("--grades", default="6400,4800", help="grades to run, 6400 and 4800, or none (default both)")
     parser.add_argument("--strides", action="store_true", help="also run the four strided streams at DDR5-6400")
     parser.add_argument("--jobs", type=int, default=3, help="simulations at a time (default 3)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "read_rate"), help="work folder")
@@ -160,12 +160,14 @@ def main():
 
     seeds = parse_seeds(options.seeds)
     runs = []
-    for grade in options.grades.split(","):
+    for grade in filter(None, options.grades.split(",")):
         if grade not in GRADES:
             fail(f"unknown grade {grade}")
         runs.append((grade, *GRADES[grade]))
     if options.strides:
         runs.append(("6400 strides", *STRIDES))
+    if not runs:
+        fail("no run chosen")
     print(f"read_rate: seeds {options.seeds}, {options.reads} reads a stream, runs "
           f"{', '.join(f'{test} ({grade})' for grade, test, prefix in runs)}, {options.jobs} at a time", flush=True)
     binary, period = build(os.path.abspath(options.work), 4)
