@@ -154,7 +154,7 @@ def main():
     parser.add_argument("--reads", type=int, default=20000, help="reads in each stream (default 20000)")
     parser.add_argument("--grades", default="6400,4800", help="grades to run, 6400 and 4800, or none (default both)")
     parser.add_argument("--strides", action="store_true", help="also run the four strided streams at DDR5-6400")
-    parser.add_argument("--jobs", type=int, default=3, help="simulations at a time (default 3)")
+    parser.add_argument("--jobs", type=int, default=3, help="simulations, and build threads, at a time (default 3)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "read_rate"), help="work folder")
     options = parser.parse_args()
 
@@ -170,7 +170,7 @@ def main():
         fail("no run chosen")
     print(f"read_rate: seeds {options.seeds}, {options.reads} reads a stream, runs "
           f"{', '.join(f'{test} ({grade})' for grade, test, prefix in runs)}, {options.jobs} at a time", flush=True)
-    binary, period = build(os.path.abspath(options.work), 4)
+    binary, period = build(os.path.abspath(options.work), options.jobs)
 
     # Allow a clk_fab cycle and a half for each read of each stream, beyond the bench's usual limit
     streams = 4 if options.strides else 1
