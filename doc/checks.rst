@@ -769,13 +769,13 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
        channel, a read that loses a line, fabric resets that meet a committed update and folded pairs
      -
 
-Every run also prints ``FIGURE cycles``. A read figure comes from a stream of healthy reads offered one a cycle,
-with every response taken at once. The stream holds as many reads as the longest refresh interval that the DRAM
-models accept (``tREFI`` and ``tWRC`` and 8 cycles) and the longest refresh (``tRFC`` or ``tXS``) have ``clk_fab``
-cycles, plus 16, which makes 4,838 reads with the default timing. At one read a cycle or slower every channel
-therefore issues a REFab, and finishes its refresh, while the stream is still offered. The bench notes each
-channel's first REFab after the first acceptance and reports an error for a channel whose first REFab does not
-come at least the longest refresh before the last acceptance.
+Every run also prints ``FIGURE cycles``. A read figure comes from a stream of healthy reads offered one a cycle, with
+every response taken at once. The stream holds as many reads as the longest refresh interval that the DRAM models
+accept (``tREFI`` and ``tWRC`` and 8 cycles) and the longest refresh (``tRFC`` or ``tXS``) have ``clk_fab`` cycles,
+plus 16, which makes 4,748 reads with the default timing at DDR5-6400 and 4,761 at DDR5-4800 (``bench-14``). At one
+read a cycle or slower every channel therefore issues a REFab, and finishes its refresh, while the stream is still
+offered. The bench notes each channel's first REFab after the first acceptance and reports an error for a channel
+whose first REFab does not come at least the longest refresh before the last acceptance.
 
 The figure is the larger of two ratios, each taken while the stream is offered. The request ratio is
 the cycles between the first and the last acceptance, divided by the reads after the first, so every cycle in which
@@ -1267,8 +1267,8 @@ In all, bench-5 runs 8.5% fewer ``clk_fab`` cycles and 18.1% fewer instructions.
 ``rtl_simulation_s`` of 36.8, 30.2 and 39.4 s before bench-5 (35.5 s on average) and 28.0, 25.0 and 34.1 s with
 it (29.0 s on average). The third run of each followed the other within two minutes, at a load of about 10.
 
-Each read figure takes a stream of 4,838 reads (see Testbench), where bench-5 took batches of 1,000 and 600, so
-the ``workload``, ``strides`` and ``grade`` runs take 19,916, 23,848 and 32,372 cycles at seed 1, and the twelve
+When each read figure took a stream of 4,838 reads (see Testbench), where bench-5 took batches of 1,000 and 600,
+the ``workload``, ``strides`` and ``grade`` runs took 19,916, 23,848 and 32,372 cycles at seed 1, and the twelve
 runs 211,351 cycles against 183,997 with the batches. ``signoff run signoff/raim_top.toml --only design,bench -j 2``
 gave ``rtl_simulation_s`` of 35.7 s at a load average of about 7, against 30.9 s for the batches at a load of
 about 5. Run two at a time at a load of about 11, the twelve runs took 40.8 s of CPU with streams of 4,494 reads
