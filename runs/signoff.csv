@@ -1,6 +1,6 @@
 name,figure,value
-raim_channel,bench_cycles,6703
-raim_channel,bench_sequential_write_cycles_per_line,3.733
+raim_channel,bench_cycles,12029
+raim_channel,bench_sequential_write_cycles_per_line,3.758
 raim_channel,cell_area_um2,7517.74
 raim_channel,core_area_um2,12645.2
 raim_channel,die_area_um2,13164.9
