@@ -995,6 +995,22 @@ package raim_tb_bench;
       return (read_stream_length > 0) ? read_stream_length : interval_reads();
     endfunction
 
+    // Wait while a batch is offered, and note each channel's REFab count at the first acceptance and the cycle of
+    // its first REFab after it (-1 for none)
+    task watch_refreshes(ref Transaction batch[$], output longint unsigned refreshes[8], output longint refreshed[8]);
+      while (!batch[0].accepted) @(negedge vif.clk_fab);
+      for (int c = 0; c < 8; c++) begin
+        refreshes[c] = dram_refresh_commands[c];
+        refreshed[c] = -1;
+      end
+      while (!batch[batch.size() - 1].accepted) begin
+        @(negedge vif.clk_fab);
+        for (int c = 0; c < 8; c++) begin
+          if (refreshed[c] < 0 && dram_refresh_commands[c] != refreshes[c]) refreshed[c] = fab_cycle;
+        end
+      end
+    endtask
+
     // Read throughput over a whole stream, at the request port and at the response port
     // Every channel must refresh, and finish its refresh, while the stream is still offered, so that the refresh
     // shows at both ports. The figure is the larger of the cycles per accepted request, from the first acceptance to
@@ -1018,18 +1034,7 @@ package raim_tb_bench;
       string counts = "";
       foreach (addresses[k]) batch.push_back(submit_read(addresses[k]));
 
-      // Note each channel's first refresh after the first acceptance
-      while (!batch[0].accepted) @(negedge vif.clk_fab);
-      for (int c = 0; c < 8; c++) begin
-        refreshes[c] = dram_refresh_commands[c];
-        refreshed[c] = -1;
-      end
-      while (!batch[batch.size() - 1].accepted) begin
-        @(negedge vif.clk_fab);
-        for (int c = 0; c < 8; c++) begin
-          if (refreshed[c] < 0 && dram_refresh_commands[c] != refreshes[c]) refreshed[c] = fab_cycle;
-        end
-      end
+      watch_refreshes(batch, refreshes, refreshed);
       first_accept = batch[0].accept_cycle;
       last_accept = batch[batch.size() - 1].accept_cycle;
       for (int c = 0; c < 8; c++) refreshes_offered[c] = dram_refresh_commands[c] - refreshes[c];
@@ -1235,18 +1240,7 @@ package raim_tb_bench;
       setting = submit(OP_CFG_WRITE, {28'd0, REG_STRIPES}, {480'd0, 32'(stripes)});
       for (int k = 0; k < DATA_LINES * stripes; k++) batch.push_back(submit_write(40'(k), rand_line()));
 
-      // Note each channel's first refresh after the first acceptance
-      while (!batch[0].accepted) @(negedge vif.clk_fab);
-      for (int c = 0; c < 8; c++) begin
-        refreshes[c] = dram_refresh_commands[c];
-        refreshed[c] = -1;
-      end
-      while (!batch[batch.size() - 1].accepted) begin
-        @(negedge vif.clk_fab);
-        for (int c = 0; c < 8; c++) begin
-          if (refreshed[c] < 0 && dram_refresh_commands[c] != refreshes[c]) refreshed[c] = fab_cycle;
-        end
-      end
+      watch_refreshes(batch, refreshes, refreshed);
       wait_idle();
 
       // Check that STRIPES waited for fab_req_ready to rise, and that each write was offered in the cycle after the
