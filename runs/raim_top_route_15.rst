@@ -32,7 +32,7 @@ Sign-off of ``route-top-50`` (``signoff-top-16``)
   ``clk_mem_a`` pins miss their views' pulse width by 80.2, 48.0 and 36.9 ps at SS, TT and FF. Nine pins at SS,
   seven at TT and three at FF are over the 0.32 ns slew limit in every mode, all on the ``test_mode`` tree (at most
   0.742 ns, at the repeater after an INVx1 that drives 28 loads), which the flow's limit report of the routed layout
-  lists too; the partitions' DFI address outputs are no longer over the limit. LVS ran last, alone on one core.
+  lists too; the partitions' DFI address outputs are no longer over the limit. LVS ran last, alone on one core, and passes (1,169 s).
 
 Not run
   The clock and constraint audits of the top, and the project's own checks (clock trees, cell mix, flat timing,

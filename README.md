@@ -18,7 +18,7 @@ passes every sign-off check but those that need a passing workload run (`signoff
 (`route-top-50`) reaches GDS at +8.0 ps setup and +6.3 ps hold on the flow's timer, with the 13 router violations
 where the two SRAM rows abut and no wiring fault; its logic is about 4.2 times its ceiling. On that layout sign-off
 (`signoff-top-16`, run in parts) meets setup at +5.6 ps and passes its design, equivalence, RTL, structure, crossing,
-placement, macro, grid, routing and DRC checks, and size stays open; its timing misses hold by 1.6 ps at FF at one
+placement, macro, grid, routing, DRC and LVS checks, and size stays open; its timing misses hold by 1.6 ps at FF at one
 partition input and by 7.2 ps in `scan_shift` on the partitions' fabric-side scan inputs, the pulse width that the
 partitions' timing views ask of their memory clock pins, and the slew limit on the `test_mode` tree; the clock and
 constraint audits were not run. The testbench measures healthy reads over streams that hold refreshes at both ports,
@@ -44,7 +44,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | Outline | about 6:1 | 5.6:1 (core 1,091.6 x 194.1 um) | `route-top-50` |
 | Channels between partitions | at most 10 um | 9.97 um | `checks-10` |
 | Global-route overflow | none | 0 at both levels | `route-channel-14`, `route-top-50` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC, routing and LVS checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's DRC (on its sample of 440 windows) and routing check pass; its LVS result is in the run record | `signoff-channel-12`, `route-top-50`, `signoff-top-16` |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC, routing and LVS checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's DRC (on its sample of 440 windows) and routing check pass, and its LVS passes | `signoff-channel-12`, `route-top-50`, `signoff-top-16` |
 | SLVT share | at most 32% | 1.45% partition, 27.51% top | `route-channel-14`, `route-top-50` |
 | Healthy reads | one line a fabric cycle | missed: sustained 1.112 cycles a line at DDR5-6400 and 1.125 at DDR5-4800, the worst of 64 seeds over streams of 20,000 random reads that each hold four to eight refreshes of every channel, counted at both ports (1.064 to 1.111, median 1.078, and 1.097 to 1.125, median 1.105); strides of 1, 16, 64 and 4,096 lines at most 1.067, 1.076, 1.073 and 1.073. Over the testbench's own stream of 4,748 reads the figure is 1.070 at seed 1 and spreads to 1.083 at DDR5-6400, and to 1.165 at DDR5-4800 (4,761 reads). The partitions refresh together, and the slowest streams hold extra early refreshes (Bench: sustained read rate over long streams) | `bench-14` |
 | Writes | one line in four cycles with 32 lanes | 11.65 cycles a line random at seed 1 (11.23 to 12.06 over seeds 1 to 3 before the held stripe wait, `bench-11`), 3.76 sequential (the first 480 writes of the bring-up; 3.696 to 3.758 over seeds 1 to 8); 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `signoff-channel-12`, `bench-16`, `bench-9` |
