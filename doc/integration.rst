@@ -75,10 +75,11 @@ specification, and ``STRIPES`` covers the full address range.
 3. Write ``CH_CTRL`` of a channel to move it to grade B. Do this one channel at a time, and only while every
    other channel is healthy.
 4. DRAM holds random data after power-on, so write every stripe in service in full, six data lines back to
-   back, before any other access to it. Six writes of one stripe that the port accepts one after another, with
-   no other request between them, join one entry and make one update that reads nothing, at any rate at which
-   you offer them (see the interface specification, Writes). A read of a line that was never written, or an
-   update with fewer than six lines, meets uncorrectable beats and erases their channels.
+   back, before any other access to it. Six writes of one stripe with no other request between them join one
+   entry and make one update that reads nothing when you offer each in the cycle after the one before is
+   accepted. With idle cycles between them the stripe's wait (see the interface specification, Writes) can end
+   first, and the update then reads the old lines. A read of a line that was never written, or an update with
+   fewer than six lines, meets uncorrectable beats and erases their channels.
 
 Failures and replacement
 ------------------------

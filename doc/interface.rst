@@ -302,17 +302,19 @@ that is rebuilt after its channel was lost. A write allocates a pending line and
 its stripe's entry, or opens a new one. While an entry is open, later writes to the same stripe fold into
 it. A write to a line that is already pending in the open entry replaces the pending data.
 
-An entry waits up to 32 cycles for further writes to its stripe. A cycle does not count while a write that the
-port accepted after the entry's last write is still on its way to the entry table (in the request register, the
-stripe mapper or dispatch), unless a request other than a write waits at dispatch or a fabric reset is under way.
-Writes that the port accepts one after another therefore join one entry however long a full pending-write buffer
-holds them up, and an entry that each later write joins waits until the writes pause or all six data lines are
-pending. If all six data lines are pending as the wait ends, P and Q are computed from them and nothing is read. Otherwise the old data of each pending line and the
-old P and Q are read, and the new parity is formed by read-modify-write:
-``P' = P ^ sum(D_i ^ D_i')`` and ``Q' = Q ^ sum(g^i (D_i ^ D_i'))``. Writes that arrive while these reads
-are outstanding still fold in. A line whose own channel is unavailable for the stripe is first rebuilt
-from the stripe, and that rebuilt value is its old data. A parity or data line on an unavailable channel
-is not written.
+An entry waits up to 32 cycles from its first write for further writes to its stripe, and a write that joins it
+does not start the wait again. A cycle does not count while a write that the port accepted after the entry's last
+write is still on its way to the entry table (in the request register, the stripe mapper or dispatch), unless a
+request other than a write waits at dispatch or a fabric reset is under way. Writes offered back to back, each in
+the cycle after the one before is accepted, therefore join one entry however long a full pending-write buffer holds
+them up, and such an entry waits until the writes pause or all six data lines are pending. Idle cycles between
+writes count, so the wait of a stripe whose writes come with idle cycles between them can end before all six are
+pending. If all six data lines are pending as the wait ends, P and Q are computed from them and nothing is read.
+Otherwise the old data of each pending line and the old P and Q are read, and the new parity is formed by
+read-modify-write: ``P' = P ^ sum(D_i ^ D_i')`` and ``Q' = Q ^ sum(g^i (D_i ^ D_i'))``. Writes that arrive while
+these reads are outstanding still fold in. A line whose own channel is unavailable for the stripe is first rebuilt
+from the stripe, and that rebuilt value is its old data. A parity or data line on an unavailable channel is not
+written.
 
 An entry closes only when every old value it waits for has returned and every change has been added into
 its P and Q. A write that arrives in the cycle in which an old value returns, or the window ends, is

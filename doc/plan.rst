@@ -424,7 +424,9 @@ Changes after the freeze
     testbench run gives the same figures and errors before and after each (``bench-13``). The top's count after
     synthesis is 134,859 cells.
   - The write engine holds a stripe entry's wait while the next accepted write is on its way to it, so that six writes
-    of a stripe offered back to back make one update that reads nothing, whatever the state of the pending-write
-    buffer: the bring-up case of the writes run, which writes every stripe in full over DRAM that holds random beats
-    as after power-on, read never-written lines and found every channel erased on the RTL before at seeds 1 to 8
-    (``bench-15``), and passes after (``bench-16``). The top's count after synthesis is 135,151 cells.
+    of a stripe offered back to back, each in the cycle after the one before is accepted, make one update that reads
+    nothing, whatever the state of the pending-write buffer; idle cycles between writes still count toward the wait
+    (interface specification, Writes). The bring-up case of the writes run, which writes every stripe in full over
+    DRAM that holds random beats as after power-on, read never-written lines and found every channel erased on the RTL
+    before at seeds 1 to 8 (``bench-15``), and passes after (``bench-16``). The top's count after synthesis is 135,151
+    cells.
