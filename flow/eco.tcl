@@ -11,6 +11,10 @@ set detailed_route_options {}
 set routed_hold_eco 0
 set branch_hold_buffers {}
 set branch_hold_flavours {}
+set branch_hold_extra {}
+set port_buffers {}
+set slew_repeater {}
+set slew_repeater_passes 3
 source flow/$level/backend.tcl
 if {[file exists flow/$level/eco.tcl]} { source flow/$level/eco.tcl }
 if {$routed_setup_margin eq ""} { set routed_setup_margin $setup_margin }
@@ -28,6 +32,17 @@ set stream [open $build_dir/10_droute.rpt]
 regexp {router_violations (\d+)} [read $stream] -> routed_violations
 close $stream
 set extraction_options [expr {$routed_violations > 0 ? "-allow_connection_faults" : ""}]
+
+# Where a port meets the core, in database units
+proc port_entry {port_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [[$block findBTerm $port_name] getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  return [list $x $y]
+}
 
 # Feed each listed clock pin straight from its port: take the pin off its tree, take out the tree's cells that then
 # drive nothing, and drive the pin through the listed buffers, the first beside the port and the last beside the
@@ -52,10 +67,7 @@ proc feed_from_port {port_name inst_name pin_name buffers} {
   $load connect $port_net
   if {[$port_net getWire] ne "NULL"} { odb::dbWire_destroy [$port_net getWire] }
   # The first buffer stands where the port meets the core, the last beside the pin's cell, any others between
-  set core [$block getCoreArea]
-  set box [lindex [[lindex [[$block findBTerm $port_name] getBPins] 0] getBoxes] 0]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  lassign [port_entry $port_name] x y
   lassign [[$load getInst] getLocation] x_end y_end
   set count [llength $buffers]
   set index 0
@@ -176,13 +188,13 @@ proc pad_branch {path_end need} {
 # Swap the cells on an end's shortest path, one at a time, to a slower threshold voltage of the same footprint,
 # keeping a swap only if the end's hold gains and the late paths through the cell keep their setup slack; return
 # the number of swaps kept
-proc slow_branch {end} {
-  global branch_hold_flavours branch_hold_setup_keep branch_hold_target
+proc slow_branch {end target} {
+  global branch_hold_flavours branch_hold_setup_keep
   set kept 0
   set path_end [find_timing_paths -to $end -path_delay min -scenes fast]
   foreach ref [[$path_end path] pins] {
     set early [find_timing_paths -to $end -path_delay min -scenes fast]
-    if {[$early slack] * 1e12 >= $branch_hold_target} { break }
+    if {[$early slack] * 1e12 >= $target} { break }
     if {[$ref is_top_level_port] || [sta::pin_direction $ref] ne "output"} { continue }
     set pin [sta::sta_to_db_pin $ref]
     if {[[$pin getNet] getSigType] eq "CLOCK"} { continue }
@@ -206,11 +218,42 @@ proc slow_branch {end} {
   return $kept
 }
 
-proc hold_short_ends {target} {
+# The hold slack that an end aims at: the level's target, and the largest extra that applies to the end's shortest
+# path, for an end at a hardened block's input pin ("block") or a path from a matching port ("from")
+proc hold_target {path_end} {
+  global branch_hold_target branch_hold_extra hardened_blocks
+  set pins [[$path_end path] pins]
+  set end [lindex $pins 0]
+  set start [lindex $pins end]
+  set extra 0
+  foreach {where pattern add} $branch_hold_extra {
+    set applies 0
+    if {$where eq "block" && ![$end is_top_level_port]} {
+      set master [[[sta::sta_to_db_pin $end] getInst] getMaster]
+      set applies [expr {[$master getName] in $hardened_blocks && [string match $pattern [get_full_name $end]]}]
+    } elseif {$where eq "from"} {
+      set applies [expr {[$start is_top_level_port] && [string match $pattern [get_full_name $start]]}]
+    } elseif {$where ni {block from}} {
+      error "eco: hold extra for '$where': block or from"
+    }
+    if {$applies && $add > $extra} { set extra $add }
+  }
+  return [expr {$branch_hold_target + $extra}]
+}
+
+# Ends short of their hold target at the fast corner, the worst first: name, slack and target
+proc hold_short_ends {} {
+  global branch_hold_target branch_hold_extra
+  set most 0
+  foreach {where pattern add} $branch_hold_extra {
+    if {$add > $most} { set most $add }
+  }
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$branch_hold_target + $most}]] {
     set slack [expr {[$path_end slack] * 1e12}]
-    if {$slack < $target} { lappend ends [list [get_full_name [$path_end pin]] $slack] }
+    set target [hold_target $path_end]
+    if {$slack < $target} { lappend ends [list [get_full_name [$path_end pin]] $slack $target] }
   }
   return [lsort -real -index 1 $ends]
 }
@@ -222,7 +265,7 @@ proc end_object {name} {
 
 if {[llength $branch_hold_buffers]} {
   extract_parasitics -for_timing {*}$extraction_options
-  set short_ends [hold_short_ends $branch_hold_target]
+  set short_ends [hold_short_ends]
   if {[llength $short_ends]} {
     set block [ord::get_db_block]
     hold_placement
@@ -231,14 +274,14 @@ if {[llength $branch_hold_buffers]} {
     set touched {}
     for {set pass 1} {$pass <= $branch_hold_passes} {incr pass} {
       set gained 0
-      foreach entry [hold_short_ends $branch_hold_target] {
-        set end [lindex $entry 0]
+      foreach entry [hold_short_ends] {
+        lassign $entry end - target
         set path_end [find_timing_paths -to [end_object $end] -path_delay min -scenes fast]
         set slack [expr {[$path_end slack] * 1e12}]
-        if {$slack >= $branch_hold_target} { continue }
+        if {$slack >= $target} { continue }
         set setup_before [setup_through [lindex [[$path_end path] pins] 0]]
         if {[llength $branch_hold_flavours]} {
-          set swapped [slow_branch [end_object $end]]
+          set swapped [slow_branch [end_object $end] $target]
           if {$swapped} {
             lappend padded $end
             incr gained
@@ -246,17 +289,17 @@ if {[llength $branch_hold_buffers]} {
               $pass $end $slack $setup_before $swapped]
             set path_end [find_timing_paths -to [end_object $end] -path_delay min -scenes fast]
             set slack [expr {[$path_end slack] * 1e12}]
-            if {$slack >= $branch_hold_target} { continue }
+            if {$slack >= $target} { continue }
           }
         }
-        set choice [pad_branch $path_end [expr {$branch_hold_target - $slack}]]
+        set choice [pad_branch $path_end [expr {$target - $slack}]]
         if {![llength $choice]} { continue }
         lassign $choice ref cell count source
         lappend touched $source
         lappend padded $end
         incr gained
-        puts [format "eco: pass %d: %s at %.1f ps of hold and %.1f ps of setup; %d %s before %s" $pass $end $slack \
-          $setup_before $count $cell $ref]
+        puts [format "eco: pass %d: %s at %.1f ps of hold (target %.1f) and %.1f ps of setup; %d %s before %s" $pass \
+          $end $slack $target $setup_before $count $cell $ref]
       }
       if {!$gained} { break }
     }
@@ -277,10 +320,10 @@ if {[llength $branch_hold_buffers]} {
       puts [format "eco: padded %s: hold %.1f ps, setup %s ps" $end [expr {[$early slack] * 1e12}] \
         [expr {$late eq "" ? "none" : [format %.1f [expr {[$late slack] * 1e12}]]}]]
     }
-    set left [hold_short_ends $branch_hold_target]
-    puts [format "eco: %d ends short of %.1f ps of hold before the padding, %d padded, %d short after it, worst %.1f ps" \
-      [llength $short_ends] $branch_hold_target [llength [lsort -unique $padded]] [llength $left] \
-      [expr {[llength $left] ? [lindex $left 0 1] : $branch_hold_target}]]
+    set left [hold_short_ends]
+    puts [format "eco: %d ends short of their hold targets before the padding, %d padded, %d short after it%s" \
+      [llength $short_ends] [llength [lsort -unique $padded]] [llength $left] \
+      [expr {[llength $left] ? [format ", worst %.1f ps against %.1f" [lindex $left 0 1] [lindex $left 0 2]] : ""}]]
   }
 }
 
@@ -354,6 +397,73 @@ if {[info exists port_feeds] && [llength $port_feeds]} {
     puts [format "eco: %s at %s/%s: latest %.1f ps, earliest %.1f ps" $port_name $inst_name $pin_name \
       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
   }
+}
+
+# Pins over their slew limit in any scene, as the limit check lists them
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return [lsort -unique $pins]
+}
+
+# Buffer each listed input port by one buffer where the port meets the core, which drives all the port's loads: the
+# placement's port buffering passes by the ports that the flow's constraints hold by case analysis
+if {[llength $port_buffers]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  hold_placement
+  global_route -start_incremental
+  foreach {port_name cell} $port_buffers {
+    lassign [port_entry $port_name] x y
+    set buffer [insert_buffer -buffer_cell $cell -net $port_name -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name port_buffer -net_name port_buffer]
+    puts "eco: $port_name buffered by [get_full_name $buffer] ($cell)"
+  }
+  route_edit
+}
+
+# Then give each instance pin still over its slew limit a repeater halfway along the wire from its net's driver, a
+# pass at a time, where the wire, not the driver, sets the slew: on route-top-50 a larger driver left the slew at the
+# far end of a 130 um wire as it was
+if {$slew_repeater ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set pass 1} {$pass <= $slew_repeater_passes} {incr pass} {
+    set pins {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} { lappend pins $pin }
+    }
+    if {![llength $pins]} { break }
+    hold_placement
+    global_route -start_incremental
+    foreach pin $pins {
+      set load [sta::sta_to_db_pin $pin]
+      set net [$load getNet]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst] }
+      }
+      if {$driver ne ""} {
+        lassign [$driver getLocation] x y
+      } else {
+        lassign [port_entry [[lindex [$net getBTerms] 0] getName]] x y
+      }
+      lassign [[$load getInst] getLocation] x_end y_end
+      set location [list [expr {($x + $x_end) / 2.0 / $dbu}] [expr {($y + $y_end) / 2.0 / $dbu}]]
+      set repeater [insert_buffer -buffer_cell $slew_repeater -load_pins $pin -location $location \
+        -buffer_name eco_slew -net_name eco_slew]
+      puts [format "eco: pass %d: %s, over its slew limit, gets %s at (%.1f %.1f)" $pass [get_full_name $pin] \
+        [get_full_name $repeater] {*}$location]
+    }
+    route_edit
+  }
+  puts "eco: pins over the slew limit after the repeaters: [llength [slew_violators]]"
+  report_check_types -max_slew -violators
 }
 
 # Count what the router's checker still finds, and the wiring faults

@@ -34,6 +34,13 @@ set branch_hold_setup_keep 5
 set branch_hold_most 2
 set branch_hold_passes 3
 
+# Ends that sign-off's timing reads short of the flow's aim further: the partitions' input pins by 12 ps more, since
+# sign-off read hold there 7.9 ps below the flow at FF (u_ch4's ch_req_id[4], route-top-50 and signoff-top-16) and
+# 12.2 ps below it on the scan inputs (route-top-49 and signoff-top-15); and paths from the scan input ports by 20 ps
+# more, since scan_shift clocks them through the scan clock's feed and sign-off read them 19.6 ps below the flow's
+# functional timing (u_ch1's scan_in[2], route-top-50 and signoff-top-16). An end takes the largest extra that applies
+set branch_hold_extra {block * 12 from scan_in* 20}
+
 # Before padding an end, swap the cells of its shortest path, one at a time, to a slower threshold voltage of the
 # same footprint (SLVT to LVT, LVT to RVT), where the late paths through the cell keep their setup slack: the
 # branches into the response-queue SRAMs' ce_in had no room for a buffer, and sign-off still found two of those
@@ -59,3 +66,11 @@ set late_end_flavours {R L}
 # reached +1.5 ps without it (route-top-37), so the feed comes last. Each entry: the port, the cell, its pin, and the
 # buffers from the port's side to the pin's
 set port_feeds {clk_scan u_fab_clk_mux/u_mux B1 {BUFx12f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}}
+
+# The test_mode port drives the reset controller's and the root mux's test paths straight from the die's edge, since
+# the flow's constraints hold it by case analysis and the placement's port buffering passes it by; sign-off read up to
+# 0.742 ns of slew at SS on that tree against the limit of 0.32 (route-top-50, signoff-top-16). It gets a buffer where
+# it meets the core, and each pin still over the limit after it a repeater halfway along its wire. test_mode is
+# constant in every mode, so neither changes a timed path
+set port_buffers {test_mode BUFx12f_ASAP7_75t_R}
+set slew_repeater BUFx4_ASAP7_75t_R
