@@ -218,25 +218,19 @@ proc slow_branch {end target} {
   return $kept
 }
 
-# The hold slack that an end aims at: the level's target, and the largest extra that applies to the end's shortest
-# path, for an end at a hardened block's input pin ("block") or a path from a matching port ("from")
+# The hold slack that an end aims at: the level's target, and the largest extra that applies to it, where an entry
+# names a pattern of hardened blocks' input pins and the extra in ps
 proc hold_target {path_end} {
   global branch_hold_target branch_hold_extra hardened_blocks
-  set pins [[$path_end path] pins]
-  set end [lindex $pins 0]
-  set start [lindex $pins end]
+  set end [$path_end pin]
   set extra 0
-  foreach {where pattern add} $branch_hold_extra {
-    set applies 0
-    if {$where eq "block" && ![$end is_top_level_port]} {
-      set master [[[sta::sta_to_db_pin $end] getInst] getMaster]
-      set applies [expr {[$master getName] in $hardened_blocks && [string match $pattern [get_full_name $end]]}]
-    } elseif {$where eq "from"} {
-      set applies [expr {[$start is_top_level_port] && [string match $pattern [get_full_name $start]]}]
-    } elseif {$where ni {block from}} {
-      error "eco: hold extra for '$where': block or from"
+  if {![$end is_top_level_port]} {
+    set master [[[sta::sta_to_db_pin $end] getInst] getMaster]
+    foreach {pattern add} $branch_hold_extra {
+      if {[$master getName] in $hardened_blocks && [string match $pattern [get_full_name $end]] && $add > $extra} {
+        set extra $add
+      }
     }
-    if {$applies && $add > $extra} { set extra $add }
   }
   return [expr {$branch_hold_target + $extra}]
 }
@@ -245,7 +239,7 @@ proc hold_target {path_end} {
 proc hold_short_ends {} {
   global branch_hold_target branch_hold_extra
   set most 0
-  foreach {where pattern add} $branch_hold_extra {
+  foreach {pattern add} $branch_hold_extra {
     if {$add > $most} { set most $add }
   }
   set ends {}

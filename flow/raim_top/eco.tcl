@@ -34,12 +34,12 @@ set branch_hold_setup_keep 5
 set branch_hold_most 2
 set branch_hold_passes 3
 
-# Ends that sign-off's timing reads short of the flow's aim further: the partitions' input pins by 12 ps more, since
-# sign-off read hold there 7.9 ps below the flow at FF (u_ch4's ch_req_id[4], route-top-50 and signoff-top-16) and
-# 12.2 ps below it on the scan inputs (route-top-49 and signoff-top-15); and paths from the scan input ports by 20 ps
-# more, since scan_shift clocks them through the scan clock's feed and sign-off read them 19.6 ps below the flow's
-# functional timing (u_ch1's scan_in[2], route-top-50 and signoff-top-16). An end takes the largest extra that applies
-set branch_hold_extra {block * 12 from scan_in* 20}
+# Ends that sign-off's timing reads short of the flow's aim further: the partitions' request inputs by 12 ps more,
+# since sign-off read hold 7.9 ps below the flow at FF at u_ch4's ch_req_id[4] (route-top-50, signoff-top-16) and
+# 12.2 ps below it at the partitions' inputs on route-top-49 (signoff-top-15). The partitions' scan inputs are left
+# out: padded 20 ps more for the scan clock's feed, flat timing over both levels then missed setup by 25.8 ps on
+# them in the functional modes (route-top-51, checks-11), where the partition's views gave the flow 5 ps
+set branch_hold_extra {u_ch*/ch_req_* 12}
 
 # Before padding an end, swap the cells of its shortest path, one at a time, to a slower threshold voltage of the
 # same footprint (SLVT to LVT, LVT to RVT), where the late paths through the cell keep their setup slack: the
