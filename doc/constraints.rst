@@ -121,7 +121,11 @@ The partition's mux is selected by holding the enable pins (``ENA``) of the two 
 ``u_clk_mux/u_gate_a/u_icg``, ``u_clk_mux/u_gate_b/u_icg`` and ``u_clk_mux/u_gate_scan/u_icg``. The gate in use
 keeps its enable free, because a clock gate whose enable is held at 1 passes no rising edge in the timer, and its
 registers would go untimed. At the top, ``test_mode`` alone selects the root mux ``u_fab_clk_mux``, an AND-OR cell
-with ``test_mode`` and its complement on the two select inputs.
+with ``test_mode`` and its complement on the two select inputs. The flow's constraints hold ``test_mode`` by case
+analysis, so the placement's port buffering passes it by; the routed repair gives the port a buffer where it meets
+the core and a repeater halfway along any wire of its tree still over the slew limit (the top's ECO settings), and
+on ``route-top-52`` no pin is over the limit in sign-off (``signoff-top-18``), where ``route-top-50`` had 0.742 ns
+on that tree (``signoff-top-16``).
 
 In scan shift the partition still times its fabric side on ``clk_fab`` at 888.9 ps, although the top feeds the
 partition's ``clk_fab`` pin from ``clk_scan`` then. The faster clock is the harder case for every path, and the
@@ -289,7 +293,9 @@ the scan clock reached that mux from its port through 160 ps of the scan clock's
 derates early for the port's reference and late for the capturing register, with no common-path credit since a
 port has no clock path of its own. The routed repair therefore feeds the mux's scan input straight from the port
 (the top's ECO settings), and on ``route-top-39`` every scan input meets hold in sign-off, the worst by 4.3 ps
-into ``u_ch6`` (``signoff-top-11``).
+into ``u_ch6`` (``signoff-top-11``). On ``route-top-52`` they miss again at FF, by 0.6 ps in the functional modes
+and 7.9 ps in scan shift into ``u_ch1`` (``signoff-top-18``), where the flow's timer reads +12.4 ps; padding them
+in the routed repair cost their setup in flat timing (``route-top-51``, ``checks-11``).
 
 Partition views
 ---------------

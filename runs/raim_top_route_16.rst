@@ -47,3 +47,46 @@ Changes for ``route-top-52``
   finished layout lists only the partitions' memory clock pulse widths. The finished layout has +8.6 ps setup,
   +7.7 ps hold, 236,751 cells, 36,578.2 um2, utilization 48.87%, SLVT 27.51%, no wiring fault and the 13 router
   violations where the SRAM rows abut. The routed picture at the README's scale is the same as ``route-top-50``'s.
+
+The project's checks on ``route-top-52`` (``checks-12``)
+  The make targets of the clock trees, cell mix, flat timing, scan shift and the grade switch simulation, with
+  ``-k`` on two threads, on ``route-top-52`` and ``route-channel-14``. The ``clk_fab`` tree misses as before: 691.4 ps of
+  insertion at SS (776.6 ps in ``scan_shift``) and 147.7 ps of skew at SS, 140.0 ps at FF. The channel trees pass
+  (at most 630.7 ps insertion in ``ddr4800`` at SS, 17.3 ps skew, 14.2 ps of duty-cycle distortion, narrowest
+  pulse 614.3 ps). SLVT is 27.46% of the top's logic cells, the start utilization 40.26% (fail), the channels
+  9.97 um. Scan shift passes 4 of 4 partition chains and 36 of 36 top chains, and the switch simulation passes
+  both seeds. Flat timing fails in every mode:
+
+  - setup at SS misses by 22.9 ps at 22 ends in both grades, all from input ports: the fabric port's request
+    valid, op and data, ``fab_rsp_ready`` into the response queue's write pointer, and the partitions' scan inputs;
+  - hold misses by 0.1 ps at SS on ``scan_out[0]``, at FF by 6.6 ps at 20 ends in ``ddr6400`` (``scan_out[2]``)
+    and by 9.0 ps at 28 ends in ``ddr4800`` (``scan_out[33]``), where the DFI outputs also miss by 6.7 ps at 5
+    ends (``dfi_reset_n``);
+  - in ``scan_shift`` hold misses by 200.6 ps at SS and 190.5 ps at FF on the partitions' crossings into their
+    synchronizers, which that mode times as one clock, and by 31.7 and 38.6 ps on the DFI outputs.
+
+Flat setup at the input ports on ``route-top-50``
+  The flat session of the check, run on ``route-top-50``'s saved files in ``ddr6400`` at SS and listing every
+  end under 0 ps, found the same ends 8.2 to 9.0 ps better: 15 under 0 ps, the worst -14.0 ps (``fab_req_valid``
+  into a request clock gate's enable), so the miss predates this round's repair. The input budget counts from a
+  register at the mean clock arrival, which that helper of the constraints picks in each session: the mean
+  stayed at 552.2 and 551.8 ps, but the register's late arrival moved from 614.9 to 623.1 ps, and every
+  input-port path moved with it. The flow's own timing, which reads the partitions as views, put these ends at
+  +8 ps or more.
+
+Sign-off of ``route-top-52`` (``signoff-top-18``)
+  Run in parts: the static parts on two cores (1,070 s) pass but size (1.3484e5 cells against 48,000); routing on
+  one core (3,860 s) and DRC on six (5,636 s, its sample of 440 of 2,200 windows) pass; slack, electrical,
+  parasitics and corners on three cores took 9,395 s. DRC first ran beside the timing and routing parts and the
+  project's checks, and the machine ran out of memory and ended it; it was started again once routing had ended.
+  No pin is over the slew limit in any mode or corner, so the ``test_mode`` tree's row is gone; electrical fails
+  only because that row was still listed, and on the DFI ports' missing buffers, which stay open. Setup meets at
+  +5.6 ps at SS. Hold at FF passes at ``u_ch4``'s ``ch_req_id[4]`` and misses on the partitions' fabric-side scan
+  inputs: by 0.6 ps at 2 ends in ``ddr6400`` and ``ddr4800`` and by 7.9 ps at 5 ends in ``scan_shift``
+  (``scan_in[10]`` into ``u_ch1``'s ``scan_in[2]`` the worst, +12.4 ps on the flow's timer). The partitions'
+  ``clk_mem_a`` pins miss their views' pulse width by 80.2, 48.0 and 36.9 ps at SS, TT and FF, as before. LVS ran
+  last, alone on one core, and passes (1,043 s).
+
+Not run
+  The clock and constraint audits of the top. What makes sign-off read the scan inputs' hold 13 ps below the flow
+  was not looked for.

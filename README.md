@@ -6,7 +6,7 @@ and a Q line to a stripe, so that any two lost lines of a stripe are rebuilt in-
 as one top level, `raim_top`, with five units and ten SRAMs, and eight copies of one hardened channel
 partition, `raim_channel`.
 
-![Routed top level (route-top-50, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
+![Routed top level (route-top-52, drawn by flow/image.py): the eight partitions along the PHY edge, the core slot with its ten SRAMs in the centre, layers M4 to M7](doc/images/raim_top_routed.png)
 
 **The design is not signed off.** The RTL carries the mends of ten defects found by driving the block at its ports,
 each with a testbench case that fails on the RTL before (`bench-10`) and passes after (`bench-11`), and of the
@@ -15,19 +15,20 @@ that the integration notes' bring-up, every stripe written in full at the port's
 random data, leaves every channel healthy; the writes run's bring-up case fails before the mend (`bench-15`) and
 passes after it (`bench-16`). The channel partition (`route-channel-14`, the same layout as `route-channel-13`)
 passes every sign-off check but those that need a passing workload run (`signoff-channel-12`). The top
-(`route-top-50`) reaches GDS at +8.0 ps setup and +6.3 ps hold on the flow's timer, with the 13 router violations
-where the two SRAM rows abut and no wiring fault; its logic is about 4.2 times its ceiling. On that layout sign-off
-(`signoff-top-16`, run in parts) meets setup at +5.6 ps and passes its design, equivalence, RTL, structure, crossing,
-placement, macro, grid, routing, DRC and LVS checks, and size stays open; its timing misses hold by 1.6 ps at FF at one
-partition input and by 7.2 ps in `scan_shift` on the partitions' fabric-side scan inputs, the pulse width that the
-partitions' timing views ask of their memory clock pins, and the slew limit on the `test_mode` tree; the clock and
-constraint audits were not run. The testbench measures healthy reads over streams that hold refreshes at both ports,
+(`route-top-52`, `route-top-50` with an edit of its routed layout that buffers the `test_mode` tree and pads six
+partition request inputs) reaches GDS at +8.6 ps setup and +7.7 ps hold on the flow's timer, with the 13 router
+violations where the two SRAM rows abut and no wiring fault; its logic is about 4.2 times its ceiling. On that layout sign-off
+(`signoff-top-18`, run in parts) meets setup at +5.6 ps and the slew limit everywhere, and passes its design,
+equivalence, RTL, structure, crossing, placement, macro, grid, routing, DRC and LVS checks, and size stays open;
+its timing misses hold at FF on the partitions' fabric-side scan inputs, by 0.6 ps in the functional modes and by
+7.9 ps in `scan_shift`, and the pulse width that the partitions' timing views ask of their memory clock pins; the
+clock and constraint audits were not run. The testbench measures healthy reads over streams that hold refreshes at both ports,
 and they miss: sustained over 20,000 reads at 64 seeds they run at up to 1.112 cycles a line at DDR5-6400 and 1.125
 at DDR5-4800 (`bench-14`), because the eight partitions refresh together; random writes miss at 11.65 cycles a line
 against 4.0, and the twelve runs take 61 s of CPU in the partition's sign-off, over the limit. Coverage, mutants,
-power and IR drop cannot be judged while the workload run fails. The project's clock, flat-timing, scan and switch
-checks were not run on `route-top-50`; their figures below are those of `route-top-49` (`checks-10`). Every miss
-stands in `signoff/pending`.
+power and IR drop cannot be judged while the workload run fails. The project's checks on `route-top-52` (`checks-12`) pass scan
+shift, the switch simulation and the channel clock trees, and fail the fabric clock tree and flat timing, whose
+setup misses by 22.9 ps on input-port paths (by 14.0 ps on `route-top-50`). Every miss stands in `signoff/pending`.
 
 ## Targets
 
@@ -36,31 +37,30 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS with OCV, every mode | met | partition +9.0 ps (flow) and +11.7 ps (sign-off, every mode); top +8.0 ps (flow) and +5.6 ps (sign-off, every mode); on `route-top-49` +5.7 ps flat over both levels in both grades | `route-channel-14`, `signoff-channel-12`, `route-top-50`, `signoff-top-16`, `checks-10` |
-| Hold at SS and FF, every mode | met | partition +17.5 ps (flow) and +16.4 ps (sign-off, every mode and corner); top +6.3 ps at FF (flow); sign-off misses by 1.6 ps at FF at one partition input in both grades and by 7.2 ps at FF in `scan_shift` on the partitions' fabric-side scan inputs, and meets at TT (+12.7 ps); on `route-top-49` flat -2.1 ps at FF on `scan_out[0]` | `route-channel-14`, `signoff-channel-12`, `route-top-50`, `signoff-top-16`, `checks-10` |
-| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,892 a partition and 135,151 top after synthesis, about 358,000 in all | `route-channel-14`, `route-top-50` |
+| Setup at SS with OCV, every mode | met | partition +9.0 ps (flow) and +11.7 ps (sign-off, every mode); top +8.6 ps (flow) and +5.6 ps (sign-off, every mode); flat over both levels missed by 22.9 ps at SS on input-port paths (-14.0 ps on `route-top-50`) | `route-channel-14`, `signoff-channel-12`, `route-top-52`, `signoff-top-18`, `checks-12` |
+| Hold at SS and FF, every mode | met | partition +17.5 ps (flow) and +16.4 ps (sign-off, every mode and corner); top +7.7 ps at FF (flow); sign-off misses at FF on the partitions' fabric-side scan inputs by 0.6 ps at 2 ends in both grades and by 7.9 ps at 5 ends in `scan_shift`; flat over both levels misses by 6.6 ps at FF in `ddr6400` and 9.0 ps in `ddr4800` on the top's scan outputs | `route-channel-14`, `signoff-channel-12`, `route-top-52`, `signoff-top-18`, `checks-12` |
+| Size | 208,000 cells (24,000 a partition, 16,000 top) | 27,892 a partition and 135,151 top after synthesis, about 358,000 in all | `route-channel-14`, `route-top-52` |
 | Top logic ceiling | 32,000 logic cells at synthesis, twice the planned 16,000 (sign-off's size check allows 1.5 times it, 48,000) | 135,151 (1.3484e5 by sign-off's count; 115,268 on the frozen RTL; the parked reads add about 15,000) | `route-top-50`, `signoff-top-16` |
-| Utilization at start of placement | 52% | 51.99% partition, 40.25% top on `route-top-49`, whose floorplan `route-top-50` shares (the slot is sized for its cells after repair, and the corridor for the routes) | `checks-10` |
-| Outline | about 6:1 | 5.6:1 (core 1,091.6 x 194.1 um) | `route-top-50` |
-| Channels between partitions | at most 10 um | 9.97 um | `checks-10` |
-| Global-route overflow | none | 0 at both levels | `route-channel-14`, `route-top-50` |
-| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC, routing and LVS checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's DRC (on its sample of 440 windows) and routing check pass, and its LVS passes | `signoff-channel-12`, `route-top-50`, `signoff-top-16` |
-| SLVT share | at most 32% | 1.45% partition, 27.51% top | `route-channel-14`, `route-top-50` |
+| Utilization at start of placement | 52% | 51.99% partition, 40.26% top (the slot is sized for its cells after repair, and the corridor for the routes) | `checks-12` |
+| Outline | about 6:1 | 5.6:1 (core 1,091.6 x 194.1 um) | `route-top-52` |
+| Channels between partitions | at most 10 um | 9.97 um | `checks-12` |
+| Global-route overflow | none | 0 at both levels | `route-channel-14`, `route-top-50` (whose global and detailed route `route-top-52` keeps) |
+| Router and DRC violations | none beyond a stock block's | partition 0, and sign-off's DRC, routing and LVS checks pass; top 13 router violations where the SRAM rows abut and no wiring fault; sign-off's DRC (on its sample of 440 windows) and routing check pass, and its LVS passes | `signoff-channel-12`, `route-top-52`, `signoff-top-18` |
+| SLVT share | at most 32% | 1.45% partition, 27.51% top | `route-channel-14`, `route-top-52` |
 | Healthy reads | one line a fabric cycle | missed: sustained 1.112 cycles a line at DDR5-6400 and 1.125 at DDR5-4800, the worst of 64 seeds over streams of 20,000 random reads that each hold four to eight refreshes of every channel, counted at both ports (1.064 to 1.111, median 1.078, and 1.097 to 1.125, median 1.105); strides of 1, 16, 64 and 4,096 lines at most 1.067, 1.076, 1.073 and 1.073. Over the testbench's own stream of 4,748 reads the figure is 1.070 at seed 1 and spreads to 1.083 at DDR5-6400, and to 1.165 at DDR5-4800 (4,761 reads). The partitions refresh together, and the slowest streams hold extra early refreshes (Bench: sustained read rate over long streams) | `bench-14` |
 | Writes | one line in four cycles with 32 lanes | 11.65 cycles a line random at seed 1 (11.23 to 12.06 over seeds 1 to 3 before the held stripe wait, `bench-11`), 3.76 sequential (the first 480 writes of the bring-up; 3.696 to 3.758 over seeds 1 to 8); 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `signoff-channel-12`, `bench-16`, `bench-9` |
 | Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 61 s of CPU in the partition's sign-off (`signoff-channel-12`); the read streams longer than `tREFI`, the cases of the mends and the bring-up case added to the simulated cycles | `signoff-channel-12` |
-| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 694.2 ps and 114.2 ps at SS, 126.3 ps of skew at FF, flat over both levels | `checks-10` |
-| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 595.6 ps (DDR5-4800 at SS) and 17.3 ps, flat | `checks-10` |
-| Duty-cycle distortion | 15 ps at SS | at most 14.3 ps, flat; narrowest pulse 613.2 ps | `checks-10` |
+| `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 691.4 ps and 147.7 ps at SS, 140.0 ps of skew at FF, flat over both levels | `checks-12` |
+| `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 630.7 ps (DDR5-4800 at SS) and 17.3 ps, flat | `checks-12` |
+| Duty-cycle distortion | 15 ps at SS | at most 14.2 ps, flat; narrowest pulse 614.3 ps | `checks-12` |
 | Static IR drop | 3% per rail | not measured: the power check needs a passing workload run | |
-| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds; narrowest pulses 621.2 ps high, 614.5 ps low | `checks-10` |
-| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 and top 36 of 36, on the routed netlists and the chain orders that are handed off | `checks-10` |
+| Grade-switch netlist simulation | no pulse under 600 ps, no lost line | passes both seeds | `checks-12` |
+| Scan shift through every chain | every chain delivers its pattern | partition 4 of 4 and top 36 of 36, on the routed netlists and the chain orders that are handed off | `checks-12` |
 | No control output unknown after reset | four-state simulation clean | passes, 12,640 samples | `xcheck-3` |
 
 The RTL is frozen at commit 34196c9, with the misses above still open; a later RTL change needs a reason from
 a report, a review or a failing test (see the plan's RTL freeze section, which lists the changes made since and
-the failing cases that asked for each). The clock, scan, cell-mix, flat-timing and switch figures above come from
-the layouts of the round before (`checks-10` on `route-top-49` and `route-channel-13`), since they were not run on `route-top-50`, unless another run is named.
+the failing cases that asked for each).
 
 ## Running
 
