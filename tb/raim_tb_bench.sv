@@ -1433,6 +1433,73 @@ package raim_tb_bench;
       replace_channels(lost[0], lost[1]);
       check_touched_stripes("after the rebuild of both");
       read_back(lines, "lines after the rebuild of both");
+
+      lost.delete();
+      lost.push_back(int'(rand_below(8)));
+      case_reads_beyond_entries(lost[0]);
+      case_writes_ahead_of_rebuild(lost[0]);
+    endtask
+
+    // Degraded reads that outnumber the stripe entries
+    // Each read of a line on an erased channel takes a stripe entry until its line is solved, so a burst of them
+    // fills the entries and the next one waits at dispatch for a free entry. The solves ahead of it must still reach
+    // the response port, since only they free the entries.
+    task case_reads_beyond_entries(int channel);
+      logic [39:0] lines[$];
+      int errors_before = errors;
+      note($sformatf("degraded reads beyond the stripe entries, channel %0d erased", channel));
+      erase_channel(channel);
+      for (int round = 0; round < 6; round++) begin
+        for (int s = 0; s < 16; s++) begin
+          bit found;
+          logic [39:0] address = line_on_channel(29'(s), channel, found);
+          if (found) lines.push_back(address);
+        end
+      end
+      foreach (lines[k]) void'(submit_read(lines[k]));
+      wait_idle();
+      note($sformatf("degraded reads beyond the stripe entries: %0d reads, %0d errors", lines.size(),
+                     errors - errors_before));
+    endtask
+
+    // Writes to stripes that the rebuild has not reached
+    // A write entry that planned its update while the replaced channel's line was still lost does not write that
+    // line, so the rebuild must not take the stripe until the update is in DRAM, or it writes back a line from before
+    // the update (Interface page, Rebuild). Each write goes to the replaced channel's line of a stripe, or to a data
+    // line where that channel holds P or Q. Stripes 0 and 1 are written with the map write. Each later stripe is
+    // written 60 to 160 cycles after the rebuild has sent the line of the stripe two below it to the channel, which is
+    // about when the rebuild takes the next stripe. A stripe's rebuild takes about 170 cycles at the default timing,
+    // so the rebuild comes to most of these stripes while their update is past its window: planned, reading its old
+    // values or being handed over.
+    task case_writes_ahead_of_rebuild(int channel);
+      logic [39:0] lines[$];
+      Transaction map_write;
+      note($sformatf("writes ahead of the rebuild of channel %0d", channel));
+      for (int s = 0; s < 16; s++) begin
+        bit found;
+        logic [39:0] address = line_on_channel(29'(s), channel, found);
+        if (!found) address = line_address(29'(s), int'(rand_below(DATA_LINES)));
+        lines.push_back(address);
+      end
+      map_write = submit(OP_CFG_WRITE, {28'd0, reg_ch_map(channel)}, {480'd0, 32'd2});
+      void'(submit_write(lines[0], rand_line()));
+      void'(submit_write(lines[1], rand_line()));
+      wait_done(map_write);
+      for (int s = 2; s < 16; s++) begin
+        bit issued;
+        wait_write_command(8'(1 << channel), 4000, issued);
+        if (!issued) begin
+          bench_error($sformatf("writes ahead of the rebuild: no write to channel %0d before stripe %0d", channel, s));
+          break;
+        end
+        wait_cycles(60 + 20 * (s % 6));
+        void'(submit_write(lines[s], rand_line()));
+      end
+      confirm_map(channel, 0);
+      note($sformatf("channel %0d rebuilt", channel));
+      wait_quiet();
+      check_touched_stripes("writes ahead of the rebuild");
+      read_back(lines, "lines written ahead of the rebuild");
     endtask
 
     // Folded writes against degraded reads of the same stripe
