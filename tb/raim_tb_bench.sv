@@ -1469,8 +1469,8 @@ package raim_tb_bench;
     // line where that channel holds P or Q. Stripes 0 and 1 are written with the map write. Each later stripe is
     // written 60 to 160 cycles after the rebuild has sent the line of the stripe two below it to the channel, which is
     // about when the rebuild takes the next stripe. A stripe's rebuild takes about 170 cycles at the default timing,
-    // so the rebuild comes to most of these stripes while their update is past its window: planned, reading its old
-    // values or being handed over.
+    // so the rebuild comes to some of these stripes while their update is past its window: planned, reading its old
+    // values or being handed over. Nothing here checks that it does.
     task case_writes_ahead_of_rebuild(int channel);
       logic [39:0] lines[$];
       Transaction map_write;
