@@ -730,7 +730,8 @@ run gives the same result and figures at start seeds 1 to 3 as with zero start v
      - ``read_cycles_per_line_stride_N``
    * - ``degraded``
      - writes to every position of stripes with one and with two erased channels, read back before and after
-       the rebuild
+       the rebuild; a burst of degraded reads that outnumbers the stripe entries; writes to stripes ahead of the
+       rebuild pointer
      -
    * - ``fold``
      - writes timed on the return of old values, folded writes against degraded reads, erasure in the middle of
@@ -1118,6 +1119,21 @@ of a run, and the table names the check that reports a breach.
        ``rst_fab_n`` is asserted for its minimum length once line 0 is in DRAM and Q is not
      - the stripe check after the reset, with every line of stripe 5 expected new ("Q in DRAM is not the field sum
        of the data lines"). If Q reaches DRAM with line 0, the run fails, because the drain was not tested
+   * - degraded reads that outnumber the stripe entries
+     - ``degraded``
+     - With one channel erased and ``STRIPES`` at 16, 72 reads of its lines (each of its data lines in stripes 0 to
+       15, six times over) are offered back to back, so that the reads fill the stripe entries and the next one
+       waits at dispatch for a free entry
+     - the scoreboard, each read ``rebuilt`` with its line's value, and the deadlock watchdog
+   * - writes ahead of the rebuild
+     - ``degraded``
+     - The same channel is made ``replaced`` with ``STRIPES`` at 16. The map write is followed at once by writes to
+       stripes 0 and 1, and each later stripe is written 60 to 160 cycles after the channel's write command for
+       the stripe two below it, that is, about when the rebuild takes the stripe below it. Each write goes to the
+       replaced channel's line, or to a data line where the channel holds P or Q, so that the update, planned
+       with that channel's line lost, leaves that line to the rebuild
+     - once ``CH_MAP`` reads healthy, the stripe check of all 16 stripes ("P in DRAM is not the XOR of the data
+       lines") and a read of every written line
 
 The erasure case depends on timing that you should check after a change of the write engine. An erasure can split
 a line only when it falls between the line's two halves, and in every trial made, on five lines of three stripes,
@@ -1132,6 +1148,33 @@ Together the six cases add about 8,500 ``clk_fab`` cycles to the twelve runs, ab
 ``reset_fabric``, 2,500 in ``ordering``, 1,700 in ``fold``, about 800 in ``ecc`` and a few in ``config``. The
 figures for ``fold`` and ``ecc`` are estimates for RTL that passes, because on RTL that fails these cases the rebuild
 poll runs to its limit in ``fold`` and the ``ecc`` run ends in a deadlock.
+
+The last two cases were added because a fault in each of the two rules they guard passed every run. Each was
+tried on a scratch copy of the RTL with that one fault, built as the sign-off command builds the testbench but
+under ``build/`` and never committed, at seeds 1 to 6 of the ``degraded`` run (``+seed=N``). The unchanged RTL
+passes the run at the same seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - the solve of a degraded read defers to any read at dispatch, not only to a request that needs the response
+       register (``d2_wants_own`` with the last term's AND before ``d2_degraded`` made an OR)
+     - at every seed the burst of degraded reads ends in a deadlock: "no response for 4000 cycles with 72 requests
+       outstanding", because the read that waits at dispatch for an entry holds back the solves that would free one
+   * - the rebuild takes a stripe beside any write entry of it, not only beside one that waits (``d2_owner_held``
+       with the AND made an OR)
+     - 12 to 28 errors at each seed: the stripe check after the rebuild ("stripe 2: P in DRAM is not the XOR of
+       the data lines" at seed 1, 20 such errors), and the read-back of the written lines returns old data
+       (5 errors at seed 1)
+
+The two cases add 6,811 ``clk_fab`` cycles to the ``degraded`` run: 14,963 cycles before them and 21,774 with
+them in ``bench-17``. The 72 reads take about 1,530 cycles, the rebuild of 16 stripes with the writes among them
+about 4,610, and the quiet wait, the stripe check and the read-back after it about 670. The twelve runs now take
+251,212 cycles at seed 1 (``bench-17``). Two runs of ``make bench`` with these cases summed 79 and 86 s of CPU in
+the top's bench part and 87 and 90 s in the partition's; the testbench before them summed 84 s in the top's bench
+part on the same machine. The load moves the sum by more than the cases add.
 
 Run time
 ~~~~~~~~
@@ -1357,3 +1400,11 @@ A write whose row is open when refresh falls due, and which waits behind reads f
 ``grade`` run's refresh case meets at every refresh, through its ``tRTW`` of 40 cycles. At the default timing
 ``tRTW`` is 8 cycles, so the wait is short, and whether random traffic meets it at a refresh depends on the seed.
 No run at the default timing is known to meet it.
+
+The case of writes ahead of the rebuild meets its rule only while a stripe's rebuild takes about as long as it does
+now, about 170 cycles at the default timing, since it times each write from the rebuild's write command two
+stripes below. The run cannot see inside the block whether the rebuild met an update past its window. A scratch
+copy of the RTL that printed each such meeting, and was never committed, showed the rebuild reaching 5 to 7 of the
+14 paced stripes while their update was planned, reading or being handed over, at seeds 1 to 6, and stripe 0
+with its update still in the window. A write engine whose rebuild is much faster or slower can pass the case
+without meeting the rule.

@@ -25,7 +25,7 @@ its timing misses hold at FF on the partitions' fabric-side scan inputs, by 0.6 
 clock and constraint audits were not run. The testbench measures healthy reads over streams that hold refreshes at both ports,
 and they miss: sustained over 20,000 reads at 64 seeds they run at up to 1.112 cycles a line at DDR5-6400 and 1.125
 at DDR5-4800 (`bench-14`), because the eight partitions refresh together; random writes miss at 11.65 cycles a line
-against 4.0, and the twelve runs take 61 s of CPU in the partition's sign-off, over the limit. Coverage, mutants,
+against 4.0, and the twelve runs take 87 to 90 s of CPU in the partition's bench check (`bench-17`), over the limit. Coverage, mutants,
 power and IR drop cannot be judged while the workload run fails. The project's checks on `route-top-52` (`checks-12`) pass scan
 shift, the switch simulation and the channel clock trees, and fail the fabric clock tree and flat timing, whose
 setup misses by 22.9 ps on input-port paths (by 14.0 ps on `route-top-50`). Every miss stands in `signoff/pending`.
@@ -49,7 +49,7 @@ and placement parasitics; figures marked "flow" come from the flow's timer on th
 | SLVT share | at most 32% | 1.45% partition, 27.51% top | `route-channel-14`, `route-top-52` |
 | Healthy reads | one line a fabric cycle | missed: sustained 1.112 cycles a line at DDR5-6400 and 1.125 at DDR5-4800, the worst of 64 seeds over streams of 20,000 random reads that each hold four to eight refreshes of every channel, counted at both ports (1.064 to 1.111, median 1.078, and 1.097 to 1.125, median 1.105); strides of 1, 16, 64 and 4,096 lines at most 1.067, 1.076, 1.073 and 1.073. Over the testbench's own stream of 4,748 reads the figure is 1.070 at seed 1 and spreads to 1.083 at DDR5-6400, and to 1.165 at DDR5-4800 (4,761 reads). The partitions refresh together, and the slowest streams hold extra early refreshes (Bench: sustained read rate over long streams) | `bench-14` |
 | Writes | one line in four cycles with 32 lanes | 11.65 cycles a line random at seed 1 (11.23 to 12.06 over seeds 1 to 3 before the held stripe wait, `bench-11`), 3.76 sequential (the first 480 writes of the bring-up; 3.696 to 3.758 over seeds 1 to 8); 7.46 (7.08 to 8.32) in a trial not merged, whose top synthesizes to 166,705 cells and overflowed its global route | `signoff-channel-12`, `bench-16`, `bench-9` |
-| Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 61 s of CPU in the partition's sign-off (`signoff-channel-12`); the read streams longer than `tREFI`, the cases of the mends and the bring-up case added to the simulated cycles | `signoff-channel-12` |
+| Testbench | at most 12 runs, under 40 s together in Verilator | missed: 12 runs, 87 to 90 s of CPU in the partition's bench check (`bench-17`; 61 s in `signoff-channel-12` on an earlier machine, before the degraded run's burst of degraded reads and writes ahead of the rebuild); the read streams longer than `tREFI`, the cases of the mends and the bring-up case added to the simulated cycles | `bench-17`, `signoff-channel-12` |
 | `clk_fab` insertion and skew | 595 ps, 100 ps block-wide | missed: 691.4 ps and 147.7 ps at SS, 140.0 ps of skew at FF, flat over both levels | `checks-12` |
 | `clk_ch` insertion and skew | 700 ps, 80 ps a partition | at most 630.7 ps (DDR5-4800 at SS) and 17.3 ps, flat | `checks-12` |
 | Duty-cycle distortion | 15 ps at SS | at most 14.2 ps, flat; narrowest pulse 614.3 ps | `checks-12` |
